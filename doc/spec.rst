@@ -1,0 +1,487 @@
+Irshad-QRL specification
+========================
+
+Irshad-QRL is a receive-side rate limiter for RDMA queue pairs (QPs). It sits
+between the packet parser on its west edge and the DMA engine on its east edge
+and paces the 64-bit receive descriptors that pass between them. Every
+descriptor is charged twice: once to the token bucket of its tenant, kept in the
+top level, and once to the token bucket of its QP, kept in one of four slices.
+A descriptor whose buckets cover it leaves after a fixed pipeline. The others
+wait on their QP's pending list until a timer wheel in the slice finds the QP's
+bucket full enough. Nothing is dropped, and the descriptors of one QP leave in
+the order in which they arrived.
+
+The design runs on one clock, ``clk``, at 893 MHz (period 1119.8 ps) in the
+ASAP7 kit. Reset is synchronous and active low (``rst_n``), and every flip-flop
+is on a scan chain. The DPU carries two instances, one per 400GbE port. 893 MHz
+is 1.5 times the minimum-frame packet rate of such a port, and the spare third
+of the cycles is what the wheel's releases and the background sweep use.
+
+The ports, the configuration words and the outcome of every collision are
+tabled in the interface document (*Irshad-QRL interface*). This document gives
+the behaviour and its arithmetic, the structure and the physical plan.
+
+Normal operation
+----------------
+
+A descriptor enters on ``desc_in`` and is registered at the west edge. It goes
+through the 256-word intake FIFO, which it bypasses when the FIFO is empty, and
+then through the tenant stage. The tenant stage reads the tenant's word, refills
+the bucket from the time since its last update, charges the descriptor's length
+and writes the word back. If the bucket did not cover the length, the
+descriptor is marked *held* and carries the tick at which the tenant's debt is
+repaid. Dispatch then sends it to the slice given by the QP's low two bits.
+
+In the slice the QP's word goes through the same read, refill and charge steps.
+A descriptor that is not held, whose QP has no pending descriptor and whose QP
+bucket covers it takes the *fast path*: it is charged and put into the slice's
+output queue. Otherwise it is appended to the QP's pending list, and the QP is
+put on the timer wheel. When the wheel reaches the QP, its head descriptor is
+released if the bucket covers it by then, and the QP goes back on the wheel at
+the tick when the next head will be covered. The four slices' released
+descriptors are merged round robin, together with the top's configuration
+answers, and leave through a two-entry skid buffer on ``desc_out``.
+
+A descriptor on an idle QP and tenant, with no other traffic, is presented on
+``desc_out`` exactly 13 cycles after the cycle in which ``desc_in`` accepted it.
+With contention it may take longer. Both ports move one word per cycle in
+steady state, including runs of back-to-back descriptors on one QP or on one
+tenant.
+
+Descriptor
+----------
+
+==========  =====  ===================================================
+bits        field  meaning
+==========  =====  ===================================================
+63          kind   0 for a descriptor, 1 for a configuration word
+62:52       qp     QP number, 0 to 2,047
+51:44       tenant tenant number, 0 to 255
+43:30       length length in bytes, 0 to 16,383
+29:0        handle buffer handle, passed through unchanged
+==========  =====  ===================================================
+
+QP bits 1:0 select the slice and bits 3:2 the state bank inside it, so
+consecutive QPs spread over the slices and the banks. Bits 10:2 are the QP's
+number inside its slice (0 to 511).
+
+A descriptor of length 0 is charged nothing, passes whenever its buckets are
+not in debt (a cover needs tokens of at least 0), and otherwise keeps its place
+in its QP's order like any other.
+
+Buckets
+-------
+
+Both kinds of bucket use the same units and the same two operations.
+
+============  =======================  ==========================================
+quantity      unit                     field
+============  =======================  ==========================================
+tokens        1/8 byte, signed         27 bits in a tenant word, 18 in a QP word
+rate          1/8 byte per tick        15 bits, 1 to 32,767 (0.125 to 4,095.875 B)
+burst         16 bytes                 10 bits, 1 to 1,023 (16 to 16,368 B)
+tick          ``prescaler`` cycles     12-bit tick counter ``now``, wrapping
+============  =======================  ==========================================
+
+*Refill.* With ``elapsed = (now - last) mod 4096``, the tokens become
+``min(burst x 128, tokens + elapsed x rate)`` and ``last`` becomes ``now``. The
+sum is formed at full width, so nothing is rounded. A tokens value above the
+burst, left by a configuration write that lowered the burst, is brought down to
+it by the next refill.
+
+*Cover.* A bucket covers a length L when ``tokens >= min(L, burst x 16) x 8``.
+A descriptor longer than the burst therefore passes from a full bucket and
+leaves it in debt.
+
+*Charge.* ``tokens = tokens - L x 8``.
+
+Refill and charge are exact, so a reference model that applies them at the same
+ticks gets the same tokens, bit for bit. The tick at which a bucket is refilled
+is the value of ``now`` in the cycle of its charge stage.
+
+The background sweep refills every tenant word and every QP word at least once
+every 1,024 ticks, and ``last`` never moves backwards. ``elapsed`` is therefore
+below 1,100 and never wraps.
+
+Tenant stage
+------------
+
+Every descriptor is charged to its tenant, whether or not the bucket covers it.
+The bucket may go into debt down to a floor of ``-2047 x rate``. A descriptor
+whose charge would take the tokens below the floor waits in the charge stage,
+and is refilled again at each later tick until the charge fits. This stalls the
+intake for every tenant. It is the one case in which one tenant's overload holds
+up the others, and it needs a backlog of more than 2,047 ticks of that tenant's
+rate. The configuration rule below makes sure that a single descriptor of the
+largest length always fits eventually.
+
+A descriptor that the bucket did not cover before the charge is *held*. The
+debt after the charge is ``D = -tokens`` (in 1/8 bytes, positive), and the hold
+is the number of ticks after which the refill has repaid it. The top sends the
+release tick ``now + hold (mod 4096)`` with the descriptor.
+
+The hold is computed without a divider, from a five-bit mantissa of the rate:
+
+1. Let ``e`` be the position of the rate's leading one bit. For ``e >= 4`` the
+   mantissa is ``m = rate >> (e - 4)`` (16 to 31) and the shift is
+   ``s = e - 4``. Otherwise ``m = rate`` and ``s = 0``.
+2. ``recip(m) = ceil(4096 / m)``, a 13-bit table.
+3. ``hold = ceil(D x recip(m) / 2^(12 + s))``, limited to 2,047.
+
+Because ``m x 2^s`` is never above the rate and ``recip(m)`` is rounded up, the
+hold is never shorter than the exact ``ceil(D / rate)``. The mantissa loses
+less than 1/16 of the rate and the table less than 1/128, so the hold is at most
+``ceil(9/8 x ceil(D / rate))``. The floor limits the exact hold to 2,047.
+
+For example, a tenant at 64 B/tick (rate 512, ``e = 9``, ``m = 16``, ``s = 5``)
+that is 1,000 bytes short after a charge (``D = 8000``) gets
+``hold = ceil(8000 x 256 / 2^17) = 16`` ticks, which equals ``ceil(1000 / 64)``.
+
+QP stage
+--------
+
+A descriptor takes the fast path when it is not held, its QP has no pending
+descriptor, and the QP's bucket covers it. It is then charged and sent to the
+output queue. Otherwise it is appended to the QP's pending list and the QP's
+tokens and ``last`` are left as the refill made them.
+
+A held descriptor is appended behind a *hold entry* that carries its release
+tick, so it takes two pool entries. A hold entry at the head of a list is taken
+off when ``now`` has reached its tick, and the descriptor behind it is then
+judged like any other head. The hold of one descriptor therefore never delays
+an earlier descriptor of the same QP. ``now`` has reached a tick ``t`` when
+``(now - t) mod 4096 < 2048``.
+
+Pending list
+~~~~~~~~~~~~
+
+The pending pool of a slice holds 1,024 entries of 64 bits.
+
+========  ============  ========================================================
+bits      field         meaning
+========  ============  ========================================================
+63        hold          1 for a hold entry, 0 for a descriptor entry
+62        (reserved)    0
+61:52     next          index of the next entry of the list
+51:0      descriptor    bits 51:0 of the descriptor (tenant, length, handle)
+11:0      release tick  in a hold entry, in place of the descriptor bits
+========  ============  ========================================================
+
+A pending QP owns one *reserved* entry, its list's tail, which is written only
+by the next append. An append writes the new entry into the reserved entry with
+``next`` set to a newly taken entry, which becomes the new reserved tail. No
+pool word is ever read and written back. A QP takes its reserved entry when it
+becomes pending and returns it when its list empties. A QP is pending exactly
+when ``head != tail`` in its word.
+
+Each slice counts its free entries. An arrival takes the entries that it may
+need (two, or three when held) when it is accepted on ``arr``, and returns
+those that it did not use, so an append never waits inside the pipeline. When
+fewer entries are free, ``arr_ready`` falls, dispatch stops for that slice, and
+the intake behind it fills. Releases go on, so the pool drains at the QPs'
+rates and the intake resumes.
+
+Timer wheel
+-----------
+
+The wheel of a slice has 256 slots, one per tick, each holding a list of QPs.
+A pending QP is on the wheel exactly once. The visitor serves the slot of
+``now`` when the tick begins, reads the slot and clears it before it visits the
+slot's QPs, and serves every slot in order. A visit is a series of release
+operations, each of which issues into the QP pipeline with the head entry read
+from the pool beforehand:
+
+* If the head entry is a hold entry whose tick has not been reached, the QP is
+  reinserted at that tick.
+* If it is a hold entry whose tick has been reached, it is taken off the list.
+* If it is a descriptor entry and the bucket, refilled at the current tick,
+  covers its length, the descriptor is charged, taken off and sent to the
+  output queue.
+* Otherwise the QP is reinserted at the tick when the bucket will cover the
+  head, ``delay = max(1, ceil((need - tokens) x recip(m) / 2^(12 + s)))`` ticks
+  after ``now``, with ``need = min(L, burst x 16) x 8`` and the profile's ``m``
+  and ``s`` as in the hold computation.
+
+A release operation checks that its head pointer still matches the QP's word,
+and judges the list empty against the tail as bypassed from younger appends, so
+an append in flight is never lost. When an append writes an entry that the
+visitor has already read for a later release, that read is discarded and made
+again after the write. The visit of a QP ends when its list is empty, which
+takes the QP off the wheel, or when it is reinserted.
+
+A reinsert lands at most 255 ticks after the slot being visited and never in
+that slot. Inserts go to the head of the slot's list, and a register that holds
+the last slot written lets a run of inserts into one slot cost one wheel write
+each. At the default prescaler of 64 cycles a tick holds at least 31
+reinserting visits. Beyond that the visitor falls behind, catches up later, and
+never skips a slot. A late visit refills at the current tick, so it loses no
+credit.
+
+Per-QP order
+~~~~~~~~~~~~
+
+A QP's word is changed only by its slice's single read-modify-write pipeline.
+Arrivals and release operations issue into it in one order, an operation whose
+QP is still in flight takes its state from the bypass, and results apply in
+issue order. The fast path and the releases enter one output queue in that same
+order, so a fast-path descriptor can never overtake a release of its QP.
+
+Each state bank has one read and one write port a cycle. An arrival wins the
+read port, a release operation waits for a free cycle, and a release operation
+that has waited 16 cycles takes the port and stalls arrivals for one cycle.
+Write-backs and wheel-link writes go through a small write queue per bank that
+the bypass searches. The link field is masked out of every write other than a
+link write.
+
+Profiles
+--------
+
+Each slice holds ``PROFILE_COUNT`` rate profiles in flip-flops (16 by default,
+8 to 32 allowed), each a rate and a burst with the rate's mantissa ``m`` and
+shift ``s`` kept beside them. A QP word names its profile. Tenants have their
+rate and burst in their own word.
+
+Words in memory
+---------------
+
+=============  ============  ==================================================
+word           bits          fields
+=============  ============  ==================================================
+tenant         64            tokens 63:37, last 36:25, rate 24:10, burst 9:0
+QP             64            tokens 63:46, last 45:34, profile 33:29,
+                             head 28:19, tail 18:9, link 8:0
+wheel slot     32            valid 31, head QP 17:9, tail QP 8:0
+=============  ============  ==================================================
+
+The QP word's ``profile`` field is five bits wide for every ``PROFILE_COUNT``.
+``link`` is the slice-local number of the next QP in the same wheel slot.
+
+Time base and background sweep
+------------------------------
+
+The time base counts cycles up to ``prescaler`` (default 64, allowed 16 to
+65,535) and then advances ``now`` by one and pulses ``time_tick`` for one
+cycle. Every unit takes ``now`` from the same register, so the top and the
+slices agree on the tick in every cycle.
+
+The sweep refills one tenant word and one QP word of each bank in turn. It
+takes read slots that arrivals and releases leave free, including the slot of
+an operation served from the bypass, and takes priority only when a word is due
+at its deadline of 1,024 ticks. A run of operations on one QP writes back only
+its last result, which leaves write slots free. The sweep then needs at most 128
+cycles in 65,536 that it takes by priority.
+
+Configuration
+-------------
+
+Configuration words ride the descriptor input with ``kind`` set and are
+answered on ``desc_out`` by exactly one word of kind 1 each. They travel in
+descriptor order, so a write is seen by every descriptor that ``desc_in``
+accepts after it and by none before. The formats are in the interface document.
+A write that would break a rule of this document is refused with an error
+answer and changes nothing:
+
+* A rate of 0 or a burst of 0.
+* A tenant setting with ``burst x 16 + 2047 x rate / 8 < 16383`` bytes. Without
+  this rule one descriptor of the largest length could wait below the floor for
+  ever and stall the intake.
+* A profile number at or above ``PROFILE_COUNT``.
+* A prescaler below 16.
+
+A write of a tenant's rate and burst, or of a QP's profile, refills the word at
+the current tick with its old setting, then applies the new one.
+
+Reset
+-----
+
+There is one clock domain, so a reset always resets the whole block. ``rst_n``
+must be held low for at least 8 consecutive rising edges of ``clk``. It is
+registered at the pin and then through a register tree of two more levels in
+the top and two in each slice, so 8 edges leave every flip-flop reset with a
+margin.
+
+Reset clears every pipeline, queue and skid buffer and loads the defaults:
+prescaler 64, ``now`` 0, every profile at rate 32,767 and burst 1,023. After
+``rst_n`` rises, the top loads every tenant word with that rate and burst, full
+tokens and ``last = 0`` (128 cycles, two banks at once), and each slice loads
+every QP word with profile 0, full tokens, ``last = 0`` and an empty list, and
+clears every wheel slot (256 cycles). ``desc_in_ready`` and
+``desc_out_valid`` stay low until all of this is done. Traffic then passes
+before any configuration.
+
+The pass stations depend on the reset alone. ``pass_out_valid`` is low while
+``rst_n`` is low, and the bus runs again two cycles after it rises. The parser
+must not write while this block is in reset.
+
+Passing bus
+-----------
+
+The parser's 576-bit write bus to the packet buffer (512 data and 64 sideband
+bits, with a valid) crosses the outline from west to east. Two pipeline
+stations of 577 flip-flops each sit in the horizontal channel at about a
+quarter and three quarters of the width, so the bus runs 84, 168 and 84 um
+between pins and stations. A beat that enters on ``pass_in`` in cycle c leaves
+on ``pass_out`` in cycle c + 2, once. The valid flip-flops are reset and
+clocked every cycle. Only the data flip-flops are clock gated, station 1 by
+``pass_in_valid`` and station 2 by station 1's valid.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, and every clock gate has its test enable
+on ``scan_en``. The top has 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``).
+Each runs through one of the two chains of one slice (``scan_in[1:0]`` on the
+slice) and a segment of the top's own flip-flops, balanced within 10%. Chains
+are stitched by location after placement. Shift runs at 100 MHz with
+``scan_en`` high. In functional mode ``scan_en`` is held low.
+
+Structure
+---------
+
+============  ==========  =====================================================
+unit          level       contents
+============  ==========  =====================================================
+ingress       top, west   port register, registered ``desc_in_ready``
+intake FIFO   top, spine  256 words in 2 x fakeregfile_128x64, bypass when empty
+tenant stage  top, spine  256 words in 2 x fakeregfile_128x64, floor stall, hold
+dispatch      top, spine  route by QP bits 1:0, skid for slice back-pressure
+merge         top, spine  4:1 round robin plus the top's configuration answers
+egress        top, east   2-entry skid, so ``desc_out_ready`` meets a register
+time base     top, spine  prescaler and ``now``, broadcast as ``time_now``
+decoder       top, spine  decodes configuration words
+pass stations top, chan.  2 x 577 flip-flops
+QP pipeline   slice       512 words in 4 x fakeregfile_128x64, bank arbitration,
+                          write queues, bypass
+pending pool  slice       1,024 entries in 4 x fakeram_256x64, free map
+wheel         slice       256 slots in 1 x fakeram7_256x32, visitor, insert queue
+profiles      slice       ``PROFILE_COUNT`` profiles in flip-flops
+output queue  slice       fast-path and released descriptors, answers
+============  ==========  =====================================================
+
+That is 9 SRAMs a slice and 4 in the top, 40 in all. Their kit views have all
+signal pins on one long edge on M4, and typical timing only (clock to output
+218 ps, setup 50 ps), so every figure that depends on them is an estimate and
+they are timed with a 10% derate.
+
+Bucket pipeline
+~~~~~~~~~~~~~~~
+
+Each bucket takes three stages: the SRAM read, the refill into a register, and
+the charge. Only the charge stage loops. A follower on the same QP or tenant in
+the next cycle takes its state from the bypass around the charge stage, and its
+refill then adds zero or one rate. The subtract, the cover test and the bypass
+multiplexer close in one cycle. The refill's multiply (11 by 15 bits), the
+minimum against the burst and the SRAM read would not fit in one cycle together
+with the charge: behind an SRAM read at 239.8 ps (with the 10% derate) they come
+to about 1,660 ps against the 1,085.8 ps left after uncertainty.
+
+Idle latency
+~~~~~~~~~~~~
+
+==========================================  ======
+stage                                       cycles
+==========================================  ======
+ingress register                            1
+intake FIFO bypass (2 when it holds words)  0
+tenant read, refill, charge                 3
+dispatch register, slice input register     2
+QP read, refill, charge and decision        3
+slice output queue, merge input, merge      3
+egress register                             1
+total (limit 15)                            13
+==========================================  ======
+
+At the slice's ports, an arrival accepted on ``arr`` in cycle t leaves on
+``rel`` in cycle t + 5 on the fast path, when ``rel_ready`` is high. The idle
+path must take the FIFO's bypass, because without it the total would be
+exactly the limit.
+
+Clocking
+--------
+
+One tree is built from ``clk`` at the south end of the spine. Each slice builds
+its own tree, and the top's tree delivers ``clk`` to each slice's clock pin
+early by the slice's insertion delay as its Liberty view gives it, so slice and
+top registers see the same arrival. SRAM clock pins hang on the register tree.
+
+=====================  =========================================
+item                   value
+=====================  =========================================
+functional mode        ``clk`` 1,119.8 ps, ``scan_en`` = 0
+scan shift mode        ``clk`` 10 ns, ``scan_en`` = 1
+setup corner           SS, 0.63 V, 100 C, 5% OCV on cells and nets
+hold corner            FF, 5% OCV
+SRAM views             typical only, 10% derate
+uncertainty            34 ps setup, 8 ps hold
+=====================  =========================================
+
+Port budgets count from the mean clock arrival at the top's registers, so the
+common tree latency cancels. Every slice port is registered inside the slice,
+and every net from the top into a slice starts at a top register, so each
+crossing gets nearly a whole cycle. The slice's port budgets follow from that:
+an input arrives at most 600 ps after the clock (the top's clock to output, and
+up to 150 um of wire and a repeater), and an output must be captured by the top
+at most 600 ps after it leaves the slice's register. The values in ps are in
+the slice's constraints.
+
+Physical plan
+-------------
+
+The die is about 336 x 210 um, with the long side east to west (1.6 : 1). The
+slice's outline follows from its content at the start utilization of 52%:
+
+====================================  ==============
+item                                  area (um2)
+====================================  ==============
+4 x fakeregfile_128x64 (8.36 x 33.6)  1,124
+4 x fakeram_256x64 (16.72 x 42.0)     2,809
+1 x fakeram7_256x32 (8.36 x 42.0)     351
+24,000 cells at about 0.15 um2        3,600
+total                                 7,884
+core at 52%                           15,160
+====================================  ==============
+
+A slice of about 146 x 100 um gives 14,600 um2. Four of them fill the quarters
+of the die. The top's own area is a plus shape: a spine about 28 um wide down
+the middle, a channel about 10 um high across it, and strips about 8 um wide on
+the west and east edges. The gaps between the slices and the die edge are plain
+and at most 12 um. Slices face the spine with their pin edge: north-west R0,
+south-west MX, north-east MY and south-east R180, so one abstract serves all
+four. The cell area per cell and so the outline are confirmed at the first
+synthesis and fixed at RTL freeze.
+
+Inside a slice a macro's pins all lie on one 42.0 um (or 33.6 um) edge, and
+only two macros fit in a 100 um column. Macros therefore stand in facing pairs
+of columns with their logic in a channel of about 12 to 15 um between them. The
+pool banks form one pair at the far edge, with the pool logic and the free map
+between them. The state banks form another pair around the arrival pipeline
+nearer the pin edge, with the wheel beside them. Edges without pins get 2 um
+halos. Slice pins lie on M4 along the spine edge, in an order that the
+pin-order file gives.
+
+The top's spine holds the intake FIFO and tenant SRAMs in a column with their
+pin edges facing the spine logic. The channel carries the descriptor buses
+between the strips and the spine, and the two pass stations. The west and east
+edges carry their pins on M4 and M6, with the 577 pass-bus bits spread over the
+edge and run on M6 over the slices. Clock, reset and scan pins are on the south
+edge beside the spine.
+
+Slices route on M1 to M5 only. The top's signals go up to M7, over the slices
+on M6 and M7, and M8 and M9 carry the top's supply mesh only. SLVT cells may be
+at most 25% of the cells, and LVT is not restricted.
+
+Power
+-----
+
+For static IR drop the SRAMs are taken at 4 mW per fakeram_256x64, 2.5 mW per
+fakeram7_256x32 and 3.5 mW per fakeregfile_128x64 (estimates), so 32.5 mW per
+slice and 144 mW in all. Logic power comes from the workload run of the
+testbench. The 3% drop allowed on each rail is shared out as 0.8% in the slice
+and 2.2% in the top, since the two add.
+
+The slice has M1 and M2 rails and M5 straps over its cells and SRAMs (whose
+supply pins are on M4), with its supply pins on the M5 straps. The top has
+rails in its own rows, M6 and M7 straps across the die that drop onto the
+slices' M5 pins, and an M8 and M9 mesh fed at source points that stand in for
+the chip's bumps. The kit gives M8 and M9 no resistance, so the flow sets them
+to 8.4e-3 and 8.9e-3 ohm per square, the values of the kit's extraction rules.

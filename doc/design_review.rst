@@ -1,0 +1,240 @@
+Design review
+=============
+
+The plan was read against the requirements alone, in passes for ordinary
+operation, for limits and mode changes, and for budgets. Each finding below has
+a failing case that was worked through the plan, and the plan was changed where
+the table says so. A second reading of the plan added the cases R1 to R5. The
+last column names the testbench run (``+test=NAME``) or the flow run that covers
+the case, and the state of that check at the commit that this document belongs
+to is in the run table (*Irshad-QRL runs*) and in ``signoff/pending``.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - An arrival appends to QP q one cycle after a wheel visit read q's word.
+       The visit, working from its own copy, releases the old list, finds the
+       old reserved tail as its tail and takes q off the wheel, so the new
+       descriptor is stranded.
+     - high
+     - A visit is a series of single-head release operations through the QP
+       pipeline, each checked against the bypassed state, with emptiness
+       judged on the bypassed tail.
+     - ``review``: arrivals on a QP while it is visited, back to back and one
+       and two cycles apart
+   * - O2
+     - An arrival on QP 16 and a visit of QP 32 need bank 0's one read port in
+       the same cycle, and a link write to QP 48 is undone by QP 48's own
+       full-word write-back one cycle later.
+     - high
+     - Per-bank arbitration (arrival first, release with an age limit), a
+       per-bank write queue searched by the bypass, and the link field masked
+       out of every other write.
+     - ``review``: arrivals and wheel traffic on one bank of one slice
+   * - O3
+     - 80 backlogged QPs at one 64 B descriptor per 2 ticks need 40 visits a
+       tick, but only 31 reinserting visits fit. Once the visitor lags, a
+       capped insert can land behind the visitor's copy of a slot and is lost.
+     - high
+     - The visitor reads and clears a slot first, inserts are placed relative
+       to the slot being visited and never into it, a last-slot register
+       coalesces inserts, and the specification states the visits a tick can
+       hold.
+     - ``overload``: more backlogged QPs in one slice than a tick can visit,
+       with the lag printed
+   * - O4
+     - A hold longer than the tick window.
+     - medium
+     - Merged with L3.
+     - see L3
+   * - O5
+     - Clock gating of the pass stations.
+     - medium
+     - Merged with L1.
+     - see L1
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A pass beat followed by idle cycles stays valid in a station whose valid
+       flop is gated, and is written to the packet buffer again every cycle.
+     - high
+     - Valid flops are reset and clocked every cycle. Only the data flops are
+       gated, station 1 by ``pass_in_valid`` and station 2 by station 1's
+       valid.
+     - ``pass``: isolated beats with gaps of 0 to 9 cycles; scan flush and
+       mutants
+   * - L2
+     - With the tenant's debt clamped at minus the burst, 36 descriptors of
+       4 KB on 36 QPs deliver 147 KB against an allowance of 33 KB.
+     - high
+     - The floor is ``-2047 x rate``, and a charge below it stalls the tenant
+       stage until the refill lifts it.
+     - ``tenant``: one tenant flooding many QPs, delivered bytes against
+       burst plus rate times the window
+   * - L3
+     - A tenant at 4 B/tick with no tokens sends 9,000 B. The hold of 2,250
+       ticks wraps the 12-bit window and the QP is released 161 us early.
+     - high
+     - The floor limits a hold to 2,047 ticks, and the release tick travels
+       with the descriptor into a hold entry of the pending list, so no
+       stored tick of a bucket ever lies ahead of ``now``.
+     - ``tenant``: slowest rate with the longest hold
+   * - L4
+     - With zero words after reset the first descriptor is held for ever, and
+       with a profile burst of 4 KB a 9 KB descriptor is never covered. The
+       pool fills and the configuration word that would mend it is stuck
+       behind.
+     - high
+     - A bucket covers a length at ``min(length, burst)``, the decoder
+       refuses a rate of 0, and reset loads the largest rate and burst.
+     - ``config``: traffic before any configuration, a length above the
+       burst, a rate-0 write refused
+   * - L5
+     - Holding the pass bus until init is done loses 260 cycles of parser
+       writes after reset.
+     - medium
+     - The stations depend on the reset alone, and the parser must not write
+       during reset.
+     - ``reset``: pass traffic up to and after the end of reset
+   * - L6
+     - Back-to-back descriptors on QP 0 use bank 0 every cycle, and the sweep
+       takes its deadline slots, so ``in_per_kcycle`` falls to 872.
+     - medium
+     - An operation served from the bypass leaves its read slot to the sweep,
+       and a run on one QP writes back only its last result.
+     - ``workload``: back-to-back runs on one QP longer than a sweep period
+   * - L7
+     - With the pool full, an append that waits in the pipeline blocks the
+       younger release that would free an entry.
+     - medium
+     - An arrival takes its pool credit at issue.
+     - ``pool``: a slow QP fills a slice's pool while other QPs flow
+   * - L8
+     - Cleared QP words point every reserved tail at entry 0, so the first
+       appends on two QPs overwrite each other.
+     - medium
+     - A QP owns a reserved tail only while pending, taken at its first
+       append.
+     - ``reset``: appends on two QPs of one slice in consecutive cycles after
+       reset
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - SRAM read, profile select, refill multiply, minimum against the burst,
+       cover test, subtract and muxes make about 1,660 ps against 1,085.8 ps.
+     - high
+     - Three stages per bucket with the bypass around the charge only. The
+       idle path takes the intake FIFO's bypass and stays at 13 cycles.
+     - placed timing of both levels; ``latency``
+   * - B2
+     - With every top register balanced to the slice, a tree latency of
+       370 ps leaves ``desc_out`` at -16 ps and ``pass_out`` at -39 ps.
+     - medium
+     - No change. Budgets count from the mean clock arrival at the
+       registers, so the common latency cancels, and the port registers must
+       sit within the skew window of that mean.
+     - flat timing run, every port against its budget
+   * - B3
+     - State-bank and wheel ports.
+     - medium
+     - Merged with O2 and O3.
+     - see O2, O3
+   * - B4
+     - Five 42 um macros do not fit along a 100 um edge, and three columns
+       leave an outer column's pins facing another column's back.
+     - medium
+     - Facing pairs of columns with a 12 to 15 um logic channel between,
+       the pool pair at the far edge and the state pair with the wheel near
+       the pin edge, 2 um halos on pinless edges.
+     - floorplan check in CI (orientation, pins facing logic); global route
+       overflow at the macro channels
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A tenant at 1 B/tick with a burst of 1,500 B takes a 9,000 B
+       descriptor from a full bucket. The charge lands at -7,500 B, below
+       the floor of -2,047 B, and the refill stops at the burst, so the
+       intake stalls for ever.
+     - high
+     - The decoder refuses a tenant setting unless
+       ``burst x 16 + 2047 x rate / 8`` is at least 16,383 bytes.
+     - ``config``: that setting refused
+   * - R2
+     - A tenant 500 ticks in debt sends exactly its rate on one QP. Each held
+       descriptor moved the QP's last-refill tick to ``now + 500``, so the
+       bucket never refilled and nothing was released until the pool filled.
+     - high
+     - A held descriptor goes into the list behind a hold entry that carries
+       its own release tick. QP tokens and the last-refill tick are left
+       alone.
+     - ``hold``: steady debt at the tenant's rate on one QP
+   * - R3
+     - The visitor reads the reserved tail of a list for its next release, an
+       arrival then writes its descriptor into that entry, and the release
+       sends the stale contents.
+     - high
+     - An append that writes an entry that the visitor has already read
+       discards that read, which is repeated after the write.
+     - ``review``: append into an entry read for release
+   * - R4
+     - A QP at 4,000 B/tick that once went into debt keeps a pending list
+       while 64 B descriptors arrive at two in three cycles. Each arrival
+       then needs an append and a release, 1.33 operations a cycle on a
+       pipeline that takes one, and the intake falls to half rate.
+     - medium
+     - Not fixed. Letting an arrival's operation also release the head needs
+       the head entry read ahead for arrivals. The limit is stated, and the
+       testbench measures it.
+     - ``debt``: the delivered rate after recovery is printed
+   * - R5
+     - A late wheel release refills to the slot's tick and resets the
+       last-refill tick, and the next arrival on that QP, served from the
+       bypass, gets at most one tick of refill, so the rest of the credit is
+       lost.
+     - medium
+     - Release operations refill at the current tick. The slot's tick only
+       chooses wheel slots.
+     - ``debt``: an arrival right behind a late release

@@ -1,0 +1,104 @@
+// Ingress register and the 256-word intake FIFO.
+// Every word accepted on desc_in spends one cycle in the port register and then
+// either goes straight on to the tenant stage, when the FIFO is empty and the
+// tenant stage takes it, or is written into the FIFO. The FIFO keeps even words
+// in one register file and odd words in the other, and its head is the output
+// of the register file that was read last, so the tenant stage sees a word two
+// cycles after it was written.
+module qrl_top_intake (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        units_done,
+  input  logic        desc_in_valid,
+  input  logic [63:0] desc_in_data,
+  output logic        desc_in_ready,
+  output logic        head_valid,
+  output logic [63:0] head_data,
+  input  logic        head_pop
+);
+
+  logic        port_valid;
+  logic [63:0] port_data;
+  logic        port_next_valid;
+
+  logic [7:0]  write_pointer;
+  logic [7:0]  read_pointer;
+  logic [8:0]  stored_count;
+  logic [8:0]  stored_next;
+  logic        stored_head_valid;
+  logic        stored_head_bank;
+  logic [63:0] bank_read_data [2];
+
+  logic        bypass;
+  logic        pop_stored;
+  logic        store;
+  logic        fetch;
+
+  // Port register
+  assign port_next_valid = desc_in_valid && desc_in_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= port_next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_next_valid) begin
+      port_data <= desc_in_data;
+    end
+  end
+
+  // Head selection
+  assign bypass = !stored_head_valid && stored_count == 9'd0;
+  assign head_valid = stored_head_valid || (bypass && port_valid);
+  assign head_data = stored_head_valid ? bank_read_data[stored_head_bank] : port_data;
+
+  assign pop_stored = head_pop && stored_head_valid;
+  assign store = port_valid && !(head_pop && bypass);
+  assign fetch = stored_count != 9'd0 && (!stored_head_valid || pop_stored);
+
+  assign stored_next = stored_count + {8'd0, store} - {8'd0, fetch};
+
+  // Pointers and occupancy
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored_count <= '0;
+      stored_head_valid <= 1'b0;
+      stored_head_bank <= 1'b0;
+      desc_in_ready <= 1'b0;
+    end else begin
+      if (store) begin
+        write_pointer <= write_pointer + 8'd1;
+      end
+      if (fetch) begin
+        read_pointer <= read_pointer + 8'd1;
+        stored_head_bank <= read_pointer[0];
+      end
+      stored_count <= stored_next;
+      stored_head_valid <= fetch || (stored_head_valid && !pop_stored);
+
+      // Room for the word in the port register and one more behind it
+      desc_in_ready <= units_done && stored_next + {8'd0, port_next_valid} < 9'd256;
+    end
+  end
+
+  // Storage
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    qrl_rf_128x64 u_storage (
+      .clk        (clk),
+      .read_en    (fetch && read_pointer[0] == 1'(bank)),
+      .read_addr  (read_pointer[7:1]),
+      .read_data  (bank_read_data[bank]),
+      .write_en   (store && write_pointer[0] == 1'(bank)),
+      .write_addr (write_pointer[7:1]),
+      .write_data (port_data),
+      .write_mask ({64{1'b1}})
+    );
+  end
+
+endmodule

@@ -1,0 +1,36 @@
+# Stage 3.3: design repair and detailed placement, with timing at the slow corner
+
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+source flow/lib/util.tcl
+source flow/$design/setup.tcl
+set_thread_count $::env(THREADS)
+
+suppress_message STA 1212
+source flow/lib/libraries.tcl
+read_db $build/3_2_place_scan.odb
+read_sdc constraints/${design}_func.sdc
+source flow/lib/rc.tcl
+set_dont_use $dont_use
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+
+# Slew, capacitance and long wires
+estimate_parasitics -placement
+repair_design
+write_db $build/3_3_place_resized.odb
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $build/3_place.odb
+
+# Reports, ideal clock
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {input_pin slew cap fanout} -digits 1 > $build/3_place.setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/3_place.hold.txt
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+stage_done place

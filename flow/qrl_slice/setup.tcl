@@ -1,0 +1,24 @@
+# qrl_slice settings, by stage
+
+# Floorplan
+set utilization 0.52
+set aspect [expr {146.0 / 100.0}]
+set core_margin 1.08
+set pool_channel 14.0
+set state_channel 14.0
+set wheel_channel 12.0
+set macro_halo 2.0
+set pin_layer M4
+set pin_edge east
+
+# Power grid
+set strap_pitch 5.4
+
+# Placement
+set place_density 0.62
+set routing_layers {M1 M5}
+# SLVT stays in reserve for timing repair, which may use it on up to a quarter of the cells.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *_ASAP7_75t_SL}
+
+# Scan
+set chain_count 2

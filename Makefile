@@ -103,10 +103,10 @@ cts-slice route-slice:
 	@exit 1
 
 # Checks
-check-floorplan: $(S)/3_2_place_scan.odb
+check-floorplan: $(S)/3_place.odb
 	DESIGN=qrl_slice ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(S)/check_floorplan.log
 
-check-floorplan-bad: $(S)/3_2_place_scan.odb
+check-floorplan-bad: $(S)/3_place.odb
 	DESIGN=qrl_slice ODB=$< CASE=tests/cases/floorplan_bad.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(S)/check_floorplan_bad.log 2>&1 && { echo "check-floorplan-bad: the check passed a bad floorplan" >&2; exit 1; } || \
 	  grep -q "FLOORPLAN CHECK FAIL" $(S)/check_floorplan_bad.log
@@ -123,7 +123,16 @@ ci-early: $(S)/3_2_place_scan.odb $(T)/1_synth.v
 	signoff run signoff/qrl_slice.toml --early $(S)/3_2_place_scan.odb -j $(THREADS) --out $(BUILD)/signoff/qrl_slice.early
 	signoff run signoff/qrl_top.toml --early $(T)/1_synth.v -j $(THREADS) --out $(BUILD)/signoff/qrl_top.early
 
-ci: ci-signoff ci-place ci-early check-floorplan check-floorplan-bad
+# Every step runs even after a failure, and the last line counts them.
+CI_STEPS := ci-signoff ci-place ci-early check-floorplan check-floorplan-bad
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed" >&2; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(S) $(T)

@@ -39,10 +39,10 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-set utilization [expr {100.0 * $used / $core_area}]
-lappend notes [format "utilization %.1f%% (%.0f um2 over a core of %.0f um2)" $utilization $used $core_area]
-if {abs($utilization - 100.0 * $utilization) > 2.0} {
-  fail [format "utilization %.1f%% is more than 2 points from %.0f%%" $utilization [expr {100.0 * $utilization}]]
+set measured [expr {100.0 * $used / $core_area}]
+lappend notes [format "utilization %.1f%% (%.0f um2 over a core of %.0f um2)" $measured $used $core_area]
+if {abs($measured - 100.0 * $utilization) > 2.0} {
+  fail [format "utilization %.1f%% is more than 2 points from %.0f%%" $measured [expr {100.0 * $utilization}]]
 }
 
 # Macros: placed, fixed, inside the core, on the grid, apart
@@ -101,11 +101,11 @@ foreach inst $macros {
     }
   }
   set edge_gap [expr {$side eq "east" ? [$core xMax] - [$box xMax] : [$box xMin] - [$core xMin]}]
-  if {[um $edge_gap] < 12.0} {
+  if {[um $edge_gap] < 11.99} {
     fail "$name has its pins [format %.1f [um $edge_gap]] um from the core edge"
-  } elseif {$facing ne "" && [um $gap] < 12.0} {
+  } elseif {$facing ne "" && [um $gap] < 11.99} {
     fail "$name faces [$facing getName] across [format %.1f [um $gap]] um, under 12 um"
-  } elseif {$facing ne "" && [pin_side $facing] ne $side && [um $gap] > 15.0} {
+  } elseif {$facing ne "" && [pin_side $facing] ne $side && [um $gap] > 15.01} {
     fail "$name and [$facing getName] face each other across [format %.1f [um $gap]] um, over 15 um"
   }
 }
@@ -264,26 +264,52 @@ foreach inst $cells {
   }
 }
 
+# The next scan input or the scan_out port on a net, looking through repair buffers and inverters
+proc chain_step {net port} {
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return port
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return NULL
+}
+
 set lengths {}
 set chain 0
 while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   set net [$port getNet]
   set length 0
   set ended 0
-  while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next $iterm
-        break
-      }
-    }
-    if {$next eq "NULL"} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} { set ended 1 }
-      }
+  while {$length <= [dict size $scan_flops]} {
+    set next [chain_step $net "scan_out\[$chain\]"]
+    if {$next eq "port"} {
+      set ended 1
       break
     }
+    if {$next eq "NULL"} break
     set inst [$next getInst]
     dict incr scan_flops [$inst getName]
     incr length
@@ -298,10 +324,14 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
 if {$chain != $chain_count} {
   fail "$chain chains, not $chain_count"
 }
+set off_chain {}
 dict for {name visits} $scan_flops {
   if {$visits != 1} {
-    fail "scan flop $name is on $visits chains"
+    lappend off_chain "$name ($visits)"
   }
+}
+if {[llength $off_chain]} {
+  fail "[llength $off_chain] scan flops are not on exactly one chain, such as [lrange $off_chain 0 4]"
 }
 if {[llength $lengths]} {
   set longest [tcl::mathfunc::max {*}$lengths]

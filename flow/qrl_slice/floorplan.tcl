@@ -90,8 +90,14 @@ stack [lrange $banks 2 3] $bank_east R0 $bottom $top 33.6
 set wheel_y [snap [expr {$bottom + ($core_height - 42.0) / 2}] $row_height]
 place_macro -macro_name [lindex $wheel 0] -location [list $wheel_x $wheel_y] -orientation R0
 
+# Halos as hard blockages, so that global placement keeps out as well as the cut rows
+set halo [expr {round($macro_halo * $dbu)}]
 foreach name [concat $pool $banks $wheel] {
-  [$block findInst $name] setPlacementStatus FIRM
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
 # Pins on the spine edge in the order of the pin-order file, spread over the edge

@@ -1,0 +1,21 @@
+# qrl_top settings, by stage
+
+# Floorplan
+set spine_width 28.0
+set channel_height 10.0
+set strip_width 8.0
+set edge_gap 2.16
+set macro_halo 2.0
+
+# Power grid
+set strap_pitch 10.8
+set mesh_pitch 21.6
+
+# Placement
+set place_density 0.55
+set routing_layers {M1 M7}
+# SLVT stays in reserve for timing repair, which may use it on up to a quarter of the cells.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *_ASAP7_75t_SL}
+
+# Scan
+set chain_count 8

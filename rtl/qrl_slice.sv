@@ -1,0 +1,594 @@
+// Hardened slice of Irshad-QRL: QP buckets, pending lists and timer wheel for 512 QPs
+// Every port meets a flip-flop. Arrivals go through a port register with a one-word skid into
+// the QP pipeline; fast-path descriptors, released descriptors and configuration answers leave
+// through the output queue in the order of their state updates. After reset the slice loads
+// every QP word and clears every wheel slot before it raises arr_ready.
+module qrl_slice
+  import qrl_pkg::*;
+#(
+  parameter int PROFILE_COUNT = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        arr_valid,
+  input  logic [63:0] arr_data,
+  input  logic        arr_held,
+  input  logic [11:0] arr_release,
+  output logic        arr_ready,
+
+  output logic        rel_valid,
+  output logic [63:0] rel_data,
+  input  logic        rel_ready,
+
+  input  logic [11:0] time_now,
+  input  logic        time_tick,
+
+  // Scan chains are stitched after placement
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        scan_en,
+  input  logic [1:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [1:0]  scan_out
+);
+
+  localparam int OUTPUT_DEPTH = 4;
+  localparam int INSERT_DEPTH = 8;
+
+  // Full bucket of the default profile, last 0, empty list
+  localparam logic [63:0] QP_INIT_WORD = {18'(int'(BURST_DEFAULT) * 128), 46'd0};
+  localparam logic [63:0] SWEEP_MASK = {30'h3fffffff, 34'd0};
+
+  // ---------------------------------------------------------------------------
+  // Reset registers
+  // ---------------------------------------------------------------------------
+
+  logic reset_first_n;
+  logic reset_second_n;
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset_first_n <= rst_n;
+    reset_second_n <= reset_first_n;
+  end
+
+  assign reset = !reset_second_n;
+
+  // ---------------------------------------------------------------------------
+  // Time base
+  // ---------------------------------------------------------------------------
+
+  logic [11:0] now_next;
+  logic [11:0] now;
+  logic        tick;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      now_next <= 12'd0;
+      now <= 12'd0;
+      tick <= 1'b0;
+    end else begin
+      now_next <= time_now;
+      now <= now_next;
+      tick <= time_tick;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Initialization
+  // ---------------------------------------------------------------------------
+
+  logic [7:0] init_count;
+  logic       init_done;
+  logic       init_active;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_count <= 8'd0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      init_count <= init_count + 8'd1;
+      init_done <= init_count == 8'd255;
+    end
+  end
+
+  assign init_active = !init_done;
+
+  // ---------------------------------------------------------------------------
+  // Arrival port register and skid
+  // ---------------------------------------------------------------------------
+
+  logic        port_valid;
+  logic [63:0] port_data;
+  logic        port_held;
+  logic [11:0] port_release;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        skid_held;
+  logic [11:0] skid_release;
+  logic        arrival_take;
+  logic        port_stays;
+  logic        skid_next;
+
+  always_comb begin
+    port_stays = 1'b0;
+    skid_next = 1'b0;
+    if (skid_valid) begin
+      skid_next = !arrival_take || port_valid;
+      port_stays = !arrival_take && port_valid;
+    end else begin
+      skid_next = !arrival_take && port_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      arr_ready <= 1'b0;
+    end else begin
+      port_valid <= arr_ready ? arr_valid : port_stays;
+      skid_valid <= skid_next;
+      // Assumes a word arrives whenever arr_ready is high, so no input reaches this flop.
+      arr_ready <= init_done && !(skid_next && (port_stays || arr_ready));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arr_ready) begin
+      port_data <= arr_data;
+      port_held <= arr_held;
+      port_release <= arr_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_valid ? arrival_take : !arrival_take) begin
+      skid_data <= port_data;
+      skid_held <= port_held;
+      skid_release <= port_release;
+    end
+  end
+
+  logic        arrival_valid;
+  logic [63:0] arrival_data;
+  logic        arrival_held;
+  logic [11:0] arrival_release;
+
+  assign arrival_valid = skid_valid || port_valid;
+  assign arrival_data = skid_valid ? skid_data : port_data;
+  assign arrival_held = skid_valid ? skid_held : port_held;
+  assign arrival_release = skid_valid ? skid_release : port_release;
+
+  // Slice number, for released descriptors
+  logic [1:0] slice_id;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slice_id <= 2'd0;
+    end else if (arrival_take && !arrival_data[DESC_KIND]) begin
+      slice_id <= arrival_data[DESC_QP_LO+1:DESC_QP_LO];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Units
+  // ---------------------------------------------------------------------------
+
+  logic [PROFILE_COUNT-1:0][RATE_BITS-1:0]  profile_rate;
+  logic [PROFILE_COUNT-1:0][BURST_BITS-1:0] profile_burst;
+  logic [PROFILE_COUNT-1:0][4:0]            profile_mantissa;
+  logic [PROFILE_COUNT-1:0][3:0]            profile_shift;
+  logic                                     profile_write_valid;
+  logic [4:0]                               profile_write_index;
+  logic [RATE_BITS-1:0]                     profile_write_rate;
+  logic [BURST_BITS-1:0]                    profile_write_burst;
+
+  logic            bank_read_valid;
+  logic [1:0]      bank_read_bank;
+  logic [6:0]      bank_read_address;
+  logic [3:0][63:0] bank_read_data;
+  logic            bank_write_valid;
+  logic [1:0]      bank_write_bank;
+  logic [6:0]      bank_write_address;
+  logic [63:0]     bank_write_data;
+  logic [63:0]     bank_write_mask;
+
+  logic [4:0]      pool_available;
+  logic            pool_reserve_valid;
+  logic [1:0]      pool_reserve_count;
+  logic [2:0][9:0] free_head;
+  logic [1:0]      free_pop_count;
+  logic [1:0]      free_unreserve_count;
+  logic            free_valid;
+  logic [9:0]      free_index;
+  logic            free_second_valid;
+  logic [9:0]      free_second_index;
+  logic            pool_write_valid;
+  logic [9:0]      pool_write_index;
+  logic [63:0]     pool_write_data;
+
+  logic            request_valid;
+  logic            request_direct;
+  logic [8:0]      request_qp;
+  logic [11:0]     request_base;
+  logic [18:0]     request_margin;
+  logic [4:0]      request_mantissa;
+  logic [3:0]      request_shift;
+  logic            insert_valid;
+  logic [8:0]      insert_qp;
+  logic [11:0]     insert_base;
+  logic [11:0]     insert_delay;
+  logic [1:0]      delay_count;
+  logic [3:0]      insert_count;
+
+  logic            link_valid;
+  logic [8:0]      link_qp;
+  logic [8:0]      link_value;
+  logic            link_take;
+
+  logic            visitor_valid;
+  logic            visitor_release;
+  logic [8:0]      visitor_qp;
+  logic [9:0]      visitor_head;
+  logic [63:0]     visitor_entry;
+  logic            visitor_stale;
+  logic            visitor_take;
+  logic            result_valid;
+  logic [1:0]      result_code;
+  logic [9:0]      result_head;
+  logic [8:0]      result_link;
+  logic            result_pending;
+
+  logic [11:0]     visit_tick;
+  logic            slot_request;
+  logic            slot_grant;
+  logic            slot_ready;
+  logic [31:0]     slot_content;
+
+  logic            pool_read_valid;
+  logic [9:0]      pool_read_index;
+  logic            pool_read_grant;
+  logic [63:0]     pool_read_data;
+
+  logic            output_valid;
+  logic [63:0]     output_data;
+  logic [3:0]      output_occupancy;
+
+  logic            issue_valid;
+  logic            issue_state;
+  logic [8:0]      issue_qp;
+  logic            issue_config;
+  logic [3:0]      stage_state;
+  logic [3:0][8:0] stage_qp;
+  logic            config_in_flight;
+  logic            sweep_block;
+  logic [3:0]      bank_read_busy;
+  logic [3:0]      bank_write_busy;
+  logic            sweep_read_valid;
+  logic [1:0]      sweep_bank;
+  logic [6:0]      sweep_address;
+  logic            sweep_write_valid;
+  logic [63:0]     sweep_write_data;
+
+  qrl_slice_profiles #(
+    .PROFILE_COUNT (PROFILE_COUNT)
+  ) u_profiles (
+    .clk         (clk),
+    .reset       (reset),
+    .write_valid (profile_write_valid),
+    .write_index (profile_write_index),
+    .write_rate  (profile_write_rate),
+    .write_burst (profile_write_burst),
+    .rate        (profile_rate),
+    .burst       (profile_burst),
+    .mantissa    (profile_mantissa),
+    .shift       (profile_shift)
+  );
+
+  qrl_slice_pipeline #(
+    .PROFILE_COUNT   (PROFILE_COUNT),
+    .OUTPUT_CAPACITY (OUTPUT_DEPTH + 1),
+    .INSERT_CAPACITY (INSERT_DEPTH)
+  ) u_pipeline (
+    .clk                  (clk),
+    .reset                (reset),
+    .init_done            (init_done),
+    .now                  (now),
+    .now_next             (now_next),
+    .slice_id             (slice_id),
+    .arrival_valid        (arrival_valid),
+    .arrival_data         (arrival_data),
+    .arrival_held         (arrival_held),
+    .arrival_release      (arrival_release),
+    .arrival_take         (arrival_take),
+    .visitor_valid        (visitor_valid),
+    .visitor_release      (visitor_release),
+    .visitor_qp           (visitor_qp),
+    .visitor_head         (visitor_head),
+    .visitor_entry        (visitor_entry),
+    .visitor_stale        (visitor_stale),
+    .visitor_take         (visitor_take),
+    .link_valid           (link_valid),
+    .link_qp              (link_qp),
+    .link_value           (link_value),
+    .link_take            (link_take),
+    .sweep_block          (sweep_block),
+    .output_occupancy     (output_occupancy),
+    .insert_count         (insert_count),
+    .delay_count          (delay_count),
+    .pool_available       (pool_available),
+    .pool_reserve_valid   (pool_reserve_valid),
+    .pool_reserve_count   (pool_reserve_count),
+    .profile_rate         (profile_rate),
+    .profile_burst        (profile_burst),
+    .profile_mantissa     (profile_mantissa),
+    .profile_shift        (profile_shift),
+    .profile_write_valid  (profile_write_valid),
+    .profile_write_index  (profile_write_index),
+    .profile_write_rate   (profile_write_rate),
+    .profile_write_burst  (profile_write_burst),
+    .bank_read_valid      (bank_read_valid),
+    .bank_read_bank       (bank_read_bank),
+    .bank_read_address    (bank_read_address),
+    .bank_read_data       (bank_read_data),
+    .bank_write_valid     (bank_write_valid),
+    .bank_write_bank      (bank_write_bank),
+    .bank_write_address   (bank_write_address),
+    .bank_write_data      (bank_write_data),
+    .bank_write_mask      (bank_write_mask),
+    .free_head            (free_head),
+    .free_pop_count       (free_pop_count),
+    .free_unreserve_count (free_unreserve_count),
+    .free_valid           (free_valid),
+    .free_index           (free_index),
+    .free_second_valid    (free_second_valid),
+    .free_second_index    (free_second_index),
+    .pool_write_valid     (pool_write_valid),
+    .pool_write_index     (pool_write_index),
+    .pool_write_data      (pool_write_data),
+    .insert_valid         (request_valid),
+    .insert_direct        (request_direct),
+    .insert_qp            (request_qp),
+    .insert_base          (request_base),
+    .insert_margin        (request_margin),
+    .insert_mantissa      (request_mantissa),
+    .insert_shift         (request_shift),
+    .output_valid         (output_valid),
+    .output_data          (output_data),
+    .result_valid         (result_valid),
+    .result_code          (result_code),
+    .result_head          (result_head),
+    .result_link          (result_link),
+    .result_pending       (result_pending),
+    .issue_valid          (issue_valid),
+    .issue_state          (issue_state),
+    .issue_qp             (issue_qp),
+    .issue_config         (issue_config),
+    .stage_state          (stage_state),
+    .stage_qp             (stage_qp),
+    .config_in_flight     (config_in_flight)
+  );
+
+  qrl_slice_allocator u_allocator (
+    .clk               (clk),
+    .reset             (reset),
+    .reserve_valid     (pool_reserve_valid),
+    .reserve_count     (pool_reserve_count),
+    .available         (pool_available),
+    .pop_count         (free_pop_count),
+    .unreserve_count   (free_unreserve_count),
+    .head              (free_head),
+    .free_valid        (free_valid),
+    .free_index        (free_index),
+    .free_second_valid (free_second_valid),
+    .free_second_index (free_second_index)
+  );
+
+  qrl_slice_delay u_delay (
+    .clk              (clk),
+    .reset            (reset),
+    .request_valid    (request_valid),
+    .request_direct   (request_direct),
+    .request_qp       (request_qp),
+    .request_base     (request_base),
+    .request_margin   (request_margin),
+    .request_mantissa (request_mantissa),
+    .request_shift    (request_shift),
+    .insert_valid     (insert_valid),
+    .insert_qp        (insert_qp),
+    .insert_base      (insert_base),
+    .insert_delay     (insert_delay),
+    .busy_count       (delay_count)
+  );
+
+  qrl_slice_wheel #(
+    .INSERT_DEPTH (INSERT_DEPTH)
+  ) u_wheel (
+    .clk          (clk),
+    .reset        (reset),
+    .init_active  (init_active),
+    .init_slot    (init_count),
+    .now          (now),
+    .insert_valid (insert_valid),
+    .insert_qp    (insert_qp),
+    .insert_base  (insert_base),
+    .insert_delay (insert_delay),
+    .insert_count (insert_count),
+    .link_valid   (link_valid),
+    .link_qp      (link_qp),
+    .link_value   (link_value),
+    .link_take    (link_take),
+    .visit_tick   (visit_tick),
+    .slot_request (slot_request),
+    .slot_grant   (slot_grant),
+    .slot_ready   (slot_ready),
+    .slot_content (slot_content)
+  );
+
+  qrl_slice_visitor u_visitor (
+    .clk              (clk),
+    .reset            (reset),
+    .init_done        (init_done),
+    .now              (now),
+    .visit_tick       (visit_tick),
+    .slot_request     (slot_request),
+    .slot_grant       (slot_grant),
+    .slot_ready       (slot_ready),
+    .slot_content     (slot_content),
+    .pool_read_valid  (pool_read_valid),
+    .pool_read_index  (pool_read_index),
+    .pool_read_grant  (pool_read_grant),
+    .pool_read_data   (pool_read_data),
+    .pool_write_valid (pool_write_valid),
+    .pool_write_index (pool_write_index),
+    .op_valid         (visitor_valid),
+    .op_release       (visitor_release),
+    .op_qp            (visitor_qp),
+    .op_head          (visitor_head),
+    .op_entry         (visitor_entry),
+    .op_stale         (visitor_stale),
+    .op_take          (visitor_take),
+    .result_valid     (result_valid),
+    .result_code      (result_code),
+    .result_head      (result_head),
+    .result_link      (result_link),
+    .result_pending   (result_pending)
+  );
+
+  qrl_slice_sweep #(
+    .PROFILE_COUNT (PROFILE_COUNT)
+  ) u_sweep (
+    .clk              (clk),
+    .reset            (reset),
+    .init_done        (init_done),
+    .now              (now),
+    .tick             (tick),
+    .profile_rate     (profile_rate),
+    .profile_burst    (profile_burst),
+    .bank_read_busy   (bank_read_busy),
+    .bank_write_busy  (bank_write_busy),
+    .read_valid       (sweep_read_valid),
+    .read_bank        (sweep_bank),
+    .read_address     (sweep_address),
+    .bank_read_data   (bank_read_data),
+    .write_valid      (sweep_write_valid),
+    .write_data       (sweep_write_data),
+    .issue_valid      (issue_valid),
+    .issue_state      (issue_state),
+    .issue_qp         (issue_qp),
+    .issue_config     (issue_config),
+    .stage_state      (stage_state),
+    .stage_qp         (stage_qp),
+    .config_in_flight (config_in_flight),
+    .block_issue      (sweep_block)
+  );
+
+  qrl_slice_output_queue #(
+    .DEPTH (OUTPUT_DEPTH)
+  ) u_output_queue (
+    .clk        (clk),
+    .reset      (reset),
+    .push_valid (output_valid),
+    .push_data  (output_data),
+    .rel_ready  (rel_ready),
+    .rel_valid  (rel_valid),
+    .rel_data   (rel_data),
+    .occupancy  (output_occupancy)
+  );
+
+  // ---------------------------------------------------------------------------
+  // State banks
+  // ---------------------------------------------------------------------------
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_state_bank
+    logic        pipeline_read;
+    logic        pipeline_write;
+    logic        sweep_write;
+    logic        read_enable;
+    logic [6:0]  read_address;
+    logic        write_enable;
+    logic [6:0]  write_address;
+    logic [63:0] write_data;
+    logic [63:0] write_mask;
+
+    assign pipeline_read = bank_read_valid && bank_read_bank == 2'(bank);
+    assign pipeline_write = bank_write_valid && bank_write_bank == 2'(bank);
+    assign sweep_write = sweep_write_valid && sweep_bank == 2'(bank);
+    assign bank_read_busy[bank] = pipeline_read;
+    assign bank_write_busy[bank] = pipeline_write;
+
+    assign read_enable = pipeline_read || (sweep_read_valid && sweep_bank == 2'(bank));
+    assign read_address = pipeline_read ? bank_read_address : sweep_address;
+
+    always_comb begin
+      write_enable = 1'b0;
+      write_address = bank_write_address;
+      write_data = bank_write_data;
+      write_mask = bank_write_mask;
+      if (init_active) begin
+        write_enable = !init_count[7];
+        write_address = init_count[6:0];
+        write_data = QP_INIT_WORD;
+        write_mask = '1;
+      end else if (pipeline_write) begin
+        write_enable = 1'b1;
+      end else if (sweep_write) begin
+        write_enable = 1'b1;
+        write_address = sweep_address;
+        write_data = sweep_write_data;
+        write_mask = SWEEP_MASK;
+      end
+    end
+
+    qrl_rf_128x64 u_state (
+      .clk        (clk),
+      .read_en    (read_enable),
+      .read_addr  (read_address),
+      .read_data  (bank_read_data[bank]),
+      .write_en   (write_enable),
+      .write_addr (write_address),
+      .write_data (write_data),
+      .write_mask (write_mask)
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pending pool
+  // ---------------------------------------------------------------------------
+
+  logic [3:0][63:0] pool_bank_data;
+  logic [1:0]       pool_read_bank;
+
+  // Appends write without waiting; the visitor's read takes a cycle in which its bank is free.
+  assign pool_read_grant = pool_read_valid
+                        && !(pool_write_valid && pool_write_index[9:8] == pool_read_index[9:8]);
+
+  always_ff @(posedge clk) begin
+    if (pool_read_grant) begin
+      pool_read_bank <= pool_read_index[9:8];
+    end
+  end
+
+  assign pool_read_data = pool_bank_data[pool_read_bank];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_pool_bank
+    logic write_here;
+    logic read_here;
+
+    assign write_here = pool_write_valid && pool_write_index[9:8] == 2'(bank);
+    assign read_here = pool_read_grant && pool_read_index[9:8] == 2'(bank);
+
+    qrl_ram_256x64 u_pool (
+      .clk        (clk),
+      .enable     (write_here || read_here),
+      .write      (write_here),
+      .addr       (write_here ? pool_write_index[7:0] : pool_read_index[7:0]),
+      .write_data (pool_write_data),
+      .read_data  (pool_bank_data[bank])
+    );
+  end
+
+  assign scan_out = 2'b00;
+
+endmodule

@@ -1,0 +1,204 @@
+// Pending-pool allocator of one slice
+// A map of 1,024 flops marks the free pool entries. Each bank keeps its lowest free entry in a
+// candidate register, and up to two candidates a cycle move into a short queue of free entries.
+// Arrivals reserve entries of that queue when they issue, so the charge stage always finds the
+// entries it takes at the queue head and never waits. A bank's candidate is refreshed one cycle
+// after it was taken, because the find-first runs on the registered map.
+module qrl_slice_allocator #(
+  parameter int QUEUE_DEPTH = 12
+) (
+  input  logic            clk,
+  input  logic            reset,
+
+  // Reservations at issue
+  input  logic            reserve_valid,
+  input  logic [1:0]      reserve_count,
+  output logic [4:0]      available,
+
+  // Entries taken by the charge stage
+  input  logic [1:0]      pop_count,
+  input  logic [1:0]      unreserve_count,
+  output logic [2:0][9:0] head,
+
+  // Entries returned by releases
+  input  logic            free_valid,
+  input  logic [9:0]      free_index,
+  input  logic            free_second_valid,
+  input  logic [9:0]      free_second_index
+);
+
+  localparam int COUNT_BITS = 5;
+
+  logic [3:0][255:0]          free_map;
+  logic [3:0]                 candidate_valid;
+  logic [3:0][7:0]            candidate_index;
+  logic [QUEUE_DEPTH-1:0][9:0] queue;
+  logic [COUNT_BITS-1:0]      count;
+  logic [COUNT_BITS-1:0]      reserved;
+  logic [1:0]                 rotate;
+  logic                       free_delayed_valid;
+  logic [9:0]                 free_delayed_index;
+
+  // Lowest set bit of a bank, as valid and index
+  function automatic logic [8:0] find_first(input logic [255:0] bits);
+    logic [15:0]      group_any;
+    logic [15:0][3:0] group_low;
+    logic [3:0]       group;
+    for (int group_index = 0; group_index < 16; group_index++) begin
+      group_any[group_index] = |bits[group_index*16 +: 16];
+      group_low[group_index] = 4'd0;
+      for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+        if (bits[group_index*16 + bit_index]) begin
+          group_low[group_index] = 4'(bit_index);
+        end
+      end
+    end
+    group = 4'd0;
+    for (int group_index = 15; group_index >= 0; group_index--) begin
+      if (group_any[group_index]) begin
+        group = 4'(group_index);
+      end
+    end
+    find_first = {|group_any, group, group_low[group]};
+  endfunction
+
+  // Choice of up to two candidates
+  logic [4:0]  room;
+  logic [3:0]  take;
+  logic [1:0]  push_count;
+  logic [9:0]  push_first;
+  logic [9:0]  push_second;
+
+  assign room = 5'(QUEUE_DEPTH) - count;
+
+  always_comb begin
+    logic [1:0] bank;
+    take = 4'b0;
+    push_count = 2'd0;
+    push_first = 10'd0;
+    push_second = 10'd0;
+    for (int step = 0; step < 4; step++) begin
+      bank = rotate + 2'(step);
+      if (candidate_valid[bank] && 5'(push_count) < room && push_count < 2'd2) begin
+        take[bank] = 1'b1;
+        if (push_count == 2'd0) begin
+          push_first = {bank, candidate_index[bank]};
+        end else begin
+          push_second = {bank, candidate_index[bank]};
+        end
+        push_count = push_count + 2'd1;
+      end
+    end
+  end
+
+  // Free map and candidates
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic [255:0] clear_hit;
+    logic [255:0] set_hit;
+    logic [15:0]  clear_high;
+    logic [15:0]  clear_low;
+    logic [15:0]  set_high;
+    logic [15:0]  set_low;
+    logic [15:0]  second_high;
+    logic [15:0]  second_low;
+    logic         set_here;
+    logic         second_here;
+    logic [8:0]   first_free;
+
+    // Predecoded index lines
+    always_comb begin
+      set_here = free_valid && free_index[9:8] == 2'(bank);
+      second_here = free_delayed_valid && free_delayed_index[9:8] == 2'(bank);
+      for (int line = 0; line < 16; line++) begin
+        clear_high[line] = take[bank] && candidate_index[bank][7:4] == 4'(line);
+        clear_low[line] = candidate_index[bank][3:0] == 4'(line);
+        set_high[line] = set_here && free_index[7:4] == 4'(line);
+        set_low[line] = free_index[3:0] == 4'(line);
+        second_high[line] = second_here && free_delayed_index[7:4] == 4'(line);
+        second_low[line] = free_delayed_index[3:0] == 4'(line);
+      end
+      for (int entry = 0; entry < 256; entry++) begin
+        clear_hit[entry] = clear_high[entry / 16] && clear_low[entry % 16];
+        set_hit[entry] = (set_high[entry / 16] && set_low[entry % 16])
+                      || (second_high[entry / 16] && second_low[entry % 16]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        free_map[bank] <= '1;
+      end else begin
+        free_map[bank] <= (free_map[bank] & ~clear_hit) | set_hit;
+      end
+    end
+
+    // The map changes at the end of a cycle in which the candidate was taken, so the value found
+    // in that cycle is stale and is dropped for one cycle.
+    assign first_free = find_first(free_map[bank]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        candidate_valid[bank] <= 1'b0;
+      end else begin
+        candidate_valid[bank] <= first_free[8] && !take[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      candidate_index[bank] <= first_free[7:0];
+    end
+  end
+
+  // Second free of a release goes one cycle later
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_delayed_valid <= 1'b0;
+    end else begin
+      free_delayed_valid <= free_second_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_delayed_index <= free_second_index;
+  end
+
+  // Free-entry queue
+  always_ff @(posedge clk) begin
+    logic [QUEUE_DEPTH-1:0][9:0] shifted;
+    logic [COUNT_BITS-1:0]       remaining;
+    remaining = count - COUNT_BITS'(pop_count);
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      shifted[entry] = queue[entry];
+      if (entry + int'(pop_count) < QUEUE_DEPTH) begin
+        shifted[entry] = queue[entry + int'(pop_count)];
+      end
+    end
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (push_count != 2'd0 && COUNT_BITS'(entry) == remaining) begin
+        shifted[entry] = push_first;
+      end
+      if (push_count == 2'd2 && COUNT_BITS'(entry) == remaining + 1'b1) begin
+        shifted[entry] = push_second;
+      end
+    end
+    queue <= shifted;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= '0;
+      reserved <= '0;
+      rotate <= 2'd0;
+    end else begin
+      count <= count - COUNT_BITS'(pop_count) + COUNT_BITS'(push_count);
+      reserved <= reserved + (reserve_valid ? COUNT_BITS'(reserve_count) : '0) - COUNT_BITS'(unreserve_count);
+      if (push_count != 2'd0) begin
+        rotate <= rotate + 2'd1;
+      end
+    end
+  end
+
+  assign available = count - reserved;
+  assign head = {queue[2], queue[1], queue[0]};
+
+endmodule

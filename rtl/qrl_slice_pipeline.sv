@@ -1,0 +1,941 @@
+// QP read-modify-write pipeline of one slice
+// Ops issue one a cycle from the arrival port, the visitor and the link queue. An op reads its QP
+// word from the state bank, refills it in the next stage at the tick of its charge stage, and is
+// charged and decided in the charge stage. Only the charge stage loops: a follower on the same QP
+// one op behind takes the state from the write-back register and adds at most one rate, one two
+// behind takes it in the refill stage, and older results are merged from the write-back register
+// and its copy one cycle later when the word is read.
+module qrl_slice_pipeline
+  import qrl_pkg::*;
+#(
+  parameter int PROFILE_COUNT = 16,
+  parameter int OUTPUT_CAPACITY = 5,
+  parameter int INSERT_CAPACITY = 8
+) (
+  input  logic                                    clk,
+  input  logic                                    reset,
+  input  logic                                    init_done,
+  input  logic [11:0]                             now,
+  input  logic [11:0]                             now_next,
+  input  logic [1:0]                              slice_id,
+
+  // Arrival port
+  input  logic                                    arrival_valid,
+  input  logic [63:0]                             arrival_data,
+  input  logic                                    arrival_held,
+  input  logic [11:0]                             arrival_release,
+  output logic                                    arrival_take,
+
+  // Visitor ops
+  input  logic                                    visitor_valid,
+  input  logic                                    visitor_release,
+  input  logic [8:0]                              visitor_qp,
+  input  logic [9:0]                              visitor_head,
+  input  logic [63:0]                             visitor_entry,
+  input  logic                                    visitor_stale,
+  output logic                                    visitor_take,
+
+  // Link writes
+  input  logic                                    link_valid,
+  input  logic [8:0]                              link_qp,
+  input  logic [8:0]                              link_value,
+  output logic                                    link_take,
+
+  // Issue limits
+  input  logic                                    sweep_block,
+  input  logic [3:0]                              output_occupancy,
+  input  logic [3:0]                              insert_count,
+  input  logic [1:0]                              delay_count,
+  input  logic [4:0]                              pool_available,
+  output logic                                    pool_reserve_valid,
+  output logic [1:0]                              pool_reserve_count,
+
+  // Profiles
+  input  logic [PROFILE_COUNT-1:0][RATE_BITS-1:0]  profile_rate,
+  input  logic [PROFILE_COUNT-1:0][BURST_BITS-1:0] profile_burst,
+  input  logic [PROFILE_COUNT-1:0][4:0]            profile_mantissa,
+  input  logic [PROFILE_COUNT-1:0][3:0]            profile_shift,
+  output logic                                    profile_write_valid,
+  output logic [4:0]                              profile_write_index,
+  output logic [RATE_BITS-1:0]                    profile_write_rate,
+  output logic [BURST_BITS-1:0]                   profile_write_burst,
+
+  // State banks
+  output logic                                    bank_read_valid,
+  output logic [1:0]                              bank_read_bank,
+  output logic [6:0]                              bank_read_address,
+  input  logic [3:0][63:0]                        bank_read_data,
+  output logic                                    bank_write_valid,
+  output logic [1:0]                              bank_write_bank,
+  output logic [6:0]                              bank_write_address,
+  output logic [63:0]                             bank_write_data,
+  output logic [63:0]                             bank_write_mask,
+
+  // Pending pool
+  input  logic [2:0][9:0]                         free_head,
+  output logic [1:0]                              free_pop_count,
+  output logic [1:0]                              free_unreserve_count,
+  output logic                                    free_valid,
+  output logic [9:0]                              free_index,
+  output logic                                    free_second_valid,
+  output logic [9:0]                              free_second_index,
+  output logic                                    pool_write_valid,
+  output logic [9:0]                              pool_write_index,
+  output logic [63:0]                             pool_write_data,
+
+  // Wheel inserts
+  output logic                                    insert_valid,
+  output logic                                    insert_direct,
+  output logic [8:0]                              insert_qp,
+  output logic [11:0]                             insert_base,
+  output logic [18:0]                             insert_margin,
+  output logic [4:0]                              insert_mantissa,
+  output logic [3:0]                              insert_shift,
+
+  // Output queue
+  output logic                                    output_valid,
+  output logic [63:0]                             output_data,
+
+  // Visitor results
+  output logic                                    result_valid,
+  output logic [1:0]                              result_code,
+  output logic [9:0]                              result_head,
+  output logic [8:0]                              result_link,
+  output logic                                    result_pending,
+
+  // Sweep
+  output logic                                    issue_valid,
+  output logic                                    issue_state,
+  output logic [8:0]                              issue_qp,
+  output logic                                    issue_config,
+  output logic [3:0]                              stage_state,
+  output logic [3:0][8:0]                         stage_qp,
+  output logic                                    config_in_flight
+);
+
+  localparam logic [2:0] OP_ARRIVAL = 3'd0;
+  localparam logic [2:0] OP_CONFIG = 3'd1;
+  localparam logic [2:0] OP_PROBE = 3'd2;
+  localparam logic [2:0] OP_RELEASE = 3'd3;
+  localparam logic [2:0] OP_LINK = 3'd4;
+
+  localparam logic [2:0] CONFIG_REFUSED = 3'd0;
+  localparam logic [2:0] CONFIG_QP_READ = 3'd1;
+  localparam logic [2:0] CONFIG_QP_WRITE = 3'd2;
+  localparam logic [2:0] CONFIG_QP_TOKENS = 3'd3;
+  localparam logic [2:0] CONFIG_PROFILE_READ = 3'd4;
+  localparam logic [2:0] CONFIG_PROFILE_WRITE = 3'd5;
+
+  localparam logic [1:0] RESULT_PROBE = 2'd0;
+  localparam logic [1:0] RESULT_RETRY = 2'd1;
+  localparam logic [1:0] RESULT_CONTINUE = 2'd2;
+  localparam logic [1:0] RESULT_DONE = 2'd3;
+
+  localparam logic [63:0] STATE_MASK = {{55{1'b1}}, 9'd0};
+  localparam logic [63:0] LINK_MASK = {55'd0, {9{1'b1}}};
+
+  // Ops wait this long behind arrivals before they take the slot
+  localparam logic [3:0] AGE_LIMIT = 4'd15;
+
+  // ---------------------------------------------------------------------------
+  // Stage registers
+  // ---------------------------------------------------------------------------
+
+  // Read stage
+  logic        read_valid;
+  logic [2:0]  read_type;
+  logic        read_state;
+  logic [8:0]  read_qp;
+  logic [63:0] read_payload;
+  logic        read_held;
+  logic [11:0] read_release;
+  logic [1:0]  read_reserved;
+  logic [2:0]  read_config;
+  logic [9:0]  read_head_pointer;
+
+  // Refill stage
+  logic        refill_valid;
+  logic [2:0]  refill_type;
+  logic        refill_state;
+  logic [8:0]  refill_qp;
+  logic [63:0] refill_payload;
+  logic        refill_held;
+  logic [11:0] refill_release;
+  logic [1:0]  refill_reserved;
+  logic [2:0]  refill_config;
+  logic [9:0]  refill_head_pointer;
+  logic [17:0] refill_tokens;
+  logic [10:0] refill_elapsed;
+  logic [4:0]  refill_profile;
+  logic [9:0]  refill_head;
+  logic [9:0]  refill_tail;
+  logic [8:0]  refill_link;
+  logic [RATE_BITS-1:0]  refill_rate;
+  logic [BURST_BITS-1:0] refill_burst;
+  logic [4:0]  refill_mantissa;
+  logic [3:0]  refill_shift;
+
+  // Charge stage
+  logic        charge_valid;
+  logic [2:0]  charge_type;
+  logic        charge_state;
+  logic [8:0]  charge_qp;
+  logic [63:0] charge_payload;
+  logic        charge_held;
+  logic [11:0] charge_release;
+  logic [1:0]  charge_reserved;
+  logic [2:0]  charge_config;
+  logic [9:0]  charge_head_pointer;
+  logic [17:0] charge_tokens;
+  logic [4:0]  charge_profile;
+  logic [9:0]  charge_head;
+  logic [9:0]  charge_tail;
+  logic [8:0]  charge_link;
+  logic [RATE_BITS-1:0]  charge_rate;
+  logic [BURST_BITS-1:0] charge_burst;
+  logic [4:0]  charge_mantissa;
+  logic [3:0]  charge_shift;
+  logic [16:0] charge_need;
+  logic [16:0] charge_cost;
+  logic        charge_tick_advanced;
+
+  // Write-back stage
+  logic        write_valid;
+  logic        write_state;
+  logic        write_link;
+  logic [8:0]  write_qp;
+  logic [17:0] write_tokens;
+  logic [11:0] write_last;
+  logic [4:0]  write_profile;
+  logic [9:0]  write_head;
+  logic [9:0]  write_tail;
+  logic [8:0]  write_link_value;
+
+  // Copy of the write-back stage one cycle later
+  logic        late_valid;
+  logic        late_state;
+  logic        late_link;
+  logic [8:0]  late_qp;
+  logic [63:0] late_word;
+
+  logic [63:0] write_word;
+
+  assign write_word = {write_tokens, write_last, write_profile, write_head, write_tail, write_link_value};
+
+  // ---------------------------------------------------------------------------
+  // Issue
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]  arrival_config;
+  logic [8:0]  arrival_qp;
+  logic        arrival_is_config;
+  logic        arrival_state;
+  logic [4:0]  arrival_profile;
+
+  // Configuration decode
+  always_comb begin
+    logic [2:0]  opcode;
+    logic [2:0]  target;
+    logic [10:2] index;
+    logic [31:0] data;
+    opcode = arrival_data[CFG_OPCODE_HI:CFG_OPCODE_LO];
+    target = arrival_data[CFG_TARGET_HI:CFG_TARGET_LO];
+    index = arrival_data[CFG_INDEX_HI:CFG_INDEX_LO+2];
+    data = arrival_data[CFG_DATA_HI:CFG_DATA_LO];
+    arrival_config = CONFIG_REFUSED;
+    arrival_profile = index[6:2];
+    if (target == TARGET_QP) begin
+      if (opcode == OPCODE_READ && data == 32'd0) begin
+        arrival_config = CONFIG_QP_READ;
+      end else if (opcode == OPCODE_WRITE && data[31:5] == 27'd0 && 32'(data[4:0]) < PROFILE_COUNT) begin
+        arrival_config = CONFIG_QP_WRITE;
+      end else if (opcode == OPCODE_TOKENS && data == 32'd0) begin
+        arrival_config = CONFIG_QP_TOKENS;
+      end
+    end else if (target == TARGET_PROFILE && index[10:7] == 4'd0 && 32'(index[6:2]) < PROFILE_COUNT) begin
+      if (opcode == OPCODE_READ && data == 32'd0) begin
+        arrival_config = CONFIG_PROFILE_READ;
+      end else if (opcode == OPCODE_WRITE && data[31:25] == 7'd0 && data[14:0] != 15'd0 && data[24:15] != 10'd0) begin
+        arrival_config = CONFIG_PROFILE_WRITE;
+      end
+    end
+  end
+
+  assign arrival_is_config = arrival_data[DESC_KIND];
+  assign arrival_qp = arrival_is_config ? arrival_data[CFG_INDEX_HI:CFG_INDEX_LO+2] : arrival_data[DESC_QP_HI:DESC_QP_LO+2];
+  assign arrival_state = !arrival_is_config
+                      || arrival_config == CONFIG_QP_READ
+                      || arrival_config == CONFIG_QP_WRITE
+                      || arrival_config == CONFIG_QP_TOKENS;
+
+  // Room behind the issue stage
+  logic [2:0]  outputs_in_flight;
+  logic [2:0]  inserts_in_flight;
+  logic        output_room;
+  logic        insert_room;
+  logic        link_in_flight;
+
+  function automatic logic may_output(input logic valid, input logic [2:0] op_type);
+    may_output = valid && (op_type == OP_ARRIVAL || op_type == OP_CONFIG || op_type == OP_RELEASE);
+  endfunction
+
+  function automatic logic may_insert(input logic valid, input logic [2:0] op_type);
+    may_insert = valid && (op_type == OP_ARRIVAL || op_type == OP_RELEASE);
+  endfunction
+
+  assign outputs_in_flight = 3'(may_output(read_valid, read_type))
+                           + 3'(may_output(refill_valid, refill_type))
+                           + 3'(may_output(charge_valid, charge_type));
+  assign inserts_in_flight = 3'(may_insert(read_valid, read_type))
+                           + 3'(may_insert(refill_valid, refill_type))
+                           + 3'(may_insert(charge_valid, charge_type));
+  assign output_room = 5'(output_occupancy) + 5'(outputs_in_flight) < 5'(OUTPUT_CAPACITY);
+  assign insert_room = 5'(insert_count) + 5'(inserts_in_flight) + 5'(delay_count) < 5'(INSERT_CAPACITY);
+  assign link_in_flight = (read_valid && read_type == OP_LINK)
+                       || (refill_valid && refill_type == OP_LINK)
+                       || (charge_valid && charge_type == OP_LINK);
+
+  // A configuration answer leaves after every earlier descriptor of the slice, so a
+  // configuration word waits until no descriptor is in the pipeline or on a pending list.
+  logic [10:0] outstanding;
+  logic        descriptor_out;
+
+  assign descriptor_out = output_valid && !output_data[DESC_KIND];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outstanding <= 11'd0;
+    end else begin
+      outstanding <= outstanding + 11'(arrival_take && !arrival_is_config) - 11'(descriptor_out);
+    end
+  end
+
+  // Arbitration
+  logic [1:0]  drain;
+  logic        second_slot;
+  logic [3:0]  age;
+  logic        issue_block;
+  logic        arrival_ready;
+  logic        visitor_ready;
+  logic        low_request;
+  logic        low_first;
+  logic [1:0]  arrival_need;
+
+  assign issue_block = !init_done || sweep_block || drain != 2'd0;
+  assign arrival_need = arrival_held ? 2'd3 : 2'd2;
+  assign arrival_ready = arrival_valid && !second_slot && output_room
+                      && (arrival_is_config ? outstanding == 11'd0
+                                            : insert_room && pool_available >= 5'(arrival_need));
+  assign visitor_ready = visitor_valid && !link_valid && !link_in_flight
+                      && (!visitor_release || (output_room && insert_room));
+  assign low_request = link_valid || visitor_ready;
+  assign low_first = age >= AGE_LIMIT;
+
+  always_comb begin
+    arrival_take = 1'b0;
+    visitor_take = 1'b0;
+    link_take = 1'b0;
+    if (!issue_block) begin
+      if (arrival_ready && !(low_request && low_first)) begin
+        arrival_take = 1'b1;
+      end else if (link_valid) begin
+        link_take = 1'b1;
+      end else if (visitor_ready) begin
+        visitor_take = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      age <= 4'd0;
+      drain <= 2'd0;
+      second_slot <= 1'b0;
+    end else begin
+      if (!low_request || link_take || visitor_take) begin
+        age <= 4'd0;
+      end else if (age != 4'hf) begin
+        age <= age + 4'd1;
+      end
+      if (arrival_take && arrival_is_config) begin
+        drain <= 2'd3;
+      end else if (drain != 2'd0) begin
+        drain <= drain - 2'd1;
+      end
+      second_slot <= arrival_take && !arrival_is_config && arrival_held;
+    end
+  end
+
+  // Issued op
+  logic        issue_any;
+  logic [2:0]  issue_type;
+  logic [63:0] issue_payload;
+  logic        issue_needs_read;
+  logic        issue_ahead;
+
+  assign issue_any = arrival_take || visitor_take || link_take;
+
+  always_comb begin
+    issue_type = OP_LINK;
+    issue_qp = link_qp;
+    issue_payload = {55'd0, link_value};
+    issue_state = 1'b0;
+    if (arrival_take) begin
+      issue_type = arrival_is_config ? OP_CONFIG : OP_ARRIVAL;
+      issue_qp = arrival_qp;
+      issue_payload = arrival_data;
+      issue_state = arrival_state;
+    end else if (visitor_take) begin
+      issue_type = visitor_release ? OP_RELEASE : OP_PROBE;
+      issue_qp = visitor_qp;
+      issue_payload = visitor_entry;
+      issue_state = 1'b1;
+    end
+  end
+
+  // A word that an op ahead will hand over through the bypass is not read, and the sweep can
+  // use that bank's read port. A probe needs the link field, so it always reads.
+  assign issue_ahead = (read_valid && read_state && read_qp == issue_qp)
+                    || (refill_valid && refill_state && refill_qp == issue_qp)
+                    || (charge_valid && charge_state && charge_qp == issue_qp)
+                    || (write_valid && write_state && write_qp == issue_qp);
+  assign issue_needs_read = issue_any && issue_state && (issue_type == OP_PROBE || !issue_ahead);
+
+  assign bank_read_valid = issue_needs_read;
+  assign bank_read_bank = issue_qp[1:0];
+  assign bank_read_address = issue_qp[8:2];
+
+  assign pool_reserve_valid = arrival_take && !arrival_is_config;
+  assign pool_reserve_count = arrival_need;
+
+  assign issue_valid = issue_any;
+  assign issue_config = arrival_take && arrival_is_config;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_any) begin
+      read_type <= issue_type;
+      read_state <= issue_state;
+      read_qp <= issue_qp;
+      read_payload <= issue_payload;
+      read_held <= arrival_take && !arrival_is_config && arrival_held;
+      read_release <= arrival_release;
+      read_reserved <= (arrival_take && !arrival_is_config) ? arrival_need : 2'd0;
+      read_config <= arrival_config;
+      read_head_pointer <= (arrival_take && arrival_is_config) ? {5'd0, arrival_profile} : visitor_head;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read stage
+  // ---------------------------------------------------------------------------
+
+  logic [63:0]           read_word;
+  logic [RATE_BITS-1:0]  read_rate;
+  logic [BURST_BITS-1:0] read_burst;
+  logic [4:0]            read_mantissa;
+  logic [3:0]            read_shift;
+  logic [11:0]           read_age;
+  logic                  read_profile_op;
+
+  assign read_profile_op = read_type == OP_CONFIG
+                        && (read_config == CONFIG_PROFILE_READ || read_config == CONFIG_PROFILE_WRITE);
+
+  // Merge of write-backs the SRAM has not returned yet
+  always_comb begin
+    logic [63:0] bank_word;
+    bank_word = bank_read_data[read_qp[1:0]];
+    read_word = bank_word;
+    if (write_valid && write_state && write_qp == read_qp) begin
+      read_word[63:9] = write_word[63:9];
+    end else if (late_valid && late_state && late_qp == read_qp) begin
+      read_word[63:9] = late_word[63:9];
+    end
+    if (write_valid && write_link && write_qp == read_qp) begin
+      read_word[8:0] = write_word[8:0];
+    end else if (late_valid && late_link && late_qp == read_qp) begin
+      read_word[8:0] = late_word[8:0];
+    end
+  end
+
+  // Profile of the op. An op one or two behind an op on the same QP gets the profile from it,
+  // because its own word is only complete in a later stage.
+  always_comb begin
+    logic [4:0] select;
+    select = read_profile_op ? read_head_pointer[4:0] : read_word[QW_PROFILE_HI:QW_PROFILE_LO];
+    read_rate = profile_rate[0];
+    read_burst = profile_burst[0];
+    read_mantissa = profile_mantissa[0];
+    read_shift = profile_shift[0];
+    for (int index = 1; index < PROFILE_COUNT; index++) begin
+      if (select == 5'(index)) begin
+        read_rate = profile_rate[index];
+        read_burst = profile_burst[index];
+        read_mantissa = profile_mantissa[index];
+        read_shift = profile_shift[index];
+      end
+    end
+    if (read_state) begin
+      if (refill_valid && refill_state && refill_qp == read_qp) begin
+        read_rate = refill_rate;
+        read_burst = refill_burst;
+        read_mantissa = refill_mantissa;
+        read_shift = refill_shift;
+      end else if (charge_valid && charge_state && charge_qp == read_qp) begin
+        read_rate = charge_rate;
+        read_burst = charge_burst;
+        read_mantissa = charge_mantissa;
+        read_shift = charge_shift;
+      end
+    end
+  end
+
+  // Ticks since last, up to the tick of the next cycle
+  assign read_age = now_next - read_word[QW_LAST_HI:QW_LAST_LO];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refill_valid <= 1'b0;
+    end else begin
+      refill_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      refill_type <= read_type;
+      refill_state <= read_state;
+      refill_qp <= read_qp;
+      refill_payload <= read_payload;
+      refill_held <= read_held;
+      refill_release <= read_release;
+      refill_reserved <= read_reserved;
+      refill_config <= read_config;
+      refill_head_pointer <= read_head_pointer;
+      refill_tokens <= read_word[QW_TOKENS_HI:QW_TOKENS_LO];
+      refill_elapsed <= read_age[11] ? 11'h7ff : read_age[10:0];
+      refill_profile <= read_word[QW_PROFILE_HI:QW_PROFILE_LO];
+      refill_head <= read_word[QW_HEAD_HI:QW_HEAD_LO];
+      refill_tail <= read_word[QW_TAIL_HI:QW_TAIL_LO];
+      refill_link <= read_word[QW_LINK_HI:QW_LINK_LO];
+      refill_rate <= read_rate;
+      refill_burst <= read_burst;
+      refill_mantissa <= read_mantissa;
+      refill_shift <= read_shift;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Refill stage
+  // ---------------------------------------------------------------------------
+
+  logic        refill_bypass;
+  logic [17:0] refill_base;
+  logic [11:0] refill_span;
+  logic [26:0] refill_product;
+  logic [17:0] refilled;
+  logic [16:0] refill_cap;
+  logic [13:0] refill_length;
+  logic [13:0] refill_burst_bytes;
+  logic [16:0] refill_need;
+
+  // An op two behind its QP's last write-back refills from that result, at most one tick later.
+  assign refill_bypass = write_valid && write_state && write_qp == refill_qp;
+  assign refill_base = refill_bypass ? write_tokens : refill_tokens;
+  assign refill_span = refill_bypass ? 12'(write_last != now_next) : 12'(refill_elapsed) + 12'(now_next != now);
+  assign refill_product = 27'(refill_span) * 27'(refill_rate);
+  assign refill_cap = {refill_burst, 7'd0};
+
+  always_comb begin
+    logic signed [27:0] sum;
+    sum = 28'(signed'(refill_base)) + 28'(refill_product);
+    if (sum > signed'(28'(refill_cap))) begin
+      refilled = 18'(refill_cap);
+    end else begin
+      refilled = sum[17:0];
+    end
+  end
+
+  assign refill_length = refill_payload[DESC_LENGTH_HI:DESC_LENGTH_LO];
+  assign refill_burst_bytes = {refill_burst, 4'd0};
+  assign refill_need = {(refill_length < refill_burst_bytes) ? refill_length : refill_burst_bytes, 3'd0};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      charge_valid <= 1'b0;
+    end else begin
+      charge_valid <= refill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill_valid) begin
+      charge_type <= refill_type;
+      charge_state <= refill_state;
+      charge_qp <= refill_qp;
+      charge_payload <= refill_payload;
+      charge_held <= refill_held;
+      charge_release <= refill_release;
+      charge_reserved <= refill_reserved;
+      charge_config <= refill_config;
+      charge_head_pointer <= refill_head_pointer;
+      charge_tokens <= refilled;
+      charge_profile <= refill_bypass ? write_profile : refill_profile;
+      charge_head <= refill_bypass ? write_head : refill_head;
+      charge_tail <= refill_bypass ? write_tail : refill_tail;
+      charge_link <= refill_link;
+      charge_rate <= refill_rate;
+      charge_burst <= refill_burst;
+      charge_mantissa <= refill_mantissa;
+      charge_shift <= refill_shift;
+      charge_need <= refill_need;
+      charge_cost <= {refill_length, 3'd0};
+      charge_tick_advanced <= now_next != now;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Charge stage
+  // ---------------------------------------------------------------------------
+
+  logic        charge_loop;
+  logic [16:0] charge_cap;
+  logic [17:0] tokens_in;
+  logic [4:0]  profile_in;
+  logic [9:0]  head_in;
+  logic [9:0]  tail_in;
+  logic        pending;
+  logic [18:0] margin;
+  logic        covered;
+  logic [17:0] charged;
+
+  // The only loop: the op one ahead on the same QP is in the write-back register.
+  assign charge_loop = write_valid && write_state && write_qp == charge_qp;
+  assign charge_cap = {charge_burst, 7'd0};
+
+  always_comb begin
+    logic signed [18:0] sum;
+    sum = 19'(signed'(write_tokens)) + 19'(charge_tick_advanced ? charge_rate : 15'd0);
+    if (!charge_loop) begin
+      tokens_in = charge_tokens;
+    end else if (sum > signed'(19'(charge_cap))) begin
+      tokens_in = 18'(charge_cap);
+    end else begin
+      tokens_in = sum[17:0];
+    end
+  end
+
+  assign profile_in = charge_loop ? write_profile : charge_profile;
+  assign head_in = charge_loop ? write_head : charge_head;
+  assign tail_in = charge_loop ? write_tail : charge_tail;
+  assign pending = head_in != tail_in;
+  assign margin = 19'(signed'(tokens_in)) - 19'(charge_need);
+  assign covered = !margin[18];
+  assign charged = tokens_in - 18'(charge_cost);
+
+  // Decision
+  logic        next_state_write;
+  logic [17:0] next_tokens;
+  logic [4:0]  next_profile;
+  logic [9:0]  next_head;
+  logic [9:0]  next_tail;
+  logic [1:0]  next_result;
+  logic        next_pool_valid;
+  logic [9:0]  next_pool_index;
+  logic [63:0] next_pool_data;
+  logic        next_second_valid;
+  logic [9:0]  next_second_index;
+  logic [63:0] next_second_data;
+  logic        next_free_valid;
+  logic [9:0]  next_free_index;
+  logic        next_free_second_valid;
+  logic [9:0]  next_free_second_index;
+  logic        next_insert_valid;
+  logic        next_insert_direct;
+  logic [11:0] next_insert_base;
+  logic [1:0]  pop_count;
+
+  logic [51:0] hold_bits;
+  logic        entry_hold;
+  logic [9:0]  entry_next;
+  logic        hold_reached;
+  logic [11:0] hold_distance;
+  logic        release_match;
+
+  assign hold_bits = {40'd0, charge_release};
+  assign entry_hold = charge_payload[PE_HOLD];
+  assign entry_next = charge_payload[PE_NEXT_HI:PE_NEXT_LO];
+  assign hold_distance = now - charge_payload[11:0];
+  assign hold_reached = hold_distance < 12'd2048;
+  // The visitor's stale flag covers a pool write to the entry up to this cycle.
+  assign release_match = pending && head_in == charge_head_pointer && !visitor_stale;
+
+  always_comb begin
+    next_state_write = charge_state;
+    next_tokens = tokens_in;
+    next_profile = profile_in;
+    next_head = head_in;
+    next_tail = tail_in;
+    next_result = RESULT_DONE;
+    next_pool_valid = 1'b0;
+    next_pool_index = free_head[0];
+    next_pool_data = '0;
+    next_second_valid = 1'b0;
+    next_second_index = free_head[0];
+    next_second_data = '0;
+    next_free_valid = 1'b0;
+    next_free_index = charge_head_pointer;
+    next_free_second_valid = 1'b0;
+    next_free_second_index = tail_in;
+    next_insert_valid = 1'b0;
+    next_insert_direct = 1'b0;
+    next_insert_base = now;
+    pop_count = 2'd0;
+    output_valid = 1'b0;
+    output_data = {1'b0, charge_payload[62:0]};
+    if (charge_valid) begin
+      case (charge_type)
+        OP_ARRIVAL: begin
+          if (!charge_held) begin
+            if (!pending && covered) begin
+              next_tokens = charged;
+              output_valid = 1'b1;
+            end else if (!pending) begin
+              next_pool_valid = 1'b1;
+              next_pool_index = free_head[0];
+              next_pool_data = {2'b00, free_head[1], charge_payload[51:0]};
+              next_head = free_head[0];
+              next_tail = free_head[1];
+              pop_count = 2'd2;
+              next_insert_valid = 1'b1;
+            end else begin
+              next_pool_valid = 1'b1;
+              next_pool_index = tail_in;
+              next_pool_data = {2'b00, free_head[0], charge_payload[51:0]};
+              next_tail = free_head[0];
+              pop_count = 2'd1;
+            end
+          end else begin
+            if (!pending) begin
+              next_pool_valid = 1'b1;
+              next_pool_index = free_head[0];
+              next_pool_data = {2'b10, free_head[1], hold_bits};
+              next_second_valid = 1'b1;
+              next_second_index = free_head[1];
+              next_second_data = {2'b00, free_head[2], charge_payload[51:0]};
+              next_head = free_head[0];
+              next_tail = free_head[2];
+              pop_count = 2'd3;
+              next_insert_valid = 1'b1;
+              next_insert_direct = 1'b1;
+              next_insert_base = charge_release;
+            end else begin
+              next_pool_valid = 1'b1;
+              next_pool_index = tail_in;
+              next_pool_data = {2'b10, free_head[0], hold_bits};
+              next_second_valid = 1'b1;
+              next_second_index = free_head[0];
+              next_second_data = {2'b00, free_head[1], charge_payload[51:0]};
+              next_tail = free_head[1];
+              pop_count = 2'd2;
+            end
+          end
+        end
+        OP_RELEASE: begin
+          if (!release_match) begin
+            next_result = RESULT_RETRY;
+          end else if (entry_hold && !hold_reached) begin
+            next_insert_valid = 1'b1;
+            next_insert_direct = 1'b1;
+            next_insert_base = charge_payload[11:0];
+          end else if (entry_hold || covered) begin
+            if (!entry_hold) begin
+              next_tokens = charged;
+              output_valid = 1'b1;
+              output_data = {1'b0, charge_qp, slice_id, charge_payload[51:0]};
+            end
+            next_free_valid = 1'b1;
+            next_head = entry_next;
+            if (entry_next == tail_in) begin
+              next_free_second_valid = 1'b1;
+            end else begin
+              next_result = RESULT_CONTINUE;
+            end
+          end else begin
+            next_insert_valid = 1'b1;
+          end
+        end
+        OP_PROBE: begin
+          next_result = RESULT_PROBE;
+        end
+        OP_CONFIG: begin
+          output_valid = 1'b1;
+          output_data = {1'b1, charge_payload[62:0]};
+          case (charge_config)
+            CONFIG_QP_READ: begin
+              output_data[CFG_DATA_HI:CFG_DATA_LO] = {26'd0, pending, profile_in};
+            end
+            CONFIG_QP_WRITE: begin
+              next_profile = charge_payload[CFG_DATA_LO+4:CFG_DATA_LO];
+            end
+            CONFIG_QP_TOKENS: begin
+              output_data[CFG_DATA_HI:CFG_DATA_LO] = 32'(signed'(tokens_in));
+            end
+            CONFIG_PROFILE_READ: begin
+              output_data[CFG_DATA_HI:CFG_DATA_LO] = {7'd0, charge_burst, charge_rate};
+            end
+            CONFIG_PROFILE_WRITE: begin
+            end
+            default: begin
+              output_data[CFG_OPCODE_HI:CFG_OPCODE_LO] = OPCODE_REFUSED;
+            end
+          endcase
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Profile writes apply at the charge stage
+  assign profile_write_valid = charge_valid && charge_type == OP_CONFIG && charge_config == CONFIG_PROFILE_WRITE;
+  assign profile_write_index = charge_head_pointer[4:0];
+  assign profile_write_rate = charge_payload[CFG_DATA_LO+14:CFG_DATA_LO];
+  assign profile_write_burst = charge_payload[CFG_DATA_LO+24:CFG_DATA_LO+15];
+
+  assign free_pop_count = charge_valid ? pop_count : 2'd0;
+  assign free_unreserve_count = charge_valid ? charge_reserved : 2'd0;
+
+  // ---------------------------------------------------------------------------
+  // Write-back stage
+  // ---------------------------------------------------------------------------
+
+  logic        write_result;
+  logic [1:0]  write_result_code;
+  logic        write_pending;
+  logic        write_pool_valid;
+  logic [9:0]  write_pool_index;
+  logic [63:0] write_pool_data;
+  logic        write_second_valid;
+  logic [9:0]  write_second_index;
+  logic [63:0] write_second_data;
+  logic        second_valid;
+  logic [9:0]  second_index;
+  logic [63:0] second_data;
+  logic        write_free_valid;
+  logic [9:0]  write_free_index;
+  logic        write_free_second_valid;
+  logic [9:0]  write_free_second_index;
+  logic        superseded;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+      write_result <= 1'b0;
+      write_pool_valid <= 1'b0;
+      write_second_valid <= 1'b0;
+      second_valid <= 1'b0;
+      write_free_valid <= 1'b0;
+      write_free_second_valid <= 1'b0;
+      insert_valid <= 1'b0;
+    end else begin
+      write_valid <= charge_valid && (next_state_write || charge_type == OP_LINK);
+      write_result <= charge_valid && (charge_type == OP_PROBE || charge_type == OP_RELEASE);
+      write_pool_valid <= charge_valid && next_pool_valid;
+      write_second_valid <= charge_valid && next_second_valid;
+      second_valid <= write_second_valid;
+      write_free_valid <= charge_valid && next_free_valid;
+      write_free_second_valid <= charge_valid && next_free_second_valid;
+      insert_valid <= charge_valid && next_insert_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (charge_valid) begin
+      write_state <= next_state_write;
+      write_link <= charge_type == OP_LINK;
+      write_qp <= charge_qp;
+      write_tokens <= next_tokens;
+      write_last <= now;
+      write_profile <= next_profile;
+      write_head <= next_head;
+      write_tail <= next_tail;
+      write_link_value <= (charge_type == OP_LINK) ? charge_payload[8:0] : charge_link;
+      write_result_code <= next_result;
+      write_pending <= pending;
+      write_pool_index <= next_pool_index;
+      write_pool_data <= next_pool_data;
+      write_second_index <= next_second_index;
+      write_second_data <= next_second_data;
+      write_free_index <= next_free_index;
+      write_free_second_index <= next_free_second_index;
+      insert_direct <= next_insert_direct;
+      insert_qp <= charge_qp;
+      insert_base <= next_insert_base;
+      insert_margin <= margin;
+      insert_mantissa <= charge_mantissa;
+      insert_shift <= charge_shift;
+    end
+    second_index <= write_second_index;
+    second_data <= write_second_data;
+  end
+
+  // Of a run of ops on one QP only the last writes its word back.
+  assign superseded = write_state && charge_valid && charge_state && charge_qp == write_qp;
+
+  assign bank_write_valid = write_valid && ((write_state && !superseded) || write_link);
+  assign bank_write_bank = write_qp[1:0];
+  assign bank_write_address = write_qp[8:2];
+  assign bank_write_data = write_word;
+  assign bank_write_mask = write_link ? LINK_MASK : STATE_MASK;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_valid <= 1'b0;
+    end else begin
+      late_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      late_state <= write_state;
+      late_link <= write_link;
+      late_qp <= write_qp;
+      late_word <= write_word;
+    end
+  end
+
+  // A held arrival writes its hold entry first and its descriptor entry one cycle later, in the
+  // slot that the held arrival kept free behind it.
+  assign pool_write_valid = write_pool_valid || second_valid;
+  assign pool_write_index = write_pool_valid ? write_pool_index : second_index;
+  assign pool_write_data = write_pool_valid ? write_pool_data : second_data;
+
+  assign free_valid = write_free_valid;
+  assign free_index = write_free_index;
+  assign free_second_valid = write_free_second_valid;
+  assign free_second_index = write_free_second_index;
+
+  assign result_valid = write_result;
+  assign result_code = write_result_code;
+  assign result_head = write_head;
+  assign result_link = write_link_value;
+  assign result_pending = write_pending;
+
+  // Sweep view of the ops in flight
+  assign stage_state = {write_valid && write_state, charge_valid && charge_state,
+                        refill_valid && refill_state, read_valid && read_state};
+  assign stage_qp = {write_qp, charge_qp, refill_qp, read_qp};
+  assign config_in_flight = (read_valid && read_type == OP_CONFIG)
+                         || (refill_valid && refill_type == OP_CONFIG)
+                         || (charge_valid && charge_type == OP_CONFIG);
+
+endmodule

@@ -1,0 +1,315 @@
+// Timer wheel of one slice
+// The wheel keeps 256 slots of QP lists in a single-port SRAM, with the lists chained through
+// the link fields of the QP words. Inserts wait in a queue; each is placed relative to the slot
+// the visitor serves, never into it and at most 255 slots after it, and goes to the head of its
+// slot. A register holding the last slot written saves the read when inserts follow each other
+// into one slot. The visitor's slot read clears the slot in the following cycle.
+module qrl_slice_wheel
+  import qrl_pkg::*;
+#(
+  parameter int INSERT_DEPTH = 8,
+  parameter int LINK_DEPTH = 4
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        init_active,
+  input  logic [7:0]  init_slot,
+  input  logic [11:0] now,
+
+  // Inserts
+  input  logic        insert_valid,
+  input  logic [8:0]  insert_qp,
+  input  logic [11:0] insert_base,
+  input  logic [11:0] insert_delay,
+  output logic [3:0]  insert_count,
+
+  // Link writes for the QP pipeline
+  output logic        link_valid,
+  output logic [8:0]  link_qp,
+  output logic [8:0]  link_value,
+  input  logic        link_take,
+
+  // Visitor
+  output logic [11:0] visit_tick,
+  input  logic        slot_request,
+  output logic        slot_grant,
+  output logic        slot_ready,
+  output logic [31:0] slot_content
+);
+
+  localparam logic [1:0] PORT_IDLE = 2'd0;
+  localparam logic [1:0] PORT_INSERT_READ = 2'd1;
+  localparam logic [1:0] PORT_VISIT_READ = 2'd2;
+
+  localparam int INSERT_POINTER_BITS = $clog2(INSERT_DEPTH);
+  localparam int LINK_POINTER_BITS = $clog2(LINK_DEPTH);
+
+  // Insert queue
+  logic [8:0]                     queue_qp [INSERT_DEPTH];
+  logic [11:0]                    queue_base [INSERT_DEPTH];
+  logic [11:0]                    queue_delay [INSERT_DEPTH];
+  logic [INSERT_POINTER_BITS-1:0] queue_read;
+  logic [INSERT_POINTER_BITS-1:0] queue_write;
+  logic [3:0]                     queue_count;
+  logic                           queue_pop;
+
+  always_ff @(posedge clk) begin
+    if (insert_valid) begin
+      queue_qp[queue_write] <= insert_qp;
+      queue_base[queue_write] <= insert_base;
+      queue_delay[queue_write] <= insert_delay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_read <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+    end else begin
+      if (insert_valid) begin
+        queue_write <= queue_write + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 1'b1;
+      end
+      queue_count <= queue_count + 4'(insert_valid) - 4'(queue_pop);
+    end
+  end
+
+  assign insert_count = queue_count;
+
+  // Link queue
+  logic [8:0]                   link_queue_qp [LINK_DEPTH];
+  logic [8:0]                   link_queue_value [LINK_DEPTH];
+  logic [LINK_POINTER_BITS-1:0] link_read;
+  logic [LINK_POINTER_BITS-1:0] link_write;
+  logic [2:0]                   link_count;
+  logic                         link_push;
+  logic [8:0]                   link_push_qp;
+  logic [8:0]                   link_push_value;
+
+  always_ff @(posedge clk) begin
+    if (link_push) begin
+      link_queue_qp[link_write] <= link_push_qp;
+      link_queue_value[link_write] <= link_push_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_read <= '0;
+      link_write <= '0;
+      link_count <= '0;
+    end else begin
+      if (link_push) begin
+        link_write <= link_write + 1'b1;
+      end
+      if (link_take) begin
+        link_read <= link_read + 1'b1;
+      end
+      link_count <= link_count + 3'(link_push) - 3'(link_take);
+    end
+  end
+
+  assign link_valid = link_count != 3'd0;
+  assign link_qp = link_queue_qp[link_read];
+  assign link_value = link_queue_value[link_read];
+
+  // Port state
+  logic [1:0]  port_state;
+  logic        pending_valid;
+  logic [8:0]  pending_qp;
+  logic [7:0]  pending_slot;
+  logic [7:0]  visit_slot;
+  logic        last_valid;
+  logic [7:0]  last_slot;
+  logic [31:0] last_content;
+  logic [11:0] visit_tick_q;
+
+  logic        ram_enable;
+  logic        ram_write;
+  logic [7:0]  ram_address;
+  logic [31:0] ram_write_data;
+  logic [31:0] ram_read_data;
+
+  logic        insert_write;
+  logic        insert_old_valid;
+  logic [8:0]  insert_old_head;
+  logic [8:0]  insert_old_tail;
+  logic [31:0] insert_new;
+  logic        visit_grant;
+  logic        visit_hit;
+  logic [7:0]  next_visit_slot;
+  logic        pending_free;
+  logic [7:0]  queue_slot;
+
+  assign next_visit_slot = visit_tick_q[7:0] + 8'd1;
+
+  // Slot of the insert at the queue head, placed 1 to 255 slots after the visited one
+  always_comb begin
+    logic signed [13:0] offset;
+    offset = 14'(signed'(queue_base[queue_read] - visit_tick_q)) + 14'(queue_delay[queue_read]);
+    if (offset < 14'sd1) begin
+      offset = 14'sd1;
+    end else if (offset > 14'sd255) begin
+      offset = 14'sd255;
+    end
+    queue_slot = visit_tick_q[7:0] + offset[7:0];
+  end
+
+  always_comb begin
+    ram_enable = 1'b0;
+    ram_write = 1'b0;
+    ram_address = pending_slot;
+    ram_write_data = 32'd0;
+    insert_write = 1'b0;
+    insert_old_valid = last_content[WS_VALID];
+    insert_old_head = last_content[WS_HEAD_HI:WS_HEAD_LO];
+    insert_old_tail = last_content[WS_TAIL_HI:WS_TAIL_LO];
+    visit_grant = 1'b0;
+    visit_hit = 1'b0;
+    if (init_active) begin
+      ram_enable = 1'b1;
+      ram_write = 1'b1;
+      ram_address = init_slot;
+    end else begin
+      case (port_state)
+        PORT_INSERT_READ: begin
+          insert_write = 1'b1;
+          insert_old_valid = ram_read_data[WS_VALID];
+          insert_old_head = ram_read_data[WS_HEAD_HI:WS_HEAD_LO];
+          insert_old_tail = ram_read_data[WS_TAIL_HI:WS_TAIL_LO];
+        end
+        PORT_VISIT_READ: begin
+          ram_enable = 1'b1;
+          ram_write = 1'b1;
+          ram_address = visit_slot;
+        end
+        default: begin
+          if (pending_valid) begin
+            if (last_valid && last_slot == pending_slot) begin
+              insert_write = 1'b1;
+            end else begin
+              ram_enable = 1'b1;
+              ram_address = pending_slot;
+            end
+          end else if (slot_request) begin
+            visit_grant = 1'b1;
+            visit_hit = last_valid && last_slot == next_visit_slot;
+            ram_enable = 1'b1;
+            ram_write = visit_hit;
+            ram_address = next_visit_slot;
+          end
+        end
+      endcase
+      if (insert_write) begin
+        ram_enable = 1'b1;
+        ram_write = 1'b1;
+        ram_address = pending_slot;
+        ram_write_data = insert_new;
+      end
+    end
+  end
+
+  assign insert_new = {1'b1, 13'd0, pending_qp, insert_old_valid ? insert_old_tail : pending_qp};
+  assign link_push = insert_write && insert_old_valid;
+  assign link_push_qp = pending_qp;
+  assign link_push_value = insert_old_head;
+
+  // The visitor goes first once it asks, so inserts load only while it does not.
+  assign pending_free = !pending_valid || insert_write;
+  assign queue_pop = !init_active && queue_count != 4'd0 && pending_free && !slot_request && !visit_grant
+                  && link_count <= 3'(LINK_DEPTH - 2);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_state <= PORT_IDLE;
+      pending_valid <= 1'b0;
+      last_valid <= 1'b0;
+      slot_ready <= 1'b0;
+    end else begin
+      slot_ready <= 1'b0;
+      if (init_active) begin
+        port_state <= PORT_IDLE;
+        pending_valid <= 1'b0;
+        last_valid <= 1'b0;
+      end else begin
+        case (port_state)
+          PORT_INSERT_READ: begin
+            port_state <= PORT_IDLE;
+          end
+          PORT_VISIT_READ: begin
+            port_state <= PORT_IDLE;
+            last_valid <= 1'b1;
+            slot_ready <= 1'b1;
+          end
+          default: begin
+            if (pending_valid && !insert_write) begin
+              port_state <= PORT_INSERT_READ;
+            end else if (visit_grant) begin
+              if (visit_hit) begin
+                slot_ready <= 1'b1;
+              end else begin
+                port_state <= PORT_VISIT_READ;
+              end
+            end
+          end
+        endcase
+        if (insert_write) begin
+          last_valid <= 1'b1;
+        end
+        if (queue_pop) begin
+          pending_valid <= 1'b1;
+        end else if (insert_write) begin
+          pending_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      pending_qp <= queue_qp[queue_read];
+      pending_slot <= queue_slot;
+    end
+    if (insert_write) begin
+      last_slot <= pending_slot;
+      last_content <= insert_new;
+    end
+    if (visit_grant) begin
+      visit_slot <= next_visit_slot;
+      if (visit_hit) begin
+        last_content <= 32'd0;
+        slot_content <= last_content;
+      end
+    end
+    if (port_state == PORT_VISIT_READ && !init_active) begin
+      last_slot <= visit_slot;
+      last_content <= 32'd0;
+      slot_content <= ram_read_data;
+    end
+  end
+
+  // Slot being visited
+  always_ff @(posedge clk) begin
+    if (reset || init_active) begin
+      visit_tick_q <= now;
+    end else if (visit_grant) begin
+      visit_tick_q <= visit_tick_q + 12'd1;
+    end
+  end
+
+  assign visit_tick = visit_tick_q;
+  assign slot_grant = visit_grant;
+
+  qrl_ram_256x32 u_wheel_ram (
+    .clk        (clk),
+    .enable     (ram_enable),
+    .write      (ram_write),
+    .addr       (ram_address),
+    .write_data (ram_write_data),
+    .read_data  (ram_read_data)
+  );
+
+endmodule

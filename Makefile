@@ -29,7 +29,7 @@ S := $(BUILD)/qrl_slice
 T := $(BUILD)/qrl_top
 
 .PHONY: all synth-slice synth-top floorplan-slice floorplan-top place-slice place-top abstract-slice \
-        global-slice ci ci-place ci-signoff ci-early check-floorplan check-floorplan-bad cts-slice route-slice clean FORCE
+        global-slice images ci ci-place ci-signoff ci-early check-floorplan check-floorplan-bad cts-slice route-slice clean FORCE
 
 all: place-slice place-top
 
@@ -96,6 +96,15 @@ $(S)/abstract.stamp: $(S)/3_place.odb FORCE
 $(S)/qrl_slice.lef $(S)/qrl_slice_SS.lib &: $(S)/abstract.stamp
 	DESIGN=qrl_slice BUILD_DIR=$(S) THREADS=$(THREADS) CORNER=SS \
 	  $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(S)/abstract.log
+
+# Layout pictures for the run records
+images: runs/qrl_slice_place.png runs/qrl_top_place.png
+
+runs/%_place.png: $(BUILD)/%/3_place.odb
+	ODB=$< DEF=$(BUILD)/$*/3_place.def $(OPENROAD) flow/lib/write_def.tcl > $(BUILD)/$*/write_def.log 2>&1
+	klayout -b -r flow/lib/layout_image.py -rd def=$(BUILD)/$*/3_place.def -rd png=$@ -rd blocks="$(IMAGE_BLOCKS_$*)"
+
+IMAGE_BLOCKS_qrl_top := $(S)/qrl_slice.lef
 
 # Later stages are not written yet.
 cts-slice route-slice:

@@ -38,11 +38,6 @@ foreach name $::env(BLACK_BOXES) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 
 hierarchy -check -top $design
-foreach name $::env(BLACK_BOXES) {
-  if {[llength [get_modules $name]]} {
-    setattr -mod -set blackbox 1 $name
-  }
-}
 
 # Generic synthesis, flat inside the level
 synth -flatten -top $design -run :fine
@@ -85,3 +80,17 @@ tee -o $out/synth_check.txt check -assert -mapped
 tee -o $out/synth_stat.txt stat {*}$abc_libs
 
 write_verilog -noexpr -nohex -nodec -noattr $out/1_synth.v
+
+# Hardened blocks are instantiated with their defaults, and the place-and-route reader takes no parameters
+# on a cell, so the defaults that the frontend wrote out are dropped.
+if {[llength $::env(BLACK_BOXES)]} {
+  set file [open $out/1_synth.v]
+  set text [read $file]
+  close $file
+  foreach name $::env(BLACK_BOXES) {
+    regsub -all "\n  $name #\\(.*?\n  \\) " $text "\n  $name " text
+  }
+  set file [open $out/1_synth.v w]
+  puts -nonewline $file $text
+  close $file
+}

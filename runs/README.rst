@@ -1,0 +1,30 @@
+Implementation runs
+===================
+
+Each row is a run that decided something. Timing is at the SS corner after detailed placement, with the
+placement estimate of the wires and an ideal clock, so the 34 ps setup and 8 ps hold uncertainty, the 5%
+derate and the 10% SRAM derate are in but the clock tree is not. Area is cells, taps and macros, and
+overflow is global placement's final density overflow. Nothing is routed yet, so there is no DRC count.
+
+=====  =========  ==============  ========  ==========  =========  ========  ===  =========  ======================
+run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC  area um2   record
+=====  =========  ==============  ========  ==========  =========  ========  ===  =========  ======================
+1      qrl_slice  3_place         -903.2    -346,043    -7.9       0.10      n/a  7,790      slice_place_1.rst
+2      qrl_slice  3_place         -950.0    -339,328    -7.9       0.10      n/a  7,797      slice_place_1.rst
+3      qrl_top    3_place         see record                                                top_place_1.rst
+=====  =========  ==============  ========  ==========  =========  ========  ===  =========  ======================
+
+Synthesis
+---------
+
+Cell counts from Yosys, the SRAMs and the slices not counted. Logic cells leave out buffers and ties.
+
+==========  ===========  ==========  =====  ===========  ==========
+level       logic cells  all cells   flops  clock gates  area (um2)
+==========  ===========  ==========  =====  ===========  ==========
+qrl_slice   21,653       21,656      4,040  62           2,935
+qrl_top     12,524       12,543      3,277  33           1,802
+==========  ===========  ==========  =====  ===========  ==========
+
+Both levels map to LVT only, so SLVT is at 0% of the cells. Timing repair may move cells to SLVT later,
+up to a quarter of them.

@@ -43,7 +43,10 @@ module qrl_top_tenant
   localparam logic [TENANT_TOKEN_BITS-1:0] TOKENS_FULL = TENANT_TOKEN_BITS'({BURST_DEFAULT, 7'd0});
   localparam logic [63:0] INIT_WORD = {TOKENS_FULL, 12'd0, RATE_DEFAULT, BURST_DEFAULT};
 
-  logic freeze;
+  logic       freeze;
+  logic       refill_valid;
+  logic [2:0] refill_class;
+  logic [7:0] refill_tenant;
 
   // Init
   logic       init_busy;
@@ -186,6 +189,8 @@ module qrl_top_tenant
   logic [2:0]  read_class;
   logic [7:0]  read_tenant;
   logic [63:0] read_word;
+  logic        read_match_store;
+  logic        read_match_written;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -200,34 +205,34 @@ module qrl_top_tenant
       read_class <= issue_class;
       read_tenant <= issue_tenant;
       read_word <= head_data;
+      read_match_store <= refill_valid && refill_class <= CLASS_TOKENS && refill_tenant == issue_tenant;
+      read_match_written <= store_valid && store_tenant == issue_tenant;
     end
   end
 
   // Words written at this edge and the last one are not in the read data yet.
-  logic        written_valid;
-  logic [7:0]  written_tenant;
+  // The matches are found at issue against the words that will be in those
+  // registers, and they stay right while the stage is frozen.
   logic [63:0] written_word;
   logic [63:0] stored;
   logic [11:0] elapsed_full;
   logic [10:0] elapsed;
-  logic [25:0] refill_amount;
-  logic signed [27:0] refilled;
+  logic [25:0] amount;
 
   always_comb begin
     stored = bank_read_data[read_tenant[0]];
-    if (written_valid && written_tenant == read_tenant) begin
+    if (read_match_written) begin
       stored = written_word;
     end
-    if (store_valid && store_tenant == read_tenant) begin
+    if (read_match_store) begin
       stored = store_word;
     end
   end
 
-  // Refill, without the limit at the burst, which the charge stage applies
+  // Refill amount; the charge stage adds it and applies the limit at the burst
   assign elapsed_full = time_now - stored[TW_LAST_HI:TW_LAST_LO];
   assign elapsed = elapsed_full[11] ? 11'h7ff : elapsed_full[10:0];
-  assign refill_amount = elapsed * stored[TW_RATE_HI:TW_RATE_LO];
-  assign refilled = 28'(signed'(stored[TW_TOKENS_HI:TW_TOKENS_LO])) + signed'({2'b00, refill_amount});
+  assign amount = elapsed * stored[TW_RATE_HI:TW_RATE_LO];
 
   // Setting rules of a tenant write
   logic [14:0] write_rate;
@@ -241,11 +246,9 @@ module qrl_top_tenant
   assign write_refused = write_rate == 15'd0 || write_burst == 10'd0 || write_reach < 27'd131064;
 
   // Refill stage
-  logic               refill_valid;
-  logic [2:0]         refill_class;
-  logic [7:0]         refill_tenant;
   logic [63:0]        refill_word;
-  logic signed [27:0] refill_tokens;
+  logic signed [26:0] refill_tokens;
+  logic [25:0]        refill_amount;
   logic [14:0]        refill_rate;
   logic [9:0]         refill_burst;
   logic               refill_follows;
@@ -254,7 +257,7 @@ module qrl_top_tenant
   logic signed [27:0] refill_ceiling;
 
   // While frozen the stage keeps its own word refilled to the tick.
-  assign refill_ticked = refill_tokens + 28'(refill_rate);
+  assign refill_ticked = 28'(refill_tokens) + 28'(refill_amount) + 28'(refill_rate);
   assign refill_ceiling = 28'({refill_burst, 7'd0});
 
   always_ff @(posedge clk) begin
@@ -270,14 +273,16 @@ module qrl_top_tenant
       refill_class <= read_class;
       refill_tenant <= read_tenant;
       refill_word <= read_word;
-      refill_tokens <= refilled;
+      refill_tokens <= stored[TW_TOKENS_HI:TW_TOKENS_LO];
+      refill_amount <= amount;
       refill_rate <= stored[TW_RATE_HI:TW_RATE_LO];
       refill_burst <= stored[TW_BURST_HI:TW_BURST_LO];
       refill_follows <= refill_valid && refill_class <= CLASS_TOKENS && read_class <= CLASS_TOKENS
                         && refill_tenant == read_tenant;
       refill_refused <= write_refused;
     end else if (time_tick) begin
-      refill_tokens <= refill_ticked > refill_ceiling ? refill_ceiling : refill_ticked;
+      refill_tokens <= refill_ticked > refill_ceiling ? 27'(refill_ceiling) : 27'(refill_ticked);
+      refill_amount <= '0;
     end
   end
 
@@ -298,7 +303,8 @@ module qrl_top_tenant
   logic               from_store;
   logic [2:0]         op_class;
   logic [63:0]        op_word;
-  logic signed [27:0] op_tokens;
+  logic signed [26:0] op_tokens;
+  logic [25:0]        op_amount;
   logic [14:0]        op_rate;
   logic [9:0]         op_burst;
 
@@ -314,40 +320,62 @@ module qrl_top_tenant
       op_word = charge_word;
     end
     op_tokens = refill_tokens;
+    op_amount = refill_amount;
     op_rate = refill_rate;
     op_burst = refill_burst;
     if (from_store) begin
-      op_tokens = 28'(signed'(store_word[TW_TOKENS_HI:TW_TOKENS_LO]));
+      op_tokens = store_word[TW_TOKENS_HI:TW_TOKENS_LO];
+      op_amount = '0;
       op_rate = store_word[TW_RATE_HI:TW_RATE_LO];
       op_burst = store_word[TW_BURST_HI:TW_BURST_LO];
     end
   end
 
-  // Refill by the tick, limit at the burst
-  logic signed [27:0] ticked;
-  logic signed [27:0] ceiling;
-  logic signed [27:0] limited;
-
-  assign ticked = op_tokens + (time_tick ? 28'(op_rate) : 28'd0);
-  assign ceiling = 28'({op_burst, 7'd0});
-  assign limited = ticked > ceiling ? ceiling : ticked;
-
-  // Cover, charge and floor
-  logic [16:0]        length_scaled;
-  logic [16:0]        need;
-  logic               covered;
-  logic signed [27:0] charged;
-  logic signed [27:0] floor_margin;
+  // Refill by the tick, limit at the burst, cover, charge and floor. Every sum
+  // is formed from the operands directly and the limit only selects among
+  // them, so the stage closes behind a single carry chain.
+  logic signed [28:0] tokens_in;
+  logic signed [28:0] amount_in;
+  logic signed [28:0] tick_rate;
+  logic signed [28:0] ceiling;
+  logic signed [28:0] length_scaled;
+  logic signed [28:0] rate_scaled;
+  logic signed [28:0] rate_in;
+  logic signed [26:0] ticked;
+  logic signed [28:0] saturation;
+  logic signed [28:0] charged_open;
+  logic signed [28:0] floor_open;
+  logic signed [26:0] charged_full;
+  logic signed [28:0] floor_full;
+  logic               saturated;
+  logic signed [26:0] limited;
+  logic signed [26:0] charged;
   logic               above_floor;
+  logic               covered;
   logic [25:0]        debt;
 
-  assign length_scaled = op_class == CLASS_DESC ? {op_word[DESC_LENGTH_HI:DESC_LENGTH_LO], 3'd0} : 17'd0;
-  assign need = length_scaled < ceiling[16:0] ? length_scaled : ceiling[16:0];
-  assign covered = limited >= signed'({11'd0, need});
-  assign charged = limited - signed'({11'd0, length_scaled});
-  assign floor_margin = 28'({op_rate, 11'd0}) - 28'(op_rate);
-  assign above_floor = charged + floor_margin >= 0;
-  assign debt = 26'(signed'({11'd0, length_scaled}) - limited);
+  assign tokens_in = 29'(op_tokens);
+  assign amount_in = 29'(op_amount);
+  assign tick_rate = time_tick ? 29'(op_rate) : 29'd0;
+  assign ceiling = 29'({op_burst, 7'd0});
+  assign length_scaled = op_class == CLASS_DESC ? 29'({op_word[DESC_LENGTH_HI:DESC_LENGTH_LO], 3'd0}) : 29'd0;
+  assign rate_scaled = 29'({op_rate, 11'd0});
+  assign rate_in = 29'(op_rate);
+
+  assign ticked = 27'(tokens_in + amount_in + tick_rate);
+  assign saturation = tokens_in + amount_in + tick_rate - ceiling;
+  assign charged_open = tokens_in + amount_in + tick_rate - length_scaled;
+  assign floor_open = tokens_in + amount_in + tick_rate - length_scaled + rate_scaled - rate_in;
+  assign charged_full = 27'(ceiling - length_scaled);
+  assign floor_full = ceiling - length_scaled + rate_scaled - rate_in;
+
+  // A bucket at its limit covers any length, because the need is capped there too.
+  assign saturated = saturation >= 0;
+  assign limited = saturated ? 27'(ceiling) : ticked;
+  assign charged = saturated ? charged_full : 27'(charged_open);
+  assign above_floor = saturated ? floor_full >= 0 : floor_open >= 0;
+  assign covered = saturated || charged_open >= 0;
+  assign debt = 26'(length_scaled - tokens_in - amount_in - tick_rate);
 
   // Hold operands: the debt is scaled by 2^(10 - s) so dispatch shifts by a constant
   logic [8:0]  mantissa;
@@ -363,7 +391,7 @@ module qrl_top_tenant
   logic [9:0]                   new_burst;
 
   assign write_applied = op_class == CLASS_WRITE && !refill_refused;
-  assign new_tokens = op_class == CLASS_DESC && above_floor ? charged[26:0] : limited[26:0];
+  assign new_tokens = op_class == CLASS_DESC && above_floor ? charged : limited;
   assign new_rate = write_applied ? op_word[CFG_DATA_LO+14:CFG_DATA_LO] : op_rate;
   assign new_burst = write_applied ? op_word[CFG_DATA_LO+24:CFG_DATA_LO+15] : op_burst;
 
@@ -377,8 +405,7 @@ module qrl_top_tenant
         answer_word[CFG_DATA_HI:CFG_DATA_LO] = {7'd0, op_burst, op_rate};
       end
       CLASS_TOKENS: begin
-        answer_word[CFG_DATA_HI:CFG_DATA_LO] = 32'(limited[26:0]);
-        answer_word[CFG_DATA_HI:CFG_DATA_LO+27] = {5{limited[26]}};
+        answer_word[CFG_DATA_HI:CFG_DATA_LO] = 32'(limited);
       end
       CLASS_WRITE: begin
         if (refill_refused) begin
@@ -413,13 +440,11 @@ module qrl_top_tenant
       charge_valid <= 1'b0;
       charge_waiting <= 1'b0;
       store_valid <= 1'b0;
-      written_valid <= 1'b0;
     end else if (!freeze) begin
       charge_valid <= refill_valid && refill_class != CLASS_SWEEP
                       && !(refill_class == CLASS_DESC && !above_floor);
       charge_waiting <= refill_valid && refill_class == CLASS_DESC && !above_floor;
       store_valid <= refill_valid && refill_class <= CLASS_TOKENS;
-      written_valid <= store_valid;
     end else if (charge_waiting) begin
       charge_valid <= above_floor;
       charge_waiting <= !above_floor;
@@ -428,7 +453,6 @@ module qrl_top_tenant
 
   always_ff @(posedge clk) begin
     if (!freeze) begin
-      written_tenant <= store_tenant;
       written_word <= store_word;
       store_tenant <= refill_tenant;
       charge_target <= op_target;

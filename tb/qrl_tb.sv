@@ -1,0 +1,1456 @@
+// Self-checking testbench of qrl_top, one scenario per +test run
+module qrl_tb;
+
+  import qrl_model_pkg::*;
+
+  typedef struct {
+    logic [63:0] word;
+    int gap;
+    int min_latency;
+    int max_latency;
+    int exact_latency;
+  } offer_t;
+
+  typedef struct {
+    logic [63:0] word;
+    longint accepted;
+    longint blocked;
+    int min_latency;
+    int max_latency;
+    int exact_latency;
+  } descriptor_t;
+
+  typedef struct {
+    logic [63:0] word;
+    longint accepted;
+    longint blocked;
+    answer_t expected;
+    int epoch;
+    int waiting_on_qp;
+  } request_t;
+
+  typedef struct {
+    longint cycle;
+    longint amount;
+    longint over;
+  } delivery_t;
+
+  typedef struct {
+    longint due;
+    logic [575:0] data;
+  } beat_t;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic desc_in_valid = 1'b0;
+  logic [63:0] desc_in_data = '0;
+  logic desc_in_ready;
+  logic desc_out_valid;
+  logic [63:0] desc_out_data;
+  logic desc_out_ready = 1'b0;
+  logic pass_in_valid = 1'b0;
+  logic [575:0] pass_in_data = '0;
+  logic pass_out_valid;
+  logic [575:0] pass_out_data;
+  logic [7:0] scan_out;
+
+  qrl_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .desc_in_valid  (desc_in_valid),
+    .desc_in_data   (desc_in_data),
+    .desc_in_ready  (desc_in_ready),
+    .desc_out_valid (desc_out_valid),
+    .desc_out_data  (desc_out_data),
+    .desc_out_ready (desc_out_ready),
+    .pass_in_valid  (pass_in_valid),
+    .pass_in_data   (pass_in_data),
+    .pass_out_valid (pass_out_valid),
+    .pass_out_data  (pass_out_data),
+    .scan_en        (1'b0),
+    .scan_in        (8'd0),
+    .scan_out       (scan_out)
+  );
+
+  real period_ns = 1.1198;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Bench state
+  qrl_model model = new();
+  string test_name = "workload";
+  int seed = 1;
+  longint cycle = 0;
+  longint watchdog_cycles = 200000;
+  int errors = 0;
+  bit armed = 0;
+
+  offer_t offers[$];
+  offer_t presented;
+  bit presenting = 0;
+  bit probe_in_reset = 0;
+  descriptor_t expected_by_qp[QP_COUNT][$];
+  request_t requests[int];
+  logic [63:0] answers[int];
+  longint accept_cycle_of[int];
+  longint deliver_cycle_of[int];
+  int next_handle = 1;
+  int next_tag = 1;
+  int outstanding = 0;
+  longint accepted_descriptors = 0;
+  longint delivered_descriptors = 0;
+  int default_max_latency = 0;
+
+  int out_ready_mode = 0;
+  int out_ready_percent = 100;
+  longint blocked_cycles = 0;
+  logic last_out_valid = 1'b0;
+  logic last_out_ready = 1'b0;
+  logic [63:0] last_out_data = '0;
+  bit in_ready_fell = 0;
+  longint in_ready_low_cycles = 0;
+
+  bit pass_enable = 0;
+  int pass_gap = 0;
+  int pass_pattern = 0;
+  longint pass_resume_cycle = 0;
+  longint pass_beats_checked = 0;
+  beat_t pass_expected[$];
+
+  int reset_low_edges = 0;
+  longint rise_cycle = 0;
+  bit in_init = 0;
+  longint init_end_cycle = 0;
+
+  bit check_qp_rates = 0;
+  bit check_tenant_rates = 0;
+  longint rate_check_from = 0;
+  delivery_t qp_history[QP_COUNT][$];
+  delivery_t tenant_history[TENANT_COUNT][$];
+
+  int epoch = 0;
+  longint epoch_settled = 0;
+  bit time_seen = 0;
+  int time_seen_epoch = 0;
+  longint time_seen_cycle = 0;
+  int time_seen_now = 0;
+
+  // Reporting
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic string describe(logic [63:0] word);
+    return $sformatf("%h (qp %0d tenant %0d length %0d handle %0d)", word, word_qp(word), word_tenant(word),
+                     word_length(word), word_handle(word));
+  endfunction
+
+  function automatic logic [575:0] random_beat();
+    logic [575:0] beat;
+    for (int part = 0; part < 18; part++) begin
+      beat[part*32 +: 32] = $urandom;
+    end
+    return beat;
+  endfunction
+
+  // Scoreboard
+  function automatic void flush_scoreboard();
+    foreach (expected_by_qp[qp]) begin
+      expected_by_qp[qp].delete();
+      qp_history[qp].delete();
+    end
+    foreach (tenant_history[tenant]) begin
+      tenant_history[tenant].delete();
+    end
+    requests.delete();
+    pass_expected.delete();
+    outstanding = 0;
+    presenting = 0;
+  endfunction
+
+  function automatic void clear_histories();
+    foreach (qp_history[qp]) begin
+      qp_history[qp].delete();
+    end
+    foreach (tenant_history[tenant]) begin
+      tenant_history[tenant].delete();
+    end
+  endfunction
+
+  function automatic void accept_word(logic [63:0] word);
+    if (!word[63]) begin
+      descriptor_t record;
+      record.word = word;
+      record.accepted = cycle;
+      record.blocked = blocked_cycles;
+      record.min_latency = presenting ? presented.min_latency : 0;
+      record.max_latency = presenting ? presented.max_latency : 0;
+      record.exact_latency = presenting ? presented.exact_latency : 0;
+      if (record.max_latency == 0) begin
+        record.max_latency = default_max_latency;
+      end
+      expected_by_qp[word_qp(word)].push_back(record);
+      accept_cycle_of[word_handle(word)] = cycle;
+      outstanding++;
+      accepted_descriptors++;
+    end else begin
+      request_t request;
+      int tag;
+      int old_prescaler;
+      tag = word_tag(word);
+      if (requests.exists(tag)) begin
+        fail($sformatf("bench reused tag %0d", tag));
+      end
+      old_prescaler = model.prescaler;
+      request.word = word;
+      request.accepted = cycle;
+      request.blocked = blocked_cycles;
+      request.expected = model.answer(word);
+      request.waiting_on_qp = request.expected.qp >= 0 ? expected_by_qp[request.expected.qp].size() : 0;
+      if (word[59:57] == 3'd0 && word[62:60] == 3'd1 && !request.expected.refused) begin
+        epoch++;
+        epoch_settled = cycle + 2 * (old_prescaler > model.prescaler ? old_prescaler : model.prescaler) + 64;
+        rate_check_from = epoch_settled;
+        clear_histories();
+      end
+      request.epoch = epoch;
+      requests[tag] = request;
+    end
+  endfunction
+
+  function automatic bit window_holds(delivery_t history[$], longint rate, longint burst, longint prescaler,
+                                      output longint worst_sum, output longint worst_bound, output longint worst_span);
+    longint sum;
+    longint over;
+    longint span;
+    longint ticks;
+    longint bound;
+    sum = 0;
+    over = 0;
+    for (int index = history.size() - 1; index >= 0; index--) begin
+      sum += history[index].amount;
+      if (history[index].over > over) begin
+        over = history[index].over;
+      end
+      span = history[history.size() - 1].cycle - history[index].cycle;
+      ticks = (span + prescaler - 1) / prescaler + 1;
+      bound = burst * 128 + rate * ticks + over;
+      if (sum > bound) begin
+        worst_sum = sum;
+        worst_bound = bound;
+        worst_span = span;
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void record_rate(logic [63:0] word, bit clean);
+    int qp;
+    int tenant;
+    longint amount;
+    delivery_t entry;
+    longint sum;
+    longint bound;
+    longint span;
+    qp = word_qp(word);
+    tenant = word_tenant(word);
+    amount = longint'(word_length(word)) * 8;
+    entry.cycle = cycle;
+    entry.amount = amount;
+
+    if (!clean || cycle < rate_check_from) begin
+      qp_history[qp].delete();
+      tenant_history[tenant].delete();
+      return;
+    end
+
+    if (check_qp_rates) begin
+      entry.over = amount - cover_need(word_length(word), model.qp_burst(qp));
+      qp_history[qp].push_back(entry);
+      if (qp_history[qp].size() > 160) begin
+        void'(qp_history[qp].pop_front());
+      end
+      if (!window_holds(qp_history[qp], model.qp_rate(qp), model.qp_burst(qp), model.prescaler, sum, bound, span)) begin
+        fail($sformatf("qp %0d delivered %0d/8 bytes in %0d cycles, above burst + rate x window = %0d/8 (last %s)",
+                       qp, sum, span, bound, describe(word)));
+        qp_history[qp].delete();
+      end
+    end
+
+    if (check_tenant_rates) begin
+      entry.over = amount - cover_need(word_length(word), model.tenant_burst[tenant]);
+      tenant_history[tenant].push_back(entry);
+      if (tenant_history[tenant].size() > 160) begin
+        void'(tenant_history[tenant].pop_front());
+      end
+      if (!window_holds(tenant_history[tenant], model.tenant_rate[tenant], model.tenant_burst[tenant], model.prescaler,
+                        sum, bound, span)) begin
+        fail($sformatf("tenant %0d delivered %0d/8 bytes in %0d cycles, above burst + rate x window = %0d/8 (last %s)",
+                       tenant, sum, span, bound, describe(word)));
+        tenant_history[tenant].delete();
+      end
+    end
+  endfunction
+
+  function automatic void deliver_descriptor(logic [63:0] word);
+    int qp;
+    int found;
+    descriptor_t record;
+    longint latency;
+    bit clean;
+    qp = word_qp(word);
+    if (expected_by_qp[qp].size() == 0) begin
+      fail($sformatf("descriptor delivered that is not outstanding (lost order, duplicate or changed): %s", describe(word)));
+      return;
+    end
+    if (expected_by_qp[qp][0].word != word) begin
+      found = -1;
+      foreach (expected_by_qp[qp][index]) begin
+        if (expected_by_qp[qp][index].word == word && found < 0) begin
+          found = index;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("descriptor delivered that is not outstanding (duplicate or changed): %s, head of its qp is %s",
+                       describe(word), describe(expected_by_qp[qp][0].word)));
+        return;
+      end
+      fail($sformatf("qp %0d out of order: %s delivered ahead of %s", qp, describe(word),
+                     describe(expected_by_qp[qp][0].word)));
+      record = expected_by_qp[qp][found];
+      expected_by_qp[qp].delete(found);
+    end else begin
+      record = expected_by_qp[qp].pop_front();
+    end
+
+    outstanding--;
+    delivered_descriptors++;
+    deliver_cycle_of[word_handle(word)] = cycle;
+    latency = cycle - record.accepted;
+    clean = blocked_cycles == record.blocked;
+    if (record.exact_latency > 0 && clean && latency != record.exact_latency) begin
+      fail($sformatf("latency %0d cycles, expected exactly %0d: %s", latency, record.exact_latency, describe(word)));
+    end
+    if (record.min_latency > 0 && latency < record.min_latency) begin
+      fail($sformatf("released after %0d cycles, before its earliest cycle %0d: %s", latency, record.min_latency,
+                     describe(word)));
+    end
+    if (record.max_latency > 0 && latency - (blocked_cycles - record.blocked) > record.max_latency) begin
+      fail($sformatf("released after %0d cycles, later than its bound of %0d: %s", latency, record.max_latency,
+                     describe(word)));
+    end
+    record_rate(word, clean);
+  endfunction
+
+  function automatic void check_time_answer(request_t request, logic [31:0] data);
+    int now;
+    longint span;
+    longint low;
+    longint high;
+    longint delta;
+    now = int'(data[27:16]);
+    if (data[31:28] != 0) begin
+      fail($sformatf("time base answer with bits 31:28 set: %h", data));
+    end
+    if (request.epoch == 0 && request.accepted - rise_cycle < 64 * 4000) begin
+      if (now > (request.accepted - rise_cycle) / PRESCALER_DEFAULT + 2) begin
+        fail($sformatf("now is %0d only %0d cycles after reset", now, request.accepted - rise_cycle));
+      end
+    end
+    if (request.accepted < epoch_settled || request.epoch != epoch) begin
+      return;
+    end
+    if (time_seen && time_seen_epoch == request.epoch) begin
+      span = request.accepted - time_seen_cycle;
+      low = span / model.prescaler - 1;
+      high = (span + model.prescaler - 1) / model.prescaler + 1;
+      delta = (now - time_seen_now + 4096) % 4096;
+      if (span < 2048 * model.prescaler && (delta < low || delta > high)) begin
+        fail($sformatf("now advanced by %0d ticks in %0d cycles at prescaler %0d", delta, span, model.prescaler));
+      end
+    end
+    time_seen = 1;
+    time_seen_epoch = request.epoch;
+    time_seen_cycle = request.accepted;
+    time_seen_now = now;
+  endfunction
+
+  function automatic void deliver_answer(logic [63:0] word);
+    int tag;
+    request_t request;
+    answer_t expected;
+    logic [31:0] data;
+    longint tokens;
+    tag = word_tag(word);
+    if (!requests.exists(tag)) begin
+      fail($sformatf("answer %h with tag %0d has no outstanding request", word, tag));
+      return;
+    end
+    request = requests[tag];
+    requests.delete(tag);
+    answers[tag] = word;
+    expected = request.expected;
+    data = word_data(word);
+
+    if ((word & expected.mask) != (expected.word & expected.mask)) begin
+      fail($sformatf("answer %h to request %h, expected %h under mask %h", word, request.word, expected.word,
+                     expected.mask));
+      return;
+    end
+
+    case (expected.check)
+      CHECK_TIME: check_time_answer(request, data);
+      CHECK_TENANT_TOKENS, CHECK_QP_TOKENS: begin
+        int width;
+        width = expected.check == CHECK_TENANT_TOKENS ? 27 : 18;
+        tokens = sign_extend(data, width);
+        if (!sign_extension_clean(data, width)) begin
+          fail($sformatf("tokens answer %h is not sign-extended from %0d bits", data, width));
+        end else if (tokens < expected.tokens_low || tokens > expected.tokens_high) begin
+          fail($sformatf("tokens %0d outside [%0d, %0d] in answer %h", tokens, expected.tokens_low,
+                         expected.tokens_high, word));
+        end
+      end
+      CHECK_QP_SETTING: begin
+        if (data[31:6] != 0 || data[4:0] != expected.word[18:14]) begin
+          fail($sformatf("qp setting answer %h, expected profile %0d", word, expected.word[18:14]));
+        end
+        if (data[5] && request.waiting_on_qp == 0) begin
+          fail($sformatf("qp %0d answered pending with no descriptor outstanding", expected.qp));
+        end
+      end
+      default: ;
+    endcase
+
+    if (!expected.refused && expected.slice >= 0) begin
+      for (int qp = expected.slice; qp < QP_COUNT; qp += SLICE_COUNT) begin
+        foreach (expected_by_qp[qp][index]) begin
+          if (expected_by_qp[qp][index].accepted < request.accepted) begin
+            fail($sformatf("slice %0d answer tag %0d left ahead of earlier %s", expected.slice, tag,
+                           describe(expected_by_qp[qp][index].word)));
+            break;
+          end
+        end
+      end
+    end
+
+    if (!expected.refused && request.word[62:60] == 3'd1) begin
+      case (int'(request.word[59:57]))
+        1: tenant_history[int'(request.word[53:46])].delete();
+        2: qp_history[int'(request.word[56:46])].delete();
+        3: clear_histories();
+        default: ;
+      endcase
+    end
+  endfunction
+
+  function automatic void check_liveness();
+    longint waited;
+    int shown;
+    shown = 0;
+    foreach (expected_by_qp[qp]) begin
+      if (expected_by_qp[qp].size() > 0 && shown < 3) begin
+        descriptor_t head;
+        head = expected_by_qp[qp][0];
+        waited = cycle - head.accepted - (blocked_cycles - head.blocked);
+        if (head.max_latency > 0 && waited > head.max_latency) begin
+          fail($sformatf("not released within %0d cycles (waited %0d): %s", head.max_latency, waited,
+                         describe(head.word)));
+          expected_by_qp[qp][0].max_latency = 0;
+          shown++;
+        end
+      end
+    end
+  endfunction
+
+  // Ports, once a cycle
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL cycle %0d: watchdog, test %s did not finish", cycle, test_name);
+      $finish;
+    end
+
+    if (!rst_n) begin
+      reset_low_edges++;
+      if (reset_low_edges == 5) begin
+        flush_scoreboard();
+        armed = 1;
+      end
+      if (reset_low_edges >= 5) begin
+        if (desc_in_ready) fail("desc_in_ready high in reset");
+        if (desc_out_valid) fail("desc_out_valid high in reset");
+        if (pass_out_valid) fail("pass_out_valid high in reset");
+      end
+    end else begin
+      if (reset_low_edges > 0) begin
+        rise_cycle = cycle;
+        in_init = 1;
+        reset_low_edges = 0;
+        pass_resume_cycle = cycle + 1;
+      end
+      if (in_init && desc_in_ready) begin
+        in_init = 0;
+        init_end_cycle = cycle;
+        if (cycle - rise_cycle < 256 || cycle - rise_cycle > 600) begin
+          fail($sformatf("init took %0d cycles after reset, expected 256 to 600", cycle - rise_cycle));
+        end
+      end
+      if (in_init && desc_out_valid) begin
+        fail("desc_out_valid high during init");
+      end
+    end
+
+    if (armed && rst_n) begin
+      if (desc_in_valid && desc_in_ready) begin
+        accept_word(desc_in_data);
+      end
+      if (desc_in_valid && !desc_in_ready && !in_init) begin
+        in_ready_fell = 1;
+        in_ready_low_cycles++;
+      end
+      if (last_out_valid && !last_out_ready && reset_low_edges == 0 && (!desc_out_valid || desc_out_data != last_out_data)) begin
+        fail($sformatf("desc_out word %h withdrawn or changed before it was taken", last_out_data));
+      end
+      if (desc_out_valid && desc_out_ready) begin
+        if (desc_out_data[63]) begin
+          deliver_answer(desc_out_data);
+        end else begin
+          deliver_descriptor(desc_out_data);
+        end
+      end
+      if (!desc_out_ready) begin
+        blocked_cycles++;
+      end
+      if (cycle % 256 == 0) begin
+        check_liveness();
+      end
+    end else if (armed && reset_low_edges < 5 && desc_out_valid && desc_out_ready) begin
+      if (desc_out_data[63]) begin
+        deliver_answer(desc_out_data);
+      end else begin
+        deliver_descriptor(desc_out_data);
+      end
+    end
+    last_out_valid = desc_out_valid;
+    last_out_ready = desc_out_ready;
+    last_out_data = desc_out_data;
+
+    // Passing bus
+    if (armed && (rst_n || reset_low_edges < 5)) begin
+      if (pass_expected.size() > 0 && pass_expected[0].due == cycle) begin
+        if (!pass_out_valid) begin
+          if (rst_n) fail($sformatf("pass beat due in this cycle is missing"));
+        end else if (pass_out_data != pass_expected[0].data) begin
+          fail("pass beat data changed");
+        end
+        pass_beats_checked++;
+        void'(pass_expected.pop_front());
+      end else if (pass_out_valid && rst_n) begin
+        fail("pass_out_valid without a beat two cycles earlier");
+      end
+    end
+
+    if (pass_enable && rst_n && cycle >= pass_resume_cycle) begin
+      if (pass_gap == 0) begin
+        beat_t beat;
+        beat.due = cycle + 3;
+        beat.data = random_beat();
+        pass_in_valid <= 1'b1;
+        pass_in_data <= beat.data;
+        pass_expected.push_back(beat);
+        pass_pattern = (pass_pattern + 1) % 10;
+        pass_gap = pass_pattern;
+      end else begin
+        pass_in_valid <= 1'b0;
+        pass_in_data <= random_beat();
+        pass_gap--;
+      end
+    end else begin
+      pass_in_valid <= 1'b0;
+    end
+
+    // Descriptor input
+    if (!rst_n) begin
+      presenting = 0;
+      desc_in_valid <= probe_in_reset;
+      desc_in_data <= make_descriptor(2047, 255, 1, 0);
+    end else if (desc_in_valid && !presenting) begin
+      desc_in_valid <= 1'b0;
+    end else if (!desc_in_valid || desc_in_ready) begin
+      if (offers.size() > 0 && offers[0].gap <= 0) begin
+        presented = offers.pop_front();
+        presenting = 1;
+        desc_in_valid <= 1'b1;
+        desc_in_data <= presented.word;
+      end else begin
+        presenting = 0;
+        desc_in_valid <= 1'b0;
+        desc_in_data <= {$urandom, $urandom};
+        if (offers.size() > 0) begin
+          offers[0].gap--;
+        end
+      end
+    end
+
+    // Descriptor output
+    case (out_ready_mode)
+      0: desc_out_ready <= 1'b1;
+      1: desc_out_ready <= ($urandom_range(99) < out_ready_percent);
+      default: desc_out_ready <= 1'b0;
+    endcase
+  end
+
+  // Stimulus
+  function automatic int send(int qp, int tenant, int length, int gap = 0, int min_latency = 0, int max_latency = 0,
+                              int exact_latency = 0);
+    offer_t offer;
+    int handle;
+    handle = next_handle;
+    next_handle = next_handle % 1000000000 + 1;
+    offer.word = make_descriptor(qp, tenant, length, handle);
+    offer.gap = gap;
+    offer.min_latency = min_latency;
+    offer.max_latency = max_latency;
+    offer.exact_latency = exact_latency;
+    offers.push_back(offer);
+    return handle;
+  endfunction
+
+  function automatic int request(int opcode, int target, int index, logic [31:0] data, int gap = 0);
+    offer_t offer;
+    int tag;
+    tag = next_tag;
+    next_tag = next_tag % 16383 + 1;
+    offer.word = make_config(opcode, target, index, data, tag);
+    offer.gap = gap;
+    offer.min_latency = 0;
+    offer.max_latency = 0;
+    offer.exact_latency = 0;
+    offers.push_back(offer);
+    return tag;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_answer(int tag, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!answers.exists(tag) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!answers.exists(tag)) begin
+      fail($sformatf("no answer to request tag %0d within %0d cycles", tag, limit));
+    end
+  endtask
+
+  task automatic drain(int limit, string what);
+    int waited;
+    int shown;
+    waited = 0;
+    while ((offers.size() > 0 || desc_in_valid || outstanding > 0 || requests.size() > 0) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: %0d offers, %0d descriptors and %0d requests still outstanding after %0d cycles", what,
+                     offers.size(), outstanding, requests.size(), limit));
+      shown = 0;
+      foreach (expected_by_qp[qp]) begin
+        if (expected_by_qp[qp].size() > 0 && shown < 5) begin
+          $display("  outstanding since cycle %0d: %s", expected_by_qp[qp][0].accepted,
+                   describe(expected_by_qp[qp][0].word));
+          shown++;
+        end
+      end
+      foreach (requests[tag]) begin
+        if (shown < 8) begin
+          $display("  unanswered since cycle %0d: %h", requests[tag].accepted, requests[tag].word);
+          shown++;
+        end
+      end
+      flush_scoreboard();
+      offers.delete();
+    end
+  endtask
+
+  task automatic configure(int target, int index, logic [31:0] data, bit refused = 0);
+    int tag;
+    tag = request(1, target, index, data);
+    wait_answer(tag);
+    if (answers.exists(tag) && (answers[tag][62:60] == 3'd7) != refused) begin
+      fail($sformatf("write %h answered %h", make_config(1, target, index, data, tag), answers[tag]));
+    end
+  endtask
+
+  task automatic set_prescaler(int prescaler);
+    configure(0, 0, 32'(prescaler));
+    cycles(160);
+  endtask
+
+  task automatic set_profile(int slice, int profile, int rate, int burst);
+    configure(3, profile * 4 + slice, bucket_data(rate, burst));
+  endtask
+
+  task automatic set_tenant(int tenant, int rate, int burst);
+    configure(1, tenant, bucket_data(rate, burst));
+  endtask
+
+  task automatic set_qp(int qp, int profile);
+    configure(2, qp, 32'(profile));
+  endtask
+
+  function automatic longint read_tokens(int tag, int width);
+    return answers.exists(tag) ? sign_extend(word_data(answers[tag]), width) : -1;
+  endfunction
+
+  function automatic int read_now(int tag);
+    return answers.exists(tag) ? int'(word_data(answers[tag])[27:16]) : -1;
+  endfunction
+
+  task automatic apply_reset(int length, bit probe);
+    @(negedge clk);
+    pass_enable = 0;
+    offers.delete();
+    probe_in_reset = probe;
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    probe_in_reset = 0;
+    model.reset();
+    epoch = 0;
+    epoch_settled = 0;
+    time_seen = 0;
+    rate_check_from = 0;
+  endtask
+
+  task automatic wait_init();
+    int waited;
+    waited = 0;
+    while ((in_init || !rst_n) && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (in_init) begin
+      $display("BENCH FAIL cycle %0d: desc_in_ready never rose after reset", cycle);
+      $finish;
+    end
+  endtask
+
+  function automatic int pick(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  // Measured throughput between two accepted counts
+  longint window_start_cycle;
+  longint window_start_in;
+  longint window_start_out;
+
+  task automatic open_window(longint accepted_count);
+    wait (accepted_descriptors >= accepted_count);
+    window_start_cycle = cycle;
+    window_start_in = accepted_descriptors;
+    window_start_out = delivered_descriptors;
+  endtask
+
+  task automatic close_window(longint accepted_count, output longint in_per_kcycle, output longint out_per_kcycle);
+    longint span;
+    wait (accepted_descriptors >= accepted_count);
+    span = cycle - window_start_cycle;
+    in_per_kcycle = (accepted_descriptors - window_start_in) * 1000 / span;
+    out_per_kcycle = (delivered_descriptors - window_start_out) * 1000 / span;
+  endtask
+
+  // Idle latency on one QP of each slice
+  task automatic measure_idle_latency(output longint worst);
+    int handle;
+    worst = 0;
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      handle = send(1000 + slice, 100 + slice, 64 + slice, 0, 0, 0, 13);
+      drain(400, "idle latency");
+      if (deliver_cycle_of.exists(handle)) begin
+        if (deliver_cycle_of[handle] - accept_cycle_of[handle] > worst) begin
+          worst = deliver_cycle_of[handle] - accept_cycle_of[handle];
+        end
+      end else begin
+        worst = 999;
+      end
+    end
+  endtask
+
+  task automatic test_workload();
+    longint latency;
+    longint in_rate;
+    longint out_rate;
+    int total;
+    int qp;
+    int tenant;
+    int limit;
+    int run;
+
+    measure_idle_latency(latency);
+    $display("FIGURE idle_latency_cycles %0d", latency);
+
+    set_prescaler(16);
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 1, 16384, 512);
+    end
+    for (int index = 0; index < 32; index++) begin
+      set_qp(64 + index, 1);
+    end
+    check_qp_rates = 1;
+    check_tenant_rates = 1;
+    default_max_latency = 64;
+    pass_enable = 1;
+
+    total = 0;
+    while (total < 19000) begin
+      run = pick(16, 96);
+      case ($urandom_range(2))
+        0: begin
+          for (int index = 0; index < run; index++) begin
+            qp = pick(0, 127);
+            void'(send(qp, pick(0, 31), pick(0, qp >= 64 && qp < 96 ? 120 : 240)));
+          end
+        end
+        1: begin
+          qp = pick(0, 127);
+          tenant = pick(0, 31);
+          limit = qp >= 64 && qp < 96 ? 120 : 240;
+          for (int index = 0; index < run; index++) begin
+            void'(send(qp, tenant, pick(0, limit)));
+          end
+        end
+        default: begin
+          tenant = pick(0, 31);
+          for (int index = 0; index < run; index++) begin
+            qp = pick(0, 127);
+            void'(send(qp, tenant, pick(0, qp >= 64 && qp < 96 ? 120 : 240)));
+          end
+        end
+      endcase
+      total += run;
+    end
+
+    open_window(accepted_descriptors + 1000);
+    close_window(window_start_in + 17000, in_rate, out_rate);
+    $display("FIGURE in_per_kcycle %0d", in_rate);
+    $display("FIGURE out_per_kcycle %0d", out_rate);
+    drain(4000, "workload");
+
+    // One QP for longer than a sweep period
+    for (int index = 0; index < 17500; index++) begin
+      void'(send(402, 41, 64));
+    end
+    open_window(accepted_descriptors + 200);
+    close_window(window_start_in + 16500, in_rate, out_rate);
+    $display("FIGURE single_qp_in_per_kcycle %0d", in_rate);
+    $display("FIGURE single_qp_out_per_kcycle %0d", out_rate);
+    if (in_rate < 1000 || out_rate < 1000) begin
+      fail($sformatf("one QP for longer than a sweep period moved %0d in and %0d out per 1,000 cycles", in_rate, out_rate));
+    end
+    drain(2000, "single QP");
+  endtask
+
+  // Idle latency, exact token arithmetic, fast-path decisions and hold computation
+  task automatic test_latency();
+    longint latency;
+    int tags[5];
+    int now_before;
+    int now_after;
+    longint tokens;
+
+    default_max_latency = 4000;
+    measure_idle_latency(latency);
+    $display("FIGURE idle_latency_cycles %0d", latency);
+    pass_enable = 1;
+    measure_idle_latency(latency);
+
+    // Exact arithmetic with the time base nearly frozen
+    set_profile(1, 2, 800, 40);
+    set_qp(5, 2);
+    set_tenant(9, 2000, 600);
+    set_prescaler(16);
+    cycles(64);
+    set_prescaler(65535);
+    tags[0] = request(0, 0, 0, 0);
+    wait_answer(tags[0]);
+    void'(send(5, 9, 300, 0, 0, 0, 13));
+    void'(send(5, 9, 300, 0, 0, 20));
+    tags[1] = request(2, 2, 5, 0);
+    wait_answer(tags[1]);
+    void'(send(5, 9, 100, 0, 40, 200000));
+    tags[2] = request(2, 1, 9, 0);
+    tags[3] = request(0, 2, 5, 0);
+    wait_answer(tags[2]);
+    cycles(16);
+    tags[4] = request(0, 0, 0, 0);
+    wait_answer(tags[4]);
+    now_before = read_now(tags[0]);
+    now_after = read_now(tags[4]);
+    set_prescaler(16);
+    wait_answer(tags[3]);
+    if (now_before == now_after) begin
+      tokens = read_tokens(tags[2], 27);
+      if (tokens != 600 * 128 - 700 * 8) fail($sformatf("tenant 9 tokens %0d, expected %0d", tokens, 600 * 128 - 700 * 8));
+      tokens = read_tokens(tags[1], 18);
+      if (tokens != 40 * 128 - 600 * 8) fail($sformatf("qp 5 tokens %0d, expected %0d", tokens, 40 * 128 - 600 * 8));
+      if (answers.exists(tags[3]) && !answers[tags[3]][19]) note("qp 5 read as not pending with a descriptor on its list");
+    end else begin
+      note("a tick passed during the exact token check, so only the bounds were applied");
+    end
+    drain(400, "exact tokens");
+
+    // Hold from the mantissa, rate 1023, 208 ticks where exact division gives 200
+    set_tenant(63, 1023, 1);
+    cycles(64);
+    void'(send(301, 63, LENGTH_MAX, 0, 0, 40));
+    void'(send(302, 63, 9208, 0, (207 - 1) * 16 + 1, (208 + 2) * 16 + 60));
+    drain(5000, "hold computation");
+
+    // Example of the specification, 64 B/tick and 1,000 bytes short
+    set_tenant(64, 512, 1);
+    cycles(64);
+    void'(send(303, 64, 16, 0, 0, 40));
+    void'(send(304, 64, 1000, 0, (15 - 1) * 16 + 1, (16 + 2) * 16 + 60));
+    drain(5000, "hold computation");
+  endtask
+
+  // Configuration while descriptors flow
+  task automatic test_config();
+    int tenant;
+    int qp;
+    int profile;
+    int slice;
+    int rate;
+    int burst;
+    int choice;
+    logic [31:0] refused_data[$];
+    int refused_target[$];
+    int refused_index[$];
+    int refused_opcode[$];
+    int first;
+    int held;
+    int tags[3];
+
+    default_max_latency = 4000;
+    first = send(7, 3, LENGTH_MAX, 0, 0, 0, 13);
+    drain(400, "first descriptor after reset");
+    held = send(7, 3, 64, 0, 14);
+    tags[0] = request(1, 3, 1 * 4 + 0, bucket_data(0, 10));
+    tags[1] = request(1, 1, 5, bucket_data(0, 1023));
+    tags[2] = request(1, 1, 5, bucket_data(32767, 0));
+    drain(2000, "traffic before configuration");
+    for (int index = 0; index < 3; index++) begin
+      if (answers.exists(tags[index]) && answers[tags[index]][62:60] != 3'd7) begin
+        fail($sformatf("write with a rate or burst of 0 was not refused: %h", answers[tags[index]]));
+      end
+    end
+
+    tags[0] = request(2, 1, 200, 0);
+    tags[1] = request(2, 2, 999, 0);
+    drain(400, "full buckets");
+    if (read_tokens(tags[0], 27) != BURST_DEFAULT * 128) fail($sformatf("idle tenant tokens %0d", read_tokens(tags[0], 27)));
+    if (read_tokens(tags[1], 18) != BURST_DEFAULT * 128) fail($sformatf("idle qp tokens %0d", read_tokens(tags[1], 18)));
+
+    configure(1, 61, bucket_data(8, 94), 1);
+    configure(1, 60, bucket_data(1, 1007), 1);
+    configure(1, 60, bucket_data(1, 1008), 0);
+
+    set_prescaler(16);
+    default_max_latency = 200;
+    check_qp_rates = 1;
+    pass_enable = 1;
+
+    refused_opcode = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 3, 6, 0, 1, 0, 2, 2};
+    refused_target = '{1, 1, 1, 1, 3, 3, 2, 0, 0, 1, 2, 3, 1, 2, 4, 7, 1, 0, 3};
+    refused_index  = '{40, 40, 41, 42, 1, 64 + 2, 9, 0, 0, 43, 10, 5, 3, 4, 0, 0, 300, 0, 5};
+    refused_data   = '{bucket_data(0, 600), bucket_data(20000, 0), bucket_data(8, 94), bucket_data(1, 1007),
+                       bucket_data(0, 5), bucket_data(5000, 50), 32'd16, 32'd15, 32'd0, 32'h0200_0000 | bucket_data(20000, 600),
+                       32'd32, bucket_data(20000, 600) | 32'h8000_0000, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+
+    for (int step = 0; step < 2400; step++) begin
+      choice = int'($urandom_range(99));
+      if (choice < 82) begin
+        void'(send(pick(0, 63), pick(0, 15), pick(0, 64)));
+      end else if (choice < 85) begin
+        tenant = pick(0, 15);
+        void'(request(1, 1, tenant, bucket_data(pick(16384, 32767), pick(512, 1023))));
+        void'(request(0, 1, tenant, 0));
+      end else if (choice < 88) begin
+        qp = pick(0, 63);
+        void'(request(1, 2, qp, 32'(pick(0, 3))));
+        void'(request(0, 2, qp, 0));
+      end else if (choice < 91) begin
+        slice = pick(0, 3);
+        profile = pick(1, 3);
+        void'(request(1, 3, profile * 4 + slice, bucket_data(pick(16384, 32767), pick(512, 1023))));
+        void'(request(0, 3, profile * 4 + slice, 0));
+      end else if (choice < 93) begin
+        void'(request(0, 0, 0, 0));
+        void'(request(2, pick(1, 2), pick(0, 63), 0));
+      end else if (choice < 94) begin
+        void'(request(1, 0, 0, 32'(pick(16, 40))));
+        void'(request(0, 0, 0, 0));
+      end else if (choice < 96) begin
+        tenant = pick(200, 255);
+        rate = pick(1, 40);
+        burst = pick(1, 1023);
+        void'(request(1, 1, tenant, bucket_data(rate, burst)));
+        void'(request(0, 1, tenant, 0));
+      end else begin
+        int entry;
+        entry = pick(0, refused_opcode.size() - 1);
+        void'(request(refused_opcode[entry], refused_target[entry], refused_index[entry], refused_data[entry]));
+      end
+    end
+    void'(request(1, 1, 202, bucket_data(1, 1008)));
+    drain(8000, "configuration mid-traffic");
+    set_prescaler(16);
+
+    // A write is seen by descriptors after it and by none before it
+    void'(send(70, 21, 4000, 0, 0, 40));
+    void'(request(1, 1, 21, bucket_data(64, 1)));
+    void'(send(71, 21, 200, 0, 0, 40));
+    void'(send(72, 21, 64, 0, (30 - 1) * 16 + 1, (31 + 2) * 16 + 60));
+    drain(2000, "write order");
+  endtask
+
+  // Back-pressure on desc_out
+  task automatic test_backpressure();
+    set_prescaler(16);
+    pass_enable = 1;
+    default_max_latency = 4000;
+
+    out_ready_mode = 2;
+    in_ready_fell = 0;
+    for (int index = 0; index < 1500; index++) begin
+      void'(send(pick(0, 255), pick(0, 15), pick(0, 200)));
+    end
+    cycles(3000);
+    if (!in_ready_fell) fail("desc_in_ready did not fall with desc_out_ready held low");
+    out_ready_mode = 0;
+    drain(6000, "long stall");
+
+    out_ready_mode = 1;
+    out_ready_percent = 35;
+    for (int index = 0; index < 3000; index++) begin
+      if (index % 200 < 40) begin
+        void'(send(17, 5, pick(0, 128)));
+      end else begin
+        void'(send(pick(0, 255), pick(0, 15), pick(0, 200), $urandom_range(99) < 10 ? 1 : 0));
+      end
+      if (index % 300 == 0) begin
+        void'(request(0, 2, pick(0, 255), 0));
+        void'(request(0, 1, pick(0, 15), 0));
+      end
+    end
+    for (int stretch = 0; stretch < 6; stretch++) begin
+      cycles(400);
+      out_ready_mode = 2;
+      cycles(500);
+      out_ready_mode = 1;
+    end
+    out_ready_mode = 0;
+    drain(20000, "random back-pressure");
+  endtask
+
+  // Reset mid-traffic, at minimum length, and the first cycle after init
+  task automatic test_reset();
+    int tags[6];
+    int first;
+    set_prescaler(16);
+    pass_enable = 1;
+    default_max_latency = 2000;
+    for (int index = 0; index < 1500; index++) begin
+      void'(send(pick(0, 511), pick(0, 63), pick(0, 3000), $urandom_range(3)));
+    end
+    wait (accepted_descriptors >= 600);
+    cycles(pick(0, 7));
+    apply_reset(8, 1);
+
+    first = send(11, 7, 100);
+    tags[0] = request(0, 0, 0, 0);
+    tags[1] = request(0, 1, 77, 0);
+    tags[2] = request(0, 3, 5 * 4 + 2, 0);
+    tags[3] = request(0, 2, 9, 0);
+    tags[4] = request(2, 1, 77, 0);
+    tags[5] = request(2, 2, 9, 0);
+    wait_init();
+    cycles(2);
+    pass_enable = 1;
+    drain(1000, "after reset");
+    if (accept_cycle_of.exists(first) && accept_cycle_of[first] != init_end_cycle) begin
+      fail($sformatf("first offer accepted in cycle %0d, init ended in cycle %0d", accept_cycle_of[first], init_end_cycle));
+    end
+    if (read_tokens(tags[4], 27) != BURST_DEFAULT * 128) fail("tenant tokens not full after reset");
+    if (read_tokens(tags[5], 18) != BURST_DEFAULT * 128) fail("qp tokens not full after reset");
+
+    // First appends after reset on two QPs of one slice in consecutive cycles
+    apply_reset(8, 0);
+    wait_init();
+    void'(send(8, 1, LENGTH_MAX));
+    void'(send(12, 2, LENGTH_MAX));
+    void'(send(8, 3, 64));
+    void'(send(12, 4, 64));
+    void'(send(8, 3, 0));
+    void'(send(12, 4, 0));
+    drain(2000, "first appends");
+
+    // Reset with pass beats and descriptors in flight, longer than the minimum
+    pass_enable = 1;
+    for (int index = 0; index < 800; index++) begin
+      void'(send(pick(0, 2047), pick(0, 255), pick(0, 500)));
+    end
+    cycles(pick(200, 300));
+    apply_reset(20, 0);
+    wait_init();
+    cycles(2);
+    pass_enable = 1;
+    for (int index = 0; index < 400; index++) begin
+      void'(send(pick(0, 2047), pick(0, 255), pick(0, 500)));
+    end
+    drain(4000, "after second reset");
+  endtask
+
+  // Arrivals on a QP while the visitor drains it, and wheel traffic on one bank
+  task automatic test_review();
+    int qp;
+    int bank_handles[$];
+    longint lag;
+    longint worst_lag;
+    set_prescaler(16);
+    set_tenant(30, 512, 1);
+    pass_enable = 1;
+    default_max_latency = 400;
+    check_qp_rates = 1;
+    for (int offset = 0; offset < 40; offset++) begin
+      qp = 2 + 4 * (offset % 4) + 16 * (offset % 3);
+      void'(send(3, 30, 144));
+      void'(send(qp, 30, 0, 0, 0, (2 + 2) * 16 + 80));
+      void'(send(qp, 31, 64));
+      void'(send(qp, 31, 64));
+      void'(send(qp, 31, 64));
+      void'(send(qp, 31, 64, offset));
+      void'(send(qp, 31, 64, offset % 3));
+      void'(send(qp, 31, 32, (offset * 7) % 5));
+      drain(1000, "arrivals during a visit");
+      cycles(64);
+    end
+
+    set_profile(0, 1, 64, 4);
+    for (int index = 1; index <= 32; index++) begin
+      set_qp(16 * index, 1);
+    end
+    for (int index = 1; index <= 32; index++) begin
+      for (int position = 0; position < 3; position++) begin
+        bank_handles.push_back(send(16 * index, index % 8, 64, 0, position == 0 ? 0 : (8 * position - 1) * 16 - 4,
+                                    (8 * position + 140) * 16));
+      end
+      void'(send(16 * (33 + index % 20), 8 + index % 8, pick(0, 200), 1, 0, 200));
+    end
+    for (int index = 0; index < 400; index++) begin
+      void'(send(16 * (33 + index % 20), 8 + index % 8, pick(0, 200), 1, 0, 1200));
+    end
+    drain(4000, "one bank");
+    worst_lag = 0;
+    foreach (bank_handles[index]) begin
+      if (deliver_cycle_of.exists(bank_handles[index])) begin
+        lag = (deliver_cycle_of[bank_handles[index]] - accept_cycle_of[bank_handles[3 * (index / 3)]] - 13 -
+               (index % 3) * 8 * 16) / 16;
+        if (lag > worst_lag) worst_lag = lag;
+      end
+    end
+    $display("FIGURE bank_lag_ticks %0d", worst_lag);
+
+  endtask
+
+  // More backlogged QPs in slice 0 than a tick can visit
+  // The bound of 120 ticks allows 512 cycles of arrivals, then 384 releases at 31 visits in 64 cycles, and 40 ticks to spare.
+  task automatic build_overload(ref int handles[$]);
+    check_qp_rates = 1;
+    set_profile(0, 2, 512, 4);
+    for (int index = 128; index < 256; index++) begin
+      set_qp(4 * index, 2);
+    end
+    cycles(64);
+    for (int index = 128; index < 256; index++) begin
+      for (int position = 0; position < 4; position++) begin
+        handles.push_back(send(4 * index, index % 16, 64, 0, 0, (position + 120) * 16));
+      end
+    end
+    wait (offers.size() == 0);
+  endtask
+
+  task automatic report_lag(int handles[$]);
+    longint lag;
+    longint worst_lag;
+    worst_lag = 0;
+    foreach (handles[index]) begin
+      if (deliver_cycle_of.exists(handles[index])) begin
+        lag = (deliver_cycle_of[handles[index]] - accept_cycle_of[handles[4 * (index / 4)]] - 13 - (index % 4) * 16) / 16;
+        if (lag > worst_lag) worst_lag = lag;
+      end
+    end
+    $display("FIGURE wheel_lag_ticks %0d", worst_lag);
+  endtask
+
+  task automatic test_overload();
+    int handles[$];
+    set_prescaler(16);
+    pass_enable = 1;
+    build_overload(handles);
+    drain(8000, "wheel overload");
+    report_lag(handles);
+  endtask
+
+  // Tenant buckets: refusal, steady debt, holds, the floor and the longest hold
+  task automatic test_tenant();
+    int stalled;
+    int position;
+    longint debt;
+    set_prescaler(16);
+    pass_enable = 1;
+    default_max_latency = 3000;
+
+    // One tenant floods 64 QPs into its floor; the longest hold follows
+    set_tenant(60, 1, 1008);
+    cycles(64);
+    check_tenant_rates = 1;
+    check_qp_rates = 1;
+    position = 0;
+    for (int index = 0; index < 252; index++) begin
+      void'(send(100 + index % 64, 60, 64, 0, 0, 100));
+      position++;
+    end
+    for (int index = 1; index <= 3; index++) begin
+      debt = 512 * index - (position / 16 + 2);
+      void'(send(100 + position % 64, 60, 64, 0, int'((debt - 1) * 16 + 1), int'((512 * index + 2) * 16 + 60)));
+      position++;
+    end
+    void'(send(100 + position % 64, 60, 64, 0, 0, (2048 + 2) * 16 + 60));
+    stalled = send(100 + (position + 1) % 64, 60, 64, 0, (2047 - 1) * 16 + 1, (2047 + 520) * 16);
+    in_ready_fell = 0;
+    for (int index = 0; index < 400; index++) begin
+      void'(send(200 + index % 16, 70 + index % 4, pick(0, 256), 0, 0, 560 * 16));
+    end
+    cycles(8000);
+    if (!in_ready_fell) fail("desc_in_ready did not fall while one tenant waits below its floor");
+    watchdog_cycles = cycle + 60000;
+    drain(50000, "tenant floor and longest hold");
+  endtask
+
+  // A tenant in steady debt sending exactly its rate on one QP
+  task automatic test_hold();
+    set_prescaler(16);
+    pass_enable = 1;
+    default_max_latency = 3000;
+    check_qp_rates = 1;
+    set_tenant(62, 512, 16);
+    cycles(64);
+    void'(send(300, 62, 4096, 0, 0, 40));
+    for (int index = 0; index < 6; index++) begin
+      void'(send(300, 62, 1024, 255, (59 - 1) * 16 + 1, (61 + 2) * 16 + 60));
+    end
+    drain(4000, "steady debt");
+
+  endtask
+
+  // A slice's pool filled by one overloaded QP while the others flow
+  task automatic test_pool();
+    set_prescaler(16);
+    pass_enable = 1;
+    check_qp_rates = 1;
+    // A release takes the bank at least once in 17 cycles under saturating arrivals, so 1,024 entries drain within 17,400 cycles.
+    default_max_latency = 18000;
+    in_ready_fell = 0;
+    for (int index = 0; index < 3200; index++) begin
+      if (index % 4 == 3) begin
+        void'(send(4 * (1 + index % 64), 24 + index % 8, pick(0, 64)));
+      end else begin
+        void'(send(0, 16 + index % 8, 680));
+      end
+    end
+    cycles(3200);
+    if (!in_ready_fell) fail("desc_in_ready did not fall with the pool of slice 0 full");
+    drain(25000, "pool full");
+    for (int index = 0; index < 200; index++) begin
+      void'(send(4 * (1 + index % 16), 24 + index % 8, pick(0, 64), 0, 0, 40));
+    end
+    drain(1000, "after the pool drained");
+  endtask
+
+  // Rate after recovery from debt, and an arrival right behind a late release
+  task automatic test_debt();
+    int handles[$];
+    int overload_handles[$];
+    int first;
+    int second;
+    int third;
+    int control;
+    longint late;
+    longint span;
+    longint in_rate;
+    longint out_rate;
+
+    set_prescaler(16);
+    pass_enable = 1;
+    check_qp_rates = 1;
+    default_max_latency = 4000;
+    set_profile(1, 1, 32000, 500);
+    set_qp(401, 1);
+    cycles(64);
+    default_max_latency = 0;
+    void'(send(401, 40, 16000));
+    for (int index = 0; index < 3000; index++) begin
+      handles.push_back(send(401, 40, 64, index % 2));
+    end
+    drain(30000, "recovery");
+    default_max_latency = 4000;
+    if (deliver_cycle_of.exists(handles[500]) && deliver_cycle_of.exists(handles[2500])) begin
+      span = deliver_cycle_of[handles[2500]] - deliver_cycle_of[handles[500]];
+      out_rate = 2000 * 1000 / span;
+      span = accept_cycle_of[handles[2500]] - accept_cycle_of[handles[500]];
+      in_rate = 2000 * 1000 / span;
+      $display("FIGURE recovery_in_per_kcycle %0d", in_rate);
+      $display("FIGURE recovery_out_per_kcycle %0d", out_rate);
+      if (out_rate < in_rate) begin
+        note($sformatf("after recovery from debt the QP delivers %0d per 1,000 cycles against %0d offered", out_rate, in_rate));
+      end
+    end
+
+    set_profile(0, 3, 4096, 512);
+    set_qp(1024, 3);
+    build_overload(overload_handles);
+    first = send(1024, 50, 8192);
+    second = send(1024, 51, 512);
+    wait (deliver_cycle_of.exists(second) || outstanding == 0);
+    third = send(1024, 52, 4096);
+    control = send(1028, 53, 64);
+    drain(8000, "arrival behind a late release");
+    if (deliver_cycle_of.exists(third) && deliver_cycle_of.exists(control) &&
+        deliver_cycle_of[third] > deliver_cycle_of[control]) begin
+      fail($sformatf("the arrival behind a late release on qp 1024 was not covered (left in cycle %0d, after the fast control in cycle %0d)",
+                     deliver_cycle_of[third], deliver_cycle_of[control]));
+    end
+
+    if (deliver_cycle_of.exists(first) && deliver_cycle_of.exists(second)) begin
+      late = (deliver_cycle_of[second] - deliver_cycle_of[first]) / 16 - 1;
+      note($sformatf("the release ahead of the refill-credit arrival was about %0d ticks late, the arrival came %0d cycles after it left",
+                     late, accept_cycle_of[third] - deliver_cycle_of[second]));
+      if (late < 9) note("the visitor was not late enough for the refill-credit case to tell credit from none");
+    end
+  endtask
+
+  // Pass beats with every gap, under random settings, traffic, requests and back-pressure
+  task automatic test_pass();
+    int rate;
+    int burst;
+    int choice;
+    int prescaler;
+    pass_enable = 1;
+    pass_pattern = 0;
+    pass_gap = 0;
+    cycles(200);
+    pass_enable = 0;
+    cycles(20);
+    prescaler = pick(16, 40);
+    set_prescaler(prescaler);
+    pass_enable = 1;
+    default_max_latency = 0;
+    for (int tenant = 0; tenant < 8; tenant++) begin
+      set_tenant(tenant, pick(512, 32767), pick(1, 1023));
+    end
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      for (int profile = 1; profile < 4; profile++) begin
+        set_profile(slice, profile, pick(512, 32767), pick(1, 1023));
+      end
+    end
+    for (int qp = 0; qp < 64; qp++) begin
+      set_qp(qp, pick(0, 3));
+    end
+    check_qp_rates = 1;
+    for (int step = 0; step < 700; step++) begin
+      choice = int'($urandom_range(99));
+      if (choice < 85) begin
+        void'(send(pick(0, 63), pick(0, 7), $urandom_range(99) < 3 ? LENGTH_MAX : pick(0, 600), $urandom_range(99) < 70 ? 0 : pick(1, 4)));
+      end else if (choice < 90) begin
+        void'(request(pick(0, 2), pick(0, 3), pick(0, 63), 0));
+      end else if (choice < 93) begin
+        void'(request(1, 3, pick(0, 31) * 4 + pick(0, 3), bucket_data(pick(0, 32767), pick(0, 1023))));
+      end else if (choice < 96) begin
+        void'(request(1, 2, pick(0, 63), 32'(pick(0, 20))));
+      end else begin
+        rate = pick(0, 32767);
+        burst = pick(0, 1023);
+        void'(request(1, 1, pick(0, 7), bucket_data(rate < 512 ? rate + 512 : rate, burst)));
+      end
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      cycles(800);
+      out_ready_mode = 1;
+      out_ready_percent = pick(10, 90);
+      cycles(800);
+      out_ready_mode = 0;
+    end
+    watchdog_cycles = cycle + 150000;
+    drain(120000, "random traffic");
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    apply_reset(16, 0);
+    wait_init();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "review": test_review();
+      "overload": test_overload();
+      "pass": test_pass();
+      "tenant": test_tenant();
+      "hold": test_hold();
+      "pool": test_pool();
+      "debt": test_debt();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    pass_enable = 0;
+    drain(60000, "end of test");
+    cycles(8);
+    if (pass_beats_checked == 0 && test_name != "workload") begin
+      note("no pass beat was checked");
+    end
+    $display("cycles %0d, descriptors %0d accepted and %0d delivered, %0d pass beats", cycle, accepted_descriptors,
+             delivered_descriptors, pass_beats_checked);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

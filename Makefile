@@ -29,7 +29,7 @@ S := $(BUILD)/qrl_slice
 T := $(BUILD)/qrl_top
 
 .PHONY: all synth-slice synth-top floorplan-slice floorplan-top place-slice place-top abstract-slice \
-        global-slice images ci ci-place ci-signoff ci-early check-floorplan check-floorplan-bad cts-slice route-slice clean FORCE
+        global-slice images ci ci-place ci-place-bad ci-signoff ci-early check-floorplan check-floorplan-bad cts-slice route-slice clean FORCE
 
 all: place-slice place-top
 
@@ -104,7 +104,8 @@ runs/%_place.png: $(BUILD)/%/3_place.odb
 	ODB=$< DEF=$(BUILD)/$*/3_place.def $(OPENROAD) flow/lib/write_def.tcl > $(BUILD)/$*/write_def.log 2>&1
 	klayout -b -r flow/lib/layout_image.py -rd def=$(BUILD)/$*/3_place.def -rd png=$@ -rd blocks="$(IMAGE_BLOCKS_$*)"
 
-IMAGE_BLOCKS_qrl_top := $(S)/qrl_slice.lef
+# KLayout reads LEF paths from the DEF's folder, so this one is absolute.
+IMAGE_BLOCKS_qrl_top := $(abspath $(S)/qrl_slice.lef)
 
 # Later stages are not written yet.
 cts-slice route-slice:
@@ -124,6 +125,12 @@ check-floorplan-bad: $(S)/3_place.odb
 ci-place: $(S)/3_2_place_scan.odb
 	DESIGN=qrl_slice BUILD_DIR=$(S) $(OPENROAD) scripts/check_place_gate.tcl 2>&1 | tee $(S)/ci_place.log
 
+ci-place-bad: $(S)/3_2_place_scan.odb
+	DESIGN=qrl_slice BUILD_DIR=$(S) SDC=tests/cases/place_gate_bad.sdc $(OPENROAD) scripts/check_place_gate.tcl \
+	  > $(S)/ci_place_bad.log 2>&1 && { echo "ci-place-bad: the gate passed a bad constraint" >&2; exit 1; } || \
+	  grep -q "PLACE GATE FAIL" $(S)/ci_place_bad.log
+	@echo "ci-place-bad: the gate failed the bad constraint, as it must"
+
 ci-signoff:
 	signoff run signoff/qrl_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/qrl_slice.ci
 	signoff run signoff/qrl_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/qrl_top.ci
@@ -133,7 +140,7 @@ ci-early: $(S)/3_2_place_scan.odb $(T)/1_synth.v
 	signoff run signoff/qrl_top.toml --early $(T)/1_synth.v -j $(THREADS) --out $(BUILD)/signoff/qrl_top.early
 
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := ci-signoff ci-place ci-early check-floorplan check-floorplan-bad
+CI_STEPS := ci-signoff ci-place ci-place-bad ci-early check-floorplan check-floorplan-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -4,14 +4,14 @@ Implementation runs
 Each row is a run that decided something. Timing is at the SS corner after detailed placement, with the
 placement estimate of the wires and an ideal clock, so the 34 ps setup and 8 ps hold uncertainty, the 5%
 derate and the 10% SRAM derate are in but the clock tree is not. Area is cells, taps and macros, and
-overflow is global placement's final density overflow. Nothing is routed yet, so there is no DRC count.
+overflow is global placement's final density overflow. The top's area counts the slices as macros. Nothing is routed yet, so there is no DRC count.
 
 =====  =========  ==============  ========  ==========  =========  ========  ===  =========  ======================
 run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC  area um2   record
 =====  =========  ==============  ========  ==========  =========  ========  ===  =========  ======================
 1      qrl_slice  3_place         -903.2    -346,043    -7.9       0.10      n/a  7,790      slice_place_1.rst
 2      qrl_slice  3_place         -950.0    -339,328    -7.9       0.10      n/a  7,797      slice_place_1.rst
-3      qrl_top    3_place         see record                                                top_place_1.rst
+3      qrl_top    3_place         -1,283.5  -172,259    -8.0       0.10      n/a  64,915     top_place_1.rst
 =====  =========  ==============  ========  ==========  =========  ========  ===  =========  ======================
 
 Synthesis
@@ -28,3 +28,9 @@ qrl_top     12,524       12,543      3,277  33           1,802
 
 Both levels map to LVT only, so SLVT is at 0% of the cells. Timing repair may move cells to SLVT later,
 up to a quarter of them.
+
+Pictures
+--------
+
+``make images`` writes ``qrl_slice_place.png`` and ``qrl_top_place.png`` from the placed databases, with
+cell and macro outlines and pins only.

@@ -11,7 +11,7 @@ set failures {}
 
 # Constraints: every warning while reading counts, since a pattern that matches nothing only warns.
 sta::redirect_string_begin
-read_sdc constraints/${design}_func.sdc
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${design}_func.sdc"}]
 set sdc_log [sta::redirect_string_end]
 foreach line [split $sdc_log \n] {
   if {[regexp -nocase {warning|error} $line]} {
@@ -53,7 +53,8 @@ foreach inst $macros {
   }
 }
 
-# Supplies: every supply pin on its net, and each net's grid whole
+# Supplies: every supply pin on its net, and each net's grid whole. Cells are not on their rows before
+# legalization, so the grid is checked without them.
 set loose 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -66,7 +67,7 @@ if {$loose} {
   lappend failures "$loose supply pins are unconnected"
 }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     lappend failures "power grid $net: $message"
   }
 }

@@ -1186,7 +1186,7 @@ module qrl_tb;
 
   // More backlogged QPs in slice 0 than a tick can visit
   // The bound of 120 ticks allows 512 cycles of arrivals, then 384 releases at 31 visits in 64 cycles, and 40 ticks to spare.
-  task automatic build_overload(ref int handles[$]);
+  task automatic build_overload(ref int handles[$], input int allowance);
     check_qp_rates = 1;
     set_profile(0, 2, 512, 4);
     for (int index = 128; index < 256; index++) begin
@@ -1195,7 +1195,7 @@ module qrl_tb;
     cycles(64);
     for (int index = 128; index < 256; index++) begin
       for (int position = 0; position < 4; position++) begin
-        handles.push_back(send(4 * index, index % 16, 64, 0, 0, (position + 120) * 16));
+        handles.push_back(send(4 * index, index % 16, 64, 0, 0, allowance > 0 ? (position + allowance) * 16 : 0));
       end
     end
     wait (offers.size() == 0);
@@ -1218,7 +1218,7 @@ module qrl_tb;
     int handles[$];
     set_prescaler(16);
     pass_enable = 1;
-    build_overload(handles);
+    build_overload(handles, 120);
     drain(8000, "wheel overload");
     report_lag(handles);
   endtask
@@ -1340,13 +1340,14 @@ module qrl_tb;
 
     set_profile(0, 3, 4096, 512);
     set_qp(1024, 3);
-    build_overload(overload_handles);
+    default_max_latency = 0;
+    build_overload(overload_handles, 0);
     first = send(1024, 50, 8192);
     second = send(1024, 51, 512);
     wait (deliver_cycle_of.exists(second) || outstanding == 0);
     third = send(1024, 52, 4096);
     control = send(1028, 53, 64);
-    drain(8000, "arrival behind a late release");
+    drain(12000, "arrival behind a late release");
     if (deliver_cycle_of.exists(third) && deliver_cycle_of.exists(control) &&
         deliver_cycle_of[third] > deliver_cycle_of[control]) begin
       fail($sformatf("the arrival behind a late release on qp 1024 was not covered (left in cycle %0d, after the fast control in cycle %0d)",

@@ -34,3 +34,12 @@ Pictures
 
 ``make images`` writes ``qrl_slice_place.png`` and ``qrl_top_place.png`` from the placed databases, with
 cell and macro outlines and pins only.
+
+Early sign-off
+--------------
+
+``signoff run --early`` passed on the slice's global placement database of run 2 (lock, taps, sdc,
+constrained, exceptions: 18,214 timed endpoints, 2 exceptions, which are the two case analyses) and on
+the top's synthesized netlist (lock, sdc, constrained, exceptions). The top run had no Liberty for
+``qrl_slice`` at the path that its configuration names, so paths into and out of the slices were not
+judged there.

@@ -300,6 +300,12 @@ registered at the pin and then through a register tree of two more levels in
 the top and two in each slice, so 8 edges leave every flip-flop reset with a
 margin.
 
+Because of the pin register and the tree, ``desc_in_ready`` can stay high for
+up to 4 rising edges after ``rst_n`` falls. A word that ``desc_in`` takes in
+those edges is discarded by the reset, like every other word in flight. No
+port takes a word from the first edge at which the logic behind it is in reset
+until init is done.
+
 Reset clears every pipeline, queue and skid buffer and loads the defaults:
 prescaler 64, ``now`` 0, every profile at rate 32,767 and burst 1,023. After
 ``rst_n`` rises, the top loads every tenant word with that rate and burst, full

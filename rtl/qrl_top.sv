@@ -75,7 +75,7 @@ module qrl_top
 
   // Tenant stage
   logic                 tenant_init_done;
-  logic [4:0]           target_ready;
+  logic [4:0]           target_ready_next;
   logic                 charge_valid;
   logic [2:0]           charge_target;
   logic                 charge_time;
@@ -94,7 +94,7 @@ module qrl_top
     .head_data    (head_data),
     .head_pop     (head_pop),
     .init_done    (tenant_init_done),
-    .target_ready (target_ready),
+    .target_ready_next (target_ready_next),
     .out_valid    (charge_valid),
     .out_target   (charge_target),
     .out_time     (charge_time),
@@ -130,7 +130,7 @@ module qrl_top
     .in_debt              (charge_debt),
     .in_recip             (charge_recip),
     .in_now               (charge_now),
-    .target_ready         (target_ready),
+    .target_ready_next    (target_ready_next),
     .arr_valid            (arr_valid),
     .arr_data             (arr_data),
     .arr_held             (arr_held),

@@ -1,9 +1,10 @@
 // Dispatch to the slices and to the answer queue.
-// The hold of a held descriptor is finished here, one multiply by the
-// reciprocal and a constant shift, and the release tick goes to the slice with
-// the descriptor. Every slice and the answer queue has a two-entry buffer, so
-// the charge stage only sees registered ready signals. Time base requests are
-// answered here and their writes applied as the answer is queued.
+// The hold of a held descriptor is finished here, a multiply by the reciprocal
+// and a constant shift over two cycles, while the descriptor waits one extra
+// cycle in the charge register. Every slice and the answer queue has a
+// two-entry buffer, so the charge stage only sees registered ready signals.
+// Time base requests are answered here and their writes applied as the answer
+// is queued.
 module qrl_top_dispatch
   import qrl_pkg::*;
 (
@@ -21,7 +22,7 @@ module qrl_top_dispatch
   input  logic [25:0]          in_debt,
   input  logic [12:0]          in_recip,
   input  logic [TICK_BITS-1:0] in_now,
-  output logic [4:0]           target_ready,
+  output logic [4:0]           target_ready_next,
   output logic [3:0]           arr_valid,
   output logic [3:0][63:0]     arr_data,
   output logic [3:0]           arr_held,
@@ -32,15 +33,37 @@ module qrl_top_dispatch
   input  logic                 answer_ready
 );
 
-  // Hold and release tick
-  logic [16:0]          quotient;
-  logic [10:0]          hold;
+  logic [4:0] target_ready;
+
+  // Hold products, split at bit 7 of the reciprocal; adding 2^22 - 1 before
+  // the shift rounds the quotient up
+  logic [32:0] product_low;
+  logic [31:0] product_high;
+
+  always_ff @(posedge clk) begin
+    if (in_held) begin
+      product_low <= 33'(in_debt) * 33'(in_recip[6:0]) + 33'h3fffff;
+      product_high <= 32'(in_debt) * 32'(in_recip[12:7]);
+    end
+  end
+
+  // Release tick, with the tick added inside the same sum and a hold above
+  // 2,047 ticks caught beside it
+  logic [TICK_BITS-1:0] release_open;
+  logic                 hold_over;
   logic [TICK_BITS-1:0] release_tick;
 
-  // Adding 2^22 - 1 before the shift rounds the quotient up.
-  assign quotient = 17'((39'(in_debt) * 39'(in_recip) + 39'h3fffff) >> 22);
-  assign hold = |quotient[16:11] ? 11'(HOLD_MAX) : quotient[10:0];
-  assign release_tick = in_now + {1'b0, hold};
+  assign release_open = 12'((34'({product_high, 7'd0}) + 34'(product_low) + {in_now, 22'd0}) >> 22);
+  assign hold_over = {product_high, 7'd0} + 39'(product_low) >= 39'h2_0000_0000;
+  assign release_tick = hold_over ? in_now + 12'(HOLD_MAX) : release_open;
+
+  // Ready of the buffers in the next cycle, for the registered freeze of the charge stage
+  for (genvar slice = 0; slice < 4; slice++) begin : g_ready
+    assign target_ready_next[slice] = arr_valid[slice] && arr_ready[slice]
+                                      || target_ready[slice] && !(in_valid && in_target == 3'(slice) && arr_valid[slice]);
+  end
+
+  assign target_ready_next[4] = answer_valid && answer_ready || target_ready[4] && !(answer_push && answer_valid);
 
   // Slices
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice

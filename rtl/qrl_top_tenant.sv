@@ -17,7 +17,7 @@ module qrl_top_tenant
   input  logic [63:0]          head_data,
   output logic                 head_pop,
   output logic                 init_done,
-  input  logic [4:0]           target_ready,
+  input  logic [4:0]           target_ready_next,
   output logic                 out_valid,
   output logic [2:0]           out_target,
   output logic                 out_time,
@@ -67,27 +67,34 @@ module qrl_top_tenant
   // Background sweep
   logic       sweep_pending;
   logic       sweep_urgent;
+  logic [3:0] sweep_pace;
+  logic       sweep_turn;
   logic [7:0] sweep_tenant;
   logic [8:0] sweep_age;
   logic       issue_sweep;
 
-  // A round of 256 refills starts every 512 ticks and takes priority over
-  // the intake from its 256th tick, so no word waits more than 800 ticks.
-  assign sweep_urgent = sweep_pending && sweep_age[8];
+  // A round of 256 refills starts every 512 ticks. From its 128th tick it
+  // takes one issue slot in sixteen ahead of the intake, which finishes the
+  // round within 384 ticks even at the shortest prescaler, so no word waits
+  // more than 900 ticks and the intake loses at most one cycle in sixteen.
+  assign sweep_urgent = sweep_pending && sweep_age[8:7] != 2'd0;
+  assign sweep_turn = sweep_urgent && sweep_pace == 4'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sweep_pending <= 1'b0;
       sweep_tenant <= '0;
       sweep_age <= '0;
+      sweep_pace <= '0;
     end else begin
+      sweep_pace <= sweep_pace + 4'd1;
       if (time_tick) begin
         sweep_age <= sweep_age + 9'd1;
       end
       if (time_tick && &sweep_age) begin
         sweep_pending <= 1'b1;
         sweep_tenant <= '0;
-      end else if (issue_sweep) begin
+      end else if (issue_sweep || side_read) begin
         sweep_tenant <= sweep_tenant + 8'd1;
         sweep_pending <= sweep_tenant != 8'd255;
       end
@@ -158,28 +165,48 @@ module qrl_top_tenant
   logic [7:0] issue_tenant;
   logic       issue_read;
 
-  assign head_pop = init_done && !freeze && head_valid && !sweep_urgent;
-  assign issue_sweep = init_done && !freeze && sweep_pending && (sweep_urgent || !head_valid);
+  assign head_pop = init_done && !freeze && head_valid && !sweep_turn;
+  assign issue_sweep = init_done && !freeze && sweep_pending && (sweep_turn || !head_valid);
   assign issue_valid = head_pop || issue_sweep;
   assign issue_class = issue_sweep ? CLASS_SWEEP : head_class;
   assign issue_tenant = issue_sweep ? sweep_tenant : head_tenant;
   assign issue_read = issue_valid && issue_class <= CLASS_TOKENS;
+
+  // A follower on the tenant just issued takes its word from the charge stage,
+  // so its read slot goes to the sweep beside the pipeline.
+  logic issue_follows;
+  logic read_slot_free;
+
+  assign issue_follows = read_valid && read_class <= CLASS_TOKENS && read_tenant == issue_tenant;
+  assign read_slot_free = !issue_read || issue_follows;
 
   // Tenant words
   logic [63:0] bank_read_data [2];
   logic        store_valid;
   logic [7:0]  store_tenant;
   logic [63:0] store_word;
+  logic        store_write;
+  logic        side_read;
+  logic        side_write;
+  logic [7:0]  side_tenant;
+  logic [63:0] side_word;
+  logic        bank_write;
+  logic [6:0]  bank_write_address;
+  logic [63:0] bank_write_word;
+
+  assign bank_write = init_busy || store_write || side_write;
+  assign bank_write_address = init_busy ? init_address : (store_write ? store_tenant[7:1] : side_tenant[7:1]);
+  assign bank_write_word = init_busy ? INIT_WORD : (store_write ? store_word : side_word);
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     qrl_rf_128x64 u_words (
       .clk        (clk),
-      .read_en    (issue_read && issue_tenant[0] == 1'(bank)),
-      .read_addr  (issue_tenant[7:1]),
+      .read_en    (side_read ? sweep_tenant[0] == 1'(bank) : issue_read && issue_tenant[0] == 1'(bank)),
+      .read_addr  (side_read ? sweep_tenant[7:1] : issue_tenant[7:1]),
       .read_data  (bank_read_data[bank]),
-      .write_en   (init_busy || (store_valid && store_tenant[0] == 1'(bank))),
-      .write_addr (init_busy ? init_address : store_tenant[7:1]),
-      .write_data (init_busy ? INIT_WORD : store_word),
+      .write_en   (bank_write && (init_busy || (store_write ? store_tenant[0] : side_tenant[0]) == 1'(bank))),
+      .write_addr (bank_write_address),
+      .write_data (bank_write_word),
       .write_mask ({64{1'b1}})
     );
   end
@@ -213,11 +240,14 @@ module qrl_top_tenant
   // Words written at this edge and the last one are not in the read data yet.
   // The matches are found at issue against the words that will be in those
   // registers, and they stay right while the stage is frozen.
+  logic        written_valid;
+  logic [7:0]  written_tenant;
   logic [63:0] written_word;
   logic [63:0] stored;
   logic [11:0] elapsed_full;
   logic [10:0] elapsed;
-  logic [25:0] amount;
+  logic [20:0] amount_low;
+  logic [19:0] amount_high;
 
   always_comb begin
     stored = bank_read_data[read_tenant[0]];
@@ -229,10 +259,12 @@ module qrl_top_tenant
     end
   end
 
-  // Refill amount; the charge stage adds it and applies the limit at the burst
+  // Refill amount in two partial products, which the charge stage adds with the
+  // tokens and limits at the burst
   assign elapsed_full = time_now - stored[TW_LAST_HI:TW_LAST_LO];
   assign elapsed = elapsed_full[11] ? 11'h7ff : elapsed_full[10:0];
-  assign amount = elapsed * stored[TW_RATE_HI:TW_RATE_LO];
+  assign amount_low = elapsed[5:0] * stored[TW_RATE_HI:TW_RATE_LO];
+  assign amount_high = elapsed[10:6] * stored[TW_RATE_HI:TW_RATE_LO];
 
   // Setting rules of a tenant write
   logic [14:0] write_rate;
@@ -248,7 +280,8 @@ module qrl_top_tenant
   // Refill stage
   logic [63:0]        refill_word;
   logic signed [26:0] refill_tokens;
-  logic [25:0]        refill_amount;
+  logic [20:0]        refill_low;
+  logic [19:0]        refill_high;
   logic [14:0]        refill_rate;
   logic [9:0]         refill_burst;
   logic               refill_follows;
@@ -257,7 +290,7 @@ module qrl_top_tenant
   logic signed [27:0] refill_ceiling;
 
   // While frozen the stage keeps its own word refilled to the tick.
-  assign refill_ticked = 28'(refill_tokens) + 28'(refill_amount) + 28'(refill_rate);
+  assign refill_ticked = 28'(refill_tokens) + 28'(refill_low) + 28'({refill_high, 6'd0}) + 28'(refill_rate);
   assign refill_ceiling = 28'({refill_burst, 7'd0});
 
   always_ff @(posedge clk) begin
@@ -274,7 +307,8 @@ module qrl_top_tenant
       refill_tenant <= read_tenant;
       refill_word <= read_word;
       refill_tokens <= stored[TW_TOKENS_HI:TW_TOKENS_LO];
-      refill_amount <= amount;
+      refill_low <= amount_low;
+      refill_high <= amount_high;
       refill_rate <= stored[TW_RATE_HI:TW_RATE_LO];
       refill_burst <= stored[TW_BURST_HI:TW_BURST_LO];
       refill_follows <= refill_valid && refill_class <= CLASS_TOKENS && read_class <= CLASS_TOKENS
@@ -282,7 +316,8 @@ module qrl_top_tenant
       refill_refused <= write_refused;
     end else if (time_tick) begin
       refill_tokens <= refill_ticked > refill_ceiling ? 27'(refill_ceiling) : 27'(refill_ticked);
-      refill_amount <= '0;
+      refill_low <= '0;
+      refill_high <= '0;
     end
   end
 
@@ -293,18 +328,19 @@ module qrl_top_tenant
   logic        charge_time;
   logic [63:0] charge_word;
   logic        charge_held;
+  logic        charge_fresh;
   logic [25:0] charge_debt;
   logic [12:0] charge_recip;
   logic [11:0] charge_now;
 
-  assign freeze = charge_waiting || (charge_valid && !target_ready[charge_target]);
 
   // Charge operands
   logic               from_store;
   logic [2:0]         op_class;
   logic [63:0]        op_word;
   logic signed [26:0] op_tokens;
-  logic [25:0]        op_amount;
+  logic [20:0]        op_low;
+  logic [19:0]        op_high;
   logic [14:0]        op_rate;
   logic [9:0]         op_burst;
 
@@ -320,12 +356,14 @@ module qrl_top_tenant
       op_word = charge_word;
     end
     op_tokens = refill_tokens;
-    op_amount = refill_amount;
+    op_low = refill_low;
+    op_high = refill_high;
     op_rate = refill_rate;
     op_burst = refill_burst;
     if (from_store) begin
       op_tokens = store_word[TW_TOKENS_HI:TW_TOKENS_LO];
-      op_amount = '0;
+      op_low = '0;
+      op_high = '0;
       op_rate = store_word[TW_RATE_HI:TW_RATE_LO];
       op_burst = store_word[TW_BURST_HI:TW_BURST_LO];
     end
@@ -335,7 +373,8 @@ module qrl_top_tenant
   // is formed from the operands directly and the limit only selects among
   // them, so the stage closes behind a single carry chain.
   logic signed [28:0] tokens_in;
-  logic signed [28:0] amount_in;
+  logic signed [28:0] low_in;
+  logic signed [28:0] high_in;
   logic signed [28:0] tick_rate;
   logic signed [28:0] ceiling;
   logic signed [28:0] length_scaled;
@@ -355,17 +394,18 @@ module qrl_top_tenant
   logic [25:0]        debt;
 
   assign tokens_in = 29'(op_tokens);
-  assign amount_in = 29'(op_amount);
+  assign low_in = 29'(op_low);
+  assign high_in = 29'({op_high, 6'd0});
   assign tick_rate = time_tick ? 29'(op_rate) : 29'd0;
   assign ceiling = 29'({op_burst, 7'd0});
   assign length_scaled = op_class == CLASS_DESC ? 29'({op_word[DESC_LENGTH_HI:DESC_LENGTH_LO], 3'd0}) : 29'd0;
   assign rate_scaled = 29'({op_rate, 11'd0});
   assign rate_in = 29'(op_rate);
 
-  assign ticked = 27'(tokens_in + amount_in + tick_rate);
-  assign saturation = tokens_in + amount_in + tick_rate - ceiling;
-  assign charged_open = tokens_in + amount_in + tick_rate - length_scaled;
-  assign floor_open = tokens_in + amount_in + tick_rate - length_scaled + rate_scaled - rate_in;
+  assign ticked = 27'(tokens_in + low_in + high_in + tick_rate);
+  assign saturation = tokens_in + low_in + high_in + tick_rate - ceiling;
+  assign charged_open = tokens_in + low_in + high_in + tick_rate - length_scaled;
+  assign floor_open = tokens_in + low_in + high_in + tick_rate - length_scaled + rate_scaled - rate_in;
   assign charged_full = 27'(ceiling - length_scaled);
   assign floor_full = ceiling - length_scaled + rate_scaled - rate_in;
 
@@ -375,7 +415,7 @@ module qrl_top_tenant
   assign charged = saturated ? charged_full : 27'(charged_open);
   assign above_floor = saturated ? floor_full >= 0 : floor_open >= 0;
   assign covered = saturated || charged_open >= 0;
-  assign debt = 26'(length_scaled - tokens_in - amount_in - tick_rate);
+  assign debt = 26'(length_scaled - tokens_in - low_in - high_in - tick_rate);
 
   // Hold operands: the debt is scaled by 2^(10 - s) so dispatch shifts by a constant
   logic [8:0]  mantissa;
@@ -435,32 +475,66 @@ module qrl_top_tenant
   end
 
   // Charge stage state
+  logic       charge_load;
+  logic       valid_next;
+  logic       waiting_next;
+  logic       held_next;
+  logic [2:0] target_next;
+
+  assign charge_load = !freeze || charge_waiting;
+  assign held_next = op_class == CLASS_DESC && !covered;
+
+  always_comb begin
+    valid_next = charge_valid;
+    waiting_next = charge_waiting;
+    target_next = charge_target;
+    if (!freeze) begin
+      valid_next = refill_valid && refill_class != CLASS_SWEEP && !(refill_class == CLASS_DESC && !above_floor);
+      waiting_next = refill_valid && refill_class == CLASS_DESC && !above_floor;
+      target_next = op_target;
+    end else if (charge_waiting) begin
+      valid_next = above_floor;
+      waiting_next = !above_floor;
+    end
+  end
+
+  // A word whose follower is charged in this cycle is written by the follower.
+  assign store_write = store_valid && !(!freeze && refill_valid && refill_follows);
+
+  // The freeze is registered from the next state of the stage and of the
+  // dispatch buffers, because it fans out to every register of the stage. A
+  // held descriptor stays one extra cycle while dispatch multiplies its hold.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       charge_valid <= 1'b0;
       charge_waiting <= 1'b0;
+      charge_fresh <= 1'b0;
       store_valid <= 1'b0;
-    end else if (!freeze) begin
-      charge_valid <= refill_valid && refill_class != CLASS_SWEEP
-                      && !(refill_class == CLASS_DESC && !above_floor);
-      charge_waiting <= refill_valid && refill_class == CLASS_DESC && !above_floor;
-      store_valid <= refill_valid && refill_class <= CLASS_TOKENS;
-    end else if (charge_waiting) begin
-      charge_valid <= above_floor;
-      charge_waiting <= !above_floor;
+      written_valid <= 1'b0;
+      freeze <= 1'b0;
+    end else begin
+      charge_valid <= valid_next;
+      charge_waiting <= waiting_next;
+      charge_fresh <= charge_load && held_next;
+      freeze <= waiting_next || (valid_next && (charge_load && held_next || !target_ready_next[target_next]));
+      if (!freeze) begin
+        store_valid <= refill_valid && refill_class <= CLASS_TOKENS;
+        written_valid <= store_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!freeze) begin
       written_word <= store_word;
+      written_tenant <= store_tenant;
       store_tenant <= refill_tenant;
       charge_target <= op_target;
       charge_time <= op_class == CLASS_TIME;
       charge_word <= answer_word;
     end
-    if (!freeze || charge_waiting) begin
-      charge_held <= op_class == CLASS_DESC && !covered;
+    if (charge_load) begin
+      charge_held <= held_next;
       charge_debt <= debt_scaled;
       charge_recip <= recip(mantissa[4:0]);
       charge_now <= time_now;
@@ -468,7 +542,84 @@ module qrl_top_tenant
     store_word <= {new_tokens, time_now, new_rate, new_burst};
   end
 
-  assign out_valid = charge_valid;
+  // Sweep beside the pipeline. One refill at a time reads in a free read
+  // slot and writes in a slot that the pipeline leaves free, because a run on
+  // one tenant writes back only its last result. The refill is dropped if the
+  // pipeline holds the same tenant at any time in between, since that word is
+  // then newer than the one read and is refilled by the pipeline anyway.
+  logic [1:0]         side_stage;
+  logic               side_live;
+  logic               side_conflict;
+  logic [11:0]        side_elapsed_full;
+  logic [10:0]        side_elapsed;
+  logic [63:0]        side_stored;
+  logic signed [26:0] side_tokens;
+  logic [25:0]        side_amount;
+  logic [14:0]        side_rate;
+  logic [9:0]         side_burst;
+  logic [11:0]        side_last;
+  logic signed [27:0] side_sum;
+  logic signed [27:0] side_ceiling;
+  logic [7:0]         side_check;
+
+  assign side_read = init_done && !freeze && sweep_pending && side_stage == 2'd0 && read_slot_free && !issue_sweep;
+  assign side_check = side_stage == 2'd0 ? sweep_tenant : side_tenant;
+  assign side_conflict = (issue_read && issue_tenant == side_check)
+                         || (read_valid && read_class <= CLASS_TOKENS && read_tenant == side_check)
+                         || (refill_valid && refill_class <= CLASS_TOKENS && refill_tenant == side_check)
+                         || (store_valid && store_tenant == side_check)
+                         || (written_valid && written_tenant == side_check);
+
+  assign side_stored = bank_read_data[side_tenant[0]];
+  assign side_elapsed_full = time_now - side_stored[TW_LAST_HI:TW_LAST_LO];
+  assign side_elapsed = side_elapsed_full[11] ? 11'h7ff : side_elapsed_full[10:0];
+  assign side_sum = 28'(side_tokens) + 28'(side_amount);
+  assign side_ceiling = 28'({side_burst, 7'd0});
+  assign side_write = side_stage == 2'd3 && side_live && !init_busy && !store_write;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      side_stage <= 2'd0;
+      side_live <= 1'b0;
+    end else begin
+      case (side_stage)
+        2'd0: begin
+          if (side_read) begin
+            side_stage <= 2'd1;
+            side_live <= !side_conflict;
+          end
+        end
+        2'd3: begin
+          if (side_write || !side_live || side_conflict) begin
+            side_stage <= 2'd0;
+          end
+          side_live <= side_live && !side_conflict;
+        end
+        default: begin
+          side_stage <= side_stage + 2'd1;
+          side_live <= side_live && !side_conflict;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_read) begin
+      side_tenant <= sweep_tenant;
+    end
+    if (side_stage == 2'd1) begin
+      side_tokens <= side_stored[TW_TOKENS_HI:TW_TOKENS_LO];
+      side_amount <= side_elapsed * side_stored[TW_RATE_HI:TW_RATE_LO];
+      side_rate <= side_stored[TW_RATE_HI:TW_RATE_LO];
+      side_burst <= side_stored[TW_BURST_HI:TW_BURST_LO];
+      side_last <= time_now;
+    end
+    if (side_stage == 2'd2) begin
+      side_word <= {side_sum > side_ceiling ? 27'(side_ceiling) : 27'(side_sum), side_last, side_rate, side_burst};
+    end
+  end
+
+  assign out_valid = charge_valid && !(charge_held && charge_fresh);
   assign out_target = charge_target;
   assign out_time = charge_time;
   assign out_word = charge_word;

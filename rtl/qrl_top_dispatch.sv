@@ -34,6 +34,7 @@ module qrl_top_dispatch
 );
 
   logic [4:0] target_ready;
+  logic       answer_push;
 
   // Hold products, split at bit 7 of the reciprocal; adding 2^22 - 1 before
   // the shift rounds the quotient up
@@ -83,7 +84,6 @@ module qrl_top_dispatch
 
   // Answers, with the time base read filled in
   logic [63:0] answer_word;
-  logic        answer_push;
 
   always_comb begin
     answer_word = in_word;

@@ -44,6 +44,10 @@ module qrl_top_tenant
   localparam logic [63:0] INIT_WORD = {TOKENS_FULL, 12'd0, RATE_DEFAULT, BURST_DEFAULT};
 
   logic       freeze;
+  logic       side_read;
+  logic       read_valid;
+  logic [2:0] read_class;
+  logic [7:0] read_tenant;
   logic       refill_valid;
   logic [2:0] refill_class;
   logic [7:0] refill_tenant;
@@ -186,7 +190,6 @@ module qrl_top_tenant
   logic [7:0]  store_tenant;
   logic [63:0] store_word;
   logic        store_write;
-  logic        side_read;
   logic        side_write;
   logic [7:0]  side_tenant;
   logic [63:0] side_word;
@@ -212,9 +215,6 @@ module qrl_top_tenant
   end
 
   // Read stage
-  logic        read_valid;
-  logic [2:0]  read_class;
-  logic [7:0]  read_tenant;
   logic [63:0] read_word;
   logic        read_match_store;
   logic        read_match_written;

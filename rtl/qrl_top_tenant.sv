@@ -547,12 +547,12 @@ module qrl_top_tenant
   // one tenant writes back only its last result. The refill is dropped if the
   // pipeline holds the same tenant at any time in between, since that word is
   // then newer than the one read and is refilled by the pipeline anyway.
-  logic [1:0]         side_stage;
+  logic [2:0]         side_stage;
   logic               side_live;
   logic               side_conflict;
   logic [11:0]        side_elapsed_full;
-  logic [10:0]        side_elapsed;
   logic [63:0]        side_stored;
+  logic [10:0]        side_elapsed;
   logic signed [26:0] side_tokens;
   logic [25:0]        side_amount;
   logic [14:0]        side_rate;
@@ -562,8 +562,8 @@ module qrl_top_tenant
   logic signed [27:0] side_ceiling;
   logic [7:0]         side_check;
 
-  assign side_read = init_done && !freeze && sweep_pending && side_stage == 2'd0 && read_slot_free && !issue_sweep;
-  assign side_check = side_stage == 2'd0 ? sweep_tenant : side_tenant;
+  assign side_read = init_done && !freeze && sweep_pending && side_stage == 3'd0 && read_slot_free && !issue_sweep;
+  assign side_check = side_stage == 3'd0 ? sweep_tenant : side_tenant;
   assign side_conflict = (issue_read && issue_tenant == side_check)
                          || (read_valid && read_class <= CLASS_TOKENS && read_tenant == side_check)
                          || (refill_valid && refill_class <= CLASS_TOKENS && refill_tenant == side_check)
@@ -572,31 +572,30 @@ module qrl_top_tenant
 
   assign side_stored = bank_read_data[side_tenant[0]];
   assign side_elapsed_full = time_now - side_stored[TW_LAST_HI:TW_LAST_LO];
-  assign side_elapsed = side_elapsed_full[11] ? 11'h7ff : side_elapsed_full[10:0];
   assign side_sum = 28'(side_tokens) + 28'(side_amount);
   assign side_ceiling = 28'({side_burst, 7'd0});
-  assign side_write = side_stage == 2'd3 && side_live && !init_busy && !store_write;
+  assign side_write = side_stage == 3'd4 && side_live && !init_busy && !store_write;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      side_stage <= 2'd0;
+      side_stage <= 3'd0;
       side_live <= 1'b0;
     end else begin
       case (side_stage)
-        2'd0: begin
+        3'd0: begin
           if (side_read) begin
-            side_stage <= 2'd1;
+            side_stage <= 3'd1;
             side_live <= !side_conflict;
           end
         end
-        2'd3: begin
+        3'd4: begin
           if (side_write || !side_live || side_conflict) begin
-            side_stage <= 2'd0;
+            side_stage <= 3'd0;
           end
           side_live <= side_live && !side_conflict;
         end
         default: begin
-          side_stage <= side_stage + 2'd1;
+          side_stage <= side_stage + 3'd1;
           side_live <= side_live && !side_conflict;
         end
       endcase
@@ -607,14 +606,17 @@ module qrl_top_tenant
     if (side_read) begin
       side_tenant <= sweep_tenant;
     end
-    if (side_stage == 2'd1) begin
+    if (side_stage == 3'd1) begin
       side_tokens <= side_stored[TW_TOKENS_HI:TW_TOKENS_LO];
-      side_amount <= side_elapsed * side_stored[TW_RATE_HI:TW_RATE_LO];
+      side_elapsed <= side_elapsed_full[11] ? 11'h7ff : side_elapsed_full[10:0];
       side_rate <= side_stored[TW_RATE_HI:TW_RATE_LO];
       side_burst <= side_stored[TW_BURST_HI:TW_BURST_LO];
       side_last <= time_now;
     end
-    if (side_stage == 2'd2) begin
+    if (side_stage == 3'd2) begin
+      side_amount <= side_elapsed * side_rate;
+    end
+    if (side_stage == 3'd3) begin
       side_word <= {side_sum > side_ceiling ? 27'(side_ceiling) : 27'(side_sum), side_last, side_rate, side_burst};
     end
   end

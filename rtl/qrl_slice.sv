@@ -34,10 +34,14 @@ module qrl_slice
 
   localparam int OUTPUT_DEPTH = 4;
   localparam int INSERT_DEPTH = 8;
+  localparam int LINK_DEPTH = 4;
+  localparam int CONTEXTS = 8;
+  localparam int TAG_BITS = $clog2(CONTEXTS);
 
   // Full bucket of the default profile, last 0, empty list
   localparam logic [63:0] QP_INIT_WORD = {18'(int'(BURST_DEFAULT) * 128), 46'd0};
   localparam logic [63:0] SWEEP_MASK = {30'h3fffffff, 34'd0};
+  localparam logic [63:0] LINK_MASK = {55'd0, 9'h1ff};
 
   // ---------------------------------------------------------------------------
   // Reset registers
@@ -58,18 +62,23 @@ module qrl_slice
   // Time base
   // ---------------------------------------------------------------------------
 
-  logic [11:0] now_next;
+  // The tick of the charge stage is now. The port register holds it two cycles ahead, for the
+  // read stage of the same op, and the next register one cycle ahead, for its refill stage.
+  logic [11:0] now_read;
+  logic [11:0] now_refill;
   logic [11:0] now;
   logic        tick;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      now_next <= 12'd0;
+      now_read <= 12'd0;
+      now_refill <= 12'd0;
       now <= 12'd0;
       tick <= 1'b0;
     end else begin
-      now_next <= time_now;
-      now <= now_next;
+      now_read <= time_now;
+      now_refill <= now_read;
+      now <= now_refill;
       tick <= time_tick;
     end
   end
@@ -212,8 +221,8 @@ module qrl_slice
   logic            request_direct;
   logic [8:0]      request_qp;
   logic [11:0]     request_base;
-  logic [18:0]     request_margin;
-  logic [4:0]      request_mantissa;
+  logic [17:0]     request_margin;
+  logic [12:0]     request_reciprocal;
   logic [3:0]      request_shift;
   logic            insert_valid;
   logic [8:0]      insert_qp;
@@ -232,13 +241,24 @@ module qrl_slice
   logic [8:0]      visitor_qp;
   logic [9:0]      visitor_head;
   logic [63:0]     visitor_entry;
-  logic            visitor_stale;
+  logic [TAG_BITS-1:0] visitor_tag;
+  logic [CONTEXTS-1:0] visitor_stale;
   logic            visitor_take;
   logic            result_valid;
+  logic [TAG_BITS-1:0] result_tag;
   logic [1:0]      result_code;
   logic [9:0]      result_head;
-  logic [8:0]      result_link;
   logic            result_pending;
+
+  logic            word_read_valid;
+  logic [8:0]      word_read_qp;
+  logic            word_read_grant;
+  logic [28:0]     word_read_data;
+  logic [1:0]      word_read_bank;
+  logic [LINK_DEPTH-1:0]      queued_link;
+  logic [LINK_DEPTH-1:0][8:0] queued_qp;
+  logic            link_urgent;
+  logic            hold_issue;
 
   logic [11:0]     visit_tick;
   logic            slot_request;
@@ -288,14 +308,17 @@ module qrl_slice
 
   qrl_slice_pipeline #(
     .PROFILE_COUNT   (PROFILE_COUNT),
+    .CONTEXTS        (CONTEXTS),
+    .TAG_BITS        (TAG_BITS),
     .OUTPUT_CAPACITY (OUTPUT_DEPTH + 1),
     .INSERT_CAPACITY (INSERT_DEPTH)
   ) u_pipeline (
     .clk                  (clk),
     .reset                (reset),
     .init_done            (init_done),
+    .now_read             (now_read),
+    .now_refill           (now_refill),
     .now                  (now),
-    .now_next             (now_next),
     .slice_id             (slice_id),
     .arrival_valid        (arrival_valid),
     .arrival_data         (arrival_data),
@@ -307,13 +330,10 @@ module qrl_slice
     .visitor_qp           (visitor_qp),
     .visitor_head         (visitor_head),
     .visitor_entry        (visitor_entry),
+    .visitor_tag          (visitor_tag),
     .visitor_stale        (visitor_stale),
     .visitor_take         (visitor_take),
-    .link_valid           (link_valid),
-    .link_qp              (link_qp),
-    .link_value           (link_value),
-    .link_take            (link_take),
-    .sweep_block          (sweep_block),
+    .hold_issue           (hold_issue),
     .output_occupancy     (output_occupancy),
     .insert_count         (insert_count),
     .delay_count          (delay_count),
@@ -352,14 +372,14 @@ module qrl_slice
     .insert_qp            (request_qp),
     .insert_base          (request_base),
     .insert_margin        (request_margin),
-    .insert_mantissa      (request_mantissa),
+    .insert_reciprocal    (request_reciprocal),
     .insert_shift         (request_shift),
     .output_valid         (output_valid),
     .output_data          (output_data),
     .result_valid         (result_valid),
+    .result_tag           (result_tag),
     .result_code          (result_code),
     .result_head          (result_head),
-    .result_link          (result_link),
     .result_pending       (result_pending),
     .issue_valid          (issue_valid),
     .issue_state          (issue_state),
@@ -393,7 +413,7 @@ module qrl_slice
     .request_qp       (request_qp),
     .request_base     (request_base),
     .request_margin   (request_margin),
-    .request_mantissa (request_mantissa),
+    .request_reciprocal (request_reciprocal),
     .request_shift    (request_shift),
     .insert_valid     (insert_valid),
     .insert_qp        (insert_qp),
@@ -403,7 +423,8 @@ module qrl_slice
   );
 
   qrl_slice_wheel #(
-    .INSERT_DEPTH (INSERT_DEPTH)
+    .INSERT_DEPTH (INSERT_DEPTH),
+    .LINK_DEPTH   (LINK_DEPTH)
   ) u_wheel (
     .clk          (clk),
     .reset        (reset),
@@ -419,6 +440,9 @@ module qrl_slice
     .link_qp      (link_qp),
     .link_value   (link_value),
     .link_take    (link_take),
+    .link_urgent  (link_urgent),
+    .queued_link  (queued_link),
+    .queued_qp    (queued_qp),
     .visit_tick   (visit_tick),
     .slot_request (slot_request),
     .slot_grant   (slot_grant),
@@ -426,7 +450,11 @@ module qrl_slice
     .slot_content (slot_content)
   );
 
-  qrl_slice_visitor u_visitor (
+  qrl_slice_visitor #(
+    .CONTEXTS   (CONTEXTS),
+    .TAG_BITS   (TAG_BITS),
+    .LINK_DEPTH (LINK_DEPTH)
+  ) u_visitor (
     .clk              (clk),
     .reset            (reset),
     .init_done        (init_done),
@@ -436,6 +464,14 @@ module qrl_slice
     .slot_grant       (slot_grant),
     .slot_ready       (slot_ready),
     .slot_content     (slot_content),
+    .word_read_valid  (word_read_valid),
+    .word_read_qp     (word_read_qp),
+    .word_read_grant  (word_read_grant),
+    .word_read_data   (word_read_data),
+    .stage_state      (stage_state),
+    .stage_qp         (stage_qp),
+    .queued_link      (queued_link),
+    .queued_qp        (queued_qp),
     .pool_read_valid  (pool_read_valid),
     .pool_read_index  (pool_read_index),
     .pool_read_grant  (pool_read_grant),
@@ -447,12 +483,13 @@ module qrl_slice
     .op_qp            (visitor_qp),
     .op_head          (visitor_head),
     .op_entry         (visitor_entry),
-    .op_stale         (visitor_stale),
+    .op_tag           (visitor_tag),
+    .entry_stale      (visitor_stale),
     .op_take          (visitor_take),
     .result_valid     (result_valid),
+    .result_tag       (result_tag),
     .result_code      (result_code),
     .result_head      (result_head),
-    .result_link      (result_link),
     .result_pending   (result_pending)
   );
 
@@ -501,9 +538,25 @@ module qrl_slice
   // State banks
   // ---------------------------------------------------------------------------
 
+  // Read ports: the pipeline first, then the visitor's walk, then the sweep. Write ports: the
+  // pipeline's write-back first, then link writes, then the sweep.
+  assign word_read_grant = word_read_valid && !(bank_read_valid && bank_read_bank == word_read_qp[1:0]);
+  assign link_take = link_valid && !init_active && !(bank_write_valid && bank_write_bank == link_qp[1:0]);
+  assign hold_issue = sweep_block || link_urgent;
+
+  always_ff @(posedge clk) begin
+    if (word_read_grant) begin
+      word_read_bank <= word_read_qp[1:0];
+    end
+  end
+
+  assign word_read_data = bank_read_data[word_read_bank][28:0];
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_state_bank
     logic        pipeline_read;
+    logic        walk_read;
     logic        pipeline_write;
+    logic        link_write;
     logic        sweep_write;
     logic        read_enable;
     logic [6:0]  read_address;
@@ -513,13 +566,23 @@ module qrl_slice
     logic [63:0] write_mask;
 
     assign pipeline_read = bank_read_valid && bank_read_bank == 2'(bank);
+    assign walk_read = word_read_grant && word_read_qp[1:0] == 2'(bank);
     assign pipeline_write = bank_write_valid && bank_write_bank == 2'(bank);
+    assign link_write = link_take && link_qp[1:0] == 2'(bank);
     assign sweep_write = sweep_write_valid && sweep_bank == 2'(bank);
-    assign bank_read_busy[bank] = pipeline_read;
-    assign bank_write_busy[bank] = pipeline_write;
+    assign bank_read_busy[bank] = pipeline_read || walk_read;
+    assign bank_write_busy[bank] = pipeline_write || link_write;
 
-    assign read_enable = pipeline_read || (sweep_read_valid && sweep_bank == 2'(bank));
-    assign read_address = pipeline_read ? bank_read_address : sweep_address;
+    always_comb begin
+      read_address = sweep_address;
+      if (pipeline_read) begin
+        read_address = bank_read_address;
+      end else if (walk_read) begin
+        read_address = word_read_qp[8:2];
+      end
+    end
+
+    assign read_enable = pipeline_read || walk_read || (sweep_read_valid && sweep_bank == 2'(bank));
 
     always_comb begin
       write_enable = 1'b0;
@@ -533,6 +596,11 @@ module qrl_slice
         write_mask = '1;
       end else if (pipeline_write) begin
         write_enable = 1'b1;
+      end else if (link_write) begin
+        write_enable = 1'b1;
+        write_address = link_qp[8:2];
+        write_data = {55'd0, link_value};
+        write_mask = LINK_MASK;
       end else if (sweep_write) begin
         write_enable = 1'b1;
         write_address = sweep_address;

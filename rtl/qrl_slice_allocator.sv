@@ -1,9 +1,8 @@
 // Pending-pool allocator of one slice
-// A map of 1,024 flops marks the free pool entries. Each bank keeps its lowest free entry in a
-// candidate register, and up to two candidates a cycle move into a short queue of free entries.
-// Arrivals reserve entries of that queue when they issue, so the charge stage always finds the
-// entries it takes at the queue head and never waits. A bank's candidate is refreshed one cycle
-// after it was taken, because the find-first runs on the registered map.
+// A map of 1,024 flops marks the free entries, and each bank's lowest free entry waits in a
+// candidate register. Up to two candidates a cycle move into a short queue of free entries, from
+// which arrivals reserve what they may need when they issue. The charge stage then finds its
+// entries at the queue head and never waits.
 module qrl_slice_allocator #(
   parameter int QUEUE_DEPTH = 12
 ) (
@@ -35,9 +34,8 @@ module qrl_slice_allocator #(
   logic [QUEUE_DEPTH-1:0][9:0] queue;
   logic [COUNT_BITS-1:0]      count;
   logic [COUNT_BITS-1:0]      reserved;
+  logic [1:0]                 popped;
   logic [1:0]                 rotate;
-  logic                       free_delayed_valid;
-  logic [9:0]                 free_delayed_index;
 
   // Lowest set bit of a bank, as valid and index
   function automatic logic [8:0] find_first(input logic [255:0] bits);
@@ -108,14 +106,14 @@ module qrl_slice_allocator #(
     // Predecoded index lines
     always_comb begin
       set_here = free_valid && free_index[9:8] == 2'(bank);
-      second_here = free_delayed_valid && free_delayed_index[9:8] == 2'(bank);
+      second_here = free_second_valid && free_second_index[9:8] == 2'(bank);
       for (int line = 0; line < 16; line++) begin
         clear_high[line] = take[bank] && candidate_index[bank][7:4] == 4'(line);
         clear_low[line] = candidate_index[bank][3:0] == 4'(line);
         set_high[line] = set_here && free_index[7:4] == 4'(line);
         set_low[line] = free_index[3:0] == 4'(line);
-        second_high[line] = second_here && free_delayed_index[7:4] == 4'(line);
-        second_low[line] = free_delayed_index[3:0] == 4'(line);
+        second_high[line] = second_here && free_second_index[7:4] == 4'(line);
+        second_low[line] = free_second_index[3:0] == 4'(line);
       end
       for (int entry = 0; entry < 256; entry++) begin
         clear_hit[entry] = clear_high[entry / 16] && clear_low[entry % 16];
@@ -149,28 +147,25 @@ module qrl_slice_allocator #(
     end
   end
 
-  // Second free of a release goes one cycle later
+  // Free-entry queue. The entries taken in the charge stage leave the queue one cycle later,
+  // which keeps the charge stage's decision off the queue's shift; until then the head is seen
+  // past them.
   always_ff @(posedge clk) begin
     if (reset) begin
-      free_delayed_valid <= 1'b0;
+      popped <= 2'd0;
     end else begin
-      free_delayed_valid <= free_second_valid;
+      popped <= pop_count;
     end
   end
 
   always_ff @(posedge clk) begin
-    free_delayed_index <= free_second_index;
-  end
-
-  // Free-entry queue
-  always_ff @(posedge clk) begin
     logic [QUEUE_DEPTH-1:0][9:0] shifted;
     logic [COUNT_BITS-1:0]       remaining;
-    remaining = count - COUNT_BITS'(pop_count);
+    remaining = count - COUNT_BITS'(popped);
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       shifted[entry] = queue[entry];
-      if (entry + int'(pop_count) < QUEUE_DEPTH) begin
-        shifted[entry] = queue[entry + int'(pop_count)];
+      if (entry + int'(popped) < QUEUE_DEPTH) begin
+        shifted[entry] = queue[entry + int'(popped)];
       end
     end
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
@@ -190,7 +185,7 @@ module qrl_slice_allocator #(
       reserved <= '0;
       rotate <= 2'd0;
     end else begin
-      count <= count - COUNT_BITS'(pop_count) + COUNT_BITS'(push_count);
+      count <= count - COUNT_BITS'(popped) + COUNT_BITS'(push_count);
       reserved <= reserved + (reserve_valid ? COUNT_BITS'(reserve_count) : '0) - COUNT_BITS'(unreserve_count);
       if (push_count != 2'd0) begin
         rotate <= rotate + 2'd1;
@@ -198,7 +193,12 @@ module qrl_slice_allocator #(
     end
   end
 
-  assign available = count - reserved;
-  assign head = {queue[2], queue[1], queue[0]};
+  assign available = count - COUNT_BITS'(popped) - reserved;
+
+  always_comb begin
+    for (int entry = 0; entry < 3; entry++) begin
+      head[entry] = queue[entry + int'(popped)];
+    end
+  end
 
 endmodule

@@ -1,10 +1,9 @@
 // Wheel delay of a QP that waits for tokens
-// The shortfall (need minus tokens) is multiplied by the reciprocal of the profile's rate
-// mantissa in the first stage and shifted by 12 plus the rate shift, rounding up, in the
-// second. Inserts at a known tick (a hold entry) pass through with a delay of zero.
-module qrl_slice_delay
-  import qrl_pkg::*;
-(
+// The shortfall (need minus tokens) times the reciprocal of the profile's rate mantissa is
+// formed as two partial products in the first stage. The second stage adds them with the
+// rounding constant and shifts by 12 plus the rate shift, which rounds the quotient up. Inserts
+// at a known tick (a hold entry) pass through with a delay of zero.
+module qrl_slice_delay (
   input  logic        clk,
   input  logic        reset,
 
@@ -12,8 +11,8 @@ module qrl_slice_delay
   input  logic        request_direct,
   input  logic [8:0]  request_qp,
   input  logic [11:0] request_base,
-  input  logic [18:0] request_margin,
-  input  logic [4:0]  request_mantissa,
+  input  logic [17:0] request_margin,
+  input  logic [12:0] request_reciprocal,
   input  logic [3:0]  request_shift,
 
   output logic        insert_valid,
@@ -23,16 +22,19 @@ module qrl_slice_delay
   output logic [1:0]  busy_count
 );
 
-  // Multiply stage
+  // Partial products
   logic        product_valid;
   logic        product_direct;
   logic [8:0]  product_qp;
   logic [11:0] product_base;
   logic [3:0]  product_shift;
-  logic [30:0] product;
-  logic [17:0] shortfall;
+  logic [12:0] product_reciprocal;
+  logic [24:0] product_high;
+  logic [23:0] product_low;
+  logic [17:0] shortfall_less_one;
 
-  assign shortfall = 18'(-request_margin);
+  // The margin is negative and -margin = ~margin + 1; the + 1 adds one reciprocal later.
+  assign shortfall_less_one = ~request_margin;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -48,30 +50,32 @@ module qrl_slice_delay
       product_qp <= request_qp;
       product_base <= request_base;
       product_shift <= request_shift;
-      product <= 31'(shortfall) * 31'(recip(request_mantissa));
+      product_reciprocal <= request_reciprocal;
+      product_high <= 25'(shortfall_less_one) * 25'(request_reciprocal[12:6]);
+      product_low <= 24'(shortfall_less_one) * 24'(request_reciprocal[5:0]);
     end
   end
 
-  // Shift and round up
+  // Sum, rounded up, and shift
   logic [4:0]  total_shift;
-  logic [30:0] quotient;
-  logic [30:0] remainder_mask;
-  logic [30:0] rounded;
+  logic [30:0] round_up;
+  logic [31:0] total;
+  logic [31:0] quotient;
   logic [11:0] delay;
 
   always_comb begin
     total_shift = 5'd12 + 5'(product_shift);
-    quotient = product >> total_shift;
-    remainder_mask = ~(31'h7fffffff << total_shift);
-    rounded = quotient + 31'(|(product & remainder_mask));
+    round_up = ~(31'h7fffffff << total_shift);
+    total = {1'b0, product_high, 6'd0} + 32'(product_low) + 32'(product_reciprocal) + 32'(round_up);
+    quotient = total >> total_shift;
     if (product_direct) begin
       delay = 12'd0;
-    end else if (rounded == 31'd0) begin
+    end else if (quotient == 32'd0) begin
       delay = 12'd1;
-    end else if (rounded > 31'd4095) begin
+    end else if (quotient > 32'd4095) begin
       delay = 12'd4095;
     end else begin
-      delay = rounded[11:0];
+      delay = quotient[11:0];
     end
   end
 

@@ -1,22 +1,24 @@
 // QP read-modify-write pipeline of one slice
-// Ops issue one a cycle from the arrival port, the visitor and the link queue. An op reads its QP
-// word from the state bank, refills it in the next stage at the tick of its charge stage, and is
-// charged and decided in the charge stage. Only the charge stage loops: a follower on the same QP
-// one op behind takes the state from the write-back register and adds at most one rate, one two
-// behind takes it in the refill stage, and older results are merged from the write-back register
-// and its copy one cycle later when the word is read.
+// Ops from the arrival port and the visitor issue one a cycle, read their QP word, refill it at
+// the tick of their charge stage and are decided in the charge stage. Only the charge stage
+// loops: a follower one op behind on the same QP takes its state from the write-back register,
+// which also holds the tokens one rate later. A follower two behind takes it in the refill
+// stage, and older results are merged when the word is read.
 module qrl_slice_pipeline
   import qrl_pkg::*;
 #(
   parameter int PROFILE_COUNT = 16,
+  parameter int CONTEXTS = 4,
+  parameter int TAG_BITS = 2,
   parameter int OUTPUT_CAPACITY = 5,
   parameter int INSERT_CAPACITY = 8
 ) (
   input  logic                                    clk,
   input  logic                                    reset,
   input  logic                                    init_done,
+  input  logic [11:0]                             now_read,
+  input  logic [11:0]                             now_refill,
   input  logic [11:0]                             now,
-  input  logic [11:0]                             now_next,
   input  logic [1:0]                              slice_id,
 
   // Arrival port
@@ -32,17 +34,12 @@ module qrl_slice_pipeline
   input  logic [8:0]                              visitor_qp,
   input  logic [9:0]                              visitor_head,
   input  logic [63:0]                             visitor_entry,
-  input  logic                                    visitor_stale,
+  input  logic [TAG_BITS-1:0]                     visitor_tag,
+  input  logic [CONTEXTS-1:0]                     visitor_stale,
   output logic                                    visitor_take,
 
-  // Link writes
-  input  logic                                    link_valid,
-  input  logic [8:0]                              link_qp,
-  input  logic [8:0]                              link_value,
-  output logic                                    link_take,
-
   // Issue limits
-  input  logic                                    sweep_block,
+  input  logic                                    hold_issue,
   input  logic [3:0]                              output_occupancy,
   input  logic [3:0]                              insert_count,
   input  logic [1:0]                              delay_count,
@@ -88,8 +85,8 @@ module qrl_slice_pipeline
   output logic                                    insert_direct,
   output logic [8:0]                              insert_qp,
   output logic [11:0]                             insert_base,
-  output logic [18:0]                             insert_margin,
-  output logic [4:0]                              insert_mantissa,
+  output logic [17:0]                             insert_margin,
+  output logic [12:0]                             insert_reciprocal,
   output logic [3:0]                              insert_shift,
 
   // Output queue
@@ -98,9 +95,9 @@ module qrl_slice_pipeline
 
   // Visitor results
   output logic                                    result_valid,
+  output logic [TAG_BITS-1:0]                     result_tag,
   output logic [1:0]                              result_code,
   output logic [9:0]                              result_head,
-  output logic [8:0]                              result_link,
   output logic                                    result_pending,
 
   // Sweep
@@ -117,7 +114,6 @@ module qrl_slice_pipeline
   localparam logic [2:0] OP_CONFIG = 3'd1;
   localparam logic [2:0] OP_PROBE = 3'd2;
   localparam logic [2:0] OP_RELEASE = 3'd3;
-  localparam logic [2:0] OP_LINK = 3'd4;
 
   localparam logic [2:0] CONFIG_REFUSED = 3'd0;
   localparam logic [2:0] CONFIG_QP_READ = 3'd1;
@@ -132,7 +128,6 @@ module qrl_slice_pipeline
   localparam logic [1:0] RESULT_DONE = 2'd3;
 
   localparam logic [63:0] STATE_MASK = {{55{1'b1}}, 9'd0};
-  localparam logic [63:0] LINK_MASK = {55'd0, {9{1'b1}}};
 
   // Ops wait this long behind arrivals before they take the slot
   localparam logic [3:0] AGE_LIMIT = 4'd15;
@@ -152,6 +147,7 @@ module qrl_slice_pipeline
   logic [1:0]  read_reserved;
   logic [2:0]  read_config;
   logic [9:0]  read_head_pointer;
+  logic [TAG_BITS-1:0] read_tag;
 
   // Refill stage
   logic        refill_valid;
@@ -164,12 +160,13 @@ module qrl_slice_pipeline
   logic [1:0]  refill_reserved;
   logic [2:0]  refill_config;
   logic [9:0]  refill_head_pointer;
+  logic [TAG_BITS-1:0] refill_tag;
   logic [17:0] refill_tokens;
   logic [10:0] refill_elapsed;
+  logic        refill_from_write;
   logic [4:0]  refill_profile;
   logic [9:0]  refill_head;
   logic [9:0]  refill_tail;
-  logic [8:0]  refill_link;
   logic [RATE_BITS-1:0]  refill_rate;
   logic [BURST_BITS-1:0] refill_burst;
   logic [4:0]  refill_mantissa;
@@ -186,11 +183,11 @@ module qrl_slice_pipeline
   logic [1:0]  charge_reserved;
   logic [2:0]  charge_config;
   logic [9:0]  charge_head_pointer;
+  logic [TAG_BITS-1:0] charge_tag;
   logic [17:0] charge_tokens;
   logic [4:0]  charge_profile;
   logic [9:0]  charge_head;
   logic [9:0]  charge_tail;
-  logic [8:0]  charge_link;
   logic [RATE_BITS-1:0]  charge_rate;
   logic [BURST_BITS-1:0] charge_burst;
   logic [4:0]  charge_mantissa;
@@ -201,26 +198,22 @@ module qrl_slice_pipeline
 
   // Write-back stage
   logic        write_valid;
-  logic        write_state;
-  logic        write_link;
   logic [8:0]  write_qp;
   logic [17:0] write_tokens;
+  logic [17:0] write_tokens_later;
   logic [11:0] write_last;
   logic [4:0]  write_profile;
   logic [9:0]  write_head;
   logic [9:0]  write_tail;
-  logic [8:0]  write_link_value;
 
   // Copy of the write-back stage one cycle later
   logic        late_valid;
-  logic        late_state;
-  logic        late_link;
   logic [8:0]  late_qp;
-  logic [63:0] late_word;
+  logic [63:9] late_word;
 
   logic [63:0] write_word;
 
-  assign write_word = {write_tokens, write_last, write_profile, write_head, write_tail, write_link_value};
+  assign write_word = {write_tokens, write_last, write_profile, write_head, write_tail, 9'd0};
 
   // ---------------------------------------------------------------------------
   // Issue
@@ -273,7 +266,6 @@ module qrl_slice_pipeline
   logic [2:0]  inserts_in_flight;
   logic        output_room;
   logic        insert_room;
-  logic        link_in_flight;
 
   function automatic logic may_output(input logic valid, input logic [2:0] op_type);
     may_output = valid && (op_type == OP_ARRIVAL || op_type == OP_CONFIG || op_type == OP_RELEASE);
@@ -291,22 +283,20 @@ module qrl_slice_pipeline
                            + 3'(may_insert(charge_valid, charge_type));
   assign output_room = 5'(output_occupancy) + 5'(outputs_in_flight) < 5'(OUTPUT_CAPACITY);
   assign insert_room = 5'(insert_count) + 5'(inserts_in_flight) + 5'(delay_count) < 5'(INSERT_CAPACITY);
-  assign link_in_flight = (read_valid && read_type == OP_LINK)
-                       || (refill_valid && refill_type == OP_LINK)
-                       || (charge_valid && charge_type == OP_LINK);
 
   // A configuration answer leaves after every earlier descriptor of the slice, so a
   // configuration word waits until no descriptor is in the pipeline or on a pending list.
+  // Descriptors that left are counted one cycle late, off the charge stage's path.
   logic [10:0] outstanding;
   logic        descriptor_out;
-
-  assign descriptor_out = output_valid && !output_data[DESC_KIND];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding <= 11'd0;
+      descriptor_out <= 1'b0;
     end else begin
       outstanding <= outstanding + 11'(arrival_take && !arrival_is_config) - 11'(descriptor_out);
+      descriptor_out <= output_valid && !output_data[DESC_KIND];
     end
   end
 
@@ -317,29 +307,23 @@ module qrl_slice_pipeline
   logic        issue_block;
   logic        arrival_ready;
   logic        visitor_ready;
-  logic        low_request;
   logic        low_first;
   logic [1:0]  arrival_need;
 
-  assign issue_block = !init_done || sweep_block || drain != 2'd0;
+  assign issue_block = !init_done || hold_issue || drain != 2'd0;
   assign arrival_need = arrival_held ? 2'd3 : 2'd2;
   assign arrival_ready = arrival_valid && !second_slot && output_room
                       && (arrival_is_config ? outstanding == 11'd0
                                             : insert_room && pool_available >= 5'(arrival_need));
-  assign visitor_ready = visitor_valid && !link_valid && !link_in_flight
-                      && (!visitor_release || (output_room && insert_room));
-  assign low_request = link_valid || visitor_ready;
+  assign visitor_ready = visitor_valid && (!visitor_release || (output_room && insert_room));
   assign low_first = age >= AGE_LIMIT;
 
   always_comb begin
     arrival_take = 1'b0;
     visitor_take = 1'b0;
-    link_take = 1'b0;
     if (!issue_block) begin
-      if (arrival_ready && !(low_request && low_first)) begin
+      if (arrival_ready && !(visitor_ready && low_first)) begin
         arrival_take = 1'b1;
-      end else if (link_valid) begin
-        link_take = 1'b1;
       end else if (visitor_ready) begin
         visitor_take = 1'b1;
       end
@@ -352,7 +336,7 @@ module qrl_slice_pipeline
       drain <= 2'd0;
       second_slot <= 1'b0;
     end else begin
-      if (!low_request || link_take || visitor_take) begin
+      if (!visitor_ready || visitor_take) begin
         age <= 4'd0;
       end else if (age != 4'hf) begin
         age <= age + 4'd1;
@@ -373,19 +357,15 @@ module qrl_slice_pipeline
   logic        issue_needs_read;
   logic        issue_ahead;
 
-  assign issue_any = arrival_take || visitor_take || link_take;
+  assign issue_any = arrival_take || visitor_take;
 
   always_comb begin
-    issue_type = OP_LINK;
-    issue_qp = link_qp;
-    issue_payload = {55'd0, link_value};
-    issue_state = 1'b0;
     if (arrival_take) begin
       issue_type = arrival_is_config ? OP_CONFIG : OP_ARRIVAL;
       issue_qp = arrival_qp;
       issue_payload = arrival_data;
       issue_state = arrival_state;
-    end else if (visitor_take) begin
+    end else begin
       issue_type = visitor_release ? OP_RELEASE : OP_PROBE;
       issue_qp = visitor_qp;
       issue_payload = visitor_entry;
@@ -393,13 +373,13 @@ module qrl_slice_pipeline
     end
   end
 
-  // A word that an op ahead will hand over through the bypass is not read, and the sweep can
-  // use that bank's read port. A probe needs the link field, so it always reads.
+  // A word that an op ahead will hand over through the bypass is not read, and the visitor and
+  // the sweep can use that bank's read port.
   assign issue_ahead = (read_valid && read_state && read_qp == issue_qp)
                     || (refill_valid && refill_state && refill_qp == issue_qp)
                     || (charge_valid && charge_state && charge_qp == issue_qp)
-                    || (write_valid && write_state && write_qp == issue_qp);
-  assign issue_needs_read = issue_any && issue_state && (issue_type == OP_PROBE || !issue_ahead);
+                    || (write_valid && write_qp == issue_qp);
+  assign issue_needs_read = issue_any && issue_state && !issue_ahead;
 
   assign bank_read_valid = issue_needs_read;
   assign bank_read_bank = issue_qp[1:0];
@@ -430,6 +410,7 @@ module qrl_slice_pipeline
       read_reserved <= (arrival_take && !arrival_is_config) ? arrival_need : 2'd0;
       read_config <= arrival_config;
       read_head_pointer <= (arrival_take && arrival_is_config) ? {5'd0, arrival_profile} : visitor_head;
+      read_tag <= visitor_tag;
     end
   end
 
@@ -437,31 +418,25 @@ module qrl_slice_pipeline
   // Read stage
   // ---------------------------------------------------------------------------
 
-  logic [63:0]           read_word;
+  logic [63:9]           read_word;
   logic [RATE_BITS-1:0]  read_rate;
   logic [BURST_BITS-1:0] read_burst;
   logic [4:0]            read_mantissa;
   logic [3:0]            read_shift;
   logic [11:0]           read_age;
   logic                  read_profile_op;
+  logic                  read_from_write;
 
   assign read_profile_op = read_type == OP_CONFIG
                         && (read_config == CONFIG_PROFILE_READ || read_config == CONFIG_PROFILE_WRITE);
 
   // Merge of write-backs the SRAM has not returned yet
   always_comb begin
-    logic [63:0] bank_word;
-    bank_word = bank_read_data[read_qp[1:0]];
-    read_word = bank_word;
-    if (write_valid && write_state && write_qp == read_qp) begin
-      read_word[63:9] = write_word[63:9];
-    end else if (late_valid && late_state && late_qp == read_qp) begin
-      read_word[63:9] = late_word[63:9];
-    end
-    if (write_valid && write_link && write_qp == read_qp) begin
-      read_word[8:0] = write_word[8:0];
-    end else if (late_valid && late_link && late_qp == read_qp) begin
-      read_word[8:0] = late_word[8:0];
+    read_word = bank_read_data[read_qp[1:0]][63:9];
+    if (write_valid && write_qp == read_qp) begin
+      read_word = write_word[63:9];
+    end else if (late_valid && late_qp == read_qp) begin
+      read_word = late_word;
     end
   end
 
@@ -497,8 +472,12 @@ module qrl_slice_pipeline
     end
   end
 
-  // Ticks since last, up to the tick of the next cycle
-  assign read_age = now_next - read_word[QW_LAST_HI:QW_LAST_LO];
+  // Ticks since last, up to the tick of this op's charge stage
+  assign read_age = now_read - read_word[QW_LAST_HI:QW_LAST_LO];
+
+  // The op now in the charge stage is in the write-back register when this op refills. Its
+  // last is this cycle's tick, so the span from it is one tick or none.
+  assign read_from_write = charge_valid && charge_state && charge_qp == read_qp;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -519,12 +498,17 @@ module qrl_slice_pipeline
       refill_reserved <= read_reserved;
       refill_config <= read_config;
       refill_head_pointer <= read_head_pointer;
+      refill_tag <= read_tag;
       refill_tokens <= read_word[QW_TOKENS_HI:QW_TOKENS_LO];
-      refill_elapsed <= read_age[11] ? 11'h7ff : read_age[10:0];
+      refill_from_write <= read_from_write;
+      if (read_from_write) begin
+        refill_elapsed <= 11'(now_read != now);
+      end else begin
+        refill_elapsed <= read_age[11] ? 11'h7ff : read_age[10:0];
+      end
       refill_profile <= read_word[QW_PROFILE_HI:QW_PROFILE_LO];
       refill_head <= read_word[QW_HEAD_HI:QW_HEAD_LO];
       refill_tail <= read_word[QW_TAIL_HI:QW_TAIL_LO];
-      refill_link <= read_word[QW_LINK_HI:QW_LINK_LO];
       refill_rate <= read_rate;
       refill_burst <= read_burst;
       refill_mantissa <= read_mantissa;
@@ -536,31 +520,27 @@ module qrl_slice_pipeline
   // Refill stage
   // ---------------------------------------------------------------------------
 
-  logic        refill_bypass;
   logic [17:0] refill_base;
-  logic [11:0] refill_span;
-  logic [26:0] refill_product;
   logic [17:0] refilled;
   logic [16:0] refill_cap;
   logic [13:0] refill_length;
   logic [13:0] refill_burst_bytes;
   logic [16:0] refill_need;
 
-  // An op two behind its QP's last write-back refills from that result, at most one tick later.
-  assign refill_bypass = write_valid && write_state && write_qp == refill_qp;
-  assign refill_base = refill_bypass ? write_tokens : refill_tokens;
-  assign refill_span = refill_bypass ? 12'(write_last != now_next) : 12'(refill_elapsed) + 12'(now_next != now);
-  assign refill_product = 27'(refill_span) * 27'(refill_rate);
+  // An op two behind its QP's last write-back refills from that result. The cap test is the
+  // sign of a second multiply-add beside the sum, so one carry chain follows the multiply.
+  assign refill_base = refill_from_write ? write_tokens : refill_tokens;
   assign refill_cap = {refill_burst, 7'd0};
 
+  // Only the sign of the test and the low bits of the sum are used.
   always_comb begin
-    logic signed [27:0] sum;
-    sum = 28'(signed'(refill_base)) + 28'(refill_product);
-    if (sum > signed'(28'(refill_cap))) begin
-      refilled = 18'(refill_cap);
-    end else begin
-      refilled = sum[17:0];
-    end
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [27:0] over;
+    logic [27:0] sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    over = 28'(refill_elapsed) * 28'(refill_rate) + 28'(signed'(refill_base)) + ~28'(refill_cap);
+    sum = 28'(refill_elapsed) * 28'(refill_rate) + 28'(signed'(refill_base));
+    refilled = over[27] ? sum[17:0] : 18'(refill_cap);
   end
 
   assign refill_length = refill_payload[DESC_LENGTH_HI:DESC_LENGTH_LO];
@@ -586,18 +566,18 @@ module qrl_slice_pipeline
       charge_reserved <= refill_reserved;
       charge_config <= refill_config;
       charge_head_pointer <= refill_head_pointer;
+      charge_tag <= refill_tag;
       charge_tokens <= refilled;
-      charge_profile <= refill_bypass ? write_profile : refill_profile;
-      charge_head <= refill_bypass ? write_head : refill_head;
-      charge_tail <= refill_bypass ? write_tail : refill_tail;
-      charge_link <= refill_link;
+      charge_profile <= refill_from_write ? write_profile : refill_profile;
+      charge_head <= refill_from_write ? write_head : refill_head;
+      charge_tail <= refill_from_write ? write_tail : refill_tail;
       charge_rate <= refill_rate;
       charge_burst <= refill_burst;
       charge_mantissa <= refill_mantissa;
       charge_shift <= refill_shift;
       charge_need <= refill_need;
       charge_cost <= {refill_length, 3'd0};
-      charge_tick_advanced <= now_next != now;
+      charge_tick_advanced <= now_refill != now;
     end
   end
 
@@ -608,6 +588,8 @@ module qrl_slice_pipeline
   logic        charge_loop;
   logic [16:0] charge_cap;
   logic [17:0] tokens_in;
+  logic [17:0] tokens_later;
+  logic [17:0] charged_later;
   logic [4:0]  profile_in;
   logic [9:0]  head_in;
   logic [9:0]  tail_in;
@@ -616,21 +598,32 @@ module qrl_slice_pipeline
   logic        covered;
   logic [17:0] charged;
 
-  // The only loop: the op one ahead on the same QP is in the write-back register.
-  assign charge_loop = write_valid && write_state && write_qp == charge_qp;
+  // The only loop: the op one ahead on the same QP is in the write-back register. When the tick
+  // has moved on between the two, the follower takes the tokens one rate later, which the op
+  // ahead formed beside its own result.
+  assign charge_loop = write_valid && write_qp == charge_qp;
   assign charge_cap = {charge_burst, 7'd0};
 
   always_comb begin
-    logic signed [18:0] sum;
-    sum = 19'(signed'(write_tokens)) + 19'(charge_tick_advanced ? charge_rate : 15'd0);
     if (!charge_loop) begin
       tokens_in = charge_tokens;
-    end else if (sum > signed'(19'(charge_cap))) begin
-      tokens_in = 18'(charge_cap);
+    end else if (charge_tick_advanced) begin
+      tokens_in = write_tokens_later;
     end else begin
-      tokens_in = sum[17:0];
+      tokens_in = write_tokens;
     end
   end
+
+  // Tokens one rate later, with and without this op's charge
+  function automatic logic [17:0] add_rate(input logic [17:0] tokens, input logic [16:0] cost,
+                                           input logic [RATE_BITS-1:0] rate, input logic [16:0] cap);
+    logic signed [19:0] sum;
+    sum = 20'(signed'(tokens)) - 20'(cost) + 20'(rate);
+    add_rate = (sum > signed'(20'(cap))) ? 18'(cap) : sum[17:0];
+  endfunction
+
+  assign tokens_later = add_rate(tokens_in, 17'd0, charge_rate, charge_cap);
+  assign charged_later = add_rate(tokens_in, charge_cost, charge_rate, charge_cap);
 
   assign profile_in = charge_loop ? write_profile : charge_profile;
   assign head_in = charge_loop ? write_head : charge_head;
@@ -643,6 +636,7 @@ module qrl_slice_pipeline
   // Decision
   logic        next_state_write;
   logic [17:0] next_tokens;
+  logic [17:0] next_tokens_later;
   logic [4:0]  next_profile;
   logic [9:0]  next_head;
   logic [9:0]  next_tail;
@@ -674,12 +668,14 @@ module qrl_slice_pipeline
   assign entry_next = charge_payload[PE_NEXT_HI:PE_NEXT_LO];
   assign hold_distance = now - charge_payload[11:0];
   assign hold_reached = hold_distance < 12'd2048;
+
   // The visitor's stale flag covers a pool write to the entry up to this cycle.
-  assign release_match = pending && head_in == charge_head_pointer && !visitor_stale;
+  assign release_match = pending && head_in == charge_head_pointer && !visitor_stale[charge_tag];
 
   always_comb begin
     next_state_write = charge_state;
     next_tokens = tokens_in;
+    next_tokens_later = tokens_later;
     next_profile = profile_in;
     next_head = head_in;
     next_tail = tail_in;
@@ -706,6 +702,7 @@ module qrl_slice_pipeline
           if (!charge_held) begin
             if (!pending && covered) begin
               next_tokens = charged;
+              next_tokens_later = charged_later;
               output_valid = 1'b1;
             end else if (!pending) begin
               next_pool_valid = 1'b1;
@@ -758,6 +755,7 @@ module qrl_slice_pipeline
           end else if (entry_hold || covered) begin
             if (!entry_hold) begin
               next_tokens = charged;
+              next_tokens_later = charged_later;
               output_valid = 1'b1;
               output_data = {1'b0, charge_qp, slice_id, charge_payload[51:0]};
             end
@@ -818,6 +816,7 @@ module qrl_slice_pipeline
   // ---------------------------------------------------------------------------
 
   logic        write_result;
+  logic [TAG_BITS-1:0] write_tag;
   logic [1:0]  write_result_code;
   logic        write_pending;
   logic        write_pool_valid;
@@ -846,7 +845,7 @@ module qrl_slice_pipeline
       write_free_second_valid <= 1'b0;
       insert_valid <= 1'b0;
     end else begin
-      write_valid <= charge_valid && (next_state_write || charge_type == OP_LINK);
+      write_valid <= charge_valid && next_state_write;
       write_result <= charge_valid && (charge_type == OP_PROBE || charge_type == OP_RELEASE);
       write_pool_valid <= charge_valid && next_pool_valid;
       write_second_valid <= charge_valid && next_second_valid;
@@ -859,16 +858,15 @@ module qrl_slice_pipeline
 
   always_ff @(posedge clk) begin
     if (charge_valid) begin
-      write_state <= next_state_write;
-      write_link <= charge_type == OP_LINK;
       write_qp <= charge_qp;
       write_tokens <= next_tokens;
+      write_tokens_later <= next_tokens_later;
       write_last <= now;
       write_profile <= next_profile;
       write_head <= next_head;
       write_tail <= next_tail;
-      write_link_value <= (charge_type == OP_LINK) ? charge_payload[8:0] : charge_link;
       write_result_code <= next_result;
+      write_tag <= charge_tag;
       write_pending <= pending;
       write_pool_index <= next_pool_index;
       write_pool_data <= next_pool_data;
@@ -879,8 +877,8 @@ module qrl_slice_pipeline
       insert_direct <= next_insert_direct;
       insert_qp <= charge_qp;
       insert_base <= next_insert_base;
-      insert_margin <= margin;
-      insert_mantissa <= charge_mantissa;
+      insert_margin <= margin[17:0];
+      insert_reciprocal <= recip(charge_mantissa);
       insert_shift <= charge_shift;
     end
     second_index <= write_second_index;
@@ -888,13 +886,13 @@ module qrl_slice_pipeline
   end
 
   // Of a run of ops on one QP only the last writes its word back.
-  assign superseded = write_state && charge_valid && charge_state && charge_qp == write_qp;
+  assign superseded = charge_valid && charge_state && charge_qp == write_qp;
 
-  assign bank_write_valid = write_valid && ((write_state && !superseded) || write_link);
+  assign bank_write_valid = write_valid && !superseded;
   assign bank_write_bank = write_qp[1:0];
   assign bank_write_address = write_qp[8:2];
   assign bank_write_data = write_word;
-  assign bank_write_mask = write_link ? LINK_MASK : STATE_MASK;
+  assign bank_write_mask = STATE_MASK;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -906,10 +904,8 @@ module qrl_slice_pipeline
 
   always_ff @(posedge clk) begin
     if (write_valid) begin
-      late_state <= write_state;
-      late_link <= write_link;
       late_qp <= write_qp;
-      late_word <= write_word;
+      late_word <= write_word[63:9];
     end
   end
 
@@ -925,13 +921,13 @@ module qrl_slice_pipeline
   assign free_second_index = write_free_second_index;
 
   assign result_valid = write_result;
+  assign result_tag = write_tag;
   assign result_code = write_result_code;
   assign result_head = write_head;
-  assign result_link = write_link_value;
   assign result_pending = write_pending;
 
   // Sweep view of the ops in flight
-  assign stage_state = {write_valid && write_state, charge_valid && charge_state,
+  assign stage_state = {write_valid, charge_valid && charge_state,
                         refill_valid && refill_state, read_valid && read_state};
   assign stage_qp = {write_qp, charge_qp, refill_qp, read_qp};
   assign config_in_flight = (read_valid && read_type == OP_CONFIG)

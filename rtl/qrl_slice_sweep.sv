@@ -1,10 +1,8 @@
 // Background sweep of the QP words of one slice
-// The sweep refills one QP word at a time, so that no word's last tick falls more than 1,024
-// ticks behind. It reads a state bank when the pipeline leaves that bank's read port free,
-// multiplies with a shift-and-add over 11 cycles, and writes back tokens and last only, when
-// the bank's write port is free. If a pipeline op on the same QP overlaps it, the write is
-// dropped, since that op refills the word anyway. It earns one word per tick and forces a free
-// cycle only when 256 words are owed.
+// The sweep refills one QP word a tick on average, so no word's last tick falls 1,024 ticks
+// behind. It uses bank ports that the pipeline leaves free, multiplies by shift and add, and
+// writes back tokens and last only, or nothing if a pipeline op on the QP overlapped it. It
+// forces a free cycle only when 256 words are owed.
 module qrl_slice_sweep
   import qrl_pkg::*;
 #(

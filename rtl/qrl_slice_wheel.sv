@@ -1,9 +1,8 @@
 // Timer wheel of one slice
-// The wheel keeps 256 slots of QP lists in a single-port SRAM, with the lists chained through
-// the link fields of the QP words. Inserts wait in a queue; each is placed relative to the slot
-// the visitor serves, never into it and at most 255 slots after it, and goes to the head of its
-// slot. A register holding the last slot written saves the read when inserts follow each other
-// into one slot. The visitor's slot read clears the slot in the following cycle.
+// The wheel keeps 256 slots of QP lists in a single-port SRAM, chained through the link fields
+// of the QP words. Queued inserts go to the head of a slot 1 to 255 slots after the one the
+// visitor serves, and a register holding the last slot written saves the read for runs into one
+// slot. Link fields go into the state banks whenever a bank's write port is free.
 module qrl_slice_wheel
   import qrl_pkg::*;
 #(
@@ -23,11 +22,14 @@ module qrl_slice_wheel
   input  logic [11:0] insert_delay,
   output logic [3:0]  insert_count,
 
-  // Link writes for the QP pipeline
+  // Link writes into the state banks
   output logic        link_valid,
   output logic [8:0]  link_qp,
   output logic [8:0]  link_value,
   input  logic        link_take,
+  output logic        link_urgent,
+  output logic [LINK_DEPTH-1:0]      queued_link,
+  output logic [LINK_DEPTH-1:0][8:0] queued_qp,
 
   // Visitor
   output logic [11:0] visit_tick,
@@ -113,6 +115,27 @@ module qrl_slice_wheel
   end
 
   assign link_valid = link_count != 3'd0;
+
+  // A link write that has waited this long asks the pipeline for a free write slot
+  logic [4:0] link_age;
+
+  always_ff @(posedge clk) begin
+    if (reset || !link_valid || link_take) begin
+      link_age <= 5'd0;
+    end else if (!link_urgent) begin
+      link_age <= link_age + 5'd1;
+    end
+  end
+
+  assign link_urgent = link_age == 5'd16;
+
+  // Queued link writes, for the visitor's link reads
+  always_comb begin
+    for (int index = 0; index < LINK_DEPTH; index++) begin
+      queued_link[index] = 3'(LINK_POINTER_BITS'(index) - link_read) < link_count;
+      queued_qp[index] = link_queue_qp[index];
+    end
+  end
   assign link_qp = link_queue_qp[link_read];
   assign link_value = link_queue_value[link_read];
 

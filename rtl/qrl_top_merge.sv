@@ -1,4 +1,6 @@
-// Round-robin merge of the four slices' releases and the top's answers
+// Merge of the four slices' releases, round robin, and the top's answers, first.
+// The answers go first because their buffer is short and a full one stops the
+// tenant stage, while the slices have output queues behind their inputs.
 module qrl_top_merge (
   input  logic             clk,
   input  logic             reset_n,
@@ -64,6 +66,10 @@ module qrl_top_merge (
         grant = 5'd1 << input_index;
         grant_index = 3'(input_index);
       end
+    end
+    if (head_valid[4]) begin
+      grant = 5'b10000;
+      grant_index = 3'd4;
     end
   end
 

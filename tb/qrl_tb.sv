@@ -977,7 +977,9 @@ module qrl_tb;
     configure(1, 60, bucket_data(1, 1008), 0);
 
     set_prescaler(16);
-    default_max_latency = 200;
+    // Back to back, a descriptor may queue behind 255 words in the intake: 13 cycles, 2 through the FIFO,
+    // one for each word ahead, and one grant to each other input of the merge.
+    default_max_latency = 13 + 2 + 255 + 4;
     check_qp_rates = 1;
     pass_enable = 1;
 

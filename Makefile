@@ -1,4 +1,4 @@
-# Irshad-QRL implementation flow: synthesis, floorplan and placement for qrl_slice and qrl_top
+# Irshad-QRL implementation flow: synthesis to GDS and hand-off views for qrl_slice and qrl_top
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -13,6 +13,15 @@ export FLOW_HOME
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
+KLAYOUT := klayout -zz
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# Timing corners: repair at SS and FF, views at all three
+CORNERS := SS FF
+VIEW_CORNERS := SS TT FF
+
+# Setup repair's moves per endpoint: while the RTL misses by hundreds of ps, more moves cost time and gain little.
+SETUP_ITERATIONS ?= 20
 YOSYS := yosys -q
 STAMP := flow/lib/stamp.sh
 
@@ -25,11 +34,21 @@ FLOORPLAN_SCRIPTS := flow/lib/floorplan.tcl flow/lib/scan_swap.tcl $(LIB_SCRIPTS
 GLOBAL_SCRIPTS := flow/lib/place_global.tcl flow/lib/scan_stitch.tcl $(LIB_SCRIPTS)
 DETAIL_SCRIPTS := flow/lib/place_detail.tcl $(LIB_SCRIPTS)
 
+# A level's own scripts; its clock and ECO scripts count only from the tree on.
+LEVEL_FILES = $(filter-out flow/$(1)/clock.tcl flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*))
+
 S := $(BUILD)/qrl_slice
 T := $(BUILD)/qrl_top
 
+# The top is built with the slice's hand-off views, and its Liberty names the corner where the path says CORNER.
+SLICE_VIEWS := views/qrl_slice.lef $(foreach corner,$(VIEW_CORNERS),views/qrl_slice_$(corner).lib)
+BLOCK_VIEWS_qrl_top := BLOCK_LEFS=views/qrl_slice.lef BLOCK_LIBS=views/qrl_slice_CORNER.lib
+BLOCK_FILES_qrl_top := $(SLICE_VIEWS)
+
 .PHONY: all synth-slice synth-top floorplan-slice floorplan-top place-slice place-top abstract-slice \
-        global-slice images ci ci-place ci-place-bad ci-signoff ci-early check-floorplan check-floorplan-bad cts-slice route-slice clean FORCE
+        global-slice images ci ci-place ci-place-bad ci-signoff ci-early check-floorplan check-floorplan-bad clean FORCE \
+        cts-slice grt-slice route-slice eco-slice finish-slice views-slice signoff-slice \
+        cts-top grt-top route-top eco-top finish-top views-top signoff-top
 
 all: place-slice place-top
 
@@ -59,21 +78,21 @@ $(T)/1_synth.v: $(T)/1_synth.stamp
 
 # Floorplan, scan flops, taps and power grid
 $(S)/2_floorplan.stamp: $(S)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(FLOORPLAN_SCRIPTS) $(wildcard flow/qrl_slice/*)
+	@$(STAMP) $@ $< $(FLOORPLAN_SCRIPTS) $(call LEVEL_FILES,qrl_slice)
 
 $(S)/2_floorplan.odb: $(S)/2_floorplan.stamp
 	DESIGN=qrl_slice BUILD_DIR=$(S) THREADS=$(THREADS) $(OPENROAD) flow/lib/floorplan.tcl 2>&1 | tee $(S)/2_floorplan.log
 
-$(T)/2_floorplan.stamp: $(T)/1_synth.v $(S)/qrl_slice.lef $(S)/qrl_slice_SS.lib FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(FLOORPLAN_SCRIPTS) $(wildcard flow/qrl_top/*)
+$(T)/2_floorplan.stamp: $(T)/1_synth.v $(SLICE_VIEWS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(FLOORPLAN_SCRIPTS) $(call LEVEL_FILES,qrl_top)
 
 $(T)/2_floorplan.odb: $(T)/2_floorplan.stamp
-	DESIGN=qrl_top BUILD_DIR=$(T) THREADS=$(THREADS) BLOCK_LEFS=$(S)/qrl_slice.lef BLOCK_LIBS=$(S)/qrl_slice_SS.lib \
+	DESIGN=qrl_top BUILD_DIR=$(T) THREADS=$(THREADS) $(BLOCK_VIEWS_qrl_top) \
 	  $(OPENROAD) flow/lib/floorplan.tcl 2>&1 | tee $(T)/2_floorplan.log
 
 # Global placement and scan stitch
 $(BUILD)/%/3_2_place_scan.stamp: $(BUILD)/%/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(GLOBAL_SCRIPTS) constraints/$*_func.sdc constraints/$*_common.sdc $(wildcard flow/$*/*)
+	@$(STAMP) $@ $< $(GLOBAL_SCRIPTS) constraints/$*_func.sdc constraints/$*_common.sdc $(call LEVEL_FILES,$*)
 
 $(BUILD)/%/3_2_place_scan.odb: $(BUILD)/%/3_2_place_scan.stamp
 	DESIGN=$* BUILD_DIR=$(BUILD)/$* THREADS=$(THREADS) $(BLOCK_VIEWS_$*) \
@@ -81,13 +100,12 @@ $(BUILD)/%/3_2_place_scan.odb: $(BUILD)/%/3_2_place_scan.stamp
 
 # Repair and detailed placement
 $(BUILD)/%/3_place.stamp: $(BUILD)/%/3_2_place_scan.odb FORCE
-	@$(STAMP) $@ $< $(DETAIL_SCRIPTS) constraints/$*_func.sdc constraints/$*_common.sdc $(wildcard flow/$*/*)
+	@$(STAMP) $@ $< $(DETAIL_SCRIPTS) constraints/$*_func.sdc constraints/$*_common.sdc $(call LEVEL_FILES,$*)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp
 	DESIGN=$* BUILD_DIR=$(BUILD)/$* THREADS=$(THREADS) $(BLOCK_VIEWS_$*) \
 	  $(OPENROAD) flow/lib/place_detail.tcl 2>&1 | tee $(BUILD)/$*/3_place.log
 
-BLOCK_VIEWS_qrl_top := BLOCK_LEFS=$(S)/qrl_slice.lef BLOCK_LIBS=$(S)/qrl_slice_SS.lib
 
 # First slice abstract, from the placed slice
 $(S)/abstract.stamp: $(S)/3_place.odb FORCE
@@ -105,12 +123,112 @@ runs/%_place.png: $(BUILD)/%/3_place.odb
 	klayout -b -r flow/lib/layout_image.py -rd def=$(BUILD)/$*/3_place.def -rd png=$@ -rd blocks="$(IMAGE_BLOCKS_$*)"
 
 # KLayout reads LEF paths from the DEF's folder, so this one is absolute.
-IMAGE_BLOCKS_qrl_top := $(abspath $(S)/qrl_slice.lef)
+IMAGE_BLOCKS_qrl_top := $(abspath views/qrl_slice.lef)
 
-# Later stages are not written yet.
-cts-slice route-slice:
-	@echo "$@: clock tree and routing are not part of the flow yet" >&2
-	@exit 1
+cts-slice: $(S)/4_cts.odb
+grt-slice: $(S)/5_1_grt.odb
+route-slice: $(S)/5_route.odb
+finish-slice: $(S)/6_final.odb $(S)/6_final.gds
+views-slice: $(SLICE_VIEWS)
+cts-top: $(T)/4_cts.odb
+grt-top: $(T)/5_1_grt.odb
+route-top: $(T)/5_route.odb
+finish-top: $(T)/6_final.odb $(T)/6_final.gds
+views-top: $(T)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(T)/qrl_top_$(corner).lib)
+
+STAGE_ENV = DESIGN=$* BUILD_DIR=$(BUILD)/$* THREADS=$(THREADS) CORNERS="$(CORNERS)" SETUP_ITERATIONS=$(SETUP_ITERATIONS) \
+  $(BLOCK_VIEWS_$*)
+TIMED_INPUTS = constraints/$*_func.sdc constraints/$*_common.sdc $(LIB_SCRIPTS) $(call LEVEL_FILES,$*) $(BLOCK_FILES_$*)
+
+# Clock tree and timing repair
+$(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/lib/cts.tcl flow/$*/clock.tcl $(TIMED_INPUTS) -s "$(SETUP_ITERATIONS)"
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp
+	$(STAGE_ENV) $(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(BUILD)/$*/4_cts.log
+
+# Global route, judged by its overflow before detailed routing starts
+$(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/lib/route_global.tcl $(TIMED_INPUTS) -s "$(SETUP_ITERATIONS)"
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
+	$(STAGE_ENV) $(OPENROAD) flow/lib/route_global.tcl 2>&1 | tee $(BUILD)/$*/5_1_grt.log
+
+# Detailed route
+$(BUILD)/%/5_route.stamp: $(BUILD)/%/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< flow/lib/route_detail.tcl $(LIB_SCRIPTS) $(call LEVEL_FILES,$*) $(BLOCK_FILES_$*)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.stamp
+	$(STAGE_ENV) $(OPENROAD) flow/lib/route_detail.tcl 2>&1 | tee $(BUILD)/$*/5_route.log
+
+# ECO on the routed database, by the level's script; the finish stage then starts from its result.
+eco-%: $(BUILD)/%/5_route.odb
+	$(STAGE_ENV) $(OPENROAD) flow/$*/eco.tcl 2>&1 | tee $(BUILD)/$*/5_eco.log
+	$(MAKE) --no-print-directory $(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.gds ROUTED_$*=5_eco
+
+eco-slice: eco-qrl_slice
+eco-top: eco-qrl_top
+
+# Fill, final database, netlist, parasitics, SDC and abstract. ROUTED_<level>=5_eco finishes an ECO's database.
+ROUTED_qrl_slice ?= 5_route
+ROUTED_qrl_top ?= 5_route
+
+$(BUILD)/%/6_final.stamp: FORCE
+	@$(STAMP) $@ $(BUILD)/$*/$(ROUTED_$*).odb flow/lib/finish.tcl $(TIMED_INPUTS) -s "$(ROUTED_$*)"
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.lef: $(BUILD)/%/6_final.stamp
+	$(STAGE_ENV) ROUTED=$(ROUTED_$*) $(OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(BUILD)/$*/6_final.log
+
+$(S)/6_final.stamp: $(S)/$(ROUTED_qrl_slice).odb
+$(T)/6_final.stamp: $(T)/$(ROUTED_qrl_top).odb
+
+# GDS from the final DEF, streamed by KLayout with the platform's layer map and cells kept as instances.
+# The .lyt finds its LEFs from the DEF's folder. The kit's SRAMs have no GDS and stay empty cells.
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_256x32,$(PLATFORM)/lef/$(macro).lef)
+KIT_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+BLOCK_GDS_qrl_top := $(S)/6_final.gds
+BLOCK_LEF_FILES_qrl_top := views/qrl_slice.lef
+
+$(BUILD)/%/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KIT_LEFS) $(BLOCK_LEF_FILES_$*) --reference-dir $(BUILD)/$*
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $(BUILD)/%/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -rd design_name=$* -rd in_def=$< -rd in_files="$(KIT_GDS) $(BLOCK_GDS_$*)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$*/6_final_gds.log
+
+$(T)/klayout.lyt: $(BLOCK_LEF_FILES_qrl_top)
+$(T)/6_final.gds: $(S)/6_final.gds
+
+# Hand-off views: the abstract and one Liberty a corner, each in a session with that corner alone
+views/qrl_slice.lef: $(S)/6_final.lef
+	cp $< $@
+
+$(S)/views.stamp: $(S)/6_final.odb FORCE
+	@$(STAMP) $@ $< flow/lib/views.tcl constraints/qrl_slice_func.sdc constraints/qrl_slice_common.sdc $(LIB_SCRIPTS)
+
+views/qrl_slice_%.lib: $(S)/views.stamp
+	DESIGN=qrl_slice BUILD_DIR=$(S) THREADS=$(THREADS) CORNER=$* VIEWS_DIR=views \
+	  $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(S)/views_$*.log
+
+$(T)/views.stamp: $(T)/6_final.odb FORCE
+	@$(STAMP) $@ $< flow/lib/views.tcl constraints/qrl_top_func.sdc constraints/qrl_top_common.sdc $(LIB_SCRIPTS) \
+	  $(SLICE_VIEWS)
+
+$(T)/qrl_top_%.lib: $(T)/views.stamp
+	DESIGN=qrl_top BUILD_DIR=$(T) THREADS=$(THREADS) CORNER=$* VIEWS_DIR=$(T) \
+	  BLOCK_LEFS=views/qrl_slice.lef BLOCK_LIBS=views/qrl_slice_$*.lib \
+	  $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(T)/views_$*.log
+
+# Sign-off, every group, each level into its own folder
+signoff-slice: finish-slice views-slice
+	signoff run signoff/qrl_slice.toml -j $(THREADS) --out $(BUILD)/signoff/qrl_slice.full
+
+signoff-top: finish-top views-top
+	signoff run signoff/qrl_top.toml -j $(THREADS) --out $(BUILD)/signoff/qrl_top.full
 
 # Checks
 check-floorplan: $(S)/3_place.odb

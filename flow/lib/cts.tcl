@@ -1,0 +1,55 @@
+# Stage 4: clock tree, then timing repair against the built tree, setup at SS and hold at FF
+
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+source flow/lib/util.tcl
+source flow/$design/setup.tcl
+set_thread_count $::env(THREADS)
+
+suppress_message STA 1212
+source flow/lib/libraries.tcl
+read_db $build/3_place.odb
+read_sdc constraints/${design}_func.sdc
+source flow/lib/rc.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Tree, by the level's script
+source flow/$design/clock.tcl
+detailed_placement
+write_db $build/4_1_cts.odb
+
+# Port budgets count from the built tree's mean arrival, so the SDC is read again now that it exists.
+set ::clock_tree_built 1
+read_sdc constraints/${design}_func.sdc
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_corner_slack
+
+# Timing repair. SLVT is let in here, up to the quarter of the cells that the plan allows.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [lsearch -all -inline -not $dont_use *_SL]
+# The default phases spent over ten minutes on the first few endpoints of a slice that misses by 900 ps. The
+# legacy sequence, with its moves bounded per endpoint (SETUP_ITERATIONS), took eight and gained 425 ps.
+repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
+
+# Hold in a block reads 4 to 6 ps worse in the top than alone, so the block keeps that margin.
+repair_timing -hold -hold_margin 6 -verbose
+write_db $build/4_2_cts_repaired.odb
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $build/4_cts.odb
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 -fields {input_pin slew cap fanout} \
+  -digits 1 > $build/4_cts.setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/4_cts.hold.txt
+report_clock_skew -digits 1
+report_clock_latency -digits 1 > $build/4_cts.latency.txt
+report_corner_slack
+report_vt_share $block
+report_design_area
+stage_done cts

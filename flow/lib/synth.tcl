@@ -42,6 +42,11 @@ hierarchy -check -top $design
 # Generic synthesis, flat inside the level
 synth -flatten -top $design -run :fine
 opt -full
+
+# Parallel-prefix carries: the stock map gives Brent-Kung, whose depth sets the bucket arithmetic paths
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/sklansky.v
 synth -top $design -run fine:check -noabc
 opt_clean -purge
 

@@ -875,6 +875,9 @@ module qrl_tb;
   task automatic test_latency();
     longint latency;
     int tags[5];
+    int qp_tags[4];
+    int tenant_tags[4];
+    int wrap_tags[32];
     int now_before;
     int now_after;
     longint tokens;
@@ -885,36 +888,58 @@ module qrl_tb;
     pass_enable = 1;
     measure_idle_latency(latency);
 
-    // Exact arithmetic with the time base nearly frozen
+    // Exact arithmetic with the time base nearly frozen, on each state bank of slice 1 and both tenant banks
     set_profile(1, 2, 800, 40);
-    set_qp(5, 2);
-    set_tenant(9, 2000, 600);
-    set_prescaler(16);
-    cycles(64);
-    set_prescaler(65535);
-    tags[0] = request(0, 0, 0, 0);
-    wait_answer(tags[0]);
-    void'(send(5, 9, 300, 0, 0, 0, 13));
-    void'(send(5, 9, 300, 0, 0, 20));
-    tags[1] = request(2, 2, 5, 0);
-    wait_answer(tags[1]);
-    void'(send(5, 9, 100, 0, 40, 200000));
-    tags[2] = request(2, 1, 9, 0);
-    tags[3] = request(0, 2, 5, 0);
-    wait_answer(tags[2]);
-    cycles(16);
+    for (int bank = 0; bank < 4; bank++) begin
+      set_qp(1 + 4 * bank, 2);
+      set_tenant(9 + bank, 2000, 600);
+    end
+
+    // On an odd tick a lost low bit of last shows as one more rate of refill
+    now_before = 0;
+    for (int attempt = 0; attempt < 6 && now_before % 2 == 0; attempt++) begin
+      set_prescaler(16);
+      cycles(pick(0, 15));
+      set_prescaler(65535);
+      tags[0] = request(0, 0, 0, 0);
+      wait_answer(tags[0]);
+      now_before = read_now(tags[0]);
+    end
+    if (now_before % 2 == 0) note("no odd tick found for the exact token check");
+
+    for (int bank = 0; bank < 4; bank++) begin
+      void'(send(1 + 4 * bank, 9 + bank, 300, 0, 0, 0, 13));
+      void'(send(1 + 4 * bank, 9 + bank, 300, 0, 0, 20));
+      qp_tags[bank] = request(2, 2, 1 + 4 * bank, 0);
+      wait_answer(qp_tags[bank]);
+    end
+
+    for (int bank = 0; bank < 4; bank++) begin
+      void'(send(1 + 4 * bank, 9 + bank, 100, 0, 40, 200000));
+      tenant_tags[bank] = request(2, 1, 9 + bank, 0);
+      wait_answer(tenant_tags[bank]);
+    end
+
+    // The slice's answer waits behind the pending descriptors until time moves again
+    tags[3] = request(0, 2, 13, 0);
     tags[4] = request(0, 0, 0, 0);
     wait_answer(tags[4]);
-    now_before = read_now(tags[0]);
     now_after = read_now(tags[4]);
     set_prescaler(16);
     wait_answer(tags[3]);
+
     if (now_before == now_after) begin
-      tokens = read_tokens(tags[2], 27);
-      if (tokens != 600 * 128 - 700 * 8) fail($sformatf("tenant 9 tokens %0d, expected %0d", tokens, 600 * 128 - 700 * 8));
-      tokens = read_tokens(tags[1], 18);
-      if (tokens != 40 * 128 - 600 * 8) fail($sformatf("qp 5 tokens %0d, expected %0d", tokens, 40 * 128 - 600 * 8));
-      if (answers.exists(tags[3]) && !answers[tags[3]][19]) note("qp 5 read as not pending with a descriptor on its list");
+      for (int bank = 0; bank < 4; bank++) begin
+        tokens = read_tokens(tenant_tags[bank], 27);
+        if (tokens != 600 * 128 - 700 * 8) begin
+          fail($sformatf("tenant %0d tokens %0d, expected %0d", 9 + bank, tokens, 600 * 128 - 700 * 8));
+        end
+        tokens = read_tokens(qp_tags[bank], 18);
+        if (tokens != 40 * 128 - 600 * 8) begin
+          fail($sformatf("qp %0d tokens %0d, expected %0d", 1 + 4 * bank, tokens, 40 * 128 - 600 * 8));
+        end
+      end
+      if (answers.exists(tags[3]) && !answers[tags[3]][19]) note("qp 13 read as not pending with a descriptor on its list");
     end else begin
       note("a tick passed during the exact token check, so only the bounds were applied");
     end
@@ -933,6 +958,53 @@ module qrl_tb;
     void'(send(303, 64, 16, 0, 0, 40));
     void'(send(304, 64, 1000, 0, (15 - 1) * 16 + 1, (16 + 2) * 16 + 60));
     drain(5000, "hold computation");
+
+    // Reinsert delay from the mantissa, 52 bytes short: rate 7 (m 7, s 0) waits 60 ticks, rate 200 (m 25, s 3) 3
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 4, 7, 4);
+      set_profile(slice, 5, 200, 4);
+      set_qp(24 + slice, 4);
+      set_qp(28 + slice, 5);
+    end
+    cycles(64);
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      void'(send(24 + slice, 65, 64, 0, 0, 40));
+      void'(send(24 + slice, 65, 52, 0, (60 - 1) * 16 + 1, (60 + 2) * 16 + 60));
+      void'(send(28 + slice, 65, 64, 0, 0, 40));
+      void'(send(28 + slice, 65, 52, 0, (3 - 1) * 16 + 1, (3 + 2) * 16 + 60));
+    end
+    drain(2000, "reinsert delay");
+
+    // Tokens across a wrap of now: 4,116 ticks after the charge only the sweep has filled the buckets
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 6, 64, 64);
+    end
+    for (int index = 0; index < 16; index++) begin
+      set_qp(1024 + 4 * index + index % 4, 6);
+      set_tenant(90 + index, 64, 64);
+    end
+    cycles(64);
+    for (int index = 0; index < 16; index++) begin
+      void'(send(1024 + 4 * index + index % 4, 90 + index, 1000, 0, 0, 40));
+    end
+    cycles(4116 * 16);
+    for (int index = 0; index < 16; index++) begin
+      wrap_tags[index] = request(2, 2, 1024 + 4 * index + index % 4, 0);
+      wrap_tags[16 + index] = request(2, 1, 90 + index, 0);
+    end
+    drain(400, "tokens across a wrap");
+    for (int index = 0; index < 16; index++) begin
+      tokens = read_tokens(wrap_tags[index], 18);
+      if (tokens != 64 * 128) begin
+        fail($sformatf("qp %0d tokens %0d after a wrap of now, expected a full bucket of %0d", 1024 + 4 * index + index % 4,
+                       tokens, 64 * 128));
+      end
+      tokens = read_tokens(wrap_tags[16 + index], 27);
+      if (tokens != 64 * 128) begin
+        fail($sformatf("tenant %0d tokens %0d after a wrap of now, expected a full bucket of %0d", 90 + index, tokens,
+                       64 * 128));
+      end
+    end
   endtask
 
   // Configuration while descriptors flow
@@ -1000,11 +1072,11 @@ module qrl_tb;
         void'(request(0, 1, tenant, 0));
       end else if (choice < 88) begin
         qp = pick(0, 63);
-        void'(request(1, 2, qp, 32'(pick(0, 3))));
+        void'(request(1, 2, qp, 32'(pick(0, PROFILE_COUNT - 1))));
         void'(request(0, 2, qp, 0));
       end else if (choice < 91) begin
         slice = pick(0, 3);
-        profile = pick(1, 3);
+        profile = pick(1, PROFILE_COUNT - 1);
         void'(request(1, 3, profile * 4 + slice, bucket_data(pick(16384, 32767), pick(512, 1023))));
         void'(request(0, 3, profile * 4 + slice, 0));
       end else if (choice < 93) begin
@@ -1035,6 +1107,18 @@ module qrl_tb;
     void'(send(71, 21, 200, 0, 0, 40));
     void'(send(72, 21, 64, 0, (30 - 1) * 16 + 1, (31 + 2) * 16 + 60));
     drain(2000, "write order");
+
+    // Settings read back after the writes
+    for (int index = 0; index < PROFILE_COUNT * SLICE_COUNT; index++) begin
+      void'(request(0, 3, index, 0));
+    end
+    for (int index = 0; index < 16; index++) begin
+      void'(request(0, 1, index, 0));
+    end
+    for (int index = 0; index < 64; index++) begin
+      void'(request(0, 2, index, 0));
+    end
+    drain(2000, "settings read back");
   endtask
 
   // Back-pressure on desc_out

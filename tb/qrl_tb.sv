@@ -983,10 +983,16 @@ module qrl_tb;
       set_qp(1024 + 4 * index + index % 4, 6);
       set_tenant(90 + index, 64, 64);
     end
+    set_profile(3, 7, 1, 64);
+    set_qp(35, 7);
     cycles(64);
     for (int index = 0; index < 16; index++) begin
       void'(send(1024 + 4 * index + index % 4, 90 + index, 1000, 0, 0, 40));
     end
+
+    // Meanwhile 513 bytes short at rate 1 takes 4,104 ticks, longer than a delay can say, in visits 255 ticks apart
+    void'(send(35, 66, 1024, 0, 0, 40));
+    void'(send(35, 66, 513, 0, (4104 - 1) * 16 + 1, (4104 + 2) * 16 + 60));
     cycles(4116 * 16);
     for (int index = 0; index < 16; index++) begin
       wrap_tags[index] = request(2, 2, 1024 + 4 * index + index % 4, 0);

@@ -12,6 +12,10 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 1      qrl_slice  3_place         -903.2    -346,043    -7.9       0.10      n/a  7,790      slice_place_1.rst
 2      qrl_slice  3_place         -950.0    -339,328    -7.9       0.10      n/a  7,797      slice_place_1.rst
 3      qrl_top    3_place         -1,283.5  -172,259    -8.0       0.10      n/a  64,915     top_place_1.rst
+4      qrl_slice  3_place         -717.8    -386,882    -7.9       0.10      n/a  8,273      synthesis_adders.rst
+5      qrl_top    3_place         -797.3    -106,404    -8.0       0.10      n/a  68,804     synthesis_adders.rst
+6      qrl_slice  3_place         -639.2    -202,123    -7.9       0.10      n/a  8,278      synthesis_adders.rst
+7      qrl_top    3_place         -712.3    -88,488     -8.0       0.10      n/a  68,890     synthesis_adders.rst
 =====  =========  ==============  ========  ==========  =========  ========  ===  =========  ======================
 
 Synthesis

@@ -109,6 +109,11 @@ target   opcode        data
 3        1 write       rate 14:0, burst 24:15; answer echoes it
 =======  ============  ============================================================
 
+A read is answered with the word as it stands when the request passes its
+pipeline, after every earlier descriptor of the same tenant or slice. For
+example, a QP read that follows a descriptor which was appended to that QP's
+list, and not yet released, shows pending as 1.
+
 Writes are refused on a rate of 0, a burst of 0, a tenant with
 ``burst x 16 + 2047 x rate / 8 < 16383``, a profile number at or above
 ``PROFILE_COUNT``, and a prescaler below 16. Reading tokens refills the word and

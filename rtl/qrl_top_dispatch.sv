@@ -36,27 +36,88 @@ module qrl_top_dispatch
   logic [4:0] target_ready;
   logic       answer_push;
 
-  // Hold products, split at bit 7 of the reciprocal; adding 2^22 - 1 before
-  // the shift rounds the quotient up
-  logic [32:0] product_low;
-  logic [31:0] product_high;
+  // Hold product: debt x reciprocal, left in carry-save form by a tree of five
+  // levels and finished in the next cycle with the rounding and the tick
+  typedef logic [38:0] product_t;
+
+  typedef struct packed {
+    product_t sum;
+    product_t carry;
+  } saved_t;
+
+  function automatic saved_t compress(input product_t first, input product_t second, input product_t third);
+    compress.sum = first ^ second ^ third;
+    compress.carry = (first & second | first & third | second & third) << 1;
+  endfunction
+
+  // Carry-select sum in segments of ten bits, so no carry ripples through more than one
+  function automatic product_t add_select(input product_t first, input product_t second);
+    logic [10:0] low;
+    logic [10:0] second_zero;
+    logic [10:0] second_one;
+    logic [10:0] third_zero;
+    logic [10:0] third_one;
+    logic [8:0]  high_zero;
+    logic [8:0]  high_one;
+    logic        second_carry;
+    logic        third_carry;
+    low = {1'b0, first[9:0]} + {1'b0, second[9:0]};
+    second_zero = {1'b0, first[19:10]} + {1'b0, second[19:10]};
+    second_one = {1'b0, first[19:10]} + {1'b0, second[19:10]} + 11'd1;
+    third_zero = {1'b0, first[29:20]} + {1'b0, second[29:20]};
+    third_one = {1'b0, first[29:20]} + {1'b0, second[29:20]} + 11'd1;
+    high_zero = first[38:30] + second[38:30];
+    high_one = first[38:30] + second[38:30] + 9'd1;
+    second_carry = low[10] ? second_one[10] : second_zero[10];
+    third_carry = second_carry ? third_one[10] : third_zero[10];
+    add_select = {third_carry ? high_one : high_zero, second_carry ? third_one[9:0] : third_zero[9:0],
+                  low[10] ? second_one[9:0] : second_zero[9:0], low[9:0]};
+  endfunction
+
+  function automatic saved_t hold_rows(input logic [25:0] debt, input logic [12:0] reciprocal);
+    product_t row [13];
+    saved_t   level_1 [4];
+    saved_t   level_2 [3];
+    saved_t   level_3 [2];
+    saved_t   level_4;
+    for (int bit_index = 0; bit_index < 13; bit_index++) begin
+      row[bit_index] = reciprocal[bit_index] ? product_t'(debt) << bit_index : '0;
+    end
+    for (int group = 0; group < 4; group++) begin
+      level_1[group] = compress(row[3 * group], row[3 * group + 1], row[3 * group + 2]);
+    end
+    level_2[0] = compress(level_1[0].sum, level_1[0].carry, level_1[1].sum);
+    level_2[1] = compress(level_1[1].carry, level_1[2].sum, level_1[2].carry);
+    level_2[2] = compress(level_1[3].sum, level_1[3].carry, row[12]);
+    level_3[0] = compress(level_2[0].sum, level_2[0].carry, level_2[1].sum);
+    level_3[1] = compress(level_2[1].carry, level_2[2].sum, level_2[2].carry);
+    level_4 = compress(level_3[0].sum, level_3[0].carry, level_3[1].sum);
+    hold_rows = compress(level_4.sum, level_4.carry, level_3[1].carry);
+  endfunction
+
+  saved_t product;
 
   always_ff @(posedge clk) begin
     if (in_held) begin
-      product_low <= 33'(in_debt) * 33'(in_recip[6:0]) + 33'h3fffff;
-      product_high <= 32'(in_debt) * 32'(in_recip[12:7]);
+      product <= hold_rows(in_debt, in_recip);
     end
   end
 
-  // Release tick, with the tick added inside the same sum and a hold above
-  // 2,047 ticks caught beside it
-  logic [TICK_BITS-1:0] release_open;
+  // Release tick: adding 2^22 - 1 before the shift rounds the hold up, and the
+  // tick goes into a second sum beside it, which catches a hold above 2,047 ticks
+  saved_t               rounding;
+  saved_t               ticking;
+  product_t             rounded;
+  product_t             released;
   logic                 hold_over;
   logic [TICK_BITS-1:0] release_tick;
 
-  assign release_open = 12'((34'({product_high, 7'd0}) + 34'(product_low) + {in_now, 22'd0}) >> 22);
-  assign hold_over = {product_high, 7'd0} + 39'(product_low) >= 39'h2_0000_0000;
-  assign release_tick = hold_over ? in_now + 12'(HOLD_MAX) : release_open;
+  assign rounding = compress(product.sum, product.carry, product_t'(22'h3fffff));
+  assign ticking = compress(rounding.sum, rounding.carry, product_t'({in_now, 22'd0}));
+  assign rounded = add_select(rounding.sum, rounding.carry);
+  assign released = add_select(ticking.sum, ticking.carry);
+  assign hold_over = rounded[38:33] != 6'd0;
+  assign release_tick = hold_over ? in_now + 12'(HOLD_MAX) : released[33:22];
 
   // Ready of the buffers in the next cycle, for the registered freeze of the charge stage
   for (genvar slice = 0; slice < 4; slice++) begin : g_ready

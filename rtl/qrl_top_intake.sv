@@ -60,7 +60,22 @@ module qrl_top_intake (
   assign store = port_valid && !(head_pop && bypass);
   assign fetch = stored_count != 9'd0 && (!stored_head_valid || pop_stored);
 
-  assign stored_next = stored_count + {8'd0, store} - {8'd0, fetch};
+  // Occupancy after this edge, each case formed ahead of the late store and fetch
+  logic [8:0] stored_up;
+  logic [8:0] stored_down;
+
+  assign stored_up = stored_count + 9'd1;
+  assign stored_down = stored_count - 9'd1;
+
+  always_comb begin
+    stored_next = stored_count;
+    if (store && !fetch) begin
+      stored_next = stored_up;
+    end
+    if (fetch && !store) begin
+      stored_next = stored_down;
+    end
+  end
 
   // Pointers and occupancy
   always_ff @(posedge clk) begin
@@ -83,7 +98,7 @@ module qrl_top_intake (
       stored_head_valid <= fetch || (stored_head_valid && !pop_stored);
 
       // Room for the word in the port register and one more behind it
-      desc_in_ready <= units_done && stored_next + {8'd0, port_next_valid} < 9'd256;
+      desc_in_ready <= units_done && (port_next_valid ? stored_next < 9'd255 : stored_next < 9'd256);
     end
   end
 

@@ -1,11 +1,12 @@
 // Tenant token buckets.
 // Each word from the intake is decoded and goes through three stages: the read
 // of its tenant word, the refill to the current tick, and the charge, which
-// writes the word back and hands the word on to dispatch. The charge stage takes
-// a follower on the same tenant from its own output register, and the refill
-// stage takes the two words written last from registers, because the register
-// file has not returned them yet. A charge that would fall below the floor stays
-// in the charge stage, and the whole stage freezes, until a later tick lifts it.
+// writes the word back and hands the word on to dispatch. The refill stage
+// leaves the refilled tokens as two words that sum to them, beside every bound
+// they are tested against, so the charge stage adds once, tests signs and
+// selects. A charge that would fall below the floor freezes the whole stage
+// and is repeated at each tick, by a copy of the charge arithmetic that works
+// from the stored word, until the charge fits.
 module qrl_top_tenant
   import qrl_pkg::*;
 (
@@ -43,11 +44,90 @@ module qrl_top_tenant
   localparam logic [TENANT_TOKEN_BITS-1:0] TOKENS_FULL = TENANT_TOKEN_BITS'({BURST_DEFAULT, 7'd0});
   localparam logic [63:0] INIT_WORD = {TOKENS_FULL, 12'd0, RATE_DEFAULT, BURST_DEFAULT};
 
+  // Bucket sums, wide enough for tokens plus a refill plus the floor
+  localparam int SUM_BITS = 29;
+
+  typedef logic [SUM_BITS-1:0] sum_t;
+
+  typedef struct packed {
+    sum_t sum;
+    sum_t carry;
+  } saved_t;
+
+  // 3:2 compressor over whole words
+  function automatic saved_t compress(input sum_t first, input sum_t second, input sum_t third);
+    compress.sum = first ^ second ^ third;
+    compress.carry = (first & second | first & third | second & third) << 1;
+  endfunction
+
+  // Carry-select sum in segments of ten bits, so no carry ripples through more than one
+  function automatic sum_t add_select(input sum_t first, input sum_t second, input logic carry_in);
+    logic [10:0] low;
+    logic [10:0] middle_zero;
+    logic [10:0] middle_one;
+    logic [8:0]  high_zero;
+    logic [8:0]  high_one;
+    logic        middle_carry;
+    low = {1'b0, first[9:0]} + {1'b0, second[9:0]} + 11'(carry_in);
+    middle_zero = {1'b0, first[19:10]} + {1'b0, second[19:10]};
+    middle_one = {1'b0, first[19:10]} + {1'b0, second[19:10]} + 11'd1;
+    high_zero = first[28:20] + second[28:20];
+    high_one = first[28:20] + second[28:20] + 9'd1;
+    middle_carry = low[10] ? middle_one[10] : middle_zero[10];
+    add_select = {middle_carry ? high_one : high_zero, low[10] ? middle_one[9:0] : middle_zero[9:0], low[9:0]};
+  endfunction
+
+  // The carry-in adds one, for a third word given as a one's complement
+  function automatic sum_t add_three(input sum_t first, input sum_t second, input sum_t third, input logic carry_in);
+    saved_t saved;
+    saved = compress(first, second, third);
+    add_three = add_select(saved.sum, saved.carry, carry_in);
+  endfunction
+
+  // Ticks from last to now, in two segments of six bits
+  function automatic logic [TICK_BITS-1:0] tick_difference(input logic [TICK_BITS-1:0] now, input logic [TICK_BITS-1:0] last);
+    logic [6:0] low;
+    logic [5:0] high_zero;
+    logic [5:0] high_one;
+    low = {1'b0, now[5:0]} + {1'b0, ~last[5:0]} + 7'd1;
+    high_zero = now[11:6] + ~last[11:6];
+    high_one = now[11:6] + ~last[11:6] + 6'd1;
+    tick_difference = {low[6] ? high_one : high_zero, low[5:0]};
+  endfunction
+
+  function automatic sum_t widen(input logic signed [TENANT_TOKEN_BITS-1:0] tokens);
+    widen = {{(SUM_BITS - TENANT_TOKEN_BITS){tokens[TENANT_TOKEN_BITS-1]}}, tokens};
+  endfunction
+
+  // Tokens plus elapsed x rate, left in carry-save form by a tree of five levels
+  function automatic saved_t refill_rows(input logic signed [TENANT_TOKEN_BITS-1:0] tokens, input logic [10:0] elapsed,
+                                         input logic [RATE_BITS-1:0] rate);
+    sum_t   row [12];
+    saved_t level_1 [4];
+    saved_t level_2 [2];
+    saved_t level_3 [2];
+    saved_t level_4;
+    for (int bit_index = 0; bit_index < 11; bit_index++) begin
+      row[bit_index] = elapsed[bit_index] ? sum_t'(rate) << bit_index : '0;
+    end
+    row[11] = widen(tokens);
+    for (int group = 0; group < 4; group++) begin
+      level_1[group] = compress(row[3 * group], row[3 * group + 1], row[3 * group + 2]);
+    end
+    level_2[0] = compress(level_1[0].sum, level_1[0].carry, level_1[1].sum);
+    level_2[1] = compress(level_1[1].carry, level_1[2].sum, level_1[2].carry);
+    level_3[0] = compress(level_2[0].sum, level_2[0].carry, level_2[1].sum);
+    level_3[1] = compress(level_2[1].carry, level_1[3].sum, level_1[3].carry);
+    level_4 = compress(level_3[0].sum, level_3[0].carry, level_3[1].sum);
+    refill_rows = compress(level_4.sum, level_4.carry, level_3[1].carry);
+  endfunction
+
   logic       freeze;
   logic       side_read;
   logic       read_valid;
   logic [2:0] read_class;
   logic [7:0] read_tenant;
+  logic       read_follows;
   logic       refill_valid;
   logic [2:0] refill_class;
   logic [7:0] refill_tenant;
@@ -214,10 +294,21 @@ module qrl_top_tenant
     );
   end
 
-  // Read stage
+  // Read stage, with the scaled length and its negation found at issue
   logic [63:0] read_word;
   logic        read_match_store;
   logic        read_match_written;
+  logic        issue_match_store;
+  logic        issue_match_written;
+  logic [1:0]  read_from_bank;
+  logic [16:0] read_length;
+  sum_t        read_length_inverted;
+  logic [16:0] issue_length;
+
+  assign issue_length = issue_class == CLASS_DESC ? {head_data[DESC_LENGTH_HI:DESC_LENGTH_LO], 3'd0} : 17'd0;
+
+  assign issue_match_store = refill_valid && refill_class <= CLASS_TOKENS && refill_tenant == issue_tenant;
+  assign issue_match_written = store_valid && store_tenant == issue_tenant;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -232,39 +323,68 @@ module qrl_top_tenant
       read_class <= issue_class;
       read_tenant <= issue_tenant;
       read_word <= head_data;
-      read_match_store <= refill_valid && refill_class <= CLASS_TOKENS && refill_tenant == issue_tenant;
-      read_match_written <= store_valid && store_tenant == issue_tenant;
+      read_follows <= issue_follows && issue_class <= CLASS_TOKENS;
+      read_length <= issue_length;
+      read_length_inverted <= ~sum_t'(issue_length);
+      read_match_store <= issue_match_store;
+      read_match_written <= issue_match_written && !issue_match_store;
+      read_from_bank[0] <= !issue_match_store && !issue_match_written && !issue_tenant[0];
+      read_from_bank[1] <= !issue_match_store && !issue_match_written && issue_tenant[0];
     end
   end
 
   // Words written at this edge and the last one are not in the read data yet.
   // The matches are found at issue against the words that will be in those
-  // registers, and they stay right while the stage is frozen.
+  // registers, and they stay right while the stage is frozen. Each source has
+  // its own select, so the word is one level of gates behind the banks.
   logic        written_valid;
   logic [7:0]  written_tenant;
   logic [63:0] written_word;
   logic [63:0] stored;
+
+  assign stored = {64{read_from_bank[0]}} & bank_read_data[0] | {64{read_from_bank[1]}} & bank_read_data[1]
+                  | {64{read_match_written}} & written_word | {64{read_match_store}} & store_word;
+
+  // Setting a follower sees: that of the word in the charge stage after its write
+  logic [63:0]     refill_word;
+  logic            refill_refused;
+  logic [14:0]     refill_rate;
+  logic [9:0]      refill_burst;
+  logic            write_applied;
+  logic [14:0]     rate_after;
+  logic [9:0]      burst_after;
+  logic [14:0]     read_rate;
+  logic [9:0]      read_burst;
+
+  assign write_applied = refill_class == CLASS_WRITE && !refill_refused;
+  assign rate_after = write_applied ? refill_word[CFG_DATA_LO+14:CFG_DATA_LO] : refill_rate;
+  assign burst_after = write_applied ? refill_word[CFG_DATA_LO+24:CFG_DATA_LO+15] : refill_burst;
+  assign read_rate = read_follows ? rate_after : stored[TW_RATE_HI:TW_RATE_LO];
+  assign read_burst = read_follows ? burst_after : stored[TW_BURST_HI:TW_BURST_LO];
+
+  // Refill to this tick; the charge stage adds one rate if the next cycle starts
+  // a tick. A follower's tokens come from the charge stage instead.
   logic [11:0] elapsed_full;
   logic [10:0] elapsed;
-  logic [20:0] amount_low;
-  logic [19:0] amount_high;
+  saved_t      refilled;
 
-  always_comb begin
-    stored = bank_read_data[read_tenant[0]];
-    if (read_match_written) begin
-      stored = written_word;
-    end
-    if (read_match_store) begin
-      stored = store_word;
-    end
-  end
-
-  // Refill amount in two partial products, which the charge stage adds with the
-  // tokens and limits at the burst
-  assign elapsed_full = time_now - stored[TW_LAST_HI:TW_LAST_LO];
+  assign elapsed_full = tick_difference(time_now, stored[TW_LAST_HI:TW_LAST_LO]);
   assign elapsed = elapsed_full[11] ? 11'h7ff : elapsed_full[10:0];
-  assign amount_low = elapsed[5:0] * stored[TW_RATE_HI:TW_RATE_LO];
-  assign amount_high = elapsed[10:6] * stored[TW_RATE_HI:TW_RATE_LO];
+  assign refilled = refill_rows(stored[TW_TOKENS_HI:TW_TOKENS_LO], elapsed, stored[TW_RATE_HI:TW_RATE_LO]);
+
+  // Bounds: the burst, the floor after the charge, and both for a full bucket.
+  // The floor is 2047 x rate - length, as (rate << 11) + ~rate + ~length + 2.
+  logic [16:0] read_ceiling;
+  sum_t        read_floor;
+  saved_t      read_reach;
+  sum_t        read_full_floor;
+  sum_t        read_full_charged;
+
+  assign read_ceiling = {read_burst, 7'd0};
+  assign read_floor = add_three(sum_t'({read_rate, 11'd2}), ~sum_t'(read_rate), read_length_inverted, 1'b0);
+  assign read_reach = compress(sum_t'(read_ceiling), sum_t'({read_rate, 11'd2}), ~sum_t'(read_rate));
+  assign read_full_floor = add_three(read_reach.sum, read_reach.carry, read_length_inverted, 1'b0);
+  assign read_full_charged = add_select(sum_t'(read_ceiling), read_length_inverted, 1'b1);
 
   // Setting rules of a tenant write
   logic [14:0] write_rate;
@@ -277,21 +397,23 @@ module qrl_top_tenant
   assign write_reach = {10'd0, write_burst, 7'd0} + {1'b0, write_rate, 11'd0} - {12'd0, write_rate};
   assign write_refused = write_rate == 15'd0 || write_burst == 10'd0 || write_reach < 27'd131064;
 
-  // Refill stage
-  logic [63:0]        refill_word;
-  logic signed [26:0] refill_tokens;
-  logic [20:0]        refill_low;
-  logic [19:0]        refill_high;
-  logic [14:0]        refill_rate;
-  logic [9:0]         refill_burst;
-  logic               refill_follows;
-  logic               refill_refused;
-  logic signed [27:0] refill_ticked;
-  logic signed [27:0] refill_ceiling;
+  // Refill stage. While frozen it keeps its word refilled to the tick.
+  logic                         refill_follows;
+  sum_t                         refill_sum;
+  sum_t                         refill_carry;
+  logic [16:0]                  refill_length;
+  sum_t                         refill_length_inverted;
+  sum_t                         refill_ceiling_inverted;
+  sum_t                         refill_floor;
+  logic [TENANT_TOKEN_BITS-1:0] refill_full_charged;
+  logic                         refill_full_floor;
+  saved_t                       ticked;
+  sum_t                         ticked_sum;
+  sum_t                         ticked_over;
 
-  // While frozen the stage keeps its own word refilled to the tick.
-  assign refill_ticked = 28'(refill_tokens) + 28'(refill_low) + 28'({refill_high, 6'd0}) + 28'(refill_rate);
-  assign refill_ceiling = 28'({refill_burst, 7'd0});
+  assign ticked = compress(refill_sum, refill_carry, sum_t'(refill_rate));
+  assign ticked_sum = add_select(ticked.sum, ticked.carry, 1'b0);
+  assign ticked_over = add_three(ticked.sum, ticked.carry, refill_ceiling_inverted, 1'b1);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -306,18 +428,21 @@ module qrl_top_tenant
       refill_class <= read_class;
       refill_tenant <= read_tenant;
       refill_word <= read_word;
-      refill_tokens <= stored[TW_TOKENS_HI:TW_TOKENS_LO];
-      refill_low <= amount_low;
-      refill_high <= amount_high;
-      refill_rate <= stored[TW_RATE_HI:TW_RATE_LO];
-      refill_burst <= stored[TW_BURST_HI:TW_BURST_LO];
-      refill_follows <= refill_valid && refill_class <= CLASS_TOKENS && read_class <= CLASS_TOKENS
-                        && refill_tenant == read_tenant;
+      refill_follows <= read_follows;
+      refill_sum <= refilled.sum;
+      refill_carry <= read_follows ? '0 : refilled.carry;
+      refill_rate <= read_rate;
+      refill_burst <= read_burst;
+      refill_length <= read_length;
+      refill_length_inverted <= read_length_inverted;
+      refill_ceiling_inverted <= ~sum_t'(read_ceiling);
+      refill_floor <= read_floor;
+      refill_full_charged <= read_full_charged[TENANT_TOKEN_BITS-1:0];
+      refill_full_floor <= !read_full_floor[SUM_BITS-1];
       refill_refused <= write_refused;
     end else if (time_tick) begin
-      refill_tokens <= refill_ticked > refill_ceiling ? 27'(refill_ceiling) : 27'(refill_ticked);
-      refill_low <= '0;
-      refill_high <= '0;
+      refill_sum <= ticked_over[SUM_BITS-1] ? ticked_sum : sum_t'({refill_burst, 7'd0});
+      refill_carry <= '0;
     end
   end
 
@@ -333,116 +458,124 @@ module qrl_top_tenant
   logic [12:0] charge_recip;
   logic [11:0] charge_now;
 
+  // Charge: one sum for the refilled tokens and one for each bound. A full
+  // bucket covers any length, because the need is capped there too.
+  sum_t                         stored_tokens;
+  sum_t                         operand;
+  sum_t                         tick_gain;
+  saved_t                       refill_total;
+  saved_t                       refill_deficit;
+  sum_t                         total;
+  sum_t                         saturation;
+  sum_t                         charged_open;
+  sum_t                         floor_open;
+  sum_t                         debt_open;
+  logic                         saturated;
+  logic signed [26:0]           limited;
+  logic [TENANT_TOKEN_BITS-1:0] charged;
+  logic                         above_floor;
+  logic                         covered;
 
-  // Charge operands
-  logic               from_store;
-  logic [2:0]         op_class;
-  logic [63:0]        op_word;
-  logic signed [26:0] op_tokens;
-  logic [20:0]        op_low;
-  logic [19:0]        op_high;
-  logic [14:0]        op_rate;
-  logic [9:0]         op_burst;
+  assign stored_tokens = widen(store_word[TW_TOKENS_HI:TW_TOKENS_LO]);
+  assign operand = refill_follows ? stored_tokens : refill_sum;
 
-  // A frozen stage charges the waiting descriptor again, or only refills the
-  // stored word when dispatch holds it.
-  assign from_store = freeze || refill_follows;
+  assign tick_gain = time_tick ? sum_t'(refill_rate) : '0;
+  assign refill_total = compress(operand, refill_carry, tick_gain);
+  assign refill_deficit = compress(~operand, ~refill_carry, ~tick_gain);
 
-  always_comb begin
-    op_class = refill_class;
-    op_word = refill_word;
-    if (freeze) begin
-      op_class = charge_waiting ? CLASS_DESC : CLASS_SWEEP;
-      op_word = charge_word;
-    end
-    op_tokens = refill_tokens;
-    op_low = refill_low;
-    op_high = refill_high;
-    op_rate = refill_rate;
-    op_burst = refill_burst;
-    if (from_store) begin
-      op_tokens = store_word[TW_TOKENS_HI:TW_TOKENS_LO];
-      op_low = '0;
-      op_high = '0;
-      op_rate = store_word[TW_RATE_HI:TW_RATE_LO];
-      op_burst = store_word[TW_BURST_HI:TW_BURST_LO];
+  assign total = add_select(refill_total.sum, refill_total.carry, 1'b0);
+  assign saturation = add_three(refill_total.sum, refill_total.carry, refill_ceiling_inverted, 1'b1);
+  assign charged_open = add_three(refill_total.sum, refill_total.carry, refill_length_inverted, 1'b1);
+  assign floor_open = add_three(refill_total.sum, refill_total.carry, refill_floor, 1'b0);
+  assign debt_open = add_three(refill_deficit.sum, refill_deficit.carry, sum_t'(refill_length) | sum_t'(3), 1'b0);
+
+  assign saturated = !saturation[SUM_BITS-1];
+  assign limited = saturated ? 27'({refill_burst, 7'd0}) : total[26:0];
+  assign charged = saturated ? refill_full_charged : charged_open[26:0];
+  assign above_floor = saturated ? refill_full_floor : !floor_open[SUM_BITS-1];
+  assign covered = saturated || !charged_open[SUM_BITS-1];
+
+  // Hold operands: the debt is scaled by 2^(10 - s) so dispatch shifts by a constant
+  logic [8:0] mantissa;
+  logic [3:0] scale;
+
+  assign mantissa = rate_mantissa(refill_rate);
+  assign scale = 4'd10 - mantissa[8:5];
+
+  // The frozen stage repeats its charge from the stored word: the waiting
+  // descriptor's, or a plain refill while dispatch holds the word.
+  sum_t                         replay_gain;
+  logic [16:0]                  replay_length;
+  sum_t                         replay_length_inverted;
+  sum_t                         replay_floor;
+  logic [TENANT_TOKEN_BITS-1:0] replay_full_charged;
+  logic                         replay_full_floor;
+  logic [3:0]                   replay_scale;
+  logic [16:0]                  replay_ceiling;
+  sum_t                         replay_total;
+  sum_t                         replay_saturation;
+  sum_t                         replay_charged_open;
+  sum_t                         replay_floor_open;
+  sum_t                         replay_debt_open;
+  logic                         replay_saturated;
+  logic signed [26:0]           replay_limited;
+  logic [TENANT_TOKEN_BITS-1:0] replay_charged;
+  logic                         replay_above_floor;
+  logic                         replay_covered;
+
+  assign replay_ceiling = {store_word[TW_BURST_HI:TW_BURST_LO], 7'd0};
+  assign replay_gain = time_tick ? sum_t'(store_word[TW_RATE_HI:TW_RATE_LO]) : '0;
+  assign replay_total = add_select(stored_tokens, replay_gain, 1'b0);
+  assign replay_saturation = add_three(stored_tokens, replay_gain, ~sum_t'(replay_ceiling), 1'b1);
+  assign replay_charged_open = add_three(stored_tokens, replay_gain, replay_length_inverted, 1'b1);
+  assign replay_floor_open = add_three(stored_tokens, replay_gain, replay_floor, 1'b0);
+  assign replay_debt_open = add_three(~stored_tokens, ~replay_gain, sum_t'(replay_length) | sum_t'(2), 1'b0);
+
+  assign replay_saturated = !replay_saturation[SUM_BITS-1];
+  assign replay_limited = replay_saturated ? 27'(replay_ceiling) : replay_total[26:0];
+  assign replay_charged = replay_saturated ? replay_full_charged : replay_charged_open[26:0];
+  assign replay_above_floor = replay_saturated ? replay_full_floor : !replay_floor_open[SUM_BITS-1];
+  assign replay_covered = replay_saturated || !replay_charged_open[SUM_BITS-1];
+
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      replay_length <= refill_length;
+      replay_length_inverted <= refill_length_inverted;
+      replay_floor <= refill_floor;
+      replay_full_charged <= refill_full_charged;
+      replay_full_floor <= refill_full_floor;
+      replay_scale <= scale;
     end
   end
 
-  // Refill by the tick, limit at the burst, cover, charge and floor. Every sum
-  // is formed from the operands directly and the limit only selects among
-  // them, so the stage closes behind a single carry chain.
-  logic signed [28:0] tokens_in;
-  logic signed [28:0] low_in;
-  logic signed [28:0] high_in;
-  logic signed [28:0] tick_rate;
-  logic signed [28:0] ceiling;
-  logic signed [28:0] length_scaled;
-  logic signed [28:0] rate_scaled;
-  logic signed [28:0] rate_in;
-  logic signed [26:0] ticked;
-  logic signed [28:0] saturation;
-  logic signed [28:0] charged_open;
-  logic signed [28:0] floor_open;
-  logic signed [26:0] charged_full;
-  logic signed [28:0] floor_full;
-  logic               saturated;
-  logic signed [26:0] limited;
-  logic signed [26:0] charged;
-  logic               above_floor;
-  logic               covered;
-  logic [25:0]        debt;
-
-  assign tokens_in = 29'(op_tokens);
-  assign low_in = 29'(op_low);
-  assign high_in = 29'({op_high, 6'd0});
-  assign tick_rate = time_tick ? 29'(op_rate) : 29'd0;
-  assign ceiling = 29'({op_burst, 7'd0});
-  assign length_scaled = op_class == CLASS_DESC ? 29'({op_word[DESC_LENGTH_HI:DESC_LENGTH_LO], 3'd0}) : 29'd0;
-  assign rate_scaled = 29'({op_rate, 11'd0});
-  assign rate_in = 29'(op_rate);
-
-  assign ticked = 27'(tokens_in + low_in + high_in + tick_rate);
-  assign saturation = tokens_in + low_in + high_in + tick_rate - ceiling;
-  assign charged_open = tokens_in + low_in + high_in + tick_rate - length_scaled;
-  assign floor_open = tokens_in + low_in + high_in + tick_rate - length_scaled + rate_scaled - rate_in;
-  assign charged_full = 27'(ceiling - length_scaled);
-  assign floor_full = ceiling - length_scaled + rate_scaled - rate_in;
-
-  // A bucket at its limit covers any length, because the need is capped there too.
-  assign saturated = saturation >= 0;
-  assign limited = saturated ? 27'(ceiling) : ticked;
-  assign charged = saturated ? charged_full : 27'(charged_open);
-  assign above_floor = saturated ? floor_full >= 0 : floor_open >= 0;
-  assign covered = saturated || charged_open >= 0;
-  assign debt = 26'(length_scaled - tokens_in - low_in - high_in - tick_rate);
-
-  // Hold operands: the debt is scaled by 2^(10 - s) so dispatch shifts by a constant
-  logic [8:0]  mantissa;
-  logic [25:0] debt_scaled;
-
-  assign mantissa = rate_mantissa(op_rate);
-  assign debt_scaled = debt << (4'd10 - mantissa[8:5]);
-
-  // New tenant word
-  logic                         write_applied;
+  // Results of the charge or its repeat
   logic [TENANT_TOKEN_BITS-1:0] new_tokens;
-  logic [14:0]                  new_rate;
-  logic [9:0]                   new_burst;
+  logic                         held_next;
+  logic                         fits_next;
+  logic [25:0]                  debt_scaled;
 
-  assign write_applied = op_class == CLASS_WRITE && !refill_refused;
-  assign new_tokens = op_class == CLASS_DESC && above_floor ? charged : limited;
-  assign new_rate = write_applied ? op_word[CFG_DATA_LO+14:CFG_DATA_LO] : op_rate;
-  assign new_burst = write_applied ? op_word[CFG_DATA_LO+24:CFG_DATA_LO+15] : op_burst;
+  always_comb begin
+    if (freeze) begin
+      new_tokens = charge_waiting && replay_above_floor ? replay_charged : replay_limited;
+      held_next = charge_waiting && !replay_covered;
+      fits_next = replay_above_floor;
+      debt_scaled = replay_debt_open[25:0] << replay_scale;
+    end else begin
+      new_tokens = refill_class == CLASS_DESC && above_floor ? charged : limited;
+      held_next = refill_class == CLASS_DESC && !covered;
+      fits_next = above_floor;
+      debt_scaled = debt_open[25:0] << scale;
+    end
+  end
 
   // Outgoing word, with the answer of a tenant request
   logic [63:0] answer_word;
 
   always_comb begin
-    answer_word = op_word;
-    case (op_class)
+    answer_word = refill_word;
+    case (refill_class)
       CLASS_READ: begin
-        answer_word[CFG_DATA_HI:CFG_DATA_LO] = {7'd0, op_burst, op_rate};
+        answer_word[CFG_DATA_HI:CFG_DATA_LO] = {7'd0, refill_burst, refill_rate};
       end
       CLASS_TOKENS: begin
         answer_word[CFG_DATA_HI:CFG_DATA_LO] = 32'(limited);
@@ -456,21 +589,21 @@ module qrl_top_tenant
         answer_word[CFG_OPCODE_HI:CFG_OPCODE_LO] = OPCODE_REFUSED;
       end
       default: begin
-        answer_word = op_word;
+        answer_word = refill_word;
       end
     endcase
   end
 
   // Dispatch target
-  logic [2:0] op_target;
+  logic [2:0] refill_target;
 
   always_comb begin
-    op_target = TARGET_ANSWER;
-    if (op_class == CLASS_DESC) begin
-      op_target = {1'b0, op_word[DESC_QP_LO+1:DESC_QP_LO]};
+    refill_target = TARGET_ANSWER;
+    if (refill_class == CLASS_DESC) begin
+      refill_target = {1'b0, refill_word[DESC_QP_LO+1:DESC_QP_LO]};
     end
-    if (op_class == CLASS_SLICE) begin
-      op_target = {1'b0, op_word[CFG_INDEX_LO+1:CFG_INDEX_LO]};
+    if (refill_class == CLASS_SLICE) begin
+      refill_target = {1'b0, refill_word[CFG_INDEX_LO+1:CFG_INDEX_LO]};
     end
   end
 
@@ -478,23 +611,21 @@ module qrl_top_tenant
   logic       charge_load;
   logic       valid_next;
   logic       waiting_next;
-  logic       held_next;
   logic [2:0] target_next;
 
   assign charge_load = !freeze || charge_waiting;
-  assign held_next = op_class == CLASS_DESC && !covered;
 
   always_comb begin
     valid_next = charge_valid;
     waiting_next = charge_waiting;
     target_next = charge_target;
     if (!freeze) begin
-      valid_next = refill_valid && refill_class != CLASS_SWEEP && !(refill_class == CLASS_DESC && !above_floor);
-      waiting_next = refill_valid && refill_class == CLASS_DESC && !above_floor;
-      target_next = op_target;
+      valid_next = refill_valid && refill_class != CLASS_SWEEP && !(refill_class == CLASS_DESC && !fits_next);
+      waiting_next = refill_valid && refill_class == CLASS_DESC && !fits_next;
+      target_next = refill_target;
     end else if (charge_waiting) begin
-      valid_next = above_floor;
-      waiting_next = !above_floor;
+      valid_next = fits_next;
+      waiting_next = !fits_next;
     end
   end
 
@@ -529,17 +660,20 @@ module qrl_top_tenant
       written_word <= store_word;
       written_tenant <= store_tenant;
       store_tenant <= refill_tenant;
-      charge_target <= op_target;
-      charge_time <= op_class == CLASS_TIME;
+      charge_target <= refill_target;
+      charge_time <= refill_class == CLASS_TIME;
       charge_word <= answer_word;
+      charge_recip <= recip(mantissa[4:0]);
+      store_word[TW_RATE_HI:TW_RATE_LO] <= rate_after;
+      store_word[TW_BURST_HI:TW_BURST_LO] <= burst_after;
     end
     if (charge_load) begin
       charge_held <= held_next;
       charge_debt <= debt_scaled;
-      charge_recip <= recip(mantissa[4:0]);
       charge_now <= time_now;
     end
-    store_word <= {new_tokens, time_now, new_rate, new_burst};
+    store_word[TW_TOKENS_HI:TW_TOKENS_LO] <= new_tokens;
+    store_word[TW_LAST_HI:TW_LAST_LO] <= time_now;
   end
 
   // Sweep beside the pipeline. One refill at a time reads in a free read
@@ -554,12 +688,13 @@ module qrl_top_tenant
   logic [63:0]        side_stored;
   logic [10:0]        side_elapsed;
   logic signed [26:0] side_tokens;
-  logic [25:0]        side_amount;
+  saved_t             side_refilled;
   logic [14:0]        side_rate;
   logic [9:0]         side_burst;
   logic [11:0]        side_last;
-  logic signed [27:0] side_sum;
-  logic signed [27:0] side_ceiling;
+  sum_t               side_sum;
+  sum_t               side_over;
+  logic [16:0]        side_ceiling;
   logic [7:0]         side_check;
 
   assign side_read = init_done && !freeze && sweep_pending && side_stage == 3'd0 && read_slot_free && !issue_sweep;
@@ -571,9 +706,10 @@ module qrl_top_tenant
                          || (written_valid && written_tenant == side_check);
 
   assign side_stored = bank_read_data[side_tenant[0]];
-  assign side_elapsed_full = time_now - side_stored[TW_LAST_HI:TW_LAST_LO];
-  assign side_sum = 28'(side_tokens) + 28'(side_amount);
-  assign side_ceiling = 28'({side_burst, 7'd0});
+  assign side_elapsed_full = tick_difference(time_now, side_stored[TW_LAST_HI:TW_LAST_LO]);
+  assign side_sum = add_select(side_refilled.sum, side_refilled.carry, 1'b0);
+  assign side_over = add_three(side_refilled.sum, side_refilled.carry, ~sum_t'(side_ceiling), 1'b1);
+  assign side_ceiling = {side_burst, 7'd0};
   assign side_write = side_stage == 3'd4 && side_live && !init_busy && !store_write;
 
   always_ff @(posedge clk) begin
@@ -614,10 +750,10 @@ module qrl_top_tenant
       side_last <= time_now;
     end
     if (side_stage == 3'd2) begin
-      side_amount <= side_elapsed * side_rate;
+      side_refilled <= refill_rows(side_tokens, side_elapsed, side_rate);
     end
     if (side_stage == 3'd3) begin
-      side_word <= {side_sum > side_ceiling ? 27'(side_ceiling) : 27'(side_sum), side_last, side_rate, side_burst};
+      side_word <= {side_over[SUM_BITS-1] ? side_sum[26:0] : 27'(side_ceiling), side_last, side_rate, side_burst};
     end
   end
 

@@ -36,7 +36,7 @@ module qrl_slice
   localparam int INSERT_DEPTH = 8;
   localparam int LINK_DEPTH = 4;
   localparam int CONTEXTS = 8;
-  localparam int TAG_BITS = $clog2(CONTEXTS);
+  localparam int TAG_BITS = 3;
 
   // Full bucket of the default profile, last 0, empty list
   localparam logic [63:0] QP_INIT_WORD = {18'(int'(BURST_DEFAULT) * 128), 46'd0};
@@ -242,12 +242,13 @@ module qrl_slice
   logic [9:0]      visitor_head;
   logic [63:0]     visitor_entry;
   logic [TAG_BITS-1:0] visitor_tag;
-  logic [CONTEXTS-1:0] visitor_stale;
+  logic            visitor_stale;
   logic            visitor_take;
   logic            result_valid;
   logic [TAG_BITS-1:0] result_tag;
   logic [1:0]      result_code;
   logic [9:0]      result_head;
+  logic [9:0]      result_tail;
   logic            result_pending;
 
   logic            word_read_valid;
@@ -308,7 +309,6 @@ module qrl_slice
 
   qrl_slice_pipeline #(
     .PROFILE_COUNT   (PROFILE_COUNT),
-    .CONTEXTS        (CONTEXTS),
     .TAG_BITS        (TAG_BITS),
     .OUTPUT_CAPACITY (OUTPUT_DEPTH + 1),
     .INSERT_CAPACITY (INSERT_DEPTH)
@@ -380,6 +380,7 @@ module qrl_slice
     .result_tag           (result_tag),
     .result_code          (result_code),
     .result_head          (result_head),
+    .result_tail          (result_tail),
     .result_pending       (result_pending),
     .issue_valid          (issue_valid),
     .issue_state          (issue_state),
@@ -484,12 +485,13 @@ module qrl_slice
     .op_head          (visitor_head),
     .op_entry         (visitor_entry),
     .op_tag           (visitor_tag),
-    .entry_stale      (visitor_stale),
+    .op_stale         (visitor_stale),
     .op_take          (visitor_take),
     .result_valid     (result_valid),
     .result_tag       (result_tag),
     .result_code      (result_code),
     .result_head      (result_head),
+    .result_tail      (result_tail),
     .result_pending   (result_pending)
   );
 

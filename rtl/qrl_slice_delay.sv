@@ -1,8 +1,8 @@
 // Wheel delay of a QP that waits for tokens
 // The shortfall (need minus tokens) times the reciprocal of the profile's rate mantissa is
-// formed as two partial products in the first stage. The second stage adds them with the
-// rounding constant and shifts by 12 plus the rate shift, which rounds the quotient up. Inserts
-// at a known tick (a hold entry) pass through with a delay of zero.
+// formed as two partial products in the first stage and summed with the rounding constant in
+// the second. The third shifts by 12 plus the rate shift, which rounds the quotient up, and
+// limits it. Inserts at a known tick (a hold entry) pass through with a delay of zero.
 module qrl_slice_delay (
   input  logic        clk,
   input  logic        reset,
@@ -56,19 +56,44 @@ module qrl_slice_delay (
     end
   end
 
-  // Sum, rounded up, and shift
+  // Sum with the rounding constant
+  logic        sum_valid;
+  logic        sum_direct;
+  logic [8:0]  sum_qp;
+  logic [11:0] sum_base;
+  logic [4:0]  sum_shift;
+  logic [31:0] sum;
   logic [4:0]  total_shift;
   logic [30:0] round_up;
-  logic [31:0] total;
+
+  assign total_shift = 5'd12 + 5'(product_shift);
+  assign round_up = ~(31'h7fffffff << total_shift);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      sum_direct <= product_direct;
+      sum_qp <= product_qp;
+      sum_base <= product_base;
+      sum_shift <= total_shift;
+      sum <= {1'b0, product_high, 6'd0} + 32'(product_low) + 32'(product_reciprocal) + 32'(round_up);
+    end
+  end
+
+  // Shift and limit
   logic [31:0] quotient;
   logic [11:0] delay;
 
   always_comb begin
-    total_shift = 5'd12 + 5'(product_shift);
-    round_up = ~(31'h7fffffff << total_shift);
-    total = {1'b0, product_high, 6'd0} + 32'(product_low) + 32'(product_reciprocal) + 32'(round_up);
-    quotient = total >> total_shift;
-    if (product_direct) begin
+    quotient = sum >> sum_shift;
+    if (sum_direct) begin
       delay = 12'd0;
     end else if (quotient == 32'd0) begin
       delay = 12'd1;
@@ -83,18 +108,18 @@ module qrl_slice_delay (
     if (reset) begin
       insert_valid <= 1'b0;
     end else begin
-      insert_valid <= product_valid;
+      insert_valid <= sum_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      insert_qp <= product_qp;
-      insert_base <= product_base;
+    if (sum_valid) begin
+      insert_qp <= sum_qp;
+      insert_base <= sum_base;
       insert_delay <= delay;
     end
   end
 
-  assign busy_count = 2'(product_valid) + 2'(insert_valid);
+  assign busy_count = 2'(product_valid) + 2'(sum_valid) + 2'(insert_valid);
 
 endmodule

@@ -39,22 +39,29 @@ module qrl_slice_output_queue #(
     end
   end
 
+  // The data registers load without looking at push_valid, which comes late from the charge
+  // stage; rel_valid and the pointers alone depend on it.
   always_ff @(posedge clk) begin
     if (load) begin
-      if (count != 0) begin
-        rel_data <= storage[read_pointer];
-      end else if (push_valid) begin
-        rel_data <= push_data;
-      end
+      rel_data <= (count != 0) ? storage[read_pointer] : push_data;
     end
   end
 
   // FIFO behind it
   always_ff @(posedge clk) begin
-    if (store) begin
+    if (count != 4'(DEPTH)) begin
       storage[write_pointer] <= push_data;
     end
   end
+
+  // Both counts are formed ahead of the late push, which only selects.
+  logic [3:0]              count_kept;
+  logic [3:0]              count_stored;
+  logic [POINTER_BITS-1:0] write_next;
+
+  assign count_kept = count - 4'(pop);
+  assign count_stored = count_kept + 4'd1;
+  assign write_next = (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -66,9 +73,9 @@ module qrl_slice_output_queue #(
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       if (store) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        write_pointer <= write_next;
       end
-      count <= count + 4'(store) - 4'(pop);
+      count <= store ? count_stored : count_kept;
     end
   end
 

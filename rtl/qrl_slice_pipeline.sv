@@ -8,8 +8,7 @@ module qrl_slice_pipeline
   import qrl_pkg::*;
 #(
   parameter int PROFILE_COUNT = 16,
-  parameter int CONTEXTS = 4,
-  parameter int TAG_BITS = 2,
+  parameter int TAG_BITS = 3,
   parameter int OUTPUT_CAPACITY = 5,
   parameter int INSERT_CAPACITY = 8
 ) (
@@ -35,7 +34,7 @@ module qrl_slice_pipeline
   input  logic [9:0]                              visitor_head,
   input  logic [63:0]                             visitor_entry,
   input  logic [TAG_BITS-1:0]                     visitor_tag,
-  input  logic [CONTEXTS-1:0]                     visitor_stale,
+  input  logic                                    visitor_stale,
   output logic                                    visitor_take,
 
   // Issue limits
@@ -98,6 +97,7 @@ module qrl_slice_pipeline
   output logic [TAG_BITS-1:0]                     result_tag,
   output logic [1:0]                              result_code,
   output logic [9:0]                              result_head,
+  output logic [9:0]                              result_tail,
   output logic                                    result_pending,
 
   // Sweep
@@ -148,6 +148,7 @@ module qrl_slice_pipeline
   logic [2:0]  read_config;
   logic [9:0]  read_head_pointer;
   logic [TAG_BITS-1:0] read_tag;
+  logic        read_stale;
 
   // Refill stage
   logic        refill_valid;
@@ -161,6 +162,7 @@ module qrl_slice_pipeline
   logic [2:0]  refill_config;
   logic [9:0]  refill_head_pointer;
   logic [TAG_BITS-1:0] refill_tag;
+  logic        refill_stale;
   logic [17:0] refill_tokens;
   logic [10:0] refill_elapsed;
   logic        refill_from_write;
@@ -184,7 +186,9 @@ module qrl_slice_pipeline
   logic [2:0]  charge_config;
   logic [9:0]  charge_head_pointer;
   logic [TAG_BITS-1:0] charge_tag;
+  logic        charge_stale;
   logic [17:0] charge_tokens;
+  logic        charge_over;
   logic [4:0]  charge_profile;
   logic [9:0]  charge_head;
   logic [9:0]  charge_tail;
@@ -411,6 +415,7 @@ module qrl_slice_pipeline
       read_config <= arrival_config;
       read_head_pointer <= (arrival_take && arrival_is_config) ? {5'd0, arrival_profile} : visitor_head;
       read_tag <= visitor_tag;
+      read_stale <= visitor_stale;
     end
   end
 
@@ -445,17 +450,15 @@ module qrl_slice_pipeline
   always_comb begin
     logic [4:0] select;
     select = read_profile_op ? read_head_pointer[4:0] : read_word[QW_PROFILE_HI:QW_PROFILE_LO];
-    read_rate = profile_rate[0];
-    read_burst = profile_burst[0];
-    read_mantissa = profile_mantissa[0];
-    read_shift = profile_shift[0];
-    for (int index = 1; index < PROFILE_COUNT; index++) begin
-      if (select == 5'(index)) begin
-        read_rate = profile_rate[index];
-        read_burst = profile_burst[index];
-        read_mantissa = profile_mantissa[index];
-        read_shift = profile_shift[index];
-      end
+    read_rate = '0;
+    read_burst = '0;
+    read_mantissa = '0;
+    read_shift = '0;
+    for (int index = 0; index < PROFILE_COUNT; index++) begin
+      read_rate = read_rate | (profile_rate[index] & {RATE_BITS{select == 5'(index)}});
+      read_burst = read_burst | (profile_burst[index] & {BURST_BITS{select == 5'(index)}});
+      read_mantissa = read_mantissa | (profile_mantissa[index] & {5{select == 5'(index)}});
+      read_shift = read_shift | (profile_shift[index] & {4{select == 5'(index)}});
     end
     if (read_state) begin
       if (refill_valid && refill_state && refill_qp == read_qp) begin
@@ -499,6 +502,7 @@ module qrl_slice_pipeline
       refill_config <= read_config;
       refill_head_pointer <= read_head_pointer;
       refill_tag <= read_tag;
+      refill_stale <= read_stale || (pool_write_valid && pool_write_index == read_head_pointer);
       refill_tokens <= read_word[QW_TOKENS_HI:QW_TOKENS_LO];
       refill_from_write <= read_from_write;
       if (read_from_write) begin
@@ -521,14 +525,16 @@ module qrl_slice_pipeline
   // ---------------------------------------------------------------------------
 
   logic [17:0] refill_base;
-  logic [17:0] refilled;
+  logic [17:0] refill_sum;
+  logic        refill_over;
   logic [16:0] refill_cap;
   logic [13:0] refill_length;
   logic [13:0] refill_burst_bytes;
   logic [16:0] refill_need;
 
   // An op two behind its QP's last write-back refills from that result. The cap test is the
-  // sign of a second multiply-add beside the sum, so one carry chain follows the multiply.
+  // sign of a second multiply-add beside the sum, so one carry chain follows the multiply, and
+  // the charge stage applies the cap.
   assign refill_base = refill_from_write ? write_tokens : refill_tokens;
   assign refill_cap = {refill_burst, 7'd0};
 
@@ -540,7 +546,8 @@ module qrl_slice_pipeline
     /* verilator lint_on UNUSEDSIGNAL */
     over = 28'(refill_elapsed) * 28'(refill_rate) + 28'(signed'(refill_base)) + ~28'(refill_cap);
     sum = 28'(refill_elapsed) * 28'(refill_rate) + 28'(signed'(refill_base));
-    refilled = over[27] ? sum[17:0] : 18'(refill_cap);
+    refill_over = !over[27];
+    refill_sum = sum[17:0];
   end
 
   assign refill_length = refill_payload[DESC_LENGTH_HI:DESC_LENGTH_LO];
@@ -567,7 +574,9 @@ module qrl_slice_pipeline
       charge_config <= refill_config;
       charge_head_pointer <= refill_head_pointer;
       charge_tag <= refill_tag;
-      charge_tokens <= refilled;
+      charge_stale <= refill_stale || (pool_write_valid && pool_write_index == refill_head_pointer);
+      charge_tokens <= refill_sum;
+      charge_over <= refill_over;
       charge_profile <= refill_from_write ? write_profile : refill_profile;
       charge_head <= refill_from_write ? write_head : refill_head;
       charge_tail <= refill_from_write ? write_tail : refill_tail;
@@ -606,7 +615,7 @@ module qrl_slice_pipeline
 
   always_comb begin
     if (!charge_loop) begin
-      tokens_in = charge_tokens;
+      tokens_in = charge_over ? 18'(charge_cap) : charge_tokens;
     end else if (charge_tick_advanced) begin
       tokens_in = write_tokens_later;
     end else begin
@@ -669,8 +678,10 @@ module qrl_slice_pipeline
   assign hold_distance = now - charge_payload[11:0];
   assign hold_reached = hold_distance < 12'd2048;
 
-  // The visitor's stale flag covers a pool write to the entry up to this cycle.
-  assign release_match = pending && head_in == charge_head_pointer && !visitor_stale[charge_tag];
+  // A release whose entry was written after the visitor read it does nothing, and neither does
+  // one that the visitor read past the end of the list or past a reinsert.
+  assign release_match = pending && head_in == charge_head_pointer && !charge_stale
+                      && !(pool_write_valid && pool_write_index == charge_head_pointer);
 
   always_comb begin
     next_state_write = charge_state;
@@ -924,6 +935,7 @@ module qrl_slice_pipeline
   assign result_tag = write_tag;
   assign result_code = write_result_code;
   assign result_head = write_head;
+  assign result_tail = write_tail;
   assign result_pending = write_pending;
 
   // Sweep view of the ops in flight

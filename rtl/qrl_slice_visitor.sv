@@ -7,8 +7,10 @@
 module qrl_slice_visitor
   import qrl_pkg::*;
 #(
-  parameter int CONTEXTS = 4,
-  parameter int TAG_BITS = 2,
+  parameter int CONTEXTS = 8,
+  parameter int TAG_BITS = 3,
+  parameter int AHEAD = 4,
+  parameter int QUEUE_DEPTH = 4,
   parameter int LINK_DEPTH = 4
 ) (
   input  logic                        clk,
@@ -48,7 +50,7 @@ module qrl_slice_visitor
   output logic [9:0]                  op_head,
   output logic [63:0]                 op_entry,
   output logic [TAG_BITS-1:0]         op_tag,
-  output logic [CONTEXTS-1:0]         entry_stale,
+  output logic                        op_stale,
   input  logic                        op_take,
 
   // Results from the write-back stage
@@ -56,30 +58,27 @@ module qrl_slice_visitor
   input  logic [TAG_BITS-1:0]         result_tag,
   input  logic [1:0]                  result_code,
   input  logic [9:0]                  result_head,
+  input  logic [9:0]                  result_tail,
   input  logic                        result_pending
 );
 
   localparam logic [1:0] RESULT_RETRY = 2'd1;
   localparam logic [1:0] RESULT_CONTINUE = 2'd2;
 
-  localparam logic [2:0] CONTEXT_FREE = 3'd0;
-  localparam logic [2:0] CONTEXT_PROBE = 3'd1;
-  localparam logic [2:0] CONTEXT_PROBE_WAIT = 3'd2;
-  localparam logic [2:0] CONTEXT_READ = 3'd3;
-  localparam logic [2:0] CONTEXT_READ_WAIT = 3'd4;
-  localparam logic [2:0] CONTEXT_RELEASE = 3'd5;
-  localparam logic [2:0] CONTEXT_RELEASE_WAIT = 3'd6;
+  localparam logic [1:0] CONTEXT_FREE = 2'd0;
+  localparam logic [1:0] CONTEXT_PROBE = 2'd1;
+  localparam logic [1:0] CONTEXT_PROBE_WAIT = 2'd2;
+  localparam logic [1:0] CONTEXT_ACTIVE = 2'd3;
 
   localparam logic [1:0] WALK_IDLE = 2'd0;
   localparam logic [1:0] WALK_SLOT = 2'd1;
   localparam logic [1:0] WALK_READ = 2'd2;
   localparam logic [1:0] WALK_DATA = 2'd3;
 
-  logic [CONTEXTS-1:0][2:0]  state;
+  logic [CONTEXTS-1:0][1:0]  state;
   logic [CONTEXTS-1:0][8:0]  qp;
-  logic [CONTEXTS-1:0][9:0]  head;
-  logic [CONTEXTS-1:0][63:0] entry;
-  logic [CONTEXTS-1:0]       stale;
+  logic [CONTEXTS-1:0][9:0]  next_pointer;
+  logic [CONTEXTS-1:0][9:0]  tail;
 
   // ---------------------------------------------------------------------------
   // Walker
@@ -186,58 +185,141 @@ module qrl_slice_visitor
   // Contexts
   // ---------------------------------------------------------------------------
 
-  logic              probe_found;
-  logic [TAG_BITS-1:0]        probe_context;
-  logic              release_found;
-  logic [TAG_BITS-1:0]        release_context;
-  logic              read_found;
-  logic [TAG_BITS-1:0]        read_context;
-  logic [TAG_BITS-1:0]        issue_context;
-  logic [TAG_BITS-1:0]        read_wait_context;
-  logic              read_wait_valid;
+  // Reads ahead along a list: each entry's next field names the entry to read after it. A
+  // context never reads the tail it knows. Past it, a release could act on a list that emptied
+  // and was refilled meanwhile, and put the QP on the wheel a second time.
+  logic [CONTEXTS-1:0]       ended;
+  logic [CONTEXTS-1:0]       retry;
+  logic [CONTEXTS-1:0]       reading;
+  logic [CONTEXTS-1:0][2:0]  outstanding;
 
+  // Release queue, in the order of the reads
+  logic [QUEUE_DEPTH-1:0][TAG_BITS-1:0] queue_tag;
+  logic [QUEUE_DEPTH-1:0][8:0]          queue_qp;
+  logic [QUEUE_DEPTH-1:0][9:0]          queue_pointer;
+  logic [QUEUE_DEPTH-1:0][63:0]         queue_entry;
+  logic [QUEUE_DEPTH-1:0]               queue_stale;
+  logic [2:0]                           queue_count;
+
+  logic                read_found;
+  logic [TAG_BITS-1:0] read_context;
+  logic                probe_found;
+  logic [TAG_BITS-1:0] probe_context;
+  logic                data_valid;
+  logic [TAG_BITS-1:0] data_context;
+  logic [9:0]          data_pointer;
+  logic                push;
+  logic                pop;
+  logic [TAG_BITS-1:0] rotate;
+
+  // A context reads when it has no read under way, is under its limit and the queue has room.
   always_comb begin
-    probe_found = 1'b0;
-    probe_context = '0;
-    release_found = 1'b0;
-    release_context = '0;
+    logic [TAG_BITS-1:0] index;
     read_found = 1'b0;
     read_context = '0;
-    for (int index = CONTEXTS - 1; index >= 0; index--) begin
+    probe_found = 1'b0;
+    probe_context = '0;
+    for (int step = CONTEXTS - 1; step >= 0; step--) begin
+      index = rotate + TAG_BITS'(step);
+      if (state[index] == CONTEXT_ACTIVE && !ended[index] && !reading[index] && outstanding[index] < 3'(AHEAD)
+          && next_pointer[index] != tail[index]) begin
+        read_found = 1'b1;
+        read_context = index;
+      end
       if (state[index] == CONTEXT_PROBE) begin
         probe_found = 1'b1;
-        probe_context = TAG_BITS'(index);
+        probe_context = index;
       end
-      if (state[index] == CONTEXT_RELEASE) begin
-        release_found = 1'b1;
-        release_context = TAG_BITS'(index);
+    end
+    if (3'(queue_count) + 3'(data_valid) >= 3'(QUEUE_DEPTH)) begin
+      read_found = 1'b0;
+    end
+  end
+
+  assign pool_read_valid = read_found;
+  assign pool_read_index = next_pointer[read_context];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rotate <= '0;
+    end else if (pool_read_grant) begin
+      rotate <= rotate + 1'b1;
+    end
+  end
+
+  // The pool data comes back in the cycle after the read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= pool_read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pool_read_grant) begin
+      data_context <= read_context;
+      data_pointer <= pool_read_index;
+    end
+  end
+
+  // Ops: releases from the queue first, then probes
+  assign push = data_valid;
+  assign pop = op_take && queue_count != 3'd0;
+
+  assign op_valid = queue_count != 3'd0 || probe_found;
+  assign op_release = queue_count != 3'd0;
+  assign op_qp = (queue_count != 3'd0) ? queue_qp[0] : qp[probe_context];
+  assign op_head = queue_pointer[0];
+  assign op_entry = queue_entry[0];
+  assign op_tag = (queue_count != 3'd0) ? queue_tag[0] : probe_context;
+  assign op_stale = queue_stale[0] || (pool_write_valid && pool_write_index == queue_pointer[0]);
+
+  // A pool write to an entry in the queue makes its read stale; the release then does nothing.
+  always_ff @(posedge clk) begin
+    logic [2:0] remaining;
+    remaining = queue_count - 3'(pop);
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      int source;
+      source = index + int'(pop);
+      if (source < QUEUE_DEPTH) begin
+        queue_tag[index] <= queue_tag[source];
+        queue_qp[index] <= queue_qp[source];
+        queue_pointer[index] <= queue_pointer[source];
+        queue_entry[index] <= queue_entry[source];
+        queue_stale[index] <= queue_stale[source]
+                           || (pool_write_valid && pool_write_index == queue_pointer[source]);
       end
-      if (state[index] == CONTEXT_READ) begin
-        read_found = 1'b1;
-        read_context = TAG_BITS'(index);
+      if (push && 3'(index) == remaining) begin
+        queue_tag[index] <= data_context;
+        queue_qp[index] <= qp[data_context];
+        queue_pointer[index] <= data_pointer;
+        queue_entry[index] <= pool_read_data;
+        queue_stale[index] <= pool_write_valid && pool_write_index == data_pointer;
       end
     end
   end
 
-  // Releases go before probes, since they are further on.
-  assign issue_context = release_found ? release_context : probe_context;
-  assign op_valid = release_found || probe_found;
-  assign op_release = release_found;
-  assign op_qp = qp[issue_context];
-  assign op_head = head[issue_context];
-  assign op_entry = entry[issue_context];
-  assign op_tag = issue_context;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_count <= 3'd0;
+    end else begin
+      queue_count <= queue_count + 3'(push) - 3'(pop);
+    end
+  end
 
-  assign pool_read_valid = read_found;
-  assign pool_read_index = head[read_context];
-
-  // A pool write to the entry a context has read makes that read stale, and the release op
-  // then comes back for a new probe and read.
   for (genvar index = 0; index < CONTEXTS; index++) begin : g_context
-    logic write_hit;
+    logic       result_here;
+    logic       granted;
+    logic       returned;
+    logic [2:0] outstanding_next;
+    logic       ended_next;
 
-    assign write_hit = pool_write_valid && pool_write_index == head[index];
-    assign entry_stale[index] = stale[index] || write_hit;
+    assign result_here = result_valid && result_tag == TAG_BITS'(index);
+    assign granted = pool_read_grant && read_context == TAG_BITS'(index);
+    assign returned = result_here && state[index] == CONTEXT_ACTIVE;
+    assign outstanding_next = outstanding[index] + 3'(granted) - 3'(returned);
+    assign ended_next = ended[index] || (returned && result_code != RESULT_CONTINUE);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -249,40 +331,30 @@ module qrl_slice_visitor
               if (walk_probe) begin
                 state[index] <= CONTEXT_PROBE;
               end else if (walk_head != walk_tail_entry) begin
-                state[index] <= CONTEXT_READ;
+                state[index] <= CONTEXT_ACTIVE;
               end
             end
           end
           CONTEXT_PROBE: begin
-            if (op_take && !release_found && probe_context == TAG_BITS'(index)) begin
+            if (op_take && queue_count == 3'd0 && probe_context == TAG_BITS'(index)) begin
               state[index] <= CONTEXT_PROBE_WAIT;
             end
           end
           CONTEXT_PROBE_WAIT: begin
-            if (result_valid && result_tag == TAG_BITS'(index)) begin
-              state[index] <= result_pending ? CONTEXT_READ : CONTEXT_FREE;
-            end
-          end
-          CONTEXT_READ: begin
-            if (pool_read_grant && read_context == TAG_BITS'(index)) begin
-              state[index] <= CONTEXT_READ_WAIT;
-            end
-          end
-          CONTEXT_READ_WAIT: begin
-            state[index] <= CONTEXT_RELEASE;
-          end
-          CONTEXT_RELEASE: begin
-            if (op_take && release_context == TAG_BITS'(index)) begin
-              state[index] <= CONTEXT_RELEASE_WAIT;
+            if (result_here) begin
+              state[index] <= result_pending ? CONTEXT_ACTIVE : CONTEXT_FREE;
             end
           end
           default: begin
-            if (result_valid && result_tag == TAG_BITS'(index)) begin
-              case (result_code)
-                RESULT_RETRY: state[index] <= CONTEXT_PROBE;
-                RESULT_CONTINUE: state[index] <= CONTEXT_READ;
-                default: state[index] <= CONTEXT_FREE;
-              endcase
+            // Once ended, the context waits for its last release and probes again after a
+            // release that found its read stale. Having released up to the tail it knew, it
+            // probes again for the list's new tail.
+            if (ended_next && outstanding_next == 3'd0 && !reading[index] && !granted) begin
+              state[index] <= (retry[index] || (returned && result_code == RESULT_RETRY && !ended[index]))
+                            ? CONTEXT_PROBE : CONTEXT_FREE;
+            end else if (!ended_next && outstanding_next == 3'd0 && !reading[index] && !granted
+                         && next_pointer[index] == tail[index]) begin
+              state[index] <= CONTEXT_PROBE;
             end
           end
         endcase
@@ -290,43 +362,38 @@ module qrl_slice_visitor
     end
 
     always_ff @(posedge clk) begin
-      if (emit && free_context == TAG_BITS'(index)) begin
-        qp[index] <= walk_qp;
-        head[index] <= walk_head;
-      end
-      if (result_valid && result_tag == TAG_BITS'(index)) begin
-        if (state[index] == CONTEXT_PROBE_WAIT) begin
-          head[index] <= result_head;
-        end else if (result_code == RESULT_CONTINUE) begin
-          head[index] <= entry[index][PE_NEXT_HI:PE_NEXT_LO];
+      if (reset || state[index] != CONTEXT_ACTIVE) begin
+        ended[index] <= 1'b0;
+        retry[index] <= 1'b0;
+        outstanding[index] <= 3'd0;
+        reading[index] <= 1'b0;
+      end else begin
+        ended[index] <= ended_next;
+        if (returned && result_code == RESULT_RETRY && !ended[index]) begin
+          retry[index] <= 1'b1;
         end
-      end
-      if (read_wait_valid && read_wait_context == TAG_BITS'(index)) begin
-        entry[index] <= pool_read_data;
+        outstanding[index] <= outstanding_next;
+        if (granted) begin
+          reading[index] <= 1'b1;
+        end else if (data_valid && data_context == TAG_BITS'(index)) begin
+          reading[index] <= 1'b0;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (pool_read_grant && read_context == TAG_BITS'(index)) begin
-        stale[index] <= 1'b0;
-      end else if (write_hit) begin
-        stale[index] <= 1'b1;
+      if (emit && free_context == TAG_BITS'(index)) begin
+        qp[index] <= walk_qp;
+        next_pointer[index] <= walk_head;
+        tail[index] <= walk_tail_entry;
       end
-    end
-  end
-
-  // The pool data comes back in the cycle after the read
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_wait_valid <= 1'b0;
-    end else begin
-      read_wait_valid <= pool_read_grant;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pool_read_grant) begin
-      read_wait_context <= read_context;
+      if (result_here && state[index] == CONTEXT_PROBE_WAIT) begin
+        next_pointer[index] <= result_head;
+        tail[index] <= result_tail;
+      end
+      if (data_valid && data_context == TAG_BITS'(index)) begin
+        next_pointer[index] <= pool_read_data[PE_NEXT_HI:PE_NEXT_LO];
+      end
     end
   end
 

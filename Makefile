@@ -149,7 +149,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp
 
 # Global route, judged by its overflow before detailed routing starts
 $(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/lib/route_global.tcl $(TIMED_INPUTS) -s "$(SETUP_ITERATIONS)"
+	@$(STAMP) $@ $< flow/lib/route_global.tcl $(TIMED_INPUTS)
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
 	$(STAGE_ENV) $(OPENROAD) flow/lib/route_global.tcl 2>&1 | tee $(BUILD)/$*/5_1_grt.log

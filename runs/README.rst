@@ -1,10 +1,13 @@
 Implementation runs
 ===================
 
-Each row is a run that decided something. Timing is at the SS corner after detailed placement, with the
-placement estimate of the wires and an ideal clock, so the 34 ps setup and 8 ps hold uncertainty, the 5%
-derate and the 10% SRAM derate are in but the clock tree is not. Area is cells, taps and macros, and
-overflow is global placement's final density overflow. The top's area counts the slices as macros. Nothing is routed yet, so there is no DRC count.
+Each row is a run that decided something. Up to ``3_place``, timing is at the SS corner after detailed
+placement, with the placement estimate of the wires and an ideal clock, so the 34 ps setup and 8 ps hold
+uncertainty, the 5% derate and the 10% SRAM derate are in but the clock tree is not; hold is the worst at
+that corner. From ``4_cts`` on the clock is the built tree, setup is at SS and hold at FF, with both
+corners loaded, and the wires are the placement estimate at ``4_cts`` and the global routes at
+``5_1_grt``. Area is cells, taps and macros. Overflow is global placement's final density overflow up to
+``3_place`` and the global route's overflow from ``5_1_grt`` on. The top's area counts the slices as macros.
 
 =====  =========  ==============  ========  ==========  =========  ========  ===  =========  ======================
 run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC  area um2   record
@@ -17,6 +20,29 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 6      qrl_slice  3_place         -639.2    -202,123    -7.9       0.10      n/a  8,278      synthesis_adders.rst
 7      qrl_top    3_place         -712.3    -88,488     -8.0       0.10      n/a  68,890     synthesis_adders.rst
 =====  =========  ==============  ========  ==========  =========  ========  ===  =========  ======================
+
+Run 4 starts from a placed slice at -895.3 ps and 8,283 um2 (53%). Run 5 is the global route at the
+platform's adjustment of 0.25 on every layer, and run 6 the same database with M4 and M5 at 0.05 and M2 and
+M3 at 0.2. The timing of runs 5 and 6 is before any repair at that stage.
+
+Stages and targets
+------------------
+
+==================  ==============================================================================
+target              what it makes
+==================  ==============================================================================
+``cts-slice``       ``4_cts.odb``: tree, SDC read again, setup and hold repair at SS and FF
+``grt-slice``       ``5_1_grt.odb``: global route on M2 to M5 (tree on M4 and M5), no overflow
+``route-slice``     ``5_route.odb``: detailed route
+``eco-slice``       ``5_eco.odb`` from ``5_route.odb`` by ``flow/qrl_slice/eco.tcl``, then the finish
+``finish-slice``    ``6_final.odb``, ``.def``, ``.v``, ``.lef``, ``.sdc``, SPEF per corner, ``6_final.gds``
+``views-slice``     ``views/qrl_slice.lef`` and ``views/qrl_slice_{SS,TT,FF}.lib``, a session a corner
+``signoff-slice``   ``signoff run signoff/qrl_slice.toml`` into ``build/signoff/qrl_slice.full``
+==================  ==============================================================================
+
+The same targets with ``-top`` serve ``qrl_top``, which is built from the slice's files in ``views/``.
+``SETUP_ITERATIONS`` (20) bounds setup repair's moves an endpoint. After ``make eco-slice``, a later
+``make finish-slice`` needs ``ROUTED_qrl_slice=5_eco`` to keep the ECO's database.
 
 Synthesis
 ---------

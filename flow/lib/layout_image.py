@@ -1,4 +1,5 @@
 # Layout picture for a run record: klayout -b -r flow/lib/layout_image.py -rd def=X.def -rd png=Y.png [-rd blocks="A.lef B.lef"]
+#   [-rd layers="OUTLINE M4 M5"]
 import os
 
 import klayout.db as db
@@ -19,12 +20,13 @@ view = lay.LayoutView()
 view.load_layout(globals()["def"], options, True)
 view.max_hier()
 
-# Cell and macro outlines and pins only; wires and straps would hide the placement.
+# Cell and macro outlines and pins unless other layers are named; wires and straps would hide the placement.
+shown = globals().get("layers", "OUTLINE M4.PIN M5.PIN").split()
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current().dup()
     source = node.source
-    node.visible = source.split()[0] in ("OUTLINE", "M4.PIN", "M5.PIN")
+    node.visible = source.split()[0] in shown
     view.set_layer_properties(layers, node)
     layers.next()
 

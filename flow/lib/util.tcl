@@ -206,3 +206,13 @@ proc destroy_changed_wires {block before} {
   }
   puts "eco: wires of $destroyed changed nets destroyed"
 }
+
+# Whether the technology LEF gives antenna rules; this kit's gives none.
+proc has_antenna_rules {} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+      return 1
+    }
+  }
+  return 0
+}

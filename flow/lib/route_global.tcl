@@ -1,0 +1,51 @@
+# Stage 5.1: global route and antennas, judged by the overflow
+
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+source flow/lib/util.tcl
+source flow/$design/setup.tcl
+set_thread_count $::env(THREADS)
+
+suppress_message STA 1212
+source flow/lib/libraries.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/${design}_func.sdc
+source flow/lib/rc.tcl
+set block [ord::get_db_block]
+
+# Signals from M2: M1 holds the cells' pins and rails. The tree stays on the two layers below the top.
+# East-west wires cross a column of SRAMs only on M2 and M4 in the gap between them, since the SRAMs block
+# M1 to M4. M4 carries few cell connections, so it keeps nearly all of its tracks: at 0.25 the slice's
+# nets overflowed through the SRAMs there. The last few overflows were M3 wires beside an SRAM's corner at
+# the mouth of its channel, which 0.2 on M2 and M3 and more iterations leave room for.
+set top_layer [lindex $routing_layers 1]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-M3 0.2
+set_global_routing_layer_adjustment M4-$top_layer 0.05
+global_route -congestion_iterations 50 -congestion_report_file $build/5_1_grt.congestion.rpt -verbose
+
+# Timing repair waits for the extracted wires of the ECO stage: here, on the slice, the repair and the
+# incremental route after it ended in GRT-0232 in the channels.
+
+# Antennas by the technology LEF's rules. This kit's has none, and check_antennas still ran for over seven
+# minutes on the slice's global routes, so both steps wait for a kit that has rules.
+if {[has_antenna_rules]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_antennas -report_file $build/5_1_grt.antennas.txt
+} else {
+  puts "antennas: the technology LEF has no rules"
+}
+write_db $build/5_1_grt.odb
+
+# Reports
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 -fields {input_pin slew cap fanout} \
+  -digits 1 > $build/5_1_grt.setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build/5_1_grt.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_1_grt.electrical.txt
+report_clock_skew -digits 1
+report_corner_slack
+report_vt_share $block
+report_design_area
+stage_done global_route

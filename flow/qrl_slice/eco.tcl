@@ -1,0 +1,49 @@
+# qrl_slice ECO stage on the routed database: repair against the extracted wires, then the touched nets
+# routed again. The finish stage takes its result (make eco-slice).
+
+set design qrl_slice
+set build $::env(BUILD_DIR)
+source flow/lib/util.tcl
+source flow/$design/setup.tcl
+set_thread_count $::env(THREADS)
+
+suppress_message STA 1212
+source flow/lib/libraries.tcl
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/${design}_func.sdc
+source flow/lib/rc.tcl
+set block [ord::get_db_block]
+
+# Parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_eco_routed.spef
+foreach scene $corners {
+  read_spef -corner $scene $build/5_eco_routed.spef
+}
+report_corner_slack
+
+# Repair, with the routes held open for the changed nets
+set before [net_signatures $block]
+global_route -start_incremental
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [lsearch -all -inline -not $dont_use *_SL]
+repair_design
+repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
+repair_timing -hold -hold_margin 6 -verbose
+detailed_placement
+check_placement -verbose
+
+destroy_changed_wires $block $before
+global_route -end_incremental -congestion_report_file $build/5_eco.congestion.rpt
+
+# Detailed route of what changed
+set top_layer [lindex $routing_layers 1]
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -output_drc $build/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
+write_db $build/5_eco.odb
+
+report_vt_share $block
+report_design_area
+stage_done eco

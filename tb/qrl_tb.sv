@@ -693,6 +693,15 @@ module qrl_tb;
     end
   endtask
 
+  task automatic wait_offers(int limit);
+    int waited;
+    waited = 0;
+    while ((offers.size() > 0 || desc_in_valid) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
   task automatic configure(int target, int index, logic [31:0] data, bit refused = 0);
     int tag;
     tag = request(1, target, index, data);
@@ -871,6 +880,17 @@ module qrl_tb;
     drain(2000, "single QP");
   endtask
 
+  // Mantissa 16 + profile, shifts 0 to 10 spread over the profiles, bursts of about 40 ticks
+  function automatic int profile_rate_of(int profile);
+    return (16 + profile) << ((profile * 5) % 11);
+  endfunction
+
+  function automatic int profile_burst_of(int profile);
+    int burst;
+    burst = profile_rate_of(profile) * 40 / 128;
+    return burst < 4 ? 4 : burst > 511 ? 511 : burst;
+  endfunction
+
   // Idle latency, exact token arithmetic, fast-path decisions and hold computation
   task automatic test_latency();
     longint latency;
@@ -974,6 +994,33 @@ module qrl_tb;
       void'(send(28 + slice, 65, 52, 0, (3 - 1) * 16 + 1, (3 + 2) * 16 + 60));
     end
     drain(2000, "reinsert delay");
+
+    // Every other profile of every slice, each with its own shift: a full bucket's shortfall waits about 40 ticks
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      for (int profile = 1; profile < PROFILE_COUNT; profile++) begin
+        if (profile != 4 && profile != 5) begin
+          set_profile(slice, profile, profile_rate_of(profile), profile_burst_of(profile));
+          set_qp(slice + 4 * (200 + profile), profile);
+        end
+      end
+    end
+    cycles(64);
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      for (int profile = 1; profile < PROFILE_COUNT; profile++) begin
+        if (profile != 4 && profile != 5) begin
+          int burst;
+          int cover_ticks;
+          int wait_ticks;
+          burst = profile_burst_of(profile);
+          cover_ticks = int'(exact_ticks(longint'(burst) * 128, profile_rate_of(profile)));
+          wait_ticks = int'(ticks_for(longint'(burst) * 128, profile_rate_of(profile)));
+          void'(send(slice + 4 * (200 + profile), 160 + 16 * slice + profile, burst * 16, 0, 0, 40));
+          void'(send(slice + 4 * (200 + profile), 160 + 16 * slice + profile, burst * 16, 0, (cover_ticks - 1) * 16 + 1,
+                     (wait_ticks + 2) * 16 + 60));
+        end
+      end
+    end
+    drain(2000, "reinsert delay of every profile");
 
     // Tokens across a wrap of now: 4,116 ticks after the charge only the sweep has filled the buckets
     for (int slice = 0; slice < SLICE_COUNT; slice++) begin
@@ -1133,6 +1180,21 @@ module qrl_tb;
     pass_enable = 1;
     default_max_latency = 4000;
 
+    // Backlogs on every slice that fall due while desc_out_ready is low: the visitor must wait for output room
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 1, 64, 8);
+    end
+    for (int qp = 512; qp < 544; qp++) begin
+      set_qp(qp, 1);
+    end
+    cycles(64);
+    for (int position = 0; position < 12; position++) begin
+      for (int qp = 512; qp < 544; qp++) begin
+        void'(send(qp, 32 + qp % 16, 64));
+      end
+    end
+    wait_offers(2000);
+
     out_ready_mode = 2;
     in_ready_fell = 0;
     for (int index = 0; index < 1500; index++) begin
@@ -1274,20 +1336,56 @@ module qrl_tb;
     end
     $display("FIGURE bank_lag_ticks %0d", worst_lag);
 
+    // Arrivals on a QP whose visit comes fifth in its slot, behind four QPs with longer lists, on every slice
+    for (int offset = 0; offset < 40; offset++) begin
+      int slice;
+      slice = offset % 4;
+      qp = slice + 4 * (400 + offset % 8);
+      void'(send(3, 30, 144));
+      void'(send(qp, 30, 0, 0, 0, (2 + 2) * 16 + 80));
+      for (int other = 1; other <= 4; other++) begin
+        void'(send(qp + 32 * other, 30, 0, 0, 0, (2 + 2) * 16 + 80));
+      end
+      for (int other = 1; other <= 4; other++) begin
+        for (int position = 0; position < 6; position++) begin
+          void'(send(qp + 32 * other, 31, 64));
+        end
+      end
+      void'(send(qp, 31, 64, offset));
+      void'(send(qp, 31, 64, offset % 3));
+      void'(send(qp, 31, 64, offset % 5));
+      void'(send(qp, 31, 32, (offset * 7) % 5));
+      drain(1000, "arrivals during a later visit context");
+      cycles(64);
+    end
+
+    // Visits well under the 31 a tick that the specification allows at the default prescaler: 256 QPs covered after
+    // 39 ticks and visited at 40, about six a tick, each released by the end of tick 40
+    set_prescaler(64);
+    set_profile(0, 7, 92, 28);
+    for (int index = 0; index < 256; index++) begin
+      set_qp(4 * (256 + index), 7);
+    end
+    cycles(128);
+    for (int index = 0; index < 256; index++) begin
+      void'(send(4 * (256 + index), 192 + index % 64, 448, 8, 0, 40));
+      void'(send(4 * (256 + index), 192 + index % 64, 448, 0, (39 - 1) * 64 + 1, (40 + 1) * 64 + 60));
+    end
+    drain(6000, "visits at the allowed load");
   endtask
 
-  // More backlogged QPs in slice 0 than a tick can visit
+  // More backlogged QPs in one slice than a tick can visit
   // The bound of 120 ticks allows 512 cycles of arrivals, then 384 releases at 31 visits in 64 cycles, and 40 ticks to spare.
-  task automatic build_overload(ref int handles[$], input int allowance);
+  task automatic build_overload(ref int handles[$], input int allowance, input int slice = 0);
     check_qp_rates = 1;
-    set_profile(0, 2, 512, 4);
+    set_profile(slice, 2, 512, 4);
     for (int index = 128; index < 256; index++) begin
-      set_qp(4 * index, 2);
+      set_qp(4 * index + slice, 2);
     end
     cycles(64);
     for (int index = 128; index < 256; index++) begin
       for (int position = 0; position < 4; position++) begin
-        handles.push_back(send(4 * index, index % 16, 64, 0, 0, allowance > 0 ? (position + allowance) * 16 : 0));
+        handles.push_back(send(4 * index + slice, index % 16, 64, 0, 0, allowance > 0 ? (position + allowance) * 16 : 0));
       end
     end
     wait (offers.size() == 0);
@@ -1313,6 +1411,13 @@ module qrl_tb;
     build_overload(handles, 120);
     drain(8000, "wheel overload");
     report_lag(handles);
+
+    // The same on the other slices, each with its own visitor contexts
+    for (int slice = 1; slice < SLICE_COUNT; slice++) begin
+      handles.delete();
+      build_overload(handles, 120, slice);
+      drain(8000, "wheel overload");
+    end
   endtask
 
   // Tenant buckets: refusal, steady debt, holds, the floor and the longest hold
@@ -1389,6 +1494,46 @@ module qrl_tb;
       void'(send(4 * (1 + index % 16), 24 + index % 8, pick(0, 64), 0, 0, 40));
     end
     drain(1000, "after the pool drained");
+
+    // Every pool entry of every slice in use, with time frozen: a pending descriptor on 511 QPs of a slice takes two
+    // entries each, and the two left let a descriptor of length 0 pass on the last QP. Two rounds, so that the entries
+    // freed by the first are counted again.
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 0, 127, 1);
+    end
+    for (int round = 0; round < 2; round++) begin
+      int probes[SLICE_COUNT];
+      cycles(64);
+      set_prescaler(65535);
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        for (int number = 0; number < 512; number++) begin
+          void'(send(slice + 4 * number, 128 + number % 16, 16));
+        end
+        for (int number = 0; number < 511; number++) begin
+          void'(send(slice + 4 * number, 128 + number % 16, 16));
+        end
+        probes[slice] = send(slice + 4 * 511, 144, 0);
+      end
+      wait_offers(20000);
+      cycles(600);
+      foreach (probes[slice]) begin
+        if (!deliver_cycle_of.exists(probes[slice])) begin
+          fail($sformatf("round %0d: with 1,022 pool entries of slice %0d in use, a descriptor of length 0 did not pass",
+                         round, slice));
+        end
+      end
+      set_prescaler(16);
+
+      // Then appends that take entries as the releases free them, while most lists still hold theirs
+      for (int pass = 0; pass < 2 * round; pass++) begin
+        for (int number = 0; number < 512; number++) begin
+          for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+            void'(send(slice + 4 * number, 128 + number % 16, 16));
+          end
+        end
+      end
+      drain(20000, "every pool entry in use");
+    end
   endtask
 
   // Rate after recovery from debt, and an arrival right behind a late release

@@ -60,21 +60,29 @@ module qrl_top_tenant
     compress.carry = (first & second | first & third | second & third) << 1;
   endfunction
 
-  // Carry-select sum in segments of ten bits, so no carry ripples through more than one
+  // Carry-select sum in segments of seven and eight bits, so no carry ripples
+  // through more than one
   function automatic sum_t add_select(input sum_t first, input sum_t second, input logic carry_in);
-    logic [10:0] low;
-    logic [10:0] middle_zero;
-    logic [10:0] middle_one;
-    logic [8:0]  high_zero;
-    logic [8:0]  high_one;
-    logic        middle_carry;
-    low = {1'b0, first[9:0]} + {1'b0, second[9:0]} + 11'(carry_in);
-    middle_zero = {1'b0, first[19:10]} + {1'b0, second[19:10]};
-    middle_one = {1'b0, first[19:10]} + {1'b0, second[19:10]} + 11'd1;
-    high_zero = first[28:20] + second[28:20];
-    high_one = first[28:20] + second[28:20] + 9'd1;
-    middle_carry = low[10] ? middle_one[10] : middle_zero[10];
-    add_select = {middle_carry ? high_one : high_zero, low[10] ? middle_one[9:0] : middle_zero[9:0], low[9:0]};
+    logic [7:0] low;
+    logic [7:0] second_zero;
+    logic [7:0] second_one;
+    logic [7:0] third_zero;
+    logic [7:0] third_one;
+    logic [7:0] high_zero;
+    logic [7:0] high_one;
+    logic       second_carry;
+    logic       third_carry;
+    low = {1'b0, first[6:0]} + {1'b0, second[6:0]} + 8'(carry_in);
+    second_zero = {1'b0, first[13:7]} + {1'b0, second[13:7]};
+    second_one = {1'b0, first[13:7]} + {1'b0, second[13:7]} + 8'd1;
+    third_zero = {1'b0, first[20:14]} + {1'b0, second[20:14]};
+    third_one = {1'b0, first[20:14]} + {1'b0, second[20:14]} + 8'd1;
+    high_zero = first[28:21] + second[28:21];
+    high_one = first[28:21] + second[28:21] + 8'd1;
+    second_carry = low[7] ? second_one[7] : second_zero[7];
+    third_carry = second_carry ? third_one[7] : third_zero[7];
+    add_select = {third_carry ? high_one : high_zero, second_carry ? third_one[6:0] : third_zero[6:0],
+                  low[7] ? second_one[6:0] : second_zero[6:0], low[6:0]};
   endfunction
 
   // The carry-in adds one, for a third word given as a one's complement

@@ -122,6 +122,10 @@ runs/%_place.png: $(BUILD)/%/3_place.odb
 	ODB=$< DEF=$(BUILD)/$*/3_place.def $(OPENROAD) flow/lib/write_def.tcl > $(BUILD)/$*/write_def.log 2>&1
 	klayout -b -r flow/lib/layout_image.py -rd def=$(BUILD)/$*/3_place.def -rd png=$@ -rd blocks="$(IMAGE_BLOCKS_$*)"
 
+# Routed layouts with their M4 and M5 wires
+runs/%_route.png: $(BUILD)/%/6_final.def
+	klayout -b -r flow/lib/layout_image.py -rd def=$< -rd png=$@ -rd blocks="$(IMAGE_BLOCKS_$*)" -rd layers="OUTLINE M4 M5"
+
 # KLayout reads LEF paths from the DEF's folder, so this one is absolute.
 IMAGE_BLOCKS_qrl_top := $(abspath views/qrl_slice.lef)
 

@@ -27,7 +27,7 @@ gate's enable check, not two registers.
 After the tree the SDC is read again with ``::clock_tree_built`` set, so the port budgets count from the
 built tree's mean arrival, and timing is repaired with SS and FF Liberty loaded together (the SRAMs' one
 view in both). The default repair phases spent over ten minutes on the first few of 1,912 failing endpoints;
-the legacy sequence with at most 20 moves an endpoint took eight. Hold is repaired with a 6 ps margin.
+the legacy sequence with at most 20 moves an endpoint took twelve. Hold is repaired with a 6 ps margin.
 
 ===================================  ============  ===========
 figure (placement estimate)          before repair after repair
@@ -80,6 +80,19 @@ reports only, and the repair against the extracted wires is the ECO stage's.
 
 ``check_antennas`` ran for over seven minutes on the global routes without ending. The kit's technology
 LEF has no antenna rules, so the stage now runs the antenna repair and check only when the LEF has rules.
+
+Detailed route
+--------------
+
+``make route-slice`` on run 6's database spent 5 minutes on pin access and was 60% through its first
+iteration after 18 minutes, at 5,584 violations::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 60% with 5584 violations.
+
+It was still running when this record was written, so there is no DRC count, final database, GDS, SPEF,
+Liberty or sign-off run of the routed slice yet, and the finish, view, ECO and sign-off stages have not
+run on any database.
 
 Not done or not checked
 -----------------------

@@ -30,7 +30,8 @@ report_corner_slack
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [lsearch -all -inline -not $dont_use *_SL]
 # The default phases spent over ten minutes on the first few endpoints of a slice that misses by 900 ps. The
-# legacy sequence, with its moves bounded per endpoint (SETUP_ITERATIONS), took eight and gained 425 ps.
+# legacy sequence, with its moves bounded per endpoint (SETUP_ITERATIONS), ended in 8 to 12 minutes and
+# gained over 400 ps.
 repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
 
 # Hold in a block reads 4 to 6 ps worse in the top than alone, so the block keeps that margin.

@@ -10,9 +10,9 @@ suppress_message STA 1212
 source flow/lib/libraries.tcl
 read_db $build/5_1_grt.odb
 set top_layer [lindex $routing_layers 1]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -output_drc $build/5_route.drc.rpt -output_maze $build/5_route.maze.log \
+detailed_route -output_drc $build/5_route.drc.rpt -output_maze $build/5_route.maze.log \
   -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
 if {[has_antenna_rules]} {
   check_antennas -report_file $build/5_route.antennas.txt

@@ -40,8 +40,8 @@ global_route -end_incremental -congestion_report_file $build/5_eco.congestion.rp
 
 # Detailed route of what changed
 set top_layer [lindex $routing_layers 1]
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -output_drc $build/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $build/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
 write_db $build/5_eco.odb
 
 report_vt_share $block

@@ -226,9 +226,11 @@ Second reading
        pipeline that takes one, and the intake falls to half rate.
      - medium
      - Not fixed. Letting an arrival's operation also release the head needs
-       the head entry read ahead for arrivals. The limit is stated, and the
-       testbench measures it.
-     - ``debt``: the delivered rate after recovery is printed
+       the head entry read ahead for arrivals. The testbench measures the
+       case and it stays open: with 667 descriptors offered per 1,000
+       cycles, 215 are accepted and 129 delivered, well below half rate.
+     - ``debt``: figures ``recovery_in_per_kcycle`` and
+       ``recovery_out_per_kcycle``
    * - R5
      - A late wheel release refills to the slot's tick and resets the
        last-refill tick, and the next arrival on that QP, served from the

@@ -233,6 +233,12 @@ Write-backs and wheel-link writes go through a small write queue per bank that
 the bypass searches. The link field is masked out of every write other than a
 link write.
 
+Once a QP has a pending list, every later arrival on it is appended and
+needs a release operation of its own, so such a QP takes at most one
+descriptor in two cycles until its list drains. A QP that is fed faster than
+that after a debt keeps its list, its slice's pool fills and the intake slows
+for every QP until the traffic pauses. This is a known limit of the design.
+
 Profiles
 --------
 

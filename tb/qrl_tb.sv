@@ -1172,6 +1172,15 @@ module qrl_tb;
       void'(request(0, 2, index, 0));
     end
     drain(2000, "settings read back");
+
+    // Every bit of every profile read back both ways
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int index = 0; index < PROFILE_COUNT * SLICE_COUNT; index++) begin
+        void'(request(1, 3, index, pattern == 0 ? bucket_data('h2aaa, 'h2aa) : bucket_data('h5555, 'h155)));
+        void'(request(0, 3, index, 0));
+      end
+      drain(2000, "profile bits read back");
+    end
   endtask
 
   // Back-pressure on desc_out
@@ -1231,6 +1240,7 @@ module qrl_tb;
   // Reset mid-traffic, at minimum length, and the first cycle after init
   task automatic test_reset();
     int tags[6];
+    int token_tags[QP_COUNT];
     int first;
     set_prescaler(16);
     pass_enable = 1;
@@ -1262,6 +1272,32 @@ module qrl_tb;
     // First appends after reset on two QPs of one slice in consecutive cycles
     apply_reset(8, 0);
     wait_init();
+
+    // Exact tokens of every QP word after one charge each, with time frozen and the sweep at rest: a rate of 1 keeps
+    // every full bucket of a fresh reset full, and each QP's length differs from its neighbours'
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 0, 1, BURST_DEFAULT);
+    end
+    set_prescaler(65535);
+    for (int qp = 0; qp < QP_COUNT; qp++) begin
+      void'(send(qp, 224 + qp % 32, 16 * (1 + (qp / 4) % 16)));
+    end
+    for (int qp = 0; qp < QP_COUNT; qp++) begin
+      token_tags[qp] = request(2, 2, qp, 0);
+    end
+    drain(40000, "tokens of every QP");
+    for (int qp = 0; qp < QP_COUNT; qp++) begin
+      if (read_tokens(token_tags[qp], 18) != BURST_DEFAULT * 128 - 128 * (1 + (qp / 4) % 16)) begin
+        fail($sformatf("qp %0d tokens %0d after one charge of %0d bytes, expected %0d", qp, read_tokens(token_tags[qp], 18),
+                       16 * (1 + (qp / 4) % 16), BURST_DEFAULT * 128 - 128 * (1 + (qp / 4) % 16)));
+      end
+    end
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 0, RATE_DEFAULT, BURST_DEFAULT);
+    end
+    set_prescaler(PRESCALER_DEFAULT);
+    cycles(64);
+
     void'(send(8, 1, LENGTH_MAX));
     void'(send(12, 2, LENGTH_MAX));
     void'(send(8, 3, 64));
@@ -1422,12 +1458,24 @@ module qrl_tb;
 
   // Tenant buckets: refusal, steady debt, holds, the floor and the longest hold
   task automatic test_tenant();
+    int tag;
     int stalled;
     int position;
     longint debt;
     set_prescaler(16);
     pass_enable = 1;
     default_max_latency = 3000;
+
+    // A write that halves a tenant's rate leaves its debt below the new floor, and its setting is still read at once
+    set_tenant(59, 64, 1008);
+    cycles(64);
+    void'(send(170, 59, LENGTH_MAX, 0, 0, 40));
+    void'(send(171, 59, LENGTH_MAX, 0, 0, (2047 + 40) * 16 + 100));
+    wait_offers(2000);
+    cycles(800);
+    set_tenant(59, 32, 1023);
+    tag = request(0, 1, 59, 0);
+    wait_answer(tag, 400);
 
     // One tenant floods 64 QPs into its floor; the longest hold follows
     set_tenant(60, 1, 1008);

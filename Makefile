@@ -253,9 +253,15 @@ ci-place-bad: $(S)/3_2_place_scan.odb
 	  grep -q "PLACE GATE FAIL" $(S)/ci_place_bad.log
 	@echo "ci-place-bad: the gate failed the bad constraint, as it must"
 
+# The two levels' function checks run side by side, each on about half of the machine.
 ci-signoff:
-	signoff run signoff/qrl_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/qrl_slice.ci
-	signoff run signoff/qrl_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/qrl_top.ci
+	mkdir -p $(BUILD); \
+	signoff run signoff/qrl_slice.toml --only lock,design,bench,coverage,mutants -j 7 \
+	  --out $(BUILD)/signoff/qrl_slice.ci > $(BUILD)/ci_signoff_slice.log 2>&1 & slice=$$!; \
+	signoff run signoff/qrl_top.toml --only lock,design,bench,coverage,mutants -j 7 \
+	  --out $(BUILD)/signoff/qrl_top.ci > $(BUILD)/ci_signoff_top.log 2>&1 & top=$$!; \
+	status=0; wait $$slice || status=1; wait $$top || status=1; \
+	tail -n 25 $(BUILD)/ci_signoff_slice.log $(BUILD)/ci_signoff_top.log; exit $$status
 
 ci-early: $(S)/3_2_place_scan.odb $(T)/1_synth.v
 	signoff run signoff/qrl_slice.toml --early $(S)/3_2_place_scan.odb -j $(THREADS) --out $(BUILD)/signoff/qrl_slice.early

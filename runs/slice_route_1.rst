@@ -84,15 +84,21 @@ LEF has no antenna rules, so the stage now runs the antenna repair and check onl
 Detailed route
 --------------
 
-``make route-slice`` on run 6's database spent 5 minutes on pin access and was 60% through its first
-iteration after 18 minutes, at 5,584 violations::
+``make route-slice`` on run 6's database spent 5 minutes on pin access, and its first iteration took
+32 minutes on 8 threads and ended at 12,239 violations, four fifths of them on M2 and M3::
 
-    [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 60% with 5584 violations.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Metal Spacing       21    331      0    702      0    170      0     63
+    Recheck              3   1703      0   1074      0    230      0     18
+    Short                0   1051     41    298      8    201      0     57
+    eolKeepOut           0   4179      0    488      0    314      0     15
+    Total wire length = 227424 um.
 
-It was still running when this record was written, so there is no DRC count, final database, GDS, SPEF,
-Liberty or sign-off run of the routed slice yet, and the finish, view, ECO and sign-off stages have not
-run on any database.
+The router was in its second iteration when this record was written, so there is no final DRC count,
+final database, GDS, SPEF, Liberty or sign-off run of the routed slice yet, and the finish, view, ECO
+and sign-off stages have not run on any database. Whether M2's end-of-line violations come from the
+0.2 adjustment on M2, which leaves the global route more M2 than the platform's 0.25, is open: the next
+global route should keep M2 at 0.25 and lower M3 alone, and be judged by the first iteration's count.
 
 Not done or not checked
 -----------------------

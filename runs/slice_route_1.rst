@@ -41,10 +41,11 @@ SLVT share of the cells              0%            4.5%
 area (um2), utilization              8,283, 53%    8,798, 56%
 ===================================  ============  ===========
 
-Of the 2,035 hold endpoints, about 460 are SRAM inputs, which need the 50 ps that the closing notes give,
-and most of the rest are flops behind input ports: their ``-min 0`` input delay counts from the mean
-arrival, and the port flops' clock comes up to 60 ps later than the mean at SS. The stage took 13 minutes
-on 8 threads.
+In a trial on the RTL before, 1,146 endpoints failed hold at FF ahead of repair: 460 SRAM inputs, which
+need the 50 ps that the closing notes give, 239 in the pipeline and 97 flops right behind input ports
+(``port_data``, ``rel_data``, ``port_release``). The worst at SS was such a port flop, at -71.6 ps: its
+``-min 0`` input delay counts from the mean-arrival register at 284 ps, and its own clock comes at 344 ps.
+The stage took 13 minutes on 8 threads.
 
 Global route
 ------------
@@ -105,5 +106,4 @@ Not done or not checked
 
 Setup misses by 428 ps after the tree and 549 ps at global route, on the RTL's paths, and the repair's
 bound leaves 387 endpoints failing. The clock slew at TT, which sign-off holds to 60 ps, was not measured
-here. The hold buffers at the port flops follow from the ``-min 0`` budgets and were not questioned in the
-constraints.
+here. The hold buffers at the port flops follow from the ``-min 0`` budgets, and were not counted in run 4.

@@ -9,21 +9,27 @@ corners loaded, and the wires are the placement estimate at ``4_cts`` and the gl
 ``5_1_grt``. Area is cells, taps and macros. Overflow is global placement's final density overflow up to
 ``3_place`` and the global route's overflow from ``5_1_grt`` on. The top's area counts the slices as macros.
 
-=====  =========  ==============  ========  ==========  =========  ========  ===  =========  ======================
-run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC  area um2   record
-=====  =========  ==============  ========  ==========  =========  ========  ===  =========  ======================
-1      qrl_slice  3_place         -903.2    -346,043    -7.9       0.10      n/a  7,790      slice_place_1.rst
-2      qrl_slice  3_place         -950.0    -339,328    -7.9       0.10      n/a  7,797      slice_place_1.rst
-3      qrl_top    3_place         -1,283.5  -172,259    -8.0       0.10      n/a  64,915     top_place_1.rst
-4      qrl_slice  3_place         -717.8    -386,882    -7.9       0.10      n/a  8,273      synthesis_adders.rst
-5      qrl_top    3_place         -797.3    -106,404    -8.0       0.10      n/a  68,804     synthesis_adders.rst
-6      qrl_slice  3_place         -639.2    -202,123    -7.9       0.10      n/a  8,278      synthesis_adders.rst
-7      qrl_top    3_place         -712.3    -88,488     -8.0       0.10      n/a  68,890     synthesis_adders.rst
-=====  =========  ==============  ========  ==========  =========  ========  ===  =========  ======================
+=====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
+run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC     area um2   record
+=====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
+1      qrl_slice  3_place         -903.2    -346,043    -7.9       0.10      n/a     7,790      slice_place_1.rst
+2      qrl_slice  3_place         -950.0    -339,328    -7.9       0.10      n/a     7,797      slice_place_1.rst
+3      qrl_top    3_place         -1,283.5  -172,259    -8.0       0.10      n/a     64,915     top_place_1.rst
+4      qrl_slice  3_place         -717.8    -386,882    -7.9       0.10      n/a     8,273      synthesis_adders.rst
+5      qrl_top    3_place         -797.3    -106,404    -8.0       0.10      n/a     68,804     synthesis_adders.rst
+6      qrl_slice  3_place         -639.2    -202,123    -7.9       0.10      n/a     8,278      synthesis_adders.rst
+7      qrl_top    3_place         -712.3    -88,488     -8.0       0.10      n/a     68,890     synthesis_adders.rst
+8      qrl_slice  4_cts           -428.0    -49,621     +4.1       n/a       n/a     8,798      slice_route_1.rst
+9      qrl_slice  5_1_grt         n/a       n/a         n/a        754       n/a     8,798      slice_route_1.rst
+10     qrl_slice  5_1_grt         -548.6    -158,454    -29.0      0         n/a     8,798      slice_route_1.rst
+11     qrl_slice  5_route         stopped   n/a         n/a        0         12,239  8,798      slice_route_1.rst
+=====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
-Run 4 starts from a placed slice at -895.3 ps and 8,283 um2 (53%). Run 5 is the global route at the
-platform's adjustment of 0.25 on every layer, and run 6 the same database with M4 and M5 at 0.05 and M2 and
-M3 at 0.2. The timing of runs 5 and 6 is before any repair at that stage.
+Run 8 starts from a placed slice at -895.3 ps and 8,283 um2 (53%). Run 9 is the global route at the
+platform's adjustment of 0.25 on every layer, and run 10 the same database with M4 and M5 at 0.05 and M2
+and M3 at 0.2. The timing of runs 9 and 10 is before any repair at that stage. Run 11 was stopped in its
+second pass of detailed routing, with 12,239 violations left after the first, because its placed database
+was already older than the RTL.
 
 Stages and targets
 ------------------

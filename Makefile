@@ -45,7 +45,7 @@ SLICE_VIEWS := views/qrl_slice.lef $(foreach corner,$(VIEW_CORNERS),views/qrl_sl
 BLOCK_VIEWS_qrl_top := BLOCK_LEFS=views/qrl_slice.lef BLOCK_LIBS=views/qrl_slice_CORNER.lib
 BLOCK_FILES_qrl_top := $(SLICE_VIEWS)
 
-.PHONY: all synth-slice synth-top floorplan-slice floorplan-top place-slice place-top abstract-slice \
+.PHONY: all synth-slice synth-top floorplan-slice floorplan-top place-slice place-top place-top-early abstract-slice \
         global-slice images ci ci-place ci-place-bad ci-signoff ci-early check-floorplan check-floorplan-bad clean FORCE \
         cts-slice grt-slice route-slice eco-slice finish-slice views-slice signoff-slice \
         cts-top grt-top route-top eco-top finish-top views-top signoff-top
@@ -128,6 +128,11 @@ runs/%_route.png: $(BUILD)/%/6_final.def
 
 # KLayout reads LEF paths from the DEF's folder, so this one is absolute.
 IMAGE_BLOCKS_qrl_top := $(abspath views/qrl_slice.lef)
+
+# The top placed on the first slice abstract, from the placed slice, while the slice is not yet routed
+place-top-early: abstract-slice
+	$(MAKE) place-top SLICE_VIEWS="$(S)/qrl_slice.lef $(S)/qrl_slice_SS.lib" \
+	  BLOCK_VIEWS_qrl_top="BLOCK_LEFS=$(S)/qrl_slice.lef BLOCK_LIBS=$(S)/qrl_slice_CORNER.lib"
 
 cts-slice: $(S)/4_cts.odb
 grt-slice: $(S)/5_1_grt.odb

@@ -157,11 +157,13 @@ package qrl_model_pkg;
     return 1;
   endfunction
 
-  // Settings in acceptance order
+  // Settings in acceptance order. A write that lowers a tenant's rate can leave its debt below the new floor, so the
+  // lowest floor of any setting since reset bounds its tokens.
   class qrl_model;
     int prescaler;
     int tenant_rate[TENANT_COUNT];
     int tenant_burst[TENANT_COUNT];
+    longint tenant_floor[TENANT_COUNT];
     int qp_profile[QP_COUNT];
     int profile_rate[SLICE_COUNT][PROFILE_SPACE];
     int profile_burst[SLICE_COUNT][PROFILE_SPACE];
@@ -175,6 +177,7 @@ package qrl_model_pkg;
       foreach (tenant_rate[tenant]) begin
         tenant_rate[tenant] = RATE_DEFAULT;
         tenant_burst[tenant] = BURST_DEFAULT;
+        tenant_floor[tenant] = -2047 * longint'(RATE_DEFAULT);
       end
       foreach (qp_profile[qp]) begin
         qp_profile[qp] = 0;
@@ -254,6 +257,9 @@ package qrl_model_pkg;
               if (!refuse) begin
                 tenant_rate[index] = rate;
                 tenant_burst[index] = burst;
+                if (-2047 * longint'(rate) < tenant_floor[index]) begin
+                  tenant_floor[index] = -2047 * longint'(rate);
+                end
               end
             end
             2: begin
@@ -262,7 +268,7 @@ package qrl_model_pkg;
                 result.mask[45:14] = '0;
                 result.check = CHECK_TENANT_TOKENS;
                 result.tenant = index;
-                result.tokens_low = -2047 * longint'(tenant_rate[index]);
+                result.tokens_low = tenant_floor[index];
                 result.tokens_high = longint'(tenant_burst[index]) * 128;
               end
             end

@@ -959,7 +959,6 @@ module qrl_tb;
           fail($sformatf("qp %0d tokens %0d, expected %0d", 1 + 4 * bank, tokens, 40 * 128 - 600 * 8));
         end
       end
-      if (answers.exists(tags[3]) && !answers[tags[3]][19]) note("qp 13 read as not pending with a descriptor on its list");
     end else begin
       note("a tick passed during the exact token check, so only the bounds were applied");
     end
@@ -1459,6 +1458,7 @@ module qrl_tb;
   // Tenant buckets: refusal, steady debt, holds, the floor and the longest hold
   task automatic test_tenant();
     int tag;
+    longint floor_start;
     int stalled;
     int position;
     longint debt;
@@ -1466,16 +1466,26 @@ module qrl_tb;
     pass_enable = 1;
     default_max_latency = 3000;
 
-    // A write that halves a tenant's rate leaves its debt below the new floor, and its setting is still read at once
+    // The second descriptor waits at the floor with a shorter one behind it, and is held for 2,046 ticks or more once it
+    // fits. A write that halves the tenant's rate then leaves its debt below the new floor, and its setting is still
+    // read at once.
     set_tenant(59, 64, 1008);
     cycles(64);
+    floor_start = cycle;
     void'(send(170, 59, LENGTH_MAX, 0, 0, 40));
-    void'(send(171, 59, LENGTH_MAX, 0, 0, (2047 + 40) * 16 + 100));
+    void'(send(171, 59, LENGTH_MAX, 0, (2046 - 1) * 16 + 1, (2047 + 40) * 16 + 100));
+    void'(send(172, 57, 64, 0, 0, 60 * 16));
     wait_offers(2000);
     cycles(800);
     set_tenant(59, 32, 1023);
     tag = request(0, 1, 59, 0);
     wait_answer(tag, 400);
+    tag = request(2, 1, 59, 0);
+    wait_answer(tag, 400);
+    if (read_tokens(tag, 27) > -130944 + 64 * ((cycle - floor_start) / 16 + 2)) begin
+      fail($sformatf("tenant 59 tokens %0d after a charge of %0d bytes from the floor, %0d cycles earlier", read_tokens(tag, 27),
+                     LENGTH_MAX, cycle - floor_start));
+    end
 
     // One tenant floods 64 QPs into its floor; the longest hold follows
     set_tenant(60, 1, 1008);
@@ -1518,6 +1528,13 @@ module qrl_tb;
     end
     drain(4000, "steady debt");
 
+    // A reciprocal with bit 3 set, rate 608 (m 19, s 5), about 262,000/8 bytes short: hold 432 ticks, covered after 431
+    set_tenant(58, 608, 1);
+    cycles(64);
+    void'(send(305, 58, LENGTH_MAX, 0, 0, 40));
+    void'(send(306, 58, LENGTH_MAX, 0, int'(exact_ticks(2 * 131064 - 128 - 608, 608) - 1) * 16 + 1,
+               (hold_ticks(2 * 131064 - 128, 608) + 2) * 16 + 60));
+    drain(8000, "hold with reciprocal bit 3");
   endtask
 
   // A slice's pool filled by one overloaded QP while the others flow

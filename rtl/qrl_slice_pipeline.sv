@@ -149,6 +149,11 @@ module qrl_slice_pipeline
   logic [9:0]  read_head_pointer;
   logic [TAG_BITS-1:0] read_tag;
   logic        read_stale;
+  logic [3:0]  read_bank;
+  logic        read_from_refill;
+  logic        read_from_charge;
+  logic        read_merge_write;
+  logic        read_merge_late;
 
   // Refill stage
   logic        refill_valid;
@@ -211,8 +216,6 @@ module qrl_slice_pipeline
   logic [9:0]  write_tail;
 
   // Copy of the write-back stage one cycle later
-  logic        late_valid;
-  logic [8:0]  late_qp;
   logic [63:9] late_word;
 
   logic [63:0] write_word;
@@ -285,24 +288,21 @@ module qrl_slice_pipeline
   assign inserts_in_flight = 3'(may_insert(read_valid, read_type))
                            + 3'(may_insert(refill_valid, refill_type))
                            + 3'(may_insert(charge_valid, charge_type));
-  assign output_room = 5'(output_occupancy) + 5'(outputs_in_flight) < 5'(OUTPUT_CAPACITY);
+  assign output_room = 5'(output_occupancy) + 5'(outputs_in_flight) + 5'(answer_waiting) < 5'(OUTPUT_CAPACITY);
   assign insert_room = 5'(insert_count) + 5'(inserts_in_flight) + 5'(delay_count) < 5'(INSERT_CAPACITY);
 
-  // A configuration answer leaves after every earlier descriptor of the slice, so a
-  // configuration word waits until no descriptor is in the pipeline or on a pending list.
-  // Descriptors that left are counted one cycle late, off the charge stage's path.
-  logic [10:0] outstanding;
-  logic        descriptor_out;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      outstanding <= 11'd0;
-      descriptor_out <= 1'b0;
-    end else begin
-      outstanding <= outstanding + 11'(arrival_take && !arrival_is_config) - 11'(descriptor_out);
-      descriptor_out <= output_valid && !output_data[DESC_KIND];
-    end
-  end
+  // A configuration answer leaves after every earlier descriptor of the slice. Descriptors on
+  // the pending lists carry an epoch bit in their pool entry, and the epochs are counted. An
+  // answer that finds descriptors of its epoch on the lists waits in its own register and the
+  // epoch changes; the answer leaves once its epoch has drained. One answer waits at a time.
+  logic              epoch;
+  logic [1:0][10:0]  epoch_count;
+  logic              answer_waiting;
+  logic [63:0]       answer_word;
+  logic [3:0]        answer_age;
+  logic              answer_ready;
+  logic              answer_push;
+  logic              answer_block;
 
   // Arbitration
   logic [1:0]  drain;
@@ -314,10 +314,10 @@ module qrl_slice_pipeline
   logic        low_first;
   logic [1:0]  arrival_need;
 
-  assign issue_block = !init_done || hold_issue || drain != 2'd0;
+  assign issue_block = !init_done || hold_issue || drain != 2'd0 || answer_block;
   assign arrival_need = arrival_held ? 2'd3 : 2'd2;
   assign arrival_ready = arrival_valid && !second_slot && output_room
-                      && (arrival_is_config ? outstanding == 11'd0
+                      && (arrival_is_config ? !answer_waiting
                                             : insert_room && pool_available >= 5'(arrival_need));
   assign visitor_ready = visitor_valid && (!visitor_release || (output_room && insert_room));
   assign low_first = age >= AGE_LIMIT;
@@ -379,10 +379,16 @@ module qrl_slice_pipeline
 
   // A word that an op ahead will hand over through the bypass is not read, and the visitor and
   // the sweep can use that bank's read port.
-  assign issue_ahead = (read_valid && read_state && read_qp == issue_qp)
-                    || (refill_valid && refill_state && refill_qp == issue_qp)
-                    || (charge_valid && charge_state && charge_qp == issue_qp)
-                    || (write_valid && write_qp == issue_qp);
+  logic        ahead_read;
+  logic        ahead_refill;
+  logic        ahead_charge;
+  logic        ahead_write;
+
+  assign ahead_read = read_valid && read_state && read_qp == issue_qp;
+  assign ahead_refill = refill_valid && refill_state && refill_qp == issue_qp;
+  assign ahead_charge = charge_valid && charge_state && charge_qp == issue_qp;
+  assign ahead_write = write_valid && write_qp == issue_qp;
+  assign issue_ahead = ahead_read || ahead_refill || ahead_charge || ahead_write;
   assign issue_needs_read = issue_any && issue_state && !issue_ahead;
 
   assign bank_read_valid = issue_needs_read;
@@ -416,6 +422,11 @@ module qrl_slice_pipeline
       read_head_pointer <= (arrival_take && arrival_is_config) ? {5'd0, arrival_profile} : visitor_head;
       read_tag <= visitor_tag;
       read_stale <= visitor_stale;
+      read_bank <= 4'b0001 << issue_qp[1:0];
+      read_from_refill <= ahead_read;
+      read_from_charge <= ahead_refill;
+      read_merge_write <= ahead_charge;
+      read_merge_late <= ahead_write;
     end
   end
 
@@ -435,15 +446,31 @@ module qrl_slice_pipeline
   assign read_profile_op = read_type == OP_CONFIG
                         && (read_config == CONFIG_PROFILE_READ || read_config == CONFIG_PROFILE_WRITE);
 
-  // Merge of write-backs the SRAM has not returned yet
+  // Merge of write-backs the SRAM has not returned yet. The matches against the ops ahead were
+  // made at issue, so every select here comes straight from a flop. The age is formed for each
+  // source before the select.
+  logic [11:0] read_age_bank;
+  logic [11:0] read_age_write;
+  logic [11:0] read_age_late;
+
   always_comb begin
-    read_word = bank_read_data[read_qp[1:0]][63:9];
-    if (write_valid && write_qp == read_qp) begin
+    read_word = '0;
+    read_age_bank = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      read_word = read_word | (bank_read_data[bank][63:9] & {55{read_bank[bank]}});
+      read_age_bank = read_age_bank
+                    | ((now_read - bank_read_data[bank][QW_LAST_HI:QW_LAST_LO]) & {12{read_bank[bank]}});
+    end
+    if (read_merge_write) begin
       read_word = write_word[63:9];
-    end else if (late_valid && late_qp == read_qp) begin
+    end else if (read_merge_late) begin
       read_word = late_word;
     end
   end
+
+  assign read_age_write = now_read - write_last;
+  assign read_age_late = now_read - late_word[QW_LAST_HI:QW_LAST_LO];
+  assign read_age = read_merge_write ? read_age_write : read_merge_late ? read_age_late : read_age_bank;
 
   // Profile of the op. An op one or two behind an op on the same QP gets the profile from it,
   // because its own word is only complete in a later stage.
@@ -461,12 +488,12 @@ module qrl_slice_pipeline
       read_shift = read_shift | (profile_shift[index] & {4{select == 5'(index)}});
     end
     if (read_state) begin
-      if (refill_valid && refill_state && refill_qp == read_qp) begin
+      if (read_from_refill) begin
         read_rate = refill_rate;
         read_burst = refill_burst;
         read_mantissa = refill_mantissa;
         read_shift = refill_shift;
-      end else if (charge_valid && charge_state && charge_qp == read_qp) begin
+      end else if (read_from_charge) begin
         read_rate = charge_rate;
         read_burst = charge_burst;
         read_mantissa = charge_mantissa;
@@ -475,12 +502,9 @@ module qrl_slice_pipeline
     end
   end
 
-  // Ticks since last, up to the tick of this op's charge stage
-  assign read_age = now_read - read_word[QW_LAST_HI:QW_LAST_LO];
-
   // The op now in the charge stage is in the write-back register when this op refills. Its
   // last is this cycle's tick, so the span from it is one tick or none.
-  assign read_from_write = charge_valid && charge_state && charge_qp == read_qp;
+  assign read_from_write = read_from_charge;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -664,6 +688,8 @@ module qrl_slice_pipeline
   logic        next_insert_direct;
   logic [11:0] next_insert_base;
   logic [1:0]  pop_count;
+  logic        charge_output_valid;
+  logic [63:0] charge_output;
 
   logic [51:0] hold_bits;
   logic        entry_hold;
@@ -705,8 +731,8 @@ module qrl_slice_pipeline
     next_insert_direct = 1'b0;
     next_insert_base = now;
     pop_count = 2'd0;
-    output_valid = 1'b0;
-    output_data = {1'b0, charge_payload[62:0]};
+    charge_output_valid = 1'b0;
+    charge_output = {1'b0, charge_payload[62:0]};
     if (charge_valid) begin
       case (charge_type)
         OP_ARRIVAL: begin
@@ -714,11 +740,11 @@ module qrl_slice_pipeline
             if (!pending && covered) begin
               next_tokens = charged;
               next_tokens_later = charged_later;
-              output_valid = 1'b1;
+              charge_output_valid = 1'b1;
             end else if (!pending) begin
               next_pool_valid = 1'b1;
               next_pool_index = free_head[0];
-              next_pool_data = {2'b00, free_head[1], charge_payload[51:0]};
+              next_pool_data = {1'b0, epoch, free_head[1], charge_payload[51:0]};
               next_head = free_head[0];
               next_tail = free_head[1];
               pop_count = 2'd2;
@@ -726,7 +752,7 @@ module qrl_slice_pipeline
             end else begin
               next_pool_valid = 1'b1;
               next_pool_index = tail_in;
-              next_pool_data = {2'b00, free_head[0], charge_payload[51:0]};
+              next_pool_data = {1'b0, epoch, free_head[0], charge_payload[51:0]};
               next_tail = free_head[0];
               pop_count = 2'd1;
             end
@@ -737,7 +763,7 @@ module qrl_slice_pipeline
               next_pool_data = {2'b10, free_head[1], hold_bits};
               next_second_valid = 1'b1;
               next_second_index = free_head[1];
-              next_second_data = {2'b00, free_head[2], charge_payload[51:0]};
+              next_second_data = {1'b0, epoch, free_head[2], charge_payload[51:0]};
               next_head = free_head[0];
               next_tail = free_head[2];
               pop_count = 2'd3;
@@ -750,7 +776,7 @@ module qrl_slice_pipeline
               next_pool_data = {2'b10, free_head[0], hold_bits};
               next_second_valid = 1'b1;
               next_second_index = free_head[0];
-              next_second_data = {2'b00, free_head[1], charge_payload[51:0]};
+              next_second_data = {1'b0, epoch, free_head[1], charge_payload[51:0]};
               next_tail = free_head[1];
               pop_count = 2'd2;
             end
@@ -767,8 +793,8 @@ module qrl_slice_pipeline
             if (!entry_hold) begin
               next_tokens = charged;
               next_tokens_later = charged_later;
-              output_valid = 1'b1;
-              output_data = {1'b0, charge_qp, slice_id, charge_payload[51:0]};
+              charge_output_valid = 1'b1;
+              charge_output = {1'b0, charge_qp, slice_id, charge_payload[51:0]};
             end
             next_free_valid = 1'b1;
             next_head = entry_next;
@@ -785,25 +811,25 @@ module qrl_slice_pipeline
           next_result = RESULT_PROBE;
         end
         OP_CONFIG: begin
-          output_valid = 1'b1;
-          output_data = {1'b1, charge_payload[62:0]};
+          charge_output_valid = 1'b1;
+          charge_output = {1'b1, charge_payload[62:0]};
           case (charge_config)
             CONFIG_QP_READ: begin
-              output_data[CFG_DATA_HI:CFG_DATA_LO] = {26'd0, pending, profile_in};
+              charge_output[CFG_DATA_HI:CFG_DATA_LO] = {26'd0, pending, profile_in};
             end
             CONFIG_QP_WRITE: begin
               next_profile = charge_payload[CFG_DATA_LO+4:CFG_DATA_LO];
             end
             CONFIG_QP_TOKENS: begin
-              output_data[CFG_DATA_HI:CFG_DATA_LO] = 32'(signed'(tokens_in));
+              charge_output[CFG_DATA_HI:CFG_DATA_LO] = 32'(signed'(tokens_in));
             end
             CONFIG_PROFILE_READ: begin
-              output_data[CFG_DATA_HI:CFG_DATA_LO] = {7'd0, charge_burst, charge_rate};
+              charge_output[CFG_DATA_HI:CFG_DATA_LO] = {7'd0, charge_burst, charge_rate};
             end
             CONFIG_PROFILE_WRITE: begin
             end
             default: begin
-              output_data[CFG_OPCODE_HI:CFG_OPCODE_LO] = OPCODE_REFUSED;
+              charge_output[CFG_OPCODE_HI:CFG_OPCODE_LO] = OPCODE_REFUSED;
             end
           endcase
         end
@@ -812,6 +838,64 @@ module qrl_slice_pipeline
       endcase
     end
   end
+
+  // Epochs of the pending descriptors
+  logic appended;
+  logic released;
+  logic answer_hold;
+
+  assign appended = charge_valid && charge_type == OP_ARRIVAL && next_pool_valid;
+  assign released = charge_valid && charge_type == OP_RELEASE && release_match && !entry_hold && covered;
+  assign answer_hold = charge_valid && charge_type == OP_CONFIG && epoch_count[epoch] != 11'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      epoch <= 1'b0;
+      epoch_count <= '0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        epoch_count[index] <= epoch_count[index]
+                            + 11'(appended && epoch == 1'(index))
+                            - 11'(released && charge_payload[62] == 1'(index));
+      end
+      if (answer_hold) begin
+        epoch <= !epoch;
+      end
+    end
+  end
+
+  // The waiting answer goes into the output queue in a cycle in which the charge stage has
+  // nothing that could be output, and asks for such a cycle when it has waited long.
+  assign answer_ready = answer_waiting && epoch_count[!epoch] == 11'd0;
+  assign answer_push = answer_ready && !may_output(charge_valid, charge_type);
+  assign answer_block = answer_ready && answer_age == 4'hf;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      answer_waiting <= 1'b0;
+      answer_age <= 4'd0;
+    end else begin
+      if (answer_hold) begin
+        answer_waiting <= 1'b1;
+      end else if (answer_push) begin
+        answer_waiting <= 1'b0;
+      end
+      if (!answer_ready || answer_push) begin
+        answer_age <= 4'd0;
+      end else if (answer_age != 4'hf) begin
+        answer_age <= answer_age + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_hold) begin
+      answer_word <= charge_output;
+    end
+  end
+
+  assign output_valid = answer_push || (charge_output_valid && !answer_hold);
+  assign output_data = answer_push ? answer_word : charge_output;
 
   // Profile writes apply at the charge stage
   assign profile_write_valid = charge_valid && charge_type == OP_CONFIG && charge_config == CONFIG_PROFILE_WRITE;
@@ -906,16 +990,7 @@ module qrl_slice_pipeline
   assign bank_write_mask = STATE_MASK;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      late_valid <= 1'b0;
-    end else begin
-      late_valid <= write_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (write_valid) begin
-      late_qp <= write_qp;
       late_word <= write_word[63:9];
     end
   end

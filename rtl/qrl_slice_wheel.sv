@@ -169,8 +169,11 @@ module qrl_slice_wheel
 
   assign next_visit_slot = visit_tick_q[7:0] + 8'd1;
 
-  // Slot of the insert at the queue head, placed 1 to 255 slots after the visited one
-  always_comb begin
+  // Slot of the insert at the queue head, placed 1 to 255 slots after the visited one. It is
+  // formed a cycle ahead and used only if neither the head nor the visited slot moved since.
+  logic queue_slot_valid;
+
+  always_ff @(posedge clk) begin
     logic signed [13:0] offset;
     offset = 14'(signed'(queue_base[queue_read] - visit_tick_q)) + 14'(queue_delay[queue_read]);
     if (offset < 14'sd1) begin
@@ -178,7 +181,15 @@ module qrl_slice_wheel
     end else if (offset > 14'sd255) begin
       offset = 14'sd255;
     end
-    queue_slot = visit_tick_q[7:0] + offset[7:0];
+    queue_slot <= visit_tick_q[7:0] + offset[7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_slot_valid <= 1'b0;
+    end else begin
+      queue_slot_valid <= queue_count != 4'd0 && !queue_pop && !visit_grant && !init_active;
+    end
   end
 
   always_comb begin
@@ -242,7 +253,7 @@ module qrl_slice_wheel
 
   // The visitor goes first once it asks, so inserts load only while it does not.
   assign pending_free = !pending_valid || insert_write;
-  assign queue_pop = !init_active && queue_count != 4'd0 && pending_free && !slot_request && !visit_grant
+  assign queue_pop = !init_active && queue_slot_valid && pending_free && !slot_request && !visit_grant
                   && link_count <= 3'(LINK_DEPTH - 2);
 
   always_ff @(posedge clk) begin

@@ -898,6 +898,7 @@ module qrl_tb;
     int qp_tags[4];
     int tenant_tags[4];
     int wrap_tags[32];
+    int pending_tags[SLICE_COUNT];
     int now_before;
     int now_after;
     longint tokens;
@@ -963,6 +964,28 @@ module qrl_tb;
       note("a tick passed during the exact token check, so only the bounds were applied");
     end
     drain(400, "exact tokens");
+
+    // A QP read behind a descriptor appended to that QP's list, with time frozen so that nothing is released, answers
+    // pending on every slice
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 3, 127, 1);
+      set_qp(40 + slice, 3);
+    end
+    set_prescaler(65535);
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      void'(send(40 + slice, 67, 16, 0, 0, 40));
+      void'(send(40 + slice, 67, 16));
+      pending_tags[slice] = request(0, 2, 40 + slice, 0);
+    end
+    cycles(300);
+    set_prescaler(16);
+    drain(400, "pending read");
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      if (answers.exists(pending_tags[slice]) && !answers[pending_tags[slice]][19]) begin
+        fail($sformatf("qp %0d read as not pending with a descriptor on its list and time frozen: answer %h", 40 + slice,
+                       answers[pending_tags[slice]]));
+      end
+    end
 
     // Hold from the mantissa, rate 1023, 208 ticks where exact division gives 200
     set_tenant(63, 1023, 1);

@@ -268,6 +268,20 @@ module qrl_slice_pipeline
                       || arrival_config == CONFIG_QP_WRITE
                       || arrival_config == CONFIG_QP_TOKENS;
 
+  // A configuration answer leaves after every earlier descriptor of the slice. Descriptors on
+  // the pending lists carry an epoch bit in their pool entry, and the epochs are counted. An
+  // answer that finds descriptors of its epoch on the lists waits in its own register and the
+  // epoch changes; the answer leaves once its epoch has drained. One answer waits at a time.
+
+  logic              epoch;
+  logic [1:0][10:0]  epoch_count;
+  logic              answer_waiting;
+  logic [63:0]       answer_word;
+  logic [3:0]        answer_age;
+  logic              answer_ready;
+  logic              answer_push;
+  logic              answer_block;
+
   // Room behind the issue stage
   logic [2:0]  outputs_in_flight;
   logic [2:0]  inserts_in_flight;
@@ -290,19 +304,6 @@ module qrl_slice_pipeline
                            + 3'(may_insert(charge_valid, charge_type));
   assign output_room = 5'(output_occupancy) + 5'(outputs_in_flight) + 5'(answer_waiting) < 5'(OUTPUT_CAPACITY);
   assign insert_room = 5'(insert_count) + 5'(inserts_in_flight) + 5'(delay_count) < 5'(INSERT_CAPACITY);
-
-  // A configuration answer leaves after every earlier descriptor of the slice. Descriptors on
-  // the pending lists carry an epoch bit in their pool entry, and the epochs are counted. An
-  // answer that finds descriptors of its epoch on the lists waits in its own register and the
-  // epoch changes; the answer leaves once its epoch has drained. One answer waits at a time.
-  logic              epoch;
-  logic [1:0][10:0]  epoch_count;
-  logic              answer_waiting;
-  logic [63:0]       answer_word;
-  logic [3:0]        answer_age;
-  logic              answer_ready;
-  logic              answer_push;
-  logic              answer_block;
 
   // Arbitration
   logic [1:0]  drain;

@@ -23,6 +23,8 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 9      qrl_slice  5_1_grt         n/a       n/a         n/a        754       n/a     8,798      slice_route_1.rst
 10     qrl_slice  5_1_grt         -548.6    -158,454    -29.0      0         n/a     8,798      slice_route_1.rst
 11     qrl_slice  5_route         stopped   n/a         n/a        0         12,239  8,798      slice_route_1.rst
+12     qrl_slice  3_place         -575.3    -156,172    -7.3       0.10      n/a     8,390      place_both_2.rst
+13     qrl_top    3_place         -561.0    -47,367     -7.9       0.21      n/a     69,949     place_both_2.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 8 starts from a placed slice at -895.3 ps and 8,283 um2 (53%). Run 9 is the global route at the

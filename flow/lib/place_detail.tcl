@@ -19,7 +19,8 @@ estimate_parasitics -placement
 repair_design
 write_db $build/3_3_place_resized.odb
 
-detailed_placement
+# A crowded strip can leave a cell more than the default reach from a free site.
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 write_db $build/3_place.odb

@@ -976,7 +976,6 @@ module qrl_slice_pipeline
       write_head <= next_head;
       write_tail <= next_tail;
       write_result_code <= next_result;
-      superseded <= refill_valid && refill_state && refill_qp == charge_qp;
       write_tag <= charge_tag;
       write_pending <= pending;
       write_pool_index <= next_pool_index;
@@ -996,9 +995,8 @@ module qrl_slice_pipeline
     second_data <= write_second_data;
   end
 
-  // Of a run of ops on one QP only the last writes its word back. The op behind is in the refill
-  // stage when the write-back register loads, so the test is made then and the bank's write
-  // port is steered from a flop.
+  // Of a run of ops on one QP only the last writes its word back.
+  assign superseded = charge_valid && charge_state && charge_qp == write_qp;
 
   assign bank_write_valid = write_valid && !superseded;
   assign bank_write_bank = write_qp[1:0];

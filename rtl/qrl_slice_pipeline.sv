@@ -204,6 +204,10 @@ module qrl_slice_pipeline
   logic [16:0] charge_need;
   logic [16:0] charge_cost;
   logic        charge_tick_advanced;
+  logic [19:0] charge_add_kept;
+  logic [19:0] charge_add_charged;
+  logic [19:0] charge_over_kept;
+  logic [19:0] charge_over_charged;
 
   // Write-back stage
   logic        write_valid;
@@ -612,6 +616,10 @@ module qrl_slice_pipeline
       charge_need <= refill_need;
       charge_cost <= {refill_length, 3'd0};
       charge_tick_advanced <= now_refill != now;
+      charge_add_kept <= 20'(refill_rate);
+      charge_add_charged <= 20'(refill_rate) - 20'({refill_length, 3'd0});
+      charge_over_kept <= 20'(refill_rate) + ~20'({refill_burst, 7'd0});
+      charge_over_charged <= 20'(refill_rate) - 20'({refill_length, 3'd0}) + ~20'({refill_burst, 7'd0});
     end
   end
 
@@ -648,16 +656,22 @@ module qrl_slice_pipeline
     end
   end
 
-  // Tokens one rate later, with and without this op's charge
-  function automatic logic [17:0] add_rate(input logic [17:0] tokens, input logic [16:0] cost,
-                                           input logic [RATE_BITS-1:0] rate, input logic [16:0] cap);
-    logic signed [19:0] sum;
-    sum = 20'(signed'(tokens)) - 20'(cost) + 20'(rate);
-    add_rate = (sum > signed'(20'(cap))) ? 18'(cap) : sum[17:0];
-  endfunction
-
-  assign tokens_later = add_rate(tokens_in, 17'd0, charge_rate, charge_cap);
-  assign charged_later = add_rate(tokens_in, charge_cost, charge_rate, charge_cap);
+  // Tokens one rate later, with and without this op's charge. The refill stage left the rate
+  // less the cost, and the same less cap + 1, so each is one add and a sign here.
+  always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [19:0] kept_sum;
+    logic [19:0] kept_over;
+    logic [19:0] charged_sum;
+    logic [19:0] charged_over;
+    /* verilator lint_on UNUSEDSIGNAL */
+    kept_sum = 20'(signed'(tokens_in)) + charge_add_kept;
+    kept_over = 20'(signed'(tokens_in)) + charge_over_kept;
+    charged_sum = 20'(signed'(tokens_in)) + charge_add_charged;
+    charged_over = 20'(signed'(tokens_in)) + charge_over_charged;
+    tokens_later = kept_over[19] ? kept_sum[17:0] : 18'(charge_cap);
+    charged_later = charged_over[19] ? charged_sum[17:0] : 18'(charge_cap);
+  end
 
   assign profile_in = charge_loop ? write_profile : charge_profile;
   assign head_in = charge_loop ? write_head : charge_head;
@@ -962,6 +976,7 @@ module qrl_slice_pipeline
       write_head <= next_head;
       write_tail <= next_tail;
       write_result_code <= next_result;
+      superseded <= refill_valid && refill_state && refill_qp == charge_qp;
       write_tag <= charge_tag;
       write_pending <= pending;
       write_pool_index <= next_pool_index;
@@ -981,8 +996,9 @@ module qrl_slice_pipeline
     second_data <= write_second_data;
   end
 
-  // Of a run of ops on one QP only the last writes its word back.
-  assign superseded = charge_valid && charge_state && charge_qp == write_qp;
+  // Of a run of ops on one QP only the last writes its word back. The op behind is in the refill
+  // stage when the write-back register loads, so the test is made then and the bank's write
+  // port is steered from a flop.
 
   assign bank_write_valid = write_valid && !superseded;
   assign bank_write_bank = write_qp[1:0];

@@ -46,20 +46,28 @@ module qrl_slice_wheel
   localparam int INSERT_POINTER_BITS = $clog2(INSERT_DEPTH);
   localparam int LINK_POINTER_BITS = $clog2(LINK_DEPTH);
 
-  // Insert queue
+  // Insert queue. Each entry keeps its distance from the visited slot, which falls by one
+  // whenever the visitor takes a slot, and the low bits of its target slot.
+  logic [11:0]                    visit_tick_q;
+  logic                           visit_grant;
   logic [8:0]                     queue_qp [INSERT_DEPTH];
-  logic [11:0]                    queue_base [INSERT_DEPTH];
-  logic [11:0]                    queue_delay [INSERT_DEPTH];
+  logic signed [13:0]             queue_offset [INSERT_DEPTH];
+  logic [7:0]                     queue_target [INSERT_DEPTH];
   logic [INSERT_POINTER_BITS-1:0] queue_read;
   logic [INSERT_POINTER_BITS-1:0] queue_write;
   logic [3:0]                     queue_count;
   logic                           queue_pop;
 
   always_ff @(posedge clk) begin
+    for (int index = 0; index < INSERT_DEPTH; index++) begin
+      if (visit_grant) begin
+        queue_offset[index] <= queue_offset[index] - 14'sd1;
+      end
+    end
     if (insert_valid) begin
       queue_qp[queue_write] <= insert_qp;
-      queue_base[queue_write] <= insert_base;
-      queue_delay[queue_write] <= insert_delay;
+      queue_offset[queue_write] <= 14'(signed'(insert_base - visit_tick_q)) + 14'(insert_delay) - 14'(visit_grant);
+      queue_target[queue_write] <= insert_base[7:0] + insert_delay[7:0];
     end
   end
 
@@ -148,7 +156,6 @@ module qrl_slice_wheel
   logic        last_valid;
   logic [7:0]  last_slot;
   logic [31:0] last_content;
-  logic [11:0] visit_tick_q;
 
   logic        ram_enable;
   logic        ram_write;
@@ -161,7 +168,6 @@ module qrl_slice_wheel
   logic [8:0]  insert_old_head;
   logic [8:0]  insert_old_tail;
   logic [31:0] insert_new;
-  logic        visit_grant;
   logic        visit_hit;
   logic [7:0]  next_visit_slot;
   logic        pending_free;
@@ -169,26 +175,14 @@ module qrl_slice_wheel
 
   assign next_visit_slot = visit_tick_q[7:0] + 8'd1;
 
-  // Slot of the insert at the queue head, placed 1 to 255 slots after the visited one. It is
-  // formed a cycle ahead and used only if neither the head nor the visited slot moved since.
-  logic queue_slot_valid;
-
-  always_ff @(posedge clk) begin
-    logic signed [13:0] offset;
-    offset = 14'(signed'(queue_base[queue_read] - visit_tick_q)) + 14'(queue_delay[queue_read]);
-    if (offset < 14'sd1) begin
-      offset = 14'sd1;
-    end else if (offset > 14'sd255) begin
-      offset = 14'sd255;
-    end
-    queue_slot <= visit_tick_q[7:0] + offset[7:0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      queue_slot_valid <= 1'b0;
+  // Slot of the insert at the queue head, placed 1 to 255 slots after the visited one
+  always_comb begin
+    if (queue_offset[queue_read] < 14'sd1) begin
+      queue_slot = visit_tick_q[7:0] + 8'd1;
+    end else if (queue_offset[queue_read] > 14'sd255) begin
+      queue_slot = visit_tick_q[7:0] + 8'd255;
     end else begin
-      queue_slot_valid <= queue_count != 4'd0 && !queue_pop && !visit_grant && !init_active;
+      queue_slot = queue_target[queue_read];
     end
   end
 
@@ -253,7 +247,7 @@ module qrl_slice_wheel
 
   // The visitor goes first once it asks, so inserts load only while it does not.
   assign pending_free = !pending_valid || insert_write;
-  assign queue_pop = !init_active && queue_slot_valid && pending_free && !slot_request && !visit_grant
+  assign queue_pop = !init_active && queue_count != 4'd0 && pending_free && !slot_request && !visit_grant
                   && link_count <= 3'(LINK_DEPTH - 2);
 
   always_ff @(posedge clk) begin

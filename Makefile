@@ -285,3 +285,5 @@ ci:
 
 clean:
 	rm -rf $(S) $(T)
+
+include flow/checks.mk

@@ -4,7 +4,6 @@ yosys -import
 set design $::env(DESIGN)
 set out $::env(OUT_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set period $::env(CLOCK_PERIOD_PS)
 
 # Libraries
 set cell_libs {}
@@ -68,11 +67,21 @@ opt
 
 setundef -zero
 
+# Delay mapping. The default script leaves every gate at its smallest size and unbuffered, and its delay
+# target changes nothing, so we restructure for depth (&synch2, &if -g) and let ABC buffer and size against
+# the Liberty tables. ABC sees no wires, so placement still repairs the long nets.
+set abc_constr $out/abc.constr
+set file [open $abc_constr w]
+puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $file "set_load 3.0"
+close $file
+
+set abc_script "+&get,-n;&st;&dch;&nf;&st;&syn2;&if,-g,-K,6;&synch2;&nf;&put;buffer,-c;topo;upsize,-c;dnsize,-c;stime,-p"
 set abc_libs {}
 foreach lib $cell_libs {
   lappend abc_libs -liberty $lib
 }
-abc -D $period {*}$abc_libs {*}$dont_use_args
+abc -script $abc_script -constr $abc_constr {*}$abc_libs {*}$dont_use_args
 opt_clean -purge
 
 splitnets

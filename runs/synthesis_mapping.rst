@@ -43,12 +43,18 @@ restructure, ``&nf``, buffer and size (chosen)                29,128  -353.7    
 the platform's ``abc_speed.script``                           29,615  -420.6    -89,886     8,647
 ``strash; dch; map -B 0.9``, buffer and size                  32,753  -349.2    -51,938     8,833
 restructure, then ``map -B 0.9``, buffer and size             32,039  -365.6    -100,046    8,653
+the chosen script on the prefix trees alone, then the rest    30,846  -553.2    -781,048    8,766
 ============================================================  ======  ========  ==========  =========
 
 Most of the gain comes from buffering and sizing, because restructuring alone leaves the WNS worse than
 the stock script's. The ``map -B 0.9`` script has the best TNS, but it costs 3,600 more cells and widens
 the slice by 4.4 um against 2.3 um for the chosen script (the floorplan sizes the core from the
 netlist's area), so we took the smaller one.
+
+Mapping the Sklansky trees in an ABC run of their own, so that ABC could not rebuild them as ripple
+chains, was far worse. Its worst path starts with a BUFx3 and five BUFx2 in series on
+``u_visitor.rotate[0]``, most likely because each run buffers the inputs that both share, and the second
+run also takes the carries as arriving at time zero.
 
 Results
 -------

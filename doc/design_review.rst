@@ -40,7 +40,8 @@ Ordinary operation
      - Per-bank arbitration (arrival first, release with an age limit), a
        per-bank write queue searched by the bypass, and the link field masked
        out of every other write.
-     - ``review``: arrivals and wheel traffic on one bank of one slice
+     - ``review``: arrivals and wheel traffic on one bank of one slice, and
+       wheel links queued while two QPs of one bank alternate every cycle
    * - O3
      - 80 backlogged QPs at one 64 B descriptor per 2 ticks need 40 visits a
        tick, but only 31 reinserting visits fit. Once the visitor lags, a
@@ -137,7 +138,8 @@ Limits, errors and mode changes
      - A QP owns a reserved tail only while pending, taken at its first
        append.
      - ``reset``: appends on two QPs of one slice in consecutive cycles after
-       reset
+       reset, and a whole turn of the wheel after a reset that came while QPs
+       shared wheel slots
 
 Budgets
 -------

@@ -1342,6 +1342,38 @@ module qrl_tb;
       void'(send(pick(0, 2047), pick(0, 255), pick(0, 500)));
     end
     drain(4000, "after second reset");
+
+    // A reset while QPs of every slice share wheel slots, then a whole turn of the wheel in which every new pending
+    // descriptor must still be released in time
+    set_prescaler(16);
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 1, 8, 4);
+    end
+    for (int qp = 600; qp < 664; qp++) begin
+      set_qp(qp, 1);
+    end
+    cycles(64);
+    for (int qp = 600; qp < 664; qp++) begin
+      void'(send(qp, 48 + qp % 8, 64));
+      void'(send(qp, 48 + qp % 8, 64));
+    end
+    wait_offers(400);
+    cycles(100);
+    apply_reset(8, 0);
+    wait_init();
+    set_prescaler(16);
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 0, 64, 4);
+    end
+    cycles(64);
+    for (int round = 0; round < 18; round++) begin
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        void'(send(slice + 4 * (300 + round), 56 + slice, 64));
+        void'(send(slice + 4 * (300 + round), 56 + slice, 64, 0, (8 - 1) * 16 + 1, (8 + 2) * 16 + 60));
+      end
+      cycles(240);
+    end
+    drain(2000, "a turn of the wheel after a reset with shared slots");
   endtask
 
   // Arrivals on a QP while the visitor drains it, and wheel traffic on one bank
@@ -1415,6 +1447,27 @@ module qrl_tb;
       void'(send(qp, 31, 32, (offset * 7) % 5));
       drain(1000, "arrivals during a later visit context");
       cycles(64);
+    end
+
+    // Wheel links queued while two QPs of the same bank alternate in every cycle, which keeps the bank's write port
+    // busy and its read port free. The slot behind them must still be visited in time, and each of its three
+    // releases may wait 16 cycles behind the arrivals.
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 6, 64, 4);
+      for (int index = 0; index < 3; index++) begin
+        set_qp(slice + 16 * (100 + index), 6);
+      end
+    end
+    cycles(64);
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      for (int index = 0; index < 3; index++) begin
+        void'(send(slice + 16 * (100 + index), 36, 64));
+        void'(send(slice + 16 * (100 + index), 36, 64, 0, (8 - 1) * 16 + 1, (8 + 2) * 16 + 3 * 17 + 60));
+      end
+      for (int index = 0; index < 600; index++) begin
+        void'(send(slice + 16 * (103 + index % 2), 37 + index % 8, 16));
+      end
+      drain(2000, "wheel links under a busy write port");
     end
 
     // Visits well under the 31 a tick that the specification allows at the default prescaler: 256 QPs covered after

@@ -220,7 +220,9 @@ Second reading
      - high
      - An append that writes an entry that the visitor has already read
        discards that read, which is repeated after the write.
-     - ``review``: append into an entry read for release
+     - Not reached. ``review`` sends arrivals on QPs while the visitor works
+       on them, but a probe of every run found no release read of an entry
+       that an append then wrote, and the discard branches are uncovered.
    * - R4
      - A QP at 4,000 B/tick that once went into debt keeps a pending list
        while 64 B descriptors arrive at two in three cycles. Each arrival

@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .SECONDARY:
 
 BUILD := build
-THREADS := 8
+THREADS := 6
 PERIOD_PS := 1119.8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -83,8 +83,9 @@ $(S)/2_floorplan.stamp: $(S)/1_synth.v FORCE
 $(S)/2_floorplan.odb: $(S)/2_floorplan.stamp
 	DESIGN=qrl_slice BUILD_DIR=$(S) THREADS=$(THREADS) $(OPENROAD) flow/lib/floorplan.tcl 2>&1 | tee $(S)/2_floorplan.log
 
+# The outline and the slices' places follow from the abstract alone; their timing views count from 3_place on.
 $(T)/2_floorplan.stamp: $(T)/1_synth.v $(SLICE_VIEWS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(FLOORPLAN_SCRIPTS) $(call LEVEL_FILES,qrl_top)
+	@$(STAMP) $@ $< $(filter %.lef,$(SLICE_VIEWS)) $(FLOORPLAN_SCRIPTS) $(call LEVEL_FILES,qrl_top)
 
 $(T)/2_floorplan.odb: $(T)/2_floorplan.stamp
 	DESIGN=qrl_top BUILD_DIR=$(T) THREADS=$(THREADS) $(BLOCK_VIEWS_qrl_top) \
@@ -100,7 +101,8 @@ $(BUILD)/%/3_2_place_scan.odb: $(BUILD)/%/3_2_place_scan.stamp
 
 # Repair and detailed placement
 $(BUILD)/%/3_place.stamp: $(BUILD)/%/3_2_place_scan.odb FORCE
-	@$(STAMP) $@ $< $(DETAIL_SCRIPTS) constraints/$*_func.sdc constraints/$*_common.sdc $(call LEVEL_FILES,$*)
+	@$(STAMP) $@ $< $(DETAIL_SCRIPTS) constraints/$*_func.sdc constraints/$*_common.sdc $(call LEVEL_FILES,$*) \
+	  $(BLOCK_FILES_$*)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp
 	DESIGN=$* BUILD_DIR=$(BUILD)/$* THREADS=$(THREADS) $(BLOCK_VIEWS_$*) \
@@ -151,7 +153,7 @@ TIMED_INPUTS = constraints/$*_func.sdc constraints/$*_common.sdc $(LIB_SCRIPTS) 
 
 # Clock tree and timing repair
 $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/lib/cts.tcl flow/$*/clock.tcl $(TIMED_INPUTS) -s "$(SETUP_ITERATIONS)"
+	@$(STAMP) $@ $< flow/lib/cts.tcl flow/lib/macro_clocks.tcl flow/$*/clock.tcl $(TIMED_INPUTS) -s "$(SETUP_ITERATIONS)"
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp
 	$(STAGE_ENV) $(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(BUILD)/$*/4_cts.log
@@ -214,12 +216,14 @@ $(T)/6_final.gds: $(S)/6_final.gds
 
 # Hand-off views: the abstract and one Liberty a corner, each in a session with that corner alone
 views/qrl_slice.lef: $(S)/6_final.lef
+	mkdir -p $(@D)
 	cp $< $@
 
 $(S)/views.stamp: $(S)/6_final.odb FORCE
 	@$(STAMP) $@ $< flow/lib/views.tcl constraints/qrl_slice_func.sdc constraints/qrl_slice_common.sdc $(LIB_SCRIPTS)
 
 views/qrl_slice_%.lib: $(S)/views.stamp
+	mkdir -p $(@D)
 	DESIGN=qrl_slice BUILD_DIR=$(S) THREADS=$(THREADS) CORNER=$* VIEWS_DIR=views \
 	  $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(S)/views_$*.log
 

@@ -14,10 +14,19 @@ source flow/lib/rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
 
+# A buffer at every port. The scan enable is held by case analysis in both modes, which would keep it out
+# of buffer_ports and repair_design, and it reaches every flop, so it gets its buffer and tree here too.
+unset_case_analysis [get_ports scan_en]
+buffer_ports
+
 # Slew, capacitance and long wires
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 write_db $build/3_3_place_resized.odb
+
+# One free site beside every cell leaves the detailed router room for M1 pin access on M2.
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # A crowded strip can leave a cell more than the default reach from a free site.
 detailed_placement -max_displacement {2000 400}

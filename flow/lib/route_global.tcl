@@ -17,11 +17,14 @@ set block [ord::get_db_block]
 # Signals from M2: M1 holds the cells' pins and rails. The tree stays on the two layers below the top.
 # East-west wires cross a column of SRAMs only on M2 and M4 in the gap between them, since the SRAMs block
 # M1 to M4. M4 carries few cell connections, so it keeps nearly all of its tracks: at 0.25 the slice's
-# nets overflowed through the SRAMs there. The last few overflows were M3 wires beside an SRAM's corner at
-# the mouth of its channel, which 0.2 on M2 and M3 and more iterations leave room for.
+# nets overflowed through the SRAMs there.
+# Nearly every cell pin is reached from M2, and with M2 at 0.2 the first detailed-route pass left 8,000
+# of its 12,239 violations on M2, most of them end-of-line keep-outs between access stubs and wires
+# passing over the cells. M2 therefore keeps half of its tracks for pin access.
 set top_layer [lindex $routing_layers 1]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-M3 0.2
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.05
 global_route -congestion_iterations 50 -congestion_report_file $build/5_1_grt.congestion.rpt -verbose
 

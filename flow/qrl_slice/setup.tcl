@@ -16,6 +16,7 @@ set strap_pitch 5.4
 
 # Placement
 set place_density 0.62
+set cell_padding 1
 set routing_layers {M1 M5}
 # SLVT stays in reserve for timing repair, which may use it on up to a quarter of the cells.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *_ASAP7_75t_SL}

@@ -220,9 +220,14 @@ Second reading
      - high
      - An append that writes an entry that the visitor has already read
        discards that read, which is repeated after the write.
-     - Not reached. ``review`` sends arrivals on QPs while the visitor works
-       on them, but a probe of every run found no release read of an entry
-       that an append then wrote, and the discard branches are uncovered.
+     - Not reached. ``review`` sends two descriptors on a QP of every slice at
+       each of 64 consecutive cycles around the visit that empties its list,
+       once plainly and once with the first of them held, and checks order,
+       loss, duplication and contents. No append in any run wrote an entry that
+       the visitor had read, the discard branches stay uncovered, and a mutant
+       with the discard turned off survives the bench. The visitor in the RTL
+       stops reading ahead at the tail that it knows, so we have found no input
+       that reaches the case.
    * - R4
      - A QP at 4,000 B/tick that once went into debt keeps a pending list
        while 64 B descriptors arrive at two in three cycles. Each arrival

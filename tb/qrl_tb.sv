@@ -1376,6 +1376,47 @@ module qrl_tb;
     drain(2000, "a turn of the wheel after a reset with shared slots");
   endtask
 
+  // Appends around the visit that empties a list, on every slice
+  // A 1,024 B descriptor leaves the QP's bucket (burst and rate 128 B) 896 B in debt, so the two 64 B descriptors
+  // behind it are both released by the visit 8 ticks later, whichever tick they were charged in. Each round starts at
+  // the tick phase of the round before and sends the next pair one cycle later than the last, so over 64 rounds the
+  // pair reaches the slice in every cycle from well before that visit to well after it. Odd rounds make the first of
+  // the pair short, and on a tenant in debt it is held, so its append writes a hold entry and then itself.
+  task automatic sweep_tail_appends(int late_tenant, int odd_length);
+    int anchor;
+    int first_release[$];
+    int length;
+    longint start;
+    anchor = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+      if (anchor > 0 && deliver_cycle_of.exists(anchor)) begin
+        start = deliver_cycle_of[anchor]
+              + model.prescaler * ((cycle + 32 - deliver_cycle_of[anchor]) / model.prescaler + 1);
+        while (cycle < start) @(negedge clk);
+      end
+
+      first_release.delete();
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        void'(send(1920 + slice, 40 + slice, 1024));
+      end
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        first_release.push_back(send(1920 + slice, 40 + slice, 64, 0, 6 * model.prescaler));
+      end
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        void'(send(1920 + slice, 40 + slice, 64, 0, 6 * model.prescaler));
+      end
+      length = offset % 2 == 0 ? 64 : odd_length;
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        void'(send(1920 + slice, late_tenant + slice, length, slice == 0 ? 84 + offset : 0));
+      end
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        void'(send(1920 + slice, 40 + slice, 64));
+      end
+      drain(600, "arrivals around the visit that empties a list");
+      anchor = first_release[0];
+    end
+  endtask
+
   // Arrivals on a QP while the visitor drains it, and wheel traffic on one bank
   task automatic test_review();
     int qp;
@@ -1400,6 +1441,15 @@ module qrl_tb;
       drain(1000, "arrivals during a visit");
       cycles(64);
     end
+
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 9, 1024, 8);
+      set_qp(1920 + slice, 9);
+      set_tenant(48 + slice, 64, 1);
+    end
+    cycles(64);
+    sweep_tail_appends(40, 0);
+    sweep_tail_appends(48, 16);
 
     set_profile(0, 1, 64, 4);
     for (int index = 1; index <= 32; index++) begin

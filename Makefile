@@ -102,10 +102,10 @@ $(BUILD)/%/3_2_place_scan.odb: $(BUILD)/%/3_2_place_scan.stamp
 # Repair and detailed placement
 $(BUILD)/%/3_place.stamp: $(BUILD)/%/3_2_place_scan.odb FORCE
 	@$(STAMP) $@ $< $(DETAIL_SCRIPTS) constraints/$*_func.sdc constraints/$*_common.sdc $(call LEVEL_FILES,$*) \
-	  $(BLOCK_FILES_$*)
+	  $(BLOCK_FILES_$*) -s "$(SETUP_ITERATIONS)"
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp
-	DESIGN=$* BUILD_DIR=$(BUILD)/$* THREADS=$(THREADS) $(BLOCK_VIEWS_$*) \
+	DESIGN=$* BUILD_DIR=$(BUILD)/$* THREADS=$(THREADS) SETUP_ITERATIONS=$(SETUP_ITERATIONS) $(BLOCK_VIEWS_$*) \
 	  $(OPENROAD) flow/lib/place_detail.tcl 2>&1 | tee $(BUILD)/$*/3_place.log
 
 

@@ -25,6 +25,18 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 write_db $build/3_3_place_resized.odb
 
+# Setup repair on the placement's wire estimate, as the stock flows do before the tree. SLVT is let in
+# here, within the quarter of the cells that the plan allows. The slack before it is kept in the log, since
+# that is the RTL's own figure.
+estimate_parasitics -placement
+puts "before setup repair:"
+report_wns -digits 1
+report_tns -digits 1
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [lsearch -all -inline -not $dont_use *_SL]
+repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS)
+set_dont_use $dont_use
+
 # One free site beside every cell leaves the detailed router room for M1 pin access on M2.
 set_placement_padding -global -left $cell_padding -right $cell_padding
 

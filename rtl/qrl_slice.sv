@@ -40,8 +40,6 @@ module qrl_slice
 
   // Full bucket of the default profile, last 0, empty list
   localparam logic [63:0] QP_INIT_WORD = {18'(int'(BURST_DEFAULT) * 128), 46'd0};
-  localparam logic [63:0] SWEEP_MASK = {30'h3fffffff, 34'd0};
-  localparam logic [63:0] LINK_MASK = {55'd0, 9'h1ff};
 
   // ---------------------------------------------------------------------------
   // Reset registers
@@ -193,15 +191,14 @@ module qrl_slice
   logic [RATE_BITS-1:0]                     profile_write_rate;
   logic [BURST_BITS-1:0]                    profile_write_burst;
 
-  logic            bank_read_valid;
-  logic [1:0]      bank_read_bank;
+  logic [3:0]      bank_read_valid;
   logic [6:0]      bank_read_address;
   logic [3:0][63:0] bank_read_data;
   logic            bank_write_valid;
   logic [1:0]      bank_write_bank;
+  logic [3:0]      bank_write_next;
   logic [6:0]      bank_write_address;
-  logic [63:0]     bank_write_data;
-  logic [63:0]     bank_write_mask;
+  logic [63:9]     bank_write_data;
 
   logic [4:0]      pool_available;
   logic            pool_reserve_valid;
@@ -230,11 +227,15 @@ module qrl_slice
   logic [11:0]     insert_delay;
   logic [1:0]      delay_count;
   logic [3:0]      insert_count;
+  logic            insert_taken;
 
   logic            link_valid;
   logic [8:0]      link_qp;
   logic [8:0]      link_value;
   logic            link_take;
+  logic            link_write_valid;
+  logic [8:0]      link_write_qp;
+  logic [8:0]      link_write_value;
 
   logic            visitor_valid;
   logic            visitor_release;
@@ -275,6 +276,7 @@ module qrl_slice
   logic            output_valid;
   logic [63:0]     output_data;
   logic [3:0]      output_occupancy;
+  logic            output_leaving;
 
   logic            issue_valid;
   logic            issue_state;
@@ -284,13 +286,13 @@ module qrl_slice
   logic [3:0][8:0] stage_qp;
   logic            config_in_flight;
   logic            sweep_block;
-  logic [3:0]      bank_read_busy;
   logic [3:0]      bank_write_busy;
-  logic            sweep_read_valid;
+  logic            sweep_read_request;
+  logic            sweep_read_grant;
   logic [1:0]      sweep_bank;
   logic [6:0]      sweep_address;
   logic            sweep_write_valid;
-  logic [63:0]     sweep_write_data;
+  logic [63:34]    sweep_write_data;
 
   qrl_slice_profiles #(
     .PROFILE_COUNT (PROFILE_COUNT)
@@ -335,7 +337,9 @@ module qrl_slice
     .visitor_take         (visitor_take),
     .hold_issue           (hold_issue),
     .output_occupancy     (output_occupancy),
+    .output_leaving       (output_leaving),
     .insert_count         (insert_count),
+    .insert_taken         (insert_taken),
     .delay_count          (delay_count),
     .pool_available       (pool_available),
     .pool_reserve_valid   (pool_reserve_valid),
@@ -349,14 +353,13 @@ module qrl_slice
     .profile_write_rate   (profile_write_rate),
     .profile_write_burst  (profile_write_burst),
     .bank_read_valid      (bank_read_valid),
-    .bank_read_bank       (bank_read_bank),
     .bank_read_address    (bank_read_address),
     .bank_read_data       (bank_read_data),
     .bank_write_valid     (bank_write_valid),
     .bank_write_bank      (bank_write_bank),
+    .bank_write_next      (bank_write_next),
     .bank_write_address   (bank_write_address),
     .bank_write_data      (bank_write_data),
-    .bank_write_mask      (bank_write_mask),
     .free_head            (free_head),
     .free_pop_count       (free_pop_count),
     .free_unreserve_count (free_unreserve_count),
@@ -437,6 +440,7 @@ module qrl_slice
     .insert_base  (insert_base),
     .insert_delay (insert_delay),
     .insert_count (insert_count),
+    .insert_taken (insert_taken),
     .link_valid   (link_valid),
     .link_qp      (link_qp),
     .link_value   (link_value),
@@ -454,7 +458,7 @@ module qrl_slice
   qrl_slice_visitor #(
     .CONTEXTS   (CONTEXTS),
     .TAG_BITS   (TAG_BITS),
-    .LINK_DEPTH (LINK_DEPTH)
+    .LINK_DEPTH (LINK_DEPTH + 1)
   ) u_visitor (
     .clk              (clk),
     .reset            (reset),
@@ -471,8 +475,8 @@ module qrl_slice
     .word_read_data   (word_read_data),
     .stage_state      (stage_state),
     .stage_qp         (stage_qp),
-    .queued_link      (queued_link),
-    .queued_qp        (queued_qp),
+    .queued_link      ({link_write_valid, queued_link}),
+    .queued_qp        ({link_write_qp, queued_qp}),
     .pool_read_valid  (pool_read_valid),
     .pool_read_index  (pool_read_index),
     .pool_read_grant  (pool_read_grant),
@@ -505,9 +509,9 @@ module qrl_slice
     .tick             (tick),
     .profile_rate     (profile_rate),
     .profile_burst    (profile_burst),
-    .bank_read_busy   (bank_read_busy),
     .bank_write_busy  (bank_write_busy),
-    .read_valid       (sweep_read_valid),
+    .read_request     (sweep_read_request),
+    .read_grant       (sweep_read_grant),
     .read_bank        (sweep_bank),
     .read_address     (sweep_address),
     .bank_read_data   (bank_read_data),
@@ -533,7 +537,8 @@ module qrl_slice
     .rel_ready  (rel_ready),
     .rel_valid  (rel_valid),
     .rel_data   (rel_data),
-    .occupancy  (output_occupancy)
+    .occupancy  (output_occupancy),
+    .leaving    (output_leaving)
   );
 
   // ---------------------------------------------------------------------------
@@ -542,8 +547,10 @@ module qrl_slice
 
   // Read ports: the pipeline first, then the visitor's walk, then the sweep. Write ports: the
   // pipeline's write-back first, then link writes, then the sweep.
-  assign word_read_grant = word_read_valid && !(bank_read_valid && bank_read_bank == word_read_qp[1:0]);
-  assign link_take = link_valid && !init_active && !(bank_write_valid && bank_write_bank == link_qp[1:0]);
+  assign word_read_grant = word_read_valid && !bank_read_valid[word_read_qp[1:0]];
+  assign sweep_read_grant = sweep_read_request && !bank_read_valid[sweep_bank]
+                         && !(word_read_valid && word_read_qp[1:0] == sweep_bank);
+  assign link_take = link_valid && !init_active && !bank_write_next[link_qp[1:0]];
   assign hold_issue = sweep_block || link_urgent;
 
   always_ff @(posedge clk) begin
@@ -554,9 +561,52 @@ module qrl_slice
 
   assign word_read_data = bank_read_data[word_read_bank][28:0];
 
+  // Link writes are granted a cycle ahead, for a cycle in which the pipeline does not write that
+  // bank, and wait in a register. The masks of the next cycle's writes then load into flops,
+  // because each mask net reaches a whole row of macro pins.
+  logic       init_next;
+  logic [3:0] link_next;
+  logic [3:0] mask_tokens;
+  logic [3:0] mask_list;
+  logic [3:0] mask_link;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_write_valid <= 1'b0;
+    end else begin
+      link_write_valid <= link_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_take) begin
+      link_write_qp <= link_qp;
+      link_write_value <= link_value;
+    end
+  end
+
+  assign init_next = !init_done && init_count != 8'd255;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      link_next[bank] = link_take && link_qp[1:0] == 2'(bank);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mask_tokens <= '1;
+      mask_list <= '1;
+      mask_link <= '1;
+    end else begin
+      mask_tokens <= ~link_next;
+      mask_list <= {4{init_next}} | bank_write_next;
+      mask_link <= {4{init_next}} | link_next;
+    end
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_state_bank
     logic        pipeline_read;
-    logic        walk_read;
     logic        pipeline_write;
     logic        link_write;
     logic        sweep_write;
@@ -567,49 +617,58 @@ module qrl_slice
     logic [63:0] write_data;
     logic [63:0] write_mask;
 
-    assign pipeline_read = bank_read_valid && bank_read_bank == 2'(bank);
-    assign walk_read = word_read_grant && word_read_qp[1:0] == 2'(bank);
+    logic        walk_request;
+    logic        sweep_request;
+
+    // The port is enabled by any request, and the late pipeline grant only steers the address.
+    assign pipeline_read = bank_read_valid[bank];
+    assign walk_request = word_read_valid && word_read_qp[1:0] == 2'(bank);
+    assign sweep_request = sweep_read_request && sweep_bank == 2'(bank);
     assign pipeline_write = bank_write_valid && bank_write_bank == 2'(bank);
-    assign link_write = link_take && link_qp[1:0] == 2'(bank);
+    assign link_write = link_write_valid && link_write_qp[1:0] == 2'(bank);
     assign sweep_write = sweep_write_valid && sweep_bank == 2'(bank);
-    assign bank_read_busy[bank] = pipeline_read || walk_read;
     assign bank_write_busy[bank] = pipeline_write || link_write;
 
     always_comb begin
       read_address = sweep_address;
       if (pipeline_read) begin
         read_address = bank_read_address;
-      end else if (walk_read) begin
+      end else if (walk_request) begin
         read_address = word_read_qp[8:2];
       end
     end
 
-    assign read_enable = pipeline_read || walk_read || (sweep_read_valid && sweep_bank == 2'(bank));
+    assign read_enable = pipeline_read || walk_request || sweep_request;
+
+    // Each writer owns fixed fields. Tokens and last are written by every writer but the link
+    // writes, the list fields by the pipeline and init, and the link by link writes and init.
+    assign write_enable = init_active ? !init_count[7] : pipeline_write || link_write || sweep_write;
 
     always_comb begin
-      write_enable = 1'b0;
-      write_address = bank_write_address;
-      write_data = bank_write_data;
-      write_mask = bank_write_mask;
+      write_address = sweep_address;
       if (init_active) begin
-        write_enable = !init_count[7];
         write_address = init_count[6:0];
-        write_data = QP_INIT_WORD;
-        write_mask = '1;
       end else if (pipeline_write) begin
-        write_enable = 1'b1;
+        write_address = bank_write_address;
       end else if (link_write) begin
-        write_enable = 1'b1;
-        write_address = link_qp[8:2];
-        write_data = {55'd0, link_value};
-        write_mask = LINK_MASK;
-      end else if (sweep_write) begin
-        write_enable = 1'b1;
-        write_address = sweep_address;
-        write_data = sweep_write_data;
-        write_mask = SWEEP_MASK;
+        write_address = link_write_qp[8:2];
       end
     end
+
+    always_comb begin
+      write_data[63:34] = sweep_write_data;
+      if (init_active) begin
+        write_data[63:34] = QP_INIT_WORD[63:34];
+      end else if (pipeline_write) begin
+        write_data[63:34] = bank_write_data[63:34];
+      end
+    end
+
+    assign write_data[33:9] = bank_write_data[33:9] & {25{!init_active}};
+    assign write_data[8:0] = link_write_value & {9{!init_active}};
+    assign write_mask[63:34] = {30{mask_tokens[bank]}};
+    assign write_mask[33:9] = {25{mask_list[bank]}};
+    assign write_mask[8:0] = {9{mask_link[bank]}};
 
     qrl_rf_128x64 u_state (
       .clk        (clk),

@@ -193,7 +193,21 @@ module qrl_slice_allocator #(
     end
   end
 
-  assign available = count - COUNT_BITS'(popped) - reserved;
+  // Entries free for reservation, kept in a register for the issue stage. The entries that the
+  // charge stage reserved and did not take come back one cycle late, so the register is never
+  // above count - popped - reserved.
+  logic [1:0] returned;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      returned <= 2'd0;
+      available <= '0;
+    end else begin
+      returned <= unreserve_count - pop_count;
+      available <= available + COUNT_BITS'(push_count) + COUNT_BITS'(returned)
+                 - (reserve_valid ? COUNT_BITS'(reserve_count) : '0);
+    end
+  end
 
   always_comb begin
     for (int entry = 0; entry < 3; entry++) begin

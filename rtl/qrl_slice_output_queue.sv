@@ -13,7 +13,8 @@ module qrl_slice_output_queue #(
   input  logic        rel_ready,
   output logic        rel_valid,
   output logic [63:0] rel_data,
-  output logic [3:0]  occupancy
+  output logic [3:0]  occupancy,
+  output logic        leaving
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -79,6 +80,17 @@ module qrl_slice_output_queue #(
     end
   end
 
-  assign occupancy = count + 4'(rel_valid);
+  // Words held, the rel register included, in a register of its own
+  assign leaving = rel_valid && rel_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      occupancy <= 4'd0;
+    end else if (push_valid && !leaving) begin
+      occupancy <= occupancy + 4'd1;
+    end else if (leaving && !push_valid) begin
+      occupancy <= occupancy - 4'd1;
+    end
+  end
 
 endmodule

@@ -40,7 +40,9 @@ module qrl_slice_pipeline
   // Issue limits
   input  logic                                    hold_issue,
   input  logic [3:0]                              output_occupancy,
+  input  logic                                    output_leaving,
   input  logic [3:0]                              insert_count,
+  input  logic                                    insert_taken,
   input  logic [1:0]                              delay_count,
   input  logic [4:0]                              pool_available,
   output logic                                    pool_reserve_valid,
@@ -57,15 +59,14 @@ module qrl_slice_pipeline
   output logic [BURST_BITS-1:0]                   profile_write_burst,
 
   // State banks
-  output logic                                    bank_read_valid,
-  output logic [1:0]                              bank_read_bank,
+  output logic [3:0]                              bank_read_valid,
   output logic [6:0]                              bank_read_address,
   input  logic [3:0][63:0]                        bank_read_data,
   output logic                                    bank_write_valid,
   output logic [1:0]                              bank_write_bank,
+  output logic [3:0]                              bank_write_next,
   output logic [6:0]                              bank_write_address,
-  output logic [63:0]                             bank_write_data,
-  output logic [63:0]                             bank_write_mask,
+  output logic [63:9]                             bank_write_data,
 
   // Pending pool
   input  logic [2:0][9:0]                         free_head,
@@ -127,8 +128,6 @@ module qrl_slice_pipeline
   localparam logic [1:0] RESULT_CONTINUE = 2'd2;
   localparam logic [1:0] RESULT_DONE = 2'd3;
 
-  localparam logic [63:0] STATE_MASK = {{55{1'b1}}, 9'd0};
-
   // Ops wait this long behind arrivals before they take the slot
   localparam logic [3:0] AGE_LIMIT = 4'd15;
 
@@ -178,6 +177,7 @@ module qrl_slice_pipeline
   logic [BURST_BITS-1:0] refill_burst;
   logic [4:0]  refill_mantissa;
   logic [3:0]  refill_shift;
+  logic [16:0] refill_need;
 
   // Charge stage
   logic        charge_valid;
@@ -202,8 +202,11 @@ module qrl_slice_pipeline
   logic [4:0]  charge_mantissa;
   logic [3:0]  charge_shift;
   logic [16:0] charge_need;
+  logic        charge_cover_sum;
+  logic        charge_cover_cap;
   logic [16:0] charge_cost;
   logic        charge_tick_advanced;
+  logic        charge_follows;
   logic [19:0] charge_add_kept;
   logic [19:0] charge_add_charged;
   logic [19:0] charge_over_kept;
@@ -214,6 +217,12 @@ module qrl_slice_pipeline
   logic [8:0]  write_qp;
   logic [17:0] write_tokens;
   logic [17:0] write_tokens_later;
+  logic        write_cover;
+  logic        write_cover_later;
+  logic        write_pool_valid;
+  logic [9:0]  write_pool_index;
+  logic        second_valid;
+  logic [9:0]  second_index;
   logic [11:0] write_last;
   logic [4:0]  write_profile;
   logic [9:0]  write_head;
@@ -222,9 +231,9 @@ module qrl_slice_pipeline
   // Copy of the write-back stage one cycle later
   logic [63:9] late_word;
 
-  logic [63:0] write_word;
+  logic [63:9] write_word;
 
-  assign write_word = {write_tokens, write_last, write_profile, write_head, write_tail, 9'd0};
+  assign write_word = {write_tokens, write_last, write_profile, write_head, write_tail};
 
   // ---------------------------------------------------------------------------
   // Issue
@@ -284,11 +293,10 @@ module qrl_slice_pipeline
   logic [3:0]        answer_age;
   logic              answer_ready;
   logic              answer_push;
+  logic              answer_hold;
   logic              answer_block;
 
   // Room behind the issue stage
-  logic [2:0]  outputs_in_flight;
-  logic [2:0]  inserts_in_flight;
   logic        output_room;
   logic        insert_room;
 
@@ -299,15 +307,6 @@ module qrl_slice_pipeline
   function automatic logic may_insert(input logic valid, input logic [2:0] op_type);
     may_insert = valid && (op_type == OP_ARRIVAL || op_type == OP_RELEASE);
   endfunction
-
-  assign outputs_in_flight = 3'(may_output(read_valid, read_type))
-                           + 3'(may_output(refill_valid, refill_type))
-                           + 3'(may_output(charge_valid, charge_type));
-  assign inserts_in_flight = 3'(may_insert(read_valid, read_type))
-                           + 3'(may_insert(refill_valid, refill_type))
-                           + 3'(may_insert(charge_valid, charge_type));
-  assign output_room = 5'(output_occupancy) + 5'(outputs_in_flight) + 5'(answer_waiting) < 5'(OUTPUT_CAPACITY);
-  assign insert_room = 5'(insert_count) + 5'(inserts_in_flight) + 5'(delay_count) < 5'(INSERT_CAPACITY);
 
   // Arbitration
   logic [1:0]  drain;
@@ -359,12 +358,46 @@ module qrl_slice_pipeline
     end
   end
 
+  // Both rooms are counted for the next cycle and kept in flip-flops, so the arbitration starts
+  // from registers. An op is counted from its issue until its output is in the output queue or
+  // its insert in the wheel's queue. The op in the charge stage counts as an output until its
+  // decision is known one cycle later.
+  logic       output_issue;
+  logic       insert_issue;
+  logic       answer_next;
+  logic [4:0] output_claims;
+  logic [4:0] insert_claims;
+
+  assign output_issue = arrival_take || (visitor_take && visitor_release);
+  assign insert_issue = (arrival_take && !arrival_is_config) || (visitor_take && visitor_release);
+  assign answer_next = answer_hold || (answer_waiting && !answer_push);
+
+  assign output_claims = 5'(output_occupancy)
+                       + 5'(answer_push || (may_output(charge_valid, charge_type) && !answer_hold))
+                       + 5'(output_issue)
+                       + 5'(may_output(read_valid, read_type))
+                       + 5'(may_output(refill_valid, refill_type))
+                       + 5'(answer_next);
+  assign insert_claims = 5'(insert_count) + 5'(delay_count) + 5'(insert_valid)
+                       + 5'(insert_issue)
+                       + 5'(may_insert(read_valid, read_type))
+                       + 5'(may_insert(refill_valid, refill_type))
+                       + 5'(may_insert(charge_valid, charge_type));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_room <= 1'b1;
+      insert_room <= 1'b1;
+    end else begin
+      output_room <= output_leaving ? output_claims < 5'(OUTPUT_CAPACITY + 1) : output_claims < 5'(OUTPUT_CAPACITY);
+      insert_room <= insert_taken ? insert_claims < 5'(INSERT_CAPACITY + 1) : insert_claims < 5'(INSERT_CAPACITY);
+    end
+  end
+
   // Issued op
   logic        issue_any;
   logic [2:0]  issue_type;
   logic [63:0] issue_payload;
-  logic        issue_needs_read;
-  logic        issue_ahead;
 
   assign issue_any = arrival_take || visitor_take;
 
@@ -383,22 +416,34 @@ module qrl_slice_pipeline
   end
 
   // A word that an op ahead will hand over through the bypass is not read, and the visitor and
-  // the sweep can use that bank's read port.
-  logic        ahead_read;
-  logic        ahead_refill;
-  logic        ahead_charge;
-  logic        ahead_write;
+  // the sweep can use that bank's read port. Both candidates are matched against the ops ahead
+  // before the arbitration, so the grant only selects the bank's read port.
+  logic [3:0]  arrival_ahead;
+  logic [3:0]  visitor_ahead;
+  logic [3:0]  issue_ahead;
+  logic        arrival_reads;
+  logic        visitor_reads;
 
-  assign ahead_read = read_valid && read_state && read_qp == issue_qp;
-  assign ahead_refill = refill_valid && refill_state && refill_qp == issue_qp;
-  assign ahead_charge = charge_valid && charge_state && charge_qp == issue_qp;
-  assign ahead_write = write_valid && write_qp == issue_qp;
-  assign issue_ahead = ahead_read || ahead_refill || ahead_charge || ahead_write;
-  assign issue_needs_read = issue_any && issue_state && !issue_ahead;
+  assign arrival_ahead = {write_valid && write_qp == arrival_qp,
+                          charge_valid && charge_state && charge_qp == arrival_qp,
+                          refill_valid && refill_state && refill_qp == arrival_qp,
+                          read_valid && read_state && read_qp == arrival_qp};
+  assign visitor_ahead = {write_valid && write_qp == visitor_qp,
+                          charge_valid && charge_state && charge_qp == visitor_qp,
+                          refill_valid && refill_state && refill_qp == visitor_qp,
+                          read_valid && read_state && read_qp == visitor_qp};
+  assign arrival_reads = arrival_state && arrival_ahead == 4'd0;
+  assign visitor_reads = visitor_ahead == 4'd0;
+  assign issue_ahead = arrival_take ? arrival_ahead : visitor_ahead;
 
-  assign bank_read_valid = issue_needs_read;
-  assign bank_read_bank = issue_qp[1:0];
-  assign bank_read_address = issue_qp[8:2];
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_read_valid[bank] = (arrival_take && arrival_reads && arrival_qp[1:0] == 2'(bank))
+                           || (visitor_take && visitor_reads && visitor_qp[1:0] == 2'(bank));
+    end
+  end
+
+  assign bank_read_address = arrival_take ? arrival_qp[8:2] : visitor_qp[8:2];
 
   assign pool_reserve_valid = arrival_take && !arrival_is_config;
   assign pool_reserve_count = arrival_need;
@@ -428,10 +473,10 @@ module qrl_slice_pipeline
       read_tag <= visitor_tag;
       read_stale <= visitor_stale;
       read_bank <= 4'b0001 << issue_qp[1:0];
-      read_from_refill <= ahead_read;
-      read_from_charge <= ahead_refill;
-      read_merge_write <= ahead_charge;
-      read_merge_late <= ahead_write;
+      read_from_refill <= issue_ahead[0];
+      read_from_charge <= issue_ahead[1];
+      read_merge_write <= issue_ahead[2];
+      read_merge_late <= issue_ahead[3];
     end
   end
 
@@ -467,7 +512,7 @@ module qrl_slice_pipeline
                     | ((now_read - bank_read_data[bank][QW_LAST_HI:QW_LAST_LO]) & {12{read_bank[bank]}});
     end
     if (read_merge_write) begin
-      read_word = write_word[63:9];
+      read_word = write_word;
     end else if (read_merge_late) begin
       read_word = late_word;
     end
@@ -478,7 +523,13 @@ module qrl_slice_pipeline
   assign read_age = read_merge_write ? read_age_write : read_merge_late ? read_age_late : read_age_bank;
 
   // Profile of the op. An op one or two behind an op on the same QP gets the profile from it,
-  // because its own word is only complete in a later stage.
+  // because its own word is only complete in a later stage. The length is held against every
+  // burst while the SRAM is read, and the profile then selects the result with the burst.
+  logic [13:0] read_length;
+  logic        read_length_below;
+
+  assign read_length = read_payload[DESC_LENGTH_HI:DESC_LENGTH_LO];
+
   always_comb begin
     logic [4:0] select;
     select = read_profile_op ? read_head_pointer[4:0] : read_word[QW_PROFILE_HI:QW_PROFILE_LO];
@@ -486,11 +537,13 @@ module qrl_slice_pipeline
     read_burst = '0;
     read_mantissa = '0;
     read_shift = '0;
+    read_length_below = 1'b0;
     for (int index = 0; index < PROFILE_COUNT; index++) begin
       read_rate = read_rate | (profile_rate[index] & {RATE_BITS{select == 5'(index)}});
       read_burst = read_burst | (profile_burst[index] & {BURST_BITS{select == 5'(index)}});
       read_mantissa = read_mantissa | (profile_mantissa[index] & {5{select == 5'(index)}});
       read_shift = read_shift | (profile_shift[index] & {4{select == 5'(index)}});
+      read_length_below = read_length_below || (read_length[13:4] < profile_burst[index] && select == 5'(index));
     end
     if (read_state) begin
       if (read_from_refill) begin
@@ -498,11 +551,13 @@ module qrl_slice_pipeline
         read_burst = refill_burst;
         read_mantissa = refill_mantissa;
         read_shift = refill_shift;
+        read_length_below = read_length[13:4] < refill_burst;
       end else if (read_from_charge) begin
         read_rate = charge_rate;
         read_burst = charge_burst;
         read_mantissa = charge_mantissa;
         read_shift = charge_shift;
+        read_length_below = read_length[13:4] < charge_burst;
       end
     end
   end
@@ -510,6 +565,11 @@ module qrl_slice_pipeline
   // The op now in the charge stage is in the write-back register when this op refills. Its
   // last is this cycle's tick, so the span from it is one tick or none.
   assign read_from_write = read_from_charge;
+
+  // Tokens that cover the length, min(length, burst x 16) x 8
+  logic [16:0] read_need;
+
+  assign read_need = read_length_below ? {read_length, 3'd0} : {read_burst, 7'd0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -546,6 +606,7 @@ module qrl_slice_pipeline
       refill_burst <= read_burst;
       refill_mantissa <= read_mantissa;
       refill_shift <= read_shift;
+      refill_need <= read_need;
     end
   end
 
@@ -558,8 +619,8 @@ module qrl_slice_pipeline
   logic        refill_over;
   logic [16:0] refill_cap;
   logic [13:0] refill_length;
-  logic [13:0] refill_burst_bytes;
-  logic [16:0] refill_need;
+  logic        refill_cover_sum;
+  logic        refill_cover_cap;
 
   // An op two behind its QP's last write-back refills from that result. The cap test is the
   // sign of a second multiply-add beside the sum, so one carry chain follows the multiply, and
@@ -567,21 +628,24 @@ module qrl_slice_pipeline
   assign refill_base = refill_from_write ? write_tokens : refill_tokens;
   assign refill_cap = {refill_burst, 7'd0};
 
-  // Only the sign of the test and the low bits of the sum are used.
+  // Only the signs of the tests and the low bits of the sum are used. The cover test of the
+  // refilled tokens is a third multiply-add beside them, so the charge stage finds it in a flop.
   always_comb begin
     /* verilator lint_off UNUSEDSIGNAL */
     logic [27:0] over;
     logic [27:0] sum;
+    logic [27:0] short;
     /* verilator lint_on UNUSEDSIGNAL */
     over = 28'(refill_elapsed) * 28'(refill_rate) + 28'(signed'(refill_base)) + ~28'(refill_cap);
     sum = 28'(refill_elapsed) * 28'(refill_rate) + 28'(signed'(refill_base));
+    short = 28'(refill_elapsed) * 28'(refill_rate) + 28'(signed'(refill_base)) - 28'(refill_need);
     refill_over = !over[27];
     refill_sum = sum[17:0];
+    refill_cover_sum = !short[27];
   end
 
+  assign refill_cover_cap = refill_cap >= refill_need;
   assign refill_length = refill_payload[DESC_LENGTH_HI:DESC_LENGTH_LO];
-  assign refill_burst_bytes = {refill_burst, 4'd0};
-  assign refill_need = {(refill_length < refill_burst_bytes) ? refill_length : refill_burst_bytes, 3'd0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -590,6 +654,12 @@ module qrl_slice_pipeline
       charge_valid <= refill_valid;
     end
   end
+
+  // The op in the charge stage writes back in the next cycle, so the charge stage's bypass select
+  // is known now and loads into a flop.
+  logic refill_meets_charge;
+
+  assign refill_meets_charge = refill_qp == charge_qp;
 
   always_ff @(posedge clk) begin
     if (refill_valid) begin
@@ -606,6 +676,8 @@ module qrl_slice_pipeline
       charge_stale <= refill_stale || (pool_write_valid && pool_write_index == refill_head_pointer);
       charge_tokens <= refill_sum;
       charge_over <= refill_over;
+      charge_cover_sum <= refill_cover_sum;
+      charge_cover_cap <= refill_cover_cap;
       charge_profile <= refill_from_write ? write_profile : refill_profile;
       charge_head <= refill_from_write ? write_head : refill_head;
       charge_tail <= refill_from_write ? write_tail : refill_tail;
@@ -616,6 +688,7 @@ module qrl_slice_pipeline
       charge_need <= refill_need;
       charge_cost <= {refill_length, 3'd0};
       charge_tick_advanced <= now_refill != now;
+      charge_follows <= charge_valid && charge_state && refill_meets_charge;
       charge_add_kept <= 20'(refill_rate);
       charge_add_charged <= 20'(refill_rate) - 20'({refill_length, 3'd0});
       charge_over_kept <= 20'(refill_rate) + ~20'({refill_burst, 7'd0});
@@ -636,19 +709,32 @@ module qrl_slice_pipeline
   logic [9:0]  head_in;
   logic [9:0]  tail_in;
   logic        pending;
-  logic [18:0] margin;
+  logic [17:0] margin;
   logic        covered;
   logic [17:0] charged;
 
   // The only loop: the op one ahead on the same QP is in the write-back register. When the tick
   // has moved on between the two, the follower takes the tokens one rate later, which the op
-  // ahead formed beside its own result.
-  assign charge_loop = write_valid && write_qp == charge_qp;
+  // ahead formed beside its own result. The cover test of each source comes from a flop, and the
+  // charge and the margin are formed for each source before the loop selects.
+  logic [17:0] tokens_own;
+  logic [17:0] margin_own;
+  logic [17:0] margin_write;
+  logic [17:0] margin_later;
+  logic [17:0] charged_own;
+  logic [17:0] charged_write;
+  logic [17:0] charged_later_source;
+  logic        head_match;
+  logic        head_match_own;
+  logic        head_match_write;
+
+  assign charge_loop = charge_follows;
   assign charge_cap = {charge_burst, 7'd0};
+  assign tokens_own = charge_over ? 18'(charge_cap) : charge_tokens;
 
   always_comb begin
     if (!charge_loop) begin
-      tokens_in = charge_over ? 18'(charge_cap) : charge_tokens;
+      tokens_in = tokens_own;
     end else if (charge_tick_advanced) begin
       tokens_in = write_tokens_later;
     end else begin
@@ -656,35 +742,100 @@ module qrl_slice_pipeline
     end
   end
 
+  assign margin_own = tokens_own - 18'(charge_need);
+  assign margin_write = write_tokens - 18'(charge_need);
+  assign margin_later = write_tokens_later - 18'(charge_need);
+  assign charged_own = tokens_own - 18'(charge_cost);
+  assign charged_write = write_tokens - 18'(charge_cost);
+  assign charged_later_source = write_tokens_later - 18'(charge_cost);
+
+  // The selects are written as and-or terms. Synthesis would otherwise share one subtractor
+  // behind a multiplexer of its operands, which puts the late select ahead of the carry chain.
+  logic select_own;
+  logic select_write;
+  logic select_later;
+
+  assign select_own = !charge_loop;
+  assign select_write = charge_loop && !charge_tick_advanced;
+  assign select_later = charge_loop && charge_tick_advanced;
+
+  assign margin = (margin_own & {18{select_own}})
+                | (margin_write & {18{select_write}})
+                | (margin_later & {18{select_later}});
+  assign charged = (charged_own & {18{select_own}})
+                 | (charged_write & {18{select_write}})
+                 | (charged_later_source & {18{select_later}});
+
   // Tokens one rate later, with and without this op's charge. The refill stage left the rate
   // less the cost, and the same less cap + 1, so each is one add and a sign here.
+  logic kept_over;
+  logic charged_over;
+
   always_comb begin
     /* verilator lint_off UNUSEDSIGNAL */
     logic [19:0] kept_sum;
-    logic [19:0] kept_over;
+    logic [19:0] kept_cap;
     logic [19:0] charged_sum;
-    logic [19:0] charged_over;
+    logic [19:0] charged_cap;
     /* verilator lint_on UNUSEDSIGNAL */
     kept_sum = 20'(signed'(tokens_in)) + charge_add_kept;
-    kept_over = 20'(signed'(tokens_in)) + charge_over_kept;
+    kept_cap = 20'(signed'(tokens_in)) + charge_over_kept;
     charged_sum = 20'(signed'(tokens_in)) + charge_add_charged;
-    charged_over = 20'(signed'(tokens_in)) + charge_over_charged;
-    tokens_later = kept_over[19] ? kept_sum[17:0] : 18'(charge_cap);
-    charged_later = charged_over[19] ? charged_sum[17:0] : 18'(charge_cap);
+    charged_cap = 20'(signed'(tokens_in)) + charge_over_charged;
+    kept_over = !kept_cap[19];
+    charged_over = !charged_cap[19];
+    tokens_later = kept_over ? 18'(charge_cap) : kept_sum[17:0];
+    charged_later = charged_over ? 18'(charge_cap) : charged_sum[17:0];
   end
+
+  // Cover tests of the op behind on the same QP, now in the refill stage, against each result
+  // this op can leave. They load into the write-back register, so the follower's cover test is a
+  // select of flops.
+  logic        follow_cap;
+  logic        follow_cover_kept;
+  logic        follow_cover_charged;
+  logic        follow_cover_kept_later;
+  logic        follow_cover_charged_later;
+  logic        follow_later_kept;
+  logic        follow_later_charged;
+
+  always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [19:0] kept;
+    logic [19:0] charged_now;
+    logic [19:0] kept_next;
+    logic [19:0] charged_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+    kept = 20'(signed'(tokens_in)) - 20'(refill_need);
+    charged_now = 20'(signed'(tokens_in)) - 20'(charge_cost) - 20'(refill_need);
+    kept_next = 20'(signed'(tokens_in)) + charge_add_kept - 20'(refill_need);
+    charged_next = 20'(signed'(tokens_in)) + charge_add_charged - 20'(refill_need);
+    follow_cover_kept = !kept[19];
+    follow_cover_charged = !charged_now[19];
+    follow_later_kept = !kept_next[19];
+    follow_later_charged = !charged_next[19];
+  end
+
+  assign follow_cap = charge_cap >= refill_need;
+  assign follow_cover_kept_later = kept_over ? follow_cap : follow_later_kept;
+  assign follow_cover_charged_later = charged_over ? follow_cap : follow_later_charged;
 
   assign profile_in = charge_loop ? write_profile : charge_profile;
   assign head_in = charge_loop ? write_head : charge_head;
   assign tail_in = charge_loop ? write_tail : charge_tail;
-  assign pending = head_in != tail_in;
-  assign margin = 19'(signed'(tokens_in)) - 19'(charge_need);
-  assign covered = !margin[18];
-  assign charged = tokens_in - 18'(charge_cost);
+  assign pending = charge_loop ? write_head != write_tail : charge_head != charge_tail;
+  assign head_match_own = charge_head == charge_head_pointer;
+  assign head_match_write = write_head == charge_head_pointer;
+  assign head_match = charge_loop ? head_match_write : head_match_own;
+  assign covered = ((charge_over ? charge_cover_cap : charge_cover_sum) && select_own)
+                || (write_cover && select_write)
+                || (write_cover_later && select_later);
 
   // Decision
   logic        next_state_write;
   logic [17:0] next_tokens;
   logic [17:0] next_tokens_later;
+  logic        charging;
   logic [4:0]  next_profile;
   logic [9:0]  next_head;
   logic [9:0]  next_tail;
@@ -721,13 +872,15 @@ module qrl_slice_pipeline
 
   // A release whose entry was written after the visitor read it does nothing, and neither does
   // one that the visitor read past the end of the list or past a reinsert.
-  assign release_match = pending && head_in == charge_head_pointer && !charge_stale
-                      && !(pool_write_valid && pool_write_index == charge_head_pointer);
+  assign release_match = pending && head_match && !charge_stale
+                      && !(write_pool_valid && write_pool_index == charge_head_pointer)
+                      && !(!write_pool_valid && second_valid && second_index == charge_head_pointer);
 
   always_comb begin
     next_state_write = charge_state;
     next_tokens = tokens_in;
     next_tokens_later = tokens_later;
+    charging = 1'b0;
     next_profile = profile_in;
     next_head = head_in;
     next_tail = tail_in;
@@ -755,6 +908,7 @@ module qrl_slice_pipeline
             if (!pending && covered) begin
               next_tokens = charged;
               next_tokens_later = charged_later;
+              charging = 1'b1;
               charge_output_valid = 1'b1;
             end else if (!pending) begin
               next_pool_valid = 1'b1;
@@ -808,6 +962,7 @@ module qrl_slice_pipeline
             if (!entry_hold) begin
               next_tokens = charged;
               next_tokens_later = charged_later;
+              charging = 1'b1;
               charge_output_valid = 1'b1;
               charge_output = {1'b0, charge_qp, slice_id, charge_payload[51:0]};
             end
@@ -857,11 +1012,26 @@ module qrl_slice_pipeline
   // Epochs of the pending descriptors
   logic appended;
   logic released;
-  logic answer_hold;
 
   assign appended = charge_valid && charge_type == OP_ARRIVAL && next_pool_valid;
   assign released = charge_valid && charge_type == OP_RELEASE && release_match && !entry_hold && covered;
   assign answer_hold = charge_valid && charge_type == OP_CONFIG && epoch_count[epoch] != 11'd0;
+
+  // Both neighbours of each count are formed ahead of the late decision, which only selects
+  // through and-or terms.
+  logic [1:0][10:0] epoch_up;
+  logic [1:0][10:0] epoch_down;
+  logic [1:0]       epoch_added;
+  logic [1:0]       epoch_removed;
+
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      epoch_up[index] = epoch_count[index] + 11'd1;
+      epoch_down[index] = epoch_count[index] - 11'd1;
+      epoch_added[index] = appended && epoch == 1'(index);
+      epoch_removed[index] = released && charge_payload[62] == 1'(index);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -869,9 +1039,9 @@ module qrl_slice_pipeline
       epoch_count <= '0;
     end else begin
       for (int index = 0; index < 2; index++) begin
-        epoch_count[index] <= epoch_count[index]
-                            + 11'(appended && epoch == 1'(index))
-                            - 11'(released && charge_payload[62] == 1'(index));
+        epoch_count[index] <= (epoch_up[index] & {11{epoch_added[index] && !epoch_removed[index]}})
+                            | (epoch_down[index] & {11{epoch_removed[index] && !epoch_added[index]}})
+                            | (epoch_count[index] & {11{epoch_added[index] == epoch_removed[index]}});
       end
       if (answer_hold) begin
         epoch <= !epoch;
@@ -929,14 +1099,10 @@ module qrl_slice_pipeline
   logic [TAG_BITS-1:0] write_tag;
   logic [1:0]  write_result_code;
   logic        write_pending;
-  logic        write_pool_valid;
-  logic [9:0]  write_pool_index;
   logic [63:0] write_pool_data;
   logic        write_second_valid;
   logic [9:0]  write_second_index;
   logic [63:0] write_second_data;
-  logic        second_valid;
-  logic [9:0]  second_index;
   logic [63:0] second_data;
   logic        write_free_valid;
   logic [9:0]  write_free_index;
@@ -971,12 +1137,14 @@ module qrl_slice_pipeline
       write_qp <= charge_qp;
       write_tokens <= next_tokens;
       write_tokens_later <= next_tokens_later;
+      write_cover <= charging ? follow_cover_charged : follow_cover_kept;
+      write_cover_later <= charging ? follow_cover_charged_later : follow_cover_kept_later;
       write_last <= now;
       write_profile <= next_profile;
       write_head <= next_head;
       write_tail <= next_tail;
       write_result_code <= next_result;
-      superseded <= refill_valid && refill_state && refill_qp == charge_qp;
+      superseded <= refill_valid && refill_state && refill_meets_charge;
       write_tag <= charge_tag;
       write_pending <= pending;
       write_pool_index <= next_pool_index;
@@ -988,7 +1156,7 @@ module qrl_slice_pipeline
       insert_direct <= next_insert_direct;
       insert_qp <= charge_qp;
       insert_base <= next_insert_base;
-      insert_margin <= margin[17:0];
+      insert_margin <= margin;
       insert_reciprocal <= recip(charge_mantissa);
       insert_shift <= charge_shift;
     end
@@ -1002,13 +1170,20 @@ module qrl_slice_pipeline
 
   assign bank_write_valid = write_valid && !superseded;
   assign bank_write_bank = write_qp[1:0];
+
+  // Banks written back in the next cycle, for the link writes and the write masks
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_write_next[bank] = charge_valid && charge_state && !(refill_valid && refill_state && refill_meets_charge)
+                           && charge_qp[1:0] == 2'(bank);
+    end
+  end
   assign bank_write_address = write_qp[8:2];
   assign bank_write_data = write_word;
-  assign bank_write_mask = STATE_MASK;
 
   always_ff @(posedge clk) begin
     if (write_valid) begin
-      late_word <= write_word[63:9];
+      late_word <= write_word;
     end
   end
 

@@ -18,14 +18,14 @@ module qrl_slice_sweep
   input  logic [PROFILE_COUNT-1:0][BURST_BITS-1:0] profile_burst,
 
   // State bank ports
-  input  logic [3:0]                              bank_read_busy,
   input  logic [3:0]                              bank_write_busy,
-  output logic                                    read_valid,
+  output logic                                    read_request,
+  input  logic                                    read_grant,
   output logic [1:0]                              read_bank,
   output logic [6:0]                              read_address,
   input  logic [3:0][63:0]                        bank_read_data,
   output logic                                    write_valid,
-  output logic [63:0]                             write_data,
+  output logic [63:QW_LAST_LO]                    write_data,
 
   // Pipeline ops that overlap the word
   input  logic                                    issue_valid,
@@ -43,6 +43,8 @@ module qrl_slice_sweep
   localparam logic [2:0] SWEEP_LOAD = 3'd2;
   localparam logic [2:0] SWEEP_MULTIPLY = 3'd3;
   localparam logic [2:0] SWEEP_WRITE = 3'd4;
+  localparam logic [2:0] SWEEP_PROFILE = 3'd5;
+  localparam logic [2:0] SWEEP_SUM = 3'd6;
 
   logic [2:0]  state;
   logic [8:0]  qp;
@@ -55,6 +57,8 @@ module qrl_slice_sweep
   logic [25:0] addend;
   logic [26:0] product;
   logic [16:0] cap;
+  logic [4:0]  profile;
+  logic [17:0] refilled;
   logic        urgent;
   logic        issue_hit;
   logic        stage_hit;
@@ -74,23 +78,12 @@ module qrl_slice_sweep
 
   assign read_bank = qp[1:0];
   assign read_address = qp[8:2];
-  assign read_valid = state == SWEEP_READ && !bank_read_busy[qp[1:0]];
+  assign read_request = state == SWEEP_READ;
   assign write_valid = state == SWEEP_WRITE && !conflict && !bank_write_busy[qp[1:0]];
   assign done = state == SWEEP_WRITE && (conflict || !bank_write_busy[qp[1:0]]);
   assign block_issue = urgent && (state == SWEEP_READ || state == SWEEP_WRITE);
 
-  // Refilled word
-  always_comb begin
-    logic signed [27:0] sum;
-    sum = 28'(signed'(tokens)) + 28'(product);
-    write_data = '0;
-    write_data[QW_LAST_HI:QW_LAST_LO] = last;
-    if (sum > signed'(28'(cap))) begin
-      write_data[QW_TOKENS_HI:QW_TOKENS_LO] = 18'(cap);
-    end else begin
-      write_data[QW_TOKENS_HI:QW_TOKENS_LO] = sum[17:0];
-    end
-  end
+  assign write_data = {refilled, last};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -110,17 +103,23 @@ module qrl_slice_sweep
           end
         end
         SWEEP_READ: begin
-          if (read_valid) begin
+          if (read_grant) begin
             state <= SWEEP_LOAD;
           end
         end
         SWEEP_LOAD: begin
+          state <= SWEEP_PROFILE;
+        end
+        SWEEP_PROFILE: begin
           state <= SWEEP_MULTIPLY;
         end
         SWEEP_MULTIPLY: begin
           if (step == 4'd10) begin
-            state <= SWEEP_WRITE;
+            state <= SWEEP_SUM;
           end
+        end
+        SWEEP_SUM: begin
+          state <= SWEEP_WRITE;
         end
         default: begin
           if (done) begin
@@ -139,14 +138,16 @@ module qrl_slice_sweep
       end
       SWEEP_LOAD: begin
         logic [63:QW_PROFILE_LO] word;
-        logic [4:0]  profile;
         logic [11:0] age;
         word = bank_read_data[qp[1:0]][63:QW_PROFILE_LO];
-        profile = word[QW_PROFILE_HI:QW_PROFILE_LO];
         age = now - word[QW_LAST_HI:QW_LAST_LO];
         tokens <= word[QW_TOKENS_HI:QW_TOKENS_LO];
         last <= now;
         elapsed <= age[11] ? 11'h7ff : age[10:0];
+        profile <= word[QW_PROFILE_HI:QW_PROFILE_LO];
+        conflict <= conflict || issue_hit;
+      end
+      SWEEP_PROFILE: begin
         addend <= 26'(profile_rate[0]);
         cap <= {profile_burst[0], 7'd0};
         for (int index = 1; index < PROFILE_COUNT; index++) begin
@@ -166,6 +167,16 @@ module qrl_slice_sweep
         elapsed <= elapsed >> 1;
         addend <= addend << 1;
         step <= step + 4'd1;
+        conflict <= conflict || issue_hit;
+      end
+      SWEEP_SUM: begin
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [27:0] sum;
+        logic [27:0] over;
+        /* verilator lint_on UNUSEDSIGNAL */
+        sum = 28'(signed'(tokens)) + 28'(product);
+        over = 28'(signed'(tokens)) + 28'(product) + ~28'(cap);
+        refilled <= over[27] ? sum[17:0] : 18'(cap);
         conflict <= conflict || issue_hit;
       end
       SWEEP_WRITE: begin

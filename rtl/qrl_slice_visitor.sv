@@ -79,6 +79,7 @@ module qrl_slice_visitor
   logic [CONTEXTS-1:0][8:0]  qp;
   logic [CONTEXTS-1:0][9:0]  next_pointer;
   logic [CONTEXTS-1:0][9:0]  tail;
+  logic [CONTEXTS-1:0]       open_list;
 
   // ---------------------------------------------------------------------------
   // Walker
@@ -99,9 +100,17 @@ module qrl_slice_visitor
   logic [9:0]  walk_tail_entry;
   logic [8:0]  walk_link;
 
-  // A slot is due once now has reached its tick
+  // A slot is due once now has reached its tick. The test is a cycle old, which is safe because
+  // the walker leaves its idle state for at least a cycle after every grant.
   assign lag = now - visit_tick;
-  assign due = init_done && lag != 12'd0 && !lag[11];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      due <= 1'b0;
+    end else begin
+      due <= init_done && lag != 12'd0 && !lag[11];
+    end
+  end
 
   always_comb begin
     free_found = 1'b0;
@@ -213,31 +222,87 @@ module qrl_slice_visitor
   logic [TAG_BITS-1:0] rotate;
 
   // A context reads when it has no read under way, is under its limit and the queue has room.
+  // The search starts at the rotating pointer.
+  logic [CONTEXTS-1:0] eligible;
+  logic [CONTEXTS-1:0] eligible_after;
+  logic [CONTEXTS-1:0] read_pick;
+
   always_comb begin
-    logic [TAG_BITS-1:0] index;
-    read_found = 1'b0;
+    for (int index = 0; index < CONTEXTS; index++) begin
+      eligible[index] = state[index] == CONTEXT_ACTIVE && !ended[index] && !reading[index]
+                     && outstanding[index] < 3'(AHEAD) && open_list[index];
+      eligible_after[index] = eligible[index] && TAG_BITS'(index) >= rotate;
+    end
+  end
+
+  always_comb begin
+    logic [CONTEXTS-1:0] search;
+    search = (eligible_after != '0) ? eligible_after : eligible;
+    read_pick = search & (~search + 1'b1);
     read_context = '0;
-    probe_found = 1'b0;
-    probe_context = '0;
-    for (int step = CONTEXTS - 1; step >= 0; step--) begin
-      index = rotate + TAG_BITS'(step);
-      if (state[index] == CONTEXT_ACTIVE && !ended[index] && !reading[index] && outstanding[index] < 3'(AHEAD)
-          && next_pointer[index] != tail[index]) begin
-        read_found = 1'b1;
-        read_context = index;
-      end
-      if (state[index] == CONTEXT_PROBE) begin
-        probe_found = 1'b1;
-        probe_context = index;
+    for (int index = 0; index < CONTEXTS; index++) begin
+      if (read_pick[index]) begin
+        read_context = TAG_BITS'(index);
       end
     end
-    if (3'(queue_count) + 3'(data_valid) >= 3'(QUEUE_DEPTH)) begin
-      read_found = 1'b0;
+    read_found = eligible != '0 && 3'(queue_count) + 3'(data_valid) < 3'(QUEUE_DEPTH);
+  end
+
+  always_comb begin
+    pool_read_index = '0;
+    for (int index = 0; index < CONTEXTS; index++) begin
+      pool_read_index = pool_read_index | (next_pointer[index] & {10{read_pick[index]}});
+    end
+  end
+
+  // Probes are picked a cycle ahead in turn, so the op port comes from flip-flops. A context
+  // that entered the probe state in this cycle waits for the next pick.
+  logic                probe_taken;
+  logic [CONTEXTS-1:0] probe_waiting;
+  logic [8:0]          probe_qp;
+
+  assign probe_taken = op_take && queue_count == 3'd0;
+
+  always_comb begin
+    for (int index = 0; index < CONTEXTS; index++) begin
+      probe_waiting[index] = state[index] == CONTEXT_PROBE
+                          && !(probe_taken && probe_context == TAG_BITS'(index));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      probe_found <= 1'b0;
+    end else begin
+      probe_found <= probe_waiting != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      probe_context <= '0;
+    end else begin
+      for (int step = CONTEXTS; step >= 1; step--) begin
+        logic [TAG_BITS-1:0] index;
+        index = probe_context + TAG_BITS'(step);
+        if (probe_waiting[index]) begin
+          probe_context <= index;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int step = CONTEXTS; step >= 1; step--) begin
+      logic [TAG_BITS-1:0] index;
+      index = probe_context + TAG_BITS'(step);
+      if (probe_waiting[index]) begin
+        probe_qp <= qp[index];
+      end
     end
   end
 
   assign pool_read_valid = read_found;
-  assign pool_read_index = next_pointer[read_context];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -263,39 +328,41 @@ module qrl_slice_visitor
     end
   end
 
-  // Ops: releases from the queue first, then probes
+  // Ops: releases from the queue first, then probes. The queue is a ring, so the op port takes
+  // nothing from the grant but the read pointer.
+  localparam int QUEUE_POINTER_BITS = $clog2(QUEUE_DEPTH);
+
+  logic [QUEUE_POINTER_BITS-1:0] queue_read;
+  logic [QUEUE_POINTER_BITS-1:0] queue_write;
+
   assign push = data_valid;
   assign pop = op_take && queue_count != 3'd0;
 
   assign op_valid = queue_count != 3'd0 || probe_found;
   assign op_release = queue_count != 3'd0;
-  assign op_qp = (queue_count != 3'd0) ? queue_qp[0] : qp[probe_context];
-  assign op_head = queue_pointer[0];
-  assign op_entry = queue_entry[0];
-  assign op_tag = (queue_count != 3'd0) ? queue_tag[0] : probe_context;
-  assign op_stale = queue_stale[0] || (pool_write_valid && pool_write_index == queue_pointer[0]);
+  assign op_qp = (queue_count != 3'd0) ? queue_qp[queue_read] : probe_qp;
+  assign op_head = queue_pointer[queue_read];
+  assign op_entry = queue_entry[queue_read];
+  assign op_tag = (queue_count != 3'd0) ? queue_tag[queue_read] : probe_context;
+  assign op_stale = queue_stale[queue_read]
+                 || (pool_write_valid && pool_write_index == queue_pointer[queue_read]);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_tag[queue_write] <= data_context;
+      queue_qp[queue_write] <= qp[data_context];
+      queue_pointer[queue_write] <= data_pointer;
+      queue_entry[queue_write] <= pool_read_data;
+    end
+  end
 
   // A pool write to an entry in the queue makes its read stale; the release then does nothing.
   always_ff @(posedge clk) begin
-    logic [2:0] remaining;
-    remaining = queue_count - 3'(pop);
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
-      int source;
-      source = index + int'(pop);
-      if (source < QUEUE_DEPTH) begin
-        queue_tag[index] <= queue_tag[source];
-        queue_qp[index] <= queue_qp[source];
-        queue_pointer[index] <= queue_pointer[source];
-        queue_entry[index] <= queue_entry[source];
-        queue_stale[index] <= queue_stale[source]
-                           || (pool_write_valid && pool_write_index == queue_pointer[source]);
-      end
-      if (push && 3'(index) == remaining) begin
-        queue_tag[index] <= data_context;
-        queue_qp[index] <= qp[data_context];
-        queue_pointer[index] <= data_pointer;
-        queue_entry[index] <= pool_read_data;
+      if (push && queue_write == QUEUE_POINTER_BITS'(index)) begin
         queue_stale[index] <= pool_write_valid && pool_write_index == data_pointer;
+      end else if (pool_write_valid && pool_write_index == queue_pointer[index]) begin
+        queue_stale[index] <= 1'b1;
       end
     end
   end
@@ -303,8 +370,16 @@ module qrl_slice_visitor
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_count <= 3'd0;
+      queue_read <= '0;
+      queue_write <= '0;
     end else begin
       queue_count <= queue_count + 3'(push) - 3'(pop);
+      if (pop) begin
+        queue_read <= queue_read + 1'b1;
+      end
+      if (push) begin
+        queue_write <= queue_write + 1'b1;
+      end
     end
   end
 
@@ -316,7 +391,7 @@ module qrl_slice_visitor
     logic       ended_next;
 
     assign result_here = result_valid && result_tag == TAG_BITS'(index);
-    assign granted = pool_read_grant && read_context == TAG_BITS'(index);
+    assign granted = pool_read_grant && read_pick[index];
     assign returned = result_here && state[index] == CONTEXT_ACTIVE;
     assign outstanding_next = outstanding[index] + 3'(granted) - 3'(returned);
     assign ended_next = ended[index] || (returned && result_code != RESULT_CONTINUE);
@@ -353,7 +428,7 @@ module qrl_slice_visitor
               state[index] <= (retry[index] || (returned && result_code == RESULT_RETRY && !ended[index]))
                             ? CONTEXT_PROBE : CONTEXT_FREE;
             end else if (!ended_next && outstanding_next == 3'd0 && !reading[index] && !granted
-                         && next_pointer[index] == tail[index]) begin
+                         && !open_list[index]) begin
               state[index] <= CONTEXT_PROBE;
             end
           end
@@ -381,18 +456,32 @@ module qrl_slice_visitor
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Whether the next read is still short of the tail is kept in a flop beside the pointers.
+    logic [9:0] pointer_next;
+    logic [9:0] tail_next;
+
+    always_comb begin
+      pointer_next = next_pointer[index];
+      tail_next = tail[index];
       if (emit && free_context == TAG_BITS'(index)) begin
-        qp[index] <= walk_qp;
-        next_pointer[index] <= walk_head;
-        tail[index] <= walk_tail_entry;
+        pointer_next = walk_head;
+        tail_next = walk_tail_entry;
       end
       if (result_here && state[index] == CONTEXT_PROBE_WAIT) begin
-        next_pointer[index] <= result_head;
-        tail[index] <= result_tail;
+        pointer_next = result_head;
+        tail_next = result_tail;
       end
       if (data_valid && data_context == TAG_BITS'(index)) begin
-        next_pointer[index] <= pool_read_data[PE_NEXT_HI:PE_NEXT_LO];
+        pointer_next = pool_read_data[PE_NEXT_HI:PE_NEXT_LO];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      next_pointer[index] <= pointer_next;
+      tail[index] <= tail_next;
+      open_list[index] <= pointer_next != tail_next;
+      if (emit && free_context == TAG_BITS'(index)) begin
+        qp[index] <= walk_qp;
       end
     end
   end

@@ -21,6 +21,7 @@ module qrl_slice_wheel
   input  logic [11:0] insert_base,
   input  logic [11:0] insert_delay,
   output logic [3:0]  insert_count,
+  output logic        insert_taken,
 
   // Link writes into the state banks
   output logic        link_valid,
@@ -58,6 +59,13 @@ module qrl_slice_wheel
   logic [3:0]                     queue_count;
   logic                           queue_pop;
 
+  // The new entry's distance is formed for both outcomes of this cycle's grant.
+  logic signed [13:0] insert_offset;
+  logic signed [13:0] insert_offset_granted;
+
+  assign insert_offset = 14'(signed'(insert_base - visit_tick_q)) + 14'(insert_delay);
+  assign insert_offset_granted = 14'(signed'(insert_base - visit_tick_q)) + 14'(insert_delay) + 14'h3fff;
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < INSERT_DEPTH; index++) begin
       if (visit_grant) begin
@@ -66,7 +74,7 @@ module qrl_slice_wheel
     end
     if (insert_valid) begin
       queue_qp[queue_write] <= insert_qp;
-      queue_offset[queue_write] <= 14'(signed'(insert_base - visit_tick_q)) + 14'(insert_delay) - 14'(visit_grant);
+      queue_offset[queue_write] <= (insert_offset & {14{!visit_grant}}) | (insert_offset_granted & {14{visit_grant}});
       queue_target[queue_write] <= insert_base[7:0] + insert_delay[7:0];
     end
   end
@@ -88,6 +96,7 @@ module qrl_slice_wheel
   end
 
   assign insert_count = queue_count;
+  assign insert_taken = queue_pop;
 
   // Link queue
   logic [8:0]                   link_queue_qp [LINK_DEPTH];

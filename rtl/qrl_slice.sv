@@ -689,9 +689,8 @@ module qrl_slice
   logic [3:0][63:0] pool_bank_data;
   logic [1:0]       pool_read_bank;
 
-  // Appends write without waiting; the visitor's read takes a cycle in which its bank is free.
-  assign pool_read_grant = pool_read_valid
-                        && !(pool_write_valid && pool_write_index[9:8] == pool_read_index[9:8]);
+  // Appends write without waiting; the visitor reads only from a bank that is not written.
+  assign pool_read_grant = pool_read_valid;
 
   always_ff @(posedge clk) begin
     if (pool_read_grant) begin

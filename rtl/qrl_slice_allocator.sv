@@ -1,5 +1,5 @@
 // Pending-pool allocator of one slice
-// A map of 1,024 flops marks the free entries, and each bank's lowest free entry waits in a
+// A map of 1,024 flops marks the free entries, and each bank's lowest free entry moves into a
 // candidate register. Up to two candidates a cycle move into a short queue of free entries, from
 // which arrivals reserve what they may need when they issue. The charge stage then finds its
 // entries at the queue head and never waits.
@@ -61,13 +61,15 @@ module qrl_slice_allocator #(
   endfunction
 
   // Choice of up to two candidates
-  logic [4:0]  room;
+  logic        room_one;
+  logic        room_two;
   logic [3:0]  take;
   logic [1:0]  push_count;
   logic [9:0]  push_first;
   logic [9:0]  push_second;
 
-  assign room = 5'(QUEUE_DEPTH) - count;
+  assign room_one = count < COUNT_BITS'(QUEUE_DEPTH);
+  assign room_two = count < COUNT_BITS'(QUEUE_DEPTH - 1);
 
   always_comb begin
     logic [1:0] bank;
@@ -77,7 +79,7 @@ module qrl_slice_allocator #(
     push_second = 10'd0;
     for (int step = 0; step < 4; step++) begin
       bank = rotate + 2'(step);
-      if (candidate_valid[bank] && 5'(push_count) < room && push_count < 2'd2) begin
+      if (candidate_valid[bank] && (push_count == 2'd0 ? room_one : push_count == 2'd1 && room_two)) begin
         take[bank] = 1'b1;
         if (push_count == 2'd0) begin
           push_first = {bank, candidate_index[bank]};
@@ -103,13 +105,20 @@ module qrl_slice_allocator #(
     logic         second_here;
     logic [8:0]   first_free;
 
+    // An entry leaves the map when it loads into the empty candidate register, so the map does
+    // not wait for the choice.
+    logic load;
+
+    assign first_free = find_first(free_map[bank]);
+    assign load = !candidate_valid[bank] && first_free[8];
+
     // Predecoded index lines
     always_comb begin
       set_here = free_valid && free_index[9:8] == 2'(bank);
       second_here = free_second_valid && free_second_index[9:8] == 2'(bank);
       for (int line = 0; line < 16; line++) begin
-        clear_high[line] = take[bank] && candidate_index[bank][7:4] == 4'(line);
-        clear_low[line] = candidate_index[bank][3:0] == 4'(line);
+        clear_high[line] = load && first_free[7:4] == 4'(line);
+        clear_low[line] = first_free[3:0] == 4'(line);
         set_high[line] = set_here && free_index[7:4] == 4'(line);
         set_low[line] = free_index[3:0] == 4'(line);
         second_high[line] = second_here && free_second_index[7:4] == 4'(line);
@@ -130,20 +139,18 @@ module qrl_slice_allocator #(
       end
     end
 
-    // The map changes at the end of a cycle in which the candidate was taken, so the value found
-    // in that cycle is stale and is dropped for one cycle.
-    assign first_free = find_first(free_map[bank]);
-
     always_ff @(posedge clk) begin
       if (reset) begin
         candidate_valid[bank] <= 1'b0;
       end else begin
-        candidate_valid[bank] <= first_free[8] && !take[bank];
+        candidate_valid[bank] <= candidate_valid[bank] ? !take[bank] : first_free[8];
       end
     end
 
     always_ff @(posedge clk) begin
-      candidate_index[bank] <= first_free[7:0];
+      if (load) begin
+        candidate_index[bank] <= first_free[7:0];
+      end
     end
   end
 

@@ -55,13 +55,16 @@ module qrl_slice_output_queue #(
     end
   end
 
-  // Both counts are formed ahead of the late push, which only selects.
-  logic [3:0]              count_kept;
-  logic [3:0]              count_stored;
+  // Every count is formed ahead of the late push, which only selects through and-or terms, so
+  // synthesis keeps the adders ahead of it.
+  logic [3:0]              count_less;
+  logic [3:0]              count_more;
   logic [POINTER_BITS-1:0] write_next;
+  logic [3:0]              occupancy_less;
+  logic [3:0]              occupancy_more;
 
-  assign count_kept = count - 4'(pop);
-  assign count_stored = count_kept + 4'd1;
+  assign count_less = count - 4'd1;
+  assign count_more = count + 4'd1;
   assign write_next = (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
 
   always_ff @(posedge clk) begin
@@ -73,23 +76,23 @@ module qrl_slice_output_queue #(
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      if (store) begin
-        write_pointer <= write_next;
-      end
-      count <= store ? count_stored : count_kept;
+      write_pointer <= (write_next & {POINTER_BITS{store}}) | (write_pointer & {POINTER_BITS{!store}});
+      count <= (count_more & {4{store && !pop}}) | (count_less & {4{pop && !store}}) | (count & {4{store == pop}});
     end
   end
 
   // Words held, the rel register included, in a register of its own
   assign leaving = rel_valid && rel_ready;
+  assign occupancy_less = occupancy - 4'd1;
+  assign occupancy_more = occupancy + 4'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       occupancy <= 4'd0;
-    end else if (push_valid && !leaving) begin
-      occupancy <= occupancy + 4'd1;
-    end else if (leaving && !push_valid) begin
-      occupancy <= occupancy - 4'd1;
+    end else begin
+      occupancy <= (occupancy_more & {4{push_valid && !leaving}})
+                 | (occupancy_less & {4{leaving && !push_valid}})
+                 | (occupancy & {4{push_valid == leaving}});
     end
   end
 

@@ -204,6 +204,8 @@ module qrl_slice_pipeline
   logic [16:0] charge_need;
   logic        charge_cover_sum;
   logic        charge_cover_cap;
+  logic        charge_open;
+  logic        charge_head_match;
   logic [16:0] charge_cost;
   logic        charge_tick_advanced;
   logic        charge_follows;
@@ -219,6 +221,8 @@ module qrl_slice_pipeline
   logic [17:0] write_tokens_later;
   logic        write_cover;
   logic        write_cover_later;
+  logic        write_open;
+  logic        write_head_match;
   logic        write_pool_valid;
   logic [9:0]  write_pool_index;
   logic        second_valid;
@@ -288,6 +292,7 @@ module qrl_slice_pipeline
 
   logic              epoch;
   logic [1:0][10:0]  epoch_count;
+  logic [1:0]        epoch_empty;
   logic              answer_waiting;
   logic [63:0]       answer_word;
   logic [3:0]        answer_age;
@@ -681,6 +686,8 @@ module qrl_slice_pipeline
       charge_profile <= refill_from_write ? write_profile : refill_profile;
       charge_head <= refill_from_write ? write_head : refill_head;
       charge_tail <= refill_from_write ? write_tail : refill_tail;
+      charge_open <= refill_from_write ? write_head != write_tail : refill_head != refill_tail;
+      charge_head_match <= (refill_from_write ? write_head : refill_head) == refill_head_pointer;
       charge_rate <= refill_rate;
       charge_burst <= refill_burst;
       charge_mantissa <= refill_mantissa;
@@ -725,8 +732,6 @@ module qrl_slice_pipeline
   logic [17:0] charged_write;
   logic [17:0] charged_later_source;
   logic        head_match;
-  logic        head_match_own;
-  logic        head_match_write;
 
   assign charge_loop = charge_follows;
   assign charge_cap = {charge_burst, 7'd0};
@@ -823,10 +828,8 @@ module qrl_slice_pipeline
   assign profile_in = charge_loop ? write_profile : charge_profile;
   assign head_in = charge_loop ? write_head : charge_head;
   assign tail_in = charge_loop ? write_tail : charge_tail;
-  assign pending = charge_loop ? write_head != write_tail : charge_head != charge_tail;
-  assign head_match_own = charge_head == charge_head_pointer;
-  assign head_match_write = write_head == charge_head_pointer;
-  assign head_match = charge_loop ? head_match_write : head_match_own;
+  assign pending = charge_loop ? write_open : charge_open;
+  assign head_match = charge_loop ? write_head_match : charge_head_match;
   assign covered = ((charge_over ? charge_cover_cap : charge_cover_sum) && select_own)
                 || (write_cover && select_write)
                 || (write_cover_later && select_later);
@@ -1015,12 +1018,13 @@ module qrl_slice_pipeline
 
   assign appended = charge_valid && charge_type == OP_ARRIVAL && next_pool_valid;
   assign released = charge_valid && charge_type == OP_RELEASE && release_match && !entry_hold && covered;
-  assign answer_hold = charge_valid && charge_type == OP_CONFIG && epoch_count[epoch] != 11'd0;
+  assign answer_hold = charge_valid && charge_type == OP_CONFIG && !epoch_empty[epoch];
 
   // Both neighbours of each count are formed ahead of the late decision, which only selects
-  // through and-or terms.
+  // through and-or terms. Whether a count is zero is kept in a flop of its own.
   logic [1:0][10:0] epoch_up;
   logic [1:0][10:0] epoch_down;
+  logic [1:0][10:0] epoch_next;
   logic [1:0]       epoch_added;
   logic [1:0]       epoch_removed;
 
@@ -1030,6 +1034,9 @@ module qrl_slice_pipeline
       epoch_down[index] = epoch_count[index] - 11'd1;
       epoch_added[index] = appended && epoch == 1'(index);
       epoch_removed[index] = released && charge_payload[62] == 1'(index);
+      epoch_next[index] = (epoch_up[index] & {11{epoch_added[index] && !epoch_removed[index]}})
+                        | (epoch_down[index] & {11{epoch_removed[index] && !epoch_added[index]}})
+                        | (epoch_count[index] & {11{epoch_added[index] == epoch_removed[index]}});
     end
   end
 
@@ -1037,11 +1044,12 @@ module qrl_slice_pipeline
     if (reset) begin
       epoch <= 1'b0;
       epoch_count <= '0;
+      epoch_empty <= '1;
     end else begin
+      epoch_count <= epoch_next;
       for (int index = 0; index < 2; index++) begin
-        epoch_count[index] <= (epoch_up[index] & {11{epoch_added[index] && !epoch_removed[index]}})
-                            | (epoch_down[index] & {11{epoch_removed[index] && !epoch_added[index]}})
-                            | (epoch_count[index] & {11{epoch_added[index] == epoch_removed[index]}});
+        epoch_empty[index] <= (epoch_removed[index] && !epoch_added[index] && epoch_count[index] == 11'd1)
+                            || (epoch_added[index] == epoch_removed[index] && epoch_empty[index]);
       end
       if (answer_hold) begin
         epoch <= !epoch;
@@ -1051,7 +1059,7 @@ module qrl_slice_pipeline
 
   // The waiting answer goes into the output queue in a cycle in which the charge stage has
   // nothing that could be output, and asks for such a cycle when it has waited long.
-  assign answer_ready = answer_waiting && epoch_count[!epoch] == 11'd0;
+  assign answer_ready = answer_waiting && epoch_empty[!epoch];
   assign answer_push = answer_ready && !may_output(charge_valid, charge_type);
   assign answer_block = answer_ready && answer_age == 4'hf;
 
@@ -1139,6 +1147,8 @@ module qrl_slice_pipeline
       write_tokens_later <= next_tokens_later;
       write_cover <= charging ? follow_cover_charged : follow_cover_kept;
       write_cover_later <= charging ? follow_cover_charged_later : follow_cover_kept_later;
+      write_open <= next_head != next_tail;
+      write_head_match <= next_head == refill_head_pointer;
       write_last <= now;
       write_profile <= next_profile;
       write_head <= next_head;

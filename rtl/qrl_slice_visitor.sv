@@ -221,8 +221,9 @@ module qrl_slice_visitor
   logic                pop;
   logic [TAG_BITS-1:0] rotate;
 
-  // A context reads when it has no read under way, is under its limit and the queue has room.
-  // The search starts at the rotating pointer.
+  // A context reads when it has no read under way, is under its limit and the queue has room,
+  // and its entry is in a pool bank that no append writes in this cycle. The search starts at
+  // the rotating pointer.
   logic [CONTEXTS-1:0] eligible;
   logic [CONTEXTS-1:0] eligible_after;
   logic [CONTEXTS-1:0] read_pick;
@@ -230,7 +231,8 @@ module qrl_slice_visitor
   always_comb begin
     for (int index = 0; index < CONTEXTS; index++) begin
       eligible[index] = state[index] == CONTEXT_ACTIVE && !ended[index] && !reading[index]
-                     && outstanding[index] < 3'(AHEAD) && open_list[index];
+                     && outstanding[index] < 3'(AHEAD) && open_list[index]
+                     && !(pool_write_valid && pool_write_index[9:8] == next_pointer[index][9:8]);
       eligible_after[index] = eligible[index] && TAG_BITS'(index) >= rotate;
     end
   end
@@ -255,51 +257,42 @@ module qrl_slice_visitor
     end
   end
 
-  // Probes are picked a cycle ahead in turn, so the op port comes from flip-flops. A context
-  // that entered the probe state in this cycle waits for the next pick.
-  logic                probe_taken;
-  logic [CONTEXTS-1:0] probe_waiting;
+  // Probes are picked a cycle ahead in turn, so the op port comes from flip-flops. The pick
+  // passes over the context on offer whenever another one waits, so only whether a probe is
+  // found depends on this cycle's grant. A context that entered the probe state in this cycle
+  // waits for the next pick.
+  logic [CONTEXTS-1:0] probing;
+  logic [CONTEXTS-1:0] probing_other;
+  logic [TAG_BITS-1:0] probe_next;
   logic [8:0]          probe_qp;
-
-  assign probe_taken = op_take && queue_count == 3'd0;
 
   always_comb begin
     for (int index = 0; index < CONTEXTS; index++) begin
-      probe_waiting[index] = state[index] == CONTEXT_PROBE
-                          && !(probe_taken && probe_context == TAG_BITS'(index));
+      probing[index] = state[index] == CONTEXT_PROBE;
+      probing_other[index] = probing[index] && probe_context != TAG_BITS'(index);
+    end
+    probe_next = probe_context;
+    for (int step = CONTEXTS - 1; step >= 1; step--) begin
+      logic [TAG_BITS-1:0] index;
+      index = probe_context + TAG_BITS'(step);
+      if (probing[index]) begin
+        probe_next = index;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       probe_found <= 1'b0;
-    end else begin
-      probe_found <= probe_waiting != '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
       probe_context <= '0;
     end else begin
-      for (int step = CONTEXTS; step >= 1; step--) begin
-        logic [TAG_BITS-1:0] index;
-        index = probe_context + TAG_BITS'(step);
-        if (probe_waiting[index]) begin
-          probe_context <= index;
-        end
-      end
+      probe_found <= probing_other != '0 || (probing[probe_context] && !(op_take && queue_count == 3'd0));
+      probe_context <= probe_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int step = CONTEXTS; step >= 1; step--) begin
-      logic [TAG_BITS-1:0] index;
-      index = probe_context + TAG_BITS'(step);
-      if (probe_waiting[index]) begin
-        probe_qp <= qp[index];
-      end
-    end
+    probe_qp <= qp[probe_next];
   end
 
   assign pool_read_valid = read_found;

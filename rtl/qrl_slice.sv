@@ -192,6 +192,7 @@ module qrl_slice
   logic [BURST_BITS-1:0]                    profile_write_burst;
 
   logic [3:0]      bank_read_valid;
+  logic [3:0]      bank_read_claim;
   logic [6:0]      bank_read_address;
   logic [3:0][63:0] bank_read_data;
   logic            bank_write_valid;
@@ -213,6 +214,7 @@ module qrl_slice
   logic            pool_write_valid;
   logic [9:0]      pool_write_index;
   logic [63:0]     pool_write_data;
+  logic [3:0]      pool_write_banks;
 
   logic            request_valid;
   logic            request_direct;
@@ -353,6 +355,7 @@ module qrl_slice
     .profile_write_rate   (profile_write_rate),
     .profile_write_burst  (profile_write_burst),
     .bank_read_valid      (bank_read_valid),
+    .bank_read_claim      (bank_read_claim),
     .bank_read_address    (bank_read_address),
     .bank_read_data       (bank_read_data),
     .bank_write_valid     (bank_write_valid),
@@ -370,6 +373,7 @@ module qrl_slice
     .pool_write_valid     (pool_write_valid),
     .pool_write_index     (pool_write_index),
     .pool_write_data      (pool_write_data),
+    .pool_write_banks     (pool_write_banks),
     .insert_valid         (request_valid),
     .insert_direct        (request_direct),
     .insert_qp            (request_qp),
@@ -483,6 +487,7 @@ module qrl_slice
     .pool_read_data   (pool_read_data),
     .pool_write_valid (pool_write_valid),
     .pool_write_index (pool_write_index),
+    .pool_write_banks (pool_write_banks),
     .op_valid         (visitor_valid),
     .op_release       (visitor_release),
     .op_qp            (visitor_qp),
@@ -545,11 +550,12 @@ module qrl_slice
   // State banks
   // ---------------------------------------------------------------------------
 
-  // Read ports: the pipeline first, then the visitor's walk, then the sweep. Write ports: the
-  // pipeline's write-back first, then link writes, then the sweep.
-  assign word_read_grant = word_read_valid && !bank_read_valid[word_read_qp[1:0]];
+  // Read ports: the pipeline first, then the visitor's walk, then the sweep. The walk yields to
+  // a claim of the pipeline even when the claim is not granted. Write ports: the pipeline's
+  // write-back first, then link writes, then the sweep.
+  assign word_read_grant = word_read_valid && !bank_read_claim[word_read_qp[1:0]];
   assign sweep_read_grant = sweep_read_request && !bank_read_valid[sweep_bank]
-                         && !(word_read_valid && word_read_qp[1:0] == sweep_bank);
+                         && !(word_read_grant && word_read_qp[1:0] == sweep_bank);
   assign link_take = link_valid && !init_active && !bank_write_next[link_qp[1:0]];
   assign hold_issue = sweep_block || link_urgent;
 
@@ -622,7 +628,7 @@ module qrl_slice
 
     // The port is enabled by any request, and the late pipeline grant only steers the address.
     assign pipeline_read = bank_read_valid[bank];
-    assign walk_request = word_read_valid && word_read_qp[1:0] == 2'(bank);
+    assign walk_request = word_read_grant && word_read_qp[1:0] == 2'(bank);
     assign sweep_request = sweep_read_request && sweep_bank == 2'(bank);
     assign pipeline_write = bank_write_valid && bank_write_bank == 2'(bank);
     assign link_write = link_write_valid && link_write_qp[1:0] == 2'(bank);

@@ -33,9 +33,7 @@ module qrl_slice_allocator #(
   logic [3:0][7:0]            candidate_index;
   logic [QUEUE_DEPTH-1:0][9:0] queue;
   logic [COUNT_BITS-1:0]      count;
-  logic [COUNT_BITS-1:0]      reserved;
   logic [1:0]                 popped;
-  logic [1:0]                 rotate;
 
   // Lowest set bit of a bank, as valid and index
   function automatic logic [8:0] find_first(input logic [255:0] bits);
@@ -60,9 +58,15 @@ module qrl_slice_allocator #(
     find_first = {|group_any, group, group_low[group]};
   endfunction
 
-  // Choice of up to two candidates
+  // Up to two candidates a cycle, banks 0 and 1 in one cycle and banks 2 and 3 in the next. A
+  // taken candidate is replaced in the cycle between, so the pairs keep up with two a cycle.
+  logic        phase;
   logic        room_one;
   logic        room_two;
+  logic [1:0]  first_bank;
+  logic [1:0]  second_bank;
+  logic        take_first;
+  logic        take_second;
   logic [3:0]  take;
   logic [1:0]  push_count;
   logic [9:0]  push_first;
@@ -70,25 +74,18 @@ module qrl_slice_allocator #(
 
   assign room_one = count < COUNT_BITS'(QUEUE_DEPTH);
   assign room_two = count < COUNT_BITS'(QUEUE_DEPTH - 1);
+  assign first_bank = {phase, 1'b0};
+  assign second_bank = {phase, 1'b1};
+  assign take_first = candidate_valid[first_bank] && room_one;
+  assign take_second = candidate_valid[second_bank] && (candidate_valid[first_bank] ? room_two : room_one);
+  assign push_count = 2'(take_first) + 2'(take_second);
+  assign push_first = take_first ? {first_bank, candidate_index[first_bank]} : {second_bank, candidate_index[second_bank]};
+  assign push_second = {second_bank, candidate_index[second_bank]};
 
   always_comb begin
-    logic [1:0] bank;
     take = 4'b0;
-    push_count = 2'd0;
-    push_first = 10'd0;
-    push_second = 10'd0;
-    for (int step = 0; step < 4; step++) begin
-      bank = rotate + 2'(step);
-      if (candidate_valid[bank] && (push_count == 2'd0 ? room_one : push_count == 2'd1 && room_two)) begin
-        take[bank] = 1'b1;
-        if (push_count == 2'd0) begin
-          push_first = {bank, candidate_index[bank]};
-        end else begin
-          push_second = {bank, candidate_index[bank]};
-        end
-        push_count = push_count + 2'd1;
-      end
-    end
+    take[first_bank] = take_first;
+    take[second_bank] = take_second;
   end
 
   // Free map and candidates
@@ -105,20 +102,30 @@ module qrl_slice_allocator #(
     logic         second_here;
     logic [8:0]   first_free;
 
-    // An entry leaves the map when it loads into the empty candidate register, so the map does
-    // not wait for the choice.
+    // An entry leaves the map in the cycle after it loads into the empty candidate register,
+    // decoded from that register. The register cannot load again before then, because a
+    // candidate stays at least one cycle.
     logic load;
+    logic loaded;
 
     assign first_free = find_first(free_map[bank]);
     assign load = !candidate_valid[bank] && first_free[8];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        loaded <= 1'b0;
+      end else begin
+        loaded <= load;
+      end
+    end
 
     // Predecoded index lines
     always_comb begin
       set_here = free_valid && free_index[9:8] == 2'(bank);
       second_here = free_second_valid && free_second_index[9:8] == 2'(bank);
       for (int line = 0; line < 16; line++) begin
-        clear_high[line] = load && first_free[7:4] == 4'(line);
-        clear_low[line] = first_free[3:0] == 4'(line);
+        clear_high[line] = loaded && candidate_index[bank][7:4] == 4'(line);
+        clear_low[line] = candidate_index[bank][3:0] == 4'(line);
         set_high[line] = set_here && free_index[7:4] == 4'(line);
         set_low[line] = free_index[3:0] == 4'(line);
         second_high[line] = second_here && free_second_index[7:4] == 4'(line);
@@ -189,21 +196,29 @@ module qrl_slice_allocator #(
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= '0;
-      reserved <= '0;
-      rotate <= 2'd0;
+      phase <= 1'b0;
     end else begin
       count <= count - COUNT_BITS'(popped) + COUNT_BITS'(push_count);
-      reserved <= reserved + (reserve_valid ? COUNT_BITS'(reserve_count) : '0) - COUNT_BITS'(unreserve_count);
-      if (push_count != 2'd0) begin
-        rotate <= rotate + 2'd1;
-      end
+      phase <= !phase;
     end
   end
 
-  // Entries free for reservation, kept in a register for the issue stage. The entries that the
-  // charge stage reserved and did not take come back one cycle late, so the register is never
-  // above count - popped - reserved.
-  logic [1:0] returned;
+  // Entries free for reservation, kept in a register for the issue stage: the queue's entries
+  // less those reserved by ops in flight. The entries that the charge stage reserved and did not
+  // take come back one cycle late, so the register never counts an entry that is not there. The
+  // late reservation only selects among the three outcomes.
+  logic [1:0]            returned;
+  logic [COUNT_BITS-1:0] available_kept;
+  logic [COUNT_BITS-1:0] available_less_two;
+  logic [COUNT_BITS-1:0] available_less_three;
+  logic                  reserve_two;
+  logic                  reserve_three;
+
+  assign available_kept = available + COUNT_BITS'(push_count) + COUNT_BITS'(returned);
+  assign available_less_two = available + COUNT_BITS'(push_count) + COUNT_BITS'(returned) - COUNT_BITS'(2);
+  assign available_less_three = available + COUNT_BITS'(push_count) + COUNT_BITS'(returned) - COUNT_BITS'(3);
+  assign reserve_two = reserve_valid && reserve_count == 2'd2;
+  assign reserve_three = reserve_valid && reserve_count == 2'd3;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -211,8 +226,9 @@ module qrl_slice_allocator #(
       available <= '0;
     end else begin
       returned <= unreserve_count - pop_count;
-      available <= available + COUNT_BITS'(push_count) + COUNT_BITS'(returned)
-                 - (reserve_valid ? COUNT_BITS'(reserve_count) : '0);
+      available <= (available_kept & {COUNT_BITS{!reserve_two && !reserve_three}})
+                 | (available_less_two & {COUNT_BITS{reserve_two}})
+                 | (available_less_three & {COUNT_BITS{reserve_three}});
     end
   end
 

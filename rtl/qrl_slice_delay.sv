@@ -1,8 +1,8 @@
 // Wheel delay of a QP that waits for tokens
 // The shortfall (need minus tokens) times the reciprocal of the profile's rate mantissa is
-// formed as two partial products in the first stage and summed with the rounding constant in
-// the second. The third shifts by 12 plus the rate shift, which rounds the quotient up, and
-// limits it. Inserts at a known tick (a hold entry) pass through with a delay of zero.
+// formed in carry-save form in the first stage and summed with the rounding constant in the
+// second. The third shifts by 12 plus the rate shift, which rounds the quotient up, and limits
+// it. Inserts at a known tick (a hold entry) pass through with a delay of zero.
 module qrl_slice_delay (
   input  logic        clk,
   input  logic        reset,
@@ -22,19 +22,60 @@ module qrl_slice_delay (
   output logic [1:0]  busy_count
 );
 
-  // Partial products
+  // Carry-save step: three words to a sum word and a carry word with the same total
+  typedef struct packed {
+    logic [31:0] sum;
+    logic [31:0] carry;
+  } carry_save_t;
+
+  function automatic carry_save_t compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    compress.sum = a ^ b ^ c;
+    compress.carry = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
+  endfunction
+
+  // Product in carry-save form, with no carry chain in this stage. The words wrap at 32 bits,
+  // like the sum of the next stage, which never reaches 2^32.
   logic        product_valid;
   logic        product_direct;
   logic [8:0]  product_qp;
   logic [11:0] product_base;
   logic [3:0]  product_shift;
   logic [12:0] product_reciprocal;
-  logic [24:0] product_high;
-  logic [23:0] product_low;
+  logic [31:0] product_sum;
+  logic [31:0] product_carry;
   logic [17:0] shortfall_less_one;
+  carry_save_t product;
 
   // The margin is negative and -margin = ~margin + 1; the + 1 adds one reciprocal later.
   assign shortfall_less_one = ~request_margin;
+
+  always_comb begin
+    logic [12:0][31:0] rows;
+    carry_save_t first_a;
+    carry_save_t first_b;
+    carry_save_t first_c;
+    carry_save_t first_d;
+    carry_save_t second_a;
+    carry_save_t second_b;
+    carry_save_t second_c;
+    carry_save_t third_a;
+    carry_save_t third_b;
+    carry_save_t fourth;
+    for (int row = 0; row < 13; row++) begin
+      rows[row] = (32'(shortfall_less_one) << row) & {32{request_reciprocal[row]}};
+    end
+    first_a = compress(rows[0], rows[1], rows[2]);
+    first_b = compress(rows[3], rows[4], rows[5]);
+    first_c = compress(rows[6], rows[7], rows[8]);
+    first_d = compress(rows[9], rows[10], rows[11]);
+    second_a = compress(first_a.sum, first_a.carry, first_b.sum);
+    second_b = compress(first_b.carry, first_c.sum, first_c.carry);
+    second_c = compress(first_d.sum, first_d.carry, rows[12]);
+    third_a = compress(second_a.sum, second_a.carry, second_b.sum);
+    third_b = compress(second_b.carry, second_c.sum, second_c.carry);
+    fourth = compress(third_a.sum, third_a.carry, third_b.sum);
+    product = compress(fourth.sum, fourth.carry, third_b.carry);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -51,8 +92,8 @@ module qrl_slice_delay (
       product_base <= request_base;
       product_shift <= request_shift;
       product_reciprocal <= request_reciprocal;
-      product_high <= 25'(shortfall_less_one) * 25'(request_reciprocal[12:6]);
-      product_low <= 24'(shortfall_less_one) * 24'(request_reciprocal[5:0]);
+      product_sum <= product.sum;
+      product_carry <= product.carry;
     end
   end
 
@@ -83,7 +124,7 @@ module qrl_slice_delay (
       sum_qp <= product_qp;
       sum_base <= product_base;
       sum_shift <= total_shift;
-      sum <= {1'b0, product_high, 6'd0} + 32'(product_low) + 32'(product_reciprocal) + 32'(round_up);
+      sum <= product_sum + product_carry + 32'(product_reciprocal) + 32'(round_up);
     end
   end
 

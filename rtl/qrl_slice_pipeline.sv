@@ -1,9 +1,9 @@
 // QP read-modify-write pipeline of one slice
 // Ops from the arrival port and the visitor issue one a cycle, read their QP word, refill it at
 // the tick of their charge stage and are decided in the charge stage. Only the charge stage
-// loops: a follower one op behind on the same QP takes its state from the write-back register,
-// which also holds the tokens one rate later. A follower two behind takes it in the refill
-// stage, and older results are merged when the word is read.
+// loops: a follower one op behind on the same QP takes the tokens of the op ahead as it enters
+// the charge stage, and the rest of its state from the write-back register. A follower two
+// behind takes its state in the refill stage, and older results are merged when the word is read.
 module qrl_slice_pipeline
   import qrl_pkg::*;
 #(
@@ -60,6 +60,7 @@ module qrl_slice_pipeline
 
   // State banks
   output logic [3:0]                              bank_read_valid,
+  output logic [3:0]                              bank_read_claim,
   output logic [6:0]                              bank_read_address,
   input  logic [3:0][63:0]                        bank_read_data,
   output logic                                    bank_write_valid,
@@ -79,6 +80,7 @@ module qrl_slice_pipeline
   output logic                                    pool_write_valid,
   output logic [9:0]                              pool_write_index,
   output logic [63:0]                             pool_write_data,
+  output logic [3:0]                              pool_write_banks,
 
   // Wheel inserts
   output logic                                    insert_valid,
@@ -131,6 +133,40 @@ module qrl_slice_pipeline
   // Ops wait this long behind arrivals before they take the slot
   localparam logic [3:0] AGE_LIMIT = 4'd15;
 
+  // Sum of two words in three parts, the upper two formed for both carries and selected through
+  // and-or terms, so no carry chain is longer than a part. Synthesis rebuilds a wide adder into
+  // a single chain but keeps this shape.
+  function automatic logic [20:0] add_split(input logic [20:0] a, input logic [20:0] b);
+    logic [7:0] low;
+    logic [7:0] middle;
+    logic [7:0] middle_carried;
+    logic [6:0] high;
+    logic [6:0] high_carried;
+    logic       carry_middle;
+    logic       carry_high;
+    low = 8'(a[6:0]) + 8'(b[6:0]);
+    middle = 8'(a[13:7]) + 8'(b[13:7]);
+    middle_carried = 8'((9'({a[13:7], 1'b1}) + 9'({b[13:7], 1'b1})) >> 1);
+    high = a[20:14] + b[20:14];
+    high_carried = 7'((8'({a[20:14], 1'b1}) + 8'({b[20:14], 1'b1})) >> 1);
+    carry_middle = low[7];
+    carry_high = (middle[7] && !carry_middle) || (middle_carried[7] && carry_middle);
+    add_split = {(high & {7{!carry_high}}) | (high_carried & {7{carry_high}}),
+                 (middle[6:0] & {7{!carry_middle}}) | (middle_carried[6:0] & {7{carry_middle}}),
+                 low[6:0]};
+  endfunction
+
+  // Carry-save step: three words to a sum word and a carry word with the same total
+  typedef struct packed {
+    logic [20:0] sum;
+    logic [20:0] carry;
+  } carry_save_t;
+
+  function automatic carry_save_t compress(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c);
+    compress.sum = a ^ b ^ c;
+    compress.carry = {(a[19:0] & b[19:0]) | (a[19:0] & c[19:0]) | (b[19:0] & c[19:0]), 1'b0};
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Stage registers
   // ---------------------------------------------------------------------------
@@ -177,7 +213,7 @@ module qrl_slice_pipeline
   logic [BURST_BITS-1:0] refill_burst;
   logic [4:0]  refill_mantissa;
   logic [3:0]  refill_shift;
-  logic [16:0] refill_need;
+  logic        refill_length_below;
 
   // Charge stage
   logic        charge_valid;
@@ -192,8 +228,16 @@ module qrl_slice_pipeline
   logic [9:0]  charge_head_pointer;
   logic [TAG_BITS-1:0] charge_tag;
   logic        charge_stale;
-  logic [17:0] charge_tokens;
-  logic        charge_over;
+  logic [17:0] next_tokens;
+  logic [17:0] next_tokens_later;
+  logic [4:0]  next_profile;
+  logic [9:0]  next_head;
+  logic [9:0]  next_tail;
+  logic        charging;
+  logic        follow_cover_kept;
+  logic        follow_cover_charged;
+  logic        follow_cover_kept_later;
+  logic        follow_cover_charged_later;
   logic [4:0]  charge_profile;
   logic [9:0]  charge_head;
   logic [9:0]  charge_tail;
@@ -202,27 +246,25 @@ module qrl_slice_pipeline
   logic [4:0]  charge_mantissa;
   logic [3:0]  charge_shift;
   logic [16:0] charge_need;
+  logic        charge_follows;
+  logic [17:0] charge_handed_tokens;
+  logic        charge_handed_cover;
+  logic [17:0] charge_sum;
+  logic        charge_over;
   logic        charge_cover_sum;
   logic        charge_cover_cap;
-  logic        charge_open;
+  logic        charge_pending;
   logic        charge_head_match;
-  logic [16:0] charge_cost;
-  logic        charge_tick_advanced;
-  logic        charge_follows;
   logic [19:0] charge_add_kept;
   logic [19:0] charge_add_charged;
   logic [19:0] charge_over_kept;
   logic [19:0] charge_over_charged;
+  logic [19:0] charge_minus_cost;
 
   // Write-back stage
   logic        write_valid;
   logic [8:0]  write_qp;
   logic [17:0] write_tokens;
-  logic [17:0] write_tokens_later;
-  logic        write_cover;
-  logic        write_cover_later;
-  logic        write_open;
-  logic        write_head_match;
   logic        write_pool_valid;
   logic [9:0]  write_pool_index;
   logic        second_valid;
@@ -366,12 +408,20 @@ module qrl_slice_pipeline
   // Both rooms are counted for the next cycle and kept in flip-flops, so the arbitration starts
   // from registers. An op is counted from its issue until its output is in the output queue or
   // its insert in the wheel's queue. The op in the charge stage counts as an output until its
-  // decision is known one cycle later.
+  // decision is known one cycle later. The counts leave out this cycle's issue and departure,
+  // which only select among three thresholds.
   logic       output_issue;
   logic       insert_issue;
   logic       answer_next;
   logic [4:0] output_claims;
   logic [4:0] insert_claims;
+
+  function automatic logic room_after(input logic [4:0] claims, input logic [4:0] capacity,
+                                      input logic added, input logic removed);
+    room_after = (claims < capacity - 5'd1 && added && !removed)
+              || (claims < capacity + 5'd1 && removed && !added)
+              || (claims < capacity && added == removed);
+  endfunction
 
   assign output_issue = arrival_take || (visitor_take && visitor_release);
   assign insert_issue = (arrival_take && !arrival_is_config) || (visitor_take && visitor_release);
@@ -379,12 +429,10 @@ module qrl_slice_pipeline
 
   assign output_claims = 5'(output_occupancy)
                        + 5'(answer_push || (may_output(charge_valid, charge_type) && !answer_hold))
-                       + 5'(output_issue)
                        + 5'(may_output(read_valid, read_type))
                        + 5'(may_output(refill_valid, refill_type))
                        + 5'(answer_next);
   assign insert_claims = 5'(insert_count) + 5'(delay_count) + 5'(insert_valid)
-                       + 5'(insert_issue)
                        + 5'(may_insert(read_valid, read_type))
                        + 5'(may_insert(refill_valid, refill_type))
                        + 5'(may_insert(charge_valid, charge_type));
@@ -394,8 +442,8 @@ module qrl_slice_pipeline
       output_room <= 1'b1;
       insert_room <= 1'b1;
     end else begin
-      output_room <= output_leaving ? output_claims < 5'(OUTPUT_CAPACITY + 1) : output_claims < 5'(OUTPUT_CAPACITY);
-      insert_room <= insert_taken ? insert_claims < 5'(INSERT_CAPACITY + 1) : insert_claims < 5'(INSERT_CAPACITY);
+      output_room <= room_after(output_claims, 5'(OUTPUT_CAPACITY), output_issue, output_leaving);
+      insert_room <= room_after(insert_claims, 5'(INSERT_CAPACITY), insert_issue, insert_taken);
     end
   end
 
@@ -441,10 +489,14 @@ module qrl_slice_pipeline
   assign visitor_reads = visitor_ahead == 4'd0;
   assign issue_ahead = arrival_take ? arrival_ahead : visitor_ahead;
 
+  // A claim is made by a candidate that is ready, before the grant. The visitor's walk reads a
+  // bank only when no candidate claims it, so its grant does not wait for the arbitration.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_read_valid[bank] = (arrival_take && arrival_reads && arrival_qp[1:0] == 2'(bank))
                            || (visitor_take && visitor_reads && visitor_qp[1:0] == 2'(bank));
+      bank_read_claim[bank] = (arrival_ready && arrival_reads && arrival_qp[1:0] == 2'(bank))
+                           || (visitor_ready && visitor_reads && visitor_qp[1:0] == 2'(bank));
     end
   end
 
@@ -528,12 +580,12 @@ module qrl_slice_pipeline
   assign read_age = read_merge_write ? read_age_write : read_merge_late ? read_age_late : read_age_bank;
 
   // Profile of the op. An op one or two behind an op on the same QP gets the profile from it,
-  // because its own word is only complete in a later stage. The length is held against every
-  // burst while the SRAM is read, and the profile then selects the result with the burst.
-  logic [13:0] read_length;
+  // because its own word is only complete in a later stage. The length in 16-byte blocks is held
+  // against every burst while the SRAM is read, and the profile then selects the result.
+  logic [9:0]  read_length_blocks;
   logic        read_length_below;
 
-  assign read_length = read_payload[DESC_LENGTH_HI:DESC_LENGTH_LO];
+  assign read_length_blocks = read_payload[DESC_LENGTH_HI:DESC_LENGTH_LO+4];
 
   always_comb begin
     logic [4:0] select;
@@ -548,7 +600,7 @@ module qrl_slice_pipeline
       read_burst = read_burst | (profile_burst[index] & {BURST_BITS{select == 5'(index)}});
       read_mantissa = read_mantissa | (profile_mantissa[index] & {5{select == 5'(index)}});
       read_shift = read_shift | (profile_shift[index] & {4{select == 5'(index)}});
-      read_length_below = read_length_below || (read_length[13:4] < profile_burst[index] && select == 5'(index));
+      read_length_below = read_length_below || (read_length_blocks < profile_burst[index] && select == 5'(index));
     end
     if (read_state) begin
       if (read_from_refill) begin
@@ -556,13 +608,13 @@ module qrl_slice_pipeline
         read_burst = refill_burst;
         read_mantissa = refill_mantissa;
         read_shift = refill_shift;
-        read_length_below = read_length[13:4] < refill_burst;
+        read_length_below = read_length_blocks < refill_burst;
       end else if (read_from_charge) begin
         read_rate = charge_rate;
         read_burst = charge_burst;
         read_mantissa = charge_mantissa;
         read_shift = charge_shift;
-        read_length_below = read_length[13:4] < charge_burst;
+        read_length_below = read_length_blocks < charge_burst;
       end
     end
   end
@@ -571,10 +623,6 @@ module qrl_slice_pipeline
   // last is this cycle's tick, so the span from it is one tick or none.
   assign read_from_write = read_from_charge;
 
-  // Tokens that cover the length, min(length, burst x 16) x 8
-  logic [16:0] read_need;
-
-  assign read_need = read_length_below ? {read_length, 3'd0} : {read_burst, 7'd0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -611,7 +659,7 @@ module qrl_slice_pipeline
       refill_burst <= read_burst;
       refill_mantissa <= read_mantissa;
       refill_shift <= read_shift;
-      refill_need <= read_need;
+      refill_length_below <= read_length_below;
     end
   end
 
@@ -626,27 +674,71 @@ module qrl_slice_pipeline
   logic [13:0] refill_length;
   logic        refill_cover_sum;
   logic        refill_cover_cap;
+  logic [16:0] refill_need;
 
-  // An op two behind its QP's last write-back refills from that result. The cap test is the
-  // sign of a second multiply-add beside the sum, so one carry chain follows the multiply, and
-  // the charge stage applies the cap.
+  // Tokens that cover the length, min(length, burst x 16) x 8
+  assign refill_need = refill_length_below ? {refill_length, 3'd0} : {refill_burst, 7'd0};
+
+  // An op two behind its QP's last write-back refills from that result.
   assign refill_base = refill_from_write ? write_tokens : refill_tokens;
   assign refill_cap = {refill_burst, 7'd0};
 
-  // Only the signs of the tests and the low bits of the sum are used. The cover test of the
-  // refilled tokens is a third multiply-add beside them, so the charge stage finds it in a flop.
+  // The refill needs the product of elapsed and rate exactly only below 2^18, since from there
+  // on the tokens reach any cap. A product with a pair of set bits whose positions add to 18 or
+  // more is that large. Any other is below 2^19, so its low 21 bits, summed in carry-save form
+  // with the base, the cap and the need, give the cap test, the cover test and the sum.
+  logic refill_large;
+
   always_comb begin
+    refill_large = 1'b0;
+    for (int elapsed_bit = 4; elapsed_bit < 11; elapsed_bit++) begin
+      for (int rate_bit = 18 - elapsed_bit; rate_bit < RATE_BITS; rate_bit++) begin
+        refill_large = refill_large || (refill_elapsed[elapsed_bit] && refill_rate[rate_bit]);
+      end
+    end
+  end
+
+  always_comb begin
+    logic [10:0][20:0] rows;
+    carry_save_t first_a;
+    carry_save_t first_b;
+    carry_save_t first_c;
+    carry_save_t second_a;
+    carry_save_t second_b;
+    carry_save_t third_a;
+    carry_save_t third_b;
+    carry_save_t fourth;
+    carry_save_t product;
+    carry_save_t based;
+    carry_save_t over;
+    carry_save_t short;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [27:0] over;
-    logic [27:0] sum;
-    logic [27:0] short;
+    logic [20:0] over_total;
+    logic [20:0] short_total;
+    logic [20:0] sum_total;
     /* verilator lint_on UNUSEDSIGNAL */
-    over = 28'(refill_elapsed) * 28'(refill_rate) + 28'(signed'(refill_base)) + ~28'(refill_cap);
-    sum = 28'(refill_elapsed) * 28'(refill_rate) + 28'(signed'(refill_base));
-    short = 28'(refill_elapsed) * 28'(refill_rate) + 28'(signed'(refill_base)) - 28'(refill_need);
-    refill_over = !over[27];
-    refill_sum = sum[17:0];
-    refill_cover_sum = !short[27];
+    for (int row = 0; row < 11; row++) begin
+      rows[row] = (21'(refill_rate) << row) & {21{refill_elapsed[row]}};
+    end
+    first_a = compress(rows[0], rows[1], rows[2]);
+    first_b = compress(rows[3], rows[4], rows[5]);
+    first_c = compress(rows[6], rows[7], rows[8]);
+    second_a = compress(first_a.sum, first_a.carry, first_b.sum);
+    second_b = compress(first_b.carry, first_c.sum, first_c.carry);
+    third_a = compress(second_a.sum, second_a.carry, second_b.sum);
+    third_b = compress(second_b.carry, rows[9], rows[10]);
+    fourth = compress(third_a.sum, third_a.carry, third_b.sum);
+    product = compress(fourth.sum, fourth.carry, third_b.carry);
+    based = compress(product.sum, product.carry, 21'(signed'(refill_base)));
+    over = compress(based.sum, based.carry, ~21'(refill_cap));
+    short = compress(based.sum, based.carry, ~21'(refill_need));
+    short.carry[0] = 1'b1;
+    over_total = add_split(over.sum, over.carry);
+    short_total = add_split(short.sum, short.carry);
+    sum_total = add_split(based.sum, based.carry);
+    refill_over = refill_large || !over_total[20];
+    refill_cover_sum = refill_large || !short_total[20];
+    refill_sum = sum_total[17:0];
   end
 
   assign refill_cover_cap = refill_cap >= refill_need;
@@ -679,27 +771,43 @@ module qrl_slice_pipeline
       charge_head_pointer <= refill_head_pointer;
       charge_tag <= refill_tag;
       charge_stale <= refill_stale || (pool_write_valid && pool_write_index == refill_head_pointer);
-      charge_tokens <= refill_sum;
+      // The op ahead on the same QP is deciding in the charge stage now and hands its result over,
+      // one rate later if the tick moves on in between.
+      charge_follows <= charge_valid && charge_state && refill_meets_charge;
+      if (now_refill != now) begin
+        charge_handed_tokens <= next_tokens_later;
+        charge_handed_cover <= charging ? follow_cover_charged_later : follow_cover_kept_later;
+      end else begin
+        charge_handed_tokens <= next_tokens;
+        charge_handed_cover <= charging ? follow_cover_charged : follow_cover_kept;
+      end
+      charge_sum <= refill_sum;
       charge_over <= refill_over;
       charge_cover_sum <= refill_cover_sum;
       charge_cover_cap <= refill_cover_cap;
-      charge_profile <= refill_from_write ? write_profile : refill_profile;
-      charge_head <= refill_from_write ? write_head : refill_head;
-      charge_tail <= refill_from_write ? write_tail : refill_tail;
-      charge_open <= refill_from_write ? write_head != write_tail : refill_head != refill_tail;
-      charge_head_match <= (refill_from_write ? write_head : refill_head) == refill_head_pointer;
+      if (charge_valid && charge_state && refill_meets_charge) begin
+        charge_profile <= next_profile;
+        charge_head <= next_head;
+        charge_tail <= next_tail;
+        charge_pending <= next_head != next_tail;
+        charge_head_match <= next_head == refill_head_pointer;
+      end else begin
+        charge_profile <= refill_from_write ? write_profile : refill_profile;
+        charge_head <= refill_from_write ? write_head : refill_head;
+        charge_tail <= refill_from_write ? write_tail : refill_tail;
+        charge_pending <= refill_from_write ? write_head != write_tail : refill_head != refill_tail;
+        charge_head_match <= (refill_from_write ? write_head : refill_head) == refill_head_pointer;
+      end
       charge_rate <= refill_rate;
       charge_burst <= refill_burst;
       charge_mantissa <= refill_mantissa;
       charge_shift <= refill_shift;
       charge_need <= refill_need;
-      charge_cost <= {refill_length, 3'd0};
-      charge_tick_advanced <= now_refill != now;
-      charge_follows <= charge_valid && charge_state && refill_meets_charge;
       charge_add_kept <= 20'(refill_rate);
       charge_add_charged <= 20'(refill_rate) - 20'({refill_length, 3'd0});
       charge_over_kept <= 20'(refill_rate) + ~20'({refill_burst, 7'd0});
       charge_over_charged <= 20'(refill_rate) - 20'({refill_length, 3'd0}) + ~20'({refill_burst, 7'd0});
+      charge_minus_cost <= -20'({refill_length, 3'd0});
     end
   end
 
@@ -707,7 +815,6 @@ module qrl_slice_pipeline
   // Charge stage
   // ---------------------------------------------------------------------------
 
-  logic        charge_loop;
   logic [16:0] charge_cap;
   logic [17:0] tokens_in;
   logic [17:0] tokens_later;
@@ -720,56 +827,15 @@ module qrl_slice_pipeline
   logic        covered;
   logic [17:0] charged;
 
-  // The only loop: the op one ahead on the same QP is in the write-back register. When the tick
-  // has moved on between the two, the follower takes the tokens one rate later, which the op
-  // ahead formed beside its own result. The cover test of each source comes from a flop, and the
-  // charge and the margin are formed for each source before the loop selects.
-  logic [17:0] tokens_own;
-  logic [17:0] margin_own;
-  logic [17:0] margin_write;
-  logic [17:0] margin_later;
-  logic [17:0] charged_own;
-  logic [17:0] charged_write;
-  logic [17:0] charged_later_source;
+  // The only loop: the op one ahead on the same QP hands its result to this op as it enters the
+  // charge stage, so tokens, cover test and list state all come from flops here. Its own refill
+  // has its cap applied here, which keeps the select off the refill's carry chains.
   logic        head_match;
 
-  assign charge_loop = charge_follows;
   assign charge_cap = {charge_burst, 7'd0};
-  assign tokens_own = charge_over ? 18'(charge_cap) : charge_tokens;
-
-  always_comb begin
-    if (!charge_loop) begin
-      tokens_in = tokens_own;
-    end else if (charge_tick_advanced) begin
-      tokens_in = write_tokens_later;
-    end else begin
-      tokens_in = write_tokens;
-    end
-  end
-
-  assign margin_own = tokens_own - 18'(charge_need);
-  assign margin_write = write_tokens - 18'(charge_need);
-  assign margin_later = write_tokens_later - 18'(charge_need);
-  assign charged_own = tokens_own - 18'(charge_cost);
-  assign charged_write = write_tokens - 18'(charge_cost);
-  assign charged_later_source = write_tokens_later - 18'(charge_cost);
-
-  // The selects are written as and-or terms. Synthesis would otherwise share one subtractor
-  // behind a multiplexer of its operands, which puts the late select ahead of the carry chain.
-  logic select_own;
-  logic select_write;
-  logic select_later;
-
-  assign select_own = !charge_loop;
-  assign select_write = charge_loop && !charge_tick_advanced;
-  assign select_later = charge_loop && charge_tick_advanced;
-
-  assign margin = (margin_own & {18{select_own}})
-                | (margin_write & {18{select_write}})
-                | (margin_later & {18{select_later}});
-  assign charged = (charged_own & {18{select_own}})
-                 | (charged_write & {18{select_write}})
-                 | (charged_later_source & {18{select_later}});
+  assign tokens_in = charge_follows ? charge_handed_tokens : charge_over ? 18'(charge_cap) : charge_sum;
+  assign margin = tokens_in - 18'(charge_need);
+  assign charged = 18'(add_split(21'(signed'(tokens_in)), 21'(signed'(charge_minus_cost))));
 
   // Tokens one rate later, with and without this op's charge. The refill stage left the rate
   // less the cost, and the same less cap + 1, so each is one add and a sign here.
@@ -778,70 +844,71 @@ module qrl_slice_pipeline
 
   always_comb begin
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [19:0] kept_sum;
-    logic [19:0] kept_cap;
-    logic [19:0] charged_sum;
-    logic [19:0] charged_cap;
+    logic [20:0] kept_sum;
+    logic [20:0] kept_cap;
+    logic [20:0] charged_sum;
+    logic [20:0] charged_cap;
     /* verilator lint_on UNUSEDSIGNAL */
-    kept_sum = 20'(signed'(tokens_in)) + charge_add_kept;
-    kept_cap = 20'(signed'(tokens_in)) + charge_over_kept;
-    charged_sum = 20'(signed'(tokens_in)) + charge_add_charged;
-    charged_cap = 20'(signed'(tokens_in)) + charge_over_charged;
-    kept_over = !kept_cap[19];
-    charged_over = !charged_cap[19];
+    kept_sum = add_split(21'(signed'(tokens_in)), 21'(signed'(charge_add_kept)));
+    kept_cap = add_split(21'(signed'(tokens_in)), 21'(signed'(charge_over_kept)));
+    charged_sum = add_split(21'(signed'(tokens_in)), 21'(signed'(charge_add_charged)));
+    charged_cap = add_split(21'(signed'(tokens_in)), 21'(signed'(charge_over_charged)));
+    kept_over = !kept_cap[20];
+    charged_over = !charged_cap[20];
     tokens_later = kept_over ? 18'(charge_cap) : kept_sum[17:0];
     charged_later = charged_over ? 18'(charge_cap) : charged_sum[17:0];
   end
 
   // Cover tests of the op behind on the same QP, now in the refill stage, against each result
-  // this op can leave. They load into the write-back register, so the follower's cover test is a
-  // select of flops.
+  // this op can leave. The decision selects one as the follower enters the charge stage.
   logic        follow_cap;
-  logic        follow_cover_kept;
-  logic        follow_cover_charged;
-  logic        follow_cover_kept_later;
-  logic        follow_cover_charged_later;
   logic        follow_later_kept;
   logic        follow_later_charged;
 
+  // Each test adds the follower's need as its complement plus one, the one in the free low bit
+  // of the carry word.
   always_comb begin
+    carry_save_t kept;
+    carry_save_t charged_now;
+    carry_save_t kept_next;
+    carry_save_t charged_next;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [19:0] kept;
-    logic [19:0] charged_now;
-    logic [19:0] kept_next;
-    logic [19:0] charged_next;
+    logic [20:0] kept_total;
+    logic [20:0] charged_now_total;
+    logic [20:0] kept_next_total;
+    logic [20:0] charged_next_total;
     /* verilator lint_on UNUSEDSIGNAL */
-    kept = 20'(signed'(tokens_in)) - 20'(refill_need);
-    charged_now = 20'(signed'(tokens_in)) - 20'(charge_cost) - 20'(refill_need);
-    kept_next = 20'(signed'(tokens_in)) + charge_add_kept - 20'(refill_need);
-    charged_next = 20'(signed'(tokens_in)) + charge_add_charged - 20'(refill_need);
-    follow_cover_kept = !kept[19];
-    follow_cover_charged = !charged_now[19];
-    follow_later_kept = !kept_next[19];
-    follow_later_charged = !charged_next[19];
+    kept = compress(21'(signed'(tokens_in)), ~21'(refill_need), 21'd0);
+    charged_now = compress(21'(signed'(tokens_in)), 21'(signed'(charge_minus_cost)), ~21'(refill_need));
+    kept_next = compress(21'(signed'(tokens_in)), 21'(signed'(charge_add_kept)), ~21'(refill_need));
+    charged_next = compress(21'(signed'(tokens_in)), 21'(signed'(charge_add_charged)), ~21'(refill_need));
+    kept.carry[0] = 1'b1;
+    charged_now.carry[0] = 1'b1;
+    kept_next.carry[0] = 1'b1;
+    charged_next.carry[0] = 1'b1;
+    kept_total = add_split(kept.sum, kept.carry);
+    charged_now_total = add_split(charged_now.sum, charged_now.carry);
+    kept_next_total = add_split(kept_next.sum, kept_next.carry);
+    charged_next_total = add_split(charged_next.sum, charged_next.carry);
+    follow_cover_kept = !kept_total[20];
+    follow_cover_charged = !charged_now_total[20];
+    follow_later_kept = !kept_next_total[20];
+    follow_later_charged = !charged_next_total[20];
   end
 
   assign follow_cap = charge_cap >= refill_need;
   assign follow_cover_kept_later = kept_over ? follow_cap : follow_later_kept;
   assign follow_cover_charged_later = charged_over ? follow_cap : follow_later_charged;
 
-  assign profile_in = charge_loop ? write_profile : charge_profile;
-  assign head_in = charge_loop ? write_head : charge_head;
-  assign tail_in = charge_loop ? write_tail : charge_tail;
-  assign pending = charge_loop ? write_open : charge_open;
-  assign head_match = charge_loop ? write_head_match : charge_head_match;
-  assign covered = ((charge_over ? charge_cover_cap : charge_cover_sum) && select_own)
-                || (write_cover && select_write)
-                || (write_cover_later && select_later);
+  assign profile_in = charge_profile;
+  assign head_in = charge_head;
+  assign tail_in = charge_tail;
+  assign pending = charge_pending;
+  assign head_match = charge_head_match;
+  assign covered = charge_follows ? charge_handed_cover : charge_over ? charge_cover_cap : charge_cover_sum;
 
   // Decision
   logic        next_state_write;
-  logic [17:0] next_tokens;
-  logic [17:0] next_tokens_later;
-  logic        charging;
-  logic [4:0]  next_profile;
-  logic [9:0]  next_head;
-  logic [9:0]  next_tail;
   logic [1:0]  next_result;
   logic        next_pool_valid;
   logic [9:0]  next_pool_index;
@@ -1144,11 +1211,6 @@ module qrl_slice_pipeline
     if (charge_valid) begin
       write_qp <= charge_qp;
       write_tokens <= next_tokens;
-      write_tokens_later <= next_tokens_later;
-      write_cover <= charging ? follow_cover_charged : follow_cover_kept;
-      write_cover_later <= charging ? follow_cover_charged_later : follow_cover_kept_later;
-      write_open <= next_head != next_tail;
-      write_head_match <= next_head == refill_head_pointer;
       write_last <= now;
       write_profile <= next_profile;
       write_head <= next_head;
@@ -1200,6 +1262,19 @@ module qrl_slice_pipeline
   // A held arrival writes its hold entry first and its descriptor entry one cycle later, in the
   // slot that the held arrival kept free behind it.
   assign pool_write_valid = write_pool_valid || second_valid;
+
+  // Pool banks written in this cycle, one-hot from a flop, for the visitor's reads
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pool_write_banks <= 4'd0;
+    end else if (charge_valid && next_pool_valid) begin
+      pool_write_banks <= 4'b0001 << next_pool_index[9:8];
+    end else if (write_second_valid) begin
+      pool_write_banks <= 4'b0001 << write_second_index[9:8];
+    end else begin
+      pool_write_banks <= 4'd0;
+    end
+  end
   assign pool_write_index = write_pool_valid ? write_pool_index : second_index;
   assign pool_write_data = write_pool_valid ? write_pool_data : second_data;
 

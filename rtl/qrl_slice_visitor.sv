@@ -42,6 +42,7 @@ module qrl_slice_visitor
   input  logic [63:0]                 pool_read_data,
   input  logic                        pool_write_valid,
   input  logic [9:0]                  pool_write_index,
+  input  logic [3:0]                  pool_write_banks,
 
   // Ops into the QP pipeline
   output logic                        op_valid,
@@ -232,7 +233,7 @@ module qrl_slice_visitor
     for (int index = 0; index < CONTEXTS; index++) begin
       eligible[index] = state[index] == CONTEXT_ACTIVE && !ended[index] && !reading[index]
                      && outstanding[index] < 3'(AHEAD) && open_list[index]
-                     && !(pool_write_valid && pool_write_index[9:8] == next_pointer[index][9:8]);
+                     && !pool_write_banks[next_pointer[index][9:8]];
       eligible_after[index] = eligible[index] && TAG_BITS'(index) >= rotate;
     end
   end
@@ -264,7 +265,6 @@ module qrl_slice_visitor
   logic [CONTEXTS-1:0] probing;
   logic [CONTEXTS-1:0] probing_other;
   logic [TAG_BITS-1:0] probe_next;
-  logic [8:0]          probe_qp;
 
   always_comb begin
     for (int index = 0; index < CONTEXTS; index++) begin
@@ -289,10 +289,6 @@ module qrl_slice_visitor
       probe_found <= probing_other != '0 || (probing[probe_context] && !(op_take && queue_count == 3'd0));
       probe_context <= probe_next;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    probe_qp <= qp[probe_next];
   end
 
   assign pool_read_valid = read_found;
@@ -333,7 +329,23 @@ module qrl_slice_visitor
 
   assign op_valid = queue_count != 3'd0 || probe_found;
   assign op_release = queue_count != 3'd0;
-  assign op_qp = (queue_count != 3'd0) ? queue_qp[queue_read] : probe_qp;
+  // The QP on offer is kept in a flop of its own, because the pipeline matches it against the
+  // ops ahead before its arbitration. It is formed from the next cycle's queue head or probe.
+  logic [2:0]                    queue_next;
+  logic [QUEUE_POINTER_BITS-1:0] queue_read_next;
+
+  assign queue_next = queue_count + 3'(push) - 3'(pop);
+  assign queue_read_next = queue_read + QUEUE_POINTER_BITS'(pop);
+
+  always_ff @(posedge clk) begin
+    if (queue_next == 3'd0) begin
+      op_qp <= qp[probe_next];
+    end else if (queue_read_next == queue_write && push) begin
+      op_qp <= qp[data_context];
+    end else begin
+      op_qp <= queue_qp[queue_read_next];
+    end
+  end
   assign op_head = queue_pointer[queue_read];
   assign op_entry = queue_entry[queue_read];
   assign op_tag = (queue_count != 3'd0) ? queue_tag[queue_read] : probe_context;

@@ -1,5 +1,5 @@
 // Hardened slice of Irshad-QRL: QP buckets, pending lists and timer wheel for 512 QPs
-// Every port meets a flip-flop. Arrivals go through a port register with a one-word skid into
+// Every port meets a flip-flop. Arrivals wait in a head register, with one spare behind it, for
 // the QP pipeline; fast-path descriptors, released descriptors and configuration answers leave
 // through the output queue in the order of their state updates. After reset the slice loads
 // every QP word and clears every wheel slot before it raises arr_ready.
@@ -102,70 +102,64 @@ module qrl_slice
   assign init_active = !init_done;
 
   // ---------------------------------------------------------------------------
-  // Arrival port register and skid
+  // Arrival port registers
   // ---------------------------------------------------------------------------
 
-  logic        port_valid;
-  logic [63:0] port_data;
-  logic        port_held;
-  logic [11:0] port_release;
-  logic        skid_valid;
-  logic [63:0] skid_data;
-  logic        skid_held;
-  logic [11:0] skid_release;
+  // The oldest word waits in the head register and a second one in the spare, so the pipeline
+  // sees its arrival straight from flops. The QP of each word is extracted as it loads.
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic        head_held;
+  logic [11:0] head_release;
+  logic [8:0]  head_qp;
+  logic        spare_valid;
+  logic [63:0] spare_data;
+  logic        spare_held;
+  logic [11:0] spare_release;
+  logic [8:0]  spare_qp;
+  logic [8:0]  incoming_qp;
+  logic        incoming;
+  logic        head_free;
   logic        arrival_take;
-  logic        port_stays;
-  logic        skid_next;
 
-  always_comb begin
-    port_stays = 1'b0;
-    skid_next = 1'b0;
-    if (skid_valid) begin
-      skid_next = !arrival_take || port_valid;
-      port_stays = !arrival_take && port_valid;
-    end else begin
-      skid_next = !arrival_take && port_valid;
-    end
-  end
+  assign incoming = arr_ready && arr_valid;
+  assign head_free = !head_valid || arrival_take;
+  assign incoming_qp = arr_data[DESC_KIND] ? arr_data[CFG_INDEX_HI:CFG_INDEX_LO+2] : arr_data[DESC_QP_HI:DESC_QP_LO+2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      port_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
       arr_ready <= 1'b0;
     end else begin
-      port_valid <= arr_ready ? arr_valid : port_stays;
-      skid_valid <= skid_next;
+      if (head_free) begin
+        head_valid <= spare_valid || incoming;
+        spare_valid <= spare_valid && incoming;
+      end else begin
+        spare_valid <= spare_valid || incoming;
+      end
       // Assumes a word arrives whenever arr_ready is high, so no input reaches this flop.
-      arr_ready <= init_done && !(skid_next && (port_stays || arr_ready));
+      arr_ready <= init_done && 2'(head_valid) + 2'(spare_valid) + 2'(arr_ready) - 2'(arrival_take) <= 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arr_ready) begin
-      port_data <= arr_data;
-      port_held <= arr_held;
-      port_release <= arr_release;
+    if (head_free) begin
+      head_data <= spare_valid ? spare_data : arr_data;
+      head_held <= spare_valid ? spare_held : arr_held;
+      head_release <= spare_valid ? spare_release : arr_release;
+      head_qp <= spare_valid ? spare_qp : incoming_qp;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_valid ? arrival_take : !arrival_take) begin
-      skid_data <= port_data;
-      skid_held <= port_held;
-      skid_release <= port_release;
+    if (head_free ? spare_valid : !spare_valid) begin
+      spare_data <= arr_data;
+      spare_held <= arr_held;
+      spare_release <= arr_release;
+      spare_qp <= incoming_qp;
     end
   end
-
-  logic        arrival_valid;
-  logic [63:0] arrival_data;
-  logic        arrival_held;
-  logic [11:0] arrival_release;
-
-  assign arrival_valid = skid_valid || port_valid;
-  assign arrival_data = skid_valid ? skid_data : port_data;
-  assign arrival_held = skid_valid ? skid_held : port_held;
-  assign arrival_release = skid_valid ? skid_release : port_release;
 
   // Slice number, for released descriptors
   logic [1:0] slice_id;
@@ -173,8 +167,8 @@ module qrl_slice
   always_ff @(posedge clk) begin
     if (reset) begin
       slice_id <= 2'd0;
-    end else if (arrival_take && !arrival_data[DESC_KIND]) begin
-      slice_id <= arrival_data[DESC_QP_LO+1:DESC_QP_LO];
+    end else if (arrival_take && !head_data[DESC_KIND]) begin
+      slice_id <= head_data[DESC_QP_LO+1:DESC_QP_LO];
     end
   end
 
@@ -324,10 +318,11 @@ module qrl_slice
     .now_refill           (now_refill),
     .now                  (now),
     .slice_id             (slice_id),
-    .arrival_valid        (arrival_valid),
-    .arrival_data         (arrival_data),
-    .arrival_held         (arrival_held),
-    .arrival_release      (arrival_release),
+    .arrival_valid        (head_valid),
+    .arrival_data         (head_data),
+    .arrival_qp           (head_qp),
+    .arrival_held         (head_held),
+    .arrival_release      (head_release),
     .arrival_take         (arrival_take),
     .visitor_valid        (visitor_valid),
     .visitor_release      (visitor_release),

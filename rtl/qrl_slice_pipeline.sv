@@ -23,6 +23,7 @@ module qrl_slice_pipeline
   // Arrival port
   input  logic                                    arrival_valid,
   input  logic [63:0]                             arrival_data,
+  input  logic [8:0]                              arrival_qp,
   input  logic                                    arrival_held,
   input  logic [11:0]                             arrival_release,
   output logic                                    arrival_take,
@@ -286,7 +287,6 @@ module qrl_slice_pipeline
   // ---------------------------------------------------------------------------
 
   logic [2:0]  arrival_config;
-  logic [8:0]  arrival_qp;
   logic        arrival_is_config;
   logic        arrival_state;
   logic [4:0]  arrival_profile;
@@ -321,7 +321,6 @@ module qrl_slice_pipeline
   end
 
   assign arrival_is_config = arrival_data[DESC_KIND];
-  assign arrival_qp = arrival_is_config ? arrival_data[CFG_INDEX_HI:CFG_INDEX_LO+2] : arrival_data[DESC_QP_HI:DESC_QP_LO+2];
   assign arrival_state = !arrival_is_config
                       || arrival_config == CONFIG_QP_READ
                       || arrival_config == CONFIG_QP_WRITE

@@ -268,8 +268,6 @@ module qrl_slice_pipeline
   logic [17:0] write_tokens;
   logic        write_pool_valid;
   logic [9:0]  write_pool_index;
-  logic        second_valid;
-  logic [9:0]  second_index;
   logic [11:0] write_last;
   logic [4:0]  write_profile;
   logic [9:0]  write_head;
@@ -942,8 +940,7 @@ module qrl_slice_pipeline
   // A release whose entry was written after the visitor read it does nothing, and neither does
   // one that the visitor read past the end of the list or past a reinsert.
   assign release_match = pending && head_match && !charge_stale
-                      && !(write_pool_valid && write_pool_index == charge_head_pointer)
-                      && !(!write_pool_valid && second_valid && second_index == charge_head_pointer);
+                      && !(write_pool_valid && write_pool_index == charge_head_pointer);
 
   always_comb begin
     next_state_write = charge_state;
@@ -1177,7 +1174,6 @@ module qrl_slice_pipeline
   logic        write_second_valid;
   logic [9:0]  write_second_index;
   logic [63:0] write_second_data;
-  logic [63:0] second_data;
   logic        write_free_valid;
   logic [9:0]  write_free_index;
   logic        write_free_second_valid;
@@ -1190,16 +1186,14 @@ module qrl_slice_pipeline
       write_result <= 1'b0;
       write_pool_valid <= 1'b0;
       write_second_valid <= 1'b0;
-      second_valid <= 1'b0;
       write_free_valid <= 1'b0;
       write_free_second_valid <= 1'b0;
       insert_valid <= 1'b0;
     end else begin
       write_valid <= charge_valid && next_state_write;
       write_result <= charge_valid && (charge_type == OP_PROBE || charge_type == OP_RELEASE);
-      write_pool_valid <= charge_valid && next_pool_valid;
+      write_pool_valid <= (charge_valid && next_pool_valid) || write_second_valid;
       write_second_valid <= charge_valid && next_second_valid;
-      second_valid <= write_second_valid;
       write_free_valid <= charge_valid && next_free_valid;
       write_free_second_valid <= charge_valid && next_free_second_valid;
       insert_valid <= charge_valid && next_insert_valid;
@@ -1218,8 +1212,6 @@ module qrl_slice_pipeline
       superseded <= refill_valid && refill_state && refill_meets_charge;
       write_tag <= charge_tag;
       write_pending <= pending;
-      write_pool_index <= next_pool_index;
-      write_pool_data <= next_pool_data;
       write_second_index <= next_second_index;
       write_second_data <= next_second_data;
       write_free_index <= next_free_index;
@@ -1231,8 +1223,18 @@ module qrl_slice_pipeline
       insert_reciprocal <= recip(charge_mantissa);
       insert_shift <= charge_shift;
     end
-    second_index <= write_second_index;
-    second_data <= write_second_data;
+  end
+
+  // A held arrival writes its hold entry first and its descriptor entry one cycle later, in the
+  // slot that the held arrival kept free behind it. Both go through one register.
+  always_ff @(posedge clk) begin
+    if (charge_valid && next_pool_valid) begin
+      write_pool_index <= next_pool_index;
+      write_pool_data <= next_pool_data;
+    end else begin
+      write_pool_index <= write_second_index;
+      write_pool_data <= write_second_data;
+    end
   end
 
   // Of a run of ops on one QP only the last writes its word back. The op behind is in the refill
@@ -1258,9 +1260,7 @@ module qrl_slice_pipeline
     end
   end
 
-  // A held arrival writes its hold entry first and its descriptor entry one cycle later, in the
-  // slot that the held arrival kept free behind it.
-  assign pool_write_valid = write_pool_valid || second_valid;
+  assign pool_write_valid = write_pool_valid;
 
   // Pool banks written in this cycle, one-hot from a flop, for the visitor's reads
   always_ff @(posedge clk) begin
@@ -1274,8 +1274,9 @@ module qrl_slice_pipeline
       pool_write_banks <= 4'd0;
     end
   end
-  assign pool_write_index = write_pool_valid ? write_pool_index : second_index;
-  assign pool_write_data = write_pool_valid ? write_pool_data : second_data;
+
+  assign pool_write_index = write_pool_index;
+  assign pool_write_data = write_pool_data;
 
   assign free_valid = write_free_valid;
   assign free_index = write_free_index;

@@ -44,7 +44,6 @@ module qrl_slice_sweep
   localparam logic [2:0] SWEEP_MULTIPLY = 3'd3;
   localparam logic [2:0] SWEEP_WRITE = 3'd4;
   localparam logic [2:0] SWEEP_PROFILE = 3'd5;
-  localparam logic [2:0] SWEEP_SUM = 3'd6;
 
   logic [2:0]  state;
   logic [8:0]  qp;
@@ -58,7 +57,6 @@ module qrl_slice_sweep
   logic [26:0] product;
   logic [16:0] cap;
   logic [4:0]  profile;
-  logic [17:0] refilled;
   logic        urgent;
   logic        issue_hit;
   logic        stage_hit;
@@ -83,7 +81,39 @@ module qrl_slice_sweep
   assign done = state == SWEEP_WRITE && (conflict || !bank_write_busy[qp[1:0]]);
   assign block_issue = urgent && (state == SWEEP_READ || state == SWEEP_WRITE);
 
-  assign write_data = {refilled, last};
+  // Sum of two words in four parts, the upper three formed for both carries, so no carry chain
+  // is longer than a part. Synthesis rebuilds a wide adder into a single chain but keeps this.
+  function automatic logic [27:0] add_split(input logic [27:0] a, input logic [27:0] b);
+    logic       carry;
+    logic [7:0] plain;
+    logic [7:0] carried;
+    carry = 1'b0;
+    for (int part = 0; part < 4; part++) begin
+      plain = 8'(a[part*7 +: 7]) + 8'(b[part*7 +: 7]);
+      carried = 8'((9'({a[part*7 +: 7], 1'b1}) + 9'({b[part*7 +: 7], 1'b1})) >> 1);
+      add_split[part*7 +: 7] = (plain[6:0] & {7{!carry}}) | (carried[6:0] & {7{carry}});
+      carry = (plain[7] && !carry) || (carried[7] && carry);
+    end
+  endfunction
+
+  // Refilled word, formed while the write waits for its port. The cap test is the sign of the
+  // sum less cap + 1, one carry-save step ahead of its own adder.
+  always_comb begin
+    logic [27:0] base;
+    logic [27:0] limit;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [27:0] majority;
+    logic [27:0] sum;
+    logic [27:0] over;
+    /* verilator lint_on UNUSEDSIGNAL */
+    base = 28'(signed'(tokens));
+    limit = ~28'(cap);
+    majority = (base & 28'(product)) | (base & limit) | (28'(product) & limit);
+    sum = add_split(base, 28'(product));
+    over = add_split(base ^ 28'(product) ^ limit, {majority[26:0], 1'b0});
+    write_data[QW_LAST_HI:QW_LAST_LO] = last;
+    write_data[QW_TOKENS_HI:QW_TOKENS_LO] = over[27] ? sum[17:0] : 18'(cap);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -115,11 +145,8 @@ module qrl_slice_sweep
         end
         SWEEP_MULTIPLY: begin
           if (step == 4'd10) begin
-            state <= SWEEP_SUM;
+            state <= SWEEP_WRITE;
           end
-        end
-        SWEEP_SUM: begin
-          state <= SWEEP_WRITE;
         end
         default: begin
           if (done) begin
@@ -147,17 +174,21 @@ module qrl_slice_sweep
         profile <= word[QW_PROFILE_HI:QW_PROFILE_LO];
         conflict <= conflict || issue_hit;
       end
+      // The look-up makes the first step of the multiply, which needs no add.
       SWEEP_PROFILE: begin
-        addend <= 26'(profile_rate[0]);
+        logic [RATE_BITS-1:0] rate;
+        rate = profile_rate[0];
         cap <= {profile_burst[0], 7'd0};
         for (int index = 1; index < PROFILE_COUNT; index++) begin
           if (profile == 5'(index)) begin
-            addend <= 26'(profile_rate[index]);
+            rate = profile_rate[index];
             cap <= {profile_burst[index], 7'd0};
           end
         end
-        product <= '0;
-        step <= 4'd0;
+        product <= elapsed[0] ? 27'(rate) : 27'd0;
+        addend <= 26'(rate) << 1;
+        elapsed <= elapsed >> 1;
+        step <= 4'd1;
         conflict <= conflict || issue_hit;
       end
       SWEEP_MULTIPLY: begin
@@ -167,16 +198,6 @@ module qrl_slice_sweep
         elapsed <= elapsed >> 1;
         addend <= addend << 1;
         step <= step + 4'd1;
-        conflict <= conflict || issue_hit;
-      end
-      SWEEP_SUM: begin
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [27:0] sum;
-        logic [27:0] over;
-        /* verilator lint_on UNUSEDSIGNAL */
-        sum = 28'(signed'(tokens)) + 28'(product);
-        over = 28'(signed'(tokens)) + 28'(product) + ~28'(cap);
-        refilled <= over[27] ? sum[17:0] : 18'(cap);
         conflict <= conflict || issue_hit;
       end
       SWEEP_WRITE: begin

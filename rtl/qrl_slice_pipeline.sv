@@ -186,6 +186,7 @@ module qrl_slice_pipeline
   logic [TAG_BITS-1:0] read_tag;
   logic        read_stale;
   logic [3:0]  read_bank;
+  logic [1:0]  read_bank_index;
   logic        read_from_refill;
   logic        read_from_charge;
   logic        read_merge_write;
@@ -527,6 +528,7 @@ module qrl_slice_pipeline
       read_tag <= visitor_tag;
       read_stale <= visitor_stale;
       read_bank <= 4'b0001 << issue_qp[1:0];
+      read_bank_index <= issue_qp[1:0];
       read_from_refill <= issue_ahead[0];
       read_from_charge <= issue_ahead[1];
       read_merge_write <= issue_ahead[2];
@@ -576,6 +578,20 @@ module qrl_slice_pipeline
   assign read_age_late = now_read - late_word[QW_LAST_HI:QW_LAST_LO];
   assign read_age = read_merge_write ? read_age_write : read_merge_late ? read_age_late : read_age_bank;
 
+  // The profile field is selected on its own, by a binary copy of the bank, because the wide
+  // one-hot select of the word is heavily loaded and the profile look-up follows.
+  logic [4:0] read_profile;
+
+  always_comb begin
+    if (read_merge_write) begin
+      read_profile = write_profile;
+    end else if (read_merge_late) begin
+      read_profile = late_word[QW_PROFILE_HI:QW_PROFILE_LO];
+    end else begin
+      read_profile = bank_read_data[read_bank_index][QW_PROFILE_HI:QW_PROFILE_LO];
+    end
+  end
+
   // Profile of the op. An op one or two behind an op on the same QP gets the profile from it,
   // because its own word is only complete in a later stage. The length in 16-byte blocks is held
   // against every burst while the SRAM is read, and the profile then selects the result.
@@ -586,7 +602,7 @@ module qrl_slice_pipeline
 
   always_comb begin
     logic [4:0] select;
-    select = read_profile_op ? read_head_pointer[4:0] : read_word[QW_PROFILE_HI:QW_PROFILE_LO];
+    select = read_profile_op ? read_head_pointer[4:0] : read_profile;
     read_rate = '0;
     read_burst = '0;
     read_mantissa = '0;
@@ -826,73 +842,96 @@ module qrl_slice_pipeline
 
   // The only loop: the op one ahead on the same QP hands its result to this op as it enters the
   // charge stage, so tokens, cover test and list state all come from flops here. Its own refill
-  // has its cap applied here, which keeps the select off the refill's carry chains.
-  logic        head_match;
+  // has its cap applied here, which keeps the select off the refill's carry chains. The sums
+  // that feed the next hand-over are formed for both sources, own and handed over, and the
+  // source selects after them.
+  logic             head_match;
+  logic [1:0][17:0] source_tokens;
+  logic [1:0][17:0] source_charged;
+  logic [1:0][17:0] source_later;
+  logic [1:0][17:0] source_charged_later;
+  logic [1:0]       source_kept_over;
+  logic [1:0]       source_charged_over;
+  logic [1:0]       source_cover_kept;
+  logic [1:0]       source_cover_charged;
+  logic [1:0]       source_later_kept;
+  logic [1:0]       source_later_charged;
+  logic             kept_over;
+  logic             charged_over;
+  logic             follow_cap;
+  logic             follow_later_kept;
+  logic             follow_later_charged;
 
   assign charge_cap = {charge_burst, 7'd0};
-  assign tokens_in = charge_follows ? charge_handed_tokens : charge_over ? 18'(charge_cap) : charge_sum;
+  assign source_tokens[0] = charge_over ? 18'(charge_cap) : charge_sum;
+  assign source_tokens[1] = charge_handed_tokens;
+  assign tokens_in = source_tokens[charge_follows];
   assign margin = tokens_in - 18'(charge_need);
-  assign charged = 18'(add_split(21'(signed'(tokens_in)), 21'(signed'(charge_minus_cost))));
 
-  // Tokens one rate later, with and without this op's charge. The refill stage left the rate
-  // less the cost, and the same less cap + 1, so each is one add and a sign here.
-  logic kept_over;
-  logic charged_over;
-
+  // For each source: the charge, the tokens one rate later with and without this op's charge
+  // (the refill stage left the rate less the cost, and the same less cap + 1, so each is one
+  // add and a sign), and the cover tests of the op behind on the same QP, now in the refill
+  // stage, against each result this op can leave. Each cover test adds the follower's need as
+  // its complement plus one, the one in the free low bit of the carry word.
   always_comb begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [20:0] kept_sum;
-    logic [20:0] kept_cap;
-    logic [20:0] charged_sum;
-    logic [20:0] charged_cap;
-    /* verilator lint_on UNUSEDSIGNAL */
-    kept_sum = add_split(21'(signed'(tokens_in)), 21'(signed'(charge_add_kept)));
-    kept_cap = add_split(21'(signed'(tokens_in)), 21'(signed'(charge_over_kept)));
-    charged_sum = add_split(21'(signed'(tokens_in)), 21'(signed'(charge_add_charged)));
-    charged_cap = add_split(21'(signed'(tokens_in)), 21'(signed'(charge_over_charged)));
-    kept_over = !kept_cap[20];
-    charged_over = !charged_cap[20];
-    tokens_later = kept_over ? 18'(charge_cap) : kept_sum[17:0];
-    charged_later = charged_over ? 18'(charge_cap) : charged_sum[17:0];
+    for (int source = 0; source < 2; source++) begin
+      logic [20:0] tokens;
+      carry_save_t kept;
+      carry_save_t charged_now;
+      carry_save_t kept_next;
+      carry_save_t charged_next;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [20:0] charged_total;
+      logic [20:0] kept_sum;
+      logic [20:0] kept_cap;
+      logic [20:0] charged_sum;
+      logic [20:0] charged_cap;
+      logic [20:0] kept_total;
+      logic [20:0] charged_now_total;
+      logic [20:0] kept_next_total;
+      logic [20:0] charged_next_total;
+      /* verilator lint_on UNUSEDSIGNAL */
+      tokens = 21'(signed'(source_tokens[source]));
+      charged_total = add_split(tokens, 21'(signed'(charge_minus_cost)));
+      kept_sum = add_split(tokens, 21'(signed'(charge_add_kept)));
+      kept_cap = add_split(tokens, 21'(signed'(charge_over_kept)));
+      charged_sum = add_split(tokens, 21'(signed'(charge_add_charged)));
+      charged_cap = add_split(tokens, 21'(signed'(charge_over_charged)));
+      source_charged[source] = charged_total[17:0];
+      source_kept_over[source] = !kept_cap[20];
+      source_charged_over[source] = !charged_cap[20];
+      source_later[source] = source_kept_over[source] ? 18'(charge_cap) : kept_sum[17:0];
+      source_charged_later[source] = source_charged_over[source] ? 18'(charge_cap) : charged_sum[17:0];
+      kept = compress(tokens, ~21'(refill_need), 21'd0);
+      charged_now = compress(tokens, 21'(signed'(charge_minus_cost)), ~21'(refill_need));
+      kept_next = compress(tokens, 21'(signed'(charge_add_kept)), ~21'(refill_need));
+      charged_next = compress(tokens, 21'(signed'(charge_add_charged)), ~21'(refill_need));
+      kept.carry[0] = 1'b1;
+      charged_now.carry[0] = 1'b1;
+      kept_next.carry[0] = 1'b1;
+      charged_next.carry[0] = 1'b1;
+      kept_total = add_split(kept.sum, kept.carry);
+      charged_now_total = add_split(charged_now.sum, charged_now.carry);
+      kept_next_total = add_split(kept_next.sum, kept_next.carry);
+      charged_next_total = add_split(charged_next.sum, charged_next.carry);
+      source_cover_kept[source] = !kept_total[20];
+      source_cover_charged[source] = !charged_now_total[20];
+      source_later_kept[source] = !kept_next_total[20];
+      source_later_charged[source] = !charged_next_total[20];
+    end
   end
 
-  // Cover tests of the op behind on the same QP, now in the refill stage, against each result
-  // this op can leave. The decision selects one as the follower enters the charge stage.
-  logic        follow_cap;
-  logic        follow_later_kept;
-  logic        follow_later_charged;
-
-  // Each test adds the follower's need as its complement plus one, the one in the free low bit
-  // of the carry word.
-  always_comb begin
-    carry_save_t kept;
-    carry_save_t charged_now;
-    carry_save_t kept_next;
-    carry_save_t charged_next;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [20:0] kept_total;
-    logic [20:0] charged_now_total;
-    logic [20:0] kept_next_total;
-    logic [20:0] charged_next_total;
-    /* verilator lint_on UNUSEDSIGNAL */
-    kept = compress(21'(signed'(tokens_in)), ~21'(refill_need), 21'd0);
-    charged_now = compress(21'(signed'(tokens_in)), 21'(signed'(charge_minus_cost)), ~21'(refill_need));
-    kept_next = compress(21'(signed'(tokens_in)), 21'(signed'(charge_add_kept)), ~21'(refill_need));
-    charged_next = compress(21'(signed'(tokens_in)), 21'(signed'(charge_add_charged)), ~21'(refill_need));
-    kept.carry[0] = 1'b1;
-    charged_now.carry[0] = 1'b1;
-    kept_next.carry[0] = 1'b1;
-    charged_next.carry[0] = 1'b1;
-    kept_total = add_split(kept.sum, kept.carry);
-    charged_now_total = add_split(charged_now.sum, charged_now.carry);
-    kept_next_total = add_split(kept_next.sum, kept_next.carry);
-    charged_next_total = add_split(charged_next.sum, charged_next.carry);
-    follow_cover_kept = !kept_total[20];
-    follow_cover_charged = !charged_now_total[20];
-    follow_later_kept = !kept_next_total[20];
-    follow_later_charged = !charged_next_total[20];
-  end
-
+  // Source select, in and-or terms so that synthesis keeps the adders ahead of it
+  assign charged = (source_charged[1] & {18{charge_follows}}) | (source_charged[0] & {18{!charge_follows}});
+  assign tokens_later = (source_later[1] & {18{charge_follows}}) | (source_later[0] & {18{!charge_follows}});
+  assign charged_later = (source_charged_later[1] & {18{charge_follows}})
+                       | (source_charged_later[0] & {18{!charge_follows}});
+  assign kept_over = source_kept_over[charge_follows];
+  assign charged_over = source_charged_over[charge_follows];
+  assign follow_cover_kept = source_cover_kept[charge_follows];
+  assign follow_cover_charged = source_cover_charged[charge_follows];
+  assign follow_later_kept = source_later_kept[charge_follows];
+  assign follow_later_charged = source_later_charged[charge_follows];
   assign follow_cap = charge_cap >= refill_need;
   assign follow_cover_kept_later = kept_over ? follow_cap : follow_later_kept;
   assign follow_cover_charged_later = charged_over ? follow_cap : follow_later_charged;

@@ -44,6 +44,7 @@ module qrl_slice_sweep
   localparam logic [2:0] SWEEP_MULTIPLY = 3'd3;
   localparam logic [2:0] SWEEP_WRITE = 3'd4;
   localparam logic [2:0] SWEEP_PROFILE = 3'd5;
+  localparam logic [2:0] SWEEP_SUM = 3'd6;
 
   logic [2:0]  state;
   logic [8:0]  qp;
@@ -96,8 +97,11 @@ module qrl_slice_sweep
     end
   endfunction
 
-  // Refilled word, formed while the write waits for its port. The cap test is the sign of the
-  // sum less cap + 1, one carry-save step ahead of its own adder.
+  // Refilled word. The cap test is the sign of the sum less cap + 1, one carry-save step ahead
+  // of its own adder.
+  logic [17:0] refill;
+  logic [17:0] refilled;
+
   always_comb begin
     logic [27:0] base;
     logic [27:0] limit;
@@ -111,9 +115,10 @@ module qrl_slice_sweep
     majority = (base & 28'(product)) | (base & limit) | (28'(product) & limit);
     sum = add_split(base, 28'(product));
     over = add_split(base ^ 28'(product) ^ limit, {majority[26:0], 1'b0});
-    write_data[QW_LAST_HI:QW_LAST_LO] = last;
-    write_data[QW_TOKENS_HI:QW_TOKENS_LO] = over[27] ? sum[17:0] : 18'(cap);
+    refill = over[27] ? sum[17:0] : 18'(cap);
   end
+
+  assign write_data = {refilled, last};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -145,12 +150,16 @@ module qrl_slice_sweep
         end
         SWEEP_MULTIPLY: begin
           if (step == 4'd10) begin
-            state <= SWEEP_WRITE;
+            state <= SWEEP_SUM;
           end
         end
+        SWEEP_SUM: begin
+          state <= SWEEP_WRITE;
+        end
         default: begin
+          // With more words owed, the next read follows at once.
           if (done) begin
-            state <= SWEEP_IDLE;
+            state <= (owed > 9'd1) ? SWEEP_READ : SWEEP_IDLE;
             qp <= qp + 9'd1;
           end
         end
@@ -198,6 +207,10 @@ module qrl_slice_sweep
         elapsed <= elapsed >> 1;
         addend <= addend << 1;
         step <= step + 4'd1;
+        conflict <= conflict || issue_hit;
+      end
+      SWEEP_SUM: begin
+        refilled <= refill;
         conflict <= conflict || issue_hit;
       end
       SWEEP_WRITE: begin

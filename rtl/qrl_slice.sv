@@ -1,5 +1,5 @@
 // Hardened slice of Irshad-QRL: QP buckets, pending lists and timer wheel for 512 QPs
-// Every port meets a flip-flop. Arrivals go through a port register with a one-word skid into
+// Every port meets a flip-flop. Arrivals wait in a head register, with one spare behind it, for
 // the QP pipeline; fast-path descriptors, released descriptors and configuration answers leave
 // through the output queue in the order of their state updates. After reset the slice loads
 // every QP word and clears every wheel slot before it raises arr_ready.
@@ -40,8 +40,6 @@ module qrl_slice
 
   // Full bucket of the default profile, last 0, empty list
   localparam logic [63:0] QP_INIT_WORD = {18'(int'(BURST_DEFAULT) * 128), 46'd0};
-  localparam logic [63:0] SWEEP_MASK = {30'h3fffffff, 34'd0};
-  localparam logic [63:0] LINK_MASK = {55'd0, 9'h1ff};
 
   // ---------------------------------------------------------------------------
   // Reset registers
@@ -104,70 +102,64 @@ module qrl_slice
   assign init_active = !init_done;
 
   // ---------------------------------------------------------------------------
-  // Arrival port register and skid
+  // Arrival port registers
   // ---------------------------------------------------------------------------
 
-  logic        port_valid;
-  logic [63:0] port_data;
-  logic        port_held;
-  logic [11:0] port_release;
-  logic        skid_valid;
-  logic [63:0] skid_data;
-  logic        skid_held;
-  logic [11:0] skid_release;
+  // The oldest word waits in the head register and a second one in the spare, so the pipeline
+  // sees its arrival straight from flops. The QP of each word is extracted as it loads.
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic        head_held;
+  logic [11:0] head_release;
+  logic [8:0]  head_qp;
+  logic        spare_valid;
+  logic [63:0] spare_data;
+  logic        spare_held;
+  logic [11:0] spare_release;
+  logic [8:0]  spare_qp;
+  logic [8:0]  incoming_qp;
+  logic        incoming;
+  logic        head_free;
   logic        arrival_take;
-  logic        port_stays;
-  logic        skid_next;
 
-  always_comb begin
-    port_stays = 1'b0;
-    skid_next = 1'b0;
-    if (skid_valid) begin
-      skid_next = !arrival_take || port_valid;
-      port_stays = !arrival_take && port_valid;
-    end else begin
-      skid_next = !arrival_take && port_valid;
-    end
-  end
+  assign incoming = arr_ready && arr_valid;
+  assign head_free = !head_valid || arrival_take;
+  assign incoming_qp = arr_data[DESC_KIND] ? arr_data[CFG_INDEX_HI:CFG_INDEX_LO+2] : arr_data[DESC_QP_HI:DESC_QP_LO+2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      port_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
       arr_ready <= 1'b0;
     end else begin
-      port_valid <= arr_ready ? arr_valid : port_stays;
-      skid_valid <= skid_next;
+      if (head_free) begin
+        head_valid <= spare_valid || incoming;
+        spare_valid <= spare_valid && incoming;
+      end else begin
+        spare_valid <= spare_valid || incoming;
+      end
       // Assumes a word arrives whenever arr_ready is high, so no input reaches this flop.
-      arr_ready <= init_done && !(skid_next && (port_stays || arr_ready));
+      arr_ready <= init_done && 2'(head_valid) + 2'(spare_valid) + 2'(arr_ready) - 2'(arrival_take) <= 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arr_ready) begin
-      port_data <= arr_data;
-      port_held <= arr_held;
-      port_release <= arr_release;
+    if (head_free) begin
+      head_data <= spare_valid ? spare_data : arr_data;
+      head_held <= spare_valid ? spare_held : arr_held;
+      head_release <= spare_valid ? spare_release : arr_release;
+      head_qp <= spare_valid ? spare_qp : incoming_qp;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_valid ? arrival_take : !arrival_take) begin
-      skid_data <= port_data;
-      skid_held <= port_held;
-      skid_release <= port_release;
+    if (head_free ? spare_valid : !spare_valid) begin
+      spare_data <= arr_data;
+      spare_held <= arr_held;
+      spare_release <= arr_release;
+      spare_qp <= incoming_qp;
     end
   end
-
-  logic        arrival_valid;
-  logic [63:0] arrival_data;
-  logic        arrival_held;
-  logic [11:0] arrival_release;
-
-  assign arrival_valid = skid_valid || port_valid;
-  assign arrival_data = skid_valid ? skid_data : port_data;
-  assign arrival_held = skid_valid ? skid_held : port_held;
-  assign arrival_release = skid_valid ? skid_release : port_release;
 
   // Slice number, for released descriptors
   logic [1:0] slice_id;
@@ -175,8 +167,8 @@ module qrl_slice
   always_ff @(posedge clk) begin
     if (reset) begin
       slice_id <= 2'd0;
-    end else if (arrival_take && !arrival_data[DESC_KIND]) begin
-      slice_id <= arrival_data[DESC_QP_LO+1:DESC_QP_LO];
+    end else if (arrival_take && !head_data[DESC_KIND]) begin
+      slice_id <= head_data[DESC_QP_LO+1:DESC_QP_LO];
     end
   end
 
@@ -193,15 +185,15 @@ module qrl_slice
   logic [RATE_BITS-1:0]                     profile_write_rate;
   logic [BURST_BITS-1:0]                    profile_write_burst;
 
-  logic            bank_read_valid;
-  logic [1:0]      bank_read_bank;
+  logic [3:0]      bank_read_valid;
+  logic [3:0]      bank_read_claim;
   logic [6:0]      bank_read_address;
   logic [3:0][63:0] bank_read_data;
   logic            bank_write_valid;
   logic [1:0]      bank_write_bank;
+  logic [3:0]      bank_write_next;
   logic [6:0]      bank_write_address;
-  logic [63:0]     bank_write_data;
-  logic [63:0]     bank_write_mask;
+  logic [63:9]     bank_write_data;
 
   logic [4:0]      pool_available;
   logic            pool_reserve_valid;
@@ -216,6 +208,7 @@ module qrl_slice
   logic            pool_write_valid;
   logic [9:0]      pool_write_index;
   logic [63:0]     pool_write_data;
+  logic [3:0]      pool_write_banks;
 
   logic            request_valid;
   logic            request_direct;
@@ -230,11 +223,15 @@ module qrl_slice
   logic [11:0]     insert_delay;
   logic [1:0]      delay_count;
   logic [3:0]      insert_count;
+  logic            insert_taken;
 
   logic            link_valid;
   logic [8:0]      link_qp;
   logic [8:0]      link_value;
   logic            link_take;
+  logic            link_write_valid;
+  logic [8:0]      link_write_qp;
+  logic [8:0]      link_write_value;
 
   logic            visitor_valid;
   logic            visitor_release;
@@ -275,6 +272,7 @@ module qrl_slice
   logic            output_valid;
   logic [63:0]     output_data;
   logic [3:0]      output_occupancy;
+  logic            output_leaving;
 
   logic            issue_valid;
   logic            issue_state;
@@ -284,13 +282,13 @@ module qrl_slice
   logic [3:0][8:0] stage_qp;
   logic            config_in_flight;
   logic            sweep_block;
-  logic [3:0]      bank_read_busy;
   logic [3:0]      bank_write_busy;
-  logic            sweep_read_valid;
+  logic            sweep_read_request;
+  logic            sweep_read_grant;
   logic [1:0]      sweep_bank;
   logic [6:0]      sweep_address;
   logic            sweep_write_valid;
-  logic [63:0]     sweep_write_data;
+  logic [63:34]    sweep_write_data;
 
   qrl_slice_profiles #(
     .PROFILE_COUNT (PROFILE_COUNT)
@@ -320,10 +318,11 @@ module qrl_slice
     .now_refill           (now_refill),
     .now                  (now),
     .slice_id             (slice_id),
-    .arrival_valid        (arrival_valid),
-    .arrival_data         (arrival_data),
-    .arrival_held         (arrival_held),
-    .arrival_release      (arrival_release),
+    .arrival_valid        (head_valid),
+    .arrival_data         (head_data),
+    .arrival_qp           (head_qp),
+    .arrival_held         (head_held),
+    .arrival_release      (head_release),
     .arrival_take         (arrival_take),
     .visitor_valid        (visitor_valid),
     .visitor_release      (visitor_release),
@@ -335,7 +334,9 @@ module qrl_slice
     .visitor_take         (visitor_take),
     .hold_issue           (hold_issue),
     .output_occupancy     (output_occupancy),
+    .output_leaving       (output_leaving),
     .insert_count         (insert_count),
+    .insert_taken         (insert_taken),
     .delay_count          (delay_count),
     .pool_available       (pool_available),
     .pool_reserve_valid   (pool_reserve_valid),
@@ -349,14 +350,14 @@ module qrl_slice
     .profile_write_rate   (profile_write_rate),
     .profile_write_burst  (profile_write_burst),
     .bank_read_valid      (bank_read_valid),
-    .bank_read_bank       (bank_read_bank),
+    .bank_read_claim      (bank_read_claim),
     .bank_read_address    (bank_read_address),
     .bank_read_data       (bank_read_data),
     .bank_write_valid     (bank_write_valid),
     .bank_write_bank      (bank_write_bank),
+    .bank_write_next      (bank_write_next),
     .bank_write_address   (bank_write_address),
     .bank_write_data      (bank_write_data),
-    .bank_write_mask      (bank_write_mask),
     .free_head            (free_head),
     .free_pop_count       (free_pop_count),
     .free_unreserve_count (free_unreserve_count),
@@ -367,6 +368,7 @@ module qrl_slice
     .pool_write_valid     (pool_write_valid),
     .pool_write_index     (pool_write_index),
     .pool_write_data      (pool_write_data),
+    .pool_write_banks     (pool_write_banks),
     .insert_valid         (request_valid),
     .insert_direct        (request_direct),
     .insert_qp            (request_qp),
@@ -437,6 +439,7 @@ module qrl_slice
     .insert_base  (insert_base),
     .insert_delay (insert_delay),
     .insert_count (insert_count),
+    .insert_taken (insert_taken),
     .link_valid   (link_valid),
     .link_qp      (link_qp),
     .link_value   (link_value),
@@ -454,7 +457,7 @@ module qrl_slice
   qrl_slice_visitor #(
     .CONTEXTS   (CONTEXTS),
     .TAG_BITS   (TAG_BITS),
-    .LINK_DEPTH (LINK_DEPTH)
+    .LINK_DEPTH (LINK_DEPTH + 1)
   ) u_visitor (
     .clk              (clk),
     .reset            (reset),
@@ -471,14 +474,15 @@ module qrl_slice
     .word_read_data   (word_read_data),
     .stage_state      (stage_state),
     .stage_qp         (stage_qp),
-    .queued_link      (queued_link),
-    .queued_qp        (queued_qp),
+    .queued_link      ({link_write_valid, queued_link}),
+    .queued_qp        ({link_write_qp, queued_qp}),
     .pool_read_valid  (pool_read_valid),
     .pool_read_index  (pool_read_index),
     .pool_read_grant  (pool_read_grant),
     .pool_read_data   (pool_read_data),
     .pool_write_valid (pool_write_valid),
     .pool_write_index (pool_write_index),
+    .pool_write_banks (pool_write_banks),
     .op_valid         (visitor_valid),
     .op_release       (visitor_release),
     .op_qp            (visitor_qp),
@@ -505,9 +509,9 @@ module qrl_slice
     .tick             (tick),
     .profile_rate     (profile_rate),
     .profile_burst    (profile_burst),
-    .bank_read_busy   (bank_read_busy),
     .bank_write_busy  (bank_write_busy),
-    .read_valid       (sweep_read_valid),
+    .read_request     (sweep_read_request),
+    .read_grant       (sweep_read_grant),
     .read_bank        (sweep_bank),
     .read_address     (sweep_address),
     .bank_read_data   (bank_read_data),
@@ -533,17 +537,21 @@ module qrl_slice
     .rel_ready  (rel_ready),
     .rel_valid  (rel_valid),
     .rel_data   (rel_data),
-    .occupancy  (output_occupancy)
+    .occupancy  (output_occupancy),
+    .leaving    (output_leaving)
   );
 
   // ---------------------------------------------------------------------------
   // State banks
   // ---------------------------------------------------------------------------
 
-  // Read ports: the pipeline first, then the visitor's walk, then the sweep. Write ports: the
-  // pipeline's write-back first, then link writes, then the sweep.
-  assign word_read_grant = word_read_valid && !(bank_read_valid && bank_read_bank == word_read_qp[1:0]);
-  assign link_take = link_valid && !init_active && !(bank_write_valid && bank_write_bank == link_qp[1:0]);
+  // Read ports: the pipeline first, then the visitor's walk, then the sweep. The walk yields to
+  // a claim of the pipeline even when the claim is not granted. Write ports: the pipeline's
+  // write-back first, then link writes, then the sweep.
+  assign word_read_grant = word_read_valid && !bank_read_claim[word_read_qp[1:0]];
+  assign sweep_read_grant = sweep_read_request && !bank_read_valid[sweep_bank]
+                         && !(word_read_grant && word_read_qp[1:0] == sweep_bank);
+  assign link_take = link_valid && !init_active && !bank_write_next[link_qp[1:0]];
   assign hold_issue = sweep_block || link_urgent;
 
   always_ff @(posedge clk) begin
@@ -554,9 +562,52 @@ module qrl_slice
 
   assign word_read_data = bank_read_data[word_read_bank][28:0];
 
+  // Link writes are granted a cycle ahead, for a cycle in which the pipeline does not write that
+  // bank, and wait in a register. The masks of the next cycle's writes then load into flops,
+  // because each mask net reaches a whole row of macro pins.
+  logic       init_next;
+  logic [3:0] link_next;
+  logic [3:0] mask_tokens;
+  logic [3:0] mask_list;
+  logic [3:0] mask_link;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_write_valid <= 1'b0;
+    end else begin
+      link_write_valid <= link_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_take) begin
+      link_write_qp <= link_qp;
+      link_write_value <= link_value;
+    end
+  end
+
+  assign init_next = !init_done && init_count != 8'd255;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      link_next[bank] = link_take && link_qp[1:0] == 2'(bank);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mask_tokens <= '1;
+      mask_list <= '1;
+      mask_link <= '1;
+    end else begin
+      mask_tokens <= ~link_next;
+      mask_list <= {4{init_next}} | bank_write_next;
+      mask_link <= {4{init_next}} | link_next;
+    end
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_state_bank
     logic        pipeline_read;
-    logic        walk_read;
     logic        pipeline_write;
     logic        link_write;
     logic        sweep_write;
@@ -567,49 +618,58 @@ module qrl_slice
     logic [63:0] write_data;
     logic [63:0] write_mask;
 
-    assign pipeline_read = bank_read_valid && bank_read_bank == 2'(bank);
-    assign walk_read = word_read_grant && word_read_qp[1:0] == 2'(bank);
+    logic        walk_request;
+    logic        sweep_request;
+
+    // The port is enabled by any request, and the late pipeline grant only steers the address.
+    assign pipeline_read = bank_read_valid[bank];
+    assign walk_request = word_read_grant && word_read_qp[1:0] == 2'(bank);
+    assign sweep_request = sweep_read_request && sweep_bank == 2'(bank);
     assign pipeline_write = bank_write_valid && bank_write_bank == 2'(bank);
-    assign link_write = link_take && link_qp[1:0] == 2'(bank);
+    assign link_write = link_write_valid && link_write_qp[1:0] == 2'(bank);
     assign sweep_write = sweep_write_valid && sweep_bank == 2'(bank);
-    assign bank_read_busy[bank] = pipeline_read || walk_read;
     assign bank_write_busy[bank] = pipeline_write || link_write;
 
     always_comb begin
       read_address = sweep_address;
       if (pipeline_read) begin
         read_address = bank_read_address;
-      end else if (walk_read) begin
+      end else if (walk_request) begin
         read_address = word_read_qp[8:2];
       end
     end
 
-    assign read_enable = pipeline_read || walk_read || (sweep_read_valid && sweep_bank == 2'(bank));
+    assign read_enable = pipeline_read || walk_request || sweep_request;
+
+    // Each writer owns fixed fields. Tokens and last are written by every writer but the link
+    // writes, the list fields by the pipeline and init, and the link by link writes and init.
+    assign write_enable = init_active ? !init_count[7] : pipeline_write || link_write || sweep_write;
 
     always_comb begin
-      write_enable = 1'b0;
-      write_address = bank_write_address;
-      write_data = bank_write_data;
-      write_mask = bank_write_mask;
+      write_address = sweep_address;
       if (init_active) begin
-        write_enable = !init_count[7];
         write_address = init_count[6:0];
-        write_data = QP_INIT_WORD;
-        write_mask = '1;
       end else if (pipeline_write) begin
-        write_enable = 1'b1;
+        write_address = bank_write_address;
       end else if (link_write) begin
-        write_enable = 1'b1;
-        write_address = link_qp[8:2];
-        write_data = {55'd0, link_value};
-        write_mask = LINK_MASK;
-      end else if (sweep_write) begin
-        write_enable = 1'b1;
-        write_address = sweep_address;
-        write_data = sweep_write_data;
-        write_mask = SWEEP_MASK;
+        write_address = link_write_qp[8:2];
       end
     end
+
+    always_comb begin
+      write_data[63:34] = sweep_write_data;
+      if (init_active) begin
+        write_data[63:34] = QP_INIT_WORD[63:34];
+      end else if (pipeline_write) begin
+        write_data[63:34] = bank_write_data[63:34];
+      end
+    end
+
+    assign write_data[33:9] = bank_write_data[33:9] & {25{!init_active}};
+    assign write_data[8:0] = link_write_value & {9{!init_active}};
+    assign write_mask[63:34] = {30{mask_tokens[bank]}};
+    assign write_mask[33:9] = {25{mask_list[bank]}};
+    assign write_mask[8:0] = {9{mask_link[bank]}};
 
     qrl_rf_128x64 u_state (
       .clk        (clk),
@@ -630,9 +690,8 @@ module qrl_slice
   logic [3:0][63:0] pool_bank_data;
   logic [1:0]       pool_read_bank;
 
-  // Appends write without waiting; the visitor's read takes a cycle in which its bank is free.
-  assign pool_read_grant = pool_read_valid
-                        && !(pool_write_valid && pool_write_index[9:8] == pool_read_index[9:8]);
+  // Appends write without waiting; the visitor reads only from a bank that is not written.
+  assign pool_read_grant = pool_read_valid;
 
   always_ff @(posedge clk) begin
     if (pool_read_grant) begin

@@ -7,7 +7,7 @@ IVERILOG := iverilog -g2012 -Wno-timescale
 CELL_MODELS := $(CHECKS)/cells.v
 SRAM_MODELS := $(wildcard models/*.sv)
 
-.PHONY: check-reset check-reset-netlist check-reset-bad
+.PHONY: check-reset check-reset-netlist check-reset-bad check-targets check-targets-bad
 
 # Gate models of the kit's cells
 $(CELL_MODELS): scripts/cell_models.tcl
@@ -47,3 +47,44 @@ check-reset-bad: $(CELL_MODELS)
 	grep -q "^fail: desc_out_valid is" $(RESET)/bad/reset.log || \
 	  { echo "check-reset-bad: the check passed a skid buffer without reset" >&2; exit 1; }
 	@echo "check-reset-bad: the check failed the skid buffer without reset, as it must"
+
+# Targets that signoff does not measure: layouts, and the two levels' signoff runs
+TARGETS_SLICE_PLACED ?= $(S)/3_2_place_scan.odb
+TARGETS_SLICE_FINAL ?= $(S)/6_final.odb
+TARGETS_TOP_FINAL ?= $(T)/6_final.odb
+TARGETS_SLICE_SIGNOFF ?= $(BUILD)/signoff/qrl_slice.full
+TARGETS_TOP_SIGNOFF ?= $(BUILD)/signoff/qrl_top.full
+TARGETS := $(CHECKS)/targets
+
+targets_layouts = SLICE_PLACED=$(TARGETS_SLICE_PLACED) SLICE_FINAL=$(TARGETS_SLICE_FINAL) TOP_FINAL=$(TARGETS_TOP_FINAL) \
+  openroad -no_init -threads $(CHECK_THREADS) -exit scripts/check_targets.tcl
+
+check-targets:
+	mkdir -p $(TARGETS)
+	status=0; \
+	$(targets_layouts) > $(TARGETS)/layouts.log 2>&1 || status=1; \
+	grep -E "^(note|fail|TARGETS)" $(TARGETS)/layouts.log || status=1; \
+	python3 scripts/check_targets.py --top $(TARGETS_TOP_SIGNOFF) --slice $(TARGETS_SLICE_SIGNOFF) \
+	  > $(TARGETS)/reports.log 2>&1 || status=1; \
+	cat $(TARGETS)/reports.log; \
+	exit $$status
+
+# Each fault of the bad cases must show as its own failure.
+TARGETS_BAD_LINES := "slice start utilization" "qrl_slice: SLVT is" "qrl_slice: signal net .* reaches M6" \
+  "qrl_top: signal net .* reaches M8" "port desc_in_valid is on the east side" "u_slice2 in the north_east quadrant is at R0" \
+  "the channel west of u_slice1"
+
+check-targets-bad:
+	mkdir -p $(TARGETS)
+	CASE=tests/cases/targets_bad.tcl $(targets_layouts) > $(TARGETS)/bad_layouts.log 2>&1 && \
+	  { echo "check-targets-bad: the check passed the bad layouts" >&2; exit 1; } || true
+	for line in $(TARGETS_BAD_LINES); do \
+	  grep -q "^fail: .*$$line" $(TARGETS)/bad_layouts.log || \
+	    { echo "check-targets-bad: no failure for: $$line" >&2; exit 1; }; \
+	done
+	python3 scripts/check_targets.py --top tests/cases/targets_bad/qrl_top --slice tests/cases/targets_bad/qrl_slice \
+	  --bench-logs tests/cases/targets_bad/bench_latency.txt > $(TARGETS)/bad_reports.log 2>&1 && \
+	  { echo "check-targets-bad: the check passed the bad reports" >&2; exit 1; } || true
+	grep -q "^fail: rail VDD: summed static drop" $(TARGETS)/bad_reports.log
+	grep -q "^fail: idle latency 16 cycles" $(TARGETS)/bad_reports.log
+	@echo "check-targets-bad: the check failed every bad layout and report, as it must"

@@ -7,12 +7,51 @@ IVERILOG := iverilog -g2012 -Wno-timescale
 CELL_MODELS := $(CHECKS)/cells.v
 SRAM_MODELS := $(wildcard models/*.sv)
 
-.PHONY: check-reset check-reset-netlist check-reset-bad check-targets check-targets-bad
+.PHONY: check-flat check-flat-bad check-reset check-reset-netlist check-reset-bad check-targets \
+        check-targets-bad
 
 # Gate models of the kit's cells
 $(CELL_MODELS): scripts/cell_models.tcl
 	mkdir -p $(@D)
 	MODELS=$@ yosys -q -c $< | tee $(CHECKS)/cells.log
+
+# Flat timing: both final netlists with their parasitics, one session a corner. CORNER in a parasitics path
+# stands for the corner's name.
+FLAT_TOP_NETLIST ?= $(T)/6_final.v
+FLAT_SLICE_NETLIST ?= $(S)/6_final.v
+FLAT_TOP_SPEF ?= $(T)/6_final_CORNER.spef
+FLAT_SLICE_SPEF ?= $(S)/6_final_CORNER.spef
+FLAT := $(CHECKS)/flat
+
+flat_env = TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+  TOP_SPEF=$(subst CORNER,$(1),$(FLAT_TOP_SPEF)) SLICE_SPEF=$(subst CORNER,$(1),$(FLAT_SLICE_SPEF)) \
+  TOP_BUDGETS=$(FLAT)/top_budgets.tcl SLICE_BUDGETS=$(FLAT)/slice_budgets.tcl CORNER=$(1)
+
+$(FLAT)/top_budgets.tcl $(FLAT)/slice_budgets.tcl &: scripts/port_budgets.py signoff/qrl_top.limits.toml \
+    signoff/qrl_slice.limits.toml signoff/qrl_slice.budgets.toml
+	mkdir -p $(FLAT)
+	python3 scripts/port_budgets.py func signoff/qrl_top.limits.toml > $(FLAT)/top_budgets.tcl
+	python3 scripts/port_budgets.py func signoff/qrl_slice.limits.toml signoff/qrl_slice.budgets.toml > $(FLAT)/slice_budgets.tcl
+
+check-flat: $(FLAT)/top_budgets.tcl $(FLAT)/slice_budgets.tcl
+	status=0; \
+	for corner in SS FF; do \
+	  $(call flat_env,$$corner) REPORT=$(FLAT)/ports_$$corner.txt $(STA) scripts/flat_timing.tcl \
+	    > $(FLAT)/flat_$$corner.log 2>&1 || status=1; \
+	  grep "^FLAT TIMING" $(FLAT)/flat_$$corner.log || { echo "check-flat: no verdict at $$corner" >&2; status=1; }; \
+	done; \
+	exit $$status
+
+check-flat-bad: $(FLAT)/top_budgets.tcl $(FLAT)/slice_budgets.tcl
+	$(call flat_env,SS) CASE=tests/cases/flat_timing_bad.tcl REPORT=$(FLAT)/bad_ports.txt \
+	  $(STA) scripts/flat_timing.tcl > $(FLAT)/bad.log 2>&1 && \
+	  { echo "check-flat-bad: the check passed a bad output budget" >&2; exit 1; } || \
+	  grep -q 'fail: top port desc_out_data\[0\]: setup slack' $(FLAT)/bad.log
+	$(call flat_env,SS) SLICE_SPEF=$(FLAT)/no_such.spef REPORT=$(FLAT)/bad_missing.txt \
+	  $(STA) scripts/flat_timing.tcl > $(FLAT)/bad_missing.log 2>&1 && \
+	  { echo "check-flat-bad: the check passed without the slice's parasitics" >&2; exit 1; } || \
+	  grep -q "fail: input SLICE_SPEF is missing" $(FLAT)/bad_missing.log
+	@echo "check-flat-bad: the check failed the bad budget and the missing parasitics, as it must"
 
 # Four-state reset: the RTL as Yosys elaborates it, and the final netlists when they exist
 RESET := $(CHECKS)/reset

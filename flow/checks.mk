@@ -7,8 +7,8 @@ IVERILOG := iverilog -g2012 -Wno-timescale
 CELL_MODELS := $(CHECKS)/cells.v
 SRAM_MODELS := $(wildcard models/*.sv)
 
-.PHONY: check-flat check-flat-bad check-reset check-reset-netlist check-reset-bad check-targets \
-        check-targets-bad
+.PHONY: check-flat check-flat-bad check-scan check-scan-bad check-reset check-reset-netlist check-reset-bad \
+        check-targets check-targets-bad
 
 # Gate models of the kit's cells
 $(CELL_MODELS): scripts/cell_models.tcl
@@ -52,6 +52,44 @@ check-flat-bad: $(FLAT)/top_budgets.tcl $(FLAT)/slice_budgets.tcl
 	  { echo "check-flat-bad: the check passed without the slice's parasitics" >&2; exit 1; } || \
 	  grep -q "fail: input SLICE_SPEF is missing" $(FLAT)/bad_missing.log
 	@echo "check-flat-bad: the check failed the bad budget and the missing parasitics, as it must"
+
+# Scan flush: each level's chains traced on its final database, then shifted through its final netlist. The
+# top's trace counts each slice chain that it passes by the slice's own trace.
+SCAN_SLICE_ODB ?= $(S)/6_final.odb
+SCAN_SLICE_NETLIST ?= $(S)/6_final.v
+SCAN_TOP_ODB ?= $(T)/6_final.odb
+SCAN_TOP_NETLIST ?= $(T)/6_final.v
+SCAN := $(CHECKS)/scan
+SCAN_SEED ?= 1
+
+# Compile and run the flush of one level: DUT, chain count, folder with chains.vh, netlists
+scan_flush = $(IVERILOG) -o $(3)/flush.vvp -DDUT=$(1) -DCHAINS=$(2) -I$(3) -s scan_flush_tb \
+    $(CELL_MODELS) $(SRAM_MODELS) $(4) scripts/scan_flush_tb.sv > $(3)/compile.log 2>&1 && \
+  vvp -n $(3)/flush.vvp +seed=$(SCAN_SEED) > $(3)/flush.log 2>&1; \
+  grep -E "^(chain|fail|SCAN)" $(3)/flush.log
+
+check-scan: $(CELL_MODELS)
+	mkdir -p $(SCAN)/qrl_slice $(SCAN)/qrl_top
+	ODB=$(SCAN_SLICE_ODB) CHAINS=$(SCAN)/qrl_slice/chains.vh \
+	  openroad -no_init -threads $(CHECK_THREADS) -exit scripts/scan_trace.tcl > $(SCAN)/qrl_slice/trace.log 2>&1 || \
+	  { tail -n 20 $(SCAN)/qrl_slice/trace.log; exit 1; }
+	ODB=$(SCAN_TOP_ODB) CHAINS=$(SCAN)/qrl_top/chains.vh BLOCK_CHAINS=$(SCAN)/qrl_slice/chains.vh \
+	  openroad -no_init -threads $(CHECK_THREADS) -exit scripts/scan_trace.tcl > $(SCAN)/qrl_top/trace.log 2>&1 || \
+	  { tail -n 20 $(SCAN)/qrl_top/trace.log; exit 1; }
+	$(call scan_flush,qrl_slice,2,$(SCAN)/qrl_slice,$(SCAN_SLICE_NETLIST))
+	$(call scan_flush,qrl_top,8,$(SCAN)/qrl_top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST))
+	grep -q "^SCAN FLUSH PASS" $(SCAN)/qrl_slice/flush.log
+	grep -q "^SCAN FLUSH PASS" $(SCAN)/qrl_top/flush.log
+
+check-scan-bad: $(CELL_MODELS)
+	mkdir -p $(SCAN)/bad
+	ODB=$(SCAN_SLICE_ODB) CHAINS=$(SCAN)/bad/chains.vh CASE=tests/cases/scan_flush_bad.tcl NETLIST=$(SCAN)/bad/netlist.v \
+	  openroad -no_init -threads $(CHECK_THREADS) -exit scripts/scan_trace.tcl > $(SCAN)/bad/trace.log 2>&1 || \
+	  { tail -n 20 $(SCAN)/bad/trace.log; exit 1; }
+	$(call scan_flush,qrl_slice,2,$(SCAN)/bad,$(SCAN)/bad/netlist.v) || true
+	grep -q "^SCAN FLUSH FAIL" $(SCAN)/bad/flush.log && grep -q "^fail: chain 0" $(SCAN)/bad/flush.log || \
+	  { echo "check-scan-bad: the flush passed a chain with a flop off scan_en" >&2; exit 1; }
+	@echo "check-scan-bad: the flush failed the chain with a flop off scan_en, as it must"
 
 # Four-state reset: the RTL as Yosys elaborates it, and the final netlists when they exist
 RESET := $(CHECKS)/reset

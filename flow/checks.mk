@@ -7,8 +7,8 @@ IVERILOG := iverilog -g2012 -Wno-timescale
 CELL_MODELS := $(CHECKS)/cells.v
 SRAM_MODELS := $(wildcard models/*.sv)
 
-.PHONY: check-flat check-flat-bad check-scan check-scan-bad check-reset check-reset-netlist check-reset-bad \
-        check-targets check-targets-bad
+.PHONY: checks check-flat check-flat-bad check-scan check-scan-bad check-reset check-reset-netlist check-reset-bad \
+        check-targets check-targets-bad signoff
 
 # Gate models of the kit's cells
 $(CELL_MODELS): scripts/cell_models.tcl
@@ -165,3 +165,35 @@ check-targets-bad:
 	grep -q "^fail: rail VDD: summed static drop" $(TARGETS)/bad_reports.log
 	grep -q "^fail: idle latency 16 cycles" $(TARGETS)/bad_reports.log
 	@echo "check-targets-bad: the check failed every bad layout and report, as it must"
+
+# Own checks and their known-bad cases; every one runs even after a failure, and the last line counts them.
+CHECK_STEPS := check-flat check-flat-bad check-scan check-scan-bad check-reset check-reset-netlist check-reset-bad \
+  check-targets check-targets-bad
+
+checks:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "checks: $$step failed" >&2; fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Full sign-off: every level rebuilt from a clean build folder to GDS through its ECO, then signoff on each and
+# the own checks, which all run even after a failure. Each level's final stage is named from its ECO database,
+# or its stamp would rebuild it from the routed one.
+FINAL_DATABASES := ROUTED_qrl_slice=5_eco ROUTED_qrl_top=5_eco
+
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory route-slice
+	$(MAKE) --no-print-directory eco-slice
+	$(MAKE) --no-print-directory views-slice $(FINAL_DATABASES)
+	$(MAKE) --no-print-directory route-top $(FINAL_DATABASES)
+	$(MAKE) --no-print-directory eco-top ROUTED_qrl_slice=5_eco
+	@failed=0; \
+	for step in signoff-slice signoff-top checks; do \
+	  $(MAKE) --no-print-directory $$step $(FINAL_DATABASES) || { failed=$$((failed + 1)); echo "signoff: $$step failed" >&2; }; \
+	done; \
+	echo "signoff: $$failed of 3 steps failed"; \
+	[ $$failed -eq 0 ]

@@ -202,9 +202,11 @@ KIT_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7
 BLOCK_GDS_qrl_top := $(S)/6_final.gds
 BLOCK_LEF_FILES_qrl_top := views/qrl_slice.lef
 
+# KLayout reads every LEF in the DEF's folder unless told not to, and the level's own abstract lies there.
 $(BUILD)/%/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(KIT_LEFS) $(BLOCK_LEF_FILES_$*) --reference-dir $(BUILD)/$*
+	sed -i 's|<lefdef>|<lefdef>\n   <read-lef-with-def>false</read-lef-with-def>|' $@
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $(BUILD)/%/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -rd design_name=$* -rd in_def=$< -rd in_files="$(KIT_GDS) $(BLOCK_GDS_$*)" \

@@ -12,6 +12,7 @@ read_db $build/3_place.odb
 read_sdc constraints/${design}_func.sdc
 source flow/lib/rc.tcl
 set_dont_use $dont_use
+set_placement_padding -global -left $cell_padding -right $cell_padding
 set block [ord::get_db_block]
 
 # Tree, by the level's script
@@ -35,10 +36,12 @@ set_dont_use [lsearch -all -inline -not $dont_use *_SL]
 repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
 
 # Hold in a block reads 4 to 6 ps worse in the top than alone, so the block keeps that margin.
-repair_timing -hold -hold_margin 6 -verbose
+set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
+repair_timing -hold -hold_margin 6 -max_buffer_percent $hold_buffers -verbose
 write_db $build/4_2_cts_repaired.odb
 
-detailed_placement
+# As at placement, the crowded strips need a wider reach than the default.
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 write_db $build/4_cts.odb

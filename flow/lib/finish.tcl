@@ -11,8 +11,9 @@ source flow/lib/libraries.tcl
 read_db $build/$::env(ROUTED).odb
 set block [ord::get_db_block]
 
-# Every row filled. Plain fillers only: a decap's metal beside routed wires can break spacing.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every row filled. Plain fillers only: a decap's metal beside routed wires can break spacing. Gaps
+# beside SLVT cells need SLVT fillers, whose implant matches (DPL-0050 otherwise).
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers
 check_placement -verbose
 global_connect

@@ -77,10 +77,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend report "chain $chain: $length flops"
   }
 
-  # The port takes the chain's last net; whatever drove it before is left without that load.
+  # The port takes the chain's last net. Synthesis drove it from a tie through a buffer, which would
+  # be left driving a net of the port's name, so the buffer and that net go, and the tie after them.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
+  if {$old_net ne "NULL" && [$old_net getBTermCount] == 0} {
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      foreach iterm [$old_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
 }
 
 remove_idle_ties $block

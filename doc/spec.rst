@@ -267,8 +267,9 @@ Time base and background sweep
 
 The time base counts cycles up to ``prescaler`` (default 64, allowed 16 to
 65,535) and then advances ``now`` by one and pulses ``time_tick`` for one
-cycle. Every unit takes ``now`` from the same register, so the top and the
-slices agree on the tick in every cycle.
+cycle. Each slice and the top's own logic take ``now`` and ``time_tick`` from
+their own copy of the register, placed beside their loads. The copies load
+together, so the top and the slices agree on the tick in every cycle.
 
 The sweep refills one tenant word and one QP word of each bank in turn. It
 takes read slots that arrivals and releases leave free, including the slot of

@@ -38,19 +38,25 @@ module qrl_top
     .unit_reset_n (unit_reset_n)
   );
 
-  // Time base
-  logic [TICK_BITS-1:0] time_now;
-  logic                 time_tick;
-  logic [15:0]          prescaler;
-  logic                 time_write;
-  logic [15:0]          time_write_prescaler;
+  // Time base, one copy of now and the tick for each slice and one for the spine
+  localparam int TIME_SPINE = 4;
 
-  qrl_top_time_base u_time_base (
+  logic [4:0][TICK_BITS-1:0] time_now;
+  logic [4:0]                time_tick;
+  logic                      tick_next;
+  logic [15:0]               prescaler;
+  logic                      time_write;
+  logic [15:0]               time_write_prescaler;
+
+  qrl_top_time_base #(
+    .COPY_COUNT (5)
+  ) u_time_base (
     .clk             (clk),
     .reset_n         (unit_reset_n[RESET_TIME]),
     .write           (time_write),
     .write_prescaler (time_write_prescaler),
     .prescaler       (prescaler),
+    .tick_next       (tick_next),
     .time_now        (time_now),
     .time_tick       (time_tick)
   );
@@ -88,8 +94,9 @@ module qrl_top
   qrl_top_tenant u_tenant (
     .clk          (clk),
     .reset_n      (unit_reset_n[RESET_TENANT]),
-    .time_now     (time_now),
-    .time_tick    (time_tick),
+    .time_now     (time_now[TIME_SPINE]),
+    .time_tick    (time_tick[TIME_SPINE]),
+    .tick_next    (tick_next),
     .head_valid   (head_valid),
     .head_data    (head_data),
     .head_pop     (head_pop),
@@ -118,7 +125,7 @@ module qrl_top
   qrl_top_dispatch u_dispatch (
     .clk                  (clk),
     .reset_n              (unit_reset_n[RESET_DISPATCH]),
-    .time_now             (time_now),
+    .time_now             (time_now[TIME_SPINE]),
     .prescaler            (prescaler),
     .time_write           (time_write),
     .time_write_prescaler (time_write_prescaler),
@@ -157,8 +164,8 @@ module qrl_top
     .rel_valid   (rel_valid[0]),
     .rel_data    (rel_data[0]),
     .rel_ready   (rel_ready[0]),
-    .time_now    (time_now),
-    .time_tick   (time_tick),
+    .time_now    (time_now[0]),
+    .time_tick   (time_tick[0]),
     .scan_en     (scan_en),
     .scan_in     (2'b00),
     .scan_out    ()
@@ -175,8 +182,8 @@ module qrl_top
     .rel_valid   (rel_valid[1]),
     .rel_data    (rel_data[1]),
     .rel_ready   (rel_ready[1]),
-    .time_now    (time_now),
-    .time_tick   (time_tick),
+    .time_now    (time_now[1]),
+    .time_tick   (time_tick[1]),
     .scan_en     (scan_en),
     .scan_in     (2'b00),
     .scan_out    ()
@@ -193,8 +200,8 @@ module qrl_top
     .rel_valid   (rel_valid[2]),
     .rel_data    (rel_data[2]),
     .rel_ready   (rel_ready[2]),
-    .time_now    (time_now),
-    .time_tick   (time_tick),
+    .time_now    (time_now[2]),
+    .time_tick   (time_tick[2]),
     .scan_en     (scan_en),
     .scan_in     (2'b00),
     .scan_out    ()
@@ -211,8 +218,8 @@ module qrl_top
     .rel_valid   (rel_valid[3]),
     .rel_data    (rel_data[3]),
     .rel_ready   (rel_ready[3]),
-    .time_now    (time_now),
-    .time_tick   (time_tick),
+    .time_now    (time_now[3]),
+    .time_tick   (time_tick[3]),
     .scan_en     (scan_en),
     .scan_in     (2'b00),
     .scan_out    ()

@@ -1,12 +1,13 @@
 // Tenant token buckets.
 // Each word from the intake is decoded and goes through three stages: the read
-// of its tenant word, the refill to the current tick, and the charge, which
-// writes the word back and hands the word on to dispatch. The refill stage
-// leaves the refilled tokens as two words that sum to them, beside every bound
-// they are tested against, so the charge stage adds once, tests signs and
-// selects. A charge that would fall below the floor freezes the whole stage
-// and is repeated at each tick, by a copy of the charge arithmetic that works
-// from the stored word, until the charge fits.
+// of its tenant word, the refill to the tick of the charge, and the charge,
+// which writes the word back and hands the word on to dispatch. The refill
+// stage leaves the refilled tokens as two words that sum to them, and a
+// follower on the same tenant takes the charge result in their place, so the
+// charge stage adds once, tests signs and selects. A charge that would fall
+// below the floor freezes the whole stage and is repeated at each tick, by a
+// copy of the charge arithmetic that works from the stored word, until the
+// charge fits.
 module qrl_top_tenant
   import qrl_pkg::*;
 (
@@ -14,6 +15,7 @@ module qrl_top_tenant
   input  logic                 reset_n,
   input  logic [TICK_BITS-1:0] time_now,
   input  logic                 time_tick,
+  input  logic                 tick_next,
   input  logic                 head_valid,
   input  logic [63:0]          head_data,
   output logic                 head_pop,
@@ -107,30 +109,34 @@ module qrl_top_tenant
     widen = {{(SUM_BITS - TENANT_TOKEN_BITS){tokens[TENANT_TOKEN_BITS-1]}}, tokens};
   endfunction
 
-  // Tokens plus elapsed x rate, left in carry-save form by a tree of five levels
+  // Tokens plus elapsed x rate plus a gain, left in carry-save form by a tree
+  // of five levels
   function automatic saved_t refill_rows(input logic signed [TENANT_TOKEN_BITS-1:0] tokens, input logic [10:0] elapsed,
-                                         input logic [RATE_BITS-1:0] rate);
-    sum_t   row [12];
+                                         input logic [RATE_BITS-1:0] rate, input sum_t gain);
+    sum_t   row [13];
     saved_t level_1 [4];
-    saved_t level_2 [2];
+    saved_t level_2 [3];
     saved_t level_3 [2];
     saved_t level_4;
     for (int bit_index = 0; bit_index < 11; bit_index++) begin
       row[bit_index] = elapsed[bit_index] ? sum_t'(rate) << bit_index : '0;
     end
     row[11] = widen(tokens);
+    row[12] = gain;
     for (int group = 0; group < 4; group++) begin
       level_1[group] = compress(row[3 * group], row[3 * group + 1], row[3 * group + 2]);
     end
     level_2[0] = compress(level_1[0].sum, level_1[0].carry, level_1[1].sum);
     level_2[1] = compress(level_1[1].carry, level_1[2].sum, level_1[2].carry);
+    level_2[2] = compress(level_1[3].sum, level_1[3].carry, row[12]);
     level_3[0] = compress(level_2[0].sum, level_2[0].carry, level_2[1].sum);
-    level_3[1] = compress(level_2[1].carry, level_1[3].sum, level_1[3].carry);
+    level_3[1] = compress(level_2[1].carry, level_2[2].sum, level_2[2].carry);
     level_4 = compress(level_3[0].sum, level_3[0].carry, level_3[1].sum);
     refill_rows = compress(level_4.sum, level_4.carry, level_3[1].carry);
   endfunction
 
   logic       freeze;
+  logic       issue_freeze;
   logic       side_read;
   logic       read_valid;
   logic [2:0] read_class;
@@ -257,8 +263,8 @@ module qrl_top_tenant
   logic [7:0] issue_tenant;
   logic       issue_read;
 
-  assign head_pop = init_done && !freeze && head_valid && !sweep_turn;
-  assign issue_sweep = init_done && !freeze && sweep_pending && (sweep_turn || !head_valid);
+  assign head_pop = init_done && !issue_freeze && head_valid && !sweep_turn;
+  assign issue_sweep = init_done && !issue_freeze && sweep_pending && (sweep_turn || !head_valid);
   assign issue_valid = head_pop || issue_sweep;
   assign issue_class = issue_sweep ? CLASS_SWEEP : head_class;
   assign issue_tenant = issue_sweep ? sweep_tenant : head_tenant;
@@ -267,10 +273,19 @@ module qrl_top_tenant
   // A follower on the tenant just issued takes its word from the charge stage,
   // so its read slot goes to the sweep beside the pipeline.
   logic issue_follows;
-  logic read_slot_free;
+  logic head_follows;
 
   assign issue_follows = read_valid && read_class <= CLASS_TOKENS && read_tenant == issue_tenant;
-  assign read_slot_free = !issue_read || issue_follows;
+  assign head_follows = read_valid && read_class <= CLASS_TOKENS && read_tenant == head_tenant;
+
+  // The read port is steered from the head word before its full decode: any
+  // descriptor or tenant request reads. A refused request then reads for
+  // nothing and at worst takes a slot from the sweep.
+  logic head_reads;
+  logic sweep_address;
+
+  assign head_reads = !head_data[DESC_KIND] || head_target == TARGET_TENANT;
+  assign sweep_address = issue_sweep || side_read;
 
   // Tenant words
   logic [63:0] bank_read_data [2];
@@ -292,8 +307,8 @@ module qrl_top_tenant
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     qrl_rf_128x64 u_words (
       .clk        (clk),
-      .read_en    (side_read ? sweep_tenant[0] == 1'(bank) : issue_read && issue_tenant[0] == 1'(bank)),
-      .read_addr  (side_read ? sweep_tenant[7:1] : issue_tenant[7:1]),
+      .read_en    (sweep_address ? sweep_tenant[0] == 1'(bank) : head_pop && head_reads && head_tenant[0] == 1'(bank)),
+      .read_addr  (sweep_address ? sweep_tenant[7:1] : head_tenant[7:1]),
       .read_data  (bank_read_data[bank]),
       .write_en   (bank_write && (init_busy || (store_write ? store_tenant[0] : side_tenant[0]) == 1'(bank))),
       .write_addr (bank_write_address),
@@ -303,15 +318,15 @@ module qrl_top_tenant
   end
 
   // Read stage, with the scaled length and its negation found at issue
-  logic [63:0] read_word;
-  logic        read_match_store;
-  logic        read_match_written;
-  logic        issue_match_store;
-  logic        issue_match_written;
-  logic [1:0]  read_from_bank;
-  logic [16:0] read_length;
-  sum_t        read_length_inverted;
-  logic [16:0] issue_length;
+  logic [63:0]      read_word;
+  logic [1:0]       read_match_store;
+  logic [1:0]       read_match_written;
+  logic             issue_match_store;
+  logic             issue_match_written;
+  logic [1:0][1:0]  read_from_bank;
+  logic [16:0]      read_length;
+  sum_t             read_length_inverted;
+  logic [16:0]      issue_length;
 
   assign issue_length = issue_class == CLASS_DESC ? {head_data[DESC_LENGTH_HI:DESC_LENGTH_LO], 3'd0} : 17'd0;
 
@@ -334,10 +349,20 @@ module qrl_top_tenant
       read_follows <= issue_follows && issue_class <= CLASS_TOKENS;
       read_length <= issue_length;
       read_length_inverted <= ~sum_t'(issue_length);
-      read_match_store <= issue_match_store;
-      read_match_written <= issue_match_written && !issue_match_store;
-      read_from_bank[0] <= !issue_match_store && !issue_match_written && !issue_tenant[0];
-      read_from_bank[1] <= !issue_match_store && !issue_match_written && issue_tenant[0];
+    end
+  end
+
+  // Selects of the word read, one copy for the tokens and last tick and one
+  // for the setting, kept apart in synthesis because each drives 64 gates
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      for (int group = 0; group < 2; group++) begin
+        read_match_store[group] <= issue_match_store;
+        read_match_written[group] <= issue_match_written && !issue_match_store;
+        read_from_bank[group][0] <= !issue_match_store && !issue_match_written && !issue_tenant[0];
+        read_from_bank[group][1] <= !issue_match_store && !issue_match_written && issue_tenant[0];
+      end
     end
   end
 
@@ -350,8 +375,12 @@ module qrl_top_tenant
   logic [63:0] written_word;
   logic [63:0] stored;
 
-  assign stored = {64{read_from_bank[0]}} & bank_read_data[0] | {64{read_from_bank[1]}} & bank_read_data[1]
-                  | {64{read_match_written}} & written_word | {64{read_match_store}} & store_word;
+  assign stored[63:25] = {39{read_from_bank[0][0]}} & bank_read_data[0][63:25]
+                         | {39{read_from_bank[0][1]}} & bank_read_data[1][63:25]
+                         | {39{read_match_written[0]}} & written_word[63:25] | {39{read_match_store[0]}} & store_word[63:25];
+  assign stored[24:0] = {25{read_from_bank[1][0]}} & bank_read_data[0][24:0]
+                        | {25{read_from_bank[1][1]}} & bank_read_data[1][24:0]
+                        | {25{read_match_written[1]}} & written_word[24:0] | {25{read_match_store[1]}} & store_word[24:0];
 
   // Setting a follower sees: that of the word in the charge stage after its write
   logic [63:0]     refill_word;
@@ -370,29 +399,27 @@ module qrl_top_tenant
   assign read_rate = read_follows ? rate_after : stored[TW_RATE_HI:TW_RATE_LO];
   assign read_burst = read_follows ? burst_after : stored[TW_BURST_HI:TW_BURST_LO];
 
-  // Refill to this tick; the charge stage adds one rate if the next cycle starts
-  // a tick. A follower's tokens come from the charge stage instead.
+  // Refill to the tick of the next cycle, in which the word is charged: one
+  // rate more if that cycle starts a tick. A follower's tokens come from the
+  // charge stage instead, and its register keeps only that rate.
   logic [11:0] elapsed_full;
   logic [10:0] elapsed;
+  sum_t        gain;
+  sum_t        follower_gain;
   saved_t      refilled;
 
   assign elapsed_full = tick_difference(time_now, stored[TW_LAST_HI:TW_LAST_LO]);
   assign elapsed = elapsed_full[11] ? 11'h7ff : elapsed_full[10:0];
-  assign refilled = refill_rows(stored[TW_TOKENS_HI:TW_TOKENS_LO], elapsed, stored[TW_RATE_HI:TW_RATE_LO]);
+  assign gain = tick_next ? sum_t'(stored[TW_RATE_HI:TW_RATE_LO]) : '0;
+  assign follower_gain = tick_next ? sum_t'(rate_after) : '0;
+  assign refilled = refill_rows(stored[TW_TOKENS_HI:TW_TOKENS_LO], elapsed, stored[TW_RATE_HI:TW_RATE_LO], gain);
 
-  // Bounds: the burst, the floor after the charge, and both for a full bucket.
-  // The floor is 2047 x rate - length, as (rate << 11) + ~rate + ~length + 2.
-  logic [16:0] read_ceiling;
-  sum_t        read_floor;
-  saved_t      read_reach;
-  sum_t        read_full_floor;
-  sum_t        read_full_charged;
+  // The floor after the charge is 2047 x rate - length, as (rate << 11) +
+  // ~rate + ~length + 2. It is left in carry-save form, and the charge stage
+  // finds the bounds of a full bucket from it beside the charge.
+  saved_t read_floor;
 
-  assign read_ceiling = {read_burst, 7'd0};
-  assign read_floor = add_three(sum_t'({read_rate, 11'd2}), ~sum_t'(read_rate), read_length_inverted, 1'b0);
-  assign read_reach = compress(sum_t'(read_ceiling), sum_t'({read_rate, 11'd2}), ~sum_t'(read_rate));
-  assign read_full_floor = add_three(read_reach.sum, read_reach.carry, read_length_inverted, 1'b0);
-  assign read_full_charged = add_select(sum_t'(read_ceiling), read_length_inverted, 1'b1);
+  assign read_floor = compress(sum_t'({read_rate, 11'd2}), ~sum_t'(read_rate), read_length_inverted);
 
   // Setting rules of a tenant write
   logic [14:0] write_rate;
@@ -405,16 +432,15 @@ module qrl_top_tenant
   assign write_reach = {10'd0, write_burst, 7'd0} + {1'b0, write_rate, 11'd0} - {12'd0, write_rate};
   assign write_refused = write_rate == 15'd0 || write_burst == 10'd0 || write_reach < 27'd131064;
 
-  // Refill stage. While frozen it keeps its word refilled to the tick.
+  // Refill stage. While frozen it keeps its word refilled to the tick of the
+  // next cycle.
   logic                         refill_follows;
   sum_t                         refill_sum;
   sum_t                         refill_carry;
   logic [16:0]                  refill_length;
   sum_t                         refill_length_inverted;
   sum_t                         refill_ceiling_inverted;
-  sum_t                         refill_floor;
-  logic [TENANT_TOKEN_BITS-1:0] refill_full_charged;
-  logic                         refill_full_floor;
+  saved_t                       refill_floor;
   saved_t                       ticked;
   sum_t                         ticked_sum;
   sum_t                         ticked_over;
@@ -437,19 +463,17 @@ module qrl_top_tenant
       refill_tenant <= read_tenant;
       refill_word <= read_word;
       refill_follows <= read_follows;
-      refill_sum <= refilled.sum;
-      refill_carry <= read_follows ? '0 : refilled.carry;
+      refill_carry <= read_follows ? follower_gain : refilled.carry;
       refill_rate <= read_rate;
       refill_burst <= read_burst;
       refill_length <= read_length;
       refill_length_inverted <= read_length_inverted;
-      refill_ceiling_inverted <= ~sum_t'(read_ceiling);
+      refill_ceiling_inverted <= ~sum_t'({read_burst, 7'd0});
       refill_floor <= read_floor;
-      refill_full_charged <= read_full_charged[TENANT_TOKEN_BITS-1:0];
-      refill_full_floor <= !read_full_floor[SUM_BITS-1];
       refill_refused <= write_refused;
-    end else if (time_tick) begin
-      refill_sum <= ticked_over[SUM_BITS-1] ? ticked_sum : sum_t'({refill_burst, 7'd0});
+    end else if (refill_follows) begin
+      refill_carry <= tick_next ? sum_t'(refill_rate) : '0;
+    end else if (tick_next) begin
       refill_carry <= '0;
     end
   end
@@ -467,40 +491,55 @@ module qrl_top_tenant
   logic [11:0] charge_now;
 
   // Charge: one sum for the refilled tokens and one for each bound. A full
-  // bucket covers any length, because the need is capped there too.
+  // bucket covers any length, because the need is capped there too. Each side
+  // of the saturation select is ready before the sign that picks it.
   sum_t                         stored_tokens;
-  sum_t                         operand;
-  sum_t                         tick_gain;
-  saved_t                       refill_total;
-  saved_t                       refill_deficit;
   sum_t                         total;
   sum_t                         saturation;
   sum_t                         charged_open;
   sum_t                         floor_open;
   sum_t                         debt_open;
+  logic                         charging;
   logic                         saturated;
   logic signed [26:0]           limited;
-  logic [TENANT_TOKEN_BITS-1:0] charged;
+  logic [TENANT_TOKEN_BITS-1:0] full_tokens;
+  logic [TENANT_TOKEN_BITS-1:0] open_tokens;
   logic                         above_floor;
   logic                         covered;
 
   assign stored_tokens = widen(store_word[TW_TOKENS_HI:TW_TOKENS_LO]);
-  assign operand = refill_follows ? stored_tokens : refill_sum;
 
-  assign tick_gain = time_tick ? sum_t'(refill_rate) : '0;
-  assign refill_total = compress(operand, refill_carry, tick_gain);
-  assign refill_deficit = compress(~operand, ~refill_carry, ~tick_gain);
+  // Bounds from the stage registers alone
+  sum_t                         ceiling;
+  saved_t                       floor_base;
+  saved_t                       full_reach;
+  sum_t                         floor_bound;
+  sum_t                         full_floor_open;
+  sum_t                         full_charged_open;
+  logic                         full_floor;
+  logic [TENANT_TOKEN_BITS-1:0] full_charged;
 
-  assign total = add_select(refill_total.sum, refill_total.carry, 1'b0);
-  assign saturation = add_three(refill_total.sum, refill_total.carry, refill_ceiling_inverted, 1'b1);
-  assign charged_open = add_three(refill_total.sum, refill_total.carry, refill_length_inverted, 1'b1);
-  assign floor_open = add_three(refill_total.sum, refill_total.carry, refill_floor, 1'b0);
-  assign debt_open = add_three(refill_deficit.sum, refill_deficit.carry, sum_t'(refill_length) | sum_t'(3), 1'b0);
+  assign ceiling = sum_t'({refill_burst, 7'd0});
+  assign floor_base = compress(refill_carry, refill_floor.sum, refill_floor.carry);
+  assign floor_bound = add_select(refill_floor.sum, refill_floor.carry, 1'b0);
+  assign full_reach = compress(ceiling, refill_floor.sum, refill_floor.carry);
+  assign full_floor_open = add_select(full_reach.sum, full_reach.carry, 1'b0);
+  assign full_charged_open = add_select(ceiling, refill_length_inverted, 1'b1);
+  assign full_floor = !full_floor_open[SUM_BITS-1];
+  assign full_charged = full_charged_open[TENANT_TOKEN_BITS-1:0];
 
+  assign total = add_select(refill_sum, refill_carry, 1'b0);
+  assign saturation = add_three(refill_sum, refill_carry, refill_ceiling_inverted, 1'b1);
+  assign charged_open = add_three(refill_sum, refill_carry, refill_length_inverted, 1'b1);
+  assign floor_open = add_three(refill_sum, floor_base.sum, floor_base.carry, 1'b0);
+  assign debt_open = add_three(~refill_sum, ~refill_carry, sum_t'(refill_length) | sum_t'(2), 1'b0);
+
+  assign charging = refill_class == CLASS_DESC;
   assign saturated = !saturation[SUM_BITS-1];
-  assign limited = saturated ? 27'({refill_burst, 7'd0}) : total[26:0];
-  assign charged = saturated ? refill_full_charged : charged_open[26:0];
-  assign above_floor = saturated ? refill_full_floor : !floor_open[SUM_BITS-1];
+  assign limited = saturated ? 27'(ceiling) : total[26:0];
+  assign full_tokens = charging && full_floor ? full_charged : 27'(ceiling);
+  assign open_tokens = charging && !floor_open[SUM_BITS-1] ? charged_open[26:0] : total[26:0];
+  assign above_floor = saturated ? full_floor : !floor_open[SUM_BITS-1];
   assign covered = saturated || !charged_open[SUM_BITS-1];
 
   // Hold operands: the debt is scaled by 2^(10 - s) so dispatch shifts by a constant
@@ -511,7 +550,8 @@ module qrl_top_tenant
   assign scale = 4'd10 - mantissa[8:5];
 
   // The frozen stage repeats its charge from the stored word: the waiting
-  // descriptor's, or a plain refill while dispatch holds the word.
+  // descriptor's, or a plain refill while dispatch holds the word. The rate
+  // of a tick is set one cycle ahead, like the refill stage's.
   sum_t                         replay_gain;
   logic [16:0]                  replay_length;
   sum_t                         replay_length_inverted;
@@ -527,12 +567,12 @@ module qrl_top_tenant
   sum_t                         replay_debt_open;
   logic                         replay_saturated;
   logic signed [26:0]           replay_limited;
-  logic [TENANT_TOKEN_BITS-1:0] replay_charged;
+  logic [TENANT_TOKEN_BITS-1:0] replay_full_tokens;
+  logic [TENANT_TOKEN_BITS-1:0] replay_open_tokens;
   logic                         replay_above_floor;
   logic                         replay_covered;
 
   assign replay_ceiling = {store_word[TW_BURST_HI:TW_BURST_LO], 7'd0};
-  assign replay_gain = time_tick ? sum_t'(store_word[TW_RATE_HI:TW_RATE_LO]) : '0;
   assign replay_total = add_select(stored_tokens, replay_gain, 1'b0);
   assign replay_saturation = add_three(stored_tokens, replay_gain, ~sum_t'(replay_ceiling), 1'b1);
   assign replay_charged_open = add_three(stored_tokens, replay_gain, replay_length_inverted, 1'b1);
@@ -541,7 +581,9 @@ module qrl_top_tenant
 
   assign replay_saturated = !replay_saturation[SUM_BITS-1];
   assign replay_limited = replay_saturated ? 27'(replay_ceiling) : replay_total[26:0];
-  assign replay_charged = replay_saturated ? replay_full_charged : replay_charged_open[26:0];
+  assign replay_full_tokens = charge_waiting && replay_full_floor ? replay_full_charged : 27'(replay_ceiling);
+  assign replay_open_tokens = charge_waiting && !replay_floor_open[SUM_BITS-1] ? replay_charged_open[26:0]
+                              : replay_total[26:0];
   assign replay_above_floor = replay_saturated ? replay_full_floor : !replay_floor_open[SUM_BITS-1];
   assign replay_covered = replay_saturated || !replay_charged_open[SUM_BITS-1];
 
@@ -549,11 +591,12 @@ module qrl_top_tenant
     if (!freeze) begin
       replay_length <= refill_length;
       replay_length_inverted <= refill_length_inverted;
-      replay_floor <= refill_floor;
-      replay_full_charged <= refill_full_charged;
-      replay_full_floor <= refill_full_floor;
+      replay_floor <= floor_bound;
+      replay_full_charged <= full_charged;
+      replay_full_floor <= full_floor;
       replay_scale <= scale;
     end
+    replay_gain <= tick_next ? (freeze ? sum_t'(store_word[TW_RATE_HI:TW_RATE_LO]) : sum_t'(rate_after)) : '0;
   end
 
   // Results of the charge or its repeat
@@ -564,15 +607,28 @@ module qrl_top_tenant
 
   always_comb begin
     if (freeze) begin
-      new_tokens = charge_waiting && replay_above_floor ? replay_charged : replay_limited;
+      new_tokens = replay_saturated ? replay_full_tokens : replay_open_tokens;
       held_next = charge_waiting && !replay_covered;
       fits_next = replay_above_floor;
       debt_scaled = replay_debt_open[25:0] << replay_scale;
     end else begin
-      new_tokens = refill_class == CLASS_DESC && above_floor ? charged : limited;
-      held_next = refill_class == CLASS_DESC && !covered;
+      new_tokens = saturated ? full_tokens : open_tokens;
+      held_next = charging && !covered;
       fits_next = above_floor;
       debt_scaled = debt_open[25:0] << scale;
+    end
+  end
+
+  // The refill stage's tokens are also the charge operand. A follower loads
+  // the charge result in their place, so the charge starts from a register
+  // rather than from a select with a large fanout.
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      refill_sum <= read_follows ? widen(new_tokens) : refilled.sum;
+    end else if (refill_follows) begin
+      refill_sum <= widen(new_tokens);
+    end else if (tick_next) begin
+      refill_sum <= ticked_over[SUM_BITS-1] ? ticked_sum : sum_t'({refill_burst, 7'd0});
     end
   end
 
@@ -643,6 +699,23 @@ module qrl_top_tenant
   // The freeze is registered from the next state of the stage and of the
   // dispatch buffers, because it fans out to every register of the stage. A
   // held descriptor stays one extra cycle while dispatch multiplies its hold.
+  // The issue logic has its own copy, kept apart in synthesis, so the read
+  // ports are not behind the buffer tree of the stage enables.
+  logic freeze_next;
+
+  assign freeze_next = waiting_next || (valid_next && (charge_load && held_next || !target_ready_next[target_next]));
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      freeze <= 1'b0;
+      issue_freeze <= 1'b0;
+    end else begin
+      freeze <= freeze_next;
+      issue_freeze <= freeze_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       charge_valid <= 1'b0;
@@ -650,12 +723,10 @@ module qrl_top_tenant
       charge_fresh <= 1'b0;
       store_valid <= 1'b0;
       written_valid <= 1'b0;
-      freeze <= 1'b0;
     end else begin
       charge_valid <= valid_next;
       charge_waiting <= waiting_next;
       charge_fresh <= charge_load && held_next;
-      freeze <= waiting_next || (valid_next && (charge_load && held_next || !target_ready_next[target_next]));
       if (!freeze) begin
         store_valid <= refill_valid && refill_class <= CLASS_TOKENS;
         written_valid <= store_valid;
@@ -705,7 +776,8 @@ module qrl_top_tenant
   logic [16:0]        side_ceiling;
   logic [7:0]         side_check;
 
-  assign side_read = init_done && !freeze && sweep_pending && side_stage == 3'd0 && read_slot_free && !issue_sweep;
+  assign side_read = init_done && !issue_freeze && sweep_pending && side_stage == 3'd0 && !issue_sweep
+                     && !(head_pop && head_reads && !head_follows);
   assign side_check = side_stage == 3'd0 ? sweep_tenant : side_tenant;
   assign side_conflict = (issue_read && issue_tenant == side_check)
                          || (read_valid && read_class <= CLASS_TOKENS && read_tenant == side_check)
@@ -758,7 +830,7 @@ module qrl_top_tenant
       side_last <= time_now;
     end
     if (side_stage == 3'd2) begin
-      side_refilled <= refill_rows(side_tokens, side_elapsed, side_rate);
+      side_refilled <= refill_rows(side_tokens, side_elapsed, side_rate, '0);
     end
     if (side_stage == 3'd3) begin
       side_word <= {side_over[SUM_BITS-1] ? side_sum[26:0] : 27'(side_ceiling), side_last, side_rate, side_burst};

@@ -1,39 +1,54 @@
 // Prescaler and tick counter shared by the top and the slices
 module qrl_top_time_base
   import qrl_pkg::*;
-(
-  input  logic                 clk,
-  input  logic                 reset_n,
-  input  logic                 write,
-  input  logic [15:0]          write_prescaler,
-  output logic [15:0]          prescaler,
-  output logic [TICK_BITS-1:0] time_now,
-  output logic                 time_tick
+#(
+  parameter int COPY_COUNT = 5
+) (
+  input  logic                                  clk,
+  input  logic                                  reset_n,
+  input  logic                                  write,
+  input  logic [15:0]                           write_prescaler,
+  output logic [15:0]                           prescaler,
+  output logic                                  tick_next,
+  output logic [COPY_COUNT-1:0][TICK_BITS-1:0]  time_now,
+  output logic [COPY_COUNT-1:0]                 time_tick
 );
 
-  logic [15:0] cycle_count;
-  logic [15:0] cycle_next;
+  logic [15:0]          cycle_count;
+  logic [15:0]          cycle_next;
+  logic [TICK_BITS-1:0] now_next;
 
   assign cycle_next = cycle_count + 16'd1;
+  assign tick_next = cycle_next >= prescaler;
+  assign now_next = time_now[COPY_COUNT-1] + 1'b1;
 
-  // time_tick is high in the first cycle of each new value of time_now.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       prescaler <= PRESCALER_DEFAULT;
       cycle_count <= '0;
-      time_now <= '0;
-      time_tick <= 1'b0;
     end else begin
       if (write) begin
         prescaler <= write_prescaler;
       end
-      if (cycle_next >= prescaler) begin
-        cycle_count <= '0;
-        time_now <= time_now + 1'b1;
-        time_tick <= 1'b1;
-      end else begin
-        cycle_count <= cycle_next;
-        time_tick <= 1'b0;
+      cycle_count <= tick_next ? '0 : cycle_next;
+    end
+  end
+
+  // One copy of now and the tick for each group of loads, loaded together.
+  // They are kept apart in synthesis so that placement can put each beside
+  // its loads, because a single register drives a net across the die.
+  // time_tick is high in the first cycle of each new value of time_now.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      time_now <= '0;
+      time_tick <= '0;
+    end else begin
+      for (int copy = 0; copy < COPY_COUNT; copy++) begin
+        if (tick_next) begin
+          time_now[copy] <= now_next;
+        end
+        time_tick[copy] <= tick_next;
       end
     end
   end

@@ -88,6 +88,7 @@ module qrl_top
   logic [63:0]          charge_word;
   logic                 charge_held;
   logic [25:0]          charge_debt;
+  logic [3:0]           charge_scale;
   logic [12:0]          charge_recip;
   logic [TICK_BITS-1:0] charge_now;
 
@@ -108,6 +109,7 @@ module qrl_top
     .out_word     (charge_word),
     .out_held     (charge_held),
     .out_debt     (charge_debt),
+    .out_scale    (charge_scale),
     .out_recip    (charge_recip),
     .out_now      (charge_now)
   );
@@ -135,6 +137,7 @@ module qrl_top
     .in_word              (charge_word),
     .in_held              (charge_held),
     .in_debt              (charge_debt),
+    .in_scale             (charge_scale),
     .in_recip             (charge_recip),
     .in_now               (charge_now),
     .target_ready_next    (target_ready_next),

@@ -1,7 +1,7 @@
 // Dispatch to the slices and to the answer queue.
-// The hold of a held descriptor is finished here, a multiply by the reciprocal
-// and a constant shift over two cycles, while the descriptor waits one extra
-// cycle in the charge register. Every slice and the answer queue has a
+// The hold of a held descriptor is finished here, a scaled multiply by the
+// reciprocal and a constant shift over two cycles, while the descriptor waits
+// one extra cycle in the charge register. Every slice and the answer queue has a
 // two-entry buffer, so the charge stage only sees registered ready signals.
 // Time base requests are answered here and their writes applied as the answer
 // is queued.
@@ -20,6 +20,7 @@ module qrl_top_dispatch
   input  logic [63:0]          in_word,
   input  logic                 in_held,
   input  logic [25:0]          in_debt,
+  input  logic [3:0]           in_scale,
   input  logic [12:0]          in_recip,
   input  logic [TICK_BITS-1:0] in_now,
   output logic [4:0]           target_ready_next,
@@ -36,8 +37,10 @@ module qrl_top_dispatch
   logic [4:0] target_ready;
   logic       answer_push;
 
-  // Hold product: debt x reciprocal, left in carry-save form by a tree of five
-  // levels and finished in the next cycle with the rounding and the tick
+  // Hold product: (debt << scale) x reciprocal, left in carry-save form by a
+  // tree of six levels and finished in the next cycle with the rounding and the
+  // tick. The tenant stage sends the debt less one, and the last row adds the
+  // reciprocal back at the same scale.
   typedef logic [38:0] product_t;
 
   typedef struct packed {
@@ -74,15 +77,20 @@ module qrl_top_dispatch
                   low[10] ? second_one[9:0] : second_zero[9:0], low[9:0]};
   endfunction
 
-  function automatic saved_t hold_rows(input logic [25:0] debt, input logic [12:0] reciprocal);
-    product_t row [13];
-    saved_t   level_1 [4];
-    saved_t   level_2 [3];
-    saved_t   level_3 [2];
-    saved_t   level_4;
+  function automatic saved_t hold_rows(input logic [25:0] debt_less_one, input logic [3:0] scale,
+                                       input logic [12:0] reciprocal);
+    logic [25:0] scaled;
+    product_t    row [14];
+    saved_t      level_1 [4];
+    saved_t      level_2 [3];
+    saved_t      level_3 [2];
+    saved_t      level_4;
+    saved_t      level_5;
+    scaled = debt_less_one << scale;
     for (int bit_index = 0; bit_index < 13; bit_index++) begin
-      row[bit_index] = reciprocal[bit_index] ? product_t'(debt) << bit_index : '0;
+      row[bit_index] = reciprocal[bit_index] ? product_t'(scaled) << bit_index : '0;
     end
+    row[13] = product_t'(reciprocal) << scale;
     for (int group = 0; group < 4; group++) begin
       level_1[group] = compress(row[3 * group], row[3 * group + 1], row[3 * group + 2]);
     end
@@ -92,14 +100,15 @@ module qrl_top_dispatch
     level_3[0] = compress(level_2[0].sum, level_2[0].carry, level_2[1].sum);
     level_3[1] = compress(level_2[1].carry, level_2[2].sum, level_2[2].carry);
     level_4 = compress(level_3[0].sum, level_3[0].carry, level_3[1].sum);
-    hold_rows = compress(level_4.sum, level_4.carry, level_3[1].carry);
+    level_5 = compress(level_3[1].carry, row[13], level_4.sum);
+    hold_rows = compress(level_4.carry, level_5.sum, level_5.carry);
   endfunction
 
   saved_t product;
 
   always_ff @(posedge clk) begin
     if (in_held) begin
-      product <= hold_rows(in_debt, in_recip);
+      product <= hold_rows(in_debt, in_scale, in_recip);
     end
   end
 

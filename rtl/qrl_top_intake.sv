@@ -25,6 +25,7 @@ module qrl_top_intake (
   logic [7:0]  read_pointer;
   logic [8:0]  stored_count;
   logic [8:0]  stored_next;
+  logic        stored_empty;
   logic        stored_head_valid;
   logic        stored_head_bank;
   logic [63:0] bank_read_data [2];
@@ -52,28 +53,43 @@ module qrl_top_intake (
   end
 
   // Head selection
-  assign bypass = !stored_head_valid && stored_count == 9'd0;
+  assign bypass = !stored_head_valid && stored_empty;
   assign head_valid = stored_head_valid || (bypass && port_valid);
   assign head_data = stored_head_valid ? bank_read_data[stored_head_bank] : port_data;
 
   assign pop_stored = head_pop && stored_head_valid;
   assign store = port_valid && !(head_pop && bypass);
-  assign fetch = stored_count != 9'd0 && (!stored_head_valid || pop_stored);
+  assign fetch = !stored_empty && (!stored_head_valid || pop_stored);
 
-  // Occupancy after this edge, each case formed ahead of the late store and fetch
+  // Occupancy after this edge, each case formed ahead of the late store and
+  // fetch, and so are its tests for the ready
   logic [8:0] stored_up;
   logic [8:0] stored_down;
+  logic       empty_next;
+  logic       room_up;
+  logic       room_same;
+  logic       room_down;
+  logic       room_next;
 
   assign stored_up = stored_count + 9'd1;
   assign stored_down = stored_count - 9'd1;
+  assign room_up = port_next_valid ? stored_count < 9'd254 : stored_count < 9'd255;
+  assign room_same = port_next_valid ? stored_count < 9'd255 : stored_count < 9'd256;
+  assign room_down = !port_next_valid || stored_count < 9'd256;
 
   always_comb begin
     stored_next = stored_count;
+    empty_next = stored_empty;
+    room_next = room_same;
     if (store && !fetch) begin
       stored_next = stored_up;
+      empty_next = 1'b0;
+      room_next = room_up;
     end
     if (fetch && !store) begin
       stored_next = stored_down;
+      empty_next = stored_count == 9'd1;
+      room_next = room_down;
     end
   end
 
@@ -83,6 +99,7 @@ module qrl_top_intake (
       write_pointer <= '0;
       read_pointer <= '0;
       stored_count <= '0;
+      stored_empty <= 1'b1;
       stored_head_valid <= 1'b0;
       stored_head_bank <= 1'b0;
       desc_in_ready <= 1'b0;
@@ -95,10 +112,11 @@ module qrl_top_intake (
         stored_head_bank <= read_pointer[0];
       end
       stored_count <= stored_next;
+      stored_empty <= empty_next;
       stored_head_valid <= fetch || (stored_head_valid && !pop_stored);
 
       // Room for the word in the port register and one more behind it
-      desc_in_ready <= units_done && (port_next_valid ? stored_next < 9'd255 : stored_next < 9'd256);
+      desc_in_ready <= units_done && room_next;
     end
   end
 

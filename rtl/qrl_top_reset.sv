@@ -16,9 +16,12 @@ module qrl_top_reset #(
     spine_reset_n <= pin_reset_n;
   end
 
-  // One leaf per unit, kept apart so that placement can put each beside its loads
-  (* keep *) logic [UNIT_COUNT-1:0] leaf_reset_n;
+  // One leaf per unit, kept apart so that placement can put each beside its
+  // loads. The attribute goes on the process, because synthesis merges
+  // registers with equal inputs and only a kept register is spared.
+  logic [UNIT_COUNT-1:0] leaf_reset_n;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     leaf_reset_n <= {UNIT_COUNT{spine_reset_n}};
   end

@@ -27,6 +27,7 @@ module qrl_top_tenant
   output logic [63:0]          out_word,
   output logic                 out_held,
   output logic [25:0]          out_debt,
+  output logic [3:0]           out_scale,
   output logic [12:0]          out_recip,
   output logic [TICK_BITS-1:0] out_now
 );
@@ -319,16 +320,17 @@ module qrl_top_tenant
 
   // Read stage, with the scaled length and its negation found at issue
   logic [63:0]      read_word;
-  logic [1:0]       read_match_store;
-  logic [1:0]       read_match_written;
+  logic [3:0]       read_match_store;
+  logic [3:0]       read_match_written;
   logic             issue_match_store;
   logic             issue_match_written;
-  logic [1:0][1:0]  read_from_bank;
-  logic [16:0]      read_length;
+  logic [3:0][1:0]  read_from_bank;
   sum_t             read_length_inverted;
   logic [16:0]      issue_length;
 
-  assign issue_length = issue_class == CLASS_DESC ? {head_data[DESC_LENGTH_HI:DESC_LENGTH_LO], 3'd0} : 17'd0;
+  // The length counts only in the charge of a descriptor, so it is taken from
+  // every word without waiting for the decode.
+  assign issue_length = {head_data[DESC_LENGTH_HI:DESC_LENGTH_LO], 3'd0};
 
   assign issue_match_store = refill_valid && refill_class <= CLASS_TOKENS && refill_tenant == issue_tenant;
   assign issue_match_written = store_valid && store_tenant == issue_tenant;
@@ -347,17 +349,16 @@ module qrl_top_tenant
       read_tenant <= issue_tenant;
       read_word <= head_data;
       read_follows <= issue_follows && issue_class <= CLASS_TOKENS;
-      read_length <= issue_length;
       read_length_inverted <= ~sum_t'(issue_length);
     end
   end
 
-  // Selects of the word read, one copy for the tokens and last tick and one
-  // for the setting, kept apart in synthesis because each drives 64 gates
+  // Selects of the word read, one copy for each field, kept apart in synthesis
+  // because a single one would drive 64 gates
   (* keep *)
   always_ff @(posedge clk) begin
     if (!freeze) begin
-      for (int group = 0; group < 2; group++) begin
+      for (int group = 0; group < 4; group++) begin
         read_match_store[group] <= issue_match_store;
         read_match_written[group] <= issue_match_written && !issue_match_store;
         read_from_bank[group][0] <= !issue_match_store && !issue_match_written && !issue_tenant[0];
@@ -375,12 +376,17 @@ module qrl_top_tenant
   logic [63:0] written_word;
   logic [63:0] stored;
 
-  assign stored[63:25] = {39{read_from_bank[0][0]}} & bank_read_data[0][63:25]
-                         | {39{read_from_bank[0][1]}} & bank_read_data[1][63:25]
-                         | {39{read_match_written[0]}} & written_word[63:25] | {39{read_match_store[0]}} & store_word[63:25];
-  assign stored[24:0] = {25{read_from_bank[1][0]}} & bank_read_data[0][24:0]
-                        | {25{read_from_bank[1][1]}} & bank_read_data[1][24:0]
-                        | {25{read_match_written[1]}} & written_word[24:0] | {25{read_match_store[1]}} & store_word[24:0];
+  localparam int FIELD_LOW [4] = '{TW_TOKENS_LO, TW_LAST_LO, TW_RATE_LO, TW_BURST_LO};
+
+  for (genvar field = 0; field < 4; field++) begin : g_stored
+    localparam int LOW = FIELD_LOW[field];
+    localparam int HIGH = field == 0 ? 63 : FIELD_LOW[field - 1] - 1;
+
+    assign stored[HIGH:LOW] = {(HIGH - LOW + 1){read_from_bank[field][0]}} & bank_read_data[0][HIGH:LOW]
+                              | {(HIGH - LOW + 1){read_from_bank[field][1]}} & bank_read_data[1][HIGH:LOW]
+                              | {(HIGH - LOW + 1){read_match_written[field]}} & written_word[HIGH:LOW]
+                              | {(HIGH - LOW + 1){read_match_store[field]}} & store_word[HIGH:LOW];
+  end
 
   // Setting a follower sees: that of the word in the charge stage after its write
   logic [63:0]     refill_word;
@@ -401,7 +407,9 @@ module qrl_top_tenant
 
   // Refill to the tick of the next cycle, in which the word is charged: one
   // rate more if that cycle starts a tick. A follower's tokens come from the
-  // charge stage instead, and its register keeps only that rate.
+  // charge stage instead, and its register keeps only that rate. The sweep
+  // keeps every word within 1,100 ticks of now, so the difference needs no
+  // clamp.
   logic [11:0] elapsed_full;
   logic [10:0] elapsed;
   sum_t        gain;
@@ -409,7 +417,7 @@ module qrl_top_tenant
   saved_t      refilled;
 
   assign elapsed_full = tick_difference(time_now, stored[TW_LAST_HI:TW_LAST_LO]);
-  assign elapsed = elapsed_full[11] ? 11'h7ff : elapsed_full[10:0];
+  assign elapsed = elapsed_full[10:0];
   assign gain = tick_next ? sum_t'(stored[TW_RATE_HI:TW_RATE_LO]) : '0;
   assign follower_gain = tick_next ? sum_t'(rate_after) : '0;
   assign refilled = refill_rows(stored[TW_TOKENS_HI:TW_TOKENS_LO], elapsed, stored[TW_RATE_HI:TW_RATE_LO], gain);
@@ -437,7 +445,6 @@ module qrl_top_tenant
   logic                         refill_follows;
   sum_t                         refill_sum;
   sum_t                         refill_carry;
-  logic [16:0]                  refill_length;
   sum_t                         refill_length_inverted;
   sum_t                         refill_ceiling_inverted;
   saved_t                       refill_floor;
@@ -466,7 +473,6 @@ module qrl_top_tenant
       refill_carry <= read_follows ? follower_gain : refilled.carry;
       refill_rate <= read_rate;
       refill_burst <= read_burst;
-      refill_length <= read_length;
       refill_length_inverted <= read_length_inverted;
       refill_ceiling_inverted <= ~sum_t'({read_burst, 7'd0});
       refill_floor <= read_floor;
@@ -487,6 +493,7 @@ module qrl_top_tenant
   logic        charge_held;
   logic        charge_fresh;
   logic [25:0] charge_debt;
+  logic [3:0]  charge_scale;
   logic [12:0] charge_recip;
   logic [11:0] charge_now;
 
@@ -498,7 +505,6 @@ module qrl_top_tenant
   sum_t                         saturation;
   sum_t                         charged_open;
   sum_t                         floor_open;
-  sum_t                         debt_open;
   logic                         charging;
   logic                         saturated;
   logic signed [26:0]           limited;
@@ -532,7 +538,6 @@ module qrl_top_tenant
   assign saturation = add_three(refill_sum, refill_carry, refill_ceiling_inverted, 1'b1);
   assign charged_open = add_three(refill_sum, refill_carry, refill_length_inverted, 1'b1);
   assign floor_open = add_three(refill_sum, floor_base.sum, floor_base.carry, 1'b0);
-  assign debt_open = add_three(~refill_sum, ~refill_carry, sum_t'(refill_length) | sum_t'(2), 1'b0);
 
   assign charging = refill_class == CLASS_DESC;
   assign saturated = !saturation[SUM_BITS-1];
@@ -542,7 +547,9 @@ module qrl_top_tenant
   assign above_floor = saturated ? full_floor : !floor_open[SUM_BITS-1];
   assign covered = saturated || !charged_open[SUM_BITS-1];
 
-  // Hold operands: the debt is scaled by 2^(10 - s) so dispatch shifts by a constant
+  // Hold operands. The debt less one is ~charged, which needs no sum of its
+  // own. Dispatch adds the one back and scales the debt by 2^(10 - s), so it
+  // can shift the product by a constant.
   logic [8:0] mantissa;
   logic [3:0] scale;
 
@@ -553,7 +560,6 @@ module qrl_top_tenant
   // descriptor's, or a plain refill while dispatch holds the word. The rate
   // of a tick is set one cycle ahead, like the refill stage's.
   sum_t                         replay_gain;
-  logic [16:0]                  replay_length;
   sum_t                         replay_length_inverted;
   sum_t                         replay_floor;
   logic [TENANT_TOKEN_BITS-1:0] replay_full_charged;
@@ -564,7 +570,6 @@ module qrl_top_tenant
   sum_t                         replay_saturation;
   sum_t                         replay_charged_open;
   sum_t                         replay_floor_open;
-  sum_t                         replay_debt_open;
   logic                         replay_saturated;
   logic signed [26:0]           replay_limited;
   logic [TENANT_TOKEN_BITS-1:0] replay_full_tokens;
@@ -577,7 +582,6 @@ module qrl_top_tenant
   assign replay_saturation = add_three(stored_tokens, replay_gain, ~sum_t'(replay_ceiling), 1'b1);
   assign replay_charged_open = add_three(stored_tokens, replay_gain, replay_length_inverted, 1'b1);
   assign replay_floor_open = add_three(stored_tokens, replay_gain, replay_floor, 1'b0);
-  assign replay_debt_open = add_three(~stored_tokens, ~replay_gain, sum_t'(replay_length) | sum_t'(2), 1'b0);
 
   assign replay_saturated = !replay_saturation[SUM_BITS-1];
   assign replay_limited = replay_saturated ? 27'(replay_ceiling) : replay_total[26:0];
@@ -589,7 +593,6 @@ module qrl_top_tenant
 
   always_ff @(posedge clk) begin
     if (!freeze) begin
-      replay_length <= refill_length;
       replay_length_inverted <= refill_length_inverted;
       replay_floor <= floor_bound;
       replay_full_charged <= full_charged;
@@ -603,33 +606,44 @@ module qrl_top_tenant
   logic [TENANT_TOKEN_BITS-1:0] new_tokens;
   logic                         held_next;
   logic                         fits_next;
-  logic [25:0]                  debt_scaled;
+  logic [25:0]                  debt_less_one;
+  logic [3:0]                   debt_scale;
 
   always_comb begin
     if (freeze) begin
       new_tokens = replay_saturated ? replay_full_tokens : replay_open_tokens;
       held_next = charge_waiting && !replay_covered;
       fits_next = replay_above_floor;
-      debt_scaled = replay_debt_open[25:0] << replay_scale;
+      debt_less_one = ~replay_charged_open[25:0];
+      debt_scale = replay_scale;
     end else begin
       new_tokens = saturated ? full_tokens : open_tokens;
       held_next = charging && !covered;
       fits_next = above_floor;
-      debt_scaled = debt_open[25:0] << scale;
+      debt_less_one = ~charged_open[25:0];
+      debt_scale = scale;
     end
   end
 
   // The refill stage's tokens are also the charge operand. A follower loads
   // the charge result in their place, so the charge starts from a register
   // rather than from a select with a large fanout.
-  always_ff @(posedge clk) begin
+  logic take_result;
+  sum_t refill_other;
+
+  assign take_result = freeze ? refill_follows : read_follows;
+
+  always_comb begin
+    refill_other = refill_sum;
     if (!freeze) begin
-      refill_sum <= read_follows ? widen(new_tokens) : refilled.sum;
-    end else if (refill_follows) begin
-      refill_sum <= widen(new_tokens);
+      refill_other = refilled.sum;
     end else if (tick_next) begin
-      refill_sum <= ticked_over[SUM_BITS-1] ? ticked_sum : sum_t'({refill_burst, 7'd0});
+      refill_other = ticked_over[SUM_BITS-1] ? ticked_sum : sum_t'({refill_burst, 7'd0});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    refill_sum <= take_result ? widen(new_tokens) : refill_other;
   end
 
   // Outgoing word, with the answer of a tenant request
@@ -748,7 +762,8 @@ module qrl_top_tenant
     end
     if (charge_load) begin
       charge_held <= held_next;
-      charge_debt <= debt_scaled;
+      charge_debt <= debt_less_one;
+      charge_scale <= debt_scale;
       charge_now <= time_now;
     end
     store_word[TW_TOKENS_HI:TW_TOKENS_LO] <= new_tokens;
@@ -824,7 +839,7 @@ module qrl_top_tenant
     end
     if (side_stage == 3'd1) begin
       side_tokens <= side_stored[TW_TOKENS_HI:TW_TOKENS_LO];
-      side_elapsed <= side_elapsed_full[11] ? 11'h7ff : side_elapsed_full[10:0];
+      side_elapsed <= side_elapsed_full[10:0];
       side_rate <= side_stored[TW_RATE_HI:TW_RATE_LO];
       side_burst <= side_stored[TW_BURST_HI:TW_BURST_LO];
       side_last <= time_now;
@@ -843,6 +858,7 @@ module qrl_top_tenant
   assign out_word = charge_word;
   assign out_held = charge_held;
   assign out_debt = charge_debt;
+  assign out_scale = charge_scale;
   assign out_recip = charge_recip;
   assign out_now = charge_now;
 

@@ -16,21 +16,28 @@ module qrl_top_time_base
 
   logic [15:0]          cycle_count;
   logic [15:0]          cycle_next;
+  logic [15:0]          cycle_after;
+  logic [15:0]          prescaler_next;
   logic [TICK_BITS-1:0] now_next;
 
   assign cycle_next = cycle_count + 16'd1;
-  assign tick_next = cycle_next >= prescaler;
+  assign cycle_after = cycle_count + 16'd2;
+  assign prescaler_next = write ? write_prescaler : prescaler;
   assign now_next = time_now[COPY_COUNT-1] + 1'b1;
 
+  // tick_next is high in the cycle before each tick, so the tenant stage can
+  // refill a cycle ahead from a register. It is found from the count and the
+  // prescaler of the next cycle, and a prescaler of at least 16 never ticks in
+  // two cycles running.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       prescaler <= PRESCALER_DEFAULT;
       cycle_count <= '0;
+      tick_next <= 1'b0;
     end else begin
-      if (write) begin
-        prescaler <= write_prescaler;
-      end
+      prescaler <= prescaler_next;
       cycle_count <= tick_next ? '0 : cycle_next;
+      tick_next <= !tick_next && cycle_after >= prescaler_next;
     end
   end
 

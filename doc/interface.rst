@@ -60,7 +60,7 @@ port                dir  width  meaning
 ``rel_valid``       out  1      a fast-path or released descriptor, or an answer
 ``rel_data``        out  64     the word
 ``rel_ready``       in   1      the top can take the word
-``time_now``        in   12     current tick, from the top's time base register
+``time_now``        in   12     current tick, from this slice's copy of the time base
 ``time_tick``       in   1      high for one cycle when ``time_now`` advances
 ``scan_en``         in   1      scan shift
 ``scan_in``         in   2      chain inputs

@@ -351,25 +351,25 @@ are stitched by location after placement. Shift runs at 100 MHz with
 Structure
 ---------
 
-============  ==========  =====================================================
-unit          level       contents
-============  ==========  =====================================================
-ingress       top, west   port register, registered ``desc_in_ready``
-intake FIFO   top, spine  256 words in 2 x fakeregfile_128x64, bypass when empty
-tenant stage  top, spine  256 words in 2 x fakeregfile_128x64, floor stall, hold
-dispatch      top, spine  route by QP bits 1:0, skid for slice back-pressure
-merge         top, spine  4:1 round robin plus the top's configuration answers
-egress        top, east   2-entry skid, so ``desc_out_ready`` meets a register
-time base     top, spine  prescaler and ``now``, broadcast as ``time_now``
-decoder       top, spine  decodes configuration words
-pass stations top, chan.  2 x 577 flip-flops
-QP pipeline   slice       512 words in 4 x fakeregfile_128x64, bank arbitration,
-                          write queues, bypass
-pending pool  slice       1,024 entries in 4 x fakeram_256x64, free map
-wheel         slice       256 slots in 1 x fakeram7_256x32, visitor, insert queue
-profiles      slice       ``PROFILE_COUNT`` profiles in flip-flops
-output queue  slice       fast-path and released descriptors, answers
-============  ==========  =====================================================
+==============  ==========  =====================================================
+unit            level       contents
+==============  ==========  =====================================================
+ingress         top, west   port register, registered ``desc_in_ready``
+intake FIFO     top, spine  256 words in 2 x fakeregfile_128x64, bypass when empty
+tenant stage    top, spine  256 words in 2 x fakeregfile_128x64, floor stall, hold
+dispatch        top, spine  route by QP bits 1:0, skid for slice back-pressure
+merge           top, spine  4:1 round robin plus the top's configuration answers
+egress          top, east   2-entry skid, so ``desc_out_ready`` meets a register
+time base       top, spine  prescaler and ``now``, a copy for each slice
+decoder         top, spine  decodes configuration words
+pass stations   top, chan.  2 x 577 flip-flops
+QP pipeline     slice       512 words in 4 x fakeregfile_128x64, bank arbitration,
+                            write queues, bypass
+pending pool    slice       1,024 entries in 4 x fakeram_256x64, free map
+wheel           slice       256 slots in 1 x fakeram7_256x32, visitor, insert queue
+profiles        slice       ``PROFILE_COUNT`` profiles in flip-flops
+output queue    slice       fast-path and released descriptors, answers
+==============  ==========  =====================================================
 
 That is 9 SRAMs a slice and 4 in the top, 40 in all. Their kit views have all
 signal pins on one long edge on M4, and typical timing only (clock to output

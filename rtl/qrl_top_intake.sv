@@ -62,20 +62,19 @@ module qrl_top_intake (
   assign fetch = !stored_empty && (!stored_head_valid || pop_stored);
 
   // Occupancy after this edge, each case formed ahead of the late store and
-  // fetch, and so are its tests for the ready
+  // fetch, and so are its tests for the ready. A fetch without a store always
+  // leaves room, because desc_in takes a word only with at most 255 stored.
   logic [8:0] stored_up;
   logic [8:0] stored_down;
   logic       empty_next;
   logic       room_up;
   logic       room_same;
-  logic       room_down;
   logic       room_next;
 
   assign stored_up = stored_count + 9'd1;
   assign stored_down = stored_count - 9'd1;
   assign room_up = port_next_valid ? stored_count < 9'd254 : stored_count < 9'd255;
   assign room_same = port_next_valid ? stored_count < 9'd255 : stored_count < 9'd256;
-  assign room_down = !port_next_valid || stored_count < 9'd256;
 
   always_comb begin
     stored_next = stored_count;
@@ -89,7 +88,7 @@ module qrl_top_intake (
     if (fetch && !store) begin
       stored_next = stored_down;
       empty_next = stored_count == 9'd1;
-      room_next = room_down;
+      room_next = 1'b1;
     end
   end
 

@@ -17,15 +17,17 @@ module qrl_top_reset #(
   end
 
   // One leaf per unit, kept apart so that placement can put each beside its
-  // loads. The attribute goes on the process, because synthesis merges
-  // registers with equal inputs and only a kept register is spared.
-  logic [UNIT_COUNT-1:0] leaf_reset_n;
+  // loads. Synthesis merges registers with equal inputs, so each leaf is a
+  // variable of its own with the attribute on its process.
+  for (genvar unit = 0; unit < UNIT_COUNT; unit++) begin : g_leaf
+    logic leaf_reset_n;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    leaf_reset_n <= {UNIT_COUNT{spine_reset_n}};
+    (* keep *)
+    always_ff @(posedge clk) begin
+      leaf_reset_n <= spine_reset_n;
+    end
+
+    assign unit_reset_n[unit] = leaf_reset_n;
   end
-
-  assign unit_reset_n = leaf_reset_n;
 
 endmodule

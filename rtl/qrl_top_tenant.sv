@@ -320,11 +320,8 @@ module qrl_top_tenant
 
   // Read stage, with the scaled length and its negation found at issue
   logic [63:0]      read_word;
-  logic [3:0]       read_match_store;
-  logic [3:0]       read_match_written;
   logic             issue_match_store;
   logic             issue_match_written;
-  logic [3:0][1:0]  read_from_bank;
   sum_t             read_length_inverted;
   logic [16:0]      issue_length;
 
@@ -353,20 +350,6 @@ module qrl_top_tenant
     end
   end
 
-  // Selects of the word read, one copy for each field, kept apart in synthesis
-  // because a single one would drive 64 gates
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!freeze) begin
-      for (int group = 0; group < 4; group++) begin
-        read_match_store[group] <= issue_match_store;
-        read_match_written[group] <= issue_match_written && !issue_match_store;
-        read_from_bank[group][0] <= !issue_match_store && !issue_match_written && !issue_tenant[0];
-        read_from_bank[group][1] <= !issue_match_store && !issue_match_written && issue_tenant[0];
-      end
-    end
-  end
-
   // Words written at this edge and the last one are not in the read data yet.
   // The matches are found at issue against the words that will be in those
   // registers, and they stay right while the stage is frozen. Each source has
@@ -378,14 +361,31 @@ module qrl_top_tenant
 
   localparam int FIELD_LOW [4] = '{TW_TOKENS_LO, TW_LAST_LO, TW_RATE_LO, TW_BURST_LO};
 
+  // Each field has its own copy of the selects, kept apart in synthesis
+  // because a single one would drive 64 gates. A copy must be a variable of
+  // its own, since synthesis merges equal bits of one register.
   for (genvar field = 0; field < 4; field++) begin : g_stored
     localparam int LOW = FIELD_LOW[field];
     localparam int HIGH = field == 0 ? 63 : FIELD_LOW[field - 1] - 1;
 
-    assign stored[HIGH:LOW] = {(HIGH - LOW + 1){read_from_bank[field][0]}} & bank_read_data[0][HIGH:LOW]
-                              | {(HIGH - LOW + 1){read_from_bank[field][1]}} & bank_read_data[1][HIGH:LOW]
-                              | {(HIGH - LOW + 1){read_match_written[field]}} & written_word[HIGH:LOW]
-                              | {(HIGH - LOW + 1){read_match_store[field]}} & store_word[HIGH:LOW];
+    logic       match_store;
+    logic       match_written;
+    logic [1:0] from_bank;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!freeze) begin
+        match_store <= issue_match_store;
+        match_written <= issue_match_written && !issue_match_store;
+        from_bank[0] <= !issue_match_store && !issue_match_written && !issue_tenant[0];
+        from_bank[1] <= !issue_match_store && !issue_match_written && issue_tenant[0];
+      end
+    end
+
+    assign stored[HIGH:LOW] = {(HIGH - LOW + 1){from_bank[0]}} & bank_read_data[0][HIGH:LOW]
+                              | {(HIGH - LOW + 1){from_bank[1]}} & bank_read_data[1][HIGH:LOW]
+                              | {(HIGH - LOW + 1){match_written}} & written_word[HIGH:LOW]
+                              | {(HIGH - LOW + 1){match_store}} & store_word[HIGH:LOW];
   end
 
   // Setting a follower sees: that of the word in the charge stage after its write

@@ -43,21 +43,29 @@ module qrl_top_time_base
 
   // One copy of now and the tick for each group of loads, loaded together.
   // They are kept apart in synthesis so that placement can put each beside
-  // its loads, because a single register drives a net across the die.
-  // time_tick is high in the first cycle of each new value of time_now.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      time_now <= '0;
-      time_tick <= '0;
-    end else begin
-      for (int copy = 0; copy < COPY_COUNT; copy++) begin
+  // its loads, because a single register drives a net across the die. Each
+  // copy is a variable of its own, since synthesis merges equal bits of one
+  // register. time_tick is high in the first cycle of each new value of
+  // time_now.
+  for (genvar copy = 0; copy < COPY_COUNT; copy++) begin : g_copy
+    logic [TICK_BITS-1:0] now;
+    logic                 tick;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        now <= '0;
+        tick <= 1'b0;
+      end else begin
         if (tick_next) begin
-          time_now[copy] <= now_next;
+          now <= now_next;
         end
-        time_tick[copy] <= tick_next;
+        tick <= tick_next;
       end
     end
+
+    assign time_now[copy] = now;
+    assign time_tick[copy] = tick;
   end
 
 endmodule

@@ -16,13 +16,18 @@ module qrl_top_reset #(
     spine_reset_n <= pin_reset_n;
   end
 
-  // One leaf per unit, kept apart so that placement can put each beside its loads
-  (* keep *) logic [UNIT_COUNT-1:0] leaf_reset_n;
+  // One leaf per unit, kept apart so that placement can put each beside its
+  // loads. Synthesis merges registers with equal inputs, so each leaf is a
+  // variable of its own with the attribute on its process.
+  for (genvar unit = 0; unit < UNIT_COUNT; unit++) begin : g_leaf
+    logic leaf_reset_n;
 
-  always_ff @(posedge clk) begin
-    leaf_reset_n <= {UNIT_COUNT{spine_reset_n}};
+    (* keep *)
+    always_ff @(posedge clk) begin
+      leaf_reset_n <= spine_reset_n;
+    end
+
+    assign unit_reset_n[unit] = leaf_reset_n;
   end
-
-  assign unit_reset_n = leaf_reset_n;
 
 endmodule

@@ -51,15 +51,15 @@ tenant.
 Descriptor
 ----------
 
-==========  =====  ===================================================
-bits        field  meaning
-==========  =====  ===================================================
-63          kind   0 for a descriptor, 1 for a configuration word
-62:52       qp     QP number, 0 to 2,047
-51:44       tenant tenant number, 0 to 255
-43:30       length length in bytes, 0 to 16,383
-29:0        handle buffer handle, passed through unchanged
-==========  =====  ===================================================
+==========  ======  ===================================================
+bits        field   meaning
+==========  ======  ===================================================
+63          kind    0 for a descriptor, 1 for a configuration word
+62:52       qp      QP number, 0 to 2,047
+51:44       tenant  tenant number, 0 to 255
+43:30       length  length in bytes, 0 to 16,383
+29:0        handle  buffer handle, passed through unchanged
+==========  ======  ===================================================
 
 QP bits 1:0 select the slice and bits 3:2 the state bank inside it, so
 consecutive QPs spread over the slices and the banks. Bits 10:2 are the QP's

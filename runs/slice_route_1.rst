@@ -29,17 +29,17 @@ built tree's mean arrival, and timing is repaired with SS and FF Liberty loaded 
 view in both). The default repair phases spent over ten minutes on the first few of 1,912 failing endpoints;
 the legacy sequence with at most 20 moves an endpoint took twelve. Hold is repaired with a 6 ps margin.
 
-===================================  ============  ===========
-figure (placement estimate)          before repair after repair
-===================================  ============  ===========
-setup WNS at SS (ps)                 -891.1        -428.0
-setup TNS at SS (ps)                 -271,734.1    -49,621.0
-hold WNS at SS (ps)                  -86.4         +9.9
-hold WNS at FF (ps)                  -59.1         +4.1
-hold buffers                         0             3,362
-SLVT share of the cells              0%            4.5%
-area (um2), utilization              8,283, 53%    8,798, 56%
-===================================  ============  ===========
+===================================  =============  ============
+figure (placement estimate)          before repair  after repair
+===================================  =============  ============
+setup WNS at SS (ps)                 -891.1         -428.0
+setup TNS at SS (ps)                 -271,734.1     -49,621.0
+hold WNS at SS (ps)                  -86.4          +9.9
+hold WNS at FF (ps)                  -59.1          +4.1
+hold buffers                         0              3,362
+SLVT share of the cells              0%             4.5%
+area (um2), utilization              8,283, 53%     8,798, 56%
+===================================  =============  ============
 
 In a trial on the RTL before, 1,146 endpoints failed hold at FF ahead of repair: 460 SRAM inputs, which
 need the 50 ps that the closing notes give, 239 in the pipeline and 97 flops right behind input ports

@@ -229,6 +229,8 @@ order, so a fast-path descriptor can never overtake a release of its QP.
 Each state bank has one read and one write port a cycle. An arrival wins the
 read port, a release operation waits for a free cycle, and a release operation
 that has waited 16 cycles takes the port and stalls arrivals for one cycle.
+The 16 cycles include those in which it waited for room in the output queue or
+in the wheel's insert queue.
 Write-backs and wheel-link writes go through a small write queue per bank that
 the bypass searches. The link field is masked out of every write other than a
 link write.

@@ -32,7 +32,10 @@ module qrl_slice
   output logic [1:0]  scan_out
 );
 
-  localparam int OUTPUT_DEPTH = 4;
+  // The stream needs five places, the rel register and four behind it, for one word a cycle with
+  // three ops in flight. A sixth is kept for an answer that waits on earlier descriptors, because
+  // its place would otherwise cost the stream a cycle in five for as long as it waits.
+  localparam int OUTPUT_DEPTH = 5;
   localparam int INSERT_DEPTH = 8;
   localparam int LINK_DEPTH = 4;
   localparam int CONTEXTS = 8;

@@ -389,7 +389,9 @@ module qrl_slice_pipeline
       drain <= 2'd0;
       second_slot <= 1'b0;
     end else begin
-      if (!visitor_ready || visitor_take) begin
+      // The age runs while the visitor offers an op, ready or not. A release that waits for
+      // output room would otherwise lose its age at every drop of the room and never get in.
+      if (!visitor_valid || visitor_take) begin
         age <= 4'd0;
       end else if (age != 4'hf) begin
         age <= age + 4'd1;

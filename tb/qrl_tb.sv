@@ -100,6 +100,7 @@ module qrl_tb;
   logic [63:0] answers[int];
   longint accept_cycle_of[int];
   longint deliver_cycle_of[int];
+  longint answer_cycle_of[int];
   int next_handle = 1;
   int next_tag = 1;
   int outstanding = 0;
@@ -405,6 +406,7 @@ module qrl_tb;
     request = requests[tag];
     requests.delete(tag);
     answers[tag] = word;
+    answer_cycle_of[tag] = cycle;
     expected = request.expected;
     data = word_data(word);
 
@@ -1182,6 +1184,30 @@ module qrl_tb;
     void'(send(71, 21, 200, 0, 0, 40));
     void'(send(72, 21, 64, 0, (30 - 1) * 16 + 1, (31 + 2) * 16 + 60));
     drain(2000, "write order");
+
+    // A QP read held behind a pending descriptor of its slice, while later descriptors keep the slice busy in every
+    // cycle for much longer: the descriptor is released once covered, and the answer follows it soon after
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 2, 64, 4);
+      set_qp(400 + slice, 2);
+    end
+    cycles(64);
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      int pending;
+      int tag;
+      void'(send(400 + slice, 20, 64, 0, 0, 40));
+      pending = send(400 + slice, 20, 64, 0, (8 - 1) * 16 + 1, (8 + 2) * 16 + 60);
+      tag = request(0, 2, 404 + slice, 0);
+      for (int index = 0; index < 600; index++) begin
+        void'(send(slice + 4 * (110 + index % 64), 22 + index % 8, 16));
+      end
+      drain(2000, "answer behind a stream");
+      if (deliver_cycle_of.exists(pending) && answer_cycle_of.exists(tag) &&
+          answer_cycle_of[tag] - deliver_cycle_of[pending] > 64) begin
+        fail($sformatf("slice %0d answer left %0d cycles after the last earlier descriptor of its slice", slice,
+                       answer_cycle_of[tag] - deliver_cycle_of[pending]));
+      end
+    end
 
     // Settings read back after the writes
     for (int index = 0; index < PROFILE_COUNT * SLICE_COUNT; index++) begin

@@ -237,7 +237,9 @@ Second reading
      - Not fixed. Letting an arrival's operation also release the head needs
        the head entry read ahead for arrivals. The testbench measures the
        case and it stays open: with 667 descriptors offered per 1,000
-       cycles, 215 are accepted and 129 delivered, well below half rate.
+       cycles, 666 are accepted and 430 delivered at commit e0e067f, so
+       the intake keeps up while the pool has room and delivery stays
+       below the offered rate.
      - ``debt``: figures ``recovery_in_per_kcycle`` and
        ``recovery_out_per_kcycle``
    * - R5

@@ -462,8 +462,26 @@ the middle, a channel about 10 um high across it, and strips about 8 um wide on
 the west and east edges. The gaps between the slices and the die edge are plain
 and at most 12 um. Slices face the spine with their pin edge: north-west R0,
 south-west MX, north-east MY and south-east R180, so one abstract serves all
-four. The cell area per cell and so the outline are confirmed at the first
-synthesis and fixed at RTL freeze.
+four.
+
+The outline was fixed at RTL freeze from the frozen netlists. The slice then
+synthesizes to 29,825 cells (3,929 um2 before scan), and its floorplan sizes
+the core from the scanned netlist, the macros and the taps at 52%:
+
+=========================================================  ==============================
+item                                                       value
+=========================================================  ==============================
+slice cells, macros and taps after scan                    8,574 um2
+slice core at 52%                                          158.00 x 106.38 um
+slice die (1.08 um margin)                                 160.16 x 108.54 um, 17,384 um2
+top die width (2 x 8 um strip, 2 slices, 28 um spine)      364.34 um
+top die height (2 x 2.16 um gap, 2 slices, 10 um channel)  231.39 um
+top die area and aspect                                    84,305 um2, 1.57 : 1
+=========================================================  ==============================
+
+The die grew from the plan's 336 x 210 um because the slice holds about a
+quarter more cells than the first estimate (scan flops, the hand-over sums of
+the charge stage and the delay mapping's buffers).
 
 Inside a slice a macro's pins all lie on one 42.0 um (or 33.6 um) edge, and
 only two macros fit in a 100 um column. Macros therefore stand in facing pairs

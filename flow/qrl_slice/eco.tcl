@@ -13,7 +13,15 @@ read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
 source flow/lib/rc.tcl
+set_placement_padding -global -left $cell_padding -right $cell_padding
 set block [ord::get_db_block]
+
+# The global route's layers and adjustments, which the routed database does not keep
+set top_layer [lindex $routing_layers 1]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.05
 
 # Parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
@@ -26,21 +34,38 @@ report_corner_slack
 
 # Repair, with the routes held open for the changed nets
 set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [lsearch -all -inline -not $dont_use *_SL]
 repair_design
 repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin 6 -verbose
-detailed_placement
+
+# Cells that the repair left alone are locked while the new and resized ones are legalized, so that
+# their routed nets stay as they are.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {2000 400}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 destroy_changed_wires $block $before
 global_route -end_incremental -congestion_report_file $build/5_eco.congestion.rpt
 
 # Detailed route of what changed
-set top_layer [lindex $routing_layers 1]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $build/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
 write_db $build/5_eco.odb
 

@@ -120,16 +120,18 @@ $(S)/qrl_slice.lef $(S)/qrl_slice_SS.lib &: $(S)/abstract.stamp
 # Layout pictures for the run records
 images: runs/qrl_slice_place.png runs/qrl_top_place.png
 
+# OpenROAD's renderer, without a display. Cells narrower than a pixel are not drawn, so the top is drawn
+# at twice the width.
+IMAGE_WIDTH_qrl_slice := 900
+IMAGE_WIDTH_qrl_top := 1800
+draw_layout = rm -f $(2) && mkdir -p -m 700 $(BUILD)/xdg && ODB=$(1) PNG=$(2) WIDTH=$(IMAGE_WIDTH_$(3)) QT_QPA_PLATFORM=offscreen \
+  XDG_RUNTIME_DIR=$(BUILD)/xdg openroad -gui -no_init flow/lib/layout_image.tcl > $(BUILD)/$(3)/image.log 2>&1 && test -s $(2)
+
 runs/%_place.png: $(BUILD)/%/3_place.odb
-	ODB=$< DEF=$(BUILD)/$*/3_place.def $(OPENROAD) flow/lib/write_def.tcl > $(BUILD)/$*/write_def.log 2>&1
-	klayout -b -r flow/lib/layout_image.py -rd def=$(BUILD)/$*/3_place.def -rd png=$@ -rd blocks="$(IMAGE_BLOCKS_$*)"
+	$(call draw_layout,$<,$@,$*)
 
-# Routed layouts with their M4 and M5 wires
-runs/%_route.png: $(BUILD)/%/6_final.def
-	klayout -b -r flow/lib/layout_image.py -rd def=$< -rd png=$@ -rd blocks="$(IMAGE_BLOCKS_$*)" -rd layers="OUTLINE M4 M5"
-
-# KLayout reads LEF paths from the DEF's folder, so this one is absolute.
-IMAGE_BLOCKS_qrl_top := $(abspath views/qrl_slice.lef)
+runs/%_route.png: $(BUILD)/%/6_final.odb
+	$(call draw_layout,$<,$@,$*)
 
 # The top placed on the first slice abstract, from the placed slice, while the slice is not yet routed
 place-top-early: abstract-slice

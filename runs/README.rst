@@ -25,7 +25,29 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 11     qrl_slice  5_route         stopped   n/a         n/a        0         12,239  8,798      slice_route_1.rst
 12     qrl_slice  3_place         -575.3    -156,172    -7.3       0.10      n/a     8,390      place_both_2.rst
 13     qrl_top    3_place         -561.0    -47,367     -7.9       0.21      n/a     69,949     place_both_2.rst
+14     qrl_slice  3_place         -705.2    -493,105    n/a        n/a       n/a     8,512      synthesis_mapping.rst
+15     qrl_slice  3_place         -353.7    -72,525     n/a        n/a       n/a     8,605      synthesis_mapping.rst
+16     qrl_top    3_place         -486.6    -45,777     n/a        0.155     n/a     70,961     synthesis_mapping.rst
+17     qrl_top    3_place         -808.8    -58,734     n/a        n/a       n/a     73,034     synthesis_mapping.rst
+18     qrl_slice  3_place         +1.5      0           n/a        n/a       n/a     8,617      slice_timing_3.rst
+19     qrl_top    3_place         -281.2    -14,219     n/a        0.157     n/a     n/a        top_timing_3.rst
+20     qrl_top    3_place         -346.0    -18,523     n/a        0.162     n/a     n/a        top_timing_3.rst
+21     qrl_slice  4_cts           -329.9    -19,606     +3.7       n/a       n/a     9,095      slice_route_2.rst
+22     qrl_slice  5_1_grt         -374.8    -307,969    -36.9      0         n/a     9,095      slice_route_2.rst
+23     qrl_slice  5_route         -385.4    -314,217    -28.1      0         0       9,095      slice_route_2.rst
+24     qrl_top    4_cts           -293.3    -21,163     +0.7       n/a       n/a     71,780     top_route_1.rst
+25     qrl_top    5_1_grt         n/a       n/a         n/a        6,737     n/a     71,780     top_route_1.rst
+26     qrl_slice  3_place         0.0       0           +11.0      n/a       n/a     8,803      see below
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
+
+Runs 14 to 17 compare the stock ABC script with the delay mapping on the RTL of commit 9a6a313, and
+runs 18 to 20 are the last steps of the RTL work on each level (the slice on the stock script, the top on
+its first slice abstract). Up to run 20 the placement stage ran no setup repair, so their WNS is the RTL's
+own figure with synthesis sizes. From commit 3d6a472 on, placement repairs setup on the placement
+estimate before detailed placement, with SLVT allowed, and the log keeps the slack before that repair.
+Run 26 is the slice of commit e0e067f (the frozen RTL, the delay mapping): -22.3 ps before the repair and
+0.0 ps after it, which swapped the threshold of two cells. Runs 21 to 25 are on the RTL of commit 9a6a313,
+and the top's on trial views of the slice, so their timing is the older RTL's.
 
 Run 8 starts from a placed slice at -895.3 ps and 8,283 um2 (53%). Run 9 is the global route at the
 platform's adjustment of 0.25 on every layer, and run 10 the same database with M4 and M5 at 0.05 and M2
@@ -70,7 +92,7 @@ up to a quarter of them.
 Pictures
 --------
 
-``make images`` writes ``qrl_slice_place.png`` and ``qrl_top_place.png`` from the placed databases, with
+``make images`` writes ``qrl_slice_place.png`` and ``qrl_top_place.png`` from the placed databases with OpenROAD's renderer, with
 cell and macro outlines and pins only.
 
 Early sign-off

@@ -92,8 +92,8 @@ up to a quarter of them.
 Pictures
 --------
 
-``make images`` writes ``qrl_slice_place.png`` and ``qrl_top_place.png`` from the placed databases with OpenROAD's renderer, with
-cell and macro outlines and pins only.
+``make images`` writes ``qrl_slice_place.png`` and ``qrl_top_place.png`` from the placed databases with
+OpenROAD's renderer, showing cells and macros only.
 
 Early sign-off
 --------------

@@ -13,4 +13,7 @@ read_slang --top qrl_top -D SYNTHESIS --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top qrl_top
 yosys proc
 opt_clean
+
+# Bit-wise multiplexers have no Verilog form in the writer.
+bwmuxmap
 write_verilog -noattr $::env(OUT)

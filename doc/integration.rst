@@ -10,8 +10,8 @@ and the behaviour in *Irshad-QRL specification*.
 Placement and pins
 ------------------
 
-The outline is a rectangle of about 336 x 210 um with the long side east to
-west. Descriptor and passing-bus inputs are on the west edge, their outputs on
+The outline is a rectangle of 364.34 x 231.39 um (fixed at RTL freeze) with
+the long side east to west. Descriptor and passing-bus inputs are on the west edge, their outputs on
 the east edge, and ``clk``, ``rst_n`` and the scan ports on the south edge next
 to the middle of the block. Pins are on M4 and M6. The block routes signals up
 to M7, and over its whole area M6 and M7 carry its own wires. M8 and M9 carry

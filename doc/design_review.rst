@@ -52,7 +52,8 @@ Ordinary operation
        coalesces inserts, and the specification states the visits a tick can
        hold.
      - ``overload``: more backlogged QPs in one slice than a tick can visit,
-       with the lag printed
+       with the lag printed, and forty QPs of one bank made pending in
+       consecutive cycles, whose queued link writes fill the insert queue
    * - O4
      - A hold longer than the tick window.
      - medium
@@ -124,7 +125,9 @@ Limits, errors and mode changes
      - medium
      - An operation served from the bypass leaves its read slot to the sweep,
        and a run on one QP writes back only its last result.
-     - ``workload``: back-to-back runs on one QP longer than a sweep period
+     - ``workload``: back-to-back runs on one QP longer than a sweep period;
+       ``reset``: bursts over every QP of one bank that keep its write port
+       busy while the sweep waits to write, with every QP's tokens checked
    * - L7
      - With the pool full, an append that waits in the pipeline blocks the
        younger release that would free an entry.
@@ -159,7 +162,9 @@ Budgets
      - high
      - Three stages per bucket with the bypass around the charge only. The
        idle path takes the intake FIFO's bypass and stays at 13 cycles.
-     - placed timing of both levels; ``latency``
+     - placed timing of both levels; ``latency``, including back-to-back
+       arrivals on one QP across ticks, in debt at a rate above the burst and
+       on a full bucket of the default profile
    * - B2
      - With every top register balanced to the slice, a tree latency of
        370 ps leaves ``desc_out`` at -16 ps and ``pass_out`` at -39 ps.

@@ -99,6 +99,7 @@ module qrl_tb;
   request_t requests[int];
   logic [63:0] answers[int];
   longint accept_cycle_of[int];
+  longint request_cycle_of[int];
   longint deliver_cycle_of[int];
   int next_handle = 1;
   int next_tag = 1;
@@ -230,6 +231,7 @@ module qrl_tb;
       end
       request.epoch = epoch;
       requests[tag] = request;
+      request_cycle_of[tag] = cycle;
     end
   endfunction
 
@@ -1080,6 +1082,69 @@ module qrl_tb;
                        64 * 128));
       end
     end
+
+    // Back-to-back arrivals on a QP whose rate is above its burst, from a debt of four ticks of rate, on every slice.
+    // Each arrival hands its tokens to the next, one rate later when a tick falls between them, so the first read
+    // must still show the debt and the second, after the fourth tick, exactly the burst.
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 8, RATE_DEFAULT, 1);
+      set_qp(48 + slice, 8);
+    end
+    set_prescaler(16);
+    for (int round = 0; round < 3; round++) begin
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        int first;
+        int early;
+        int late;
+        longint bound;
+        first = send(48 + slice, 110 + 4 * round + slice, LENGTH_MAX, pick(0, 15));
+        for (int index = 0; index < 20; index++) begin
+          void'(send(48 + slice, 124 + slice, 0));
+        end
+        early = request(2, 2, 48 + slice, 0);
+        for (int index = 0; index < 60; index++) begin
+          void'(send(48 + slice, 124 + slice, 0));
+        end
+        late = request(2, 2, 48 + slice, 0);
+        drain(2000, "arrivals across ticks at a rate above the burst");
+        cycles(32);
+        if (answers.exists(early) && accept_cycle_of.exists(first)) begin
+          bound = 128 - longint'(LENGTH_MAX) * 8
+                + longint'(RATE_DEFAULT) * ((request_cycle_of[early] - accept_cycle_of[first]) / 16 + 2);
+          if (read_tokens(early, 18) > bound) begin
+            fail($sformatf("qp %0d tokens %0d, %0d cycles after a charge of %0d bytes from a burst of 16 bytes, above %0d",
+                           48 + slice, read_tokens(early, 18), request_cycle_of[early] - accept_cycle_of[first],
+                           LENGTH_MAX, bound));
+          end
+        end
+        if (answers.exists(late) && request_cycle_of[late] - accept_cycle_of[first] >= 4 * 16
+            && read_tokens(late, 18) != 128) begin
+          fail($sformatf("qp %0d tokens %0d after its debt was repaid, expected the burst of 128", 48 + slice,
+                         read_tokens(late, 18)));
+        end
+      end
+    end
+
+    // The same across ticks on a full bucket of the default profile, which one more rate would take past the top of
+    // the 18-bit tokens field. A held descriptor in front keeps the QP pending for 16 ticks, so every arrival behind it
+    // is appended. Nothing is charged, so the tokens must read exactly full.
+    set_tenant(108, 512, 1);
+    cycles(64);
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      int full;
+      void'(send(56 + slice, 108, 1024));
+      void'(send(52 + slice, 108, 0, 0, 0, 20 * 16 + 100));
+      for (int index = 0; index < 40; index++) begin
+        void'(send(52 + slice, 109, 0));
+      end
+      full = request(2, 2, 52 + slice, 0);
+      drain(2000, "arrivals across ticks on a full bucket");
+      if (answers.exists(full) && read_tokens(full, 18) != BURST_DEFAULT * 128) begin
+        fail($sformatf("qp %0d tokens %0d with nothing charged, expected the full %0d", 52 + slice, read_tokens(full, 18),
+                       BURST_DEFAULT * 128));
+      end
+      cycles(64);
+    end
   endtask
 
   // Configuration while descriptors flow
@@ -1263,6 +1328,9 @@ module qrl_tb;
   task automatic test_reset();
     int tags[6];
     int token_tags[QP_COUNT];
+    int before_tags[128];
+    int after_tags[128];
+    int bank_charges[128];
     int first;
     set_prescaler(16);
     pass_enable = 1;
@@ -1314,6 +1382,43 @@ module qrl_tb;
                        16 * (1 + (qp / 4) % 16), BURST_DEFAULT * 128 - 128 * (1 + (qp / 4) % 16)));
       end
     end
+
+    // Bursts of arrivals on every QP of one state bank in turn keep that bank's write port busy in every cycle. The
+    // gaps between them step from 1 to 58 cycles, so the bursts start at every phase of the sweep. A sweep write that
+    // waits for the port while an arrival charges its QP must not undo the charge. At a rate of 1 the tokens read
+    // afterwards are exact to within the ticks that passed.
+    set_prescaler(16);
+    for (int number = 0; number < 128; number++) begin
+      before_tags[number] = request(2, 2, 16 * number, 0);
+      bank_charges[number] = 0;
+    end
+    drain(2000, "tokens before the bursts");
+    for (int burst = 0; burst < 20; burst++) begin
+      for (int index = 0; index < 200; index++) begin
+        int number;
+        number = (burst * 37 + index) % 128;
+        void'(send(16 * number, 224 + index % 32, 128, index == 0 ? 1 + 3 * burst : 0));
+        bank_charges[number]++;
+      end
+    end
+    drain(8000, "bursts on one state bank");
+    for (int number = 0; number < 128; number++) begin
+      after_tags[number] = request(2, 2, 16 * number, 0);
+    end
+    drain(2000, "tokens after the bursts");
+    for (int number = 0; number < 128; number++) begin
+      longint low;
+      longint high;
+      if (answers.exists(before_tags[number]) && answers.exists(after_tags[number])) begin
+        low = read_tokens(before_tags[number], 18) - 1024 * bank_charges[number];
+        high = low + (request_cycle_of[after_tags[number]] - request_cycle_of[before_tags[number]]) / 16 + 2;
+        if (read_tokens(after_tags[number], 18) < low || read_tokens(after_tags[number], 18) > high) begin
+          fail($sformatf("qp %0d tokens %0d after %0d charges of 128 bytes at rate 1, expected %0d to %0d", 16 * number,
+                         read_tokens(after_tags[number], 18), bank_charges[number], low, high));
+        end
+      end
+    end
+
     for (int slice = 0; slice < SLICE_COUNT; slice++) begin
       set_profile(slice, 0, RATE_DEFAULT, BURST_DEFAULT);
     end
@@ -1578,6 +1683,27 @@ module qrl_tb;
       handles.delete();
       build_overload(handles, 120, slice);
       drain(8000, "wheel overload");
+    end
+
+    // Forty QPs of one state bank become pending in consecutive cycles and join a few wheel slots. Each insert into
+    // a slot that holds QPs needs a link write into that bank, whose write port the arrivals keep busy, so the link
+    // writes queue up and the inserts behind them fill the insert queue. At 16 B/tick with a burst of 16 B, the
+    // second descriptor of a QP left 112 B short by its first waits at most 8 ticks.
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 3, 128, 1);
+      for (int index = 0; index < 40; index++) begin
+        set_qp(slice + 16 * (64 + index), 3);
+      end
+    end
+    cycles(64);
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      for (int index = 0; index < 40; index++) begin
+        void'(send(slice + 16 * (64 + index), 80 + index % 8, 128, 0, 0, 40));
+      end
+      for (int index = 0; index < 40; index++) begin
+        void'(send(slice + 16 * (64 + index), 88 + index % 8, 16, 0, 0, 10 * 16 + 200));
+      end
+      drain(2000, "inserts into a full queue");
     end
   endtask
 

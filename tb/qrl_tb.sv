@@ -1083,9 +1083,10 @@ module qrl_tb;
       end
     end
 
-    // Back-to-back arrivals on a QP whose rate is above its burst, from a debt of four ticks of rate, on every slice.
-    // Each arrival hands its tokens to the next, one rate later when a tick falls between them, so the first read
-    // must still show the debt and the second, after the fourth tick, exactly the burst.
+    // Back-to-back arrivals on a QP whose rate is above its burst, from a debt of about four ticks of rate, on every
+    // slice. Each arrival hands its tokens to the next, one rate later when a tick falls between them, so the first
+    // read must still show the debt and the second, after the fourth tick, exactly the burst. The later rounds charge
+    // 14,352 B, which leaves the tokens at exactly -7 x 2^14, a carry boundary that the longest descriptor misses.
     for (int slice = 0; slice < SLICE_COUNT; slice++) begin
       set_profile(slice, 8, RATE_DEFAULT, 1);
       set_qp(48 + slice, 8);
@@ -1096,8 +1097,10 @@ module qrl_tb;
         int first;
         int early;
         int late;
+        int length;
         longint bound;
-        first = send(48 + slice, 110 + 4 * round + slice, LENGTH_MAX, pick(0, 15));
+        length = round == 0 ? LENGTH_MAX : 14352;
+        first = send(48 + slice, 110 + 4 * round + slice, length, pick(0, 15));
         for (int index = 0; index < 20; index++) begin
           void'(send(48 + slice, 124 + slice, 0));
         end
@@ -1109,12 +1112,12 @@ module qrl_tb;
         drain(2000, "arrivals across ticks at a rate above the burst");
         cycles(32);
         if (answers.exists(early) && accept_cycle_of.exists(first)) begin
-          bound = 128 - longint'(LENGTH_MAX) * 8
+          bound = 128 - longint'(length) * 8
                 + longint'(RATE_DEFAULT) * ((request_cycle_of[early] - accept_cycle_of[first]) / 16 + 2);
           if (read_tokens(early, 18) > bound) begin
             fail($sformatf("qp %0d tokens %0d, %0d cycles after a charge of %0d bytes from a burst of 16 bytes, above %0d",
                            48 + slice, read_tokens(early, 18), request_cycle_of[early] - accept_cycle_of[first],
-                           LENGTH_MAX, bound));
+                           length, bound));
           end
         end
         if (answers.exists(late) && request_cycle_of[late] - accept_cycle_of[first] >= 4 * 16

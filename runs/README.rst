@@ -38,6 +38,8 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 24     qrl_top    4_cts           -293.3    -21,163     +0.7       n/a       n/a     71,780     top_route_1.rst
 25     qrl_top    5_1_grt         n/a       n/a         n/a        6,737     n/a     71,780     top_route_1.rst
 26     qrl_slice  3_place         0.0       0           +11.0      n/a       n/a     8,803      see below
+27     qrl_slice  4_cts           +10.2     0           +3.5       n/a       n/a     9,333      see below
+28     qrl_slice  5_1_grt         stopped   n/a         n/a        >0        n/a     9,333      see below
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Runs 14 to 17 compare the stock ABC script with the delay mapping on the RTL of commit 9a6a313, and
@@ -46,7 +48,12 @@ its first slice abstract). Up to run 20 the placement stage ran no setup repair,
 own figure with synthesis sizes. From commit 3d6a472 on, placement repairs setup on the placement
 estimate before detailed placement, with SLVT allowed, and the log keeps the slack before that repair.
 Run 26 is the slice of commit e0e067f (the frozen RTL, the delay mapping): -22.3 ps before the repair and
-0.0 ps after it, which swapped the threshold of two cells. Runs 21 to 25 are on the RTL of commit 9a6a313,
+0.0 ps after it, which swapped the threshold of two cells. Runs 27 and 28 took that placed slice on through the tree and global route with the flow of commit
+b16cc84. The tree stage added 3,315 hold buffers (2,337 endpoints failed hold at FF before repair) and
+met setup and hold at the tree. The global route did not converge: it ran three rounds of 50 extra
+congestion iterations in 45 minutes, disabling the non-default rule on two clock nets to make room, and
+was stopped there, so the frozen slice has no detailed route yet. Its utilization after the tree is 56%,
+against 57% for the older slice that routed without overflow in run 22. Runs 21 to 25 are on the RTL of commit 9a6a313,
 and the top's on trial views of the slice, so their timing is the older RTL's.
 
 Run 8 starts from a placed slice at -895.3 ps and 8,283 um2 (53%). Run 9 is the global route at the

@@ -63,17 +63,17 @@ abstract-slice: $(S)/qrl_slice.lef $(S)/qrl_slice_SS.lib
 
 # Synthesis
 $(S)/1_synth.stamp: FORCE
-	@$(STAMP) $@ $(SLICE_RTL) flow/lib/synth.tcl -s "$(PERIOD_PS)"
+	@$(STAMP) $@ $(SLICE_RTL) flow/lib/synth.tcl -s "$(PERIOD_PS) delay"
 
 $(S)/1_synth.v: $(S)/1_synth.stamp
-	DESIGN=qrl_slice OUT_DIR=$(S) CLOCK_PERIOD_PS=$(PERIOD_PS) BLACK_BOXES="" RTL_FILES="$(SLICE_RTL)" \
+	DESIGN=qrl_slice OUT_DIR=$(S) CLOCK_PERIOD_PS=$(PERIOD_PS) ABC_MAPPING=delay BLACK_BOXES="" RTL_FILES="$(SLICE_RTL)" \
 	  $(YOSYS) -l $(S)/1_synth.log -c flow/lib/synth.tcl
 
 $(T)/1_synth.stamp: FORCE
-	@$(STAMP) $@ $(TOP_RTL) flow/lib/synth.tcl -s "$(PERIOD_PS)"
+	@$(STAMP) $@ $(TOP_RTL) flow/lib/synth.tcl -s "$(PERIOD_PS) stock"
 
 $(T)/1_synth.v: $(T)/1_synth.stamp
-	DESIGN=qrl_top OUT_DIR=$(T) CLOCK_PERIOD_PS=$(PERIOD_PS) BLACK_BOXES="qrl_slice" RTL_FILES="$(TOP_RTL)" \
+	DESIGN=qrl_top OUT_DIR=$(T) CLOCK_PERIOD_PS=$(PERIOD_PS) ABC_MAPPING=stock BLACK_BOXES="qrl_slice" RTL_FILES="$(TOP_RTL)" \
 	  $(YOSYS) -l $(T)/1_synth.log -c flow/lib/synth.tcl
 
 # Floorplan, scan flops, taps and power grid

@@ -81,7 +81,16 @@ set abc_libs {}
 foreach lib $cell_libs {
   lappend abc_libs -liberty $lib
 }
-abc -script $abc_script -constr $abc_constr {*}$abc_libs {*}$dont_use_args
+# The top's paths are mostly wire, between the strips, the spine and the slices. ABC's buffer trees, sized
+# without any wire, made them worse there (-652 ps before placement repair against -237 with the stock
+# script, and -334 against -31 after it), so the top keeps the stock mapping.
+if {$::env(ABC_MAPPING) eq "delay"} {
+  abc -script $abc_script -constr $abc_constr {*}$abc_libs {*}$dont_use_args
+} elseif {$::env(ABC_MAPPING) eq "stock"} {
+  abc -D $::env(CLOCK_PERIOD_PS) {*}$abc_libs {*}$dont_use_args
+} else {
+  error "synthesis: ABC_MAPPING must be delay or stock, not $::env(ABC_MAPPING)"
+}
 opt_clean -purge
 
 splitnets

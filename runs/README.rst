@@ -40,6 +40,7 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 26     qrl_slice  3_place         0.0       0           +11.0      n/a       n/a     8,803      see below
 27     qrl_slice  4_cts           +10.2     0           +3.5       n/a       n/a     9,333      see below
 28     qrl_slice  5_1_grt         stopped   n/a         n/a        >0        n/a     9,333      see below
+29     qrl_top    3_place         -31.0     -238        n/a        0.144     n/a     73,426     see below
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Runs 14 to 17 compare the stock ABC script with the delay mapping on the RTL of commit 9a6a313, and
@@ -53,7 +54,12 @@ b16cc84. The tree stage added 3,315 hold buffers (2,337 endpoints failed hold at
 met setup and hold at the tree. The global route did not converge: it ran three rounds of 50 extra
 congestion iterations in 45 minutes, disabling the non-default rule on two clock nets to make room, and
 was stopped there, so the frozen slice has no detailed route yet. Its utilization after the tree is 56%,
-against 57% for the older slice that routed without overflow in run 22. Runs 21 to 25 are on the RTL of commit 9a6a313,
+against 57% for the older slice that routed without overflow in run 22. Run 29 is the top on the first abstract of the frozen slice, with the top synthesized by ABC's stock
+mapping: -236.5 ps before the placement-stage repair and -31.0 ps after it. The same RTL with the delay
+mapping placed at -652.5 and -334.2 ps, since the top's worst paths are wires between the strips, the
+spine and the slices, which ABC's buffer trees do not see. Its worst paths are the tenant stage's refill
+sums (``u_tenant.refill_ceiling_inverted`` and ``refill_floor`` into ``refill_sum``). Global placement
+diverged near its end and fell back to an overflow of 0.144. Runs 21 to 25 are on the RTL of commit 9a6a313,
 and the top's on trial views of the slice, so their timing is the older RTL's.
 
 Run 8 starts from a placed slice at -895.3 ps and 8,283 um2 (53%). Run 9 is the global route at the

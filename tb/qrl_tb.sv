@@ -1743,6 +1743,9 @@ module qrl_tb;
     int stalled;
     int position;
     longint debt;
+    longint flood_base;
+    longint taken;
+    int waited;
     set_prescaler(16);
     pass_enable = 1;
     default_max_latency = 3000;
@@ -1773,6 +1776,7 @@ module qrl_tb;
     cycles(64);
     check_tenant_rates = 1;
     check_qp_rates = 1;
+    flood_base = accepted_descriptors;
     position = 0;
     for (int index = 0; index < 252; index++) begin
       void'(send(100 + index % 64, 60, 64, 0, 0, 100));
@@ -1785,12 +1789,24 @@ module qrl_tb;
     end
     void'(send(100 + position % 64, 60, 64, 0, 0, (2048 + 2) * 16 + 60));
     stalled = send(100 + (position + 1) % 64, 60, 64, 0, (2047 - 1) * 16 + 1, (2047 + 520) * 16);
-    in_ready_fell = 0;
     for (int index = 0; index < 400; index++) begin
       void'(send(200 + index % 16, 70 + index % 4, pick(0, 256), 0, 0, 560 * 16));
     end
-    cycles(8000);
-    if (!in_ready_fell) fail("desc_in_ready did not fall while one tenant waits below its floor");
+    // Behind the charge that waits at the floor the others queue back to back. desc_in_ready stays high until the
+    // intake FIFO is full and then falls, with 259 words behind the waiting one: the FIFO's 256, its head, and the
+    // read and refill stages of the tenant stage.
+    waited = 0;
+    while (!(desc_in_valid && !desc_in_ready) && waited < 8000) begin
+      @(negedge clk);
+      waited++;
+    end
+    taken = accepted_descriptors - flood_base - (position + 2);
+    if (waited >= 8000) begin
+      fail("desc_in_ready did not fall while one tenant waits below its floor");
+    end else if (taken != 259) begin
+      fail($sformatf("desc_in_ready fell with %0d words behind the charge at the floor, expected 259", taken));
+    end
+    cycles(8000 - waited);
     watchdog_cycles = cycle + 60000;
     drain(50000, "tenant floor and longest hold");
   endtask

@@ -180,3 +180,134 @@ proc attach_block_clocks {block detached master liberty} {
     incr index
   }
 }
+
+# True when a macro stands between the two points across the rows that both lie in. The tree is routed on
+# M4 and M5, and the SRAMs block M4, so such a wire can only cross east to west beyond the macro's end.
+proc macro_between {boxes x1 y1 x2 y2} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$right > min($x1, $x2) && $left < max($x1, $x2) &&
+        $bottom < min($y1, $y2) && $top > max($y1, $y2)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The net above a chain of clock buffers: the clock gate's output or the clock itself
+proc clock_source_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+# Leaf buffers that the builder legalized beside a macro, across it from some of their flops. In the last
+# routed slice every clock pin over the slew limit sat on such a net, whose routed wire ran round the macro
+# (up to 20 fF on a net of eight flops). Each flop beyond the macro moves to the nearest leaf of the same
+# tree that it can reach without one. A twin of the leaf beside the flops, driven from the net above, is
+# the last resort: it puts the detour on that net, which then drives every leaf below it late.
+proc split_leaves_at_macros {block halo} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($halo * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+
+  # Leaves by tree
+  set leaves {}
+  set trees [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} continue
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUFx} [[$inst getMaster] getName]] && ![regexp {^clkload} [$inst getName]]} {
+        set trunk 1
+      }
+    }
+    if {!$trunk} {
+      lappend leaves $net
+      dict lappend trees [[clock_source_net $net] getName] $net
+    }
+  }
+
+  set index 0
+  set reassigned 0
+  foreach net $leaves {
+    set leaf [[$net getFirstOutput] getInst]
+    lassign [center_of $leaf] leaf_x leaf_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [regexp {^clkload} [[$iterm getInst] getName]]} continue
+      lassign [center_of [$iterm getInst]] x y
+      if {[macro_between $boxes $leaf_x $leaf_y $x $y]} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} continue
+
+    set stranded {}
+    foreach iterm $far {
+      lassign [center_of [$iterm getInst]] x y
+      set nearest NULL
+      set best 0
+      foreach other [dict get $trees [[clock_source_net $net] getName]] {
+        if {$other eq $net} continue
+        lassign [center_of [[$other getFirstOutput] getInst]] other_x other_y
+        if {[macro_between $boxes $other_x $other_y $x $y]} continue
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$nearest eq "NULL" || $distance < $best} {
+          set nearest $other
+          set best $distance
+        }
+      }
+      # Only a leaf within 30 um, so that the flop's own wire stays short
+      if {$nearest ne "NULL" && $best < 30 * $dbu} {
+        $iterm disconnect
+        $iterm connect $nearest
+        incr reassigned
+      } else {
+        lappend stranded $iterm
+      }
+    }
+    if {![llength $stranded]} continue
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $stranded {
+      lassign [center_of [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_split_$index"]
+    set twin_net [odb::dbNet_create $block "clknet_split_$index"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $stranded {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation [expr {$sum_x / [llength $stranded]}] [expr {$sum_y / [llength $stranded]}]
+    $twin setPlacementStatus PLACED
+    puts [format "leaf split: %d of %s's sinks beyond a macro go to clkbuf_split_%d" \
+      [llength $stranded] [$leaf getName] $index]
+    incr index
+  }
+  puts "leaf split: $reassigned sinks moved to other leaves, $index twins"
+}

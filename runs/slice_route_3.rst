@@ -75,8 +75,16 @@ The slew and capacitance violations fell from 531 to 57. The overflow rose from 
 and the wire from 360,261 to 367,794 um. The clock's worst pin at SS or FF read 80.8 ps after the new
 route, against 72.6 ps on the first one, because the tree's nets are routed afresh too.
 
-This repair was not run on the new tree, nor in the stage itself, whose first route does not converge
-(see below), and the top uses the same script. So ``flow/lib/route_global.tcl`` is unchanged, and the
+The same repair on the new tree, from its first global route, inserted 150 buffers in 94 nets, resized
+46 cells and placed 849 hold buffers for 655 endpoints. The legalization after it then failed its
+check, with 437 cells short of their padding::
+
+    [WARNING DPL-0011] Padding check failed (437).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The locked cells leave too little room for that many new ones, so this repair still needs a legalization
+that lets some neighbours move. It was not run in the stage itself either, whose first route does not
+converge (see below), and the top uses the same script. So ``flow/lib/route_global.tcl`` is unchanged, and the
 repair is the first step to take once the global route converges.
 
 Figures

@@ -38,7 +38,10 @@ port                dir  width  edge  meaning
 for as long as the intake has room for every word already in flight. The DMA
 engine may hold ``desc_out_ready`` low for any time. Words are then kept, in
 order, and nothing is lost. While ``desc_out_ready`` is low the intake fills and
-``desc_in_ready`` falls. The passing bus has no back-pressure.
+``desc_in_ready`` falls. When the tenant stage holds a charge at its floor,
+``desc_in_ready`` stays high until exactly 259 more words have been taken (the
+intake FIFO's 256, its head register and the tenant stage's read and refill
+stages), and falls in the cycle after. The passing bus has no back-pressure.
 
 Slice ports
 -----------

@@ -251,7 +251,25 @@ foreach name {VDD VSS} {
 }
 
 # Scan: every flop a scan flop, every clock gate on scan_en, chains traced from port to port
-set scan_enable [$block findNet scan_en]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# The net that a buffer tree starts from, found by walking back through the buffers that drive it
+proc buffer_tree_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set scan_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
@@ -259,7 +277,7 @@ foreach inst $cells {
     fail "[$inst getName] ($master) is not a scan flop"
   } elseif {[regexp {^SDF} $master]} {
     dict set scan_flops [$inst getName] 0
-  } elseif {[string match ICG* $master] && [[$inst findITerm SE] getNet] ne $scan_enable} {
+  } elseif {[string match ICG* $master] && [buffer_tree_root [[$inst findITerm SE] getNet]] ne $scan_enable} {
     fail "clock gate [$inst getName] has its test enable off scan_en"
   }
 }

@@ -59,7 +59,12 @@ mapping: -236.5 ps before the placement-stage repair and -31.0 ps after it. The 
 mapping placed at -652.5 and -334.2 ps, since the top's worst paths are wires between the strips, the
 spine and the slices, which ABC's buffer trees do not see. Its worst paths are the tenant stage's refill
 sums (``u_tenant.refill_ceiling_inverted`` and ``refill_floor`` into ``refill_sum``). Global placement
-diverged near its end and fell back to an overflow of 0.144. Runs 21 to 25 are on the RTL of commit 9a6a313,
+diverged near its end and fell back to an overflow of 0.144. A further round on the top's tenant sums (hand-written prefix adders and copies of the bound registers)
+placed at -559.2 ps before repair and -181.9 ps after it with the delay mapping, and at -460.8 ps before
+repair with the stock mapping, worse than run 29, so it was not taken into the frozen RTL. The slice's
+tree was then changed to split leaf nets that a macro separates from their flops, judged on a global
+route with congestion allowed (``slice_route_3.rst``), and the top's middle channel was studied at global
+route with two station placements, both worse (``top_route_1.rst``, *Middle channel*). Runs 21 to 25 are on the RTL of commit 9a6a313,
 and the top's on trial views of the slice, so their timing is the older RTL's.
 
 Run 8 starts from a placed slice at -895.3 ps and 8,283 um2 (53%). Run 9 is the global route at the

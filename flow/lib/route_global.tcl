@@ -26,6 +26,11 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.05
+
+# A level's own routing guidance, such as region adjustments over its channels
+if {[file exists flow/$design/route.tcl]} {
+  source flow/$design/route.tcl
+}
 global_route -congestion_iterations 50 -congestion_report_file $build/5_1_grt.congestion.rpt -verbose
 
 # Timing repair waits for the extracted wires of the ECO stage: here, on the slice, the repair and the

@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .SECONDARY:
 
 BUILD := build
-THREADS := 6
+THREADS := 8
 PERIOD_PS := 1119.8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME

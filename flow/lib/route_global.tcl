@@ -31,10 +31,28 @@ set_global_routing_layer_adjustment M4-$top_layer 0.05
 if {[file exists flow/$design/route.tcl]} {
   source flow/$design/route.tcl
 }
+global_route -congestion_iterations 50 -congestion_report_file $build/5_1_grt_first.congestion.rpt -verbose
+
+# Repair on the global routes' wires. Routed wires cost hold and slew that placement parasitics do not
+# show (hold -28.1 ps at FF and 874 slew misses after the first routed slice), and on a routed database
+# the ECO's incremental route did not finish.
+estimate_parasitics -global_routing
+report_corner_slack
+set_placement_padding -global -left $cell_padding -right $cell_padding
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [lsearch -all -inline -not $dont_use *_SL]
+repair_design
+repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
+set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
+repair_timing -hold -hold_margin 8 -max_buffer_percent $hold_buffers -verbose
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+
+# Every net is routed again. An incremental route after this repair ended in GRT-0232 in the slice's
+# channels, and with the tree's cells locked the legalizer could not fit the new buffers (DPL-0011).
 global_route -congestion_iterations 50 -congestion_report_file $build/5_1_grt.congestion.rpt -verbose
 
-# Timing repair waits for the extracted wires of the ECO stage: here, on the slice, the repair and the
-# incremental route after it ended in GRT-0232 in the channels.
+# Timing repair against the extracted wires waits for the ECO stage.
 
 # Antennas by the technology LEF's rules. This kit's has none, and check_antennas still ran for over seven
 # minutes on the slice's global routes, so both steps wait for a kit that has rules.

@@ -82,9 +82,13 @@ proc stack {names x orientation bottom top height} {
 stack [lrange $pool 0 1] $pool_west MY $bottom $top 42.0
 stack [lrange $pool 2 3] $pool_east R0 $bottom $top 42.0
 
-# State-bank pair around the arrival pipeline
-stack [lrange $banks 0 1] $bank_west MY $bottom $top 33.6
-stack [lrange $banks 2 3] $bank_east R0 $bottom $top 33.6
+# State-bank pair around the arrival pipeline. The banks stand off the core's north and south edges: the
+# logic on either side of a column, mostly the profile read muxes, is wired across it, and with the banks
+# flush to the edges the only east-west way past a column was the gap between its two banks.
+set bank_bottom [expr {$bottom + $bank_edge_gap}]
+set bank_top [expr {$top - $bank_edge_gap}]
+stack [lrange $banks 0 1] $bank_west MY $bank_bottom $bank_top 33.6
+stack [lrange $banks 2 3] $bank_east R0 $bank_bottom $bank_top 33.6
 
 # Wheel beside the banks, pins toward the state channel's east neighbour
 set wheel_y [snap [expr {$bottom + ($core_height - 42.0) / 2}] $row_height]

@@ -15,6 +15,10 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
 attach_macro_clocks $block $sram_clocks $macro_halo
 attach_block_clocks $block $slice_clocks BUFx16f_ASAP7_75t_L [string map {CORNER SS} $::env(BLOCK_LIBS)]
 
+# The tree's wire buffers can land in a full strip, beyond the default reach of the stage's legalization
+# that follows (DPL-0036 on wire3851), so the tree is legalized here with the placement stage's reach.
+detailed_placement -max_displacement {2000 400}
+
 # The builder spreads the top's flops over 129 ps at SS: its 134 ungated flops lie all over the die on long
 # leaf wires, and the gated branches come earlier. Hold repair then needs more than the default budget of
 # buffers (5,291 were not enough).

@@ -91,12 +91,17 @@ proc bus_bits {block pattern} {
   return $names
 }
 
-proc place_edge {names x die_height} {
+# No pin faces the channel. A bit whose pin sat there ran along the channel to the spine, in the one band
+# that every other east-west net of the top has to share.
+proc place_edge {names x die_height skip_low skip_high} {
   set count [llength $names]
-  set pitch [expr {floor(($die_height - 4.0) / $count / 0.064) * 0.064}]
+  set pitch [expr {floor(($die_height - 4.0 - ($skip_high - $skip_low)) / $count / 0.064) * 0.064}]
   set y [expr {$die_height - 2.0}]
   set index 0
   foreach name $names {
+    if {$y < $skip_high && $y > $skip_low} {
+      set y [expr {$y - ceil(($y - $skip_low) / $pitch) * $pitch}]
+    }
     set layer [expr {$index % 2 ? "M6" : "M4"}]
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.2 0.032} -force_to_die_boundary
     set y [expr {$y - $pitch}]
@@ -131,8 +136,10 @@ proc interleave {names} {
   }
   return [concat $merged $descriptor]
 }
-set west_pitch [place_edge [interleave $west_pins] 0 $die_height]
-set east_pitch [place_edge [interleave $east_pins] $die_width $die_height]
+set skip_low [expr {$middle - $channel_height / 2 - 0.6}]
+set skip_high [expr {$middle + $channel_height / 2 + 0.6}]
+set west_pitch [place_edge [interleave $west_pins] 0 $die_height $skip_low $skip_high]
+set east_pitch [place_edge [interleave $east_pins] $die_width $die_height $skip_low $skip_high]
 
 set south_pins [concat [bus_bits $block scan_in] clk rst_n scan_en [bus_bits $block scan_out]]
 set x [snap [expr {$die_width / 2 - [llength $south_pins] * 0.48 / 2}] 0.048]
@@ -141,3 +148,72 @@ foreach name $south_pins {
   set x [expr {$x + 0.48}]
 }
 puts "pins: [llength $west_pins] west at $west_pitch um, [llength $east_pins] east at $east_pitch um, [llength $south_pins] south"
+
+# Passing-bus stations at each bit's pin height
+# Left to placement, the wire between the stations was repeated from the nearest rows, mostly in the
+# channel, and ran along it. Placed here, each half of it is one straight M6 run over a slice.
+set core_edge 1.08
+set endcap_width 0.108
+set west_flop_x [expr {$core_edge + $endcap_width}]
+set east_flop_end [expr {$die_width - $core_edge - $endcap_width}]
+set sram_width [expr {[[[$block findInst [lindex $srams 0]] getMaster] getWidth] / double($dbu)}]
+set spine_inverter_x [expr {$spine_x + $sram_width + $macro_halo + 1.0}]
+
+# Rows cut around the macros now, as tapcell would later. Tapcell leaves whole any row that already holds
+# a placed cell (ODB-0386).
+cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+
+proc place_station_cell {inst x y} {
+  global block dbu core_edge site_width row_height row_orient
+  set row [expr {int(floor(($y - $core_edge) / $row_height))}]
+  set row_y [expr {round(($core_edge + $row * $row_height) * $dbu)}]
+  set sites [expr {round(($x - $core_edge) / $site_width)}]
+  $inst setOrient [dict get $row_orient $row_y]
+  $inst setLocation [expr {round(($core_edge + $sites * $site_width) * $dbu)}] $row_y
+  $inst setPlacementStatus FIRM
+}
+
+proc sink_of {net mterm pattern} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq $mterm && [string match $pattern [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "stations: no $mterm sink of [$net getName]"
+}
+
+# Room for the widest scan flop beside each station flop, since repair may still upsize a FIRM cell in place.
+set flop_width [expr {[[[ord::get_db] findMaster SDFHx4_ASAP7_75t_L] getWidth] / double($dbu)}]
+set inverter_master [[ord::get_db] findMaster INVx6_ASAP7_75t_L]
+set bits 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^pass_in_data\[([0-9]+)\]$} [$bterm getName] -> bit]} continue
+  set y [expr {[[$bterm getBBox] yCenter] / double($dbu)}]
+  set west [sink_of [$bterm getNet] D SDF*]
+  set west_net [[$west findITerm QN] getNet]
+  set inverter [sink_of $west_net A INV*]
+  set east [sink_of [[$inverter findITerm Y] getNet] D SDF*]
+
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [$west_net getName] -buffer_name pass_drive
+  set drive [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
+  $drive rename pass_drive_$bit
+  $inverter swapMaster $inverter_master
+
+  place_station_cell $west $west_flop_x $y
+  place_station_cell $drive [expr {$west_flop_x + $flop_width}] $y
+  place_station_cell $inverter [expr {$spine_inverter_x + ($bit % 10) * 1.08}] $y
+  place_station_cell $east [expr {$east_flop_end - $flop_width}] $y
+
+  # Repair must not repeat the two halves again. The flops and the driver stay touchable, since the scan
+  # stitch connects to them and repair stops (RSZ-3006) at a don't-touch load.
+  foreach object [list $inverter [[$inverter findITerm A] getNet] [[$inverter findITerm Y] getNet]] {
+    $object setDoNotTouch 1
+  }
+  incr bits
+}
+puts [format "stations: %d bits, west flops from x %.3f um, inverters from x %.3f um in the spine" $bits $west_flop_x $spine_inverter_x]

@@ -8,13 +8,13 @@ END UNITS
 MACRO qrl_slice
   FOREIGN qrl_slice 0 0 ;
   CLASS BLOCK ;
-  SIZE 156.546 BY 106.11 ;
+  SIZE 160.164 BY 108.54 ;
   PIN arr_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 59.664 156.546 59.688 ;
+        RECT  159.964 58.368 160.164 58.392 ;
     END
   END arr_data[0]
   PIN arr_data[10]
@@ -22,7 +22,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 65.424 156.546 65.448 ;
+        RECT  159.964 64.608 160.164 64.632 ;
     END
   END arr_data[10]
   PIN arr_data[11]
@@ -30,7 +30,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 66 156.546 66.024 ;
+        RECT  159.964 65.232 160.164 65.256 ;
     END
   END arr_data[11]
   PIN arr_data[12]
@@ -38,7 +38,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 66.576 156.546 66.6 ;
+        RECT  159.964 65.856 160.164 65.88 ;
     END
   END arr_data[12]
   PIN arr_data[13]
@@ -46,7 +46,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 67.152 156.546 67.176 ;
+        RECT  159.964 66.48 160.164 66.504 ;
     END
   END arr_data[13]
   PIN arr_data[14]
@@ -54,7 +54,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 67.728 156.546 67.752 ;
+        RECT  159.964 67.104 160.164 67.128 ;
     END
   END arr_data[14]
   PIN arr_data[15]
@@ -62,7 +62,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 68.304 156.546 68.328 ;
+        RECT  159.964 67.728 160.164 67.752 ;
     END
   END arr_data[15]
   PIN arr_data[16]
@@ -70,7 +70,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 68.88 156.546 68.904 ;
+        RECT  159.964 68.352 160.164 68.376 ;
     END
   END arr_data[16]
   PIN arr_data[17]
@@ -78,7 +78,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 69.456 156.546 69.48 ;
+        RECT  159.964 68.976 160.164 69 ;
     END
   END arr_data[17]
   PIN arr_data[18]
@@ -86,7 +86,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 70.032 156.546 70.056 ;
+        RECT  159.964 69.6 160.164 69.624 ;
     END
   END arr_data[18]
   PIN arr_data[19]
@@ -94,7 +94,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 70.608 156.546 70.632 ;
+        RECT  159.964 70.224 160.164 70.248 ;
     END
   END arr_data[19]
   PIN arr_data[1]
@@ -102,7 +102,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 60.24 156.546 60.264 ;
+        RECT  159.964 58.992 160.164 59.016 ;
     END
   END arr_data[1]
   PIN arr_data[20]
@@ -110,7 +110,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 71.184 156.546 71.208 ;
+        RECT  159.964 70.848 160.164 70.872 ;
     END
   END arr_data[20]
   PIN arr_data[21]
@@ -118,7 +118,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 71.76 156.546 71.784 ;
+        RECT  159.964 71.472 160.164 71.496 ;
     END
   END arr_data[21]
   PIN arr_data[22]
@@ -126,7 +126,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 72.336 156.546 72.36 ;
+        RECT  159.964 72.096 160.164 72.12 ;
     END
   END arr_data[22]
   PIN arr_data[23]
@@ -134,7 +134,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 72.912 156.546 72.936 ;
+        RECT  159.964 72.72 160.164 72.744 ;
     END
   END arr_data[23]
   PIN arr_data[24]
@@ -142,7 +142,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 73.488 156.546 73.512 ;
+        RECT  159.964 73.344 160.164 73.368 ;
     END
   END arr_data[24]
   PIN arr_data[25]
@@ -150,7 +150,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 74.064 156.546 74.088 ;
+        RECT  159.964 73.968 160.164 73.992 ;
     END
   END arr_data[25]
   PIN arr_data[26]
@@ -158,7 +158,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 74.64 156.546 74.664 ;
+        RECT  159.964 74.592 160.164 74.616 ;
     END
   END arr_data[26]
   PIN arr_data[27]
@@ -166,7 +166,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 75.216 156.546 75.24 ;
+        RECT  159.964 75.216 160.164 75.24 ;
     END
   END arr_data[27]
   PIN arr_data[28]
@@ -174,7 +174,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 75.792 156.546 75.816 ;
+        RECT  159.964 75.84 160.164 75.864 ;
     END
   END arr_data[28]
   PIN arr_data[29]
@@ -182,7 +182,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 76.368 156.546 76.392 ;
+        RECT  159.964 76.464 160.164 76.488 ;
     END
   END arr_data[29]
   PIN arr_data[2]
@@ -190,7 +190,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 60.816 156.546 60.84 ;
+        RECT  159.964 59.616 160.164 59.64 ;
     END
   END arr_data[2]
   PIN arr_data[30]
@@ -198,7 +198,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 76.944 156.546 76.968 ;
+        RECT  159.964 77.088 160.164 77.112 ;
     END
   END arr_data[30]
   PIN arr_data[31]
@@ -206,7 +206,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 77.52 156.546 77.544 ;
+        RECT  159.964 77.712 160.164 77.736 ;
     END
   END arr_data[31]
   PIN arr_data[32]
@@ -214,7 +214,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 78.096 156.546 78.12 ;
+        RECT  159.964 78.336 160.164 78.36 ;
     END
   END arr_data[32]
   PIN arr_data[33]
@@ -222,7 +222,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 78.672 156.546 78.696 ;
+        RECT  159.964 78.96 160.164 78.984 ;
     END
   END arr_data[33]
   PIN arr_data[34]
@@ -230,7 +230,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 79.248 156.546 79.272 ;
+        RECT  159.964 79.584 160.164 79.608 ;
     END
   END arr_data[34]
   PIN arr_data[35]
@@ -238,7 +238,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 79.824 156.546 79.848 ;
+        RECT  159.964 80.208 160.164 80.232 ;
     END
   END arr_data[35]
   PIN arr_data[36]
@@ -246,7 +246,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 80.4 156.546 80.424 ;
+        RECT  159.964 80.832 160.164 80.856 ;
     END
   END arr_data[36]
   PIN arr_data[37]
@@ -254,7 +254,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 80.976 156.546 81 ;
+        RECT  159.964 81.456 160.164 81.48 ;
     END
   END arr_data[37]
   PIN arr_data[38]
@@ -262,7 +262,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 81.552 156.546 81.576 ;
+        RECT  159.964 82.08 160.164 82.104 ;
     END
   END arr_data[38]
   PIN arr_data[39]
@@ -270,7 +270,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 82.128 156.546 82.152 ;
+        RECT  159.964 82.704 160.164 82.728 ;
     END
   END arr_data[39]
   PIN arr_data[3]
@@ -278,7 +278,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 61.392 156.546 61.416 ;
+        RECT  159.964 60.24 160.164 60.264 ;
     END
   END arr_data[3]
   PIN arr_data[40]
@@ -286,7 +286,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 82.704 156.546 82.728 ;
+        RECT  159.964 83.328 160.164 83.352 ;
     END
   END arr_data[40]
   PIN arr_data[41]
@@ -294,7 +294,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 83.28 156.546 83.304 ;
+        RECT  159.964 83.952 160.164 83.976 ;
     END
   END arr_data[41]
   PIN arr_data[42]
@@ -302,7 +302,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 83.856 156.546 83.88 ;
+        RECT  159.964 84.576 160.164 84.6 ;
     END
   END arr_data[42]
   PIN arr_data[43]
@@ -310,7 +310,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 84.432 156.546 84.456 ;
+        RECT  159.964 85.2 160.164 85.224 ;
     END
   END arr_data[43]
   PIN arr_data[44]
@@ -318,7 +318,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 85.008 156.546 85.032 ;
+        RECT  159.964 85.824 160.164 85.848 ;
     END
   END arr_data[44]
   PIN arr_data[45]
@@ -326,7 +326,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 85.584 156.546 85.608 ;
+        RECT  159.964 86.448 160.164 86.472 ;
     END
   END arr_data[45]
   PIN arr_data[46]
@@ -334,7 +334,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 86.16 156.546 86.184 ;
+        RECT  159.964 87.072 160.164 87.096 ;
     END
   END arr_data[46]
   PIN arr_data[47]
@@ -342,7 +342,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 86.736 156.546 86.76 ;
+        RECT  159.964 87.696 160.164 87.72 ;
     END
   END arr_data[47]
   PIN arr_data[48]
@@ -350,7 +350,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 87.312 156.546 87.336 ;
+        RECT  159.964 88.32 160.164 88.344 ;
     END
   END arr_data[48]
   PIN arr_data[49]
@@ -358,7 +358,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 87.888 156.546 87.912 ;
+        RECT  159.964 88.944 160.164 88.968 ;
     END
   END arr_data[49]
   PIN arr_data[4]
@@ -366,7 +366,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 61.968 156.546 61.992 ;
+        RECT  159.964 60.864 160.164 60.888 ;
     END
   END arr_data[4]
   PIN arr_data[50]
@@ -374,7 +374,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 88.464 156.546 88.488 ;
+        RECT  159.964 89.568 160.164 89.592 ;
     END
   END arr_data[50]
   PIN arr_data[51]
@@ -382,7 +382,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 89.04 156.546 89.064 ;
+        RECT  159.964 90.192 160.164 90.216 ;
     END
   END arr_data[51]
   PIN arr_data[52]
@@ -390,7 +390,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 89.616 156.546 89.64 ;
+        RECT  159.964 90.816 160.164 90.84 ;
     END
   END arr_data[52]
   PIN arr_data[53]
@@ -398,7 +398,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 90.192 156.546 90.216 ;
+        RECT  159.964 91.44 160.164 91.464 ;
     END
   END arr_data[53]
   PIN arr_data[54]
@@ -406,7 +406,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 90.768 156.546 90.792 ;
+        RECT  159.964 92.064 160.164 92.088 ;
     END
   END arr_data[54]
   PIN arr_data[55]
@@ -414,7 +414,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 91.344 156.546 91.368 ;
+        RECT  159.964 92.688 160.164 92.712 ;
     END
   END arr_data[55]
   PIN arr_data[56]
@@ -422,7 +422,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 91.92 156.546 91.944 ;
+        RECT  159.964 93.312 160.164 93.336 ;
     END
   END arr_data[56]
   PIN arr_data[57]
@@ -430,7 +430,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 92.496 156.546 92.52 ;
+        RECT  159.964 93.936 160.164 93.96 ;
     END
   END arr_data[57]
   PIN arr_data[58]
@@ -438,7 +438,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 93.072 156.546 93.096 ;
+        RECT  159.964 94.56 160.164 94.584 ;
     END
   END arr_data[58]
   PIN arr_data[59]
@@ -446,7 +446,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 93.648 156.546 93.672 ;
+        RECT  159.964 95.184 160.164 95.208 ;
     END
   END arr_data[59]
   PIN arr_data[5]
@@ -454,7 +454,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 62.544 156.546 62.568 ;
+        RECT  159.964 61.488 160.164 61.512 ;
     END
   END arr_data[5]
   PIN arr_data[60]
@@ -462,7 +462,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 94.224 156.546 94.248 ;
+        RECT  159.964 95.808 160.164 95.832 ;
     END
   END arr_data[60]
   PIN arr_data[61]
@@ -470,7 +470,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 94.8 156.546 94.824 ;
+        RECT  159.964 96.432 160.164 96.456 ;
     END
   END arr_data[61]
   PIN arr_data[62]
@@ -478,7 +478,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 95.376 156.546 95.4 ;
+        RECT  159.964 97.056 160.164 97.08 ;
     END
   END arr_data[62]
   PIN arr_data[63]
@@ -486,7 +486,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 95.952 156.546 95.976 ;
+        RECT  159.964 97.68 160.164 97.704 ;
     END
   END arr_data[63]
   PIN arr_data[6]
@@ -494,7 +494,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 63.12 156.546 63.144 ;
+        RECT  159.964 62.112 160.164 62.136 ;
     END
   END arr_data[6]
   PIN arr_data[7]
@@ -502,7 +502,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 63.696 156.546 63.72 ;
+        RECT  159.964 62.736 160.164 62.76 ;
     END
   END arr_data[7]
   PIN arr_data[8]
@@ -510,7 +510,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 64.272 156.546 64.296 ;
+        RECT  159.964 63.36 160.164 63.384 ;
     END
   END arr_data[8]
   PIN arr_data[9]
@@ -518,7 +518,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 64.848 156.546 64.872 ;
+        RECT  159.964 63.984 160.164 64.008 ;
     END
   END arr_data[9]
   PIN arr_held
@@ -526,7 +526,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 103.44 156.546 103.464 ;
+        RECT  159.964 105.792 160.164 105.816 ;
     END
   END arr_held
   PIN arr_ready
@@ -534,7 +534,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 59.088 156.546 59.112 ;
+        RECT  159.964 57.744 160.164 57.768 ;
     END
   END arr_ready
   PIN arr_release[0]
@@ -542,7 +542,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 96.528 156.546 96.552 ;
+        RECT  159.964 98.304 160.164 98.328 ;
     END
   END arr_release[0]
   PIN arr_release[10]
@@ -550,7 +550,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 102.288 156.546 102.312 ;
+        RECT  159.964 104.544 160.164 104.568 ;
     END
   END arr_release[10]
   PIN arr_release[11]
@@ -558,7 +558,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 102.864 156.546 102.888 ;
+        RECT  159.964 105.168 160.164 105.192 ;
     END
   END arr_release[11]
   PIN arr_release[1]
@@ -566,7 +566,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 97.104 156.546 97.128 ;
+        RECT  159.964 98.928 160.164 98.952 ;
     END
   END arr_release[1]
   PIN arr_release[2]
@@ -574,7 +574,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 97.68 156.546 97.704 ;
+        RECT  159.964 99.552 160.164 99.576 ;
     END
   END arr_release[2]
   PIN arr_release[3]
@@ -582,7 +582,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 98.256 156.546 98.28 ;
+        RECT  159.964 100.176 160.164 100.2 ;
     END
   END arr_release[3]
   PIN arr_release[4]
@@ -590,7 +590,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 98.832 156.546 98.856 ;
+        RECT  159.964 100.8 160.164 100.824 ;
     END
   END arr_release[4]
   PIN arr_release[5]
@@ -598,7 +598,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 99.408 156.546 99.432 ;
+        RECT  159.964 101.424 160.164 101.448 ;
     END
   END arr_release[5]
   PIN arr_release[6]
@@ -606,7 +606,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 99.984 156.546 100.008 ;
+        RECT  159.964 102.048 160.164 102.072 ;
     END
   END arr_release[6]
   PIN arr_release[7]
@@ -614,7 +614,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 100.56 156.546 100.584 ;
+        RECT  159.964 102.672 160.164 102.696 ;
     END
   END arr_release[7]
   PIN arr_release[8]
@@ -622,7 +622,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 101.136 156.546 101.16 ;
+        RECT  159.964 103.296 160.164 103.32 ;
     END
   END arr_release[8]
   PIN arr_release[9]
@@ -630,7 +630,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 101.712 156.546 101.736 ;
+        RECT  159.964 103.92 160.164 103.944 ;
     END
   END arr_release[9]
   PIN arr_valid
@@ -638,7 +638,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 104.016 156.546 104.04 ;
+        RECT  159.964 106.416 160.164 106.44 ;
     END
   END arr_valid
   PIN clk
@@ -646,7 +646,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 9.552 156.546 9.576 ;
+        RECT  159.964 4.08 160.164 4.104 ;
     END
   END clk
   PIN rel_data[0]
@@ -654,7 +654,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 21.072 156.546 21.096 ;
+        RECT  159.964 16.56 160.164 16.584 ;
     END
   END rel_data[0]
   PIN rel_data[10]
@@ -662,7 +662,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 26.832 156.546 26.856 ;
+        RECT  159.964 22.8 160.164 22.824 ;
     END
   END rel_data[10]
   PIN rel_data[11]
@@ -670,7 +670,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 27.408 156.546 27.432 ;
+        RECT  159.964 23.424 160.164 23.448 ;
     END
   END rel_data[11]
   PIN rel_data[12]
@@ -678,7 +678,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 27.984 156.546 28.008 ;
+        RECT  159.964 24.048 160.164 24.072 ;
     END
   END rel_data[12]
   PIN rel_data[13]
@@ -686,7 +686,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 28.56 156.546 28.584 ;
+        RECT  159.964 24.672 160.164 24.696 ;
     END
   END rel_data[13]
   PIN rel_data[14]
@@ -694,7 +694,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 29.136 156.546 29.16 ;
+        RECT  159.964 25.296 160.164 25.32 ;
     END
   END rel_data[14]
   PIN rel_data[15]
@@ -702,7 +702,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 29.712 156.546 29.736 ;
+        RECT  159.964 25.92 160.164 25.944 ;
     END
   END rel_data[15]
   PIN rel_data[16]
@@ -710,7 +710,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 30.288 156.546 30.312 ;
+        RECT  159.964 26.544 160.164 26.568 ;
     END
   END rel_data[16]
   PIN rel_data[17]
@@ -718,7 +718,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 30.864 156.546 30.888 ;
+        RECT  159.964 27.168 160.164 27.192 ;
     END
   END rel_data[17]
   PIN rel_data[18]
@@ -726,7 +726,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 31.44 156.546 31.464 ;
+        RECT  159.964 27.792 160.164 27.816 ;
     END
   END rel_data[18]
   PIN rel_data[19]
@@ -734,7 +734,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 32.016 156.546 32.04 ;
+        RECT  159.964 28.416 160.164 28.44 ;
     END
   END rel_data[19]
   PIN rel_data[1]
@@ -742,7 +742,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 21.648 156.546 21.672 ;
+        RECT  159.964 17.184 160.164 17.208 ;
     END
   END rel_data[1]
   PIN rel_data[20]
@@ -750,7 +750,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 32.592 156.546 32.616 ;
+        RECT  159.964 29.04 160.164 29.064 ;
     END
   END rel_data[20]
   PIN rel_data[21]
@@ -758,7 +758,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 33.168 156.546 33.192 ;
+        RECT  159.964 29.664 160.164 29.688 ;
     END
   END rel_data[21]
   PIN rel_data[22]
@@ -766,7 +766,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 33.744 156.546 33.768 ;
+        RECT  159.964 30.288 160.164 30.312 ;
     END
   END rel_data[22]
   PIN rel_data[23]
@@ -774,7 +774,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 34.32 156.546 34.344 ;
+        RECT  159.964 30.912 160.164 30.936 ;
     END
   END rel_data[23]
   PIN rel_data[24]
@@ -782,7 +782,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 34.896 156.546 34.92 ;
+        RECT  159.964 31.536 160.164 31.56 ;
     END
   END rel_data[24]
   PIN rel_data[25]
@@ -790,7 +790,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 35.472 156.546 35.496 ;
+        RECT  159.964 32.16 160.164 32.184 ;
     END
   END rel_data[25]
   PIN rel_data[26]
@@ -798,7 +798,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 36.048 156.546 36.072 ;
+        RECT  159.964 32.784 160.164 32.808 ;
     END
   END rel_data[26]
   PIN rel_data[27]
@@ -806,7 +806,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 36.624 156.546 36.648 ;
+        RECT  159.964 33.408 160.164 33.432 ;
     END
   END rel_data[27]
   PIN rel_data[28]
@@ -814,7 +814,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 37.2 156.546 37.224 ;
+        RECT  159.964 34.032 160.164 34.056 ;
     END
   END rel_data[28]
   PIN rel_data[29]
@@ -822,7 +822,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 37.776 156.546 37.8 ;
+        RECT  159.964 34.656 160.164 34.68 ;
     END
   END rel_data[29]
   PIN rel_data[2]
@@ -830,7 +830,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 22.224 156.546 22.248 ;
+        RECT  159.964 17.808 160.164 17.832 ;
     END
   END rel_data[2]
   PIN rel_data[30]
@@ -838,7 +838,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 38.352 156.546 38.376 ;
+        RECT  159.964 35.28 160.164 35.304 ;
     END
   END rel_data[30]
   PIN rel_data[31]
@@ -846,7 +846,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 38.928 156.546 38.952 ;
+        RECT  159.964 35.904 160.164 35.928 ;
     END
   END rel_data[31]
   PIN rel_data[32]
@@ -854,7 +854,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 39.504 156.546 39.528 ;
+        RECT  159.964 36.528 160.164 36.552 ;
     END
   END rel_data[32]
   PIN rel_data[33]
@@ -862,7 +862,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 40.08 156.546 40.104 ;
+        RECT  159.964 37.152 160.164 37.176 ;
     END
   END rel_data[33]
   PIN rel_data[34]
@@ -870,7 +870,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 40.656 156.546 40.68 ;
+        RECT  159.964 37.776 160.164 37.8 ;
     END
   END rel_data[34]
   PIN rel_data[35]
@@ -878,7 +878,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 41.232 156.546 41.256 ;
+        RECT  159.964 38.4 160.164 38.424 ;
     END
   END rel_data[35]
   PIN rel_data[36]
@@ -886,7 +886,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 41.808 156.546 41.832 ;
+        RECT  159.964 39.024 160.164 39.048 ;
     END
   END rel_data[36]
   PIN rel_data[37]
@@ -894,7 +894,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 42.384 156.546 42.408 ;
+        RECT  159.964 39.648 160.164 39.672 ;
     END
   END rel_data[37]
   PIN rel_data[38]
@@ -902,7 +902,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 42.96 156.546 42.984 ;
+        RECT  159.964 40.272 160.164 40.296 ;
     END
   END rel_data[38]
   PIN rel_data[39]
@@ -910,7 +910,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 43.536 156.546 43.56 ;
+        RECT  159.964 40.896 160.164 40.92 ;
     END
   END rel_data[39]
   PIN rel_data[3]
@@ -918,7 +918,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 22.8 156.546 22.824 ;
+        RECT  159.964 18.432 160.164 18.456 ;
     END
   END rel_data[3]
   PIN rel_data[40]
@@ -926,7 +926,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 44.112 156.546 44.136 ;
+        RECT  159.964 41.52 160.164 41.544 ;
     END
   END rel_data[40]
   PIN rel_data[41]
@@ -934,7 +934,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 44.688 156.546 44.712 ;
+        RECT  159.964 42.144 160.164 42.168 ;
     END
   END rel_data[41]
   PIN rel_data[42]
@@ -942,7 +942,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 45.264 156.546 45.288 ;
+        RECT  159.964 42.768 160.164 42.792 ;
     END
   END rel_data[42]
   PIN rel_data[43]
@@ -950,7 +950,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 45.84 156.546 45.864 ;
+        RECT  159.964 43.392 160.164 43.416 ;
     END
   END rel_data[43]
   PIN rel_data[44]
@@ -958,7 +958,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 46.416 156.546 46.44 ;
+        RECT  159.964 44.016 160.164 44.04 ;
     END
   END rel_data[44]
   PIN rel_data[45]
@@ -966,7 +966,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 46.992 156.546 47.016 ;
+        RECT  159.964 44.64 160.164 44.664 ;
     END
   END rel_data[45]
   PIN rel_data[46]
@@ -974,7 +974,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 47.568 156.546 47.592 ;
+        RECT  159.964 45.264 160.164 45.288 ;
     END
   END rel_data[46]
   PIN rel_data[47]
@@ -982,7 +982,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 48.144 156.546 48.168 ;
+        RECT  159.964 45.888 160.164 45.912 ;
     END
   END rel_data[47]
   PIN rel_data[48]
@@ -990,7 +990,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 48.72 156.546 48.744 ;
+        RECT  159.964 46.512 160.164 46.536 ;
     END
   END rel_data[48]
   PIN rel_data[49]
@@ -998,7 +998,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 49.296 156.546 49.32 ;
+        RECT  159.964 47.136 160.164 47.16 ;
     END
   END rel_data[49]
   PIN rel_data[4]
@@ -1006,7 +1006,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 23.376 156.546 23.4 ;
+        RECT  159.964 19.056 160.164 19.08 ;
     END
   END rel_data[4]
   PIN rel_data[50]
@@ -1014,7 +1014,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 49.872 156.546 49.896 ;
+        RECT  159.964 47.76 160.164 47.784 ;
     END
   END rel_data[50]
   PIN rel_data[51]
@@ -1022,7 +1022,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 50.448 156.546 50.472 ;
+        RECT  159.964 48.384 160.164 48.408 ;
     END
   END rel_data[51]
   PIN rel_data[52]
@@ -1030,7 +1030,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 51.024 156.546 51.048 ;
+        RECT  159.964 49.008 160.164 49.032 ;
     END
   END rel_data[52]
   PIN rel_data[53]
@@ -1038,7 +1038,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 51.6 156.546 51.624 ;
+        RECT  159.964 49.632 160.164 49.656 ;
     END
   END rel_data[53]
   PIN rel_data[54]
@@ -1046,7 +1046,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 52.176 156.546 52.2 ;
+        RECT  159.964 50.256 160.164 50.28 ;
     END
   END rel_data[54]
   PIN rel_data[55]
@@ -1054,7 +1054,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 52.752 156.546 52.776 ;
+        RECT  159.964 50.88 160.164 50.904 ;
     END
   END rel_data[55]
   PIN rel_data[56]
@@ -1062,7 +1062,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 53.328 156.546 53.352 ;
+        RECT  159.964 51.504 160.164 51.528 ;
     END
   END rel_data[56]
   PIN rel_data[57]
@@ -1070,7 +1070,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 53.904 156.546 53.928 ;
+        RECT  159.964 52.128 160.164 52.152 ;
     END
   END rel_data[57]
   PIN rel_data[58]
@@ -1078,7 +1078,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 54.48 156.546 54.504 ;
+        RECT  159.964 52.752 160.164 52.776 ;
     END
   END rel_data[58]
   PIN rel_data[59]
@@ -1086,7 +1086,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 55.056 156.546 55.08 ;
+        RECT  159.964 53.376 160.164 53.4 ;
     END
   END rel_data[59]
   PIN rel_data[5]
@@ -1094,7 +1094,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 23.952 156.546 23.976 ;
+        RECT  159.964 19.68 160.164 19.704 ;
     END
   END rel_data[5]
   PIN rel_data[60]
@@ -1102,7 +1102,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 55.632 156.546 55.656 ;
+        RECT  159.964 54 160.164 54.024 ;
     END
   END rel_data[60]
   PIN rel_data[61]
@@ -1110,7 +1110,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 56.208 156.546 56.232 ;
+        RECT  159.964 54.624 160.164 54.648 ;
     END
   END rel_data[61]
   PIN rel_data[62]
@@ -1118,7 +1118,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 56.784 156.546 56.808 ;
+        RECT  159.964 55.248 160.164 55.272 ;
     END
   END rel_data[62]
   PIN rel_data[63]
@@ -1126,7 +1126,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 57.36 156.546 57.384 ;
+        RECT  159.964 55.872 160.164 55.896 ;
     END
   END rel_data[63]
   PIN rel_data[6]
@@ -1134,7 +1134,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 24.528 156.546 24.552 ;
+        RECT  159.964 20.304 160.164 20.328 ;
     END
   END rel_data[6]
   PIN rel_data[7]
@@ -1142,7 +1142,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 25.104 156.546 25.128 ;
+        RECT  159.964 20.928 160.164 20.952 ;
     END
   END rel_data[7]
   PIN rel_data[8]
@@ -1150,7 +1150,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 25.68 156.546 25.704 ;
+        RECT  159.964 21.552 160.164 21.576 ;
     END
   END rel_data[8]
   PIN rel_data[9]
@@ -1158,7 +1158,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 26.256 156.546 26.28 ;
+        RECT  159.964 22.176 160.164 22.2 ;
     END
   END rel_data[9]
   PIN rel_ready
@@ -1166,7 +1166,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 58.512 156.546 58.536 ;
+        RECT  159.964 57.12 160.164 57.144 ;
     END
   END rel_ready
   PIN rel_valid
@@ -1174,7 +1174,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 57.936 156.546 57.96 ;
+        RECT  159.964 56.496 160.164 56.52 ;
     END
   END rel_valid
   PIN rst_n
@@ -1182,7 +1182,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 10.128 156.546 10.152 ;
+        RECT  159.964 4.704 160.164 4.728 ;
     END
   END rst_n
   PIN scan_en
@@ -1190,7 +1190,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 13.008 156.546 13.032 ;
+        RECT  159.964 7.824 160.164 7.848 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1198,7 +1198,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 11.856 156.546 11.88 ;
+        RECT  159.964 6.576 160.164 6.6 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1206,7 +1206,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 12.432 156.546 12.456 ;
+        RECT  159.964 7.2 160.164 7.224 ;
     END
   END scan_in[1]
   PIN scan_out[0]
@@ -1214,7 +1214,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 10.704 156.546 10.728 ;
+        RECT  159.964 5.328 160.164 5.352 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1222,7 +1222,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 11.28 156.546 11.304 ;
+        RECT  159.964 5.952 160.164 5.976 ;
     END
   END scan_out[1]
   PIN time_now[0]
@@ -1230,7 +1230,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 13.584 156.546 13.608 ;
+        RECT  159.964 8.448 160.164 8.472 ;
     END
   END time_now[0]
   PIN time_now[10]
@@ -1238,7 +1238,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 19.344 156.546 19.368 ;
+        RECT  159.964 14.688 160.164 14.712 ;
     END
   END time_now[10]
   PIN time_now[11]
@@ -1246,7 +1246,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 19.92 156.546 19.944 ;
+        RECT  159.964 15.312 160.164 15.336 ;
     END
   END time_now[11]
   PIN time_now[1]
@@ -1254,7 +1254,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 14.16 156.546 14.184 ;
+        RECT  159.964 9.072 160.164 9.096 ;
     END
   END time_now[1]
   PIN time_now[2]
@@ -1262,7 +1262,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 14.736 156.546 14.76 ;
+        RECT  159.964 9.696 160.164 9.72 ;
     END
   END time_now[2]
   PIN time_now[3]
@@ -1270,7 +1270,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 15.312 156.546 15.336 ;
+        RECT  159.964 10.32 160.164 10.344 ;
     END
   END time_now[3]
   PIN time_now[4]
@@ -1278,7 +1278,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 15.888 156.546 15.912 ;
+        RECT  159.964 10.944 160.164 10.968 ;
     END
   END time_now[4]
   PIN time_now[5]
@@ -1286,7 +1286,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 16.464 156.546 16.488 ;
+        RECT  159.964 11.568 160.164 11.592 ;
     END
   END time_now[5]
   PIN time_now[6]
@@ -1294,7 +1294,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 17.04 156.546 17.064 ;
+        RECT  159.964 12.192 160.164 12.216 ;
     END
   END time_now[6]
   PIN time_now[7]
@@ -1302,7 +1302,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 17.616 156.546 17.64 ;
+        RECT  159.964 12.816 160.164 12.84 ;
     END
   END time_now[7]
   PIN time_now[8]
@@ -1310,7 +1310,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 18.192 156.546 18.216 ;
+        RECT  159.964 13.44 160.164 13.464 ;
     END
   END time_now[8]
   PIN time_now[9]
@@ -1318,7 +1318,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 18.768 156.546 18.792 ;
+        RECT  159.964 14.064 160.164 14.088 ;
     END
   END time_now[9]
   PIN time_tick
@@ -1326,7 +1326,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  156.346 20.496 156.546 20.52 ;
+        RECT  159.964 15.936 160.164 15.96 ;
     END
   END time_tick
   PIN VSS
@@ -1334,35 +1334,36 @@ MACRO qrl_slice
     USE GROUND ;
     PORT
       LAYER M5 ;
-        RECT  152.52 1.057 152.64 105.039 ;
-        RECT  147.12 1.057 147.24 105.039 ;
-        RECT  141.72 1.057 141.84 105.039 ;
-        RECT  136.32 1.057 136.44 105.039 ;
-        RECT  130.92 1.057 131.04 105.039 ;
-        RECT  125.52 1.057 125.64 105.039 ;
-        RECT  120.12 1.057 120.24 105.039 ;
-        RECT  114.72 1.057 114.84 105.039 ;
-        RECT  109.32 1.057 109.44 105.039 ;
-        RECT  103.92 1.057 104.04 105.039 ;
-        RECT  98.52 1.071 98.64 105.039 ;
-        RECT  93.12 1.071 93.24 105.039 ;
-        RECT  87.72 1.057 87.84 105.039 ;
-        RECT  82.32 1.057 82.44 105.039 ;
-        RECT  76.92 1.071 77.04 105.039 ;
-        RECT  71.52 1.071 71.64 105.039 ;
-        RECT  66.12 1.057 66.24 105.039 ;
-        RECT  60.72 1.057 60.84 105.039 ;
-        RECT  55.32 1.057 55.44 105.039 ;
-        RECT  49.92 1.071 50.04 105.039 ;
-        RECT  44.52 1.071 44.64 105.039 ;
-        RECT  39.12 1.071 39.24 105.039 ;
-        RECT  33.72 1.071 33.84 105.039 ;
-        RECT  28.32 1.057 28.44 105.039 ;
-        RECT  22.92 1.057 23.04 105.039 ;
-        RECT  17.52 1.071 17.64 105.039 ;
-        RECT  12.12 1.071 12.24 105.039 ;
-        RECT  6.72 1.071 6.84 105.039 ;
-        RECT  1.32 1.071 1.44 105.039 ;
+        RECT  157.92 1.057 158.04 107.483 ;
+        RECT  152.52 1.057 152.64 107.483 ;
+        RECT  147.12 1.057 147.24 107.483 ;
+        RECT  141.72 1.057 141.84 107.483 ;
+        RECT  136.32 1.057 136.44 107.483 ;
+        RECT  130.92 1.057 131.04 107.483 ;
+        RECT  125.52 1.057 125.64 107.483 ;
+        RECT  120.12 1.057 120.24 107.483 ;
+        RECT  114.72 1.057 114.84 107.483 ;
+        RECT  109.32 1.057 109.44 107.483 ;
+        RECT  103.92 1.057 104.04 107.483 ;
+        RECT  98.52 1.057 98.64 107.483 ;
+        RECT  93.12 1.057 93.24 107.483 ;
+        RECT  87.72 1.057 87.84 107.483 ;
+        RECT  82.32 1.057 82.44 107.483 ;
+        RECT  76.92 1.057 77.04 107.483 ;
+        RECT  71.52 1.057 71.64 107.483 ;
+        RECT  66.12 1.057 66.24 107.483 ;
+        RECT  60.72 1.057 60.84 107.483 ;
+        RECT  55.32 1.057 55.44 107.483 ;
+        RECT  49.92 1.071 50.04 107.469 ;
+        RECT  44.52 1.071 44.64 107.469 ;
+        RECT  39.12 1.071 39.24 107.469 ;
+        RECT  33.72 1.071 33.84 107.469 ;
+        RECT  28.32 1.057 28.44 107.483 ;
+        RECT  22.92 1.057 23.04 107.483 ;
+        RECT  17.52 1.071 17.64 107.469 ;
+        RECT  12.12 1.071 12.24 107.469 ;
+        RECT  6.72 1.071 6.84 107.469 ;
+        RECT  1.32 1.071 1.44 107.469 ;
     END
   END VSS
   PIN VDD
@@ -1370,56 +1371,57 @@ MACRO qrl_slice
     USE POWER ;
     PORT
       LAYER M5 ;
-        RECT  152.712 1.071 152.832 105.053 ;
-        RECT  147.312 1.071 147.432 105.053 ;
-        RECT  141.912 1.071 142.032 105.053 ;
-        RECT  136.512 1.071 136.632 105.053 ;
-        RECT  131.112 1.071 131.232 105.053 ;
-        RECT  125.712 1.071 125.832 105.053 ;
-        RECT  120.312 1.071 120.432 105.053 ;
-        RECT  114.912 1.071 115.032 105.053 ;
-        RECT  109.512 1.071 109.632 105.053 ;
-        RECT  104.112 1.071 104.232 105.053 ;
-        RECT  98.712 1.071 98.832 105.039 ;
-        RECT  93.312 1.071 93.432 105.039 ;
-        RECT  87.912 1.071 88.032 105.053 ;
-        RECT  82.512 1.071 82.632 105.053 ;
-        RECT  77.112 1.071 77.232 105.039 ;
-        RECT  71.712 1.071 71.832 105.039 ;
-        RECT  66.312 1.071 66.432 105.053 ;
-        RECT  60.912 1.071 61.032 105.053 ;
-        RECT  55.512 1.071 55.632 105.053 ;
-        RECT  50.112 1.071 50.232 105.039 ;
-        RECT  44.712 1.071 44.832 105.039 ;
-        RECT  39.312 1.071 39.432 105.039 ;
-        RECT  33.912 1.071 34.032 105.039 ;
-        RECT  28.512 1.071 28.632 105.053 ;
-        RECT  23.112 1.071 23.232 105.053 ;
-        RECT  17.712 1.071 17.832 105.039 ;
-        RECT  12.312 1.071 12.432 105.039 ;
-        RECT  6.912 1.071 7.032 105.039 ;
-        RECT  1.512 1.071 1.632 105.039 ;
+        RECT  158.112 1.071 158.232 107.469 ;
+        RECT  152.712 1.071 152.832 107.469 ;
+        RECT  147.312 1.071 147.432 107.469 ;
+        RECT  141.912 1.071 142.032 107.469 ;
+        RECT  136.512 1.071 136.632 107.469 ;
+        RECT  131.112 1.071 131.232 107.469 ;
+        RECT  125.712 1.071 125.832 107.469 ;
+        RECT  120.312 1.071 120.432 107.469 ;
+        RECT  114.912 1.071 115.032 107.469 ;
+        RECT  109.512 1.071 109.632 107.469 ;
+        RECT  104.112 1.071 104.232 107.469 ;
+        RECT  98.712 1.071 98.832 107.469 ;
+        RECT  93.312 1.071 93.432 107.469 ;
+        RECT  87.912 1.071 88.032 107.469 ;
+        RECT  82.512 1.071 82.632 107.469 ;
+        RECT  77.112 1.071 77.232 107.469 ;
+        RECT  71.712 1.071 71.832 107.469 ;
+        RECT  66.312 1.071 66.432 107.469 ;
+        RECT  60.912 1.071 61.032 107.469 ;
+        RECT  55.512 1.071 55.632 107.469 ;
+        RECT  50.112 1.071 50.232 107.469 ;
+        RECT  44.712 1.071 44.832 107.469 ;
+        RECT  39.312 1.071 39.432 107.469 ;
+        RECT  33.912 1.071 34.032 107.469 ;
+        RECT  28.512 1.071 28.632 107.469 ;
+        RECT  23.112 1.071 23.232 107.469 ;
+        RECT  17.712 1.071 17.832 107.469 ;
+        RECT  12.312 1.071 12.432 107.469 ;
+        RECT  6.912 1.071 7.032 107.469 ;
+        RECT  1.512 1.071 1.632 107.469 ;
     END
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  1.08 0.043 156.546 105.854 ;
+     RECT  1.08 0.037 160.164 108.239 ;
     LAYER LVTP ;
-     RECT  1.08 0.043 156.546 105.854 ;
+     RECT  1.08 0.037 160.164 108.239 ;
     LAYER SLVTN ;
-     RECT  1.08 0.043 156.546 105.854 ;
+     RECT  1.08 0.037 160.164 108.239 ;
     LAYER SLVTP ;
-     RECT  1.08 0.043 156.546 105.854 ;
+     RECT  1.08 0.037 160.164 108.239 ;
     LAYER M1 ;
-     RECT  1.08 0.043 156.546 105.854 ;
+     RECT  1.08 0.037 160.164 108.239 ;
     LAYER M2 ;
-     RECT  1.08 0.043 156.546 105.854 ;
+     RECT  1.08 0.037 160.164 108.239 ;
     LAYER M3 ;
-     RECT  1.08 0.043 156.546 105.854 ;
+     RECT  1.08 0.037 160.164 108.239 ;
     LAYER M4 ;
-     RECT  1.08 0.043 156.546 105.854 ;
+     RECT  1.08 0.037 160.164 108.239 ;
     LAYER M5 ;
-     RECT  1.08 0.043 156.546 105.854 ;
+     RECT  1.08 0.037 160.164 108.239 ;
   END
 END qrl_slice
 END LIBRARY

@@ -41,6 +41,9 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 27     qrl_slice  4_cts           +10.2     0           +3.5       n/a       n/a     9,333      see below
 28     qrl_slice  5_1_grt         stopped   n/a         n/a        >0        n/a     9,333      see below
 29     qrl_top    3_place         -31.0     -238        n/a        0.144     n/a     73,426     see below
+30     qrl_slice  4_cts           +10.7     0           +3.7       n/a       n/a     9,349      slice_route_4.rst
+31     qrl_slice  5_1_grt         -4.3      -10         -2.7       0         n/a     9,515      slice_route_4.rst
+32     qrl_slice  6_final         -49.1     -626        -0.1       0         0       9,515      slice_route_4.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Runs 14 to 17 compare the stock ABC script with the delay mapping on the RTL of commit 9a6a313, and

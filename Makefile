@@ -149,8 +149,12 @@ route-top: $(T)/5_route.odb
 finish-top: $(T)/6_final.odb $(T)/6_final.gds
 views-top: $(T)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(T)/qrl_top_$(corner).lib)
 
+# Repair on the global routes, then a second route: the slice only (flow/lib/route_global.tcl says why)
+GRT_REPAIR_qrl_slice := 1
+GRT_REPAIR_qrl_top := 0
+
 STAGE_ENV = DESIGN=$* BUILD_DIR=$(BUILD)/$* THREADS=$(THREADS) CORNERS="$(CORNERS)" SETUP_ITERATIONS=$(SETUP_ITERATIONS) \
-  $(BLOCK_VIEWS_$*)
+  GRT_REPAIR=$(GRT_REPAIR_$*) $(BLOCK_VIEWS_$*)
 TIMED_INPUTS = constraints/$*_func.sdc constraints/$*_common.sdc $(LIB_SCRIPTS) $(call LEVEL_FILES,$*) $(BLOCK_FILES_$*)
 
 # Clock tree and timing repair
@@ -162,7 +166,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp
 
 # Global route, judged by its overflow before detailed routing starts
 $(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/lib/route_global.tcl $(TIMED_INPUTS)
+	@$(STAMP) $@ $< flow/lib/route_global.tcl $(TIMED_INPUTS) -s "repair $(GRT_REPAIR_$*)"
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
 	$(STAGE_ENV) $(OPENROAD) flow/lib/route_global.tcl 2>&1 | tee $(BUILD)/$*/5_1_grt.log

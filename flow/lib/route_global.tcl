@@ -33,24 +33,28 @@ if {[file exists flow/$design/route.tcl]} {
 }
 global_route -congestion_iterations 50 -congestion_report_file $build/5_1_grt_first.congestion.rpt -verbose
 
-# Repair on the global routes' wires. Routed wires cost hold and slew that placement parasitics do not
-# show (hold -28.1 ps at FF and 874 slew misses after the first routed slice), and on a routed database
-# the ECO's incremental route did not finish.
-estimate_parasitics -global_routing
-report_corner_slack
-set_placement_padding -global -left $cell_padding -right $cell_padding
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use [lsearch -all -inline -not $dont_use *_SL]
-repair_design
-repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
-set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
-repair_timing -hold -hold_margin 8 -max_buffer_percent $hold_buffers -verbose
-detailed_placement -max_displacement {2000 400}
-check_placement -verbose
+# Repair on the global routes' wires, where the level asks for it (GRT_REPAIR). Routed wires cost hold
+# and slew that placement parasitics do not show (hold -28.1 ps at FF and 874 slew misses after the
+# first routed slice), and on a routed database the ECO's incremental route did not finish. On the top
+# the hold repair alone ran for over an hour at 2,000 endpoints and setup repair made no headway, so the
+# top leaves its repair to its ECO stage.
+if {$::env(GRT_REPAIR)} {
+  estimate_parasitics -global_routing
+  report_corner_slack
+  set_placement_padding -global -left $cell_padding -right $cell_padding
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use [lsearch -all -inline -not $dont_use *_SL]
+  repair_design
+  repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
+  set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
+  repair_timing -hold -hold_margin 8 -max_buffer_percent $hold_buffers -verbose
+  detailed_placement -max_displacement {2000 400}
+  check_placement -verbose
 
-# Every net is routed again. An incremental route after this repair ended in GRT-0232 in the slice's
-# channels, and with the tree's cells locked the legalizer could not fit the new buffers (DPL-0011).
-global_route -congestion_iterations 50 -congestion_report_file $build/5_1_grt.congestion.rpt -verbose
+  # Every net is routed again. An incremental route after this repair ended in GRT-0232 in the slice's
+  # channels, and with the tree's cells locked the legalizer could not fit the new buffers (DPL-0011).
+  global_route -congestion_iterations 50 -congestion_report_file $build/5_1_grt.congestion.rpt -verbose
+}
 
 # Timing repair against the extracted wires waits for the ECO stage.
 

@@ -1,0 +1,58 @@
+Top on the frozen slice's views
+===============================
+
+These runs took the top of commit 6c415d5, with the station placement of *Top global route, the middle
+channel*, from synthesis through global routing with ``make`` at ``THREADS=8``. The slice views were
+those that ``make views-slice`` wrote from the routed frozen slice before its ECO (run 32), committed at
+d303459, and they were held for the whole run (``make -o views/...``) while the slice's ECO went on. The
+slice abstract is now 160.16 x 108.54 um, so the die is 364.34 x 231.39 um, as the specification gives.
+
+Placement and tree
+------------------
+
+The floorplan put 643 pins on each of the west and east edges at 0.32 um, and the 576 station bits at
+their pins' heights::
+
+    pins: 643 west at 0.32 um, 643 east at 0.32 um, 19 south
+    stations: 576 bits, west flops from x 1.188 um, inverters from x 181.514 um in the spine
+
+Placement repair found 357 slew violations (863 buffers) and 268 failing endpoints. Setup at SS went from
+-295.7 ps before repair to -52.0 ps after it. The worst paths end in the tenant stage, starting at its
+SRAM reads, as in the earlier records.
+
+The tree tapped each slice into the top's tree at 144.2 ps, the earliest tap there is, against the
+82.6 ps that the slice's insertion delay (401.5 ps at SS in its new view) asks for::
+
+    block clocks: u_slice0 on clkbuf_block_0 from clknet_0_clk, tap 144.2 ps at SS against 82.6 (mean 484.1 less 401.5)
+
+The slices therefore see the clock about 62 ps after the top's registers. Their ports are registered on
+both sides, and the top's timing with the slice Liberty includes this offset. Hold repair placed 4,422
+buffers, and the tree stage ended at -0.3 ps of setup at SS and +3.8 ps of hold at FF, at 74,517 um2
+(90%, the slices counted as macros) with 5.6% of the cells in SLVT.
+
+Global route
+------------
+
+The first global route converged after 51 minutes::
+
+    M2              258194        129486           50.15%             0 /  0 /  0
+    M4              455804        167039           36.65%             0 /  0 /  0
+    M6              914919        302112           33.02%             0 /  0 /  0
+    M7             1805981        121677            6.74%             0 /  0 /  0
+    Total          4369015        975382           22.32%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 621983 um
+
+On its wires the top read much worse than at the tree::
+
+    corner SS: setup WNS -191.0 TNS -21445.2, hold WNS -67.6
+    corner FF: setup WNS 133.9 TNS 0.0, hold WNS -80.1
+
+The repair on the global routes put 223 buffers on 144 nets for slew, but setup repair ended at
+-204.6 ps (``RSZ-0062``), on ``u_tenant.g_stored[0].match_store``, with 219 endpoints still failing.
+
+Hold repair then found 1,978 endpoints at -80.1 ps and worked through them at about ten endpoints every
+twenty seconds. After 15 minutes and 430 rounds it was still at -51.0 ps on a scan input
+(``u_merge.g_input[3].u_input.spare_data[46]/SI``), with the second full route of some 50 minutes still
+to come, and it was stopped. The repair on the global routes is now a setting of each level
+(``GRT_REPAIR`` in the ``Makefile``), kept for the slice and turned off for the top, whose repair waits for
+its ECO stage on the extracted wires.

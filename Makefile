@@ -178,17 +178,20 @@ $(BUILD)/%/5_route.stamp: $(BUILD)/%/5_1_grt.odb FORCE
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.stamp
 	$(STAGE_ENV) $(OPENROAD) flow/lib/route_detail.tcl 2>&1 | tee $(BUILD)/$*/5_route.log
 
-# ECO on the routed database, by the level's script; the finish stage then starts from its result.
-eco-%: $(BUILD)/%/5_route.odb
+# ECO on the routed database, by the level's script; the finish stage starts from its result.
+$(BUILD)/%/5_eco.stamp: $(BUILD)/%/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/$*/eco.tcl $(TIMED_INPUTS)
+
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.stamp
 	$(STAGE_ENV) $(OPENROAD) flow/$*/eco.tcl 2>&1 | tee $(BUILD)/$*/5_eco.log
-	$(MAKE) --no-print-directory $(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.gds ROUTED_$*=5_eco
 
-eco-slice: eco-qrl_slice
-eco-top: eco-qrl_top
+eco-slice: $(S)/5_eco.odb
+eco-top: $(T)/5_eco.odb
 
-# Fill, final database, netlist, parasitics, SDC and abstract. ROUTED_<level>=5_eco finishes an ECO's database.
-ROUTED_qrl_slice ?= 5_route
-ROUTED_qrl_top ?= 5_route
+# Fill, final database, netlist, parasitics, SDC and abstract, from the ECO's database. ROUTED_<level>=5_route
+# finishes the routed database as it is.
+ROUTED_qrl_slice ?= 5_eco
+ROUTED_qrl_top ?= 5_eco
 
 $(BUILD)/%/6_final.stamp: FORCE
 	@$(STAMP) $@ $(BUILD)/$*/$(ROUTED_$*).odb flow/lib/finish.tcl $(TIMED_INPUTS) -s "$(ROUTED_$*)"

@@ -180,20 +180,15 @@ checks:
 	[ $$failed -eq 0 ]
 
 # Full sign-off: every level rebuilt from a clean build folder to GDS through its ECO, then signoff on each and
-# the own checks, which all run even after a failure. Each level's final stage is named from its ECO database,
-# or its stamp would rebuild it from the routed one.
-FINAL_DATABASES := ROUTED_qrl_slice=5_eco ROUTED_qrl_top=5_eco
-
+# the own checks, which all run even after a failure
 signoff:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory route-slice
-	$(MAKE) --no-print-directory eco-slice
-	$(MAKE) --no-print-directory views-slice $(FINAL_DATABASES)
-	$(MAKE) --no-print-directory route-top $(FINAL_DATABASES)
-	$(MAKE) --no-print-directory eco-top ROUTED_qrl_slice=5_eco
+	$(MAKE) --no-print-directory finish-slice
+	$(MAKE) --no-print-directory views-slice
+	$(MAKE) --no-print-directory finish-top
 	@failed=0; \
 	for step in signoff-slice signoff-top checks; do \
-	  $(MAKE) --no-print-directory $$step $(FINAL_DATABASES) || { failed=$$((failed + 1)); echo "signoff: $$step failed" >&2; }; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed" >&2; }; \
 	done; \
 	echo "signoff: $$failed of 3 steps failed"; \
 	[ $$failed -eq 0 ]

@@ -44,6 +44,10 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 30     qrl_slice  4_cts           +10.7     0           +3.7       n/a       n/a     9,349      slice_route_4.rst
 31     qrl_slice  5_1_grt         -4.3      -10         -2.7       0         n/a     9,515      slice_route_4.rst
 32     qrl_slice  6_final         -49.1     -626        -0.1       0         0       9,515      slice_route_4.rst
+33     qrl_top    5_1_grt         -162.4    -5,920      -66.4      0         n/a     71,416     top_route_2.rst
+34     qrl_top    3_place         -52.0     -228        +10.5      n/a       n/a     73,867     top_route_3.rst
+35     qrl_top    4_cts           -0.3      -0.3        +3.8       n/a       n/a     74,517     top_route_3.rst
+36     qrl_top    5_1_grt         -191.0    -21,445     -80.1      0         n/a     74,517     top_route_3.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Runs 14 to 17 compare the stock ABC script with the delay mapping on the RTL of commit 9a6a313, and

@@ -1405,23 +1405,23 @@ MACRO qrl_slice
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  1.08 0.037 160.164 108.239 ;
+     RECT  1.08 0.043 160.164 108.203 ;
     LAYER LVTP ;
-     RECT  1.08 0.037 160.164 108.239 ;
+     RECT  1.08 0.043 160.164 108.203 ;
     LAYER SLVTN ;
-     RECT  1.08 0.037 160.164 108.239 ;
+     RECT  1.08 0.043 160.164 108.203 ;
     LAYER SLVTP ;
-     RECT  1.08 0.037 160.164 108.239 ;
+     RECT  1.08 0.043 160.164 108.203 ;
     LAYER M1 ;
-     RECT  1.08 0.037 160.164 108.239 ;
+     RECT  1.08 0.043 160.164 108.203 ;
     LAYER M2 ;
-     RECT  1.08 0.037 160.164 108.239 ;
+     RECT  1.08 0.043 160.164 108.203 ;
     LAYER M3 ;
-     RECT  1.08 0.037 160.164 108.239 ;
+     RECT  1.08 0.043 160.164 108.203 ;
     LAYER M4 ;
-     RECT  1.08 0.037 160.164 108.239 ;
+     RECT  1.08 0.043 160.164 108.203 ;
     LAYER M5 ;
-     RECT  1.08 0.037 160.164 108.239 ;
+     RECT  1.08 0.043 160.164 108.203 ;
   END
 END qrl_slice
 END LIBRARY

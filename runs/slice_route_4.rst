@@ -129,4 +129,25 @@ this time: ``repair_design`` put 36 buffers on 56 nets, setup repair took the wo
 wires and the 168 changed nets then reported 592,359 violations at 30% of the die and 944,282 at 60%,
 against 10,847 for the whole slice from its guides, and it was stopped. We did not find out why. The
 ECO script now destroys every signal wire after the incremental route and routes the slice again from
-the guides, which is the longer way round.
+the guides, which is the longer way round. The same repair then ran again, and detailed routing took 1
+hour 27 minutes at eight threads::
+
+    iteration    0       1      2      3    4    5    6    7
+    violations   10,670  3,238  2,582  152  13   8    8    0
+
+The finish stage of the ECO's database (run 37) gave::
+
+    corner SS: setup WNS 3.3 TNS 0.0, hold WNS 21.7
+    corner FF: setup WNS 205.9 TNS 0.0, hold WNS 5.4
+    vt: 420 SLVT of 37413 cells (1.1%)
+    Design area 9522 um^2 57% utilization.
+
+Setup and hold now pass with the flow's own extraction, and 34 pins remain over the slew limit at SS,
+the worst 439.8 ps on ``_28785_/B1``. The worst nets are selects of ``AO221x1`` multiplexers with 7 to
+10 loads (``_07032_``, ``_07341_``, ``_05986_``). ``repair_design`` in the ECO found 56 violations where
+the finish report listed 261, and we have not found out why it left these nets.
+
+The ECO was first run as a target that also finished its database. A later ``make views-slice`` then
+finished the routed database again, since the finish stage took ``5_route`` unless told otherwise, and
+overwrote the ECO's result. The ECO is now a stage with its own stamp, and the finish stage takes its
+database by default.

@@ -8,15 +8,15 @@ qrl_slice,bench_recovery_out_per_kcycle,430
 qrl_slice,bench_single_qp_in_per_kcycle,1000
 qrl_slice,bench_single_qp_out_per_kcycle,1000
 qrl_slice,bench_wheel_lag_ticks,67
-qrl_slice,cell_area_um2,5131.42
+qrl_slice,cell_area_um2,5139.13
 qrl_slice,core_area_um2,16808.5
 qrl_slice,die_area_um2,17384.2
 qrl_slice,excepted_endpoints,0
 qrl_slice,exceptions,2
-qrl_slice,hold_slack_ns,-6e-05
+qrl_slice,hold_slack_ns,0.005356
 qrl_slice,period_ns,1.1198
-qrl_slice,power_mw,39.0657
-qrl_slice,setup_slack_ns,-0.049104
+qrl_slice,power_mw,39.0675
+qrl_slice,setup_slack_ns,0.003296
 qrl_slice,synth_cells,29816
 qrl_slice,timed_endpoints,21956
-qrl_slice,wire_length_um,297990
+qrl_slice,wire_length_um,297711

@@ -56,3 +56,8 @@ twenty seconds. After 15 minutes and 430 rounds it was still at -51.0 ps on a sc
 to come, and it was stopped. The repair on the global routes is now a setting of each level
 (``GRT_REPAIR`` in the ``Makefile``), kept for the slice and turned off for the top, whose repair waits for
 its ECO stage on the extracted wires.
+
+The stage then ran again without the repair (run 36). Its route converged in 39 minutes to the same
+table as above, and it writes the first route's timing as it stands: setup -191.0 ps at SS (TNS
+-21,445.2 ps), hold -80.1 ps at FF on ``u_egress.spare_data[31]`` into ``merge_data[62]``, a scan
+shift path, and 1,181 pins over the slew limit.

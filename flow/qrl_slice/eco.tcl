@@ -1,5 +1,5 @@
-# qrl_slice ECO stage on the routed database: repair against the extracted wires, then the touched nets
-# routed again. The finish stage takes its result (make eco-slice).
+# qrl_slice ECO stage on the routed database: repair against the extracted wires, then every signal net
+# routed again from the updated guides. The finish stage takes its result (make eco-slice).
 
 set design qrl_slice
 set build $::env(BUILD_DIR)

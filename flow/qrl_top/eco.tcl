@@ -1,5 +1,5 @@
-# qrl_top ECO stage on the routed database: repair against the extracted wires, then the touched nets
-# routed again. The finish stage takes its result (make eco-top).
+# qrl_top ECO stage on the routed database: repair against the extracted wires, then every signal net
+# routed again from the updated guides. The finish stage takes its result (make eco-top).
 
 set design qrl_top
 set build $::env(BUILD_DIR)
@@ -65,7 +65,18 @@ check_placement -verbose
 destroy_changed_wires $block $before
 global_route -end_incremental -congestion_report_file $build/5_eco.congestion.rpt
 
-# Detailed route of what changed
+# Every signal wire is made again from the guides. With the unchanged nets' wires kept, the router's first
+# pass on the frozen slice reported 592,359 violations after a repair that changed 168 nets, against
+# 10,847 for the whole slice routed from its guides.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Detailed route
 detailed_route -output_drc $build/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
 write_db $build/5_eco.odb
 

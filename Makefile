@@ -249,10 +249,10 @@ $(T)/qrl_top_%.lib: $(T)/views.stamp
 
 # Sign-off, every group, each level into its own folder
 signoff-slice: finish-slice views-slice
-	signoff run signoff/qrl_slice.toml -j $(THREADS) --out $(BUILD)/signoff/qrl_slice.full
+	signoff run signoff/qrl_slice.toml -j $(THREADS) --out $(BUILD)/signoff/qrl_slice
 
 signoff-top: finish-top views-top
-	signoff run signoff/qrl_top.toml -j $(THREADS) --out $(BUILD)/signoff/qrl_top.full
+	signoff run signoff/qrl_top.toml -j $(THREADS) --out $(BUILD)/signoff/qrl_top
 
 # Checks
 check-floorplan: $(S)/3_place.odb

@@ -129,8 +129,8 @@ check-reset-bad: $(CELL_MODELS)
 TARGETS_SLICE_PLACED ?= $(S)/3_2_place_scan.odb
 TARGETS_SLICE_FINAL ?= $(S)/6_final.odb
 TARGETS_TOP_FINAL ?= $(T)/6_final.odb
-TARGETS_SLICE_SIGNOFF ?= $(BUILD)/signoff/qrl_slice.full
-TARGETS_TOP_SIGNOFF ?= $(BUILD)/signoff/qrl_top.full
+TARGETS_SLICE_SIGNOFF ?= $(BUILD)/signoff/qrl_slice
+TARGETS_TOP_SIGNOFF ?= $(BUILD)/signoff/qrl_top
 TARGETS := $(CHECKS)/targets
 
 targets_layouts = SLICE_PLACED=$(TARGETS_SLICE_PLACED) SLICE_FINAL=$(TARGETS_SLICE_FINAL) TOP_FINAL=$(TARGETS_TOP_FINAL) \

@@ -61,3 +61,36 @@ The stage then ran again without the repair (run 36). Its route converged in 39 
 table as above, and it writes the first route's timing as it stands: setup -191.0 ps at SS (TNS
 -21,445.2 ps), hold -80.1 ps at FF on ``u_egress.spare_data[31]`` into ``merge_data[62]``, a scan
 shift path, and 1,181 pins over the slew limit.
+
+Detailed route and finish
+-------------------------
+
+Detailed routing ran directly with the stage's script on the run 36 database, since ``make`` would have
+rebuilt the top from its floorplan once the slice's views had been renewed after the slice's ECO. It took
+1 hour 32 minutes at eight threads and ended clean::
+
+    iteration    0      1      2      3    4
+    violations   6,188  1,675  1,349  8    0
+
+The finish stage (run 38), timed with the slice views of run 37, gave::
+
+    corner SS: setup WNS -307.4 TNS -42446.9, hold WNS -64.7
+    corner FF: setup WNS 0.0 TNS 0.0, hold WNS -69.2
+
+and 1,273 pins over the slew limit, the worst 989.3 ps on ``_14458_/A``. The worst setup path starts at
+``u_tenant.freeze``, whose net reaches the tenant stage's enables through five buffers of 20 to 30 loads
+each, and ends at the tenant bank SRAM::
+
+     4    6.1   28.4   53.0  599.3 v u_tenant.freeze$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+    28   35.3   17.8   36.7  638.5 v wire2593/Y (BUFx24_ASAP7_75t_L)
+    24   32.0   27.0   62.7  749.0 v load_slew2592/Y (BUFx24_ASAP7_75t_L)
+    ...
+    21   33.1   25.7   33.9 1300.2 ^ wire2550/Y (BUFx16f_ASAP7_75t_SL)
+
+The worst hold path runs from ``u_slice3`` into a scan input of a merge input register. None of these was
+repaired: the top's ECO stage has not been run, and the GDS below is of this unrepaired layout.
+
+The GDS was streamed with the slice's GDS of run 37 merged, by the same KLayout command that the
+``Makefile`` runs::
+
+    [INFO] No orphan cells in the final layout

@@ -61,8 +61,17 @@ the chain's output. The slice's two chains passed::
     chain 1, 2480 flops, inversion 0: 256 bits flushed
     SCAN FLUSH PASS: 2 chains
 
+The top's eight chains, each through one chain of one slice, passed as well. The run took 29 minutes::
+
+    chain 0, 2957 flops, inversion 1: 256 bits flushed
+    chain 1, 2959 flops, inversion 1: 256 bits flushed
+    ...
+    chain 7, 2959 flops, inversion 1: 256 bits flushed
+    SCAN FLUSH PASS: 8 chains
+
+The chains are 2,957 to 2,959 flops long, well within the 10% balance that the plan asks for.
+
 Not done or not checked
 -----------------------
 
-The unannotated drivers were not traced. The top's eight chains are reported in the README once their
-flush has ended.
+The unannotated drivers were not traced.

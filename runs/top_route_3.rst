@@ -94,3 +94,29 @@ The GDS was streamed with the slice's GDS of run 37 merged, by the same KLayout 
 ``Makefile`` runs::
 
     [INFO] No orphan cells in the final layout
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/qrl_top.toml -j 8 --record`` on this layout took 47 minutes, most of it in DRC::
+
+    SIGNOFF FAIL qrl_top (not signed off): 20 passed; failed: equiv, rtl, macros, grid, ir, slack, clocks, electrical; open: levels
+
+Placement, routing, DRC (on 178 of 888 windows), LVS, crossings, bench, gate-level simulation, power,
+coverage and mutants passed. The failures, each now a row in ``signoff/pending``:
+
+===========  ===================================================================================
+check        what failed
+===========  ===================================================================================
+slack        setup -307.4 ps at SS on 289 endpoints, hold -69.2 ps at FF on 1,073 (unrepaired)
+electrical   1,267 pins over the slew limit at SS, 3 over their capacitance limit
+clocks       clock-pin slew 260.2 ps at TT on 153 pins; 58 port registers outside the skew window
+grid, ir     576 station inverters with no supply connection, so the drop could not be computed
+equiv, rtl   the slices' scan_in pins; 64 merge_data registers against the RTL (not diagnosed)
+macros       the slice abstract in views/ is newer than the one the top was built with
+===========  ===================================================================================
+
+The 576 inverters are the passing-bus inverters that the floorplan makes don't-touch, and
+``global_connect`` skips don't-touch cells. The top's power grid script now releases them around
+``global_connect``, and a rerun of the floorplan stage with it left no cell unconnected, but the top has
+not been rebuilt with that script. The levels check is open because the slice's own run is open.

@@ -120,3 +120,9 @@ The 576 inverters are the passing-bus inverters that the floorplan makes don't-t
 ``global_connect`` skips don't-touch cells. The top's power grid script now releases them around
 ``global_connect``, and a rerun of the floorplan stage with it left no cell unconnected, but the top has
 not been rebuilt with that script. The levels check is open because the slice's own run is open.
+
+The pending rows were written after this run had read the pending list. A second run of the eight
+failed groups alone (``--only equiv,rtl,macros,grid,ir,slack,clocks,electrical``) on the same layout
+reported each of them as open under its row::
+
+    SIGNOFF PARTIAL qrl_top (not signed off): 0 passed; open: equiv, rtl, macros, grid, ir, slack, clocks, electrical

@@ -6,7 +6,7 @@
 module qrl_slice
   import qrl_pkg::*;
 #(
-  parameter int PROFILE_COUNT = 16
+  parameter int PROFILE_COUNT = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

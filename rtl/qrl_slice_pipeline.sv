@@ -7,7 +7,7 @@
 module qrl_slice_pipeline
   import qrl_pkg::*;
 #(
-  parameter int PROFILE_COUNT = 16,
+  parameter int PROFILE_COUNT = 8,
   parameter int TAG_BITS = 3,
   parameter int OUTPUT_CAPACITY = 5,
   parameter int INSERT_CAPACITY = 8

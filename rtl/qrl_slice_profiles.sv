@@ -2,7 +2,7 @@
 module qrl_slice_profiles
   import qrl_pkg::*;
 #(
-  parameter int PROFILE_COUNT = 16
+  parameter int PROFILE_COUNT = 8
 ) (
   input  logic                                   clk,
   input  logic                                   reset,

@@ -23,3 +23,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.034]
+
+# Outline, fixed at RTL freeze from the frozen netlist at 52% start utilization
+# (160.16 x 108.54 um)
+[[goal]]
+figure = "die_area_um2"
+max = 17400

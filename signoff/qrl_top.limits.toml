@@ -82,3 +82,10 @@ min = 1000
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 15
+
+# Outline, fixed at RTL freeze: 1.6:1 around four slices of 160.16 x 108.54 um,
+# a 10 um channel and 2.16 um edge gaps (231.39 x 370.22 um, 85,665 um2), with
+# room for slices at their own outline goal and a 0.5% aspect tolerance
+[[goal]]
+figure = "die_area_um2"
+max = 86200

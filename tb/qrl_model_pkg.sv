@@ -4,7 +4,7 @@ package qrl_model_pkg;
   localparam int QP_COUNT = 2048;
   localparam int TENANT_COUNT = 256;
   localparam int SLICE_COUNT = 4;
-  localparam int PROFILE_COUNT = 16;
+  localparam int PROFILE_COUNT = 8;
   localparam int PROFILE_SPACE = 32;
   localparam int LENGTH_MAX = 16383;
   localparam int HOLD_MAX = 2047;

@@ -76,6 +76,25 @@ cycles (``arr_ready`` falls for one cycle after it is taken), because it writes
 a hold entry and then itself. On the fast path, an arrival taken in cycle t is
 on ``rel`` in cycle t + 5 when ``rel_ready`` is high.
 
+A slice has no input for its own number. It keeps QP bits 1:0 of the last
+descriptor that it took on ``arr`` (0 after reset) and writes them back into
+bits 53:52 of every descriptor that it sends on ``rel``. The top must therefore
+send a slice only the QPs whose bits 1:0 equal its instance number, which
+dispatch does.
+
+The slice registers ``time_now`` three times, once for each stage of its QP
+pipeline, and an operation is judged at the tick that ``time_now`` showed in
+the cycle before the operation's read. A slice's tick therefore changes three
+cycles after the tick of the top's own copy. A descriptor that reaches its
+slice in the last three cycles of a tick is refilled at the older tick. It sees
+at most one tick of refill less than at the top, and the QP loses no credit,
+because its last-refill tick is the older tick as well.
+
+One configuration answer can wait in a slice at a time. While it waits for the
+slice's earlier descriptors to leave, the next configuration word for that slice
+is not taken on ``arr`` (``arr_ready`` stays low for it), and the words behind it
+wait as well.
+
 Configuration words
 -------------------
 

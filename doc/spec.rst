@@ -161,7 +161,7 @@ The pending pool of a slice holds 1,024 entries of 64 bits.
 bits      field         meaning
 ========  ============  ========================================================
 63        hold          1 for a hold entry, 0 for a descriptor entry
-62        (reserved)    0
+62        epoch         configuration epoch of a descriptor entry, 0 in a hold entry
 61:52     next          index of the next entry of the list
 51:0      descriptor    bits 51:0 of the descriptor (tenant, length, handle)
 11:0      release tick  in a hold entry, in place of the descriptor bits
@@ -244,9 +244,10 @@ for every QP until the traffic pauses. This is a known limit of the design.
 Profiles
 --------
 
-Each slice holds ``PROFILE_COUNT`` rate profiles in flip-flops (16 by default,
-8 to 32 allowed), each a rate and a burst with the rate's mantissa ``m`` and
-shift ``s`` kept beside them. A QP word names its profile. Tenants have their
+Each slice holds ``PROFILE_COUNT`` rate profiles in flip-flops, each a rate and
+a burst with the rate's mantissa ``m`` and shift ``s`` kept beside them.
+``PROFILE_COUNT`` is 8. Any value from 8 to 32 works, and trial synthesis put
+the slice nearest its planned size at 8 (about 110 cells a profile). A QP word names its profile. Tenants have their
 rate and burst in their own word.
 
 Words in memory
@@ -271,7 +272,12 @@ The time base counts cycles up to ``prescaler`` (default 64, allowed 16 to
 65,535) and then advances ``now`` by one and pulses ``time_tick`` for one
 cycle. Each slice and the top's own logic take ``now`` and ``time_tick`` from
 their own copy of the register, placed beside their loads. The copies load
-together, so the top and the slices agree on the tick in every cycle.
+together, so the copies agree on the tick in every cycle. Inside a slice,
+``now`` then passes through one register for each stage of the QP pipeline. An
+operation is judged at the tick that the slice's copy showed in the cycle before
+its read, so a slice's tick changes three cycles after the top's. A descriptor
+that reaches its slice in the last three cycles of a tick is refilled at the
+older tick, and its QP keeps that tick as its last refill, so no credit is lost.
 
 The sweep refills one tenant word and one QP word of each bank in turn. It
 takes read slots that arrivals and releases leave free, including the slot of
@@ -299,6 +305,21 @@ answer and changes nothing:
 
 A write of a tenant's rate and burst, or of a QP's profile, refills the word at
 the current tick with its old setting, then applies the new one.
+
+A slice answers a configuration word only after every earlier descriptor of
+that slice has left, including those on its pending lists. The slice keeps a
+one-bit epoch that every appended descriptor entry carries in bit 62, and counts
+the entries of each epoch on its lists. An answer that finds entries of the
+current epoch waits in a register of its own, and the epoch flips, so later
+appends count against the other epoch. The answer leaves when the count of its
+epoch reaches zero. Only one answer can wait in a slice, so a second
+configuration word for the same slice stays at the slice's arrival port, with
+the words behind it, until the first answer has left.
+
+A slice has no input for its own number. It keeps QP bits 1:0 of the last
+descriptor that it took and puts them back into the QP field of every
+descriptor that it sends out. Dispatch sends a slice only the QPs whose bits 1:0
+equal its number, so the field comes out as it went in.
 
 Reset
 -----

@@ -225,7 +225,10 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $(BUILD)/%/klayout.lyt
 $(T)/klayout.lyt: $(BLOCK_LEF_FILES_qrl_top)
 $(T)/6_final.gds: $(S)/6_final.gds
 
-# Hand-off views: the abstract and one Liberty a corner, each in a session with that corner alone
+# Hand-off views: the abstract and one Liberty a corner, each in a session with that corner alone.
+# SLICE_VIEWS_FROM=committed builds the top on the views in the checkout, without rebuilding the slice.
+SLICE_VIEWS_FROM ?= build
+ifneq ($(SLICE_VIEWS_FROM),committed)
 views/qrl_slice.lef: $(S)/6_final.lef
 	mkdir -p $(@D)
 	cp $< $@
@@ -237,6 +240,7 @@ views/qrl_slice_%.lib: $(S)/views.stamp
 	mkdir -p $(@D)
 	DESIGN=qrl_slice BUILD_DIR=$(S) THREADS=$(THREADS) CORNER=$* VIEWS_DIR=views \
 	  $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(S)/views_$*.log
+endif
 
 $(T)/views.stamp: $(T)/6_final.odb FORCE
 	@$(STAMP) $@ $< flow/lib/views.tcl constraints/qrl_top_func.sdc constraints/qrl_top_common.sdc $(LIB_SCRIPTS) \

@@ -69,14 +69,24 @@ if {[llength $slices] != 4} {
   fail "[llength $slices] instances of qrl_slice, not 4"
 }
 
-# Parasitics: the top's, then the slice's once for each copy
-if {[catch {read_spef $::env(TOP_SPEF)} message]} {
-  fail "top parasitics: $message"
-}
-foreach slice $slices {
-  if {[catch {read_spef -path $slice $::env(SLICE_SPEF)} message]} {
-    fail "$slice parasitics: $message"
+# Parasitics: the top's, then the slice's once for each copy. A warning from the reader means a name in the
+# SPEF that the netlist does not have, so it fails the run.
+proc read_parasitics {owner args} {
+  sta::redirect_string_begin
+  set code [catch {read_spef {*}$args} message]
+  set warnings [regexp -all -inline -line {^Warning.*$} [sta::redirect_string_end]]
+  if {$code} {
+    fail "$owner parasitics: $message"
   }
+  if {[llength $warnings]} {
+    fail "$owner parasitics: [llength $warnings] warnings, the first: [lindex $warnings 0]"
+    puts $::report [join [lrange $warnings 0 99] \n]
+  }
+}
+
+read_parasitics top $::env(TOP_SPEF)
+foreach slice $slices {
+  read_parasitics $slice -path $slice $::env(SLICE_SPEF)
 }
 
 # Constraints of the top in functional mode. The slice's SRAMs that the top does not have carry the slice's
@@ -97,18 +107,95 @@ if {[llength $failures]} {
   finish
 }
 
-# Every driver annotated
+# Every driver with a load annotated. The extraction writes nothing for a driver that reaches no other pin
+# (the clock tree's dummy loads, unused macro outputs), so those are counted by kind and listed, not failed.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  fail "the parasitic annotation report could not be read"
-} elseif {$unannotated > 0} {
-  fail "$unannotated drivers have no parasitics"
-  puts $report $annotation
+set section ""
+set found {}
+set drivers {unannotated {} partial {}}
+foreach line [split [string trimright $annotation \n] \n] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set section unannotated
+    dict set found $section $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set section partial
+    dict set found $section $count
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    dict lappend drivers $section $name
+  } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+    continue
+  } else {
+    fail "annotation report, line not understood: $line"
+  }
 }
-if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] && $partial > 0} {
-  lappend notes "$partial drivers are partly annotated"
+foreach section {unannotated partial} {
+  if {![dict exists $found $section]} {
+    fail "annotation report has no count of $section drivers"
+  } elseif {[dict get $found $section] != [llength [dict get $drivers $section]]} {
+    fail "annotation report counts [dict get $found $section] $section drivers but lists [llength [dict get $drivers $section]]"
+  }
+}
+
+proc reaches_other_pin {pin} {
+  set pins [$pin connected_pin_iterator]
+  set reached 0
+  while {[$pins has_next]} {
+    if {[$pins next] ne $pin} {
+      set reached 1
+      break
+    }
+  }
+  $pins finish
+  return $reached
+}
+
+# Unannotated drivers by what they reach. A top port is taken as loaded.
+set loaded {}
+set idle {}
+set idle_lines {}
+foreach name [dict get $drivers unannotated] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    if {[llength [get_ports -quiet $name]] == 1} {
+      lappend loaded $name
+    } else {
+      fail "unannotated driver $name not found in the netlist"
+    }
+    continue
+  }
+  if {[reaches_other_pin $pin]} {
+    lappend loaded $name
+    continue
+  }
+  set level top
+  foreach slice $slices {
+    if {[string match $slice/* $name]} {
+      set level slices
+    }
+  }
+  set kind [expr {[$pin net] eq "NULL" ? "with no net" : "on a net without load"}]
+  dict incr idle "$kind in the $level"
+  lappend idle_lines [format "%-64s %-28s %s" $name [get_property [$pin instance] ref_name] $kind]
+}
+if {[llength $idle_lines]} {
+  lappend notes "[llength $idle_lines] drivers without parasitics reach no other pin:\
+    [join [lmap {kind count} $idle {string cat $count " " $kind}] {, }]"
+  puts $report "Drivers without parasitics that reach no other pin"
+  puts $report [join $idle_lines \n]
+  puts $report ""
+}
+if {[llength $loaded]} {
+  fail "[llength $loaded] drivers with loads have no parasitics, the first: [lindex $loaded 0]"
+  puts $report "Drivers with loads and no parasitics"
+  puts $report [join $loaded \n]
+  puts $report ""
+}
+set partial [dict get $drivers partial]
+if {[llength $partial]} {
+  fail "[llength $partial] drivers have loads outside their parasitics, the first: [lindex $partial 0]"
+  puts $report $annotation
 }
 
 # Whole design

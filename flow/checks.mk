@@ -51,7 +51,15 @@ check-flat-bad: $(FLAT)/top_budgets.tcl $(FLAT)/slice_budgets.tcl
 	  $(STA) scripts/flat_timing.tcl > $(FLAT)/bad_missing.log 2>&1 && \
 	  { echo "check-flat-bad: the check passed without the slice's parasitics" >&2; exit 1; } || \
 	  grep -q "fail: input SLICE_SPEF is missing" $(FLAT)/bad_missing.log
-	@echo "check-flat-bad: the check failed the bad budget and the missing parasitics, as it must"
+	$(call flat_env,SS) CASE=tests/cases/flat_timing_unannotated.tcl REPORT=$(FLAT)/bad_unannotated.txt \
+	  $(STA) scripts/flat_timing.tcl > $(FLAT)/bad_unannotated.log 2>&1 && \
+	  { echo "check-flat-bad: the check passed a net without parasitics" >&2; exit 1; } || \
+	  grep -q "fail: 1 drivers with loads have no parasitics, the first: " $(FLAT)/bad_unannotated.log
+	$(call flat_env,SS) TOP_SPEF=$(subst CORNER,SS,$(FLAT_SLICE_SPEF)) REPORT=$(FLAT)/bad_names.txt \
+	  $(STA) scripts/flat_timing.tcl > $(FLAT)/bad_names.log 2>&1 && \
+	  { echo "check-flat-bad: the check passed the slice's parasitics read as the top's" >&2; exit 1; } || \
+	  grep -q "fail: top parasitics: .* warnings" $(FLAT)/bad_names.log
+	@echo "check-flat-bad: the check failed the bad budget, the missing and unmatched parasitics and the net added after extraction, as it must"
 
 # Scan flush: each level's chains traced on its final database, then shifted through its final netlist. The
 # top's trace counts each slice chain that it passes by the slice's own trace.

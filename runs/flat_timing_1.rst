@@ -19,8 +19,13 @@ Every run also reported parasitics missing on some drivers, which the script cou
     Found 2197 unannotated drivers.
     fail: 2197 drivers have no parasitics
 
-We have not looked into which nets these are, so the flat slacks below leave them on the wire-load
-estimate.
+A later trace of these drivers (``report_parasitic_annotation -report_unannotated`` on the same files)
+found that none of them has a load. 2,131 are the dummy loads that CTS adds to balance the tree, whose
+outputs have no net, 12 are clock buffers without sinks (three a slice) and 54 are unused SRAM read bits
+on one-pin nets. The extractor writes no entry for a net without wires, so every flat slack below was
+already on extracted wires. The check now fails only on a driver with loads and no parasitics, and
+passes the load-free ones with a note. Rerun with that change on the same files, the counts are 38 items
+at SS and 743 at FF with the same slacks.
 
 The clock means over each level's registers sit within 16 ps of the mean of all registers at both
 corners (the slices 10 ps early at SS, the top 15 ps late):
@@ -47,8 +52,8 @@ slice ports over their budget                     8           154
 At SS the slices' ``scan_out`` ports miss their budgets by 42 to 65 ps outside the slice, and the top's
 ``desc_in_data`` and ``pass_in_data`` registers are clocked 57 to 89 ps away from the mean, which is the
 top's unbalanced tree of run 35. At FF the passing bus misses its input hold budget by about 13 ps on 572
-bits (and ``scan_in`` on one), and ``rel_data`` of all four slices misses its hold budget by up to 27 ps outside the slice
-(``u_slice0/rel_data[0]``: -26.7 ps outside and 28.1 ps inside). These are hold paths that the top's
+bits (and ``scan_in`` on one), and ``rel_data`` of all four slices misses its hold budget by up to 106.5 ps outside the slice
+(``u_slice3/rel_data[38]``: -106.5 ps outside and 16.1 ps inside). These are hold paths that the top's
 ECO has not yet repaired.
 
 Scan flush

@@ -884,14 +884,14 @@ module qrl_tb;
     drain(2000, "single QP");
   endtask
 
-  // Mantissa 16 + profile, shifts 0 to 10 spread over the profiles, bursts of about 40 ticks
-  function automatic int profile_rate_of(int profile);
-    return (16 + profile) << ((profile * 5) % 11);
+  // Mantissa 16 + variant, shifts 0 to 10 spread over the variants, bursts of about 40 ticks
+  function automatic int profile_rate_of(int variant);
+    return (16 + variant) << ((variant * 5) % 11);
   endfunction
 
-  function automatic int profile_burst_of(int profile);
+  function automatic int profile_burst_of(int variant);
     int burst;
-    burst = profile_rate_of(profile) * 40 / 128;
+    burst = profile_rate_of(variant) * 40 / 128;
     return burst < 4 ? 4 : burst > 511 ? 511 : burst;
   endfunction
 
@@ -1021,32 +1021,33 @@ module qrl_tb;
     end
     drain(2000, "reinsert delay");
 
-    // Every other profile of every slice, each with its own shift: a full bucket's shortfall waits about 40 ticks
-    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
-      for (int profile = 1; profile < PROFILE_COUNT; profile++) begin
-        if (profile != 4 && profile != 5) begin
-          set_profile(slice, profile, profile_rate_of(profile), profile_burst_of(profile));
-          set_qp(slice + 4 * (200 + profile), profile);
+    // Fifteen settings, each with its own shift from 0 to 10, taken in turns through profiles 1 and up of every slice:
+    // a full bucket's shortfall waits about 40 ticks
+    for (int first = 1; first < 16; first += PROFILE_COUNT - 1) begin
+      int last;
+      last = first + PROFILE_COUNT - 2 < 15 ? first + PROFILE_COUNT - 2 : 15;
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        for (int variant = first; variant <= last; variant++) begin
+          set_profile(slice, 1 + variant - first, profile_rate_of(variant), profile_burst_of(variant));
+          set_qp(slice + 4 * (200 + variant), 1 + variant - first);
         end
       end
-    end
-    cycles(64);
-    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
-      for (int profile = 1; profile < PROFILE_COUNT; profile++) begin
-        if (profile != 4 && profile != 5) begin
+      cycles(64);
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        for (int variant = first; variant <= last; variant++) begin
           int burst;
           int cover_ticks;
           int wait_ticks;
-          burst = profile_burst_of(profile);
-          cover_ticks = int'(exact_ticks(longint'(burst) * 128, profile_rate_of(profile)));
-          wait_ticks = int'(ticks_for(longint'(burst) * 128, profile_rate_of(profile)));
-          void'(send(slice + 4 * (200 + profile), 160 + 16 * slice + profile, burst * 16, 0, 0, 40));
-          void'(send(slice + 4 * (200 + profile), 160 + 16 * slice + profile, burst * 16, 0, (cover_ticks - 1) * 16 + 1,
+          burst = profile_burst_of(variant);
+          cover_ticks = int'(exact_ticks(longint'(burst) * 128, profile_rate_of(variant)));
+          wait_ticks = int'(ticks_for(longint'(burst) * 128, profile_rate_of(variant)));
+          void'(send(slice + 4 * (200 + variant), 160 + 16 * slice + variant, burst * 16, 0, 0, 40));
+          void'(send(slice + 4 * (200 + variant), 160 + 16 * slice + variant, burst * 16, 0, (cover_ticks - 1) * 16 + 1,
                      (wait_ticks + 2) * 16 + 60));
         end
       end
+      drain(2000, "reinsert delay of every profile");
     end
-    drain(2000, "reinsert delay of every profile");
 
     // Tokens across a wrap of now: 4,116 ticks after the charge only the sweep has filled the buckets
     for (int slice = 0; slice < SLICE_COUNT; slice++) begin
@@ -1090,8 +1091,8 @@ module qrl_tb;
     // read must still show the debt and the second, after the fourth tick, exactly the burst. The later rounds charge
     // 14,352 B, which leaves the tokens at exactly -7 x 2^14, a carry boundary that the longest descriptor misses.
     for (int slice = 0; slice < SLICE_COUNT; slice++) begin
-      set_profile(slice, 8, RATE_DEFAULT, 1);
-      set_qp(48 + slice, 8);
+      set_profile(slice, PROFILE_COUNT - 1, RATE_DEFAULT, 1);
+      set_qp(48 + slice, PROFILE_COUNT - 1);
     end
     set_prescaler(16);
     for (int round = 0; round < 3; round++) begin
@@ -1202,9 +1203,9 @@ module qrl_tb;
 
     refused_opcode = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 3, 6, 0, 1, 0, 2, 2};
     refused_target = '{1, 1, 1, 1, 3, 3, 2, 0, 0, 1, 2, 3, 1, 2, 4, 7, 1, 0, 3};
-    refused_index  = '{40, 40, 41, 42, 1, 64 + 2, 9, 0, 0, 43, 10, 5, 3, 4, 0, 0, 300, 0, 5};
+    refused_index  = '{40, 40, 41, 42, 1, PROFILE_COUNT * 4 + 2, 9, 0, 0, 43, 10, 5, 3, 4, 0, 0, 300, 0, 5};
     refused_data   = '{bucket_data(0, 600), bucket_data(20000, 0), bucket_data(8, 94), bucket_data(1, 1007),
-                       bucket_data(0, 5), bucket_data(5000, 50), 32'd16, 32'd15, 32'd0, 32'h0200_0000 | bucket_data(20000, 600),
+                       bucket_data(0, 5), bucket_data(5000, 50), 32'(PROFILE_COUNT), 32'd15, 32'd0, 32'h0200_0000 | bucket_data(20000, 600),
                        32'd32, bucket_data(20000, 600) | 32'h8000_0000, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
 
     for (int step = 0; step < 2400; step++) begin
@@ -1577,8 +1578,8 @@ module qrl_tb;
     end
 
     for (int slice = 0; slice < SLICE_COUNT; slice++) begin
-      set_profile(slice, 9, 1024, 8);
-      set_qp(1920 + slice, 9);
+      set_profile(slice, 5, 1024, 8);
+      set_qp(1920 + slice, 5);
       set_tenant(48 + slice, 64, 1);
     end
     cycles(64);

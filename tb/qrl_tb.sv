@@ -483,6 +483,29 @@ module qrl_tb;
     end
   endfunction
 
+  // Pool shortage of each slice
+  // The slices are probed inside, because arr_ready also falls for a held arrival's second cycle and for a release
+  // that takes the issue slot. A cycle counts when an arrival waits at the pipeline and the allocator offers fewer
+  // entries than it needs.
+  longint pool_short_cycles[SLICE_COUNT];
+
+  function automatic bit pool_short(logic arrival_valid, logic kind, logic [4:0] available, logic [1:0] need);
+    return arrival_valid && !kind && available < 5'(need);
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (pool_short(dut.u_slice0.u_pipeline.arrival_valid, dut.u_slice0.u_pipeline.arrival_data[63],
+                     dut.u_slice0.u_pipeline.pool_available, dut.u_slice0.u_pipeline.arrival_need)) pool_short_cycles[0]++;
+      if (pool_short(dut.u_slice1.u_pipeline.arrival_valid, dut.u_slice1.u_pipeline.arrival_data[63],
+                     dut.u_slice1.u_pipeline.pool_available, dut.u_slice1.u_pipeline.arrival_need)) pool_short_cycles[1]++;
+      if (pool_short(dut.u_slice2.u_pipeline.arrival_valid, dut.u_slice2.u_pipeline.arrival_data[63],
+                     dut.u_slice2.u_pipeline.pool_available, dut.u_slice2.u_pipeline.arrival_need)) pool_short_cycles[2]++;
+      if (pool_short(dut.u_slice3.u_pipeline.arrival_valid, dut.u_slice3.u_pipeline.arrival_data[63],
+                     dut.u_slice3.u_pipeline.pool_available, dut.u_slice3.u_pipeline.arrival_need)) pool_short_cycles[3]++;
+    end
+  end
+
   // Ports, once a cycle
   always @(posedge clk) begin
     cycle++;
@@ -1907,6 +1930,11 @@ module qrl_tb;
     int second;
     int third;
     int control;
+    int probe;
+    int pending_tag;
+    int outstanding_peak;
+    bit streaming;
+    longint short_before;
     longint late;
     longint span;
     longint in_rate;
@@ -1919,23 +1947,63 @@ module qrl_tb;
     set_profile(1, 1, 32000, 500);
     set_qp(401, 1);
     cycles(64);
+
+    // A 16,000 B descriptor leaves QP 401 8,000 B in debt, two ticks of its rate. The 64 B descriptors behind it come
+    // two in three cycles, 683 B a tick against 4,000 B, so the bucket stays covered once the debt is repaid.
     default_max_latency = 0;
+    short_before = pool_short_cycles[1];
     void'(send(401, 40, 16000));
     for (int index = 0; index < 3000; index++) begin
       handles.push_back(send(401, 40, 64, index % 2));
     end
+
+    // The list must have drained by the end of the stream, so the next descriptor takes the fast path and a read
+    // right behind it finds the QP idle
+    probe = send(401, 40, 64, 0, 0, 0, 13);
+    pending_tag = request(0, 2, 401, 0);
+
+    outstanding_peak = 0;
+    streaming = 1;
+    fork
+      while (streaming) begin
+        @(negedge clk);
+        if (expected_by_qp[401].size() > outstanding_peak) outstanding_peak = expected_by_qp[401].size();
+      end
+    join_none
     drain(30000, "recovery");
+    streaming = 0;
     default_max_latency = 4000;
+
+    $display("FIGURE recovery_outstanding_peak %0d", outstanding_peak);
+    $display("FIGURE recovery_pool_short_cycles %0d", pool_short_cycles[1] - short_before);
+    if (pool_short_cycles[1] != short_before) begin
+      fail($sformatf("the pool of slice 1 ran short in %0d cycles while one QP recovered from debt (peak %0d descriptors outstanding)",
+                     pool_short_cycles[1] - short_before, outstanding_peak));
+    end
+
+    // 2,000 descriptors offered over 3,000 cycles. Their delivery span may differ from that by the change in latency
+    // between the first and the last, at most two ticks (the visit period and the tick after cover) and the 13-cycle
+    // path, 45 cycles at a prescaler of 16, so 10 per 1,000 cycles either side of the 667 offered.
     if (deliver_cycle_of.exists(handles[500]) && deliver_cycle_of.exists(handles[2500])) begin
       span = deliver_cycle_of[handles[2500]] - deliver_cycle_of[handles[500]];
       out_rate = 2000 * 1000 / span;
       span = accept_cycle_of[handles[2500]] - accept_cycle_of[handles[500]];
       in_rate = 2000 * 1000 / span;
+      $display("FIGURE recovery_offered_per_kcycle 667");
       $display("FIGURE recovery_in_per_kcycle %0d", in_rate);
       $display("FIGURE recovery_out_per_kcycle %0d", out_rate);
-      if (out_rate < in_rate) begin
-        note($sformatf("after recovery from debt the QP delivers %0d per 1,000 cycles against %0d offered", out_rate, in_rate));
+      if (out_rate < 667 - 10 || out_rate > 667 + 10) begin
+        fail($sformatf("after recovery from debt qp 401 delivers %0d per 1,000 cycles against 667 offered (%0d accepted), outside 10",
+                       out_rate, in_rate));
       end
+    end else begin
+      fail("the descriptors of the recovery window were not delivered");
+    end
+
+    if (!answers.exists(pending_tag)) begin
+      fail("no answer to the read of qp 401 after the stream");
+    end else if (answers[pending_tag][19]) begin
+      fail($sformatf("qp 401 still pending after the stream, read answered %h", answers[pending_tag]));
     end
 
     set_profile(0, 3, 4096, 512);

@@ -506,6 +506,60 @@ module qrl_tb;
     end
   end
 
+  // Releases discarded because an append wrote their entry after the visitor read it
+  // Seen inside each slice: the charge stage drops such a release and retries it, which shows at no port. The closest
+  // approach records, over every pool write, the fewest cycles since the visitor last read that entry.
+  longint stale_discards[SLICE_COUNT];
+  longint stale_closest = -1;
+  longint stale_closest_read;
+  longint stale_closest_release;
+  int stale_closest_slice;
+  int stale_closest_entry;
+  longint pool_read_cycle[SLICE_COUNT][1024];
+  longint pool_release_cycle[SLICE_COUNT][1024];
+
+  function automatic void watch_pool(int slice, logic charge_valid, logic [2:0] charge_type, logic charge_stale,
+                                     logic [9:0] charge_head, logic write_valid, logic [9:0] write_index,
+                                     logic read_grant, logic [9:0] read_index);
+    longint distance;
+    if (charge_valid && charge_type == 3'd3) begin
+      pool_release_cycle[slice][charge_head] = cycle;
+      if (charge_stale || (write_valid && write_index == charge_head)) stale_discards[slice]++;
+    end
+    if (write_valid && pool_read_cycle[slice][write_index] > 0) begin
+      distance = cycle - pool_read_cycle[slice][write_index];
+      if (stale_closest < 0 || distance < stale_closest) begin
+        stale_closest = distance;
+        stale_closest_read = pool_read_cycle[slice][write_index];
+        stale_closest_release = pool_release_cycle[slice][write_index];
+        stale_closest_slice = slice;
+        stale_closest_entry = write_index;
+      end
+    end
+    if (read_grant) pool_read_cycle[slice][read_index] = cycle;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      watch_pool(0, dut.u_slice0.u_pipeline.charge_valid, dut.u_slice0.u_pipeline.charge_type,
+                 dut.u_slice0.u_pipeline.charge_stale, dut.u_slice0.u_pipeline.charge_head_pointer,
+                 dut.u_slice0.u_pipeline.write_pool_valid, dut.u_slice0.u_pipeline.write_pool_index,
+                 dut.u_slice0.pool_read_grant, dut.u_slice0.pool_read_index);
+      watch_pool(1, dut.u_slice1.u_pipeline.charge_valid, dut.u_slice1.u_pipeline.charge_type,
+                 dut.u_slice1.u_pipeline.charge_stale, dut.u_slice1.u_pipeline.charge_head_pointer,
+                 dut.u_slice1.u_pipeline.write_pool_valid, dut.u_slice1.u_pipeline.write_pool_index,
+                 dut.u_slice1.pool_read_grant, dut.u_slice1.pool_read_index);
+      watch_pool(2, dut.u_slice2.u_pipeline.charge_valid, dut.u_slice2.u_pipeline.charge_type,
+                 dut.u_slice2.u_pipeline.charge_stale, dut.u_slice2.u_pipeline.charge_head_pointer,
+                 dut.u_slice2.u_pipeline.write_pool_valid, dut.u_slice2.u_pipeline.write_pool_index,
+                 dut.u_slice2.pool_read_grant, dut.u_slice2.pool_read_index);
+      watch_pool(3, dut.u_slice3.u_pipeline.charge_valid, dut.u_slice3.u_pipeline.charge_type,
+                 dut.u_slice3.u_pipeline.charge_stale, dut.u_slice3.u_pipeline.charge_head_pointer,
+                 dut.u_slice3.u_pipeline.write_pool_valid, dut.u_slice3.u_pipeline.write_pool_index,
+                 dut.u_slice3.pool_read_grant, dut.u_slice3.pool_read_index);
+    end
+  end
+
   // Ports, once a cycle
   always @(posedge clk) begin
     cycle++;
@@ -1575,6 +1629,48 @@ module qrl_tb;
     end
   endtask
 
+  // Appends racing the visitor's read-ahead, on every slice
+  // Six descriptors of length 0 wait behind a 1,024 B one, so the visit after the debt releases them back to back and
+  // the visitor reads up to four entries ahead of the release. Four more arrive back to back on the same QP, the first
+  // one cycle later in each round, so across the rounds their appends land on every cycle from before that visit to
+  // after it. In odd rounds they are 16 B long on a tenant with a 16 B burst, so three of them are held and each
+  // writes a hold entry and then itself. An append that writes an entry already read for a release must have that
+  // release discarded and repeated.
+  task automatic race_read_ahead();
+    int anchor;
+    int first_release;
+    longint start;
+    anchor = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+      if (anchor > 0 && deliver_cycle_of.exists(anchor)) begin
+        start = deliver_cycle_of[anchor]
+              + model.prescaler * ((cycle + 32 - deliver_cycle_of[anchor]) / model.prescaler + 1);
+        while (cycle < start) @(negedge clk);
+      end
+
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        void'(send(1920 + slice, 40 + slice, 1024));
+      end
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        for (int position = 0; position < 6; position++) begin
+          if (slice == 0 && position == 0) begin
+            first_release = send(1920 + slice, 40 + slice, 0, 0, 6 * model.prescaler);
+          end else begin
+            void'(send(1920 + slice, 40 + slice, 0, 0, 6 * model.prescaler));
+          end
+        end
+      end
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        for (int position = 0; position < 4; position++) begin
+          void'(send(1920 + slice, offset % 2 == 0 ? 40 + slice : 56 + slice, offset % 2 == 0 ? 0 : 16,
+                     slice == 0 && position == 0 ? 60 + offset : 0));
+        end
+      end
+      drain(800, "appends racing the read-ahead");
+      anchor = first_release;
+    end
+  endtask
+
   // Arrivals on a QP while the visitor drains it, and wheel traffic on one bank
   task automatic test_review();
     int qp;
@@ -1608,6 +1704,20 @@ module qrl_tb;
     cycles(64);
     sweep_tail_appends(40, 0);
     sweep_tail_appends(48, 16);
+
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_tenant(56 + slice, 64, 1);
+    end
+    race_read_ahead();
+    $display("FIGURE stale_read_discards %0d", stale_discards[0] + stale_discards[1] + stale_discards[2] + stale_discards[3]);
+    $display("FIGURE stale_read_closest_cycles %0d", stale_closest);
+    if (stale_closest >= 0) begin
+      $display("  closest: slice %0d entry %0d read for a release in cycle %0d, released in cycle %0d, written by an append %0d cycles after the read",
+               stale_closest_slice, stale_closest_entry, stale_closest_read, stale_closest_release, stale_closest);
+    end
+    if (stale_discards[0] + stale_discards[1] + stale_discards[2] + stale_discards[3] == 0) begin
+      fail("no release was discarded for an entry that an append wrote after the visitor read it");
+    end
 
     set_profile(0, 1, 64, 4);
     for (int index = 1; index <= 32; index++) begin

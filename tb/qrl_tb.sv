@@ -560,6 +560,56 @@ module qrl_tb;
     end
   end
 
+  // Visits of each slice in ticks when the visitor is behind
+  // Seen inside the slice: a visit ends in the charge stage with a reinsert or with the list emptied. A tick counts as
+  // saturated when the visitor was at least two slots behind both at its start and at its end.
+  longint saturated_ticks[SLICE_COUNT];
+  longint saturated_reinserts[SLICE_COUNT];
+  longint saturated_visits[SLICE_COUNT];
+  longint saturated_releases[SLICE_COUNT];
+  longint tick_reinserts[SLICE_COUNT];
+  longint tick_visits[SLICE_COUNT];
+  longint tick_releases[SLICE_COUNT];
+  int last_lag[SLICE_COUNT];
+
+  function automatic void watch_visits(int slice, logic charge_valid, logic [2:0] charge_type, logic release_match,
+                                       logic insert, logic emptied, logic tick, logic [11:0] lag);
+    if (charge_valid && charge_type == 3'd3) tick_releases[slice]++;
+    if (charge_valid && charge_type == 3'd3 && release_match && (insert || emptied)) begin
+      tick_visits[slice]++;
+      if (insert) tick_reinserts[slice]++;
+    end
+    if (tick) begin
+      if (last_lag[slice] >= 2 && !lag[11] && lag >= 2) begin
+        saturated_ticks[slice]++;
+        saturated_reinserts[slice] += tick_reinserts[slice];
+        saturated_visits[slice] += tick_visits[slice];
+        saturated_releases[slice] += tick_releases[slice];
+      end
+      tick_reinserts[slice] = 0;
+      tick_visits[slice] = 0;
+      tick_releases[slice] = 0;
+      last_lag[slice] = lag[11] ? 0 : int'(lag);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      watch_visits(0, dut.u_slice0.u_pipeline.charge_valid, dut.u_slice0.u_pipeline.charge_type,
+                   dut.u_slice0.u_pipeline.release_match, dut.u_slice0.u_pipeline.next_insert_valid,
+                   dut.u_slice0.u_pipeline.next_free_second_valid, dut.u_slice0.tick, dut.u_slice0.u_visitor.lag);
+      watch_visits(1, dut.u_slice1.u_pipeline.charge_valid, dut.u_slice1.u_pipeline.charge_type,
+                   dut.u_slice1.u_pipeline.release_match, dut.u_slice1.u_pipeline.next_insert_valid,
+                   dut.u_slice1.u_pipeline.next_free_second_valid, dut.u_slice1.tick, dut.u_slice1.u_visitor.lag);
+      watch_visits(2, dut.u_slice2.u_pipeline.charge_valid, dut.u_slice2.u_pipeline.charge_type,
+                   dut.u_slice2.u_pipeline.release_match, dut.u_slice2.u_pipeline.next_insert_valid,
+                   dut.u_slice2.u_pipeline.next_free_second_valid, dut.u_slice2.tick, dut.u_slice2.u_visitor.lag);
+      watch_visits(3, dut.u_slice3.u_pipeline.charge_valid, dut.u_slice3.u_pipeline.charge_type,
+                   dut.u_slice3.u_pipeline.release_match, dut.u_slice3.u_pipeline.next_insert_valid,
+                   dut.u_slice3.u_pipeline.next_free_second_valid, dut.u_slice3.tick, dut.u_slice3.u_visitor.lag);
+    end
+  end
+
   // Ports, once a cycle
   always @(posedge clk) begin
     cycle++;
@@ -1820,26 +1870,109 @@ module qrl_tb;
     wait (offers.size() == 0);
   endtask
 
-  task automatic report_lag(int handles[$]);
+  task automatic report_lag(int handles[$], string prefix = "");
     longint lag;
     longint worst_lag;
     worst_lag = 0;
     foreach (handles[index]) begin
       if (deliver_cycle_of.exists(handles[index])) begin
-        lag = (deliver_cycle_of[handles[index]] - accept_cycle_of[handles[4 * (index / 4)]] - 13 - (index % 4) * 16) / 16;
+        lag = (deliver_cycle_of[handles[index]] - accept_cycle_of[handles[4 * (index / 4)]] - 13
+               - (index % 4) * model.prescaler) / model.prescaler;
         if (lag > worst_lag) worst_lag = lag;
       end
     end
-    $display("FIGURE wheel_lag_ticks %0d", worst_lag);
+    $display("FIGURE %swheel_lag_ticks %0d", prefix, worst_lag);
+  endtask
+
+  // What the lag costs: each QP's delivery against its bucket from its first arrival to its last delivery, and the
+  // slice's delivery against the sum of those allowances over the whole run
+  task automatic report_allowance(int handles[$], int slice, string prefix);
+    longint first;
+    longint last;
+    longint window;
+    longint ticks;
+    longint delivered;
+    longint allowance;
+    longint total_delivered;
+    longint total_allowance;
+    longint share;
+    longint share_min;
+    longint share_max;
+    int qp;
+    first = -1;
+    last = 0;
+    total_delivered = 0;
+    total_allowance = 0;
+    share_min = 100;
+    share_max = 0;
+    for (int index = 0; index < handles.size(); index += 4) begin
+      if (!deliver_cycle_of.exists(handles[index + 3])) continue;
+      qp = 4 * (128 + index / 4) + slice;
+      window = deliver_cycle_of[handles[index + 3]] - accept_cycle_of[handles[index]];
+      ticks = (window + model.prescaler - 1) / model.prescaler + 1;
+      delivered = 4 * 64;
+      allowance = longint'(model.qp_burst(qp)) * 16 + longint'(model.qp_rate(qp)) * ticks / 8;
+      share = delivered * 100 / allowance;
+      if (share < share_min) share_min = share;
+      if (share > share_max) share_max = share;
+      $display("  qp %0d delivered %0d B in %0d cycles (%0d ticks), allowance %0d B", qp, delivered, window, ticks,
+               allowance);
+      total_delivered += delivered;
+      total_allowance += allowance;
+      if (first < 0 || accept_cycle_of[handles[index]] < first) first = accept_cycle_of[handles[index]];
+      if (deliver_cycle_of[handles[index + 3]] > last) last = deliver_cycle_of[handles[index + 3]];
+    end
+    if (first < 0) begin
+      fail("no overload QP was delivered");
+      return;
+    end
+    $display("FIGURE %soverload_qp_share_of_allowance_min_percent %0d", prefix, share_min);
+    $display("FIGURE %soverload_qp_share_of_allowance_max_percent %0d", prefix, share_max);
+    $display("FIGURE %soverload_delivered_bytes_per_kcycle %0d", prefix, total_delivered * 1000 / (last - first));
+    $display("FIGURE %soverload_allowed_bytes_per_kcycle %0d", prefix, total_allowance * 1000 / (last - first));
+  endtask
+
+  // Backlog on slice 0, with the visits a tick measured while the visitor is behind
+  task automatic measure_overload(int allowance, string prefix);
+    int handles[$];
+    longint ticks_before;
+    longint reinserts_before;
+    longint visits_before;
+    longint releases_before;
+    longint ticks;
+    ticks_before = saturated_ticks[0];
+    releases_before = saturated_releases[0];
+    reinserts_before = saturated_reinserts[0];
+    visits_before = saturated_visits[0];
+    build_overload(handles, allowance);
+    drain(8000, "wheel overload");
+    report_lag(handles, prefix);
+
+    ticks = saturated_ticks[0] - ticks_before;
+    $display("FIGURE %soverload_prescaler %0d", prefix, model.prescaler);
+    $display("FIGURE %soverload_saturated_ticks %0d", prefix, ticks);
+    if (ticks > 0) begin
+      $display("FIGURE %soverload_reinserting_visits_per_tick %0.1f", prefix,
+               real'(saturated_reinserts[0] - reinserts_before) / ticks);
+      $display("FIGURE %soverload_visits_per_tick %0.1f", prefix, real'(saturated_visits[0] - visits_before) / ticks);
+      $display("FIGURE %soverload_release_ops_per_tick %0.1f", prefix,
+               real'(saturated_releases[0] - releases_before) / ticks);
+    end else begin
+      fail("the visitor of slice 0 never fell two slots behind under overload");
+    end
+    report_allowance(handles, 0, prefix);
   endtask
 
   task automatic test_overload();
     int handles[$];
     set_prescaler(16);
     pass_enable = 1;
-    build_overload(handles, 120);
-    drain(8000, "wheel overload");
-    report_lag(handles);
+    measure_overload(120, "");
+
+    // The same at the default prescaler, where the specification states the visits a tick can hold
+    set_prescaler(PRESCALER_DEFAULT);
+    measure_overload(0, "prescaler64_");
+    set_prescaler(16);
 
     // The same on the other slices, each with its own visitor contexts
     for (int slice = 1; slice < SLICE_COUNT; slice++) begin

@@ -562,7 +562,8 @@ module qrl_tb;
 
   // Visits of each slice in ticks when the visitor is behind
   // Seen inside the slice: a visit ends in the charge stage with a reinsert or with the list emptied. A tick counts as
-  // saturated when the visitor was at least two slots behind both at its start and at its end.
+  // saturated when the visitor was at least two slots behind both at its start and at its end, and as quiet as well
+  // when no arrival issued into the slice's pipeline during it.
   longint saturated_ticks[SLICE_COUNT];
   longint saturated_reinserts[SLICE_COUNT];
   longint saturated_visits[SLICE_COUNT];
@@ -570,10 +571,15 @@ module qrl_tb;
   longint tick_reinserts[SLICE_COUNT];
   longint tick_visits[SLICE_COUNT];
   longint tick_releases[SLICE_COUNT];
+  longint tick_arrivals[SLICE_COUNT];
+  longint quiet_ticks[SLICE_COUNT];
+  longint quiet_reinserts[SLICE_COUNT];
+  longint quiet_visits[SLICE_COUNT];
   int last_lag[SLICE_COUNT];
 
   function automatic void watch_visits(int slice, logic charge_valid, logic [2:0] charge_type, logic release_match,
-                                       logic insert, logic emptied, logic tick, logic [11:0] lag);
+                                       logic insert, logic emptied, logic arrival, logic tick, logic [11:0] lag);
+    if (arrival) tick_arrivals[slice]++;
     if (charge_valid && charge_type == 3'd3) tick_releases[slice]++;
     if (charge_valid && charge_type == 3'd3 && release_match && (insert || emptied)) begin
       tick_visits[slice]++;
@@ -585,7 +591,13 @@ module qrl_tb;
         saturated_reinserts[slice] += tick_reinserts[slice];
         saturated_visits[slice] += tick_visits[slice];
         saturated_releases[slice] += tick_releases[slice];
+        if (tick_arrivals[slice] == 0) begin
+          quiet_ticks[slice]++;
+          quiet_reinserts[slice] += tick_reinserts[slice];
+          quiet_visits[slice] += tick_visits[slice];
+        end
       end
+      tick_arrivals[slice] = 0;
       tick_reinserts[slice] = 0;
       tick_visits[slice] = 0;
       tick_releases[slice] = 0;
@@ -597,16 +609,20 @@ module qrl_tb;
     if (rst_n) begin
       watch_visits(0, dut.u_slice0.u_pipeline.charge_valid, dut.u_slice0.u_pipeline.charge_type,
                    dut.u_slice0.u_pipeline.release_match, dut.u_slice0.u_pipeline.next_insert_valid,
-                   dut.u_slice0.u_pipeline.next_free_second_valid, dut.u_slice0.tick, dut.u_slice0.u_visitor.lag);
+                   dut.u_slice0.u_pipeline.next_free_second_valid, dut.u_slice0.u_pipeline.arrival_take,
+                   dut.u_slice0.tick, dut.u_slice0.u_visitor.lag);
       watch_visits(1, dut.u_slice1.u_pipeline.charge_valid, dut.u_slice1.u_pipeline.charge_type,
                    dut.u_slice1.u_pipeline.release_match, dut.u_slice1.u_pipeline.next_insert_valid,
-                   dut.u_slice1.u_pipeline.next_free_second_valid, dut.u_slice1.tick, dut.u_slice1.u_visitor.lag);
+                   dut.u_slice1.u_pipeline.next_free_second_valid, dut.u_slice1.u_pipeline.arrival_take,
+                   dut.u_slice1.tick, dut.u_slice1.u_visitor.lag);
       watch_visits(2, dut.u_slice2.u_pipeline.charge_valid, dut.u_slice2.u_pipeline.charge_type,
                    dut.u_slice2.u_pipeline.release_match, dut.u_slice2.u_pipeline.next_insert_valid,
-                   dut.u_slice2.u_pipeline.next_free_second_valid, dut.u_slice2.tick, dut.u_slice2.u_visitor.lag);
+                   dut.u_slice2.u_pipeline.next_free_second_valid, dut.u_slice2.u_pipeline.arrival_take,
+                   dut.u_slice2.tick, dut.u_slice2.u_visitor.lag);
       watch_visits(3, dut.u_slice3.u_pipeline.charge_valid, dut.u_slice3.u_pipeline.charge_type,
                    dut.u_slice3.u_pipeline.release_match, dut.u_slice3.u_pipeline.next_insert_valid,
-                   dut.u_slice3.u_pipeline.next_free_second_valid, dut.u_slice3.tick, dut.u_slice3.u_visitor.lag);
+                   dut.u_slice3.u_pipeline.next_free_second_valid, dut.u_slice3.u_pipeline.arrival_take,
+                   dut.u_slice3.tick, dut.u_slice3.u_visitor.lag);
     end
   end
 
@@ -1939,8 +1955,14 @@ module qrl_tb;
     longint reinserts_before;
     longint visits_before;
     longint releases_before;
+    longint quiet_before;
+    longint quiet_reinserts_before;
+    longint quiet_visits_before;
     longint ticks;
     ticks_before = saturated_ticks[0];
+    quiet_before = quiet_ticks[0];
+    quiet_reinserts_before = quiet_reinserts[0];
+    quiet_visits_before = quiet_visits[0];
     releases_before = saturated_releases[0];
     reinserts_before = saturated_reinserts[0];
     visits_before = saturated_visits[0];
@@ -1960,6 +1982,13 @@ module qrl_tb;
     end else begin
       fail("the visitor of slice 0 never fell two slots behind under overload");
     end
+    ticks = quiet_ticks[0] - quiet_before;
+    $display("FIGURE %soverload_quiet_ticks %0d", prefix, ticks);
+    if (ticks > 0) begin
+      $display("FIGURE %soverload_quiet_reinserting_visits_per_tick %0.1f", prefix,
+               real'(quiet_reinserts[0] - quiet_reinserts_before) / ticks);
+      $display("FIGURE %soverload_quiet_visits_per_tick %0.1f", prefix, real'(quiet_visits[0] - quiet_visits_before) / ticks);
+    end
     report_allowance(handles, 0, prefix);
   endtask
 
@@ -1969,7 +1998,7 @@ module qrl_tb;
     pass_enable = 1;
     measure_overload(120, "");
 
-    // The same at the default prescaler, where the specification states the visits a tick can hold
+    // The same at the default prescaler of 64
     set_prescaler(PRESCALER_DEFAULT);
     measure_overload(0, "prescaler64_");
     set_prescaler(16);

@@ -483,6 +483,149 @@ module qrl_tb;
     end
   endfunction
 
+  // Pool shortage of each slice
+  // The slices are probed inside, because arr_ready also falls for a held arrival's second cycle and for a release
+  // that takes the issue slot. A cycle counts when an arrival waits at the pipeline and the allocator offers fewer
+  // entries than it needs.
+  longint pool_short_cycles[SLICE_COUNT];
+
+  function automatic bit pool_short(logic arrival_valid, logic kind, logic [4:0] available, logic [1:0] need);
+    return arrival_valid && !kind && available < 5'(need);
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (pool_short(dut.u_slice0.u_pipeline.arrival_valid, dut.u_slice0.u_pipeline.arrival_data[63],
+                     dut.u_slice0.u_pipeline.pool_available, dut.u_slice0.u_pipeline.arrival_need)) pool_short_cycles[0]++;
+      if (pool_short(dut.u_slice1.u_pipeline.arrival_valid, dut.u_slice1.u_pipeline.arrival_data[63],
+                     dut.u_slice1.u_pipeline.pool_available, dut.u_slice1.u_pipeline.arrival_need)) pool_short_cycles[1]++;
+      if (pool_short(dut.u_slice2.u_pipeline.arrival_valid, dut.u_slice2.u_pipeline.arrival_data[63],
+                     dut.u_slice2.u_pipeline.pool_available, dut.u_slice2.u_pipeline.arrival_need)) pool_short_cycles[2]++;
+      if (pool_short(dut.u_slice3.u_pipeline.arrival_valid, dut.u_slice3.u_pipeline.arrival_data[63],
+                     dut.u_slice3.u_pipeline.pool_available, dut.u_slice3.u_pipeline.arrival_need)) pool_short_cycles[3]++;
+    end
+  end
+
+  // Releases discarded because an append wrote their entry after the visitor read it
+  // Seen inside each slice: the charge stage drops such a release and retries it, which shows at no port. The closest
+  // approach records, over every pool write, the fewest cycles since the visitor last read that entry.
+  longint stale_discards[SLICE_COUNT];
+  longint stale_closest = -1;
+  longint stale_closest_read;
+  longint stale_closest_release;
+  int stale_closest_slice;
+  int stale_closest_entry;
+  longint pool_read_cycle[SLICE_COUNT][1024];
+  longint pool_release_cycle[SLICE_COUNT][1024];
+
+  function automatic void watch_pool(int slice, logic charge_valid, logic [2:0] charge_type, logic charge_stale,
+                                     logic [9:0] charge_head, logic write_valid, logic [9:0] write_index,
+                                     logic read_grant, logic [9:0] read_index);
+    longint distance;
+    if (charge_valid && charge_type == 3'd3) begin
+      pool_release_cycle[slice][charge_head] = cycle;
+      if (charge_stale || (write_valid && write_index == charge_head)) stale_discards[slice]++;
+    end
+    if (write_valid && pool_read_cycle[slice][write_index] > 0) begin
+      distance = cycle - pool_read_cycle[slice][write_index];
+      if (stale_closest < 0 || distance < stale_closest) begin
+        stale_closest = distance;
+        stale_closest_read = pool_read_cycle[slice][write_index];
+        stale_closest_release = pool_release_cycle[slice][write_index];
+        stale_closest_slice = slice;
+        stale_closest_entry = write_index;
+      end
+    end
+    if (read_grant) pool_read_cycle[slice][read_index] = cycle;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      watch_pool(0, dut.u_slice0.u_pipeline.charge_valid, dut.u_slice0.u_pipeline.charge_type,
+                 dut.u_slice0.u_pipeline.charge_stale, dut.u_slice0.u_pipeline.charge_head_pointer,
+                 dut.u_slice0.u_pipeline.write_pool_valid, dut.u_slice0.u_pipeline.write_pool_index,
+                 dut.u_slice0.pool_read_grant, dut.u_slice0.pool_read_index);
+      watch_pool(1, dut.u_slice1.u_pipeline.charge_valid, dut.u_slice1.u_pipeline.charge_type,
+                 dut.u_slice1.u_pipeline.charge_stale, dut.u_slice1.u_pipeline.charge_head_pointer,
+                 dut.u_slice1.u_pipeline.write_pool_valid, dut.u_slice1.u_pipeline.write_pool_index,
+                 dut.u_slice1.pool_read_grant, dut.u_slice1.pool_read_index);
+      watch_pool(2, dut.u_slice2.u_pipeline.charge_valid, dut.u_slice2.u_pipeline.charge_type,
+                 dut.u_slice2.u_pipeline.charge_stale, dut.u_slice2.u_pipeline.charge_head_pointer,
+                 dut.u_slice2.u_pipeline.write_pool_valid, dut.u_slice2.u_pipeline.write_pool_index,
+                 dut.u_slice2.pool_read_grant, dut.u_slice2.pool_read_index);
+      watch_pool(3, dut.u_slice3.u_pipeline.charge_valid, dut.u_slice3.u_pipeline.charge_type,
+                 dut.u_slice3.u_pipeline.charge_stale, dut.u_slice3.u_pipeline.charge_head_pointer,
+                 dut.u_slice3.u_pipeline.write_pool_valid, dut.u_slice3.u_pipeline.write_pool_index,
+                 dut.u_slice3.pool_read_grant, dut.u_slice3.pool_read_index);
+    end
+  end
+
+  // Visits of each slice in ticks when the visitor is behind
+  // Seen inside the slice: a visit ends in the charge stage with a reinsert or with the list emptied. A tick counts as
+  // saturated when the visitor was at least two slots behind both at its start and at its end, and as quiet as well
+  // when no arrival issued into the slice's pipeline during it.
+  longint saturated_ticks[SLICE_COUNT];
+  longint saturated_reinserts[SLICE_COUNT];
+  longint saturated_visits[SLICE_COUNT];
+  longint saturated_releases[SLICE_COUNT];
+  longint tick_reinserts[SLICE_COUNT];
+  longint tick_visits[SLICE_COUNT];
+  longint tick_releases[SLICE_COUNT];
+  longint tick_arrivals[SLICE_COUNT];
+  longint quiet_ticks[SLICE_COUNT];
+  longint quiet_reinserts[SLICE_COUNT];
+  longint quiet_visits[SLICE_COUNT];
+  int last_lag[SLICE_COUNT];
+
+  function automatic void watch_visits(int slice, logic charge_valid, logic [2:0] charge_type, logic release_match,
+                                       logic insert, logic emptied, logic arrival, logic tick, logic [11:0] lag);
+    if (arrival) tick_arrivals[slice]++;
+    if (charge_valid && charge_type == 3'd3) tick_releases[slice]++;
+    if (charge_valid && charge_type == 3'd3 && release_match && (insert || emptied)) begin
+      tick_visits[slice]++;
+      if (insert) tick_reinserts[slice]++;
+    end
+    if (tick) begin
+      if (last_lag[slice] >= 2 && !lag[11] && lag >= 2) begin
+        saturated_ticks[slice]++;
+        saturated_reinserts[slice] += tick_reinserts[slice];
+        saturated_visits[slice] += tick_visits[slice];
+        saturated_releases[slice] += tick_releases[slice];
+        if (tick_arrivals[slice] == 0) begin
+          quiet_ticks[slice]++;
+          quiet_reinserts[slice] += tick_reinserts[slice];
+          quiet_visits[slice] += tick_visits[slice];
+        end
+      end
+      tick_arrivals[slice] = 0;
+      tick_reinserts[slice] = 0;
+      tick_visits[slice] = 0;
+      tick_releases[slice] = 0;
+      last_lag[slice] = lag[11] ? 0 : int'(lag);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      watch_visits(0, dut.u_slice0.u_pipeline.charge_valid, dut.u_slice0.u_pipeline.charge_type,
+                   dut.u_slice0.u_pipeline.release_match, dut.u_slice0.u_pipeline.next_insert_valid,
+                   dut.u_slice0.u_pipeline.next_free_second_valid, dut.u_slice0.u_pipeline.arrival_take,
+                   dut.u_slice0.tick, dut.u_slice0.u_visitor.lag);
+      watch_visits(1, dut.u_slice1.u_pipeline.charge_valid, dut.u_slice1.u_pipeline.charge_type,
+                   dut.u_slice1.u_pipeline.release_match, dut.u_slice1.u_pipeline.next_insert_valid,
+                   dut.u_slice1.u_pipeline.next_free_second_valid, dut.u_slice1.u_pipeline.arrival_take,
+                   dut.u_slice1.tick, dut.u_slice1.u_visitor.lag);
+      watch_visits(2, dut.u_slice2.u_pipeline.charge_valid, dut.u_slice2.u_pipeline.charge_type,
+                   dut.u_slice2.u_pipeline.release_match, dut.u_slice2.u_pipeline.next_insert_valid,
+                   dut.u_slice2.u_pipeline.next_free_second_valid, dut.u_slice2.u_pipeline.arrival_take,
+                   dut.u_slice2.tick, dut.u_slice2.u_visitor.lag);
+      watch_visits(3, dut.u_slice3.u_pipeline.charge_valid, dut.u_slice3.u_pipeline.charge_type,
+                   dut.u_slice3.u_pipeline.release_match, dut.u_slice3.u_pipeline.next_insert_valid,
+                   dut.u_slice3.u_pipeline.next_free_second_valid, dut.u_slice3.u_pipeline.arrival_take,
+                   dut.u_slice3.tick, dut.u_slice3.u_visitor.lag);
+    end
+  end
+
   // Ports, once a cycle
   always @(posedge clk) begin
     cycle++;
@@ -884,14 +1027,14 @@ module qrl_tb;
     drain(2000, "single QP");
   endtask
 
-  // Mantissa 16 + profile, shifts 0 to 10 spread over the profiles, bursts of about 40 ticks
-  function automatic int profile_rate_of(int profile);
-    return (16 + profile) << ((profile * 5) % 11);
+  // Mantissa 16 + variant, shifts 0 to 10 spread over the variants, bursts of about 40 ticks
+  function automatic int profile_rate_of(int variant);
+    return (16 + variant) << ((variant * 5) % 11);
   endfunction
 
-  function automatic int profile_burst_of(int profile);
+  function automatic int profile_burst_of(int variant);
     int burst;
-    burst = profile_rate_of(profile) * 40 / 128;
+    burst = profile_rate_of(variant) * 40 / 128;
     return burst < 4 ? 4 : burst > 511 ? 511 : burst;
   endfunction
 
@@ -1021,32 +1164,33 @@ module qrl_tb;
     end
     drain(2000, "reinsert delay");
 
-    // Every other profile of every slice, each with its own shift: a full bucket's shortfall waits about 40 ticks
-    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
-      for (int profile = 1; profile < PROFILE_COUNT; profile++) begin
-        if (profile != 4 && profile != 5) begin
-          set_profile(slice, profile, profile_rate_of(profile), profile_burst_of(profile));
-          set_qp(slice + 4 * (200 + profile), profile);
+    // Fifteen settings, each with its own shift from 0 to 10, taken in turns through profiles 1 and up of every slice:
+    // a full bucket's shortfall waits about 40 ticks
+    for (int first = 1; first < 16; first += PROFILE_COUNT - 1) begin
+      int last;
+      last = first + PROFILE_COUNT - 2 < 15 ? first + PROFILE_COUNT - 2 : 15;
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        for (int variant = first; variant <= last; variant++) begin
+          set_profile(slice, 1 + variant - first, profile_rate_of(variant), profile_burst_of(variant));
+          set_qp(slice + 4 * (200 + variant), 1 + variant - first);
         end
       end
-    end
-    cycles(64);
-    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
-      for (int profile = 1; profile < PROFILE_COUNT; profile++) begin
-        if (profile != 4 && profile != 5) begin
+      cycles(64);
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        for (int variant = first; variant <= last; variant++) begin
           int burst;
           int cover_ticks;
           int wait_ticks;
-          burst = profile_burst_of(profile);
-          cover_ticks = int'(exact_ticks(longint'(burst) * 128, profile_rate_of(profile)));
-          wait_ticks = int'(ticks_for(longint'(burst) * 128, profile_rate_of(profile)));
-          void'(send(slice + 4 * (200 + profile), 160 + 16 * slice + profile, burst * 16, 0, 0, 40));
-          void'(send(slice + 4 * (200 + profile), 160 + 16 * slice + profile, burst * 16, 0, (cover_ticks - 1) * 16 + 1,
+          burst = profile_burst_of(variant);
+          cover_ticks = int'(exact_ticks(longint'(burst) * 128, profile_rate_of(variant)));
+          wait_ticks = int'(ticks_for(longint'(burst) * 128, profile_rate_of(variant)));
+          void'(send(slice + 4 * (200 + variant), 160 + 16 * slice + variant, burst * 16, 0, 0, 40));
+          void'(send(slice + 4 * (200 + variant), 160 + 16 * slice + variant, burst * 16, 0, (cover_ticks - 1) * 16 + 1,
                      (wait_ticks + 2) * 16 + 60));
         end
       end
+      drain(2000, "reinsert delay of every profile");
     end
-    drain(2000, "reinsert delay of every profile");
 
     // Tokens across a wrap of now: 4,116 ticks after the charge only the sweep has filled the buckets
     for (int slice = 0; slice < SLICE_COUNT; slice++) begin
@@ -1090,8 +1234,8 @@ module qrl_tb;
     // read must still show the debt and the second, after the fourth tick, exactly the burst. The later rounds charge
     // 14,352 B, which leaves the tokens at exactly -7 x 2^14, a carry boundary that the longest descriptor misses.
     for (int slice = 0; slice < SLICE_COUNT; slice++) begin
-      set_profile(slice, 8, RATE_DEFAULT, 1);
-      set_qp(48 + slice, 8);
+      set_profile(slice, PROFILE_COUNT - 1, RATE_DEFAULT, 1);
+      set_qp(48 + slice, PROFILE_COUNT - 1);
     end
     set_prescaler(16);
     for (int round = 0; round < 3; round++) begin
@@ -1202,9 +1346,9 @@ module qrl_tb;
 
     refused_opcode = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 3, 6, 0, 1, 0, 2, 2};
     refused_target = '{1, 1, 1, 1, 3, 3, 2, 0, 0, 1, 2, 3, 1, 2, 4, 7, 1, 0, 3};
-    refused_index  = '{40, 40, 41, 42, 1, 64 + 2, 9, 0, 0, 43, 10, 5, 3, 4, 0, 0, 300, 0, 5};
+    refused_index  = '{40, 40, 41, 42, 1, PROFILE_COUNT * 4 + 2, 9, 0, 0, 43, 10, 5, 3, 4, 0, 0, 300, 0, 5};
     refused_data   = '{bucket_data(0, 600), bucket_data(20000, 0), bucket_data(8, 94), bucket_data(1, 1007),
-                       bucket_data(0, 5), bucket_data(5000, 50), 32'd16, 32'd15, 32'd0, 32'h0200_0000 | bucket_data(20000, 600),
+                       bucket_data(0, 5), bucket_data(5000, 50), 32'(PROFILE_COUNT), 32'd15, 32'd0, 32'h0200_0000 | bucket_data(20000, 600),
                        32'd32, bucket_data(20000, 600) | 32'h8000_0000, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
 
     for (int step = 0; step < 2400; step++) begin
@@ -1551,6 +1695,48 @@ module qrl_tb;
     end
   endtask
 
+  // Appends racing the visitor's read-ahead, on every slice
+  // Six descriptors of length 0 wait behind a 1,024 B one, so the visit after the debt releases them back to back and
+  // the visitor reads up to four entries ahead of the release. Four more arrive back to back on the same QP, the first
+  // one cycle later in each round, so across the rounds their appends land on every cycle from before that visit to
+  // after it. In odd rounds they are 16 B long on a tenant with a 16 B burst, so three of them are held and each
+  // writes a hold entry and then itself. An append that writes an entry already read for a release must have that
+  // release discarded and repeated.
+  task automatic race_read_ahead();
+    int anchor;
+    int first_release;
+    longint start;
+    anchor = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+      if (anchor > 0 && deliver_cycle_of.exists(anchor)) begin
+        start = deliver_cycle_of[anchor]
+              + model.prescaler * ((cycle + 32 - deliver_cycle_of[anchor]) / model.prescaler + 1);
+        while (cycle < start) @(negedge clk);
+      end
+
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        void'(send(1920 + slice, 40 + slice, 1024));
+      end
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        for (int position = 0; position < 6; position++) begin
+          if (slice == 0 && position == 0) begin
+            first_release = send(1920 + slice, 40 + slice, 0, 0, 6 * model.prescaler);
+          end else begin
+            void'(send(1920 + slice, 40 + slice, 0, 0, 6 * model.prescaler));
+          end
+        end
+      end
+      for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+        for (int position = 0; position < 4; position++) begin
+          void'(send(1920 + slice, offset % 2 == 0 ? 40 + slice : 56 + slice, offset % 2 == 0 ? 0 : 16,
+                     slice == 0 && position == 0 ? 60 + offset : 0));
+        end
+      end
+      drain(800, "appends racing the read-ahead");
+      anchor = first_release;
+    end
+  endtask
+
   // Arrivals on a QP while the visitor drains it, and wheel traffic on one bank
   task automatic test_review();
     int qp;
@@ -1577,13 +1763,27 @@ module qrl_tb;
     end
 
     for (int slice = 0; slice < SLICE_COUNT; slice++) begin
-      set_profile(slice, 9, 1024, 8);
-      set_qp(1920 + slice, 9);
+      set_profile(slice, 5, 1024, 8);
+      set_qp(1920 + slice, 5);
       set_tenant(48 + slice, 64, 1);
     end
     cycles(64);
     sweep_tail_appends(40, 0);
     sweep_tail_appends(48, 16);
+
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_tenant(56 + slice, 64, 1);
+    end
+    race_read_ahead();
+    $display("FIGURE stale_read_discards %0d", stale_discards[0] + stale_discards[1] + stale_discards[2] + stale_discards[3]);
+    $display("FIGURE stale_read_closest_cycles %0d", stale_closest);
+    if (stale_closest >= 0) begin
+      $display("  closest: slice %0d entry %0d read for a release in cycle %0d, released in cycle %0d, written by an append %0d cycles after the read",
+               stale_closest_slice, stale_closest_entry, stale_closest_read, stale_closest_release, stale_closest);
+    end
+    if (stale_discards[0] + stale_discards[1] + stale_discards[2] + stale_discards[3] == 0) begin
+      fail("no release was discarded for an entry that an append wrote after the visitor read it");
+    end
 
     set_profile(0, 1, 64, 4);
     for (int index = 1; index <= 32; index++) begin
@@ -1686,26 +1886,122 @@ module qrl_tb;
     wait (offers.size() == 0);
   endtask
 
-  task automatic report_lag(int handles[$]);
+  task automatic report_lag(int handles[$], string prefix = "");
     longint lag;
     longint worst_lag;
     worst_lag = 0;
     foreach (handles[index]) begin
       if (deliver_cycle_of.exists(handles[index])) begin
-        lag = (deliver_cycle_of[handles[index]] - accept_cycle_of[handles[4 * (index / 4)]] - 13 - (index % 4) * 16) / 16;
+        lag = (deliver_cycle_of[handles[index]] - accept_cycle_of[handles[4 * (index / 4)]] - 13
+               - (index % 4) * model.prescaler) / model.prescaler;
         if (lag > worst_lag) worst_lag = lag;
       end
     end
-    $display("FIGURE wheel_lag_ticks %0d", worst_lag);
+    $display("FIGURE %swheel_lag_ticks %0d", prefix, worst_lag);
+  endtask
+
+  // What the lag costs: each QP's delivery against its bucket from its first arrival to its last delivery, and the
+  // slice's delivery against the sum of those allowances over the whole run
+  task automatic report_allowance(int handles[$], int slice, string prefix);
+    longint first;
+    longint last;
+    longint window;
+    longint ticks;
+    longint delivered;
+    longint allowance;
+    longint total_delivered;
+    longint total_allowance;
+    longint share;
+    longint share_min;
+    longint share_max;
+    int qp;
+    first = -1;
+    last = 0;
+    total_delivered = 0;
+    total_allowance = 0;
+    share_min = 100;
+    share_max = 0;
+    for (int index = 0; index < handles.size(); index += 4) begin
+      if (!deliver_cycle_of.exists(handles[index + 3])) continue;
+      qp = 4 * (128 + index / 4) + slice;
+      window = deliver_cycle_of[handles[index + 3]] - accept_cycle_of[handles[index]];
+      ticks = (window + model.prescaler - 1) / model.prescaler + 1;
+      delivered = 4 * 64;
+      allowance = longint'(model.qp_burst(qp)) * 16 + longint'(model.qp_rate(qp)) * ticks / 8;
+      share = delivered * 100 / allowance;
+      if (share < share_min) share_min = share;
+      if (share > share_max) share_max = share;
+      $display("  qp %0d delivered %0d B in %0d cycles (%0d ticks), allowance %0d B", qp, delivered, window, ticks,
+               allowance);
+      total_delivered += delivered;
+      total_allowance += allowance;
+      if (first < 0 || accept_cycle_of[handles[index]] < first) first = accept_cycle_of[handles[index]];
+      if (deliver_cycle_of[handles[index + 3]] > last) last = deliver_cycle_of[handles[index + 3]];
+    end
+    if (first < 0) begin
+      fail("no overload QP was delivered");
+      return;
+    end
+    $display("FIGURE %soverload_qp_share_of_allowance_min_percent %0d", prefix, share_min);
+    $display("FIGURE %soverload_qp_share_of_allowance_max_percent %0d", prefix, share_max);
+    $display("FIGURE %soverload_delivered_bytes_per_kcycle %0d", prefix, total_delivered * 1000 / (last - first));
+    $display("FIGURE %soverload_allowed_bytes_per_kcycle %0d", prefix, total_allowance * 1000 / (last - first));
+  endtask
+
+  // Backlog on slice 0, with the visits a tick measured while the visitor is behind
+  task automatic measure_overload(int allowance, string prefix);
+    int handles[$];
+    longint ticks_before;
+    longint reinserts_before;
+    longint visits_before;
+    longint releases_before;
+    longint quiet_before;
+    longint quiet_reinserts_before;
+    longint quiet_visits_before;
+    longint ticks;
+    ticks_before = saturated_ticks[0];
+    quiet_before = quiet_ticks[0];
+    quiet_reinserts_before = quiet_reinserts[0];
+    quiet_visits_before = quiet_visits[0];
+    releases_before = saturated_releases[0];
+    reinserts_before = saturated_reinserts[0];
+    visits_before = saturated_visits[0];
+    build_overload(handles, allowance);
+    drain(8000, "wheel overload");
+    report_lag(handles, prefix);
+
+    ticks = saturated_ticks[0] - ticks_before;
+    $display("FIGURE %soverload_prescaler %0d", prefix, model.prescaler);
+    $display("FIGURE %soverload_saturated_ticks %0d", prefix, ticks);
+    if (ticks > 0) begin
+      $display("FIGURE %soverload_reinserting_visits_per_tick %0.1f", prefix,
+               real'(saturated_reinserts[0] - reinserts_before) / ticks);
+      $display("FIGURE %soverload_visits_per_tick %0.1f", prefix, real'(saturated_visits[0] - visits_before) / ticks);
+      $display("FIGURE %soverload_release_ops_per_tick %0.1f", prefix,
+               real'(saturated_releases[0] - releases_before) / ticks);
+    end else begin
+      fail("the visitor of slice 0 never fell two slots behind under overload");
+    end
+    ticks = quiet_ticks[0] - quiet_before;
+    $display("FIGURE %soverload_quiet_ticks %0d", prefix, ticks);
+    if (ticks > 0) begin
+      $display("FIGURE %soverload_quiet_reinserting_visits_per_tick %0.1f", prefix,
+               real'(quiet_reinserts[0] - quiet_reinserts_before) / ticks);
+      $display("FIGURE %soverload_quiet_visits_per_tick %0.1f", prefix, real'(quiet_visits[0] - quiet_visits_before) / ticks);
+    end
+    report_allowance(handles, 0, prefix);
   endtask
 
   task automatic test_overload();
     int handles[$];
     set_prescaler(16);
     pass_enable = 1;
-    build_overload(handles, 120);
-    drain(8000, "wheel overload");
-    report_lag(handles);
+    measure_overload(120, "");
+
+    // The same at the default prescaler of 64
+    set_prescaler(PRESCALER_DEFAULT);
+    measure_overload(0, "prescaler64_");
+    set_prescaler(16);
 
     // The same on the other slices, each with its own visitor contexts
     for (int slice = 1; slice < SLICE_COUNT; slice++) begin
@@ -1906,6 +2202,11 @@ module qrl_tb;
     int second;
     int third;
     int control;
+    int probe;
+    int pending_tag;
+    int outstanding_peak;
+    bit streaming;
+    longint short_before;
     longint late;
     longint span;
     longint in_rate;
@@ -1918,23 +2219,63 @@ module qrl_tb;
     set_profile(1, 1, 32000, 500);
     set_qp(401, 1);
     cycles(64);
+
+    // A 16,000 B descriptor leaves QP 401 8,000 B in debt, two ticks of its rate. The 64 B descriptors behind it come
+    // two in three cycles, 683 B a tick against 4,000 B, so the bucket stays covered once the debt is repaid.
     default_max_latency = 0;
+    short_before = pool_short_cycles[1];
     void'(send(401, 40, 16000));
     for (int index = 0; index < 3000; index++) begin
       handles.push_back(send(401, 40, 64, index % 2));
     end
+
+    // The list must have drained by the end of the stream, so the next descriptor takes the fast path and a read
+    // right behind it finds the QP idle
+    probe = send(401, 40, 64, 0, 0, 0, 13);
+    pending_tag = request(0, 2, 401, 0);
+
+    outstanding_peak = 0;
+    streaming = 1;
+    fork
+      while (streaming) begin
+        @(negedge clk);
+        if (expected_by_qp[401].size() > outstanding_peak) outstanding_peak = expected_by_qp[401].size();
+      end
+    join_none
     drain(30000, "recovery");
+    streaming = 0;
     default_max_latency = 4000;
+
+    $display("FIGURE recovery_outstanding_peak %0d", outstanding_peak);
+    $display("FIGURE recovery_pool_short_cycles %0d", pool_short_cycles[1] - short_before);
+    if (pool_short_cycles[1] != short_before) begin
+      fail($sformatf("the pool of slice 1 ran short in %0d cycles while one QP recovered from debt (peak %0d descriptors outstanding)",
+                     pool_short_cycles[1] - short_before, outstanding_peak));
+    end
+
+    // 2,000 descriptors offered over 3,000 cycles. Their delivery span may differ from that by the change in latency
+    // between the first and the last, at most two ticks (the visit period and the tick after cover) and the 13-cycle
+    // path, 45 cycles at a prescaler of 16, so 10 per 1,000 cycles either side of the 667 offered.
     if (deliver_cycle_of.exists(handles[500]) && deliver_cycle_of.exists(handles[2500])) begin
       span = deliver_cycle_of[handles[2500]] - deliver_cycle_of[handles[500]];
       out_rate = 2000 * 1000 / span;
       span = accept_cycle_of[handles[2500]] - accept_cycle_of[handles[500]];
       in_rate = 2000 * 1000 / span;
+      $display("FIGURE recovery_offered_per_kcycle 667");
       $display("FIGURE recovery_in_per_kcycle %0d", in_rate);
       $display("FIGURE recovery_out_per_kcycle %0d", out_rate);
-      if (out_rate < in_rate) begin
-        note($sformatf("after recovery from debt the QP delivers %0d per 1,000 cycles against %0d offered", out_rate, in_rate));
+      if (out_rate < 667 - 10 || out_rate > 667 + 10) begin
+        fail($sformatf("after recovery from debt qp 401 delivers %0d per 1,000 cycles against 667 offered (%0d accepted), outside 10",
+                       out_rate, in_rate));
       end
+    end else begin
+      fail("the descriptors of the recovery window were not delivered");
+    end
+
+    if (!answers.exists(pending_tag)) begin
+      fail("no answer to the read of qp 401 after the stream");
+    end else if (answers[pending_tag][19]) begin
+      fail($sformatf("qp 401 still pending after the stream, read answered %h", answers[pending_tag]));
     end
 
     set_profile(0, 3, 4096, 512);

@@ -225,14 +225,18 @@ Second reading
      - high
      - An append that writes an entry that the visitor has already read
        discards that read, which is repeated after the write.
-     - Not reached. ``review`` sends two descriptors on a QP of every slice at
-       each of 64 consecutive cycles around the visit that empties its list,
-       once plainly and once with the first of them held, and checks order,
-       loss, duplication and contents. No append in any run wrote an entry that
-       the visitor had read, the discard branches stay uncovered, and a mutant
-       with the discard turned off survives the bench. The visitor in the RTL
-       stops reading ahead at the tail that it knows, so we have found no input
-       that reaches the case.
+     - Not reached, and ``review`` fails on it. The run sends four
+       descriptors back to back on a QP of every slice at each of 64
+       consecutive cycles around a visit that releases six entries read
+       ahead, with three of the four held in alternate rounds, and counts
+       the releases that the charge stage discards. The count is 0, and the
+       run fails on that cover check (figure ``stale_read_discards``). A
+       visit never reads the tail that it knows, an append writes only the
+       reserved tail or a newly taken entry, and an entry that the visitor
+       read returns to the free map only through its own release, so we have
+       found no input that reaches the case. The closest rewrite of an entry
+       after the visitor read it was 223 cycles later in ``review`` and 19
+       cycles in ``debt``.
    * - R4
      - A QP at 4,000 B/tick that once went into debt keeps a pending list
        while 64 B descriptors arrive at two in three cycles. Each arrival

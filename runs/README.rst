@@ -50,6 +50,9 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 36     qrl_top    5_1_grt         -191.0    -21,445     -80.1      0         n/a     74,517     top_route_3.rst
 37     qrl_slice  5_eco, 6_final  +3.3      0           +5.4       0         0       9,522      slice_route_4.rst
 38     qrl_top    6_final         -307.4    -42,447     -69.2      0         0       74,517     top_route_3.rst
+39     qrl_slice  3_place         -7.2      n/a         +11.7      n/a       n/a     8,622      slice_route_5.rst
+40     qrl_slice  4_cts           +2.6      0           +4.6       n/a       n/a     9,129      slice_route_5.rst
+41     qrl_slice  5_1_grt         -223.7    -5,601      -35.1      6         n/a     9,129      slice_route_5.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Runs 14 to 17 compare the stock ABC script with the delay mapping on the RTL of commit 9a6a313, and

@@ -36,7 +36,7 @@ name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and stitched by location after placement"
+reason = "scan flip-flops are swapped in and stitched by location after placement, and the stitch joins each slice's scan_in pins, which the RTL ties low, to the end of a top chain"

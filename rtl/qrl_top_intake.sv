@@ -119,15 +119,53 @@ module qrl_top_intake (
     end
   end
 
-  // Storage
+  // Storage ports, each loaded a cycle ahead from the next state, so that
+  // every register file pin is driven by a register of its own. Every word in
+  // the port register is written, even one that bypasses the FIFO, because
+  // the store decision waits on head_pop. Such a word lands in a free slot
+  // that the next store overwrites. The read port reads the word at the read
+  // pointer once it is stored, without waiting for the fetch. That bank never
+  // holds the head, so the early read changes nothing that the head shows.
+  logic [7:0] write_pointer_next;
+  logic [7:0] read_pointer_next;
+
+  assign write_pointer_next = store ? write_pointer + 8'd1 : write_pointer;
+  assign read_pointer_next = fetch ? read_pointer + 8'd1 : read_pointer;
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic       write_en;
+    logic [6:0] write_addr;
+    logic       read_en;
+    logic [6:0] read_addr;
+    logic       loaded;
+    logic       loaded_next;
+
+    // The bank shows the word at the read pointer until the fetch takes it
+    assign loaded_next = (read_en || loaded) && !fetch;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        write_en <= 1'b0;
+        write_addr <= '0;
+        read_en <= 1'b0;
+        read_addr <= '0;
+        loaded <= 1'b0;
+      end else begin
+        write_en <= port_next_valid && write_pointer_next[0] == 1'(bank);
+        write_addr <= write_pointer_next[7:1];
+        read_en <= !empty_next && read_pointer_next[0] == 1'(bank) && !loaded_next;
+        read_addr <= read_pointer_next[7:1];
+        loaded <= loaded_next;
+      end
+    end
+
     qrl_rf_128x64 u_storage (
       .clk        (clk),
-      .read_en    (fetch && read_pointer[0] == 1'(bank)),
-      .read_addr  (read_pointer[7:1]),
+      .read_en    (read_en),
+      .read_addr  (read_addr),
       .read_data  (bank_read_data[bank]),
-      .write_en   (store && write_pointer[0] == 1'(bank)),
-      .write_addr (write_pointer[7:1]),
+      .write_en   (write_en),
+      .write_addr (write_addr),
       .write_data (port_data),
       .write_mask ({64{1'b1}})
     );

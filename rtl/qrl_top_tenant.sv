@@ -137,7 +137,9 @@ module qrl_top_tenant
   endfunction
 
   logic       freeze;
+  logic       freeze_next;
   logic       issue_freeze;
+  logic       write_freeze;
   logic       side_read;
   logic       read_valid;
   logic [2:0] read_class;
@@ -258,14 +260,19 @@ module qrl_top_tenant
     end
   end
 
-  // Issue
+  // Issue, first as if the stage were not frozen
+  logic       head_pop_open;
+  logic       issue_sweep_open;
+  logic       side_read_open;
   logic       issue_valid;
   logic [2:0] issue_class;
   logic [7:0] issue_tenant;
   logic       issue_read;
 
-  assign head_pop = init_done && !issue_freeze && head_valid && !sweep_turn;
-  assign issue_sweep = init_done && !issue_freeze && sweep_pending && (sweep_turn || !head_valid);
+  assign head_pop_open = init_done && head_valid && !sweep_turn;
+  assign issue_sweep_open = init_done && sweep_pending && (sweep_turn || !head_valid);
+  assign head_pop = head_pop_open && !issue_freeze;
+  assign issue_sweep = issue_sweep_open && !issue_freeze;
   assign issue_valid = head_pop || issue_sweep;
   assign issue_class = issue_sweep ? CLASS_SWEEP : head_class;
   assign issue_tenant = issue_sweep ? sweep_tenant : head_tenant;
@@ -286,7 +293,7 @@ module qrl_top_tenant
   logic sweep_address;
 
   assign head_reads = !head_data[DESC_KIND] || head_target == TARGET_TENANT;
-  assign sweep_address = issue_sweep || side_read;
+  assign sweep_address = issue_sweep_open || side_read_open;
 
   // Tenant words
   logic [63:0] bank_read_data [2];
@@ -297,21 +304,31 @@ module qrl_top_tenant
   logic        side_write;
   logic [7:0]  side_tenant;
   logic [63:0] side_word;
-  logic        bank_write;
+  logic [1:0]  bank_write;
   logic [6:0]  bank_write_address;
   logic [63:0] bank_write_word;
 
-  assign bank_write = init_busy || store_write || side_write;
-  assign bank_write_address = init_busy ? init_address : (store_write ? store_tenant[7:1] : side_tenant[7:1]);
-  assign bank_write_word = init_busy ? INIT_WORD : (store_write ? store_word : side_word);
-
+  // Each bank has its own copy of the freeze for its read enable, kept apart
+  // in synthesis, so the enable is not behind the issue logic's loads.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic read_freeze;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        read_freeze <= 1'b0;
+      end else begin
+        read_freeze <= freeze_next;
+      end
+    end
+
     qrl_rf_128x64 u_words (
       .clk        (clk),
-      .read_en    (sweep_address ? sweep_tenant[0] == 1'(bank) : head_pop && head_reads && head_tenant[0] == 1'(bank)),
+      .read_en    (!read_freeze && (sweep_address ? sweep_tenant[0] == 1'(bank)
+                                                  : head_pop_open && head_reads && head_tenant[0] == 1'(bank))),
       .read_addr  (sweep_address ? sweep_tenant[7:1] : head_tenant[7:1]),
       .read_data  (bank_read_data[bank]),
-      .write_en   (bank_write && (init_busy || (store_write ? store_tenant[0] : side_tenant[0]) == 1'(bank))),
+      .write_en   (bank_write[bank]),
       .write_addr (bank_write_address),
       .write_data (bank_write_word),
       .write_mask ({64{1'b1}})
@@ -708,15 +725,14 @@ module qrl_top_tenant
   end
 
   // A word whose follower is charged in this cycle is written by the follower.
-  assign store_write = store_valid && !(!freeze && refill_valid && refill_follows);
+  assign store_write = store_valid && !(!write_freeze && refill_valid && refill_follows);
 
   // The freeze is registered from the next state of the stage and of the
   // dispatch buffers, because it fans out to every register of the stage. A
   // held descriptor stays one extra cycle while dispatch multiplies its hold.
-  // The issue logic has its own copy, kept apart in synthesis, so the read
-  // ports are not behind the buffer tree of the stage enables.
-  logic freeze_next;
-
+  // The issue logic and the bank write port have copies of their own, kept
+  // apart in synthesis, so they are not behind the buffer tree of the stage
+  // enables.
   assign freeze_next = waiting_next || (valid_next && (charge_load && held_next || !target_ready_next[target_next]));
 
   (* keep *)
@@ -724,9 +740,11 @@ module qrl_top_tenant
     if (!reset_n) begin
       freeze <= 1'b0;
       issue_freeze <= 1'b0;
+      write_freeze <= 1'b0;
     end else begin
       freeze <= freeze_next;
       issue_freeze <= freeze_next;
+      write_freeze <= freeze_next;
     end
   end
 
@@ -790,9 +808,11 @@ module qrl_top_tenant
   sum_t               side_over;
   logic [16:0]        side_ceiling;
   logic [7:0]         side_check;
+  logic [63:0]        side_result;
 
-  assign side_read = init_done && !issue_freeze && sweep_pending && side_stage == 3'd0 && !issue_sweep
-                     && !(head_pop && head_reads && !head_follows);
+  assign side_read_open = init_done && sweep_pending && side_stage == 3'd0 && !issue_sweep_open
+                          && !(head_pop_open && head_reads && !head_follows);
+  assign side_read = side_read_open && !issue_freeze;
   assign side_check = side_stage == 3'd0 ? sweep_tenant : side_tenant;
   assign side_conflict = (issue_read && issue_tenant == side_check)
                          || (read_valid && read_class <= CLASS_TOKENS && read_tenant == side_check)
@@ -806,31 +826,40 @@ module qrl_top_tenant
   assign side_over = add_three(side_refilled.sum, side_refilled.carry, ~sum_t'(side_ceiling), 1'b1);
   assign side_ceiling = {side_burst, 7'd0};
   assign side_write = side_stage == 3'd4 && side_live && !init_busy && !store_write;
+  assign side_result = {side_over[SUM_BITS-1] ? side_sum[26:0] : 27'(side_ceiling), side_last, side_rate, side_burst};
+
+  logic [2:0] side_stage_next;
+  logic       side_live_next;
+
+  always_comb begin
+    side_stage_next = side_stage;
+    side_live_next = side_live && !side_conflict;
+    case (side_stage)
+      3'd0: begin
+        side_live_next = side_live;
+        if (side_read) begin
+          side_stage_next = 3'd1;
+          side_live_next = !side_conflict;
+        end
+      end
+      3'd4: begin
+        if (side_write || !side_live || side_conflict) begin
+          side_stage_next = 3'd0;
+        end
+      end
+      default: begin
+        side_stage_next = side_stage + 3'd1;
+      end
+    endcase
+    if (!reset_n) begin
+      side_stage_next = 3'd0;
+      side_live_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      side_stage <= 3'd0;
-      side_live <= 1'b0;
-    end else begin
-      case (side_stage)
-        3'd0: begin
-          if (side_read) begin
-            side_stage <= 3'd1;
-            side_live <= !side_conflict;
-          end
-        end
-        3'd4: begin
-          if (side_write || !side_live || side_conflict) begin
-            side_stage <= 3'd0;
-          end
-          side_live <= side_live && !side_conflict;
-        end
-        default: begin
-          side_stage <= side_stage + 3'd1;
-          side_live <= side_live && !side_conflict;
-        end
-      endcase
-    end
+    side_stage <= side_stage_next;
+    side_live <= side_live_next;
   end
 
   always_ff @(posedge clk) begin
@@ -848,8 +877,65 @@ module qrl_top_tenant
       side_refilled <= refill_rows(side_tokens, side_elapsed, side_rate, '0);
     end
     if (side_stage == 3'd3) begin
-      side_word <= {side_over[SUM_BITS-1] ? side_sum[26:0] : 27'(side_ceiling), side_last, side_rate, side_burst};
+      side_word <= side_result;
     end
+  end
+
+  // Bank write port, loaded a cycle ahead from the next state of the stage and
+  // the sweep, so that only the enables wait for the next freeze. A stored
+  // word with a follower behind it in a frozen stage is not written while the
+  // sweep is in its last two stages, because the follower rewrites it and
+  // nothing reads during a freeze. The data and address select then follows
+  // from registers alone. The sweep writes only from its last stage, which
+  // holds its tenant.
+  logic        init_busy_next;
+  logic [6:0]  init_address_next;
+  logic        store_valid_next;
+  logic [7:0]  store_tenant_next;
+  logic [63:0] store_word_next;
+  logic        follows_next;
+  logic        store_write_next;
+  logic        store_select_next;
+  logic        store_enable_next;
+  logic [63:0] side_word_next;
+  logic        side_ready_next;
+  logic        side_write_next;
+  logic        side_due;
+
+  assign init_busy_next = !reset_n || init_busy && init_address != 7'd127;
+  assign init_address_next = !reset_n ? '0 : init_address + 7'(init_busy);
+
+  assign store_valid_next = reset_n && (write_freeze ? store_valid : refill_valid && refill_class <= CLASS_TOKENS);
+  assign store_tenant_next = write_freeze ? store_tenant : refill_tenant;
+  assign follows_next = reset_n && (write_freeze ? refill_valid && refill_follows : read_valid && read_follows);
+
+  always_comb begin
+    store_word_next = store_word;
+    store_word_next[TW_TOKENS_HI:TW_TOKENS_LO] = new_tokens;
+    store_word_next[TW_LAST_HI:TW_LAST_LO] = time_now;
+    if (!write_freeze) begin
+      store_word_next[TW_RATE_HI:TW_RATE_LO] = rate_after;
+      store_word_next[TW_BURST_HI:TW_BURST_LO] = burst_after;
+    end
+  end
+
+  assign side_word_next = side_stage == 3'd3 ? side_result : side_word;
+  assign side_ready_next = side_stage_next == 3'd4 && side_live_next && !init_busy_next;
+  assign side_due = side_stage == 3'd3 || side_stage == 3'd4;
+
+  assign store_write_next = store_valid_next && !(!freeze_next && follows_next);
+  assign side_write_next = side_ready_next && !store_write_next;
+  assign store_select_next = store_valid_next && !(follows_next && side_due);
+  assign store_enable_next = store_write_next && store_select_next;
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_write[bank] <= init_busy_next || store_enable_next && store_tenant_next[0] == 1'(bank)
+                          || side_write_next && side_tenant[0] == 1'(bank);
+    end
+    bank_write_address <= init_busy_next ? init_address_next
+                          : (store_select_next ? store_tenant_next[7:1] : side_tenant[7:1]);
+    bank_write_word <= init_busy_next ? INIT_WORD : (store_select_next ? store_word_next : side_word_next);
   end
 
   assign out_valid = charge_valid && !(charge_held && charge_fresh);

@@ -1,0 +1,114 @@
+# ECO on the routed database: repair against the extracted wires, then route only the nets the repair changed
+
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+source flow/lib/util.tcl
+source flow/$design/setup.tcl
+set_thread_count $::env(THREADS)
+
+suppress_message STA 1212
+source flow/lib/libraries.tcl
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/${design}_func.sdc
+source flow/lib/rc.tcl
+set_placement_padding -global -left $cell_padding -right $cell_padding
+set block [ord::get_db_block]
+
+# The global route's layers and adjustments, which the routed database does not keep
+set top_layer [lindex $routing_layers 1]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.05
+
+# Parasitics of the routed wires, extracted in a session of its own. Extraction re-encodes every wire it
+# reads and drops the router's patches (61,192 of them on the slice), so the wires this session keeps
+# must never pass through it. Kept after an in-session extraction, they gave the router 592,359
+# violations in its first pass.
+exec openroad -no_init -exit /dev/stdin >@ stdout 2>@ stderr << "
+  read_db $build/5_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_eco_routed.spef
+"
+foreach scene $corners {
+  read_spef -corner $scene $build/5_eco_routed.spef
+}
+
+# Timing and limits at SS and FF, before and after
+proc report_eco {build stage} {
+  report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 \
+    -fields {input_pin slew cap fanout} -digits 1 > $build/5_eco_$stage.setup.txt
+  report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+    > $build/5_eco_$stage.hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_eco_$stage.electrical.txt
+  report_corner_slack
+  puts [format "eco %s: %d slew, %d capacitance, %d fanout violations" $stage [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+report_eco $build before
+
+# Repair, with the routes held open for the changed nets
+set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [lsearch -all -inline -not $dont_use *_SL]
+
+# Registers and clock gates keep their cells. A resized flop takes its clock, scan-enable and scan-in
+# nets with it, and those nets then come back from the global router without their rule.
+set_dont_use [get_lib_cells {DFF* SDF* ASYNC_DFF* DHL* DLL* ICG*}]
+
+# repair_design picks its nets from the extracted slews but places buffers on its own Steiner estimate of
+# the wire. Nets that detour round the SRAM columns carry far more wire than that estimate (33.8 fF
+# extracted against 14.6 fF estimated on _07032_), so at the bare 320 ps limit it found no buffer to add
+# and left their loads at up to 440 ps. With the margin it buffers most of them.
+repair_design -slew_margin 30
+repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
+repair_timing -hold -hold_margin 6 -verbose
+
+# Cells that the repair left alone are locked while the new and resized ones are legalized, so that
+# their routed nets stay as they are.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {2000 400}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The router keeps every net that still has its wire and routes the others from their guides, so the
+# changed nets lose theirs here. The incremental route is allowed the congestion the routed slice already
+# has: without that it spent 12 to 22 minutes there, dropped the clock nets' rule and once ended in
+# GRT-0183.
+destroy_changed_wires $block $before
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_eco.congestion.rpt
+
+# Detailed route of the changed nets, with the full route's settings
+detailed_route -output_drc $build/5_eco.drc.rpt -output_maze $build/5_eco.maze.log \
+  -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
+write_db $build/5_eco.odb
+
+# Parasitics of the new routes. The database is already written, so this extraction's rewrite of the
+# wires goes nowhere.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_eco.spef
+foreach scene $corners {
+  read_spef -corner $scene $build/5_eco.spef
+}
+report_eco $build after
+
+report_vt_share $block
+report_design_area
+stage_done eco

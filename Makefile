@@ -178,12 +178,17 @@ $(BUILD)/%/5_route.stamp: $(BUILD)/%/5_1_grt.odb FORCE
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.stamp
 	$(STAGE_ENV) $(OPENROAD) flow/lib/route_detail.tcl 2>&1 | tee $(BUILD)/$*/5_route.log
 
-# ECO on the routed database, by the level's script; the finish stage starts from its result.
+# ECO on the routed database, by the level's script; the finish stage starts from its result. ECO_KEEP_WIRES=1
+# takes the shared script that keeps the unchanged wires, which still stops in detailed routing on the slice
+# (runs/eco_1.rst), so the level's script that routes again from guides stays the default.
+ECO_KEEP_WIRES ?= 0
+ECO_SCRIPT = $(if $(filter 1,$(ECO_KEEP_WIRES)),flow/lib/eco.tcl,flow/$*/eco.tcl)
+
 $(BUILD)/%/5_eco.stamp: $(BUILD)/%/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/$*/eco.tcl $(TIMED_INPUTS)
+	@$(STAMP) $@ $< $(ECO_SCRIPT) $(TIMED_INPUTS)
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.stamp
-	$(STAGE_ENV) $(OPENROAD) flow/$*/eco.tcl 2>&1 | tee $(BUILD)/$*/5_eco.log
+	$(STAGE_ENV) $(OPENROAD) $(ECO_SCRIPT) 2>&1 | tee $(BUILD)/$*/5_eco.log
 
 eco-slice: $(S)/5_eco.odb
 eco-top: $(T)/5_eco.odb

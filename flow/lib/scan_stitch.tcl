@@ -1,7 +1,151 @@
 # Scan stitch by location after global placement. Each chain runs from scan_in[i] through a compact piece of
 # this level's flops, then through one chain of a hardened block when the level has them, to scan_out[i].
 
+# Reorder after the tree, for a level whose clock script asks for it. A hop between flops on one leaf
+# buffer shares the whole clock path, so it keeps the flop's clock to output as hold slack. In the slice
+# every hop that failed hold at FF went between two leaves, where the unshared part of the tree costs
+# its derate and the leaves' skew. So the flops go leaf by leaf, the leaves in bands of arrival, latest
+# band first, and only a hop into a later leaf of the same band can still fail.
+proc scan_chain_ends {block chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set head ""
+  while {$head eq ""} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^SDF[HL]} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        set head $net
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$head eq "" && $next eq ""} {
+      error "scan order: no flop behind scan_in\[$chain\]"
+    }
+    set net $next
+  }
+
+  # The tail is the pin that the last flop drives: the port itself or the input of its buffer
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set tail $bterm
+  set net [$bterm getNet]
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^SDF[HL]} $master]} break
+    if {![regexp {^BUF} $master]} {
+      error "scan order: scan_out\[$chain\] is driven by $master"
+    }
+    set tail [$driver findITerm A]
+    set net [$tail getNet]
+  }
+  return [list $head $tail]
+}
+
+proc order_scan_by_clock_leaves {block band_ps} {
+  set dbu [$block getDbUnitsPerMicron]
+  set strip_dbu [expr {20 * $dbu}]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set leaves [dict create]
+  set si_drivers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDF[HL]} [[$inst getMaster] getName]]} continue
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    set driver [[[$inst findITerm SI] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      lappend si_drivers [$driver getInst]
+    }
+  }
+
+  # Leaves by band of arrival at the slow corner, then in a serpentine over 20 um strips
+  set keyed {}
+  dict for {name flops} $leaves {
+    set driver [[$block findNet $name] getFirstOutput]
+    set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set arrival [expr {[llength $pin] ? [get_property $pin arrival_max_rise] : 0.0}]
+    lassign [center_of [$driver getInst]] x y
+    set strip [expr {$x / $strip_dbu}]
+    lappend keyed [list [expr {-int(floor($arrival / $band_ps))}] $strip [expr {$strip % 2 ? -$y : $y}] $name]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+
+  # Flops of a leaf west to east in 4 um strips
+  set order {}
+  foreach entry $keyed {
+    set flops {}
+    foreach inst [dict get $leaves [lindex $entry 3]] {
+      lassign [center_of $inst] x y
+      set strip [expr {$x / (4 * $dbu)}]
+      lappend flops [list $strip [expr {$strip % 2 ? -$y : $y}] $inst]
+    }
+    foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {
+      lappend order [lindex $flop 2]
+    }
+  }
+
+  set chain_count 0
+  while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+    incr chain_count
+  }
+  set ends {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend ends [scan_chain_ends $block $chain]
+  }
+
+  set total [llength $order]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [lindex $ends $chain] previous tail
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    foreach inst [lrange $order $first $last] {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [net_of $block [$inst findITerm QN] "scan_chain${chain}_[$inst getName]"]
+    }
+    $tail disconnect
+    $tail connect $previous
+  }
+
+  # Buffers that drove only scan inputs are left without loads.
+  set removed 0
+  while {[llength $si_drivers]} {
+    set next {}
+    foreach inst [lsort -unique $si_drivers] {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([$output getBTermCount] || [llength [$output getITerms]] > 1)} continue
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      if {$input ne "NULL" && [$input getFirstOutput] ne "NULL"} {
+        set driver [[$input getFirstOutput] getInst]
+        if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+          lappend next $driver
+        }
+      }
+    }
+    set si_drivers $next
+  }
+  puts "scan order: $total flops on [dict size $leaves] clock leaves in $chain_count chains, $removed idle buffers removed"
+}
+
+# Stitched once, after global placement. A later stage sources this file only for the procedure above.
 set block [ord::get_db_block]
+set first_scan_in [$block findBTerm "scan_in\[0\]"]
+if {$first_scan_in ne "NULL" && [$first_scan_in getNet] ne "NULL"} {
+  foreach iterm [[$first_scan_in getNet] getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+}
+
 set strip_dbu [expr {int(10.0 * [$block getDbUnitsPerMicron])}]
 
 set chain_count 0

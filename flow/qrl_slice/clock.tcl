@@ -11,3 +11,31 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
 
 split_leaves_at_macros $block $macro_halo
 attach_macro_clocks $block $sram_clocks $macro_halo
+
+# Pool and wheel SRAMs two tree levels early. Their 50 ps hold time left their write data short of hold
+# at FF, while both their input setup and their read paths had over 200 ps to spare at SS. The state
+# banks stay on their leaves, since their inputs have under 60 ps of setup slack.
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_macro_* [$buffer getName]]} continue
+  set early 1
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ni {fakeram_256x64 fakeram7_256x32} && ![$iterm isOutputSignal]} {
+      set early 0
+    }
+  }
+  if {!$early} continue
+  for {set level 0} {$level < 2} {incr level} {
+    set input [$buffer findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} break
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+  }
+  puts "macro clocks: [$buffer getName] moved $level levels up"
+}
+
+# Scan order by the built tree. Bands of 25 ps at SS are about 15 ps at FF, where a hop keeps that much
+# hold slack beyond its margin when both leaves share most of their path.
+source flow/lib/scan_stitch.tcl
+order_scan_by_clock_leaves $block 25

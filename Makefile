@@ -159,7 +159,7 @@ TIMED_INPUTS = constraints/$*_func.sdc constraints/$*_common.sdc $(LIB_SCRIPTS) 
 
 # Clock tree and timing repair
 $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/lib/cts.tcl flow/lib/macro_clocks.tcl flow/$*/clock.tcl $(TIMED_INPUTS) -s "$(SETUP_ITERATIONS)"
+	@$(STAMP) $@ $< flow/lib/cts.tcl flow/lib/macro_clocks.tcl flow/lib/scan_stitch.tcl flow/$*/clock.tcl $(TIMED_INPUTS) -s "$(SETUP_ITERATIONS)"
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp
 	$(STAGE_ENV) $(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(BUILD)/$*/4_cts.log

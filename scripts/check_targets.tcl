@@ -195,6 +195,18 @@ if {$block ne "NULL"} {
   layer_levels qrl_top $block M7 M9
   check_pin_sides qrl_top $block {desc_in_* west pass_in_* west desc_out_* east pass_out_* east clk south rst_n south scan_* south}
 
+  # Outline: 1.6 : 1 with the long side east to west, within half a percent
+  set aspect 1.6
+  set die [$block getDieArea]
+  set width [um $block [$die dx]]
+  set height [um $block [$die dy]]
+  set ratio [expr {$width / $height}]
+  lappend notes [format "qrl_top: die %.2f x %.2f um, %.4f : 1" $width $height $ratio]
+  if {abs($ratio / $aspect - 1.0) > 0.005} {
+    fail [format "qrl_top: the die of %.2f x %.2f um is %.4f : 1, more than 0.5%% from %.1f : 1" \
+      $width $height $ratio $aspect]
+  }
+
   # Slices: one a quadrant, facing the spine with the pin edge (east at R0)
   set die [$block getDieArea]
   set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]

@@ -1,7 +1,8 @@
 # Known-bad layouts for the targets check, one fault for each rule: a fifth of the placed slice's cells
 # removed, half of its final cells swapped to SLVT, a slice signal wire on M6, a top signal wire on M8, a west
-# port moved to the east edge, the north-east slice turned to R0 and the south-west slice moved 6 um east,
-# off the west strip. The check must fail on each.
+# port moved to the east edge, the north-east slice turned to R0, the south-west slice moved 6 um east,
+# off the west strip, and the die cut back to the 364.34 x 231.39 um of the first outline (1.57 : 1). The
+# check must fail on each.
 set tech [[$block getDataBase] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -65,4 +66,8 @@ if {$level eq "top"} {
   $slice setPlacementStatus PLACED
   lassign [$slice getLocation] x y
   $slice setLocation [expr {$x + 6 * $dbu}] $y
+
+  set outline [odb::Rect]
+  $outline init 0 0 [expr {round(364.34 * $dbu)}] [expr {round(231.39 * $dbu)}]
+  $block setDieArea $outline
 }

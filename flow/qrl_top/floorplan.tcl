@@ -1,4 +1,4 @@
-# qrl_top floorplan: four slices in the quarters, a plus of top logic between them, SRAMs down the spine
+# qrl_top floorplan: four slices in the quarters, a plus of top logic between them, SRAMs and stations in the spine
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,7 +19,8 @@ proc instances_of {block master} {
   return [lsort -dictionary $found]
 }
 
-# Outline from the slice abstract: strips, two slices and the spine across, two slices and the channel down
+# Outline from the slice abstract: two slices, the channel and the edge gaps down, then the width at the
+# aspect. The strips keep their width and the spine takes the rest.
 set slices [instances_of $block qrl_slice]
 if {[llength $slices] != 4} {
   error "floorplan: expected 4 slices, found [llength $slices]"
@@ -28,12 +29,18 @@ set slice_master [[$block findInst [lindex $slices 0]] getMaster]
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
-set die_width [snap [expr {2 * $strip_width + 2 * $slice_width + $spine_width}] $site_width]
 set die_height [snap [expr {2 * $edge_gap + 2 * $slice_height + $channel_height}] $row_height]
+set die_width [snap [expr {$aspect * $die_height}] $site_width]
+set spine_width [expr {$die_width - 2 * $strip_width - 2 * $slice_width}]
+if {$spine_width < 28.0} {
+  error [format "floorplan: the spine is %.2f um, too narrow for the register files and the stations" $spine_width]
+}
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]]
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
-puts [format "outline: die %.2f x %.2f um, slice %.2f x %.2f um" $die_width $die_height $slice_width $slice_height]
+puts [format "outline: die %.3f x %.3f um (%.4f : 1, %.0f um2), slice %.3f x %.3f um, spine %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
+  $slice_width $slice_height $spine_width]
 
 # Slices face the spine with their pin edge (east at R0).
 set west_x [snap $strip_width $site_width]
@@ -150,14 +157,16 @@ foreach name $south_pins {
 puts "pins: [llength $west_pins] west at $west_pitch um, [llength $east_pins] east at $east_pitch um, [llength $south_pins] south"
 
 # Passing-bus stations at each bit's pin height
-# Left to placement, the wire between the stations was repeated from the nearest rows, mostly in the
-# channel, and ran along it. Placed here, each half of it is one straight M6 run over a slice.
+# Both stations stand in the spine, the west one beside the register files and the east one at the east
+# slices' halo. Each bit then runs in three pieces: from a buffer at its west pin over the west slice to
+# the west flop, across the spine between the flops, and from a driver beside the east flop over the east
+# slice to a buffer at its east pin. Every cell of the long pieces is placed here, so that nothing has to
+# stand over a slice.
 set core_edge 1.08
 set endcap_width 0.108
-set west_flop_x [expr {$core_edge + $endcap_width}]
-set east_flop_end [expr {$die_width - $core_edge - $endcap_width}]
+set strip_start [expr {$core_edge + $endcap_width}]
+set strip_end [expr {$die_width - $core_edge - $endcap_width}]
 set sram_width [expr {[[[$block findInst [lindex $srams 0]] getMaster] getWidth] / double($dbu)}]
-set spine_inverter_x [expr {$spine_x + $sram_width + $macro_halo + 1.0}]
 
 # Rows cut around the macros now, as tapcell would later. Tapcell leaves whole any row that already holds
 # a placed cell (ODB-0386).
@@ -187,33 +196,71 @@ proc sink_of {net mterm pattern} {
   error "stations: no $mterm sink of [$net getName]"
 }
 
-# Room for the widest scan flop beside each station flop, since repair may still upsize a FIRM cell in place.
-set flop_width [expr {[[[ord::get_db] findMaster SDFHx4_ASAP7_75t_L] getWidth] / double($dbu)}]
-set inverter_master [[ord::get_db] findMaster INVx6_ASAP7_75t_L]
+proc master_width {name} {
+  global dbu
+  return [expr {[[[ord::get_db] findMaster $name] getWidth] / double($dbu)}]
+}
+
+# Room for the widest scan flop at each station flop, since repair may still upsize a FIRM cell in place.
+set flop_width [master_width SDFHx4_ASAP7_75t_L]
+set west_flop_x [expr {$spine_x + $sram_width + $macro_halo + 0.54}]
+set driver_x [expr {$east_x - $macro_halo - 0.54 - [master_width $pass_out_driver]}]
+set east_flop_x [expr {$driver_x - $flop_width}]
+
+set in_master [[ord::get_db] findMaster $pass_in_buffer]
+set driver_master [[ord::get_db] findMaster $pass_out_driver]
+set out_master [[ord::get_db] findMaster $pass_out_buffer]
 set bits 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^pass_in_data\[([0-9]+)\]$} [$bterm getName] -> bit]} continue
   set y [expr {[[$bterm getBBox] yCenter] / double($dbu)}]
-  set west [sink_of [$bterm getNet] D SDF*]
-  set west_net [[$west findITerm QN] getNet]
-  set inverter [sink_of $west_net A INV*]
+  set in_net [$bterm getNet]
+  set west [sink_of $in_net D SDF*]
+  set inverter [sink_of [[$west findITerm QN] getNet] A INV*]
   set east [sink_of [[$inverter findITerm Y] getNet] D SDF*]
+  set driver [sink_of [[$east findITerm QN] getNet] A INV*]
+  set out_net [[$driver findITerm Y] getNet]
+  if {[$out_net getBTermCount] != 1} {
+    error "stations: [$driver getName] does not drive a port"
+  }
+  set out_y [expr {[[[lindex [$out_net getBTerms] 0] getBBox] yCenter] / double($dbu)}]
 
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [$west_net getName] -buffer_name pass_drive
-  set drive [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
-  $drive rename pass_drive_$bit
-  $inverter swapMaster $inverter_master
-
+  # West piece: port, buffer at the pin, flop
+  set buffer [odb::dbInst_create $block $in_master pass_in_buffer_$bit]
+  set in_wire [odb::dbNet_create $block pass_in_wire_$bit]
+  [$west findITerm D] disconnect
+  [$west findITerm D] connect $in_wire
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $in_wire
+  place_station_cell $buffer $strip_start $y
   place_station_cell $west $west_flop_x $y
-  place_station_cell $drive [expr {$west_flop_x + $flop_width}] $y
-  place_station_cell $inverter [expr {$spine_inverter_x + ($bit % 10) * 1.08}] $y
-  place_station_cell $east [expr {$east_flop_end - $flop_width}] $y
 
-  # Repair must not repeat the two halves again. The flops and the driver stay touchable, since the scan
-  # stitch connects to them and repair stops (RSZ-3006) at a don't-touch load.
-  foreach object [list $inverter [[$inverter findITerm A] getNet] [[$inverter findITerm Y] getNet]] {
+  # East piece: flop, driver beside it, buffer at the pin, port
+  $driver swapMaster $driver_master
+  $driver rename pass_out_driver_$bit
+  set out_buffer [odb::dbInst_create $block $out_master pass_out_buffer_$bit]
+  set out_wire [odb::dbNet_create $block pass_out_wire_$bit]
+  [$driver findITerm Y] disconnect
+  [$driver findITerm Y] connect $out_wire
+  [$out_buffer findITerm A] connect $out_wire
+  [$out_buffer findITerm Y] connect $out_net
+  place_station_cell $east $east_flop_x $out_y
+  place_station_cell $driver $driver_x $out_y
+  place_station_cell $out_buffer [expr {$strip_end - [master_width $pass_out_buffer]}] $out_y
+
+  # Repair must not repeat the long pieces, which would put its buffers over a slice. The flops and the
+  # east driver stay touchable, since the scan stitch connects to them and repair stops (RSZ-3006) at a
+  # don't-touch load on a net that it buffers.
+  foreach object [list $buffer $out_buffer $in_net $in_wire $out_wire $out_net] {
     $object setDoNotTouch 1
   }
   incr bits
 }
-puts [format "stations: %d bits, west flops from x %.3f um, inverters from x %.3f um in the spine" $bits $west_flop_x $spine_inverter_x]
+set west_length [expr {$west_flop_x - $strip_start}]
+set east_length [expr {$strip_end - $driver_x}]
+puts [format "stations: %d bits, west flops at x %.3f um, east flops at x %.3f um" $bits $west_flop_x $east_flop_x]
+puts [format "stations: west piece %.1f um, middle %.1f um, east piece %.1f um" \
+  $west_length [expr {$east_flop_x - $west_flop_x}] $east_length]
+if {max($west_length, $east_length) > $pass_piece_limit} {
+  error "stations: a piece of the passing bus is longer than $pass_piece_limit um"
+}

@@ -1,6 +1,6 @@
 # qrl_top clock tree from clk at the south end of the spine: one tree over the top's flops and clock
-# gates, SRAMs on the register tree, and each slice on a buffer of its own that delivers clk early by the
-# slice's insertion delay
+# gates, SRAMs on the register tree, and each slice on a buffer of its own off the clock port, timed so
+# that its registers see the top's mean arrival
 
 # Tree wires from M4 up to the top's last signal layer
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -9,17 +9,248 @@ source flow/lib/macro_clocks.tcl
 set sram_clocks [detach_macro_clocks $block fakeregfile_128x64 {rclk wclk}]
 set slice_clocks [detach_macro_clocks $block qrl_slice clk]
 
+# Small leaf clusters keep the clock-pin slew low, and level balancing keeps the gated flops at the depth
+# of the ungated ones.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 24 -balance_levels \
+  -repair_clock_nets
 
 attach_macro_clocks $block $sram_clocks $macro_halo
-attach_block_clocks $block $slice_clocks BUFx16f_ASAP7_75t_L [string map {CORNER SS} $::env(BLOCK_LIBS)]
+set_propagated_clock [all_clocks]
+
+# Clock-pin slew
+# A leaf whose register clock pins see more than the limit at SS is split in two when its loads lie apart,
+# a twin of the buffer taking the half farther from it, and otherwise goes up one size. The ungated flops
+# lie all over the die, and their leaves ran 137 ps on wires that no buffer size could drive. The limit
+# keeps a margin below 60 ps for the routed wires.
+set clock_slew_limit 50.0
+set ladders {
+  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}
+
+proc centroid {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $group {
+    incr sum_x [lindex $load 0]
+    incr sum_y [lindex $load 1]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+proc split_leaf {block driver index} {
+  set net [[$driver findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center_of [$iterm getInst]] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  set middle [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$middle - 1}]]
+  set high [lrange $sorted $middle end]
+  lassign [center_of $driver] driver_x driver_y
+  lassign [centroid $low] low_x low_y
+  lassign [centroid $high] high_x high_y
+  set moved $high
+  if {abs($low_x - $driver_x) + abs($low_y - $driver_y) > abs($high_x - $driver_x) + abs($high_y - $driver_y)} {
+    set moved $low
+  }
+
+  set twin [odb::dbInst_create $block [$driver getMaster] clkbuf_leaf_$index]
+  set twin_net [odb::dbNet_create $block clknet_leaf_$index]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach load $moved {
+    [lindex $load 2] disconnect
+    [lindex $load 2] connect $twin_net
+  }
+  lassign [centroid $moved] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  return 1
+}
+
+set split 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set slow [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+      set output [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      set driver [$block findInst [get_full_name [get_cells -of_objects $output]]]
+      if {$driver ne "NULL"} {
+        dict set slow [$driver getName] $driver
+      }
+    }
+  }
+  set changed 0
+  dict for {name driver} $slow {
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master] && [split_leaf $block $driver $split]} {
+      incr split
+      incr changed
+      continue
+    }
+    foreach ladder $ladders {
+      set step [lsearch $ladder $master]
+      if {$step >= 0 && $step < [llength $ladder] - 1} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+        incr changed
+      }
+    }
+  }
+  puts "clock slew: round $round, [dict size $slow] drivers over $clock_slew_limit ps, $changed split or resized"
+  if {!$changed} break
+}
+
+# Slice taps
+# A slice's registers see the top's mean arrival when its clock pin gets the clock earlier by the slice's
+# insertion delay from its Liberty. Even the root buffer's output came too late for that (144 ps against
+# 82.6 ps), so each slice gets a buffer on the clock port's own net, and a chain of buffers in front of
+# the top's tree (or in front of the slices) takes up the difference.
+set liberty [string map {CORNER SS} $::env(BLOCK_LIBS)]
+set file [open $liberty]
+regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [read $file] -> insertion
+close $file
+
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set port_x [[$clock_port getBBox] xCenter]
+set port_y [[$clock_port getBBox] yCenter]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+
+# Slice buffers beside their pins, fed by one trunk buffer halfway from the port. A buffer beside the port
+# drove the 19 fF pin at the end of 120 um of wire at over 250 ps.
+set pin_sum_x 0
+set pin_sum_y 0
+foreach entry $slice_clocks {
+  set pin_box [[lindex $entry 0] getBBox]
+  incr pin_sum_x [$pin_box xCenter]
+  incr pin_sum_y [$pin_box yCenter]
+}
+set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_slice_trunk]
+set trunk_net [odb::dbNet_create $block clknet_slice_trunk]
+$trunk_net setSigType CLOCK
+[$trunk findITerm A] connect $port_net
+[$trunk findITerm Y] connect $trunk_net
+$trunk setLocation [expr {($port_x + $pin_sum_x / [llength $slice_clocks]) / 2}] \
+  [expr {($port_y + $pin_sum_y / [llength $slice_clocks]) / 2}]
+$trunk setPlacementStatus PLACED
+
+set slice_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set halo [expr {round(($macro_halo + 0.5) * $dbu)}]
+set slice_pins {}
+set index 0
+foreach entry $slice_clocks {
+  lassign $entry iterm net_name
+  set buffer [odb::dbInst_create $block $slice_master clkbuf_slice_$index]
+  set net [odb::dbNet_create $block clknet_slice_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set box [[$iterm getInst] getBBox]
+  set pin_box [$iterm getBBox]
+  if {[$pin_box xCenter] - [$box xMin] < [$box xMax] - [$pin_box xCenter]} {
+    set x [expr {[$box xMin] - $halo - [$slice_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  $buffer setLocation $x [$pin_box yCenter]
+  $buffer setPlacementStatus PLACED
+  lappend slice_pins "[[$iterm getInst] getName]/clk"
+  incr index
+}
+
+# Mean arrival of the top's registers and the slices' pins, at SS
+proc clock_offset {slice_pins insertion} {
+  estimate_parasitics -placement
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in {qrl_slice fakeregfile_128x64}} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$sum / max(1, $count)}]
+  set slice_sum 0.0
+  foreach pin $slice_pins {
+    set slice_sum [expr {$slice_sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  set slice_arrival [expr {$slice_sum / [llength $slice_pins]}]
+  return [list $mean $slice_arrival [expr {$mean - $insertion - $slice_arrival}]]
+}
+
+# Delay chain: one buffer at a time, in front of the root (the slices come too late) or in front of the
+# slice buffers (they come too early), while the offset shrinks. The last buffer goes again if it made
+# the offset worse.
+proc add_delay {block master source_net side index} {
+  set buffer [odb::dbInst_create $block $master clkbuf_delay_$index]
+  set net [odb::dbNet_create $block clknet_delay_$index]
+  $net setSigType CLOCK
+  set moved {}
+  foreach iterm [$source_net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} continue
+    if {($side eq "slices") == [string match clkbuf_slice_* [[$iterm getInst] getName]]} {
+      lappend moved $iterm
+    }
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $net
+  lassign [center_of [[lindex $moved 0] getInst]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $net $moved]
+}
+
+lassign [clock_offset $slice_pins $insertion] mean slice_arrival offset
+puts [format "slice taps: mean %.1f ps, slices at %.1f ps against %.1f (mean less %.1f)" \
+  $mean $slice_arrival [expr {$mean - $insertion}] $insertion]
+set side [expr {$offset > 0 ? "slices" : "top"}]
+set chain_net $port_net
+set kept 0
+for {set index 0} {$index < 12} {incr index} {
+  lassign [add_delay $block $delay_master $chain_net $side $index] buffer net moved
+  lassign [clock_offset $slice_pins $insertion] mean slice_arrival next
+  if {abs($next) >= abs($offset)} {
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $chain_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    lassign [clock_offset $slice_pins $insertion] mean slice_arrival offset
+    break
+  }
+  set flipped [expr {$offset * $next < 0}]
+  set chain_net $net
+  set offset $next
+  incr kept
+  if {$flipped} break
+}
+puts [format "slice taps: %d delay buffers before the %s, slices at %.1f ps against %.1f (mean %.1f)" \
+  $kept $side $slice_arrival [expr {$mean - $insertion}] $mean]
 
 # The tree's wire buffers can land in a full strip, beyond the default reach of the stage's legalization
 # that follows (DPL-0036 on wire3851), so the tree is legalized here with the placement stage's reach.
 detailed_placement -max_displacement {2000 400}
 
-# The builder spreads the top's flops over 129 ps at SS: its 134 ungated flops lie all over the die on long
-# leaf wires, and the gated branches come earlier. Hold repair then needs more than the default budget of
-# buffers (5,291 were not enough).
+# Hold repair needs more than the default budget of buffers, since the passing bus and the ports start
+# from a minimum input delay of 0.
 set hold_buffer_percent 50

@@ -4,7 +4,7 @@
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
-# global_connect leaves don't-touch cells alone, and the floorplan has made the passing-bus inverters
+# global_connect leaves don't-touch cells alone, and the floorplan has made the passing-bus buffers
 # don't-touch, so they are released while their supply pins are joined.
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -157,7 +157,7 @@ check-targets:
 # Each fault of the bad cases must show as its own failure.
 TARGETS_BAD_LINES := "slice start utilization" "qrl_slice: SLVT is" "qrl_slice: signal net .* reaches M6" \
   "qrl_top: signal net .* reaches M8" "port desc_in_valid is on the east side" "u_slice2 in the north_east quadrant is at R0" \
-  "the channel west of u_slice1"
+  "the channel west of u_slice1" "qrl_top: the die of .* from 1.6 : 1"
 
 check-targets-bad:
 	mkdir -p $(TARGETS)

@@ -239,12 +239,14 @@ Second reading
        then needs an append and a release, 1.33 operations a cycle on a
        pipeline that takes one, and the intake falls to half rate.
      - medium
-     - Not fixed. Letting an arrival's operation also release the head needs
-       the head entry read ahead for arrivals. The testbench measures the
-       case and it stays open: with 667 descriptors offered per 1,000
-       cycles, 666 are accepted and 430 delivered at commit e0e067f, so
-       the intake keeps up while the pool has room and delivery stays
-       below the offered rate.
+     - An arrival that meets the visitor's next release of its QP at the
+       issue point issues with it as one merged operation, which releases
+       the head that the visitor read ahead and appends the arrival, so the
+       pair takes one issue slot. A visit also reads its list one entry a
+       cycle instead of one in two, up to seven ahead, and reads on to the
+       tail that each release reports. Before the change (commit e0e067f),
+       666 of the 667 descriptors offered per 1,000 cycles were accepted and
+       430 delivered.
      - ``debt``: figures ``recovery_in_per_kcycle`` and
        ``recovery_out_per_kcycle``
    * - R5

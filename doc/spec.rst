@@ -209,6 +209,14 @@ visitor has already read for a later release, that read is discarded and made
 again after the write. The visit of a QP ends when its list is empty, which
 takes the QP off the wheel, or when it is reinserted.
 
+A visit reads its list ahead of its release operations, up to seven entries,
+and never reads the list's reserved tail. When the data of a read comes back,
+the visit can read the entry that its ``next`` names in the same cycle, so one
+visit reads one entry a cycle. Each release operation that leaves the list
+non-empty reports the list's tail as bypassed, and the visit reads on up to
+that tail. Entries appended during a visit are therefore released by the same
+visit, without a new probe.
+
 A reinsert lands at most 255 ticks after the slot being visited and never in
 that slot. Inserts go to the head of the slot's list, and a register that holds
 the last slot written lets a run of inserts into one slot cost one wheel write
@@ -216,6 +224,30 @@ each. At the default prescaler of 64 cycles a tick holds at least 31
 reinserting visits. Beyond that the visitor falls behind, catches up later, and
 never skips a slot. A late visit refills at the current tick, so it loses no
 credit.
+
+Merged operation
+~~~~~~~~~~~~~~~~
+
+When an arrival and the visitor's next release operation are for the same QP in
+the same cycle, they issue together as one *merged operation*. It takes one
+issue slot, one state read (or the bypass) and one write-back. The release part
+is judged first, by the rules above, and the arrival is then appended to the
+list that the release part leaves. Because the QP is pending, the arrival never
+takes the fast path and never puts the QP on the wheel. The operation outputs
+at most the head descriptor and makes at most the release part's reinsert.
+
+If the released head was the last entry before the reserved tail, the arrival
+is written into that reserved tail in the same step. Only the head is freed,
+the arrival becomes the head, and the visit goes on. A release part that does
+nothing, because its pointer no longer matches or its read was discarded, still
+lets the arrival append. A merged operation whose QP is found not pending
+appends the arrival as a new list, puts the QP on the wheel at the current tick
+(or the arrival's release tick when held) and ends the visit. This is not
+expected, since only a visit's own releases take entries off its list.
+
+Only the release at the head of the visitor's queue is compared with the
+arrival. Arbitration is otherwise unchanged, and an arrival on another QP still
+wins the slot.
 
 Per-QP order
 ~~~~~~~~~~~~
@@ -235,11 +267,23 @@ Write-backs and wheel-link writes go through a small write queue per bank that
 the bypass searches. The link field is masked out of every write other than a
 link write.
 
-Once a QP has a pending list, every later arrival on it is appended and
-needs a release operation of its own, so such a QP takes at most one
-descriptor in two cycles until its list drains. A QP that is fed faster than
-that after a debt keeps its list, its slice's pool fills and the intake slows
-for every QP until the traffic pauses. This is a known limit of the design.
+A merged operation counts as one operation for the bank ports, the write
+queue, the output queue and the insert queue. It outputs the list's head in
+its issue position, and the arrival that it appends is younger than every entry
+on the list, so the order above holds.
+
+Once a QP has a pending list, every later arrival on it is appended. An arrival
+that meets a release of its QP at the issue point merges with it, so a pending
+QP still takes and delivers up to one descriptor a cycle, and the spare cycles
+shorten its list. A newly appended entry can be merged no sooner than seven
+cycles after its own issue, so a QP fed at least once every seven cycles keeps
+a list of about that many cycles' arrivals, and those descriptors leave some
+10 cycles later than on the fast path. The list empties after a pause of about
+seven cycles, and the QP's next arrival takes the fast path again. For example,
+a QP at 4,000 B a tick that went 8,000 B into debt and then receives 64 B
+descriptors at two in three cycles builds a list of about 22 entries while the
+debt is repaid, shortens it by one entry every three cycles to about five, and
+then delivers all 667 descriptors per 1,000 cycles.
 
 Profiles
 --------

@@ -180,6 +180,8 @@ module qrl_slice_pipeline
   logic [63:0] read_payload;
   logic        read_held;
   logic [11:0] read_release;
+  logic        read_merged;
+  logic [51:0] read_append;
   logic [1:0]  read_reserved;
   logic [2:0]  read_config;
   logic [9:0]  read_head_pointer;
@@ -200,6 +202,8 @@ module qrl_slice_pipeline
   logic [63:0] refill_payload;
   logic        refill_held;
   logic [11:0] refill_release;
+  logic        refill_merged;
+  logic [51:0] refill_append;
   logic [1:0]  refill_reserved;
   logic [2:0]  refill_config;
   logic [9:0]  refill_head_pointer;
@@ -225,6 +229,8 @@ module qrl_slice_pipeline
   logic [63:0] charge_payload;
   logic        charge_held;
   logic [11:0] charge_release;
+  logic        charge_merged;
+  logic [51:0] charge_append;
   logic [1:0]  charge_reserved;
   logic [2:0]  charge_config;
   logic [9:0]  charge_head_pointer;
@@ -362,6 +368,8 @@ module qrl_slice_pipeline
   logic        visitor_ready;
   logic        low_first;
   logic [1:0]  arrival_need;
+  logic        merge_ready;
+  logic        merge_take;
 
   assign issue_block = !init_done || hold_issue || drain != 2'd0 || answer_block;
   assign arrival_need = arrival_held ? 2'd3 : 2'd2;
@@ -371,11 +379,20 @@ module qrl_slice_pipeline
   assign visitor_ready = visitor_valid && (!visitor_release || (output_room && insert_room));
   assign low_first = age >= AGE_LIMIT;
 
+  // An arrival and the release at the queue head on the same QP issue together. The arrival's
+  // room terms cover those of the release.
+  assign merge_ready = arrival_ready && !arrival_is_config && visitor_valid && visitor_release
+                    && arrival_qp == visitor_qp;
+  assign merge_take = !issue_block && merge_ready;
+
   always_comb begin
     arrival_take = 1'b0;
     visitor_take = 1'b0;
     if (!issue_block) begin
-      if (arrival_ready && !(visitor_ready && low_first)) begin
+      if (merge_ready) begin
+        arrival_take = 1'b1;
+        visitor_take = 1'b1;
+      end else if (arrival_ready && !(visitor_ready && low_first)) begin
         arrival_take = 1'b1;
       end else if (visitor_ready) begin
         visitor_take = 1'b1;
@@ -455,7 +472,7 @@ module qrl_slice_pipeline
   assign issue_any = arrival_take || visitor_take;
 
   always_comb begin
-    if (arrival_take) begin
+    if (arrival_take && !merge_take) begin
       issue_type = arrival_is_config ? OP_CONFIG : OP_ARRIVAL;
       issue_qp = arrival_qp;
       issue_payload = arrival_data;
@@ -524,6 +541,8 @@ module qrl_slice_pipeline
       read_payload <= issue_payload;
       read_held <= arrival_take && !arrival_is_config && arrival_held;
       read_release <= arrival_release;
+      read_merged <= merge_take;
+      read_append <= arrival_data[51:0];
       read_reserved <= (arrival_take && !arrival_is_config) ? arrival_need : 2'd0;
       read_config <= arrival_config;
       read_head_pointer <= (arrival_take && arrival_is_config) ? {5'd0, arrival_profile} : visitor_head;
@@ -655,6 +674,8 @@ module qrl_slice_pipeline
       refill_payload <= read_payload;
       refill_held <= read_held;
       refill_release <= read_release;
+      refill_merged <= read_merged;
+      refill_append <= read_append;
       refill_reserved <= read_reserved;
       refill_config <= read_config;
       refill_head_pointer <= read_head_pointer;
@@ -781,6 +802,8 @@ module qrl_slice_pipeline
       charge_payload <= refill_payload;
       charge_held <= refill_held;
       charge_release <= refill_release;
+      charge_merged <= refill_merged;
+      charge_append <= refill_append;
       charge_reserved <= refill_reserved;
       charge_config <= refill_config;
       charge_head_pointer <= refill_head_pointer;
@@ -1075,13 +1098,58 @@ module qrl_slice_pipeline
             end
             next_free_valid = 1'b1;
             next_head = entry_next;
-            if (entry_next == tail_in) begin
+            if (entry_next == tail_in && !charge_merged) begin
               next_free_second_valid = 1'b1;
             end else begin
               next_result = RESULT_CONTINUE;
             end
           end else begin
             next_insert_valid = 1'b1;
+          end
+
+          // Append part of a merged op, on the list that the release part leaves. When the
+          // release took off the last entry, the arrival fills the reserved tail, which stays.
+          if (charge_merged && pending) begin
+            next_pool_valid = 1'b1;
+            next_pool_index = tail_in;
+            if (!charge_held) begin
+              next_pool_data = {1'b0, epoch, free_head[0], charge_append};
+              next_tail = free_head[0];
+              pop_count = 2'd1;
+            end else begin
+              next_pool_data = {2'b10, free_head[0], hold_bits};
+              next_second_valid = 1'b1;
+              next_second_index = free_head[0];
+              next_second_data = {1'b0, epoch, free_head[1], charge_append};
+              next_tail = free_head[1];
+              pop_count = 2'd2;
+            end
+          end
+
+          // Not expected while a visit releases only its own list. The arrival starts a new
+          // list, and the QP goes on the wheel one tick ahead, or at its release tick when held,
+          // so it never lands in the slot being visited.
+          if (charge_merged && !pending) begin
+            next_pool_valid = 1'b1;
+            next_pool_index = free_head[0];
+            next_head = free_head[0];
+            next_insert_valid = 1'b1;
+            next_insert_direct = 1'b1;
+            next_result = RESULT_DONE;
+            if (!charge_held) begin
+              next_pool_data = {1'b0, epoch, free_head[1], charge_append};
+              next_tail = free_head[1];
+              pop_count = 2'd2;
+              next_insert_base = now + 12'd1;
+            end else begin
+              next_pool_data = {2'b10, free_head[1], hold_bits};
+              next_second_valid = 1'b1;
+              next_second_index = free_head[1];
+              next_second_data = {1'b0, epoch, free_head[2], charge_append};
+              next_tail = free_head[2];
+              pop_count = 2'd3;
+              next_insert_base = charge_release;
+            end
           end
         end
         OP_PROBE: begin
@@ -1120,7 +1188,7 @@ module qrl_slice_pipeline
   logic appended;
   logic released;
 
-  assign appended = charge_valid && charge_type == OP_ARRIVAL && next_pool_valid;
+  assign appended = charge_valid && (charge_type == OP_ARRIVAL || charge_type == OP_RELEASE) && next_pool_valid;
   assign released = charge_valid && charge_type == OP_RELEASE && release_match && !entry_hold && covered;
   assign answer_hold = charge_valid && charge_type == OP_CONFIG && !epoch_empty[epoch];
 

@@ -9,7 +9,7 @@ module qrl_slice_visitor
 #(
   parameter int CONTEXTS = 8,
   parameter int TAG_BITS = 3,
-  parameter int AHEAD = 4,
+  parameter int AHEAD = 7,
   parameter int QUEUE_DEPTH = 4,
   parameter int LINK_DEPTH = 4
 ) (
@@ -202,6 +202,7 @@ module qrl_slice_visitor
   logic [CONTEXTS-1:0]       retry;
   logic [CONTEXTS-1:0]       reading;
   logic [CONTEXTS-1:0][2:0]  outstanding;
+  logic [CONTEXTS-1:0]       ended_soon;
 
   // Release queue, in the order of the reads
   logic [QUEUE_DEPTH-1:0][TAG_BITS-1:0] queue_tag;
@@ -221,6 +222,12 @@ module qrl_slice_visitor
   logic                push;
   logic                pop;
   logic [TAG_BITS-1:0] rotate;
+  logic                chain_allowed;
+  logic                chain_read;
+  logic [9:0]          chain_next;
+  logic [9:0]          data_tail;
+  logic                pick_found;
+  logic [TAG_BITS-1:0] pick_context;
 
   // A context reads when it has no read under way, is under its limit and the queue has room,
   // and its entry is in a pool bank that no append writes in this cycle. The search starts at
@@ -242,20 +249,34 @@ module qrl_slice_visitor
     logic [CONTEXTS-1:0] search;
     search = (eligible_after != '0) ? eligible_after : eligible;
     read_pick = search & (~search + 1'b1);
-    read_context = '0;
+    pick_context = '0;
     for (int index = 0; index < CONTEXTS; index++) begin
       if (read_pick[index]) begin
-        read_context = TAG_BITS'(index);
+        pick_context = TAG_BITS'(index);
       end
     end
-    read_found = eligible != '0 && 3'(queue_count) + 3'(data_valid) < 3'(QUEUE_DEPTH);
+    pick_found = eligible != '0 && 3'(queue_count) + 3'(data_valid) < 3'(QUEUE_DEPTH);
   end
 
+  // Chained read: the context whose data is back reads the entry that the data names, ahead of
+  // the rotating pick. Everything but the compare and the bank test comes from flops, because
+  // the pool's output, this logic and the pool's address form one path.
+  assign chain_next = pool_read_data[PE_NEXT_HI:PE_NEXT_LO];
+  assign chain_allowed = data_valid && state[data_context] == CONTEXT_ACTIVE && !ended_soon[data_context]
+                      && outstanding[data_context] < 3'(AHEAD)
+                      && 3'(queue_count) + 3'(data_valid) < 3'(QUEUE_DEPTH);
+  assign chain_read = chain_allowed && chain_next != data_tail && !pool_write_banks[chain_next[9:8]];
+  assign data_tail = tail[data_context];
+
   always_comb begin
-    pool_read_index = '0;
+    logic [9:0] picked;
+    picked = '0;
     for (int index = 0; index < CONTEXTS; index++) begin
-      pool_read_index = pool_read_index | (next_pointer[index] & {10{read_pick[index]}});
+      picked = picked | (next_pointer[index] & {10{read_pick[index]}});
     end
+    pool_read_index = chain_read ? chain_next : picked;
+    read_context = chain_read ? data_context : pick_context;
+    read_found = chain_read || pick_found;
   end
 
   // Probes are picked a cycle ahead in turn, so the op port comes from flip-flops. The pick
@@ -296,7 +317,7 @@ module qrl_slice_visitor
   always_ff @(posedge clk) begin
     if (reset) begin
       rotate <= '0;
-    end else if (pool_read_grant) begin
+    end else if (pool_read_grant && !chain_read) begin
       rotate <= rotate + 1'b1;
     end
   end
@@ -396,10 +417,11 @@ module qrl_slice_visitor
     logic       ended_next;
 
     assign result_here = result_valid && result_tag == TAG_BITS'(index);
-    assign granted = pool_read_grant && read_pick[index];
+    assign granted = pool_read_grant && (chain_read ? data_context == TAG_BITS'(index) : read_pick[index]);
     assign returned = result_here && state[index] == CONTEXT_ACTIVE;
     assign outstanding_next = outstanding[index] + 3'(granted) - 3'(returned);
     assign ended_next = ended[index] || (returned && result_code != RESULT_CONTINUE);
+    assign ended_soon[index] = ended_next;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -474,6 +496,9 @@ module qrl_slice_visitor
       end
       if (result_here && state[index] == CONTEXT_PROBE_WAIT) begin
         pointer_next = result_head;
+        tail_next = result_tail;
+      end
+      if (returned && result_code == RESULT_CONTINUE) begin
         tail_next = result_tail;
       end
       if (data_valid && data_context == TAG_BITS'(index)) begin

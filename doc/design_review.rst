@@ -251,8 +251,9 @@ Second reading
        tail that each release reports. Before the change (commit e0e067f),
        666 of the 667 descriptors offered per 1,000 cycles were accepted and
        430 delivered.
-     - ``debt``: figures ``recovery_in_per_kcycle`` and
-       ``recovery_out_per_kcycle``
+     - ``debt`` checks the delivered rate (666 of 667 per 1,000 cycles,
+       passes), that the pool never runs short (passes) and that the list
+       has drained when the stream ends (fails, see M1 below)
    * - R5
      - A late wheel release refills to the slot's tick and resets the
        last-refill tick, and the next arrival on that QP, served from the
@@ -262,3 +263,76 @@ Second reading
      - Release operations refill at the current tick. The slot's tick only
        chooses wheel slots.
      - ``debt``: an arrival right behind a late release
+
+Merged operation
+----------------
+
+The fix for R4 changes the slice's architecture, so it was read in the same
+way before its RTL was written, against the specification and the change
+alone, with each case worked cycle by cycle on a single-QP model of the
+change's latencies. Workloads are named by what the slice sees in three
+cycles: ``q,q,-`` is two arrivals on the recovering QP and a free cycle, and
+``q,q,p`` fills the free cycle with another QP of the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Under ``q,q,-`` an appended entry can be released no sooner than
+       seven cycles after it was appended, and the arrivals never pause that
+       long, so the list stays at four to seven entries and the QP never
+       returns to the fast path.
+     - high
+     - Not fixed in the RTL. Forwarding each appended entry to the visitor,
+       with a pool write queue so that the visitor's reads win their bank,
+       drains the list while the stream lasts, but it took the slice from
+       30,023 to 37,361 cells, which at the start utilization would take
+       the slice past its outline goal (an estimate from the cell count; no
+       floorplan was made). The specification states the limit.
+     - ``debt`` fails on the descriptor sent after the stream (65 cycles
+       against 13, QP still pending)
+   * - M2
+     - Under ``q,q,p`` every cycle carries an arrival, so q's releases only
+       ride merges, one for each of q's arrivals, and the backlog from the
+       debt never shrinks.
+     - medium
+     - None. The specification states that the list keeps its length until
+       the slice has free issue slots.
+     - not run
+   * - M3
+     - Back-to-back arrivals on a pending QP lose one release for every
+       conflict between a chained visitor read and a pool write in the same
+       bank, about one read in four, so the list grows and the pool fills.
+     - high
+     - Not fixed in the RTL, for the same reason as M1 (the pool write
+       queue is part of the larger change). The port offers at most two
+       descriptors in three cycles on average, so a back-to-back run is a
+       burst: the list grows during it and shrinks after it, and only a run
+       longer than the pool can hold would fill the pool.
+     - not run
+   * - M4
+     - A visit's chained reads take the pool's read port ahead of the other
+       visits, so another pending QP of the slice waits for the whole run.
+     - medium
+     - None. The specification states it.
+     - not run
+   * - M5
+     - The change claimed that every arrival on q merges. Under ``q,q,-``
+       about a third do not, and q takes 0.9 of the slice's issue slots.
+     - medium
+     - The claim was dropped. Delivery still reaches the offered rate.
+     - ``debt``: ``recovery_out_per_kcycle`` 666
+   * - M6
+     - The fallback for a merged operation whose QP is not pending inserted
+       the QP at the current tick, which can be the slot being visited.
+     - low
+     - The fallback inserts at the next tick, or at the hold's release
+       tick, within the 1 to 255 ticks that every insert keeps.
+     - never reached in any run
+

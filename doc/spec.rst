@@ -220,10 +220,22 @@ visit, without a new probe.
 A reinsert lands at most 255 ticks after the slot being visited and never in
 that slot. Inserts go to the head of the slot's list, and a register that holds
 the last slot written lets a run of inserts into one slot cost one wheel write
-each. At the default prescaler of 64 cycles a tick holds at least 31
-reinserting visits. Beyond that the visitor falls behind, catches up later, and
-never skips a slot. A late visit refills at the current tick, so it loses no
-credit.
+each. A late visit refills at the current tick, so it loses no credit.
+
+The visits that a tick must hold follow from the port. At 893 MHz the port
+offers at most two descriptors in three cycles, 42.7 in a tick of 64 cycles,
+and QPs spread over the four slices by their low bits, so a slice releases at
+most about 10.7 descriptors a tick. If each of them needs a reinserting visit of
+its own, a slice must hold 10.7 reinserting visits a tick. The testbench run
+``wheel`` offers exactly that load over 128 QPs and carries it with no lag.
+Under overload a slice holds about 20 visits a tick at the default prescaler, 13
+of them reinserting (run ``overload``). Beyond what a tick holds the visitor
+falls behind, catches up later, and never skips a slot.
+
+Traffic that the wheel must release and that falls in one slice alone is
+limited by the visitor. The same load as above with every QP in one slice is
+carried at about 10 visits a tick, 157 descriptors per 1,000 cycles, and the
+wheel falls 13 ticks behind (run ``wheel``).
 
 Merged operation
 ~~~~~~~~~~~~~~~~
@@ -241,9 +253,11 @@ is written into that reserved tail in the same step. Only the head is freed,
 the arrival becomes the head, and the visit goes on. A release part that does
 nothing, because its pointer no longer matches or its read was discarded, still
 lets the arrival append. A merged operation whose QP is found not pending
-appends the arrival as a new list, puts the QP on the wheel at the current tick
-(or the arrival's release tick when held) and ends the visit. This is not
-expected, since only a visit's own releases take entries off its list.
+appends the arrival as a new list, puts the QP on the wheel at the next tick
+(or at the arrival's release tick when held, within the 1 to 255 ticks that
+every insert keeps, so never in the slot being visited) and ends the visit.
+This is not expected, since only a visit's own releases take entries off its
+list.
 
 Only the release at the head of the visitor's queue is compared with the
 arrival. Arbitration is otherwise unchanged, and an arrival on another QP still
@@ -284,6 +298,12 @@ a QP at 4,000 B a tick that went 8,000 B into debt and then receives 64 B
 descriptors at two in three cycles builds a list of about 22 entries while the
 debt is repaid, shortens it by one entry every three cycles to about five, and
 then delivers all 667 descriptors per 1,000 cycles.
+
+Two limits remain. When every cycle of a slice carries an arrival, the
+releases of a pending QP can only ride merges, one for each of its own
+arrivals, so its list keeps its length until the slice has free issue slots.
+And a visit's chained reads take the pool's read port ahead of other visits,
+so another pending QP of the same slice waits until that run of reads ends.
 
 Profiles
 --------

@@ -107,6 +107,7 @@ module qrl_tb;
   int outstanding = 0;
   longint accepted_descriptors = 0;
   longint delivered_descriptors = 0;
+  longint delivered_by_slice[SLICE_COUNT];
   int default_max_latency = 0;
 
   int out_ready_mode = 0;
@@ -344,6 +345,7 @@ module qrl_tb;
 
     outstanding--;
     delivered_descriptors++;
+    delivered_by_slice[qp % SLICE_COUNT]++;
     deliver_cycle_of[word_handle(word)] = cycle;
     latency = cycle - record.accepted;
     clean = blocked_cycles == record.blocked;
@@ -576,6 +578,9 @@ module qrl_tb;
   longint quiet_reinserts[SLICE_COUNT];
   longint quiet_visits[SLICE_COUNT];
   int last_lag[SLICE_COUNT];
+  longint total_visits[SLICE_COUNT];
+  longint total_reinserts[SLICE_COUNT];
+  int worst_slot_lag[SLICE_COUNT];
 
   function automatic void watch_visits(int slice, logic charge_valid, logic [2:0] charge_type, logic release_match,
                                        logic insert, logic emptied, logic arrival, logic tick, logic [11:0] lag);
@@ -583,8 +588,13 @@ module qrl_tb;
     if (charge_valid && charge_type == 3'd3) tick_releases[slice]++;
     if (charge_valid && charge_type == 3'd3 && release_match && (insert || emptied)) begin
       tick_visits[slice]++;
-      if (insert) tick_reinserts[slice]++;
+      total_visits[slice]++;
+      if (insert) begin
+        tick_reinserts[slice]++;
+        total_reinserts[slice]++;
+      end
     end
+    if (!lag[11] && int'(lag) > worst_slot_lag[slice]) worst_slot_lag[slice] = int'(lag);
     if (tick) begin
       if (last_lag[slice] >= 2 && !lag[11] && lag >= 2) begin
         saturated_ticks[slice]++;
@@ -2302,6 +2312,141 @@ module qrl_tb;
     end
   endtask
 
+  // Visits at the port's rate
+  // 128 QPs in QP order take two descriptors in three cycles, so each QP gets a 96 B descriptor every 192 cycles, three
+  // ticks at the default prescaler, which its rate of 32 B a tick earns exactly. The burst holds one descriptor, and a
+  // first descriptor of three times that leaves each bucket two descriptors in debt. Every later descriptor is then
+  // appended and waits about six ticks, and each visit releases one and reinserts the QP three ticks on, so the visits
+  // a tick set the throughput.
+  localparam int WHEEL_QPS = 128;
+  localparam int WHEEL_SETTLE = 20;
+
+  task automatic run_wheel(int stride, int rounds, string prefix, bit enforce);
+    int stream[$];
+    int opening;
+    int first;
+    int last;
+    int late;
+    int late_slice;
+    int quick;
+    longint start_cycle;
+    longint start_delivered[SLICE_COUNT];
+    longint start_visits[SLICE_COUNT];
+    longint start_reinserts[SLICE_COUNT];
+    longint delivered[SLICE_COUNT];
+    longint visits[SLICE_COUNT];
+    longint reinserts[SLICE_COUNT];
+    real ticks;
+    real in_rate;
+    real out_rate;
+
+    for (int index = 0; index < WHEEL_QPS; index++) begin
+      set_qp(stride * index, 1);
+    end
+    cycles(16 * model.prescaler);
+
+    // Debt, then the stream
+    opening = send(0, 64, 288, 0);
+    for (int index = 1; index < WHEEL_QPS; index++) begin
+      void'(send(stride * index, 64 + index % 32, 288, index % 2));
+    end
+    for (int round = 0; round < rounds; round++) begin
+      for (int index = 0; index < WHEEL_QPS; index++) begin
+        stream.push_back(send(stride * index, 64 + index % 32, 96, index % 2, 0, enforce ? 9 * model.prescaler : 0));
+      end
+    end
+
+    while (!accept_cycle_of.exists(opening)) @(negedge clk);
+    foreach (worst_slot_lag[slice]) worst_slot_lag[slice] = 0;
+
+    // Per-slice counts over the measured rounds
+    first = stream[WHEEL_SETTLE * WHEEL_QPS];
+    last = stream[(rounds - WHEEL_SETTLE) * WHEEL_QPS];
+    while (!accept_cycle_of.exists(first)) @(negedge clk);
+    start_cycle = cycle;
+    start_delivered = delivered_by_slice;
+    start_visits = total_visits;
+    start_reinserts = total_reinserts;
+    while (!accept_cycle_of.exists(last)) @(negedge clk);
+    ticks = real'(cycle - start_cycle) / model.prescaler;
+    foreach (delivered[slice]) begin
+      delivered[slice] = delivered_by_slice[slice] - start_delivered[slice];
+      visits[slice] = total_visits[slice] - start_visits[slice];
+      reinserts[slice] = total_reinserts[slice] - start_reinserts[slice];
+    end
+    drain(60000, "visits at the port's rate");
+
+    // Each QP's rates between its descriptors of the first and last measured rounds
+    in_rate = 0.0;
+    out_rate = 0.0;
+    for (int index = 0; index < WHEEL_QPS; index++) begin
+      first = stream[WHEEL_SETTLE * WHEEL_QPS + index];
+      last = stream[(rounds - WHEEL_SETTLE) * WHEEL_QPS + index];
+      if (!deliver_cycle_of.exists(first) || !deliver_cycle_of.exists(last)) begin
+        fail($sformatf("qp %0d: a descriptor of the measured rounds was not delivered", stride * index));
+        continue;
+      end
+      in_rate += 1000.0 * (rounds - 2 * WHEEL_SETTLE) / (accept_cycle_of[last] - accept_cycle_of[first]);
+      out_rate += 1000.0 * (rounds - 2 * WHEEL_SETTLE) / (deliver_cycle_of[last] - deliver_cycle_of[first]);
+    end
+    quick = 0;
+    for (int index = WHEEL_SETTLE * WHEEL_QPS; index < (rounds - WHEEL_SETTLE) * WHEEL_QPS; index++) begin
+      if (deliver_cycle_of.exists(stream[index]) &&
+          deliver_cycle_of[stream[index]] - accept_cycle_of[stream[index]] < 2 * model.prescaler) quick++;
+    end
+    late = 0;
+    late_slice = 0;
+    foreach (worst_slot_lag[slice]) begin
+      if (worst_slot_lag[slice] - 1 > late) begin
+        late = worst_slot_lag[slice] - 1;
+        late_slice = slice;
+      end
+    end
+
+    $display("FIGURE wheel_%soffered_per_kcycle 667", prefix);
+    $display("FIGURE wheel_%sin_per_kcycle %0.1f", prefix, in_rate);
+    $display("FIGURE wheel_%sout_per_kcycle %0.1f", prefix, out_rate);
+    foreach (delivered[slice]) begin
+      $display("FIGURE wheel_%sslice%0d_released_per_tick %0.1f", prefix, slice, delivered[slice] / ticks);
+      $display("FIGURE wheel_%sslice%0d_visits_per_tick %0.1f", prefix, slice, visits[slice] / ticks);
+      $display("FIGURE wheel_%sslice%0d_reinserting_visits_per_tick %0.1f", prefix, slice, reinserts[slice] / ticks);
+    end
+    $display("FIGURE wheel_%sworst_lag_ticks %0d", prefix, late);
+    $display("FIGURE wheel_%squick_descriptors %0d", prefix, quick);
+    if (!enforce) return;
+
+    // A QP's delivery window may differ from its 480 ticks of arrivals by two ticks: one as its place among the visits
+    // of its slot changes, and one for a late visit, which costs a bucket of one descriptor a tick of credit. That is
+    // 0.42 %, or 2.8 per 1,000 cycles at 667.
+    if (out_rate < 666.7 - 3.0 || out_rate > 666.7 + 3.0) begin
+      fail($sformatf("%0.1f descriptors delivered per 1,000 cycles against 666.7 offered (%0.1f accepted), outside 3",
+                     out_rate, in_rate));
+    end
+    // A slot of a slice holds 10 or 11 QPs, so a visitor that keeps the offered pace reads each slot in its own tick,
+    // or in the next when the visits of the slot before run past the tick's end
+    if (late > 1) begin
+      fail($sformatf("the visitor of slice %0d read a slot %0d ticks late at %0.1f reinserting visits a tick", late_slice,
+                     late, reinserts[late_slice] / ticks));
+    end
+    if (quick > 0) begin
+      fail($sformatf("%0d descriptors of the measured rounds left within two ticks, so they did not wait on the wheel",
+                     quick));
+    end
+  endtask
+
+  task automatic test_wheel();
+    pass_enable = 1;
+    check_qp_rates = 1;
+    watchdog_cycles = 600000;
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 1, 256, 6);
+    end
+    run_wheel(1, 200, "", 1);
+
+    // The same load on slice 0 alone
+    run_wheel(SLICE_COUNT, 100, "one_slice_", 0);
+  endtask
+
   // Pass beats with every gap, under random settings, traffic, requests and back-pressure
   task automatic test_pass();
     int rate;
@@ -2376,6 +2521,7 @@ module qrl_tb;
       "hold": test_hold();
       "pool": test_pool();
       "debt": test_debt();
+      "wheel": test_wheel();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass_enable = 0;

@@ -2148,14 +2148,17 @@ module qrl_tb;
     // A release takes the bank at least once in 17 cycles under saturating arrivals, so 1,024 entries drain within 17,400 cycles.
     default_max_latency = 18000;
     in_ready_fell = 0;
-    for (int index = 0; index < 3200; index++) begin
+    // QP 0 takes three words in four, about twice its rate. Even when its releases keep up with its bucket, its list
+    // grows by 0.37 entries a cycle and fills the pool after about 2,800 cycles, so the stream lasts well beyond that
+    // for the intake behind the pool to fill too.
+    for (int index = 0; index < 6400; index++) begin
       if (index % 4 == 3) begin
         void'(send(4 * (1 + index % 64), 24 + index % 8, pick(0, 64)));
       end else begin
         void'(send(0, 16 + index % 8, 680));
       end
     end
-    cycles(3200);
+    cycles(6400);
     if (!in_ready_fell) fail("desc_in_ready did not fall with the pool of slice 0 full");
     drain(25000, "pool full");
     for (int index = 0; index < 200; index++) begin

@@ -60,7 +60,8 @@
       "+test=tenant",
       "+test=hold",
       "+test=pool",
-      "+test=debt"
+      "+test=debt",
+      "+test=wheel"
     ]
   },
   "spec": "doc/spec.rst",

@@ -573,11 +573,14 @@ only two macros fit in a 100 um column. Macros therefore stand in facing pairs
 of columns with their logic in a channel of about 12 to 15 um between them. The
 pool banks form one pair at the far edge, with the pool logic and the free map
 between them. The state banks form another pair around the arrival pipeline
-nearer the pin edge, with the wheel beside them. The state banks stand 6 um
+nearer the pin edge, with the wheel beside them. The state banks stand 4 um
 off the core's north and south edges, so that wires between the logic on
 either side of a state-bank column can pass at its ends as well as between its
-two banks. Edges without pins get 2 um halos. Slice pins lie on M4 along the spine edge, in an order that the
-pin-order file gives.
+two banks. With the banks flush to the edges the only way past a column was the
+gap between its banks, and with 6 um at each end the gap of the east column
+overflowed once repair had added its buffers, so 4 um leaves the most room
+where the wires cross. Edges without pins get 2 um halos. Slice pins lie on M4
+along the spine edge, in an order that the pin-order file gives.
 
 The top's spine holds the intake FIFO and tenant SRAMs in a column with their
 pin edges facing the spine logic. The channel carries the descriptor buses

@@ -53,6 +53,7 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 39     qrl_slice  3_place         -7.2      n/a         +11.7      n/a       n/a     8,622      slice_route_5.rst
 40     qrl_slice  4_cts           +2.6      0           +4.6       n/a       n/a     9,129      slice_route_5.rst
 41     qrl_slice  5_1_grt         -223.7    -5,601      -35.1      6         n/a     9,129      slice_route_5.rst
+42     qrl_slice  5_1_grt         -42.2     -219        +1.0       0         n/a     n/a        slice_route_5.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Runs 14 to 17 compare the stock ABC script with the delay mapping on the RTL of commit 9a6a313, and

@@ -91,3 +91,29 @@ because its estimate clears pins that the routes then put over the limit.
 
 Not checked: no detailed route, ECO or sign-off was run on these changes. The scan flush has not been run
 on chains ordered by clock leaf, and the shift mode has not been timed on them.
+
+The second route
+----------------
+
+The repair's second route failed in the gap of the east state-bank column in every variant above. The
+banks had stood 6 um off the core's north and south edges since run 31, which leaves a gap of 25 um
+between the two banks of a column. Three runs of the same netlist (commit 6bd7dbf with the chains by
+clock leaf and the early SRAM taps) from floorplan to global route at 4 threads tried two changes, one
+at a time and together: the banks 4 um off the edges, which widens the middle gap to 29 um, and a 20%
+slew margin in placement repair, so that fewer slews are found only on the routes.
+
+===============================  ===========  ===========  ===========
+item                             banks 4 um   margin 20%   both
+===============================  ===========  ===========  ===========
+hold buffers of the tree         1,955        1,562        1,964
+setup after first route (SS)     -227.8 ps    -254.2 ps    -182.5 ps
+hold after first route (FF)      -51.3 ps     -37.8 ps     -53.6 ps
+second route overflow            0            stopped      stopped
+setup after repair (SS)          -42.2 ps     n/a          n/a
+hold after repair (FF)           +1.0 ps      n/a          n/a
+===============================  ===========  ===========  ===========
+
+The wider gap let the second route converge (run 42), so the banks now stand 4 um off the edges. The
+two runs with the slew margin were stopped in their second route, while the margin alone was still in
+its extra iterations and the run with both was still repairing, to free the cores for the next slice
+run, so they show nothing about the margin's effect on the route.

@@ -8,7 +8,7 @@ set pool_channel 14.0
 set state_channel 14.0
 set wheel_channel 12.0
 set macro_halo 2.0
-set bank_edge_gap 6.0
+set bank_edge_gap 4.0
 set pin_layer M4
 set pin_edge east
 

@@ -54,6 +54,9 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 40     qrl_slice  4_cts           +2.6      0           +4.6       n/a       n/a     9,129      slice_route_5.rst
 41     qrl_slice  5_1_grt         -223.7    -5,601      -35.1      6         n/a     9,129      slice_route_5.rst
 42     qrl_slice  5_1_grt         -42.2     -219        +1.0       0         n/a     n/a        slice_route_5.rst
+43     qrl_slice  4_cts           +18.6     0           +2.4       n/a       n/a     9,129      slice_route_6.rst
+44     qrl_slice  5_1_grt         -75.2     -2,158      -64.9      stopped   n/a     9,129      slice_route_6.rst
+45     qrl_slice  5_1_grt         -21.0     -161        -0.8       0         n/a     9,159      slice_route_6.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Runs 14 to 17 compare the stock ABC script with the delay mapping on the RTL of commit 9a6a313, and

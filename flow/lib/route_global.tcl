@@ -44,7 +44,12 @@ if {$::env(GRT_REPAIR)} {
   set_placement_padding -global -left $cell_padding -right $cell_padding
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use [lsearch -all -inline -not $dont_use *_SL]
+  # Slew repair works on the placement estimate. On the global routes its reroute of a newly buffered net
+  # stopped in GRT-0183 (heap underflow in 3D maze routing, a fault of this OpenROAD build), while the
+  # reroutes of setup and hold repair did not.
+  estimate_parasitics -placement
   repair_design
+  estimate_parasitics -global_routing
   repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
   set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
   repair_timing -hold -hold_margin 8 -max_buffer_percent $hold_buffers -verbose

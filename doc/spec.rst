@@ -417,10 +417,23 @@ Passing bus
 -----------
 
 The parser's 576-bit write bus to the packet buffer (512 data and 64 sideband
-bits, with a valid) crosses the outline from west to east. Two pipeline
-stations of 577 flip-flops each sit in the horizontal channel at about a
-quarter and three quarters of the width, so the bus runs 84, 168 and 84 um
-between pins and stations. A beat that enters on ``pass_in`` in cycle c leaves
+bits, with a valid) crosses the outline from west to east. The middle channel
+is too low for 577 bits, so each bit runs at its pin's height on M6 over the
+slices, and both pipeline stations of 577 flip-flops stand in the spine, the
+west one beside the register files and the east one at the east slices' halo.
+A bit therefore runs in three pieces. A buffer at the west pin drives about
+180 um over the west slice to the west station, a 16 um piece crosses the
+spine, and a driver beside the east station drives about 170 um over the east
+slice to a buffer at the east pin.
+
+The piece lengths follow from the slew limit, not from the budgets. The 500 ps
+input and output delays leave about 480 ps for a piece after the uncertainty,
+setup and the port registers' 56 ps clock window, and a piece takes about
+150 ps of that. One buffer holds the 320 ps slew limit at SS over about 205 um
+on the placement's wire estimate, so the floorplan refuses a longer piece. On
+the global routes of the first build some bits lost their M6 track over a
+slice to the top's straps and detoured on M2, and 56 west and 39 east pieces
+went over the slew limit. A beat that enters on ``pass_in`` in cycle c leaves
 on ``pass_out`` in cycle c + 2, once. The valid flip-flops are reset and
 clocked every cycle. Only the data flip-flops are clock gated, station 1 by
 ``pass_in_valid`` and station 2 by station 1's valid.
@@ -582,9 +595,15 @@ overflowed once repair had added its buffers, so 4 um leaves the most room
 where the wires cross. Edges without pins get 2 um halos. Slice pins lie on M4
 along the spine edge, in an order that the pin-order file gives.
 
-The top's spine holds the intake FIFO and tenant SRAMs in a column with their
-pin edges facing the spine logic. The channel carries the descriptor buses
-between the strips and the spine, and the two pass stations. The west and east
+The top is 1.6 : 1 around the slices. Its height is two slices, the 10 um
+channel and two 2.16 um edge gaps, snapped to rows, and its width is 1.6 times
+that. The strips stay 8 um wide, and the spine takes the rest, which is where
+the top's own logic was crowded (global placement overflow 0.21 with a 28 um
+spine). Around slices of 160.16 x 108.54 um the die is 370.22 x 231.39 um
+(85,666 um2) with a 33.9 um spine. The spine holds the intake FIFO and tenant
+SRAMs in a column with their pin edges facing the spine logic, and the two
+pass stations. The channel carries the descriptor buses between the strips
+and the spine. The west and east
 edges carry their pins on M4 and M6, with the 577 pass-bus bits spread over the
 edge and run on M6 over the slices. Clock, reset and scan pins are on the south
 edge beside the spine.

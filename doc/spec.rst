@@ -540,46 +540,51 @@ the slice's constraints.
 Physical plan
 -------------
 
-The die is about 336 x 210 um, with the long side east to west (1.6 : 1). The
-slice's outline follows from its content at the start utilization of 52%:
+The die is 1.6 : 1, with the long side east to west, and about 370 x 231 um.
+The slice's outline follows from its content at the start utilization of 52%.
+The first plan took 24,000 cells, and the slice now synthesizes to about
+30,000:
 
-====================================  ==============
-item                                  area (um2)
-====================================  ==============
-4 x fakeregfile_128x64 (8.36 x 33.6)  1,124
-4 x fakeram_256x64 (16.72 x 42.0)     2,809
-1 x fakeram7_256x32 (8.36 x 42.0)     351
-24,000 cells at about 0.15 um2        3,600
-total                                 7,884
-core at 52%                           15,160
-====================================  ==============
+====================================  ==============  ==============
+item                                  plan (um2)      now (um2)
+====================================  ==============  ==============
+4 x fakeregfile_128x64 (8.36 x 33.6)  1,124           1,124
+4 x fakeram_256x64 (16.72 x 42.0)     2,809           2,809
+1 x fakeram7_256x32 (8.36 x 42.0)     351             351
+standard cells before scan            3,600           3,908
+total                                 7,884           8,192
+core at 52%                           15,160          15,754
+====================================  ==============  ==============
 
-A slice of about 146 x 100 um gives 14,600 um2. Four of them fill the quarters
-of the die. The top's own area is a plus shape: a spine about 28 um wide down
-the middle, a channel about 10 um high across it, and strips about 8 um wide on
-the west and east edges. The gaps between the slices and the die edge are plain
-and at most 12 um. Slices face the spine with their pin edge: north-west R0,
-south-west MX, north-east MY and south-east R180, so one abstract serves all
-four.
+Four slices fill the quarters of the die. The top's own area is a plus shape:
+a spine down the middle, a channel about 10 um high across it, and strips 8 um
+wide on the west and east edges. The gaps between the slices and the die edge
+are plain and at most 12 um. Slices face the spine with their pin edge:
+north-west R0, south-west MX, north-east MY and south-east R180, so one
+abstract serves all four.
 
-The outline was fixed at RTL freeze from the frozen netlists. The slice then
-synthesizes to 29,825 cells (3,929 um2 before scan), and its floorplan sizes
-the core from the scanned netlist, the macros and the taps at 52%:
+The outline follows from the netlist at RTL freeze. The slice with eight
+profiles and the merged operation synthesizes to 30,023 cells (3,908 um2
+before scan), and its floorplan sizes the core from the scanned netlist, the
+macros and the taps at 52%:
 
 =========================================================  ==============================
 item                                                       value
 =========================================================  ==============================
-slice cells, macros and taps after scan                    8,574 um2
-slice core at 52%                                          158.00 x 106.38 um
-slice die (1.08 um margin)                                 160.16 x 108.54 um, 17,384 um2
-top die width (2 x 8 um strip, 2 slices, 28 um spine)      364.34 um
-top die height (2 x 2.16 um gap, 2 slices, 10 um channel)  231.39 um
-top die area and aspect                                    84,305 um2, 1.57 : 1
+slice cells and macros after scan                          8,545 um2
+slice core at 52%                                          157.84 x 106.11 um
+slice die (1.08 um margin)                                 160.00 x 108.27 um, 17,323 um2
+top die height (2 x 2.16 um gap, 2 slices, 10 um channel)  about 230.9 um
+top die width (1.6 x height)                               about 369.4 um
+top die area                                               about 85,300 um2
 =========================================================  ==============================
 
-The die grew from the plan's 336 x 210 um because the slice holds about a
-quarter more cells than the first estimate (scan flops, the hand-over sums of
-the charge stage and the delay mapping's buffers).
+The slice figures are those of run 43's floorplan. The top's follow from the
+floorplan's rule and have not been built on this slice yet. The die grew from
+the plan's 336 x 210 um because the slice holds about a quarter more cells
+than the first estimate of 24,000 (scan flops, the hand-over sums of the charge
+stage and the delay mapping's buffers). The planned size is now the measured
+count of about 30,000 cells.
 
 Inside a slice a macro's pins all lie on one 42.0 um (or 33.6 um) edge, and
 only two macros fit in a 100 um column. Macros therefore stand in facing pairs

@@ -61,8 +61,7 @@
       "+test=tenant",
       "+test=hold",
       "+test=pool",
-      "+test=debt",
-      "+test=wheel"
+      "+test=debt"
     ]
   },
   "spec": "doc/spec.rst",

@@ -485,157 +485,6 @@ module qrl_tb;
     end
   endfunction
 
-  // Pool shortage of each slice
-  // The slices are probed inside, because arr_ready also falls for a held arrival's second cycle and for a release
-  // that takes the issue slot. A cycle counts when an arrival waits at the pipeline and the allocator offers fewer
-  // entries than it needs.
-  longint pool_short_cycles[SLICE_COUNT];
-
-  function automatic bit pool_short(logic arrival_valid, logic kind, logic [4:0] available, logic [1:0] need);
-    return arrival_valid && !kind && available < 5'(need);
-  endfunction
-
-  always @(posedge clk) begin
-    if (rst_n) begin
-      if (pool_short(dut.u_slice0.u_pipeline.arrival_valid, dut.u_slice0.u_pipeline.arrival_data[63],
-                     dut.u_slice0.u_pipeline.pool_available, dut.u_slice0.u_pipeline.arrival_need)) pool_short_cycles[0]++;
-      if (pool_short(dut.u_slice1.u_pipeline.arrival_valid, dut.u_slice1.u_pipeline.arrival_data[63],
-                     dut.u_slice1.u_pipeline.pool_available, dut.u_slice1.u_pipeline.arrival_need)) pool_short_cycles[1]++;
-      if (pool_short(dut.u_slice2.u_pipeline.arrival_valid, dut.u_slice2.u_pipeline.arrival_data[63],
-                     dut.u_slice2.u_pipeline.pool_available, dut.u_slice2.u_pipeline.arrival_need)) pool_short_cycles[2]++;
-      if (pool_short(dut.u_slice3.u_pipeline.arrival_valid, dut.u_slice3.u_pipeline.arrival_data[63],
-                     dut.u_slice3.u_pipeline.pool_available, dut.u_slice3.u_pipeline.arrival_need)) pool_short_cycles[3]++;
-    end
-  end
-
-  // Releases discarded because an append wrote their entry after the visitor read it
-  // Seen inside each slice: the charge stage drops such a release and retries it, which shows at no port. The closest
-  // approach records, over every pool write, the fewest cycles since the visitor last read that entry.
-  longint stale_discards[SLICE_COUNT];
-  longint stale_closest = -1;
-  longint stale_closest_read;
-  longint stale_closest_release;
-  int stale_closest_slice;
-  int stale_closest_entry;
-  longint pool_read_cycle[SLICE_COUNT][1024];
-  longint pool_release_cycle[SLICE_COUNT][1024];
-
-  function automatic void watch_pool(int slice, logic charge_valid, logic [2:0] charge_type, logic charge_stale,
-                                     logic [9:0] charge_head, logic write_valid, logic [9:0] write_index,
-                                     logic read_grant, logic [9:0] read_index);
-    longint distance;
-    if (charge_valid && charge_type == 3'd3) begin
-      pool_release_cycle[slice][charge_head] = cycle;
-      if (charge_stale || (write_valid && write_index == charge_head)) stale_discards[slice]++;
-    end
-    if (write_valid && pool_read_cycle[slice][write_index] > 0) begin
-      distance = cycle - pool_read_cycle[slice][write_index];
-      if (stale_closest < 0 || distance < stale_closest) begin
-        stale_closest = distance;
-        stale_closest_read = pool_read_cycle[slice][write_index];
-        stale_closest_release = pool_release_cycle[slice][write_index];
-        stale_closest_slice = slice;
-        stale_closest_entry = write_index;
-      end
-    end
-    if (read_grant) pool_read_cycle[slice][read_index] = cycle;
-  endfunction
-
-  always @(posedge clk) begin
-    if (rst_n) begin
-      watch_pool(0, dut.u_slice0.u_pipeline.charge_valid, dut.u_slice0.u_pipeline.charge_type,
-                 dut.u_slice0.u_pipeline.charge_stale, dut.u_slice0.u_pipeline.charge_head_pointer,
-                 dut.u_slice0.u_pipeline.write_pool_valid, dut.u_slice0.u_pipeline.write_pool_index,
-                 dut.u_slice0.pool_read_grant, dut.u_slice0.pool_read_index);
-      watch_pool(1, dut.u_slice1.u_pipeline.charge_valid, dut.u_slice1.u_pipeline.charge_type,
-                 dut.u_slice1.u_pipeline.charge_stale, dut.u_slice1.u_pipeline.charge_head_pointer,
-                 dut.u_slice1.u_pipeline.write_pool_valid, dut.u_slice1.u_pipeline.write_pool_index,
-                 dut.u_slice1.pool_read_grant, dut.u_slice1.pool_read_index);
-      watch_pool(2, dut.u_slice2.u_pipeline.charge_valid, dut.u_slice2.u_pipeline.charge_type,
-                 dut.u_slice2.u_pipeline.charge_stale, dut.u_slice2.u_pipeline.charge_head_pointer,
-                 dut.u_slice2.u_pipeline.write_pool_valid, dut.u_slice2.u_pipeline.write_pool_index,
-                 dut.u_slice2.pool_read_grant, dut.u_slice2.pool_read_index);
-      watch_pool(3, dut.u_slice3.u_pipeline.charge_valid, dut.u_slice3.u_pipeline.charge_type,
-                 dut.u_slice3.u_pipeline.charge_stale, dut.u_slice3.u_pipeline.charge_head_pointer,
-                 dut.u_slice3.u_pipeline.write_pool_valid, dut.u_slice3.u_pipeline.write_pool_index,
-                 dut.u_slice3.pool_read_grant, dut.u_slice3.pool_read_index);
-    end
-  end
-
-  // Visits of each slice in ticks when the visitor is behind
-  // Seen inside the slice: a visit ends in the charge stage with a reinsert or with the list emptied. A tick counts as
-  // saturated when the visitor was at least two slots behind both at its start and at its end, and as quiet as well
-  // when no arrival issued into the slice's pipeline during it.
-  longint saturated_ticks[SLICE_COUNT];
-  longint saturated_reinserts[SLICE_COUNT];
-  longint saturated_visits[SLICE_COUNT];
-  longint saturated_releases[SLICE_COUNT];
-  longint tick_reinserts[SLICE_COUNT];
-  longint tick_visits[SLICE_COUNT];
-  longint tick_releases[SLICE_COUNT];
-  longint tick_arrivals[SLICE_COUNT];
-  longint quiet_ticks[SLICE_COUNT];
-  longint quiet_reinserts[SLICE_COUNT];
-  longint quiet_visits[SLICE_COUNT];
-  int last_lag[SLICE_COUNT];
-  longint total_visits[SLICE_COUNT];
-  longint total_reinserts[SLICE_COUNT];
-  int worst_slot_lag[SLICE_COUNT];
-
-  function automatic void watch_visits(int slice, logic charge_valid, logic [2:0] charge_type, logic release_match,
-                                       logic insert, logic emptied, logic arrival, logic tick, logic [11:0] lag);
-    if (arrival) tick_arrivals[slice]++;
-    if (charge_valid && charge_type == 3'd3) tick_releases[slice]++;
-    if (charge_valid && charge_type == 3'd3 && release_match && (insert || emptied)) begin
-      tick_visits[slice]++;
-      total_visits[slice]++;
-      if (insert) begin
-        tick_reinserts[slice]++;
-        total_reinserts[slice]++;
-      end
-    end
-    if (!lag[11] && int'(lag) > worst_slot_lag[slice]) worst_slot_lag[slice] = int'(lag);
-    if (tick) begin
-      if (last_lag[slice] >= 2 && !lag[11] && lag >= 2) begin
-        saturated_ticks[slice]++;
-        saturated_reinserts[slice] += tick_reinserts[slice];
-        saturated_visits[slice] += tick_visits[slice];
-        saturated_releases[slice] += tick_releases[slice];
-        if (tick_arrivals[slice] == 0) begin
-          quiet_ticks[slice]++;
-          quiet_reinserts[slice] += tick_reinserts[slice];
-          quiet_visits[slice] += tick_visits[slice];
-        end
-      end
-      tick_arrivals[slice] = 0;
-      tick_reinserts[slice] = 0;
-      tick_visits[slice] = 0;
-      tick_releases[slice] = 0;
-      last_lag[slice] = lag[11] ? 0 : int'(lag);
-    end
-  endfunction
-
-  always @(posedge clk) begin
-    if (rst_n) begin
-      watch_visits(0, dut.u_slice0.u_pipeline.charge_valid, dut.u_slice0.u_pipeline.charge_type,
-                   dut.u_slice0.u_pipeline.release_match, dut.u_slice0.u_pipeline.next_insert_valid,
-                   dut.u_slice0.u_pipeline.next_free_second_valid, dut.u_slice0.u_pipeline.arrival_take,
-                   dut.u_slice0.tick, dut.u_slice0.u_visitor.lag);
-      watch_visits(1, dut.u_slice1.u_pipeline.charge_valid, dut.u_slice1.u_pipeline.charge_type,
-                   dut.u_slice1.u_pipeline.release_match, dut.u_slice1.u_pipeline.next_insert_valid,
-                   dut.u_slice1.u_pipeline.next_free_second_valid, dut.u_slice1.u_pipeline.arrival_take,
-                   dut.u_slice1.tick, dut.u_slice1.u_visitor.lag);
-      watch_visits(2, dut.u_slice2.u_pipeline.charge_valid, dut.u_slice2.u_pipeline.charge_type,
-                   dut.u_slice2.u_pipeline.release_match, dut.u_slice2.u_pipeline.next_insert_valid,
-                   dut.u_slice2.u_pipeline.next_free_second_valid, dut.u_slice2.u_pipeline.arrival_take,
-                   dut.u_slice2.tick, dut.u_slice2.u_visitor.lag);
-      watch_visits(3, dut.u_slice3.u_pipeline.charge_valid, dut.u_slice3.u_pipeline.charge_type,
-                   dut.u_slice3.u_pipeline.release_match, dut.u_slice3.u_pipeline.next_insert_valid,
-                   dut.u_slice3.u_pipeline.next_free_second_valid, dut.u_slice3.u_pipeline.arrival_take,
-                   dut.u_slice3.tick, dut.u_slice3.u_visitor.lag);
-    end
-  end
-
   // Ports, once a cycle
   always @(posedge clk) begin
     cycle++;
@@ -1711,7 +1560,8 @@ module qrl_tb;
   // one cycle later in each round, so across the rounds their appends land on every cycle from before that visit to
   // after it. In odd rounds they are 16 B long on a tenant with a 16 B burst, so three of them are held and each
   // writes a hold entry and then itself. An append that writes an entry already read for a release must have that
-  // release discarded and repeated.
+  // release discarded and repeated. The retry shows at no port, so the scoreboard judges only order and content here,
+  // and the branch report of the coverage check tells whether the case was reached.
   task automatic race_read_ahead();
     int anchor;
     int first_release;
@@ -1785,15 +1635,6 @@ module qrl_tb;
       set_tenant(56 + slice, 64, 1);
     end
     race_read_ahead();
-    $display("FIGURE stale_read_discards %0d", stale_discards[0] + stale_discards[1] + stale_discards[2] + stale_discards[3]);
-    $display("FIGURE stale_read_closest_cycles %0d", stale_closest);
-    if (stale_closest >= 0) begin
-      $display("  closest: slice %0d entry %0d read for a release in cycle %0d, released in cycle %0d, written by an append %0d cycles after the read",
-               stale_closest_slice, stale_closest_entry, stale_closest_read, stale_closest_release, stale_closest);
-    end
-    if (stale_discards[0] + stale_discards[1] + stale_discards[2] + stale_discards[3] == 0) begin
-      fail("no release was discarded for an entry that an append wrote after the visitor read it");
-    end
 
     set_profile(0, 1, 64, 4);
     for (int index = 1; index <= 32; index++) begin
@@ -1896,9 +1737,8 @@ module qrl_tb;
     wait (offers.size() == 0);
   endtask
 
-  task automatic report_lag(int handles[$], string prefix = "");
+  task automatic report_lag(int handles[$], string prefix, output longint worst_lag);
     longint lag;
-    longint worst_lag;
     worst_lag = 0;
     foreach (handles[index]) begin
       if (deliver_cycle_of.exists(handles[index])) begin
@@ -1958,48 +1798,167 @@ module qrl_tb;
     $display("FIGURE %soverload_allowed_bytes_per_kcycle %0d", prefix, total_allowance * 1000 / (last - first));
   endtask
 
-  // Backlog on slice 0, with the visits a tick measured while the visitor is behind
+  // Backlog on slice 0, with the wheel's releases a tick while the visitor is behind
+  // Each QP's burst holds one descriptor, so every visit after a QP's first, fast-path descriptor releases exactly
+  // one and reinserts the QP or empties its list. The releases a tick seen at the port are therefore the visits a tick.
   task automatic measure_overload(int allowance, string prefix);
     int handles[$];
-    longint ticks_before;
-    longint reinserts_before;
-    longint visits_before;
-    longint releases_before;
-    longint quiet_before;
-    longint quiet_reinserts_before;
-    longint quiet_visits_before;
-    longint ticks;
-    ticks_before = saturated_ticks[0];
-    quiet_before = quiet_ticks[0];
-    quiet_reinserts_before = quiet_reinserts[0];
-    quiet_visits_before = quiet_visits[0];
-    releases_before = saturated_releases[0];
-    reinserts_before = saturated_reinserts[0];
-    visits_before = saturated_visits[0];
+    longint worst_lag;
+    longint first;
+    longint last;
+    longint released;
     build_overload(handles, allowance);
     drain(8000, "wheel overload");
-    report_lag(handles, prefix);
-
-    ticks = saturated_ticks[0] - ticks_before;
-    $display("FIGURE %soverload_prescaler %0d", prefix, model.prescaler);
-    $display("FIGURE %soverload_saturated_ticks %0d", prefix, ticks);
-    if (ticks > 0) begin
-      $display("FIGURE %soverload_reinserting_visits_per_tick %0.1f", prefix,
-               real'(saturated_reinserts[0] - reinserts_before) / ticks);
-      $display("FIGURE %soverload_visits_per_tick %0.1f", prefix, real'(saturated_visits[0] - visits_before) / ticks);
-      $display("FIGURE %soverload_release_ops_per_tick %0.1f", prefix,
-               real'(saturated_releases[0] - releases_before) / ticks);
-    end else begin
-      fail("the visitor of slice 0 never fell two slots behind under overload");
+    report_lag(handles, prefix, worst_lag);
+    if (worst_lag < 2) begin
+      fail($sformatf("the overload left slice 0 at most %0d ticks behind, so it did not saturate the visitor", worst_lag));
     end
-    ticks = quiet_ticks[0] - quiet_before;
-    $display("FIGURE %soverload_quiet_ticks %0d", prefix, ticks);
-    if (ticks > 0) begin
-      $display("FIGURE %soverload_quiet_reinserting_visits_per_tick %0.1f", prefix,
-               real'(quiet_reinserts[0] - quiet_reinserts_before) / ticks);
-      $display("FIGURE %soverload_quiet_visits_per_tick %0.1f", prefix, real'(quiet_visits[0] - quiet_visits_before) / ticks);
+
+    first = -1;
+    last = 0;
+    released = 0;
+    foreach (handles[index]) begin
+      if (index % 4 == 0 || !deliver_cycle_of.exists(handles[index])) continue;
+      released++;
+      if (first < 0 || deliver_cycle_of[handles[index]] < first) first = deliver_cycle_of[handles[index]];
+      if (deliver_cycle_of[handles[index]] > last) last = deliver_cycle_of[handles[index]];
+    end
+    $display("FIGURE %soverload_prescaler %0d", prefix, model.prescaler);
+    if (last > first) begin
+      $display("FIGURE %soverload_wheel_releases_per_tick %0.1f", prefix,
+               real'(released) * model.prescaler / (last - first));
     end
     report_allowance(handles, 0, prefix);
+  endtask
+
+  // Visits at the port's rate
+  // 128 QPs in QP order take two descriptors in three cycles, so each QP gets a 96 B descriptor every 192 cycles, three
+  // ticks at the default prescaler, which its rate of 32 B a tick earns exactly. The burst holds one descriptor, and a
+  // first descriptor of three times that leaves each bucket two descriptors in debt. Every later descriptor is then
+  // appended and waits about six ticks, and each visit releases one and reinserts the QP three ticks on, so the visits
+  // a tick set the throughput.
+  localparam int WHEEL_QPS = 128;
+  localparam int WHEEL_SETTLE = 20;
+
+  task automatic run_wheel(int stride, int rounds, string prefix, bit enforce);
+    int stream[$];
+    int first;
+    int last;
+    int handle;
+    int previous;
+    int late;
+    int late_slice;
+    int quick;
+    longint low_cycles;
+    longint start_cycle;
+    longint start_delivered[SLICE_COUNT];
+    longint delivered[SLICE_COUNT];
+    longint lag;
+    real ticks;
+    real in_rate;
+    real out_rate;
+
+    for (int index = 0; index < WHEEL_QPS; index++) begin
+      set_qp(stride * index, 1);
+    end
+    cycles(16 * model.prescaler);
+
+    // Debt, then the stream
+    for (int index = 0; index < WHEEL_QPS; index++) begin
+      void'(send(stride * index, 64 + index % 32, 288, index % 2));
+    end
+    for (int round = 0; round < rounds; round++) begin
+      for (int index = 0; index < WHEEL_QPS; index++) begin
+        stream.push_back(send(stride * index, 64 + index % 32, 96, index % 2, 0, enforce ? 9 * model.prescaler : 0));
+      end
+    end
+
+    // Per-slice releases over the measured rounds
+    // Every visit there releases one descriptor and reinserts its QP, so these are also the visits a tick.
+    first = stream[WHEEL_SETTLE * WHEEL_QPS];
+    last = stream[(rounds - WHEEL_SETTLE) * WHEEL_QPS];
+    while (!accept_cycle_of.exists(first)) @(negedge clk);
+    start_cycle = cycle;
+    start_delivered = delivered_by_slice;
+    low_cycles = in_ready_low_cycles;
+    while (!accept_cycle_of.exists(last)) @(negedge clk);
+    low_cycles = in_ready_low_cycles - low_cycles;
+    ticks = real'(cycle - start_cycle) / model.prescaler;
+    foreach (delivered[slice]) begin
+      delivered[slice] = delivered_by_slice[slice] - start_delivered[slice];
+    end
+    drain(60000, "visits at the port's rate");
+
+    // Each QP's rates between its descriptors of the first and last measured rounds
+    in_rate = 0.0;
+    out_rate = 0.0;
+    for (int index = 0; index < WHEEL_QPS; index++) begin
+      first = stream[WHEEL_SETTLE * WHEEL_QPS + index];
+      last = stream[(rounds - WHEEL_SETTLE) * WHEEL_QPS + index];
+      if (!deliver_cycle_of.exists(first) || !deliver_cycle_of.exists(last)) begin
+        fail($sformatf("qp %0d: a descriptor of the measured rounds was not delivered", stride * index));
+        continue;
+      end
+      in_rate += 1000.0 * (rounds - 2 * WHEEL_SETTLE) / (accept_cycle_of[last] - accept_cycle_of[first]);
+      out_rate += 1000.0 * (rounds - 2 * WHEEL_SETTLE) / (deliver_cycle_of[last] - deliver_cycle_of[first]);
+    end
+
+    // Visitor lag from release spacing
+    // A visit leaves the bucket empty and reinserts the QP 3 ticks after the current tick, and a late visit refills
+    // only to the burst, so a QP's next release comes 3 ticks plus the visitor's lag at that visit after its last one.
+    // Either release may fall anywhere in its tick, so the spacing rounded down gives the lag or one tick less. This
+    // holds only while the next descriptor is already on the list, so a pair counts when that descriptor was accepted
+    // two ticks before the release ahead of it and desc_in_ready never fell. When the intake backs up, the mean lag
+    // follows instead from the QPs' delivered rate.
+    quick = 0;
+    late = 0;
+    late_slice = 0;
+    for (int round = WHEEL_SETTLE; round < rounds - WHEEL_SETTLE; round++) begin
+      for (int index = 0; index < WHEEL_QPS; index++) begin
+        handle = stream[round * WHEEL_QPS + index];
+        previous = stream[(round - 1) * WHEEL_QPS + index];
+        if (!deliver_cycle_of.exists(handle) || !deliver_cycle_of.exists(previous)) continue;
+        if (deliver_cycle_of[handle] - accept_cycle_of[handle] < 2 * model.prescaler) quick++;
+        if (accept_cycle_of[handle] + 2 * model.prescaler > deliver_cycle_of[previous]) continue;
+        lag = (deliver_cycle_of[handle] - deliver_cycle_of[previous]) / model.prescaler - 3;
+        if (lag > late) begin
+          late = int'(lag);
+          late_slice = (stride * index) % SLICE_COUNT;
+        end
+      end
+    end
+
+    $display("FIGURE wheel_%soffered_per_kcycle 667", prefix);
+    $display("FIGURE wheel_%sin_per_kcycle %0.1f", prefix, in_rate);
+    $display("FIGURE wheel_%sout_per_kcycle %0.1f", prefix, out_rate);
+    foreach (delivered[slice]) begin
+      $display("FIGURE wheel_%sslice%0d_released_per_tick %0.1f", prefix, slice, delivered[slice] / ticks);
+    end
+    if (low_cycles == 0) begin
+      $display("FIGURE wheel_%sworst_lag_ticks %0d", prefix, late);
+    end else if (out_rate > 0.0) begin
+      $display("FIGURE wheel_%smean_lag_ticks %0.1f", prefix, 1000.0 * WHEEL_QPS / out_rate / model.prescaler - 3.0);
+    end
+    $display("FIGURE wheel_%squick_descriptors %0d", prefix, quick);
+    if (!enforce) return;
+
+    // A QP's delivery window may differ from its 480 ticks of arrivals by two ticks: one as its place among the visits
+    // of its slot changes, and one for a late visit, which costs a bucket of one descriptor a tick of credit. That is
+    // 0.42 %, or 2.8 per 1,000 cycles at 667.
+    if (out_rate < 666.7 - 3.0 || out_rate > 666.7 + 3.0) begin
+      fail($sformatf("%0.1f descriptors delivered per 1,000 cycles against 666.7 offered (%0.1f accepted), outside 3",
+                     out_rate, in_rate));
+    end
+    // A slot of a slice holds 10 or 11 QPs, so a visitor that keeps the offered pace reads each slot in its own tick,
+    // or in the next when the visits of the slot before run past the tick's end
+    if (late > 1) begin
+      fail($sformatf("the visitor of slice %0d visited a QP at least %0d ticks late at %0.1f releases a tick", late_slice,
+                     late, delivered[late_slice] / ticks));
+    end
+    if (quick > 0) begin
+      fail($sformatf("%0d descriptors of the measured rounds left within two ticks, so they did not wait on the wheel",
+                     quick));
+    end
   endtask
 
   task automatic test_overload();
@@ -2040,6 +1999,15 @@ module qrl_tb;
       end
       drain(2000, "inserts into a full queue");
     end
+
+    // Visits at the port's rate over every slice, then the same load on slice 0 alone
+    set_prescaler(PRESCALER_DEFAULT);
+    watchdog_cycles = cycle + 400000;
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      set_profile(slice, 1, 256, 6);
+    end
+    run_wheel(1, 200, "", 1);
+    run_wheel(SLICE_COUNT, 100, "one_slice_", 0);
   endtask
 
   // Tenant buckets: refusal, steady debt, holds, the floor and the longest hold
@@ -2219,7 +2187,8 @@ module qrl_tb;
     int pending_tag;
     int outstanding_peak;
     bit streaming;
-    longint short_before;
+    longint low_before;
+    longint low_cycles;
     longint late;
     longint span;
     longint in_rate;
@@ -2235,10 +2204,13 @@ module qrl_tb;
 
     // A 16,000 B descriptor leaves QP 401 8,000 B in debt, two ticks of its rate. The 64 B descriptors behind it come
     // two in three cycles, 683 B a tick against 4,000 B, so the bucket stays covered once the debt is repaid.
+    // A short pool stops dispatch to slice 1, and desc_in_ready falls once the 256-word intake behind it is full, so
+    // the port sees a QP that falls about 1,300 descriptors behind. The stream runs 9,000 cycles, long enough for a
+    // slice that delivers 430 of the 667 offered per 1,000 cycles to do that within 5,500.
     default_max_latency = 0;
-    short_before = pool_short_cycles[1];
+    low_before = in_ready_low_cycles;
     void'(send(401, 40, 16000));
-    for (int index = 0; index < 3000; index++) begin
+    for (int index = 0; index < 6000; index++) begin
       handles.push_back(send(401, 40, 64, index % 2));
     end
 
@@ -2255,30 +2227,44 @@ module qrl_tb;
         if (expected_by_qp[401].size() > outstanding_peak) outstanding_peak = expected_by_qp[401].size();
       end
     join_none
+    wait_offers(20000);
+    low_cycles = in_ready_low_cycles - low_before;
     drain(30000, "recovery");
     streaming = 0;
     default_max_latency = 4000;
 
+    // No shortage at the port
+    // Slice 1 holds no other list, and a descriptor between desc_in and desc_out holds at most three of its 1,024 pool
+    // entries (an arrival takes two, or three when held, and returns what it does not use). With 340 outstanding and
+    // the QP's reserved tail, three entries still stay free, which covers any arrival.
     $display("FIGURE recovery_outstanding_peak %0d", outstanding_peak);
-    $display("FIGURE recovery_pool_short_cycles %0d", pool_short_cycles[1] - short_before);
-    if (pool_short_cycles[1] != short_before) begin
-      fail($sformatf("the pool of slice 1 ran short in %0d cycles while one QP recovered from debt (peak %0d descriptors outstanding)",
-                     pool_short_cycles[1] - short_before, outstanding_peak));
+    $display("FIGURE recovery_in_ready_low_cycles %0d", low_cycles);
+    if (low_cycles > 0) begin
+      fail($sformatf("desc_in_ready was low in %0d cycles with a word offered while qp 401 recovered from debt (peak %0d descriptors outstanding)",
+                     low_cycles, outstanding_peak));
+    end
+    if (outstanding_peak >= 341) begin
+      fail($sformatf("qp 401 had %0d descriptors outstanding while it recovered from debt, enough to have run the pool of slice 1 short",
+                     outstanding_peak));
     end
 
-    // 2,000 descriptors offered over 3,000 cycles. Their delivery span may differ from that by the change in latency
+    // 5,000 descriptors offered over 7,500 cycles. Their delivery span may differ from that by the change in latency
     // between the first and the last, at most two ticks (the visit period and the tick after cover) and the 13-cycle
-    // path, 45 cycles at a prescaler of 16, so 10 per 1,000 cycles either side of the 667 offered.
-    if (deliver_cycle_of.exists(handles[500]) && deliver_cycle_of.exists(handles[2500])) begin
-      span = deliver_cycle_of[handles[2500]] - deliver_cycle_of[handles[500]];
-      out_rate = 2000 * 1000 / span;
-      span = accept_cycle_of[handles[2500]] - accept_cycle_of[handles[500]];
-      in_rate = 2000 * 1000 / span;
+    // path, 45 cycles at a prescaler of 16, so 5 per 1,000 cycles either side of the 667 offered. Every one of them
+    // must also have been accepted in the cycle it was offered, 7,500 cycles apart.
+    if (deliver_cycle_of.exists(handles[500]) && deliver_cycle_of.exists(handles[5500])) begin
+      span = deliver_cycle_of[handles[5500]] - deliver_cycle_of[handles[500]];
+      out_rate = 5000 * 1000 / span;
+      span = accept_cycle_of[handles[5500]] - accept_cycle_of[handles[500]];
+      in_rate = 5000 * 1000 / span;
       $display("FIGURE recovery_offered_per_kcycle 667");
       $display("FIGURE recovery_in_per_kcycle %0d", in_rate);
       $display("FIGURE recovery_out_per_kcycle %0d", out_rate);
-      if (out_rate < 667 - 10 || out_rate > 667 + 10) begin
-        fail($sformatf("after recovery from debt qp 401 delivers %0d per 1,000 cycles against 667 offered (%0d accepted), outside 10",
+      if (span != 7500) begin
+        fail($sformatf("5,000 descriptors offered over 7,500 cycles were accepted over %0d", span));
+      end
+      if (out_rate < 667 - 5 || out_rate > 667 + 5) begin
+        fail($sformatf("after recovery from debt qp 401 delivers %0d per 1,000 cycles against 667 offered (%0d accepted), outside 5",
                        out_rate, in_rate));
       end
     end else begin
@@ -2313,141 +2299,6 @@ module qrl_tb;
                      late, accept_cycle_of[third] - deliver_cycle_of[second]));
       if (late < 9) note("the visitor was not late enough for the refill-credit case to tell credit from none");
     end
-  endtask
-
-  // Visits at the port's rate
-  // 128 QPs in QP order take two descriptors in three cycles, so each QP gets a 96 B descriptor every 192 cycles, three
-  // ticks at the default prescaler, which its rate of 32 B a tick earns exactly. The burst holds one descriptor, and a
-  // first descriptor of three times that leaves each bucket two descriptors in debt. Every later descriptor is then
-  // appended and waits about six ticks, and each visit releases one and reinserts the QP three ticks on, so the visits
-  // a tick set the throughput.
-  localparam int WHEEL_QPS = 128;
-  localparam int WHEEL_SETTLE = 20;
-
-  task automatic run_wheel(int stride, int rounds, string prefix, bit enforce);
-    int stream[$];
-    int opening;
-    int first;
-    int last;
-    int late;
-    int late_slice;
-    int quick;
-    longint start_cycle;
-    longint start_delivered[SLICE_COUNT];
-    longint start_visits[SLICE_COUNT];
-    longint start_reinserts[SLICE_COUNT];
-    longint delivered[SLICE_COUNT];
-    longint visits[SLICE_COUNT];
-    longint reinserts[SLICE_COUNT];
-    real ticks;
-    real in_rate;
-    real out_rate;
-
-    for (int index = 0; index < WHEEL_QPS; index++) begin
-      set_qp(stride * index, 1);
-    end
-    cycles(16 * model.prescaler);
-
-    // Debt, then the stream
-    opening = send(0, 64, 288, 0);
-    for (int index = 1; index < WHEEL_QPS; index++) begin
-      void'(send(stride * index, 64 + index % 32, 288, index % 2));
-    end
-    for (int round = 0; round < rounds; round++) begin
-      for (int index = 0; index < WHEEL_QPS; index++) begin
-        stream.push_back(send(stride * index, 64 + index % 32, 96, index % 2, 0, enforce ? 9 * model.prescaler : 0));
-      end
-    end
-
-    while (!accept_cycle_of.exists(opening)) @(negedge clk);
-    foreach (worst_slot_lag[slice]) worst_slot_lag[slice] = 0;
-
-    // Per-slice counts over the measured rounds
-    first = stream[WHEEL_SETTLE * WHEEL_QPS];
-    last = stream[(rounds - WHEEL_SETTLE) * WHEEL_QPS];
-    while (!accept_cycle_of.exists(first)) @(negedge clk);
-    start_cycle = cycle;
-    start_delivered = delivered_by_slice;
-    start_visits = total_visits;
-    start_reinserts = total_reinserts;
-    while (!accept_cycle_of.exists(last)) @(negedge clk);
-    ticks = real'(cycle - start_cycle) / model.prescaler;
-    foreach (delivered[slice]) begin
-      delivered[slice] = delivered_by_slice[slice] - start_delivered[slice];
-      visits[slice] = total_visits[slice] - start_visits[slice];
-      reinserts[slice] = total_reinserts[slice] - start_reinserts[slice];
-    end
-    drain(60000, "visits at the port's rate");
-
-    // Each QP's rates between its descriptors of the first and last measured rounds
-    in_rate = 0.0;
-    out_rate = 0.0;
-    for (int index = 0; index < WHEEL_QPS; index++) begin
-      first = stream[WHEEL_SETTLE * WHEEL_QPS + index];
-      last = stream[(rounds - WHEEL_SETTLE) * WHEEL_QPS + index];
-      if (!deliver_cycle_of.exists(first) || !deliver_cycle_of.exists(last)) begin
-        fail($sformatf("qp %0d: a descriptor of the measured rounds was not delivered", stride * index));
-        continue;
-      end
-      in_rate += 1000.0 * (rounds - 2 * WHEEL_SETTLE) / (accept_cycle_of[last] - accept_cycle_of[first]);
-      out_rate += 1000.0 * (rounds - 2 * WHEEL_SETTLE) / (deliver_cycle_of[last] - deliver_cycle_of[first]);
-    end
-    quick = 0;
-    for (int index = WHEEL_SETTLE * WHEEL_QPS; index < (rounds - WHEEL_SETTLE) * WHEEL_QPS; index++) begin
-      if (deliver_cycle_of.exists(stream[index]) &&
-          deliver_cycle_of[stream[index]] - accept_cycle_of[stream[index]] < 2 * model.prescaler) quick++;
-    end
-    late = 0;
-    late_slice = 0;
-    foreach (worst_slot_lag[slice]) begin
-      if (worst_slot_lag[slice] - 1 > late) begin
-        late = worst_slot_lag[slice] - 1;
-        late_slice = slice;
-      end
-    end
-
-    $display("FIGURE wheel_%soffered_per_kcycle 667", prefix);
-    $display("FIGURE wheel_%sin_per_kcycle %0.1f", prefix, in_rate);
-    $display("FIGURE wheel_%sout_per_kcycle %0.1f", prefix, out_rate);
-    foreach (delivered[slice]) begin
-      $display("FIGURE wheel_%sslice%0d_released_per_tick %0.1f", prefix, slice, delivered[slice] / ticks);
-      $display("FIGURE wheel_%sslice%0d_visits_per_tick %0.1f", prefix, slice, visits[slice] / ticks);
-      $display("FIGURE wheel_%sslice%0d_reinserting_visits_per_tick %0.1f", prefix, slice, reinserts[slice] / ticks);
-    end
-    $display("FIGURE wheel_%sworst_lag_ticks %0d", prefix, late);
-    $display("FIGURE wheel_%squick_descriptors %0d", prefix, quick);
-    if (!enforce) return;
-
-    // A QP's delivery window may differ from its 480 ticks of arrivals by two ticks: one as its place among the visits
-    // of its slot changes, and one for a late visit, which costs a bucket of one descriptor a tick of credit. That is
-    // 0.42 %, or 2.8 per 1,000 cycles at 667.
-    if (out_rate < 666.7 - 3.0 || out_rate > 666.7 + 3.0) begin
-      fail($sformatf("%0.1f descriptors delivered per 1,000 cycles against 666.7 offered (%0.1f accepted), outside 3",
-                     out_rate, in_rate));
-    end
-    // A slot of a slice holds 10 or 11 QPs, so a visitor that keeps the offered pace reads each slot in its own tick,
-    // or in the next when the visits of the slot before run past the tick's end
-    if (late > 1) begin
-      fail($sformatf("the visitor of slice %0d read a slot %0d ticks late at %0.1f reinserting visits a tick", late_slice,
-                     late, reinserts[late_slice] / ticks));
-    end
-    if (quick > 0) begin
-      fail($sformatf("%0d descriptors of the measured rounds left within two ticks, so they did not wait on the wheel",
-                     quick));
-    end
-  endtask
-
-  task automatic test_wheel();
-    pass_enable = 1;
-    check_qp_rates = 1;
-    watchdog_cycles = 600000;
-    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
-      set_profile(slice, 1, 256, 6);
-    end
-    run_wheel(1, 200, "", 1);
-
-    // The same load on slice 0 alone
-    run_wheel(SLICE_COUNT, 100, "one_slice_", 0);
   endtask
 
   // Pass beats with every gap, under random settings, traffic, requests and back-pressure
@@ -2524,7 +2375,6 @@ module qrl_tb;
       "hold": test_hold();
       "pool": test_pool();
       "debt": test_debt();
-      "wheel": test_wheel();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass_enable = 0;

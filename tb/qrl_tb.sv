@@ -2007,7 +2007,7 @@ module qrl_tb;
       set_profile(slice, 1, 256, 6);
     end
     run_wheel(1, 200, "", 1);
-    run_wheel(SLICE_COUNT, 100, "one_slice_", 0);
+    run_wheel(SLICE_COUNT, 60, "one_slice_", 0);
   endtask
 
   // Tenant buckets: refusal, steady debt, holds, the floor and the longest hold

@@ -227,15 +227,15 @@ offers at most two descriptors in three cycles, 42.7 in a tick of 64 cycles,
 and QPs spread over the four slices by their low bits, so a slice releases at
 most about 10.7 descriptors a tick. If each of them needs a reinserting visit of
 its own, a slice must hold 10.7 reinserting visits a tick. The testbench run
-``wheel`` offers exactly that load over 128 QPs and carries it with no lag.
-Under overload a slice holds about 20 visits a tick at the default prescaler, 13
-of them reinserting (run ``overload``). Beyond what a tick holds the visitor
-falls behind, catches up later, and never skips a slot.
+``overload`` offers exactly that load over 128 QPs and carries it with no lag.
+Under overload a slice releases about 18.5 descriptors a tick at the default
+prescaler (same run). Beyond what a tick holds the visitor falls behind,
+catches up later, and never skips a slot.
 
 Traffic that the wheel must release and that falls in one slice alone is
 limited by the visitor. The same load as above with every QP in one slice is
-carried at about 10 visits a tick, 157 descriptors per 1,000 cycles, and the
-wheel falls 13 ticks behind (run ``wheel``).
+carried at about 9.4 visits a tick, 152 descriptors per 1,000 cycles, and the
+wheel falls about 10 ticks behind (run ``overload``).
 
 Merged operation
 ~~~~~~~~~~~~~~~~

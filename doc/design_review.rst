@@ -225,18 +225,15 @@ Second reading
      - high
      - An append that writes an entry that the visitor has already read
        discards that read, which is repeated after the write.
-     - Not reached, and ``review`` fails on it. The run sends four
-       descriptors back to back on a QP of every slice at each of 64
-       consecutive cycles around a visit that releases six entries read
-       ahead, with three of the four held in alternate rounds, and counts
-       the releases that the charge stage discards. The count is 0, and the
-       run fails on that cover check (figure ``stale_read_discards``). A
-       visit never reads the tail that it knows, an append writes only the
-       reserved tail or a newly taken entry, and an entry that the visitor
-       read returns to the free map only through its own release, so we have
-       found no input that reaches the case. The closest rewrite of an entry
-       after the visitor read it was 223 cycles later in ``review`` and 19
-       cycles in ``debt``.
+     - Not reached. ``review`` sends four descriptors back to back on a QP
+       of every slice at each of 64 consecutive cycles around a visit that
+       releases six entries read ahead, with three of the four held in
+       alternate rounds. The coverage report lists the visitor's retry path,
+       which a discarded read or a pointer mismatch takes, as never taken. A visit never reads the tail that it
+       knows, an append writes only the reserved tail or a newly taken
+       entry, and an entry that the visitor read returns to the free map only
+       through its own release, so we have found no input that reaches the
+       case.
    * - R4
      - A QP at 4,000 B/tick that once went into debt keeps a pending list
        while 64 B descriptors arrive at two in three cycles. Each arrival

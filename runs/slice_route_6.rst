@@ -1,0 +1,35 @@
+Slice with the merged operation
+===============================
+
+Runs 43 to 45 took the slice of commit 2bb7a7e from synthesis to global route at 8 threads: eight
+profiles, the merged append and release with chained visit reads, the scan chains ordered by clock leaf
+with the pool and wheel SRAMs clocked two levels early, and the state banks 4 um off the core edges.
+
+==========================================  ==========  ==========
+item                                        run 40-41   run 43-45
+==========================================  ==========  ==========
+cells after synthesis                       28,954      30,023
+slice die                                   17,043 um2  17,323 um2
+hold buffers of the tree                    3,146       1,188
+setup / hold after the tree (SS / FF)       +2.6 / +4.6 ps  +18.6 / +2.4 ps
+setup after the first route (SS)            -223.7 ps   -75.2 ps
+hold after the first route (FF)             -35.1 ps    -64.9 ps
+hold buffers of the route's repair          703         406
+second route overflow                       6           0
+setup / hold after repair (SS / FF)         n/a         -21.0 / -0.8 ps
+==========================================  ==========  ==========
+
+The first attempt (run 44) stopped in the repair on the global routes, in the first pass of
+``repair_design``::
+
+    [ERROR GRT-0183] Net _05662_: heap underflow during 3D maze routing.
+
+The net is a profile select (an AND3x1 with ten loads from x 87 to 132 um) that crosses the east
+state-bank column, which the slew repair had just buffered. The same error came back at 4 and 6 threads,
+and with a random seed for the global router it came back on a neighbouring net (``_05669_``). It is a
+fault of this OpenROAD build in the incremental maze route, reported against the router by other users
+with the same message. Slew repair now works on the placement estimate, and only setup and hold
+repair use the global routes (run 45). Their reroutes gave no error, and the second route converged.
+
+A run with a 20% slew margin in placement repair was stopped after its tree, to free the cores for the
+detailed route, and shows nothing yet.

@@ -5,19 +5,19 @@ Runs 43 to 45 took the slice of commit 2bb7a7e from synthesis to global route at
 profiles, the merged append and release with chained visit reads, the scan chains ordered by clock leaf
 with the pool and wheel SRAMs clocked two levels early, and the state banks 4 um off the core edges.
 
-==========================================  ==========  ==========
-item                                        run 40-41   run 43-45
-==========================================  ==========  ==========
-cells after synthesis                       28,954      30,023
-slice die                                   17,043 um2  17,323 um2
-hold buffers of the tree                    3,146       1,188
-setup / hold after the tree (SS / FF)       +2.6 / +4.6 ps  +18.6 / +2.4 ps
-setup after the first route (SS)            -223.7 ps   -75.2 ps
-hold after the first route (FF)             -35.1 ps    -64.9 ps
-hold buffers of the route's repair          703         406
-second route overflow                       6           0
-setup / hold after repair (SS / FF)         n/a         -21.0 / -0.8 ps
-==========================================  ==========  ==========
+=====================================  ==============  ===============
+item                                   run 40-41       run 43-45
+=====================================  ==============  ===============
+cells after synthesis                  28,954          30,023
+slice die                              17,043 um2      17,323 um2
+hold buffers of the tree               3,146           1,188
+setup / hold after the tree (SS / FF)  +2.6 / +4.6 ps  +18.6 / +2.4 ps
+setup after the first route (SS)       -223.7 ps       -75.2 ps
+hold after the first route (FF)        -35.1 ps        -64.9 ps
+hold buffers of the route's repair     703             406
+second route overflow                  6               0
+setup / hold after repair (SS / FF)    n/a             -21.0 / -0.8 ps
+=====================================  ==============  ===============
 
 The first attempt (run 44) stopped in the repair on the global routes, in the first pass of
 ``repair_design``::

@@ -88,24 +88,138 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The router keeps every net that still has its wire and routes the others from their guides, so the
-# changed nets lose theirs here. The incremental route is allowed the congestion the routed slice already
-# has: without that it spent 12 to 22 minutes there, dropped the clock nets' rule and once ended in
-# GRT-0183.
+# The changed nets lose their wires here, and the router makes them afresh from their guides. The
+# incremental route is allowed the congestion the routed slice already has: without that it spent 12 to
+# 22 minutes there, dropped the clock nets' rule and once ended in GRT-0183.
 destroy_changed_wires $block $before
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_eco.congestion.rpt
 
-# Detailed route of the changed nets, with the full route's settings
-detailed_route -output_drc $build/5_eco.drc.rpt -output_maze $build/5_eco.maze.log \
-  -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
+# Kept nets that touch one of their own pins on a gcell edge are routed again as well. In its first pass
+# the router takes every point where a kept wire ends on a pin as a connection in the worker on each side
+# of that edge, and it stops with DRT-1231 when all of the pin's access points lie in the other worker
+# (net549 ends on the M2 bar of _52815_/SE at x = 63840, and the cell's last access point is at 63837).
+# The full route leaves such ends where two of its workers met.
+set grid [$block getGCellGrid]
+lassign [$grid getGridX] origin_x next_x
+lassign [$grid getGridY] origin_y next_y
+set step_x [expr {$next_x - $origin_x}]
+set step_y [expr {$next_y - $origin_y}]
+set edge_nets {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} continue
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+
+  # Via centres and the wire ends drawn without extension, as the router reads them
+  set ends {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $op \
+      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT {
+        set layer [[$decoder getLayer] getName]
+      } $odb::dbWireDecoder_POINT {
+        lassign [$decoder getPoint] x y
+      } $odb::dbWireDecoder_POINT_EXT {
+        lassign [$decoder getPoint_ext] x y extension
+        if {$extension == 0} {
+          lappend ends [list $layer $x $y]
+        }
+      } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        set top [[$via getTopLayer] getName]
+        lappend ends [list $bottom $x $y] [list $top $x $y]
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      }
+  }
+  $decoder -delete
+
+  set on_edge 0
+  foreach end $ends {
+    lassign $end layer x y
+    if {($x - $origin_x) % $step_x != 0 && ($y - $origin_y) % $step_y != 0} continue
+    foreach shape $shapes {
+      lassign $shape pin_layer x0 y0 x1 y1
+      if {$layer eq $pin_layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set on_edge 1
+      }
+    }
+  }
+  if {$on_edge} {
+    lappend edge_nets $net
+  }
+}
+
+# Signal nets without a wire are the router's work: the changed and new nets, and those found above.
+# With none, the router does not run.
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr open
+  }
+}
+if {$open > 0} {
+  foreach net $edge_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr open [llength $edge_nets]
+  puts "eco: $open nets to route, [llength $edge_nets] of them kept nets that end on a pin at a gcell edge"
+} else {
+  puts "eco: no net to route"
+}
+
+# Each kept wire as encoded, to count afterwards the ones that the router changed
+proc wire_codes {block} {
+  set codes [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set code {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+      lappend code [$wire getOpcode $i] [$wire getData $i]
+    }
+    dict set codes [$net getName] [join $code]
+  }
+  return $codes
+}
+
+# Detailed route of the open nets, with the full route's settings but ending at the 16th iteration. The
+# 17th rips up every net in its workers, and the full route of the slice was clean after its 7th.
+if {$open > 0} {
+  set kept [wire_codes $block]
+  set start [clock seconds]
+  detailed_route -output_drc $build/5_eco.drc.rpt -output_maze $build/5_eco.maze.log \
+    -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1
+  set routed [wire_codes $block]
+  set changed 0
+  dict for {name code} $kept {
+    if {![dict exists $routed $name] || [dict get $routed $name] ne $code} {
+      incr changed
+    }
+  }
+  puts [format "eco: detailed route %d s, %d of %d kept wires changed" [expr {[clock seconds] - $start}] \
+    $changed [dict size $kept]]
+}
 write_db $build/5_eco.odb
 
 # Parasitics of the new routes. The database is already written, so this extraction's rewrite of the
 # wires goes nowhere.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_eco.spef
-foreach scene $corners {
-  read_spef -corner $scene $build/5_eco.spef
+if {$open > 0} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_eco.spef
+  foreach scene $corners {
+    read_spef -corner $scene $build/5_eco.spef
+  }
+} else {
+  file copy -force $build/5_eco_routed.spef $build/5_eco.spef
 }
 report_eco $build after
 

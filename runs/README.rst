@@ -57,6 +57,8 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 43     qrl_slice  4_cts           +18.6     0           +2.4       n/a       n/a     9,129      slice_route_6.rst
 44     qrl_slice  5_1_grt         -75.2     -2,158      -64.9      stopped   n/a     9,129      slice_route_6.rst
 45     qrl_slice  5_1_grt         -21.0     -161        -0.8       0         n/a     9,159      slice_route_6.rst
+46     qrl_slice  6_final         -30.1     -324        -6.4       0         0       9,159      slice_route_6.rst
+47     qrl_top    5_1_grt         stopped   n/a         n/a        >0        n/a     n/a        top_route_4.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Runs 14 to 17 compare the stock ABC script with the delay mapping on the RTL of commit 9a6a313, and

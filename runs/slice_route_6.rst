@@ -33,3 +33,12 @@ repair use the global routes (run 45). Their reroutes gave no error, and the sec
 
 A run with a 20% slew margin in placement repair was stopped after its tree, to free the cores for the
 detailed route, and shows nothing yet.
+
+Detailed route
+--------------
+
+Run 46 routed the slice of run 45 at 8 threads in 1 h 42 min (9 h 4 min of CPU) with 0 violations at the
+end. The ECO stage was not run, because it still routes the slice again from its guides, which would not
+have finished in this round, so the finish stage took the routed database as it was
+(``make finish-slice ROUTED_qrl_slice=5_route``). On the extracted wires setup is -30.1 ps at SS (TNS
+-324.3 ps) and hold -6.4 ps at FF, which the ECO stage would repair.

@@ -42,3 +42,17 @@ end. The ECO stage was not run, because it still routes the slice again from its
 have finished in this round, so the finish stage took the routed database as it was
 (``make finish-slice ROUTED_qrl_slice=5_route``). On the extracted wires setup is -30.1 ps at SS (TNS
 -324.3 ps) and hold -6.4 ps at FF, which the ECO stage would repair.
+
+The whole ``signoff`` run of this database passed 20 groups (DRC, LVS, equivalence, RTL comparison,
+crossings, grid, routing, macros, structure, placement, power, corners, parasitics and the outline goal
+at 17,323 um2 among them) and failed or stayed open on these::
+
+    fail setup/func/SS: -0.03008 ns (at least 0), head_data[27]$_DFF_P_/QN to g_state_bank[1].u_state.u_macro/raddr_in[5]; 19 of 10678 endpoints miss
+    fail hold/func/FF: -0.00636 ns (at least 0), _52176_/QN to _52305_/SI; 14 of 10678 endpoints miss
+    fail port_skew/func/SS/clk: 0.12068 ns (at most 0.05599), queued_qp[12]$_DFF_P_/CLK at 0.4273, mean 0.3066; 1 of 275 port registers over
+    fail slew/func/SS: 543 pins over; worst _37949_/B2 0.5046 ns (at most 0.32)
+    fail drop/VDD: 0.823 % (at most 0.8), 5.76 mV at clkbuf_macro_5 (83.43, 101.25)
+
+Bench, gate-level simulation, coverage and mutants fail or cannot run on the ``debt`` run's drain check
+alone. The port register outside the window has not been traced. The record check failed because
+``runs/signoff.csv`` still holds run 37's figures.

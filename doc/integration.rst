@@ -1,66 +1,331 @@
-Integration notes
-=================
+Irshad-QRL integration
+======================
 
-Irshad-QRL is delivered as one hard macro, ``qrl_top``, that sits between the
-packet parser on its west side and the DMA engine on its east side. The DPU
-carries two instances, one per port. This note says what the chip needs to do
-around it. The ports and configuration words are in *Irshad-QRL interface*,
-and the behaviour in *Irshad-QRL specification*.
+Irshad-QRL is delivered as one hard macro, ``qrl_top``, which paces the receive
+descriptors of one 400GbE port. It sits between the port's packet parser on its
+west edge and its DMA engine on its east edge, and the parser's write bus to the
+packet buffer crosses it from west to east through two pipeline stations. The
+DPU carries two instances, one per port, and each has its own ports. Inside,
+four copies of the hardened slice ``qrl_slice`` fill the quarters of the block,
+and the top's own logic lies in a plus shape between them. The ports and the configuration words are in *Irshad-QRL interface*, and
+the behaviour and its arithmetic in *Irshad-QRL specification*.
 
-Placement and pins
-------------------
+The design is **not signed off**. No routed and repaired top exists for the
+current RTL, and several sign-off checks fail on the runs that do exist. The
+open items are listed under *Open items* below. Every figure here names the run
+that made it, and figures that rest on the typical-only SRAM views or on a slice
+abstract are marked as estimates.
 
-The outline is a rectangle of 364.34 x 231.39 um (fixed at RTL freeze) with
-the long side east to west. Descriptor and passing-bus inputs are on the west edge, their outputs on
-the east edge, and ``clk``, ``rst_n`` and the scan ports on the south edge next
-to the middle of the block. Pins are on M4 and M6. The block routes signals up
-to M7, and over its whole area M6 and M7 carry its own wires. M8 and M9 carry
-the block's supply mesh. The chip's M8 and M9 grid joins that mesh at the same
-pitch, and the chip must not route signals over the block on M6 to M9.
+Outline and placement
+---------------------
 
-Timing at the boundary
-----------------------
+=====================================  =================================  ==========================
+item                                   value                              source
+=====================================  =================================  ==========================
+outline                                370.224 x 231.390 um, long side    run 47, estimate
+                                       east to west
+aspect and area                        1.6000 : 1, 85,666 um2             run 47
+slice sites (abstract of run 37)       160.164 x 108.540 um               run 47
+slice as routed                        160.00 x 108.27 um, 17,323 um2     run 46
+slice orientation                      NW R0, SW MX, NE MY, SE R180       top floorplan
+spine, channel, strips, edge gaps      33.90, 10, 8 and 2.16 um           run 47
+instances on the DPU                   2, one per port                    specification
+=====================================  =================================  ==========================
 
-All ports are timed to ``clk``, counted from the mean clock arrival at the
-block's own registers, so the block's insertion delay is not part of the
-budgets. The chip's clock tree should deliver ``clk`` to the pin with that
-insertion delay taken off, as given in the block's Liberty view.
+The outline is derived from the slice abstract that the top's floorplan reads.
+Two slices, the 10 um channel and two 2.16 um edge gaps give the height, snapped
+to 0.27 um rows (231.39 um), and the width is 1.6 times that, snapped to
+0.054 um sites (370.224 um). Run 47 read the abstract of the slice of run 37.
+The current slice (run 46) is 0.16 um narrower and 0.27 um lower, so it fits
+the same sites, but by the same rule its own abstract gives 369.36 x 230.85 um.
+Until the top is built on the current slice, the outline can therefore still
+shrink by up to 0.864 um in width and 0.54 um in height. The sign-off goal
+allows at most 86,200 um2, and the targets check holds the aspect to 1.6 : 1
+within 0.5%.
 
-==================  ======  =============================================
-port group          budget  meaning
-==================  ======  =============================================
-``desc_in_*``       450 ps  the parser's output delay, ready included
-``desc_out_*``      615 ps  the DMA engine's input delay, ready included
-``pass_in_*``       500 ps  the parser's output delay
-``pass_out_*``      500 ps  the packet buffer's input delay
-``rst_n``, scan     50%     half of the period on each side
-==================  ======  =============================================
+Each instance is placed with its west edge toward its port's parser and its
+east edge toward the DMA engine and the packet buffer. The block contains no
+pads and no power switches.
 
-Every input meets a register or a single buffer before one, and every output
-comes from a register, so the budgets hold at every corner without the chip's
-help. Hold is met with zero delay outside.
+Pins
+----
 
-Reset and start-up
-------------------
+======  =============================================  ====  =================  =======
+edge    ports                                          pins  layer              pitch
+======  =============================================  ====  =================  =======
+west    ``desc_in_valid``, ``desc_in_data[63:0]``,     643   M4 and M6 in turn  0.32 um
+        ``desc_in_ready``, ``pass_in_valid``,
+        ``pass_in_data[575:0]``
+east    ``desc_out_valid``, ``desc_out_data[63:0]``,   643   M4 and M6 in turn  0.32 um
+        ``desc_out_ready``, ``pass_out_valid``,
+        ``pass_out_data[575:0]``
+south   ``scan_in[7:0]``, ``clk``, ``rst_n``,          19    M5                 0.48 um
+        ``scan_en``, ``scan_out[7:0]``
+======  =============================================  ====  =================  =======
 
-``rst_n`` is synchronous and must be low for at least 8 rising edges of
-``clk``. After it rises the block loads its tables, which takes 256 cycles.
-``desc_in_ready`` and ``desc_out_valid`` stay low until then. The passing bus
-runs two cycles after reset ends. The parser must not write the passing bus
-while the block is in reset, because those beats are not kept.
+West and east pins are 0.2 x 0.032 um and run from 2 um below the north corner
+southward. On each edge the floorplan places one descriptor pin ahead of every
+eighth passing-bus pin, each bus in descending bit order, so both spread over
+the whole edge. No pin faces the channel, a band of 11.2 um at mid-height. The
+south pins are 0.024 x 0.2 um, in the order of the table, centred on the middle
+of the south edge beside the spine. The pitch of 0.32 um is that of the
+floorplan of run 38, whose die had the same height. The exact places are in the
+LEF view.
+
+Layers
+------
+
+=========  =====================================================================
+layers     use
+=========  =====================================================================
+M1 to M5   the slices' cells, signals (M2 to M5, clock on M4 and M5) and
+           supply, under the slices' obstructions
+M1 to M7   the top's cells and signals (M2 to M7, clock tree on M4 to M7), over
+           the slices on M6 and M7 only, where the passing bus runs on M6
+M5 to M7   the top's supply straps, at 5.4 um on M5 and 10.8 um on M6 and M7
+M8, M9     the top's supply mesh only, at 21.6 um
+=========  =====================================================================
+
+The block's abstract obstructs M1 to M9 over the outline (run 38), so the
+chip routes no signal over the block on any layer. The supply is joined on M9
+(see *Power*). The top's global route on the current floorplan did not converge
+(run 47), and the fixes still to be tried may move part of the passing bus from
+M6 to M7 or widen the M6 pitch between straps. Neither changes the layers that
+the block keeps.
+
+Clock
+-----
+
+=====================  ===========================================================
+item                   value
+=====================  ===========================================================
+clock                  ``clk``, one domain, 893 MHz (period 1,119.8 ps)
+scan shift             ``clk`` at 100 MHz (10 ns) with ``scan_en`` high
+uncertainty            34 ps setup, 8 ps hold
+setup corner           SS, 0.63 V, 100 C
+hold corner            FF, 0.77 V, 0 C
+on-chip variation      5% on cells and nets, 10% on the SRAMs (typical views only)
+reference              mean clock arrival at the block's registers
+port registers         within 56 ps of that mean (5% of the period)
+=====================  ===========================================================
+
+Every port budget below counts from the mean clock arrival at the block's own
+registers, so the block's insertion delay is not part of the budgets. The
+Liberty view takes its arcs from the ``clk`` pin with the block's tree in them.
+The chip's tree must deliver ``clk`` to the pin early by that insertion delay,
+so that the block's mean arrival lines up with the clock at the parser and the
+DMA engine. On the routed top of run 38 (earlier RTL and outline) the mean
+arrival over the top's registers was 456.8 ps at SS and 286.1 ps at FF from the
+pin, an estimate. The top's current tree script held every port register
+within the 56 ps window at CTS in the tree runs recorded with run 47, and the
+tree of run 38 did not (58 outside, see *Open items*).
+
+Port budgets
+------------
+
+The budgets are the external delays of the functional mode, in ps from the
+reference above. An input budget is the latest arrival at the pin after the
+clock edge. An output budget is the time that the chip needs outside before the
+next edge, so the block presents the output by 1,119.8 ps less the budget and
+the 34 ps uncertainty. Hold is checked with zero delay outside. Inputs are
+driven by a BUFx2_ASAP7_75t_L and every output carries 5 fF.
+
+=============================================  ==============  =======  ===========
+ports                                          direction       max      min
+=============================================  ==============  =======  ===========
+``desc_in_valid``, ``desc_in_data``            input           450      0
+``desc_in_ready``                              output          450      0
+``desc_out_valid``, ``desc_out_data``          output          615      0
+``desc_out_ready``                             input           615      0
+``pass_in_valid``, ``pass_in_data``            input           500      0
+``pass_out_valid``, ``pass_out_data``          output          500      0
+``rst_n``, ``scan_en``, ``scan_in``            input           559.9    0
+``scan_out``                                   output          559.9    0
+every port, scan shift mode                    both            5,000    0
+=============================================  ==============  =======  ===========
+
+The ready of each descriptor port has the budget of its data. ``rst_n`` and the
+scan ports take half the period in functional mode.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and must be held low for at least 8
+consecutive rising edges of a running ``clk``. It is registered at the pin and
+passes through two more register levels in the top and two in each slice. The
+two passing-bus stations take ``rst_n`` directly.
+
+========================================  ==================================================
+after                                     behaviour
+========================================  ==================================================
+``rst_n`` falls                           ``desc_in_ready`` can stay high for up to 4 rising
+                                          edges, and words taken then are discarded with
+                                          every word in flight. ``pass_out_valid`` is low
+                                          from the first edge with ``rst_n`` low.
+``rst_n`` rises                           The top loads its 256 tenant words (128 cycles) and
+                                          each slice its 512 QP words and 256 wheel slots
+                                          (256 cycles). ``desc_in_ready`` and
+                                          ``desc_out_valid`` stay low until all of this is
+                                          done, about 260 cycles.
+init done                                 ``desc_in_ready`` rises. Traffic passes before any
+                                          configuration, at prescaler 64 and every rate
+                                          and burst at its largest value.
+passing bus                               runs again two cycles after ``rst_n`` rises
+========================================  ==================================================
+
+The parser must not write the passing bus while ``rst_n`` is low, because
+those beats are not kept. The parser must wait for ``desc_in_ready`` before it
+sends descriptors, rather than count cycles.
+
+Passing bus
+-----------
+
+The parser's 576-bit write bus (512 data and 64 sideband bits) and its valid
+cross the block from ``pass_in`` to ``pass_out``. A beat that enters in cycle c
+leaves in cycle c + 2, once, and the bus has no back-pressure. Both stations of
+577 flip-flops stand in the spine, so each bit runs in three pieces at its
+pin's height.
+
+==============================  ==============================================  ==========
+piece                           cells                                           length
+==============================  ==============================================  ==========
+west pin to west station        BUFx6f at the pin, over the west slice on M6    179.9 um
+west to east station            across the spine                                16.3 um
+east station to east pin        INVx8 beside the station, over the east slice   170.0 um
+                                on M6, BUFx4 at the pin
+==============================  ==============================================  ==========
+
+The lengths are those of run 47. The floorplan refuses a piece above 205 um,
+the length over which one buffer holds the 320 ps slew limit at SS on the
+placement's wire estimate. The valid flip-flops are reset and clocked every
+cycle. The data flip-flops are clock gated, station 1 by ``pass_in_valid`` and
+station 2 by station 1's valid, so ``pass_in_data`` is captured only with
+``pass_in_valid`` high.
 
 Scan
 ----
 
-The block has 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, with
-``scan_en`` high to shift. Shift runs at 100 MHz. The chains and their
-lengths are written with the hand-off views.
+Every flip-flop is a scan flip-flop, and every clock gate has its test enable on
+``scan_en``. The block has 8 chains from ``scan_in[i]`` to ``scan_out[i]``.
+Each runs through a segment of the top's own flip-flops and then one of the two
+chains of one slice. The chains are stitched after placement, so the RTL ties
+the slices' ``scan_in`` pins low and drives ``scan_out`` with zeros. Shift runs
+at 100 MHz with ``scan_en`` high, and ``scan_en`` is held low in functional
+mode. The chip therefore carries 16 chains of this block, 8 from each instance.
+
+The lengths below were counted by tracing the final netlists of run 38 (top)
+and run 37 (slice), and they agree with the scan flush of those layouts, which
+passed on all eight chains. Inversion 1 means that ``scan_out`` shows the
+complement of the bit shifted in.
+
+=====  ===========  =========  ===========  ======  =========
+chain  slice chain  top flops  slice flops  total   inversion
+=====  ===========  =========  ===========  ======  =========
+0      u_slice0, 0  478        2,479        2,957   1
+1      u_slice0, 1  479        2,480        2,959   1
+2      u_slice1, 0  479        2,479        2,958   0
+3      u_slice1, 1  479        2,480        2,959   1
+4      u_slice2, 0  478        2,479        2,957   1
+5      u_slice2, 1  479        2,480        2,959   1
+6      u_slice3, 0  479        2,479        2,958   0
+7      u_slice3, 1  479        2,480        2,959   1
+=====  ===========  =========  ===========  ======  =========
+
+These are chains of the earlier RTL. The slice of run 46 has chains of 2,423 and
+2,424 flip-flops (4,847 in all), counted from its final netlist. The top's
+segments on the current RTL have not been counted, since it has no routed
+netlist, and the scan flush has not been run on run 46.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, and no power switches. For IR
-analysis at chip level the SRAMs are taken at the values that the
-specification gives, and the logic at the power of the testbench's workload.
-The block's share of the static drop is 3% per rail in total, which it splits
-internally between its slices and its own level.
+The block has one supply pair, VDD and VSS, at the 0.70 V of TT, with no power
+switches or retention. Its supply pins are the M9 stripes of its mesh, 1.6 um
+wide at a pitch of 21.6 um, running north to south (abstract of run 38). The
+chip's M8 and M9 grid joins the block on those stripes, at the same pitch.
+
+================================  ===============================================  ============
+item                              value                                            source
+================================  ===============================================  ============
+static drop allowed, each rail    3% (21 mV), from the block's M9 pins             specification
+share inside the slices           0.8% (5.6 mV)                                    specification
+share in the top's own grid       2.2% (15.4 mV)                                   specification
+SRAM power, fakeram_256x64        4 mW each, 16 in the block                       estimate
+SRAM power, fakeram7_256x32       2.5 mW each, 4 in the block                      estimate
+SRAM power, fakeregfile_128x64    3.5 mW each, 20 in the block                     estimate
+SRAM power in all                 144 mW                                           estimate
+block power on the workload, TT   186.6 mW (earlier RTL)                           run 38, estimate
+slice power on the workload, TT   39.1 mW (earlier RTL)                            run 37, estimate
+slice drop, VDD                   0.823% (5.76 mV), over its share                 run 46, estimate
+top drop                          not computed                                     run 38
+================================  ===============================================  ============
+
+For IR analysis at chip level the SRAMs are taken at the powers above and the
+logic at the power of the testbench's workload. The block figure of run 38
+counts each slice at its own run's figure. The slice's drop peaks at a clock
+buffer of the SRAMs beside the north state banks, where rows beside the macros
+are fed from one end. A strap at each such row end cut it to 0.24% on the
+database of run 37, but blocked the global route, so the grid is unchanged.
+
+Views
+-----
+
+The hand-off set will be built by ``make handoff`` into ``build/handoff/``. That
+target is not written yet, and no hand-off set exists, because the current RTL
+has no routed top. The set will hold the views below, each made by the target
+named.
+
+============================  ========================  ===============================
+view                          corners or modes          made by
+============================  ========================  ===============================
+GDS, slices merged            n/a                       ``finish-top``
+LEF abstract                  n/a                       ``finish-top``
+Liberty timing model          SS, TT, FF                ``views-top``, a corner a session
+gate-level netlist, scanned   n/a                       ``finish-top``, with the slice's
+SPEF of the top and slice     SS, TT, FF                ``finish-top``, ``finish-slice``
+SDC                           functional, scan shift    the block's constraints
+port budgets                  functional, scan shift    the sign-off limits
+pin order                     n/a                       the slice's pin-order file, the
+                                                        top's floorplan
+flat timing reports           SS, FF                    ``checks``
+============================  ========================  ===============================
+
+Every timing view is an estimate while the SRAM views are typical only. The
+Liberty model is written in functional mode with no driving cell on the ports.
+
+Open items
+----------
+
+The items below are open in the sign-off configuration, or in the run records
+where the configuration has no row for them yet. The top's rows come from the
+routed top of run 38, which was built on the earlier RTL at the old outline of
+364.34 x 231.39 um.
+
+=================================  ==========================================================  ========
+item                               state                                                       run
+=================================  ==========================================================  ========
+whole rebuild and sign-off         ``make signoff`` has not been run                           n/a
+top global route                   does not converge on the 1.6 : 1 floorplan, since the       47
+                                   passing bus needs four M6 tracks a routing cell over a
+                                   slice and finds three
+top timing                         setup -307.4 ps at SS, hold -69.2 ps at FF, unrepaired      38
+top slew and capacitance           1,267 pins over 320 ps at SS, 3 over their limit            38
+top clocks                         clock-pin slew 260.2 ps at TT on 153 pins, 58 port          38
+                                   registers outside the 56 ps window
+top grid and drop                  576 station inverters unconnected, drop not computed        38
+top abstract                       placed on an older slice abstract than the one committed    38
+slice timing                       setup -30.1 ps at SS, hold -6.4 ps at FF, no ECO            46
+slice slew                         543 pins over 320 ps at SS, no ECO                          46
+slice clocks                       one port register 120.7 ps from the mean                    46
+slice drop                         0.823% against 0.8%                                         46
+flat timing                        fails at SS (38 items) and FF (743)                         37, 38
+ECO keeping the routed wires       does not finish, so the ECO routes the slice again          on 37
+debt recovery                      the recovering QP's list does not drain while it is fed,    bench
+                                   in the bench and in gate-level simulation
+design review case R3              not reached by any input                                    bench
+coverage and mutants               cannot run while the debt check fails                       bench
+slice sign-off record              holds the figures of run 37, not those of run 46            46
+=================================  ==========================================================  ========
+
+Because the top has no layout on the current RTL, the outline, the pin places,
+the chain lengths and every timing and power figure above can still change.

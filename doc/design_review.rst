@@ -4,23 +4,28 @@ Design review
 The plan was read against the requirements alone, in passes for ordinary
 operation, for limits and mode changes, and for budgets. Each finding below has
 a failing case that was worked through the plan, and the plan was changed where
-the table says so. A second reading of the plan added the cases R1 to R5. The
-last column names the testbench run (``+test=NAME``) or the flow run that covers
-the case, and the state of that check at the commit that this document belongs
-to is in the run table (*Irshad-QRL runs*) and in ``signoff/pending``.
+the table says so. A second reading of the plan added the cases R1 to R5.
+
+The fifth column names the testbench run (``+test=NAME``) or the flow run that
+covers the case, and the last gives its state. A case is *fixed* when the RTL
+has the fix and its covering run passes, *listed* when it is one of the open
+items of the sign-off configuration, and *open* when it is neither. The states
+are those of the bench runs at commit 966c84e and of the flow runs up to run 47
+(*Implementation runs*).
 
 Ordinary operation
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 5 30 7 25 19 14
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - state
    * - O1
      - An arrival appends to QP q one cycle after a wheel visit read q's word.
        The visit, working from its own copy, releases the old list, finds the
@@ -32,6 +37,7 @@ Ordinary operation
        judged on the bypassed tail.
      - ``review``: arrivals on a QP while it is visited, back to back and one
        and two cycles apart
+     - Fixed. ``review`` passes.
    * - O2
      - An arrival on QP 16 and a visit of QP 32 need bank 0's one read port in
        the same cycle, and a link write to QP 48 is undone by QP 48's own
@@ -42,6 +48,9 @@ Ordinary operation
        out of every other write.
      - ``review``: arrivals and wheel traffic on one bank of one slice, and
        wheel links queued while two QPs of one bank alternate every cycle
+     - Fixed. ``review`` passes. The RTL arbitrates the slice's one issue slot
+       rather than each bank's read port, and link writes wait in one queue of
+       four that the visitor's walk checks, not in a queue per bank.
    * - O3
      - 80 backlogged QPs at one 64 B descriptor per 2 ticks need 40 visits a
        tick, but only 31 reinserting visits fit. Once the visitor lags, a
@@ -54,29 +63,33 @@ Ordinary operation
      - ``overload``: more backlogged QPs in one slice than a tick can visit,
        with the lag printed, and forty QPs of one bank made pending in
        consecutive cycles, whose queued link writes fill the insert queue
+     - Fixed. ``overload`` passes at 666.7 per 1,000 cycles with no lag.
    * - O4
      - A hold longer than the tick window.
      - medium
      - Merged with L3.
      - see L3
+     - As L3.
    * - O5
      - Clock gating of the pass stations.
      - medium
      - Merged with L1.
      - see L1
+     - As L1.
 
 Limits, errors and mode changes
 -------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 5 30 7 25 19 14
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - state
    * - L1
      - A pass beat followed by idle cycles stays valid in a station whose valid
        flop is gated, and is written to the packet buffer again every cycle.
@@ -86,6 +99,8 @@ Limits, errors and mode changes
        valid.
      - ``pass``: isolated beats with gaps of 0 to 9 cycles; scan flush and
        mutants
+     - Fixed. ``pass`` passes, and the scan flush passed on runs 37 and 38
+       (earlier RTL). Mutants are listed.
    * - L2
      - With the tenant's debt clamped at minus the burst, 36 descriptors of
        4 KB on 36 QPs deliver 147 KB against an allowance of 33 KB.
@@ -94,6 +109,7 @@ Limits, errors and mode changes
        stage until the refill lifts it.
      - ``tenant``: one tenant flooding many QPs, delivered bytes against
        burst plus rate times the window
+     - Fixed. ``tenant`` passes.
    * - L3
      - A tenant at 4 B/tick with no tokens sends 9,000 B. The hold of 2,250
        ticks wraps the 12-bit window and the QP is released 161 us early.
@@ -102,6 +118,7 @@ Limits, errors and mode changes
        with the descriptor into a hold entry of the pending list, so no
        stored tick of a bucket ever lies ahead of ``now``.
      - ``tenant``: slowest rate with the longest hold
+     - Fixed. ``tenant`` passes.
    * - L4
      - With zero words after reset the first descriptor is held for ever, and
        with a profile burst of 4 KB a 9 KB descriptor is never covered. The
@@ -112,6 +129,7 @@ Limits, errors and mode changes
        refuses a rate of 0, and reset loads the largest rate and burst.
      - ``config``: traffic before any configuration, a length above the
        burst, a rate-0 write refused
+     - Fixed. ``config`` passes.
    * - L5
      - Holding the pass bus until init is done loses 260 cycles of parser
        writes after reset.
@@ -119,6 +137,7 @@ Limits, errors and mode changes
      - The stations depend on the reset alone, and the parser must not write
        during reset.
      - ``reset``: pass traffic up to and after the end of reset
+     - Fixed. ``reset`` passes.
    * - L6
      - Back-to-back descriptors on QP 0 use bank 0 every cycle, and the sweep
        takes its deadline slots, so ``in_per_kcycle`` falls to 872.
@@ -128,12 +147,14 @@ Limits, errors and mode changes
      - ``workload``: back-to-back runs on one QP longer than a sweep period;
        ``reset``: bursts over every QP of one bank that keep its write port
        busy while the sweep waits to write, with every QP's tokens checked
+     - Fixed. ``workload`` and ``reset`` pass.
    * - L7
      - With the pool full, an append that waits in the pipeline blocks the
        younger release that would free an entry.
      - medium
      - An arrival takes its pool credit at issue.
      - ``pool``: a slow QP fills a slice's pool while other QPs flow
+     - Fixed. ``pool`` passes.
    * - L8
      - Cleared QP words point every reserved tail at entry 0, so the first
        appends on two QPs overwrite each other.
@@ -143,19 +164,21 @@ Limits, errors and mode changes
      - ``reset``: appends on two QPs of one slice in consecutive cycles after
        reset, and a whole turn of the wheel after a reset that came while QPs
        shared wheel slots
+     - Fixed. ``reset`` passes.
 
 Budgets
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 5 30 7 25 19 14
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - state
    * - B1
      - SRAM read, profile select, refill multiply, minimum against the burst,
        cover test, subtract and muxes make about 1,660 ps against 1,085.8 ps.
@@ -165,6 +188,9 @@ Budgets
      - placed timing of both levels; ``latency``, including back-to-back
        arrivals on one QP across ticks, in debt at a rate above the burst and
        on a full bucket of the default profile
+     - Fixed. ``latency`` passes at 13 cycles. Timing is listed, at -30.1 ps
+       of setup on the routed slice (run 46), and the top is not routed on
+       this RTL.
    * - B2
      - With every top register balanced to the slice, a tree latency of
        370 ps leaves ``desc_out`` at -16 ps and ``pass_out`` at -39 ps.
@@ -173,11 +199,14 @@ Budgets
        registers, so the common latency cancels, and the port registers must
        sit within the skew window of that mean.
      - flat timing run, every port against its budget
+     - Listed. The flat run fails (runs 37 and 38) and has not been repeated
+       on the new layouts.
    * - B3
      - State-bank and wheel ports.
      - medium
      - Merged with O2 and O3.
      - see O2, O3
+     - As O2 and O3.
    * - B4
      - Five 42 um macros do not fit along a 100 um edge, and three columns
        leave an outer column's pins facing another column's back.
@@ -187,19 +216,21 @@ Budgets
        the pin edge, 2 um halos on pinless edges.
      - floorplan check in CI (orientation, pins facing logic); global route
        overflow at the macro channels
+     - Fixed. The global route of run 45 converged with 0 overflow.
 
 Second reading
 --------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 5 30 7 25 19 14
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - state
    * - R1
      - A tenant at 1 B/tick with a burst of 1,500 B takes a 9,000 B
        descriptor from a full bucket. The charge lands at -7,500 B, below
@@ -209,6 +240,7 @@ Second reading
      - The decoder refuses a tenant setting unless
        ``burst x 16 + 2047 x rate / 8`` is at least 16,383 bytes.
      - ``config``: that setting refused
+     - Fixed. ``config`` passes.
    * - R2
      - A tenant 500 ticks in debt sends exactly its rate on one QP. Each held
        descriptor moved the QP's last-refill tick to ``now + 500``, so the
@@ -218,6 +250,7 @@ Second reading
        its own release tick. QP tokens and the last-refill tick are left
        alone.
      - ``hold``: steady debt at the tenant's rate on one QP
+     - Fixed. ``hold`` passes.
    * - R3
      - The visitor reads the reserved tail of a list for its next release, an
        arrival then writes its descriptor into that entry, and the release
@@ -234,6 +267,7 @@ Second reading
        entry, and an entry that the visitor read returns to the free map only
        through its own release, so we have found no input that reaches the
        case.
+     - Listed. The fix is in the RTL, and no input has reached the case.
    * - R4
      - A QP at 4,000 B/tick that once went into debt keeps a pending list
        while 64 B descriptors arrive at two in three cycles. Each arrival
@@ -251,6 +285,7 @@ Second reading
      - ``debt`` checks the delivered rate (666 of 667 per 1,000 cycles,
        passes), that the pool never runs short (passes) and that the list
        has drained when the stream ends (fails, see M1 below)
+     - Fixed for throughput. The drain is listed under M1.
    * - R5
      - A late wheel release refills to the slot's tick and resets the
        last-refill tick, and the next arrival on that QP, served from the
@@ -260,6 +295,7 @@ Second reading
      - Release operations refill at the current tick. The slot's tick only
        chooses wheel slots.
      - ``debt``: an arrival right behind a late release
+     - Fixed. ``debt`` fails only its drain check (M1).
 
 Merged operation
 ----------------
@@ -273,13 +309,14 @@ cycles: ``q,q,-`` is two arrivals on the recovering QP and a free cycle, and
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 5 30 7 25 19 14
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - state
    * - M1
      - Under ``q,q,-`` an appended entry can be released no sooner than
        seven cycles after it was appended, and the arrivals never pause that
@@ -294,6 +331,7 @@ cycles: ``q,q,-`` is two arrivals on the recovering QP and a free cycle, and
        floorplan was made). The specification states the limit.
      - ``debt`` fails on the descriptor sent after the stream (65 cycles
        against 13, QP still pending)
+     - Listed, for the bench and gate-level simulation.
    * - M2
      - Under ``q,q,p`` every cycle carries an arrival, so q's releases only
        ride merges, one for each of q's arrivals, and the backlog from the
@@ -302,6 +340,7 @@ cycles: ``q,q,-`` is two arrivals on the recovering QP and a free cycle, and
      - None. The specification states that the list keeps its length until
        the slice has free issue slots.
      - not run
+     - Open. A stated limit with no test, not listed.
    * - M3
      - Back-to-back arrivals on a pending QP lose one release for every
        conflict between a chained visitor read and a pool write in the same
@@ -313,18 +352,21 @@ cycles: ``q,q,-`` is two arrivals on the recovering QP and a free cycle, and
        burst: the list grows during it and shrinks after it, and only a run
        longer than the pool can hold would fill the pool.
      - not run
+     - Open. No test, not listed.
    * - M4
      - A visit's chained reads take the pool's read port ahead of the other
        visits, so another pending QP of the slice waits for the whole run.
      - medium
      - None. The specification states it.
      - not run
+     - Open. A stated limit with no test, not listed.
    * - M5
      - The change claimed that every arrival on q merges. Under ``q,q,-``
        about a third do not, and q takes 0.9 of the slice's issue slots.
      - medium
      - The claim was dropped. Delivery still reaches the offered rate.
      - ``debt``: ``recovery_out_per_kcycle`` 666
+     - Fixed.
    * - M6
      - The fallback for a merged operation whose QP is not pending inserted
        the QP at the current tick, which can be the slot being visited.
@@ -332,4 +374,5 @@ cycles: ``q,q,-`` is two arrivals on the recovering QP and a free cycle, and
      - The fallback inserts at the next tick, or at the hold's release
        tick, within the 1 to 255 ticks that every insert keeps.
      - never reached in any run
+     - Fixed. Never reached.
 

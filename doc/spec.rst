@@ -515,27 +515,39 @@ Clocking
 One tree is built from ``clk`` at the south end of the spine. Each slice builds
 its own tree, and the top's tree delivers ``clk`` to each slice's clock pin
 early by the slice's insertion delay as its Liberty view gives it, so slice and
-top registers see the same arrival. SRAM clock pins hang on the register tree.
+top registers see the same arrival. In run 47 the top's tree tapped the slices
+at 142 to 145 ps at SS against the 144.6 ps that the slice views of run 37 ask
+for. SRAM clock pins hang on the register tree. In the slice the pool and wheel
+SRAMs are clocked two tree levels earlier than the flops, because their inputs
+have over 200 ps of setup slack, and the earlier clock meets their 50 ps hold
+time without buffers (found on the tree of run 40).
 
-=====================  =========================================
+=====================  ===================================================
 item                   value
-=====================  =========================================
-functional mode        ``clk`` 1,119.8 ps, ``scan_en`` = 0
-scan shift mode        ``clk`` 10 ns, ``scan_en`` = 1
+=====================  ===================================================
+functional mode        ``clk`` 1,119.8 ps (1 / 893 MHz), ``scan_en`` = 0
+scan shift mode        ``clk`` 10 ns (100 MHz), ``scan_en`` = 1
 setup corner           SS, 0.63 V, 100 C, 5% OCV on cells and nets
-hold corner            FF, 5% OCV
+hold corner            FF, 0.77 V, 0 C, 5% OCV
+timing views           SS, TT (0.70 V, 25 C) and FF
 SRAM views             typical only, 10% derate
 uncertainty            34 ps setup, 8 ps hold
-=====================  =========================================
+port register window   56 ps either side of the mean (5% of the period)
+=====================  ===================================================
 
 Port budgets count from the mean clock arrival at the top's registers, so the
-common tree latency cancels. Every slice port is registered inside the slice,
-and every net from the top into a slice starts at a top register, so each
-crossing gets nearly a whole cycle. The slice's port budgets follow from that:
-an input arrives at most 600 ps after the clock (the top's clock to output, and
-up to 150 um of wire and a repeater), and an output must be captured by the top
-at most 600 ps after it leaves the slice's register. The values in ps are in
-the slice's constraints.
+common tree latency cancels. Every port register must be clocked within 56 ps
+of that mean, which the sign-off check takes as 5% of the period. The top's
+tree held all 1,293 of its port registers within it at CTS at SS and FF in the
+tree runs recorded with run 47, and the routed slice of run 46 has one
+(``queued_qp[12]``) at 120.7 ps.
+
+Every slice port is registered inside the slice, and every net from the top
+into a slice starts at a top register, so each crossing gets nearly a whole
+cycle. The slice's port budgets follow from that: an input arrives at most
+600 ps after the clock (the top's clock to output, and up to 150 um of wire and
+a repeater), and an output must be captured by the top at most 600 ps after it
+leaves the slice's register. The values in ps are in the slice's constraints.
 
 Physical plan
 -------------
@@ -568,23 +580,31 @@ profiles and the merged operation synthesizes to 30,023 cells (3,908 um2
 before scan), and its floorplan sizes the core from the scanned netlist, the
 macros and the taps at 52%:
 
-=========================================================  ==============================
-item                                                       value
-=========================================================  ==============================
-slice cells and macros after scan                          8,545 um2
-slice core at 52%                                          157.84 x 106.11 um
-slice die (1.08 um margin)                                 160.00 x 108.27 um, 17,323 um2
-top die height (2 x 2.16 um gap, 2 slices, 10 um channel)  about 230.9 um
-top die width (1.6 x height)                               about 369.4 um
-top die area                                               about 85,300 um2
-=========================================================  ==============================
+=================================================================  ==============================
+item                                                               value
+=================================================================  ==============================
+slice cells and macros after scan                                  8,545 um2
+slice core at 52%, taps included, height at 1.46 : 1 on rows       157.84 x 106.11 um
+slice die (1.08 um margin)                                         160.00 x 108.27 um, 17,323 um2
+slice abstract that the top was built on (run 37)                  160.16 x 108.54 um
+top die height (2 x 2.16 um gap, 2 slices, 10 um channel, rows)    231.39 um
+top die width (1.6 x height, on sites)                             370.224 um
+top die area                                                       85,666 um2
+spine (width less two 8 um strips and two slices)                  33.90 um
+=================================================================  ==============================
 
-The slice figures are those of run 43's floorplan. The top's follow from the
-floorplan's rule and have not been built on this slice yet. The die grew from
-the plan's 336 x 210 um because the slice holds about a quarter more cells
-than the first estimate of 24,000 (scan flops, the hand-over sums of the charge
-stage and the delay mapping's buffers). The planned size is now the measured
-count of about 30,000 cells.
+The slice figures are those of run 43's floorplan, which run 46 routed with the
+same outline. The top's are those of run 47, whose floorplan read the slice
+abstract of run 37 (the slice at sixteen profiles). That abstract is 0.16 um
+wider and 0.27 um taller than the slice of run 46, which therefore fits the
+same places. The floorplan derives the outline from the abstract that it reads,
+so on the abstract of run 46 the same rule would give 369.36 x 230.85 um
+(85,267 um2). No top has been built on that abstract.
+
+The die grew from the plan's 336 x 210 um because the slice holds about a
+quarter more cells than the first estimate of 24,000 (scan flops, the hand-over
+sums of the charge stage and the delay mapping's buffers). The planned size is
+now the measured count of about 30,000 cells.
 
 Inside a slice a macro's pins all lie on one 42.0 um (or 33.6 um) edge, and
 only two macros fit in a 100 um column. Macros therefore stand in facing pairs
@@ -605,13 +625,13 @@ channel and two 2.16 um edge gaps, snapped to rows, and its width is 1.6 times
 that. The strips stay 8 um wide, and the spine takes the rest, which is where
 the top's own logic was crowded (global placement overflow 0.21 with a 28 um
 spine). Around slices of 160.16 x 108.54 um the die is 370.22 x 231.39 um
-(85,666 um2) with a 33.9 um spine. The spine holds the intake FIFO and tenant
-SRAMs in a column with their pin edges facing the spine logic, and the two
-pass stations. The channel carries the descriptor buses between the strips
-and the spine. The west and east
-edges carry their pins on M4 and M6, with the 577 pass-bus bits spread over the
-edge and run on M6 over the slices. Clock, reset and scan pins are on the south
-edge beside the spine.
+(85,666 um2) with a 33.9 um spine (run 47). The spine holds the intake FIFO
+and tenant SRAMs in a column with their pin edges facing the spine logic, and
+the two pass stations. The channel carries the descriptor buses between the
+strips and the spine. The west and east edges carry 643 pins each, on M4 and
+M6 in turn at a pitch of 0.32 um with none facing the channel, and the 577
+pass-bus bits run on M6 over the slices. Clock, reset and scan pins are on M5
+on the south edge beside the spine.
 
 Slices route on M1 to M5 only. The top's signals go up to M7, over the slices
 on M6 and M7, and M8 and M9 carry the top's supply mesh only. SLVT cells may be
@@ -621,14 +641,28 @@ Power
 -----
 
 For static IR drop the SRAMs are taken at 4 mW per fakeram_256x64, 2.5 mW per
-fakeram7_256x32 and 3.5 mW per fakeregfile_128x64 (estimates), so 32.5 mW per
-slice and 144 mW in all. Logic power comes from the workload run of the
-testbench. The 3% drop allowed on each rail is shared out as 0.8% in the slice
-and 2.2% in the top, since the two add.
+fakeram7_256x32 and 3.5 mW per fakeregfile_128x64 (estimates). A slice holds
+four pool SRAMs, one wheel SRAM and four register files, so 4 x 4 + 2.5 +
+4 x 3.5 = 32.5 mW, and the top's four register files add 14 mW, so
+4 x 32.5 + 14 = 144 mW in all. Logic power comes
+from the workload run of the testbench at TT. On the earlier RTL the whole
+sign-off runs put the slice at 39.1 mW (run 37) and the block at 186.6 mW, each
+slice counted at its own run's figure (run 38), both estimates.
 
-The slice has M1 and M2 rails and M5 straps over its cells and SRAMs (whose
-supply pins are on M4), with its supply pins on the M5 straps. The top has
-rails in its own rows, M6 and M7 straps across the die that drop onto the
-slices' M5 pins, and an M8 and M9 mesh fed at source points that stand in for
-the chip's bumps. The kit gives M8 and M9 no resistance, so the flow sets them
-to 8.4e-3 and 8.9e-3 ohm per square, the values of the kit's extraction rules.
+The 3% drop allowed on each rail is shared out as 0.8% in the slice and 2.2% in
+the top, since the two add. At the 0.70 V of TT that is 5.6 mV in the slice and
+15.4 mV in the top, 21 mV in all. The routed slice of run 46 has 0.823%
+(5.76 mV) on VDD at ``clkbuf_macro_5``, over its share, where rows beside the
+macros are fed from one end. The top's drop has not been computed, since in
+run 38 the passing-bus inverters had no supply connection.
+
+The slice has M1 and M2 rails and M5 straps at 5.4 um over its cells and SRAMs
+(whose supply pins are on M4), with its supply pins on the M5 straps. The top
+has rails and M5 straps in its own rows, M6 and M7 straps at 10.8 um across the
+die that drop onto the slices' M5 pins, and an M8 and M9 mesh at 21.6 um. The
+M9 stripes are the block's supply pins, and the sign-off drop check feeds each
+rail at them, which stands in for a chip grid that lands on every stripe. The
+kit gives M8 and M9 no resistance, so the flow sets them to 8.4e-3 and 8.9e-3
+ohm per square, the values of the kit's extraction rules. Note that the
+sign-off check takes its resistances from the kit, not from the flow's
+settings.

@@ -39,14 +39,27 @@ output queue. Otherwise it is appended to the QP's pending list, and the QP is
 put on the timer wheel. When the wheel reaches the QP, its head descriptor is
 released if the bucket covers it by then, and the QP goes back on the wheel at
 the tick when the next head will be covered. The four slices' released
-descriptors are merged round robin, together with the top's configuration
-answers, and leave through a two-entry skid buffer on ``desc_out``.
+descriptors are merged round robin, with the top's own configuration answers
+ahead of them, and leave through a two-entry skid buffer on ``desc_out``.
 
 A descriptor on an idle QP and tenant, with no other traffic, is presented on
 ``desc_out`` exactly 13 cycles after the cycle in which ``desc_in`` accepted it.
 With contention it may take longer. Both ports move one word per cycle in
 steady state, including runs of back-to-back descriptors on one QP or on one
-tenant.
+tenant. A held descriptor costs one cycle more, because the tenant stage keeps
+it a second cycle while dispatch forms its release tick. The slice, which writes
+the hold entry and then the descriptor, issues no arrival in the cycle after it,
+so a run of held descriptors moves at one every two cycles. The background
+sweeps can also take a share of the issue slots, as given under *Time base and
+background sweep*.
+
+A waiting answer of the top always goes first at the merge, because the answers'
+buffer at dispatch holds two words and a full one freezes the tenant stage,
+while each slice has an output queue behind its merge input. The slices are
+served in turn, 0 to 3, starting after the last one served, and after an answer
+of the top the turn starts again at slice 0. While the top answers every other
+cycle, slice 0 therefore takes every cycle between the answers whenever it has a
+word, and the other slices wait until the answers stop.
 
 Descriptor
 ----------
@@ -101,7 +114,8 @@ is the value of ``now`` in the cycle of its charge stage.
 
 The background sweep refills every tenant word and every QP word at least once
 every 1,024 ticks, and ``last`` never moves backwards. ``elapsed`` is therefore
-below 1,100 and never wraps.
+below 1,100 and never wraps. The one exception is a long freeze of the tenant
+stage, which stops the tenant sweep (see *Time base and background sweep*).
 
 Tenant stage
 ------------
@@ -110,10 +124,11 @@ Every descriptor is charged to its tenant, whether or not the bucket covers it.
 The bucket may go into debt down to a floor of ``-2047 x rate``. A descriptor
 whose charge would take the tokens below the floor waits in the charge stage,
 and is refilled again at each later tick until the charge fits. This stalls the
-intake for every tenant. It is the one case in which one tenant's overload holds
-up the others, and it needs a backlog of more than 2,047 ticks of that tenant's
-rate. The configuration rule below makes sure that a single descriptor of the
-largest length always fits eventually.
+intake for every tenant, and it needs a backlog of more than 2,047 ticks of that
+tenant's rate. It is one of two cases in which one tenant's traffic holds up the
+others. The other is a slice whose pending pool is full (see *Pending list*).
+The configuration rule below makes sure that a single descriptor of the largest
+length always fits eventually.
 
 A descriptor that the bucket did not cover before the charge is *held*. The
 debt after the charge is ``D = -tokens`` (in 1/8 bytes, positive), and the hold
@@ -175,11 +190,18 @@ becomes pending and returns it when its list empties. A QP is pending exactly
 when ``head != tail`` in its word.
 
 Each slice counts its free entries. An arrival takes the entries that it may
-need (two, or three when held) when it is accepted on ``arr``, and returns
+need (two, or three when held) when it issues into the QP pipeline, and returns
 those that it did not use, so an append never waits inside the pipeline. When
-fewer entries are free, ``arr_ready`` falls, dispatch stops for that slice, and
-the intake behind it fills. Releases go on, so the pool drains at the QPs'
-rates and the intake resumes.
+fewer entries are free, arrivals wait at issue and releases go on. A word taken
+on ``arr`` waits in the slice's head register, with one spare register behind
+it, and ``arr_ready`` falls only when both are full. Dispatch's two-entry
+buffer for the slice then fills, and the next word for that slice stops in the
+tenant stage's charge register. The stage has one charge register and keeps
+the input order, so it freezes, dispatch stops for every slice, and the intake
+fills behind it. Words already in the other slices' buffers go on. The pool
+drains at the QPs' rates, and the intake resumes once the slice takes a word
+again. One QP that fills its slice's pool therefore holds up the traffic of all
+four slices until its releases make room.
 
 Timer wheel
 -----------
@@ -205,9 +227,11 @@ from the pool beforehand:
 A release operation checks that its head pointer still matches the QP's word,
 and judges the list empty against the tail as bypassed from younger appends, so
 an append in flight is never lost. When an append writes an entry that the
-visitor has already read for a later release, that read is discarded and made
-again after the write. The visit of a QP ends when its list is empty, which
-takes the QP off the wheel, or when it is reinserted.
+visitor has already read for a later release, that read is marked stale and the
+release that carries it does nothing. Once the visit's other releases are back,
+the visit probes the QP through the pipeline and reads the list again from the
+head and tail that the probe returns. The visit of a QP ends when its list is
+empty, which takes the QP off the wheel, or when it is reinserted.
 
 A visit reads its list ahead of its release operations, up to seven entries,
 and never reads the list's reserved tail. When the data of a read comes back,
@@ -272,17 +296,34 @@ QP is still in flight takes its state from the bypass, and results apply in
 issue order. The fast path and the releases enter one output queue in that same
 order, so a fast-path descriptor can never overtake a release of its QP.
 
-Each state bank has one read and one write port a cycle. An arrival wins the
-read port, a release operation waits for a free cycle, and a release operation
-that has waited 16 cycles takes the port and stalls arrivals for one cycle.
-The 16 cycles include those in which it waited for room in the output queue or
-in the wheel's insert queue.
-Write-backs and wheel-link writes go through a small write queue per bank that
-the bypass searches. The link field is masked out of every write other than a
-link write.
+Arrivals and the visitor's operations share one issue slot a cycle for the
+whole slice, so the pipeline reads at most one state bank a cycle. An arrival
+wins the slot. A visitor operation waits at most 15 cycles behind arrivals and
+issues in the 16th, and the arrival waits that cycle. The count runs while the
+operation is on offer, including the cycles in which it waits for room in the
+output queue or in the wheel's insert queue, so a release that waits for room
+keeps its place.
 
-A merged operation counts as one operation for the bank ports, the write
-queue, the output queue and the insert queue. It outputs the list's head in
+Each state bank has one read and one write port. The issued operation reads
+its bank unless it takes its word from the bypass. The visitor's walk of a
+wheel slot reads a QP word in a cycle in which no ready operation claims that
+bank, and the sweep reads last. The walk has no age limit, so a run of
+operations that read one bank in every cycle (five or more QPs of that bank in
+turn) holds the walk, and every visit behind it, until the run ends.
+
+There is no write queue for write-backs, which take their bank's write port
+whenever they need it. Wheel link writes wait in one queue of four, shared by
+the four banks and written in order, for a cycle in which the pipeline does not
+write the bank of the queue's head. A link write that has waited 16 cycles stops
+issue until it is written. The pipeline never uses the link field, so its bypass
+has no need to search the queue. The walk, which follows the links, waits while
+a link write for its QP is queued. Each field has its own writers, and it is
+masked out of every other write: the link is written only by link writes, the
+profile, head and tail only by write-backs, and tokens and ``last`` by
+write-backs and the sweep.
+
+A merged operation counts as one operation for the issue slot, the bank ports,
+the output queue and the insert queue. It outputs the list's head in
 its issue position, and the arrival that it appends is younger than every entry
 on the list, so the order above holds.
 
@@ -343,22 +384,61 @@ its read, so a slice's tick changes three cycles after the top's. A descriptor
 that reaches its slice in the last three cycles of a tick is refilled at the
 older tick, and its QP keeps that tick as its last refill, so no credit is lost.
 
-The sweep refills one tenant word and one QP word of each bank in turn. It
-takes read slots that arrivals and releases leave free, including the slot of
-an operation served from the bypass, and takes priority only when a word is due
-at its deadline of 1,024 ticks. A run of operations on one QP writes back only
-its last result, which leaves write slots free. The sweep then needs at most 128
-cycles in 65,536 that it takes by priority.
+The top has a sweep for the tenant words and each slice one for its QP words.
+Each takes read slots that its pipeline leaves free, including the slot of an
+operation served from the bypass, and writes in slots that it leaves free,
+because a run of operations on one tenant or QP writes back only its last
+result. A refill is dropped when an operation on the same word passes between
+its read and its write, since that word is newer than the one read. In a slice
+it is also dropped when a configuration word passes.
+
+The tenant sweep refills the 256 tenant words in a round that starts every 512
+ticks. From the round's 128th tick until the round is done, it also takes one
+issue slot in 16 ahead of the intake. That finishes the round within 384 ticks
+even at the shortest prescaler, so no tenant word waits more than 900 ticks for
+a refill. The intake loses at most the round's 256 slots to the sweep, one cycle
+in 128 at the default prescaler and one in 32 at a prescaler of 16, and none
+when the free slots of the round's first 128 ticks were enough.
+
+The tenant sweep issues through the tenant stage, so it stops while the stage
+is frozen, by a charge below the floor or by a full slice buffer. A freeze of
+more than about 1,150 ticks can leave a tenant word unrefilled for more than
+2,047 ticks, and the word's next refill then counts the elapsed ticks modulo
+2,048 and loses credit. A floor stall can last that long. For example, a tenant
+at 1 B a tick with the smallest burst that the configuration rule allows
+(14,336 B) that sends two descriptors of 16,383 B back to back holds the second
+at the floor for 16,383 ticks.
+
+The slice sweep refills one QP word for every tick, in QP order, so each QP is
+refilled every 512 ticks while the sweep keeps up. A refill takes 15 cycles or
+more (a read, a multiply by shift and add, and a write of tokens and ``last``).
+The sweep counts the refills that it owes, and once 256 are owed it stops issue
+in its read cycle and until its write is done. That happens only when operations
+have kept its bank's ports busy for 256 ticks, for example arrivals at one a
+cycle on five or more QPs of one bank in turn. The write then waits for the
+write-backs of operations already issued to that bank, so a refill made by
+priority stops issue for up to six cycles, and longer while link writes to that
+bank are queued. At the default prescaler about one refill a tick is then made
+by priority, about 6 issue cycles in 64. At a prescaler below 19 the refills run
+back to back, about 6 issue cycles in 19. These shares are worked out from the
+RTL and have not been measured.
 
 Configuration
 -------------
 
-Configuration words ride the descriptor input with ``kind`` set and are
-answered on ``desc_out`` by exactly one word of kind 1 each. They travel in
-descriptor order, so a write is seen by every descriptor that ``desc_in``
-accepts after it and by none before. The formats are in the interface document.
-A write that would break a rule of this document is refused with an error
-answer and changes nothing:
+Configuration words ride the descriptor input with ``kind`` set and are answered
+on ``desc_out`` by exactly one word of kind 1 each. They travel in descriptor
+order. A descriptor that ``desc_in`` accepts after a write is charged at the
+tenant stage and judged on its arrival in the slice under the new setting, and
+one accepted before the write under the old one. A descriptor that waits on its
+QP's pending list is judged again at each release, under the QP's profile and
+that profile's rate and burst as they stand then. A QP or profile write
+therefore also applies to the descriptors already pending on the QPs that it
+changes, because a list entry holds only the descriptor and the QP has one
+bucket for all of them. The tenant's part of a pending descriptor, its hold, was
+fixed when the tenant stage charged it. The formats are in the interface
+document. A write that would break a rule of this document is refused with an
+error answer and changes nothing:
 
 * A rate of 0 or a burst of 0.
 * A tenant setting with ``burst x 16 + 2047 x rate / 8 < 16383`` bytes. Without
@@ -368,7 +448,15 @@ answer and changes nothing:
 * A prescaler below 16.
 
 A write of a tenant's rate and burst, or of a QP's profile, refills the word at
-the current tick with its old setting, then applies the new one.
+the current tick with its old setting, then applies the new one. A profile write
+refills none of its QPs, because it is a single operation and its QPs can be any
+of the slice's 512 words. Each QP on the profile takes the new rate and burst
+from its next operation or sweep refill, and that refill applies the new rate
+over the whole span since the QP's last refill (at most 1,024 ticks) and caps
+the tokens at the new burst. For example, a QP last refilled 300 ticks before a
+write that raises its profile from 1 B to 8 B a tick is credited 2,400 B for
+those 300 ticks at its next refill, up to the new burst, where the old rate
+gave 300 B.
 
 A slice answers a configuration word only after every earlier descriptor of
 that slice has left, including those on its pending lists. The slice keeps a
@@ -444,9 +532,15 @@ Scan
 Every flip-flop is a scan flip-flop, and every clock gate has its test enable
 on ``scan_en``. The top has 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``).
 Each runs through one of the two chains of one slice (``scan_in[1:0]`` on the
-slice) and a segment of the top's own flip-flops, balanced within 10%. Chains
-are stitched by location after placement. Shift runs at 100 MHz with
-``scan_en`` high. In functional mode ``scan_en`` is held low.
+slice) and a segment of the top's own flip-flops, balanced within 10%. Both
+levels stitch their chains by location after global placement. The slice
+stitches its two chains again after its clock tree is built, leaf by leaf: the
+clock leaves are taken in bands of 25 ps of arrival at SS, latest band first,
+and each leaf's flip-flops in turn. A hop between flip-flops on one leaf shares
+the whole clock path and keeps the flip-flop's clock to output as hold slack,
+while on the slice's tree every hop that failed hold at FF ran between two
+leaves. Shift runs at 100 MHz with ``scan_en`` high. In functional mode
+``scan_en`` is held low.
 
 Structure
 ---------
@@ -458,15 +552,17 @@ ingress         top, west   port register, registered ``desc_in_ready``
 intake FIFO     top, spine  256 words in 2 x fakeregfile_128x64, bypass when empty
 tenant stage    top, spine  256 words in 2 x fakeregfile_128x64, floor stall, hold
 dispatch        top, spine  route by QP bits 1:0, skid for slice back-pressure
-merge           top, spine  4:1 round robin plus the top's configuration answers
+merge           top, spine  the top's configuration answers first, then 4:1 round
+                            robin
 egress          top, east   2-entry skid, so ``desc_out_ready`` meets a register
 time base       top, spine  prescaler and ``now``, a copy for each slice
 decoder         top, spine  decodes configuration words
 pass stations   top, chan.  2 x 577 flip-flops
-QP pipeline     slice       512 words in 4 x fakeregfile_128x64, bank arbitration,
-                            write queues, bypass
+QP pipeline     slice       512 words in 4 x fakeregfile_128x64, one issue slot,
+                            bypass
 pending pool    slice       1,024 entries in 4 x fakeram_256x64, free map
-wheel           slice       256 slots in 1 x fakeram7_256x32, visitor, insert queue
+wheel           slice       256 slots in 1 x fakeram7_256x32, visitor, insert queue,
+                            link-write queue
 profiles        slice       ``PROFILE_COUNT`` profiles in flip-flops
 output queue    slice       fast-path and released descriptors, answers
 ==============  ==========  =====================================================

@@ -43,14 +43,20 @@ Ordinary operation
        the same cycle, and a link write to QP 48 is undone by QP 48's own
        full-word write-back one cycle later.
      - high
-     - Per-bank arbitration (arrival first, release with an age limit), a
-       per-bank write queue searched by the bypass, and the link field masked
-       out of every other write.
+     - One issue slot per slice, where an arrival goes first and a visitor
+       operation that has been on offer for 15 cycles issues in the 16th. The
+       visitor's walk reads a bank only in a cycle that no ready operation
+       claims. Write-backs take the write port first. Link writes wait in one
+       queue of four, shared by the banks, for a cycle in which the pipeline
+       does not write their bank, and one that has waited 16 cycles stops
+       issue. The walk waits while a link write for its QP is queued, and the
+       link field is masked out of every other write.
      - ``review``: arrivals and wheel traffic on one bank of one slice, and
        wheel links queued while two QPs of one bank alternate every cycle
-     - Fixed. ``review`` passes. The RTL arbitrates the slice's one issue slot
-       rather than each bank's read port, and link writes wait in one queue of
-       four that the visitor's walk checks, not in a queue per bank.
+     - Fixed. ``review`` passes. The walk has no age limit, so arrivals that
+       read bank 0 in every cycle (five or more of its QPs in turn) still hold
+       the visit of QP 32, and every later visit of the slice, for as long as
+       they last. The visit is late, not lost.
    * - O3
      - 80 backlogged QPs at one 64 B descriptor per 2 ticks need 40 visits a
        tick, but only 31 reinserting visits fit. Once the visitor lags, a
@@ -257,16 +263,19 @@ Second reading
        sends the stale contents.
      - high
      - An append that writes an entry that the visitor has already read
-       discards that read, which is repeated after the write.
+       marks that read stale, and the release that carries it does nothing.
+       Once the visit's other releases are back, the visit probes the QP
+       through the pipeline and reads the list again from the head and tail
+       that the probe returns.
      - Not reached. ``review`` sends four descriptors back to back on a QP
        of every slice at each of 64 consecutive cycles around a visit that
        releases six entries read ahead, with three of the four held in
        alternate rounds. The coverage report lists the visitor's retry path,
-       which a discarded read or a pointer mismatch takes, as never taken. A visit never reads the tail that it
-       knows, an append writes only the reserved tail or a newly taken
-       entry, and an entry that the visitor read returns to the free map only
-       through its own release, so we have found no input that reaches the
-       case.
+       which a stale read or a pointer mismatch takes, as never taken. A
+       visit never reads the tail that it knows, an append writes only the
+       reserved tail or a newly taken entry, and an entry that the visitor
+       read returns to the free map only through its own release, so we have
+       found no input that reaches the case.
      - Listed. The fix is in the RTL, and no input has reached the case.
    * - R4
      - A QP at 4,000 B/tick that once went into debt keeps a pending list

@@ -385,3 +385,59 @@ cycles: ``q,q,-`` is two arrivals on the recovering QP and a free cycle, and
      - never reached in any run
      - Fixed. Never reached.
 
+
+Reading of the RTL against the specification
+---------------------------------------------
+
+When the specification was corrected to the arbitration, queues, sweeps and
+merge as the RTL builds them, the reading found these cases. None of them loses
+or reorders a descriptor, and none has a bench run of its own yet. The
+specification states each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 19 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - S1
+     - The tenant sweep stops while the tenant stage is frozen. A freeze of
+       more than about 1,150 ticks can leave a tenant word unrefilled for
+       over 2,047 ticks, and its next refill counts the elapsed ticks modulo
+       2,048 and loses credit. A floor stall reaches that length: a tenant at
+       1 B a tick with the smallest allowed burst that sends two descriptors
+       of 16,383 B back to back stalls for 16,383 ticks.
+     - medium
+     - None in the RTL. The specification states the exception to
+       ``elapsed`` never wrapping.
+     - not run
+     - Open. No test, not listed.
+   * - S2
+     - When the top answers a configuration packet every other cycle, slice
+       0 takes every cycle between them in the merge and slices 1 to 3 wait,
+       because an answer resets the round robin to slice 0.
+     - low
+     - None. Configuration traffic at that rate is outside normal use, and
+       the specification states the priority.
+     - not run
+     - Open. No test, not listed.
+   * - S3
+     - One QP that fills its slice's pool stops dispatch for all four slices,
+       because the tenant stage freezes on the full slice.
+     - medium
+     - None. The specification states it. Run ``debt`` shows the pool never
+       full under the port's minimum-frame rate.
+     - ``debt`` (pool never full)
+     - Open for a slower QP. No test, not listed.
+   * - S4
+     - A profile write changes no QP word, so the new rate and burst apply
+       over each QP's whole span since its last refill (300 ticks at a new
+       8 B a tick credit 2,400 B, against 300 B at the old rate).
+     - low
+     - None. The specification states it and gives the example.
+     - not run
+     - Open. No test, not listed.

@@ -48,7 +48,8 @@ BLOCK_FILES_qrl_top := $(SLICE_VIEWS)
 .PHONY: all synth-slice synth-top floorplan-slice floorplan-top place-slice place-top place-top-early abstract-slice \
         global-slice images ci ci-place ci-place-bad ci-signoff ci-early check-floorplan check-floorplan-bad clean FORCE \
         cts-slice grt-slice route-slice eco-slice finish-slice views-slice signoff-slice \
-        cts-top grt-top route-top eco-top finish-top views-top signoff-top
+        cts-top grt-top route-top eco-top finish-top views-top signoff-top \
+        handoff handoff-check handoff-check-bad handoff-pins-bad
 
 all: place-slice place-top
 
@@ -311,3 +312,8 @@ clean:
 	rm -rf $(S) $(T)
 
 include flow/checks.mk
+
+# Hand-off: every view of both levels from their final databases into build/handoff/ with a manifest
+# (flow/handoff.mk). From an empty build folder it runs the whole flow; HANDOFF_FROM_BUILD=1 takes the final
+# files in build/ as they are and fails on a missing one.
+include flow/handoff.mk

@@ -298,7 +298,8 @@ ci-early: $(S)/3_2_place_scan.odb $(T)/1_synth.v
 	signoff run signoff/qrl_top.toml --early $(T)/1_synth.v -j $(THREADS) --out $(BUILD)/signoff/qrl_top.early
 
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := ci-signoff ci-place ci-place-bad ci-early check-floorplan check-floorplan-bad check-reset check-reset-bad
+CI_STEPS := ci-signoff ci-place ci-place-bad ci-early check-floorplan check-floorplan-bad check-reset check-reset-bad \
+  handoff-check-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -62,10 +62,18 @@ proc order_scan_by_clock_leaves {block band_ps} {
 
   # Leaves by band of arrival at the slow corner, then in a serpentine over 20 um strips
   set keyed {}
+  set arrivals [dict create]
+  set arrival_sum 0.0
+  set flop_count 0
   dict for {name flops} $leaves {
     set driver [[$block findNet $name] getFirstOutput]
     set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
     set arrival [expr {[llength $pin] ? [get_property $pin arrival_max_rise] : 0.0}]
+    foreach inst $flops {
+      dict set arrivals $inst $arrival
+    }
+    set arrival_sum [expr {$arrival_sum + $arrival * [llength $flops]}]
+    incr flop_count [llength $flops]
     lassign [center_of [$driver getInst]] x y
     set strip [expr {$x / $strip_dbu}]
     lappend keyed [list [expr {-int(floor($arrival / $band_ps))}] $strip [expr {$strip % 2 ? -$y : $y}] $name]
@@ -97,12 +105,23 @@ proc order_scan_by_clock_leaves {block band_ps} {
     lappend ends [scan_chain_ends $block $chain]
   }
 
+  # A chain's first and last flops are port registers of scan_in and scan_out, and must sit within the
+  # skew window of the mean arrival, which the latest and earliest leaves do not. Each chain therefore
+  # starts and ends on the flops of its piece whose leaves come nearest the mean, at the cost of one hop
+  # out of band at each end for hold repair to mend.
+  set mean [expr {$arrival_sum / max(1, $flop_count)}]
   set total [llength $order]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [lindex $ends $chain] previous tail
     set first [expr {$chain * $total / $chain_count}]
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    foreach inst [lrange $order $first $last] {
+    set piece [lrange $order $first $last]
+    set ranked [lsort -real -index 0 [lmap inst $piece {list [expr {abs([dict get $arrivals $inst] - $mean)}] $inst}]]
+    set head [lindex $ranked 0 1]
+    set end [lindex $ranked 1 1]
+    set piece [concat [list $head] [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $piece $head] $end] \
+      [list $end]]
+    foreach inst $piece {
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous

@@ -13,4 +13,14 @@ estimate_parasitics -placement
 
 write_abstract_lef -bloat_occupied_layers $build/${design}.lef
 
+# write_abstract_lef gives no SYMMETRY, and a block placed mirrored (the slices at MX, MY and R180) needs X
+# and Y in its abstract.
+set lef_channel [open $build/${design}.lef]
+set lef_text [read $lef_channel]
+close $lef_channel
+regsub -line {^(\s*SIZE .*;)$} $lef_text "\\1\n  SYMMETRY X Y ;" lef_text
+set lef_channel [open $build/${design}.lef w]
+puts -nonewline $lef_channel $lef_text
+close $lef_channel
+
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib

@@ -24,6 +24,16 @@ write_def $build/6_final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/6_final.v
 write_abstract_lef -bloat_occupied_layers $build/6_final.lef
 
+# write_abstract_lef gives no SYMMETRY, and a block placed mirrored (the slices at MX, MY and R180) needs X
+# and Y in its abstract.
+set lef_channel [open $build/6_final.lef]
+set lef_text [read $lef_channel]
+close $lef_channel
+regsub -line {^(\s*SIZE .*;)$} $lef_text "\\1\n  SYMMETRY X Y ;" lef_text
+set lef_channel [open $build/6_final.lef w]
+puts -nonewline $lef_channel $lef_text
+close $lef_channel
+
 # The kit has one set of extraction rules, so every corner's SPEF holds the same extraction.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

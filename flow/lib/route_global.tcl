@@ -31,7 +31,9 @@ set_global_routing_layer_adjustment M4-$top_layer 0.05
 if {[file exists flow/$design/route.tcl]} {
   source flow/$design/route.tcl
 }
-global_route -congestion_iterations 50 -congestion_report_file $build/5_1_grt_first.congestion.rpt -verbose
+set router_options [expr {[info exists global_router_options] ? $global_router_options : {}}]
+global_route {*}$router_options -congestion_iterations 50 -congestion_report_file $build/5_1_grt_first.congestion.rpt \
+  -verbose
 
 # Repair on the global routes' wires, where the level asks for it (GRT_REPAIR). Routed wires cost hold
 # and slew that placement parasitics do not show (hold -28.1 ps at FF and 874 slew misses after the

@@ -207,13 +207,90 @@ set west_flop_x [expr {$spine_x + $sram_width + $macro_halo + 0.54}]
 set driver_x [expr {$east_x - $macro_halo - 0.54 - [master_width $pass_out_driver]}]
 set east_flop_x [expr {$driver_x - $flop_width}]
 
+# Rows for the bits, one bit a row, no bit in a tile under an M6 strap pair and at most two in any other
+# tile. Bits keep their pin order, each on the first such row at or below a tile above its pin, so that a
+# bit moves off its pin's height only where the straps or its neighbours take the rows.
+proc blocked_tiles {} {
+  global die_height core_edge strap_pitch m6_strap_width m6_strap_spacing m6_strap_offset routing_tile
+  set blocked {}
+  set pair [expr {2 * $m6_strap_width + $m6_strap_spacing}]
+  for {set y [expr {$core_edge + $m6_strap_offset - $m6_strap_width / 2}]} {$y < $die_height} \
+      {set y [expr {$y + $strap_pitch}]} {
+    for {set tile [expr {int(floor($y / $routing_tile))}]} {$tile * $routing_tile < $y + $pair} {incr tile} {
+      dict set blocked $tile 1
+    }
+  }
+  return $blocked
+}
+
+proc station_rows {pin_ys} {
+  global block dbu core_edge row_height routing_tile bits_per_tile skip_low skip_high
+  set blocked [blocked_tiles]
+  set rows {}
+  foreach row [$block getRows] {
+    set y [expr {[[$row getBBox] yMin] / double($dbu)}]
+    set tile [expr {int(floor(($y + $row_height / 2) / $routing_tile))}]
+    if {[dict exists $blocked $tile] || ($y + $row_height > $skip_low && $y < $skip_high)} continue
+    lappend rows [list $y $tile]
+  }
+  set rows [lsort -unique -real -decreasing -index 0 $rows]
+  set order [lsort -real -decreasing -indices $pin_ys]
+  set taken [dict create]
+  set assigned [lrepeat [llength $pin_ys] {}]
+  set next 0
+  foreach index $order {
+    set pin_y [lindex $pin_ys $index]
+    while {$next < [llength $rows] && [lindex $rows $next 0] > $pin_y + $routing_tile} {
+      incr next
+    }
+    while {$next < [llength $rows]} {
+      lassign [lindex $rows $next] y tile
+      incr next
+      if {[dict exists $taken $tile] && [dict get $taken $tile] >= $bits_per_tile} continue
+      dict incr taken $tile
+      lset assigned $index $y
+      break
+    }
+    if {[lindex $assigned $index] eq ""} {
+      error "stations: no free row left for the bit at y $pin_y um"
+    }
+  }
+  return $assigned
+}
+
+set in_ys {}
+set out_ys {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^pass_in_data\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+    dict set in_ys $bit [expr {[[$bterm getBBox] yCenter] / double($dbu)}]
+  } elseif {[regexp {^pass_out_data\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+    dict set out_ys $bit [expr {[[$bterm getBBox] yCenter] / double($dbu)}]
+  }
+}
+set bit_list [lsort -integer [dict keys $in_ys]]
+set in_rows [dict create]
+foreach bit $bit_list y [station_rows [lmap bit $bit_list {dict get $in_ys $bit}]] {
+  dict set in_rows $bit $y
+}
+set out_rows [dict create]
+foreach bit $bit_list y [station_rows [lmap bit $bit_list {dict get $out_ys $bit}]] {
+  dict set out_rows $bit $y
+}
+set moved 0
+foreach bit $bit_list {
+  if {abs([dict get $in_rows $bit] - [dict get $in_ys $bit]) > $routing_tile} {
+    incr moved
+  }
+}
+puts "stations: [llength $bit_list] bits on rows of free tiles, $moved west bits more than a tile from their pin"
+
 set in_master [[ord::get_db] findMaster $pass_in_buffer]
 set driver_master [[ord::get_db] findMaster $pass_out_driver]
 set out_master [[ord::get_db] findMaster $pass_out_buffer]
 set bits 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^pass_in_data\[([0-9]+)\]$} [$bterm getName] -> bit]} continue
-  set y [expr {[[$bterm getBBox] yCenter] / double($dbu)}]
+  set y [expr {[dict get $in_rows $bit] + $row_height / 2}]
   set in_net [$bterm getNet]
   set west [sink_of $in_net D SDF*]
   set inverter [sink_of [[$west findITerm QN] getNet] A INV*]
@@ -223,7 +300,8 @@ foreach bterm [$block getBTerms] {
   if {[$out_net getBTermCount] != 1} {
     error "stations: [$driver getName] does not drive a port"
   }
-  set out_y [expr {[[[lindex [$out_net getBTerms] 0] getBBox] yCenter] / double($dbu)}]
+  regexp {\[([0-9]+)\]$} [[lindex [$out_net getBTerms] 0] getName] -> out_bit
+  set out_y [expr {[dict get $out_rows $out_bit] + $row_height / 2}]
 
   # West piece: port, buffer at the pin, flop
   set buffer [odb::dbInst_create $block $in_master pass_in_buffer_$bit]

@@ -15,10 +15,25 @@ set pass_piece_limit 205.0
 set pass_in_buffer BUFx6f_ASAP7_75t_L
 set pass_out_driver INVx8_ASAP7_75t_L
 set pass_out_buffer BUFx4_ASAP7_75t_L
+# Over a slice M6 is the only east-west layer. Each bit's cells take a row of their own, away from the
+# 0.57 um routing tiles (15 M2 pitches) that an M6 strap pair covers and with at most two bits a tile, so
+# that the bus runs straight over the slices at its rows' heights.
+set routing_tile 0.57
+set bits_per_tile 2
 
 # Power grid
 set strap_pitch 10.8
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_offset 0.513
 set mesh_pitch 21.6
+
+# Global route
+# FastRoute leaves M6 about three tracks a 0.57 um tile over a slice, under half of what the tracks give
+# (the M6 resources fall from 2.19 to 1.19 million tiles when the four slices are present), and its route
+# of the passing bus over the slices did not converge in 2 h 20 min. CUGR counts the tracks themselves and
+# routes the same placement in seconds.
+set global_router_options {-use_cugr}
 
 # Placement
 set place_density 0.55

@@ -125,7 +125,10 @@ images: runs/qrl_slice_place.png runs/qrl_top_place.png
 # at twice the width.
 IMAGE_WIDTH_qrl_slice := 900
 IMAGE_WIDTH_qrl_top := 1800
-draw_layout = rm -f $(2) && mkdir -p -m 700 $(BUILD)/xdg && ODB=$(1) PNG=$(2) WIDTH=$(IMAGE_WIDTH_$(3)) QT_QPA_PLATFORM=offscreen \
+IMAGE_UNITS_qrl_slice := u_pipeline.* u_profiles.* u_visitor.* u_wheel.* u_sweep.* u_allocator.*|u_delay.* u_output_queue.*
+IMAGE_UNITS_qrl_top := u_intake.* u_tenant.* u_dispatch.* u_merge.* u_pass_*|pass_*
+draw_layout = rm -f $(2) && mkdir -p -m 700 $(BUILD)/xdg && ODB=$(1) PNG=$(2) WIDTH=$(IMAGE_WIDTH_$(3)) \
+  UNITS="$(IMAGE_UNITS_$(3))" QT_QPA_PLATFORM=offscreen \
   XDG_RUNTIME_DIR=$(BUILD)/xdg openroad -gui -no_init flow/lib/layout_image.tcl > $(BUILD)/$(3)/image.log 2>&1 && test -s $(2)
 
 runs/%_place.png: $(BUILD)/%/3_place.odb

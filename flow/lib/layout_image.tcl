@@ -15,6 +15,16 @@ gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
+# Units in the highlight colours, in order: green, yellow, cyan, magenta, red, dark green, purple. A unit
+# may name several patterns, joined by |.
+set group 0
+foreach unit [expr {[info exists ::env(UNITS)] ? $::env(UNITS) : ""}] {
+  foreach pattern [split $unit |] {
+    select -type Inst -name $pattern -highlight $group
+  }
+  incr group
+}
+
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
   -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 900}] $::env(PNG)
 exit

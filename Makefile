@@ -249,6 +249,7 @@ views/qrl_slice_%.lib: $(S)/views.stamp
 	mkdir -p $(@D)
 	DESIGN=qrl_slice BUILD_DIR=$(S) THREADS=$(THREADS) CORNER=$* VIEWS_DIR=views \
 	  $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(S)/views_$*.log
+	sed -i '0,/comment *: "";/s//comment : "written by flow\/lib\/views.tcl (make views-slice) from the routed slice";/' $@
 endif
 
 $(T)/views.stamp: $(T)/6_final.odb FORCE

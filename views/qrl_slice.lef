@@ -8,13 +8,14 @@ END UNITS
 MACRO qrl_slice
   FOREIGN qrl_slice 0 0 ;
   CLASS BLOCK ;
-  SIZE 160.164 BY 108.54 ;
+  SIZE 160.002 BY 108.27 ;
+  SYMMETRY X Y ;
   PIN arr_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 58.368 160.164 58.392 ;
+        RECT  159.802 58.128 160.002 58.152 ;
     END
   END arr_data[0]
   PIN arr_data[10]
@@ -22,7 +23,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 64.608 160.164 64.632 ;
+        RECT  159.802 64.368 160.002 64.392 ;
     END
   END arr_data[10]
   PIN arr_data[11]
@@ -30,7 +31,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 65.232 160.164 65.256 ;
+        RECT  159.802 64.992 160.002 65.016 ;
     END
   END arr_data[11]
   PIN arr_data[12]
@@ -38,7 +39,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 65.856 160.164 65.88 ;
+        RECT  159.802 65.616 160.002 65.64 ;
     END
   END arr_data[12]
   PIN arr_data[13]
@@ -46,7 +47,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 66.48 160.164 66.504 ;
+        RECT  159.802 66.24 160.002 66.264 ;
     END
   END arr_data[13]
   PIN arr_data[14]
@@ -54,7 +55,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 67.104 160.164 67.128 ;
+        RECT  159.802 66.864 160.002 66.888 ;
     END
   END arr_data[14]
   PIN arr_data[15]
@@ -62,7 +63,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 67.728 160.164 67.752 ;
+        RECT  159.802 67.488 160.002 67.512 ;
     END
   END arr_data[15]
   PIN arr_data[16]
@@ -70,7 +71,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 68.352 160.164 68.376 ;
+        RECT  159.802 68.112 160.002 68.136 ;
     END
   END arr_data[16]
   PIN arr_data[17]
@@ -78,7 +79,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 68.976 160.164 69 ;
+        RECT  159.802 68.736 160.002 68.76 ;
     END
   END arr_data[17]
   PIN arr_data[18]
@@ -86,7 +87,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 69.6 160.164 69.624 ;
+        RECT  159.802 69.36 160.002 69.384 ;
     END
   END arr_data[18]
   PIN arr_data[19]
@@ -94,7 +95,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 70.224 160.164 70.248 ;
+        RECT  159.802 69.984 160.002 70.008 ;
     END
   END arr_data[19]
   PIN arr_data[1]
@@ -102,7 +103,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 58.992 160.164 59.016 ;
+        RECT  159.802 58.752 160.002 58.776 ;
     END
   END arr_data[1]
   PIN arr_data[20]
@@ -110,7 +111,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 70.848 160.164 70.872 ;
+        RECT  159.802 70.608 160.002 70.632 ;
     END
   END arr_data[20]
   PIN arr_data[21]
@@ -118,7 +119,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 71.472 160.164 71.496 ;
+        RECT  159.802 71.232 160.002 71.256 ;
     END
   END arr_data[21]
   PIN arr_data[22]
@@ -126,7 +127,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 72.096 160.164 72.12 ;
+        RECT  159.802 71.856 160.002 71.88 ;
     END
   END arr_data[22]
   PIN arr_data[23]
@@ -134,7 +135,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 72.72 160.164 72.744 ;
+        RECT  159.802 72.48 160.002 72.504 ;
     END
   END arr_data[23]
   PIN arr_data[24]
@@ -142,7 +143,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 73.344 160.164 73.368 ;
+        RECT  159.802 73.104 160.002 73.128 ;
     END
   END arr_data[24]
   PIN arr_data[25]
@@ -150,7 +151,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 73.968 160.164 73.992 ;
+        RECT  159.802 73.728 160.002 73.752 ;
     END
   END arr_data[25]
   PIN arr_data[26]
@@ -158,7 +159,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 74.592 160.164 74.616 ;
+        RECT  159.802 74.352 160.002 74.376 ;
     END
   END arr_data[26]
   PIN arr_data[27]
@@ -166,7 +167,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 75.216 160.164 75.24 ;
+        RECT  159.802 74.976 160.002 75 ;
     END
   END arr_data[27]
   PIN arr_data[28]
@@ -174,7 +175,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 75.84 160.164 75.864 ;
+        RECT  159.802 75.6 160.002 75.624 ;
     END
   END arr_data[28]
   PIN arr_data[29]
@@ -182,7 +183,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 76.464 160.164 76.488 ;
+        RECT  159.802 76.224 160.002 76.248 ;
     END
   END arr_data[29]
   PIN arr_data[2]
@@ -190,7 +191,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 59.616 160.164 59.64 ;
+        RECT  159.802 59.376 160.002 59.4 ;
     END
   END arr_data[2]
   PIN arr_data[30]
@@ -198,7 +199,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 77.088 160.164 77.112 ;
+        RECT  159.802 76.848 160.002 76.872 ;
     END
   END arr_data[30]
   PIN arr_data[31]
@@ -206,7 +207,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 77.712 160.164 77.736 ;
+        RECT  159.802 77.472 160.002 77.496 ;
     END
   END arr_data[31]
   PIN arr_data[32]
@@ -214,7 +215,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 78.336 160.164 78.36 ;
+        RECT  159.802 78.096 160.002 78.12 ;
     END
   END arr_data[32]
   PIN arr_data[33]
@@ -222,7 +223,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 78.96 160.164 78.984 ;
+        RECT  159.802 78.72 160.002 78.744 ;
     END
   END arr_data[33]
   PIN arr_data[34]
@@ -230,7 +231,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 79.584 160.164 79.608 ;
+        RECT  159.802 79.344 160.002 79.368 ;
     END
   END arr_data[34]
   PIN arr_data[35]
@@ -238,7 +239,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 80.208 160.164 80.232 ;
+        RECT  159.802 79.968 160.002 79.992 ;
     END
   END arr_data[35]
   PIN arr_data[36]
@@ -246,7 +247,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 80.832 160.164 80.856 ;
+        RECT  159.802 80.592 160.002 80.616 ;
     END
   END arr_data[36]
   PIN arr_data[37]
@@ -254,7 +255,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 81.456 160.164 81.48 ;
+        RECT  159.802 81.216 160.002 81.24 ;
     END
   END arr_data[37]
   PIN arr_data[38]
@@ -262,7 +263,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 82.08 160.164 82.104 ;
+        RECT  159.802 81.84 160.002 81.864 ;
     END
   END arr_data[38]
   PIN arr_data[39]
@@ -270,7 +271,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 82.704 160.164 82.728 ;
+        RECT  159.802 82.464 160.002 82.488 ;
     END
   END arr_data[39]
   PIN arr_data[3]
@@ -278,7 +279,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 60.24 160.164 60.264 ;
+        RECT  159.802 60 160.002 60.024 ;
     END
   END arr_data[3]
   PIN arr_data[40]
@@ -286,7 +287,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 83.328 160.164 83.352 ;
+        RECT  159.802 83.088 160.002 83.112 ;
     END
   END arr_data[40]
   PIN arr_data[41]
@@ -294,7 +295,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 83.952 160.164 83.976 ;
+        RECT  159.802 83.712 160.002 83.736 ;
     END
   END arr_data[41]
   PIN arr_data[42]
@@ -302,7 +303,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 84.576 160.164 84.6 ;
+        RECT  159.802 84.336 160.002 84.36 ;
     END
   END arr_data[42]
   PIN arr_data[43]
@@ -310,7 +311,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 85.2 160.164 85.224 ;
+        RECT  159.802 84.96 160.002 84.984 ;
     END
   END arr_data[43]
   PIN arr_data[44]
@@ -318,7 +319,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 85.824 160.164 85.848 ;
+        RECT  159.802 85.584 160.002 85.608 ;
     END
   END arr_data[44]
   PIN arr_data[45]
@@ -326,7 +327,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 86.448 160.164 86.472 ;
+        RECT  159.802 86.208 160.002 86.232 ;
     END
   END arr_data[45]
   PIN arr_data[46]
@@ -334,7 +335,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 87.072 160.164 87.096 ;
+        RECT  159.802 86.832 160.002 86.856 ;
     END
   END arr_data[46]
   PIN arr_data[47]
@@ -342,7 +343,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 87.696 160.164 87.72 ;
+        RECT  159.802 87.456 160.002 87.48 ;
     END
   END arr_data[47]
   PIN arr_data[48]
@@ -350,7 +351,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 88.32 160.164 88.344 ;
+        RECT  159.802 88.08 160.002 88.104 ;
     END
   END arr_data[48]
   PIN arr_data[49]
@@ -358,7 +359,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 88.944 160.164 88.968 ;
+        RECT  159.802 88.704 160.002 88.728 ;
     END
   END arr_data[49]
   PIN arr_data[4]
@@ -366,7 +367,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 60.864 160.164 60.888 ;
+        RECT  159.802 60.624 160.002 60.648 ;
     END
   END arr_data[4]
   PIN arr_data[50]
@@ -374,7 +375,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 89.568 160.164 89.592 ;
+        RECT  159.802 89.328 160.002 89.352 ;
     END
   END arr_data[50]
   PIN arr_data[51]
@@ -382,7 +383,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 90.192 160.164 90.216 ;
+        RECT  159.802 89.952 160.002 89.976 ;
     END
   END arr_data[51]
   PIN arr_data[52]
@@ -390,7 +391,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 90.816 160.164 90.84 ;
+        RECT  159.802 90.576 160.002 90.6 ;
     END
   END arr_data[52]
   PIN arr_data[53]
@@ -398,7 +399,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 91.44 160.164 91.464 ;
+        RECT  159.802 91.2 160.002 91.224 ;
     END
   END arr_data[53]
   PIN arr_data[54]
@@ -406,7 +407,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 92.064 160.164 92.088 ;
+        RECT  159.802 91.824 160.002 91.848 ;
     END
   END arr_data[54]
   PIN arr_data[55]
@@ -414,7 +415,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 92.688 160.164 92.712 ;
+        RECT  159.802 92.448 160.002 92.472 ;
     END
   END arr_data[55]
   PIN arr_data[56]
@@ -422,7 +423,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 93.312 160.164 93.336 ;
+        RECT  159.802 93.072 160.002 93.096 ;
     END
   END arr_data[56]
   PIN arr_data[57]
@@ -430,7 +431,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 93.936 160.164 93.96 ;
+        RECT  159.802 93.696 160.002 93.72 ;
     END
   END arr_data[57]
   PIN arr_data[58]
@@ -438,7 +439,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 94.56 160.164 94.584 ;
+        RECT  159.802 94.32 160.002 94.344 ;
     END
   END arr_data[58]
   PIN arr_data[59]
@@ -446,7 +447,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 95.184 160.164 95.208 ;
+        RECT  159.802 94.944 160.002 94.968 ;
     END
   END arr_data[59]
   PIN arr_data[5]
@@ -454,7 +455,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 61.488 160.164 61.512 ;
+        RECT  159.802 61.248 160.002 61.272 ;
     END
   END arr_data[5]
   PIN arr_data[60]
@@ -462,7 +463,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 95.808 160.164 95.832 ;
+        RECT  159.802 95.568 160.002 95.592 ;
     END
   END arr_data[60]
   PIN arr_data[61]
@@ -470,7 +471,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 96.432 160.164 96.456 ;
+        RECT  159.802 96.192 160.002 96.216 ;
     END
   END arr_data[61]
   PIN arr_data[62]
@@ -478,7 +479,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 97.056 160.164 97.08 ;
+        RECT  159.802 96.816 160.002 96.84 ;
     END
   END arr_data[62]
   PIN arr_data[63]
@@ -486,7 +487,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 97.68 160.164 97.704 ;
+        RECT  159.802 97.44 160.002 97.464 ;
     END
   END arr_data[63]
   PIN arr_data[6]
@@ -494,7 +495,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 62.112 160.164 62.136 ;
+        RECT  159.802 61.872 160.002 61.896 ;
     END
   END arr_data[6]
   PIN arr_data[7]
@@ -502,7 +503,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 62.736 160.164 62.76 ;
+        RECT  159.802 62.496 160.002 62.52 ;
     END
   END arr_data[7]
   PIN arr_data[8]
@@ -510,7 +511,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 63.36 160.164 63.384 ;
+        RECT  159.802 63.12 160.002 63.144 ;
     END
   END arr_data[8]
   PIN arr_data[9]
@@ -518,7 +519,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 63.984 160.164 64.008 ;
+        RECT  159.802 63.744 160.002 63.768 ;
     END
   END arr_data[9]
   PIN arr_held
@@ -526,7 +527,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 105.792 160.164 105.816 ;
+        RECT  159.802 105.552 160.002 105.576 ;
     END
   END arr_held
   PIN arr_ready
@@ -534,7 +535,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 57.744 160.164 57.768 ;
+        RECT  159.802 57.504 160.002 57.528 ;
     END
   END arr_ready
   PIN arr_release[0]
@@ -542,7 +543,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 98.304 160.164 98.328 ;
+        RECT  159.802 98.064 160.002 98.088 ;
     END
   END arr_release[0]
   PIN arr_release[10]
@@ -550,7 +551,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 104.544 160.164 104.568 ;
+        RECT  159.802 104.304 160.002 104.328 ;
     END
   END arr_release[10]
   PIN arr_release[11]
@@ -558,7 +559,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 105.168 160.164 105.192 ;
+        RECT  159.802 104.928 160.002 104.952 ;
     END
   END arr_release[11]
   PIN arr_release[1]
@@ -566,7 +567,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 98.928 160.164 98.952 ;
+        RECT  159.802 98.688 160.002 98.712 ;
     END
   END arr_release[1]
   PIN arr_release[2]
@@ -574,7 +575,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 99.552 160.164 99.576 ;
+        RECT  159.802 99.312 160.002 99.336 ;
     END
   END arr_release[2]
   PIN arr_release[3]
@@ -582,7 +583,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 100.176 160.164 100.2 ;
+        RECT  159.802 99.936 160.002 99.96 ;
     END
   END arr_release[3]
   PIN arr_release[4]
@@ -590,7 +591,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 100.8 160.164 100.824 ;
+        RECT  159.802 100.56 160.002 100.584 ;
     END
   END arr_release[4]
   PIN arr_release[5]
@@ -598,7 +599,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 101.424 160.164 101.448 ;
+        RECT  159.802 101.184 160.002 101.208 ;
     END
   END arr_release[5]
   PIN arr_release[6]
@@ -606,7 +607,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 102.048 160.164 102.072 ;
+        RECT  159.802 101.808 160.002 101.832 ;
     END
   END arr_release[6]
   PIN arr_release[7]
@@ -614,7 +615,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 102.672 160.164 102.696 ;
+        RECT  159.802 102.432 160.002 102.456 ;
     END
   END arr_release[7]
   PIN arr_release[8]
@@ -622,7 +623,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 103.296 160.164 103.32 ;
+        RECT  159.802 103.056 160.002 103.08 ;
     END
   END arr_release[8]
   PIN arr_release[9]
@@ -630,7 +631,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 103.92 160.164 103.944 ;
+        RECT  159.802 103.68 160.002 103.704 ;
     END
   END arr_release[9]
   PIN arr_valid
@@ -638,7 +639,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 106.416 160.164 106.44 ;
+        RECT  159.802 106.176 160.002 106.2 ;
     END
   END arr_valid
   PIN clk
@@ -646,7 +647,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 4.08 160.164 4.104 ;
+        RECT  159.802 3.84 160.002 3.864 ;
     END
   END clk
   PIN rel_data[0]
@@ -654,7 +655,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 16.56 160.164 16.584 ;
+        RECT  159.802 16.32 160.002 16.344 ;
     END
   END rel_data[0]
   PIN rel_data[10]
@@ -662,7 +663,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 22.8 160.164 22.824 ;
+        RECT  159.802 22.56 160.002 22.584 ;
     END
   END rel_data[10]
   PIN rel_data[11]
@@ -670,7 +671,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 23.424 160.164 23.448 ;
+        RECT  159.802 23.184 160.002 23.208 ;
     END
   END rel_data[11]
   PIN rel_data[12]
@@ -678,7 +679,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 24.048 160.164 24.072 ;
+        RECT  159.802 23.808 160.002 23.832 ;
     END
   END rel_data[12]
   PIN rel_data[13]
@@ -686,7 +687,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 24.672 160.164 24.696 ;
+        RECT  159.802 24.432 160.002 24.456 ;
     END
   END rel_data[13]
   PIN rel_data[14]
@@ -694,7 +695,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 25.296 160.164 25.32 ;
+        RECT  159.802 25.056 160.002 25.08 ;
     END
   END rel_data[14]
   PIN rel_data[15]
@@ -702,7 +703,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 25.92 160.164 25.944 ;
+        RECT  159.802 25.68 160.002 25.704 ;
     END
   END rel_data[15]
   PIN rel_data[16]
@@ -710,7 +711,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 26.544 160.164 26.568 ;
+        RECT  159.802 26.304 160.002 26.328 ;
     END
   END rel_data[16]
   PIN rel_data[17]
@@ -718,7 +719,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 27.168 160.164 27.192 ;
+        RECT  159.802 26.928 160.002 26.952 ;
     END
   END rel_data[17]
   PIN rel_data[18]
@@ -726,7 +727,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 27.792 160.164 27.816 ;
+        RECT  159.802 27.552 160.002 27.576 ;
     END
   END rel_data[18]
   PIN rel_data[19]
@@ -734,7 +735,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 28.416 160.164 28.44 ;
+        RECT  159.802 28.176 160.002 28.2 ;
     END
   END rel_data[19]
   PIN rel_data[1]
@@ -742,7 +743,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 17.184 160.164 17.208 ;
+        RECT  159.802 16.944 160.002 16.968 ;
     END
   END rel_data[1]
   PIN rel_data[20]
@@ -750,7 +751,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 29.04 160.164 29.064 ;
+        RECT  159.802 28.8 160.002 28.824 ;
     END
   END rel_data[20]
   PIN rel_data[21]
@@ -758,7 +759,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 29.664 160.164 29.688 ;
+        RECT  159.802 29.424 160.002 29.448 ;
     END
   END rel_data[21]
   PIN rel_data[22]
@@ -766,7 +767,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 30.288 160.164 30.312 ;
+        RECT  159.802 30.048 160.002 30.072 ;
     END
   END rel_data[22]
   PIN rel_data[23]
@@ -774,7 +775,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 30.912 160.164 30.936 ;
+        RECT  159.802 30.672 160.002 30.696 ;
     END
   END rel_data[23]
   PIN rel_data[24]
@@ -782,7 +783,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 31.536 160.164 31.56 ;
+        RECT  159.802 31.296 160.002 31.32 ;
     END
   END rel_data[24]
   PIN rel_data[25]
@@ -790,7 +791,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 32.16 160.164 32.184 ;
+        RECT  159.802 31.92 160.002 31.944 ;
     END
   END rel_data[25]
   PIN rel_data[26]
@@ -798,7 +799,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 32.784 160.164 32.808 ;
+        RECT  159.802 32.544 160.002 32.568 ;
     END
   END rel_data[26]
   PIN rel_data[27]
@@ -806,7 +807,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 33.408 160.164 33.432 ;
+        RECT  159.802 33.168 160.002 33.192 ;
     END
   END rel_data[27]
   PIN rel_data[28]
@@ -814,7 +815,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 34.032 160.164 34.056 ;
+        RECT  159.802 33.792 160.002 33.816 ;
     END
   END rel_data[28]
   PIN rel_data[29]
@@ -822,7 +823,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 34.656 160.164 34.68 ;
+        RECT  159.802 34.416 160.002 34.44 ;
     END
   END rel_data[29]
   PIN rel_data[2]
@@ -830,7 +831,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 17.808 160.164 17.832 ;
+        RECT  159.802 17.568 160.002 17.592 ;
     END
   END rel_data[2]
   PIN rel_data[30]
@@ -838,7 +839,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 35.28 160.164 35.304 ;
+        RECT  159.802 35.04 160.002 35.064 ;
     END
   END rel_data[30]
   PIN rel_data[31]
@@ -846,7 +847,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 35.904 160.164 35.928 ;
+        RECT  159.802 35.664 160.002 35.688 ;
     END
   END rel_data[31]
   PIN rel_data[32]
@@ -854,7 +855,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 36.528 160.164 36.552 ;
+        RECT  159.802 36.288 160.002 36.312 ;
     END
   END rel_data[32]
   PIN rel_data[33]
@@ -862,7 +863,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 37.152 160.164 37.176 ;
+        RECT  159.802 36.912 160.002 36.936 ;
     END
   END rel_data[33]
   PIN rel_data[34]
@@ -870,7 +871,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 37.776 160.164 37.8 ;
+        RECT  159.802 37.536 160.002 37.56 ;
     END
   END rel_data[34]
   PIN rel_data[35]
@@ -878,7 +879,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 38.4 160.164 38.424 ;
+        RECT  159.802 38.16 160.002 38.184 ;
     END
   END rel_data[35]
   PIN rel_data[36]
@@ -886,7 +887,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 39.024 160.164 39.048 ;
+        RECT  159.802 38.784 160.002 38.808 ;
     END
   END rel_data[36]
   PIN rel_data[37]
@@ -894,7 +895,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 39.648 160.164 39.672 ;
+        RECT  159.802 39.408 160.002 39.432 ;
     END
   END rel_data[37]
   PIN rel_data[38]
@@ -902,7 +903,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 40.272 160.164 40.296 ;
+        RECT  159.802 40.032 160.002 40.056 ;
     END
   END rel_data[38]
   PIN rel_data[39]
@@ -910,7 +911,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 40.896 160.164 40.92 ;
+        RECT  159.802 40.656 160.002 40.68 ;
     END
   END rel_data[39]
   PIN rel_data[3]
@@ -918,7 +919,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 18.432 160.164 18.456 ;
+        RECT  159.802 18.192 160.002 18.216 ;
     END
   END rel_data[3]
   PIN rel_data[40]
@@ -926,7 +927,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 41.52 160.164 41.544 ;
+        RECT  159.802 41.28 160.002 41.304 ;
     END
   END rel_data[40]
   PIN rel_data[41]
@@ -934,7 +935,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 42.144 160.164 42.168 ;
+        RECT  159.802 41.904 160.002 41.928 ;
     END
   END rel_data[41]
   PIN rel_data[42]
@@ -942,7 +943,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 42.768 160.164 42.792 ;
+        RECT  159.802 42.528 160.002 42.552 ;
     END
   END rel_data[42]
   PIN rel_data[43]
@@ -950,7 +951,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 43.392 160.164 43.416 ;
+        RECT  159.802 43.152 160.002 43.176 ;
     END
   END rel_data[43]
   PIN rel_data[44]
@@ -958,7 +959,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 44.016 160.164 44.04 ;
+        RECT  159.802 43.776 160.002 43.8 ;
     END
   END rel_data[44]
   PIN rel_data[45]
@@ -966,7 +967,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 44.64 160.164 44.664 ;
+        RECT  159.802 44.4 160.002 44.424 ;
     END
   END rel_data[45]
   PIN rel_data[46]
@@ -974,7 +975,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 45.264 160.164 45.288 ;
+        RECT  159.802 45.024 160.002 45.048 ;
     END
   END rel_data[46]
   PIN rel_data[47]
@@ -982,7 +983,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 45.888 160.164 45.912 ;
+        RECT  159.802 45.648 160.002 45.672 ;
     END
   END rel_data[47]
   PIN rel_data[48]
@@ -990,7 +991,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 46.512 160.164 46.536 ;
+        RECT  159.802 46.272 160.002 46.296 ;
     END
   END rel_data[48]
   PIN rel_data[49]
@@ -998,7 +999,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 47.136 160.164 47.16 ;
+        RECT  159.802 46.896 160.002 46.92 ;
     END
   END rel_data[49]
   PIN rel_data[4]
@@ -1006,7 +1007,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 19.056 160.164 19.08 ;
+        RECT  159.802 18.816 160.002 18.84 ;
     END
   END rel_data[4]
   PIN rel_data[50]
@@ -1014,7 +1015,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 47.76 160.164 47.784 ;
+        RECT  159.802 47.52 160.002 47.544 ;
     END
   END rel_data[50]
   PIN rel_data[51]
@@ -1022,7 +1023,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 48.384 160.164 48.408 ;
+        RECT  159.802 48.144 160.002 48.168 ;
     END
   END rel_data[51]
   PIN rel_data[52]
@@ -1030,7 +1031,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 49.008 160.164 49.032 ;
+        RECT  159.802 48.768 160.002 48.792 ;
     END
   END rel_data[52]
   PIN rel_data[53]
@@ -1038,7 +1039,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 49.632 160.164 49.656 ;
+        RECT  159.802 49.392 160.002 49.416 ;
     END
   END rel_data[53]
   PIN rel_data[54]
@@ -1046,7 +1047,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 50.256 160.164 50.28 ;
+        RECT  159.802 50.016 160.002 50.04 ;
     END
   END rel_data[54]
   PIN rel_data[55]
@@ -1054,7 +1055,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 50.88 160.164 50.904 ;
+        RECT  159.802 50.64 160.002 50.664 ;
     END
   END rel_data[55]
   PIN rel_data[56]
@@ -1062,7 +1063,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 51.504 160.164 51.528 ;
+        RECT  159.802 51.264 160.002 51.288 ;
     END
   END rel_data[56]
   PIN rel_data[57]
@@ -1070,7 +1071,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 52.128 160.164 52.152 ;
+        RECT  159.802 51.888 160.002 51.912 ;
     END
   END rel_data[57]
   PIN rel_data[58]
@@ -1078,7 +1079,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 52.752 160.164 52.776 ;
+        RECT  159.802 52.512 160.002 52.536 ;
     END
   END rel_data[58]
   PIN rel_data[59]
@@ -1086,7 +1087,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 53.376 160.164 53.4 ;
+        RECT  159.802 53.136 160.002 53.16 ;
     END
   END rel_data[59]
   PIN rel_data[5]
@@ -1094,7 +1095,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 19.68 160.164 19.704 ;
+        RECT  159.802 19.44 160.002 19.464 ;
     END
   END rel_data[5]
   PIN rel_data[60]
@@ -1102,7 +1103,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 54 160.164 54.024 ;
+        RECT  159.802 53.76 160.002 53.784 ;
     END
   END rel_data[60]
   PIN rel_data[61]
@@ -1110,7 +1111,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 54.624 160.164 54.648 ;
+        RECT  159.802 54.384 160.002 54.408 ;
     END
   END rel_data[61]
   PIN rel_data[62]
@@ -1118,7 +1119,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 55.248 160.164 55.272 ;
+        RECT  159.802 55.008 160.002 55.032 ;
     END
   END rel_data[62]
   PIN rel_data[63]
@@ -1126,7 +1127,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 55.872 160.164 55.896 ;
+        RECT  159.802 55.632 160.002 55.656 ;
     END
   END rel_data[63]
   PIN rel_data[6]
@@ -1134,7 +1135,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 20.304 160.164 20.328 ;
+        RECT  159.802 20.064 160.002 20.088 ;
     END
   END rel_data[6]
   PIN rel_data[7]
@@ -1142,7 +1143,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 20.928 160.164 20.952 ;
+        RECT  159.802 20.688 160.002 20.712 ;
     END
   END rel_data[7]
   PIN rel_data[8]
@@ -1150,7 +1151,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 21.552 160.164 21.576 ;
+        RECT  159.802 21.312 160.002 21.336 ;
     END
   END rel_data[8]
   PIN rel_data[9]
@@ -1158,7 +1159,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 22.176 160.164 22.2 ;
+        RECT  159.802 21.936 160.002 21.96 ;
     END
   END rel_data[9]
   PIN rel_ready
@@ -1166,7 +1167,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 57.12 160.164 57.144 ;
+        RECT  159.802 56.88 160.002 56.904 ;
     END
   END rel_ready
   PIN rel_valid
@@ -1174,7 +1175,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 56.496 160.164 56.52 ;
+        RECT  159.802 56.256 160.002 56.28 ;
     END
   END rel_valid
   PIN rst_n
@@ -1182,7 +1183,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 4.704 160.164 4.728 ;
+        RECT  159.802 4.464 160.002 4.488 ;
     END
   END rst_n
   PIN scan_en
@@ -1190,7 +1191,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 7.824 160.164 7.848 ;
+        RECT  159.802 7.584 160.002 7.608 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1198,7 +1199,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 6.576 160.164 6.6 ;
+        RECT  159.802 6.336 160.002 6.36 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1206,7 +1207,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 7.2 160.164 7.224 ;
+        RECT  159.802 6.96 160.002 6.984 ;
     END
   END scan_in[1]
   PIN scan_out[0]
@@ -1214,7 +1215,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 5.328 160.164 5.352 ;
+        RECT  159.802 5.088 160.002 5.112 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1222,7 +1223,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 5.952 160.164 5.976 ;
+        RECT  159.802 5.712 160.002 5.736 ;
     END
   END scan_out[1]
   PIN time_now[0]
@@ -1230,7 +1231,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 8.448 160.164 8.472 ;
+        RECT  159.802 8.208 160.002 8.232 ;
     END
   END time_now[0]
   PIN time_now[10]
@@ -1238,7 +1239,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 14.688 160.164 14.712 ;
+        RECT  159.802 14.448 160.002 14.472 ;
     END
   END time_now[10]
   PIN time_now[11]
@@ -1246,7 +1247,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 15.312 160.164 15.336 ;
+        RECT  159.802 15.072 160.002 15.096 ;
     END
   END time_now[11]
   PIN time_now[1]
@@ -1254,7 +1255,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 9.072 160.164 9.096 ;
+        RECT  159.802 8.832 160.002 8.856 ;
     END
   END time_now[1]
   PIN time_now[2]
@@ -1262,7 +1263,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 9.696 160.164 9.72 ;
+        RECT  159.802 9.456 160.002 9.48 ;
     END
   END time_now[2]
   PIN time_now[3]
@@ -1270,7 +1271,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 10.32 160.164 10.344 ;
+        RECT  159.802 10.08 160.002 10.104 ;
     END
   END time_now[3]
   PIN time_now[4]
@@ -1278,7 +1279,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 10.944 160.164 10.968 ;
+        RECT  159.802 10.704 160.002 10.728 ;
     END
   END time_now[4]
   PIN time_now[5]
@@ -1286,7 +1287,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 11.568 160.164 11.592 ;
+        RECT  159.802 11.328 160.002 11.352 ;
     END
   END time_now[5]
   PIN time_now[6]
@@ -1294,7 +1295,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 12.192 160.164 12.216 ;
+        RECT  159.802 11.952 160.002 11.976 ;
     END
   END time_now[6]
   PIN time_now[7]
@@ -1302,7 +1303,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 12.816 160.164 12.84 ;
+        RECT  159.802 12.576 160.002 12.6 ;
     END
   END time_now[7]
   PIN time_now[8]
@@ -1310,7 +1311,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 13.44 160.164 13.464 ;
+        RECT  159.802 13.2 160.002 13.224 ;
     END
   END time_now[8]
   PIN time_now[9]
@@ -1318,7 +1319,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 14.064 160.164 14.088 ;
+        RECT  159.802 13.824 160.002 13.848 ;
     END
   END time_now[9]
   PIN time_tick
@@ -1326,7 +1327,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.964 15.936 160.164 15.96 ;
+        RECT  159.802 15.696 160.002 15.72 ;
     END
   END time_tick
   PIN VSS
@@ -1334,36 +1335,37 @@ MACRO qrl_slice
     USE GROUND ;
     PORT
       LAYER M5 ;
-        RECT  157.92 1.057 158.04 107.483 ;
-        RECT  152.52 1.057 152.64 107.483 ;
-        RECT  147.12 1.057 147.24 107.483 ;
-        RECT  141.72 1.057 141.84 107.483 ;
-        RECT  136.32 1.057 136.44 107.483 ;
-        RECT  130.92 1.057 131.04 107.483 ;
-        RECT  125.52 1.057 125.64 107.483 ;
-        RECT  120.12 1.057 120.24 107.483 ;
-        RECT  114.72 1.057 114.84 107.483 ;
-        RECT  109.32 1.057 109.44 107.483 ;
-        RECT  103.92 1.057 104.04 107.483 ;
-        RECT  98.52 1.057 98.64 107.483 ;
-        RECT  93.12 1.057 93.24 107.483 ;
-        RECT  87.72 1.057 87.84 107.483 ;
-        RECT  82.32 1.057 82.44 107.483 ;
-        RECT  76.92 1.057 77.04 107.483 ;
-        RECT  71.52 1.057 71.64 107.483 ;
-        RECT  66.12 1.057 66.24 107.483 ;
-        RECT  60.72 1.057 60.84 107.483 ;
-        RECT  55.32 1.057 55.44 107.483 ;
-        RECT  49.92 1.071 50.04 107.469 ;
-        RECT  44.52 1.071 44.64 107.469 ;
-        RECT  39.12 1.071 39.24 107.469 ;
-        RECT  33.72 1.071 33.84 107.469 ;
-        RECT  28.32 1.057 28.44 107.483 ;
-        RECT  22.92 1.057 23.04 107.483 ;
-        RECT  17.52 1.071 17.64 107.469 ;
-        RECT  12.12 1.071 12.24 107.469 ;
-        RECT  6.72 1.071 6.84 107.469 ;
-        RECT  1.32 1.071 1.44 107.469 ;
+        RECT  92.186 1.057 92.306 107.199 ;
+        RECT  157.92 1.057 158.04 107.199 ;
+        RECT  152.52 1.057 152.64 107.199 ;
+        RECT  147.12 1.057 147.24 107.199 ;
+        RECT  141.72 1.057 141.84 107.199 ;
+        RECT  136.32 1.057 136.44 107.199 ;
+        RECT  130.92 1.057 131.04 107.199 ;
+        RECT  125.52 1.057 125.64 107.199 ;
+        RECT  120.12 1.057 120.24 107.199 ;
+        RECT  114.72 1.057 114.84 107.199 ;
+        RECT  109.32 1.057 109.44 107.199 ;
+        RECT  103.92 1.057 104.04 107.199 ;
+        RECT  98.52 1.057 98.64 107.199 ;
+        RECT  93.12 1.057 93.24 107.199 ;
+        RECT  87.72 1.057 87.84 107.199 ;
+        RECT  82.32 1.057 82.44 107.199 ;
+        RECT  76.92 1.057 77.04 107.199 ;
+        RECT  71.52 1.057 71.64 107.199 ;
+        RECT  66.12 1.057 66.24 107.199 ;
+        RECT  60.72 1.057 60.84 107.199 ;
+        RECT  55.32 1.057 55.44 107.199 ;
+        RECT  49.92 1.071 50.04 107.199 ;
+        RECT  44.52 1.071 44.64 107.199 ;
+        RECT  39.12 1.071 39.24 107.199 ;
+        RECT  33.72 1.071 33.84 107.199 ;
+        RECT  28.32 1.057 28.44 107.199 ;
+        RECT  22.92 1.057 23.04 107.199 ;
+        RECT  17.52 1.071 17.64 107.199 ;
+        RECT  12.12 1.071 12.24 107.199 ;
+        RECT  6.72 1.071 6.84 107.199 ;
+        RECT  1.32 1.071 1.44 107.199 ;
     END
   END VSS
   PIN VDD
@@ -1371,57 +1373,59 @@ MACRO qrl_slice
     USE POWER ;
     PORT
       LAYER M5 ;
-        RECT  158.112 1.071 158.232 107.469 ;
-        RECT  152.712 1.071 152.832 107.469 ;
-        RECT  147.312 1.071 147.432 107.469 ;
-        RECT  141.912 1.071 142.032 107.469 ;
-        RECT  136.512 1.071 136.632 107.469 ;
-        RECT  131.112 1.071 131.232 107.469 ;
-        RECT  125.712 1.071 125.832 107.469 ;
-        RECT  120.312 1.071 120.432 107.469 ;
-        RECT  114.912 1.071 115.032 107.469 ;
-        RECT  109.512 1.071 109.632 107.469 ;
-        RECT  104.112 1.071 104.232 107.469 ;
-        RECT  98.712 1.071 98.832 107.469 ;
-        RECT  93.312 1.071 93.432 107.469 ;
-        RECT  87.912 1.071 88.032 107.469 ;
-        RECT  82.512 1.071 82.632 107.469 ;
-        RECT  77.112 1.071 77.232 107.469 ;
-        RECT  71.712 1.071 71.832 107.469 ;
-        RECT  66.312 1.071 66.432 107.469 ;
-        RECT  60.912 1.071 61.032 107.469 ;
-        RECT  55.512 1.071 55.632 107.469 ;
-        RECT  50.112 1.071 50.232 107.469 ;
-        RECT  44.712 1.071 44.832 107.469 ;
-        RECT  39.312 1.071 39.432 107.469 ;
-        RECT  33.912 1.071 34.032 107.469 ;
-        RECT  28.512 1.071 28.632 107.469 ;
-        RECT  23.112 1.071 23.232 107.469 ;
-        RECT  17.712 1.071 17.832 107.469 ;
-        RECT  12.312 1.071 12.432 107.469 ;
-        RECT  6.912 1.071 7.032 107.469 ;
-        RECT  1.512 1.071 1.632 107.469 ;
+        RECT  92.378 1.071 92.498 107.213 ;
+        RECT  82.794 1.071 82.914 107.213 ;
+        RECT  158.112 1.071 158.232 107.213 ;
+        RECT  152.712 1.071 152.832 107.213 ;
+        RECT  147.312 1.071 147.432 107.213 ;
+        RECT  141.912 1.071 142.032 107.213 ;
+        RECT  136.512 1.071 136.632 107.213 ;
+        RECT  131.112 1.071 131.232 107.213 ;
+        RECT  125.712 1.071 125.832 107.213 ;
+        RECT  120.312 1.071 120.432 107.213 ;
+        RECT  114.912 1.071 115.032 107.213 ;
+        RECT  109.512 1.071 109.632 107.213 ;
+        RECT  104.112 1.071 104.232 107.213 ;
+        RECT  98.712 1.071 98.832 107.213 ;
+        RECT  93.312 1.071 93.432 107.213 ;
+        RECT  87.912 1.071 88.032 107.213 ;
+        RECT  82.512 1.071 82.632 107.213 ;
+        RECT  77.112 1.071 77.232 107.213 ;
+        RECT  71.712 1.071 71.832 107.213 ;
+        RECT  66.312 1.071 66.432 107.213 ;
+        RECT  60.912 1.071 61.032 107.213 ;
+        RECT  55.512 1.071 55.632 107.213 ;
+        RECT  50.112 1.071 50.232 107.199 ;
+        RECT  44.712 1.071 44.832 107.199 ;
+        RECT  39.312 1.071 39.432 107.199 ;
+        RECT  33.912 1.071 34.032 107.199 ;
+        RECT  28.512 1.071 28.632 107.213 ;
+        RECT  23.112 1.071 23.232 107.213 ;
+        RECT  17.712 1.071 17.832 107.199 ;
+        RECT  12.312 1.071 12.432 107.199 ;
+        RECT  6.912 1.071 7.032 107.199 ;
+        RECT  1.512 1.071 1.632 107.199 ;
     END
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  1.08 0.043 160.164 108.203 ;
+     RECT  0.535 0.043 160.002 108.035 ;
     LAYER LVTP ;
-     RECT  1.08 0.043 160.164 108.203 ;
+     RECT  0.535 0.043 160.002 108.035 ;
     LAYER SLVTN ;
-     RECT  1.08 0.043 160.164 108.203 ;
+     RECT  0.535 0.043 160.002 108.035 ;
     LAYER SLVTP ;
-     RECT  1.08 0.043 160.164 108.203 ;
+     RECT  0.535 0.043 160.002 108.035 ;
     LAYER M1 ;
-     RECT  1.08 0.043 160.164 108.203 ;
+     RECT  0.535 0.043 160.002 108.035 ;
     LAYER M2 ;
-     RECT  1.08 0.043 160.164 108.203 ;
+     RECT  0.535 0.043 160.002 108.035 ;
     LAYER M3 ;
-     RECT  1.08 0.043 160.164 108.203 ;
+     RECT  0.535 0.043 160.002 108.035 ;
     LAYER M4 ;
-     RECT  1.08 0.043 160.164 108.203 ;
+     RECT  0.535 0.043 160.002 108.035 ;
     LAYER M5 ;
-     RECT  1.08 0.043 160.164 108.203 ;
+     RECT  0.535 0.043 160.002 108.035 ;
   END
 END qrl_slice
 END LIBRARY

@@ -59,6 +59,12 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 45     qrl_slice  5_1_grt         -21.0     -161        -0.8       0         n/a     9,159      slice_route_6.rst
 46     qrl_slice  6_final         -30.1     -324        -6.4       0         0       9,159      slice_route_6.rst
 47     qrl_top    5_1_grt         stopped   n/a         n/a        >0        n/a     n/a        top_route_4.rst
+48     qrl_slice  5_1_grt         -4.3      -13         -4.1       0         n/a     9,150      slice_route_7.rst
+48     qrl_slice  5_route         -30.6     -75         -4.1       0         1       9,149      slice_route_7.rst
+48     qrl_slice  6_final         +29.4     0           -2.8       0         1       9,172      slice_route_7.rst
+49     qrl_slice  6_final         -121.9    -2,610      met        0         0       9,172      eco_2.rst
+50     qrl_top    5_1_grt         -66.6     -1,229      -30.4      0         n/a     74,313     top_route_5.rst
+50     qrl_top    6_final         -106.7    -2,374      -34.2      0         0       74,313     top_route_5.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Runs 14 to 17 compare the stock ABC script with the delay mapping on the RTL of commit 9a6a313, and
@@ -107,8 +113,8 @@ target              what it makes
 ==================  ==============================================================================
 
 The same targets with ``-top`` serve ``qrl_top``, which is built from the slice's files in ``views/``.
-``SETUP_ITERATIONS`` (20) bounds setup repair's moves an endpoint. After ``make eco-slice``, a later
-``make finish-slice`` needs ``ROUTED_qrl_slice=5_eco`` to keep the ECO's database.
+``SETUP_ITERATIONS`` (20) bounds setup repair's moves an endpoint. The finish stage takes the ECO's
+database (``ROUTED_qrl_slice=5_eco``, the default), or the routed one with ``ROUTED_qrl_slice=5_route``.
 
 Synthesis
 ---------
@@ -129,7 +135,12 @@ Pictures
 --------
 
 ``make images`` writes ``qrl_slice_place.png`` and ``qrl_top_place.png`` from the placed databases with
-OpenROAD's renderer, showing cells and macros only.
+OpenROAD's renderer, showing cells and macros only, and ``make runs/qrl_slice_route.png`` (likewise the
+top) draws a final database. Each unit is drawn in its own colour: in the top the intake (green), the
+tenant stage (yellow), dispatch (cyan), the merge (magenta) and the passing-bus stations with their pin
+buffers (red); in the slice the pipeline (green), the profiles (yellow), the visitor (cyan), the wheel
+(magenta), the sweep (red), the allocator and delay (dark green) and the output queue (purple). The
+pictures in this folder are of run 48's slice and run 50's top; the placed ones are older.
 
 Early sign-off
 --------------

@@ -1,0 +1,37 @@
+Flat timing on run 48's slice and run 50's top
+==============================================
+
+``make check-flat`` ran on the final netlist and SPEF of the slice after its ECO (run 48) and of the
+routed top without its ECO (run 50), at commit 0dd6b31 of the flow, with the paths given on the command
+line (``FLAT_TOP_NETLIST`` and the like). Both corners fail::
+
+    FLAT TIMING FAIL: 1239 items at SS
+    FLAT TIMING FAIL: 897 items at FF
+    note: 2174 drivers without parasitics reach no other pin: 228 with no net in the top, 56 on a net
+      without load in the slices, 1888 with no net in the slices, 2 on a net without load in the top
+
+No driver with a load lacked parasitics, so every slack below is on extracted wires.
+
+==========================================  ===========================  ===========================
+item                                        runs 37 and 38               runs 48 and 50
+==========================================  ===========================  ===========================
+worst setup inside (SS)                     -307.4 ps                    -106.7 ps
+worst hold inside (FF)                      n/a                          -59.5 ps
+top registers' clock mean against all (SS)  within 16 ps                 +84.6 ps
+top port registers outside the window (SS)  up to 89 ps from the mean    1,230, 65.4 to 134.8 ps
+slices' ``scan_out`` setup budgets (SS)     missed by up to 64.9 ps      missed by up to 65.6 ps
+``rel_data`` hold outside the slices (FF)   missed by up to 106.5 ps     missed by up to 43.9 ps
+``pass_in_data`` hold (FF)                  n/a                          -11.9 to -59.5 ps
+==========================================  ===========================  ===========================
+
+Most of the SS items are one fault. The top's registers arrive 84.6 ps after the mean of all registers,
+while each slice's sit 16 to 19 ps before it, so nearly every port register of the top lies 65 to 135 ps
+from the mean against the 56 ps window. The top's tree tapped the slices by the insertion delay in the
+Liberty views of run 46 (386 ps at SS), with the slice pins at 143.7 ps against 139.5 ps asked. In the
+flat run the slices' registers arrive some 230 ps after their pins, so the tap was about 150 ps too
+early, and the top's tree in turn too late. The tap has to be set from the flat arrival, or the views'
+insertion delay traced, before the top's tree is built again.
+
+The FF items are the hold that the top leaves to its ECO stage, which has not been run on run 50: the
+passing bus's west pieces, the descriptor inputs and the release data from the slices into the merge
+registers. The ``scan_out`` setup misses are as in runs 37 and 38, on the slices' last scan hops.

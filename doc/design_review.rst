@@ -10,8 +10,8 @@ The fifth column names the testbench run (``+test=NAME``) or the flow run that
 covers the case, and the last gives its state. A case is *fixed* when the RTL
 has the fix and its covering run passes, *listed* when it is one of the open
 items of the sign-off configuration, and *open* when it is neither. The states
-are those of the bench runs at commit 966c84e and of the flow runs up to run 47
-(*Implementation runs*).
+are those of the bench runs of the whole sign-off run of run 48 and of the flow
+runs up to run 50 (*Implementation runs*).
 
 Ordinary operation
 ------------------
@@ -194,9 +194,10 @@ Budgets
      - placed timing of both levels; ``latency``, including back-to-back
        arrivals on one QP across ticks, in debt at a rate above the burst and
        on a full bucket of the default profile
-     - Fixed. ``latency`` passes at 13 cycles. Timing is listed, at -30.1 ps
-       of setup on the routed slice (run 46), and the top is not routed on
-       this RTL.
+     - Fixed. ``latency`` passes at 13 cycles. Timing is listed. The slice
+       meets setup after its ECO (+29.4 ps, run 48) and misses hold by
+       2.8 ps, and the routed top, without its ECO, is at -106.7 ps of setup
+       (run 50).
    * - B2
      - With every top register balanced to the slice, a tree latency of
        370 ps leaves ``desc_out`` at -16 ps and ``pass_out`` at -39 ps.
@@ -205,8 +206,11 @@ Budgets
        registers, so the common latency cancels, and the port registers must
        sit within the skew window of that mean.
      - flat timing run, every port against its budget
-     - Listed. The flat run fails (runs 37 and 38) and has not been repeated
-       on the new layouts.
+     - Listed. The flat run on runs 48 and 50 fails. The top's tree tapped
+       the slices about 150 ps too early, so the top's registers arrive
+       84.6 ps after the mean of all registers and 1,230 of its port
+       registers lie 65 to 135 ps from it. The slice's port registers are
+       within 50.4 ps (run 48).
    * - B3
      - State-bank and wheel ports.
      - medium
@@ -222,7 +226,8 @@ Budgets
        the pin edge, 2 um halos on pinless edges.
      - floorplan check in CI (orientation, pins facing logic); global route
        overflow at the macro channels
-     - Fixed. The global route of run 45 converged with 0 overflow.
+     - Fixed. The global route of run 48 converged with 0 overflow, with the
+       added strap pairs on the state banks' pin side.
 
 Second reading
 --------------

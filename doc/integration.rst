@@ -10,8 +10,9 @@ four copies of the hardened slice ``qrl_slice`` fill the quarters of the block,
 and the top's own logic lies in a plus shape between them. The ports and the configuration words are in *Irshad-QRL interface*, and
 the behaviour and its arithmetic in *Irshad-QRL specification*.
 
-The design is **not signed off**. No routed and repaired top exists for the
-current RTL, and several sign-off checks fail on the runs that do exist. The
+The design is **not signed off**. The top has been routed on the current RTL
+(run 50) but not taken through its ECO stage, and several sign-off checks fail on
+the runs that exist. The
 open items are listed under *Open items* below. Every figure here names the run
 that made it, and figures that rest on the typical-only SRAM views or on a slice
 abstract are marked as estimates.
@@ -22,26 +23,27 @@ Outline and placement
 =====================================  =================================  ==========================
 item                                   value                              source
 =====================================  =================================  ==========================
-outline                                370.224 x 231.390 um, long side    run 47, estimate
+outline                                369.360 x 230.850 um, long side    run 50, estimate
                                        east to west
-aspect and area                        1.6000 : 1, 85,666 um2             run 47
-slice sites (abstract of run 37)       160.164 x 108.540 um               run 47
-slice as routed                        160.00 x 108.27 um, 17,323 um2     run 46
+aspect and area                        1.6000 : 1, 85,267 um2             run 50
+slice sites (abstract of run 48)       160.002 x 108.270 um               run 50
+slice as routed                        160.00 x 108.27 um, 17,323 um2     run 48
 slice orientation                      NW R0, SW MX, NE MY, SE R180       top floorplan
-spine, channel, strips, edge gaps      33.90, 10, 8 and 2.16 um           run 47
+spine, channel, strips, edge gaps      33.36, 10, 8 and 2.16 um           run 50
 instances on the DPU                   2, one per port                    specification
 =====================================  =================================  ==========================
 
 The outline is derived from the slice abstract that the top's floorplan reads.
 Two slices, the 10 um channel and two 2.16 um edge gaps give the height, snapped
-to 0.27 um rows (231.39 um), and the width is 1.6 times that, snapped to
-0.054 um sites (370.224 um). Run 47 read the abstract of the slice of run 37.
-The current slice (run 46) is 0.16 um narrower and 0.27 um lower, so it fits
-the same sites, but by the same rule its own abstract gives 369.36 x 230.85 um.
-Until the top is built on the current slice, the outline can therefore still
-shrink by up to 0.864 um in width and 0.54 um in height. The sign-off goal
-allows at most 86,200 um2, and the targets check holds the aspect to 1.6 : 1
-within 0.5%.
+to 0.27 um rows (230.85 um), and the width is 1.6 times that, snapped to
+0.054 um sites (369.36 um). Run 50 read the abstract that was written from the
+placement of run 48's slice. The committed abstract is the one that run 48's
+finish stage wrote. It has the same size, so the outline stays, but its
+obstructions differ on 9 layers and reach the slice's edges, and the top has
+not been rebuilt on it (see *Open items*). The abstract carries
+``SYMMETRY X Y``, so the one view serves all four orientations. The sign-off
+goal allows at most 86,200 um2, and the targets check holds the aspect to
+1.6 : 1 within 0.5%.
 
 Each instance is placed with its west edge toward its port's parser and its
 east edge toward the DMA engine and the packet buffer. The block contains no
@@ -69,8 +71,9 @@ eighth passing-bus pin, each bus in descending bit order, so both spread over
 the whole edge. No pin faces the channel, a band of 11.2 um at mid-height. The
 south pins are 0.024 x 0.2 um, in the order of the table, centred on the middle
 of the south edge beside the spine. The pitch of 0.32 um is that of the
-floorplan of run 38, whose die had the same height. The exact places are in the
-LEF view.
+floorplan of run 38 (die 231.39 um high). The floorplan derives the pitch from
+the die height on a 0.064 um grid, and the 0.54 um lower die of run 50 gives the
+same 0.32 um. The exact places are in the LEF view.
 
 Layers
 ------
@@ -88,10 +91,12 @@ M8, M9     the top's supply mesh only, at 21.6 um
 
 The block's abstract obstructs M1 to M9 over the outline (run 38), so the
 chip routes no signal over the block on any layer. The supply is joined on M9
-(see *Power*). The top's global route on the current floorplan did not converge
-(run 47), and the fixes still to be tried may move part of the passing bus from
-M6 to M7 or widen the M6 pitch between straps. Neither changes the layers that
-the block keeps.
+(see *Power*). The top's global route now uses CUGR, because FastRoute left M6
+only about three tracks a routing tile over a slice and did not converge on the
+passing bus (run 47). The floorplan also gives each bus bit's cells a row of
+their own, off the tiles under an M6 strap pair and at most two bits a tile. On
+that floorplan the global route of run 50 had no overflow, and the bus stays on
+M6.
 
 Clock
 -----
@@ -116,9 +121,18 @@ The chip's tree must deliver ``clk`` to the pin early by that insertion delay,
 so that the block's mean arrival lines up with the clock at the parser and the
 DMA engine. On the routed top of run 38 (earlier RTL and outline) the mean
 arrival over the top's registers was 456.8 ps at SS and 286.1 ps at FF from the
-pin, an estimate. The top's current tree script held every port register
-within the 56 ps window at CTS in the tree runs recorded with run 47, and the
-tree of run 38 did not (58 outside, see *Open items*).
+pin, an estimate. On the routed top of run 50, 64 of its 1,294 port registers
+lie outside the 56 ps window at SS (worst 122.2 ps). The flat run on runs 48
+and 50 shows why. The top's registers arrive 84.6 ps after the mean of all
+registers, while each slice's sit 16 to 19 ps before it, so 1,230 of the top's
+port registers lie 65.4 to 134.8 ps from the mean. The top's tree tapped the
+slices by the insertion delay in the slice's Liberty views of run 46 (386 ps at
+SS), but in the flat run the slices' registers arrive some 230 ps after their
+pins, so the tap was about 150 ps too early and the top's tree in turn too late.
+The tap has to be set from the flat arrival, or the views' insertion delay
+traced, before the top's tree is built again. The slice's own port registers
+lie within 50.4 ps of its mean (run 48), because its scan chains now start and
+end on flip-flops near the mean arrival.
 
 Port budgets
 ------------
@@ -189,15 +203,18 @@ pin's height.
 ==============================  ==============================================  ==========
 piece                           cells                                           length
 ==============================  ==============================================  ==========
-west pin to west station        BUFx6f at the pin, over the west slice on M6    179.9 um
-west to east station            across the spine                                16.3 um
-east station to east pin        INVx8 beside the station, over the east slice   170.0 um
+west pin to west station        BUFx6f at the pin, over the west slice on M6    179.7 um
+west to east station            across the spine                                15.7 um
+east station to east pin        INVx8 beside the station, over the east slice   169.9 um
                                 on M6, BUFx4 at the pin
 ==============================  ==============================================  ==========
 
-The lengths are those of run 47. The floorplan refuses a piece above 205 um,
+The lengths are those of run 50. The floorplan refuses a piece above 205 um,
 the length over which one buffer holds the 320 ps slew limit at SS on the
-placement's wire estimate. The valid flip-flops are reset and clocked every
+placement's wire estimate. Each bit's cells stand on a row of their own, in pin
+order, off the routing tiles under an M6 strap pair, so a bit leaves its pin's
+height only where the straps or its neighbours take the rows (60 west bits
+lie more than a tile from their pin in run 50). The valid flip-flops are reset and clocked every
 cycle. The data flip-flops are clock gated, station 1 by ``pass_in_valid`` and
 station 2 by station 1's valid, so ``pass_in_data`` is captured only with
 ``pass_in_valid`` high.
@@ -233,8 +250,8 @@ chain  slice chain  top flops  slice flops  total   inversion
 
 These are chains of the earlier RTL. The slice of run 46 has chains of 2,423 and
 2,424 flip-flops (4,847 in all), counted from its final netlist. The top's
-segments on the current RTL have not been counted, since it has no routed
-netlist, and the scan flush has not been run on run 46.
+segments on the current RTL have not been counted from the routed netlist of
+run 50, and the scan flush has not been run on runs 48 and 50.
 
 Power
 -----
@@ -256,16 +273,22 @@ SRAM power, fakeregfile_128x64    3.5 mW each, 20 in the block                  
 SRAM power in all                 144 mW                                           estimate
 block power on the workload, TT   186.6 mW (earlier RTL)                           run 38, estimate
 slice power on the workload, TT   39.1 mW (earlier RTL)                            run 37, estimate
-slice drop, VDD                   0.823% (5.76 mV), over its share                 run 46, estimate
-top drop                          not computed                                     run 38
+slice drop, VDD                   0.648%, within its share                         run 48, estimate
+top drop, VDD                     1.91%, within its share                          run 50, estimate
+slice and top drop summed, VDD    2.56% against 3%                                 runs 48, 50
 ================================  ===============================================  ============
 
 For IR analysis at chip level the SRAMs are taken at the powers above and the
 logic at the power of the testbench's workload. The block figure of run 38
-counts each slice at its own run's figure. The slice's drop peaks at a clock
-buffer of the SRAMs beside the north state banks, where rows beside the macros
-are fed from one end. A strap at each such row end cut it to 0.24% on the
-database of run 37, but blocked the global route, so the grid is unchanged.
+counts each slice at its own run's figure. On run 46 the slice's drop peaked
+at 0.823% at the clock buffer of the north-west state bank, because the regular
+M5 strap there fell inside the bank's halo and the rows beside the bank's pins
+were fed from one end. The slice now has one more M5 strap pair just beyond the
+halo on each state-bank column's pin side, two pairs in all, which brings its
+drop to 0.648% (run 48) with no overflow in its global route. The top's 1.91%
+comes from the whole sign-off run of run 50, on the slice abstract and the SRAM
+powers above, so it is an estimate as well. The two add to 2.56% against the 3%
+allowed.
 
 Views
 -----
@@ -298,34 +321,46 @@ Open items
 
 The items below are open in the sign-off configuration, or in the run records
 where the configuration has no row for them yet. The top's rows come from the
-routed top of run 38, which was built on the earlier RTL at the old outline of
-364.34 x 231.39 um.
+whole sign-off run of the routed top of run 50, which was built on the current
+RTL without its ECO stage, on the abstract from run 48's placement and on the
+slice's Liberty views of run 46.
 
 =================================  ==========================================================  ========
 item                               state                                                       run
 =================================  ==========================================================  ========
 whole rebuild and sign-off         ``make signoff`` has not been run                           n/a
-top global route                   does not converge on the 1.6 : 1 floorplan, since the       47
-                                   passing bus needs four M6 tracks a routing cell over a
-                                   slice and finds three
-top timing                         setup -307.4 ps at SS, hold -69.2 ps at FF, unrepaired      38
-top slew and capacitance           1,267 pins over 320 ps at SS, 3 over their limit            38
-top clocks                         clock-pin slew 260.2 ps at TT on 153 pins, 58 port          38
-                                   registers outside the 56 ps window
-top grid and drop                  576 station inverters unconnected, drop not computed        38
-top abstract                       placed on an older slice abstract than the one committed    38
-slice timing                       setup -30.1 ps at SS, hold -6.4 ps at FF, no ECO            46
-slice slew                         543 pins over 320 ps at SS, no ECO                          46
-slice clocks                       one port register 120.7 ps from the mean                    46
-slice drop                         0.823% against 0.8%                                         46
-flat timing                        fails at SS (38 items) and FF (743)                         37, 38
+top abstract                       placed and routed on the abstract from run 48's placement,  50
+                                   whose obstructions differ from the committed final one on
+                                   9 layers, not rebuilt
+top LVS                            one short joining VDD, VSS and two signal nets with run     50
+                                   48's slice GDS merged, not traced
+top timing                         setup -106.7 ps at SS, hold -34.8 ps at SS and -20.8 ps     50
+                                   at FF, no ECO
+top slew and capacitance           212 pins over 320 ps at SS (worst 520 ps), one output at    50
+                                   24.8 fF against 23.0 fF, no ECO
+top clocks                         64 port registers outside the 56 ps window (122.2 ps),      50
+                                   one clock pin at 67.7 ps against 60 ps at TT
+slice timing                       setup met (+29.4 ps at SS), hold -2.8 ps at FF on two       48
+                                   endpoints
+slice slew                         40 pins over 320 ps at SS (worst 676.2 ps), on nets that    48
+                                   a repair buffer drives across the state-bank columns
+slice routing                      one M4 short at state bank 0's pin edge, left by the        48
+                                   ECO's route
+flat timing                        fails at SS (1,239 items) and FF (897)                      48, 50
 ECO keeping the routed wires       does not finish, so the ECO routes the slice again          on 37
 debt recovery                      the recovering QP's list does not drain while it is fed,    bench
                                    in the bench and in gate-level simulation
 design review case R3              not reached by any input                                    bench
 coverage and mutants               cannot run while the debt check fails                       bench
-slice sign-off record              holds the figures of run 37, not those of run 46            46
 =================================  ==========================================================  ========
 
-Because the top has no layout on the current RTL, the outline, the pin places,
-the chain lengths and every timing and power figure above can still change.
+The slice's ECO stage repairs with margins of 20% on slew and capacitance and
+40 ps on setup, so that the route after the repair has room. Without them the
+route undid the repair (run 49, setup -121.9 ps and 83 slew pins on the slice of
+run 46). The flat run's SS items are mostly the top's clock tap described under
+*Clock*, and its FF items are the hold that the top leaves to its ECO stage,
+which has not been run on run 50.
+
+Because the top has not been through its ECO stage or rebuilt on the committed
+slice abstract, the pin places, the chain lengths and every timing and power
+figure above can still change.

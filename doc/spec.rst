@@ -521,7 +521,12 @@ setup and the port registers' 56 ps clock window, and a piece takes about
 on the placement's wire estimate, so the floorplan refuses a longer piece. On
 the global routes of the first build some bits lost their M6 track over a
 slice to the top's straps and detoured on M2, and 56 west and 39 east pieces
-went over the slew limit. A beat that enters on ``pass_in`` in cycle c leaves
+went over the slew limit. The floorplan now gives each bit's cells a row of
+their own, off the routing tiles under an M6 strap pair and at most two bits a
+tile, and the top's global route uses CUGR, because FastRoute left M6 only about
+three tracks a tile over a slice and did not converge (run 47). Run 50 routed
+the bus that way with no global route overflow, in pieces of 179.7, 15.7 and
+169.9 um. A beat that enters on ``pass_in`` in cycle c leaves
 on ``pass_out`` in cycle c + 2, once. The valid flip-flops are reset and
 clocked every cycle. Only the data flip-flops are clock gated, station 1 by
 ``pass_in_valid`` and station 2 by station 1's valid.
@@ -536,7 +541,11 @@ slice) and a segment of the top's own flip-flops, balanced within 10%. Both
 levels stitch their chains by location after global placement. The slice
 stitches its two chains again after its clock tree is built, leaf by leaf: the
 clock leaves are taken in bands of 25 ps of arrival at SS, latest band first,
-and each leaf's flip-flops in turn. A hop between flip-flops on one leaf shares
+and each leaf's flip-flops in turn. The exception is the ends of each chain,
+which are the port registers of ``scan_in`` and ``scan_out`` and must sit in the
+skew window. Each chain starts and ends on the two flip-flops of its piece whose
+leaves come nearest the mean arrival, at the cost of one hop out of band at each
+end for hold repair. A hop between flip-flops on one leaf shares
 the whole clock path and keeps the flip-flop's clock to output as hold slack,
 while on the slice's tree every hop that failed hold at FF ran between two
 leaves. Shift runs at 100 MHz with ``scan_en`` high. In functional mode
@@ -611,9 +620,13 @@ Clocking
 One tree is built from ``clk`` at the south end of the spine. Each slice builds
 its own tree, and the top's tree delivers ``clk`` to each slice's clock pin
 early by the slice's insertion delay as its Liberty view gives it, so slice and
-top registers see the same arrival. In run 47 the top's tree tapped the slices
-at 142 to 145 ps at SS against the 144.6 ps that the slice views of run 37 ask
-for. SRAM clock pins hang on the register tree. In the slice the pool and wheel
+top registers see the same arrival. In run 50 the top's tree tapped the slices by
+the insertion delay in the slice views of run 46 (386 ps at SS), with the slice
+pins at 143.7 ps against the 139.5 ps asked. In the flat run on runs 48 and 50 the slices'
+registers arrive only some 230 ps after their pins, so the tap was about 150 ps
+too early and the top's registers arrive 84.6 ps after the mean of all
+registers. The tap has to be set from the flat arrival, or the views' insertion
+delay traced, before the top's tree is built again. SRAM clock pins hang on the register tree. In the slice the pool and wheel
 SRAMs are clocked two tree levels earlier than the flops, because their inputs
 have over 200 ps of setup slack, and the earlier clock meets their 50 ps hold
 time without buffers (found on the tree of run 40).
@@ -633,10 +646,11 @@ port register window   56 ps either side of the mean (5% of the period)
 
 Port budgets count from the mean clock arrival at the top's registers, so the
 common tree latency cancels. Every port register must be clocked within 56 ps
-of that mean, which the sign-off check takes as 5% of the period. The top's
-tree held all 1,293 of its port registers within it at CTS at SS and FF in the
-tree runs recorded with run 47, and the routed slice of run 46 has one
-(``queued_qp[12]``) at 120.7 ps.
+of that mean, which the sign-off check takes as 5% of the period. The slice of
+run 48 holds every port register within 50.4 ps of its mean. The routed top of
+run 50 has 64 of its 1,294 port registers outside the window at SS (worst
+122.2 ps), and in the flat run 1,230 of them lie 65.4 to 134.8 ps from the mean,
+because of the late tap above.
 
 Every slice port is registered inside the slice, and every net from the top
 into a slice starts at a top register, so each crossing gets nearly a whole
@@ -648,7 +662,7 @@ leaves the slice's register. The values in ps are in the slice's constraints.
 Physical plan
 -------------
 
-The die is 1.6 : 1, with the long side east to west, and about 370 x 231 um.
+The die is 1.6 : 1, with the long side east to west, and about 369 x 231 um.
 The slice's outline follows from its content at the start utilization of 52%.
 The first plan took 24,000 cells, and the slice now synthesizes to about
 30,000:
@@ -669,7 +683,7 @@ a spine down the middle, a channel about 10 um high across it, and strips 8 um
 wide on the west and east edges. The gaps between the slices and the die edge
 are plain and at most 12 um. Slices face the spine with their pin edge:
 north-west R0, south-west MX, north-east MY and south-east R180, so one
-abstract serves all four.
+abstract serves all four (it carries ``SYMMETRY X Y``).
 
 The outline follows from the netlist at RTL freeze. The slice with eight
 profiles and the merged operation synthesizes to 30,023 cells (3,908 um2
@@ -682,20 +696,18 @@ item                                                               value
 slice cells and macros after scan                                  8,545 um2
 slice core at 52%, taps included, height at 1.46 : 1 on rows       157.84 x 106.11 um
 slice die (1.08 um margin)                                         160.00 x 108.27 um, 17,323 um2
-slice abstract that the top was built on (run 37)                  160.16 x 108.54 um
-top die height (2 x 2.16 um gap, 2 slices, 10 um channel, rows)    231.39 um
-top die width (1.6 x height, on sites)                             370.224 um
-top die area                                                       85,666 um2
-spine (width less two 8 um strips and two slices)                  33.90 um
+slice abstract that the top was built on (run 48)                  160.002 x 108.27 um
+top die height (2 x 2.16 um gap, 2 slices, 10 um channel, rows)    230.85 um
+top die width (1.6 x height, on sites)                             369.360 um
+top die area                                                       85,267 um2
+spine (width less two 8 um strips and two slices)                  33.36 um
 =================================================================  ==============================
 
-The slice figures are those of run 43's floorplan, which run 46 routed with the
-same outline. The top's are those of run 47, whose floorplan read the slice
-abstract of run 37 (the slice at sixteen profiles). That abstract is 0.16 um
-wider and 0.27 um taller than the slice of run 46, which therefore fits the
-same places. The floorplan derives the outline from the abstract that it reads,
-so on the abstract of run 46 the same rule would give 369.36 x 230.85 um
-(85,267 um2). No top has been built on that abstract.
+The slice figures are those of run 43's floorplan, which runs 46 and 48 routed
+with the same outline. The top's are those of run 50, whose floorplan read the
+abstract written from the placement of run 48's slice. The committed abstract,
+which run 48's finish stage wrote, has the same size, so the outline stands,
+but its obstructions differ on 9 layers and no top has been built on it yet.
 
 The die grew from the plan's 336 x 210 um because the slice holds about a
 quarter more cells than the first estimate of 24,000 (scan flops, the hand-over
@@ -720,8 +732,8 @@ The top is 1.6 : 1 around the slices. Its height is two slices, the 10 um
 channel and two 2.16 um edge gaps, snapped to rows, and its width is 1.6 times
 that. The strips stay 8 um wide, and the spine takes the rest, which is where
 the top's own logic was crowded (global placement overflow 0.21 with a 28 um
-spine). Around slices of 160.16 x 108.54 um the die is 370.22 x 231.39 um
-(85,666 um2) with a 33.9 um spine (run 47). The spine holds the intake FIFO
+spine). Around slices of 160.002 x 108.27 um the die is 369.36 x 230.85 um
+(85,267 um2) with a 33.36 um spine (run 50). The spine holds the intake FIFO
 and tenant SRAMs in a column with their pin edges facing the spine logic, and
 the two pass stations. The channel carries the descriptor buses between the
 strips and the spine. The west and east edges carry 643 pins each, on M4 and
@@ -747,13 +759,18 @@ slice counted at its own run's figure (run 38), both estimates.
 
 The 3% drop allowed on each rail is shared out as 0.8% in the slice and 2.2% in
 the top, since the two add. At the 0.70 V of TT that is 5.6 mV in the slice and
-15.4 mV in the top, 21 mV in all. The routed slice of run 46 has 0.823%
-(5.76 mV) on VDD at ``clkbuf_macro_5``, over its share, where rows beside the
-macros are fed from one end. The top's drop has not been computed, since in
-run 38 the passing-bus inverters had no supply connection.
+15.4 mV in the top, 21 mV in all. The routed slice of run 46 had 0.823%
+(5.76 mV) on VDD at ``clkbuf_macro_5``, over its share, because the regular
+strap beside that state bank fell inside its halo and the rows beside the
+bank's pins were fed from one end. With the strap pairs below, the slice of
+run 48 has 0.648% on VDD. The top of run 50 has 1.91% on VDD in its whole
+sign-off run, an estimate since it rests on the slice abstract and the SRAM
+powers above, and the two add to 2.56% against the 3%.
 
 The slice has M1 and M2 rails and M5 straps at 5.4 um over its cells and SRAMs
-(whose supply pins are on M4), with its supply pins on the M5 straps. The top
+(whose supply pins are on M4), with its supply pins on the M5 straps. One more
+M5 strap pair stands just beyond the halo on the pin side of each state-bank
+column, two pairs in all. The top
 has rails and M5 straps in its own rows, M6 and M7 straps at 10.8 um across the
 die that drop onto the slices' M5 pins, and an M8 and M9 mesh at 21.6 um. The
 M9 stripes are the block's supply pins, and the sign-off drop check feeds each

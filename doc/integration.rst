@@ -293,10 +293,12 @@ allowed.
 Views
 -----
 
-The hand-off set will be built by ``make handoff`` into ``build/handoff/``. That
-target is not written yet, and no hand-off set exists, because the current RTL
-has no routed top. The set will hold the views below, each made by the target
-named.
+``make handoff`` builds the hand-off set into ``build/handoff/`` from the final
+databases of both levels, with a manifest that gives each file's source, stage,
+corner, mode and SHA-256. From an empty build folder it runs the whole flow. It
+has been exercised on the routed slice of run 46 and the routed top of run 38
+but not yet on a top that was finished on the current RTL and repaired. The set
+holds the views below, each made by the target named.
 
 ============================  ========================  ===============================
 view                          corners or modes          made by

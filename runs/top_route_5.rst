@@ -54,3 +54,35 @@ pins is an estimate::
 
 The top's global route has no repair of its own, so its timing is as the tree left it on the global
 routes' wires.
+
+The detailed route took 1 h 8 min at 6 threads (6 h 24 min of CPU) and ended with 0 violations.
+The finish stage then gave, on the extracted wires, setup -106.7 ps at SS and hold -20.8 ps at FF.
+
+Whole sign-off of run 50
+------------------------
+
+The whole ``signoff`` run took the routed top as it was, with the slice views and GDS of run 48's
+finish stage, and passed 16 groups, among them equivalence, the RTL comparison, crossings, routing,
+placement, parasitics, power and the outline goal (85,267 um2). The grid and the static drop (1.91% on
+VDD, 1.78% on VSS, against the top's 2.2% share) now pass, where run 38's could not be computed.
+
+=============================================  ==========================  ==========================
+item                                           run 38                      run 50, no ECO
+=============================================  ==========================  ==========================
+setup at SS                                    -307.4 ps, 289 endpoints    -106.7 ps, 62 endpoints
+hold at FF                                     -69.2 ps, 1,073 endpoints   -20.8 ps, 765 endpoints
+pins over the slew limit at SS                 1,267 (worst 1,026 ps)      212 (worst 520 ps)
+port registers outside the window at SS        58                          64 (worst 122.2 ps)
+clock pins over 60 ps at TT                    153                         1 (67.7 ps)
+static drop on VDD                             not computed                1.91%
+=============================================  ==========================  ==========================
+
+The worst setup path is inside the tenant stage (``refill_floor`` into ``store_word``). Hold misses on
+the passing bus's west pieces and the tenant store, since the top leaves its repair to the ECO stage,
+which was not run. The DRC deck found one M3 corner spacing and eight M5 bends, all within a micron of
+a slice's edge, and LVS one short that joins VDD, VSS and two signal nets, which was not traced. The
+macros check gives the likely cause: the top was routed on the abstract written from run 48's
+placement, while the abstract of its finish stage has obstructions that reach the slice's edges on
+nine layers. The top has to be built
+again on the committed views. The levels check failed because the slice's own whole run was made in
+another build folder.

@@ -41,7 +41,8 @@ S := $(BUILD)/qrl_slice
 T := $(BUILD)/qrl_top
 
 # The top is built with the slice's hand-off views, and its Liberty names the corner where the path says CORNER.
-SLICE_VIEWS := views/qrl_slice.lef $(foreach corner,$(VIEW_CORNERS),views/qrl_slice_$(corner).lib)
+SLICE_VIEWS := views/qrl_slice.lef $(foreach corner,$(VIEW_CORNERS),views/qrl_slice_$(corner).lib) \
+  $(foreach corner,$(VIEW_CORNERS),views/qrl_slice_$(corner).latency)
 BLOCK_VIEWS_qrl_top := BLOCK_LEFS=views/qrl_slice.lef BLOCK_LIBS=views/qrl_slice_CORNER.lib
 BLOCK_FILES_qrl_top := $(SLICE_VIEWS)
 
@@ -250,6 +251,10 @@ views/qrl_slice_%.lib: $(S)/views.stamp
 	DESIGN=qrl_slice BUILD_DIR=$(S) THREADS=$(THREADS) CORNER=$* VIEWS_DIR=views \
 	  $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(S)/views_$*.log
 	sed -i '0,/comment *: "";/s//comment : "written by flow\/lib\/views.tcl (make views-slice) from the routed slice";/' $@
+
+# The flops' mean clock latency comes out of the same session as each Liberty view.
+views/qrl_slice_%.latency: views/qrl_slice_%.lib
+	test -s $@
 endif
 
 $(T)/views.stamp: $(T)/6_final.odb FORCE

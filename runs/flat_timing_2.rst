@@ -29,8 +29,11 @@ while each slice's sit 16 to 19 ps before it, so nearly every port register of t
 from the mean against the 56 ps window. The top's tree tapped the slices by the insertion delay in the
 Liberty views of run 46 (386 ps at SS), with the slice pins at 143.7 ps against 139.5 ps asked. In the
 flat run the slices' registers arrive some 230 ps after their pins, so the tap was about 150 ps too
-early, and the top's tree in turn too late. The tap has to be set from the flat arrival, or the views'
-insertion delay traced, before the top's tree is built again.
+early, and the top's tree in turn too late. The cause is the figure that the tree reads: it takes the
+view's ``max_clock_tree_path`` (388.3 ps rise at SS in run 48's view), which is the latest register of
+the slice, where the balance needs the mean. The same view gives 199.7 ps as ``min_clock_tree_path``,
+and the mean lies between the two. The views stage should write the slice's mean register latency from
+its clock pin beside the Liberty, and the top's tree should aim at that. Neither has been changed yet.
 
 The FF items are the hold that the top leaves to its ECO stage, which has not been run on run 50: the
 passing bus's west pieces, the descriptor inputs and the release data from the slices into the merge

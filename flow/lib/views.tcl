@@ -19,4 +19,19 @@ read_sdc constraints/${design}_func.sdc
 # The model takes the tree's latency from the clock pin, with no source latency in front.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# Mean clock arrival at the block's flops, beside the model. The model's max_clock_tree_path is its latest
+# register, and a tree balanced on it put the top's registers 84.6 ps after the slices' (run 50).
+set_propagated_clock [all_clocks]
+set sum 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set channel [open $views/${design}_$corner.latency w]
+puts $channel "# written by flow/lib/views.tcl: mean clock arrival at the routed block's $count flops from its clock pin, ps"
+puts $channel [format "mean_flop_latency %.1f" [expr {$sum / max(1, $count)}]]
+close $channel
 puts "view ${design}_$corner written"

@@ -115,13 +115,17 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # Slice taps
-# A slice's registers see the top's mean arrival when its clock pin gets the clock earlier by the slice's
-# insertion delay from its Liberty. Even the root buffer's output came too late for that (144 ps against
-# 82.6 ps), so each slice gets a buffer on the clock port's own net, and a chain of buffers in front of
-# the top's tree (or in front of the slices) takes up the difference.
-set liberty [string map {CORNER SS} $::env(BLOCK_LIBS)]
-set file [open $liberty]
-regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [read $file] -> insertion
+# A slice's registers see the top's mean arrival when its clock pin gets the clock earlier by the mean
+# latency of the slice's flops, which its views stage writes beside the Liberty. The Liberty's
+# max_clock_tree_path is the latest flop (388 ps against a mean of about 230 ps in run 48's slice). Even
+# the root buffer's output came too late for that (144 ps against 82.6 ps), so each slice gets a buffer on
+# the clock port's own net, and a chain of buffers in front of the top's tree (or in front of the slices)
+# takes up the difference.
+set latency_file [file rootname [string map {CORNER SS} $::env(BLOCK_LIBS)]].latency
+set file [open $latency_file]
+if {![regexp -line {^mean_flop_latency ([-0-9.]+)$} [read $file] -> insertion]} {
+  error "slice taps: no mean_flop_latency in $latency_file"
+}
 close $file
 
 set clock_port [$block findBTerm clk]

@@ -38,3 +38,22 @@ its clock pin beside the Liberty, and the top's tree should aim at that. Neither
 The FF items are the hold that the top leaves to its ECO stage, which has not been run on run 50: the
 passing bus's west pieces, the descriptor inputs and the release data from the slices into the merge
 registers. The ``scan_out`` setup misses are as in runs 37 and 38, on the slices' last scan hops.
+
+Run 51: taps on the flops' mean latency
+---------------------------------------
+
+The views stage now writes the mean clock latency of the slice's flops beside each Liberty view
+(276.9 ps at SS, 214.3 ps at TT and 178.8 ps at FF for run 48's slice, against 388.3 ps for
+``max_clock_tree_path`` at SS), and the top's tree aims the slice taps at it. Run 51 took the top of
+commit ec7b5f6 from floorplan to global route at 8 threads on the committed views, which are run 48's
+final ones::
+
+    slice taps: mean 497.9 ps, slices at 197.7 ps against 221.0 (mean less 276.9)
+    slice taps: 1 delay buffers before the slices, slices at 228.3 ps against 214.7 (mean 491.6)
+
+So the slice pins now get the clock about 85 ps later than in run 50 (143.7 ps), which on the flat run's
+figures would bring the slices' flops to within a few picoseconds of the top's mean. No flat run has
+been made on this tree. After its repair the tree stands at setup -57.6 ps at SS (an input port into a
+clock gate's enable) and hold +3.9 ps at FF with 5,934 hold buffers. Its global route on the final
+abstract, whose obstructions reach the slice's edges, has a wire overflow of 181 in CUGR's count, where
+run 50 on the placement abstract had none, and it was not taken further.

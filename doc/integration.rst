@@ -117,20 +117,24 @@ port registers         within 56 ps of that mean (5% of the period)
 Every port budget below counts from the mean clock arrival at the block's own
 registers, so the block's insertion delay is not part of the budgets. The
 Liberty view takes its arcs from the ``clk`` pin with the block's tree in them.
-The chip's tree must deliver ``clk`` to the pin early by that insertion delay,
-so that the block's mean arrival lines up with the clock at the parser and the
-DMA engine. On the routed top of run 38 (earlier RTL and outline) the mean
+The chip's tree must deliver ``clk`` to the pin early by the block's mean flop
+latency, which the views stage writes beside each Liberty view
+(``qrl_top_SS.latency`` and so on), so that the block's mean arrival lines up
+with the clock at the parser and the DMA engine. The Liberty's
+``max_clock_tree_path`` is the latest flop, not the mean, and is the wrong figure
+for this. On the routed top of run 38 (earlier RTL and outline) the mean
 arrival over the top's registers was 456.8 ps at SS and 286.1 ps at FF from the
 pin, an estimate. On the routed top of run 50, 64 of its 1,294 port registers
 lie outside the 56 ps window at SS (worst 122.2 ps). The flat run on runs 48
 and 50 shows why. The top's registers arrive 84.6 ps after the mean of all
 registers, while each slice's sit 16 to 19 ps before it, so 1,230 of the top's
 port registers lie 65.4 to 134.8 ps from the mean. The top's tree tapped the
-slices by the insertion delay in the slice's Liberty views of run 46 (386 ps at
-SS), but in the flat run the slices' registers arrive some 230 ps after their
-pins, so the tap was about 150 ps too early and the top's tree in turn too late.
-The tap has to be set from the flat arrival, or the views' insertion delay
-traced, before the top's tree is built again. The slice's own port registers
+slices by the ``max_clock_tree_path`` of the slice's Liberty views of run 46
+(386 ps at SS), the slice's latest flop, while the slices' registers arrive some
+230 ps after their pins on average, so the tap was about 150 ps too early. The
+top's tree now aims at the slice's mean flop latency (276.9 ps at SS for run 48),
+which moved the taps about 85 ps later at the tree of run 51. No flat run has
+been made on that tree. The slice's own port registers
 lie within 50.4 ps of its mean (run 48), because its scan chains now start and
 end on flip-flops near the mean arrival.
 

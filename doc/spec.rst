@@ -619,14 +619,16 @@ Clocking
 
 One tree is built from ``clk`` at the south end of the spine. Each slice builds
 its own tree, and the top's tree delivers ``clk`` to each slice's clock pin
-early by the slice's insertion delay as its Liberty view gives it, so slice and
-top registers see the same arrival. In run 50 the top's tree tapped the slices by
-the insertion delay in the slice views of run 46 (386 ps at SS), with the slice
-pins at 143.7 ps against the 139.5 ps asked. In the flat run on runs 48 and 50 the slices'
+early by the mean latency of the slice's flops, which the slice's views stage
+writes beside each Liberty view, so slice and top registers see the same mean
+arrival. Run 50 still took the Liberty's ``max_clock_tree_path`` (386 ps at SS in
+the views of run 46), which is the slice's latest flop, with the slice pins at
+143.7 ps against the 139.5 ps asked. In the flat run on runs 48 and 50 the slices'
 registers arrive only some 230 ps after their pins, so the tap was about 150 ps
 too early and the top's registers arrive 84.6 ps after the mean of all
-registers. The tap has to be set from the flat arrival, or the views' insertion
-delay traced, before the top's tree is built again. SRAM clock pins hang on the register tree. In the slice the pool and wheel
+registers. On the mean latency (276.9 ps at SS for run 48's slice) the tree of
+run 51 puts the slice pins at 228.3 ps against 214.7 ps asked. No flat run has
+been made on that tree. SRAM clock pins hang on the register tree. In the slice the pool and wheel
 SRAMs are clocked two tree levels earlier than the flops, because their inputs
 have over 200 ps of setup slack, and the earlier clock meets their 50 ps hold
 time without buffers (found on the tree of run 40).

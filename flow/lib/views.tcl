@@ -26,7 +26,7 @@ set_propagated_clock [all_clocks]
 set sum 0.0
 set count 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
   set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   incr count
 }

@@ -55,5 +55,11 @@ So the slice pins now get the clock about 85 ps later than in run 50 (143.7 ps),
 figures would bring the slices' flops to within a few picoseconds of the top's mean. No flat run has
 been made on this tree. After its repair the tree stands at setup -57.6 ps at SS (an input port into a
 clock gate's enable) and hold +3.9 ps at FF with 5,934 hold buffers. Its global route on the final
-abstract, whose obstructions reach the slice's edges, has a wire overflow of 181 in CUGR's count, where
-run 50 on the placement abstract had none, and it was not taken further.
+abstract has a wire overflow of 181 in CUGR's count, where run 50 on the placement abstract had none,
+and it was not taken further. CUGR names its bottleneck on M4 at (169.3, 118.6) um, where the middle
+channel meets the spine beside the north-west slice. The obstructions of the two abstracts differ in
+just that way: the placement abstract obstructs M1 to M5 over 1.08 to 160.00 by 1.06 to 107.21 um, and
+the final one over 0.54 to 160.00 by 0.04 to 108.04 um, because the routed slice has wires in its 1.08
+um core margin. Each slice therefore takes up to a micron more of the channel and the edge gaps. Keeping
+the slice's wires inside its core, or a channel wider by the margin, would answer it; neither has been
+tried.

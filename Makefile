@@ -190,7 +190,7 @@ ECO_KEEP_WIRES ?= 0
 ECO_SCRIPT = $(if $(filter 1,$(ECO_KEEP_WIRES)),flow/lib/eco.tcl,flow/$*/eco.tcl)
 
 $(BUILD)/%/5_eco.stamp: $(BUILD)/%/5_route.odb FORCE
-	@$(STAMP) $@ $< $(ECO_SCRIPT) $(TIMED_INPUTS)
+	@$(STAMP) $@ $< $(ECO_SCRIPT) flow/lib/extract.tcl $(TIMED_INPUTS)
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.stamp
 	$(STAGE_ENV) $(OPENROAD) $(ECO_SCRIPT) 2>&1 | tee $(BUILD)/$*/5_eco.log
@@ -204,7 +204,7 @@ ROUTED_qrl_slice ?= 5_eco
 ROUTED_qrl_top ?= 5_eco
 
 $(BUILD)/%/6_final.stamp: FORCE
-	@$(STAMP) $@ $(BUILD)/$*/$(ROUTED_$*).odb flow/lib/finish.tcl flow/lib/abstract_lef.tcl $(TIMED_INPUTS) -s "$(ROUTED_$*)"
+	@$(STAMP) $@ $(BUILD)/$*/$(ROUTED_$*).odb flow/lib/finish.tcl flow/lib/abstract_lef.tcl flow/lib/extract.tcl $(TIMED_INPUTS) -s "$(ROUTED_$*)"
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.lef: $(BUILD)/%/6_final.stamp
 	$(STAGE_ENV) ROUTED=$(ROUTED_$*) $(OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(BUILD)/$*/6_final.log

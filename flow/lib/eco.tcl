@@ -3,6 +3,7 @@
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 source flow/lib/util.tcl
+source flow/lib/extract.tcl
 source flow/$design/setup.tcl
 set_thread_count $::env(THREADS)
 
@@ -27,9 +28,9 @@ set_global_routing_layer_adjustment M4-$top_layer 0.05
 # must never pass through it. Kept after an in-session extraction, they gave the router 592,359
 # violations in its first pass.
 exec openroad -no_init -exit /dev/stdin >@ stdout 2>@ stderr << "
+  source flow/lib/extract.tcl
   read_db $build/5_route.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_routed $platform
   write_spef $build/5_eco_routed.spef
 "
 foreach scene $corners {
@@ -212,8 +213,7 @@ write_db $build/5_eco.odb
 # Parasitics of the new routes. The database is already written, so this extraction's rewrite of the
 # wires goes nowhere.
 if {$open > 0} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_routed $platform
   write_spef $build/5_eco.spef
   foreach scene $corners {
     read_spef -corner $scene $build/5_eco.spef

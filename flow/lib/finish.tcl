@@ -3,6 +3,7 @@
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 source flow/lib/util.tcl
+source flow/lib/extract.tcl
 source flow/$design/setup.tcl
 set_thread_count $::env(THREADS)
 
@@ -28,8 +29,7 @@ write_def $build/6_final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/6_final.v
 
 # The kit has one set of extraction rules, so every corner's SPEF holds the same extraction.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $platform
 foreach scene {SS TT FF} {
   write_spef $build/6_final_$scene.spef
 }

@@ -4,6 +4,7 @@
 set design qrl_slice
 set build $::env(BUILD_DIR)
 source flow/lib/util.tcl
+source flow/lib/extract.tcl
 source flow/$design/setup.tcl
 set_thread_count $::env(THREADS)
 
@@ -24,8 +25,7 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.05
 
 # Parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $platform
 write_spef $build/5_eco_routed.spef
 foreach scene $corners {
   read_spef -corner $scene $build/5_eco_routed.spef

@@ -251,6 +251,186 @@ for {set index 0} {$index < 12} {incr index} {
 puts [format "slice taps: %d delay buffers before the %s, slices at %.1f ps against %.1f (mean %.1f)" \
   $kept $side $slice_arrival [expr {$mean - $insertion}] $mean]
 
+# Port registers
+# Port budgets count from the registers' mean arrival, so every port register must sit within the 56 ps
+# window around it. CTS balances each clock gate's subtree on its own, and in run 54 the intake's 64
+# write-data registers (all behind one gate) came 80 to 133 ps early while the egress valid registers,
+# on a leaf at the end of a long wire, came 78 ps late. An early gate gets delay buffers in front of its
+# clock pin until its port registers' mean is near the mean of all registers, and late registers move
+# onto a buffer of their own, one level further up their branch of the tree.
+set port_skew_target 20.0
+
+proc register_mean {} {
+  estimate_parasitics -placement
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in {qrl_slice fakeregfile_128x64}} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / max(1, $count)}]
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+set port_registers {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+  lappend port_registers [get_property $path endpoint]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+  lappend port_registers [get_property $path startpoint]
+}
+set registers [dict create]
+foreach pin $port_registers {
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} continue
+  if {![string match *DF* [[$inst getMaster] getName]]} continue
+  dict set registers [$inst getName] $inst
+}
+set mean [register_mean]
+puts [format "port registers: %d, mean arrival of all registers %.1f ps" [dict size $registers] $mean]
+
+# The clock gate above a register, if its clock net comes from one through buffers only
+proc gate_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getInst]
+    }
+    if {![string match BUF* $master]} {
+      return NULL
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Early gates
+set early_gates [dict create]
+dict for {name inst} $registers {
+  if {[clock_arrival $inst] < $mean - $port_skew_target} {
+    set gate [gate_above $inst]
+    if {$gate ne "NULL"} {
+      dict lappend early_gates [$gate getName] $inst
+    }
+  }
+}
+set gate_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set gate_delays 0
+dict for {gate_name members} $early_gates {
+  set gate [$block findInst $gate_name]
+  set group {}
+  dict for {name inst} $registers {
+    if {[gate_above $inst] eq $gate} {
+      lappend group $inst
+    }
+  }
+  set offset [expr {[tcl::mathop::+ {*}[lmap inst $group {clock_arrival $inst}]] / [llength $group] - $mean}]
+  set added 0
+  while {$offset < -$port_skew_target / 2 && $added < 12} {
+    set clock_pin [$gate findITerm CLK]
+    set source_net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $gate_master clkbuf_gate_delay_$gate_delays]
+    set net [odb::dbNet_create $block clknet_gate_delay_$gate_delays]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $net
+    lassign [center_of $gate] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr gate_delays
+    incr added
+    set mean [register_mean]
+    set next [expr {[tcl::mathop::+ {*}[lmap inst $group {clock_arrival $inst}]] / [llength $group] - $mean}]
+    # One buffer too many is taken out again
+    if {abs($next) > abs($offset)} {
+      $clock_pin disconnect
+      $clock_pin connect $source_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr added -1
+      set mean [register_mean]
+      break
+    }
+    set offset $next
+  }
+  puts [format "port registers: gate %s, %d port registers, %d delay buffers, mean offset %.1f ps" \
+    $gate_name [llength $group] $added $offset]
+}
+
+# Late registers, grouped by their leaf buffer
+set late_leaves [dict create]
+dict for {name inst} $registers {
+  if {[clock_arrival $inst] > $mean + $port_skew_target} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend late_leaves [[$driver getInst] getName] $inst
+    }
+  }
+}
+set port_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set port_buffers 0
+dict for {leaf_name members} $late_leaves {
+  set leaf [$block findInst $leaf_name]
+  set old_net [[$leaf findITerm Y] getNet]
+  set buffer [odb::dbInst_create $block $port_master clkbuf_port_$port_buffers]
+  set net [odb::dbNet_create $block clknet_port_$port_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach inst $members {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $net
+  }
+  lassign [centroid [lmap inst $members {center_of $inst}]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+
+  # Up the branch through buffers, one level at a time, while the group's latest register stays late
+  set source [$leaf findITerm A]
+  set levels 0
+  while {1} {
+    set source_net [$source getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $source_net
+    incr levels
+    set mean [register_mean]
+    set latest [tcl::mathfunc::max {*}[lmap inst $members {clock_arrival $inst}]]
+    set earliest [tcl::mathfunc::min {*}[lmap inst $members {clock_arrival $inst}]]
+    if {$latest <= $mean + $port_skew_target / 2 || $earliest < $mean - $port_skew_target} break
+    set upper [$source_net getFirstOutput]
+    if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]] || $levels >= 4} break
+    set source [[$upper getInst] findITerm A]
+  }
+  puts [format "port registers: %d late registers of %s on %s, %d levels up, %.1f to %.1f ps from the mean" \
+    [llength $members] $leaf_name [$buffer getName] $levels [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+}
+
+set mean [register_mean]
+set outside 0
+set worst 0.0
+dict for {name inst} $registers {
+  set offset [expr {[clock_arrival $inst] - $mean}]
+  if {abs($offset) > abs($worst)} {
+    set worst $offset
+  }
+  if {abs($offset) > 40.0} {
+    incr outside
+  }
+}
+puts [format "port registers: %d more than 40 ps from the mean, worst %.1f ps" $outside $worst]
+
 # The tree's wire buffers can land in a full strip, beyond the default reach of the stage's legalization
 # that follows (DPL-0036 on wire3851), so the tree is legalized here with the placement stage's reach.
 detailed_placement -max_displacement {2000 400}

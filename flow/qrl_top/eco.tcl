@@ -4,6 +4,7 @@
 set design qrl_top
 set build $::env(BUILD_DIR)
 source flow/lib/util.tcl
+source flow/lib/extract.tcl
 source flow/$design/setup.tcl
 set_thread_count $::env(THREADS)
 
@@ -24,8 +25,7 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.05
 
 # Parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $platform
 write_spef $build/5_eco_routed.spef
 foreach scene $corners {
   read_spef -corner $scene $build/5_eco_routed.spef
@@ -51,7 +51,48 @@ set_dont_use [lsearch -all -inline -not $dont_use *_SL]
 # The new wires differ from the extracted ones, so repair keeps the slice's margins.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 40 -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
+
+# The passing bus's west pieces are don't-touch, so that repair never repeats them over a slice, and hold
+# repair stopped at the first west station flop for 2,900 iterations without touching anything else (run
+# 54). The pieces are opened for hold repair alone, and each delay cell it puts on one is moved to the
+# flop that it feeds.
+set pass_wires {}
+foreach net [$block getNets] {
+  if {[string match pass_in_wire_* [$net getName]] && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend pass_wires $net
+  }
+}
 repair_timing -hold -hold_margin 12 -verbose
+set moved 0
+foreach net $pass_wires {
+  set chain {}
+  set flop ""
+  set current $net
+  while {1} {
+    set next ""
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![dict exists $masters [$inst getName]]} {
+        lappend chain $inst
+        set next [[$inst findITerm Y] getNet]
+      } elseif {[$iterm isInputSignal]} {
+        set flop $inst
+      }
+    }
+    if {$next eq ""} break
+    set current $next
+  }
+  if {[llength $chain] && $flop ne ""} {
+    lassign [center_of $flop] x y
+    foreach inst $chain {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  $net setDoNotTouch 1
+}
+puts "eco: $moved delay cells on the passing bus's west pieces, beside their flops"
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized, so that
 # their routed nets stay as they are.

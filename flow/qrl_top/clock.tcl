@@ -272,8 +272,14 @@ proc register_mean {} {
   return [expr {$sum / max(1, $count)}]
 }
 
+# Clock pins by database name, which escapes the brackets that timing names leave bare
+set clock_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set clock_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+}
+
 proc clock_arrival {inst} {
-  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  return [get_property [dict get $::clock_pins [$inst getName]] arrival_max_rise]
 }
 
 set port_registers {}
@@ -286,9 +292,9 @@ foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_co
 set registers [dict create]
 foreach pin $port_registers {
   if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} continue
-  if {![string match *DF* [[$inst getMaster] getName]]} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [$inst getMaster]
+  if {![dict exists $clock_pins [$inst getName]] || [$master isBlock] || [string match ICG* [$master getName]]} continue
   dict set registers [$inst getName] $inst
 }
 set mean [register_mean]

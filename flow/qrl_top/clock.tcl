@@ -114,6 +114,10 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$changed} break
 }
 
+# Legalized before anything is measured on the tree. The legalizer moves clock gates out from under the
+# tree's buffers, up to 48 um in the spine, and a gate's flops then came 86 ps earlier than measured.
+detailed_placement -max_displacement {2000 400}
+
 # Slice taps
 # A slice's registers see the top's mean arrival when its clock pin gets the clock earlier by the mean
 # latency of the slice's flops, which its views stage writes beside the Liberty. The Liberty's

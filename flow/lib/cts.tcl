@@ -44,6 +44,15 @@ write_db $build/4_2_cts_repaired.odb
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
+
+# A level whose tree script aligns its port registers does it again now that repair has sized the clock
+# gates, and the hold that the moved clocks open is repaired again.
+if {[llength [info procs align_port_registers]]} {
+  align_port_registers $block 2
+  repair_timing -hold -hold_margin 6 -max_buffer_percent $hold_buffers -verbose
+  legalize_tree $block
+  check_placement -verbose
+}
 write_db $build/4_cts.odb
 
 # Reports

@@ -261,7 +261,10 @@ puts [format "slice taps: %d delay buffers before the %s, slices at %.1f ps agai
 # write-data registers (all behind one gate) came 80 to 133 ps early while the egress valid registers,
 # on a leaf at the end of a long wire, came 78 ps late. An early gate gets delay buffers in front of its
 # clock pin until its port registers' mean is near the mean of all registers, and late registers move
-# onto a buffer of their own, one level further up their branch of the tree.
+# onto a buffer of their own, one level further up their branch of the tree. Every step is measured on a
+# legal placement with the clock gates held where they are: the legalizer had moved gates by up to 48 um
+# and made their flops 86 ps earlier than measured. cts.tcl runs the alignment again after repair, which
+# resizes clock gates on their enable paths.
 set port_skew_target 20.0
 
 proc register_mean {} {
@@ -276,33 +279,27 @@ proc register_mean {} {
   return [expr {$sum / max(1, $count)}]
 }
 
-# Clock pins by database name, which escapes the brackets that timing names leave bare
-set clock_pins [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  dict set clock_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+proc legalize_tree {block} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement -max_displacement {2000 400}
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 proc clock_arrival {inst} {
   return [get_property [dict get $::clock_pins [$inst getName]] arrival_max_rise]
 }
 
-set port_registers {}
-foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
-  lappend port_registers [get_property $path endpoint]
+proc group_offset {group mean} {
+  return [expr {[tcl::mathop::+ {*}[lmap inst $group {clock_arrival $inst}]] / [llength $group] - $mean}]
 }
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
-  lappend port_registers [get_property $path startpoint]
-}
-set registers [dict create]
-foreach pin $port_registers {
-  if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set master [$inst getMaster]
-  if {![dict exists $clock_pins [$inst getName]] || [$master isBlock] || [string match ICG* [$master getName]]} continue
-  dict set registers [$inst getName] $inst
-}
-set mean [register_mean]
-puts [format "port registers: %d, mean arrival of all registers %.1f ps" [dict size $registers] $mean]
 
 # The clock gate above a register, if its clock net comes from one through buffers only
 proc gate_above {inst} {
@@ -324,122 +321,152 @@ proc gate_above {inst} {
   return NULL
 }
 
-# Early gates
-set early_gates [dict create]
-dict for {name inst} $registers {
-  if {[clock_arrival $inst] < $mean - $port_skew_target} {
-    set gate [gate_above $inst]
-    if {$gate ne "NULL"} {
-      dict lappend early_gates [$gate getName] $inst
-    }
+proc align_port_registers {block pass} {
+  global port_skew_target
+
+  # Clock pins by database name, which escapes the brackets that timing names leave bare
+  set ::clock_pins [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set ::clock_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
   }
-}
-set gate_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set gate_delays 0
-dict for {gate_name members} $early_gates {
-  set gate [$block findInst $gate_name]
-  set group {}
+
+  set port_pins {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    lappend port_pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    lappend port_pins [get_property $path startpoint]
+  }
+  set registers [dict create]
+  foreach pin $port_pins {
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if {![dict exists $::clock_pins [$inst getName]] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    dict set registers [$inst getName] $inst
+  }
+  set mean [register_mean]
+  puts [format "port registers, pass %d: %d, mean arrival of all registers %.1f ps" $pass [dict size $registers] $mean]
+
+  # Early gates
+  set early_gates {}
   dict for {name inst} $registers {
-    if {[gate_above $inst] eq $gate} {
-      lappend group $inst
+    if {[clock_arrival $inst] < $mean - $port_skew_target} {
+      set gate [gate_above $inst]
+      if {$gate ne "NULL" && $gate ni $early_gates} {
+        lappend early_gates $gate
+      }
     }
   }
-  set offset [expr {[tcl::mathop::+ {*}[lmap inst $group {clock_arrival $inst}]] / [llength $group] - $mean}]
-  set added 0
-  while {$offset < -$port_skew_target / 2 && $added < 12} {
-    set clock_pin [$gate findITerm CLK]
-    set source_net [$clock_pin getNet]
-    set buffer [odb::dbInst_create $block $gate_master clkbuf_gate_delay_$gate_delays]
-    set net [odb::dbNet_create $block clknet_gate_delay_$gate_delays]
+  set gate_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  foreach gate $early_gates {
+    set group {}
+    dict for {name inst} $registers {
+      if {[gate_above $inst] eq $gate} {
+        lappend group $inst
+      }
+    }
+    set offset [group_offset $group $mean]
+    set added 0
+    while {$offset < -$port_skew_target / 2 && $added < 12} {
+      set clock_pin [$gate findITerm CLK]
+      set source_net [$clock_pin getNet]
+      set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_gate_delay_*]]
+      set buffer [odb::dbInst_create $block $gate_master clkbuf_gate_delay_${pass}_$index]
+      set net [odb::dbNet_create $block clknet_gate_delay_${pass}_$index]
+      $net setSigType CLOCK
+      $clock_pin disconnect
+      $clock_pin connect $net
+      [$buffer findITerm A] connect $source_net
+      [$buffer findITerm Y] connect $net
+      lassign [center_of $gate] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+      legalize_tree $block
+      set mean [register_mean]
+      set next [group_offset $group $mean]
+      # One buffer too many is taken out again
+      if {abs($next) > abs($offset)} {
+        $clock_pin disconnect
+        $clock_pin connect $source_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr added -1
+        set mean [register_mean]
+        break
+      }
+      set offset $next
+    }
+    puts [format "port registers, pass %d: gate %s, %d port registers, %d delay buffers, mean offset %.1f ps" \
+      $pass [$gate getName] [llength $group] $added $offset]
+  }
+
+  # Late registers, grouped by their leaf buffer
+  set late_leaves [dict create]
+  dict for {name inst} $registers {
+    if {[clock_arrival $inst] > $mean + $port_skew_target} {
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        dict lappend late_leaves [[$driver getInst] getName] $inst
+      }
+    }
+  }
+  set port_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  dict for {leaf_name members} $late_leaves {
+    set leaf [$block findInst $leaf_name]
+    set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_port_*]]
+    set buffer [odb::dbInst_create $block $port_master clkbuf_port_${pass}_$index]
+    set net [odb::dbNet_create $block clknet_port_${pass}_$index]
     $net setSigType CLOCK
-    $clock_pin disconnect
-    $clock_pin connect $net
-    [$buffer findITerm A] connect $source_net
     [$buffer findITerm Y] connect $net
-    lassign [center_of $gate] x y
+    foreach inst $members {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $net
+    }
+    lassign [centroid [lmap inst $members {center_of $inst}]] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    incr gate_delays
-    incr added
-    set mean [register_mean]
-    set next [expr {[tcl::mathop::+ {*}[lmap inst $group {clock_arrival $inst}]] / [llength $group] - $mean}]
-    # One buffer too many is taken out again
-    if {abs($next) > abs($offset)} {
-      $clock_pin disconnect
-      $clock_pin connect $source_net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      incr added -1
+
+    # Up the branch through buffers, one level at a time, while the group's latest register stays late
+    set source [$leaf findITerm A]
+    set levels 0
+    while {1} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [$source getNet]
+      incr levels
       set mean [register_mean]
-      break
+      set latest [tcl::mathfunc::max {*}[lmap inst $members {clock_arrival $inst}]]
+      set earliest [tcl::mathfunc::min {*}[lmap inst $members {clock_arrival $inst}]]
+      if {$latest <= $mean + $port_skew_target / 2 || $earliest < $mean - $port_skew_target} break
+      set upper [[$source getNet] getFirstOutput]
+      if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]] || $levels >= 4} break
+      set source [[$upper getInst] findITerm A]
     }
-    set offset $next
-  }
-  puts [format "port registers: gate %s, %d port registers, %d delay buffers, mean offset %.1f ps" \
-    $gate_name [llength $group] $added $offset]
-}
-
-# Late registers, grouped by their leaf buffer
-set late_leaves [dict create]
-dict for {name inst} $registers {
-  if {[clock_arrival $inst] > $mean + $port_skew_target} {
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      dict lappend late_leaves [[$driver getInst] getName] $inst
-    }
-  }
-}
-set port_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set port_buffers 0
-dict for {leaf_name members} $late_leaves {
-  set leaf [$block findInst $leaf_name]
-  set old_net [[$leaf findITerm Y] getNet]
-  set buffer [odb::dbInst_create $block $port_master clkbuf_port_$port_buffers]
-  set net [odb::dbNet_create $block clknet_port_$port_buffers]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach inst $members {
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect $net
-  }
-  lassign [centroid [lmap inst $members {center_of $inst}]] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr port_buffers
-
-  # Up the branch through buffers, one level at a time, while the group's latest register stays late
-  set source [$leaf findITerm A]
-  set levels 0
-  while {1} {
-    set source_net [$source getNet]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $source_net
-    incr levels
+    legalize_tree $block
     set mean [register_mean]
     set latest [tcl::mathfunc::max {*}[lmap inst $members {clock_arrival $inst}]]
     set earliest [tcl::mathfunc::min {*}[lmap inst $members {clock_arrival $inst}]]
-    if {$latest <= $mean + $port_skew_target / 2 || $earliest < $mean - $port_skew_target} break
-    set upper [$source_net getFirstOutput]
-    if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]] || $levels >= 4} break
-    set source [[$upper getInst] findITerm A]
+    puts [format "port registers, pass %d: %d late registers of %s on %s, %d levels up, %.1f to %.1f ps from the mean" \
+      $pass [llength $members] $leaf_name [$buffer getName] $levels [expr {$earliest - $mean}] [expr {$latest - $mean}]]
   }
-  puts [format "port registers: %d late registers of %s on %s, %d levels up, %.1f to %.1f ps from the mean" \
-    [llength $members] $leaf_name [$buffer getName] $levels [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+
+  set mean [register_mean]
+  set outside 0
+  set worst 0.0
+  dict for {name inst} $registers {
+    set offset [expr {[clock_arrival $inst] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+    if {abs($offset) > 40.0} {
+      incr outside
+    }
+  }
+  puts [format "port registers, pass %d: %d more than 40 ps from the mean, worst %.1f ps" $pass $outside $worst]
 }
 
-set mean [register_mean]
-set outside 0
-set worst 0.0
-dict for {name inst} $registers {
-  set offset [expr {[clock_arrival $inst] - $mean}]
-  if {abs($offset) > abs($worst)} {
-    set worst $offset
-  }
-  if {abs($offset) > 40.0} {
-    incr outside
-  }
-}
-puts [format "port registers: %d more than 40 ps from the mean, worst %.1f ps" $outside $worst]
+align_port_registers $block 1
 
 # The tree's wire buffers can land in a full strip, beyond the default reach of the stage's legalization
 # that follows (DPL-0036 on wire3851), so the tree is legalized here with the placement stage's reach.

@@ -428,7 +428,8 @@ proc align_port_registers {block pass} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 
-    # Up the branch through buffers, one level at a time, while the group's latest register stays late
+    # Up the branch through buffers, one level at a time, while the group's latest register stays late.
+    # A level that takes the earliest register out of the window on the other side is given back.
     set source [$leaf findITerm A]
     set levels 0
     while {1} {
@@ -438,7 +439,14 @@ proc align_port_registers {block pass} {
       set mean [register_mean]
       set latest [tcl::mathfunc::max {*}[lmap inst $members {clock_arrival $inst}]]
       set earliest [tcl::mathfunc::min {*}[lmap inst $members {clock_arrival $inst}]]
-      if {$latest <= $mean + $port_skew_target / 2 || $earliest < $mean - $port_skew_target} break
+      if {$earliest < $mean - $port_skew_target && $levels > 1} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [$previous getNet]
+        incr levels -1
+        break
+      }
+      if {$latest <= $mean + $port_skew_target / 2} break
+      set previous $source
       set upper [[$source getNet] getFirstOutput]
       if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]] || $levels >= 4} break
       set source [[$upper getInst] findITerm A]

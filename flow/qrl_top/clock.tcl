@@ -266,6 +266,8 @@ puts [format "slice taps: %d delay buffers before the %s, slices at %.1f ps agai
 # and made their flops 86 ps earlier than measured. cts.tcl runs the alignment again after repair, which
 # resizes clock gates on their enable paths.
 set port_skew_target 20.0
+# With align_all_gates, every clock gate's flops, not only the port registers, are brought near the mean.
+set align_all_gates 1
 
 proc register_mean {} {
   estimate_parasitics -placement
@@ -321,6 +323,47 @@ proc gate_above {inst} {
   return NULL
 }
 
+# Delay buffers in front of a clock gate, one at a time, until its group's mean is near the mean of all
+# registers. Returns the buffers kept and the group's offset.
+proc delay_gate {block gate group pass} {
+  global port_skew_target
+  set mean [register_mean]
+  set gate_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set offset [group_offset $group $mean]
+  set added 0
+  while {$offset < -$port_skew_target / 2 && $added < 12} {
+    set clock_pin [$gate findITerm CLK]
+    set source_net [$clock_pin getNet]
+    set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_gate_delay_*]]
+    set buffer [odb::dbInst_create $block $gate_master clkbuf_gate_delay_${pass}_$index]
+    set net [odb::dbNet_create $block clknet_gate_delay_${pass}_$index]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $net
+    lassign [center_of $gate] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+    legalize_tree $block
+    set mean [register_mean]
+    set next [group_offset $group $mean]
+    # One buffer too many is taken out again
+    if {abs($next) > abs($offset)} {
+      $clock_pin disconnect
+      $clock_pin connect $source_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr added -1
+      set mean [register_mean]
+      break
+    }
+    set offset $next
+  }
+  return [list $added $offset]
+}
+
 proc align_port_registers {block pass} {
   global port_skew_target
 
@@ -348,6 +391,27 @@ proc align_port_registers {block pass} {
   set mean [register_mean]
   puts [format "port registers, pass %d: %d, mean arrival of all registers %.1f ps" $pass [dict size $registers] $mean]
 
+  # Every clock gate's flops
+  if {$::align_all_gates} {
+    set gated [dict create]
+    dict for {name pin} $::clock_pins {
+      set inst [[ord::get_db_block] findInst $name]
+      if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+      set gate [gate_above $inst]
+      if {$gate ne "NULL"} {
+        dict lappend gated [$gate getName] $inst
+      }
+    }
+    dict for {gate_name group} $gated {
+      if {[group_offset $group $mean] < -$port_skew_target} {
+        lassign [delay_gate $block [$block findInst $gate_name] $group $pass] added offset
+        puts [format "gates, pass %d: gate %s, %d registers, %d delay buffers, mean offset %.1f ps" \
+          $pass $gate_name [llength $group] $added $offset]
+        set mean [register_mean]
+      }
+    }
+  }
+
   # Early gates
   set early_gates {}
   dict for {name inst} $registers {
@@ -358,7 +422,6 @@ proc align_port_registers {block pass} {
       }
     }
   }
-  set gate_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   foreach gate $early_gates {
     set group {}
     dict for {name inst} $registers {
@@ -366,41 +429,12 @@ proc align_port_registers {block pass} {
         lappend group $inst
       }
     }
-    set offset [group_offset $group $mean]
-    set added 0
-    while {$offset < -$port_skew_target / 2 && $added < 12} {
-      set clock_pin [$gate findITerm CLK]
-      set source_net [$clock_pin getNet]
-      set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_gate_delay_*]]
-      set buffer [odb::dbInst_create $block $gate_master clkbuf_gate_delay_${pass}_$index]
-      set net [odb::dbNet_create $block clknet_gate_delay_${pass}_$index]
-      $net setSigType CLOCK
-      $clock_pin disconnect
-      $clock_pin connect $net
-      [$buffer findITerm A] connect $source_net
-      [$buffer findITerm Y] connect $net
-      lassign [center_of $gate] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr added
-      legalize_tree $block
-      set mean [register_mean]
-      set next [group_offset $group $mean]
-      # One buffer too many is taken out again
-      if {abs($next) > abs($offset)} {
-        $clock_pin disconnect
-        $clock_pin connect $source_net
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        incr added -1
-        set mean [register_mean]
-        break
-      }
-      set offset $next
-    }
+    lassign [delay_gate $block $gate $group $pass] added offset
     puts [format "port registers, pass %d: gate %s, %d port registers, %d delay buffers, mean offset %.1f ps" \
       $pass [$gate getName] [llength $group] $added $offset]
   }
+
+  set mean [register_mean]
 
   # Late registers, grouped by their leaf buffer
   set late_leaves [dict create]

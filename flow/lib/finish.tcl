@@ -34,11 +34,13 @@ foreach scene {SS TT FF} {
   write_spef $build/6_final_$scene.spef
 }
 
+# The SDC goes in after the parasitics, since its port budgets take the register nearest the mean arrival
+# as their reference pin when it is read.
 set ::clock_tree_built 1
-read_sdc constraints/${design}_func.sdc
 foreach scene $corners {
   read_spef -corner $scene $build/6_final_$scene.spef
 }
+read_sdc constraints/${design}_func.sdc
 write_sdc -no_timestamp $build/6_final.sdc
 
 # Reports

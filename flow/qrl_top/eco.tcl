@@ -30,6 +30,11 @@ write_spef $build/5_eco_routed.spef
 foreach scene $corners {
   read_spef -corner $scene $build/5_eco_routed.spef
 }
+
+# The port budgets' reference pin is the register nearest the mean arrival, chosen when the SDC is read,
+# so it is read again over the extracted wires. Chosen without them, it was a register 19.6 ps later at
+# FF, and hold repair left the top's ports 19.6 ps short of what sign-off measures (run 54).
+read_sdc constraints/${design}_func.sdc
 report_corner_slack
 
 # Repair, with the routes held open for the changed nets

@@ -391,6 +391,75 @@ cycles: ``q,q,-`` is two arrivals on the recovering QP and a free cycle, and
      - Fixed. Never reached.
 
 
+Forwarded appends
+-----------------
+
+A third change for M1 forwarded each arrival on a visited QP into the visit's
+release queue as it issued, with the arrival's descriptor in the queue place
+that a pool read would have filled and a small record in the pipeline of where
+the append went, so that its entry could be released from the next cycle on.
+An arrival that found its visit still behind on the list waited at issue, for
+at most 32 cycles, while the visit read ahead. It was built in the RTL and
+bench-tested but not taken in. Run ``debt`` drained QP 401 during the stream
+and found it idle after it, but the probe after the stream took 15 cycles
+against 13, because the intake FIFO had left its bypass behind the tenant
+hold of the 16,000 B descriptor. Every other bench run passed on both levels,
+and the slice synthesized to 31,540 cells against 30,023, about 52.9% start
+utilization against the 53% that the outline allows. A reading of the change
+against the specification alone, before it was kept, found these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 19 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - F1
+     - Forwarding starts only at an arrival that finds a release of its QP
+       queued. With one arrival every two to six cycles each release is
+       offered in a free cycle and leaves on its own, so no arrival ever
+       finds one queued, and the list never empties while the QP is fed.
+     - high
+     - Start when an arrival finds every reported entry read, and keep the
+       last release back for the waiting arrival to merge with.
+     - not run
+     - Open. The change was not taken in.
+   * - F2
+     - An append in flight when the walk reads the QP word writes back
+       before the visit starts, so the visit never hears of it. The next
+       arrival is forwarded behind a stale tail, its release fails its
+       pointer check, and the visit ends without a reinsert, leaving the QP
+       pending on no wheel slot.
+     - high
+     - Count a probe that the visit still owes against being caught up, or
+       report appends to the visit from the walk's read on.
+     - not run
+     - Open. The change was not taken in.
+   * - F3
+     - Held arrivals are never forwarded, and each one makes the next
+       arrival wait seven to eight cycles, which stops the whole slice. With
+       held and plain descriptors alternating on a forwarding QP the slice
+       takes 222 descriptors per 1,000 cycles against the 667 offered.
+     - medium
+     - Forward held arrivals too, or end forwarding without a wait when one
+       issues.
+     - not run
+     - Open. The change was not taken in.
+   * - F4
+     - A forwarded release that issues alone ends forwarding for the visit
+       even when a plain append is still behind it, so the list does not
+       empty and M1 returns for the rest of the visit.
+     - medium
+     - End forwarding only when that release is the last one and no plain
+       append of the QP is in flight or unread.
+     - not run
+     - Open. The change was not taken in.
+
+
 Reading of the RTL against the specification
 ---------------------------------------------
 

@@ -332,13 +332,17 @@ that meets a release of its QP at the issue point merges with it, so a pending
 QP still takes and delivers up to one descriptor a cycle, and the spare cycles
 shorten its list. A newly appended entry can be merged no sooner than seven
 cycles after its own issue, so a QP fed at least once every seven cycles keeps
-a list of about that many cycles' arrivals, and those descriptors leave some
-10 cycles later than on the fast path. The list empties after a pause of about
-seven cycles, and the QP's next arrival takes the fast path again. For example,
+a list of at least that many cycles' arrivals, and those descriptors leave some
+10 cycles later than on the fast path. The list empties once the QP pauses long
+enough for the visit to read it out, and the QP's next arrival then takes the
+fast path again. For example,
 a QP at 4,000 B a tick that went 8,000 B into debt and then receives 64 B
-descriptors at two in three cycles builds a list of about 22 entries while the
-debt is repaid, shortens it by one entry every three cycles to about five, and
-then delivers all 667 descriptors per 1,000 cycles.
+descriptors at two in three cycles builds a list while the debt is repaid and
+then delivers all 667 descriptors per 1,000 cycles. Its list does not shorten
+while it is fed: the appends write the pool in two cycles of every three, and a
+chained read that meets a write in its bank waits a cycle, so the visit reads
+entries no faster than they arrive. In run ``debt`` the QP has up to 56
+descriptors outstanding, and its list empties only once the stream ends.
 
 Two limits remain. When every cycle of a slice carries an arrival, the
 releases of a pending QP can only ride merges, one for each of its own

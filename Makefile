@@ -198,9 +198,16 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.stamp
 eco-slice: $(S)/5_eco.odb
 eco-top: $(T)/5_eco.odb
 
-# Fill, final database, netlist, parasitics, SDC and abstract, from the ECO's database. ROUTED_<level>=5_route
-# finishes the routed database as it is.
-ROUTED_qrl_slice ?= 5_eco
+# Slew repair on the routed wires by each driver's SLVT flavor, which keeps its footprint and wires
+$(BUILD)/%/5_vt.stamp: $(BUILD)/%/5_eco.odb FORCE
+	@$(STAMP) $@ $< flow/lib/eco_vt.tcl flow/lib/extract.tcl $(TIMED_INPUTS)
+
+$(BUILD)/%/5_vt.odb: $(BUILD)/%/5_vt.stamp
+	$(STAGE_ENV) $(OPENROAD) flow/lib/eco_vt.tcl 2>&1 | tee $(BUILD)/$*/5_vt.log
+
+# Fill, final database, netlist, parasitics, SDC and abstract, from the last routed stage: the slice's slew
+# repair after its ECO, and the top's ECO. ROUTED_<level>=5_route finishes the routed database as it is.
+ROUTED_qrl_slice ?= 5_vt
 ROUTED_qrl_top ?= 5_eco
 
 $(BUILD)/%/6_final.stamp: FORCE

@@ -97,51 +97,6 @@ foreach net [$block getNets] {
 detailed_route -output_drc $build/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
 write_db $build/5_eco.odb
 
-# Run 53's route from the guides ended with three M4 violations at state banks' pins, which the router
-# could not clear in 60 passes: on a 0.024 um pin 0.1 um from the bank's obstruction, its extension
-# reached the obstruction. The nets named in the report are routed again on their own, and the result
-# is kept only if it has fewer violations.
-proc drc_report_nets {path} {
-  set names {}
-  set channel [open $path]
-  foreach line [split [read $channel] \n] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS} && $name ni $names} {
-        lappend names $name
-      }
-    }
-  }
-  close $channel
-  return $names
-}
-
-proc drc_report_count {path} {
-  set channel [open $path]
-  set count [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-
-set violations [drc_report_count $build/5_eco.drc.rpt]
-if {$violations > 0} {
-  file copy -force $build/5_eco.drc.rpt $build/5_eco.first.drc.rpt
-  set names [drc_report_nets $build/5_eco.drc.rpt]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: $violations violations on [llength $names] nets, which are routed again"
-  detailed_route -output_drc $build/5_eco.drc.rpt -droute_end_iter 16 -verbose 1
-  set again [drc_report_count $build/5_eco.drc.rpt]
-  puts "eco: $again violations after the second route, against $violations"
-  if {$again < $violations} {
-    write_db $build/5_eco.odb
-  } else {
-    file copy -force $build/5_eco.first.drc.rpt $build/5_eco.drc.rpt
-  }
-}
 
 report_vt_share $block
 report_design_area

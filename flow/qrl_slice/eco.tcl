@@ -97,7 +97,6 @@ foreach net [$block getNets] {
 detailed_route -output_drc $build/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
 write_db $build/5_eco.odb
 
-
 report_vt_share $block
 report_design_area
 stage_done eco

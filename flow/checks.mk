@@ -188,11 +188,23 @@ checks:
 	[ $$failed -eq 0 ]
 
 # Full sign-off: every level rebuilt from a clean build folder to GDS through its ECO, then signoff on each and
-# the own checks, which all run even after a failure
+# the own checks, which all run even after a failure. The two levels are built side by side, the top on the slice
+# views in the checkout; once the slice is finished its views are written again, and where they differ from the
+# ones the top was built on, the top is built again on the new ones before it is signed off.
 signoff:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory finish-slice
+	mkdir -p $(T)
+	sha256sum $(SLICE_VIEWS) > $(T)/built_on_views.sha256
+	@status=0; \
+	$(MAKE) --no-print-directory finish-slice > $(BUILD)/signoff_slice_chain.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory SLICE_VIEWS_FROM=committed $(T)/6_final.odb > $(BUILD)/signoff_top_chain.log 2>&1 & top=$$!; \
+	wait $$slice || { status=1; echo "signoff: the slice's build failed ($(BUILD)/signoff_slice_chain.log)" >&2; }; \
+	wait $$top || { status=1; echo "signoff: the top's build failed ($(BUILD)/signoff_top_chain.log)" >&2; }; \
+	[ $$status -eq 0 ]
 	$(MAKE) --no-print-directory views-slice
+	@if sha256sum --quiet -c $(T)/built_on_views.sha256; then \
+	  echo "signoff: the rebuilt slice's views are the ones the top was built on"; \
+	else echo "signoff: the rebuilt slice's views differ from the ones the top was built on; the top is built again"; fi
 	$(MAKE) --no-print-directory finish-top
 	@failed=0; \
 	for step in signoff-slice signoff-top checks; do \

@@ -77,6 +77,13 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 54     qrl_top    5_route         -84.5     -1,139      -27.6      6         0       74,295     top_route_6.rst
 54     qrl_top    6_final         -8.3      -8          -23.6      6         0       74,435     top_route_6.rst
 54b    qrl_top    5_1_grt         -91.6     -1,368      -18.5      3         n/a     n/a        top_route_6.rst
+55     qrl_top    4_cts           -55.0     -866        +6.0       n/a       n/a     n/a        top_route_7.rst
+55     qrl_top    5_1_grt         -81.1     -1,542      -45.4      5         n/a     n/a        top_route_7.rst
+55b    qrl_top    4_cts           -29.4     -261        +5.8       n/a       n/a     n/a        top_route_7.rst
+55b    qrl_top    5_1_grt         -78.6     -1,633      -17.8      1         n/a     n/a        top_route_7.rst
+55b    qrl_top    5_route         n/a       n/a         n/a        1         0       n/a        top_route_7.rst
+55b    qrl_top    5_eco           lost      n/a         n/a        n/a       n/a     n/a        top_route_7.rst
+56     qrl_slice  6_final         +37.6     0           +1.7       0         3       9,214      slice_route_9.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Runs 14 to 17 compare the stock ABC script with the delay mapping on the RTL of commit 9a6a313, and

@@ -86,3 +86,19 @@ Hold repair in run 54's ECO had also stopped at the first west station flop of t
 iterations, since the bus's west pieces are don't-touch, and so repaired nothing behind it. The ECO now
 opens those pieces for hold repair alone and moves each delay cell that it puts on one to the flop that
 it feeds. In run 55b the ECO's hold repair reached its 12 ps margin (354 hold buffers).
+
+Where run 55b stopped
+---------------------
+
+Run 55b routed with no violations and went on into its ECO, whose repair reached these figures on the
+extracted wires at SS and FF before its route from the guides::
+
+    before repair   setup -129.6 ps (TNS -3,717 ps)   hold -50.7 ps at SS, -36.1 ps at FF
+    after repair    setup -18.7 ps (estimate)         hold +12.0 ps (354 hold buffers)
+
+The machine that ran it was replaced while the ECO's detailed route was in its second pass, and its
+build folder was lost with it, so run 55b has no routed ECO database, no sign-off run and no flat run.
+Its figures after repair are the repair's own estimate on the pre-route wires, not a routed result.
+The ECO's log also reported 576 delay cells on the passing bus's west pieces, a count that we did not
+trace before the run was lost. Run 57 rebuilds both levels from an empty build folder on the flow of
+this record, with the ECO reading its SDC after the parasitics.

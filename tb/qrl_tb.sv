@@ -1160,6 +1160,30 @@ module qrl_tb;
       end
       cycles(64);
     end
+
+    // The first of two ops on one QP in consecutive cycles hands its tokens over one rate later when a tick falls
+    // between them, capped at the burst. On the QP whose rate is above its burst the cap is all that keeps the read
+    // at the burst. A held descriptor keeps the QP pending for two ticks, so the arrival is appended and nothing is
+    // charged. Attempts 97 cycles apart put the tick at every point of the pair once.
+    begin
+      longint start;
+      int tags[16];
+      start = cycle + 16;
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        while (cycle < start + attempt * 97) @(negedge clk);
+        void'(send(56, 108, 144));
+        void'(send(48, 108, 0, 0, 0, 10 * 16));
+        void'(send(48, 109, 0));
+        tags[attempt] = request(2, 2, 48, 0);
+      end
+      drain(2000, "reads behind an appended arrival");
+      foreach (tags[attempt]) begin
+        if (answers.exists(tags[attempt]) && read_tokens(tags[attempt], 18) != 128) begin
+          fail($sformatf("qp 48 tokens %0d right behind an appended arrival in attempt %0d, expected the burst of 128",
+                         read_tokens(tags[attempt], 18), attempt));
+        end
+      end
+    end
   endtask
 
   // Configuration while descriptors flow

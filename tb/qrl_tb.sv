@@ -891,6 +891,37 @@ module qrl_tb;
       fail($sformatf("one QP for longer than a sweep period moved %0d in and %0d out per 1,000 cycles", in_rate, out_rate));
     end
     drain(2000, "single QP");
+
+    // Arrivals at one a cycle on eight QPs of one state bank in turn keep that bank's ports busy, so the slice sweep
+    // falls one refill behind at each tick. Once it owes 256 it takes its cycles ahead of the arrivals, and the stream
+    // slows from then on. One tenant throughout lets the tenant sweep use the slots of the tenant bypass.
+    begin
+      int stream[$];
+      int slowed;
+      longint ticks;
+      default_max_latency = 0;
+      for (int index = 0; index < 5200; index++) begin
+        stream.push_back(send(16 * (8 + index % 8) + 9, 42, 64));
+      end
+      drain(12000, "one state bank in turn");
+      slowed = -1;
+      foreach (stream[index]) begin
+        if (slowed < 0 && deliver_cycle_of.exists(stream[index])
+            && deliver_cycle_of[stream[index]] - accept_cycle_of[stream[index]] > 13) begin
+          slowed = index;
+        end
+      end
+      if (slowed < 0) begin
+        fail("arrivals on one state bank for 5,200 cycles were never slowed by the slice sweep");
+      end else begin
+        ticks = (accept_cycle_of[stream[slowed]] - accept_cycle_of[stream[0]]) / 16;
+        $display("FIGURE sweep_priority_ticks %0d", ticks);
+        if (ticks < 240 || ticks > 264) begin
+          fail($sformatf("arrivals on one state bank were first slowed %0d ticks into the stream, expected about 256",
+                         ticks));
+        end
+      end
+    end
   endtask
 
   // Mantissa 16 + variant, shifts 0 to 10 spread over the variants, bursts of about 40 ticks

@@ -1597,6 +1597,45 @@ module qrl_tb;
     if (read_tokens(tags[4], 27) != BURST_DEFAULT * 128) fail("tenant tokens not full after reset");
     if (read_tokens(tags[5], 18) != BURST_DEFAULT * 128) fail("qp tokens not full after reset");
 
+    // Charges that meet the sweep of slice 2. After reset the sweep refills one QP word a tick in QP order, so each
+    // attempt charges the five QPs around the one due in its tick, and attempts 65 cycles apart meet the sweep at
+    // every point of its refill. A refill that an arrival passes between its read and its write is dropped, so at a
+    // rate of 1 every charge shows in the tokens.
+    apply_reset(8, 0);
+    wait_init();
+    set_profile(2, 0, 1, BURST_DEFAULT);
+    begin
+      longint start;
+      int charges[80];
+      int due;
+      foreach (charges[number]) charges[number] = 0;
+      start = init_end_cycle + 4 * 64;
+      for (int attempt = 0; attempt < 64; attempt++) begin
+        while (cycle < start + attempt * 65) @(negedge clk);
+        due = int'((cycle - init_end_cycle) / 64);
+        for (int number = due - 2; number <= due + 2; number++) begin
+          if (number >= 0 && number < 80) begin
+            void'(send(4 * number + 2, 200 + number % 32, 1024));
+            charges[number]++;
+          end
+        end
+      end
+      drain(2000, "charges beside the sweep");
+      foreach (charges[number]) begin
+        token_tags[number] = charges[number] > 0 ? request(2, 2, 4 * number + 2, 0) : 0;
+      end
+      drain(2000, "tokens after charges beside the sweep");
+      foreach (charges[number]) begin
+        longint expected;
+        expected = longint'(BURST_DEFAULT) * 128 - longint'(charges[number]) * 1024 * 8;
+        if (charges[number] > 0 && (read_tokens(token_tags[number], 18) < expected
+                                    || read_tokens(token_tags[number], 18) > expected + 100)) begin
+          fail($sformatf("qp %0d tokens %0d after %0d charges of 1,024 bytes beside the sweep at a rate of 1, expected %0d",
+                         4 * number + 2, read_tokens(token_tags[number], 18), charges[number], expected));
+        end
+      end
+    end
+
     // First appends after reset on two QPs of one slice in consecutive cycles
     apply_reset(8, 0);
     wait_init();

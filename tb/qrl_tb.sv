@@ -1198,20 +1198,20 @@ module qrl_tb;
     // charged. Attempts 97 cycles apart put the tick at every point of the pair once.
     begin
       longint start;
-      int tags[16];
+      int reads[16];
       start = cycle + 16;
       for (int attempt = 0; attempt < 16; attempt++) begin
         while (cycle < start + attempt * 97) @(negedge clk);
         void'(send(56, 108, 144));
         void'(send(48, 108, 0, 0, 0, 10 * 16));
         void'(send(48, 109, 0));
-        tags[attempt] = request(2, 2, 48, 0);
+        reads[attempt] = request(2, 2, 48, 0);
       end
       drain(2000, "reads behind an appended arrival");
-      foreach (tags[attempt]) begin
-        if (answers.exists(tags[attempt]) && read_tokens(tags[attempt], 18) != 128) begin
+      foreach (reads[attempt]) begin
+        if (answers.exists(reads[attempt]) && read_tokens(reads[attempt], 18) != 128) begin
           fail($sformatf("qp 48 tokens %0d right behind an appended arrival in attempt %0d, expected the burst of 128",
-                         read_tokens(tags[attempt], 18), attempt));
+                         read_tokens(reads[attempt], 18), attempt));
         end
       end
     end

@@ -914,7 +914,7 @@ module qrl_tb;
       if (slowed < 0) begin
         fail("arrivals on one state bank for 5,200 cycles were never slowed by the slice sweep");
       end else begin
-        ticks = (accept_cycle_of[stream[slowed]] - accept_cycle_of[stream[0]]) / 16;
+        ticks = (accept_cycle_of[stream[slowed]] - accept_cycle_of[stream[0]]) / model.prescaler;
         $display("FIGURE sweep_priority_ticks %0d", ticks);
         if (ticks < 240 || ticks > 264) begin
           fail($sformatf("arrivals on one state bank were first slowed %0d ticks into the stream, expected about 256",
@@ -1609,10 +1609,10 @@ module qrl_tb;
       int charges[80];
       int due;
       foreach (charges[number]) charges[number] = 0;
-      start = init_end_cycle + 4 * 64;
+      start = init_end_cycle + 4 * PRESCALER_DEFAULT;
       for (int attempt = 0; attempt < 64; attempt++) begin
         while (cycle < start + attempt * 65) @(negedge clk);
-        due = int'((cycle - init_end_cycle) / 64);
+        due = int'((cycle - init_end_cycle) / PRESCALER_DEFAULT);
         for (int number = due - 2; number <= due + 2; number++) begin
           if (number >= 0 && number < 80) begin
             void'(send(4 * number + 2, 200 + number % 32, 1024));

@@ -37,13 +37,11 @@ foreach scene $corners {
 read_sdc constraints/${design}_func.sdc
 report_corner_slack
 
-# Repair, with the routes held open for the changed nets
-set before [net_signatures $block]
+# Repair
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 
 # New nets are timed on placement estimates, as in the slice's ECO, with the extracted wires read again
 # over every other net.
@@ -99,8 +97,7 @@ foreach net $pass_wires {
 }
 puts "eco: $moved delay cells on the passing bus's west pieces, beside their flops"
 
-# Cells that the repair left alone are locked while the new and resized ones are legalized, so that
-# their routed nets stay as they are.
+# Cells that the repair left alone are locked while the new and resized ones are legalized
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -116,14 +113,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-destroy_changed_wires $block $before
-# FastRoute gives M6 about three tracks a tile over the slices, so the top's own route runs on CUGR and the
-# incremental route of the changed nets must accept the congestion that FastRoute sees there.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/5_eco.congestion.rpt
-
-# Every signal wire is made again from the guides. With the unchanged nets' wires kept, the router's first
-# pass on the frozen slice reported 592,359 violations after a repair that changed 168 nets, against
-# 10,847 for the whole slice routed from its guides.
+# Every signal wire is made again, from a new global route of the whole top on CUGR, as in the global route
+# stage. The incremental route of the changed nets runs on FastRoute, which sees M6 over the slices as nearly
+# full, and in run 57 it sent the passing bus's west pieces, which hold repair had changed, round the slices
+# (median 283 um against a straight 180 um, worst 699 um and 120 fF, setup -340.9 ps at SS after the route).
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
@@ -131,6 +124,8 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
+global_route {*}$global_router_options -congestion_iterations 50 -congestion_report_file $build/5_eco.congestion.rpt \
+  -verbose
 
 # Detailed route
 detailed_route -output_drc $build/5_eco.drc.rpt -droute_end_iter 64 -verbose 1

@@ -84,6 +84,10 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 55b    qrl_top    5_route         n/a       n/a         n/a        1         0       n/a        top_route_7.rst
 55b    qrl_top    5_eco           lost      n/a         n/a        n/a       n/a     n/a        top_route_7.rst
 56     qrl_slice  6_final         +37.6     0           +1.7       0         3       9,214      slice_route_9.rst
+57     qrl_slice  4_cts           +18.6     0           +2.4       n/a       n/a     9,140      slice_route_10.rst
+57     qrl_slice  5_1_grt         -31.0     -52         -55.4      0         n/a     9,142      slice_route_10.rst
+57     qrl_slice  5_route         n/a       n/a         n/a        0         2       9,142      slice_route_10.rst
+57     qrl_slice  6_final         +32.7     0           +6.1       0         0       9,215      slice_route_10.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Runs 14 to 17 compare the stock ABC script with the delay mapping on the RTL of commit 9a6a313, and

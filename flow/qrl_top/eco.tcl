@@ -124,12 +124,23 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-global_route {*}$global_router_options -congestion_iterations 50 -congestion_report_file $build/5_eco.congestion.rpt \
-  -verbose
+write_db $build/5_eco_placed.odb
 
-# Detailed route
-detailed_route -output_drc $build/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
-write_db $build/5_eco.odb
+# Both routes run in a session of their own. In this one, after repair, CUGR finished with no overflow and
+# then stopped on a net that it had left without guides (GRT-0076, run 59), and the same route of the
+# unrepaired top in a fresh session did not.
+exec openroad -no_init -threads $::env(THREADS) -exit /dev/stdin >@ stdout 2>@ stderr << "
+  source flow/$design/setup.tcl
+  read_db $build/5_eco_placed.odb
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4-$top_layer 0.05
+  global_route $global_router_options -congestion_iterations 50 \\
+    -congestion_report_file $build/5_eco.congestion.rpt -verbose
+  detailed_route -output_drc $build/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
+  write_db $build/5_eco.odb
+"
 
 report_vt_share $block
 report_design_area

@@ -126,13 +126,14 @@ foreach net [$block getNets] {
 }
 write_db $build/5_eco_placed.odb
 
-# Both routes run in a session of their own. In this one, after repair, CUGR finished with no overflow and
-# then stopped on a net that it had left without guides (GRT-0076, run 59), and the same route of the
-# unrepaired top in a fresh session did not.
+# The routed database keeps the detailed router's pin access points, which the new cells lack, and CUGR
+# left every net to such a cell without guides (GRT-0076 in run 59), so the access points are made again
+# before it routes. Both routes run in a session of their own.
 exec openroad -no_init -threads $::env(THREADS) -exit /dev/stdin >@ stdout 2>@ stderr << "
   source flow/$design/setup.tcl
   read_db $build/5_eco_placed.odb
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  pin_access
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M3 0.25
   set_global_routing_layer_adjustment M4-$top_layer 0.05

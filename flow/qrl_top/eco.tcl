@@ -126,9 +126,9 @@ foreach net [$block getNets] {
 }
 write_db $build/5_eco_placed.odb
 
-# The routed database keeps the detailed router's pin access points, which the new cells lack, and CUGR
-# left every net to such a cell without guides (GRT-0076 in run 59), so the access points are made again
-# before it routes. Both routes run in a session of their own.
+# The routed database keeps the detailed router's pin access points, which the new cells lack. Without new
+# ones CUGR stopped on nets to those cells that it had left without guides (GRT-0076 in run 59), so the
+# access points are made again before it routes. Both routes run in a session of their own.
 exec openroad -no_init -threads $::env(THREADS) -exit /dev/stdin >@ stdout 2>@ stderr << "
   source flow/$design/setup.tcl
   read_db $build/5_eco_placed.odb

@@ -125,14 +125,14 @@ with the clock at the parser and the DMA engine. The Liberty's
 for this. On the routed top of run 38 (earlier RTL and outline) the mean
 arrival over the top's registers was 456.8 ps at SS and 286.1 ps at FF from the
 pin, an estimate. The top's tree taps each slice early by the slice's mean flop
-latency (277.7 ps at SS for run 53). In the flat run on runs 53 and 54 the
+latency (275.9 ps at SS for run 57). In the flat run on runs 53 and 54 the
 top's registers arrive 18.6 ps before the mean of all registers and each
 slice's within 9.1 ps of it, where a tap by the Liberty's
 ``max_clock_tree_path`` had put the top's 84.6 ps after it (runs 48 and 50).
 Inside the top, 66 of its 1,294 port registers still lie outside the 56 ps
 window at SS (worst 124.5 ps, the intake's write-data registers), because some
 of the gated subtrees arrive early (``runs/top_route_6.rst``). The slice's own
-port registers lie within 42.8 ps of its mean (run 53).
+port registers lie within 36.3 ps of its mean (run 57).
 
 Port budgets
 ------------
@@ -272,8 +272,8 @@ SRAM power, fakeram7_256x32       2.5 mW each, 4 in the block                   
 SRAM power, fakeregfile_128x64    3.5 mW each, 20 in the block                     estimate
 SRAM power in all                 144 mW                                           estimate
 block power on the workload, TT   186.6 mW (earlier RTL)                           run 38, estimate
-slice power on the workload, TT   39.1 mW                                          run 53, estimate
-slice drop, VDD and VSS           0.56% and 0.65%, within its share                run 53, estimate
+slice power on the workload, TT   39.1 mW                                          run 57, estimate
+slice drop, VDD and VSS           0.47% and 0.65%, within its share                run 57, estimate
 top drop, VDD and VSS             1.91% and 1.78%, within its share                run 54, estimate
 slice and top drop summed         2.47% on VDD and 2.43% on VSS, against 3%        runs 53, 54
 ================================  ===============================================  ============

@@ -1,0 +1,80 @@
+Top rebuilt from an empty build folder, and the ECO's route
+===========================================================
+
+Run 57 is ``make signoff`` at commit 53b29d1 from an empty build folder at 8 threads
+(``runs/slice_route_10.rst`` has the slice). It built the top on the slice views in the checkout, which
+were run 53's, while the slice was rebuilt beside it. The top's flow is that of run 55b, with the ECO
+reading its SDC after the parasitics.
+
+The tree stage and global route gave run 55b's figures to the tenth of a picosecond (setup -29.4 ps at the
+tree, overflow 1 and setup -78.6 ps at the global route, hold -17.8 ps at FF), and the detailed route
+ended with no violations. The ECO's repair also matched run 55b's: -129.6 ps of setup and -36.1 ps of
+hold at FF on the extracted wires before it, and 354 hold buffers. The finish stage then read::
+
+    corner SS: setup WNS -340.9 TNS -11023.0, hold WNS -16.2
+    corner FF: setup WNS -226.5 TNS -868.2, hold WNS -12.5
+
+Setup missed at FF is a wire, not a path. The worst path ran from ``pass_in_data[195]`` through its pin
+buffer to the hold buffer in front of the west station flop::
+
+     1  119.6   36.9   33.4 1018.9 v pass_in_buffer_195/Y (BUFx6f_ASAP7_75t_L)
+              1782.9  597.3 1616.2 v hold7178/A (BUFx2_ASAP7_75t_L)
+
+The buffer sits at the west pin (x 1.2 um) and the hold buffer 3 um from its flop (x 184 um), as the ECO
+puts them, but the wire between them ran 699 um, out to y 39 um and y 189 um over the slices. Over all 576
+west pieces the routed length had a median of 283 um against a straight 180 um, and 268 of them were over
+300 um. Run 54's ECO had left these pieces alone, since they are don't-touch, and they kept the guides of
+the global route stage. Since run 55b the ECO opens them for hold repair, so their nets change, and the
+ECO's incremental global route made new guides for every changed net. That route runs on FastRoute, which
+sees M6 over the slices as nearly full (the reason the top's own global route runs on CUGR), and with
+``-allow_congestion`` it sent the west pieces round the congestion that it saw. The intake's
+``desc_in_data`` inputs went the same way (``input50`` to ``hold7592``, 94.2 fF).
+
+The ECO now routes the whole top again on CUGR after its repair, as the global route stage does, and the
+detailed route follows from those guides. In the repairing session CUGR finished with no overflow and
+then stopped on a net that it had left without guides::
+
+    Total wire overflow:   0
+    [ERROR GRT-0076] Net _00055_ does not have route guides.
+
+The same route of the unrepaired top in a fresh session finished with the guides in place, so the ECO
+writes its repaired, unrouted database and runs both routes in an openroad session of their own.
+
+The top built again
+-------------------
+
+The rebuilt slice's views differed from run 53's (``runs/slice_route_10.rst``), so ``make signoff`` built
+the top again on them from its placement:
+
+=============================  ==================  ==================
+item                           on run 53's views   on run 57's views
+=============================  ==================  ==================
+setup after the tree (SS)      -29.4 ps            -35.6 ps
+hold after the tree (FF)       +5.8 ps             +5.8 ps
+global route overflow          1                   6
+setup at global route (SS)     -78.6 ps            -65.4 ps
+hold at global route (FF)      -17.8 ps            -12.8 ps
+detailed route violations      0                   0
+=============================  ==================  ==================
+
+Its ECO had started with the old script when we stopped ``make signoff``, since the first build had shown
+the fault. Run 59 took this routed top through the new ECO stage.
+
+Run 59
+------
+
+Run 59 is that routed top through the ECO stage of commit 2567e57, which routes the whole top again on
+CUGR after repair. The repair saw -91.8 ps of setup at SS and -49.7 ps of hold at SS (-30.4 ps at FF) on
+the extracted wires of the route, all 576 worst hold endpoints at the west station's flops, and ended
+at -16.9 ps of setup on its own estimate and +12.0 ps of hold. Hold repair put one delay cell on every
+west piece (576) and 143 hold buffers elsewhere. CUGR's new route had an overflow of 53, and the detailed
+route ended with no violations. The finish stage read::
+
+    corner SS: setup WNS -130.2 TNS -3210.5, hold WNS -38.2
+    corner FF: setup WNS 237.5 TNS 0.0, hold WNS -26.0
+
+The west pieces now run straight, and the worst paths are the tenant stage's refill sums again
+(``u_tenant.full_reach[19]`` to ``u_tenant.store_word[47]``), worse than the -91.8 ps that the earlier
+route gave before any repair. CUGR in the ECO's route session had no timing loaded, so it gave no net priority::
+
+    [WARNING GRT-0300] Timing is not available, setting critical nets percentage to 0.

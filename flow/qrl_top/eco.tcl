@@ -128,10 +128,18 @@ write_db $build/5_eco_placed.odb
 
 # The routed database keeps the detailed router's pin access points, which the new cells lack. Without new
 # ones CUGR stopped on nets to those cells that it had left without guides (GRT-0076 in run 59), so the
-# access points are made again before it routes. Both routes run in a session of their own.
+# access points are made again before it routes. Both routes run in a session of their own, with the
+# libraries and constraints read, since CUGR without timing gives no net priority and the tenant stage's
+# paths came out at -130.2 ps (run 59).
 exec openroad -no_init -threads $::env(THREADS) -exit /dev/stdin >@ stdout 2>@ stderr << "
+  source flow/lib/util.tcl
   source flow/$design/setup.tcl
+  suppress_message STA 1212
+  source flow/lib/libraries.tcl
   read_db $build/5_eco_placed.odb
+  set ::clock_tree_built 1
+  read_sdc constraints/${design}_func.sdc
+  source flow/lib/rc.tcl
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   pin_access
   set_global_routing_layer_adjustment M2 0.5

@@ -125,13 +125,13 @@ with the clock at the parser and the DMA engine. The Liberty's
 for this. On the routed top of run 38 (earlier RTL and outline) the mean
 arrival over the top's registers was 456.8 ps at SS and 286.1 ps at FF from the
 pin, an estimate. The top's tree taps each slice early by the slice's mean flop
-latency (275.9 ps at SS for run 57). In the flat run on runs 53 and 54 the
-top's registers arrive 18.6 ps before the mean of all registers and each
-slice's within 9.1 ps of it, where a tap by the Liberty's
+latency (275.9 ps at SS for run 57). In the flat run on runs 57 and 61 the
+top's registers arrive 11.0 ps before the mean of all registers at SS and each
+slice's within 3.7 ps of it, where a tap by the Liberty's
 ``max_clock_tree_path`` had put the top's 84.6 ps after it (runs 48 and 50).
-Inside the top, 66 of its 1,294 port registers still lie outside the 56 ps
-window at SS (worst 124.5 ps, the intake's write-data registers), because some
-of the gated subtrees arrive early (``runs/top_route_6.rst``). The slice's own
+In the top's whole sign-off run of run 61 every port register lies within the
+56 ps window at every corner, and in the flat run the top's port registers lie
+within 52.1 ps of the mean of all registers at SS. The slice's own
 port registers lie within 36.3 ps of its mean (run 57).
 
 Port budgets
@@ -323,21 +323,21 @@ Open items
 
 The items below are open in the sign-off configuration, or in the run records
 where the configuration has no row for them yet. The rows come from the whole
-sign-off runs of the slice of run 53 and the top of run 54, both after their ECO
+sign-off runs of the slice of run 57 and the top of run 61, both after their ECO
 stages, and from the flat run on the two.
 
 =================================  ==========================================================  ========
 item                               state                                                       run
 =================================  ==========================================================  ========
-whole rebuild and sign-off         ``make signoff`` has not been run                           n/a
-top timing                         setup -8.3 ps at SS on one path, hold -23.6 ps at FF on      54
-                                   306 endpoints from the input ports
-top clocks                         66 port registers outside the 56 ps window (124.5 ps),      54
-                                   the intake's write-data registers
-slice slew                         one pin over 320 ps at SS (329.6 ps)                        53
-slice routing                      three M4 violations at state banks' pin edges, left by      53
-                                   the ECO's route
-flat timing                        fails at SS (76 items) and FF (163)                         53, 54
+whole rebuild and sign-off         ``make signoff`` ran at an earlier commit and was stopped    57
+                                   after the top's route; not run end to end since
+top timing                         setup -51.2 ps at SS on 35 endpoints in the tenant stage,   61
+                                   hold -27.3 ps at FF on 178 endpoints from the input ports
+top slew                           13 pins over 320 ps at SS (496.7 ps), delay cells at the    61
+                                   far end of the passing bus's west pieces
+top static drop                    2.73% on VDD and 2.94% on VSS against its 2.2% share        61
+slice slew                         one pin over 320 ps at SS (332.1 ps)                        57
+flat timing                        fails at SS (9 items) and FF (193)                          57, 61
 ECO keeping the routed wires       does not finish, so the ECO routes every net again          on 37
 debt recovery                      the recovering QP's list does not drain while it is fed,    bench
                                    in the bench and in gate-level simulation
@@ -349,9 +349,8 @@ Both ECO stages repair with margins of 20% on slew and capacitance, 40 ps on
 setup and 12 ps on hold, and time the nets that they make on the placement
 estimate, so that the route after the repair has room. Without the margins the
 route undid the repair (run 49), and without the estimate the repair put small
-repeaters on long wires (run 48). The flat run's items are the top's port
-registers behind early clock gates, the slices' ``scan_out`` setup budgets and
-hold budgets at the slices' inputs at FF (``runs/flat_timing_3.rst``).
-
-The top's port registers and its hold will change when its tree is rebuilt, so
-the figures above can still change.
+repeaters on long wires (run 48). The top's ECO then routes the whole top again
+on CUGR with timing loaded, since FastRoute's incremental route of the changed
+nets sent the passing bus round the slices (run 57). The flat run's items are
+the top's own setup, the slices' ``scan_out`` setup budgets and hold budgets at
+the slices' inputs at FF (``runs/top_route_8.rst``).

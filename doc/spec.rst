@@ -653,10 +653,13 @@ port register window   56 ps either side of the mean (5% of the period)
 Port budgets count from the mean clock arrival at the top's registers, so the
 common tree latency cancels. Every port register must be clocked within 56 ps
 of that mean, which the sign-off check takes as 5% of the period. The slice of
-run 53 holds every port register within 42.8 ps of its mean. The routed top of
-run 54 has 66 of its 1,294 port registers outside the window at SS (worst
-124.5 ps), the intake's write-data registers, which hang on gated subtrees that
-CTS left early.
+run 57 holds every port register within 36.3 ps of its mean. CTS builds the
+top's gated and ungated flops as separate trees and left some gated subtrees
+over 100 ps early (run 54), so the top's tree stage brings each clock gate's
+flops near the mean arrival with delay buffers in front of the early gates,
+and then moves late port registers onto buffers of their own further up their
+branch. The routed top of run 61 holds every port register within the window
+at every corner.
 
 Every slice port is registered inside the slice, and every net from the top
 into a slice starts at a top register, so each crossing gets nearly a whole

@@ -88,7 +88,21 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 57     qrl_slice  5_1_grt         -31.0     -52         -55.4      0         n/a     9,142      slice_route_10.rst
 57     qrl_slice  5_route         n/a       n/a         n/a        0         2       9,142      slice_route_10.rst
 57     qrl_slice  6_final         +32.7     0           +6.1       0         0       9,215      slice_route_10.rst
+57     qrl_top    4_cts           -29.4     -261        +5.8       n/a       n/a     n/a        top_route_8.rst
+57     qrl_top    5_1_grt         -78.6     -1,633      -17.8      1         n/a     n/a        top_route_8.rst
+57     qrl_top    5_route         n/a       n/a         n/a        1         0       n/a        top_route_8.rst
+57     qrl_top    6_final         -340.9    -11,023     -12.5      1         0       74,445     top_route_8.rst
+57b    qrl_top    4_cts           -35.6     -375        +5.8       n/a       n/a     74,278     top_route_8.rst
+57b    qrl_top    5_1_grt         -65.4     -1,354      -12.8      6         n/a     74,278     top_route_8.rst
+57b    qrl_top    5_route         n/a       n/a         n/a        6         0       74,278     top_route_8.rst
+58     qrl_slice  5_eco           stopped   n/a         n/a        n/a       n/a     n/a        slice_route_10.rst
+59     qrl_top    6_final         -130.2    -3,211      -26.0      53        0       74,459     top_route_8.rst
+61     qrl_top    6_final         -51.2     -713        -27.2      34        0       74,459     top_route_8.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
+
+Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's. Runs 59 and 61
+start from run 57b's detailed route and change only the ECO stage, so their overflow is that of the
+ECO's own global route.
 
 Runs 14 to 17 compare the stock ABC script with the delay mapping on the RTL of commit 9a6a313, and
 runs 18 to 20 are the last steps of the RTL work on each level (the slice on the stock script, the top on
@@ -163,7 +177,7 @@ top) draws a final database. Each unit is drawn in its own colour: in the top th
 tenant stage (yellow), dispatch (cyan), the merge (magenta) and the passing-bus stations with their pin
 buffers (red); in the slice the pipeline (green), the profiles (yellow), the visitor (cyan), the wheel
 (magenta), the sweep (red), the allocator and delay (dark green) and the output queue (purple). The
-pictures in this folder are of run 53's slice and run 54's top; the placed ones are older.
+pictures in this folder are of run 57's slice and run 61's top; the placed ones are older.
 
 Early sign-off
 --------------

@@ -78,3 +78,32 @@ The west pieces now run straight, and the worst paths are the tenant stage's ref
 route gave before any repair. CUGR in the ECO's route session had no timing loaded, so it gave no net priority::
 
     [WARNING GRT-0300] Timing is not available, setting critical nets percentage to 0.
+
+Run 61
+------
+
+Run 61 is the same routed top through the ECO stage with the libraries and constraints read in the route
+session, so that CUGR routes the critical nets first, as the global route stage does. The repair was the
+same as run 59's. CUGR's route had an overflow of 34 against 53, the detailed route ended with no
+violations, and the finish stage read::
+
+    corner SS: setup WNS -51.2 TNS -713.3, hold WNS -39.6
+    corner FF: setup WNS 259.9 TNS 0.0, hold WNS -27.2
+
+=============================  ==========  ==========  ==========  ==========
+item                           run 57      run 59      run 61      run 54
+=============================  ==========  ==========  ==========  ==========
+ECO global route               FastRoute   CUGR        CUGR,       FastRoute
+                               of changed  without     with        of changed
+                               nets        timing      timing      nets
+setup at SS, final             -340.9 ps   -130.2 ps   -51.2 ps    -8.3 ps
+setup TNS at SS                -11,023 ps  -3,211 ps   -713 ps     -8 ps
+hold at FF, final              -12.5 ps    -26.0 ps    -27.2 ps    -23.6 ps
+=============================  ==========  ==========  ==========  ==========
+
+Run 54's figures are from its whole sign-off run, on run 53's slice views and an older tree, and its ECO
+left the passing bus's west pieces alone. The worst setup path of run 61 is still in the tenant stage's
+refill sums (``u_tenant.full_reach[19]`` to ``_26958_``). The worst hold path at FF is
+``scan_in[7]`` into the first flop of its chain, ``u_tenant.refill_carry[19]/SI``, which sign-off reports
+in both modes. The ECO repairs hold with the functional constraints only, which hold ``scan_en`` low, and
+its repair ended at +12.0 ps on its own estimate. We have not traced why the path is left short.

@@ -97,10 +97,11 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 57b    qrl_top    5_route         n/a       n/a         n/a        6         0       74,278     top_route_8.rst
 58     qrl_slice  5_eco           stopped   n/a         n/a        n/a       n/a     n/a        slice_route_10.rst
 59     qrl_top    6_final         -130.2    -3,211      -26.0      53        0       74,459     top_route_8.rst
+60     qrl_top    6_final         -143.9    -728        -27.2      n/a       0       74,459     top_route_8.rst
 61     qrl_top    6_final         -51.2     -713        -27.2      34        0       74,459     top_route_8.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
-Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's. Runs 59 and 61
+Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's. Runs 59 to 61
 start from run 57b's detailed route and change only the ECO stage, so their overflow is that of the
 ECO's own global route.
 

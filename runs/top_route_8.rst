@@ -101,6 +101,12 @@ setup TNS at SS                -11,023 ps  -3,211 ps   -713 ps     -8 ps
 hold at FF, final              -12.5 ps    -26.0 ps    -27.2 ps    -23.6 ps
 =============================  ==========  ==========  ==========  ==========
 
+Run 60 tried a third version beside run 61, from the same route: FastRoute's incremental route as in run
+57, with each changed net taking back the guides of the routed top beside its new ones. Its finish stage
+read -143.9 ps at SS (TNS -728.3 ps) and -47.3 ps of setup at FF. The worst paths were west pieces again,
+``pass_in_buffer_416`` driving 81.3 fF, since with both sets of guides the router was still free to follow
+the detour. It was not taken in.
+
 Run 54's figures are from its whole sign-off run, on run 53's slice views and an older tree, and its ECO
 left the passing bus's west pieces alone. The worst setup path of run 61 is still in the tenant stage's
 refill sums (``u_tenant.full_reach[19]`` to ``_26958_``). The worst hold path at FF is

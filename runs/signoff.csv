@@ -88,6 +88,7 @@ qrl_top,bench_profile_write_span_ticks_min,298
 qrl_top,bench_profile_write_whole_span_qps,6
 qrl_top,bench_single_qp_in_per_kcycle,1000
 qrl_top,bench_single_qp_out_per_kcycle,1000
+qrl_top,bench_sweep_priority_ticks,257
 qrl_top,bench_tenant_freeze_credit_ticks,32
 qrl_top,bench_tenant_freeze_ticks,2080
 qrl_top,bench_wheel_in_per_kcycle,666.7
@@ -109,15 +110,15 @@ qrl_top,bench_wheel_slice1_released_per_tick,10.7
 qrl_top,bench_wheel_slice2_released_per_tick,10.7
 qrl_top,bench_wheel_slice3_released_per_tick,10.7
 qrl_top,bench_wheel_worst_lag_ticks,0
-qrl_top,cell_area_um2,3863.6
+qrl_top,cell_area_um2,3887.03
 qrl_top,core_area_um2,83975
 qrl_top,die_area_um2,85266.8
 qrl_top,excepted_endpoints,0
 qrl_top,exceptions,2
-qrl_top,hold_slack_ns,-0.0326
+qrl_top,hold_slack_ns,-0.040783
 qrl_top,period_ns,1.1198
-qrl_top,power_mw,29.9579
-qrl_top,setup_slack_ns,-0.008272
+qrl_top,power_mw,187.029
+qrl_top,setup_slack_ns,-0.051248
 qrl_top,synth_cells,16745
 qrl_top,timed_endpoints,18420
-qrl_top,wire_length_um,447198
+qrl_top,wire_length_um,456432

@@ -113,3 +113,32 @@ refill sums (``u_tenant.full_reach[19]`` to ``_26958_``). The worst hold path at
 ``scan_in[7]`` into the first flop of its chain, ``u_tenant.refill_carry[19]/SI``, which sign-off reports
 in both modes. The ECO repairs hold with the functional constraints only, which hold ``scan_en`` low, and
 its repair ended at +12.0 ps on its own estimate. We have not traced why the path is left short.
+
+Sign-off and flat run of run 61
+-------------------------------
+
+``signoff run signoff/qrl_top.toml -j 7 --record`` on run 61's top, with run 57's slice GDS merged::
+
+    SIGNOFF FAIL qrl_top (not signed off): 20 passed; failed: ir, clocks, electrical; open: bench,
+    coverage, mutants, gatesim, slack, levels
+
+The clocks group failed only because its pending row had nothing left to cover: every one of the 1,294
+port registers lies within the 56 ps window at every corner (41.1 ps at SS, on an intake write-data
+register), and the clock pins' slew is 51.4 ps against 60 ps. The row is removed. Setup and hold are as
+the finish stage read them. The electrical group has 13 slew pins at SS, the worst ``hold7440/A`` at
+496.7 ps, a delay cell that hold repair put beside its west station flop at the far end of
+``pass_in_wire_294``. The static drop is 2.73% on VDD and 2.94% on VSS against the top's 2.2% share,
+worst at ``u_slice1``'s supply pins, where run 54 read 1.91% and 1.78% with the same grid, SRAM powers
+and slice power (187 mW for the block in both). We have not traced the difference.
+
+The flat run on run 57's slice and run 61's top (``make check-flat``)::
+
+    FLAT TIMING FAIL: 9 items at SS
+    FLAT TIMING FAIL: 193 items at FF
+
+At SS the items are the top's own -51.2 ps and the eight ``scan_out`` setup budgets, missed by 39.0 to
+83.0 ps outside the slice with 191 to 313 ps to spare inside it. At FF they are hold budgets at the
+slices' inputs (``arr_data``, ``rel_data``, ``arr_release``), four ``pass_in_data`` bits by at most 1.4 ps,
+one ``scan_in`` and -16.0 ps inside the flat design. The port budgets themselves are met at SS with
+126.4 ps to spare on the descriptor inputs, 77.6 ps on its outputs and 142.2 and 335.2 ps on the passing
+bus, and the top's registers arrive 11.0 ps before the mean of all registers.

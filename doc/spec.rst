@@ -705,7 +705,7 @@ item                                                               value
 slice cells and macros after scan                                  8,545 um2
 slice core at 52%, taps included, height at 1.46 : 1 on rows       157.84 x 106.11 um
 slice die (1.08 um margin)                                         160.00 x 108.27 um, 17,323 um2
-slice abstract (run 53), obstruction inside the keep-outs         160.002 x 108.27 um
+slice abstract (run 53), obstruction inside keep-outs              160.002 x 108.27 um
 top die height (2 x 2.16 um gap, 2 slices, 10 um channel, rows)    230.85 um
 top die width (1.6 x height, on sites)                             369.360 um
 top die area                                                       85,267 um2

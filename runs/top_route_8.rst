@@ -142,3 +142,9 @@ slices' inputs (``arr_data``, ``rel_data``, ``arr_release``), four ``pass_in_dat
 one ``scan_in`` and -16.0 ps inside the flat design. The port budgets themselves are met at SS with
 126.4 ps to spare on the descriptor inputs, 77.6 ps on its outputs and 142.2 and 335.2 ps on the passing
 bus, and the top's registers arrive 11.0 ps before the mean of all registers.
+
+The project's checks on runs 57 and 61: the scan flush passes through the slice's 2 chains and the top's
+8, the four-state reset check passes on the RTL and on both netlists, and every known-bad case fails as
+it must. The targets check passes on the layouts (outline, aspect, layers, SLVT share, pin sides,
+orientations and channels) and fails on the reports, since the summed static drop is 3.20% on VDD and
+3.58% on VSS against 3%.

@@ -296,9 +296,10 @@ Views
 ``make handoff`` builds the hand-off set into ``build/handoff/`` from the final
 databases of both levels, with a manifest that gives each file's source, stage,
 corner, mode and SHA-256. From an empty build folder it runs the whole flow. It
-has been exercised on the routed slice of run 46 and the routed top of run 38
-but not yet on a top that was finished on the current RTL and repaired. The set
-holds the views below, each made by the target named.
+ran with ``HANDOFF_FROM_BUILD=1`` on the finished slice of run 57 and top of
+run 61 and wrote 35 views and reports, with the abstract, pin-edge and manifest
+checks passing and the flat run's failing verdict in its reports. The set holds
+the views below, each made by the target named.
 
 ============================  ========================  ===============================
 view                          corners or modes          made by

@@ -269,6 +269,22 @@ set port_skew_target 20.0
 # With align_all_gates, every clock gate's flops, not only the port registers, are brought near the mean.
 set align_all_gates 1
 
+# The west passing-bus station captures pass_in_data, whose minimum input delay is 0. A path from an input
+# gets no credit for the tree it shares with the reference register, so at SS its hold check pays the 5%
+# OCV on both clock paths, about 45 ps. The station's clock gate therefore gets no delay buffers, and its
+# registers stay early in the window. In run 61 two such buffers put them 38 ps after the reference at SS,
+# and the ECO then hung a hold cell on every bit at the far end of its west piece (13 slew pins).
+set undelayed_gates {u_pass_west.*}
+
+proc undelayed {gate} {
+  foreach pattern $::undelayed_gates {
+    if {[string match $pattern [$gate getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc register_mean {} {
   estimate_parasitics -placement
   set sum 0.0
@@ -403,6 +419,7 @@ proc align_port_registers {block pass} {
       }
     }
     dict for {gate_name group} $gated {
+      if {[undelayed [$block findInst $gate_name]]} continue
       if {[group_offset $group $mean] < -$port_skew_target} {
         lassign [delay_gate $block [$block findInst $gate_name] $group $pass] added offset
         puts [format "gates, pass %d: gate %s, %d registers, %d delay buffers, mean offset %.1f ps" \
@@ -417,7 +434,7 @@ proc align_port_registers {block pass} {
   dict for {name inst} $registers {
     if {[clock_arrival $inst] < $mean - $port_skew_target} {
       set gate [gate_above $inst]
-      if {$gate ne "NULL" && $gate ni $early_gates} {
+      if {$gate ne "NULL" && $gate ni $early_gates && ![undelayed $gate]} {
         lappend early_gates $gate
       }
     }

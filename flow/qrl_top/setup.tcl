@@ -26,7 +26,9 @@ set strap_pitch 10.8
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_offset 0.513
-set mesh_pitch 21.6
+# The M8/M9 mesh at the M6/M7 strap pitch. At twice that pitch the largest currents ran in M8 beside the
+# M9 vias (3.75 mA), and the drop at the slices' supply pins was 2.73% on VDD and 2.94% on VSS (run 61).
+set mesh_pitch 10.8
 
 # Global route
 # FastRoute leaves M6 about three tracks a 0.57 um tile over a slice, under half of what the tracks give

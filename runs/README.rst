@@ -99,11 +99,30 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 59     qrl_top    6_final         -130.2    -3,211      -26.0      53        0       74,459     top_route_8.rst
 60     qrl_top    6_final         -143.9    -728        -27.2      n/a       0       74,459     top_route_8.rst
 61     qrl_top    6_final         -51.2     -713        -27.2      34        0       74,459     top_route_8.rst
+62     qrl_slice  4_cts           +18.6     0           +2.4       n/a       n/a     9,140      slice_route_11.rst
+62     qrl_slice  5_1_grt         -33.7     -282        -28.1      0         n/a     9,142      slice_route_11.rst
+62     qrl_slice  5_route         n/a       n/a         n/a        0         0       9,142      slice_route_11.rst
+62     qrl_slice  6_final         +13.1     0           -3.1       0         2       9,212      slice_route_11.rst
+62     qrl_top    4_cts           -39.8     -633        +5.9       n/a       n/a     74,338     top_route_9.rst
+62     qrl_top    5_1_grt         -52.5     -1,297      -28.5      7         n/a     74,338     top_route_9.rst
+62     qrl_top    5_route         n/a       n/a         n/a        7         0       74,338     top_route_9.rst
+62     qrl_top    6_final         -34.9     -185        -14.0      n/a       0       n/a        top_route_9.rst
+62b    qrl_top    4_cts           -40.6     -582        +6.0       n/a       n/a     74,345     top_route_9.rst
+62b    qrl_top    5_1_grt         -79.0     -1,141      -26.5      16        n/a     74,345     top_route_9.rst
+62b    qrl_top    5_route         n/a       n/a         n/a        16        0       74,345     top_route_9.rst
+62b    qrl_top    6_final         -62.7     -808        -8.8       44        0       74,518     top_route_9.rst
+63     qrl_top    6_final         -54.9     -506        -7.3       50        0       74,510     top_route_9.rst
+64     qrl_top    6_final         -75.1     -876        -12.0      51        0       74,518     top_route_9.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's. Runs 59 to 61
 start from run 57b's detailed route and change only the ECO stage, so their overflow is that of the
 ECO's own global route.
+
+Run 62 is ``make signoff`` at commit 1406d04, end to end. It built the top on run 57's slice views and
+then, as 62b, on its own slice's. Run 63 took run 62's first routed top through the ECO of commit 8e8e26b,
+and run 64 took run 62b's. The ECO log of run 62's first top was lost when 62b took its place, so its
+overflow and area are not known.
 
 Runs 14 to 17 compare the stock ABC script with the delay mapping on the RTL of commit 9a6a313, and
 runs 18 to 20 are the last steps of the RTL work on each level (the slice on the stock script, the top on
@@ -178,7 +197,7 @@ top) draws a final database. Each unit is drawn in its own colour: in the top th
 tenant stage (yellow), dispatch (cyan), the merge (magenta) and the passing-bus stations with their pin
 buffers (red); in the slice the pipeline (green), the profiles (yellow), the visitor (cyan), the wheel
 (magenta), the sweep (red), the allocator and delay (dark green) and the output queue (purple). The
-pictures in this folder are of run 57's slice and run 61's top; the placed ones are older.
+pictures in this folder are of run 62's slice and run 62b's top; the placed ones are older.
 
 Early sign-off
 --------------

@@ -27,6 +27,7 @@ qrl_slice,bench_profile_write_span_ticks_min,298
 qrl_slice,bench_profile_write_whole_span_qps,6
 qrl_slice,bench_single_qp_in_per_kcycle,1000
 qrl_slice,bench_single_qp_out_per_kcycle,1000
+qrl_slice,bench_sweep_priority_ticks,257
 qrl_slice,bench_tenant_freeze_credit_ticks,32
 qrl_slice,bench_tenant_freeze_ticks,2080
 qrl_slice,bench_wheel_in_per_kcycle,666.7
@@ -115,10 +116,10 @@ qrl_top,core_area_um2,83975
 qrl_top,die_area_um2,85266.8
 qrl_top,excepted_endpoints,0
 qrl_top,exceptions,2
-qrl_top,hold_slack_ns,-0.040783
+qrl_top,hold_slack_ns,-0.007964
 qrl_top,period_ns,1.1198
 qrl_top,power_mw,187.029
-qrl_top,setup_slack_ns,-0.051248
+qrl_top,setup_slack_ns,-0.062662
 qrl_top,synth_cells,16745
 qrl_top,timed_endpoints,18420
 qrl_top,wire_length_um,456432

@@ -53,49 +53,49 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [lsearch -all -inline -not $dont_use *_SL]
 # The new wires differ from the extracted ones, so repair keeps the slice's margins.
 repair_design -slew_margin 20 -cap_margin 20
+
+# Registers fed from an input port keep their cells while setup is repaired. A resized cell's nets lose their
+# extracted parasitics to the placement estimate, which put 31.5 fF on scan_in[7]'s wire against 21.0 fF
+# extracted, so hold repair saw +13.8 ps where the routed top had -38.9 ps (run 61). A path from a port gets
+# no pessimism credit on the clock, so these are the registers with the least hold to spare.
+set port_registers {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 10000 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  if {[llength [get_ports -quiet [get_full_name $endpoint]]]} continue
+  set cell [get_cells -of_objects $endpoint]
+  if {[string match *DF* [get_property $cell ref_name]]} {
+    lappend port_registers [get_full_name $cell]
+  }
+}
+set port_registers [lsort -unique $port_registers]
+set_dont_touch [get_cells $port_registers]
+puts "eco: [llength $port_registers] registers fed from input ports keep their cells"
 repair_timing -setup -setup_margin 40 -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
+unset_dont_touch [get_cells $port_registers]
 
 # The passing bus's west pieces are don't-touch, so that repair never repeats them over a slice, and hold
-# repair stopped at the first west station flop for 2,900 iterations without touching anything else (run
-# 54). The pieces are opened for hold repair alone, and each delay cell it puts on one is moved to the
-# flop that it feeds.
-set pass_wires {}
+# repair then stopped at the first west station flop for 2,900 iterations without touching anything else
+# (run 54). A west station flop short of hold gets a delay buffer beside it on its piece, and hold repair
+# carries on from there on the short net to the flop. Hold repair with the pieces open put its buffer at
+# the driver's end, where it drove the 180 um piece, and moved beside the flop it lost that delay again
+# (-43.7 ps at SS on pass_in_data[0] in run 61).
+set delay_cells 0
+set dbu [$block getDbUnitsPerMicron]
 foreach net [$block getNets] {
-  if {[string match pass_in_wire_* [$net getName]] && [$net isDoNotTouch]} {
+  if {![string match pass_in_wire_* [$net getName]] || ![$net isDoNotTouch]} continue
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    if {[get_property $pin slack_min] >= 12.0} continue
+    lassign [center_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
     $net setDoNotTouch 0
-    lappend pass_wires $net
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name pass_hold_$delay_cells -net_name pass_hold_net_$delay_cells
+    $net setDoNotTouch 1
+    incr delay_cells
   }
 }
+puts "eco: $delay_cells delay buffers beside west station flops"
 repair_timing -hold -hold_margin 12 -verbose
-set moved 0
-foreach net $pass_wires {
-  set chain {}
-  set flop ""
-  set current $net
-  while {1} {
-    set next ""
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ![dict exists $masters [$inst getName]]} {
-        lappend chain $inst
-        set next [[$inst findITerm Y] getNet]
-      } elseif {[$iterm isInputSignal]} {
-        set flop $inst
-      }
-    }
-    if {$next eq ""} break
-    set current $next
-  }
-  if {[llength $chain] && $flop ne ""} {
-    lassign [center_of $flop] x y
-    foreach inst $chain {
-      $inst setLocation $x $y
-      incr moved
-    }
-  }
-  $net setDoNotTouch 1
-}
-puts "eco: $moved delay cells on the passing bus's west pieces, beside their flops"
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized
 set locked {}

@@ -85,7 +85,7 @@ M1 to M5   the slices' cells, signals (M2 to M5, clock on M4 and M5) and
 M1 to M7   the top's cells and signals (M2 to M7, clock tree on M4 to M7), over
            the slices on M6 and M7 only, where the passing bus runs on M6
 M5 to M7   the top's supply straps, at 5.4 um on M5 and 10.8 um on M6 and M7
-M8, M9     the top's supply mesh only, at 21.6 um
+M8, M9     the top's supply mesh only, at 10.8 um
 =========  =====================================================================
 
 The block's abstract obstructs M1 to M9 over the outline (run 38), so the
@@ -125,14 +125,14 @@ with the clock at the parser and the DMA engine. The Liberty's
 for this. On the routed top of run 38 (earlier RTL and outline) the mean
 arrival over the top's registers was 456.8 ps at SS and 286.1 ps at FF from the
 pin, an estimate. The top's tree taps each slice early by the slice's mean flop
-latency (275.9 ps at SS for run 57). In the flat run on runs 57 and 61 the
-top's registers arrive 11.0 ps before the mean of all registers at SS and each
-slice's within 3.7 ps of it, where a tap by the Liberty's
+latency (277.1 ps at SS for run 62). In the flat run on runs 62 and 62b the
+top's registers arrive 10.3 ps after the mean of all registers at SS and each
+slice's within 4.1 ps of it, where a tap by the Liberty's
 ``max_clock_tree_path`` had put the top's 84.6 ps after it (runs 48 and 50).
-In the top's whole sign-off run of run 61 every port register lies within the
-56 ps window at every corner, and in the flat run the top's port registers lie
-within 52.1 ps of the mean of all registers at SS. The slice's own
-port registers lie within 36.3 ps of its mean (run 57).
+In the top's whole sign-off run of run 62b every port register lies within
+38.2 ps of its mean at every corner, and in the flat run the top's port
+registers lie within 48.5 ps of the mean of all registers at SS. The slice's
+own port registers lie within 47.4 ps of its mean (run 62).
 
 Port budgets
 ------------
@@ -258,8 +258,8 @@ Power
 
 The block has one supply pair, VDD and VSS, at the 0.70 V of TT, with no power
 switches or retention. Its supply pins are the M9 stripes of its mesh, 1.6 um
-wide at a pitch of 21.6 um, running north to south (abstract of run 38). The
-chip's M8 and M9 grid joins the block on those stripes, at the same pitch.
+wide at a pitch of 10.8 um, running north to south (run 62). The chip's M8 and
+M9 grid joins the block on those stripes, at the same pitch.
 
 ================================  ===============================================  ============
 item                              value                                            source
@@ -271,24 +271,26 @@ SRAM power, fakeram_256x64        4 mW each, 16 in the block                    
 SRAM power, fakeram7_256x32       2.5 mW each, 4 in the block                      estimate
 SRAM power, fakeregfile_128x64    3.5 mW each, 20 in the block                     estimate
 SRAM power in all                 144 mW                                           estimate
-block power on the workload, TT   186.6 mW (earlier RTL)                           run 38, estimate
-slice power on the workload, TT   39.1 mW                                          run 57, estimate
-slice drop, VDD and VSS           0.47% and 0.65%, within its share                run 57, estimate
-top drop, VDD and VSS             1.91% and 1.78%, within its share                run 54, estimate
-slice and top drop summed         2.47% on VDD and 2.43% on VSS, against 3%        runs 53, 54
+block power on the workload, TT   186.7 mW                                         run 62b, estimate
+slice power on the workload, TT   39.0 mW                                          run 62, estimate
+slice drop, VDD and VSS           0.48% and 0.65%, within its share                run 62, estimate
+top drop, VDD and VSS             2.03% and 2.10%, within its share                run 62b, estimate
+slice and top drop summed         2.51% on VDD and 2.75% on VSS, against 3%        run 62, estimate
 ================================  ===============================================  ============
 
 For IR analysis at chip level the SRAMs are taken at the powers above and the
-logic at the power of the testbench's workload. The block figure of run 38
+logic at the power of the testbench's workload. The block figure of run 62b
 counts each slice at its own run's figure. On run 46 the slice's drop peaked
 at 0.823% at the clock buffer of the north-west state bank, because the regular
 M5 strap there fell inside the bank's halo and the rows beside the bank's pins
 were fed from one end. The slice now has one more M5 strap pair just beyond the
 halo on each state-bank column's pin side, two pairs in all, which brings its
-drop to 0.65% on its worse rail, VSS (runs 48 and 53), with no overflow in its
-global route. The top's 1.91% comes from the whole sign-off run of run 54, on
-the slice abstract and the SRAM powers above, so it is an estimate as well. The
-two add to 2.47% on VDD and 2.43% on VSS against the 3% allowed.
+drop to 0.65% on its worse rail, VSS (runs 48, 53 and 62), with no overflow in
+its global route. The top's 2.10% on VSS comes from the whole sign-off run of
+run 62b, on the slice abstract and the SRAM powers above, so it is an estimate
+as well. Its M8 and M9 mesh has a pitch of 10.8 um. At 21.6 um the drop at the
+slices' supply pins was 2.94% (run 61). The two levels add to 2.51% on VDD and
+2.75% on VSS against the 3% allowed.
 
 Views
 -----
@@ -296,8 +298,8 @@ Views
 ``make handoff`` builds the hand-off set into ``build/handoff/`` from the final
 databases of both levels, with a manifest that gives each file's source, stage,
 corner, mode and SHA-256. From an empty build folder it runs the whole flow. It
-ran with ``HANDOFF_FROM_BUILD=1`` on the finished slice of run 57 and top of
-run 61 and wrote 35 views and reports, with the abstract, pin-edge and manifest
+ran with ``HANDOFF_FROM_BUILD=1`` on the finished slice of run 62 and top of
+run 62b and wrote 35 views and reports, with the abstract, pin-edge and manifest
 checks passing and the flat run's failing verdict in its reports. The set holds
 the views below, each made by the target named.
 
@@ -323,22 +325,22 @@ Open items
 ----------
 
 The items below are open in the sign-off configuration, or in the run records
-where the configuration has no row for them yet. The rows come from the whole
-sign-off runs of the slice of run 57 and the top of run 61, both after their ECO
-stages, and from the flat run on the two.
+where the configuration has no row for them yet. The rows come from run 62,
+``make signoff`` from an empty build folder at commit 1406d04: the whole
+sign-off runs of its slice and of its second build of the top (62b), both
+after their ECO stages, and the flat run on the two.
 
 =================================  ==========================================================  ========
 item                               state                                                       run
 =================================  ==========================================================  ========
-whole rebuild and sign-off         ``make signoff`` ran at an earlier commit and was stopped    57
-                                   after the top's route; not run end to end since
-top timing                         setup -51.2 ps at SS on 35 endpoints in the tenant stage,   61
-                                   hold -27.3 ps at FF on 178 endpoints from the input ports
-top slew                           13 pins over 320 ps at SS (496.7 ps), delay cells at the    61
-                                   far end of the passing bus's west pieces
-top static drop                    2.73% on VDD and 2.94% on VSS against its 2.2% share        61
-slice slew                         one pin over 320 ps at SS (332.1 ps)                        57
-flat timing                        fails at SS (9 items) and FF (193)                          57, 61
+top timing                         setup -62.7 ps at SS on 29 endpoints in the tenant stage,   62b
+                                   hold -8.0 ps at FF on 19 endpoints from ``desc_in_data``
+top slew                           6 pins over 320 ps at SS (453.3 ps), four at the far ends   62b
+                                   of the passing bus's west pieces
+slice timing                       hold -3.1 ps at FF on two scan hops                         62
+slice slew                         8 pins over 320 ps at SS (331.7 ps)                         62
+slice routing                      two markers on one M4 jog at a state bank's pin edge        62
+flat timing                        fails at SS (9 items) and FF (180)                          62
 ECO keeping the routed wires       does not finish, so the ECO routes every net again          on 37
 debt recovery                      the recovering QP's list does not drain while it is fed,    bench
                                    in the bench and in gate-level simulation
@@ -354,4 +356,6 @@ repeaters on long wires (run 48). The top's ECO then routes the whole top again
 on CUGR with timing loaded, since FastRoute's incremental route of the changed
 nets sent the passing bus round the slices (run 57). The flat run's items are
 the top's own setup, the slices' ``scan_out`` setup budgets and hold budgets at
-the slices' inputs at FF (``runs/top_route_8.rst``).
+the slices' ``rel_data`` outputs at FF (``runs/top_route_9.rst``). The top's
+flow times the slice's ports against the slice's own timing views rather than
+the budgets, so it spends the slice's inside margin on those paths.

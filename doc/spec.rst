@@ -653,13 +653,22 @@ port register window   56 ps either side of the mean (5% of the period)
 Port budgets count from the mean clock arrival at the top's registers, so the
 common tree latency cancels. Every port register must be clocked within 56 ps
 of that mean, which the sign-off check takes as 5% of the period. The slice of
-run 57 holds every port register within 36.3 ps of its mean. CTS builds the
+run 62 holds every port register within 47.4 ps of its mean. CTS builds the
 top's gated and ungated flops as separate trees and left some gated subtrees
 over 100 ps early (run 54), so the top's tree stage brings each clock gate's
 flops near the mean arrival with delay buffers in front of the early gates,
 and then moves late port registers onto buffers of their own further up their
-branch. The routed top of run 61 holds every port register within the window
-at every corner.
+branch. The routed top of run 62b holds every port register within 38.2 ps of
+the mean at every corner.
+
+The west passing-bus station's gate is left out of that alignment, so its
+flip-flops stay early in the window. A path from an input port gets no
+pessimism credit for the tree that it shares with the reference register, so
+at SS the hold check on ``pass_in_data`` pays the 5% OCV on both clock paths,
+about 45 ps. In run 61 two delay buffers in front of that gate put the station
+38 ps after the reference register at SS, and the passing bus needed a delay
+cell on almost every bit. Without them, two bits of run 62b miss hold at SS,
+by 1.0 ps at most.
 
 Every slice port is registered inside the slice, and every net from the top
 into a slice starts at a top register, so each crossing gets nearly a whole
@@ -775,17 +784,19 @@ the top, since the two add. At the 0.70 V of TT that is 5.6 mV in the slice and
 (5.76 mV) on VDD at ``clkbuf_macro_5``, over its share, because the regular
 strap beside that state bank fell inside its halo and the rows beside the
 bank's pins were fed from one end. With the strap pairs below, the slice of
-runs 48 and 53 has 0.65% on VSS, its worse rail, and 0.56% on VDD (run 53). The
-top of run 54 has 1.91% on VDD in its whole sign-off run, an estimate since it
-rests on the slice abstract and the SRAM powers above, and the two add to 2.47%
-on VDD and 2.43% on VSS against the 3%.
+run 62 has 0.65% on VSS, its worse rail, and 0.48% on VDD. The top of run 62
+has 2.03% on VDD and 2.10% on VSS in its whole sign-off run, an estimate since
+it rests on the slice abstract and the SRAM powers above, and the two add to
+2.51% on VDD and 2.75% on VSS against the 3%. With the M8 and M9 mesh at
+21.6 um the top had 2.73% and 2.94% (run 61), with the largest currents in M8
+beside the M9 vias.
 
 The slice has M1 and M2 rails and M5 straps at 5.4 um over its cells and SRAMs
 (whose supply pins are on M4), with its supply pins on the M5 straps. One more
 M5 strap pair stands just beyond the halo on the pin side of each state-bank
 column, two pairs in all. The top
 has rails and M5 straps in its own rows, M6 and M7 straps at 10.8 um across the
-die that drop onto the slices' M5 pins, and an M8 and M9 mesh at 21.6 um. The
+die that drop onto the slices' M5 pins, and an M8 and M9 mesh at 10.8 um. The
 M9 stripes are the block's supply pins, and the sign-off drop check feeds each
 rail at them, which stands in for a chip grid that lands on every stripe. The
 kit gives M8 and M9 no resistance, so the flow sets them to 8.4e-3 and 8.9e-3

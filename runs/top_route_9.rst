@@ -114,3 +114,22 @@ The project's other checks pass: the scan flush through both of the slice's chai
 top's, the four-state reset check on the RTL and both netlists, and the targets check, now with the
 summed drop at 2.51% on VDD and 2.75% on VSS against 3%. Each check failed its known-bad case, as it
 must.
+
+Where the top's setup goes
+--------------------------
+
+The worst path of run 62b's sign-off run, ``u_tenant.full_reach[20]`` to ``u_tenant.store_word[47]``,
+has about 22 stages of logic and wire buffers, but much of its miss is in the clock. The launching flop
+hangs on the tenant stage's gated tree, behind a gate delay buffer, and the capturing flop on the
+ungated register tree, behind a chain of eleven delay buffers (``delaybuf_49`` to ``delaybuf_59``) that
+lines that tree up with the gated ones. The two clock paths part at the clock port, so the report
+credits no reconvergence pessimism::
+
+    ^ u_tenant.full_reach[20]$_DFF_P_/CLK     0.4737   launch, late
+    ^ u_tenant.store_word[47]$_DFF_P_/CLK     1.5369   capture, early (0.4171 after the edge)
+                                     0.0000   clock reconvergence pessimism
+
+About 0.40 ns of the launch path and 0.37 ns of the capture path lie apart, and the 5% derate on both
+costs about 39 ps, with the launch some 12 ps later than the capture besides. A tree in which the gated
+and ungated registers share a trunk down to their gates would give that pessimism back on most paths.
+We have not tried it.

@@ -205,10 +205,25 @@ $(BUILD)/%/5_vt.stamp: $(BUILD)/%/5_eco.odb FORCE
 $(BUILD)/%/5_vt.odb: $(BUILD)/%/5_vt.stamp
 	$(STAGE_ENV) $(OPENROAD) flow/lib/eco_vt.tcl 2>&1 | tee $(BUILD)/$*/5_vt.log
 
-# Fill, final database, netlist, parasitics, SDC and abstract, from the last routed stage: the slice's slew
-# repair after each ECO. ROUTED_<level>=5_route finishes the routed database as it is.
+# Last fixes on the routed database after the slew stage, by the shared ECO script that keeps every unchanged
+# wire and routes only the nets it changed: hold at every corner and slew, with small margins. The top's ECO
+# routes every net again, which moves the paths that its repair had met.
+FIX_REPAIRS ?= design hold
+FIX_SLEW_MARGIN ?= 5
+FIX_HOLD_MARGIN ?= 4
+$(BUILD)/%/5_fix.stamp: $(BUILD)/%/5_vt.odb FORCE
+	@$(STAMP) $@ $< flow/lib/eco.tcl flow/lib/extract.tcl $(TIMED_INPUTS) \
+	  -s "$(FIX_REPAIRS) $(FIX_SLEW_MARGIN) $(FIX_HOLD_MARGIN)"
+
+$(BUILD)/%/5_fix.odb: $(BUILD)/%/5_fix.stamp
+	$(STAGE_ENV) ECO_FROM=5_vt ECO_STAGE=5_fix ECO_REPAIRS="$(FIX_REPAIRS)" ECO_SLEW_MARGIN=$(FIX_SLEW_MARGIN) \
+	  ECO_HOLD_MARGIN=$(FIX_HOLD_MARGIN) $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(BUILD)/$*/5_fix.log
+
+# Fill, final database, netlist, parasitics, SDC and abstract, from the last routed stage: the slew repair
+# after each level's ECO, and for the top the last fixes after it. ROUTED_<level>=5_route finishes the
+# routed database as it is.
 ROUTED_qrl_slice ?= 5_vt
-ROUTED_qrl_top ?= 5_vt
+ROUTED_qrl_top ?= 5_fix
 
 $(BUILD)/%/6_final.stamp: FORCE
 	@$(STAMP) $@ $(BUILD)/$*/$(ROUTED_$*).odb flow/lib/finish.tcl flow/lib/abstract_lef.tcl flow/lib/extract.tcl $(TIMED_INPUTS) -s "$(ROUTED_$*)"

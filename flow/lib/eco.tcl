@@ -1,7 +1,16 @@
-# ECO on the routed database: repair against the extracted wires, then route only the nets the repair changed
+# ECO on the routed database: repair against the extracted wires, then route only the nets the repair changed.
+# ECO_FROM names the routed stage it starts from (5_route unless set) and ECO_STAGE the stage it writes
+# (5_eco unless set). ECO_REPAIRS lists the repairs, of design, setup and hold (all three unless set), and
+# ECO_SLEW_MARGIN and ECO_HOLD_MARGIN set their margins (30% and 6 ps unless set).
 
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
+proc env_or {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set from [env_or ECO_FROM 5_route]
+set stage [env_or ECO_STAGE 5_eco]
+set repairs [env_or ECO_REPAIRS {design setup hold}]
 source flow/lib/util.tcl
 source flow/lib/extract.tcl
 source flow/$design/setup.tcl
@@ -9,7 +18,7 @@ set_thread_count $::env(THREADS)
 
 suppress_message STA 1212
 source flow/lib/libraries.tcl
-read_db $build/5_route.odb
+read_db $build/$from.odb
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
 source flow/lib/rc.tcl
@@ -29,26 +38,34 @@ set_global_routing_layer_adjustment M4-$top_layer 0.05
 # violations in its first pass.
 exec openroad -no_init -exit /dev/stdin >@ stdout 2>@ stderr << "
   source flow/lib/extract.tcl
-  read_db $build/5_route.odb
+  read_db $build/$from.odb
   extract_routed $platform
-  write_spef $build/5_eco_routed.spef
+  write_spef $build/${stage}_routed.spef
 "
 foreach scene $corners {
-  read_spef -corner $scene $build/5_eco_routed.spef
+  read_spef -corner $scene $build/${stage}_routed.spef
+}
+
+# A level with budgets for its blocks (the top) reads its constraints again over the extracted wires, since
+# the port budgets' reference register is chosen when they are read, and then sets the blocks' budgets for
+# repair.
+if {[file exists flow/$design/budgets.tcl]} {
+  read_sdc constraints/${design}_func.sdc
+  source flow/$design/budgets.tcl
 }
 
 # Timing and limits at SS and FF, before and after
-proc report_eco {build stage} {
+proc report_eco {build stage when} {
   report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 \
-    -fields {input_pin slew cap fanout} -digits 1 > $build/5_eco_$stage.setup.txt
-  report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 -digits 1 \
-    > $build/5_eco_$stage.hold.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_eco_$stage.electrical.txt
+    -fields {input_pin slew cap fanout} -digits 1 > $build/${stage}_$when.setup.txt
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+    > $build/${stage}_$when.hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${stage}_$when.electrical.txt
   report_corner_slack
-  puts [format "eco %s: %d slew, %d capacitance, %d fanout violations" $stage [sta::max_slew_violation_count] \
+  puts [format "eco %s: %d slew, %d capacitance, %d fanout violations" $when [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
-report_eco $build before
+report_eco $build $stage before
 
 # Repair, with the routes held open for the changed nets
 set before [net_signatures $block]
@@ -57,6 +74,12 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# New nets are timed on placement estimates, with the extracted wires read again over every other net.
+estimate_parasitics -placement
+foreach scene $corners {
+  read_spef -corner $scene $build/${stage}_routed.spef
+}
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [lsearch -all -inline -not $dont_use *_SL]
 
@@ -68,9 +91,15 @@ set_dont_use [get_lib_cells {DFF* SDF* ASYNC_DFF* DHL* DLL* ICG*}]
 # the wire. Nets that detour round the SRAM columns carry far more wire than that estimate (33.8 fF
 # extracted against 14.6 fF estimated on _07032_), so at the bare 320 ps limit it found no buffer to add
 # and left their loads at up to 440 ps. With the margin it buffers most of them.
-repair_design -slew_margin 30
-repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
-repair_timing -hold -hold_margin 6 -verbose
+if {"design" in $repairs} {
+  repair_design -slew_margin [env_or ECO_SLEW_MARGIN 30]
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
+}
+if {"hold" in $repairs} {
+  repair_hold_with_pieces $block $masters [env_or ECO_HOLD_MARGIN 6]
+}
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized, so that
 # their routed nets stay as they are.
@@ -93,7 +122,7 @@ check_placement -verbose
 # incremental route is allowed the congestion the routed slice already has: without that it spent 12 to
 # 22 minutes there, dropped the clock nets' rule and once ended in GRT-0183.
 destroy_changed_wires $block $before
-global_route -end_incremental -allow_congestion -congestion_report_file $build/5_eco.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/$stage.congestion.rpt
 
 # Kept nets that touch one of their own pins on a gcell edge are routed again as well. In its first pass
 # the router takes every point where a kept wire ends on a pin as a connection in the worker on each side
@@ -196,7 +225,7 @@ proc wire_codes {block} {
 if {$open > 0} {
   set kept [wire_codes $block]
   set start [clock seconds]
-  detailed_route -output_drc $build/5_eco.drc.rpt -output_maze $build/5_eco.maze.log \
+  detailed_route -output_drc $build/$stage.drc.rpt -output_maze $build/$stage.maze.log \
     -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1
   set routed [wire_codes $block]
   set changed 0
@@ -208,21 +237,21 @@ if {$open > 0} {
   puts [format "eco: detailed route %d s, %d of %d kept wires changed" [expr {[clock seconds] - $start}] \
     $changed [dict size $kept]]
 }
-write_db $build/5_eco.odb
+write_db $build/$stage.odb
 
 # Parasitics of the new routes. The database is already written, so this extraction's rewrite of the
 # wires goes nowhere.
 if {$open > 0} {
   extract_routed $platform
-  write_spef $build/5_eco.spef
+  write_spef $build/$stage.spef
   foreach scene $corners {
-    read_spef -corner $scene $build/5_eco.spef
+    read_spef -corner $scene $build/$stage.spef
   }
 } else {
-  file copy -force $build/5_eco_routed.spef $build/5_eco.spef
+  file copy -force $build/${stage}_routed.spef $build/$stage.spef
 }
-report_eco $build after
+report_eco $build $stage after
 
 report_vt_share $block
 report_design_area
-stage_done eco
+stage_done $stage

@@ -101,3 +101,48 @@ proc has_antenna_rules {} {
   }
   return 0
 }
+
+# Hold repair with the top's passing-bus west pieces opened. The pieces are don't-touch, so that repair never
+# repeats them over a slice, and hold repair stopped at the first west station flop for 2,900 iterations
+# without touching anything else (run 54). The pieces are opened for hold repair alone, and each delay cell
+# it puts on one is moved to the flop that it feeds. masters maps each instance that existed before the
+# repair to its master. On the slice no net matches and this is plain hold repair.
+proc repair_hold_with_pieces {block masters margin} {
+  set pass_wires {}
+  foreach net [$block getNets] {
+    if {[string match pass_in_wire_* [$net getName]] && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend pass_wires $net
+    }
+  }
+  repair_timing -hold -hold_margin $margin -verbose
+  set moved 0
+  foreach net $pass_wires {
+    set chain {}
+    set flop ""
+    set current $net
+    while {1} {
+      set next ""
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ![dict exists $masters [$inst getName]]} {
+          lappend chain $inst
+          set next [[$inst findITerm Y] getNet]
+        } elseif {[$iterm isInputSignal]} {
+          set flop $inst
+        }
+      }
+      if {$next eq ""} break
+      set current $next
+    }
+    if {[llength $chain] && $flop ne ""} {
+      lassign [center_of $flop] x y
+      foreach inst $chain {
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+    $net setDoNotTouch 1
+  }
+  puts "eco: $moved delay cells on the passing bus's west pieces, beside their flops"
+}

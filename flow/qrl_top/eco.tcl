@@ -56,49 +56,9 @@ set_dont_use [lsearch -all -inline -not $dont_use *_SL]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 40 -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
 
-# The passing bus's west pieces are don't-touch, so that repair never repeats them over a slice, and hold
-# repair stopped at the first west station flop for 2,900 iterations without touching anything else (run
-# 54). The pieces are opened for hold repair alone, and each delay cell it puts on one is moved to the
-# flop that it feeds.
-set pass_wires {}
-foreach net [$block getNets] {
-  if {[string match pass_in_wire_* [$net getName]] && [$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    lappend pass_wires $net
-  }
-}
 # With 12 ps, run 66 ended at -12.6 ps on the intake's register-file write data, behind a hold buffer whose
 # new net this session times on the placement estimate.
-repair_timing -hold -hold_margin 18 -verbose
-set moved 0
-foreach net $pass_wires {
-  set chain {}
-  set flop ""
-  set current $net
-  while {1} {
-    set next ""
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ![dict exists $masters [$inst getName]]} {
-        lappend chain $inst
-        set next [[$inst findITerm Y] getNet]
-      } elseif {[$iterm isInputSignal]} {
-        set flop $inst
-      }
-    }
-    if {$next eq ""} break
-    set current $next
-  }
-  if {[llength $chain] && $flop ne ""} {
-    lassign [center_of $flop] x y
-    foreach inst $chain {
-      $inst setLocation $x $y
-      incr moved
-    }
-  }
-  $net setDoNotTouch 1
-}
-puts "eco: $moved delay cells on the passing bus's west pieces, beside their flops"
+repair_hold_with_pieces $block $masters 18
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized
 set locked {}

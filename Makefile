@@ -216,7 +216,7 @@ $(BUILD)/%/5_fix.stamp: $(BUILD)/%/5_vt.odb FORCE
 	  -s "$(FIX_REPAIRS) $(FIX_SLEW_MARGIN) $(FIX_HOLD_MARGIN)"
 
 $(BUILD)/%/5_fix.odb: $(BUILD)/%/5_fix.stamp
-	$(STAGE_ENV) ECO_FROM=5_vt ECO_STAGE=5_fix ECO_REPAIRS="$(FIX_REPAIRS)" ECO_SLEW_MARGIN=$(FIX_SLEW_MARGIN) \
+	$(STAGE_ENV) SLICE_BUDGETS=arcs ECO_FROM=5_vt ECO_STAGE=5_fix ECO_REPAIRS="$(FIX_REPAIRS)" ECO_SLEW_MARGIN=$(FIX_SLEW_MARGIN) \
 	  ECO_HOLD_MARGIN=$(FIX_HOLD_MARGIN) $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(BUILD)/$*/5_fix.log
 
 # Fill, final database, netlist, parasitics, SDC and abstract, from the last routed stage: the slew repair

@@ -34,4 +34,56 @@ proc slice_budget_derate {} {
   puts [format "slice budgets: early arcs of the slices scaled by %.3f (mean flop latency %.1f ps, shortest output arc %.1f ps at FF)" \
     $factor $latency $shortest]
 }
-slice_budget_derate
+
+# The same budgets as assigned arcs at FF, for the last-fix stage after the routed top's ECO, where only the
+# few paths that still miss are repaired: each slice output's earliest clock to output is the slice's mean
+# flop latency, and each input's hold check the early mean less the hold uncertainty, where the flat run puts
+# its budget point. The views stage writes the late mean, and the early one is 0.95 / 1.05 of it, since both
+# derates apply to every stage of the slice's tree. These meet every slice port budget in the flat run (run
+# 69) but cost the tree and global route too much to be set from the tree stage on.
+proc slice_budget_arcs {} {
+  set view [string map {CORNER FF} $::env(BLOCK_LIBS)]
+  set channel [open [file rootname $view].latency]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^mean_flop_latency ([0-9.]+)$} $text -> latency]} {
+    error "slice budgets: no mean_flop_latency beside $view"
+  }
+  set input_check [expr {$latency * 0.95 / 1.05 - 8.0}]
+
+  set outputs 0
+  set inputs 0
+  set unchecked {}
+  foreach inst [get_cells -filter "ref_name == qrl_slice" *] {
+    set clock [get_pins [get_full_name $inst]/clk]
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set_assigned_delay -cell -min -scene FF -from $clock -to $pin $latency
+      incr outputs
+    }
+
+    # An input that no register inside the slice captures has no check to set (scan_en).
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_full_name $pin] eq [get_full_name $clock]} continue
+      if {[catch {set_assigned_check -hold -scene FF -from $clock -to $pin $input_check} message]} {
+        if {![string match "*STA-2516*" $message] && ![string match "*no check arcs*" $message]} {
+          error $message
+        }
+        lappend unchecked [get_full_name $pin]
+        continue
+      }
+      incr inputs
+    }
+  }
+  puts [format "slice budgets at FF: %d outputs from %.1f ps and %d inputs held to %.1f ps after the clock pin" \
+    $outputs $latency $inputs $input_check]
+  if {[llength $unchecked]} {
+    puts "slice budgets at FF: no hold check at [llength $unchecked] inputs, such as [lrange [lsort $unchecked] 0 3]"
+  }
+}
+
+# SLICE_BUDGETS picks the form: derate (unless set) or arcs.
+switch [expr {[info exists ::env(SLICE_BUDGETS)] ? $::env(SLICE_BUDGETS) : "derate"}] {
+  derate {slice_budget_derate}
+  arcs {slice_budget_arcs}
+  default {error "slice budgets: SLICE_BUDGETS is $::env(SLICE_BUDGETS), not derate or arcs"}
+}

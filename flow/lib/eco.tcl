@@ -91,7 +91,71 @@ set_dont_use [get_lib_cells {DFF* SDF* ASYNC_DFF* DHL* DLL* ICG*}]
 # the wire. Nets that detour round the SRAM columns carry far more wire than that estimate (33.8 fF
 # extracted against 14.6 fF estimated on _07032_), so at the bare 320 ps limit it found no buffer to add
 # and left their loads at up to 440 ps. With the margin it buffers most of them.
+# A load over the slew limit on a buffered net moves to the copy of the same signal whose buffer is nearest,
+# where that buffer is less than half as far as its own. repair_design passed over such a load: run 73's
+# cloned clock gate at the west edge took its scan enable from a buffer in the spine, 177 um away (333.8 ps),
+# while other buffers of the same scan-enable tree drove flops beside it.
+proc tree_root {net} {
+  set seen 0
+  while {[incr seen] < 64} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+proc move_far_loads {block limit} {
+  set roots [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} continue
+    dict lappend roots [[tree_root $net] getName] $net
+  }
+  set far {}
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} continue
+    lappend far [list $iterm $net [[tree_root $net] getName]]
+  }
+  set moved 0
+  foreach entry $far {
+    lassign $entry iterm net root
+    lassign [center_of [$iterm getInst]] x y
+    lassign [center_of [[$net getFirstOutput] getInst]] dx dy
+    set own [expr {abs($x - $dx) + abs($y - $dy)}]
+    set best ""
+    set distance $own
+    foreach other [dict get $roots $root] {
+      if {$other eq $net} continue
+      lassign [center_of [[$other getFirstOutput] getInst]] ox oy
+      set d [expr {abs($x - $ox) + abs($y - $oy)}]
+      if {$d < $distance} {
+        set best $other
+        set distance $d
+      }
+    }
+    if {$best ne "" && $distance < $own / 2} {
+      $iterm disconnect
+      $iterm connect $best
+      puts [format "eco: %s/%s moved from %s to %s, its buffer %.1f um away instead of %.1f um" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$net getName] [$best getName] [expr {$distance / 1000.0}] [expr {$own / 1000.0}]]
+      incr moved
+    }
+  }
+  puts "eco: $moved far loads moved to a nearer copy of their signal"
+}
+
 if {"design" in $repairs} {
+  move_far_loads $block 320.0
   repair_design -slew_margin [env_or ECO_SLEW_MARGIN 30]
 }
 if {"setup" in $repairs} {

@@ -154,6 +154,24 @@ proc move_far_loads {block limit} {
   puts "eco: $moved far loads moved to a nearer copy of their signal"
 }
 
+# A don't-touch net with a load over the slew limit loses its wire, so that the router makes it again. Repair
+# may not buffer it, and its wire is what sets its slew: in run 73 the top's west passing-bus piece of bit 293
+# ran 183 um on M1 to M5 alone (41 fF, 353.2 ps at its far end), where the other pieces use M6 and M7.
+proc reroute_slow_kept_nets {block limit} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch] && [$net getWire] ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [dict size $nets] don't-touch nets over the slew limit to be routed again"
+}
+
 if {"design" in $repairs} {
   move_far_loads $block 320.0
   repair_design -slew_margin [env_or ECO_SLEW_MARGIN 30]
@@ -186,6 +204,9 @@ check_placement -verbose
 # incremental route is allowed the congestion the routed slice already has: without that it spent 12 to
 # 22 minutes there, dropped the clock nets' rule and once ended in GRT-0183.
 destroy_changed_wires $block $before
+if {"design" in $repairs} {
+  reroute_slow_kept_nets $block 320.0
+}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/$stage.congestion.rpt
 
 # Kept nets that touch one of their own pins on a gcell edge are routed again as well. In its first pass

@@ -67,30 +67,6 @@ proc report_eco {build stage when} {
 }
 report_eco $build $stage before
 
-# Repair, with the routes held open for the changed nets
-set before [net_signatures $block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-
-# New nets are timed on placement estimates, with the extracted wires read again over every other net.
-estimate_parasitics -placement
-foreach scene $corners {
-  read_spef -corner $scene $build/${stage}_routed.spef
-}
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use [lsearch -all -inline -not $dont_use *_SL]
-
-# Registers and clock gates keep their cells. A resized flop takes its clock, scan-enable and scan-in
-# nets with it, and those nets then come back from the global router without their rule.
-set_dont_use [get_lib_cells {DFF* SDF* ASYNC_DFF* DHL* DLL* ICG*}]
-
-# repair_design picks its nets from the extracted slews but places buffers on its own Steiner estimate of
-# the wire. Nets that detour round the SRAM columns carry far more wire than that estimate (33.8 fF
-# extracted against 14.6 fF estimated on _07032_), so at the bare 320 ps limit it found no buffer to add
-# and left their loads at up to 440 ps. With the margin it buffers most of them.
 # A load over the slew limit on a buffered net moves to the copy of the same signal whose buffer is nearest,
 # where that buffer is less than half as far as its own. repair_design passed over such a load: run 73's
 # cloned clock gate at the west edge took its scan enable from a buffer in the spine, 177 um away (333.8 ps),
@@ -123,11 +99,11 @@ proc move_far_loads {block limit} {
     if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} continue
-    lappend far [list $iterm $net [[tree_root $net] getName]]
+    lappend far [list $pin $iterm $net [[tree_root $net] getName]]
   }
   set moved 0
   foreach entry $far {
-    lassign $entry iterm net root
+    lassign $entry pin iterm net root
     lassign [center_of [$iterm getInst]] x y
     lassign [center_of [[$net getFirstOutput] getInst]] dx dy
     set own [expr {abs($x - $dx) + abs($y - $dy)}]
@@ -143,8 +119,12 @@ proc move_far_loads {block limit} {
       }
     }
     if {$best ne "" && $distance < $own / 2} {
-      $iterm disconnect
-      $iterm connect $best
+      set target [get_nets -quiet [$best getName]]
+      if {$target eq ""} {
+        error "eco: no net [$best getName] in the timer"
+      }
+      disconnect_pin [get_nets -of_objects $pin] $pin
+      connect_pin $target $pin
       puts [format "eco: %s/%s moved from %s to %s, its buffer %.1f um away instead of %.1f um" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [$net getName] [$best getName] [expr {$distance / 1000.0}] [expr {$own / 1000.0}]]
@@ -172,8 +152,37 @@ proc reroute_slow_kept_nets {block limit} {
   puts "eco: [dict size $nets] don't-touch nets over the slew limit to be routed again"
 }
 
+# Repair, with the routes held open for the changed nets
+set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+# Far loads move before the estimate is made: moved after it, they left its state inconsistent (EST-0104).
+# The extracted wires read again below still give both changed nets their old parasitics, until the route.
 if {"design" in $repairs} {
   move_far_loads $block 320.0
+}
+global_route -start_incremental
+
+# New nets are timed on placement estimates, with the extracted wires read again over every other net.
+estimate_parasitics -placement
+foreach scene $corners {
+  read_spef -corner $scene $build/${stage}_routed.spef
+}
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [lsearch -all -inline -not $dont_use *_SL]
+
+# Registers and clock gates keep their cells. A resized flop takes its clock, scan-enable and scan-in
+# nets with it, and those nets then come back from the global router without their rule.
+set_dont_use [get_lib_cells {DFF* SDF* ASYNC_DFF* DHL* DLL* ICG*}]
+
+# repair_design picks its nets from the extracted slews but places buffers on its own Steiner estimate of
+# the wire. Nets that detour round the SRAM columns carry far more wire than that estimate (33.8 fF
+# extracted against 14.6 fF estimated on _07032_), so at the bare 320 ps limit it found no buffer to add
+# and left their loads at up to 440 ps. With the margin it buffers most of them.
+
+if {"design" in $repairs} {
   repair_design -slew_margin [env_or ECO_SLEW_MARGIN 30]
 }
 if {"setup" in $repairs} {

@@ -8,7 +8,9 @@ set sram_clocks [detach_macro_clocks $block {fakeram_256x64 fakeregfile_128x64 f
 
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
-buffer_clock_port $block
+# No root buffer at the slice's clock port (buffer_clock_port, as in the top): with one, the ECO's route
+# did not converge twice (run 67 at 244 violations after 22 passes, run 72 at 168 after 16), where the slice
+# of run 62 without it routed to 2.
 
 split_leaves_at_macros $block $macro_halo
 attach_macro_clocks $block $sram_clocks $macro_halo

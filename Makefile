@@ -219,10 +219,9 @@ $(BUILD)/%/5_fix.odb: $(BUILD)/%/5_fix.stamp
 	$(STAGE_ENV) SLICE_BUDGETS=arcs ECO_FROM=5_vt ECO_STAGE=5_fix ECO_REPAIRS="$(FIX_REPAIRS)" ECO_SLEW_MARGIN=$(FIX_SLEW_MARGIN) \
 	  ECO_HOLD_MARGIN=$(FIX_HOLD_MARGIN) $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(BUILD)/$*/5_fix.log
 
-# Fill, final database, netlist, parasitics, SDC and abstract, from the last routed stage: the slew repair
-# after each level's ECO, and for the top the last fixes after it. ROUTED_<level>=5_route finishes the
-# routed database as it is.
-ROUTED_qrl_slice ?= 5_vt
+# Fill, final database, netlist, parasitics, SDC and abstract, from the last routed stage: the last fixes
+# after each level's ECO and slew stage. ROUTED_<level>=5_route finishes the routed database as it is.
+ROUTED_qrl_slice ?= 5_fix
 ROUTED_qrl_top ?= 5_fix
 
 $(BUILD)/%/6_final.stamp: FORCE

@@ -30,5 +30,33 @@ written, since the router writes its report at its end, so where they lay is not
 Run 76
 ------
 
-Run 76 is to take run 62's routed slice after its slew stage through the last-fix stage (``5_fix``, see
-*Top of runs 73 to 75*). Its figures are added below once the run ends.
+Run 76 took run 62's routed slice after its slew stage (``5_vt.odb``) through the last-fix stage
+(``5_fix``, *Top of runs 73 to 77*) at commit 7d9420e, at 6 threads: design repair with a 5% slew margin
+and hold repair with a 4 ps margin on the extracted wires, with every unchanged wire kept.
+
+================================  ================  ================
+item                              run 62            run 76
+================================  ================  ================
+hold at FF                        -3.1 ps (2)       +5.9 ps
+hold at SS                        +19.4 ps          +19.0 ps
+setup at SS                       +13.1 ps          +12.4 ps
+slew pins over 320 ps at SS       8 (331.7 ps)      6 (334.3 ps)
+far loads moved to a nearer copy  n/a               2
+hold buffers added                n/a               5
+nets routed (kept nets at edges)  n/a               347 (336)
+kept wires the router changed     n/a               388 of 33,830
+route markers at its end          2                 3 (one a short)
+``signoff`` slack                 open              passed
+``signoff`` lvs                   passed            FAIL, net968 shorted to VSS
+================================  ================  ================
+
+The stage met hold on the two scan hops that run 62 missed, and the whole ``signoff`` run found every
+slack item passed. Its route, however, ended at its 16th pass with three markers at state bank 3's pin
+edge on M4, one of them a short of ``net968`` to a VSS strap (94.656, 73.296 um), which the ``lvs``
+group fails. Run 62's two markers were at the same bank's pin edge. The six slew pins left are loads of
+one net, ``_07572_``, a BUFx3 (already SLVT) driving ten loads 45 um away; ``repair_design`` with the
+stage's 5% margin does not count it, and no other buffer of the same signal stands nearer. The slice
+therefore stays at run 62 (its finish stage takes ``5_vt``), and its views in ``views/`` stay run 62's.
+
+The stage now routes the nets named by the route's last markers once more, with their wires destroyed,
+in up to two rounds (commit f89436c). Run 78 takes run 62's slice through it at 8 threads.

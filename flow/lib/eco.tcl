@@ -330,29 +330,6 @@ if {$open > 0} {
   }
   puts [format "eco: detailed route %d s, %d of %d kept wires changed" [expr {[clock seconds] - $start}] \
     $changed [dict size $kept]]
-
-  # Signal nets named by a marker that the route left lose their wires and are routed once more, up to two
-  # rounds. On the slice the route ended at its 16th pass with a short of net968 to VSS at state bank 3's
-  # pin edge, and the passes after the 16th rip up every net in their workers (run 76).
-  for {set round 1} {$round <= 2} {incr round} {
-    set channel [open $build/$stage.drc.rpt]
-    set report [read $channel]
-    close $channel
-    set marked [dict create]
-    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        dict set marked $name $net
-      }
-    }
-    if {![dict size $marked]} break
-    dict for {name net} $marked {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: round $round, [dict size $marked] nets named by the route's markers routed again: [dict keys $marked]"
-    file rename -force $build/$stage.drc.rpt $build/$stage.drc.round$round.rpt
-    detailed_route -output_drc $build/$stage.drc.rpt -droute_end_iter 16 -verbose 1
-  }
 }
 write_db $build/$stage.odb
 

@@ -49,7 +49,7 @@ BLOCK_FILES_qrl_top := $(SLICE_VIEWS)
 .PHONY: all synth-slice synth-top floorplan-slice floorplan-top place-slice place-top place-top-early abstract-slice \
         global-slice images ci ci-place ci-place-bad ci-signoff ci-early check-floorplan check-floorplan-bad clean FORCE \
         cts-slice grt-slice route-slice eco-slice finish-slice views-slice signoff-slice \
-        cts-top grt-top route-top eco-top finish-top views-top signoff-top \
+        cts-top grt-top route-top eco-top fix-slice fix-top finish-top views-top signoff-top \
         handoff handoff-check handoff-check-bad handoff-pins-bad
 
 all: place-slice place-top
@@ -197,6 +197,8 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.stamp
 
 eco-slice: $(S)/5_eco.odb
 eco-top: $(T)/5_eco.odb
+fix-slice: $(S)/5_fix.odb
+fix-top: $(T)/5_fix.odb
 
 # Slew repair on the routed wires by each driver's SLVT flavor, which keeps its footprint and wires
 $(BUILD)/%/5_vt.stamp: $(BUILD)/%/5_eco.odb FORCE

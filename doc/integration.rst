@@ -324,21 +324,21 @@ Open items
 The items below are open in the sign-off configuration, or in the run records
 where the configuration has no row for them yet. The slice's rows come from
 run 62, ``make signoff`` from an empty build folder at commit 1406d04, and the
-top's and the flat run's from run 71, the top built at commit 79fa6e8 on run
-62's slice views, both after their ECO stages.
+top's and the flat run's from run 75, the top built from an empty folder at
+commit 7d9420e on run 62's slice views, after its ECO, slew and last-fix stages.
 
 =================================  ==========================================================  ========
 item                               state                                                       run
 =================================  ==========================================================  ========
-top timing                         setup met; hold -9.7 ps at SS on 7 passing-bus bits and     71
-                                   -13.6 ps at FF on 13 endpoints (intake register-file data)
-top slew                           4 pins over 320 ps at SS (353.2 ps), the worst at the far   71
-                                   end of a west piece of the passing bus
+top slew                           1 pin over 320 ps at SS (353.0 ps), at the far end of the   75
+                                   west passing-bus piece of bit 293, routed on M1 to M5
 slice timing                       hold -3.1 ps at FF on two scan hops                         62
 slice slew                         8 pins over 320 ps at SS (331.7 ps)                         62
 slice routing                      two markers on one M4 jog at a state bank's pin edge        62
-flat timing                        passes at SS, fails at FF (26 items)                        71
-ECO keeping the routed wires       does not finish, so the ECO routes every net again          on 37
+flat timing                        passes at SS, fails at FF on the slice's own hold (1 item)  75
+ECO keeping the routed wires       the top's last-fix stage keeps them; the ECO stages route   75
+                                   every net again, and on the slice the last-fix stage's
+                                   route shorts a net to VSS at a state bank's pin edge (76)
 debt recovery                      the recovering QP's list does not drain while it is fed,    bench
                                    in the bench and in gate-level simulation
 design review case R3              not reached by any input                                    bench
@@ -351,8 +351,14 @@ estimate, so that the route after the repair has room. Without the margins the
 route undid the repair (run 49), and without the estimate the repair put small
 repeaters on long wires (run 48). The top's ECO then routes the whole top again
 on CUGR with timing loaded, since FastRoute's incremental route of the changed
-nets sent the passing bus round the slices (run 57). The flat run's items at
-FF are the top's own hold, three top input ports and 22 slice port hold
-budgets (``runs/top_route_10.rst``). For its repair the top holds each slice
-output to its budget by a derate of the slices' early arcs, scaled to the
-shortest output arc, so the longer ``scan_out`` arcs stay short of theirs.
+nets sent the passing bus round the slices (run 57). That route moves the
+paths that the repair met, so the top then goes through a last-fix stage: it
+repairs design rules and hold on the extracted wires with small margins, holds
+each slice port to its budget by assigned arcs at FF (each output's earliest
+clock to output at the slice's mean flop latency, each input's hold check at
+the early mean less the hold uncertainty), and routes only the nets it changed
+with every other wire kept (``runs/top_route_11.rst``). Up to that stage the
+top's repair holds the slice outputs to their budgets by a derate of the
+slices' early arcs, scaled to the shortest output arc, since the assigned arcs
+cost the tree and the global route too much when set from the tree stage on
+(run 69).

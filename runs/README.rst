@@ -129,11 +129,28 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 71     qrl_top    4_cts           -49.5     -50         +4.8       n/a       n/a     74,312     top_route_10.rst
 71     qrl_top    5_1_grt         -28.8     -142        -11.5      2         n/a     74,312     top_route_10.rst
 71     qrl_top    6_final         +6.3      0           -13.6      n/a       0       74,628     top_route_10.rst
+72     qrl_slice  4_cts           +18.6     0           +2.5       n/a       n/a     9,132      slice_route_13.rst
+72     qrl_slice  5_1_grt         -43.0     -47         -39.2      0         n/a     9,134      slice_route_13.rst
+72     qrl_slice  5_eco           stopped   n/a         n/a        n/a       168     n/a        slice_route_13.rst
+73     qrl_top    5_fix           +5.1      0           -1.3       n/a       0       74,631     top_route_11.rst
+74     qrl_top    5_fix           +2.7      0           -9.5       n/a       0       74,641     top_route_11.rst
+75     qrl_top    4_cts           -49.5     -50         +4.8       n/a       n/a     74,312     top_route_11.rst
+75     qrl_top    5_1_grt         -28.8     -142        -11.5      2         n/a     74,312     top_route_11.rst
+75     qrl_top    6_final         +2.4      0           met        n/a       0       74,641     top_route_11.rst
+76     qrl_slice  5_fix           +12.4     0           +5.9       n/a       3       9,213      slice_route_13.rst
+77     qrl_top    5_1_grt         stopped   n/a         +4.6       6         n/a     74,312     top_route_11.rst
+78     qrl_slice  5_fix           +12.4     0           +5.9       n/a       6       9,213      slice_route_13.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's. Runs 59 to 61
 start from run 57b's detailed route and change only the ECO stage, so their overflow is that of the
 ECO's own global route.
+
+Runs 73, 74, 76 and 78 start from a routed database after the slew stage (run 71's top, run 62's
+slice) and run the last-fix stage alone; their hold is the stage's own figure at FF, which for the top's
+runs 74 and 75 is timed with the slices' budgets as assigned arcs, and run 75's final hold is that of its
+whole ``signoff`` run, met at every corner. Run 77 was stopped after its global route, whose corner
+figures it did not print; its hold is the tree stage's.
 
 Run 62 is ``make signoff`` at commit 1406d04, end to end. It built the top on run 57's slice views and
 then, as 62b, on its own slice's. Run 63 took run 62's first routed top through the ECO of commit 8e8e26b,
@@ -213,7 +230,7 @@ top) draws a final database. Each unit is drawn in its own colour: in the top th
 tenant stage (yellow), dispatch (cyan), the merge (magenta) and the passing-bus stations with their pin
 buffers (red); in the slice the pipeline (green), the profiles (yellow), the visitor (cyan), the wheel
 (magenta), the sweep (red), the allocator and delay (dark green) and the output queue (purple). The
-pictures in this folder are of run 62's slice and run 71's top; the placed ones are older.
+pictures in this folder are of run 62's slice and run 75's top; the placed ones are older.
 
 Early sign-off
 --------------

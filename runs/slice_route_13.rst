@@ -1,5 +1,5 @@
-Slice of runs 72 and 76: the root buffer taken out again, and a last-fix stage on the routed slice
-==================================================================================================
+Slice of runs 72, 76 and 78: the root buffer taken out again, and a last-fix stage on the routed slice
+======================================================================================================
 
 Run 72 took run 62's placed slice (``3_place.odb``) through the flow of commit 038587f, with the root
 buffer at the clock port and the ECO's hold margin back at 12 ps, at 8 threads: the same slice as run 67
@@ -58,5 +58,9 @@ one net, ``_07572_``, a BUFx3 (already SLVT) driving ten loads 45 um away; ``rep
 stage's 5% margin does not count it, and no other buffer of the same signal stands nearer. The slice
 therefore stays at run 62 (its finish stage takes ``5_vt``), and its views in ``views/`` stay run 62's.
 
-The stage now routes the nets named by the route's last markers once more, with their wires destroyed,
-in up to two rounds (commit f89436c). Run 78 takes run 62's slice through it at 8 threads.
+Run 78 took the same slice through the stage at 8 threads with one addition (commit f89436c): the signal
+nets named by the route's last markers lost their wires and were routed once more, in up to two rounds.
+Its repair and first route repeated run 76's to the marker (3). The first round, on ``net968`` and
+``g_state_bank[3].u_state.write_data[61]``, left 4 markers and the second 6, with the short to VSS still
+in, all at the same pin edge. The addition was taken out again (commit 3d4b9bc). The cause at that pin
+edge, the router's access to state bank 3's M4 pins beside the grid's straps, has not been found.

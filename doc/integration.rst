@@ -129,9 +129,9 @@ latency (277.1 ps at SS for run 62). In the flat run on runs 62 and 62b the
 top's registers arrive 10.3 ps after the mean of all registers at SS and each
 slice's within 4.1 ps of it, where a tap by the Liberty's
 ``max_clock_tree_path`` had put the top's 84.6 ps after it (runs 48 and 50).
-In the top's whole sign-off run of run 71 every port register lies within
-33.5 ps of its mean at every corner (38.2 ps in run 62b), and in the flat run the top's port
-registers lie within 48.5 ps of the mean of all registers at SS. The slice's
+In the top's whole sign-off run of run 75 every port register lies within
+33.0 ps of its mean at every corner (33.5 ps in run 71, 38.2 ps in run 62b), and in the flat run of
+run 71 the top's port registers lay within 48.5 ps of the mean of all registers at SS. The slice's
 own port registers lie within 47.4 ps of its mean (run 62).
 
 Port budgets
@@ -231,9 +231,9 @@ the slices' ``scan_in`` pins low and drives ``scan_out`` with zeros. Shift runs
 at 100 MHz with ``scan_en`` high, and ``scan_en`` is held low in functional
 mode. The chip therefore carries 16 chains of this block, 8 from each instance.
 
-The lengths below were counted by tracing the final netlists of run 71 (top)
+The lengths below were counted by tracing the final netlists of run 75 (top)
 and run 62 (slice), and the scan flush shifted through all eight chains of
-those layouts. Top flops counts the segment ahead of the slice and the one flop
+those layouts (run 71's gave the same lengths). Top flops counts the segment ahead of the slice and the one flop
 after it. Inversion 1 means that ``scan_out`` shows the complement of the bit
 shifted in.
 

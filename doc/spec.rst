@@ -667,7 +667,7 @@ top's gated and ungated flops as separate trees and left some gated subtrees
 over 100 ps early (run 54), so the top's tree stage brings each clock gate's
 flops near the mean arrival with delay buffers in front of the early gates,
 and then moves late port registers onto buffers of their own further up their
-branch. The routed top of run 71 holds every port register within 33.5 ps of
+branch. The routed top of run 75 holds every port register within 33.0 ps of
 the mean at every corner.
 
 The west passing-bus station's gate is left out of that alignment, so its

@@ -140,15 +140,16 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 76     qrl_slice  5_fix           +12.4     0           +5.9       n/a       3       9,213      slice_route_13.rst
 77     qrl_top    5_1_grt         stopped   n/a         +4.6       6         n/a     74,312     top_route_11.rst
 78     qrl_slice  5_fix           +12.4     0           +5.9       n/a       6       9,213      slice_route_13.rst
+79     qrl_top    5_fix           +4.9      0           -9.5       n/a       0       74,641     top_route_11.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's. Runs 59 to 61
 start from run 57b's detailed route and change only the ECO stage, so their overflow is that of the
 ECO's own global route.
 
-Runs 73, 74, 76 and 78 start from a routed database after the slew stage (run 71's top, run 62's
+Runs 73, 74, 76, 78 and 79 start from a routed database after the slew stage (run 71's top, run 62's
 slice) and run the last-fix stage alone; their hold is the stage's own figure at FF, which for the top's
-runs 74 and 75 is timed with the slices' budgets as assigned arcs, and run 75's final hold is that of its
+runs 74, 75 and 79 is timed with the slices' budgets as assigned arcs, and run 75's final hold is that of its
 whole ``signoff`` run, met at every corner. Run 77 was stopped after its global route, whose corner
 figures it did not print; its hold is the tree stage's.
 

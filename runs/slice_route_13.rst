@@ -31,7 +31,7 @@ Run 76
 ------
 
 Run 76 took run 62's routed slice after its slew stage (``5_vt.odb``) through the last-fix stage
-(``5_fix``, *Top of runs 73 to 77*) at commit 7d9420e, at 6 threads: design repair with a 5% slew margin
+(``5_fix``, *Top of runs 73 to 79*) at commit 7d9420e, at 6 threads: design repair with a 5% slew margin
 and hold repair with a 4 ps margin on the extracted wires, with every unchanged wire kept.
 
 ================================  ================  ================

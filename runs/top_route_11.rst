@@ -1,4 +1,4 @@
-Top of runs 73 to 77: a last-fix stage on the routed top that keeps the unchanged wires
+Top of runs 73 to 79: a last-fix stage on the routed top that keeps the unchanged wires
 =======================================================================================
 
 Run 71 left the top short of hold by 9.7 ps at SS and 13.6 ps at FF, and the flat run short at FF on 26
@@ -104,3 +104,14 @@ nor choose its layers, and its global route guide keeps it below M6.
 
 Run 77 started the same build on the slice views of run 76 and was stopped when run 76's slice was not
 taken (``runs/slice_route_13.rst``).
+
+Run 79, the piece of bit 293
+----------------------------
+
+Run 79 took run 75's ``5_vt.odb`` through the last-fix stage with one change in a copy of the script:
+the piece's wire was destroyed before the stage's first global route, and that route was told to leave M2
+to M5 alone along the piece's middle (``set_global_routing_region_adjustment`` of 1.0 on each of those
+layers in a box from 6 um inside each end and 6 um either side). The rest repeated run 75's stage (337
+nets routed, no marker, 108 kept wires changed). The piece's new global route guide still lay on M1 to M5
+alone, its route with it, and its far end came out at 352.9 ps. The change was not taken into the flow.
+Why the global route kept those layers inside the box was not traced.

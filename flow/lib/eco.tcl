@@ -152,6 +152,74 @@ proc reroute_slow_kept_nets {block limit} {
   puts "eco: [dict size $nets] don't-touch nets over the slew limit to be routed again"
 }
 
+# Loads over the slew limit less the margin that repair_design left, on nets whose wire sets their slew, get a buffer halfway
+# between the driver and their centre, driving them alone. repair_design places buffers on its own Steiner
+# estimate of the wire and passes over such nets: in run 76 it counted three nets of the slice and changed
+# none, leaving six loads of _07572_ at up to 334 ps (a BUFx3 driving ten loads across state bank 3's column,
+# six of them 45 um west). A don't-touch net is opened for the insertion and both halves are don't-touch
+# again: the top's west passing-bus piece of bit 293 ran 183 um at 40.8 fF to 353 ps at its far end in runs
+# 73 and 75, where the strongest driver gave 324.9 ps.
+proc buffer_slow_loads {block limit buffer} {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+    dict lappend groups [$net getName] [list $iterm $pin]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  dict for {name iterms} $groups {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [center_of $driver] dx dy
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach entry $iterms {
+      lassign $entry iterm pin
+      lassign [center_of [$iterm getInst]] x y
+      incr sx $x
+      incr sy $y
+      lappend pins $pin
+    }
+    set n [llength $iterms]
+    set x [expr {($dx + $sx / $n) / 2}]
+    set y [expr {($dy + $sy / $n) / 2}]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set target [get_nets -quiet $name]
+    if {$target eq ""} {
+      error "eco: no net $name in the timer"
+    }
+    insert_buffer -buffer_cell $buffer -net $target -load_pins $pins -buffer_name slew_buffer_$added
+    set inst [$block findInst slew_buffer_$added]
+    if {$inst eq "NULL"} {
+      error "eco: no buffer inserted on $name"
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {$kept} {
+      $net setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+    puts [format "eco: %s gets a buffer at (%.1f, %.1f) um for %d loads over the slew limit" $name \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $n]
+    incr added
+  }
+  puts "eco: $added buffers for loads over the slew limit"
+}
+
+# On the slice, M5 is closed over the register files' pin gaps, and nets routed into a gap lose their
+# wires with the changed ones (the obstruction is made at the slice's floorplan; a database routed before
+# it gets it here).
+set gap_nets {}
+if {$design eq "qrl_slice"} {
+  set gap_nets [nets_in_rects $block [block_pin_gaps $block]]
+  puts "eco: [llength $gap_nets] nets routed into a register file pin gap"
+}
+
 # Repair, with the routes held open for the changed nets
 set before [net_signatures $block]
 set masters [dict create]
@@ -184,6 +252,7 @@ set_dont_use [get_lib_cells {DFF* SDF* ASYNC_DFF* DHL* DLL* ICG*}]
 
 if {"design" in $repairs} {
   repair_design -slew_margin [env_or ECO_SLEW_MARGIN 30]
+  buffer_slow_loads $block [expr {320.0 * (1.0 - [env_or ECO_SLEW_MARGIN 30] / 100.0)}] BUFx6f_ASAP7_75t_SL
 }
 if {"setup" in $repairs} {
   repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
@@ -213,6 +282,11 @@ check_placement -verbose
 # incremental route is allowed the congestion the routed slice already has: without that it spent 12 to
 # 22 minutes there, dropped the clock nets' rule and once ended in GRT-0183.
 destroy_changed_wires $block $before
+foreach net $gap_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 if {"design" in $repairs} {
   reroute_slow_kept_nets $block 320.0
 }

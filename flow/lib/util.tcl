@@ -146,3 +146,103 @@ proc repair_hold_with_pieces {block masters margin} {
   }
   puts "eco: $moved delay cells on the passing bus's west pieces, beside their flops"
 }
+
+# The register file macro draws its M4 pins as 0.024 um squares at its edge, starts its M4 obstruction 0.1 um
+# in and its VDD and VSS bars 0.048 um in, so the first M5 track inside the edge lands a via in that gap,
+# where a jog on M4 meets a bar or the obstruction. Every route marker of the slice since run 53 lay in such a
+# gap (state bank 3 in runs 62, 76 and 78, net968 shorted to a VSS bar there). M5 is closed over the gap,
+# from 0.048 to 0.2 um in from the pin edge, which keeps the M5 track over the pins themselves open.
+# Returns the closed rectangles, each as {xMin yMin xMax yMax} in database units; an obstruction already in
+# the database is not made twice.
+proc block_pin_gaps {block} {
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set dbu [$block getDbUnitsPerMicron]
+  set near [expr {round(0.048 * $dbu)}]
+  set far [expr {round(0.2 * $dbu)}]
+  set have {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m5} {
+      lappend have [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set rects {}
+  set made 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set box [$inst getBBox]
+    # The pins are on the edge at the master's x = 0, which R0 and MX keep on the west side.
+    if {[$inst getOrient] in {MY R180}} {
+      set rect [list [expr {[$box xMax] - $far}] [$box yMin] [expr {[$box xMax] - $near}] [$box yMax]]
+    } else {
+      set rect [list [expr {[$box xMin] + $near}] [$box yMin] [expr {[$box xMin] + $far}] [$box yMax]]
+    }
+    lappend rects $rect
+    if {$rect ni $have} {
+      odb::dbObstruction_create $block $m5 {*}$rect
+      incr made
+    }
+  }
+  puts "pin gaps: M5 closed over [llength $rects] register file pin edges, $made new"
+  return $rects
+}
+
+# Signal nets whose routed M5 wires or M4-M5 vias reach into one of rects (database units) within the
+# layer's spacing, so that they lose their wires when an obstruction goes in over a routed database
+proc nets_in_rects {block rects} {
+  set dbu [$block getDbUnitsPerMicron]
+  set half [expr {round(0.012 * $dbu)}]
+  set space [expr {round(0.024 * $dbu)}]
+  set hits {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set boxes {}
+    set layer ""
+    set last {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      switch $op \
+        $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT {
+          set layer [[$decoder getLayer] getName]
+          set last {}
+        } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+          set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+          if {$layer eq "M5" && [llength $last]} {
+            lassign $last xa ya
+            lassign $point xb yb
+            lappend boxes [list [expr {min($xa, $xb) - $half}] [expr {min($ya, $yb) - $half}] \
+              [expr {max($xa, $xb) + $half}] [expr {max($ya, $yb) + $half}]]
+          }
+          set last $point
+        } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
+          set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+          set bottom [[$via getBottomLayer] getName]
+          set top [[$via getTopLayer] getName]
+          if {"M5" in [list $bottom $top] && [llength $last]} {
+            lassign $last x y
+            lappend boxes [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+          }
+          set layer [expr {$layer eq $bottom ? $top : $bottom}]
+        }
+    }
+    $decoder -delete
+    set hit 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      foreach rect $rects {
+        lassign $rect rx0 ry0 rx1 ry1
+        if {$x1 > $rx0 - $space && $x0 < $rx1 + $space && $y1 > $ry0 - $space && $y0 < $ry1 + $space} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} {
+      lappend hits $net
+    }
+  }
+  return $hits
+}

@@ -103,6 +103,7 @@ foreach name [concat $pool $banks $wheel] {
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
+block_pin_gaps $block
 
 # Pins on the spine edge in the order of the pin-order file, spread over the edge
 set ports {}

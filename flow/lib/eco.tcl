@@ -193,11 +193,17 @@ proc buffer_slow_loads {block limit buffer} {
     if {$target eq ""} {
       error "eco: no net $name in the timer"
     }
+    set loads_net [[[lindex $iterms 0 0] getNet] getName]
     insert_buffer -buffer_cell $buffer -net $target -load_pins $pins -buffer_name slew_buffer_$added
-    set inst [$block findInst slew_buffer_$added]
-    if {$inst eq "NULL"} {
+    set new_net [[lindex $iterms 0 0] getNet]
+    set inst NULL
+    if {$new_net ne "NULL" && [$new_net getName] ne $loads_net && [$new_net getFirstOutput] ne "NULL"} {
+      set inst [[$new_net getFirstOutput] getInst]
+    }
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $buffer} {
       error "eco: no buffer inserted on $name"
     }
+    puts "eco: [$inst getName] inserted on $name"
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     if {$kept} {

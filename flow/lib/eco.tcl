@@ -173,6 +173,12 @@ proc buffer_slow_loads {block limit buffer} {
   dict for {name iterms} $groups {
     set net [$block findNet $name]
     set driver [[$net getFirstOutput] getInst]
+    # A tie cell's net is a constant, and a net with many slow loads is a drive problem, not a wire's: on
+    # the top, a TIEHI drives 256 write-mask pins of the intake's register files.
+    if {[string match TIE* [[$driver getMaster] getName]] || [llength $iterms] > 16} {
+      puts "eco: $name left as it is, [llength $iterms] slow loads driven by [[$driver getMaster] getName]"
+      continue
+    }
     lassign [center_of $driver] dx dy
     set sx 0
     set sy 0

@@ -221,11 +221,11 @@ $(BUILD)/%/5_fix.odb: $(BUILD)/%/5_fix.stamp
 	$(STAGE_ENV) SLICE_BUDGETS=arcs ECO_FROM=5_vt ECO_STAGE=5_fix ECO_REPAIRS="$(FIX_REPAIRS)" ECO_SLEW_MARGIN=$(FIX_SLEW_MARGIN) \
 	  ECO_HOLD_MARGIN=$(FIX_HOLD_MARGIN) $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(BUILD)/$*/5_fix.log
 
-# Fill, final database, netlist, parasitics, SDC and abstract, from the last routed stage: for the top the
-# last fixes after its ECO and slew stage, for the slice its slew stage, since the last-fix stage's route left
-# a short to VSS at a state bank's pin edge on the slice (run 76, runs/slice_route_13.rst).
+# Fill, final database, netlist, parasitics, SDC and abstract, from the last routed stage: on both levels the
+# last fixes after the ECO and slew stage. The slice's last-fix route had left a short to VSS in a register
+# file's pin gap (run 76) until M5 was closed over the gaps (run 81, runs/slice_route_14.rst).
 # ROUTED_<level>=5_route finishes the routed database as it is.
-ROUTED_qrl_slice ?= 5_vt
+ROUTED_qrl_slice ?= 5_fix
 ROUTED_qrl_top ?= 5_fix
 
 $(BUILD)/%/6_final.stamp: FORCE

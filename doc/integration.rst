@@ -129,10 +129,10 @@ latency (277.1 ps at SS for run 62). In the flat run on runs 62 and 62b the
 top's registers arrive 10.3 ps after the mean of all registers at SS and each
 slice's within 4.1 ps of it, where a tap by the Liberty's
 ``max_clock_tree_path`` had put the top's 84.6 ps after it (runs 48 and 50).
-In the top's whole sign-off run of run 75 every port register lies within
-33.0 ps of its mean at every corner (33.5 ps in run 71, 38.2 ps in run 62b), and in the flat run of
+In the top's whole sign-off run of run 84 every port register lies within
+32.8 ps of its mean at every corner (33.0 ps in run 75, 38.2 ps in run 62b), and in the flat run of
 run 71 the top's port registers lay within 48.5 ps of the mean of all registers at SS. The slice's
-own port registers lie within 47.4 ps of its mean (run 62).
+own port registers lie within 47.7 ps of its mean (run 81).
 
 Port budgets
 ------------
@@ -231,9 +231,9 @@ the slices' ``scan_in`` pins low and drives ``scan_out`` with zeros. Shift runs
 at 100 MHz with ``scan_en`` high, and ``scan_en`` is held low in functional
 mode. The chip therefore carries 16 chains of this block, 8 from each instance.
 
-The lengths below were counted by tracing the final netlists of run 75 (top)
-and run 62 (slice), and the scan flush shifted through all eight chains of
-those layouts (run 71's gave the same lengths). Top flops counts the segment ahead of the slice and the one flop
+The lengths below were counted by tracing the final netlists of run 84 (top)
+and run 81 (slice), and the scan flush shifted through all eight chains of
+those layouts (runs 71 and 75 gave the same lengths). Top flops counts the segment ahead of the slice and the one flop
 after it. Inversion 1 means that ``scan_out`` shows the complement of the bit
 shifted in.
 
@@ -268,10 +268,10 @@ SRAM power, fakeram_256x64        4 mW each, 16 in the block                    
 SRAM power, fakeram7_256x32       2.5 mW each, 4 in the block                      estimate
 SRAM power, fakeregfile_128x64    3.5 mW each, 20 in the block                     estimate
 SRAM power in all                 144 mW                                           estimate
-block power on the workload, TT   186.7 mW                                         run 62b, estimate
-slice power on the workload, TT   39.0 mW                                          run 62, estimate
-slice drop, VDD and VSS           0.48% and 0.65%, within its share                run 62, estimate
-top drop, VDD and VSS             2.03% and 2.10%, within its share                run 62b, estimate
+block power on the workload, TT   186.6 mW                                         run 84, estimate
+slice power on the workload, TT   39.0 mW                                          run 81, estimate
+slice drop, VDD and VSS           0.48% and 0.65%, within its share                run 81, estimate
+top drop, VDD and VSS             2.03% and 2.10%, within its share                run 84, estimate
 slice and top drop summed         2.51% on VDD and 2.75% on VSS, against 3%        run 62, estimate
 ================================  ===============================================  ============
 
@@ -323,27 +323,26 @@ Open items
 
 The items below are open in the sign-off configuration, or in the run records
 where the configuration has no row for them yet. The slice's rows come from
-run 62, ``make signoff`` from an empty build folder at commit 1406d04, and the
-top's and the flat run's from run 75, the top built from an empty folder at
-commit 7d9420e on run 62's slice views, after its ECO, slew and last-fix stages.
+run 81, run 62's routed slice (``make signoff`` from an empty build folder at
+commit 1406d04) taken through the last-fix stage, and the top's and the flat
+run's from run 84, run 75's routed top (built from an empty folder at commit
+7d9420e) taken through the last-fix stage on run 81's slice views.
 
 =================================  ==========================================================  ========
 item                               state                                                       run
 =================================  ==========================================================  ========
-top slew                           1 pin over 320 ps at SS (353.0 ps), at the far end of the   75
-                                   west passing-bus piece of bit 293, routed on M1 to M5
-slice timing                       hold -3.1 ps at FF on two scan hops                         62
-slice slew                         8 pins over 320 ps at SS (331.7 ps)                         62
-slice routing                      two markers on one M4 jog at a state bank's pin edge        62
-flat timing                        passes at SS, fails at FF on the slice's own hold (1 item)  75
-ECO keeping the routed wires       the top's last-fix stage keeps them; the ECO stages route   75
-                                   every net again, and on the slice the last-fix stage's
-                                   route shorts a net to VSS at a state bank's pin edge (76)
 debt recovery                      the recovering QP's list does not drain while it is fed,    bench
                                    in the bench and in gate-level simulation
 design review case R3              not reached by any input                                    bench
 coverage and mutants               cannot run while the debt check fails                       bench
+levels                             the top's sign-off does not take the slice's OPEN verdict   84
+                                   (the debt items above) as a pass
+ECO keeping the routed wires       the last-fix stage keeps them on both levels; the ECO       81, 84
+                                   stages before it route every net again
 =================================  ==========================================================  ========
+
+Every physical and timing item of both levels passes in their whole sign-off
+runs (runs 81 and 84), and the flat run passes at SS and FF.
 
 Both ECO stages repair with margins of 20% on slew and capacitance, 40 ps on
 setup and 12 ps (slice) or 18 ps (top) on hold, and time the nets that they make on the placement
@@ -357,7 +356,11 @@ repairs design rules and hold on the extracted wires with small margins, holds
 each slice port to its budget by assigned arcs at FF (each output's earliest
 clock to output at the slice's mean flop latency, each input's hold check at
 the early mean less the hold uncertainty), and routes only the nets it changed
-with every other wire kept (``runs/top_route_11.rst``). Up to that stage the
+with every other wire kept (``runs/top_route_11.rst``). The slice goes
+through the same stage since run 81, with M5 closed over the register files'
+pin gaps (``runs/slice_route_14.rst``). Loads over the slew limit that design
+repair leaves get a buffer halfway between their driver and their centre, on
+don't-touch nets too, such as the passing bus's pieces (run 84). Up to that stage the
 top's repair holds the slice outputs to their budgets by a derate of the
 slices' early arcs, scaled to the shortest output arc, since the assigned arcs
 cost the tree and the global route too much when set from the tree stage on

@@ -662,12 +662,12 @@ port register window   56 ps either side of the mean (5% of the period)
 Port budgets count from the mean clock arrival at the top's registers, so the
 common tree latency cancels. Every port register must be clocked within 56 ps
 of that mean, which the sign-off check takes as 5% of the period. The slice of
-run 62 holds every port register within 47.4 ps of its mean. CTS builds the
+run 81 holds every port register within 47.7 ps of its mean. CTS builds the
 top's gated and ungated flops as separate trees and left some gated subtrees
 over 100 ps early (run 54), so the top's tree stage brings each clock gate's
 flops near the mean arrival with delay buffers in front of the early gates,
 and then moves late port registers onto buffers of their own further up their
-branch. The routed top of run 75 holds every port register within 33.0 ps of
+branch. The routed top of run 84 holds every port register within 32.8 ps of
 the mean at every corner.
 
 The west passing-bus station's gate is left out of that alignment, so its
@@ -811,8 +811,8 @@ the top, since the two add. At the 0.70 V of TT that is 5.6 mV in the slice and
 15.4 mV in the top, 21 mV in all. The routed slice of run 46 had 0.823%
 (5.76 mV) on VDD at ``clkbuf_macro_5``, over its share, because the regular
 strap beside that state bank fell inside its halo and the rows beside the
-bank's pins were fed from one end. With the strap pairs below, the slice of
-run 62 has 0.65% on VSS, its worse rail, and 0.48% on VDD. The top of run 62
+bank's pins were fed from one end. With the strap pairs below, the slices of
+runs 62 and 81 have 0.65% on VSS, their worse rail, and 0.48% on VDD. The top of run 62
 has 2.03% on VDD and 2.10% on VSS in its whole sign-off run, an estimate since
 it rests on the slice abstract and the SRAM powers above, and the two add to
 2.51% on VDD and 2.75% on VSS against the 3%. With the M8 and M9 mesh at

@@ -141,6 +141,11 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 77     qrl_top    5_1_grt         stopped   n/a         +4.6       6         n/a     74,312     top_route_11.rst
 78     qrl_slice  5_fix           +12.4     0           +5.9       n/a       6       9,213      slice_route_13.rst
 79     qrl_top    5_fix           +4.9      0           -9.5       n/a       0       74,641     top_route_11.rst
+81     qrl_slice  5_fix           +13.8     0           +5.2       n/a       0       9,213      slice_route_14.rst
+81     qrl_slice  6_final         +13.8     0           +5.2       n/a       0       9,213      slice_route_14.rst
+82     qrl_top    5_fix           +3.4      0           -9.3       n/a       0       74,641     top_route_12.rst
+84     qrl_top    5_fix           +1.9      0           -9.0       n/a       0       74,641     top_route_12.rst
+84     qrl_top    6_final         +1.9      0           met        n/a       0       74,641     top_route_12.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's. Runs 59 to 61
@@ -231,7 +236,7 @@ top) draws a final database. Each unit is drawn in its own colour: in the top th
 tenant stage (yellow), dispatch (cyan), the merge (magenta) and the passing-bus stations with their pin
 buffers (red); in the slice the pipeline (green), the profiles (yellow), the visitor (cyan), the wheel
 (magenta), the sweep (red), the allocator and delay (dark green) and the output queue (purple). The
-pictures in this folder are of run 62's slice and run 75's top; the placed ones are older.
+pictures in this folder are of run 81's slice and run 84's top; the placed ones are older.
 
 Early sign-off
 --------------

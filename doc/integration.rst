@@ -295,9 +295,9 @@ Views
 ``make handoff`` builds the hand-off set into ``build/handoff/`` from the final
 databases of both levels, with a manifest that gives each file's source, stage,
 corner, mode and SHA-256. From an empty build folder it runs the whole flow. It
-ran with ``HANDOFF_FROM_BUILD=1`` on the finished slice of run 62 and top of
-run 62b and wrote 35 views and reports, with the abstract, pin-edge and manifest
-checks passing and the flat run's failing verdict in its reports. The set holds
+ran with ``HANDOFF_FROM_BUILD=1`` on the finished slice of run 81 and top of
+run 84 and wrote 35 views and reports, with the abstract, pin-edge and manifest
+checks passing and the flat run's passing verdict at SS and FF in its reports. The set holds
 the views below, each made by the target named.
 
 ============================  ========================  ===============================

@@ -144,6 +144,10 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 81     qrl_slice  5_fix           +13.8     0           +5.2       n/a       0       9,213      slice_route_14.rst
 81     qrl_slice  6_final         +13.8     0           +5.2       n/a       0       9,213      slice_route_14.rst
 82     qrl_top    5_fix           +3.4      0           -9.3       n/a       0       74,641     top_route_12.rst
+83     qrl_slice  4_cts           +18.6     0           +2.4       n/a       n/a     9,140      slice_route_14.rst
+83     qrl_slice  5_1_grt         -33.7     -282        -28.1      0         n/a     9,142      slice_route_14.rst
+83     qrl_slice  5_route         n/a       n/a         n/a        0         0       9,142      slice_route_14.rst
+83     qrl_slice  6_final         +16.2     0           +9.5       n/a       0       9,213      slice_route_14.rst
 84     qrl_top    5_fix           +1.9      0           -9.0       n/a       0       74,641     top_route_12.rst
 84     qrl_top    6_final         +1.9      0           met        n/a       0       74,641     top_route_12.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================

@@ -80,3 +80,36 @@ The views that the finish stage wrote differ from run 62's by up to 4.1 ps at SS
 and eight of their 384 timing values, and the mean flop latency at SS is 277.4 ps (277.1 ps); the
 abstract is the same byte for byte. They are committed in ``views/``, and the top's last-fix stage ran
 again on them (run 84, *Top of runs 82 and 84*).
+
+Run 83
+------
+
+Run 83 built the slice with the committed flow from an empty build folder at commit 99bb312 (``make
+build/qrl_slice/5_fix.odb`` at 7 threads, then the finish stage from ``5_fix``), so its floorplan has the
+obstructions over the pin gaps from the start. Synthesis wrote run 62's netlist byte for byte; the
+floorplan differs by the obstructions, and placement mirrored 11,491 cells (11,492 in run 62).
+
+================================  ================  ================
+item                              run 62            run 83
+================================  ================  ================
+setup at SS, global route         -33.7 ps          -33.7 ps
+hold at FF, global route          -28.1 ps          -28.1 ps
+detailed route markers            0                 0
+ECO: changed nets routed again    1,039             1,035
+ECO route markers                 2                 0
+after the slew stage (SS / FF)    +13.1 / -3.1 ps   +16.9 / +10.0 ps
+slew pins after the slew stage    8                 0
+last-fix stage                    n/a               1 slow-load buffer, route clean
+setup at SS, final                +13.1 ps          +16.2 ps
+hold at FF, final                 -3.1 ps           +9.5 ps
+================================  ================  ================
+
+Both the full detailed route and the ECO's route of every changed net ended with no marker. Its whole
+``signoff`` run failed only the routing, slack and electrical groups, and each only because the pending
+row of that group had nothing left under it (the rows were still in the checkout; they are removed in
+the commit after run 81). Every other group passed but the four that the debt run's drain check keeps
+open. Its figures: setup +16.2 ps at SS, hold +9.5 ps at FF, 0 slew pins (worst 299.7 ps), 0 DRC and
+router markers, static drop 0.65% on VSS and 0.46% on VDD, port registers within 47.9 ps of the mean,
+clock-pin slew 33.3 ps, 39.0 mW. Its views differ from run 81's by up to 6.0 ps at SS and 3.6 ps at FF,
+and its mean flop latency at SS is 277.0 ps. The top was not built on them; the committed views stay
+run 81's, and run 84's top stands on those.

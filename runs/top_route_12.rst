@@ -78,3 +78,17 @@ The flat run on run 81's slice and run 84's top with their parasitics passed at 
 
 so every port budget of the top and of the four slices is met, and the slice's own hold miss of run 62
 (the flat run's one item at FF in runs 74 and 75) is gone with run 81.
+
+A second whole run of the top, in a build folder that holds run 81's slice and run 84's top, at the
+commit that removed that row, gave::
+
+    SIGNOFF OPEN qrl_top (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels;
+      not applicable: frozen, antenna, rebuilt, faults
+
+and in the same folder the project's checks passed: the scan flush through both chains of the slice and
+all eight of the top (2,911 to 2,913 flops, the lengths of runs 71 and 75), the four-state reset on the
+RTL and both netlists, the targets on the layouts and the sign-off reports (static drop summed 2.51% on
+VDD and 2.75% on VSS), and each check's known-bad cases, which fail as they must. ``make handoff
+HANDOFF_FROM_BUILD=1`` wrote 35 views and reports from the pair; the slice views it wrote again equal the
+committed ones byte for byte. ``runs/signoff.csv`` was renewed from runs 81 and 84 (``--only
+placement,routing,power,slack --record``).

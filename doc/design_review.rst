@@ -10,8 +10,8 @@ The fifth column names the testbench run (``+test=NAME``) or the flow run that
 covers the case, and the last gives its state. A case is *fixed* when the RTL
 has the fix and its covering run passes, *listed* when it is one of the open
 items of the sign-off configuration, and *open* when it is neither. The states
-are those of the bench runs of the whole sign-off run of run 48 and of the flow
-runs up to run 50 (*Implementation runs*).
+are those of the bench runs of the whole sign-off runs of runs 81 (slice) and 84
+(top) and of the flow runs up to run 84 (*Implementation runs*).
 
 Ordinary operation
 ------------------
@@ -194,10 +194,10 @@ Budgets
      - placed timing of both levels; ``latency``, including back-to-back
        arrivals on one QP across ticks, in debt at a rate above the burst and
        on a full bucket of the default profile
-     - Fixed. ``latency`` passes at 13 cycles. Timing is listed. The slice
-       meets setup after its ECO (+29.4 ps, run 48) and misses hold by
-       2.8 ps, and the routed top, without its ECO, is at -106.7 ps of setup
-       (run 50).
+     - Fixed. ``latency`` passes at 13 cycles. Both levels meet setup and
+       hold at every corner and mode in their whole sign-off runs: the slice
+       by +13.8 ps and +5.2 ps (run 81), the top by +1.9 ps and +3.3 ps
+       (run 84).
    * - B2
      - With every top register balanced to the slice, a tree latency of
        370 ps leaves ``desc_out`` at -16 ps and ``pass_out`` at -39 ps.
@@ -206,11 +206,12 @@ Budgets
        registers, so the common latency cancels, and the port registers must
        sit within the skew window of that mean.
      - flat timing run, every port against its budget
-     - Listed. The flat run on runs 48 and 50 fails. The top's tree tapped
-       the slices about 150 ps too early, so the top's registers arrive
-       84.6 ps after the mean of all registers and 1,230 of its port
-       registers lie 65 to 135 ps from it. The slice's port registers are
-       within 50.4 ps (run 48).
+     - Fixed. The flat run on runs 81 and 84 passes at SS and FF with every
+       port against its budget. The top's registers arrive 1.1 ps before the
+       mean of all registers at SS and each slice's within 4.3 ps of it, and
+       the port registers lie within 32.8 ps (top) and 47.7 ps (slice) of
+       their level's mean. On runs 48 and 50 the top's tree had tapped the
+       slices about 150 ps too early (84.6 ps after the mean).
    * - B3
      - State-bank and wheel ports.
      - medium
@@ -227,7 +228,10 @@ Budgets
      - floorplan check in CI (orientation, pins facing logic); global route
        overflow at the macro channels
      - Fixed. The global route of run 48 converged with 0 overflow, with the
-       added strap pairs on the state banks' pin side.
+       added strap pairs on the state banks' pin side, as did those of runs
+       62 and 83. Route markers at the state banks' pin edges (runs 53 to
+       78) stopped once M5 was closed over the register files' pin gaps
+       (runs 81 and 83).
 
 Second reading
 --------------

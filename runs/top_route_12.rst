@@ -85,7 +85,7 @@ commit that removed that row, gave::
     SIGNOFF OPEN qrl_top (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels;
       not applicable: frozen, antenna, rebuilt, faults
 
-and in the same folder the project's checks passed: the scan flush through both chains of the slice and
+and on the same two databases the project's checks passed: the scan flush through both chains of the slice and
 all eight of the top (2,911 to 2,913 flops, the lengths of runs 71 and 75), the four-state reset on the
 RTL and both netlists, the targets on the layouts and the sign-off reports (static drop summed 2.51% on
 VDD and 2.75% on VSS), and each check's known-bad cases, which fail as they must. ``make handoff

@@ -771,8 +771,13 @@ either side of a state-bank column can pass at its ends as well as between its
 two banks. With the banks flush to the edges the only way past a column was the
 gap between its banks, and with 6 um at each end the gap of the east column
 overflowed once repair had added its buffers, so 4 um leaves the most room
-where the wires cross. Edges without pins get 2 um halos. Slice pins lie on M4
-along the spine edge, in an order that the pin-order file gives.
+where the wires cross. Edges without pins get 2 um halos. The register file
+macro draws its pins as 0.024 um squares at its edge and its M4 supply bars from
+0.048 um in, so M5 is closed over the strip from 0.048 to 0.2 um in along each
+state bank's pin edge: with a via allowed into that strip the router jogged on
+M4 into a supply bar or the macro's obstruction, which left markers there in
+every slice route from run 53 to run 78 and none in runs 81 and 83. Slice pins
+lie on M4 along the spine edge, in an order that the pin-order file gives.
 
 The top is 1.6 : 1 around the slices. Its height is two slices, the 10 um
 channel and two 2.16 um edge gaps, snapped to rows, and its width is 1.6 times
@@ -812,10 +817,10 @@ the top, since the two add. At the 0.70 V of TT that is 5.6 mV in the slice and
 (5.76 mV) on VDD at ``clkbuf_macro_5``, over its share, because the regular
 strap beside that state bank fell inside its halo and the rows beside the
 bank's pins were fed from one end. With the strap pairs below, the slices of
-runs 62 and 81 have 0.65% on VSS, their worse rail, and 0.48% on VDD. The top of run 62
-has 2.03% on VDD and 2.10% on VSS in its whole sign-off run, an estimate since
-it rests on the slice abstract and the SRAM powers above, and the two add to
-2.51% on VDD and 2.75% on VSS against the 3%. With the M8 and M9 mesh at
+runs 62 and 81 have 0.65% on VSS, their worse rail, and 0.48% on VDD. The tops
+of runs 62 and 84 have 2.03% on VDD and 2.10% on VSS in their whole sign-off
+runs, an estimate since it rests on the slice abstract and the SRAM powers
+above, and the two add to 2.51% on VDD and 2.75% on VSS against the 3%. With the M8 and M9 mesh at
 21.6 um the top had 2.73% and 2.94% (run 61), with the largest currents in M8
 beside the M9 vias.
 

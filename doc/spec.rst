@@ -775,8 +775,9 @@ where the wires cross. Edges without pins get 2 um halos. The register file
 macro draws its pins as 0.024 um squares at its edge and its M4 supply bars from
 0.048 um in, so M5 is closed over the strip from 0.048 to 0.2 um in along each
 state bank's pin edge: with a via allowed into that strip the router jogged on
-M4 into a supply bar or the macro's obstruction, which left markers there in
-every slice route from run 53 to run 78 and none in runs 81 and 83. Slice pins
+M4 into a supply bar or the macro's obstruction: every marker of the slice's
+routes from run 53 to run 78 whose place was written lay there, and runs 81 and
+83 routed with none. Slice pins
 lie on M4 along the spine edge, in an order that the pin-order file gives.
 
 The top is 1.6 : 1 around the slices. Its height is two slices, the 10 um

@@ -190,7 +190,7 @@ ECO_KEEP_WIRES ?= 0
 ECO_SCRIPT = $(if $(filter 1,$(ECO_KEEP_WIRES)),flow/lib/eco.tcl,flow/$*/eco.tcl)
 
 $(BUILD)/%/5_eco.stamp: $(BUILD)/%/5_route.odb FORCE
-	@$(STAMP) $@ $< $(ECO_SCRIPT) flow/lib/extract.tcl $(TIMED_INPUTS)
+	@$(STAMP) $@ $< $(ECO_SCRIPT) flow/lib/eco_open.tcl flow/lib/extract.tcl $(TIMED_INPUTS)
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.stamp
 	$(STAGE_ENV) $(OPENROAD) $(ECO_SCRIPT) 2>&1 | tee $(BUILD)/$*/5_eco.log

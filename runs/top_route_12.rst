@@ -92,3 +92,13 @@ VDD and 2.75% on VSS), and each check's known-bad cases, which fail as they must
 HANDOFF_FROM_BUILD=1`` wrote 35 views and reports from the pair; the slice views it wrote again equal the
 committed ones byte for byte. ``runs/signoff.csv`` was renewed from runs 81 and 84 (``--only
 placement,routing,power,slack --record``).
+
+Runs 85 and 86: the level ECO scripts' shared opening
+-----------------------------------------------------
+
+The slice's and the top's ECO scripts opened with the same 33 lines (database, libraries, constraints,
+the global route's layers, extraction, and the constraints read again over the extracted wires). Commit
+211802d moves them into ``flow/lib/eco_open.tcl``, which the stage's stamp now names. Run 85 took run
+83's routed slice (``5_route.odb``) and run 86 run 75's routed top, with run 62's slice views as run 75
+had them, through the ECO stage of that commit at 7 threads. Both wrote databases equal byte for byte to
+those of runs 83 and 75, so the move changed nothing that the stage makes.

@@ -99,6 +99,7 @@ module qrl_tb;
   request_t requests[int];
   logic [63:0] answers[int];
   longint accept_cycle_of[int];
+  int qp_of_handle[int];
   longint request_cycle_of[int];
   longint deliver_cycle_of[int];
   longint answer_cycle_of[int];
@@ -212,6 +213,7 @@ module qrl_tb;
       end
       expected_by_qp[word_qp(word)].push_back(record);
       accept_cycle_of[word_handle(word)] = cycle;
+      qp_of_handle[word_handle(word)] = word_qp(word);
       outstanding++;
       accepted_descriptors++;
     end else begin
@@ -2409,6 +2411,127 @@ module qrl_tb;
     drain(8000, "hold with reciprocal bit 3");
   endtask
 
+  // Every word of a stream offered at a fixed rate must be taken in the cycle it is offered, and the descriptors in it
+  // that their buckets cover must leave at the fast-path latency. The bound allows the intake's storage path and a
+  // grant to each other input of the merge. A descriptor of the slice that holds the pending lists may also wait behind
+  // the words of its slice's output queue and merge buffer, seven at most, each served by the merge within four cycles.
+  localparam int CONFORMING_LATENCY = 13 + 2 + 4;
+  localparam int CONFORMING_LATENCY_SHARED = CONFORMING_LATENCY + 7 * 4;
+
+  task automatic check_full_rate(int stream[$], int conforming[$], int from, int to, int period, int words,
+                                 int shared_slice, longint low_before, string prefix, string what);
+    longint span;
+    longint latency;
+    longint worst;
+    longint worst_shared;
+    int late;
+    if (!accept_cycle_of.exists(stream[from]) || !accept_cycle_of.exists(stream[to])) begin
+      fail($sformatf("%s: the measured words were not accepted", what));
+      return;
+    end
+    span = accept_cycle_of[stream[to]] - accept_cycle_of[stream[from]];
+    worst = 0;
+    worst_shared = 0;
+    late = 0;
+    foreach (conforming[index]) begin
+      if (!deliver_cycle_of.exists(conforming[index])) continue;
+      latency = deliver_cycle_of[conforming[index]] - accept_cycle_of[conforming[index]];
+      if (qp_of_handle[conforming[index]] % SLICE_COUNT == shared_slice) begin
+        if (latency > worst_shared) worst_shared = latency;
+        if (latency > CONFORMING_LATENCY_SHARED) late++;
+      end else begin
+        if (latency > worst) worst = latency;
+        if (latency > CONFORMING_LATENCY) late++;
+      end
+    end
+    $display("FIGURE %s_offered_per_kcycle %0d", prefix, words * 1000 / period);
+    $display("FIGURE %s_in_per_kcycle %0d", prefix, longint'(to - from) * 1000 / span);
+    $display("FIGURE %s_in_ready_low_cycles %0d", prefix, in_ready_low_cycles - low_before);
+    $display("FIGURE %s_conforming_latency_max %0d", prefix, worst);
+    $display("FIGURE %s_conforming_shared_slice_latency_max %0d", prefix, worst_shared);
+    $display("FIGURE %s_conforming_late %0d", prefix, late);
+    if (span != (to - from) * period / words || in_ready_low_cycles != low_before) begin
+      fail($sformatf("%s: %0d words offered over %0d cycles were accepted over %0d (%0d per 1,000 cycles, desc_in_ready low in %0d cycles)",
+                     what, to - from, (to - from) * period / words, span, longint'(to - from) * 1000 / span,
+                     in_ready_low_cycles - low_before));
+    end
+    if (late > 0) begin
+      fail($sformatf("%s: %0d of %0d conforming descriptors on other QPs left late, the worst after %0d cycles in slice %0d (bound %0d) and %0d in the others (bound %0d)",
+                     what, late, conforming.size(), worst_shared, shared_slice, CONFORMING_LATENCY_SHARED, worst,
+                     CONFORMING_LATENCY));
+    end
+  endtask
+
+  // A QP over its rate beside conforming traffic, with a word offered in every cycle. QP 700 of slice 0 takes every
+  // other word, 32 descriptors of 64 B a tick against the 25 that its profile of 1,600 B a tick covers, so its list
+  // soon holds more than one visit releases. The burst of two ticks keeps a late visit from losing credit. The words
+  // between go in pairs on one tenant to QPs of every slice that their buckets always cover. QP 700 gains about 7
+  // entries a tick, some 660 by the end of the stream, so the pool of slice 0 never runs short and nothing may hold
+  // up the other QPs.
+  task automatic pool_over_rate();
+    int stream[$];
+    int conforming[$];
+    int peak;
+    bit streaming;
+    longint low_before;
+    set_prescaler(PRESCALER_DEFAULT);
+    set_profile(0, 3, 12800, 200);
+    set_qp(700, 3);
+    cycles(64);
+    low_before = in_ready_low_cycles;
+    peak = 0;
+    streaming = 1;
+    fork
+      while (streaming) begin
+        @(negedge clk);
+        if (expected_by_qp[700].size() > peak) peak = expected_by_qp[700].size();
+      end
+    join_none
+    for (int index = 0; index < 1500; index++) begin
+      stream.push_back(send(700, 170, 64));
+      stream.push_back(send(700, 170, 64));
+      stream.push_back(send(index % 4 + 4 * (720 + index % 16), 171 + index % 8, 64));
+      if (index >= 250) conforming.push_back(stream[$]);
+      stream.push_back(send((index + 2) % 4 + 4 * (740 + index % 16), 171 + index % 8, 64));
+      if (index >= 250) conforming.push_back(stream[$]);
+    end
+    wait_offers(30000);
+    drain(6000, "a QP over its rate");
+    streaming = 0;
+    $display("FIGURE over_rate_outstanding_peak %0d", peak);
+    check_full_rate(stream, conforming, 1000, 5000, 1, 1, 0, low_before, "over_rate",
+                    "a QP over its rate beside conforming traffic");
+  endtask
+
+  // Two lists visited at once in slice 1. QPs 805 and 809 are left two and eight ticks in debt and then fed in turn,
+  // each below its rate, with a word for a QP of another slice behind each pair and an idle cycle after that, three
+  // words in four cycles. Both QPs are visited while they are fed, the visit of QP 809 reading the longer list. The
+  // idle cycle leaves the output room to drain both lists, so the others' descriptors need not queue behind them.
+  task automatic pool_pair();
+    int stream[$];
+    int conforming[$];
+    longint low_before;
+    set_prescaler(16);
+    set_profile(1, 1, 32000, 500);
+    set_profile(1, 2, 8000, 500);
+    set_qp(805, 1);
+    set_qp(809, 2);
+    cycles(64);
+    low_before = in_ready_low_cycles;
+    void'(send(809, 185, 16000));
+    void'(send(805, 184, 16000));
+    for (int index = 0; index < 1500; index++) begin
+      stream.push_back(send(805, 181, 64, index > 0 ? 1 : 0));
+      stream.push_back(send(809, 181, 64));
+      stream.push_back(send((index % 3 == 0 ? 0 : index % 3 == 1 ? 2 : 3) + 4 * (820 + index % 16), 186 + index % 4, 64));
+      conforming.push_back(stream[$]);
+    end
+    wait_offers(30000);
+    drain(6000, "two lists visited at once");
+    check_full_rate(stream, conforming, 0, stream.size() - 3, 4, 3, 1, low_before, "pair",
+                    "two lists visited at once in slice 1");
+  endtask
+
   // A slice's pool filled by one overloaded QP while the others flow
   task automatic test_pool();
     int held[$];
@@ -2524,6 +2647,134 @@ module qrl_tb;
                      first_other - first_release));
     end else begin
       fail("no release on qp 1000 or no descriptor of slices 1 to 3 was delivered");
+    end
+
+    pool_over_rate();
+    pool_pair();
+  endtask
+
+  // The descriptor after a stream must take the fast path and a read behind it must find the QP idle
+  task automatic expect_idle_after(int qp, int tenant, int gap, string what);
+    int tag;
+    void'(send(qp, tenant, 64, gap, 0, 0, 13));
+    tag = request(0, 2, qp, 0);
+    drain(30000, what);
+    if (!answers.exists(tag)) begin
+      fail($sformatf("%s: no answer to the read of qp %0d", what, qp));
+    end else if (answers[tag][19]) begin
+      fail($sformatf("%s: qp %0d still pending after the stream, read answered %h", what, qp, answers[tag]));
+    end
+  endtask
+
+  // Arrivals one every two to six cycles after a debt. Each release of the visit is offered in a free cycle, so the
+  // list only drains if an arrival can still find a release of its QP to merge with.
+  task automatic debt_sparse();
+    set_profile(2, 1, 32000, 500);
+    set_qp(402, 1);
+    cycles(64);
+    void'(send(402, 41, 16000));
+    for (int index = 0; index < 1500; index++) begin
+      void'(send(402, 42, 64, pick(1, 5)));
+    end
+    expect_idle_after(402, 42, 3, "sparse arrivals after a debt");
+  endtask
+
+  // Held and plain descriptors in turn, two in four cycles. Tenant 45 refills 400 B a tick into a burst of 16 B, so
+  // three of its four descriptors in a tick are held for a tick and the QP is visited while it is fed. A held arrival
+  // must not make the arrivals behind it wait at the slice, so every word is accepted in the cycle it is offered.
+  task automatic debt_held();
+    int handles[$];
+    longint low_before;
+    longint span;
+    set_tenant(45, 3200, 1);
+    cycles(64);
+    low_before = in_ready_low_cycles;
+    for (int index = 0; index < 3000; index++) begin
+      handles.push_back(send(403, index % 2 == 0 ? 45 : 44, 64, index % 2 == 0 ? 2 : 0));
+    end
+    wait_offers(20000);
+    span = accept_cycle_of[handles[2900]] - accept_cycle_of[handles[100]];
+    $display("FIGURE held_turns_in_per_kcycle %0d", 2800 * 1000 / span);
+    if (span != 5600 || in_ready_low_cycles != low_before) begin
+      fail($sformatf("held and plain descriptors in turn on qp 403 offered at 500 per 1,000 cycles were accepted at %0d (desc_in_ready low in %0d cycles)",
+                     2800 * 1000 / span, in_ready_low_cycles - low_before));
+    end
+    drain(30000, "held and plain in turn");
+  endtask
+
+  // A debt of eight ticks at 1,000 B a tick leaves a list longer than one wait reads, so plain appends of the
+  // arrivals that do not wait land behind forwarded releases. Forwarding must go on past them.
+  task automatic debt_long();
+    set_profile(0, 2, 8000, 500);
+    set_qp(400, 2);
+    cycles(64);
+    void'(send(400, 46, 16000));
+    for (int index = 0; index < 3000; index++) begin
+      void'(send(400, 47, 64, index % 2));
+    end
+    expect_idle_after(400, 47, 3, "a long list after a debt");
+  endtask
+
+  // Two QPs of slice 1 after debts, fed in turn at two in three cycles. The long list of QP 409 keeps its visit's
+  // reads coming back, which takes the release queue's room from the visit of QP 405, so arrivals on QP 405 that
+  // are let through after a wait append plainly behind its forwarded releases.
+  task automatic debt_pair();
+    int tag;
+    set_profile(1, 2, 8000, 500);
+    set_qp(409, 2);
+    set_qp(405, 1);
+    cycles(64);
+    void'(send(409, 48, 16000));
+    void'(send(405, 48, 16000));
+    for (int index = 0; index < 3000; index++) begin
+      void'(send(405, 49, 64, 1));
+      void'(send(409, 50, 64));
+    end
+    void'(send(409, 50, 64, 3, 0, 0, 13));
+    expect_idle_after(405, 49, 3, "two lists after debts");
+    tag = request(0, 2, 409, 0);
+    drain(2000, "read of qp 409");
+    if (!answers.exists(tag) || answers[tag][19]) begin
+      fail("two lists after debts: qp 409 not idle after the stream");
+    end
+  endtask
+
+  // Streams after a debt that start and end at every phase of the tick, so that arrivals meet the walk's read of the
+  // QP word and the start of each visit in every cycle around it. An append that a visit never hears of would leave
+  // its list behind a failed release, with the QP on no wheel slot.
+  task automatic debt_phases();
+    set_qp(406, 1);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      void'(send(406, 41, 16000));
+      for (int index = 0; index < 300 + attempt * 3; index++) begin
+        void'(send(406, 42, 64, index % 2));
+      end
+      expect_idle_after(406, 42, 3, $sformatf("stream %0d after a debt", attempt));
+      cycles(attempt * 5);
+    end
+  endtask
+
+  // A held descriptor on a visited QP before the visit has caught up. QP 410 is left eight ticks in debt at 1,000 B a
+  // tick and fed at two in three cycles, so its list holds some 85 entries once the debt is repaid, more than one wait
+  // of the visit reads. A word on QP 411 empties the 16 B bucket of tenant 45, and the next, on QP 410 and the same
+  // tenant, is held for a tick. Each attempt sends that pair later in the stream, across the wait and the rest after
+  // it, and the first sends none. The tenant's debt is repaid long before the stream ends, so the list must drain while
+  // the QP is fed, as it does for QP 401.
+  task automatic debt_held_mid_drain();
+    int position;
+    set_profile(2, 2, 8000, 500);
+    set_qp(410, 2);
+    cycles(64);
+    for (int attempt = 0; attempt < 7; attempt++) begin
+      position = attempt == 0 ? -1 : 80 + 20 * attempt;
+      void'(send(410, 46, 16000));
+      for (int index = 0; index < 1200; index++) begin
+        if (index == position) void'(send(411, 45, 64, 1));
+        void'(send(410, index == position ? 45 : 47, 64, index % 2 == 1 && index != position ? 1 : 0));
+      end
+      expect_idle_after(410, 47, 3, attempt == 0 ? "a stream after a debt"
+                                                 : $sformatf("a held descriptor %0d words into a stream after a debt", position));
+      cycles(64);
     end
   endtask
 
@@ -2651,6 +2902,13 @@ module qrl_tb;
                      late, accept_cycle_of[third] - deliver_cycle_of[second]));
       if (late < 9) note("the visitor was not late enough for the refill-credit case to tell credit from none");
     end
+
+    debt_sparse();
+    debt_held();
+    debt_long();
+    debt_pair();
+    debt_phases();
+    debt_held_mid_drain();
   endtask
 
   // Pass beats with every gap, under random settings, traffic, requests and back-pressure

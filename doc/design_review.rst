@@ -346,9 +346,12 @@ cycles: ``q,q,-`` is two arrivals on the recovering QP and a free cycle, and
        drains the list while the stream lasts, but it took the slice from
        30,023 to 37,361 cells, which at the start utilization would take
        the slice past its outline goal (an estimate from the cell count; no
-       floorplan was made). The specification states the limit.
+       floorplan was made). Two changes without the write queue are
+       described below (*Forwarded appends* and *Forwarded appends with a
+       wait budget*). The specification states the limit.
      - ``debt`` fails on the descriptor sent after the stream (65 cycles
-       against 13, QP still pending)
+       against 13, QP still pending), and so do the streams on QP 406 that
+       start at each phase of the tick (49 to 57 cycles)
      - Listed, for the bench and gate-level simulation.
    * - M2
      - Under ``q,q,p`` every cycle carries an arrival, so q's releases only
@@ -462,6 +465,104 @@ against the specification alone, before it was kept, found these cases.
        append of the QP is in flight or unread.
      - not run
      - Open. The change was not taken in.
+
+
+Forwarded appends with a wait budget
+------------------------------------
+
+A fourth change took the third one further and is kept on branch ``m1r`` of
+the repository, not taken in. It adds a one-word skid register to the top's
+intake, so that one idle cycle brings the FIFO's bypass back (the cause of the
+15-cycle probe), lets a held arrival issue at once, and limits the wait at
+issue. An arrival waits only when the visit's last continue result left tokens
+for 64 more descriptors of the released length, the QP has been fed at least
+every third cycle and the visit is behind, and a slice waits for at most 8
+counted cycles in a row, followed by 24 cycles without a wait. A forward takes
+the release queue ahead of another visit's pool data. Every bench run passes on
+it at both levels. In run ``debt`` QP 401 delivers 666 of 667 per 1,000
+cycles, its list drains while it is fed, and the descriptor after the stream
+takes 13 cycles with the QP idle.
+
+A second reading of the change against the specification alone found these
+cases, and the bench gained a case for the first three. The cases for G1 and G2
+are in run ``pool`` of the frozen design's bench too, where they pass (a QP
+over its rate beside conforming traffic on every slice, 1,000 of 1,000 words a
+cycle taken, conforming descriptors within 14 cycles and 20 in the same slice,
+and two lists visited at once in slice 1, 750 of 750 taken).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 19 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - G1
+     - A QP fed above its rate with a list longer than one visit releases
+       makes each of its arrivals wait until the visit's uncovered release,
+       which stops the arrival port, and through the tenant stage all four
+       slices, for about 28 cycles of every tick.
+     - medium
+     - Wait only when the last continue result shows tokens for 64 more
+       descriptors, which a QP over its rate never has at an on-time visit.
+     - ``pool``: QP 700 at 32 descriptors a tick against 25. Before the fix
+       804 of 1,000 words taken and every conforming descriptor late
+     - Fixed on the branch. Not taken in.
+   * - G2
+     - A visit that has caught up but finds no queue place, because another
+       visit's pool data comes back, makes its arrival wait.
+     - medium
+     - No queue place means a plain issue, and a forward wins the queue
+       over pool data, whose read is made again.
+     - ``pool``: QPs 805 and 809 visited at once. It failed on the change
+       through the ordinary wait, not this case, which no case reaches
+     - Fixed on the branch. Not taken in.
+   * - G3
+     - A held arrival mid-drain ends forwarding for the rest of the visit,
+       and the list keeps its length while fed.
+     - medium
+     - A held arrival that finds the visit behind leaves forwarding on and
+       starts the rest.
+     - ``debt``: QP 410 with a held descriptor 100 to 200 words into each
+       of six streams. Before the fix the next descriptor took 149 to 173
+       cycles
+     - Fixed on the branch. Not taken in.
+   * - G4
+     - The specification and the interface did not describe forwarding or
+       the wait.
+     - low
+     - Both describe them on the branch.
+     - not run
+     - Fixed on the branch. Not taken in.
+   * - G5
+     - A cycle blocked for another reason (an output stall) counted against
+       the wait limit and forced the rest.
+     - low
+     - Only cycles that the wait alone blocks are counted.
+     - not run
+     - Fixed on the branch, with no case.
+   * - G6
+     - The added compares lie on the issue path.
+     - low
+     - Timing without wires at SS: the issue path at 249 ps of slack against
+       294 ps on the frozen design, and the top's intake into the tenant
+       stage at -79 ps against -116 ps, both before placement repair.
+     - synthesis only
+     - Measured on the branch, not placed.
+
+The change was not taken in, for these reasons. The slice synthesizes to
+31,665 cells against 30,023, about 165 over the count that the outline takes
+at its start utilization. The list drains while fed only on a QP whose burst
+holds at least 64 of its descriptors; any other drains only when its QP pauses,
+as on the frozen design. The limits of 8 and 24 cycles rest on bench cases with
+one cycle of margin (a run of 7 leaves QP 401 one cycle short). A wait still
+stops the slice's whole arrival port, in at most one cycle in four. Coverage,
+mutants, gate-level simulation and the physical flow were not run on it; on
+the third change's RTL the slice's benches caught 25 of 30 mutants, under the
+bar of 26, with the survivors in the new release-queue tag compare.
 
 
 Reading of the RTL against the specification

@@ -152,6 +152,7 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 84     qrl_top    6_final         +1.9      0           met        n/a       0       74,641     top_route_12.rst
 85     qrl_slice  5_eco           n/a       n/a         n/a        n/a       0       9,213      top_route_12.rst
 86     qrl_top    5_eco           n/a       n/a         n/a        n/a       0       74,628     top_route_12.rst
+88     qrl_slice  5_eco           -12.8     -13         +0.7       n/a       62      9,220      eco_3.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's. Runs 59 to 61

@@ -184,8 +184,9 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.stamp
 	$(STAGE_ENV) $(OPENROAD) flow/lib/route_detail.tcl 2>&1 | tee $(BUILD)/$*/5_route.log
 
 # ECO on the routed database, by the level's script; the finish stage starts from its result. ECO_KEEP_WIRES=1
-# takes the shared script that keeps the unchanged wires, which still stops in detailed routing on the slice
-# (runs/eco_1.rst), so the level's script that routes again from guides stays the default.
+# takes the shared script that keeps the unchanged wires. On the slice its route of about 1,600 nets took longer
+# than a full route and left 62 shorts over the macros (runs/eco_3.rst), so the level's script that routes again
+# from guides stays the default.
 ECO_KEEP_WIRES ?= 0
 ECO_SCRIPT = $(if $(filter 1,$(ECO_KEEP_WIRES)),flow/lib/eco.tcl,flow/$*/eco.tcl)
 

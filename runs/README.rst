@@ -152,10 +152,24 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 84     qrl_top    6_final         +1.9      0           met        n/a       0       74,641     top_route_12.rst
 85     qrl_slice  5_eco           n/a       n/a         n/a        n/a       0       9,213      top_route_12.rst
 86     qrl_top    5_eco           n/a       n/a         n/a        n/a       0       74,628     top_route_12.rst
+87     qrl_slice  4_cts           +18.6     0           +2.4       n/a       n/a     9,140      signoff_87.rst
+87     qrl_slice  5_1_grt         -56.1     -348        -43.3      0         n/a     9,142      signoff_87.rst
+87     qrl_slice  5_route         n/a       n/a         n/a        0         0       9,142      signoff_87.rst
+87     qrl_slice  6_final         +26.1     0           +7.3       n/a       0       9,214      signoff_87.rst
+87     qrl_top    4_cts           -49.5     -50         +4.5       n/a       n/a     74,312     signoff_87.rst
+87     qrl_top    5_1_grt         -33.8     -204        -19.3      4         n/a     74,312     signoff_87.rst
+87     qrl_top    6_final         -3.8      -15         -1.9       n/a       0       74,627     signoff_87.rst
+87b    qrl_top    4_cts           -49.5     -50         +4.4       n/a       n/a     74,310     signoff_87.rst
+87b    qrl_top    5_1_grt         -42.1     -240        -13.3      2         n/a     74,310     signoff_87.rst
+87b    qrl_top    5_route         n/a       n/a         n/a        2         0       74,310     signoff_87.rst
+87b    qrl_top    6_final         -5.3      -12         -8.9       n/a       0       74,619     signoff_87.rst
 88     qrl_slice  5_eco           -12.8     -13         +0.7       n/a       62      9,220      eco_3.rst
+89     qrl_top    5_fix           -8.7      -15         -16.2      n/a       0       74,619     signoff_87.rst
+91     qrl_top    5_fix2          +3.6      0           -16.2      n/a       0       74,621     signoff_87.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
-Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's. Runs 59 to 61
+Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87
+likewise on run 81's and then, as 87b, on run 87's. Runs 89 and 91 start from run 87b's routed top. Runs 59 to 61
 start from run 57b's detailed route and change only the ECO stage, so their overflow is that of the
 ECO's own global route.
 
@@ -243,7 +257,7 @@ top) draws a final database. Each unit is drawn in its own colour: in the top th
 tenant stage (yellow), dispatch (cyan), the merge (magenta) and the passing-bus stations with their pin
 buffers (red); in the slice the pipeline (green), the profiles (yellow), the visitor (cyan), the wheel
 (magenta), the sweep (red), the allocator and delay (dark green) and the output queue (purple). The
-pictures in this folder are of run 81's slice and run 84's top; the placed ones are older.
+pictures in this folder are of run 87's slice and run 87b's top; the placed ones are older.
 
 Early sign-off
 --------------

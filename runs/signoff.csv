@@ -49,18 +49,18 @@ qrl_slice,bench_wheel_slice1_released_per_tick,10.7
 qrl_slice,bench_wheel_slice2_released_per_tick,10.7
 qrl_slice,bench_wheel_slice3_released_per_tick,10.7
 qrl_slice,bench_wheel_worst_lag_ticks,0
-qrl_slice,cell_area_um2,4830.12
+qrl_slice,cell_area_um2,4831.29
 qrl_slice,core_area_um2,16748.6
 qrl_slice,die_area_um2,17323.4
 qrl_slice,excepted_endpoints,0
 qrl_slice,exceptions,2
-qrl_slice,hold_slack_ns,0.005219
+qrl_slice,hold_slack_ns,0.007282
 qrl_slice,period_ns,1.1198
-qrl_slice,power_mw,39.0408
-qrl_slice,setup_slack_ns,0.013819
+qrl_slice,power_mw,39.0451
+qrl_slice,setup_slack_ns,0.026064
 qrl_slice,synth_cells,30014
 qrl_slice,timed_endpoints,21492
-qrl_slice,wire_length_um,281060
+qrl_slice,wire_length_um,279959
 qrl_top,bench_bank_lag_ticks,3
 qrl_top,bench_idle_latency_cycles,13
 qrl_top,bench_in_per_kcycle,1000
@@ -111,15 +111,15 @@ qrl_top,bench_wheel_slice1_released_per_tick,10.7
 qrl_top,bench_wheel_slice2_released_per_tick,10.7
 qrl_top,bench_wheel_slice3_released_per_tick,10.7
 qrl_top,bench_wheel_worst_lag_ticks,0
-qrl_top,cell_area_um2,4069.31
+qrl_top,cell_area_um2,4047.7
 qrl_top,core_area_um2,83975
 qrl_top,die_area_um2,85266.8
 qrl_top,excepted_endpoints,0
 qrl_top,exceptions,2
-qrl_top,hold_slack_ns,0.003331
+qrl_top,hold_slack_ns,-0.008911
 qrl_top,period_ns,1.1198
-qrl_top,power_mw,186.643
-qrl_top,setup_slack_ns,0.001944
+qrl_top,power_mw,186.6
+qrl_top,setup_slack_ns,-0.005326
 qrl_top,synth_cells,16745
 qrl_top,timed_endpoints,18420
-qrl_top,wire_length_um,463649
+qrl_top,wire_length_um,462182

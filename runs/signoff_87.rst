@@ -85,10 +85,13 @@ Run 91 ran the same script a second time on run 87b's last-fix database, with se
     corner FF: setup WNS 237.1 TNS 0.0, hold WNS -16.2
     eco after: 2 slew, 0 capacitance, 0 fanout violations
 
-Setup was met, but the merge inputs of slices 2 and 3 came back at -16.2 ps under the budget arcs,
-as after the first pass, although hold repair had reached +4.0 ps with 13 buffers, none of them on
-those paths. The two buffers that the pass put in for slow loads themselves had 338.6 and 325.5 ps at
-their inputs. Why hold repair's result on those paths does not survive the pass was not found, so
-run 91 was not finished or signed off, and neither a second pass nor setup repair in the first was
-taken into the flow. A run with a 20 ps setup margin in the first pass (run 90) was stopped for run
-91 before its route.
+Setup was met, but the merge inputs of slices 2 and 3 came back at -16.2 ps under the budget arcs, as
+after the first pass, although hold repair had reached +4.0 ps with 13 buffers, none of them on the path
+to ``out_data[11]``. The two buffers that the pass put in for slow loads themselves had 338.6 and 325.5
+ps at their inputs. A session that loaded run 91's routed database with its extracted parasitics and the
+same budget arcs and ran the same hold repair put in 29 buffers, one of them on
+``u_merge.g_input[2].u_input.in_data[11]``, and met that path, where the pass had put in 13 and none on
+it. Why hold repair's result on those paths does not survive the pass was not found beyond that, so run
+91 was not finished or signed off, and neither a second pass nor setup repair in the first was taken
+into the flow. A run with a 20 ps setup margin in the first pass (run 90) was stopped for run 91 before
+its route.

@@ -70,7 +70,8 @@ port                dir  width  meaning
 ``rel_data``        out  64     the word
 ``rel_ready``       in   1      the top can take the word
 ``time_now``        in   12     current tick, from this slice's copy of the time base
-``time_tick``       in   1      high for one cycle when ``time_now`` advances
+``time_tick``       in   1      high in the first cycle in which ``time_now``
+                                shows its new value
 ``scan_en``         in   1      scan shift
 ``scan_in``         in   2      chain inputs
 ``scan_out``        out  2      chain outputs
@@ -120,8 +121,11 @@ bits    field       meaning
 
 The answer has kind 1, the request's opcode, target, index and tag, and the
 data below. A refused request is answered with opcode 7 and the request's data,
-and changes nothing. An unknown opcode or target, an index out of range and
-any data bit set outside the fields below are refused as well.
+and changes nothing. A request whose opcode and target have no row below is
+refused by the top, and its answer's order is free. Every other QP or profile
+request, refused or not, is answered by the slice that the index names. A time
+base index other than 0, a tenant index above 255, a profile index with any of
+bits 10:7 set, and a read or tokens request with any data bit set are refused.
 
 =======  ============  ============================================================
 target   opcode        data
@@ -148,8 +152,7 @@ Writes are refused on a rate of 0, a burst of 0, a tenant with
 ``PROFILE_COUNT``, and a prescaler below 16. Reading tokens refills the word and
 writes it back, which changes nothing that a later charge would see.
 
-Answers for the time base and tenants come from the top, and those for QPs and
-profiles from the slice that the index names. A slice's answer leaves on
+Answers for the time base and tenants come from the top. A slice's answer leaves on
 ``desc_out`` after every descriptor of that slice that ``desc_in`` accepted
 before it.
 
@@ -335,13 +338,15 @@ QP write and descriptors on that QP            The slice issues nothing for thre
                                                profile, then sets the new one. Arrivals after it are judged
                                                under the new profile, and so is every later release,
                                                including that of a descriptor that was pending before the
-                                               write.
+                                               write. A QP already on the wheel keeps its slot, so a raised
+                                               rate takes effect at its next visit.
 profile write and the QPs on that profile      Rate and burst change for every QP of the slice on that
                                                profile from the next op on each, with no refill at the
                                                write. The next refill of such a QP applies the new rate to
                                                the whole span since its last refill (at most 1,024 ticks)
                                                and caps at the new burst. Pending descriptors are released
-                                               under the new profile.
+                                               under the new profile. A QP already on the wheel keeps its
+                                               slot, so a raised rate takes effect at its next visit.
 read after a write of the same QP or profile   returns the written value
 prescaler write and the tick under way         The write takes effect as its answer is queued at dispatch.
                                                The tick under way ends when its cycle count reaches the new
@@ -359,8 +364,9 @@ again at each release, under the QP's setting at that time.
 Order
 -----
 
-Only the descriptors of one QP, and a slice's answers against that slice's
-descriptors, have a fixed order. Everything else is free: descriptors of
+Only the descriptors of one QP have a fixed order, and a slice's answer leaves
+after every descriptor of that slice that ``desc_in`` accepted before it; later
+descriptors may leave before it. Everything else is free: descriptors of
 different QPs, the top's answers against descriptors, answers from different
 slices and the top against each other, and the visit order of the QPs in one
 wheel slot. The merge's rule above decides which slice goes first in a given
@@ -368,5 +374,6 @@ cycle, but the interface fixes no order across slices.
 
 The release cycle of a pending descriptor is free within these bounds. It is
 not before the tick at which both of its buckets covered it (its QP bucket as
-refilled at each tick, its tenant hold), and not later than the tick after that
-plus the visitor's lag.
+refilled at each tick, its tenant hold), and not later than the tick after the
+one that the hold and delay formulas give (at most 9/8 of the exact wait,
+rounded up), plus the visitor's lag.

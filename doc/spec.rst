@@ -110,7 +110,8 @@ leaves it in debt.
 
 Refill and charge are exact, so a reference model that applies them at the same
 ticks gets the same tokens, bit for bit. The tick at which a bucket is refilled
-is the value of ``now`` in the cycle of its charge stage.
+is the value of ``now`` in the cycle of its charge stage. A time base read
+reports ``now`` of the cycle before its charge stage.
 
 The background sweep refills every tenant word and every QP word at least once
 every 1,024 ticks, and ``last`` never moves backwards. ``elapsed`` is therefore

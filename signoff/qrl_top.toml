@@ -15,6 +15,12 @@ sdc = ["constraints/qrl_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/qrl_top_shift.sdc"]
 
+# Static drop takes each SRAM at no less than the specification's estimate (*Power*), 3.5 mW per
+# fakeregfile_128x64. The kit's view counts 1.345 pJ at each edge of each of its two clock pins,
+# 4.80 mW at 893 MHz, and no SRAM clock is gated. Each slice counts with the power of its own run.
+[power]
+macro_mw.fakeregfile_128x64 = 0.0
+
 # Hardened slice
 [[macro]]
 name = "qrl_slice"

@@ -2388,6 +2388,76 @@ module qrl_tb;
     drain(50000, "tenant floor and longest hold");
   endtask
 
+  // Held descriptors judged more than 2,048 ticks after their release tick. Profile 1 of slices 1 and 2 gives 2 B a
+  // tick and a burst of 4,800 B, so QPs 309 and 310 each pass 4,800 B from a full bucket and then wait 2,100 ticks to
+  // cover 4,200 B more. Tenant 64 is left three ticks in debt first, so the descriptors of length 0 on it are held.
+  // In slice 1 such a descriptor waits on the list of QP 309 behind the slow one. In slice 2 a QP read waits for the
+  // slow descriptor of QP 310 and a second read waits in the slice's head register. Three words fill the slice's spare
+  // and its dispatch buffer, so the held descriptor for QP 314 waits in the tenant stage's charge register, and a word
+  // for slice 3 waits behind it. Each held descriptor can be judged only after its hold has long been repaid, and must
+  // then leave within the visitor's lag.
+  task automatic held_after_long_wait();
+    int wait_ticks;
+    int lag_ticks;
+    int slow;
+    int behind;
+    int read_tag;
+    int stalled;
+    int other;
+    longint long_latency;
+    longint bound;
+    wait_ticks = 2100;
+    lag_ticks = 2;
+    long_latency = longint'(wait_ticks + 2 + lag_ticks) * model.prescaler + 200;
+    set_profile(1, 1, 16, 300);
+    set_profile(2, 1, 16, 300);
+    set_qp(309, 1);
+    set_qp(310, 1);
+    set_tenant(64, 512, 16);
+    cycles(64);
+
+    // Tenant debt, then the slow list of slice 1
+    void'(send(311, 64, 448, 0, 0, 40));
+    void'(send(309, 65, 4800, 0, 0, 40));
+    slow = send(309, 65, 4200, 0, (wait_ticks - 1) * model.prescaler + 1, (wait_ticks + 2) * model.prescaler + 60);
+    behind = send(309, 64, 0, 0, 0, long_latency);
+
+    // Slice 2 blocked behind its waiting answer
+    void'(send(310, 66, 4800, 0, 0, 40));
+    void'(send(310, 66, 4200, 0, (wait_ticks - 1) * model.prescaler + 1, (wait_ticks + 2) * model.prescaler + 60));
+    read_tag = request(0, 2, 310, 0);
+    void'(request(0, 2, 314, 0));
+    for (int index = 0; index < 3; index++) begin
+      void'(send(318 + 4 * index, 67, 64, 0, 0, long_latency));
+    end
+    stalled = send(314, 64, 0, 0, 0, long_latency);
+    other = send(315, 67, 64, 0, 0, long_latency);
+    drain((wait_ticks + 40) * model.prescaler, "held descriptors after a wait of 2,100 ticks");
+
+    // Release bounds. The wheels hold nothing else, so two ticks cover the visitor's lag, and the held descriptor for
+    // QP 314 reaches its slice within 32 cycles of the answer ahead of it.
+    bound = longint'(2 + lag_ticks) * model.prescaler;
+    if (!deliver_cycle_of.exists(slow) || !deliver_cycle_of.exists(behind)) begin
+      fail("the held descriptor behind the slow one on qp 309 was not released");
+    end else if (deliver_cycle_of[behind] - deliver_cycle_of[slow] > bound) begin
+      fail($sformatf("the held descriptor on qp 309 left %0d cycles after the slow descriptor ahead of it, bound %0d",
+                     deliver_cycle_of[behind] - deliver_cycle_of[slow], bound));
+    end
+    if (!answer_cycle_of.exists(read_tag) || !deliver_cycle_of.exists(stalled) || !deliver_cycle_of.exists(other)) begin
+      fail("the held descriptor that waited in the charge stage for slice 2 was not released");
+    end else begin
+      if (deliver_cycle_of[other] < answer_cycle_of[read_tag]) begin
+        fail($sformatf("the word for slice 3 left in cycle %0d, ahead of the answer of slice 2 in cycle %0d, so the held descriptor did not wait in the charge stage",
+                       deliver_cycle_of[other], answer_cycle_of[read_tag]));
+      end
+      if (deliver_cycle_of[stalled] < answer_cycle_of[read_tag] ||
+          deliver_cycle_of[stalled] - answer_cycle_of[read_tag] > bound + 32) begin
+        fail($sformatf("the held descriptor on qp 314 left %0d cycles after the answer that let slice 2 take it, bound %0d",
+                       deliver_cycle_of[stalled] - answer_cycle_of[read_tag], bound + 32));
+      end
+    end
+  endtask
+
   // A tenant in steady debt sending exactly its rate on one QP
   task automatic test_hold();
     set_prescaler(16);
@@ -2409,6 +2479,8 @@ module qrl_tb;
     void'(send(306, 58, LENGTH_MAX, 0, int'(exact_ticks(2 * 131064 - 128 - 608, 608) - 1) * 16 + 1,
                (hold_ticks(2 * 131064 - 128, 608) + 2) * 16 + 60));
     drain(8000, "hold with reciprocal bit 3");
+
+    held_after_long_wait();
   endtask
 
   // Every word of a stream offered at a fixed rate must be taken in the cycle it is offered, and the descriptors in it

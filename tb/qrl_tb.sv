@@ -2257,6 +2257,75 @@ module qrl_tb;
     run_wheel(SLICE_COUNT, 60, "one_slice_", 0);
   endtask
 
+  // Tenant credit across a floor stall of just over 2,048 ticks. At 1 B a tick and the smallest burst allowed, tenant
+  // 61 reaches exactly its floor from a full bucket with a charge of the largest length, so its second descriptor waits
+  // one tick for each byte of the first and then passes unheld. Tenants 63 and 65 are charged just ahead of the stall
+  // and read after it, from behind two words that keep the reads out of the stage's read and refill registers.
+  task automatic tenant_freeze_refill();
+    localparam int BURST = 896;
+    localparam int STALL_TICKS = 2063;
+    int tenants[2] = '{63, 65};
+    int rates[2] = '{8, 64};
+    int tags[2];
+    int time_before;
+    int time_after;
+    longint charged_tokens;
+    longint release_bound;
+
+    set_tenant(61, 8, BURST);
+    foreach (tenants[index]) begin
+      set_tenant(tenants[index], rates[index], BURST);
+    end
+    cycles(64);
+    charged_tokens = longint'(BURST) * 128 - longint'(LENGTH_MAX) * 8;
+    release_bound = (STALL_TICKS + 2) * model.prescaler + 100;
+    watchdog_cycles = cycle + release_bound + 20000;
+
+    // Victims, then the stall
+    time_before = request(0, 0, 0, 0);
+    foreach (tenants[index]) begin
+      void'(send(520 + index, tenants[index], LENGTH_MAX, 0, 0, 40));
+    end
+    void'(send(522, 61, STALL_TICKS, 0, 0, 40));
+    void'(send(523, 61, LENGTH_MAX, 0, (STALL_TICKS - 2) * model.prescaler + 1, int'(release_bound)));
+    void'(send(524, 66, 64, 0, 0, int'(release_bound)));
+    void'(send(525, 67, 64, 0, 0, int'(release_bound)));
+
+    // Reads after the freeze
+    foreach (tenants[index]) begin
+      tags[index] = request(2, 1, tenants[index], 0);
+    end
+    wait_answer(tags[1], int'(release_bound));
+    time_after = request(0, 0, 0, 0);
+    wait_answer(time_after);
+    drain(2000, "tenant freeze");
+
+    if (answers.exists(time_after) && answers.exists(tags[0]) && answers.exists(tags[1])) begin
+      int span;
+      span = (read_now(time_after) - read_now(time_before) + 4096) % 4096;
+      $display("FIGURE tenant_freeze_ticks %0d", span);
+      $display("FIGURE tenant_freeze_credit_ticks %0d", (read_tokens(tags[0], 27) - charged_tokens) / rates[0]);
+      if (span < STALL_TICKS - 1 || span > STALL_TICKS + 3) begin
+        fail($sformatf("the floor stall of tenant 61 lasted about %0d ticks, expected %0d", span, STALL_TICKS));
+      end
+
+      // Whole span since the charge, capped at the burst. The time read that closes the span waits for the tokens
+      // answers, so the span may count up to three ticks more than the reads saw, and one less.
+      foreach (tenants[index]) begin
+        longint tokens;
+        longint low;
+        longint high;
+        tokens = read_tokens(tags[index], 27);
+        low = refill(charged_tokens, span - 3, rates[index], BURST);
+        high = refill(charged_tokens, span + 1, rates[index], BURST);
+        if (tokens < low || tokens > high) begin
+          fail($sformatf("tenant %0d tokens %0d after about %0d ticks unrefilled behind a floor stall, expected %0d to %0d",
+                         tenants[index], tokens, span, low, high));
+        end
+      end
+    end
+  endtask
+
   // Tenant buckets: refusal, steady debt, holds, the floor and the longest hold
   task automatic test_tenant();
     int tag;
@@ -2267,12 +2336,6 @@ module qrl_tb;
     longint flood_base;
     longint taken;
     int waited;
-    longint victim_tokens;
-    longint stall_debt;
-    int stall_ticks;
-    int stall_hold;
-    int time_before;
-    int time_after;
     set_prescaler(16);
     pass_enable = 1;
     default_max_latency = 3000;
@@ -2296,56 +2359,6 @@ module qrl_tb;
     if (read_tokens(tag, 27) > -130944 + 64 * ((cycle - floor_start) / 16 + 2)) begin
       fail($sformatf("tenant 59 tokens %0d after a charge of %0d bytes from the floor, %0d cycles earlier", read_tokens(tag, 27),
                      LENGTH_MAX, cycle - floor_start));
-    end
-
-    // A floor stall longer than 2,047 ticks. Tenant 82 at 63/8 B a tick with the smallest burst allowed goes from full
-    // to just above its floor with one descriptor of the largest length, so the next must wait 2,080 ticks for its
-    // charge to fit, and is then held 2,047 ticks more. The tenant sweep stops with the stage. Tenant 83, charged in the
-    // tick of the first, is next refilled by a read that waits in the intake, which credits the elapsed ticks modulo
-    // 2,048. The two words between keep the read out of the stage's read and refill registers during the freeze, so
-    // that the read is the word's first refill after it.
-    set_tenant(82, 63, 17);
-    set_tenant(83, 8, BURST_DEFAULT);
-    cycles(64);
-    victim_tokens = longint'(BURST_DEFAULT) * 128 - longint'(LENGTH_MAX) * 8;
-    stall_debt = longint'(LENGTH_MAX) * 8 - 17 * 128;
-    stall_ticks = int'(exact_ticks(longint'(LENGTH_MAX) * 8 - 2047 * 63 + stall_debt, 63));
-    stall_hold = hold_ticks(stall_debt + longint'(LENGTH_MAX) * 8 - 63 * longint'(stall_ticks), 63);
-    time_before = request(0, 0, 0, 0);
-    void'(send(501, 83, LENGTH_MAX, 0, 0, 40));
-    void'(send(500, 82, LENGTH_MAX, 0, 0, 40));
-    void'(send(500, 82, LENGTH_MAX, 0, (stall_ticks + stall_hold - 2) * model.prescaler,
-               (stall_ticks + stall_hold + 2) * model.prescaler + 100));
-    void'(send(502, 84, 64, 0, 0, (stall_ticks + 2) * model.prescaler + 100));
-    void'(send(503, 85, 64, 0, 0, (stall_ticks + 2) * model.prescaler + 100));
-    tag = request(2, 1, 83, 0);
-    wait_answer(tag, (stall_ticks + 40) * model.prescaler);
-    time_after = request(0, 0, 0, 0);
-    wait_answer(time_after);
-    if (answers.exists(tag) && answers.exists(time_after)) begin
-      longint tokens;
-      longint low;
-      longint high;
-      int span;
-      span = (read_now(time_after) - read_now(time_before) + 4096) % 4096;
-      tokens = read_tokens(tag, 27);
-      low = longint'(BURST_DEFAULT) * 128;
-      high = victim_tokens;
-      for (int elapsed = span - 4; elapsed <= span + 1; elapsed++) begin
-        longint expected;
-        expected = refill(victim_tokens, counted_elapsed(elapsed), 8, BURST_DEFAULT);
-        if (expected < low) low = expected;
-        if (expected > high) high = expected;
-      end
-      $display("FIGURE tenant_freeze_ticks %0d", span);
-      $display("FIGURE tenant_freeze_credit_ticks %0d", (tokens - victim_tokens) / 8);
-      if (span < stall_ticks - 1 || span > stall_ticks + 3) begin
-        fail($sformatf("the floor stall of tenant 82 lasted about %0d ticks, expected %0d", span, stall_ticks));
-      end
-      if (tokens < low || tokens > high) begin
-        fail($sformatf("tenant 83 tokens %0d after %0d ticks unrefilled behind a floor stall, expected %0d to %0d from the elapsed ticks modulo 2,048 (%0d over the whole span)",
-                       tokens, span, low, high, refill(victim_tokens, span, 8, BURST_DEFAULT)));
-      end
     end
 
     // One tenant floods 64 QPs into its floor; the longest hold follows
@@ -2386,6 +2399,8 @@ module qrl_tb;
     cycles(8000 - waited);
     watchdog_cycles = cycle + 60000;
     drain(50000, "tenant floor and longest hold");
+
+    tenant_freeze_refill();
   endtask
 
   // A tenant in steady debt sending exactly its rate on one QP

@@ -2208,6 +2208,124 @@ module qrl_tb;
     end
   endtask
 
+  // Visits that need a probe while arrivals come near one a cycle into one slice
+  // Six QPs at 2 B a tick with a burst of 16 B each have a 16 B descriptor covered every 8 ticks, while 64 QPs of the
+  // same slice at the largest rate take the issue slot in all but one cycle in 16. Each marker is a descriptor of
+  // length 0 on an idle QP of that slice. The 336 B descriptor ahead of it leaves tenant 200 20 ticks in debt, so the
+  // marker is held into the slot 20 ticks after that charge and leaves once the visitor has served the slot.
+  localparam int PROBE_SLICE = 2;
+  localparam int PROBE_QPS = 6;
+  localparam int PROBE_DESCRIPTORS = 16;
+  localparam int PROBE_MARKS = 6;
+  localparam int MARK_PERIOD = 24;
+  localparam int MARK_TICKS = 20;
+  localparam int VISIT_TICKS = 10;
+
+  task automatic probes_under_stream();
+    int probes[$];
+    int debts[$];
+    int marks[$];
+    int rounds;
+    int unchecked;
+    int worst_position;
+    bit backlog_left;
+    longint due;
+    longint reached;
+    longint passed;
+    longint worst;
+
+    set_prescaler(16);
+    watchdog_cycles = cycle + 60000;
+    check_qp_rates = 1;
+    set_profile(PROBE_SLICE, 4, 16, 1);
+    set_tenant(200, 128, 1);
+    for (int index = 0; index < PROBE_QPS; index++) begin
+      set_qp(PROBE_SLICE + 4 * (416 + index), 4);
+    end
+    cycles(64);
+
+    // Backlog
+    for (int position = 0; position < PROBE_DESCRIPTORS; position++) begin
+      for (int index = 0; index < PROBE_QPS; index++) begin
+        probes.push_back(send(PROBE_SLICE + 4 * (416 + index), 202, 16));
+      end
+    end
+
+    // Stream over the four state banks, with markers
+    for (int word = 0; word < PROBE_MARKS * MARK_PERIOD * 16; word++) begin
+      if (word % (MARK_PERIOD * 16) == 0) begin
+        debts.push_back(send((PROBE_SLICE + 1) % SLICE_COUNT + 4 * 440, 200, 336));
+        marks.push_back(send(PROBE_SLICE + 4 * (424 + marks.size() % 16), 200, 0));
+      end
+      void'(send(PROBE_SLICE + 4 * (448 + word % 64), 201, 64));
+    end
+    wait_offers(4 * PROBE_MARKS * MARK_PERIOD * 16);
+
+    // Markers until the backlog has left, so that every descriptor has a later slot to be judged against
+    rounds = 0;
+    do begin
+      backlog_left = 1;
+      for (int index = probes.size() - PROBE_QPS; index < probes.size(); index++) begin
+        if (!deliver_cycle_of.exists(probes[index])) backlog_left = 0;
+      end
+      debts.push_back(send((PROBE_SLICE + 1) % SLICE_COUNT + 4 * 440, 200, 336));
+      marks.push_back(send(PROBE_SLICE + 4 * (424 + marks.size() % 16), 200, 0));
+      cycles(MARK_PERIOD * 16);
+      rounds++;
+    end while (!backlog_left && rounds < 40);
+    drain(4000, "probes under a stream into one slice");
+
+    // Markers against their slots
+    foreach (marks[index]) begin
+      if (!accept_cycle_of.exists(debts[index]) || !deliver_cycle_of.exists(marks[index])) continue;
+      reached = accept_cycle_of[debts[index]] + (MARK_TICKS - 1) * model.prescaler + 1;
+      if (deliver_cycle_of[marks[index]] < reached) begin
+        fail($sformatf("marker %0d left %0d cycles after the descriptor that made its debt, before its slot", index,
+                       deliver_cycle_of[marks[index]] - accept_cycle_of[debts[index]]));
+      end
+    end
+
+    // Slot order
+    // A descriptor's slot begins at most 8 ticks after its predecessor left. Once the marker of a slot two or more ticks
+    // later has left, the visitor has reached the descriptor's slot. The visit then needs a probe and a release at most,
+    // each behind up to four queued releases at one issue slot in 16, which VISIT_TICKS allows.
+    for (int index = 0; index < PROBE_QPS; index++) begin
+      worst = 0;
+      worst_position = 0;
+      unchecked = 0;
+      for (int position = 1; position < PROBE_DESCRIPTORS; position++) begin
+        int handle;
+        int previous;
+        handle = probes[position * PROBE_QPS + index];
+        previous = probes[(position - 1) * PROBE_QPS + index];
+        if (!deliver_cycle_of.exists(previous) || !deliver_cycle_of.exists(handle)) continue;
+        due = deliver_cycle_of[previous] + 8 * model.prescaler;
+        passed = -1;
+        foreach (marks[mark]) begin
+          if (!accept_cycle_of.exists(debts[mark]) || !deliver_cycle_of.exists(marks[mark])) continue;
+          reached = accept_cycle_of[debts[mark]] + (MARK_TICKS - 1) * model.prescaler + 1;
+          if (reached >= due + 2 * model.prescaler && (passed < 0 || deliver_cycle_of[marks[mark]] < passed)) begin
+            passed = deliver_cycle_of[marks[mark]];
+          end
+        end
+        if (passed < 0) begin
+          unchecked++;
+        end else if (deliver_cycle_of[handle] - passed > worst) begin
+          worst = deliver_cycle_of[handle] - passed;
+          worst_position = position;
+        end
+      end
+      if (worst > VISIT_TICKS * model.prescaler) begin
+        fail($sformatf("qp %0d descriptor %0d of %0d left %0d cycles after the marker of a later slot",
+                       PROBE_SLICE + 4 * (416 + index), worst_position, PROBE_DESCRIPTORS, worst));
+      end
+      if (unchecked > 0) begin
+        fail($sformatf("qp %0d: %0d descriptors had no marker of a later slot to be judged against",
+                       PROBE_SLICE + 4 * (416 + index), unchecked));
+      end
+    end
+  endtask
+
   task automatic test_overload();
     int handles[$];
     set_prescaler(16);
@@ -2255,6 +2373,7 @@ module qrl_tb;
     end
     run_wheel(1, 200, "", 1);
     run_wheel(SLICE_COUNT, 60, "one_slice_", 0);
+    probes_under_stream();
   endtask
 
   // Tenant buckets: refusal, steady debt, holds, the floor and the longest hold

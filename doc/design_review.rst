@@ -588,22 +588,20 @@ directed case in a bench run that checks the stated outcome.
      - covered by
      - state
    * - S1
-     - The tenant sweep stops while the tenant stage is frozen. A freeze of
-       more than about 1,150 ticks can leave a tenant word unrefilled for
-       over 2,047 ticks, and its next refill counts the elapsed ticks modulo
-       2,048 and loses credit. A floor stall reaches that length: a tenant at
-       1 B a tick with the smallest allowed burst that sends two descriptors
-       of 16,383 B back to back stalls for 16,383 ticks.
+     - A charge below the floor or a full slice buffer freezes the tenant
+       stage for as long as it lasts. A tenant at 1 B a tick with the
+       smallest allowed burst that sends two descriptors of 16,383 B back
+       to back stalls for 16,383 ticks.
      - medium
-     - None in the RTL. The specification states the exception to
-       ``elapsed`` never wrapping. The loss falls on a word whose next
-       operation enters the tenant stage after the freeze. A word held in
-       the stage's refill register through the freeze is refilled every
-       tick and loses nothing.
+     - The tenant sweep goes on beside the frozen stage. The read
+       register's word is parked in the written register and refilled
+       there, and the sweep writes in slots whose stored word is already
+       in its bank, so every tenant word is refilled within 1,024 ticks
+       however long the freeze lasts.
      - ``tenant``: a floor stall of 2,080 ticks at prescaler 16, after
-       which the next read of a word left at -120 is credited 32 ticks
-       (2,080 modulo 2,048), as the model predicts
-     - Accepted as specified.
+       which the next read of a word left at -120 is credited the whole
+       span
+     - Fixed in the RTL.
    * - S2
      - When the top answers a configuration packet every other cycle, slice
        0 takes every cycle between them in the merge and slices 1 to 3 wait,

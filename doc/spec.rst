@@ -114,8 +114,8 @@ is the value of ``now`` in the cycle of its charge stage.
 
 The background sweep refills every tenant word and every QP word at least once
 every 1,024 ticks, and ``last`` never moves backwards. ``elapsed`` is therefore
-below 1,100 and never wraps. The one exception is a long freeze of the tenant
-stage, which stops the tenant sweep (see *Time base and background sweep*).
+below 1,100 and never wraps, however long the tenant stage is frozen (see
+*Time base and background sweep*).
 
 Tenant stage
 ------------
@@ -404,16 +404,26 @@ a refill. The intake loses at most the round's 256 slots to the sweep, one cycle
 in 128 at the default prescaler and one in 32 at a prescaler of 16, and none
 when the free slots of the round's first 128 ticks were enough.
 
-The tenant sweep issues through the tenant stage, so it stops while the stage
-is frozen, by a charge below the floor or by a full slice buffer. A freeze of
-more than about 1,150 ticks can leave a tenant word unrefilled for more than
-2,047 ticks, and the word's next refill then counts the elapsed ticks modulo
-2,048 and loses credit. A floor stall can last that long. For example, a tenant
-at 1 B a tick with the smallest burst that the configuration rule allows
-(14,336 B) that sends two descriptors of 16,383 B back to back holds the second
-at the floor for 16,383 ticks. A word that waits in the stage's refill register
-during the freeze is refilled every tick and loses nothing. The loss falls on a
-word whose next operation enters the stage after the freeze.
+A freeze of the tenant stage, by a charge below the floor or by a full slice
+buffer, has no bound. For example, a tenant at 1 B a tick with the smallest
+burst that the configuration rule allows (14,336 B) that sends two descriptors
+of 16,383 B back to back holds the second at the floor for 16,383 ticks, and
+several such stalls can follow one another. The sweep therefore goes on beside
+the frozen stage, and every word keeps the refill interval above:
+
+* The words in the refill and charge registers are refilled at every tick of
+  the freeze, by the stage itself.
+* A word that waits in the read register is parked in the written register in
+  the first cycle of the freeze, which leaves both banks to the sweep. When the
+  sweep reaches that tenant it refills the parked copy instead of the bank.
+* Every other word is refilled from its bank. The sweep writes in the slot of a
+  stored word that was written in the cycle before and has not changed since,
+  so that word is in its bank whether or not the freeze ends in that cycle.
+
+A frozen round takes about five cycles a word, 1,280 cycles in all, which is 80
+ticks at a prescaler of 16. A sweep turn that falls in a frozen cycle waits for
+the next cycle that can issue, so short freezes delay the round but cannot skip
+its turns.
 
 The slice sweep refills one QP word for every tick, in QP order, so each QP is
 refilled every 512 ticks while the sweep keeps up. A refill takes 15 cycles or

@@ -176,8 +176,10 @@ module qrl_top_tenant
 
   // A round of 256 refills starts every 512 ticks. From its 128th tick it
   // takes one issue slot in sixteen ahead of the intake, which finishes the
-  // round within 384 ticks even at the shortest prescaler, so no word waits
-  // more than 900 ticks and the intake loses at most one cycle in sixteen.
+  // round within 384 ticks even at the shortest prescaler, and the intake
+  // loses at most one cycle in sixteen. A turn that falls in a frozen cycle
+  // waits for the next free one, so short freezes cannot skip every turn.
+  // While the stage is frozen the round goes on beside it.
   assign sweep_urgent = sweep_pending && sweep_age[8:7] != 2'd0;
   assign sweep_turn = sweep_urgent && sweep_pace == 4'd0;
 
@@ -188,7 +190,9 @@ module qrl_top_tenant
       sweep_age <= '0;
       sweep_pace <= '0;
     end else begin
-      sweep_pace <= sweep_pace + 4'd1;
+      if (!sweep_turn || issue_sweep) begin
+        sweep_pace <= sweep_pace + 4'd1;
+      end
       if (time_tick) begin
         sweep_age <= sweep_age + 9'd1;
       end
@@ -295,6 +299,17 @@ module qrl_top_tenant
   assign head_reads = !head_data[DESC_KIND] || head_target == TARGET_TENANT;
   assign sweep_address = issue_sweep_open || side_read_open;
 
+  // Source of the read stage's word: a bank or the written register. During
+  // a freeze a word from a bank is parked in the written register, so the
+  // banks are free for the sweep.
+  logic read_banked;
+  logic read_written;
+  logic park;
+  logic side_read_frozen;
+  logic side_take;
+
+  assign park = freeze && read_banked;
+
   // Tenant words
   logic [63:0] bank_read_data [2];
   logic        store_valid;
@@ -324,9 +339,10 @@ module qrl_top_tenant
 
     qrl_rf_128x64 u_words (
       .clk        (clk),
-      .read_en    (!read_freeze && (sweep_address ? sweep_tenant[0] == 1'(bank)
-                                                  : head_pop_open && head_reads && head_tenant[0] == 1'(bank))),
-      .read_addr  (sweep_address ? sweep_tenant[7:1] : head_tenant[7:1]),
+      .read_en    (read_freeze ? side_read_frozen && sweep_tenant[0] == 1'(bank)
+                               : (sweep_address ? sweep_tenant[0] == 1'(bank)
+                                                : head_pop_open && head_reads && head_tenant[0] == 1'(bank))),
+      .read_addr  (sweep_address || read_freeze ? sweep_tenant[7:1] : head_tenant[7:1]),
       .read_data  (bank_read_data[bank]),
       .write_en   (bank_write[bank]),
       .write_addr (bank_write_address),
@@ -367,6 +383,19 @@ module qrl_top_tenant
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_banked <= 1'b0;
+      read_written <= 1'b0;
+    end else if (!freeze) begin
+      read_banked <= issue_read && !issue_match_store && !issue_match_written;
+      read_written <= issue_match_written && !issue_match_store;
+    end else if (park) begin
+      read_banked <= 1'b0;
+      read_written <= 1'b1;
+    end
+  end
+
   // Words written at this edge and the last one are not in the read data yet.
   // The matches are found at issue against the words that will be in those
   // registers, and they stay right while the stage is frozen. Each source has
@@ -396,6 +425,9 @@ module qrl_top_tenant
         match_written <= issue_match_written && !issue_match_store;
         from_bank[0] <= !issue_match_store && !issue_match_written && !issue_tenant[0];
         from_bank[1] <= !issue_match_store && !issue_match_written && issue_tenant[0];
+      end else if (park) begin
+        match_written <= 1'b1;
+        from_bank <= 2'b00;
       end
     end
 
@@ -768,7 +800,6 @@ module qrl_top_tenant
 
   always_ff @(posedge clk) begin
     if (!freeze) begin
-      written_word <= store_word;
       written_tenant <= store_tenant;
       store_tenant <= refill_tenant;
       charge_target <= refill_target;
@@ -793,8 +824,16 @@ module qrl_top_tenant
   // one tenant writes back only its last result. The refill is dropped if the
   // pipeline holds the same tenant at any time in between, since that word is
   // then newer than the one read and is refilled by the pipeline anyway.
+  //
+  // A frozen stage leaves both banks to the sweep once the read stage's word
+  // is parked, and the refill of the read stage's own tenant goes to the
+  // parked copy instead of its bank. The written register is ignored in the
+  // conflict while frozen, because its word is in its bank by then.
   logic [2:0]         side_stage;
   logic               side_live;
+  logic               side_parked;
+  logic               parked_turn;
+  logic               parked_write;
   logic               side_conflict;
   logic [11:0]        side_elapsed_full;
   logic [63:0]        side_stored;
@@ -812,20 +851,24 @@ module qrl_top_tenant
 
   assign side_read_open = init_done && sweep_pending && side_stage == 3'd0 && !issue_sweep_open
                           && !(head_pop_open && head_reads && !head_follows);
-  assign side_read = side_read_open && !issue_freeze;
+  assign side_read_frozen = init_done && sweep_pending && side_stage == 3'd0 && !read_banked;
+  assign side_read = issue_freeze ? side_read_frozen : side_read_open;
   assign side_check = side_stage == 3'd0 ? sweep_tenant : side_tenant;
+  assign parked_turn = side_stage == 3'd0 ? issue_freeze && read_written : side_parked;
   assign side_conflict = (issue_read && issue_tenant == side_check)
-                         || (read_valid && read_class <= CLASS_TOKENS && read_tenant == side_check)
+                         || (read_valid && read_class <= CLASS_TOKENS && read_tenant == side_check && !parked_turn)
                          || (refill_valid && refill_class <= CLASS_TOKENS && refill_tenant == side_check)
                          || (store_valid && store_tenant == side_check)
-                         || (written_valid && written_tenant == side_check);
+                         || (written_valid && written_tenant == side_check && !issue_freeze)
+                         || (side_stage != 3'd0 && side_parked && !issue_freeze);
 
-  assign side_stored = bank_read_data[side_tenant[0]];
+  assign side_stored = side_parked ? written_word : bank_read_data[side_tenant[0]];
   assign side_elapsed_full = tick_difference(time_now, side_stored[TW_LAST_HI:TW_LAST_LO]);
   assign side_sum = add_select(side_refilled.sum, side_refilled.carry, 1'b0);
   assign side_over = add_three(side_refilled.sum, side_refilled.carry, ~sum_t'(side_ceiling), 1'b1);
   assign side_ceiling = {side_burst, 7'd0};
-  assign side_write = side_stage == 3'd4 && side_live && !init_busy && !store_write;
+  assign side_write = side_stage == 3'd4 && side_live && !init_busy && !side_parked && (side_take || !store_write);
+  assign parked_write = side_stage == 3'd4 && side_live && side_parked && issue_freeze;
   assign side_result = {side_over[SUM_BITS-1] ? side_sum[26:0] : 27'(side_ceiling), side_last, side_rate, side_burst};
 
   logic [2:0] side_stage_next;
@@ -843,7 +886,7 @@ module qrl_top_tenant
         end
       end
       3'd4: begin
-        if (side_write || !side_live || side_conflict) begin
+        if (side_write || parked_write || !side_live || side_conflict) begin
           side_stage_next = 3'd0;
         end
       end
@@ -865,6 +908,8 @@ module qrl_top_tenant
   always_ff @(posedge clk) begin
     if (side_read) begin
       side_tenant <= sweep_tenant;
+      side_parked <= issue_freeze && read_valid && read_class <= CLASS_TOKENS && read_written
+                     && read_tenant == sweep_tenant;
     end
     if (side_stage == 3'd1) begin
       side_tokens <= side_stored[TW_TOKENS_HI:TW_TOKENS_LO];
@@ -878,6 +923,17 @@ module qrl_top_tenant
     end
     if (side_stage == 3'd3) begin
       side_word <= side_result;
+    end
+  end
+
+  // Written register, or the read stage's word parked there
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      written_word <= store_word;
+    end else if (park) begin
+      written_word <= stored;
+    end else if (parked_write) begin
+      written_word <= side_word;
     end
   end
 
@@ -901,6 +957,9 @@ module qrl_top_tenant
   logic        side_ready_next;
   logic        side_write_next;
   logic        side_due;
+  logic        side_take_next;
+  logic        frozen_before;
+  logic        store_wrote;
 
   assign init_busy_next = !reset_n || init_busy && init_address != 7'd127;
   assign init_address_next = !reset_n ? '0 : init_address + 7'(init_busy);
@@ -920,12 +979,19 @@ module qrl_top_tenant
   end
 
   assign side_word_next = side_stage == 3'd3 ? side_result : side_word;
-  assign side_ready_next = side_stage_next == 3'd4 && side_live_next && !init_busy_next;
+  assign side_ready_next = side_stage_next == 3'd4 && side_live_next && !init_busy_next && !side_parked;
   assign side_due = side_stage == 3'd3 || side_stage == 3'd4;
 
-  assign store_write_next = store_valid_next && !(!freeze_next && follows_next);
+  // In a freeze the sweep takes the write slot of a stored word that its
+  // follower rewrites, or that the last slot wrote and no tick has changed
+  // since. The skipped word is then in its bank whether or not the freeze
+  // ends, and the select still follows from registers alone.
+  assign side_take_next = side_ready_next && write_freeze
+                          && (follows_next || frozen_before && !time_tick && store_wrote);
+
+  assign store_write_next = store_valid_next && !(!freeze_next && follows_next) && !side_take_next;
   assign side_write_next = side_ready_next && !store_write_next;
-  assign store_select_next = store_valid_next && !(follows_next && side_due);
+  assign store_select_next = store_valid_next && !(follows_next && side_due) && !side_take_next;
   assign store_enable_next = store_write_next && store_select_next;
 
   always_ff @(posedge clk) begin
@@ -936,6 +1002,9 @@ module qrl_top_tenant
     bank_write_address <= init_busy_next ? init_address_next
                           : (store_select_next ? store_tenant_next[7:1] : side_tenant[7:1]);
     bank_write_word <= init_busy_next ? INIT_WORD : (store_select_next ? store_word_next : side_word_next);
+    side_take <= side_take_next;
+    frozen_before <= freeze;
+    store_wrote <= store_enable_next;
   end
 
   assign out_valid = charge_valid && !(charge_held && charge_fresh);

@@ -233,6 +233,11 @@ the visit probes the QP through the pipeline and reads the list again from the
 head and tail that the probe returns. The visit of a QP ends when its list is
 empty, which takes the QP off the wheel, or when it is reinserted.
 
+Probes and releases leave the visitor through one port. When a probe and a
+release wait together they issue in turn, and waiting probes take turns in a
+fixed rotation of the visits, so at most seven probes of other visits and eight
+releases issue ahead of a visit's probe.
+
 A visit reads its list ahead of its release operations, up to seven entries,
 and never reads the list's reserved tail. When the data of a read comes back,
 the visit can read the entry that its ``next`` names in the same cycle, so one
@@ -258,8 +263,8 @@ catches up later, and never skips a slot.
 
 Traffic that the wheel must release and that falls in one slice alone is
 limited by the visitor. The same load as above with every QP in one slice is
-carried at about 9.4 visits a tick, 152 descriptors per 1,000 cycles, and the
-wheel falls about 10 ticks behind (run ``overload``).
+carried at about 13.6 visits a tick, 215 descriptors per 1,000 cycles, and the
+wheel falls about 6 ticks behind (run ``overload``).
 
 Merged operation
 ~~~~~~~~~~~~~~~~
@@ -284,8 +289,8 @@ This is not expected, since only a visit's own releases take entries off its
 list.
 
 Only the release at the head of the visitor's queue is compared with the
-arrival. Arbitration is otherwise unchanged, and an arrival on another QP still
-wins the slot.
+arrival, and none while a probe is on offer. Arbitration is otherwise
+unchanged, and an arrival on another QP still wins the slot.
 
 Per-QP order
 ~~~~~~~~~~~~

@@ -214,7 +214,7 @@ module qrl_slice_visitor
 
   logic                read_found;
   logic [TAG_BITS-1:0] read_context;
-  logic                probe_found;
+  logic                probe_offer;
   logic [TAG_BITS-1:0] probe_context;
   logic                data_valid;
   logic [TAG_BITS-1:0] data_context;
@@ -279,35 +279,38 @@ module qrl_slice_visitor
     read_found = chain_read || pick_found;
   end
 
-  // Probes are picked a cycle ahead in turn, so the op port comes from flip-flops. The pick
-  // passes over the context on offer whenever another one waits, so only whether a probe is
-  // found depends on this cycle's grant. A context that entered the probe state in this cycle
-  // waits for the next pick.
+  // Probes are picked a cycle ahead in turn, so the op port comes from flip-flops. The picked
+  // context keeps its place until its probe issues, and the pick then moves on to the next
+  // probing context, so no context waits for more than one probe of each other context. A
+  // context that entered the probe state in this cycle waits for the next pick.
   logic [CONTEXTS-1:0] probing;
   logic [CONTEXTS-1:0] probing_other;
+  logic [TAG_BITS-1:0] probe_other;
   logic [TAG_BITS-1:0] probe_next;
+  logic                probe_found_next;
+  logic                probe_take;
 
   always_comb begin
     for (int index = 0; index < CONTEXTS; index++) begin
       probing[index] = state[index] == CONTEXT_PROBE;
       probing_other[index] = probing[index] && probe_context != TAG_BITS'(index);
     end
-    probe_next = probe_context;
+    probe_other = probe_context;
     for (int step = CONTEXTS - 1; step >= 1; step--) begin
       logic [TAG_BITS-1:0] index;
       index = probe_context + TAG_BITS'(step);
       if (probing[index]) begin
-        probe_next = index;
+        probe_other = index;
       end
     end
+    probe_next = (probing[probe_context] && !probe_take) ? probe_context : probe_other;
+    probe_found_next = probing_other != '0 || (probing[probe_context] && !probe_take);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      probe_found <= 1'b0;
       probe_context <= '0;
     end else begin
-      probe_found <= probing_other != '0 || (probing[probe_context] && !(op_take && queue_count == 3'd0));
       probe_context <= probe_next;
     end
   end
@@ -338,18 +341,24 @@ module qrl_slice_visitor
     end
   end
 
-  // Ops: releases from the queue first, then probes. The queue is a ring, so the op port takes
-  // nothing from the grant but the read pointer.
+  // Ops: a waiting probe and the queue head take turns, and a probe on offer stays on offer
+  // until it issues. Under load the other contexts keep the queue filled, so a probe must not
+  // wait for it to empty. The queue is a ring, so the op port takes nothing from the grant but
+  // the read pointer.
   localparam int QUEUE_POINTER_BITS = $clog2(QUEUE_DEPTH);
 
   logic [QUEUE_POINTER_BITS-1:0] queue_read;
   logic [QUEUE_POINTER_BITS-1:0] queue_write;
+  logic                          release_last;
+  logic                          probe_offer_next;
 
   assign push = data_valid;
-  assign pop = op_take && queue_count != 3'd0;
+  assign pop = op_take && op_release;
+  assign probe_take = op_take && probe_offer;
 
-  assign op_valid = queue_count != 3'd0 || probe_found;
-  assign op_release = queue_count != 3'd0;
+  assign op_valid = op_release || probe_offer;
+  assign op_release = queue_count != 3'd0 && !probe_offer;
+
   // The QP on offer is kept in a flop of its own, because the pipeline matches it against the
   // ops ahead before its arbitration. It is formed from the next cycle's queue head or probe.
   logic [2:0]                    queue_next;
@@ -357,9 +366,23 @@ module qrl_slice_visitor
 
   assign queue_next = queue_count + 3'(push) - 3'(pop);
   assign queue_read_next = queue_read + QUEUE_POINTER_BITS'(pop);
+  assign probe_offer_next = probe_found_next
+                         && (queue_next == 3'd0 || (op_take ? op_release : release_last || probe_offer));
 
   always_ff @(posedge clk) begin
-    if (queue_next == 3'd0) begin
+    if (reset) begin
+      probe_offer <= 1'b0;
+      release_last <= 1'b0;
+    end else begin
+      probe_offer <= probe_offer_next;
+      if (op_take) begin
+        release_last <= op_release;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_offer_next) begin
       op_qp <= qp[probe_next];
     end else if (queue_read_next == queue_write && push) begin
       op_qp <= qp[data_context];
@@ -369,7 +392,7 @@ module qrl_slice_visitor
   end
   assign op_head = queue_pointer[queue_read];
   assign op_entry = queue_entry[queue_read];
-  assign op_tag = (queue_count != 3'd0) ? queue_tag[queue_read] : probe_context;
+  assign op_tag = probe_offer ? probe_context : queue_tag[queue_read];
   assign op_stale = queue_stale[queue_read]
                  || (pool_write_valid && pool_write_index == queue_pointer[queue_read]);
 
@@ -438,7 +461,7 @@ module qrl_slice_visitor
             end
           end
           CONTEXT_PROBE: begin
-            if (op_take && queue_count == 3'd0 && probe_context == TAG_BITS'(index)) begin
+            if (probe_take && probe_context == TAG_BITS'(index)) begin
               state[index] <= CONTEXT_PROBE_WAIT;
             end
           end

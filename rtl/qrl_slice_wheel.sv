@@ -146,10 +146,13 @@ module qrl_slice_wheel
 
   assign link_urgent = link_age == 5'd16;
 
-  // Queued link writes, for the visitor's link reads
+  // Queued link writes, for the visitor's link reads. The distance from the read pointer is
+  // formed at the pointer's width, so that it wraps with the ring.
   always_comb begin
     for (int index = 0; index < LINK_DEPTH; index++) begin
-      queued_link[index] = 3'(LINK_POINTER_BITS'(index) - link_read) < link_count;
+      logic [LINK_POINTER_BITS-1:0] distance;
+      distance = LINK_POINTER_BITS'(index) - link_read;
+      queued_link[index] = 3'(distance) < link_count;
       queued_qp[index] = link_queue_qp[index];
     end
   end

@@ -172,10 +172,16 @@ two passing-bus stations take ``rst_n`` directly.
 ========================================  ==================================================
 after                                     behaviour
 ========================================  ==================================================
-``rst_n`` falls                           ``desc_in_ready`` can stay high for up to 4 rising
-                                          edges, and words taken then are discarded with
-                                          every word in flight. ``pass_out_valid`` is low
-                                          from the first edge with ``rst_n`` low.
+``rst_n`` falls                           ``desc_in`` can take a word up to the third rising
+                                          edge with ``rst_n`` low, and ``desc_out_valid`` can
+                                          be high up to the fourth. Words taken on
+                                          ``desc_in`` then are discarded with every word in
+                                          flight, and a word that leaves on ``desc_out`` then
+                                          is delivered. At a slice's ports, counted from the
+                                          slice's own ``rst_n``, ``arr_ready`` can be high up
+                                          to the second edge and ``rel_valid`` up to the
+                                          third, with the same outcome. ``pass_out_valid``
+                                          is low from the first edge with ``rst_n`` low.
 ``rst_n`` rises                           The top loads its 256 tenant words (128 cycles) and
                                           each slice its 512 QP words and 256 wheel slots
                                           (256 cycles). ``desc_in_ready`` and

@@ -488,11 +488,15 @@ registered at the pin and then through a register tree of two more levels in
 the top and two in each slice, so 8 edges leave every flip-flop reset with a
 margin.
 
-Because of the pin register and the tree, ``desc_in_ready`` can stay high for
-up to 4 rising edges after ``rst_n`` falls. A word that ``desc_in`` takes in
-those edges is discarded by the reset, like every other word in flight. No
-port takes a word from the first edge at which the logic behind it is in reset
-until init is done.
+Counting the first rising edge at which ``rst_n`` is low as edge 1, the reset
+clears the top's units at edge 4. ``desc_in`` can therefore take a word up to
+edge 3, and ``desc_out_valid`` can be high up to edge 4. A slice counts from
+its own ``rst_n`` in the same way and is cleared at edge 3, so at its ports
+``arr_ready`` can be high up to edge 2 and ``rel_valid`` up to edge 3. A word
+taken on ``desc_in`` or ``arr`` in those edges is discarded by the reset, like
+every other word in flight, while a word that leaves on ``desc_out`` or ``rel``
+in them is delivered. No port or buffer takes a word from the first edge at
+which the logic behind it is in reset until init is done.
 
 Reset clears every pipeline, queue and skid buffer and loads the defaults:
 prescaler 64, ``now`` 0, every profile at rate 32,767 and burst 1,023. After

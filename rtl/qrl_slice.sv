@@ -141,8 +141,11 @@ module qrl_slice
       end else begin
         spare_valid <= spare_valid || incoming;
       end
-      // Assumes a word arrives whenever arr_ready is high, so no input reaches this flop.
-      arr_ready <= init_done && 2'(head_valid) + 2'(spare_valid) + 2'(arr_ready) - 2'(arrival_take) <= 2'd1;
+      // Assumes a word arrives whenever arr_ready is high, so no input reaches this flop. It
+      // falls as the reset enters the first register, so no word is taken at the edge at which
+      // the reset clears the head register.
+      arr_ready <= reset_first_n && init_done
+                   && 2'(head_valid) + 2'(spare_valid) + 2'(arr_ready) - 2'(arrival_take) <= 2'd1;
     end
   end
 

@@ -17,7 +17,8 @@ module qrl_top_skid #(
   logic             push;
   logic             pop;
 
-  assign in_ready = !spare_valid;
+  // Not ready in reset, so a word offered at the edge that clears the buffer stays with its sender
+  assign in_ready = !spare_valid && reset_n;
   assign push = in_valid && !spare_valid;
   assign pop = out_valid && out_ready;
 

@@ -21,8 +21,7 @@ port                dir  width  edge  meaning
 ``rst_n``           in   1      S     synchronous reset, active low, 8 cycles at least
 ``desc_in_valid``   in   1      W     a descriptor or configuration word is offered
 ``desc_in_data``    in   64     W     the word
-``desc_in_ready``   out  1      W     a register and the intake's reset, through one
-                                      AND gate; low in reset and init
+``desc_in_ready``   out  1      W     from a register; low in reset and init
 ``desc_out_valid``  out  1      E     a descriptor or configuration answer
 ``desc_out_data``   out  64     E     the word
 ``desc_out_ready``  in   1      E     goes only to registers and their load enables

@@ -28,14 +28,16 @@ module qrl_top
   localparam int RESET_TIME = 5;
   localparam int RESET_SLICE = 6;
 
+  logic       spine_reset_n;
   logic [9:0] unit_reset_n;
 
   qrl_top_reset #(
     .UNIT_COUNT (10)
   ) u_reset (
     .clk          (clk),
-    .rst_n        (rst_n),
-    .unit_reset_n (unit_reset_n)
+    .rst_n         (rst_n),
+    .spine_reset_n (spine_reset_n),
+    .unit_reset_n  (unit_reset_n)
   );
 
   // Time base, one copy of now and the tick for each slice and one for the spine
@@ -70,6 +72,7 @@ module qrl_top
   qrl_top_intake u_intake (
     .clk           (clk),
     .reset_n       (unit_reset_n[RESET_INTAKE]),
+    .reset_early_n (spine_reset_n),
     .units_done    (units_done),
     .desc_in_valid (desc_in_valid),
     .desc_in_data  (desc_in_data),

@@ -8,6 +8,7 @@
 module qrl_top_intake (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_early_n,
   input  logic        units_done,
   input  logic        desc_in_valid,
   input  logic [63:0] desc_in_data,
@@ -20,7 +21,6 @@ module qrl_top_intake (
   logic        port_valid;
   logic [63:0] port_data;
   logic        port_next_valid;
-  logic        accepting;
 
   logic [7:0]  write_pointer;
   logic [7:0]  read_pointer;
@@ -36,9 +36,7 @@ module qrl_top_intake (
   logic        store;
   logic        fetch;
 
-  // Port register. The ready is low from the edge at which the reset is asserted, a cycle before
-  // the reset clears its register, so no word is taken at the edge that clears the intake.
-  assign desc_in_ready = accepting && reset_n;
+  // Port register
   assign port_next_valid = desc_in_valid && desc_in_ready;
 
   always_ff @(posedge clk) begin
@@ -104,7 +102,7 @@ module qrl_top_intake (
       stored_empty <= 1'b1;
       stored_head_valid <= 1'b0;
       stored_head_bank <= 1'b0;
-      accepting <= 1'b0;
+      desc_in_ready <= 1'b0;
     end else begin
       if (store) begin
         write_pointer <= write_pointer + 8'd1;
@@ -117,8 +115,9 @@ module qrl_top_intake (
       stored_empty <= empty_next;
       stored_head_valid <= fetch || (stored_head_valid && !pop_stored);
 
-      // Room for the word in the port register and one more behind it
-      accepting <= units_done && room_next;
+      // Room for the word in the port register and one more behind it. The ready takes the reset
+      // from the tree's level above the intake's leaf, so it is low at the edge that clears the intake.
+      desc_in_ready <= reset_early_n && units_done && room_next;
     end
   end
 

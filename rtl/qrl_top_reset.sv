@@ -4,11 +4,11 @@ module qrl_top_reset #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  output logic                  spine_reset_n,
   output logic [UNIT_COUNT-1:0] unit_reset_n
 );
 
   logic pin_reset_n;
-  logic spine_reset_n;
 
   // Pin register and two tree levels
   always_ff @(posedge clk) begin

@@ -598,9 +598,9 @@ directed case in a bench run that checks the stated outcome.
        there, and the sweep writes in slots whose stored word is already
        in its bank, so every tenant word is refilled within 1,024 ticks
        however long the freeze lasts.
-     - ``tenant``: a floor stall of 2,080 ticks at prescaler 16, after
-       which the next read of a word left at -120 is credited the whole
-       span
+     - ``tenant``: a floor stall of 2,063 ticks at prescaler 16, after
+       which tokens reads of two words left at -16,376 are credited the
+       whole span (one below its burst, one capped at it)
      - Fixed in the RTL.
    * - S2
      - When the top answers a configuration packet every other cycle, slice

@@ -79,12 +79,6 @@ package qrl_model_pkg;
     return sum;
   endfunction
 
-  // The refill counts elapsed ticks in 11 bits, which only a tenant word left out of the sweep by a long freeze of the
-  // tenant stage can exceed
-  function automatic longint counted_elapsed(longint ticks);
-    return ticks % 2048;
-  endfunction
-
   function automatic longint cover_need(longint length, longint burst);
     return (length < burst * 16 ? length : burst * 16) * 8;
   endfunction

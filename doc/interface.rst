@@ -88,6 +88,14 @@ the slice issues no arrival in the cycle after it. When arrivals come back to
 back, ``arr_ready`` then falls for one cycle. On the fast path, an arrival taken
 in cycle t is on ``rel`` in cycle t + 5 when ``rel_ready`` is high.
 
+``time_now`` advances by one at most once in 16 cycles, and ``arr_release``
+lies at most 2,047 ticks after ``time_now`` or has already been reached, at
+most 2,047 ticks before ``time_now``, in the cycle in which the word moves on
+``arr``. A release tick further back reads as a future one. The top keeps to
+this because a held word that waits in its charge register or in a dispatch
+buffer drops its hold as soon as its tick is reached. The slice does the same in
+its head and spare registers, so a word may wait there for any time.
+
 A slice has no input for its own number. It keeps QP bits 1:0 of the last
 descriptor that it took on ``arr`` (0 after reset) and writes them back into
 bits 53:52 of every descriptor that it sends on ``rel``. The top must therefore

@@ -164,8 +164,27 @@ A held descriptor is appended behind a *hold entry* that carries its release
 tick, so it takes two pool entries. A hold entry at the head of a list is taken
 off when ``now`` has reached its tick, and the descriptor behind it is then
 judged like any other head. The hold of one descriptor therefore never delays
-an earlier descriptor of the same QP. ``now`` has reached a tick ``t`` when
-``(now - t) mod 4096 < 2048``.
+an earlier descriptor of the same QP.
+
+A held word can wait for any time before it is judged, so a 12-bit tick alone
+would read as a future one after 2,047 ticks. While a held word waits in the
+tenant stage's charge register, in a dispatch buffer or in a slice's head or
+spare register, its tick is judged in every cycle, and the hold is dropped once
+``now`` has reached it (``(now - t) mod 4096 < 2048`` for a tick ``t``). A held
+word therefore never carries a tick that was reached more than a cycle before,
+and a held arrival whose tick has been reached by its charge stage is not held.
+Each slice counts the wraps of ``now`` in 20 more bits, and a hold entry carries
+its tick in 32 bits. ``now`` has reached the tick of a hold entry when the
+32-bit difference, modulo 2^32, is below 2^31.
+
+The window of 2^31 ticks covers every wait that the design allows. At most
+1,021 descriptor entries of the same QP stand ahead of a hold entry (the pool's
+1,024 less the hold entry, its descriptor and the reserved tail). At the
+smallest rate of 1/8 byte a tick each of them takes at most 16,383 x 8 =
+131,064 ticks, and a bucket at its lowest tokens of -131,072 adds one such wait,
+so the hold entry reaches the head within 1.34 x 10^8 ticks, just below 2^27.
+The visitor's lag comes on top of that, with 16 times the bound to spare. At a
+prescaler of 16, 2^31 ticks are 38 s.
 
 Pending list
 ~~~~~~~~~~~~
@@ -179,7 +198,7 @@ bits      field         meaning
 62        epoch         configuration epoch of a descriptor entry, 0 in a hold entry
 61:52     next          index of the next entry of the list
 51:0      descriptor    bits 51:0 of the descriptor (tenant, length, handle)
-11:0      release tick  in a hold entry, in place of the descriptor bits
+31:0      release tick  in a hold entry, in place of the descriptor bits (51:32 zero)
 ========  ============  ========================================================
 
 A pending QP owns one *reserved* entry, its list's tail, which is written only

@@ -84,6 +84,18 @@ module qrl_slice
     end
   end
 
+  // Wraps of now, the upper part of the 32-bit tick that hold entries and the visitor count in.
+  // now only ever steps by one, so its top bit falls exactly when it wraps.
+  logic [19:0] now_wraps;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      now_wraps <= 20'd0;
+    end else if (now[11] && !now_refill[11]) begin
+      now_wraps <= now_wraps + 20'd1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Initialization
   // ---------------------------------------------------------------------------
@@ -124,6 +136,12 @@ module qrl_slice
   logic        incoming;
   logic        head_free;
   logic        arrival_take;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] head_lapse;
+  logic [11:0] spare_lapse;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        head_reached;
+  logic        spare_reached;
 
   assign incoming = arr_ready && arr_valid;
   assign head_free = !head_valid || arrival_take;
@@ -146,12 +164,21 @@ module qrl_slice
     end
   end
 
+  // A waiting word drops its hold once now has reached its release tick, so a tick that has been
+  // reached never ages here. The port may bring a tick up to 2,047 ticks old.
+  assign head_lapse = now_read - head_release;
+  assign spare_lapse = now_read - spare_release;
+  assign head_reached = !head_lapse[11];
+  assign spare_reached = !spare_lapse[11];
+
   always_ff @(posedge clk) begin
     if (head_free) begin
       head_data <= spare_valid ? spare_data : arr_data;
-      head_held <= spare_valid ? spare_held : arr_held;
+      head_held <= spare_valid ? spare_held && !spare_reached : arr_held;
       head_release <= spare_valid ? spare_release : arr_release;
       head_qp <= spare_valid ? spare_qp : incoming_qp;
+    end else if (head_reached) begin
+      head_held <= 1'b0;
     end
   end
 
@@ -161,6 +188,8 @@ module qrl_slice
       spare_held <= arr_held;
       spare_release <= arr_release;
       spare_qp <= incoming_qp;
+    end else if (spare_reached) begin
+      spare_held <= 1'b0;
     end
   end
 
@@ -261,7 +290,7 @@ module qrl_slice
   logic            link_urgent;
   logic            hold_issue;
 
-  logic [11:0]     visit_tick;
+  logic            visit_behind;
   logic            slot_request;
   logic            slot_grant;
   logic            slot_ready;
@@ -320,6 +349,7 @@ module qrl_slice
     .now_read             (now_read),
     .now_refill           (now_refill),
     .now                  (now),
+    .now_wraps            (now_wraps),
     .slice_id             (slice_id),
     .arrival_valid        (head_valid),
     .arrival_data         (head_data),
@@ -437,6 +467,7 @@ module qrl_slice
     .init_active  (init_active),
     .init_slot    (init_count),
     .now          (now),
+    .now_wraps    (now_wraps),
     .insert_valid (insert_valid),
     .insert_qp    (insert_qp),
     .insert_base  (insert_base),
@@ -450,7 +481,7 @@ module qrl_slice
     .link_urgent  (link_urgent),
     .queued_link  (queued_link),
     .queued_qp    (queued_qp),
-    .visit_tick   (visit_tick),
+    .visit_behind (visit_behind),
     .slot_request (slot_request),
     .slot_grant   (slot_grant),
     .slot_ready   (slot_ready),
@@ -465,8 +496,7 @@ module qrl_slice
     .clk              (clk),
     .reset            (reset),
     .init_done        (init_done),
-    .now              (now),
-    .visit_tick       (visit_tick),
+    .visit_behind     (visit_behind),
     .slot_request     (slot_request),
     .slot_grant       (slot_grant),
     .slot_ready       (slot_ready),

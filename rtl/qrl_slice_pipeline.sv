@@ -18,6 +18,7 @@ module qrl_slice_pipeline
   input  logic [11:0]                             now_read,
   input  logic [11:0]                             now_refill,
   input  logic [11:0]                             now,
+  input  logic [19:0]                             now_wraps,
   input  logic [1:0]                              slice_id,
 
   // Arrival port
@@ -229,6 +230,8 @@ module qrl_slice_pipeline
   logic [63:0] charge_payload;
   logic        charge_held;
   logic [11:0] charge_release;
+  logic        charge_release_wrap;
+  logic        charge_hold_reached;
   logic        charge_merged;
   logic [51:0] charge_append;
   logic [1:0]  charge_reserved;
@@ -780,6 +783,21 @@ module qrl_slice_pipeline
   assign refill_cover_cap = refill_cap >= refill_need;
   assign refill_length = refill_payload[DESC_LENGTH_HI:DESC_LENGTH_LO];
 
+  // Release ticks, judged here at the tick of the charge stage, which is now_refill. An arrival
+  // whose tick has been reached is no longer held. A hold entry carries a 32-bit tick, so it is
+  // judged correctly however long it has waited.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] arrival_lapse;
+  logic [31:0] entry_lapse;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [19:0] now_wraps_up;
+  logic [19:0] charge_wraps;
+
+  assign now_wraps_up = now_wraps + 20'd1;
+  assign charge_wraps = now[11] && !now_refill[11] ? now_wraps_up : now_wraps;
+  assign arrival_lapse = now_refill - refill_release;
+  assign entry_lapse = {charge_wraps, now_refill} - refill_payload[31:0];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       charge_valid <= 1'b0;
@@ -800,8 +818,10 @@ module qrl_slice_pipeline
       charge_state <= refill_state;
       charge_qp <= refill_qp;
       charge_payload <= refill_payload;
-      charge_held <= refill_held;
+      charge_held <= refill_held && arrival_lapse[11];
       charge_release <= refill_release;
+      charge_release_wrap <= refill_release < now_refill;
+      charge_hold_reached <= !entry_lapse[31];
       charge_merged <= refill_merged;
       charge_append <= refill_append;
       charge_reserved <= refill_reserved;
@@ -992,14 +1012,13 @@ module qrl_slice_pipeline
   logic        entry_hold;
   logic [9:0]  entry_next;
   logic        hold_reached;
-  logic [11:0] hold_distance;
   logic        release_match;
 
-  assign hold_bits = {40'd0, charge_release};
+  // A held arrival's tick lies 1 to 2,047 ticks ahead, in the next wrap of now when it is below now.
+  assign hold_bits = {20'd0, charge_release_wrap ? now_wraps_up : now_wraps, charge_release};
   assign entry_hold = charge_payload[PE_HOLD];
   assign entry_next = charge_payload[PE_NEXT_HI:PE_NEXT_LO];
-  assign hold_distance = now - charge_payload[11:0];
-  assign hold_reached = hold_distance < 12'd2048;
+  assign hold_reached = charge_hold_reached;
 
   // A release whose entry was written after the visitor read it does nothing, and neither does
   // one that the visitor read past the end of the list or past a reinsert.

@@ -16,10 +16,9 @@ module qrl_slice_visitor
   input  logic                        clk,
   input  logic                        reset,
   input  logic                        init_done,
-  input  logic [11:0]                 now,
 
   // Wheel
-  input  logic [11:0]                 visit_tick,
+  input  logic                        visit_behind,
   output logic                        slot_request,
   input  logic                        slot_grant,
   input  logic                        slot_ready,
@@ -89,7 +88,6 @@ module qrl_slice_visitor
   logic [1:0]  walk_state;
   logic [8:0]  walk_qp;
   logic [8:0]  walk_tail;
-  logic [11:0] lag;
   logic        due;
   logic        free_found;
   logic [TAG_BITS-1:0]  free_context;
@@ -103,13 +101,11 @@ module qrl_slice_visitor
 
   // A slot is due once now has reached its tick. The test is a cycle old, which is safe because
   // the walker leaves its idle state for at least a cycle after every grant.
-  assign lag = now - visit_tick;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       due <= 1'b0;
     end else begin
-      due <= init_done && lag != 12'd0 && !lag[11];
+      due <= init_done && visit_behind;
     end
   end
 

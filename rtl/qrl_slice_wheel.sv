@@ -14,6 +14,7 @@ module qrl_slice_wheel
   input  logic        init_active,
   input  logic [7:0]  init_slot,
   input  logic [11:0] now,
+  input  logic [19:0] now_wraps,
 
   // Inserts
   input  logic        insert_valid,
@@ -33,7 +34,7 @@ module qrl_slice_wheel
   output logic [LINK_DEPTH-1:0][8:0] queued_qp,
 
   // Visitor
-  output logic [11:0] visit_tick,
+  output logic        visit_behind,
   input  logic        slot_request,
   output logic        slot_grant,
   output logic        slot_ready,
@@ -50,6 +51,8 @@ module qrl_slice_wheel
   // Insert queue. Each entry keeps its distance from the visited slot, which falls by one
   // whenever the visitor takes a slot, and the low bits of its target slot.
   logic [11:0]                    visit_tick_q;
+  logic [19:0]                    visit_wraps;
+  logic                           visit_far;
   logic                           visit_grant;
   logic [8:0]                     queue_qp [INSERT_DEPTH];
   logic signed [13:0]             queue_offset [INSERT_DEPTH];
@@ -59,12 +62,19 @@ module qrl_slice_wheel
   logic [3:0]                     queue_count;
   logic                           queue_pop;
 
-  // The new entry's distance is formed for both outcomes of this cycle's grant.
+  // The new entry's distance is formed for both outcomes of this cycle's grant. A base is at most
+  // a tick behind the visited slot. With the visitor less than 1,024 ticks behind now it is at
+  // most 3,071 ahead, so only the top quarter of the difference is negative. Farther behind, the
+  // distance is at least 1,022, which stands in for it and places the insert 255 slots ahead.
+  logic [11:0]        base_ahead;
+  logic signed [13:0] base_distance;
   logic signed [13:0] insert_offset;
   logic signed [13:0] insert_offset_granted;
 
-  assign insert_offset = 14'(signed'(insert_base - visit_tick_q)) + 14'(insert_delay);
-  assign insert_offset_granted = 14'(signed'(insert_base - visit_tick_q)) + 14'(insert_delay) + 14'h3fff;
+  assign base_ahead = insert_base - visit_tick_q;
+  assign base_distance = visit_far ? 14'sd1022 : {{2{&base_ahead[11:10]}}, base_ahead};
+  assign insert_offset = base_distance + 14'(insert_delay);
+  assign insert_offset_granted = base_distance + 14'(insert_delay) + 14'h3fff;
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < INSERT_DEPTH; index++) begin
@@ -328,16 +338,32 @@ module qrl_slice_wheel
     end
   end
 
-  // Slot being visited
+  // Slot being visited, with the wraps of its tick, so the visitor's lag is exact at any length.
+  // It never passes now. The far test takes the lag modulo 4,096, which can only miss a far
+  // visitor, and an insert is then placed early.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] visit_lag;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_ff @(posedge clk) begin
     if (reset || init_active) begin
-      visit_tick_q <= now;
+      {visit_wraps, visit_tick_q} <= {now_wraps, now};
     end else if (visit_grant) begin
-      visit_tick_q <= visit_tick_q + 12'd1;
+      {visit_wraps, visit_tick_q} <= {visit_wraps, visit_tick_q} + 32'd1;
     end
   end
 
-  assign visit_tick = visit_tick_q;
+  assign visit_lag = now - visit_tick_q;
+  assign visit_behind = {now_wraps, now} != {visit_wraps, visit_tick_q};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      visit_far <= 1'b0;
+    end else begin
+      visit_far <= visit_lag[11:10] != 2'd0;
+    end
+  end
+
   assign slot_grant = visit_grant;
 
   qrl_ram_256x32 u_wheel_ram (

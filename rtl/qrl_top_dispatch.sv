@@ -2,7 +2,9 @@
 // The hold of a held descriptor is finished here, a scaled multiply by the
 // reciprocal and a constant shift over two cycles, while the descriptor waits
 // one extra cycle in the charge register. Every slice and the answer queue has a
-// two-entry buffer, so the charge stage only sees registered ready signals.
+// two-entry buffer, so the charge stage only sees registered ready signals. A held
+// word that waits in the charge register or a slice's buffer drops its hold once
+// its release tick is reached, so no slice is sent a tick that has aged.
 // Time base requests are answered here and their writes applied as the answer
 // is queued.
 module qrl_top_dispatch
@@ -136,20 +138,84 @@ module qrl_top_dispatch
 
   assign target_ready_next[4] = answer_valid && answer_ready || target_ready[4] && !(answer_push && answer_valid);
 
-  // Slices
+  // Hold of a word that waits in the charge register. Its tick is kept in a
+  // register of its own, which keeps the compare off the sum above. The tick
+  // lies at least one tick after the charge, and now moves at most once in 16
+  // cycles, so a word checked in every cycle that it waits meets its tick
+  // exactly.
+  logic                 stay;
+  logic                 stay_reached;
+  logic [TICK_BITS-1:0] stay_release;
+  logic                 stay_due;
+  logic                 held;
+
+  assign stay_due = stay && (stay_reached || stay_release == time_now);
+  assign held = in_held && !stay_due;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stay <= 1'b0;
+      stay_reached <= 1'b0;
+    end else begin
+      stay <= in_valid && !target_ready[in_target];
+      stay_reached <= in_valid && !target_ready[in_target] && stay_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stay_release <= release_tick;
+  end
+
+  // Slices, each behind a two-entry buffer whose output and ready come from
+  // registers, as in qrl_top_skid, and whose words drop their hold in the same way
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
-    qrl_top_skid #(
-      .WIDTH (77)
-    ) u_buffer (
-      .clk       (clk),
-      .reset_n   (reset_n),
-      .in_valid  (in_valid && in_target == 3'(slice)),
-      .in_data   ({in_held, in_held ? release_tick : 12'd0, in_word}),
-      .in_ready  (target_ready[slice]),
-      .out_valid (arr_valid[slice]),
-      .out_data  ({arr_held[slice], arr_release[slice], arr_data[slice]}),
-      .out_ready (arr_ready[slice])
-    );
+    logic                 push;
+    logic                 pop;
+    logic                 spare_valid;
+    logic                 spare_held;
+    logic [TICK_BITS-1:0] spare_release;
+    logic [63:0]          spare_word;
+    logic                 out_due;
+    logic                 spare_due;
+
+    assign target_ready[slice] = !spare_valid;
+    assign push = in_valid && in_target == 3'(slice) && !spare_valid;
+    assign pop = arr_valid[slice] && arr_ready[slice];
+    assign out_due = arr_release[slice] == time_now;
+    assign spare_due = spare_release == time_now;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        arr_valid[slice] <= 1'b0;
+        spare_valid <= 1'b0;
+      end else begin
+        if (pop || !arr_valid[slice]) begin
+          arr_valid[slice] <= spare_valid || push;
+        end
+        if (push && arr_valid[slice] && !pop) begin
+          spare_valid <= 1'b1;
+        end else if (pop) begin
+          spare_valid <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop || !arr_valid[slice]) begin
+        arr_held[slice] <= spare_valid ? spare_held && !spare_due : held;
+        arr_release[slice] <= spare_valid ? spare_release : (held ? release_tick : 12'd0);
+        arr_data[slice] <= spare_valid ? spare_word : in_word;
+      end else if (out_due) begin
+        arr_held[slice] <= 1'b0;
+      end
+      if (push && arr_valid[slice] && !pop) begin
+        spare_held <= held;
+        spare_release <= held ? release_tick : 12'd0;
+        spare_word <= in_word;
+      end else if (spare_due) begin
+        spare_held <= 1'b0;
+      end
+    end
   end
 
   // Answers, with the time base read filled in

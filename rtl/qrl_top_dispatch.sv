@@ -178,7 +178,7 @@ module qrl_top_dispatch
     logic                 out_due;
     logic                 spare_due;
 
-    assign target_ready[slice] = !spare_valid;
+    assign target_ready[slice] = !spare_valid && reset_n;
     assign push = in_valid && in_target == 3'(slice) && !spare_valid;
     assign pop = arr_valid[slice] && arr_ready[slice];
     assign out_due = arr_release[slice] == time_now;

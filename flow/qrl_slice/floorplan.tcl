@@ -19,19 +19,17 @@ proc macros_of {block master} {
   return [lsort -dictionary $found]
 }
 
-# Outline from the netlist's area, scan flops included, at the start utilization
+# Outline fixed at RTL freeze, the core snapped inside it to sites and rows. The start utilization that
+# this gives on the current netlist is printed, and the targets check holds it to 52% within a point.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area [expr {$cell_area / $utilization}]
-
-# Taps add about one 0.108 um cell every 12.5 um of row.
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+set core_width [expr {floor(([lindex $outline 0] - 2 * $core_margin) / $site_width) * $site_width}]
+set core_height [expr {floor(([lindex $outline 1] - 2 * $core_margin) / $row_height) * $row_height}]
 set tap_area [expr {($core_height / $row_height) * ($core_width / 12.5 + 2) * 0.108 * $row_height}]
-set core_width [snap [expr {($cell_area + $tap_area) / $utilization / $core_height}] $site_width]
+puts [format "start utilization %.1f%% with taps" [expr {100.0 * ($cell_area + $tap_area) / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -1,8 +1,8 @@
 # qrl_slice settings, by stage
 
 # Floorplan
+set outline {160.16 108.54}
 set utilization 0.52
-set aspect [expr {146.0 / 100.0}]
 set core_margin 1.08
 set pool_channel 14.0
 set state_channel 14.0

@@ -1564,6 +1564,69 @@ module qrl_tb;
     drain(20000, "random back-pressure");
   endtask
 
+  // Reset under a word offered in every cycle
+  // rst_n passes the pin register, the spine register and each unit's leaf register, so the intake and the egress are
+  // in reset from the fourth rising edge after rst_n falls. From that edge on neither port may move a word.
+  task automatic reset_under_valid();
+    logic in_valid[1:8];
+    logic in_ready[1:8];
+    logic out_valid[1:8];
+    longint target;
+    int waited;
+    target = accepted_descriptors + 60;
+    for (int index = 0; index < 400; index++) begin
+      void'(send(pick(0, 2047), pick(0, 255), pick(0, 500)));
+    end
+    wait (accepted_descriptors >= target);
+
+    // Both ports move a word at the last edge before rst_n falls
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(desc_in_valid && desc_in_ready && desc_out_valid && desc_out_ready) && waited < 2000);
+    if (waited >= 2000) begin
+      fail("no cycle with a word moving on both ports, so the reset under valid did not run");
+      return;
+    end
+
+    // Each edge's port values, sampled in the cycle before it
+    fork
+      begin
+        @(negedge rst_n);
+        for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+          in_valid[edge_number] = desc_in_valid;
+          in_ready[edge_number] = desc_in_ready;
+          out_valid[edge_number] = desc_out_valid;
+          @(negedge clk);
+        end
+      end
+    join_none
+    apply_reset(8, 1);
+    wait_init();
+
+    for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+      if (!in_valid[edge_number]) begin
+        fail($sformatf("desc_in_valid low at edge %0d after rst_n fell, the case lost its stimulus", edge_number));
+      end
+    end
+    for (int edge_number = 4; edge_number <= 8; edge_number++) begin
+      if (in_ready[edge_number]) begin
+        fail($sformatf("desc_in_ready high at edge %0d after rst_n fell, with the intake in reset from edge 4",
+                       edge_number));
+      end
+      if (out_valid[edge_number]) begin
+        fail($sformatf("desc_out_valid high at edge %0d after rst_n fell, with the egress in reset from edge 4",
+                       edge_number));
+      end
+    end
+
+    for (int index = 0; index < 40; index++) begin
+      void'(send(pick(0, 2047), pick(0, 255), pick(0, 500)));
+    end
+    drain(1000, "traffic after a reset under valid");
+  endtask
+
   // Reset mid-traffic, at minimum length, and the first cycle after init
   task automatic test_reset();
     int tags[6];
@@ -1758,6 +1821,8 @@ module qrl_tb;
       cycles(240);
     end
     drain(2000, "a turn of the wheel after a reset with shared slots");
+
+    reset_under_valid();
   endtask
 
   // Appends around the visit that empties a list, on every slice
@@ -1842,6 +1907,70 @@ module qrl_tb;
       drain(800, "appends racing the read-ahead");
       anchor = first_release;
     end
+  endtask
+
+  // Wheel inserts whose link writes wait while the visitor walks their slot
+  // Every QP here is in state bank 1 of slice 1, whose profile 0 runs at 1 B a tick with a 16 B burst. Four QPs charged
+  // 16 B early in tick t are covered again at t + 16, so second descriptors on them late in tick t + 15 put them in
+  // slot t + 16 just before the visitor takes it, with three link writes. Two more QPs of the bank alternating with
+  // length-0 descriptors keep the bank's write port busy and its read port free, so those link writes are still
+  // queued while the visitor walks the slot. Each round moves the link queue's pointers on by three, and the second
+  // descriptors come a cycle later in each of four rounds.
+  task automatic wheel_links_queued();
+    int fillers[2];
+    int qps[4];
+    int tags[17];
+    longint boundary;
+    longint start;
+    set_prescaler(16);
+    set_profile(1, 0, 8, 1);
+    fillers[0] = 5 + 16 * 126;
+    fillers[1] = 5 + 16 * 127;
+
+    // Tick phase from 17 time reads in a row
+    foreach (tags[index]) begin
+      tags[index] = request(0, 0, 0, 0);
+    end
+    drain(400, "time reads for the tick phase");
+    boundary = -1;
+    for (int index = 1; index < 17; index++) begin
+      if (read_now(tags[index]) >= 0 && read_now(tags[index]) != read_now(tags[index - 1])) begin
+        boundary = request_cycle_of[tags[index]];
+      end
+    end
+    if (boundary < 0) begin
+      fail("no tick boundary among 17 time reads on consecutive cycles");
+      return;
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      foreach (qps[index]) begin
+        qps[index] = 5 + 16 * (4 * round + index);
+      end
+      while ((cycle - boundary) % 16 != 0) @(negedge clk);
+      start = cycle;
+      foreach (qps[index]) begin
+        void'(send(qps[index], 160, 16));
+      end
+
+      // Second descriptors among the fillers
+      while (cycle < start + 15 * 16 - 18 + round) @(negedge clk);
+      for (int position = 0; position < 64; position++) begin
+        if (position % 3 == 2 && position / 3 >= 2 && position / 3 < 6) begin
+          void'(send(qps[position / 3 - 2], 161, 16, 0, 0, 192));
+        end else begin
+          void'(send(fillers[position % 2], 162, 0));
+        end
+      end
+
+      // The slice answers only once every earlier descriptor of it has left
+      tags[0] = request(0, 2, qps[0], 0);
+      drain(2000, "inserts whose link writes wait");
+      if (!answers.exists(tags[0])) begin
+        return;
+      end
+    end
+    set_profile(1, 0, RATE_DEFAULT, BURST_DEFAULT);
   endtask
 
   // Arrivals on a QP while the visitor drains it, and wheel traffic on one bank
@@ -1965,6 +2094,8 @@ module qrl_tb;
       void'(send(4 * (256 + index), 192 + index % 64, 448, 0, (39 - 1) * 64 + 1, (40 + 1) * 64 + 60));
     end
     drain(6000, "visits at the allowed load");
+
+    wheel_links_queued();
   endtask
 
   // More backlogged QPs in one slice than a tick can visit

@@ -1615,8 +1615,12 @@ module qrl_tb;
         fail($sformatf("desc_in_ready high at edge %0d after rst_n fell, with the intake in reset from edge 4",
                        edge_number));
       end
+    end
+
+    // A word that leaves at edge 4, as the egress is cleared, is delivered
+    for (int edge_number = 5; edge_number <= 8; edge_number++) begin
       if (out_valid[edge_number]) begin
-        fail($sformatf("desc_out_valid high at edge %0d after rst_n fell, with the egress in reset from edge 4",
+        fail($sformatf("desc_out_valid high at edge %0d after rst_n fell, with the egress cleared at edge 4",
                        edge_number));
       end
     end

@@ -30,7 +30,7 @@ set block [ord::get_db_block]
 # The global route's layers and adjustments, which the routed database does not keep
 set top_layer [lindex $routing_layers 1]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M2 $m2_adjustment
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.05
 

@@ -23,10 +23,10 @@ set block [ord::get_db_block]
 # nets overflowed through the SRAMs there.
 # Nearly every cell pin is reached from M2, and with M2 at 0.2 the first detailed-route pass left 8,000
 # of its 12,239 violations on M2, most of them end-of-line keep-outs between access stubs and wires
-# passing over the cells. M2 therefore keeps half of its tracks for pin access.
+# passing over the cells. M2 therefore keeps about half of its tracks for pin access (m2_adjustment).
 set top_layer [lindex $routing_layers 1]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M2 $m2_adjustment
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.05
 

@@ -22,6 +22,9 @@ set cell_padding 1
 # overflow of 32 beside the north state banks.
 set max_wire_length 80
 set routing_layers {M1 M5}
+# Global routing keeps 45% of M2's tracks for pin access. At 50% the repaired RTL overflowed by 66 around the
+# north state banks (27 of it on M2), and at 45% both global routes end with none.
+set m2_adjustment 0.45
 # SLVT stays in reserve for timing repair, which may use it on up to a quarter of the cells.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *_ASAP7_75t_SL}
 

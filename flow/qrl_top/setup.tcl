@@ -45,6 +45,7 @@ set place_timing_driven 1
 # The strips hold the passing-bus stations at a density that leaves no room for padding beside the cells.
 set cell_padding 0
 set routing_layers {M1 M7}
+set m2_adjustment 0.5
 # SLVT stays in reserve for timing repair, which may use it on up to a quarter of the cells.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *_ASAP7_75t_SL}
 

@@ -842,8 +842,12 @@ at most 25% of the cells, and LVT is not restricted.
 Power
 -----
 
-For static IR drop the SRAMs are taken at 4 mW per fakeram_256x64, 2.5 mW per
-fakeram7_256x32 and 3.5 mW per fakeregfile_128x64 (estimates). A slice holds
+For static IR drop the SRAMs are taken at no less than 4 mW per fakeram_256x64,
+2.5 mW per fakeram7_256x32 and 3.5 mW per fakeregfile_128x64 (estimates). The
+kit's views count 1.345 pJ at each edge of each clock pin, 2.40 mW a pin at 893
+MHz, and no SRAM clock is gated, so the sign-off configurations add 1.6 mW to
+each fakeram_256x64 and 0.1 mW to each fakeram7_256x32, and a register file is
+counted at the 4.80 mW of its two clock pins. A slice holds
 four pool SRAMs, one wheel SRAM and four register files, so 4 x 4 + 2.5 +
 4 x 3.5 = 32.5 mW, and the top's four register files add 14 mW, so
 4 x 32.5 + 14 = 144 mW in all. Logic power comes

@@ -1913,6 +1913,24 @@ module qrl_tb;
     end
   endtask
 
+  // Cycle of a tick boundary at a prescaler of 16, from 17 time reads in a row
+  task automatic tick_boundary(output longint boundary);
+    int tags[17];
+    foreach (tags[index]) begin
+      tags[index] = request(0, 0, 0, 0);
+    end
+    drain(400, "time reads for the tick phase");
+    boundary = -1;
+    for (int index = 1; index < 17; index++) begin
+      if (read_now(tags[index]) >= 0 && read_now(tags[index]) != read_now(tags[index - 1])) begin
+        boundary = request_cycle_of[tags[index]];
+      end
+    end
+    if (boundary < 0) begin
+      fail("no tick boundary among 17 time reads on consecutive cycles");
+    end
+  endtask
+
   // Wheel inserts whose link writes wait while the visitor walks their slot
   // Every QP here is in state bank 1 of slice 1, whose profile 0 runs at 1 B a tick with a 16 B burst. Four QPs charged
   // 16 B early in tick t are covered again at t + 16, so second descriptors on them late in tick t + 15 put them in
@@ -1931,21 +1949,8 @@ module qrl_tb;
     fillers[0] = 5 + 16 * 126;
     fillers[1] = 5 + 16 * 127;
 
-    // Tick phase from 17 time reads in a row
-    foreach (tags[index]) begin
-      tags[index] = request(0, 0, 0, 0);
-    end
-    drain(400, "time reads for the tick phase");
-    boundary = -1;
-    for (int index = 1; index < 17; index++) begin
-      if (read_now(tags[index]) >= 0 && read_now(tags[index]) != read_now(tags[index - 1])) begin
-        boundary = request_cycle_of[tags[index]];
-      end
-    end
-    if (boundary < 0) begin
-      fail("no tick boundary among 17 time reads on consecutive cycles");
-      return;
-    end
+    tick_boundary(boundary);
+    if (boundary < 0) return;
 
     for (int round = 0; round < 4; round++) begin
       foreach (qps[index]) begin
@@ -1975,6 +1980,80 @@ module qrl_tb;
       end
     end
     set_profile(1, 0, RATE_DEFAULT, BURST_DEFAULT);
+  endtask
+
+  // A walk past a QP whose link write is done, while three later link writes wait
+  // Slice 0's profile 2 runs at 1 B a tick with a 16 B burst, so a QP charged 16 B in tick t is covered again at t + 16
+  // and a second descriptor puts it in that slot. QPs 904, 920 and 936 of bank 2 enter slot t + 16 in that order, so
+  // the walk starts at 936, whose link write is made at once. In tick t + 15 QPs 900, 916 and 964 of bank 1 join
+  // slot t + 17 behind 980, and fillers on two more QPs of bank 1 hold their three link writes in the queue while the
+  // walk reads 936. Each round makes five link writes, so over four rounds the write of 936 stands at every place of
+  // the queue. Nothing queued is for 936, so its walk never waits and its release leaves at the same point of its tick
+  // in every round, give or take a sweep's slot.
+  task automatic walk_past_written_links();
+    int early[3];
+    int late[4];
+    int fillers[2];
+    int walked[4];
+    longint boundary;
+    longint start;
+    longint offset[4];
+    longint earliest;
+    longint latest;
+    early = '{904, 920, 936};
+    late = '{980, 900, 916, 964};
+    fillers = '{932, 948};
+    set_profile(0, 2, 8, 1);
+    foreach (early[index]) set_qp(early[index], 2);
+    foreach (late[index]) set_qp(late[index], 2);
+
+    tick_boundary(boundary);
+    if (boundary < 0) return;
+
+    for (int round = 0; round < 4; round++) begin
+      while ((cycle - boundary) % 16 != 0) @(negedge clk);
+      start = cycle;
+      foreach (early[index]) void'(send(early[index], 170, 16));
+      cycles(16);
+      foreach (late[index]) void'(send(late[index], 170, 16));
+      while (cycle < start + 3 * 16) @(negedge clk);
+      foreach (early[index]) begin
+        if (index == 2) begin
+          walked[round] = send(early[index], 171, 16);
+        end else begin
+          void'(send(early[index], 171, 16));
+        end
+      end
+      while (cycle < start + 4 * 16) @(negedge clk);
+      void'(send(late[0], 171, 16));
+
+      // Link writes held behind the fillers
+      while (cycle < start + 15 * 16 - 20) @(negedge clk);
+      for (int position = 0; position < 80; position++) begin
+        if (position >= 20 && position <= 24 && position % 2 == 0) begin
+          void'(send(late[1 + (position - 20) / 2], 171, 16));
+        end else begin
+          void'(send(fillers[position % 2], 172, 0));
+        end
+      end
+      drain(2000, "a walk past written link writes");
+      if (!deliver_cycle_of.exists(walked[round])) return;
+      offset[round] = deliver_cycle_of[walked[round]] - start;
+      while (cycle < start + 40 * 16) @(negedge clk);
+    end
+
+    earliest = offset[0];
+    latest = offset[0];
+    foreach (offset[round]) begin
+      $display("  walk past written links, round %0d: qp 936 released %0d cycles into the round", round, offset[round]);
+      if (offset[round] < earliest) earliest = offset[round];
+      if (offset[round] > latest) latest = offset[round];
+    end
+    if (latest - earliest > 4) begin
+      fail($sformatf("qp 936 was released %0d to %0d cycles into its rounds, which differ only in the link queue's place",
+                     earliest, latest));
+    end
+    set_profile(0, 2, RATE_DEFAULT, BURST_DEFAULT);
   endtask
 
   // Arrivals on a QP while the visitor drains it, and wheel traffic on one bank
@@ -2100,6 +2179,7 @@ module qrl_tb;
     drain(6000, "visits at the allowed load");
 
     wheel_links_queued();
+    walk_past_written_links();
   endtask
 
   // More backlogged QPs in one slice than a tick can visit

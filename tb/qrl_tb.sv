@@ -2727,6 +2727,117 @@ module qrl_tb;
     end
   endtask
 
+  // Held descriptors that wait in the dispatch buffer of slice 2 and reach the slice well before their release tick.
+  // Tenants 68 and 69 at 64 B a tick are left 512 B and 1,536 B in debt. The descriptor of length 0 on tenant 68 holds
+  // QP 330 pending for eight ticks, a QP read waits for it and a second read waits in the slice's head register. A
+  // word on tenant 70 fills the slice's spare, so the two held descriptors on tenant 69 wait in both registers of the
+  // dispatch buffer. The slice takes them some 16 ticks before their tenant has repaid them, and they must keep their
+  // hold.
+  task automatic held_in_dispatch_buffer();
+    int blocker;
+    int filler;
+    int read_tag;
+    int held[$];
+    set_tenant(68, 512, 16);
+    set_tenant(69, 512, 16);
+    cycles(64);
+
+    void'(send(328, 68, 768, 0, 0, 40));
+    void'(send(332, 69, 1792, 0, 0, 40));
+    blocker = send(330, 68, 0, 0, int'(exact_ticks(4096 - 512, 512) - 1) * model.prescaler + 1,
+                   (hold_ticks(4096, 512) + 2) * model.prescaler + 60);
+    read_tag = request(0, 2, 330, 0);
+    void'(request(0, 2, 334, 0));
+    filler = send(338, 70, 64, 0, 0, (hold_ticks(4096, 512) + 2) * model.prescaler + 100);
+    for (int index = 0; index < 2; index++) begin
+      held.push_back(send(342 + 4 * index, 69, 0, 0, int'(exact_ticks(12288 - 512, 512) - 1) * model.prescaler + 1,
+                          (hold_ticks(12288, 512) + 2) * model.prescaler + 60));
+    end
+    drain(1000, "held descriptors in the dispatch buffer of slice 2");
+
+    if (!answer_cycle_of.exists(read_tag) || !deliver_cycle_of.exists(filler)) begin
+      fail("the answer or the word behind it in slice 2 did not leave");
+    end else if (deliver_cycle_of[filler] < answer_cycle_of[read_tag]) begin
+      fail($sformatf("the word on qp 338 left in cycle %0d, ahead of the answer of slice 2 in cycle %0d, so slice 2 was not blocked",
+                     deliver_cycle_of[filler], answer_cycle_of[read_tag]));
+    end
+  endtask
+
+  // Held descriptors judged in slice 1 on either side of their release tick. Tenant 71 at 64 B a tick is left 64 B in
+  // debt, so the descriptors of length 0 behind that charge are held until the next tick. They are sent every other
+  // cycle across the edge of that tick. A run of time base reads, one a cycle, finds the edge, since a descriptor
+  // taken in cycle t is charged at the tick that a read taken in cycle t + 1 reports. A held one reaches its QP read
+  // four cycles after that charge (the second cycle in the charge register, dispatch and the slice's input register),
+  // so the slice judges it at the tick that a read taken in cycle t + 4 reports. One judged at its release tick is no
+  // longer held and takes the fast path. One judged before it waits on the wheel and may miss the slot that is being
+  // visited, so it leaves in its release tick or the next.
+  task automatic held_at_tick_edge();
+    int tag;
+    int now;
+    int reads[$];
+    int markers[$];
+    int release_tick;
+    longint release_edge;
+    longint taken;
+    longint left;
+    set_tenant(71, 512, 16);
+
+    // The release tick is placed in the first half of a span of 128 ticks, with its bit 6 clear
+    tag = request(0, 0, 0, 0);
+    wait_answer(tag);
+    now = read_now(tag);
+    if (now % 128 > 40) begin
+      cycles((128 - now % 128) * model.prescaler);
+    end
+    set_prescaler(PRESCALER_DEFAULT);
+
+    // Tick edge
+    for (int index = 0; index <= model.prescaler; index++) begin
+      reads.push_back(request(0, 0, 0, 0));
+    end
+    foreach (reads[index]) begin
+      wait_answer(reads[index]);
+    end
+    release_edge = -1;
+    for (int index = 1; index < reads.size(); index++) begin
+      if (release_edge < 0 && read_now(reads[index]) != read_now(reads[0])) begin
+        release_edge = request_cycle_of[reads[index]];
+        release_tick = read_now(reads[index]);
+      end
+    end
+    if (release_edge < 0) begin
+      fail($sformatf("now did not advance over %0d time base reads, one a cycle", reads.size()));
+      return;
+    end
+    while (release_edge < cycle + 40 || release_tick % 128 >= 64) begin
+      release_edge += model.prescaler;
+      release_tick++;
+    end
+
+    // Debt, then descriptors taken from 10 cycles before the edge to 4 after it
+    cycles(int'(release_edge - 14 - cycle));
+    void'(send(4 * 360, 71, 320, 0, 0, 40));
+    for (int index = 0; index < 8; index++) begin
+      markers.push_back(send(1 + 4 * (360 + index), 71, 0, 1));
+    end
+    drain(600, "held descriptors judged at their release tick");
+
+    foreach (markers[index]) begin
+      if (!accept_cycle_of.exists(markers[index]) || !deliver_cycle_of.exists(markers[index])) continue;
+      taken = accept_cycle_of[markers[index]];
+      left = deliver_cycle_of[markers[index]];
+      if (taken + 4 >= release_edge) begin
+        if (left - taken > 20) begin
+          fail($sformatf("a descriptor taken %0d cycles after the edge of tick %0d, judged at or after its release tick, left %0d cycles after it was taken, not on the fast path",
+                         taken - release_edge, release_tick, left - taken));
+        end
+      end else if (left < release_edge || left >= release_edge + 2 * model.prescaler) begin
+        fail($sformatf("a descriptor held until tick %0d and taken %0d cycles before its edge left %0d cycles after it was taken, outside that tick and the next",
+                       release_tick, release_edge - taken, left - taken));
+      end
+    end
+  endtask
+
   // A tenant in steady debt sending exactly its rate on one QP
   task automatic test_hold();
     set_prescaler(16);
@@ -2750,6 +2861,8 @@ module qrl_tb;
     drain(8000, "hold with reciprocal bit 3");
 
     held_after_long_wait();
+    held_in_dispatch_buffer();
+    held_at_tick_edge();
   endtask
 
   // Every word of a stream offered at a fixed rate must be taken in the cycle it is offered, and the descriptors in it

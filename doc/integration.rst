@@ -10,10 +10,11 @@ four copies of the hardened slice ``qrl_slice`` fill the quarters of the block,
 and the top's own logic lies in a plus shape between them. The ports and the configuration words are in *Irshad-QRL interface*, and
 the behaviour and its arithmetic in *Irshad-QRL specification*.
 
-The design is **not signed off**. Both levels have been routed on the current
-RTL and taken through their ECO stages (runs 53 and 54), and several sign-off
-checks still fail on them. The open items are listed under *Open items* below. Every figure here names the run
-that made it, and figures that rest on the typical-only SRAM views or on a slice
+The design is **not signed off**. The layout figures here come from release
+1.2 (run 93), whose RTL predates the repairs of ``runs/rtl_repairs_1.rst``,
+and are to be measured again on a layout of the current RTL. The open
+items are listed under *Open items* below. Every figure here names the run that
+made it, and figures that rest on the typical-only SRAM views or on a slice
 abstract are marked as estimates.
 
 Outline and placement
@@ -346,6 +347,10 @@ top slew                           6 pins over 320 ps, up to 557.3 ps, at the fa
                                    passing-bus pieces routed again by the last-fix stage
 ECO keeping the routed wires       the last-fix stage keeps them on both levels; the ECO       87, 88
                                    stages before it route every net again
+layout of the current RTL          not finished; every layout figure here is of the RTL        96, 97
+                                   before the repairs
+static drop with the SRAM powers   not yet run; the sign-off now counts each SRAM at no less   none
+of the specification               than its estimate (*Power* in the specification)
 =================================  ==========================================================  ========
 
 Every physical and timing item of the slice passes in its whole sign-off run

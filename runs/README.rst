@@ -175,6 +175,10 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 93     qrl_top    6_final         +3.7      0           +4.9       n/a       0       74,649     top_route_13.rst
 94     qrl_top    5_fix           stopped   n/a         n/a        n/a       n/a     n/a        top_route_13.rst
 95     qrl_top    5_fix           +3.2      0           -2.5       n/a       0       74,648     top_route_13.rst
+96     qrl_slice  4_cts           +8.8      0           +4.1       n/a       n/a     9,196      signoff_96.rst
+96     qrl_slice  5_1_grt         stopped   n/a         n/a        66        n/a     9,196      signoff_96.rst
+97     qrl_slice  4_cts           +8.8      0           +4.1       n/a       n/a     9,196      signoff_96.rst
+97     qrl_slice  5_1_grt         -52.9     -478        -25.9      0         n/a     9,199      signoff_96.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87
@@ -185,7 +189,9 @@ was stopped by the kernel for memory in its detailed route, after the first pass
 pass's violations). Runs 94 and 95 start from run 93's slew stage and run the last-fix stage alone; run
 95's hold is the stage's own figure at FF under the slices' budget arcs. Runs 59 to 61
 start from run 57b's detailed route and change only the ECO stage, so their overflow is that of the
-ECO's own global route.
+ECO's own global route. Runs 96 and 97 lay out the repaired RTL of ``rtl_repairs_1.rst`` from an empty
+build folder at 14 threads; run 96 stopped on its slice's global route overflow, and run 97 keeps 45% of
+the slice's M2 for pin access in global routing.
 
 Runs 73, 74, 76, 78 and 79 start from a routed database after the slew stage (run 71's top, run 62's
 slice) and run the last-fix stage alone; their hold is the stage's own figure at FF, which for the top's

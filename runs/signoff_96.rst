@@ -1,0 +1,50 @@
+Layout of the repaired RTL
+=========================
+
+Runs 96 and 97 lay out the RTL of ``runs/rtl_repairs_1.rst``. Each runs the stages of ``make signoff``
+from an empty build folder, in sequence instead of with the top's first build beside the slice: the
+slice through its last-fix and finish stages and its views at 14 threads, then the slice's whole
+``signoff`` at 4 threads beside the top's build at 12 on the new views, then the top's whole
+``signoff`` and the project's checks. The top's first build on the committed views would be thrown away,
+since the repaired slice cannot repeat them, so the sequence only saves its machine time. The figures
+repeat at these thread counts, so ``make signoff THREADS=14`` gives the slice's.
+
+Run 96, commit 80960be
+----------------------
+
+The repaired netlist has 30,363 cells in the slice and 17,272 in the top, against 30,023 and 16,753
+before. Derived from the netlist at 52% start utilization, the slice's outline came to 160.43 x 108.54
+um, 17,413 um2, over the 17,400 um2 limit, so the floorplan now takes the outline fixed at RTL freeze
+(160.16 x 108.54 um) with the core snapped inside it: 160.11 x 108.54 um, 52.1% start utilization.
+
+The slice's tree stage met setup at SS by 8.8 ps and hold at FF by 4.1 ps (run 93: 18.6 and 2.4 ps).
+Its first global route then ended with an overflow of 66, and the stage stopped on it::
+
+    M2     213520   108626   50.87%   2 / 0 / 27
+    M3     438420   202452   46.18%   0 / 2 / 13
+    M4     410744   133008   32.38%   2 / 0 / 21
+    M5     392790    57904   14.74%   0 / 1 /  5
+
+The congested tiles lie round the north state banks and in the channel between them (x 70 to 103 um,
+y 60 to 100 um), on the state banks' read data and the pipeline's nets, with 340 more cells in the
+slice than in run 93 (52.1% start utilization against 51.6%). Two
+trials from run 96's tree database, outside the flow, judged the fix at the global route. CUGR
+(the top's router) made it far worse (a wire overflow of 34,006, and the second route stopped on a net
+with no guides). Global routing with 45% of M2 kept for pin access, instead of 50%, ended both routes
+with no overflow and the repair at -52.9 ps setup at SS, as run 93's slice had (-56.1 ps). The slice's
+M2 adjustment is now a level setting at 0.45, and the top keeps 0.5.
+
+Run 97, commit fdf815d
+----------------------
+
+Run 97 repeats run 96 to the tree stage to the tenth of a picosecond and ends its global routes with no
+overflow (setup -52.9 ps at SS and hold -25.9 ps at FF after repair, area 9,199 um2). Its detailed route
+went from 14,439 violations after the first pass to 342 after the third iteration and 10 after the
+thirteenth, and then held at 10 for several iterations, all but one at the south-west corner of state
+bank 3: the write address pins 5 and 6 at the bottom of the macro's west edge, short or too close to the
+macro's own M4 supply bar, its M5 obstruction and two signal wires beside it. The last one is a clock
+net against the wheel SRAM's east edge. Run 93's slice had no such marker.
+
+At the commit that records this, run 97 was still in the detailed route's later iterations. The slice's
+ECO, last-fix and finish stages, its views, the top's build and the whole sign-off of both levels had
+not run.

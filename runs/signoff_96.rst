@@ -41,10 +41,36 @@ Run 97 repeats run 96 to the tree stage to the tenth of a picosecond and ends it
 overflow (setup -52.9 ps at SS and hold -25.9 ps at FF after repair, area 9,199 um2). Its detailed route
 went from 14,439 violations after the first pass to 342 after the third iteration and 10 after the
 thirteenth, and then held at 10 for several iterations, all but one at the south-west corner of state
-bank 3: the write address pins 5 and 6 at the bottom of the macro's west edge, short or too close to the
-macro's own M4 supply bar, its M5 obstruction and two signal wires beside it. The last one is a clock
-net against the wheel SRAM's east edge. Run 93's slice had no such marker.
+bank 3: the bank's write address wires 5 and 6, which pass the bottom of the macro's west edge on M4,
+short or too close to the macro's own M4 supply bars and two signal wires beside them. The last one is
+a clock net against the wheel SRAM's east edge. Run 93's slice had no such marker.
 
-At the commit that records this, run 97 was still in the detailed route's later iterations. The slice's
-ECO, last-fix and finish stages, its views, the top's build and the whole sign-off of both levels had
-not run.
+At the commit that records this, run 97 was still in the detailed route's later iterations, at 5
+markers after the 30th. The slice's ECO, last-fix and finish stages, its views, the top's build and the
+whole sign-off of both levels had not run.
+
+Top placement on the committed views
+------------------------------------
+
+To judge the top's repaired RTL before the slice is done, the top was taken through placement on the
+committed slice views (``make place-top SLICE_VIEWS_FROM=committed THREADS=8``) in copies outside the
+repository, once at commit 06f5ef6 and once at 98da242. These are not runs of the flow's record, since
+the views are not the repaired slice's.
+
+======================  ===============  ===============
+top at ``3_place``, SS  commit 98da242   commit 06f5ef6
+======================  ===============  ===============
+setup WNS               0.0 ps           -216.4 ps
+setup TNS               0                -13,866 ps
+======================  ===============  ===============
+
+All 90 failing endpoints are in the tenant stage: its bank write word (29), the banks' read address
+(14), the bank write address (7), the banks' write and read enables and ``store_wrote``. The worst path
+runs from the intake's storage through ``head_data`` and the tenant's ``issue_class`` into
+``side_live_next``, the side sweep's issue decision, which the freeze repair made depend on the incoming
+word in the same cycle in which it steers the bank ports::
+
+    u_intake.g_bank[0].u_storage.write_data[58]  143.8   head_data[58]  u_tenant.issue_class[0]
+    u_tenant.side_live_next  place1584 (fanout 16)  place1573  ...  _28019_/D    -216.4 slack (VIOLATED)
+
+The tenant stage must decide its sweep from registers again before the top is laid out.

@@ -835,6 +835,7 @@ module qrl_top_tenant
   logic               parked_turn;
   logic               parked_write;
   logic               side_conflict;
+  logic               side_conflict_staged;
   logic [11:0]        side_elapsed_full;
   logic [63:0]        side_stored;
   logic [10:0]        side_elapsed;
@@ -855,12 +856,12 @@ module qrl_top_tenant
   assign side_read = issue_freeze ? side_read_frozen : side_read_open;
   assign side_check = side_stage == 3'd0 ? sweep_tenant : side_tenant;
   assign parked_turn = side_stage == 3'd0 ? issue_freeze && read_written : side_parked;
-  assign side_conflict = (issue_read && issue_tenant == side_check)
-                         || (read_valid && read_class <= CLASS_TOKENS && read_tenant == side_check && !parked_turn)
-                         || (refill_valid && refill_class <= CLASS_TOKENS && refill_tenant == side_check)
-                         || (store_valid && store_tenant == side_check)
-                         || (written_valid && written_tenant == side_check && !issue_freeze)
-                         || (side_stage != 3'd0 && side_parked && !issue_freeze);
+  assign side_conflict_staged = (read_valid && read_class <= CLASS_TOKENS && read_tenant == side_check && !parked_turn)
+                                || (refill_valid && refill_class <= CLASS_TOKENS && refill_tenant == side_check)
+                                || (store_valid && store_tenant == side_check)
+                                || (written_valid && written_tenant == side_check && !issue_freeze)
+                                || (side_stage != 3'd0 && side_parked && !issue_freeze);
+  assign side_conflict = (issue_read && issue_tenant == side_check) || side_conflict_staged;
 
   assign side_stored = side_parked ? written_word : bank_read_data[side_tenant[0]];
   assign side_elapsed_full = tick_difference(time_now, side_stored[TW_LAST_HI:TW_LAST_LO]);
@@ -958,6 +959,7 @@ module qrl_top_tenant
   logic        side_write_next;
   logic        side_due;
   logic        side_take_next;
+  logic        side_ready_frozen;
   logic        frozen_before;
   logic        store_wrote;
 
@@ -985,8 +987,11 @@ module qrl_top_tenant
   // In a freeze the sweep takes the write slot of a stored word that its
   // follower rewrites, or that the last slot wrote and no tick has changed
   // since. The skipped word is then in its bank whether or not the freeze
-  // ends, and the select still follows from registers alone.
-  assign side_take_next = side_ready_next && write_freeze
+  // ends. A frozen cycle issues nothing, so the take is found from the stage
+  // registers alone, which keeps the head word's decode off the select.
+  assign side_ready_frozen = side_live && !side_conflict_staged && !init_busy_next && !side_parked
+                             && (side_stage == 3'd3 || side_stage == 3'd4 && !side_write && !parked_write);
+  assign side_take_next = side_ready_frozen && write_freeze
                           && (follows_next || frozen_before && !time_tick && store_wrote);
 
   assign store_write_next = store_valid_next && !(!freeze_next && follows_next) && !side_take_next;

@@ -349,8 +349,6 @@ ECO keeping the routed wires       the last-fix stage keeps them on both levels;
                                    stages before it route every net again
 layout of the current RTL          not finished; every layout figure here is of the RTL        96, 97
                                    before the repairs
-top setup on the current RTL       a placement on the committed slice views misses by 216.4    copy
-                                   ps at SS in the tenant stage's sweep logic
 static drop with the SRAM powers   not yet run; the sign-off now counts each SRAM at no less   none
 of the specification               than its estimate (*Power* in the specification)
 =================================  ==========================================================  ========

@@ -45,8 +45,8 @@ bank 3: the bank's write address wires 5 and 6, which pass the bottom of the mac
 short or too close to the macro's own M4 supply bars and two signal wires beside them. The last one is
 a clock net against the wheel SRAM's east edge. Run 93's slice had no such marker.
 
-At the commit that records this, run 97 was still in the detailed route's later iterations, at 5
-markers after the 30th. The slice's ECO, last-fix and finish stages, its views, the top's build and the
+At the commit that records this, run 97 was still in the detailed route's later iterations, at 4
+markers after the 40th. The slice's ECO, last-fix and finish stages, its views, the top's build and the
 whole sign-off of both levels had not run.
 
 Top placement on the committed views
@@ -57,12 +57,12 @@ committed slice views (``make place-top SLICE_VIEWS_FROM=committed THREADS=8``) 
 repository, once at commit 06f5ef6 and once at 98da242. These are not runs of the flow's record, since
 the views are not the repaired slice's.
 
-======================  ===============  ===============
-top at ``3_place``, SS  commit 98da242   commit 06f5ef6
-======================  ===============  ===============
-setup WNS               0.0 ps           -216.4 ps
-setup TNS               0                -13,866 ps
-======================  ===============  ===============
+======================  ===============  ===============  ===============
+top at ``3_place``, SS  commit 98da242   commit 06f5ef6   commit 7cc76ac
+======================  ===============  ===============  ===============
+setup WNS               0.0 ps           -216.4 ps        0.0 ps
+setup TNS               0                -13,866 ps       0
+======================  ===============  ===============  ===============
 
 All 90 failing endpoints are in the tenant stage: its bank write word (29), the banks' read address
 (14), the bank write address (7), the banks' write and read enables and ``store_wrote``. The worst path
@@ -73,4 +73,11 @@ word in the same cycle in which it steers the bank ports::
     u_intake.g_bank[0].u_storage.write_data[58]  143.8   head_data[58]  u_tenant.issue_class[0]
     u_tenant.side_live_next  place1584 (fanout 16)  place1573  ...  _28019_/D    -216.4 slack (VIOLATED)
 
-The tenant stage must decide its sweep from registers again before the top is laid out.
+Commit 5671037 takes the sweep's write slot in a freeze from the stage's registers alone: in a frozen
+cycle nothing issues, so the head word's term of the conflict check is always 0 there, and a SAT
+comparison outside the repository, with the stage's two copies of the freeze register taken as one,
+showed the new take, conflict, write and store selects equal to the old ones. The bench gives the same
+results as before, the four-state reset check passes, and the top meets setup at placement again (the
+worst slack with placement parasitics is +11.5 ps, on ``refill_sum``). Run 97's worktree was moved to
+commit 7cc76ac, which holds it, while its slice was still in detailed route; the slice's sources are the
+same at both commits.

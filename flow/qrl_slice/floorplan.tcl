@@ -62,8 +62,30 @@ if {$spare < 20} {
 
 set pool_west $core_margin
 set pool_east [snap [expr {$pool_west + $pool_width + $pool_channel}] $site_width]
-set bank_west [snap [expr {$pool_east + $pool_width + 0.4 * $spare}] $site_width]
-set bank_east [snap [expr {$bank_west + $bank_width + $state_channel}] $site_width]
+# A register file's M4 pins are 0.024 um squares on its edge, its obstruction starts 0.1 um in and M5 is
+# closed from 0.048 um in (block_pin_gaps), so a pin's only way up is the M5 track through its square. Each
+# bank column therefore takes the site, within four of the planned one, that puts an M5 track (0.012 um
+# plus a multiple of 0.048 um) nearest the pins' centre line. With the track 0.006 um off the squares' west
+# side, detailed routing stopped at shorts on the pins of the north-east bank (run 97).
+proc pin_track_site {x orientation width} {
+  set best $x
+  set best_off 1.0
+  foreach k {0 -1 1 -2 2 -3 3 -4 4} {
+    set candidate [expr {$x + $k * 0.054}]
+    set centre [expr {$orientation eq "MY" ? $candidate + $width - 0.012 : $candidate + 0.012}]
+    set phase [expr {fmod($centre - 0.012 + 1000 * 0.048, 0.048)}]
+    set off [expr {min($phase, 0.048 - $phase)}]
+    if {$off < $best_off - 1e-6} {
+      set best $candidate
+      set best_off $off
+    }
+  }
+  puts [format "pin tracks: %s column at %.3f um, pin centres %.3f um off an M5 track" $orientation $best $best_off]
+  return [expr {round($best * 1000) / 1000.0}]
+}
+
+set bank_west [pin_track_site [snap [expr {$pool_east + $pool_width + 0.4 * $spare}] $site_width] MY $bank_width]
+set bank_east [pin_track_site [snap [expr {$bank_west + $bank_width + $state_channel}] $site_width] R0 $bank_width]
 set wheel_x [snap [expr {$bank_east + $bank_width + $wheel_channel}] $site_width]
 
 proc stack {names x orientation bottom top height} {

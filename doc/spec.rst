@@ -816,7 +816,12 @@ macro draws its pins as 0.024 um squares at its edge and its M4 supply bars from
 state bank's pin edge: with a via allowed into that strip the router jogged on
 M4 into a supply bar or the macro's obstruction: every marker of the slice's
 routes from run 53 to run 78 whose place was written lay there, and runs 81 and
-83 routed with none. Slice pins
+83 routed with none. That leaves a pin one way up, the M5 track through its
+square, so each state-bank column stands on the site, within four of the
+planned one, that puts an M5 track nearest its pins' centre line: on the track
+for the east column, 0.002 um off it for the west. With the track 0.006 um off
+the squares' edge the detailed route of run 97 stopped at shorts on the pins
+of the north-east bank. Slice pins
 lie on M4 along the spine edge, in an order that the pin-order file gives.
 
 The top is 1.6 : 1 around the slices. Its height is two slices, the 10 um

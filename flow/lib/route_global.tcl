@@ -68,7 +68,9 @@ if {$::env(GRT_REPAIR) ne "0"} {
 
   # Every net is routed again. An incremental route after this repair ended in GRT-0232 in the slice's
   # channels, and with the tree's cells locked the legalizer could not fit the new buffers (DPL-0011).
-  global_route -congestion_iterations 50 -congestion_report_file $build/5_1_grt.congestion.rpt -verbose
+  # Up to 100 rounds to clear overflow: with the slice's east bank column on its pin-track site, 50 rounds
+  # left an overflow of 5 in one tile at the column's north end (run 98).
+  global_route -congestion_iterations 100 -congestion_report_file $build/5_1_grt.congestion.rpt -verbose
 }
 
 # Timing repair against the extracted wires waits for the ECO stage.

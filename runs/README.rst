@@ -179,6 +179,10 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 96     qrl_slice  5_1_grt         stopped   n/a         n/a        66        n/a     9,196      signoff_96.rst
 97     qrl_slice  4_cts           +8.8      0           +4.1       n/a       n/a     9,196      signoff_96.rst
 97     qrl_slice  5_1_grt         -52.9     -478        -25.9      0         n/a     9,199      signoff_96.rst
+97     qrl_slice  5_route         stopped   n/a         n/a        0         4       9,199      signoff_96.rst
+98     qrl_slice  4_cts           +5.2      0           +4.6       n/a       n/a     9,207      signoff_96.rst
+98     qrl_slice  5_1_grt         stopped   n/a         n/a        5         n/a     9,209      signoff_96.rst
+99     qrl_slice  5_1_grt         -22.2     -376        -19.6      0         n/a     9,209      signoff_96.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87
@@ -191,7 +195,9 @@ pass's violations). Runs 94 and 95 start from run 93's slew stage and run the la
 start from run 57b's detailed route and change only the ECO stage, so their overflow is that of the
 ECO's own global route. Runs 96 and 97 lay out the repaired RTL of ``rtl_repairs_1.rst`` from an empty
 build folder at 14 threads; run 96 stopped on its slice's global route overflow, and run 97 keeps 45% of
-the slice's M2 for pin access in global routing.
+the slice's M2 for pin access in global routing. Run 98 puts the state-bank columns on the sites whose M5
+tracks cross their pins' centres, and run 99 continues run 98's build folder from the global route with a
+limit of 100 rounds for the route after repair.
 
 Runs 73, 74, 76, 78 and 79 start from a routed database after the slew stage (run 71's top, run 62's
 slice) and run the last-fix stage alone; their hold is the stage's own figure at FF, which for the top's

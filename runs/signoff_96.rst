@@ -1,10 +1,10 @@
 Layout of the repaired RTL
 =========================
 
-Runs 96 and 97 lay out the RTL of ``runs/rtl_repairs_1.rst``. Each runs the stages of ``make signoff``
+Runs 96 to 99 lay out the RTL of ``runs/rtl_repairs_1.rst``. Each runs the stages of ``make signoff``
 from an empty build folder, in sequence instead of with the top's first build beside the slice: the
 slice through its last-fix and finish stages and its views at 14 threads, then the slice's whole
-``signoff`` at 4 threads beside the top's build at 12 on the new views, then the top's whole
+``signoff`` at 4 threads beside the top's build at 12 (11 from run 98) on the new views, then the top's whole
 ``signoff`` and the project's checks. The top's first build on the committed views would be thrown away,
 since the repaired slice cannot repeat them, so the sequence only saves its machine time. The figures
 repeat at these thread counts, so ``make signoff THREADS=14`` gives the slice's.
@@ -45,9 +45,32 @@ bank 3: the bank's write address wires 5 and 6, which pass the bottom of the mac
 short or too close to the macro's own M4 supply bars and two signal wires beside them. The last one is
 a clock net against the wheel SRAM's east edge. Run 93's slice had no such marker.
 
-At the commit that records this, run 97 was still in the detailed route's later iterations, at 4
-markers after the 40th. The slice's ECO, last-fix and finish stages, its views, the top's build and the
-whole sign-off of both levels had not run.
+Run 97 was stopped by the end of its session in the detailed route's 51st iteration, still at 4 markers
+from the 40th on: two M4 shorts of write address wire 6 against the bank's VDD bar and its obstruction
+(x 94.71 to 95.03 um, y 72.43 um), and, at the bank's south-west corner, an M3 short between two
+pipeline nets and an M5 short between a read address wire and a read data wire. No routed database was
+written.
+
+Runs 98 and 99, commits 2d06347 and c916e67
+--------------------------------------------
+
+The register file's M4 pins are 0.024 um squares on its edge, its obstruction starts 0.1 um in, and M5
+is closed from 0.048 um in, so each pin's one way up is the M5 track that crosses its square. The
+outline fixed at RTL freeze moved the east bank column to x = 94.662 um, where the M5 track runs 0.006 um
+inside the squares' west side (0.018 um off their centre line), while at run 93's 94.608 um it ran
+through their centres. Commit 2d06347 puts each bank column on the site, within four of the planned
+one, whose M5 track lies nearest the pins' centre line: 94.608 um for the east column (on the track),
+72.306 um for the west (0.002 um off). The wheel follows the east column back to run 93's 114.966 um.
+
+Run 98 took the slice from the floorplan with that change. Its tree stage met setup at SS by 5.2 ps and
+hold at FF by 4.6 ps, and its first global route ended with no overflow; the route after repair used all
+50 rounds of its limit and ended with an overflow of 5, in one tile at the north end of the east bank
+column (x 102.0 to 102.6 um, y 104.3 to 104.9 um, M4 capacity 19 against 20 nets), and the stage
+stopped. Run 99 (commit c916e67) is the same build folder with the route after repair allowed up to 100
+rounds: the same route then ended after 39 rounds with no overflow, so the limit sets the router's
+schedule and not only its length. A copy that allowed the overflow through to detailed routing was
+started beside it and stopped once run 99's route had none. Run 99's global route ends at -22.2 ps setup
+(TNS -376 ps) at SS and -19.6 ps hold at FF after repair, area 9,209 um2.
 
 Top placement on the committed views
 ------------------------------------

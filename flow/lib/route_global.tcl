@@ -68,8 +68,9 @@ if {$::env(GRT_REPAIR) ne "0"} {
 
   # Every net is routed again. An incremental route after this repair ended in GRT-0232 in the slice's
   # channels, and with the tree's cells locked the legalizer could not fit the new buffers (DPL-0011).
-  # Up to 100 rounds to clear overflow: with the slice's east bank column on its pin-track site, 50 rounds
-  # left an overflow of 5 in one tile at the column's north end (run 98).
+  # Up to 100 rounds to clear overflow. The limit also sets the router's schedule: on run 98's slice, with a
+  # limit of 50 this route used all 50 and left an overflow of 5 in one tile at the north end of the east
+  # bank column, and with 100 the same route ended with none after 39 rounds.
   global_route -congestion_iterations 100 -congestion_report_file $build/5_1_grt.congestion.rpt -verbose
 }
 

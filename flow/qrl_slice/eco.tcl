@@ -5,13 +5,11 @@ set design qrl_slice
 source flow/lib/eco_open.tcl
 report_corner_slack
 
-# Repair, with the routes held open for the changed nets
-set before [net_signatures $block]
+# Repair
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 
 # The nets that repair makes have no extracted wires, and without an estimate they were timed with none,
 # which chose BUFx2 repeaters for 76 um wires (676 ps once routed, run 48). Placement estimates serve them,
@@ -31,8 +29,8 @@ repair_timing -setup -setup_margin 40 -phases LEGACY -max_iterations $::env(SETU
 # 2,481 hold buffers against 494 at 12 ps, and its route did not converge (244 violations after 22 passes).
 repair_timing -hold -hold_margin 12 -verbose
 
-# Cells that the repair left alone are locked while the new and resized ones are legalized, so that
-# their routed nets stay as they are.
+# Cells that the repair left alone are locked while the new and resized ones are legalized, so that only
+# those move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -48,12 +46,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-destroy_changed_wires $block $before
-global_route -end_incremental -congestion_report_file $build/5_eco.congestion.rpt
-
-# Every signal wire is made again from the guides. With the unchanged nets' wires kept, the router's first
-# pass on the frozen slice reported 592,359 violations after a repair that changed 168 nets, against
-# 10,847 for the whole slice routed from its guides.
+# Every signal wire is made again, from a new global route of the whole slice as in the global route stage.
+# With the unchanged nets' wires kept, the router's first pass on the frozen slice reported 592,359
+# violations after a repair that changed 168 nets, against 10,847 for the whole slice routed from its
+# guides. The incremental global route of the changed nets, which this stage ran before, took 35 minutes
+# on run 99's 1,133 changed nets and stopped in GRT-0183 (heap underflow in 3D maze routing, a fault of this
+# OpenROAD build).
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
@@ -61,6 +59,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
+global_route -congestion_iterations 100 -congestion_report_file $build/5_eco.congestion.rpt -verbose
 
 # Detailed route
 detailed_route -output_drc $build/5_eco.drc.rpt -droute_end_iter 64 -verbose 1

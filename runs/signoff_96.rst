@@ -70,7 +70,20 @@ stopped. Run 99 (commit c916e67) is the same build folder with the route after r
 rounds: the same route then ended after 39 rounds with no overflow, so the limit sets the router's
 schedule and not only its length. A copy that allowed the overflow through to detailed routing was
 started beside it and stopped once run 99's route had none. Run 99's global route ends at -22.2 ps setup
-(TNS -376 ps) at SS and -19.6 ps hold at FF after repair, area 9,209 um2.
+(TNS -376 ps) at SS and -19.6 ps hold at FF after repair, area 9,209 um2 (the stage's log was later
+overwritten by a restarted stage, stopped at once; the figures are those of its timing reports).
+
+Run 99's detailed route ended with no marker after 12 iterations in 1 h 38 min at 14 threads (14,135
+violations after the first pass, then 3,842, 3,232, 325, 135, 84, 36, 32, 32, 2, 2 and 0), 415,853
+vias. Nothing was left at the state banks' pins.
+
+Its ECO stage repaired against the extracted wires (536 hold buffers, 1,133 nets changed) and then
+stopped in the global route of the changed nets: after 35 minutes the incremental route ended in
+GRT-0183 (heap underflow in 3D maze routing, on a signal net), a fault of this OpenROAD build that the
+global route stage had already met in slew repair. Since the stage routes every signal net again from
+its guides anyway, commit f453ff3 routes the whole slice globally again there, as the global route stage
+does after its repair, and run 99 went on from the ECO stage at that commit (the comment-only change to
+the global route script in between was not taken as a reason to route again).
 
 Top placement on the committed views
 ------------------------------------

@@ -183,6 +183,8 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 98     qrl_slice  4_cts           +5.2      0           +4.6       n/a       n/a     9,207      signoff_96.rst
 98     qrl_slice  5_1_grt         stopped   n/a         n/a        5         n/a     9,209      signoff_96.rst
 99     qrl_slice  5_1_grt         -22.2     -376        -19.6      0         n/a     9,209      signoff_96.rst
+99     qrl_slice  5_route         n/a       n/a         n/a        0         0       9,209      signoff_96.rst
+99     qrl_slice  5_eco           stopped   n/a         n/a        n/a       n/a     n/a        signoff_96.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87
@@ -197,7 +199,8 @@ ECO's own global route. Runs 96 and 97 lay out the repaired RTL of ``rtl_repairs
 build folder at 14 threads; run 96 stopped on its slice's global route overflow, and run 97 keeps 45% of
 the slice's M2 for pin access in global routing. Run 98 puts the state-bank columns on the sites whose M5
 tracks cross their pins' centres, and run 99 continues run 98's build folder from the global route with a
-limit of 100 rounds for the route after repair.
+limit of 100 rounds for the route after repair; its first ECO stage stopped in GRT-0183, and the stage
+was run again with a full global route (commit f453ff3).
 
 Runs 73, 74, 76, 78 and 79 start from a routed database after the slew stage (run 71's top, run 62's
 slice) and run the last-fix stage alone; their hold is the stage's own figure at FF, which for the top's

@@ -47,7 +47,7 @@ BLOCK_VIEWS_qrl_top := BLOCK_LEFS=views/qrl_slice.lef BLOCK_LIBS=views/qrl_slice
 BLOCK_FILES_qrl_top := $(SLICE_VIEWS)
 
 .PHONY: all synth-slice synth-top floorplan-slice floorplan-top place-slice place-top place-top-early abstract-slice \
-        global-slice images ci ci-place ci-place-bad ci-signoff ci-early check-floorplan check-floorplan-bad clean FORCE \
+        global-slice images ci ci-place ci-place-bad ci-signoff ci-early check-floorplan check-floorplan-bad check-overflow-bad clean FORCE \
         cts-slice grt-slice route-slice eco-slice finish-slice views-slice signoff-slice \
         cts-top grt-top route-top eco-top fix-slice fix-top finish-top views-top signoff-top \
         handoff handoff-check handoff-check-bad handoff-pins-bad
@@ -171,7 +171,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp
 
 # Global route, judged by its overflow before detailed routing starts
 $(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/lib/route_global.tcl $(TIMED_INPUTS) -s "repair $(GRT_REPAIR_$*)"
+	@$(STAMP) $@ $< flow/lib/route_global.tcl flow/lib/overflow.tcl $(TIMED_INPUTS) -s "repair $(GRT_REPAIR_$*)"
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
 	$(STAGE_ENV) $(OPENROAD) flow/lib/route_global.tcl 2>&1 | tee $(BUILD)/$*/5_1_grt.log
@@ -191,7 +191,7 @@ ECO_KEEP_WIRES ?= 0
 ECO_SCRIPT = $(if $(filter 1,$(ECO_KEEP_WIRES)),flow/lib/eco.tcl,flow/$*/eco.tcl)
 
 $(BUILD)/%/5_eco.stamp: $(BUILD)/%/5_route.odb FORCE
-	@$(STAMP) $@ $< $(ECO_SCRIPT) flow/lib/eco_open.tcl flow/lib/extract.tcl $(TIMED_INPUTS)
+	@$(STAMP) $@ $< $(ECO_SCRIPT) flow/lib/eco_open.tcl flow/lib/extract.tcl flow/lib/overflow.tcl $(TIMED_INPUTS)
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.stamp
 	$(STAGE_ENV) $(OPENROAD) $(ECO_SCRIPT) 2>&1 | tee $(BUILD)/$*/5_eco.log
@@ -318,6 +318,15 @@ check-floorplan-bad: $(S)/3_place.odb
 	  grep -q "FLOORPLAN CHECK FAIL" $(S)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed the bad floorplan, as it must"
 
+# The global route's overflow limit, on a report of 60 and on a route that left none
+check-overflow-bad:
+	mkdir -p $(BUILD)
+	echo 'source flow/lib/overflow.tcl; check_route_overflow tests/cases/congestion_bad.rpt 50' | tclsh /dev/stdin \
+	  > $(BUILD)/check_overflow_bad.log 2>&1 && { echo "check-overflow-bad: the check passed an overflow of 60" >&2; exit 1; } || \
+	  grep -q "overflow 60 is over the limit of 50" $(BUILD)/check_overflow_bad.log
+	echo 'source flow/lib/overflow.tcl; check_route_overflow tests/cases/no_such.rpt 50' | tclsh /dev/stdin | grep -q "overflow: 0 "
+	@echo "check-overflow-bad: the check failed the overflow of 60 and passed a route without a report, as it must"
+
 ci-place: $(S)/3_2_place_scan.odb
 	DESIGN=qrl_slice BUILD_DIR=$(S) $(OPENROAD) scripts/check_place_gate.tcl 2>&1 | tee $(S)/ci_place.log
 
@@ -342,7 +351,7 @@ ci-early: $(S)/3_2_place_scan.odb $(T)/1_synth.v
 	signoff run signoff/qrl_top.toml --early $(T)/1_synth.v -j $(THREADS) --out $(BUILD)/signoff/qrl_top.early
 
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := ci-signoff ci-place ci-place-bad ci-early check-floorplan check-floorplan-bad check-reset check-reset-bad \
+CI_STEPS := ci-signoff ci-place ci-place-bad ci-early check-floorplan check-floorplan-bad check-overflow-bad check-reset check-reset-bad \
   handoff-check-bad
 ci:
 	@passed=0; failed=0; \

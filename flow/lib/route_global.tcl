@@ -3,6 +3,7 @@
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 source flow/lib/util.tcl
+source flow/lib/overflow.tcl
 source flow/$design/setup.tcl
 set_thread_count $::env(THREADS)
 
@@ -69,9 +70,13 @@ if {$::env(GRT_REPAIR) ne "0"} {
   # Every net is routed again. An incremental route after this repair ended in GRT-0232 in the slice's
   # channels, and with the tree's cells locked the legalizer could not fit the new buffers (DPL-0011).
   # Up to 100 rounds to clear overflow. The limit also sets the router's schedule: on run 98's slice, with a
-  # limit of 50 this route used all 50 and left an overflow of 5 in one tile at the north end of the east
-  # bank column, and with 100 the same route ended with none after 39 rounds.
-  global_route -congestion_iterations 100 -congestion_report_file $build/5_1_grt.congestion.rpt -verbose
+  # limit of 50 this route left an overflow of 5, and with 100 none. The route does not repeat from run to
+  # run, though: run 100's, from the same tree database at the same thread count, left 27 in 24 tiles at the
+  # state banks' edges after all 100 rounds. A small overflow therefore goes on to detailed routing.
+  file delete -force $build/5_1_grt.congestion.rpt
+  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/5_1_grt.congestion.rpt \
+    -verbose
+  check_route_overflow $build/5_1_grt.congestion.rpt 50
 }
 
 # Timing repair against the extracted wires waits for the ECO stage.

@@ -3,6 +3,7 @@
 
 set design qrl_slice
 source flow/lib/eco_open.tcl
+source flow/lib/overflow.tcl
 report_corner_slack
 
 # Repair
@@ -59,7 +60,9 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -congestion_iterations 100 -congestion_report_file $build/5_eco.congestion.rpt -verbose
+file delete -force $build/5_eco.congestion.rpt
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/5_eco.congestion.rpt -verbose
+check_route_overflow $build/5_eco.congestion.rpt 50
 
 # Detailed route
 detailed_route -output_drc $build/5_eco.drc.rpt -droute_end_iter 64 -verbose 1

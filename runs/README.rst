@@ -185,6 +185,9 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 99     qrl_slice  5_1_grt         -22.2     -376        -19.6      0         n/a     9,209      signoff_96.rst
 99     qrl_slice  5_route         n/a       n/a         n/a        0         0       9,209      signoff_96.rst
 99     qrl_slice  5_eco           stopped   n/a         n/a        n/a       n/a     n/a        signoff_96.rst
+100    qrl_slice  4_cts           +5.2      0           +4.6       n/a       n/a     9,207      signoff_96.rst
+100    qrl_slice  5_1_grt         stopped   n/a         n/a        30        n/a     9,209      signoff_96.rst
+100    qrl_slice  5_1_grt         -22.7     -460        -26.0      30        n/a     9,209      signoff_96.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87
@@ -200,7 +203,9 @@ build folder at 14 threads; run 96 stopped on its slice's global route overflow,
 the slice's M2 for pin access in global routing. Run 98 puts the state-bank columns on the sites whose M5
 tracks cross their pins' centres, and run 99 continues run 98's build folder from the global route with a
 limit of 100 rounds for the route after repair; its first ECO stage stopped in GRT-0183, and the stage
-was run again with a full global route (commit f453ff3).
+was run again with a full global route (commit f453ff3). Run 99's build folder was lost in that stage.
+Run 100 starts again from an empty build folder; its global route stopped on an overflow of 30 and was
+run again at commit 911ecc6, which lets an overflow of up to 50 go on to detailed routing.
 
 Runs 73, 74, 76, 78 and 79 start from a routed database after the slew stage (run 71's top, run 62's
 slice) and run the last-fix stage alone; their hold is the stage's own figure at FF, which for the top's

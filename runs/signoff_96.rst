@@ -85,6 +85,37 @@ its guides anyway, commit f453ff3 routes the whole slice globally again there, a
 does after its repair, and run 99 went on from the ECO stage at that commit (the comment-only change to
 the global route script in between was not taken as a reason to route again).
 
+Run 99's build folder was lost with its machine while its ECO stage was in the global route, so run
+99 has no ECO, final or sign-off figures.
+
+Run 100, commits 6488d50 and 911ecc6
+------------------------------------
+
+Run 100 starts again from an empty build folder at commit 6488d50 at 14 threads. Its slice repeats run
+98 to the tree stage (setup +5.2 ps at SS, hold +4.6 ps at FF, 9,207 um2), and its first global route
+ends with no overflow after 33 rounds, at -169.8 ps setup at SS before repair. The route after repair
+did not repeat run 99's: after all 100 rounds it left a total overflow of 30 (27 summed over the 24
+tiles of the congestion report, 1 to 3 each), and the stage stopped on it::
+
+    M2     229194   112564   49.11%   1 / 0 /  8
+    M3     437566   199314   45.55%   0 / 3 /  9
+    M4     409620   136519   33.33%   1 / 0 / 11
+    M5     393167    59835   15.22%   0 / 1 /  2
+
+Every tile lies at an edge of the north state banks: ten in the row along their north edge (y 103.2 to
+103.7 um, over both columns), eleven at their south edge between and beside the columns (y 69.5 to
+70.7 um, x 79.8 to 95.2 um), and three beside the east column's west edge in the south half. These are
+tiles that a macro edge cuts, where the router rounds the free tracks down.
+
+Since the same route ends with no overflow in one run and 30 in another, commit 911ecc6 lets the
+slice's routes after repair (in the global route and ECO stages) go on to detailed routing with an
+overflow of up to 50 summed over the report, and stop above it. The detailed router judges the rest,
+as it has on the top, whose routes went on with overflows of 2 to 16 and ended with no marker (runs
+54, 57b, 62b and 87b). ``make check-overflow-bad`` shows the limit failing a report of 60. Run 100
+went on from its tree database at that commit: the global route repeated the same overflow of 27 and
+ended at -22.7 ps setup (TNS -460 ps) at SS and -26.0 ps hold at FF after repair (run 99: -22.2 ps,
+-376 ps and -19.6 ps).
+
 Top placement on the committed views
 ------------------------------------
 

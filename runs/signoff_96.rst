@@ -1,5 +1,5 @@
 Layout of the repaired RTL
-=========================
+==========================
 
 Runs 96 to 99 lay out the RTL of ``runs/rtl_repairs_1.rst``. Each runs the stages of ``make signoff``
 from an empty build folder, in sequence instead of with the top's first build beside the slice: the

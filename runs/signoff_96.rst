@@ -116,6 +116,21 @@ went on from its tree database at that commit: the global route repeated the sam
 ended at -22.7 ps setup (TNS -460 ps) at SS and -26.0 ps hold at FF after repair (run 99: -22.2 ps,
 -376 ps and -19.6 ps).
 
+Run 100's detailed route ended with no marker after 8 iterations in 38 min at 14 threads (13,843
+violations after the first pass, then 3,635, 3,029, 333, 101, 65, 58, 51, 51 and 0), 419,697 vias, so
+the overflow of 30 cost the router nothing that shows. Run 99's took 1 h 38 min for the same work
+beside a second copy of the route at the same time.
+
+Its ECO stage met hold at SS and missed it at FF by 17.4 ps on the extracted wires (setup -29.6 ps at
+SS), and its repair put in 144 buffers for slew and 471 for hold at 548 endpoints. The global route
+after the repair, which disabled the non-default rule of two clock root nets on the way, then ended with
+an overflow of 94 (87 summed over the report), over the limit of 50, and the stage stopped. Besides the
+tiles at the north banks' edges, two rows of 14 tiles each cross bank 1 on M4 (y 94.05 and 98.61 um),
+where a net from the bank's west side to the channel between the columns was sent over the macro at a
+capacity of 0 (for example the scan connection from ``free_index[3]`` to ``free_second_index[1]`` with
+a buffer in the channel). Commit b717245 lets the ECO's route go on with up to 100, for the detailed
+router to judge, and the stage was run again.
+
 Top placement on the committed views
 ------------------------------------
 

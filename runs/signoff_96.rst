@@ -118,8 +118,8 @@ ended at -22.7 ps setup (TNS -460 ps) at SS and -26.0 ps hold at FF after repair
 
 Run 100's detailed route ended with no marker after 8 iterations in 38 min at 14 threads (13,843
 violations after the first pass, then 3,635, 3,029, 333, 101, 65, 58, 51, 51 and 0), 419,697 vias, so
-the overflow of 30 cost the router nothing that shows. Run 99's took 1 h 38 min for the same work
-beside a second copy of the route at the same time.
+the overflow of 30 cost the router nothing that shows (run 99's, from no overflow, took 12 iterations
+and 1 h 38 min).
 
 Its ECO stage met hold at SS and missed it at FF by 17.4 ps on the extracted wires (setup -29.6 ps at
 SS), and its repair put in 144 buffers for slew and 471 for hold at 548 endpoints. The global route

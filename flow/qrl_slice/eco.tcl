@@ -26,9 +26,11 @@ set_dont_use [lsearch -all -inline -not $dont_use *_SL]
 # left 83 slew pins (worst 811 ps) and setup at -121.9 ps after the route.
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 40 -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
-# Run 48 repaired hold with 6 ps and ended at -2.8 ps after the route. With 18 ps, run 67's repair put in
-# 2,481 hold buffers against 494 at 12 ps, and its route did not converge (244 violations after 22 passes).
-repair_timing -hold -hold_margin 12 -verbose
+# Hold buffers crowd the state banks' pins, where the route is tightest, so the margin is small and the
+# last-fix stage repairs what the route takes back. With 18 ps, run 67's repair put in 2,481 buffers
+# against 494 at 12 ps, and its route did not converge (244 violations after 22 passes). At 12 ps run
+# 100's 471 left 17 markers after 43 passes, the last ones 20 minutes each; run 48 ended at -2.8 ps with 6.
+repair_timing -hold -hold_margin 6 -verbose
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized, so that only
 # those move.

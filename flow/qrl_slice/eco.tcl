@@ -26,8 +26,8 @@ set_dont_use [lsearch -all -inline -not $dont_use *_SL]
 # left 83 slew pins (worst 811 ps) and setup at -121.9 ps after the route.
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 40 -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
-# Hold buffers crowd the state banks' pins, where the route is tightest, so the margin is small and the
-# last-fix stage repairs what the route takes back. With 18 ps, run 67's repair put in 2,481 buffers
+# Every hold buffer adds to a route that is already tight at the state banks' edges, so the margin is
+# small and the last-fix stage repairs what the route takes back. With 18 ps, run 67's repair put in 2,481 buffers
 # against 494 at 12 ps, and its route did not converge (244 violations after 22 passes). At 12 ps run
 # 100's 471 left 17 markers after 43 passes, the last ones 20 minutes each; run 48 ended at -2.8 ps with 6.
 repair_timing -hold -hold_margin 6 -verbose
@@ -62,8 +62,8 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-# The repair's new cells crowd the state banks' pins, and run 100's route left 87 here against 27 before
-# the repair, partly on nets that the router sent over a bank. Detailed routing judges both.
+# After the repair's new cells, run 100's route left 87 here against 27 before the repair, at the north
+# banks' edges and on a few nets that the router sent over a bank. Detailed routing judges both.
 file delete -force $build/5_eco.congestion.rpt
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/5_eco.congestion.rpt -verbose
 check_route_overflow $build/5_eco.congestion.rpt 100

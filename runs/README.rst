@@ -190,6 +190,7 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 100    qrl_slice  5_1_grt         -22.7     -460        -26.0      30        n/a     9,209      signoff_96.rst
 100    qrl_slice  5_route         n/a       n/a         n/a        30        0       9,209      signoff_96.rst
 100    qrl_slice  5_eco           stopped   n/a         n/a        94        n/a     n/a        signoff_96.rst
+100    qrl_slice  5_eco           stopped   n/a         n/a        94        16      n/a        signoff_96.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87

@@ -131,6 +131,18 @@ capacity of 0 (for example the scan connection from ``free_index[3]`` to ``free_
 a buffer in the channel). Commit b717245 lets the ECO's route go on with up to 100, for the detailed
 router to judge, and the stage was run again.
 
+The second ECO stage repeated the repair and the overflow of 94, and its detailed route went from
+13,650 violations after the first pass to 91 after the eleventh iteration and 20 after the 21st, then
+held at 16 to 20 (mostly M4 shorts), with each pass from the 40th on taking up to 20 minutes. It was
+stopped in its 44th pass, so no database and no marker report were written.
+
+On run 100's routed slice the hold endpoints within 12 ps at FF are 531 flops, 15 register-file pins and
+one wheel SRAM pin (a scratch report on the stage's extracted wires). Each hold buffer adds to a route
+that is already tight at the north banks' edges, so commit 5e268ca repairs hold in the ECO stage with a
+margin of 6 ps instead of 12, as run 48 did, and leaves the rest to the last-fix stage, which keeps the
+routed wires. The repair then found 146 endpoints against 548. The stage runs at commit baba1ed, whose
+change to commit 5e268ca is in comments only.
+
 Top placement on the committed views
 ------------------------------------
 

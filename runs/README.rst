@@ -191,6 +191,7 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 100    qrl_slice  5_route         n/a       n/a         n/a        30        0       9,209      signoff_96.rst
 100    qrl_slice  5_eco           stopped   n/a         n/a        94        n/a     n/a        signoff_96.rst
 100    qrl_slice  5_eco           stopped   n/a         n/a        94        16      n/a        signoff_96.rst
+100    qrl_slice  5_eco           running   n/a         n/a        98        12      n/a        signoff_96.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87
@@ -208,7 +209,10 @@ tracks cross their pins' centres, and run 99 continues run 98's build folder fro
 limit of 100 rounds for the route after repair; its first ECO stage stopped in GRT-0183, and the stage
 was run again with a full global route (commit f453ff3). Run 99's build folder was lost in that stage.
 Run 100 starts again from an empty build folder; its global route stopped on an overflow of 30 and was
-run again at commit 911ecc6, which lets an overflow of up to 50 go on to detailed routing.
+run again at commit 911ecc6, which lets an overflow of up to 50 go on to detailed routing. Its ECO
+stage stopped at a route overflow of 94 (commit b717245 allows 100 there), then held at 16 to 20 markers
+and was stopped, and runs a third time with a hold margin of 6 ps (commits 5e268ca and baba1ed); the
+last row is that stage's detailed route in its 54th pass.
 
 Runs 73, 74, 76, 78 and 79 start from a routed database after the slew stage (run 71's top, run 62's
 slice) and run the last-fix stage alone; their hold is the stage's own figure at FF, which for the top's

@@ -143,6 +143,18 @@ margin of 6 ps instead of 12, as run 48 did, and leaves the rest to the last-fix
 routed wires. The repair then found 146 endpoints against 548. The stage runs at commit baba1ed, whose
 change to commit 5e268ca is in comments only.
 
+With 182 hold buffers (and the same 144 for slew) the ECO's global route ended with an overflow of 98,
+higher than with 471, so the hold buffers are not what fills it. The report has rows of tiles at a
+capacity of 0 across both north banks on M4, besides the tiles at the banks' edges: the ECO's route of
+the whole slice, from a fresh start with a limit of 100 rounds and with two clock root nets' non-default
+rule disabled on the way, sends nets over the banks where the global route stage's second route, after
+its first route in the same session, sent none. Its detailed route went from 14,246 violations after the
+first pass to 15 after the 14th and then held at 12 to 14 from the 23rd pass on, and was still at 12 in
+its 54th of 64 passes when this record was written; the last-fix stage, which routes again only what it
+changes, comes after it. The next step is the ECO's global route itself: a route that keeps the global
+route stage's guides for the unchanged nets, or rules that keep nets off the banks, judged at the global
+route before another detailed route.
+
 Top placement on the committed views
 ------------------------------------
 

@@ -17,6 +17,7 @@ set strap_pitch 5.4
 
 # Placement
 set place_density 0.62
+set place_routability {}
 set cell_padding 1
 # Repair splits longer wires. At 40 um placement added 1,300 repeaters and the global route kept an
 # overflow of 32 beside the north state banks.

@@ -9,14 +9,14 @@ END UNITS
 MACRO qrl_slice
   FOREIGN qrl_slice 0 0 ;
   CLASS BLOCK ;
-  SIZE 160.002 BY 108.27 ;
+  SIZE 160.11 BY 108.54 ;
   SYMMETRY X Y ;
   PIN arr_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 58.128 160.002 58.152 ;
+        RECT  159.91 58.368 160.11 58.392 ;
     END
   END arr_data[0]
   PIN arr_data[10]
@@ -24,7 +24,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 64.368 160.002 64.392 ;
+        RECT  159.91 64.608 160.11 64.632 ;
     END
   END arr_data[10]
   PIN arr_data[11]
@@ -32,7 +32,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 64.992 160.002 65.016 ;
+        RECT  159.91 65.232 160.11 65.256 ;
     END
   END arr_data[11]
   PIN arr_data[12]
@@ -40,7 +40,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 65.616 160.002 65.64 ;
+        RECT  159.91 65.856 160.11 65.88 ;
     END
   END arr_data[12]
   PIN arr_data[13]
@@ -48,7 +48,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 66.24 160.002 66.264 ;
+        RECT  159.91 66.48 160.11 66.504 ;
     END
   END arr_data[13]
   PIN arr_data[14]
@@ -56,7 +56,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 66.864 160.002 66.888 ;
+        RECT  159.91 67.104 160.11 67.128 ;
     END
   END arr_data[14]
   PIN arr_data[15]
@@ -64,7 +64,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 67.488 160.002 67.512 ;
+        RECT  159.91 67.728 160.11 67.752 ;
     END
   END arr_data[15]
   PIN arr_data[16]
@@ -72,7 +72,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 68.112 160.002 68.136 ;
+        RECT  159.91 68.352 160.11 68.376 ;
     END
   END arr_data[16]
   PIN arr_data[17]
@@ -80,7 +80,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 68.736 160.002 68.76 ;
+        RECT  159.91 68.976 160.11 69 ;
     END
   END arr_data[17]
   PIN arr_data[18]
@@ -88,7 +88,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 69.36 160.002 69.384 ;
+        RECT  159.91 69.6 160.11 69.624 ;
     END
   END arr_data[18]
   PIN arr_data[19]
@@ -96,7 +96,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 69.984 160.002 70.008 ;
+        RECT  159.91 70.224 160.11 70.248 ;
     END
   END arr_data[19]
   PIN arr_data[1]
@@ -104,7 +104,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 58.752 160.002 58.776 ;
+        RECT  159.91 58.992 160.11 59.016 ;
     END
   END arr_data[1]
   PIN arr_data[20]
@@ -112,7 +112,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 70.608 160.002 70.632 ;
+        RECT  159.91 70.848 160.11 70.872 ;
     END
   END arr_data[20]
   PIN arr_data[21]
@@ -120,7 +120,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 71.232 160.002 71.256 ;
+        RECT  159.91 71.472 160.11 71.496 ;
     END
   END arr_data[21]
   PIN arr_data[22]
@@ -128,7 +128,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 71.856 160.002 71.88 ;
+        RECT  159.91 72.096 160.11 72.12 ;
     END
   END arr_data[22]
   PIN arr_data[23]
@@ -136,7 +136,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 72.48 160.002 72.504 ;
+        RECT  159.91 72.72 160.11 72.744 ;
     END
   END arr_data[23]
   PIN arr_data[24]
@@ -144,7 +144,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 73.104 160.002 73.128 ;
+        RECT  159.91 73.344 160.11 73.368 ;
     END
   END arr_data[24]
   PIN arr_data[25]
@@ -152,7 +152,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 73.728 160.002 73.752 ;
+        RECT  159.91 73.968 160.11 73.992 ;
     END
   END arr_data[25]
   PIN arr_data[26]
@@ -160,7 +160,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 74.352 160.002 74.376 ;
+        RECT  159.91 74.592 160.11 74.616 ;
     END
   END arr_data[26]
   PIN arr_data[27]
@@ -168,7 +168,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 74.976 160.002 75 ;
+        RECT  159.91 75.216 160.11 75.24 ;
     END
   END arr_data[27]
   PIN arr_data[28]
@@ -176,7 +176,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 75.6 160.002 75.624 ;
+        RECT  159.91 75.84 160.11 75.864 ;
     END
   END arr_data[28]
   PIN arr_data[29]
@@ -184,7 +184,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 76.224 160.002 76.248 ;
+        RECT  159.91 76.464 160.11 76.488 ;
     END
   END arr_data[29]
   PIN arr_data[2]
@@ -192,7 +192,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 59.376 160.002 59.4 ;
+        RECT  159.91 59.616 160.11 59.64 ;
     END
   END arr_data[2]
   PIN arr_data[30]
@@ -200,7 +200,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 76.848 160.002 76.872 ;
+        RECT  159.91 77.088 160.11 77.112 ;
     END
   END arr_data[30]
   PIN arr_data[31]
@@ -208,7 +208,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 77.472 160.002 77.496 ;
+        RECT  159.91 77.712 160.11 77.736 ;
     END
   END arr_data[31]
   PIN arr_data[32]
@@ -216,7 +216,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 78.096 160.002 78.12 ;
+        RECT  159.91 78.336 160.11 78.36 ;
     END
   END arr_data[32]
   PIN arr_data[33]
@@ -224,7 +224,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 78.72 160.002 78.744 ;
+        RECT  159.91 78.96 160.11 78.984 ;
     END
   END arr_data[33]
   PIN arr_data[34]
@@ -232,7 +232,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 79.344 160.002 79.368 ;
+        RECT  159.91 79.584 160.11 79.608 ;
     END
   END arr_data[34]
   PIN arr_data[35]
@@ -240,7 +240,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 79.968 160.002 79.992 ;
+        RECT  159.91 80.208 160.11 80.232 ;
     END
   END arr_data[35]
   PIN arr_data[36]
@@ -248,7 +248,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 80.592 160.002 80.616 ;
+        RECT  159.91 80.832 160.11 80.856 ;
     END
   END arr_data[36]
   PIN arr_data[37]
@@ -256,7 +256,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 81.216 160.002 81.24 ;
+        RECT  159.91 81.456 160.11 81.48 ;
     END
   END arr_data[37]
   PIN arr_data[38]
@@ -264,7 +264,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 81.84 160.002 81.864 ;
+        RECT  159.91 82.08 160.11 82.104 ;
     END
   END arr_data[38]
   PIN arr_data[39]
@@ -272,7 +272,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 82.464 160.002 82.488 ;
+        RECT  159.91 82.704 160.11 82.728 ;
     END
   END arr_data[39]
   PIN arr_data[3]
@@ -280,7 +280,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 60 160.002 60.024 ;
+        RECT  159.91 60.24 160.11 60.264 ;
     END
   END arr_data[3]
   PIN arr_data[40]
@@ -288,7 +288,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 83.088 160.002 83.112 ;
+        RECT  159.91 83.328 160.11 83.352 ;
     END
   END arr_data[40]
   PIN arr_data[41]
@@ -296,7 +296,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 83.712 160.002 83.736 ;
+        RECT  159.91 83.952 160.11 83.976 ;
     END
   END arr_data[41]
   PIN arr_data[42]
@@ -304,7 +304,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 84.336 160.002 84.36 ;
+        RECT  159.91 84.576 160.11 84.6 ;
     END
   END arr_data[42]
   PIN arr_data[43]
@@ -312,7 +312,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 84.96 160.002 84.984 ;
+        RECT  159.91 85.2 160.11 85.224 ;
     END
   END arr_data[43]
   PIN arr_data[44]
@@ -320,7 +320,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 85.584 160.002 85.608 ;
+        RECT  159.91 85.824 160.11 85.848 ;
     END
   END arr_data[44]
   PIN arr_data[45]
@@ -328,7 +328,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 86.208 160.002 86.232 ;
+        RECT  159.91 86.448 160.11 86.472 ;
     END
   END arr_data[45]
   PIN arr_data[46]
@@ -336,7 +336,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 86.832 160.002 86.856 ;
+        RECT  159.91 87.072 160.11 87.096 ;
     END
   END arr_data[46]
   PIN arr_data[47]
@@ -344,7 +344,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 87.456 160.002 87.48 ;
+        RECT  159.91 87.696 160.11 87.72 ;
     END
   END arr_data[47]
   PIN arr_data[48]
@@ -352,7 +352,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 88.08 160.002 88.104 ;
+        RECT  159.91 88.32 160.11 88.344 ;
     END
   END arr_data[48]
   PIN arr_data[49]
@@ -360,7 +360,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 88.704 160.002 88.728 ;
+        RECT  159.91 88.944 160.11 88.968 ;
     END
   END arr_data[49]
   PIN arr_data[4]
@@ -368,7 +368,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 60.624 160.002 60.648 ;
+        RECT  159.91 60.864 160.11 60.888 ;
     END
   END arr_data[4]
   PIN arr_data[50]
@@ -376,7 +376,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 89.328 160.002 89.352 ;
+        RECT  159.91 89.568 160.11 89.592 ;
     END
   END arr_data[50]
   PIN arr_data[51]
@@ -384,7 +384,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 89.952 160.002 89.976 ;
+        RECT  159.91 90.192 160.11 90.216 ;
     END
   END arr_data[51]
   PIN arr_data[52]
@@ -392,7 +392,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 90.576 160.002 90.6 ;
+        RECT  159.91 90.816 160.11 90.84 ;
     END
   END arr_data[52]
   PIN arr_data[53]
@@ -400,7 +400,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 91.2 160.002 91.224 ;
+        RECT  159.91 91.44 160.11 91.464 ;
     END
   END arr_data[53]
   PIN arr_data[54]
@@ -408,7 +408,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 91.824 160.002 91.848 ;
+        RECT  159.91 92.064 160.11 92.088 ;
     END
   END arr_data[54]
   PIN arr_data[55]
@@ -416,7 +416,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 92.448 160.002 92.472 ;
+        RECT  159.91 92.688 160.11 92.712 ;
     END
   END arr_data[55]
   PIN arr_data[56]
@@ -424,7 +424,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 93.072 160.002 93.096 ;
+        RECT  159.91 93.312 160.11 93.336 ;
     END
   END arr_data[56]
   PIN arr_data[57]
@@ -432,7 +432,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 93.696 160.002 93.72 ;
+        RECT  159.91 93.936 160.11 93.96 ;
     END
   END arr_data[57]
   PIN arr_data[58]
@@ -440,7 +440,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 94.32 160.002 94.344 ;
+        RECT  159.91 94.56 160.11 94.584 ;
     END
   END arr_data[58]
   PIN arr_data[59]
@@ -448,7 +448,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 94.944 160.002 94.968 ;
+        RECT  159.91 95.184 160.11 95.208 ;
     END
   END arr_data[59]
   PIN arr_data[5]
@@ -456,7 +456,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 61.248 160.002 61.272 ;
+        RECT  159.91 61.488 160.11 61.512 ;
     END
   END arr_data[5]
   PIN arr_data[60]
@@ -464,7 +464,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 95.568 160.002 95.592 ;
+        RECT  159.91 95.808 160.11 95.832 ;
     END
   END arr_data[60]
   PIN arr_data[61]
@@ -472,7 +472,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 96.192 160.002 96.216 ;
+        RECT  159.91 96.432 160.11 96.456 ;
     END
   END arr_data[61]
   PIN arr_data[62]
@@ -480,7 +480,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 96.816 160.002 96.84 ;
+        RECT  159.91 97.056 160.11 97.08 ;
     END
   END arr_data[62]
   PIN arr_data[63]
@@ -488,7 +488,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 97.44 160.002 97.464 ;
+        RECT  159.91 97.68 160.11 97.704 ;
     END
   END arr_data[63]
   PIN arr_data[6]
@@ -496,7 +496,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 61.872 160.002 61.896 ;
+        RECT  159.91 62.112 160.11 62.136 ;
     END
   END arr_data[6]
   PIN arr_data[7]
@@ -504,7 +504,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 62.496 160.002 62.52 ;
+        RECT  159.91 62.736 160.11 62.76 ;
     END
   END arr_data[7]
   PIN arr_data[8]
@@ -512,7 +512,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 63.12 160.002 63.144 ;
+        RECT  159.91 63.36 160.11 63.384 ;
     END
   END arr_data[8]
   PIN arr_data[9]
@@ -520,7 +520,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 63.744 160.002 63.768 ;
+        RECT  159.91 63.984 160.11 64.008 ;
     END
   END arr_data[9]
   PIN arr_held
@@ -528,7 +528,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 105.552 160.002 105.576 ;
+        RECT  159.91 105.792 160.11 105.816 ;
     END
   END arr_held
   PIN arr_ready
@@ -536,7 +536,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 57.504 160.002 57.528 ;
+        RECT  159.91 57.744 160.11 57.768 ;
     END
   END arr_ready
   PIN arr_release[0]
@@ -544,7 +544,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 98.064 160.002 98.088 ;
+        RECT  159.91 98.304 160.11 98.328 ;
     END
   END arr_release[0]
   PIN arr_release[10]
@@ -552,7 +552,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 104.304 160.002 104.328 ;
+        RECT  159.91 104.544 160.11 104.568 ;
     END
   END arr_release[10]
   PIN arr_release[11]
@@ -560,7 +560,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 104.928 160.002 104.952 ;
+        RECT  159.91 105.168 160.11 105.192 ;
     END
   END arr_release[11]
   PIN arr_release[1]
@@ -568,7 +568,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 98.688 160.002 98.712 ;
+        RECT  159.91 98.928 160.11 98.952 ;
     END
   END arr_release[1]
   PIN arr_release[2]
@@ -576,7 +576,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 99.312 160.002 99.336 ;
+        RECT  159.91 99.552 160.11 99.576 ;
     END
   END arr_release[2]
   PIN arr_release[3]
@@ -584,7 +584,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 99.936 160.002 99.96 ;
+        RECT  159.91 100.176 160.11 100.2 ;
     END
   END arr_release[3]
   PIN arr_release[4]
@@ -592,7 +592,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 100.56 160.002 100.584 ;
+        RECT  159.91 100.8 160.11 100.824 ;
     END
   END arr_release[4]
   PIN arr_release[5]
@@ -600,7 +600,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 101.184 160.002 101.208 ;
+        RECT  159.91 101.424 160.11 101.448 ;
     END
   END arr_release[5]
   PIN arr_release[6]
@@ -608,7 +608,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 101.808 160.002 101.832 ;
+        RECT  159.91 102.048 160.11 102.072 ;
     END
   END arr_release[6]
   PIN arr_release[7]
@@ -616,7 +616,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 102.432 160.002 102.456 ;
+        RECT  159.91 102.672 160.11 102.696 ;
     END
   END arr_release[7]
   PIN arr_release[8]
@@ -624,7 +624,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 103.056 160.002 103.08 ;
+        RECT  159.91 103.296 160.11 103.32 ;
     END
   END arr_release[8]
   PIN arr_release[9]
@@ -632,7 +632,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 103.68 160.002 103.704 ;
+        RECT  159.91 103.92 160.11 103.944 ;
     END
   END arr_release[9]
   PIN arr_valid
@@ -640,7 +640,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 106.176 160.002 106.2 ;
+        RECT  159.91 106.416 160.11 106.44 ;
     END
   END arr_valid
   PIN clk
@@ -648,7 +648,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 3.84 160.002 3.864 ;
+        RECT  159.91 4.08 160.11 4.104 ;
     END
   END clk
   PIN rel_data[0]
@@ -656,7 +656,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 16.32 160.002 16.344 ;
+        RECT  159.91 16.56 160.11 16.584 ;
     END
   END rel_data[0]
   PIN rel_data[10]
@@ -664,7 +664,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 22.56 160.002 22.584 ;
+        RECT  159.91 22.8 160.11 22.824 ;
     END
   END rel_data[10]
   PIN rel_data[11]
@@ -672,7 +672,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 23.184 160.002 23.208 ;
+        RECT  159.91 23.424 160.11 23.448 ;
     END
   END rel_data[11]
   PIN rel_data[12]
@@ -680,7 +680,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 23.808 160.002 23.832 ;
+        RECT  159.91 24.048 160.11 24.072 ;
     END
   END rel_data[12]
   PIN rel_data[13]
@@ -688,7 +688,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 24.432 160.002 24.456 ;
+        RECT  159.91 24.672 160.11 24.696 ;
     END
   END rel_data[13]
   PIN rel_data[14]
@@ -696,7 +696,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 25.056 160.002 25.08 ;
+        RECT  159.91 25.296 160.11 25.32 ;
     END
   END rel_data[14]
   PIN rel_data[15]
@@ -704,7 +704,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 25.68 160.002 25.704 ;
+        RECT  159.91 25.92 160.11 25.944 ;
     END
   END rel_data[15]
   PIN rel_data[16]
@@ -712,7 +712,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 26.304 160.002 26.328 ;
+        RECT  159.91 26.544 160.11 26.568 ;
     END
   END rel_data[16]
   PIN rel_data[17]
@@ -720,7 +720,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 26.928 160.002 26.952 ;
+        RECT  159.91 27.168 160.11 27.192 ;
     END
   END rel_data[17]
   PIN rel_data[18]
@@ -728,7 +728,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 27.552 160.002 27.576 ;
+        RECT  159.91 27.792 160.11 27.816 ;
     END
   END rel_data[18]
   PIN rel_data[19]
@@ -736,7 +736,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 28.176 160.002 28.2 ;
+        RECT  159.91 28.416 160.11 28.44 ;
     END
   END rel_data[19]
   PIN rel_data[1]
@@ -744,7 +744,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 16.944 160.002 16.968 ;
+        RECT  159.91 17.184 160.11 17.208 ;
     END
   END rel_data[1]
   PIN rel_data[20]
@@ -752,7 +752,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 28.8 160.002 28.824 ;
+        RECT  159.91 29.04 160.11 29.064 ;
     END
   END rel_data[20]
   PIN rel_data[21]
@@ -760,7 +760,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 29.424 160.002 29.448 ;
+        RECT  159.91 29.664 160.11 29.688 ;
     END
   END rel_data[21]
   PIN rel_data[22]
@@ -768,7 +768,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 30.048 160.002 30.072 ;
+        RECT  159.91 30.288 160.11 30.312 ;
     END
   END rel_data[22]
   PIN rel_data[23]
@@ -776,7 +776,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 30.672 160.002 30.696 ;
+        RECT  159.91 30.912 160.11 30.936 ;
     END
   END rel_data[23]
   PIN rel_data[24]
@@ -784,7 +784,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 31.296 160.002 31.32 ;
+        RECT  159.91 31.536 160.11 31.56 ;
     END
   END rel_data[24]
   PIN rel_data[25]
@@ -792,7 +792,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 31.92 160.002 31.944 ;
+        RECT  159.91 32.16 160.11 32.184 ;
     END
   END rel_data[25]
   PIN rel_data[26]
@@ -800,7 +800,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 32.544 160.002 32.568 ;
+        RECT  159.91 32.784 160.11 32.808 ;
     END
   END rel_data[26]
   PIN rel_data[27]
@@ -808,7 +808,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 33.168 160.002 33.192 ;
+        RECT  159.91 33.408 160.11 33.432 ;
     END
   END rel_data[27]
   PIN rel_data[28]
@@ -816,7 +816,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 33.792 160.002 33.816 ;
+        RECT  159.91 34.032 160.11 34.056 ;
     END
   END rel_data[28]
   PIN rel_data[29]
@@ -824,7 +824,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 34.416 160.002 34.44 ;
+        RECT  159.91 34.656 160.11 34.68 ;
     END
   END rel_data[29]
   PIN rel_data[2]
@@ -832,7 +832,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 17.568 160.002 17.592 ;
+        RECT  159.91 17.808 160.11 17.832 ;
     END
   END rel_data[2]
   PIN rel_data[30]
@@ -840,7 +840,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 35.04 160.002 35.064 ;
+        RECT  159.91 35.28 160.11 35.304 ;
     END
   END rel_data[30]
   PIN rel_data[31]
@@ -848,7 +848,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 35.664 160.002 35.688 ;
+        RECT  159.91 35.904 160.11 35.928 ;
     END
   END rel_data[31]
   PIN rel_data[32]
@@ -856,7 +856,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 36.288 160.002 36.312 ;
+        RECT  159.91 36.528 160.11 36.552 ;
     END
   END rel_data[32]
   PIN rel_data[33]
@@ -864,7 +864,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 36.912 160.002 36.936 ;
+        RECT  159.91 37.152 160.11 37.176 ;
     END
   END rel_data[33]
   PIN rel_data[34]
@@ -872,7 +872,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 37.536 160.002 37.56 ;
+        RECT  159.91 37.776 160.11 37.8 ;
     END
   END rel_data[34]
   PIN rel_data[35]
@@ -880,7 +880,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 38.16 160.002 38.184 ;
+        RECT  159.91 38.4 160.11 38.424 ;
     END
   END rel_data[35]
   PIN rel_data[36]
@@ -888,7 +888,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 38.784 160.002 38.808 ;
+        RECT  159.91 39.024 160.11 39.048 ;
     END
   END rel_data[36]
   PIN rel_data[37]
@@ -896,7 +896,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 39.408 160.002 39.432 ;
+        RECT  159.91 39.648 160.11 39.672 ;
     END
   END rel_data[37]
   PIN rel_data[38]
@@ -904,7 +904,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 40.032 160.002 40.056 ;
+        RECT  159.91 40.272 160.11 40.296 ;
     END
   END rel_data[38]
   PIN rel_data[39]
@@ -912,7 +912,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 40.656 160.002 40.68 ;
+        RECT  159.91 40.896 160.11 40.92 ;
     END
   END rel_data[39]
   PIN rel_data[3]
@@ -920,7 +920,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 18.192 160.002 18.216 ;
+        RECT  159.91 18.432 160.11 18.456 ;
     END
   END rel_data[3]
   PIN rel_data[40]
@@ -928,7 +928,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 41.28 160.002 41.304 ;
+        RECT  159.91 41.52 160.11 41.544 ;
     END
   END rel_data[40]
   PIN rel_data[41]
@@ -936,7 +936,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 41.904 160.002 41.928 ;
+        RECT  159.91 42.144 160.11 42.168 ;
     END
   END rel_data[41]
   PIN rel_data[42]
@@ -944,7 +944,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 42.528 160.002 42.552 ;
+        RECT  159.91 42.768 160.11 42.792 ;
     END
   END rel_data[42]
   PIN rel_data[43]
@@ -952,7 +952,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 43.152 160.002 43.176 ;
+        RECT  159.91 43.392 160.11 43.416 ;
     END
   END rel_data[43]
   PIN rel_data[44]
@@ -960,7 +960,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 43.776 160.002 43.8 ;
+        RECT  159.91 44.016 160.11 44.04 ;
     END
   END rel_data[44]
   PIN rel_data[45]
@@ -968,7 +968,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 44.4 160.002 44.424 ;
+        RECT  159.91 44.64 160.11 44.664 ;
     END
   END rel_data[45]
   PIN rel_data[46]
@@ -976,7 +976,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 45.024 160.002 45.048 ;
+        RECT  159.91 45.264 160.11 45.288 ;
     END
   END rel_data[46]
   PIN rel_data[47]
@@ -984,7 +984,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 45.648 160.002 45.672 ;
+        RECT  159.91 45.888 160.11 45.912 ;
     END
   END rel_data[47]
   PIN rel_data[48]
@@ -992,7 +992,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 46.272 160.002 46.296 ;
+        RECT  159.91 46.512 160.11 46.536 ;
     END
   END rel_data[48]
   PIN rel_data[49]
@@ -1000,7 +1000,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 46.896 160.002 46.92 ;
+        RECT  159.91 47.136 160.11 47.16 ;
     END
   END rel_data[49]
   PIN rel_data[4]
@@ -1008,7 +1008,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 18.816 160.002 18.84 ;
+        RECT  159.91 19.056 160.11 19.08 ;
     END
   END rel_data[4]
   PIN rel_data[50]
@@ -1016,7 +1016,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 47.52 160.002 47.544 ;
+        RECT  159.91 47.76 160.11 47.784 ;
     END
   END rel_data[50]
   PIN rel_data[51]
@@ -1024,7 +1024,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 48.144 160.002 48.168 ;
+        RECT  159.91 48.384 160.11 48.408 ;
     END
   END rel_data[51]
   PIN rel_data[52]
@@ -1032,7 +1032,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 48.768 160.002 48.792 ;
+        RECT  159.91 49.008 160.11 49.032 ;
     END
   END rel_data[52]
   PIN rel_data[53]
@@ -1040,7 +1040,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 49.392 160.002 49.416 ;
+        RECT  159.91 49.632 160.11 49.656 ;
     END
   END rel_data[53]
   PIN rel_data[54]
@@ -1048,7 +1048,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 50.016 160.002 50.04 ;
+        RECT  159.91 50.256 160.11 50.28 ;
     END
   END rel_data[54]
   PIN rel_data[55]
@@ -1056,7 +1056,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 50.64 160.002 50.664 ;
+        RECT  159.91 50.88 160.11 50.904 ;
     END
   END rel_data[55]
   PIN rel_data[56]
@@ -1064,7 +1064,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 51.264 160.002 51.288 ;
+        RECT  159.91 51.504 160.11 51.528 ;
     END
   END rel_data[56]
   PIN rel_data[57]
@@ -1072,7 +1072,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 51.888 160.002 51.912 ;
+        RECT  159.91 52.128 160.11 52.152 ;
     END
   END rel_data[57]
   PIN rel_data[58]
@@ -1080,7 +1080,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 52.512 160.002 52.536 ;
+        RECT  159.91 52.752 160.11 52.776 ;
     END
   END rel_data[58]
   PIN rel_data[59]
@@ -1088,7 +1088,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 53.136 160.002 53.16 ;
+        RECT  159.91 53.376 160.11 53.4 ;
     END
   END rel_data[59]
   PIN rel_data[5]
@@ -1096,7 +1096,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 19.44 160.002 19.464 ;
+        RECT  159.91 19.68 160.11 19.704 ;
     END
   END rel_data[5]
   PIN rel_data[60]
@@ -1104,7 +1104,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 53.76 160.002 53.784 ;
+        RECT  159.91 54 160.11 54.024 ;
     END
   END rel_data[60]
   PIN rel_data[61]
@@ -1112,7 +1112,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 54.384 160.002 54.408 ;
+        RECT  159.91 54.624 160.11 54.648 ;
     END
   END rel_data[61]
   PIN rel_data[62]
@@ -1120,7 +1120,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 55.008 160.002 55.032 ;
+        RECT  159.91 55.248 160.11 55.272 ;
     END
   END rel_data[62]
   PIN rel_data[63]
@@ -1128,7 +1128,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 55.632 160.002 55.656 ;
+        RECT  159.91 55.872 160.11 55.896 ;
     END
   END rel_data[63]
   PIN rel_data[6]
@@ -1136,7 +1136,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 20.064 160.002 20.088 ;
+        RECT  159.91 20.304 160.11 20.328 ;
     END
   END rel_data[6]
   PIN rel_data[7]
@@ -1144,7 +1144,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 20.688 160.002 20.712 ;
+        RECT  159.91 20.928 160.11 20.952 ;
     END
   END rel_data[7]
   PIN rel_data[8]
@@ -1152,7 +1152,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 21.312 160.002 21.336 ;
+        RECT  159.91 21.552 160.11 21.576 ;
     END
   END rel_data[8]
   PIN rel_data[9]
@@ -1160,7 +1160,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 21.936 160.002 21.96 ;
+        RECT  159.91 22.176 160.11 22.2 ;
     END
   END rel_data[9]
   PIN rel_ready
@@ -1168,7 +1168,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 56.88 160.002 56.904 ;
+        RECT  159.91 57.12 160.11 57.144 ;
     END
   END rel_ready
   PIN rel_valid
@@ -1176,7 +1176,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 56.256 160.002 56.28 ;
+        RECT  159.91 56.496 160.11 56.52 ;
     END
   END rel_valid
   PIN rst_n
@@ -1184,7 +1184,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 4.464 160.002 4.488 ;
+        RECT  159.91 4.704 160.11 4.728 ;
     END
   END rst_n
   PIN scan_en
@@ -1192,7 +1192,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 7.584 160.002 7.608 ;
+        RECT  159.91 7.824 160.11 7.848 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1200,7 +1200,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 6.336 160.002 6.36 ;
+        RECT  159.91 6.576 160.11 6.6 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1208,7 +1208,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 6.96 160.002 6.984 ;
+        RECT  159.91 7.2 160.11 7.224 ;
     END
   END scan_in[1]
   PIN scan_out[0]
@@ -1216,7 +1216,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 5.088 160.002 5.112 ;
+        RECT  159.91 5.328 160.11 5.352 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1224,7 +1224,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 5.712 160.002 5.736 ;
+        RECT  159.91 5.952 160.11 5.976 ;
     END
   END scan_out[1]
   PIN time_now[0]
@@ -1232,7 +1232,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 8.208 160.002 8.232 ;
+        RECT  159.91 8.448 160.11 8.472 ;
     END
   END time_now[0]
   PIN time_now[10]
@@ -1240,7 +1240,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 14.448 160.002 14.472 ;
+        RECT  159.91 14.688 160.11 14.712 ;
     END
   END time_now[10]
   PIN time_now[11]
@@ -1248,7 +1248,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 15.072 160.002 15.096 ;
+        RECT  159.91 15.312 160.11 15.336 ;
     END
   END time_now[11]
   PIN time_now[1]
@@ -1256,7 +1256,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 8.832 160.002 8.856 ;
+        RECT  159.91 9.072 160.11 9.096 ;
     END
   END time_now[1]
   PIN time_now[2]
@@ -1264,7 +1264,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 9.456 160.002 9.48 ;
+        RECT  159.91 9.696 160.11 9.72 ;
     END
   END time_now[2]
   PIN time_now[3]
@@ -1272,7 +1272,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 10.08 160.002 10.104 ;
+        RECT  159.91 10.32 160.11 10.344 ;
     END
   END time_now[3]
   PIN time_now[4]
@@ -1280,7 +1280,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 10.704 160.002 10.728 ;
+        RECT  159.91 10.944 160.11 10.968 ;
     END
   END time_now[4]
   PIN time_now[5]
@@ -1288,7 +1288,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 11.328 160.002 11.352 ;
+        RECT  159.91 11.568 160.11 11.592 ;
     END
   END time_now[5]
   PIN time_now[6]
@@ -1296,7 +1296,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 11.952 160.002 11.976 ;
+        RECT  159.91 12.192 160.11 12.216 ;
     END
   END time_now[6]
   PIN time_now[7]
@@ -1304,7 +1304,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 12.576 160.002 12.6 ;
+        RECT  159.91 12.816 160.11 12.84 ;
     END
   END time_now[7]
   PIN time_now[8]
@@ -1312,7 +1312,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 13.2 160.002 13.224 ;
+        RECT  159.91 13.44 160.11 13.464 ;
     END
   END time_now[8]
   PIN time_now[9]
@@ -1320,7 +1320,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 13.824 160.002 13.848 ;
+        RECT  159.91 14.064 160.11 14.088 ;
     END
   END time_now[9]
   PIN time_tick
@@ -1328,7 +1328,7 @@ MACRO qrl_slice
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  159.802 15.696 160.002 15.72 ;
+        RECT  159.91 15.936 160.11 15.96 ;
     END
   END time_tick
   PIN VSS
@@ -1336,39 +1336,41 @@ MACRO qrl_slice
     USE GROUND ;
     PORT
       LAYER M5 ;
-        RECT  104.736 1.057 104.76 1.643 ;
+        RECT  104.784 1.057 104.808 1.643 ;
+        RECT  24.768 106.897 24.792 107.483 ;
+        RECT  104.784 106.897 104.808 107.483 ;
         RECT  24.768 1.057 24.792 1.643 ;
-        RECT  92.186 1.102 92.306 107.168 ;
-        RECT  157.92 1.102 158.04 107.168 ;
-        RECT  152.52 1.102 152.64 107.168 ;
-        RECT  147.12 1.102 147.24 107.168 ;
-        RECT  141.72 1.102 141.84 107.168 ;
-        RECT  136.32 1.102 136.44 107.168 ;
-        RECT  130.92 1.102 131.04 107.168 ;
-        RECT  125.52 1.102 125.64 107.168 ;
-        RECT  120.12 1.102 120.24 107.168 ;
-        RECT  114.72 1.102 114.84 107.168 ;
-        RECT  109.32 1.102 109.44 107.168 ;
-        RECT  103.92 1.102 104.04 107.168 ;
-        RECT  98.52 1.102 98.64 107.168 ;
-        RECT  93.12 1.102 93.24 107.168 ;
-        RECT  87.72 1.102 87.84 107.168 ;
-        RECT  82.32 1.102 82.44 107.168 ;
-        RECT  76.92 1.102 77.04 107.168 ;
-        RECT  71.52 1.102 71.64 107.168 ;
-        RECT  66.12 1.102 66.24 107.168 ;
-        RECT  60.72 1.102 60.84 107.168 ;
-        RECT  55.32 1.102 55.44 107.168 ;
-        RECT  49.92 1.102 50.04 107.168 ;
-        RECT  44.52 1.102 44.64 107.168 ;
-        RECT  39.12 1.102 39.24 107.168 ;
-        RECT  33.72 1.102 33.84 107.168 ;
-        RECT  28.32 1.102 28.44 107.168 ;
-        RECT  22.92 1.102 23.04 107.168 ;
-        RECT  17.52 1.102 17.64 107.168 ;
-        RECT  12.12 1.102 12.24 107.168 ;
-        RECT  6.72 1.102 6.84 107.168 ;
-        RECT  1.32 1.102 1.44 107.168 ;
+        RECT  92.186 1.102 92.306 107.438 ;
+        RECT  157.92 1.102 158.04 107.438 ;
+        RECT  152.52 1.102 152.64 107.438 ;
+        RECT  147.12 1.102 147.24 107.438 ;
+        RECT  141.72 1.102 141.84 107.438 ;
+        RECT  136.32 1.102 136.44 107.438 ;
+        RECT  130.92 1.102 131.04 107.438 ;
+        RECT  125.52 1.102 125.64 107.438 ;
+        RECT  120.12 1.102 120.24 107.438 ;
+        RECT  114.72 1.102 114.84 107.438 ;
+        RECT  109.32 1.102 109.44 107.438 ;
+        RECT  103.92 1.102 104.04 107.438 ;
+        RECT  98.52 1.102 98.64 107.438 ;
+        RECT  93.12 1.102 93.24 107.438 ;
+        RECT  87.72 1.102 87.84 107.438 ;
+        RECT  82.32 1.102 82.44 107.438 ;
+        RECT  76.92 1.102 77.04 107.438 ;
+        RECT  71.52 1.102 71.64 107.438 ;
+        RECT  66.12 1.102 66.24 107.438 ;
+        RECT  60.72 1.102 60.84 107.438 ;
+        RECT  55.32 1.102 55.44 107.438 ;
+        RECT  49.92 1.102 50.04 107.438 ;
+        RECT  44.52 1.102 44.64 107.438 ;
+        RECT  39.12 1.102 39.24 107.438 ;
+        RECT  33.72 1.102 33.84 107.438 ;
+        RECT  28.32 1.102 28.44 107.438 ;
+        RECT  22.92 1.102 23.04 107.438 ;
+        RECT  17.52 1.102 17.64 107.438 ;
+        RECT  12.12 1.102 12.24 107.438 ;
+        RECT  6.72 1.102 6.84 107.438 ;
+        RECT  1.32 1.102 1.44 107.438 ;
     END
   END VSS
   PIN VDD
@@ -1376,61 +1378,59 @@ MACRO qrl_slice
     USE POWER ;
     PORT
       LAYER M5 ;
-        RECT  24.768 106.627 24.792 107.213 ;
-        RECT  104.736 106.627 104.76 107.213 ;
-        RECT  92.378 1.102 92.498 107.168 ;
-        RECT  82.794 1.102 82.914 107.168 ;
-        RECT  158.112 1.102 158.232 107.168 ;
-        RECT  152.712 1.102 152.832 107.168 ;
-        RECT  147.312 1.102 147.432 107.168 ;
-        RECT  141.912 1.102 142.032 107.168 ;
-        RECT  136.512 1.102 136.632 107.168 ;
-        RECT  131.112 1.102 131.232 107.168 ;
-        RECT  125.712 1.102 125.832 107.168 ;
-        RECT  120.312 1.102 120.432 107.168 ;
-        RECT  114.912 1.102 115.032 107.168 ;
-        RECT  109.512 1.102 109.632 107.168 ;
-        RECT  104.112 1.102 104.232 107.168 ;
-        RECT  98.712 1.102 98.832 107.168 ;
-        RECT  93.312 1.102 93.432 107.168 ;
-        RECT  87.912 1.102 88.032 107.168 ;
-        RECT  82.512 1.102 82.632 107.168 ;
-        RECT  77.112 1.102 77.232 107.168 ;
-        RECT  71.712 1.102 71.832 107.168 ;
-        RECT  66.312 1.102 66.432 107.168 ;
-        RECT  60.912 1.102 61.032 107.168 ;
-        RECT  55.512 1.102 55.632 107.168 ;
-        RECT  50.112 1.102 50.232 107.168 ;
-        RECT  44.712 1.102 44.832 107.168 ;
-        RECT  39.312 1.102 39.432 107.168 ;
-        RECT  33.912 1.102 34.032 107.168 ;
-        RECT  28.512 1.102 28.632 107.168 ;
-        RECT  23.112 1.102 23.232 107.168 ;
-        RECT  17.712 1.102 17.832 107.168 ;
-        RECT  12.312 1.102 12.432 107.168 ;
-        RECT  6.912 1.102 7.032 107.168 ;
-        RECT  1.512 1.102 1.632 107.168 ;
+        RECT  92.378 1.102 92.498 107.438 ;
+        RECT  82.848 1.102 82.968 107.438 ;
+        RECT  158.112 1.102 158.232 107.438 ;
+        RECT  152.712 1.102 152.832 107.438 ;
+        RECT  147.312 1.102 147.432 107.438 ;
+        RECT  141.912 1.102 142.032 107.438 ;
+        RECT  136.512 1.102 136.632 107.438 ;
+        RECT  131.112 1.102 131.232 107.438 ;
+        RECT  125.712 1.102 125.832 107.438 ;
+        RECT  120.312 1.102 120.432 107.438 ;
+        RECT  114.912 1.102 115.032 107.438 ;
+        RECT  109.512 1.102 109.632 107.438 ;
+        RECT  104.112 1.102 104.232 107.438 ;
+        RECT  98.712 1.102 98.832 107.438 ;
+        RECT  93.312 1.102 93.432 107.438 ;
+        RECT  87.912 1.102 88.032 107.438 ;
+        RECT  82.512 1.102 82.632 107.438 ;
+        RECT  77.112 1.102 77.232 107.438 ;
+        RECT  71.712 1.102 71.832 107.438 ;
+        RECT  66.312 1.102 66.432 107.438 ;
+        RECT  60.912 1.102 61.032 107.438 ;
+        RECT  55.512 1.102 55.632 107.438 ;
+        RECT  50.112 1.102 50.232 107.438 ;
+        RECT  44.712 1.102 44.832 107.438 ;
+        RECT  39.312 1.102 39.432 107.438 ;
+        RECT  33.912 1.102 34.032 107.438 ;
+        RECT  28.512 1.102 28.632 107.438 ;
+        RECT  23.112 1.102 23.232 107.438 ;
+        RECT  17.712 1.102 17.832 107.438 ;
+        RECT  12.312 1.102 12.432 107.438 ;
+        RECT  6.912 1.102 7.032 107.438 ;
+        RECT  1.512 1.102 1.632 107.438 ;
     END
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  1.03 1.03 160.002 107.24 ;
+     RECT  1.03 1.03 160.11 107.51 ;
     LAYER LVTP ;
-     RECT  1.03 1.03 160.002 107.24 ;
+     RECT  1.03 1.03 160.11 107.51 ;
     LAYER SLVTN ;
-     RECT  1.03 1.03 160.002 107.24 ;
+     RECT  1.03 1.03 160.11 107.51 ;
     LAYER SLVTP ;
-     RECT  1.03 1.03 160.002 107.24 ;
+     RECT  1.03 1.03 160.11 107.51 ;
     LAYER M1 ;
-     RECT  1.03 1.03 160.002 107.24 ;
+     RECT  1.03 1.03 160.11 107.51 ;
     LAYER M2 ;
-     RECT  1.03 1.03 160.002 107.24 ;
+     RECT  1.03 1.03 160.11 107.51 ;
     LAYER M3 ;
-     RECT  1.03 1.03 160.002 107.24 ;
+     RECT  1.03 1.03 160.11 107.51 ;
     LAYER M4 ;
-     RECT  1.03 1.03 160.002 107.24 ;
+     RECT  1.03 1.03 160.11 107.51 ;
     LAYER M5 ;
-     RECT  1.03 1.03 160.002 107.24 ;
+     RECT  1.03 1.03 160.11 107.51 ;
   END
 END qrl_slice
 END LIBRARY

@@ -37,6 +37,11 @@ proc scan_chain_ends {block chain} {
     if {![regexp {^BUF} $master]} {
       error "scan order: scan_out\[$chain\] is driven by $master"
     }
+    # A buffer whose output also feeds logic stays on its flop, and the tail is the scan path's pin on that
+    # output. Moving the buffer's input moved its logic loads to the new last flop: on run 101a a wire
+    # repeater between the last flop's output and both the port buffer and the state banks' write data bit
+    # 35 took u_delay.sum_base[7] in place of sweep_write_data[35].
+    if {[llength [$net getITerms]] + [$net getBTermCount] > 2} break
     set tail [$driver findITerm A]
     set net [$tail getNet]
   }
@@ -101,6 +106,7 @@ proc order_scan_by_clock_leaves {block band_ps} {
     incr chain_count
   }
   set ends {}
+  set logic_before [logic_input_nets $block]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend ends [scan_chain_ends $block $chain]
   }
@@ -154,6 +160,47 @@ proc order_scan_by_clock_leaves {block band_ps} {
     set si_drivers $next
   }
   puts "scan order: $total flops on [dict size $leaves] clock leaves in $chain_count chains, $removed idle buffers removed"
+
+  # Only the scan path may change: every other input pin keeps its net, apart from the chains' tails.
+  set tails {}
+  foreach end $ends {
+    set tail [lindex $end 1]
+    if {[string match *dbITerm* $tail]} {
+      lappend tails "[[$tail getInst] getName]/[[$tail getMTerm] getName]"
+    }
+  }
+  check_logic_inputs $logic_before [logic_input_nets $block] $tails
+}
+
+# The net of every input pin but the flops' scan inputs, by instance and pin
+proc logic_input_nets {block} {
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set nets "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName]
+      }
+    }
+  }
+  return $nets
+}
+
+# Fails on any pin, other than the given tails, that the reorder moved to another net. Pins of removed
+# buffers are gone and not counted.
+proc check_logic_inputs {before after tails} {
+  set moved {}
+  dict for {pin net} $before {
+    if {$pin in $tails || ![dict exists $after $pin]} continue
+    if {[dict get $after $pin] ne $net} {
+      lappend moved "$pin from $net to [dict get $after $pin]"
+    }
+  }
+  if {[llength $moved]} {
+    error "scan order: [llength $moved] logic inputs moved to another net: [join [lrange $moved 0 9] {; }]"
+  }
+  puts "scan order: no logic input moved"
 }
 
 # Stitched once, after global placement. A later stage sources this file only for the procedure above.

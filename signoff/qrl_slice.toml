@@ -18,11 +18,11 @@ sdc = ["constraints/qrl_slice_shift.sdc"]
 # Static drop takes each SRAM at no less than the specification's estimate (*Power*): 4 mW per
 # fakeram_256x64, 2.5 mW per fakeram7_256x32, 3.5 mW per fakeregfile_128x64. The kit's views count
 # 1.345 pJ at each edge of each clock pin, 2.40 mW a pin at 893 MHz, and no SRAM clock is gated,
-# so the figures below bring each instance to at least the estimate.
+# so the figures below bring each instance to at least the estimate. A register file has two clock
+# pins, 4.80 mW from its view alone, and takes no added figure (signoff accepts none of 0).
 [power]
 macro_mw.fakeram_256x64 = 1.6       # 2.40 + 1.6 mW
 macro_mw.fakeram7_256x32 = 0.1      # 2.40 + 0.1 mW
-macro_mw.fakeregfile_128x64 = 0.0   # two clock pins, 4.80 mW
 
 # SRAMs, with our own behavioural models
 [[macro]]

@@ -17,9 +17,8 @@ sdc = ["constraints/qrl_top_shift.sdc"]
 
 # Static drop takes each SRAM at no less than the specification's estimate (*Power*), 3.5 mW per
 # fakeregfile_128x64. The kit's view counts 1.345 pJ at each edge of each of its two clock pins,
-# 4.80 mW at 893 MHz, and no SRAM clock is gated. Each slice counts with the power of its own run.
-[power]
-macro_mw.fakeregfile_128x64 = 0.0
+# 4.80 mW at 893 MHz, and no SRAM clock is gated, so its view alone is over the estimate and no figure
+# is added (signoff accepts none of 0). Each slice counts with the power of its own run.
 
 # Hardened slice
 [[macro]]

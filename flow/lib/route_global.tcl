@@ -56,7 +56,9 @@ if {$::env(GRT_REPAIR) ne "0"} {
   estimate_parasitics -placement
   repair_design {*}[expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
   estimate_parasitics -global_routing
-  repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
+  # Without the last swap of critical cells to SLVT: on run 102's slice that move ended in a segmentation
+  # fault in the global router's update (addDirtyNet, from swapMaster), a fault of this OpenROAD build.
+  repair_timing -setup -phases LEGACY -skip_crit_vt_swap -max_iterations $::env(SETUP_ITERATIONS) -verbose
   # GRT_REPAIR=setup leaves hold to the ECO stage. Hold repair on the global routes of run 53's slice ended
   # in a segmentation fault inside the global router's incremental update (addDirtyNet, reached from the
   # legalization that the update runs), a fault of this OpenROAD build.

@@ -161,15 +161,37 @@ proc order_scan_by_clock_leaves {block band_ps} {
   }
   puts "scan order: $total flops on [dict size $leaves] clock leaves in $chain_count chains, $removed idle buffers removed"
 
-  # Only the scan path may change: every other input pin keeps its net, apart from the chains' tails.
+  # Only the scan path may change: every other input pin keeps its net, and a chain's tail, the one input
+  # pin that the reorder moves, leads to its scan_out port through buffers that drive nothing else.
   set tails {}
   foreach end $ends {
     set tail [lindex $end 1]
     if {[string match *dbITerm* $tail]} {
       lappend tails "[[$tail getInst] getName]/[[$tail getMTerm] getName]"
+      check_scan_tail $tail
     }
   }
   check_logic_inputs $logic_before [logic_input_nets $block] $tails
+}
+
+proc check_scan_tail {tail} {
+  set pin "[[$tail getInst] getName]/[[$tail getMTerm] getName]"
+  set inst [$tail getInst]
+  while {1} {
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] + [$net getBTermCount] != 2} {
+      error "scan order: the chain tail $pin drives logic through [$net getName]"
+    }
+    if {[$net getBTermCount] == 1} return
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      error "scan order: the chain tail $pin reaches [$inst getName] before its port"
+    }
+  }
 }
 
 # The net of every input pin but the flops' scan inputs, by instance and pin

@@ -191,7 +191,18 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 100    qrl_slice  5_route         n/a       n/a         n/a        30        0       9,209      signoff_96.rst
 100    qrl_slice  5_eco           stopped   n/a         n/a        94        n/a     n/a        signoff_96.rst
 100    qrl_slice  5_eco           stopped   n/a         n/a        94        16      n/a        signoff_96.rst
-100    qrl_slice  5_eco           running   n/a         n/a        98        12      n/a        signoff_96.rst
+100    qrl_slice  5_eco           n/a       n/a         n/a        98        12      n/a        signoff_101.rst
+100    qrl_slice  5_fix           stopped   n/a         n/a        n/a       90      n/a        signoff_101.rst
+101a   qrl_slice  4_cts           +11.4     0           +3.7       n/a       n/a     9,180      signoff_101.rst
+101a   qrl_slice  5_1_grt         -26.7     -185        -45.8      0         n/a     9,182      signoff_101.rst
+101a   qrl_slice  5_route         n/a       n/a         n/a        0         0       9,182      signoff_101.rst
+101a   qrl_slice  5_eco           n/a       n/a         n/a        12        0       9,242      signoff_101.rst
+101a   qrl_slice  5_fix           +10.7     0           +3.1       n/a       0       9,248      signoff_101.rst
+101b   qrl_slice  4_cts           +9.7      0           +3.8       n/a       n/a     9,221      signoff_101.rst
+101b   qrl_slice  5_1_grt         -9.2      -60         -55.1      0         n/a     9,223      signoff_101.rst
+101c   qrl_slice  5_1_grt         stopped   n/a         n/a        n/a       n/a     n/a        signoff_101.rst
+102    qrl_slice  4_cts           +11.4     0           +3.7       n/a       n/a     9,180      signoff_101.rst
+102    qrl_slice  5_1_grt         -60.4     -305        -45.4      0         n/a     9,182      signoff_101.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87
@@ -211,8 +222,11 @@ was run again with a full global route (commit f453ff3). Run 99's build folder w
 Run 100 starts again from an empty build folder; its global route stopped on an overflow of 30 and was
 run again at commit 911ecc6, which lets an overflow of up to 50 go on to detailed routing. Its ECO
 stage stopped at a route overflow of 94 (commit b717245 allows 100 there), then held at 16 to 20 markers
-and was stopped, and runs a third time with a hold margin of 6 ps (commits 5e268ca and baba1ed); the
-last row is that stage's detailed route in its 54th pass.
+and was stopped, and ran a third time with a hold margin of 6 ps (commits 5e268ca and baba1ed); the
+third ended at 12 markers after all 64 passes, and its last-fix stage was stopped with the session at 90.
+Runs 101a to 101c take run 100's netlist from the floorplan at 5 threads with three global placements
+(``signoff_101.rst``), and 101a goes on from the global route at 10 threads. Run 102 is 101a's build
+folder taken on from the global placement at 14 threads with the scan reorder mended.
 
 Runs 73, 74, 76, 78 and 79 start from a routed database after the slew stage (run 71's top, run 62's
 slice) and run the last-fix stage alone; their hold is the stage's own figure at FF, which for the top's

@@ -347,8 +347,10 @@ top slew                           6 pins over 320 ps, up to 557.3 ps, at the fa
                                    passing-bus pieces routed again by the last-fix stage
 ECO keeping the routed wires       the last-fix stage keeps them on both levels; the ECO       87, 88
                                    stages before it route every net again
-layout of the current RTL          not finished; every layout figure here is of the RTL        96 to 100
-                                   before the repairs
+layout of the current RTL          not finished; every layout figure here is of the RTL        96 to 102
+                                   before the repairs. Run 101a's slice routed with no
+                                   marker, and its sign-off found a scan reorder fault
+                                   (mended); the top is not laid out on the current RTL
 static drop with the SRAM powers   not yet run; the sign-off now counts each SRAM at no less   none
 of the specification               than its estimate (*Power* in the specification)
 =================================  ==========================================================  ========

@@ -120,3 +120,13 @@ global route stage ended in a segmentation fault in setup repair, in the global 
 (``grt::GlobalRouter::addDirtyNet`` from ``odb::dbInst::swapMaster``, in the swap of critical cells to
 SLVT), a fault of this OpenROAD build; commit d000304 leaves that last move out of the stage's setup
 repair, and the stage ran again.
+
+Run 102's global routes ended with no overflow (24 rounds after repair), at -60.4 ps setup (TNS -305 ps)
+at SS and -45.4 ps hold at FF after repair, which without the last swap to SLVT leaves more setup to the
+ECO stage than 101a's -26.7 ps. Its detailed route ended with no marker after 8 passes in 38 min at 14
+threads (13,678 violations after the first, then 3,017, 2,403, 117, 19, 6, 6 and 0), 411,339 vias. Its
+ECO stage repaired on the extracted wires from -49.5 ps setup at SS and -30.8 ps hold at FF, with 211 slew
+buffers and 298 hold buffers.
+
+The project's CI from a clean clone of commit ec957c1 with an empty HOME passed (``ci: 10 passed, 0
+failed``), beside run 102's detailed route.

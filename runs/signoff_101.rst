@@ -126,7 +126,9 @@ at SS and -45.4 ps hold at FF after repair, which without the last swap to SLVT 
 ECO stage than 101a's -26.7 ps. Its detailed route ended with no marker after 8 passes in 38 min at 14
 threads (13,678 violations after the first, then 3,017, 2,403, 117, 19, 6, 6 and 0), 411,339 vias. Its
 ECO stage repaired on the extracted wires from -49.5 ps setup at SS and -30.8 ps hold at FF, with 211 slew
-buffers and 298 hold buffers.
+buffers and 298 hold buffers. Its global route ended with no overflow, and its detailed route with no marker after 12
+passes in 35 min (14,604 violations after the first), 9,239 um2. The slew stage took 44 of 47 drivers
+over 304 ps at a load to SLVT.
 
 The project's CI from a clean clone of commit ec957c1 with an empty HOME passed (``ci: 10 passed, 0
 failed``), beside run 102's detailed route.

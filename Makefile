@@ -214,6 +214,10 @@ $(BUILD)/%/5_vt.odb: $(BUILD)/%/5_vt.stamp
 # On the top it first takes spare hold buffers off the paths within 20 ps of missing setup, and repairs on
 # the extracted wires alone, without placement estimates, in up to two hold rounds (runs/top_route_13.rst).
 FIX_REPAIRS ?= design hold
+# The slice's ECO routes every net again, which moved run 102's paths by up to 57 ps of setup at SS after
+# its repair had met them on the routed wires before it, so the slice's last fixes repair setup too.
+FIX_REPAIRS_qrl_slice ?= design setup hold
+FIX_REPAIRS_qrl_top ?= $(FIX_REPAIRS)
 FIX_SLEW_MARGIN ?= 5
 FIX_HOLD_MARGIN ?= 4
 FIX_UNBUFFER_MARGIN_qrl_top := 20
@@ -224,10 +228,10 @@ FIX_HOLD_ROUNDS_qrl_top := 2
 $(BUILD)/%/5_fix.stamp: $(BUILD)/%/5_vt.odb FORCE
 	@$(STAMP) $@ $< flow/lib/eco.tcl flow/lib/extract.tcl scripts/spef_drop_nets.py scripts/port_budgets.py \
 	  signoff/qrl_slice.limits.toml signoff/qrl_slice.budgets.toml $(TIMED_INPUTS) \
-	  -s "$(FIX_REPAIRS) $(FIX_SLEW_MARGIN) $(FIX_HOLD_MARGIN) $(FIX_UNBUFFER_MARGIN_$*) $(FIX_ESTIMATE_$*) $(FIX_HOLD_ROUNDS_$*)"
+	  -s "$(FIX_REPAIRS_$*) $(FIX_SLEW_MARGIN) $(FIX_HOLD_MARGIN) $(FIX_UNBUFFER_MARGIN_$*) $(FIX_ESTIMATE_$*) $(FIX_HOLD_ROUNDS_$*)"
 
 $(BUILD)/%/5_fix.odb: $(BUILD)/%/5_fix.stamp
-	$(STAGE_ENV) SLICE_BUDGETS=arcs ECO_FROM=5_vt ECO_STAGE=5_fix ECO_REPAIRS="$(FIX_REPAIRS)" ECO_SLEW_MARGIN=$(FIX_SLEW_MARGIN) \
+	$(STAGE_ENV) SLICE_BUDGETS=arcs ECO_FROM=5_vt ECO_STAGE=5_fix ECO_REPAIRS="$(FIX_REPAIRS_$*)" ECO_SLEW_MARGIN=$(FIX_SLEW_MARGIN) \
 	  ECO_HOLD_MARGIN=$(FIX_HOLD_MARGIN) ECO_UNBUFFER_MARGIN=$(FIX_UNBUFFER_MARGIN_$*) ECO_ESTIMATE=$(FIX_ESTIMATE_$*) ECO_HOLD_ROUNDS=$(FIX_HOLD_ROUNDS_$*) \
 	  $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(BUILD)/$*/5_fix.log
 

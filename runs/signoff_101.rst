@@ -132,3 +132,14 @@ over 304 ps at a load to SLVT.
 
 The project's CI from a clean clone of commit ec957c1 with an empty HOME passed (``ci: 10 passed, 0
 failed``), beside run 102's detailed route.
+
+After the ECO stage's route and the slew stage, run 102's slice failed setup at SS at 11 endpoints
+(worst -57.3 ps, TNS -407.8 ps; hold -5.4 ps at FF), on paths from ``u_pipeline.arrival_is_config`` into
+``u_pipeline.visitor_qp``: 16 cells deep, with about 30 to 40 ps on each of four long wires and the
+launching flop's clock 68 ps later than the capturing flop's. The ECO's setup repair had ended at +40.2
+ps against its 40 ps margin on the wires of the route before it, and the route of every net after it moved
+these paths. The last-fix stage, which keeps the routed wires, repaired only slew and hold, so commit
+9d02e31 lets the slice's last-fix stage repair setup as well. At landing, run 102's last-fix stage at the
+commit before was in its detailed route (75 violations after the fifth pass), to be followed by the
+slice's finish, views and whole ``signoff``, and then by the last-fix stage again at commit 9d02e31 and
+the same steps after it (run 102b). None of these results is recorded here.

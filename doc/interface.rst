@@ -91,7 +91,7 @@ in cycle t is on ``rel`` in cycle t + 5 when ``rel_ready`` is high.
 
 ``time_now`` advances by one at most once in 16 cycles, and ``arr_release``
 lies at most 2,047 ticks after ``time_now`` or has already been reached, at
-most 2,047 ticks before ``time_now``, in the cycle in which the word moves on
+most 2,046 ticks before ``time_now``, in the cycle in which the word moves on
 ``arr``. A release tick further back reads as a future one. The top keeps to
 this because a held word that waits in its charge register or in a dispatch
 buffer drops its hold as soon as its tick is reached. The slice does the same in

@@ -168,7 +168,7 @@ module qrl_slice
   end
 
   // A waiting word drops its hold once now has reached its release tick, so a tick that has been
-  // reached never ages here. The port may bring a tick up to 2,047 ticks old.
+  // reached never ages here. The port may bring a tick up to 2,046 ticks old.
   assign head_lapse = now_read - head_release;
   assign spare_lapse = now_read - spare_release;
   assign head_reached = !head_lapse[11];

@@ -407,8 +407,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 # Far loads move before the estimate is made: moved after it, they left its state inconsistent (EST-0104).
-# Without estimates, the extracted wires read again below still give both changed nets their old
-# parasitics, until the route.
+# The extracted wires read again below still give both changed nets their old parasitics, until the route.
 if {"design" in $repairs} {
   move_far_loads $block 320.0
 }
@@ -418,16 +417,12 @@ global_route -start_incremental
 # ECO_ESTIMATE is 0. The resizer then works on the estimates alone: on the top they timed the slices' output
 # nets slower than extracted, so that hold repair counted 399 failing endpoints fixed with 24 buffers, where
 # on the extracted wires it takes 602 (run 87b's database).
-# With estimates on, the nets whose loads the far-load move changed are timed on them too, since their
-# extracted wires lack the moved loads' branches: run 103's slice timed _07685_ on its old wire after three
-# loads moved onto it, and after the route four of its loads had 536 ps at SS.
 set estimate [env_or ECO_ESTIMATE 1]
 if {$estimate} {
-  restore_extracted_parasitics $block $before $build/${stage}_routed.spef $corners 1
-} else {
-  foreach scene $corners {
-    read_spef -corner $scene $build/${stage}_routed.spef
-  }
+  estimate_parasitics -placement
+}
+foreach scene $corners {
+  read_spef -corner $scene $build/${stage}_routed.spef
 }
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [lsearch -all -inline -not $dont_use *_SL]

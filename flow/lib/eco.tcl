@@ -84,6 +84,24 @@ proc tree_root {net} {
   }
   return $net
 }
+
+# Worst slew at a net's loads on the wires read so far
+proc worst_load_slew {net} {
+  set timed [get_nets -quiet [$net getName]]
+  if {$timed eq ""} {
+    error "eco: no net [$net getName] in the timer"
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $timed -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# A load over the slew limit on a buffer moves to another buffer of the same signal that stands at less than
+# half the distance. The other buffer must have slew to spare at its own loads on the routed wires (at most
+# 80% of the limit): in run 103 three loads moved onto _07685_, a BUFx2 already driving 39 fF to loads 38 um
+# west, and after the route four of its loads had 536 ps at SS.
 proc move_far_loads {block limit} {
   set roots [dict create]
   foreach net [$block getNets] {
@@ -112,7 +130,7 @@ proc move_far_loads {block limit} {
     set best ""
     set distance $own
     foreach other [dict get $roots $root] {
-      if {$other eq $net} continue
+      if {$other eq $net || [worst_load_slew $other] > 0.8 * $limit} continue
       lassign [center_of [[$other getFirstOutput] getInst]] ox oy
       set d [expr {abs($x - $ox) + abs($y - $oy)}]
       if {$d < $distance} {

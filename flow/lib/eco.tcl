@@ -220,7 +220,20 @@ proc buffer_slow_loads {block limit buffer} {
       error "eco: no net $name in the timer"
     }
     set loads_net [[[lindex $iterms 0 0] getNet] getName]
+    # A don't-touch load, such as a passing-bus pin buffer, is opened for the insertion as well: the
+    # resizer refuses to buffer ahead of it (RSZ-3017 on the top's pass_out_buffer_514 in run 103).
+    set kept_loads {}
+    foreach entry $iterms {
+      set load [[lindex $entry 0] getInst]
+      if {[$load isDoNotTouch]} {
+        $load setDoNotTouch 0
+        lappend kept_loads $load
+      }
+    }
     insert_buffer -buffer_cell $buffer -net $target -load_pins $pins -buffer_name slew_buffer_$added
+    foreach load $kept_loads {
+      $load setDoNotTouch 1
+    }
     set new_net [[lindex $iterms 0 0] getNet]
     set inst NULL
     if {$new_net ne "NULL" && [$new_net getName] ne $loads_net && [$new_net getFirstOutput] ne "NULL"} {

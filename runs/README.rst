@@ -203,6 +203,21 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 101c   qrl_slice  5_1_grt         stopped   n/a         n/a        n/a       n/a     n/a        signoff_101.rst
 102    qrl_slice  4_cts           +11.4     0           +3.7       n/a       n/a     9,180      signoff_101.rst
 102    qrl_slice  5_1_grt         -60.4     -305        -45.4      0         n/a     9,182      signoff_101.rst
+102    qrl_slice  5_route         n/a       n/a         n/a        0         0       9,182      signoff_101.rst
+102    qrl_slice  5_eco           -57.3     -408        -5.4       0         0       9,239      signoff_101.rst
+102    qrl_slice  5_fix           stopped   n/a         n/a        n/a       n/a     n/a        signoff_101.rst
+103    qrl_slice  4_cts           +11.4     0           +3.7       n/a       n/a     n/a        signoff_103.rst
+103    qrl_slice  5_1_grt         -44.4     -663        -56.9      0         n/a     n/a        signoff_103.rst
+103    qrl_slice  5_route         n/a       n/a         n/a        0         0       n/a        signoff_103.rst
+103    qrl_slice  5_eco           -45.1     -195        -2.4       0         0       n/a        signoff_103.rst
+103    qrl_slice  5_fix           +4.6      0           +2.8       n/a       0       9,263      signoff_103.rst
+103b   qrl_slice  5_fix           lost      n/a         n/a        n/a       n/a     n/a        signoff_103.rst
+103    qrl_top    4_cts           -8.0      -20         +6.0       n/a       n/a     74,466     signoff_103.rst
+103    qrl_top    5_1_grt         -28.0     -294        -15.1      44        n/a     n/a        signoff_103.rst
+103    qrl_top    5_route         n/a       n/a         n/a        44        0       n/a        signoff_103.rst
+103    qrl_top    5_eco           -10.4     n/a         -23.2      52        0       74,801     signoff_103.rst
+103    qrl_top    5_fix           stopped   n/a         n/a        n/a       n/a     n/a        signoff_103.rst
+103b   qrl_top    5_fix           lost      n/a         n/a        n/a       n/a     n/a        signoff_103.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87
@@ -226,7 +241,12 @@ and was stopped, and ran a third time with a hold margin of 6 ps (commits 5e268c
 third ended at 12 markers after all 64 passes, and its last-fix stage was stopped with the session at 90.
 Runs 101a to 101c take run 100's netlist from the floorplan at 5 threads with three global placements
 (``signoff_101.rst``), and 101a goes on from the global route at 10 threads. Run 102 is 101a's build
-folder taken on from the global placement at 14 threads with the scan reorder mended.
+folder taken on from the global placement at 14 threads with the scan reorder mended. Its ECO row is
+after the slew stage, and its last-fix stage at the commit before 9d02e31 was not recorded. Run 103
+takes 101a's build folder on from the global placement at 14 threads at commit 5e803ab, and lays out the
+top beside it at 7 threads on run 101a's slice views; its ECO rows are the figures before the last-fix
+stage, whose first runs stopped (the top in RSZ-3017) or ended on a slew failure (the slice), and whose
+runs at commit c6c117f (103b) were lost with the machine in their detailed routes.
 
 Runs 73, 74, 76, 78 and 79 start from a routed database after the slew stage (run 71's top, run 62's
 slice) and run the last-fix stage alone; their hold is the stage's own figure at FF, which for the top's

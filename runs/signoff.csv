@@ -13,7 +13,7 @@ qrl_slice,bench_over_rate_conforming_shared_slice_latency_max,20
 qrl_slice,bench_over_rate_in_per_kcycle,1000
 qrl_slice,bench_over_rate_in_ready_low_cycles,0
 qrl_slice,bench_over_rate_offered_per_kcycle,1000
-qrl_slice,bench_over_rate_outstanding_peak,646
+qrl_slice,bench_over_rate_outstanding_peak,650
 qrl_slice,bench_overload_allowed_bytes_per_kcycle,343488
 qrl_slice,bench_overload_delivered_bytes_per_kcycle,22520
 qrl_slice,bench_overload_prescaler,16
@@ -26,7 +26,7 @@ qrl_slice,bench_pair_conforming_shared_slice_latency_max,0
 qrl_slice,bench_pair_in_per_kcycle,750
 qrl_slice,bench_pair_in_ready_low_cycles,0
 qrl_slice,bench_pair_offered_per_kcycle,750
-qrl_slice,bench_pool_full_other_slices_wait_cycles,2132
+qrl_slice,bench_pool_full_other_slices_wait_cycles,2122
 qrl_slice,bench_prescaler64_overload_allowed_bytes_per_kcycle,104646
 qrl_slice,bench_prescaler64_overload_delivered_bytes_per_kcycle,22818
 qrl_slice,bench_prescaler64_overload_prescaler,64
@@ -41,21 +41,21 @@ qrl_slice,bench_profile_write_whole_span_qps,6
 qrl_slice,bench_single_qp_in_per_kcycle,1000
 qrl_slice,bench_single_qp_out_per_kcycle,1000
 qrl_slice,bench_sweep_priority_ticks,257
-qrl_slice,bench_tenant_freeze_credit_ticks,32
-qrl_slice,bench_tenant_freeze_ticks,2080
+qrl_slice,bench_tenant_freeze_credit_ticks,2063
+qrl_slice,bench_tenant_freeze_ticks,2063
 qrl_slice,bench_wheel_in_per_kcycle,666.7
 qrl_slice,bench_wheel_lag_ticks,68
 qrl_slice,bench_wheel_offered_per_kcycle,667
-qrl_slice,bench_wheel_one_slice_in_per_kcycle,146.3
-qrl_slice,bench_wheel_one_slice_mean_lag_ticks,10.2
+qrl_slice,bench_wheel_one_slice_in_per_kcycle,212.9
+qrl_slice,bench_wheel_one_slice_mean_lag_ticks,6.3
 qrl_slice,bench_wheel_one_slice_offered_per_kcycle,667
-qrl_slice,bench_wheel_one_slice_out_per_kcycle,151.8
+qrl_slice,bench_wheel_one_slice_out_per_kcycle,214.5
 qrl_slice,bench_wheel_one_slice_quick_descriptors,0
-qrl_slice,bench_wheel_one_slice_slice0_released_per_tick,9.4
+qrl_slice,bench_wheel_one_slice_slice0_released_per_tick,13.6
 qrl_slice,bench_wheel_one_slice_slice1_released_per_tick,0
 qrl_slice,bench_wheel_one_slice_slice2_released_per_tick,0
 qrl_slice,bench_wheel_one_slice_slice3_released_per_tick,0
-qrl_slice,bench_wheel_out_per_kcycle,666.7
+qrl_slice,bench_wheel_out_per_kcycle,666.6
 qrl_slice,bench_wheel_quick_descriptors,0
 qrl_slice,bench_wheel_slice0_released_per_tick,10.7
 qrl_slice,bench_wheel_slice1_released_per_tick,10.7
@@ -88,7 +88,7 @@ qrl_top,bench_over_rate_conforming_shared_slice_latency_max,20
 qrl_top,bench_over_rate_in_per_kcycle,1000
 qrl_top,bench_over_rate_in_ready_low_cycles,0
 qrl_top,bench_over_rate_offered_per_kcycle,1000
-qrl_top,bench_over_rate_outstanding_peak,646
+qrl_top,bench_over_rate_outstanding_peak,650
 qrl_top,bench_overload_allowed_bytes_per_kcycle,343488
 qrl_top,bench_overload_delivered_bytes_per_kcycle,22520
 qrl_top,bench_overload_prescaler,16
@@ -101,7 +101,7 @@ qrl_top,bench_pair_conforming_shared_slice_latency_max,0
 qrl_top,bench_pair_in_per_kcycle,750
 qrl_top,bench_pair_in_ready_low_cycles,0
 qrl_top,bench_pair_offered_per_kcycle,750
-qrl_top,bench_pool_full_other_slices_wait_cycles,2132
+qrl_top,bench_pool_full_other_slices_wait_cycles,2122
 qrl_top,bench_prescaler64_overload_allowed_bytes_per_kcycle,104646
 qrl_top,bench_prescaler64_overload_delivered_bytes_per_kcycle,22818
 qrl_top,bench_prescaler64_overload_prescaler,64
@@ -116,21 +116,21 @@ qrl_top,bench_profile_write_whole_span_qps,6
 qrl_top,bench_single_qp_in_per_kcycle,1000
 qrl_top,bench_single_qp_out_per_kcycle,1000
 qrl_top,bench_sweep_priority_ticks,257
-qrl_top,bench_tenant_freeze_credit_ticks,32
-qrl_top,bench_tenant_freeze_ticks,2080
+qrl_top,bench_tenant_freeze_credit_ticks,2063
+qrl_top,bench_tenant_freeze_ticks,2063
 qrl_top,bench_wheel_in_per_kcycle,666.7
 qrl_top,bench_wheel_lag_ticks,68
 qrl_top,bench_wheel_offered_per_kcycle,667
-qrl_top,bench_wheel_one_slice_in_per_kcycle,146.3
-qrl_top,bench_wheel_one_slice_mean_lag_ticks,10.2
+qrl_top,bench_wheel_one_slice_in_per_kcycle,212.9
+qrl_top,bench_wheel_one_slice_mean_lag_ticks,6.3
 qrl_top,bench_wheel_one_slice_offered_per_kcycle,667
-qrl_top,bench_wheel_one_slice_out_per_kcycle,151.8
+qrl_top,bench_wheel_one_slice_out_per_kcycle,214.5
 qrl_top,bench_wheel_one_slice_quick_descriptors,0
-qrl_top,bench_wheel_one_slice_slice0_released_per_tick,9.4
+qrl_top,bench_wheel_one_slice_slice0_released_per_tick,13.6
 qrl_top,bench_wheel_one_slice_slice1_released_per_tick,0
 qrl_top,bench_wheel_one_slice_slice2_released_per_tick,0
 qrl_top,bench_wheel_one_slice_slice3_released_per_tick,0
-qrl_top,bench_wheel_out_per_kcycle,666.7
+qrl_top,bench_wheel_out_per_kcycle,666.6
 qrl_top,bench_wheel_quick_descriptors,0
 qrl_top,bench_wheel_slice0_released_per_tick,10.7
 qrl_top,bench_wheel_slice1_released_per_tick,10.7

@@ -351,8 +351,8 @@ layout of the current RTL          not finished; every layout figure here is of 
                                    before the repairs. Run 101a's slice routed with no
                                    marker, and its sign-off found a scan reorder fault
                                    (mended); the top is not laid out on the current RTL
-static drop with the SRAM powers   not yet run; the sign-off now counts each SRAM at no less   none
-of the specification               than its estimate (*Power* in the specification)
+static drop with the SRAM powers   slice 0.634% on its worse rail, within its 0.8% share;      104
+of the specification               top and summed drop not yet run on the current RTL
 =================================  ==========================================================  ========
 
 Every physical and timing item of the slice passes in its whole sign-off run

@@ -218,6 +218,15 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 103    qrl_top    5_eco           -10.4     n/a         -23.2      52        0       74,801     signoff_103.rst
 103    qrl_top    5_fix           stopped   n/a         n/a        n/a       n/a     n/a        signoff_103.rst
 103b   qrl_top    5_fix           lost      n/a         n/a        n/a       n/a     n/a        signoff_103.rst
+104    qrl_slice  4_cts           +11.4     0           +3.7       n/a       n/a     n/a        signoff_104.rst
+104    qrl_slice  5_1_grt         -60.4     -305        -45.4      0         n/a     n/a        signoff_104.rst
+104    qrl_slice  5_route         n/a       n/a         n/a        0         0       n/a        signoff_104.rst
+104    qrl_slice  5_eco           -57.3     -408        -5.4       0         0       n/a        signoff_104.rst
+104    qrl_slice  5_fix           -44.5     -246        +2.2       n/a       3       9,249      signoff_104.rst
+104    qrl_top    4_cts           -8.0      -20         +6.0       n/a       n/a     n/a        signoff_104.rst
+104    qrl_top    5_1_grt         -28.0     -294        -15.1      44        n/a     n/a        signoff_104.rst
+104    qrl_top    5_route         n/a       n/a         n/a        44        0       n/a        signoff_104.rst
+104    qrl_top    5_eco           stopped   n/a         n/a        52        n/a     n/a        signoff_104.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87
@@ -246,7 +255,9 @@ after the slew stage, and its last-fix stage at the commit before 9d02e31 was no
 takes 101a's build folder on from the global placement at 14 threads at commit 5e803ab, and lays out the
 top beside it at 7 threads on run 101a's slice views; its ECO rows are the figures before the last-fix
 stage, whose first runs stopped (the top in RSZ-3017) or ended on a slew failure (the slice), and whose
-runs at commit c6c117f (103b) were lost with the machine in their detailed routes.
+runs at commit c6c117f (103b) were lost with the machine in their detailed routes. Run 104 builds both levels again from an empty build folder at
+commit c6c117f, the slice at 8 threads up to its slew stage and at 14 threads after it, the top at 7
+threads until it was stopped in its ECO stage.
 
 Runs 73, 74, 76, 78 and 79 start from a routed database after the slew stage (run 71's top, run 62's
 slice) and run the last-fix stage alone; their hold is the stage's own figure at FF, which for the top's

@@ -215,7 +215,8 @@ $(BUILD)/%/5_vt.odb: $(BUILD)/%/5_vt.stamp
 # the extracted wires alone, without placement estimates, in up to two hold rounds (runs/top_route_13.rst).
 FIX_REPAIRS ?= design hold
 # The slice's ECO routes every net again, which moved run 102's paths by up to 57 ps of setup at SS after
-# its repair had met them on the routed wires before it, so the slice's last fixes repair setup too.
+# its repair had met them on the routed wires before it, so the slice's last fixes repair setup too (by
+# threshold voltage alone, flow/lib/eco.tcl says why).
 FIX_REPAIRS_qrl_slice ?= design setup hold
 FIX_REPAIRS_qrl_top ?= $(FIX_REPAIRS)
 FIX_SLEW_MARGIN ?= 5

@@ -1,7 +1,8 @@
 # ECO on the routed database: repair against the extracted wires, then route only the nets the repair changed.
 # ECO_FROM names the routed stage it starts from (5_route unless set) and ECO_STAGE the stage it writes
 # (5_eco unless set). ECO_REPAIRS lists the repairs, of design, setup and hold (all three unless set), and
-# ECO_SLEW_MARGIN and ECO_HOLD_MARGIN set their margins (30% and 6 ps unless set). ECO_UNBUFFER_MARGIN, where
+# ECO_SLEW_MARGIN, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN set their margins (30%, 10 ps and 6 ps unless set).
+# Setup is repaired by threshold voltage alone. ECO_UNBUFFER_MARGIN, where
 # set, takes out spare hold buffers on paths within that many ps of missing setup, and ECO_HOLD_ROUNDS (1 unless
 # set) repeats the hold repair on the extracted wires of the nets it left unchanged.
 
@@ -172,13 +173,46 @@ proc reroute_slow_kept_nets {block limit} {
   puts "eco: [dict size $nets] don't-touch nets over the slew limit to be routed again"
 }
 
-# Loads over the slew limit less the margin that repair_design left, on nets whose wire sets their slew, get a buffer halfway
-# between the driver and their centre, driving them alone. repair_design places buffers on its own Steiner
-# estimate of the wire and passes over such nets: in run 76 it counted three nets of the slice and changed
-# none, leaving six loads of _07572_ at up to 334 ps (a BUFx3 driving ten loads across state bank 3's column,
-# six of them 45 um west). A don't-touch net is opened for the insertion and both halves are don't-touch
-# again: the top's west passing-bus piece of bit 293 ran 183 um at 40.8 fF to 353 ps at its far end in runs
-# 73 and 75, where the strongest driver gave 324.9 ps.
+# Loads over the slew limit less the margin that repair_design left, on nets whose wire sets their slew, get
+# buffers of their own. repair_design places buffers on its own Steiner estimate of the wire and passes over
+# such nets: in run 76 it counted three nets of the slice and changed none, leaving six loads of _07572_ at up
+# to 334 ps (a BUFx3 driving ten loads across state bank 3's column, six of them 45 um west).
+#
+# The slow loads are grouped by distance, and a group of several loads gets its buffer at its own centre,
+# where the buffer's wires stay short. In run 104 one buffer halfway between the driver and the centre of all
+# slow loads of _07676_ sat between the two north state banks and drove loads on both sides of them: the
+# router took its new net 303 um round through the bank channel, and its far loads came to 672 ps at SS (the
+# driver's BUFx2 had reached them at 356 ps on the old net's branches). The wire that still crosses a
+# column is then the driver's, so a small driving buffer is sized up. A single far load gets its buffer
+# halfway to the driver, as a repeater on its wire. A don't-touch net is opened for the insertion and both
+# halves are don't-touch again: the top's west passing-bus piece of bit 293 ran 183 um at 40.8 fF to 353 ps
+# at its far end in runs 73 and 75, where the strongest driver gave 324.9 ps.
+proc load_groups {entries reach} {
+  set groups {}
+  foreach entry $entries {
+    lassign [center_of [[lindex $entry 0] getInst]] x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        lassign [center_of [[lindex $member 0] getInst]] mx my
+        if {abs($mx - $x) + abs($my - $y) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [lappend rest [lappend joined $entry]]
+  }
+  return $groups
+}
+
 proc buffer_slow_loads {block limit buffer} {
   set groups [dict create]
   foreach pin [get_pins -hierarchical -filter "direction == input" *] {
@@ -190,70 +224,84 @@ proc buffer_slow_loads {block limit buffer} {
   }
   set dbu [$block getDbUnitsPerMicron]
   set added 0
-  dict for {name iterms} $groups {
+  set sized 0
+  dict for {name entries} $groups {
     set net [$block findNet $name]
     set driver [[$net getFirstOutput] getInst]
     # A tie cell's net is a constant, and a net with many slow loads is a drive problem, not a wire's: on
     # the top, a TIEHI drives 256 write-mask pins of the intake's register files.
-    if {[string match TIE* [[$driver getMaster] getName]] || [llength $iterms] > 16} {
-      puts "eco: $name left as it is, [llength $iterms] slow loads driven by [[$driver getMaster] getName]"
+    if {[string match TIE* [[$driver getMaster] getName]] || [llength $entries] > 16} {
+      puts "eco: $name left as it is, [llength $entries] slow loads driven by [[$driver getMaster] getName]"
       continue
     }
     lassign [center_of $driver] dx dy
-    set sx 0
-    set sy 0
-    set pins {}
-    foreach entry $iterms {
-      lassign $entry iterm pin
-      lassign [center_of [$iterm getInst]] x y
-      incr sx $x
-      incr sy $y
-      lappend pins $pin
-    }
-    set n [llength $iterms]
-    set x [expr {($dx + $sx / $n) / 2}]
-    set y [expr {($dy + $sy / $n) / 2}]
     set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
     set target [get_nets -quiet $name]
     if {$target eq ""} {
       error "eco: no net $name in the timer"
     }
-    set loads_net [[[lindex $iterms 0 0] getNet] getName]
-    # A don't-touch load, such as a passing-bus pin buffer, is opened for the insertion as well: the
-    # resizer refuses to buffer ahead of it (RSZ-3017 on the top's pass_out_buffer_514 in run 103).
-    set kept_loads {}
-    foreach entry $iterms {
-      set load [[lindex $entry 0] getInst]
-      if {[$load isDoNotTouch]} {
-        $load setDoNotTouch 0
-        lappend kept_loads $load
+    foreach iterms [load_groups $entries [expr {15 * $dbu}]] {
+      set sx 0
+      set sy 0
+      set pins {}
+      foreach entry $iterms {
+        lassign $entry iterm pin
+        lassign [center_of [$iterm getInst]] x y
+        incr sx $x
+        incr sy $y
+        lappend pins $pin
       }
+      set n [llength $iterms]
+      set x [expr {$sx / $n}]
+      set y [expr {$sy / $n}]
+      if {$n == 1} {
+        set x [expr {($dx + $x) / 2}]
+        set y [expr {($dy + $y) / 2}]
+      }
+      $net setDoNotTouch 0
+      set loads_net [[[lindex $iterms 0 0] getNet] getName]
+      # A don't-touch load, such as a passing-bus pin buffer, is opened for the insertion as well: the
+      # resizer refuses to buffer ahead of it (RSZ-3017 on the top's pass_out_buffer_514 in run 103).
+      set kept_loads {}
+      foreach entry $iterms {
+        set load [[lindex $entry 0] getInst]
+        if {[$load isDoNotTouch]} {
+          $load setDoNotTouch 0
+          lappend kept_loads $load
+        }
+      }
+      insert_buffer -buffer_cell $buffer -net $target -load_pins $pins -buffer_name slew_buffer_$added
+      foreach load $kept_loads {
+        $load setDoNotTouch 1
+      }
+      set new_net [[lindex $iterms 0 0] getNet]
+      set inst NULL
+      if {$new_net ne "NULL" && [$new_net getName] ne $loads_net && [$new_net getFirstOutput] ne "NULL"} {
+        set inst [[$new_net getFirstOutput] getInst]
+      }
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $buffer} {
+        error "eco: no buffer inserted on $name"
+      }
+      puts "eco: [$inst getName] inserted on $name"
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      if {$kept} {
+        $net setDoNotTouch 1
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
+      }
+      puts [format "eco: %s gets a buffer at (%.1f, %.1f) um for %d loads over the slew limit" $name \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $n]
+      incr added
     }
-    insert_buffer -buffer_cell $buffer -net $target -load_pins $pins -buffer_name slew_buffer_$added
-    foreach load $kept_loads {
-      $load setDoNotTouch 1
+
+    set master [[$driver getMaster] getName]
+    if {![$driver isDoNotTouch] && [regsub {^BUFx[234]f?_} $master {BUFx6f_} stronger]} {
+      $driver swapMaster [[ord::get_db] findMaster $stronger]
+      puts "eco: [$driver getName] on $name from $master to $stronger"
+      incr sized
     }
-    set new_net [[lindex $iterms 0 0] getNet]
-    set inst NULL
-    if {$new_net ne "NULL" && [$new_net getName] ne $loads_net && [$new_net getFirstOutput] ne "NULL"} {
-      set inst [[$new_net getFirstOutput] getInst]
-    }
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $buffer} {
-      error "eco: no buffer inserted on $name"
-    }
-    puts "eco: [$inst getName] inserted on $name"
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    if {$kept} {
-      $net setDoNotTouch 1
-      [[$inst findITerm Y] getNet] setDoNotTouch 1
-    }
-    puts [format "eco: %s gets a buffer at (%.1f, %.1f) um for %d loads over the slew limit" $name \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $n]
-    incr added
   }
-  puts "eco: $added buffers for loads over the slew limit"
+  puts "eco: $added buffers for loads over the slew limit, $sized drivers sized up"
 }
 
 # Hold buffers on a path that comes within the margin of missing setup come out where the hold slack through
@@ -391,6 +439,47 @@ proc keep_pass_piece_wires {block masters} {
   puts "eco: $pieces passing-bus pieces keep their wire, with the new delay cells ahead of their pin buffers"
 }
 
+# Cells that changed only their threshold-voltage flavor are taken as unchanged, with their nets, so that
+# those nets keep their wires and the cells stay in place.
+proc flavor_free {text} {
+  regsub -all {_ASAP7_75t_SL\M} $text {_ASAP7_75t_L}
+}
+
+proc keep_flavor_swaps {block before_name masters_name} {
+  upvar $before_name before $masters_name masters
+  set nets [dict create]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] eq $master ||
+        [flavor_free [dict get $masters $name]] ne [flavor_free $master]} continue
+    dict set masters $name $master
+    incr swapped
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set kept 0
+  dict for {name net} $nets {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    set pins [lsort $pins]
+    if {[dict exists $before $name] && [flavor_free [dict get $before $name]] eq [flavor_free $pins]} {
+      dict set before $name $pins
+      incr kept
+    }
+  }
+  puts "eco: $swapped cells took a faster flavor, $kept of their nets keep their wires"
+}
+
 # Extracted parasitics again on every net that the repairs left as it was, with placement estimates on the
 # others where the session estimates. The resizer drops the parasitics of each net that it tries a buffer on
 # and leaves them changed when it takes the buffer back.
@@ -431,6 +520,13 @@ if {$design eq "qrl_slice"} {
   puts "eco: [llength $gap_nets] nets routed into a register file pin gap"
 }
 
+# Cell choice for the repairs: SLVT beside LVT. Registers and clock gates keep their cells. A resized flop
+# takes its clock, scan-enable and scan-in nets with it, and those nets then come back from the global router
+# without their rule.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [lsearch -all -inline -not $dont_use *_SL]
+set_dont_use [get_lib_cells {DFF* SDF* ASYNC_DFF* DHL* DLL* ICG*}]
+
 # Repair, with the routes held open for the changed nets
 set before [net_signatures $block]
 set masters [dict create]
@@ -444,6 +540,18 @@ if {"design" in $repairs} {
 }
 global_route -start_incremental
 
+# Setup repair by threshold voltage alone, on the extracted wires. A cell's SLVT flavor has its LVT
+# footprint and pins, so its nets keep their wires and their timing here is the routed one. In run 104 the
+# repair's other moves were timed on placement estimates of the nets they touched: it reported +14.4 ps at
+# SS, and after the route the same path missed by 44.5 ps. The repair runs after the incremental route has
+# started, since a swap with the router's callback but no routes made it crash in GlobalRouter::addDirtyNet.
+if {"setup" in $repairs} {
+  repair_timing -setup -sequence vt_swap -phases LEGACY -setup_margin [env_or ECO_SETUP_MARGIN 10] \
+    -max_iterations $::env(SETUP_ITERATIONS) -verbose
+  keep_flavor_swaps $block before masters
+  report_corner_slack
+}
+
 # New nets are timed on placement estimates, with the extracted wires read again over every other net, unless
 # ECO_ESTIMATE is 0. The resizer then works on the estimates alone: on the top they timed the slices' output
 # nets slower than extracted, so that hold repair counted 399 failing endpoints fixed with 24 buffers, where
@@ -455,12 +563,6 @@ if {$estimate} {
 foreach scene $corners {
   read_spef -corner $scene $build/${stage}_routed.spef
 }
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use [lsearch -all -inline -not $dont_use *_SL]
-
-# Registers and clock gates keep their cells. A resized flop takes its clock, scan-enable and scan-in
-# nets with it, and those nets then come back from the global router without their rule.
-set_dont_use [get_lib_cells {DFF* SDF* ASYNC_DFF* DHL* DLL* ICG*}]
 
 # repair_design picks its nets from the extracted slews but places buffers on its own Steiner estimate of
 # the wire. Nets that detour round the SRAM columns carry far more wire than that estimate (33.8 fF
@@ -474,9 +576,6 @@ if {[env_or ECO_UNBUFFER_MARGIN ""] ne ""} {
 if {"design" in $repairs} {
   repair_design -slew_margin [env_or ECO_SLEW_MARGIN 30]
   buffer_slow_loads $block [expr {320.0 * (1.0 - [env_or ECO_SLEW_MARGIN 30] / 100.0)}] BUFx6f_ASAP7_75t_SL
-}
-if {"setup" in $repairs} {
-  repair_timing -setup -phases LEGACY -max_iterations $::env(SETUP_ITERATIONS) -verbose
 }
 if {"hold" in $repairs} {
   set rounds [env_or ECO_HOLD_ROUNDS 1]
@@ -542,6 +641,30 @@ foreach net [$block getNets] {
   puts "eco: [$driver getName] on $name to $flavor"
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $build/$stage.congestion.rpt
+
+# Guides of the nets to be routed, against their pins' box, to judge the route before it starts
+set detours {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] < 2} continue
+  set guided 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr guided [expr {max([$box dx], [$box dy])}]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [center_of [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+    [tcl::mathfunc::min {*}$ys]}]
+  lappend detours [list [$net getName] [expr {$guided / 1000.0}] [expr {$span / 1000.0}]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $detours] 0 9] {
+  puts [format "eco: guides of %s %.1f um over a pin box of %.1f um" {*}$entry]
+}
 
 # Kept nets that touch one of their own pins on a gcell edge are routed again as well. In its first pass
 # the router takes every point where a kept wire ends on a pin as a connection in the worker on each side

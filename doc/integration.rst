@@ -276,26 +276,24 @@ SRAM power, fakeram_256x64        4 mW each, 16 in the block                    
 SRAM power, fakeram7_256x32       2.5 mW each, 4 in the block                      estimate
 SRAM power, fakeregfile_128x64    3.5 mW each, 20 in the block                     estimate
 SRAM power in all                 144 mW                                           estimate
-block power on the workload, TT   186.7 mW                                         run 93, estimate
-slice power on the workload, TT   39.0 mW                                          run 93, estimate
-slice drop, VDD and VSS           0.51% and 0.65%, within its share                run 93, estimate
-top drop, VDD and VSS             2.03% and 2.10%, within its share                run 93, estimate
-slice and top drop summed         2.54% on VDD and 2.75% on VSS, against 3%        run 93, estimate
+block power on the workload, TT   212.8 mW                                         run 105, estimate
+slice power on the workload, TT   45.5 mW                                          run 105, estimate
+slice drop, VDD and VSS           0.60% and 0.64%, within its share                run 105, estimate
+top drop, VDD and VSS             2.47% and 2.55%, **over its share**              run 105, estimate
+slice and top drop summed         3.07% on VDD and 3.19% on VSS, **over 3%**       run 105, estimate
 ================================  ===============================================  ============
 
 For IR analysis at chip level the SRAMs are taken at the powers above and the
-logic at the power of the testbench's workload. The block figure of run 62b
-counts each slice at its own run's figure. On run 46 the slice's drop peaked
-at 0.823% at the clock buffer of the north-west state bank, because the regular
-M5 strap there fell inside the bank's halo and the rows beside the bank's pins
-were fed from one end. The slice now has one more M5 strap pair just beyond the
-halo on each state-bank column's pin side, two pairs in all, which brings its
-drop to 0.65% on its worse rail, VSS (runs 48, 53 and 62), with no overflow in
-its global route. The top's 2.10% on VSS comes from the whole sign-off run of
-run 93, on the slice abstract and the SRAM powers above, so it is an estimate
-as well. Its M8 and M9 mesh has a pitch of 10.8 um. At 21.6 um the drop at the
-slices' supply pins was 2.94% (run 61). The two levels add to 2.54% on VDD and
-2.75% on VSS against the 3% allowed (run 93).
+logic at the power of the testbench's workload, and the block figure counts
+each slice at its own run's figure. The slice has one more M5 strap pair just
+beyond the halo on each state-bank column's pin side, two pairs in all, and its
+drop peaks at 0.64% on VSS at a north state bank's clock buffer
+(``clkbuf_macro_5``, run 105). The top's drop peaks at 2.55% on VSS over ``u_slice3``,
+over the top's 2.2% share, and the two levels add to 3.07% on
+VDD and 3.19% on VSS against the 3% allowed (run 105). Both are estimates, on
+the slice abstract and the SRAM powers above. The top's M8 and M9 mesh has a
+pitch of 10.8 um, and its grid has not yet been repaired for these figures, so
+the block is not signed off.
 
 Views
 -----
@@ -351,8 +349,8 @@ layout of the current RTL          not finished; every layout figure here is of 
                                    before the repairs. Run 101a's slice routed with no
                                    marker, and its sign-off found a scan reorder fault
                                    (mended); the top is not laid out on the current RTL
-static drop with the SRAM powers   slice 0.634% on its worse rail, within its 0.8% share;      104
-of the specification               top and summed drop not yet run on the current RTL
+static drop with the SRAM powers   slice 0.635% on its worse rail, within its 0.8% share;      105
+of the specification               top 2.553% over its 2.2% share, summed 3.19% over 3%
 =================================  ==========================================================  ========
 
 Every physical and timing item of the slice passes in its whole sign-off run

@@ -856,22 +856,18 @@ counted at the 4.80 mW of its two clock pins. A slice holds
 four pool SRAMs, one wheel SRAM and four register files, so 4 x 4 + 2.5 +
 4 x 3.5 = 32.5 mW, and the top's four register files add 14 mW, so
 4 x 32.5 + 14 = 144 mW in all. Logic power comes
-from the workload run of the testbench at TT. On the earlier RTL the whole
-sign-off runs put the slice at 39.1 mW (run 37) and the block at 186.6 mW, each
-slice counted at its own run's figure (run 38), both estimates.
+from the workload run of the testbench at TT. The whole sign-off runs put the slice at 45.5 mW and
+the block at 212.8 mW, each slice counted at its own run's figure (run 105),
+both estimates.
 
 The 3% drop allowed on each rail is shared out as 0.8% in the slice and 2.2% in
 the top, since the two add. At the 0.70 V of TT that is 5.6 mV in the slice and
-15.4 mV in the top, 21 mV in all. The routed slice of run 46 had 0.823%
-(5.76 mV) on VDD at ``clkbuf_macro_5``, over its share, because the regular
-strap beside that state bank fell inside its halo and the rows beside the
-bank's pins were fed from one end. With the strap pairs below, the slices of
-runs 62 and 81 have 0.65% on VSS, their worse rail, and 0.48% on VDD. The tops
-of runs 62 and 84 have 2.03% on VDD and 2.10% on VSS in their whole sign-off
-runs, an estimate since it rests on the slice abstract and the SRAM powers
-above, and the two add to 2.51% on VDD and 2.75% on VSS against the 3%. With the M8 and M9 mesh at
-21.6 um the top had 2.73% and 2.94% (run 61), with the largest currents in M8
-beside the M9 vias.
+15.4 mV in the top, 21 mV in all. With the strap
+pairs below, the slice has 0.64% on VSS, its worse rail, and 0.60% on VDD (run
+105). The top has 2.47% on VDD and 2.55% on VSS (run 105), over its share, and
+the two add to 3.07% on VDD and 3.19% on VSS against the 3%. Both are estimates,
+since they rest on the slice abstract and the SRAM powers above. The top's grid
+is not yet repaired for them, so the block does not meet the limit.
 
 The slice has M1 and M2 rails and M5 straps at 5.4 um over its cells and SRAMs
 (whose supply pins are on M4), with its supply pins on the M5 straps. One more

@@ -227,6 +227,9 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 104    qrl_top    5_1_grt         -28.0     -294        -15.1      44        n/a     n/a        signoff_104.rst
 104    qrl_top    5_route         n/a       n/a         n/a        44        0       n/a        signoff_104.rst
 104    qrl_top    5_eco           stopped   n/a         n/a        52        n/a     n/a        signoff_104.rst
+105    qrl_slice  5_fix           +11.3     0           +2.8       n/a       4       9,251      signoff_105.rst
+105    qrl_top    5_eco           n/a       n/a         n/a        52        0       74,801     signoff_105.rst
+105    qrl_top    5_fix           -11.6     -22         +2.3       n/a       0       74,898     signoff_105.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87
@@ -257,7 +260,8 @@ top beside it at 7 threads on run 101a's slice views; its ECO rows are the figur
 stage, whose first runs stopped (the top in RSZ-3017) or ended on a slew failure (the slice), and whose
 runs at commit c6c117f (103b) were lost with the machine in their detailed routes. Run 104 builds both levels again from an empty build folder at
 commit c6c117f, the slice at 8 threads up to its slew stage and at 14 threads after it, the top at 7
-threads until it was stopped in its ECO stage.
+threads until it was stopped in its ECO stage. Run 105 takes run 104's folders on at commit 21e971d, the
+slice from its slew stage and the top from its detailed route, both at 7 threads.
 
 Runs 73, 74, 76, 78 and 79 start from a routed database after the slew stage (run 71's top, run 62's
 slice) and run the last-fix stage alone; their hold is the stage's own figure at FF, which for the top's

@@ -82,7 +82,9 @@ Its whole ``signoff`` run, on run 105's slice views, ended::
 * ir: 2.468% on VDD and 2.553% on VSS (17.9 mV) at ``u_slice3`` (283.9, 56.4 um), over the top's 2.2%
   share. The block's power is 212.8 mW (run 93: 186.7 mW), of which 201.7 mW is in macros, now that each
   SRAM counts at no less than the specification's estimate.
-* slack: setup missed by 11.6 ps at SS on 4 of 8,601 endpoints, from ``u_tenant.refill_floor[32]``.
+* slack: setup missed by 11.6 ps at SS on 4 of 8,601 endpoints, from ``u_tenant.refill_floor[32]``
+  through the tenant stage's refill. Most cells of the worst path are SLVT already, so the slice's
+  threshold-voltage repair would gain little on it.
 * electrical: only the ``qrl_top:electrical`` row of ``signoff/pending`` had nothing under it, since no pin
   is over the slew limit. The row is removed.
 * record: power, synthesized cells (17,270 against 16,745) and wire length against ``signoff.csv``.

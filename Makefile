@@ -209,16 +209,14 @@ $(BUILD)/%/5_vt.odb: $(BUILD)/%/5_vt.stamp
 	$(STAGE_ENV) $(OPENROAD) flow/lib/eco_vt.tcl 2>&1 | tee $(BUILD)/$*/5_vt.log
 
 # Last fixes on the routed database after the slew stage, by the shared ECO script that keeps every unchanged
-# wire and routes only the nets it changed: hold at every corner and slew, with small margins. The top's ECO
-# routes every net again, which moves the paths that its repair had met.
+# wire and routes only the nets it changed: setup, hold at every corner and slew, with small margins.
 # On the top it first takes spare hold buffers off the paths within 20 ps of missing setup, and repairs on
 # the extracted wires alone, without placement estimates, in up to two hold rounds (runs/top_route_13.rst).
-FIX_REPAIRS ?= design hold
-# The slice's ECO routes every net again, which moved run 102's paths by up to 57 ps of setup at SS after
-# its repair had met them on the routed wires before it, so the slice's last fixes repair setup too (by
-# threshold voltage alone, flow/lib/eco.tcl says why).
+# Both levels' ECO stages route every net again, which moved run 102's slice paths by up to 57 ps of setup
+# at SS after its repair had met them on the routed wires before it, and left run 105's top 10.4 ps short at
+# SS. So the last fixes repair setup too, by threshold voltage alone (flow/lib/eco.tcl says why).
 FIX_REPAIRS_qrl_slice ?= design setup hold
-FIX_REPAIRS_qrl_top ?= $(FIX_REPAIRS)
+FIX_REPAIRS_qrl_top ?= design setup hold
 FIX_SLEW_MARGIN ?= 5
 FIX_HOLD_MARGIN ?= 4
 FIX_UNBUFFER_MARGIN_qrl_top := 20

@@ -49,11 +49,12 @@ foreach scene $corners {
   read_spef -corner $scene $build/${stage}_routed.spef
 }
 
-# A level with budgets for its blocks (the top) reads its constraints again over the extracted wires, since
-# the port budgets' reference register is chosen when they are read, and then sets the blocks' budgets for
-# repair.
+# The constraints are read again over the extracted wires, since the port budgets' reference register is
+# chosen when they are read. Chosen on the unextracted database, the slice's reference stood a few ps off
+# the routed mean, and run 105's hold repair met arr_data[53] to head_data[53] by 2.8 ps at FF where sign-off
+# found -0.2 ps. A level with budgets for its blocks (the top) then sets them for repair.
+read_sdc constraints/${design}_func.sdc
 if {[file exists flow/$design/budgets.tcl]} {
-  read_sdc constraints/${design}_func.sdc
   source flow/$design/budgets.tcl
 }
 

@@ -264,6 +264,43 @@ for {set index 0} {$index < 12} {incr index} {
 puts [format "slice taps: %d delay buffers before the %s, slices at %.1f ps against %.1f (mean %.1f)" \
   $kept $side $slice_arrival [expr {$mean - $insertion}] $mean]
 
+# Slice tap trim
+# A whole delay buffer is a coarse step, and repair moves the top's mean afterwards. In run 106 one BUFx4
+# took the slices from 21.2 ps early to 11.6 ps late, and after repair they stood 17 ps late. The slices'
+# registers are most of the flat design's registers, so the top's port registers then sit that much
+# earlier against the flat mean than against the top's own. The delay buffers, and then the slice buffers,
+# each take the size that brings the slices nearest the top's mean.
+set tap_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc trim_slice_taps {block pass} {
+  foreach pattern {clkbuf_delay_* {clkbuf_slice_[0-9]*}} {
+    set members {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+      }
+    }
+    if {![llength $members]} continue
+    set best ""
+    foreach size $::tap_sizes {
+      set master [[ord::get_db] findMaster $size]
+      foreach inst $members {
+        $inst swapMaster $master
+      }
+      lassign [clock_offset $::slice_pins $::insertion] mean slice_arrival offset
+      if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+        set best [list $master $offset]
+      }
+    }
+    foreach inst $members {
+      $inst swapMaster [lindex $best 0]
+    }
+    puts [format "slice taps, pass %d: %d buffers %s to %s, slices %.1f ps from the top's mean" \
+      $pass [llength $members] $pattern [[lindex $best 0] getName] [expr {-[lindex $best 1]}]]
+  }
+}
+
 # Port registers
 # Port budgets count from the registers' mean arrival, so every port register must sit within the 56 ps
 # window around it. CTS balances each clock gate's subtree on its own, and in run 54 the intake's 64
@@ -519,6 +556,64 @@ proc align_port_registers {block pass} {
       $pass [llength $members] $leaf_name [$buffer getName] $levels [expr {$earliest - $mean}] [expr {$latest - $mean}]]
   }
 
+  # Early leaves
+  # A gate's group can sit near the mean while one of its leaves comes early: run 106's pass_mid_data[0]
+  # came 42.1 ps before the mean after the tree, and the routed wires and the slices' offset add to that in
+  # the flat run. Such a leaf gets a delay buffer in front of it, kept only where its earliest register
+  # gains and its latest stays inside the target.
+  set mean [register_mean]
+  set early_leaves {}
+  dict for {name inst} $registers {
+    if {[clock_arrival $inst] < $mean - 1.5 * $port_skew_target} {
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] &&
+          [$driver getInst] ni $early_leaves} {
+        lappend early_leaves [$driver getInst]
+      }
+    }
+  }
+  set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  foreach leaf $early_leaves {
+    set sinks {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $::clock_pins [[$iterm getInst] getName]]} {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    if {![llength $sinks]} continue
+    set before [expr {[tcl::mathfunc::min {*}[lmap inst $sinks {clock_arrival $inst}]] - $mean}]
+
+    set input [$leaf findITerm A]
+    set source_net [$input getNet]
+    set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_leaf_delay_*]]
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_leaf_delay_${pass}_$index]
+    set net [odb::dbNet_create $block clknet_leaf_delay_${pass}_$index]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $net
+    lassign [center_of $leaf] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    set next_mean [register_mean]
+    set earliest [expr {[tcl::mathfunc::min {*}[lmap inst $sinks {clock_arrival $inst}]] - $next_mean}]
+    set latest [expr {[tcl::mathfunc::max {*}[lmap inst $sinks {clock_arrival $inst}]] - $next_mean}]
+    if {$earliest <= $before || $latest > $port_skew_target} {
+      $input disconnect
+      $input connect $source_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      puts [format "port registers, pass %d: leaf %s left early at %.1f ps" $pass [$leaf getName] $before]
+    } else {
+      set mean $next_mean
+      puts [format "port registers, pass %d: leaf %s delayed, its registers %.1f to %.1f ps from the mean (was %.1f)" \
+        $pass [$leaf getName] $earliest $latest $before]
+    }
+  }
+  legalize_tree $block
+
   set mean [register_mean]
   set outside 0
   set worst 0.0
@@ -532,6 +627,9 @@ proc align_port_registers {block pass} {
     }
   }
   puts [format "port registers, pass %d: %d more than 40 ps from the mean, worst %.1f ps" $pass $outside $worst]
+
+  trim_slice_taps $block $pass
+  legalize_tree $block
 }
 
 align_port_registers $block 1

@@ -426,6 +426,21 @@ proc delay_gate {block gate group pass} {
   return [list $added $offset]
 }
 
+# Registers clocked through a buffer, down through the buffers below it
+proc registers_below {buffer} {
+  set found {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $::clock_pins [$inst getName]]} {
+      lappend found $inst
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[registers_below $inst]
+    }
+  }
+  return $found
+}
+
 proc align_port_registers {block pass} {
   global port_skew_target
 
@@ -560,7 +575,9 @@ proc align_port_registers {block pass} {
   # A gate's group can sit near the mean while one of its leaves comes early: run 106's pass_mid_data[0]
   # came 42.1 ps before the mean after the tree, and the routed wires and the slices' offset add to that in
   # the flat run. Such a leaf gets a delay buffer in front of it, kept only where its earliest register
-  # gains and its latest stays inside the target.
+  # gains and the latest register below it stays inside the target. The west station's leaves are taken
+  # too: the hold that this costs pass_in_data is repaired ahead of the pin buffers, where the pieces keep
+  # their wires (flow/lib/eco.tcl).
   set mean [register_mean]
   set early_leaves {}
   dict for {name inst} $registers {
@@ -574,12 +591,7 @@ proc align_port_registers {block pass} {
   }
   set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   foreach leaf $early_leaves {
-    set sinks {}
-    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [dict exists $::clock_pins [[$iterm getInst] getName]]} {
-        lappend sinks [$iterm getInst]
-      }
-    }
+    set sinks [registers_below $leaf]
     if {![llength $sinks]} continue
     set before [expr {[tcl::mathfunc::min {*}[lmap inst $sinks {clock_arrival $inst}]] - $mean}]
 

@@ -429,7 +429,11 @@ proc delay_gate {block gate group pass} {
 # Registers clocked through a buffer, down through the buffers below it
 proc registers_below {buffer} {
   set found {}
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+  set net [[$buffer findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[dict exists $::clock_pins [$inst getName]]} {
@@ -575,7 +579,7 @@ proc align_port_registers {block pass} {
   # A gate's group can sit near the mean while one of its leaves comes early: run 106's pass_mid_data[0]
   # came 42.1 ps before the mean after the tree, and the routed wires and the slices' offset add to that in
   # the flat run. Such a leaf gets a delay buffer in front of it, kept only where its earliest register
-  # gains and the latest register below it stays inside the target. The west station's leaves are taken
+  # gains and the latest register below it stays within twice the target. The west station's leaves are taken
   # too: the hold that this costs pass_in_data is repaired ahead of the pin buffers, where the pieces keep
   # their wires (flow/lib/eco.tcl).
   set mean [register_mean]
@@ -597,6 +601,7 @@ proc align_port_registers {block pass} {
 
     set input [$leaf findITerm A]
     set source_net [$input getNet]
+    if {$source_net eq "NULL"} continue
     set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_leaf_delay_*]]
     set buffer [odb::dbInst_create $block $leaf_master clkbuf_leaf_delay_${pass}_$index]
     set net [odb::dbNet_create $block clknet_leaf_delay_${pass}_$index]
@@ -612,7 +617,7 @@ proc align_port_registers {block pass} {
     set next_mean [register_mean]
     set earliest [expr {[tcl::mathfunc::min {*}[lmap inst $sinks {clock_arrival $inst}]] - $next_mean}]
     set latest [expr {[tcl::mathfunc::max {*}[lmap inst $sinks {clock_arrival $inst}]] - $next_mean}]
-    if {$earliest <= $before || $latest > $port_skew_target} {
+    if {$earliest <= $before || $latest > 2 * $port_skew_target} {
       $input disconnect
       $input connect $source_net
       odb::dbInst_destroy $buffer

@@ -645,8 +645,10 @@ proc align_port_registers {block pass} {
   }
   puts [format "port registers, pass %d: %d more than 40 ps from the mean, worst %.1f ps" $pass $outside $worst]
 
+  # The swaps leave the estimate stale, and the repair that follows pass 2 stops on it (EST-0104).
   trim_slice_taps $block $pass
   legalize_tree $block
+  estimate_parasitics -placement
 }
 
 align_port_registers $block 1

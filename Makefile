@@ -234,11 +234,23 @@ $(BUILD)/%/5_fix.odb: $(BUILD)/%/5_fix.stamp
 	  ECO_HOLD_MARGIN=$(FIX_HOLD_MARGIN) ECO_UNBUFFER_MARGIN=$(FIX_UNBUFFER_MARGIN_$*) ECO_ESTIMATE=$(FIX_ESTIMATE_$*) ECO_HOLD_ROUNDS=$(FIX_HOLD_ROUNDS_$*) \
 	  $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(BUILD)/$*/5_fix.log
 
-# Fill, final database, netlist, parasitics, SDC and abstract, from the last routed stage: on both levels the
-# last fixes after the ECO and slew stage. The slice's last-fix route had left a short to VSS in a register
+# A second round of the last fixes, on slew alone, for a load that the first round's own buffers leave over
+# the limit. Run 106's slice kept one, slew_buffer_102340/A at 407 ps, at the end of its driver's net across
+# the north-west state bank, and a single slow load gets a repeater halfway to its driver.
+$(BUILD)/%/5_fix2.stamp: $(BUILD)/%/5_fix.odb FORCE
+	@$(STAMP) $@ $< flow/lib/eco.tcl flow/lib/extract.tcl scripts/spef_drop_nets.py scripts/port_budgets.py \
+	  signoff/qrl_slice.limits.toml signoff/qrl_slice.budgets.toml $(TIMED_INPUTS) \
+	  -s "design $(FIX_SLEW_MARGIN) $(FIX_ESTIMATE_$*)"
+
+$(BUILD)/%/5_fix2.odb: $(BUILD)/%/5_fix2.stamp
+	$(STAGE_ENV) SLICE_BUDGETS=arcs ECO_FROM=5_fix ECO_STAGE=5_fix2 ECO_REPAIRS=design ECO_SLEW_MARGIN=$(FIX_SLEW_MARGIN) \
+	  ECO_ESTIMATE=$(FIX_ESTIMATE_$*) $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(BUILD)/$*/5_fix2.log
+
+# Fill, final database, netlist, parasitics, SDC and abstract, from the last routed stage: the top's last fixes
+# after the ECO and slew stage, and the slice's second round after them. The slice's last-fix route had left a short to VSS in a register
 # file's pin gap (run 76) until M5 was closed over the gaps (run 81, runs/slice_route_14.rst).
 # ROUTED_<level>=5_route finishes the routed database as it is.
-ROUTED_qrl_slice ?= 5_fix
+ROUTED_qrl_slice ?= 5_fix2
 ROUTED_qrl_top ?= 5_fix
 
 $(BUILD)/%/6_final.stamp: FORCE

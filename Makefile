@@ -246,11 +246,19 @@ $(BUILD)/%/5_fix2.odb: $(BUILD)/%/5_fix2.stamp
 	$(STAGE_ENV) SLICE_BUDGETS=arcs ECO_FROM=5_fix ECO_STAGE=5_fix2 ECO_REPAIRS=design ECO_SLEW_MARGIN=$(FIX_SLEW_MARGIN) \
 	  ECO_ESTIMATE=$(FIX_ESTIMATE_$*) $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(BUILD)/$*/5_fix2.log
 
+# Markers that the last round's route leaves: their nets are routed again with every other wire kept. Run
+# 106's second round left net331 against state bank 1's corner and a VSS bar on M3 and M4 at (80.7, 69.7 um).
+$(BUILD)/%/5_fix3.stamp: $(BUILD)/%/5_fix2.odb FORCE
+	@$(STAMP) $@ $< flow/lib/eco_markers.tcl flow/lib/route_edges.tcl $(LIB_SCRIPTS) $(call LEVEL_FILES,$*)
+
+$(BUILD)/%/5_fix3.odb: $(BUILD)/%/5_fix3.stamp
+	$(STAGE_ENV) ECO_FROM=5_fix2 ECO_STAGE=5_fix3 $(OPENROAD) flow/lib/eco_markers.tcl 2>&1 | tee $(BUILD)/$*/5_fix3.log
+
 # Fill, final database, netlist, parasitics, SDC and abstract, from the last routed stage: the top's last fixes
-# after the ECO and slew stage, and the slice's second round after them. The slice's last-fix route had left a short to VSS in a register
+# after the ECO and slew stage, and the slice's second round and marker round after them. The slice's last-fix route had left a short to VSS in a register
 # file's pin gap (run 76) until M5 was closed over the gaps (run 81, runs/slice_route_14.rst).
 # ROUTED_<level>=5_route finishes the routed database as it is.
-ROUTED_qrl_slice ?= 5_fix2
+ROUTED_qrl_slice ?= 5_fix3
 ROUTED_qrl_top ?= 5_fix
 
 $(BUILD)/%/6_final.stamp: FORCE

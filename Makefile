@@ -255,8 +255,9 @@ $(BUILD)/%/5_fix3.odb: $(BUILD)/%/5_fix3.stamp
 	$(STAGE_ENV) ECO_FROM=5_fix2 ECO_STAGE=5_fix3 $(OPENROAD) flow/lib/eco_markers.tcl 2>&1 | tee $(BUILD)/$*/5_fix3.log
 
 # Fill, final database, netlist, parasitics, SDC and abstract, from the last routed stage: the top's last fixes
-# after the ECO and slew stage, and the slice's second round and marker round after them. The slice's last-fix route had left a short to VSS in a register
-# file's pin gap (run 76) until M5 was closed over the gaps (run 81, runs/slice_route_14.rst).
+# after the ECO and slew stage, and the slice's second round and marker round after them. The slice's
+# last-fix route had left a short to VSS in a register file's pin gap (run 76) until M5 was closed over the
+# gaps (run 81, runs/slice_route_14.rst).
 # ROUTED_<level>=5_route finishes the routed database as it is.
 ROUTED_qrl_slice ?= 5_fix3
 ROUTED_qrl_top ?= 5_fix

@@ -328,9 +328,9 @@ Open items
 ----------
 
 The items below are open in the sign-off configuration, or in the run records
-where the configuration has no row for them yet. They come from run 93,
-``make signoff`` from an empty build folder at commit 87c2ff8, which built the
-top once since the rebuilt slice's views were the committed ones.
+where the configuration has no row for them yet. The last finished layout is
+release 1.2's (run 93, ``make signoff`` at commit 87c2ff8), whose RTL predates
+the repairs of ``runs/rtl_repairs_1.rst``.
 
 =================================  ==========================================================  ========
 item                               state                                                       run
@@ -339,22 +339,18 @@ debt recovery                      the recovering QP's list does not drain while
                                    in the bench and in gate-level simulation
 design review case R3              not reached by any input                                    bench
 coverage and mutants               cannot run while the debt check fails                       bench
-levels                             the top's sign-off does not take the slice's OPEN verdict   93
-                                   (the debt items above) as a pass
-top slew                           6 pins over 320 ps, up to 557.3 ps, at the far ends of      93
-                                   passing-bus pieces routed again by the last-fix stage
-ECO keeping the routed wires       the last-fix stage keeps them on both levels; the ECO       87, 88
-                                   stages before it route every net again
-layout of the current RTL          not finished; every layout figure here is of the RTL        96 to 102
-                                   before the repairs. Run 101a's slice routed with no
-                                   marker, and its sign-off found a scan reorder fault
-                                   (mended); the top is not laid out on the current RTL
+levels                             the top's sign-off takes no slice verdict but PASS, and     105
+                                   the slice's stays OPEN on the debt items above
+layout of the current RTL          the slice of run 106 passes every layout and timing check;  106
+                                   the top was stopped in its detailed route
 static drop with the SRAM powers   slice 0.635% on its worse rail, within its 0.8% share;      105
 of the specification               top 2.553% over its 2.2% share, summed 3.19% over 3%
+ECO keeping the routed wires       the last-fix stages keep them on both levels; the ECO       87, 88
+                                   stages before them route every net again
 =================================  ==========================================================  ========
 
-Every physical and timing item of the slice passes in its whole sign-off run
-(run 93). On the top everything else passes, with setup met by 3.7 ps at SS and
+In release 1.2 every physical and timing item of the slice passes in its whole
+sign-off run (run 93). On the top everything else passes, with setup met by 3.7 ps at SS and
 hold by 4.2 ps at FF, and the flat run passes at SS and FF (run 93,
 ``runs/top_route_13.rst``). The last-fix stage now keeps the passing-bus pieces'
 wires, and run 95 took run 93's routed top through it with no pin over the slew
@@ -379,9 +375,13 @@ and have hold slack to spare, and it repairs without the placement estimate,
 which had hidden most of the hold misses from the resizer, in up to two rounds
 (``runs/top_route_13.rst``). The slice goes
 through the same stage since run 81, with M5 closed over the register files'
-pin gaps (``runs/slice_route_14.rst``). Loads over the slew limit that design
-repair leaves get a buffer halfway between their driver and their centre, on
-don't-touch nets too, such as the passing bus's pieces (run 84). Up to that stage the
+pin gaps (``runs/slice_route_14.rst``). The last-fix stage sets its port budgets
+on the extracted wires, repairs setup by threshold voltage alone on both levels,
+and on the slice is followed by a second round on slew alone and a round that
+routes again the nets named by any marker left (``runs/signoff_106.rst``).
+Loads over the slew limit that design repair leaves get a buffer at the centre
+of each group of them, or halfway to the driver for a single load, on
+don't-touch nets too, such as the passing bus's pieces (runs 84 and 105). Up to that stage the
 top's repair holds the slice outputs to their budgets by a derate of the
 slices' early arcs, scaled to the shortest output arc, since the assigned arcs
 cost the tree and the global route too much when set from the tree stage on

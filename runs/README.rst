@@ -230,6 +230,16 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 105    qrl_slice  5_fix           +11.3     0           +2.8       n/a       4       9,251      signoff_105.rst
 105    qrl_top    5_eco           n/a       n/a         n/a        52        0       74,801     signoff_105.rst
 105    qrl_top    5_fix           -11.6     -22         +2.3       n/a       0       74,898     signoff_105.rst
+106    qrl_slice  4_cts           +11.4     0           +3.7       n/a       n/a     9,180      signoff_106.rst
+106    qrl_slice  5_1_grt         -60.4     -305        -45.4      0         n/a     9,182      signoff_106.rst
+106    qrl_slice  5_route         n/a       n/a         n/a        0         0       9,182      signoff_106.rst
+106    qrl_slice  5_eco           -57.3     -408        -5.4       0         0       9,239      signoff_106.rst
+106    qrl_slice  5_fix           +15.4     0           +2.5       n/a       0       9,252      signoff_106.rst
+106    qrl_slice  5_fix2          +15.3     0           +2.6       n/a       2       9,252      signoff_106.rst
+106    qrl_slice  5_fix3          +15.3     0           +2.5       n/a       0       9,252      signoff_106.rst
+106    qrl_top    4_cts           -6.6      -17         +5.7       n/a       n/a     74,485     signoff_106.rst
+106    qrl_top    5_1_grt         -48.3     -652        -28.2      7         n/a     74,485     signoff_106.rst
+106    qrl_top    5_route         stopped   n/a         n/a        7         302     n/a        signoff_106.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87
@@ -261,7 +271,12 @@ stage, whose first runs stopped (the top in RSZ-3017) or ended on a slew failure
 runs at commit c6c117f (103b) were lost with the machine in their detailed routes. Run 104 builds both levels again from an empty build folder at
 commit c6c117f, the slice at 8 threads up to its slew stage and at 14 threads after it, the top at 7
 threads until it was stopped in its ECO stage. Run 105 takes run 104's folders on at commit 21e971d, the
-slice from its slew stage and the top from its detailed route, both at 7 threads.
+slice from its slew stage and the top from its detailed route, both at 7 threads. Run 106 builds both levels again
+from an empty build folder on a new machine, at commits ac74ae4 to 0636f17 for the top's tree and 39ea011
+to 70e1653 for the slice's last rounds. Its slice repeats run 104 through the slew stage at 8 threads, and
+its rows ``5_fix2`` and ``5_fix3`` are the slice's second last-fix round, on slew alone, and the round that
+routes again the nets named by a marker. Its top was paused in the third pass of its detailed route so
+that the slice's last rounds and sign-off could take every core.
 
 Runs 73, 74, 76, 78 and 79 start from a routed database after the slew stage (run 71's top, run 62's
 slice) and run the last-fix stage alone; their hold is the stage's own figure at FF, which for the top's

@@ -13,8 +13,15 @@ source flow/lib/libraries.tcl
 read_db $build/$from.odb
 set block [ord::get_db_block]
 
-# Nets named by the markers
-set report [open $build/$from.drc.rpt]
+# Nets named by the markers of the routed stage, as its database holds them: each detailed route files its
+# final markers in the block under DRC, and a stage that routes nothing keeps its input's, where it writes no
+# report of its own. A database without them stops the stage.
+set category [$block findMarkerCategory DRC]
+if {$category eq "NULL"} {
+  error "markers: $from.odb holds no markers of a detailed route"
+}
+$category writeTR $build/$stage.input.drc.rpt
+set report [open $build/$stage.input.drc.rpt]
 set text [read $report]
 close $report
 set nets [dict create]
@@ -28,7 +35,7 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     dict set nets $name $net
   }
 }
-puts "markers: [regexp -all {violation type} $text] markers in $from.drc.rpt, [dict size $nets] signal nets to route again"
+puts "markers: [regexp -all {violation type} $text] markers in $from, [dict size $nets] signal nets to route again"
 
 if {[dict size $nets]} {
   set edge_nets [pin_edge_nets $block]
@@ -46,7 +53,7 @@ if {[dict size $nets]} {
   detailed_route -output_drc $build/$stage.drc.rpt -output_maze $build/$stage.maze.log \
     -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1
 } else {
-  file copy -force $build/$from.drc.rpt $build/$stage.drc.rpt
+  file copy -force $build/$stage.input.drc.rpt $build/$stage.drc.rpt
 }
 write_db $build/$stage.odb
 stage_done markers

@@ -440,6 +440,32 @@ proc keep_pass_piece_wires {block masters} {
   puts "eco: $pieces passing-bus pieces keep their wire, with the new delay cells ahead of their pin buffers"
 }
 
+# Delay cells that stand ahead of a passing-bus pin buffer drive only that don't-touch buffer. Hold repair
+# that picks such a cell's output finds no load that it may buffer and stops: on the top's routed database a
+# second hold round ended with RSZ-3009 on hold8380/Y, a cell that the first round had moved there. Their
+# nets are held don't-touch for the repair, which then delays the path at the piece's head, and the new
+# cells are moved ahead of the pin buffer as in the first round.
+proc hold_pin_buffer_inputs {block} {
+  set held {}
+  foreach net [$block getNets] {
+    if {![string match pass_in_wire_* [$net getName]]} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {![$driver isDoNotTouch]} continue
+    set current [[$driver findITerm A] getNet]
+    while {$current ne "NULL"} {
+      set source [$current getFirstOutput]
+      if {$source eq "NULL" || ![regexp {^hold[0-9]+$} [[$source getInst] getName]]} break
+      if {![$current isDoNotTouch]} {
+        $current setDoNotTouch 1
+        lappend held $current
+      }
+      set current [[[$source getInst] findITerm A] getNet]
+    }
+  }
+  puts "eco: [llength $held] nets from delay cells ahead of passing-bus pin buffers held for hold repair"
+  return $held
+}
+
 # Cells that changed only their threshold-voltage flavor are taken as unchanged, with their nets, so that
 # those nets keep their wires and the cells stay in place.
 proc flavor_free {text} {
@@ -551,6 +577,13 @@ if {"setup" in $repairs} {
     -max_iterations $::env(SETUP_ITERATIONS) -verbose
   keep_flavor_swaps $block before masters
   report_corner_slack
+
+  # repair_timing makes the routed wires its parasitics source, and the resizer then builds its trees and
+  # merges from this session's global routes, which come from the routed database's guides and need not
+  # reach every pin: the top stopped with GRT-0703 in a hold buffer's removal, and with RSZ-0074 on
+  # u_tenant.store_enable_next in the slew repair. The repairs below estimate the nets they change from
+  # placement, as they did before the setup repair came first; every other net keeps its extracted wires.
+  est::set_parasitics_src placement
 }
 
 # New nets are timed on placement estimates, with the extracted wires read again over every other net, unless
@@ -581,7 +614,11 @@ if {"design" in $repairs} {
 if {"hold" in $repairs} {
   set rounds [env_or ECO_HOLD_ROUNDS 1]
   for {set round 1} {$round <= $rounds} {incr round} {
+    set held [hold_pin_buffer_inputs $block]
     repair_hold_with_pieces $block $masters [env_or ECO_HOLD_MARGIN 6]
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
     keep_pass_piece_wires $block $masters
     if {$rounds == 1} break
     restore_extracted_parasitics $block $before $build/${stage}_routed.spef $corners $estimate

@@ -246,8 +246,9 @@ $(BUILD)/%/5_fix2.odb: $(BUILD)/%/5_fix2.stamp
 	$(STAGE_ENV) SLICE_BUDGETS=arcs ECO_FROM=5_fix ECO_STAGE=5_fix2 ECO_REPAIRS=design ECO_SLEW_MARGIN=$(FIX_SLEW_MARGIN) \
 	  ECO_ESTIMATE=$(FIX_ESTIMATE_$*) $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(BUILD)/$*/5_fix2.log
 
-# Markers that the last round's route leaves: their nets are routed again with every other wire kept. Run
-# 106's second round left net331 against state bank 1's corner and a VSS bar on M3 and M4 at (80.7, 69.7 um).
+# Markers that the last round leaves, as its database holds them (a round with nothing to route keeps its
+# input's wires and markers): their nets are routed again with every other wire kept. Run 106's second round
+# left net331 against state bank 1's corner and a VSS bar on M3 and M4 at (80.7, 69.7 um).
 $(BUILD)/%/5_fix3.stamp: $(BUILD)/%/5_fix2.odb FORCE
 	@$(STAMP) $@ $< flow/lib/eco_markers.tcl flow/lib/route_edges.tcl $(LIB_SCRIPTS) $(call LEVEL_FILES,$*)
 

@@ -565,6 +565,13 @@ foreach inst [$block getInsts] {
 if {"design" in $repairs} {
   move_far_loads $block 320.0
 }
+# Spare hold buffers come out before the incremental route starts: once it has, removing a buffer merges
+# the global routes of its two nets, and those come from the routed database's guides and need not end at
+# the buffer's pins (GRT-0703 on the top's slew-stage database). Each removal leaves 10 ps of hold slack,
+# since the route moves these paths by a few ps.
+if {[env_or ECO_UNBUFFER_MARGIN ""] ne ""} {
+  remove_spare_hold_buffers $block [env_or ECO_UNBUFFER_MARGIN ""] 10.0
+}
 global_route -start_incremental
 
 # Setup repair by threshold voltage alone, on the extracted wires. A cell's SLVT flavor has its LVT
@@ -578,10 +585,9 @@ if {"setup" in $repairs} {
   keep_flavor_swaps $block before masters
   report_corner_slack
 
-  # repair_timing makes the routed wires its parasitics source, and the resizer then builds its trees and
-  # merges from this session's global routes, which come from the routed database's guides and need not
-  # reach every pin: the top stopped with GRT-0703 in a hold buffer's removal, and with RSZ-0074 on
-  # u_tenant.store_enable_next in the slew repair. The repairs below estimate the nets they change from
+  # repair_timing makes the routed wires its parasitics source, and the resizer then builds its trees from
+  # this session's global routes, which come from the routed database's guides and need not reach every
+  # pin: the top's slew repair stopped with RSZ-0074 on u_tenant.store_enable_next. The repairs below estimate the nets they change from
   # placement, as they did before the setup repair came first; every other net keeps its extracted wires.
   est::set_parasitics_src placement
 }
@@ -603,10 +609,6 @@ foreach scene $corners {
 # extracted against 14.6 fF estimated on _07032_), so at the bare 320 ps limit it found no buffer to add
 # and left their loads at up to 440 ps. With the margin it buffers most of them.
 
-# Each removal leaves 10 ps of hold slack, since the route moves these paths by a few ps.
-if {[env_or ECO_UNBUFFER_MARGIN ""] ne ""} {
-  remove_spare_hold_buffers $block [env_or ECO_UNBUFFER_MARGIN ""] 10.0
-}
 if {"design" in $repairs} {
   repair_design -slew_margin [env_or ECO_SLEW_MARGIN 30]
   buffer_slow_loads $block [expr {320.0 * (1.0 - [env_or ECO_SLEW_MARGIN 30] / 100.0)}] BUFx6f_ASAP7_75t_SL

@@ -240,6 +240,14 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 106    qrl_top    4_cts           -6.6      -17         +5.7       n/a       n/a     74,485     signoff_106.rst
 106    qrl_top    5_1_grt         -48.3     -652        -28.2      7         n/a     74,485     signoff_106.rst
 106    qrl_top    5_route         stopped   n/a         n/a        7         302     n/a        signoff_106.rst
+107    qrl_slice  4_cts           +11.4     0           +3.7       n/a       n/a     9,180      signoff_107.rst
+107    qrl_slice  5_1_grt         -44.4     -663        -56.9      0         n/a     9,182      signoff_107.rst
+107    qrl_slice  5_route         n/a       n/a         n/a        0         0       9,182      signoff_107.rst
+107    qrl_slice  5_vt            -45.1     -195        -2.4       0         0       9,256      signoff_107.rst
+107    qrl_top    4_cts           -6.6      -17         +5.7       n/a       n/a     74,485     signoff_107.rst
+107    qrl_top    5_1_grt         -48.3     -652        -28.2      7         n/a     74,485     signoff_107.rst
+107    qrl_top    5_route         n/a       n/a         n/a        7         0       74,485     signoff_107.rst
+107    qrl_top    5_vt            -38.3     -268        -20.6      121       0       74,831     signoff_107.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87

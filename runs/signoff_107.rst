@@ -63,6 +63,36 @@ The last-fix stage with the top's settings (setup, slew and two hold rounds, spa
 These runs judge only that the stage runs through; their figures are not the top's, since the database
 had not been through the ECO and slew stages.
 
+The slice's last fixes in run 107
+---------------------------------
+
+The slice's last-fix stage (commit 9ff166e, 8 threads, beside the top's) made 14 threshold-voltage swaps,
+35 slew buffers with 17 drivers sized up and 19 hold buffers, and routed 510 nets, 335 of them kept nets
+that end on a pin at a gcell edge, with no marker in 96 minutes (482 of 33,911 kept wires changed). On its
+own timing after the route: setup +15.0 ps at SS, hold +1.5 ps at FF, no pin over the slew limit. The
+second round on slew alone then had nothing to repair and routed nothing, so it wrote no marker report;
+the marker round read 0 markers from its database and routed nothing, and the finish stage and GDS ran.
+This is the case in which the marker round had stopped on a missing ``5_fix2.drc.rpt``.
+
+=====================================  ===========================
+slice, run 107                         after the last fixes
+=====================================  ===========================
+setup at SS (stage's own timing)       +15.0 ps
+hold at FF (stage's own timing)        +1.5 ps
+pins over the slew limit               0
+router markers                         0
+area                                   9,265 um2
+=====================================  ===========================
+
+The slice's whole ``signoff`` run on it (``make signoff-slice``, which wrote its views first) ended::
+
+    SIGNOFF FAIL qrl_slice (not signed off): 24 passed; failed: record; open: bench, coverage, mutants,
+      gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +15.0 ps and hold +1.5 ps; record fails on power (45.5 mW against 39.0 mW) and wire length
+(3.01e5 um against 2.80e5 um), since no ``--record`` run was made. Its views were not committed: the
+top of run 107 is built on run 106's.
+
 The top's last-fix stage in run 107
 -----------------------------------
 
@@ -85,5 +115,5 @@ nets to route                          1,306
 =====================================  ===========================
 
 The hold figures after each round time the changed nets without wires (the top's stage makes no
-placement estimate), so they are not the routed figures. The route, the finish stage, both levels'
-``signoff`` runs, the flat run and ``make checks`` had not run when this record was written.
+placement estimate), so they are not the routed figures. The top's route, its finish stage, its
+``signoff`` run, the flat run and ``make checks`` had not ended when this record was written.

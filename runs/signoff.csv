@@ -62,18 +62,18 @@ qrl_slice,bench_wheel_slice1_released_per_tick,10.7
 qrl_slice,bench_wheel_slice2_released_per_tick,10.7
 qrl_slice,bench_wheel_slice3_released_per_tick,10.7
 qrl_slice,bench_wheel_worst_lag_ticks,0
-qrl_slice,cell_area_um2,4831.29
-qrl_slice,core_area_um2,16748.6
-qrl_slice,die_area_um2,17323.4
+qrl_slice,cell_area_um2,4881.85
+qrl_slice,core_area_um2,16802.7
+qrl_slice,die_area_um2,17378.3
 qrl_slice,excepted_endpoints,0
 qrl_slice,exceptions,2
-qrl_slice,hold_slack_ns,0.007282
+qrl_slice,hold_slack_ns,0.001501
 qrl_slice,period_ns,1.1198
-qrl_slice,power_mw,39.0451
-qrl_slice,setup_slack_ns,0.026064
-qrl_slice,synth_cells,30014
-qrl_slice,timed_endpoints,21492
-qrl_slice,wire_length_um,279959
+qrl_slice,power_mw,45.4769
+qrl_slice,setup_slack_ns,0.014992
+qrl_slice,synth_cells,30354
+qrl_slice,timed_endpoints,21668
+qrl_slice,wire_length_um,301020
 qrl_top,bench_bank_lag_ticks,3
 qrl_top,bench_idle_latency_cycles,13
 qrl_top,bench_in_per_kcycle,1000

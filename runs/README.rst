@@ -244,10 +244,12 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 107    qrl_slice  5_1_grt         -44.4     -663        -56.9      0         n/a     9,182      signoff_107.rst
 107    qrl_slice  5_route         n/a       n/a         n/a        0         0       9,182      signoff_107.rst
 107    qrl_slice  5_vt            -45.1     -195        -2.4       0         0       9,256      signoff_107.rst
+107    qrl_slice  5_fix           +15.0     0           +1.5       n/a       0       9,265      signoff_107.rst
 107    qrl_top    4_cts           -6.6      -17         +5.7       n/a       n/a     74,485     signoff_107.rst
 107    qrl_top    5_1_grt         -48.3     -652        -28.2      7         n/a     74,485     signoff_107.rst
 107    qrl_top    5_route         n/a       n/a         n/a        7         0       74,485     signoff_107.rst
 107    qrl_top    5_vt            -38.3     -268        -20.6      121       0       74,831     signoff_107.rst
+107    qrl_top    5_fix           -40.1     -219        -3.3       n/a       0       74,871     signoff_107.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87
@@ -370,7 +372,7 @@ top) draws a final database. Each unit is drawn in its own colour: in the top th
 tenant stage (yellow), dispatch (cyan), the merge (magenta) and the passing-bus stations with their pin
 buffers (red); in the slice the pipeline (green), the profiles (yellow), the visitor (cyan), the wheel
 (magenta), the sweep (red), the allocator and delay (dark green) and the output queue (purple). The
-pictures in this folder are of run 87's slice and run 87b's top; the placed ones are older.
+routed pictures in this folder are of run 107's slice and run 105's top; the placed ones are older.
 
 Early sign-off
 --------------

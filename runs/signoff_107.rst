@@ -115,5 +115,23 @@ nets to route                          1,306
 =====================================  ===========================
 
 The hold figures after each round time the changed nets without wires (the top's stage makes no
-placement estimate), so they are not the routed figures. The top's route, its finish stage, its
-``signoff`` run, the flat run and ``make checks`` had not ended when this record was written.
+placement estimate), so they are not the routed figures. The route of 1,306 nets (12 of them kept nets
+that end on a pin at a gcell edge) ended with no marker after 107 minutes, with 133 of 31,123 kept wires
+changed. On the stage's own timing after it:
+
+=====================================  ===========================
+top, run 107                           after the last fixes
+=====================================  ===========================
+setup at SS (stage's own timing)       -40.1 ps (TNS -219.3 ps)
+hold at FF (stage's own timing)        -3.3 ps, ``pass_in_data[575]`` to ``pass_mid_data[575]``
+hold at SS                             +1.9 ps
+pins over the slew limit               0
+router markers                         0
+area                                   74,871 um2
+=====================================  ===========================
+
+The finish stage ran after it (setup -40.1 ps at SS, hold -3.0 ps at FF), but on mixed slice views: the
+slice's ``signoff`` run in the same checkout had by then rewritten ``views/qrl_slice_SS.lib`` and its
+latency file from run 107's slice, while every stage before the finish had read run 106's views. Run
+107's top was taken no further, and it has no GDS, ``signoff`` run, flat run or ``make checks``. Run 108
+(``signoff_108.rst``) builds the top again on run 107's slice views.

@@ -7,6 +7,9 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS := 8
+# make signoff builds the top beside the slice; the two chains together take the machine's 15 cores, since with
+# more threads than cores the detailed router's threads wait on one another
+SIDE_THREADS := 7
 PERIOD_PS := 1119.8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME

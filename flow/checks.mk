@@ -188,7 +188,8 @@ checks:
 	[ $$failed -eq 0 ]
 
 # Full sign-off: every level rebuilt from a clean build folder to GDS through its ECO, then signoff on each and
-# the own checks, which all run even after a failure. The two levels are built side by side, the top on the slice
+# the own checks, which all run even after a failure. The two levels are built side by side, the slice at THREADS
+# and the top at SIDE_THREADS, the top on the slice
 # views in the checkout; once the slice is finished its views are written again, and where they differ from the
 # ones the top was built on, the top is built again on the new ones before it is signed off.
 signoff:
@@ -197,7 +198,7 @@ signoff:
 	sha256sum $(SLICE_VIEWS) > $(T)/built_on_views.sha256
 	@status=0; \
 	$(MAKE) --no-print-directory finish-slice > $(BUILD)/signoff_slice_chain.log 2>&1 & slice=$$!; \
-	$(MAKE) --no-print-directory SLICE_VIEWS_FROM=committed $(T)/6_final.odb > $(BUILD)/signoff_top_chain.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(SIDE_THREADS) SLICE_VIEWS_FROM=committed $(T)/6_final.odb > $(BUILD)/signoff_top_chain.log 2>&1 & top=$$!; \
 	wait $$slice || { status=1; echo "signoff: the slice's build failed ($(BUILD)/signoff_slice_chain.log)" >&2; }; \
 	wait $$top || { status=1; echo "signoff: the top's build failed ($(BUILD)/signoff_top_chain.log)" >&2; }; \
 	[ $$status -eq 0 ]

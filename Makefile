@@ -7,8 +7,8 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS := 8
-# make signoff builds the top beside the slice; the two chains together take the machine's 15 cores, since with
-# more threads than cores the detailed router's threads wait on one another
+# make signoff builds the top at SIDE_THREADS beside the slice, so that the two chains together take no more
+# than the machine's 15 cores
 SIDE_THREADS := 7
 PERIOD_PS := 1119.8
 FLOW_HOME ?= /opt/orfs/flow

@@ -32,7 +32,11 @@ Every slice figure to its slew stage equals run 107's, and the slice's last-fix 
 
 The top's last-fix stage, before its route, removed one spare hold buffer (``hold11086``, on the
 tenant stage's bank write word), swapped 42 cells to SLVT, put 3 buffers on passing-bus wires over the
-slew limit and 121 delay cells on the passing bus's west pieces.
+slew limit and 121 delay cells on the passing bus's west pieces in its first hold round and 29 in
+its second (with the 119 nets ahead of passing-bus pin buffers held don't-touch), and went on to route
+885 nets, 13 of them kept nets that end on a pin at a gcell edge. Its timing after each hold round
+(setup -14.5 ps at SS, hold -43.5 ps at FF) times the changed nets without wires, since the top's stage
+makes no placement estimate, so it is not the routed figure.
 
 Where the run stood
 -------------------

@@ -341,12 +341,11 @@ design review case R3              not reached by any input                     
 coverage and mutants               cannot run while the debt check fails                       bench
 levels                             the top's sign-off takes no slice verdict but PASS, and     105
                                    the slice's stays OPEN on the debt items above
-layout of the current RTL          the slice of run 107 passes every layout and timing check;  108, 109
-                                   run 109 (``make signoff``) had reached the last fixes on
-                                   both levels, with the top's setup at -14.5 ps at SS and
-                                   hold at -23.7 ps at FF before them
-static drop with the SRAM powers   slice 0.635% on its worse rail, within its 0.8% share;      105
-of the specification               top 2.553% over its 2.2% share, summed 3.19% over 3%
+layout of the current RTL          the slice of run 109 passes every layout and timing check;  109
+                                   the top of run 109 misses setup at SS by 14.9 ps and hold
+                                   at FF by 8.6 ps and at SS by 9.3 ps
+static drop with the SRAM powers   slice 0.63% on its worse rail, within its 0.8% share;       109
+of the specification               top 1.59%, within its 2.2% share; the two add to 2.21%
 ECO keeping the routed wires       the last-fix stages keep them on both levels; the ECO       87, 88
                                    stages before them route every net again
 =================================  ==========================================================  ========

@@ -384,7 +384,7 @@ top) draws a final database. Each unit is drawn in its own colour: in the top th
 tenant stage (yellow), dispatch (cyan), the merge (magenta) and the passing-bus stations with their pin
 buffers (red); in the slice the pipeline (green), the profiles (yellow), the visitor (cyan), the wheel
 (magenta), the sweep (red), the allocator and delay (dark green) and the output queue (purple). The
-routed pictures in this folder are of run 107's slice and run 105's top; the placed ones are older.
+routed pictures in this folder are of run 107's slice and run 109's top; the placed ones are older.
 
 Early sign-off
 --------------

@@ -3,8 +3,7 @@ Run 109: ``make signoff`` from an empty build folder
 
 Run 109 is ``make signoff`` at commit ddbc88f from an empty build folder: the slice at 8 threads and,
 beside it, the top at 7 on the slice views in ``views/`` (those of run 107's slice, commit a134b3e), so
-that the two chains take the machine's 15 cores. It started at 01:35. The figures below are those of
-the stages that had ended when they were written; the run was still going (see the end).
+that the two chains take the machine's 15 cores. It started at 01:35.
 
 Stages
 ------
@@ -38,12 +37,63 @@ its second (with the 119 nets ahead of passing-bus pin buffers held don't-touch)
 (setup -14.5 ps at SS, hold -43.5 ps at FF) times the changed nets without wires, since the top's stage
 makes no placement estimate, so it is not the routed figure.
 
-Where the run stood
--------------------
+The last fixes and the finish
+-----------------------------
 
-When these figures were written (06:15 onwards) both chains were in their last-fix stage: the slice in
-its route and the top in its hold rounds or route. Neither level had its GDS, so ``make signoff`` had
-not reached its views, ``signoff`` runs or ``make checks``. Each route has taken from 1 h 41 min to
-2 h here, and each level has three (detailed, ECO stage and last fixes) after a pre-route part of about
-20 minutes, so ``make signoff`` from an empty build folder takes longer than the eight hours in which
-it was run here.
+The slice's last-fix stage made 14 threshold-voltage swaps and routed 510 nets, 335 of them kept nets
+that end on a pin at a gcell edge, with no marker in 92 minutes (482 of 33,911 kept wires changed), as
+in run 107; its second round and marker round routed nothing, and its finish stage and GDS ran at 07:41
+(setup +15.0 ps at SS, hold +1.5 ps at FF, 253 SLVT cells of 34,275). The top's route of 885 nets ended
+with no marker in 112 minutes (124 of 31,046 kept wires changed), and its finish stage and GDS ran
+about the same time.
+
+=====================================  ===========================  ===========================
+after the last fixes (finish stage)    slice                        top
+=====================================  ===========================  ===========================
+setup at SS                            +15.0 ps                     **-14.9 ps** (TNS -49.7 ps)
+hold at FF                             +1.5 ps                      **-8.6 ps**
+hold at SS                             +21.2 ps                     **-5.9 ps**
+router markers                         0                            0
+SLVT share                             0.7%                         4.2%
+area                                   9,265 um2                    74,835 um2
+=====================================  ===========================  ===========================
+
+``make signoff`` then wrote the slice views again; they were the ones the top had been built on
+(``views/`` unchanged), so the top was not built again, and ``finish-top`` only checked that it was
+current.
+
+Sign-off runs
+-------------
+
+``make signoff``'s ``signoff-slice`` ended::
+
+    SIGNOFF OPEN qrl_slice (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every group that can run passed, the record among them, and the static drop was 0.62% and 0.63% on
+the two rails (share 0.8%).
+
+While it ran, the top's views (``make THREADS=7 views-top``) and
+``signoff run signoff/qrl_top.toml -j 7 --record --out build/signoff/qrl_top_rec`` ran beside it, on the
+seven cores the slice's run left; this is ``make signoff-top`` with ``--record`` added, into a folder of
+its own. It found:
+
+* setup at SS: -14.9 ps, ``u_tenant.refill_floor[32]`` to ``_28051_``, 8 of 8,601 endpoints, -49.7 ps
+  in all;
+* hold: -9.3 ps at SS and -2.6 ps at TT from ``pass_in_data[231]`` to ``pass_mid_data[231]``, and
+  -8.6 ps at FF from ``u_intake.g_bank[0].u_storage.write_data[28]`` to the register file's
+  ``wdata_in[28]`` (2 endpoints, -9.5 ps in all), the same in the shift mode;
+* static drop: 1.59% on VDD and 1.47% on VSS, within the top's 2.2% share (run 105: 2.47% and 2.55%);
+  the row that listed the drop as open no longer matched a fault and was taken out of
+  ``signoff/pending``;
+* the debt items open as on the slice (bench, coverage, mutants, gatesim).
+
+When this record was written that run had not yet ended its DRC, power, routing, levels and record
+groups, and ``make signoff`` was in its own ``signoff-top``, with ``make checks`` after it.
+
+Time
+----
+
+Each route took from 1 h 31 min to 2 h here, and each level has three (detailed route, ECO stage and
+last fixes) after a pre-route part of about 20 minutes: both chains ended at about 07:40, six hours
+after the start, and ``make signoff``'s two ``signoff`` runs and checks take about an hour more.

@@ -258,10 +258,12 @@ run    level      stage reached   WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC
 109    qrl_slice  5_1_grt         -44.4     -663        -56.9      0         n/a     9,182      signoff_109.rst
 109    qrl_slice  5_route         n/a       n/a         n/a        0         0       9,182      signoff_109.rst
 109    qrl_slice  5_vt            -45.1     -195        -2.4       0         0       9,256      signoff_109.rst
+109    qrl_slice  6_final         +15.0     0           +1.5       n/a       0       9,265      signoff_109.rst
 109    qrl_top    4_cts           -6.8      -17         +5.7       n/a       n/a     74,481     signoff_109.rst
 109    qrl_top    5_1_grt         -35.1     -416        -37.8      7         n/a     74,481     signoff_109.rst
 109    qrl_top    5_route         n/a       n/a         n/a        7         0       74,481     signoff_109.rst
 109    qrl_top    5_vt            -14.5     -63         -23.7      68        0       74,809     signoff_109.rst
+109    qrl_top    6_final         -14.9     -50         -8.6       n/a       0       74,835     signoff_109.rst
 =====  =========  ==============  ========  ==========  =========  ========  ======  =========  ======================
 
 Run 57 built the top twice, first on run 53's slice views and then, as 57b, on run 57's, and run 87

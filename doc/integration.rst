@@ -345,7 +345,7 @@ layout of the current RTL          the slice of run 109 passes every layout and 
                                    the top of run 109 misses setup at SS by 14.9 ps and hold
                                    at FF by 8.6 ps and at SS by 9.3 ps
 static drop with the SRAM powers   slice 0.63% on its worse rail, within its 0.8% share;       109
-of the specification               top 1.59%, within its 2.2% share; the two add to 2.21%
+of the specification               top 2.553% over its 2.2% share, summed 3.18% over 3%
 ECO keeping the routed wires       the last-fix stages keep them on both levels; the ECO       87, 88
                                    stages before them route every net again
 =================================  ==========================================================  ========

@@ -73,23 +73,26 @@ Sign-off runs
 Every group that can run passed, the record among them, and the static drop was 0.62% and 0.63% on
 the two rails (share 0.8%).
 
-While it ran, the top's views (``make THREADS=7 views-top``) and
-``signoff run signoff/qrl_top.toml -j 7 --record --out build/signoff/qrl_top_rec`` ran beside it, on the
-seven cores the slice's run left; this is ``make signoff-top`` with ``--record`` added, into a folder of
-its own. It found:
+While it ran, the top's views (``make THREADS=7 views-top``) and a ``signoff run signoff/qrl_top.toml -j 7
+--record`` into a folder of its own were started beside it. That run is void: ``signoff`` counts each
+slice at the power of the slice's own run, read from the slice's ``signoff`` folder, which the slice's
+run had emptied, so it counted each slice at 0 W and found a static drop of 1.59% (1.0 A drawn against
+4.3 A). It was stopped before it wrote a record, and none of its figures stands.
+
+``make signoff``'s ``signoff-top`` (after the slice's run, at 8 threads) found:
 
 * setup at SS: -14.9 ps, ``u_tenant.refill_floor[32]`` to ``_28051_``, 8 of 8,601 endpoints, -49.7 ps
   in all;
 * hold: -9.3 ps at SS and -2.6 ps at TT from ``pass_in_data[231]`` to ``pass_mid_data[231]``, and
   -8.6 ps at FF from ``u_intake.g_bank[0].u_storage.write_data[28]`` to the register file's
   ``wdata_in[28]`` (2 endpoints, -9.5 ps in all), the same in the shift mode;
-* static drop: 1.59% on VDD and 1.47% on VSS, within the top's 2.2% share (run 105: 2.47% and 2.55%);
-  the row that listed the drop as open no longer matched a fault and was taken out of
-  ``signoff/pending``;
+* static drop: 2.468% on VDD and 2.553% on VSS (17.9 mV) over ``u_slice3``, as in run 105, over the
+  top's 2.2% share; with the slice's 0.62% and 0.63% the two add to 3.09% and 3.18% against 3%;
 * the debt items open as on the slice (bench, coverage, mutants, gatesim).
 
-When this record was written that run had not yet ended its DRC, power, routing, levels and record
-groups, and ``make signoff`` was in its own ``signoff-top``, with ``make checks`` after it.
+When this record was written that run had not yet ended its DRC, levels and record groups, and ``make
+checks`` had not started. A ``signoff run signoff/qrl_top.toml -j 7 --record`` into a folder of its own
+was started after the slice's run had ended, to renew the top's record.
 
 Time
 ----

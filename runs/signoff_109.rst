@@ -90,9 +90,16 @@ run had emptied, so it counted each slice at 0 W and found a static drop of 1.59
   top's 2.2% share; with the slice's 0.62% and 0.63% the two add to 3.09% and 3.18% against 3%;
 * the debt items open as on the slice (bench, coverage, mutants, gatesim).
 
-When this record was written that run had not yet ended its DRC, levels and record groups, and ``make
-checks`` had not started. A ``signoff run signoff/qrl_top.toml -j 7 --record`` into a folder of its own
-was started after the slice's run had ended, to renew the top's record.
+The run ended::
+
+    SIGNOFF FAIL qrl_top (not signed off): 22 passed; failed: slack, record; open: bench, coverage,
+      mutants, gatesim, ir, levels; not applicable: frozen, antenna, rebuilt, faults
+
+with DRC, LVS and routing passed. The record fails on the figures of release 1.2 in
+``runs/signoff.csv``: power 212.64 mW against 186.65 mW, 17,270 cells against 16,745 and wire length
+4.80e5 um against 4.66e5 um. ``make checks`` (the flat run first) started at about 08:55 and had not ended
+when this record was written, nor had a ``signoff run signoff/qrl_top.toml -j 7 --record`` into a
+folder of its own, started after the slice's run had ended, to renew the top's record.
 
 Time
 ----
